@@ -264,37 +264,37 @@ Port partition ``kamenz_port``
 
 The four partitions are one module with one pin assignment. ``port_id`` is tied at the top. The link-layer ports carry the same fields as the top's ``llP_`` ports and pass only through buffers at the top.
 
-=======================  =====  =========  ============================================
-Port                     Dir    Width      Use
-=======================  =====  =========  ============================================
-``clk``, ``ring_clk``    in     1          Clocks
-``rst_n``, ``ring_rst_n``  in   1          Resets from the top's pins
-``scan_en``, ``test_mode``  in  1          Test controls
-``scan_in``              in     2          Chain 0 ``clk``, chain 1 ``ring_clk``
-``scan_out``             out    2          Chain outputs
-``port_id``              in     2          Port number
-``req_valid``            in     1          Request from the top's steering register
-``req_ready``            out    1          From a register. High when every queue has at least two free entries
-``req_data``             in     68         Request, see below
-``queues_empty``         out    1          From a register, see below
-``credits_loaded``       out    1          From a register. High once the pools are loaded after a core reset
-``cpl_valid``            out    1          Response forwarded to the completion buffer
-``cpl_data``             out    256        Beat data
-``cpl_tag``              out    10         Host tag
-``cpl_beat``             out    1          Beat index
-``cpl_kind``             out    1          1 for a write completion
-``cpl_poison``           out    1          Beat poisoned
-``ll_req_valid``         out    1          As ``llP_req_valid``
-``ll_req_data``          out    57         As ``llP_req_data``
-``ll_crd_req``           in     1          As ``llP_crd_req``
-``ll_crd_rwd``           in     1          As ``llP_crd_rwd``
-``ll_rsp_valid``         in     1          As ``llP_rsp_valid``
-``ll_rsp_data``          in     277        As ``llP_rsp_data``
-``ring_in_valid``        in     1          Ring message in
-``ring_in_data``         in     46         Ring message fields
-``ring_out_valid``       out    1          Ring message out
-``ring_out_data``        out    46         Ring message fields
-=======================  =====  =========  ============================================
+============================  =====  =========  ============================================
+Port                          Dir    Width      Use
+============================  =====  =========  ============================================
+``clk``, ``ring_clk``         in     1          Clocks
+``rst_n``, ``ring_rst_n``     in     1          Resets from the top's pins
+``scan_en``, ``test_mode``    in     1          Test controls
+``scan_in``                   in     2          Chain 0 ``clk``, chain 1 ``ring_clk``
+``scan_out``                  out    2          Chain outputs
+``port_id``                   in     2          Port number
+``req_valid``                 in     1          Request from the top's steering register
+``req_ready``                 out    1          From a register. High when every queue has at least two free entries
+``req_data``                  in     68         Request, see below
+``queues_empty``              out    1          From a register, see below
+``credits_loaded``            out    1          From a register. High once the pools are loaded after a core reset
+``cpl_valid``                 out    1          Response forwarded to the completion buffer
+``cpl_data``                  out    256        Beat data
+``cpl_tag``                   out    10         Host tag
+``cpl_beat``                  out    1          Beat index
+``cpl_kind``                  out    1          1 for a write completion
+``cpl_poison``                out    1          Beat poisoned
+``ll_req_valid``              out    1          As ``llP_req_valid``
+``ll_req_data``               out    57         As ``llP_req_data``
+``ll_crd_req``                in     1          As ``llP_crd_req``
+``ll_crd_rwd``                in     1          As ``llP_crd_rwd``
+``ll_rsp_valid``              in     1          As ``llP_rsp_valid``
+``ll_rsp_data``               in     277        As ``llP_rsp_data``
+``ring_in_valid``             in     1          Ring message in
+``ring_in_data``              in     46         Ring message fields
+``ring_out_valid``            out    1          Ring message out
+``ring_out_data``             out    46         Ring message fields
+============================  =====  =========  ============================================
 
 ==============  ============  ==================================================
 Bits            Field         Meaning

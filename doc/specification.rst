@@ -1,0 +1,527 @@
+Specification
+=============
+
+kamenz-sched is the CXL.mem request issue scheduler of one I/O quadrant. It takes up to two requests per cycle from the home agent, decodes the interleave map to a root port and a way, queues each request by port and way, and issues up to one request per cycle to each of four x4 root ports. Read data comes back from the link layers as 32-byte beats, is collected by host tag in a completion buffer, and leaves as 64-byte lines on one 530-bit channel. Write payloads stay in the home agent. The server processor carries two of these blocks.
+
+The block is built in ASAP7 for a core clock of 850 MHz as one top level, ``kamenz_sched``, around four placements of one hardened partition, ``kamenz_port`` (instances ``u_port0`` to ``u_port3``). The ports, fields, registers and ordering rules are given in Interface, and you should read that document first. This one explains how the design meets them and where its sizes come from.
+
+Structure
+---------
+
+Top level
+~~~~~~~~~
+
+The top level is estimated at 18,000 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Function
+   * - Request lanes
+     - Two input lanes with registered ready and the age counter that stamps each request.
+   * - Interleave decoders
+     - One per lane. Eight ranges are matched, the granule index is formed and the residue modulo 3 is computed in a pipeline stage of its own.
+   * - Request steering
+     - One FIFO per port with two write ports, which keep lane order, and one read per cycle into the partition.
+   * - Completion buffer
+     - A beat staging FIFO per port, a write arbiter per bank, the state of every tag, the line selector, the bank reads and the output stage. Write completions join the same channel without data.
+   * - Ring node 0
+     - The interleave map and its commit.
+   * - Shared wrappers
+     - Reset synchronizers per domain, clock gates and the SRAM wrappers.
+
+Port partition
+~~~~~~~~~~~~~~
+
+A partition is estimated at 24,000 cells with four ways. ``WAYS`` can be set from 3 to 6 after trial synthesis, and the throughput of a port does not depend on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Function
+   * - Ring node 1 + ``port_id``
+     - Way limits, throttle enable and initial credits, with their commit.
+   * - Enqueue
+     - Writes each request from the top's steering register into its way's queue SRAM, updates the queue state and the counting filter, and stores the read note.
+   * - Head buffers
+     - The first two entries of every queue (payload, stamp, hash) in flops, refilled by the SRAM read that the pick drives, so that one queue can issue on consecutive cycles.
+   * - Counting filter
+     - One per way. Holds back a read until the older writes to its line hash have completed.
+   * - Credit pools
+     - Req and RwD credits, loaded from the committed configuration by the first copy after a core reset and refilled by ``ll_crd_*``.
+   * - Outstanding limits
+     - A count per way against a limit that DevLoad lowers and raises.
+   * - Issue pick
+     - Takes the oldest ready head across ways and skips ways that are at their limit, lack a credit or wait for an older write.
+   * - Response path
+     - Input register, outstanding and DevLoad update, and the forward of beats and write completions to the top.
+
+Pipelines
+---------
+
+Request path
+~~~~~~~~~~~~
+
+A request is taken at edge 0 by the top's input register. Without contention it reaches the link-layer request register at edge 6, within the limit of 7 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 75
+
+   * - Edge
+     - Level
+     - Step
+   * - 0
+     - top
+     - The request is taken from the lane and stamped.
+   * - 1
+     - top
+     - Range match, granule index and residue modulo 3.
+   * - 2
+     - top
+     - Target to port and way. The steering FIFO is written, and its output register drives the partition.
+   * - 3
+     - partition
+     - Queue SRAM write, queue state and filter update.
+   * - 4
+     - partition
+     - The SRAM takes the read address of the empty head buffer's refill.
+   * - 5
+     - partition
+     - Read data, stamp and hash enter the head buffer.
+   * - 6
+     - partition
+     - Pick. The chosen head enters the ``ll_req`` output register.
+
+A refill must never read a row at the edge at which that row is written, because the macro then returns X. An entry written at edge n is read at edge n + 1 at the earliest, as in the table.
+
+Credit-to-pick loop
+~~~~~~~~~~~~~~~~~~~
+
+A credit in its input register at edge n can be used by the pick that registers at edge n + 1, and the same pick drives the queue SRAM read address that refills the head buffer. The pick reads only flops (credit counters, the credit input register, limits, and the ready, blocked and stamp bits of the heads), so the path runs from a counter through a compare and the oldest-of-2 x ``WAYS`` selection to the read address mux and the SRAM pin. It is the hardest path in the partition and is built first.
+
+Line path
+~~~~~~~~~
+
+Edge 0 is the edge at which the last beat of a line enters the partition's response input register. Without contention the line is in the completion output register at edge 4, within the limit of 7 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 75
+
+   * - Edge
+     - Level
+     - Step
+   * - 0
+     - partition
+     - Response input register.
+   * - 1
+     - top
+     - Staging register of the port.
+   * - 2
+     - top
+     - Bank write and tag state update.
+   * - 3
+     - top
+     - The line selector sets the read address of both banks of the line.
+   * - 4
+     - top
+     - Completion output register.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 10 15 35
+
+   * - Memory
+     - Kit macro
+     - Count
+     - Size (um)
+     - Use
+   * - Queue SRAM, 128 x 64, two clocks
+     - ``fakeregfile_128x64``
+     - ``WAYS`` per partition, 16 in all
+     - 8.36 x 33.6
+     - Rows 0 to 63 hold the read queue of one way and rows 64 to 127 its write queue. Both ``rclk`` and ``wclk`` are on ``clk``.
+   * - Completion bank, 256 x 256, single port
+     - ``fakeram7_256x256``
+     - 8
+     - 33.25 x 84.0
+     - Beat b of a line with ``tag[1:0]`` = g is held in bank 2g + b at row ``tag[9:2]``.
+
+A queue SRAM row holds one request.
+
+=============  ===========  ==================================================
+Bits           Field        Content
+=============  ===========  ==================================================
+``[39:0]``     address      Line address, host physical address bits 45 to 6
+``[49:40]``    tag          Host tag
+``[63:50]``    stamp        Age stamp
+=============  ===========  ==================================================
+
+The way is given by the SRAM and the kind by the half of the SRAM, so neither is stored. A read also carries a 7-bit note for the counting filter. The row has no room for it, so the notes are kept in a store of 64 x 7 flops per way beside the SRAM, written at enqueue and read with the refill.
+
+Both macros have only a typical Liberty view. They are timed with a 10% derate, and every figure that rests on them (timing through their pins, their power and the IR drop) is an estimate. Their pins are all on the left edge in R0 on M4, so every macro is placed with its pins facing the logic that uses it. Each wrapper has its own simulation model, because the kit's models have wrong ports or OR the writes.
+
+Sizes and margins
+-----------------
+
+Queue depth
+~~~~~~~~~~~
+
+Each way has a read queue and a write queue of 64 entries, which is the split of one 128-row SRAM. The home agent has 1,024 tags, so with its requests spread evenly over the 16 ways of the block (four per port) a single queue can hold every request of its way. ``req_ready`` of a partition is taken from a register and asks for two free entries in every queue, because one more request can arrive in the cycle after the one that it counted.
+
+Age stamp
+~~~~~~~~~
+
+The pick must find the oldest head among 2 x ``WAYS`` heads. A request is stamped with its acceptance cycle modulo 8,192 and its lane, which makes 14 bits, and each head's age is taken as the latest enqueued stamp minus its own, modulo 2 to the power 14. This difference is correct for every entry younger than 8,192 cycles. The home agent's response timer of 8 us is 6,800 cycles at 850 MHz, and no request can wait in a queue longer than the timer allows, so every queued entry is inside the window. A stamp of 12 bits for the cycle would cover only 4,096 cycles. An entry queued for longer, which the timer still allows, would then wrap and look younger than a new entry, and the pick would break the oldest-first rule.
+
+With the stamp in the row, the line address keeps 40 bits (host physical address bits 45 to 6), which covers a 46-bit physical address space. A request with a higher address bit set fails the range match and gets a decode error.
+
+Counting filter
+~~~~~~~~~~~~~~~
+
+The filter of a way has 8 buckets, one for each value of the 3-bit line hash. Each bucket holds two counts modulo 128, WE for writes enqueued and WI for writes issued, an outstanding bit and the stamp of its outstanding write. Only one write per way and bucket can be outstanding, so the write that a read may wait for after issue is always the one in the bucket.
+
+At enqueue a read notes WE of its bucket. The read is cleared of queued writes when WI equals its note or when the head of the write queue is younger than the read. It is then held only by an outstanding write of its bucket that is older than itself, and it issues at the earliest in the cycle after that write's completion is taken. The outstanding bit is cleared when the write's completion is taken, and the response path finds the bucket from the way and hash bits of the returned tag.
+
+The rule is exact for the following reasons:
+
+- Writes of one way leave the write queue in age order. While the head of the write queue is older than the read, WI has counted only writes that are older than the read, so WI equals the note exactly when every older write of the bucket has issued.
+- Once the head is younger than the read, every older write has issued, whatever the counts show. A read is therefore never held by a younger write, even when younger writes of its bucket issue while it waits for a credit.
+- At most 64 writes are queued and one is outstanding, so the difference between the note and WI never exceeds 65 and counts modulo 128 cannot alias. Counts modulo 64 would.
+
+Staging FIFO
+~~~~~~~~~~~~
+
+Each port has a staging FIFO of four beats in front of the banks. Its size rests on three rules:
+
+- A port gives at most one response every two cycles, and the two beats of a read follow each other on the port. Beats of one port therefore alternate between an even and an odd bank, and one port reaches a given bank at most once in four cycles.
+- Write completions go straight to the tag state and never enter the FIFO.
+- At a bank, a beat that has already waited a cycle wins over a line read, and otherwise the read wins. Beats that have waited are served in round robin over the ports.
+
+Four ports can thus bring at most one beat per cycle to a bank, which the bank can always write. In the worst case all four ports send lines of one tag group in step. A head beat then waits at most one cycle for a line read and three cycles for the other ports, and two more beats of its port arrive meanwhile, so a FIFO holds at most three beats. Four places cover that with one to spare. In this pattern the line reads wait, but no beat is lost, and the lines stay in the banks until reads resume. The STATUS bit for staging overflow records a violation of these rules.
+
+Output stage
+~~~~~~~~~~~~
+
+``ha_cpl_ready`` goes to a register at the boundary, so the line selector sees a stall one cycle late. When ready falls in cycle n, the line in the output register cannot leave in cycle n + 1, and the reads launched at edges n and n + 1 are already on their way out of the banks. The output stage therefore has three places from the bank output (the output register and two more), and the selector launches a read only while it counts a free place for it. A stall then neither loses nor repeats a line.
+
+Steering FIFO
+~~~~~~~~~~~~~
+
+Each steering FIFO has 8 places behind its output register. Because ``ha_reqN_ready`` comes from a register and the valid inputs meet their input registers with no logic between, up to six requests (two lanes in each of the ready register's cycle, the input register and the decode stage) can still arrive after the room check. Ready is given only while those six fit, and the remaining places let a FIFO absorb a short burst of both lanes to one port without stalling the lanes.
+
+Pin counts
+~~~~~~~~~~
+
+Pins on the north and south edges use the vertical layers (M5 at a pitch of 0.048 um, M7 at 0.064 um), and pins on the west and east edges the horizontal ones (M4 at 0.048 um, M6 at 0.064 um). A beat bus to the completion buffer carries 270 wires: 256 data, 10 tag, beat, kind, poison and valid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 42 10 20
+
+   * - Level and edge
+     - Length (um)
+     - Pins
+     - Count
+     - Density
+   * - Top, north
+     - 390
+     - ``ha_req0_*`` and ``ha_req1_*`` (98 each), ``ha_cpl_*`` (532), ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 752
+     - one pin per 0.52 um
+   * - Top, south
+     - 4 x 72 under the partitions
+     - ``llP_*`` for P = 0 to 3, 338 per port
+     - 1,352
+     - one pin per 0.21 um under each partition
+   * - Top, west
+     - 260
+     - ``ring_in_*``, ``ring_clk``, ``ring_rst_n``
+     - 49
+     - sparse
+   * - Top, east
+     - 260
+     - ``ring_out_*``
+     - 47
+     - sparse
+   * - Partition, north
+     - 72
+     - request (70), status (2), beat bus (270), ``port_id``, clocks, resets, test controls, two scan chains
+     - 354
+     - one pin per 0.20 um
+   * - Partition, south
+     - 72
+     - ``ll_req_*``, ``ll_crd_*``, ``ll_rsp_*``
+     - 338
+     - one pin per 0.21 um
+   * - Partition, west and east
+     - 122
+     - ``ring_in_*`` and ``ring_out_*``
+     - 47 each
+     - sparse
+
+The partition's north and south edges are the tightest, at about one pin in four M5 tracks. The south pins of the top stay under their own partitions, so the 40 um of the keep-out carries none.
+
+Floorplan
+---------
+
+The outline is about 3:2 wide. It is fixed at RTL freeze from the synthesized area of the partition at 54% utilization, and the figures below are the first estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Item
+     - Value
+     - Basis
+   * - Partition
+     - about 72 x 122 um
+     - 24,000 cells at an assumed 0.17 um\ :sup:`2` each, at 54% of the area left by four queue SRAMs
+   * - Die
+     - about 390 x 260 um
+     - partition row, routing band, bank row and the north logic
+   * - Channel between partitions 0 and 1, and 2 and 3
+     - at most 12 um
+     - plain channel limit
+   * - Keep-out on the south edge, between partitions 1 and 2
+     - 40 x 40 um
+     - thermal sensor and process monitor of the quadrant, blocked on M1 to M9
+   * - Routing band between partitions and banks
+     - about 20 um high
+     - the four beat buses, derived below
+
+The partition's 8,784 um\ :sup:`2` less four queue SRAMs (1,124 um\ :sup:`2`) leaves 7,660 um\ :sup:`2`, and 54% of that holds 24,000 cells at about 0.17 um\ :sup:`2` each. Across the die, four partitions, two 12 um channels and the 40 um keep-out take 352 um of the 390 um. Upward, a margin of about 4 um, the partition (122 um), the band (20 um), the bank row (84 um) and about 30 um of north logic make up the 260 um.
+
+From south to north:
+
+- The four partitions stand in a row, ports 0 to 3 from west to east, all in R0 and a few microns above the south edge to leave room for the top's port buffers. Partitions 1 and 2 stand 40 um apart around the keep-out.
+- Above the keep-out, between partitions 1 and 2, a placement region holds the tag state, so that the gap is not a plain channel. Each port's staging FIFO is placed directly above its own partition.
+- The routing band runs across the die on M2, M4 and M6.
+- The eight banks stand in one row in facing pairs (MY, channel, R0), so that each channel takes the pins of two banks and holds their write muxes and read path. The banks block M1 to M4, and the buses reach the channels on M5 and M7. The channel width is set at RTL freeze from the synthesized muxes.
+- Along the north edge sit the home-agent interface, the decoders, the steering FIFOs, ring node 0 and the completion output register, under the ``ha_`` pins.
+
+Inside a partition, the ``WAYS`` queue SRAMs stand on the west and east edges with their pins facing inward. Enqueue sits at the north, the pick and the ``ll_req`` register at the south, and the response pass-through runs through the middle on M5.
+
+Routing band
+~~~~~~~~~~~~
+
+Each staging FIFO must reach every bank, so four buses of 270 wires (1,080 in all) cross every vertical cut of the band and the bank row. The M6 tracks over the banks are not enough on their own, and the band supplies the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Layer and place
+     - Pitch (um)
+     - Tracks
+     - Usable
+   * - M6 over the bank row (84 um)
+     - 0.064
+     - 1,312
+     - 984 after power stripes, kept near half full (about 490)
+   * - M2 in the band (20 um)
+     - 0.036
+     - 555
+     - about 480 after a follow-pin rail every 0.27 um
+   * - M4 in the band
+     - 0.048
+     - 416
+     - 416
+   * - M6 in the band
+     - 0.064
+     - 312
+     - about 234 after power stripes
+
+The band and the half-full M6 over the banks give about 1,620 tracks for 1,080 wires, or about two thirds of what is there. If the staging FIFOs stood in the central gap, the four port buses and the staged buses would both run beside it, six buses in all, which is why each FIFO is placed above its own partition. The top's global route has not been run yet.
+
+Clocking
+--------
+
+``clk`` enters at the middle of the north edge. Its tree is balanced to the partitions' clock pins, the banks and the top's registers, and the partitions' insertion delay, read from their views, is allowed for in the top's tree. ``ring_clk`` enters on the west edge and drives a small tree. The two clocks are asynchronous, and every crossing passes a two-flop synchronizer.
+
+============  ===========  =============  =====================================
+Mode          ``scan_en``  ``test_mode``  Clocks
+============  ===========  =============  =====================================
+``func``      0            0              ``clk`` 1.176 ns, ``ring_clk`` 5.0 ns
+``shift``     1            1              both 10 ns (100 MHz scan shift)
+``capture``   0            1              both 10 ns
+============  ===========  =============  =====================================
+
+Clock gates are ICG cells behind a wrapper, with their test enable on ``scan_en``, so every gate is open during shift. In test mode the reset synchronizers are bypassed, so scan controls the resets directly.
+
+Every flop except those of the reset synchronizers is a scan flop, and no chain mixes clock domains. Each partition has its own chains, which reach the top's scan ports directly.
+
+=============  ==========================================
+Chain          Flops
+=============  ==========================================
+0              top level, ``clk``
+1              top level, ``ring_clk``
+2 + 2P         partition P, ``clk``
+3 + 2P         partition P, ``ring_clk``
+=============  ==========================================
+
+The scan flop ``SDFHx1`` has only an inverted output, so a chain can invert the data that it shifts.
+
+Power
+-----
+
+M8 and M9 carry the top's mesh, with supply points at the bump pitch, taken as 50 um per rail. M7 straps reach the partitions' M6 supply pins. The M7 strap pitch must divide the offsets between the partition origins (84, 196 and 280 um), so it is 28 um or a divisor of it, and all four placements see the straps at the same place. The partition's own IR run is fed at those strap crossings rather than at its whole M6 pins, so that the drop along M6 to the nearest strap is counted.
+
+The static IR drop limit of 3% per rail is shared out because the drops of the two levels add. A partition is allowed 0.8% and the top 2.2%. The macros are taken at 6 mW per completion bank and 2 mW per queue SRAM, which is 48 mW and 32 mW in all. The logic's power will come from the activity of the workload run. None of the IR figures has been run yet.
+
+Resets
+------
+
+Each level and domain has its own reset synchronizer, which asserts and releases on its clock. Every other flop is reset synchronously, because the ASAP7 scan flops have no asynchronous reset.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+``rst_n`` clears the queues, head buffers, filters, credit pools, outstanding counts, the tag state, the core copies of the configuration and the sticky error bits. The ring registers keep their values. A core reset must be asserted together with the reset of the four link layers and of the home agent's request state, because credits and responses that arrive during it are dropped.
+
+The minimum length of 16 ``clk`` cycles covers two edges for the synchronizer to assert, one edge at which every flop clears, and three ``ring_clk`` cycles (12.75 ``clk`` cycles) in which the ring side's synchronizers see the core's acknowledge and loaded flags fall. The sum of 15.75 cycles is rounded up to 16. The ring side then finds the handshake at rest before the core can answer a new request.
+
+After the reset, each node whose committed flag is set starts the handshake again by itself, and the first copy loads the credit pools. A node whose flag is clear waits for a commit from software. ``ha_req0_ready`` and ``ha_req1_ready`` stay low until node 0's map is loaded and every partition reports ``credits_loaded``.
+
+Ring reset alone
+~~~~~~~~~~~~~~~~
+
+``ring_rst_n`` clears the ring messages in flight, the committed flags and the ring side of any commit. The core keeps running on its last committed values.
+
+The minimum length of 8 ``ring_clk`` cycles covers two edges for the synchronizer to assert and one edge at which the request falls. The core then sees the request low and drops its acknowledge in less than one ``ring_clk`` cycle, and the ring side's synchronizer needs up to three more cycles to see it fall. That makes seven cycles, and the eighth is margin. A handshake cut short is then over before the ring side leaves reset.
+
+Both resets together
+~~~~~~~~~~~~~~~~~~~~
+
+With both resets, the core copies are cleared and so are the committed flags, so no node reloads by itself. The lanes stay closed until software has written and committed every node, because the working registers are not defined after power-up.
+
+Commit handshake
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Step
+     - What happens
+   * - 1
+     - The node serves a commit message while not busy. The ring side raises ``request`` and busy goes high, so later writes and commits pass unserved and the working registers stay fixed.
+   * - 2
+     - After two ``clk`` edges the core sees the request and asks for a drain. A port node is given permit at once. Node 0 first drains the request path (see below).
+   * - 3
+     - The core copies every working register at one edge (the ``copy`` pulse) and raises ``ack`` and ``loaded``.
+   * - 4
+     - After two ``ring_clk`` edges the ring side sees ``ack`` and drops ``request``.
+   * - 5
+     - After two ``clk`` edges the core sees the request low and drops ``ack``.
+   * - 6
+     - After two ``ring_clk`` edges the ring side sees ``ack`` low, sets the committed flag and drops busy.
+
+A commit takes about 6 ring cycles. The working registers have no reset and are never written while busy, so at every step they hold the complete new values. A ring reset in step 1 or 2 drops the request before the core has copied, or so late that the copy of the new values still happens, and the core holds the whole old or the whole new configuration. A ring reset after step 3 leaves the new configuration in place. In every case busy stays high after the reset until ``ack`` has fallen, and the committed flag is clear, so a later core reset does not reload values whose commit was not seen to complete.
+
+The committed flag is set only by a completed commit and cleared by a write to the node or by a ring reset. The automatic reload after a core reset runs only while it is set, which keeps the core from loading a configuration that was never committed, or the reset values of the credits.
+
+Map commit
+~~~~~~~~~~
+
+When node 0 asks for a drain, the lanes close (``ha_req0_ready`` and ``ha_req1_ready`` low). Node 0 then waits until its decoders and steering FIFOs are empty and every partition's ``queues_empty`` has been high for two consecutive cycles, and only then gives permit. ``queues_empty`` describes the state after an edge, including a request taken at that edge and any write still outstanding. Two cycles are required so that the flag that node 0 samples and its own view of the steering FIFOs refer to a common edge, with nothing in transit between the steering register and a queue. No request is decoded with two maps, and no read reaches a new way ahead of an older write to its line queued or outstanding at the old one.
+
+Way limits and the throttle enable take effect at the core edge of any commit, with no drain.
+
+Verification
+------------
+
+The ordering and credit rules are checked in Murphi models, and the block is checked against a reference model. The top-level testbench is written from Interface by someone other than the RTL's author.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Model
+     - Use
+   * - Reference model (Python)
+     - A transaction model of the decode, the ring registers, the issue rules, the credits and the resets. It writes the decode vectors that the ``decode`` run reads, and its self-test must fail when one of its rules is broken on purpose.
+   * - Murphi model of the messages
+     - Planned. Checks order per line, exactly-once issue, credit use and freedom from deadlock at message level, where an unexpected message is an error.
+   * - Murphi model of the pick
+     - The pick pipeline cycle by cycle, with its queues, head buffers, filter, limits and credits, and only the stalls and bypasses stated here. It is sized at two ways, two buckets, two lines, three tags and queues of three entries.
+
+``make model`` runs the Murphi models outside CI. What they find, and what their writer had to decide, will be recorded here, and each counterexample becomes a testbench case. No model result is recorded yet.
+
+The testbench checks every request issued exactly once, read-after-write order per line, credit and limit use, line data by tag, and the 7-cycle bounds. It has twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - Run
+     - Traffic and checks
+     - Figure
+   * - ``basic``
+     - Single requests through every port and way on an idle block.
+     - ``req_latency_cycles``, ``line_latency_cycles``
+   * - ``decode``
+     - Every ways code and granularity, and requests that hit no range or a missing way.
+     -
+   * - ``issue_one_way``
+     - One port's queues preloaded in one way.
+     - ``issue_per_kcycle``
+   * - ``issue_all_ways``
+     - One port's queues preloaded in every way, with oldest-first checked.
+     - ``issue_per_kcycle``
+   * - ``workload``
+     - All four response inputs at full rate with tags spread across banks and beats of one parity together, then all ports on one tag group. The staging overflow bit is read at the end.
+     - ``lines_per_kcycle``, power activity
+   * - ``ordering``
+     - A read before a write stream to its hash and to its line, and a read behind an outstanding write to its line.
+     -
+   * - ``credits_limits``
+     - Credit and limit use, a credit over-return that must set its error bit, DevLoad throttling, and a throttle stall kept below the response timer.
+     -
+   * - ``cpl_stall``
+     - ``ha_cpl_ready`` stalled in each cycle after a selection.
+     -
+   * - ``core_reset``
+     - Power-up, a core reset in mid-traffic with the link-layer and home-agent models reset with it, an access in the first ready cycle, a commit with credits in use, and reloads with and without a committed configuration.
+     -
+   * - ``ring_reset``
+     - A ring reset in mid-traffic, one in each ring cycle of a map commit, and the first message after the reset.
+     -
+   * - ``map_commit``
+     - A map commit during a write stream, with order checked.
+     -
+   * - ``both_resets``
+     - Both resets together at their minimum lengths from a random state, then a full configuration.
+     -
+
+Every run that measures an uncontended request or line prints its figure, and signoff takes the worst over the runs. The workload's line rate is measured over a steady window in which all four response inputs run at full rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 40 25
+
+   * - Printed figure
+     - Goal
+     - Bound
+   * - ``req_latency_cycles``
+     - ``bench_max_req_latency_cycles``
+     - at most 7
+   * - ``line_latency_cycles``
+     - ``bench_max_line_latency_cycles``
+     - at most 7
+   * - ``issue_per_kcycle``
+     - ``bench_min_issue_per_kcycle``
+     - at least 990
+   * - ``lines_per_kcycle``
+     - ``bench_lines_per_kcycle``
+     - at least 990
+
+No figure has been recorded yet. Each reset is tested alone, in mid-traffic, at its minimum length, together with the other, from a random start and in each cycle of a commit.
