@@ -1,0 +1,255 @@
+// Completion buffer
+
+module kamenz_cpl_buffer (
+    input  wire          clk,
+    input  wire          rst,
+    input  wire          scan_en,
+    input  wire [3:0]    cpl_valid,
+    input  wire [1023:0] cpl_data,
+    input  wire [39:0]   cpl_tag,
+    input  wire [3:0]    cpl_beat,
+    input  wire [3:0]    cpl_kind,
+    input  wire [3:0]    cpl_poison,
+    input  wire [1:0]    error_valid,
+    input  wire [19:0]   error_tag,
+    output wire          ha_cpl_valid,
+    input  wire          ha_cpl_ready,
+    output wire [529:0]  ha_cpl_data,
+    output wire          staging_overflow
+);
+
+    // Staging FIFOs, one per port
+    wire [3:0]    head_valid;
+    wire [11:0]   head_bank;
+    wire [31:0]   head_row;
+    wire [1023:0] head_data;
+    wire [3:0]    head_poison;
+    wire [3:0]    head_waited;
+    wire [3:0]    pop;
+    wire [3:0]    write_done_valid;
+    wire [39:0]   write_done_tag;
+    wire [3:0]    overflow;
+
+    genvar p;
+    generate
+        for (p = 0; p < 4; p = p + 1) begin : g_port
+            kamenz_stage_fifo u_stage (
+                .clk              (clk),
+                .rst              (rst),
+                .scan_en          (scan_en),
+                .cpl_valid        (cpl_valid[p]),
+                .cpl_data         (cpl_data[256*p +: 256]),
+                .cpl_tag          (cpl_tag[10*p +: 10]),
+                .cpl_beat         (cpl_beat[p]),
+                .cpl_kind         (cpl_kind[p]),
+                .cpl_poison       (cpl_poison[p]),
+                .head_valid       (head_valid[p]),
+                .head_bank        (head_bank[3*p +: 3]),
+                .head_row         (head_row[8*p +: 8]),
+                .head_data        (head_data[256*p +: 256]),
+                .head_poison      (head_poison[p]),
+                .head_waited      (head_waited[p]),
+                .pop              (pop[p]),
+                .write_done_valid (write_done_valid[p]),
+                .write_done_tag   (write_done_tag[10*p +: 10]),
+                .overflow         (overflow[p])
+            );
+        end
+    endgenerate
+
+    assign staging_overflow = |overflow;
+
+    // Line selector
+    wire [1023:0] line_ready;
+    wire [1023:0] no_data;
+    wire [1023:0] detail;
+    wire [7:0]    bank_waited;
+    wire [3:0]    banks_free;
+    wire          place_free;
+    wire          launch;
+    wire [1:0]    launch_group;
+    wire [7:0]    launch_row;
+    wire          launch_line;
+    wire          launch_detail;
+    wire [3:0]    read_group;
+
+    // A group's line may be read only while neither of its banks holds a waited beat
+    assign banks_free[0] = !(bank_waited[0] || bank_waited[1]);
+    assign banks_free[1] = !(bank_waited[2] || bank_waited[3]);
+    assign banks_free[2] = !(bank_waited[4] || bank_waited[5]);
+    assign banks_free[3] = !(bank_waited[6] || bank_waited[7]);
+
+    kamenz_line_select u_select (
+        .clk           (clk),
+        .rst           (rst),
+        .line_ready    (line_ready),
+        .no_data       (no_data),
+        .detail        (detail),
+        .banks_free    (banks_free),
+        .place_free    (place_free),
+        .launch        (launch),
+        .launch_group  (launch_group),
+        .launch_row    (launch_row),
+        .launch_line   (launch_line),
+        .launch_detail (launch_detail),
+        .read_group    (read_group)
+    );
+
+    // Banks and write arbiters. Beat b of group g lives in bank 2g + b.
+    wire [31:0]   grants;
+    wire [2047:0] bank_data;
+    wire [3:0]    line_valid;
+    wire [31:0]   line_row;
+    wire [3:0]    line_poison;
+
+    genvar b;
+    generate
+        for (b = 0; b < 8; b = b + 1) begin : g_bank
+            wire [3:0]   request;
+            wire [3:0]   grant;
+            wire         read_grant;
+            reg  [7:0]   write_row;
+            reg  [255:0] write_data;
+            reg          write_poison;
+            integer      q;
+
+            for (p = 0; p < 4; p = p + 1) begin : g_request
+                assign request[p] = head_valid[p] && (head_bank[3*p +: 3] == b);
+            end
+
+            kamenz_bank_arbiter u_arbiter (
+                .clk          (clk),
+                .rst          (rst),
+                .request      (request),
+                .waited       (head_waited),
+                .read_request (read_group[b/2]),
+                .grant        (grant),
+                .read_grant   (read_grant),
+                .any_waited   (bank_waited[b])
+            );
+
+            // Select the granted port's beat
+            always @(*) begin
+                write_row = 8'd0;
+                write_data = 256'd0;
+                write_poison = 1'b0;
+                for (q = 0; q < 4; q = q + 1) begin
+                    write_row = write_row | ({8{grant[q]}} & head_row[8*q +: 8]);
+                    write_data = write_data | ({256{grant[q]}} & head_data[256*q +: 256]);
+                    write_poison = write_poison | (grant[q] & head_poison[q]);
+                end
+            end
+
+            kamenz_bank_sram u_bank (
+                .clk          (clk),
+                .enable       ((|grant) || read_grant),
+                .write_enable (|grant),
+                .address      ((|grant) ? write_row : launch_row),
+                .write_data   (write_data),
+                .read_data    (bank_data[256*b +: 256])
+            );
+
+            assign grants[4*b +: 4] = grant;
+
+            // Beat 1 written makes the line ready
+            if (b % 2 == 1) begin : g_line
+                assign line_valid[b/2] = |grant;
+                assign line_row[8*(b/2) +: 8] = write_row;
+                assign line_poison[b/2] = write_poison;
+            end
+        end
+    endgenerate
+
+    // Pop every port whose head was written
+    generate
+        for (p = 0; p < 4; p = p + 1) begin : g_pop
+            assign pop[p] = grants[p] || grants[4+p] || grants[8+p] || grants[12+p]
+                         || grants[16+p] || grants[20+p] || grants[24+p] || grants[28+p];
+        end
+    endgenerate
+
+    // Merge the write completions of ports 0 and 1, and of ports 2 and 3. A port sends
+    // at most one response every two cycles, so a completion held back by a collision
+    // always finds the next cycle free.
+    wire [1:0]  merged_valid;
+    wire [19:0] merged_tag;
+
+    genvar m;
+    generate
+        for (m = 0; m < 2; m = m + 1) begin : g_merge
+            wire       first = write_done_valid[2*m];
+            wire       second = write_done_valid[2*m+1];
+            reg        held_valid;
+            reg  [9:0] held_tag;
+
+            assign merged_valid[m] = held_valid || first || second;
+            assign merged_tag[10*m +: 10] = held_valid ? held_tag :
+                                            first ? write_done_tag[20*m +: 10] : write_done_tag[20*m+10 +: 10];
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    held_valid <= 1'b0;
+                end else begin
+                    held_valid <= !held_valid && first && second;
+                end
+            end
+
+            always @(posedge clk) begin
+                held_tag <= write_done_tag[20*m+10 +: 10];
+            end
+        end
+    endgenerate
+
+    // Tag state by group
+    genvar g;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : g_group
+            wire [1:0]  done_here;
+            wire [15:0] done_row;
+            wire [1:0]  error_here;
+            wire [15:0] error_row;
+
+            assign done_here[0] = merged_valid[0] && (merged_tag[1:0] == g);
+            assign done_here[1] = merged_valid[1] && (merged_tag[11:10] == g);
+            assign done_row = {merged_tag[19:12], merged_tag[9:2]};
+            assign error_here[0] = error_valid[0] && (error_tag[1:0] == g);
+            assign error_here[1] = error_valid[1] && (error_tag[11:10] == g);
+            assign error_row = {error_tag[19:12], error_tag[9:2]};
+
+            kamenz_tag_state u_state (
+                .clk              (clk),
+                .rst              (rst),
+                .line_valid       (line_valid[g]),
+                .line_row         (line_row[8*g +: 8]),
+                .line_poison      (line_poison[g]),
+                .write_done_valid (done_here),
+                .write_done_row   (done_row),
+                .error_valid      (error_here),
+                .error_row        (error_row),
+                .clear_valid      (launch && (launch_group == g)),
+                .clear_row        (launch_row),
+                .line_ready       (line_ready[256*g +: 256]),
+                .no_data          (no_data[256*g +: 256]),
+                .detail           (detail[256*g +: 256])
+            );
+        end
+    endgenerate
+
+    // Output stage
+    kamenz_cpl_output u_output (
+        .clk           (clk),
+        .rst           (rst),
+        .scan_en       (scan_en),
+        .launch        (launch),
+        .launch_group  (launch_group),
+        .launch_row    (launch_row),
+        .launch_line   (launch_line),
+        .launch_detail (launch_detail),
+        .bank_data     (bank_data),
+        .place_free    (place_free),
+        .ha_cpl_valid  (ha_cpl_valid),
+        .ha_cpl_ready  (ha_cpl_ready),
+        .ha_cpl_data   (ha_cpl_data)
+    );
+
+endmodule

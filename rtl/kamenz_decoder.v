@@ -1,0 +1,172 @@
+// Interleave decoder
+
+module kamenz_decoder #(
+    parameter WAYS = 4
+) (
+    input  wire         clk,
+    input  wire         rst,
+    input  wire [983:0] map,
+    input  wire         in_valid,
+    input  wire [45:0]  in_address,
+    input  wire [9:0]   in_tag,
+    input  wire         in_write,
+    input  wire [13:0]  in_stamp,
+    output wire         busy,
+    output wire         out_valid,
+    output wire         out_error,
+    output wire [1:0]   out_port,
+    output wire [67:0]  out_request,
+    output wire [9:0]   out_tag
+);
+
+    function [1:0] mod3_add;
+        input [1:0] a;
+        input [1:0] b;
+        reg   [2:0] sum;
+        begin
+            sum = a + b;
+            if (sum >= 3'd3) begin
+                sum = sum - 3'd3;
+            end
+            mod3_add = sum[1:0];
+        end
+    endfunction
+
+    function [1:0] mod3_digit;
+        input [1:0] digit;
+        begin
+            if (digit == 2'd3) begin
+                mod3_digit = 2'd0;
+            end else begin
+                mod3_digit = digit;
+            end
+        end
+    endfunction
+
+    // Match the eight ranges
+    wire [17:0] region = in_address[39:22];
+    wire        region_legal = (in_address[45:40] == 6'd0);
+    wire [7:0]  range_hit;
+    wire [6:0]  range_ctrl [0:7];
+    wire [79:0] range_targets [0:7];
+
+    genvar r;
+    generate
+        for (r = 0; r < 8; r = r + 1) begin : g_range
+            wire [17:0] base = map[123*r+7 +: 18];
+            wire [17:0] limit = map[123*r+25 +: 18];
+            assign range_ctrl[r] = map[123*r +: 7];
+            assign range_targets[r] = map[123*r+43 +: 80];
+            assign range_hit[r] = map[123*r] && region_legal && (region >= base) && (region <= limit);
+        end
+    endgenerate
+
+    // Pick the lowest range that hits
+    reg [2:0] hit_index;
+    integer i;
+    always @(*) begin
+        hit_index = 3'd0;
+        for (i = 7; i >= 0; i = i - 1) begin
+            if (range_hit[i]) begin
+                hit_index = i[2:0];
+            end
+        end
+    end
+
+    wire [6:0] hit_ctrl = range_ctrl[hit_index];
+
+    // Reduce A[39:8] modulo 3 as a tree of two-bit digits
+    reg [61:0] residue_tree;
+    integer node;
+    always @(*) begin
+        residue_tree = 62'd0;
+        for (node = 0; node < 16; node = node + 1) begin
+            residue_tree[2*(node+15) +: 2] = mod3_digit(in_address[8+2*node +: 2]);
+        end
+        for (node = 14; node >= 0; node = node - 1) begin
+            residue_tree[2*node +: 2] = mod3_add(residue_tree[2*(2*node+1) +: 2], residue_tree[2*(2*node+2) +: 2]);
+        end
+    end
+
+    // Stage 1 registers
+    reg        s1_valid;
+    reg        s1_hit;
+    reg [2:0]  s1_range;
+    reg [2:0]  s1_ways;
+    reg [2:0]  s1_granularity;
+    reg [1:0]  s1_residue_high;
+    reg [39:0] s1_address;
+    reg [9:0]  s1_tag;
+    reg        s1_write;
+    reg [13:0] s1_stamp;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            s1_valid <= 1'b0;
+        end else begin
+            s1_valid <= in_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        s1_hit <= |range_hit;
+        s1_range <= hit_index;
+        s1_ways <= hit_ctrl[3:1];
+        if (hit_ctrl[6:4] > 3'd6) begin
+            s1_granularity <= 3'd6;
+        end else begin
+            s1_granularity <= hit_ctrl[6:4];
+        end
+        s1_residue_high <= residue_tree[1:0];
+        s1_address <= in_address[39:0];
+        s1_tag <= in_tag;
+        s1_write <= in_write;
+        s1_stamp <= in_stamp;
+    end
+
+    // Granule index bits above the granularity
+    wire [9:0] granule_shifted = s1_address[11:2] >> s1_granularity;
+    wire [3:0] granule = granule_shifted[3:0];
+
+    // Residue of the granule index, from the high part weighted by 2^(6-g) and the bits below A[8]
+    wire [5:0] below = s1_address[7:2] >> s1_granularity;
+    wire [1:0] below_residue = mod3_add(mod3_add(mod3_digit(below[1:0]), mod3_digit(below[3:2])), mod3_digit(below[5:4]));
+    wire [1:0] high_weighted = s1_granularity[0] ? {s1_residue_high[0], s1_residue_high[1]} : s1_residue_high;
+    wire [1:0] residue = mod3_add(high_weighted, below_residue);
+
+    // Target index from the ways code
+    reg [3:0] target_index;
+    always @(*) begin
+        case (s1_ways)
+            3'd0: target_index = 4'd0;
+            3'd1: target_index = {3'd0, granule[0]};
+            3'd2: target_index = {2'd0, granule[1:0]};
+            3'd3: target_index = {1'b0, granule[2:0]};
+            3'd4: target_index = granule;
+            3'd5: target_index = {2'd0, residue};
+            3'd6: target_index = {2'd0, granule[0], granule[0]} + {2'd0, residue};
+            default: target_index = {1'b0, granule[1:0], 1'b0} + {2'd0, granule[1:0]} + {2'd0, residue};
+        endcase
+    end
+
+    // Look up the target
+    wire [79:0] targets = range_targets[s1_range];
+    wire [4:0]  target_list [0:15];
+
+    genvar t;
+    generate
+        for (t = 0; t < 16; t = t + 1) begin : g_target
+            assign target_list[t] = targets[5*t +: 5];
+        end
+    endgenerate
+
+    wire [4:0] target = target_list[target_index];
+
+    assign busy = s1_valid;
+    assign out_valid = s1_valid;
+    assign out_error = !s1_hit || (target[2:0] >= WAYS);
+    assign out_port = target[4:3];
+    assign out_tag = s1_tag;
+    assign out_request = {s1_write, target[2:0], s1_stamp, s1_tag, s1_address};
+
+endmodule

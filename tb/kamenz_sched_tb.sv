@@ -1,0 +1,2181 @@
+// kamenz_sched testbench
+`timescale 1ns/1ps
+
+module kamenz_sched_tb;
+
+  localparam int WAYS = 4;
+  localparam int TAGS = 1024;
+  localparam int MAX_ERRORS = 8;
+  localparam int LATENCY_BOUND = 7;
+
+  // Clocks and resets
+  real period_ns;
+  real ring_phase_ns;
+  bit  clk;
+  bit  ring_clk;
+  bit  rst_n;
+  bit  ring_rst_n;
+
+  // Home-agent lanes and completion channel
+  bit  [1:0]   lane_valid;
+  wire [1:0]   lane_ready;
+  bit  [95:0]  lane_data [2];
+  wire         cpl_valid;
+  bit          cpl_ready;
+  wire [529:0] cpl_data;
+
+  // Link layers
+  wire [3:0]   ll_req_valid;
+  wire [56:0]  ll_req_data [4];
+  bit  [3:0]   ll_crd_req;
+  bit  [3:0]   ll_crd_rwd;
+  bit  [3:0]   ll_rsp_valid;
+  bit  [276:0] ll_rsp_data [4];
+
+  // Ring
+  bit          ring_in_valid;
+  bit  [45:0]  ring_in_data;
+  wire         ring_out_valid;
+  wire [45:0]  ring_out_data;
+  wire [9:0]   scan_out;
+
+  // Inputs as the block sees them
+  // Copy every input 100 ps after its clock edge, because a flop behind a clock gate in the block would
+  // otherwise sample a value that the bench drives at that same edge.
+  bit  [1:0]   pin_lane_valid;
+  bit  [95:0]  pin_lane_data [2];
+  bit          pin_cpl_ready;
+  bit  [3:0]   pin_crd_req;
+  bit  [3:0]   pin_crd_rwd;
+  bit  [3:0]   pin_rsp_valid;
+  bit  [276:0] pin_rsp_data [4];
+  bit          pin_ring_valid;
+  bit  [45:0]  pin_ring_data;
+
+  always @(posedge clk) begin
+    #0.1;
+    pin_lane_valid = lane_valid;
+    pin_lane_data = lane_data;
+    pin_cpl_ready = cpl_ready;
+    pin_crd_req = ll_crd_req;
+    pin_crd_rwd = ll_crd_rwd;
+    pin_rsp_valid = ll_rsp_valid;
+    pin_rsp_data = ll_rsp_data;
+  end
+
+  always @(posedge ring_clk) begin
+    #0.1;
+    pin_ring_valid = ring_in_valid;
+    pin_ring_data = ring_in_data;
+  end
+
+  kamenz_sched dut (
+    .clk            (clk),
+    .ring_clk       (ring_clk),
+    .rst_n          (rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (10'd0),
+    .scan_out       (scan_out),
+    .ha_req0_valid  (pin_lane_valid[0]),
+    .ha_req0_ready  (lane_ready[0]),
+    .ha_req0_data   (pin_lane_data[0]),
+    .ha_req1_valid  (pin_lane_valid[1]),
+    .ha_req1_ready  (lane_ready[1]),
+    .ha_req1_data   (pin_lane_data[1]),
+    .ha_cpl_valid   (cpl_valid),
+    .ha_cpl_ready   (pin_cpl_ready),
+    .ha_cpl_data    (cpl_data),
+    .ll0_req_valid  (ll_req_valid[0]),
+    .ll0_req_data   (ll_req_data[0]),
+    .ll0_crd_req    (pin_crd_req[0]),
+    .ll0_crd_rwd    (pin_crd_rwd[0]),
+    .ll0_rsp_valid  (pin_rsp_valid[0]),
+    .ll0_rsp_data   (pin_rsp_data[0]),
+    .ll1_req_valid  (ll_req_valid[1]),
+    .ll1_req_data   (ll_req_data[1]),
+    .ll1_crd_req    (pin_crd_req[1]),
+    .ll1_crd_rwd    (pin_crd_rwd[1]),
+    .ll1_rsp_valid  (pin_rsp_valid[1]),
+    .ll1_rsp_data   (pin_rsp_data[1]),
+    .ll2_req_valid  (ll_req_valid[2]),
+    .ll2_req_data   (ll_req_data[2]),
+    .ll2_crd_req    (pin_crd_req[2]),
+    .ll2_crd_rwd    (pin_crd_rwd[2]),
+    .ll2_rsp_valid  (pin_rsp_valid[2]),
+    .ll2_rsp_data   (pin_rsp_data[2]),
+    .ll3_req_valid  (ll_req_valid[3]),
+    .ll3_req_data   (ll_req_data[3]),
+    .ll3_crd_req    (pin_crd_req[3]),
+    .ll3_crd_rwd    (pin_crd_rwd[3]),
+    .ll3_rsp_valid  (pin_rsp_valid[3]),
+    .ll3_rsp_data   (pin_rsp_data[3]),
+    .ring_in_valid  (pin_ring_valid),
+    .ring_in_data   (pin_ring_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // Run control
+  string test_name;
+  string cases_dir;
+  int    seed;
+  int    cycle;
+  int    errors;
+  int    cycle_limit;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL: cycle %0d: %s", cycle, message);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL: %0d errors, stopping", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'($urandom % (high - low + 1));
+  endfunction
+
+  // Request records, indexed by host tag
+  typedef struct {
+    bit        active;
+    bit        taken;
+    bit [45:0] addr;
+    bit        write;
+    bit        probe;
+    bit        relaxed;
+    int        accept_edge;
+    int        age;
+    bit [1:0]  candidates;
+    bit [1:0]  exp_port0;
+    bit [2:0]  exp_way0;
+    bit        exp_error0;
+    bit [1:0]  exp_port1;
+    bit [2:0]  exp_way1;
+    bit        exp_error1;
+    bit [1:0]  matched;
+    bit        issued;
+    int        issue_edge;
+    bit [1:0]  port;
+    bit [2:0]  way;
+    bit [2:0]  hash;
+    int        version;
+    bit        beat0_seen;
+    bit        done;
+    int        done_edge;
+    bit [511:0] line;
+    bit        poison;
+    int        device_ready;
+  } request_t;
+
+  request_t req [TAGS];
+  int free_tags [$];
+
+  typedef struct {
+    bit [45:0] addr;
+    bit        write;
+    bit        probe;
+    bit        force_order;
+    bit [1:0]  candidates;
+  } pending_t;
+
+  pending_t ha_queue [$];
+  bit  ha_pause;
+  bit  ha_single_lane;
+  int  ha_max_active;
+  int  active_count;
+  bit [1:0] lane_busy;
+  int  lane_tag [2];
+
+  // Device state by line
+  int line_version [bit [45:0]];
+  int line_accepted [bit [45:0]];
+
+  // Interleave maps: 0 core, 1 alternative, 2 working copy
+  bit [31:0] map_regs [3][64];
+  bit        map_manual;
+
+  // Port configuration: working and core copies
+  bit [31:0] port_work [4][64];
+  bit [31:0] port_core [4][64];
+  bit [4:0]  node_committed;
+  bit [3:0]  pool_loaded;
+
+  // Credit model
+  int  credit_init_req [4];
+  int  credit_init_rwd [4];
+  int  avail_req [4];
+  int  avail_rwd [4];
+  bit  [3:0] crd_req_hist1, crd_req_hist2;
+  bit  [3:0] crd_rwd_hist1, crd_rwd_hist2;
+  bit  [3:0] over_return_req_seen, over_return_rwd_seen;
+  int  crd_req_due [4][$];
+  int  crd_rwd_due [4][$];
+  bit  [3:0] crd_hold;
+  int  crd_delay_min, crd_delay_max;
+  bit  [3:0] crd_pulse_req, crd_pulse_rwd;
+  int  crd_pulse_edge [4];
+
+  // Limit model
+  int  outstanding [4][WAYS];
+  int  limit_now [4][WAYS];
+  int  limit_prev [4][WAYS];
+  int  limit_max [4][WAYS];
+  int  limit_min [4][WAYS];
+  bit  [3:0] throttle_on;
+  bit  [3:0] commit_window;
+  int  window_max [4][WAYS];
+  bit  cpl_last [4][WAYS];
+  int  peak_outstanding [4][WAYS];
+
+  // Device responses
+  int  dev_queue [4][$];
+  int  beat1_tag [4];
+  int  rsp_next [4];
+  int  rsp_gap_max;
+  int  dev_latency_min, dev_latency_max;
+  int  write_latency_min, write_latency_max;
+  bit  [3:0] parity_lock;
+  int  devload_mode [4];
+  int  poison_percent;
+  bit  spurious_pending;
+  int  spurious_port;
+  int  spurious_way;
+  int  spurious_tag;
+  bit  spurious_allowed;
+
+  // Completion channel
+  int  cpl_ready_mode;
+  int  stall_from, stall_to;
+  bit  cpl_ready_last;
+  int  lines_out;
+  int  completions_out;
+
+  // Reset tracking
+  bit  [4:0] commit_sent;
+  wire ready_allowed = commit_sent == 5'h1f;
+  bit  ignore_outputs;
+  bit  quiet_outputs;
+  bit  link_reset;
+
+  // Figures and statistics
+  int  max_req_latency;
+  int  max_line_latency;
+  int  probe_requests;
+  int  probe_lines;
+  bit  check_oldest;
+  int  issue_count [4];
+  int  first_issue_edge [4];
+  int  last_issue_edge [4];
+  int  rsp_count [4];
+  int  last_read_issue_edge [4];
+  bit  map_switch_seen;
+  bit  trial_mode;
+  bit  [1:0] trial_agreed;
+  int  newest_old_age;
+  int  oldest_new_age;
+  int  ready_low_cycles;
+
+  // Line hash and beat data
+  function automatic bit [2:0] line_hash(bit [39:0] address);
+    bit [2:0] hash = 0;
+    for (int k = 0; k < 40; k++)
+      hash[k % 3] ^= address[k];
+    return hash;
+  endfunction
+
+  function automatic bit [255:0] beat_data(bit [45:0] address, int version, bit beat);
+    bit [255:0] data;
+    bit [31:0]  word;
+    for (int i = 0; i < 8; i++) begin
+      word = address[31:0] * 32'h9e3779b1;
+      word = word ^ {18'd0, address[45:32]} * 32'h7feb352d;
+      word = word ^ (version * 32'h85ebca6b);
+      word = word ^ ((2 * i + int'(beat) + 1) * 32'hc2b2ae35);
+      data[32 * i +: 32] = word;
+    end
+    return data;
+  endfunction
+
+  // Interleave decode
+  function automatic bit [4:0] map_target(int m, int r, int index);
+    bit [31:0] word;
+    int        slot;
+    if (index < 6) begin
+      word = map_regs[m][8 * r + 3];
+      slot = index;
+    end else if (index < 12) begin
+      word = map_regs[m][8 * r + 4];
+      slot = index - 6;
+    end else begin
+      word = map_regs[m][8 * r + 5];
+      slot = index - 12;
+    end
+    return word[5 * slot +: 5];
+  endfunction
+
+  function automatic void decode(int m, bit [45:0] address, output bit error, output bit [1:0] port, output bit [2:0] way);
+    bit [31:0]       control;
+    bit [17:0]       field;
+    int              granularity;
+    int              code;
+    int              index;
+    int              k;
+    longint unsigned granule;
+    bit [4:0]        target;
+    error = 1;
+    port = 0;
+    way = 0;
+    field = address[39:22];
+    for (int r = 0; r < 8; r++) begin
+      control = map_regs[m][8 * r];
+      if (!control[0] || address[45:40] != 0)
+        continue;
+      if (field < map_regs[m][8 * r + 1][17:0] || field > map_regs[m][8 * r + 2][17:0])
+        continue;
+      granularity = int'(control[6:4]);
+      if (granularity > 6)
+        granularity = 6;
+      granule = longint'(address) >> (2 + granularity);
+      code = int'(control[3:1]);
+      if (code <= 4) begin
+        index = int'(granule % (64'd1 << code));
+      end else begin
+        k = code - 5;
+        index = 3 * int'(granule % (64'd1 << k)) + int'(granule % 3);
+      end
+      target = map_target(m, r, index);
+      port = target[4:3];
+      way = target[2:0];
+      error = (way >= WAYS);
+      return;
+    end
+  endfunction
+
+  // Default map: range 0 spreads granules of four lines over all sixteen targets
+  function automatic void build_map(int m, int variant);
+    for (int i = 0; i < 64; i++)
+      map_regs[m][i] = 0;
+    map_regs[m][0] = {25'd0, 3'd0, 3'd4, 1'b1};
+    map_regs[m][1] = 0;
+    map_regs[m][2] = 32'h0000f;
+    for (int i = 0; i < 16; i++) begin
+      bit [1:0] port;
+      bit [2:0] way;
+      port = 2'(i % 4);
+      way = 3'(i / 4);
+      if (variant == 1) begin
+        port = 2'((i + 1) % 4);
+        way = 3'((i / 4 + 1) % 4);
+      end
+      if (variant == 2) begin
+        port = 2'((i / 2) % 4);
+        way = 3'((i + 2) % 4);
+      end
+      if (i < 6)
+        map_regs[m][3][5 * i +: 5] = {port, way};
+      else if (i < 12)
+        map_regs[m][4][5 * (i - 6) +: 5] = {port, way};
+      else
+        map_regs[m][5][5 * (i - 12) +: 5] = {port, way};
+    end
+    if (variant == 2)
+      map_regs[m][0] = {25'd0, 3'd1, 3'd3, 1'b1};
+    // Range 1 names way 5, so every hit is a decode error
+    map_regs[m][8] = {25'd0, 3'd0, 3'd0, 1'b1};
+    map_regs[m][9] = 32'h00020;
+    map_regs[m][10] = 32'h00020;
+    map_regs[m][11] = {27'd0, 2'd1, 3'd5};
+    if (variant == 2) begin
+      map_regs[m][9] = 32'h00010;
+      map_regs[m][10] = 32'h00030;
+      map_regs[m][11] = {27'd0, 2'd3, 3'd1};
+    end
+  endfunction
+
+  // Address that the default map sends to a port and way
+  function automatic bit [45:0] address_for(int port, int way, int index);
+    bit [45:0] address;
+    address = 46'((longint'(index / 4) * 16 + way * 4 + port) << 2) | 46'(index % 4);
+    return address;
+  endfunction
+
+  function automatic bit [45:0] address_with_hash(int port, int way, int hash, int index);
+    int found = 0;
+    for (int i = 0; i < 100000; i++) begin
+      bit [45:0] address = address_for(port, way, i);
+      if (line_hash(address[39:0]) == 3'(hash)) begin
+        if (found == index)
+          return address;
+        found++;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Home agent
+  task automatic send(bit [45:0] address, bit write, bit probe = 0, bit force_order = 0, bit [1:0] candidates = 2'b01);
+    pending_t item;
+    item.addr = address;
+    item.write = write;
+    item.probe = probe;
+    item.force_order = force_order;
+    item.candidates = candidates;
+    ha_queue.push_back(item);
+  endtask
+
+  function automatic bit read_active_to(bit [45:0] address);
+    for (int t = 0; t < TAGS; t++)
+      if (req[t].active && !req[t].write && req[t].addr == address)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit can_load(pending_t item);
+    if (free_tags.size() == 0 || active_count >= ha_max_active)
+      return 0;
+    if (item.write && !item.force_order && read_active_to(item.addr))
+      return 0;
+    return 1;
+  endfunction
+
+  function automatic bit conflict(pending_t first, pending_t second);
+    return first.addr == second.addr && (first.write || second.write);
+  endfunction
+
+  task automatic load_lane(int lane, pending_t item);
+    int t = free_tags.pop_front();
+    req[t] = '{default: 0};
+    req[t].active = 1;
+    req[t].addr = item.addr;
+    req[t].hash = line_hash(item.addr[39:0]);
+    req[t].write = item.write;
+    req[t].probe = item.probe;
+    req[t].candidates = item.candidates;
+    active_count++;
+    lane_busy[lane] = 1;
+    lane_tag[lane] = t;
+    lane_valid[lane] <= 1;
+    lane_data[lane] <= {39'h0, item.write, 10'(t), item.addr};
+  endtask
+
+  function automatic void accept(int lane);
+    int t = lane_tag[lane];
+    bit error;
+    bit [1:0] port;
+    bit [2:0] way;
+    req[t].taken = 1;
+    req[t].accept_edge = cycle;
+    req[t].age = cycle * 2 + lane;
+    decode(0, req[t].addr, error, port, way);
+    req[t].exp_error0 = error;
+    req[t].exp_port0 = port;
+    req[t].exp_way0 = way;
+    decode(1, req[t].addr, error, port, way);
+    req[t].exp_error1 = error;
+    req[t].exp_port1 = port;
+    req[t].exp_way1 = way;
+    if (!line_accepted.exists(req[t].addr))
+      line_accepted[req[t].addr] = 0;
+    req[t].version = line_accepted[req[t].addr];
+    if (req[t].write) begin
+      line_accepted[req[t].addr]++;
+      for (int o = 0; o < TAGS; o++)
+        if (req[o].active && req[o].taken && !req[o].write && req[o].addr == req[t].addr && o != t)
+          req[o].relaxed = 1;
+    end
+    lane_busy[lane] = 0;
+  endfunction
+
+  function automatic void release_tag(int t);
+    req[t].active = 0;
+    active_count--;
+    free_tags.push_back(t);
+  endfunction
+
+  // Reset of the bench's link layers and home-agent request state
+  task automatic reset_agents();
+    for (int t = 0; t < TAGS; t++)
+      req[t].active = 0;
+    free_tags.delete();
+    for (int t = 0; t < TAGS; t++)
+      if (!(spurious_allowed && t == spurious_tag))
+        free_tags.push_back(t);
+    active_count = 0;
+    ha_queue.delete();
+    lane_busy = 0;
+    lane_valid <= 0;
+    for (int p = 0; p < 4; p++) begin
+      dev_queue[p].delete();
+      crd_req_due[p].delete();
+      crd_rwd_due[p].delete();
+      beat1_tag[p] = -1;
+      rsp_next[p] = 0;
+      for (int w = 0; w < WAYS; w++) begin
+        outstanding[p][w] = 0;
+        cpl_last[p][w] = 0;
+      end
+    end
+    crd_req_hist1 = 0;
+    crd_req_hist2 = 0;
+    crd_rwd_hist1 = 0;
+    crd_rwd_hist2 = 0;
+    ll_rsp_valid <= 0;
+    ll_crd_req <= 0;
+    ll_crd_rwd <= 0;
+    foreach (line_accepted[a])
+      line_accepted[a] = line_version.exists(a) ? line_version[a] : 0;
+    pool_loaded = 0;
+  endtask
+
+  // Core copies of one port node
+  function automatic void apply_port_commit(int p, bit first_copy);
+    for (int i = 0; i < 64; i++)
+      port_core[p][i] = port_work[p][i];
+    for (int w = 0; w < WAYS; w++) begin
+      limit_max[p][w] = int'(port_core[p][w][5:0]);
+      limit_min[p][w] = int'(port_core[p][w][13:8]);
+      limit_now[p][w] = limit_max[p][w];
+      limit_prev[p][w] = limit_max[p][w];
+    end
+    throttle_on[p] = port_core[p][8'h11][0];
+    if (first_copy) begin
+      credit_init_req[p] = int'(port_core[p][8'h10][7:0]);
+      credit_init_rwd[p] = int'(port_core[p][8'h10][15:8]);
+      avail_req[p] = credit_init_req[p];
+      avail_rwd[p] = credit_init_rwd[p];
+      pool_loaded[p] = 1;
+    end
+  endfunction
+
+  // Ring driver
+  bit [45:0] ring_replies [$];
+
+  always @(posedge ring_clk)
+    if (ring_out_valid === 1'b1)
+      ring_replies.push_back(ring_out_data);
+
+  function automatic bit [45:0] ring_message(int node, int op, int address, bit [31:0] data);
+    return {1'b0, 2'(op), 3'(node), 8'(address), data};
+  endfunction
+
+  // Port registers follow the messages as they are sent, because the core may copy them before the reply is back
+  function automatic void ring_model_send(bit [45:0] message);
+    int node = int'(message[42:40]);
+    int op = int'(message[44:43]);
+    int address = int'(message[39:32]);
+    if (node < 1 || node > 4)
+      return;
+    if (op == 1 && address < 64)
+      port_work[node - 1][address] = message[31:0];
+    if (op == 2) begin
+      for (int w = 0; w < WAYS; w++) begin
+        window_max[node - 1][w] = limit_max[node - 1][w];
+        if (!throttle_on[node - 1] || limit_now[node - 1][w] > window_max[node - 1][w])
+          window_max[node - 1][w] = limit_now[node - 1][w] > limit_max[node - 1][w] ? limit_now[node - 1][w] : limit_max[node - 1][w];
+      end
+      commit_window[node - 1] = 1;
+      apply_port_commit(node - 1, !pool_loaded[node - 1]);
+    end
+  endfunction
+
+  function automatic void ring_model(bit [45:0] reply);
+    int node = int'(reply[42:40]);
+    int op = int'(reply[44:43]);
+    int address = int'(reply[39:32]);
+    if (op == 1) begin
+      if (node == 0 && address < 64)
+        map_regs[2][address] = reply[31:0];
+      node_committed[node] = 0;
+    end
+    if (op == 2) begin
+      node_committed[node] = 1;
+      if (node == 0 && !map_manual)
+        for (int i = 0; i < 64; i++)
+          map_regs[0][i] = map_regs[2][i];
+      if (node >= 1)
+        commit_window[node - 1] = 0;
+    end
+  endfunction
+
+  task automatic ring_run(input bit [45:0] messages [$], output bit [45:0] served [$]);
+    bit [45:0] todo [$];
+    bit [45:0] retry [$];
+    bit [45:0] reply;
+    bit [45:0] sent;
+    int        waited;
+    todo = messages;
+    served.delete();
+    for (int pass = 0; todo.size() > 0; pass++) begin
+      if (pass > 200) begin
+        fail("ring messages still refused after 200 passes");
+        return;
+      end
+      retry.delete();
+      ring_replies.delete();
+      foreach (todo[i]) begin
+        @(posedge ring_clk);
+        ring_in_valid <= 1;
+        ring_in_data <= todo[i];
+        if (todo[i][44:43] == 2'd2 && todo[i][42:40] <= 3'd4)
+          commit_sent[todo[i][42:40]] = 1;
+        ring_model_send(todo[i]);
+      end
+      @(posedge ring_clk);
+      ring_in_valid <= 0;
+      waited = 0;
+      while (ring_replies.size() < todo.size() && waited < 40) begin
+        @(posedge ring_clk);
+        waited++;
+      end
+      if (ring_replies.size() != todo.size()) begin
+        fail($sformatf("ring returned %0d of %0d messages", ring_replies.size(), todo.size()));
+        return;
+      end
+      foreach (todo[i]) begin
+        sent = todo[i];
+        reply = ring_replies[i];
+        if (reply[44:32] != sent[44:32])
+          fail($sformatf("ring message %h came back as %h", sent, reply));
+        else if (sent[44:43] == 2'd3 || sent[42:40] > 3'd4) begin
+          if (reply != sent)
+            fail($sformatf("message %h for no node came back as %h", sent, reply));
+        end else if (!reply[45]) begin
+          if (sent[44:43] == 2'd0)
+            fail($sformatf("ring read %h not served", sent));
+          retry.push_back(sent);
+        end else begin
+          served.push_back(reply);
+          ring_model(reply);
+        end
+      end
+      todo = retry;
+    end
+  endtask
+
+  // Serve every ring job from one process, so that ring_run has a single call site
+  bit [45:0] ring_job [$];
+  bit [45:0] ring_job_served [$];
+  bit        ring_job_pending;
+
+  initial
+    forever begin
+      wait (ring_job_pending);
+      ring_run(ring_job, ring_job_served);
+      ring_job_pending = 0;
+    end
+
+  task automatic ring_exchange(input bit [45:0] messages [$], output bit [45:0] served [$]);
+    ring_job = messages;
+    ring_job_pending = 1;
+    wait (!ring_job_pending);
+    served = ring_job_served;
+  endtask
+
+  task automatic ring_read(int node, int address, output bit [31:0] data);
+    bit [45:0] messages [$];
+    bit [45:0] served [$];
+    messages.push_back(ring_message(node, 0, address, 32'h0));
+    ring_exchange(messages, served);
+    data = served.size() > 0 ? served[0][31:0] : 32'hx;
+  endtask
+
+  task automatic ring_write(int node, int address, bit [31:0] data);
+    bit [45:0] messages [$];
+    bit [45:0] served [$];
+    messages.push_back(ring_message(node, 1, address, data));
+    ring_exchange(messages, served);
+  endtask
+
+  task automatic ring_commit(int node);
+    bit [45:0] messages [$];
+    bit [45:0] served [$];
+    messages.push_back(ring_message(node, 2, 0, 32'h0));
+    ring_exchange(messages, served);
+  endtask
+
+  task automatic wait_commit_done(int node);
+    bit [31:0] status;
+    for (int i = 0; i < 50; i++) begin
+      ring_read(node, node == 0 ? 8'h40 : 8'h20, status);
+      if (!status[0] && status[1])
+        return;
+    end
+    fail($sformatf("node %0d commit never completed", node));
+  endtask
+
+  // Configuration messages
+  function automatic void map_messages(int m, ref bit [45:0] messages [$]);
+    for (int r = 0; r < 8; r++) begin
+      messages.push_back(ring_message(0, 1, 8 * r, map_regs[m][8 * r]));
+      if (map_regs[m][8 * r][0])
+        for (int i = 1; i < 6; i++)
+          messages.push_back(ring_message(0, 1, 8 * r + i, map_regs[m][8 * r + i]));
+    end
+  endfunction
+
+  function automatic void port_messages(int p, int limit_maximum, int limit_minimum, int credits_req, int credits_rwd, bit throttle,
+                                        ref bit [45:0] messages [$]);
+    for (int w = 0; w < WAYS; w++)
+      messages.push_back(ring_message(1 + p, 1, w, {18'd0, 6'(limit_minimum), 2'd0, 6'(limit_maximum)}));
+    messages.push_back(ring_message(1 + p, 1, 8'h10, {16'd0, 8'(credits_rwd), 8'(credits_req)}));
+    messages.push_back(ring_message(1 + p, 1, 8'h11, {31'd0, throttle}));
+  endfunction
+
+  task automatic configure(int limit_maximum, int limit_minimum, int credits_req, int credits_rwd, int port0_req = -1, int port0_rwd = -1);
+    bit [45:0] messages [$];
+    bit [45:0] served [$];
+    build_map(2, 0);
+    map_messages(2, messages);
+    for (int p = 0; p < 4; p++)
+      port_messages(p, limit_maximum, limit_minimum, p == 0 && port0_req >= 0 ? port0_req : credits_req,
+                    p == 0 && port0_rwd >= 0 ? port0_rwd : credits_rwd, 0, messages);
+    for (int n = 0; n < 5; n++)
+      messages.push_back(ring_message(n, 2, 0, 32'h0));
+    $display("[%0d] configure: %0d ring messages", cycle, messages.size());
+    ring_exchange(messages, served);
+    for (int n = 0; n < 5; n++)
+      wait_commit_done(n);
+  endtask
+
+  task automatic commit_all();
+    bit [45:0] messages [$];
+    bit [45:0] served [$];
+    for (int n = 0; n < 5; n++)
+      messages.push_back(ring_message(n, 2, 0, 32'h0));
+    ring_exchange(messages, served);
+    for (int n = 0; n < 5; n++)
+      wait_commit_done(n);
+  endtask
+
+  task automatic set_port(int p, int limit_maximum, int limit_minimum, int credits_req, int credits_rwd, bit throttle);
+    bit [45:0] messages [$];
+    bit [45:0] served [$];
+    port_messages(p, limit_maximum, limit_minimum, credits_req, credits_rwd, throttle, messages);
+    messages.push_back(ring_message(1 + p, 2, 0, 32'h0));
+    ring_exchange(messages, served);
+    wait_commit_done(1 + p);
+  endtask
+
+  // Waits
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_idle(int timeout = 6000);
+    int waited = 0;
+    while ((ha_queue.size() > 0 || lane_busy != 0 || active_count > 0) && waited < timeout) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= timeout)
+      fail($sformatf("not idle after %0d cycles: %0d queued, %0d active", timeout, ha_queue.size(), active_count));
+    wait_cycles(4);
+  endtask
+
+  task automatic wait_ready(int timeout = 3000);
+    int waited = 0;
+    while (lane_ready !== 2'b11 && waited < timeout) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= timeout)
+      fail("ha_req ready never rose");
+  endtask
+
+  // Resets
+  task automatic core_reset(int length, bit reload = 1);
+    @(negedge clk);
+    $display("[%0d] core reset for %0d cycles", cycle, length);
+    rst_n = 0;
+    commit_sent = reload ? node_committed : 5'h00;
+    ignore_outputs = 1;
+    link_reset = 1;
+    reset_agents();
+    wait_cycles(4);
+    ignore_outputs = 0;
+    quiet_outputs = 1;
+    wait_cycles(length - 4);
+    rst_n = 1;
+    link_reset = 0;
+    for (int p = 0; p < 4; p++)
+      if (reload && node_committed[1 + p])
+        apply_port_commit(p, 1);
+  endtask
+
+  task automatic ring_reset(int length);
+    @(posedge ring_clk);
+    #0.5;
+    ring_reset_now(length);
+  endtask
+
+  task automatic ring_reset_now(int length);
+    $display("[%0d] ring reset for %0d ring cycles", cycle, length);
+    ring_rst_n = 0;
+    ring_in_valid <= 0;
+    node_committed = 0;
+    repeat (length) @(posedge ring_clk);
+    #2.5;
+    ring_rst_n = 1;
+  endtask
+
+  task automatic power_up();
+    rst_n = 0;
+    ring_rst_n = 0;
+    commit_sent = 0;
+    node_committed = 0;
+    ignore_outputs = 1;
+    link_reset = 1;
+    reset_agents();
+    repeat (10) @(posedge ring_clk);
+    ignore_outputs = 0;
+    quiet_outputs = 1;
+    rst_n = 1;
+    link_reset = 0;
+    #1.3;
+    ring_rst_n = 1;
+    repeat (4) @(posedge ring_clk);
+  endtask
+
+  // Clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.176;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // Take the default seed from the run name, so that runs without +seed start the ring at different phases
+  function automatic int default_seed();
+    string name;
+    int    sum = 0;
+    if (!$value$plusargs("test=%s", name))
+      name = "basic";
+    for (int i = 0; i < name.len(); i++)
+      sum += (i + 1) * int'(name[i]);
+    return sum;
+  endfunction
+
+  initial begin
+    if (!$value$plusargs("seed=%d", seed))
+      seed = default_seed();
+    ring_phase_ns = 0.37 * real'(seed % 13);
+    #(ring_phase_ns);
+    forever begin
+      #2.5;
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // Per-edge model and checker
+  // Loop over ports with a variable bound so that Verilator does not unroll and inline the checks four times.
+  int port_count = 4;
+
+  always @(posedge clk) begin
+    bit [56:0]  data;
+    bit [276:0] response;
+    int         t;
+    int         p;
+    int         w;
+    cycle++;
+    if (ready_allowed && !link_reset && !ignore_outputs)
+      quiet_outputs = 0;
+
+    // Add credits returned two edges ago
+    for (p = 0; p < port_count; p++) begin
+      if (crd_req_hist2[p]) begin
+        if (avail_req[p] >= credit_init_req[p])
+          over_return_req_seen[p] = 1;
+        else
+          avail_req[p]++;
+      end
+      if (crd_rwd_hist2[p]) begin
+        if (avail_rwd[p] >= credit_init_rwd[p])
+          over_return_rwd_seen[p] = 1;
+        else
+          avail_rwd[p]++;
+      end
+    end
+
+    // Check requests issued at the previous edge
+    for (p = 0; p < port_count; p++) begin
+      if (ll_req_valid[p] !== 1'b0 && !ignore_outputs) begin
+        data = ll_req_data[p];
+        if (quiet_outputs || ll_req_valid[p] !== 1'b1)
+          fail($sformatf("ll%0d_req_valid is %b while the core is in reset or unconfigured", p, ll_req_valid[p]));
+        else
+          check_issue(p, data);
+      end
+    end
+
+    // Take responses driven at the previous edge
+    for (p = 0; p < port_count; p++) begin
+      for (w = 0; w < WAYS; w++) begin
+        limit_prev[p][w] = limit_now[p][w];
+        cpl_last[p][w] = 0;
+      end
+      if (ll_rsp_valid[p])
+        take_response(p, ll_rsp_data[p]);
+    end
+
+    // Home-agent lanes
+    for (int lane = 0; lane < 2; lane++) begin
+      if (lane_ready[lane] === 1'b1 && (!ready_allowed || quiet_outputs) && !ignore_outputs)
+        fail($sformatf("ha_req%0d_ready high before the configuration is loaded", lane));
+      if (lane_valid[lane] && lane_ready[lane] === 1'b1) begin
+        accept(lane);
+        lane_valid[lane] <= 0;
+      end else if (lane_valid[lane] && lane_ready[lane] !== 1'b1) begin
+        ready_low_cycles++;
+      end
+    end
+
+    // Completion channel
+    if (cpl_valid !== 1'b0 && !ignore_outputs) begin
+      if (quiet_outputs || cpl_valid !== 1'b1)
+        fail($sformatf("ha_cpl_valid is %b while the core is in reset or unconfigured", cpl_valid));
+      else
+        check_completion(cpl_data);
+    end
+    cpl_ready_last = cpl_ready;
+
+    // Drive the home-agent lanes
+    if (!link_reset && !ha_pause && lane_busy == 0 && ha_queue.size() > 0) begin
+      if (can_load(ha_queue[0])) begin
+        pending_t first;
+        first = ha_queue.pop_front();
+        load_lane(0, first);
+        if (!ha_single_lane && ha_queue.size() > 0 && can_load(ha_queue[0]) && !conflict(first, ha_queue[0]))
+          load_lane(1, ha_queue.pop_front());
+      end
+    end
+
+    // Drive the link layers
+    for (p = 0; p < port_count; p++) begin
+      drive_link(p);
+      crd_req_hist2[p] = crd_req_hist1[p];
+      crd_req_hist1[p] = ll_crd_req[p];
+      crd_rwd_hist2[p] = crd_rwd_hist1[p];
+      crd_rwd_hist1[p] = ll_crd_rwd[p];
+    end
+
+    // Drive the completion ready
+    case (cpl_ready_mode)
+      0: cpl_ready <= 1;
+      1: cpl_ready <= ($urandom % 100) < 60;
+      2: cpl_ready <= !(cycle + 1 >= stall_from && cycle + 1 <= stall_to);
+      default: cpl_ready <= 1;
+    endcase
+
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run longer than %0d cycles", cycle_limit));
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // Request check at the link layer
+  function automatic void check_issue(int p, bit [56:0] data);
+    int t = int'(data[49:40]);
+    int w = int'(data[55:53]);
+    int issue = cycle - 1;
+    bit [1:0] matched;
+    request_t r;
+    if (!req[t].active || !req[t].taken) begin
+      fail($sformatf("port %0d issued tag %0d, which has no request", p, t));
+      return;
+    end
+    r = req[t];
+    if (r.issued) begin
+      fail($sformatf("tag %0d issued twice (port %0d)", t, p));
+      return;
+    end
+    if (data[39:0] != r.addr[39:0] || data[56] != r.write || data[52:50] != r.hash)
+      fail($sformatf("tag %0d on port %0d: fields %h do not match address %h write %0d", t, p, data, r.addr, r.write));
+
+    // Match the decode against the candidate maps
+    matched = 0;
+    if (r.candidates[0] && !r.exp_error0 && int'(r.exp_port0) == p && int'(r.exp_way0) == w)
+      matched[0] = 1;
+    if (r.candidates[1] && !r.exp_error1 && int'(r.exp_port1) == p && int'(r.exp_way1) == w)
+      matched[1] = 1;
+    if (matched == 0)
+      fail($sformatf("tag %0d address %h issued on port %0d way %0d, expected port %0d way %0d error %0d", t, r.addr, p, w,
+                     r.exp_port0, r.exp_way0, r.exp_error0));
+    req[t].matched = matched;
+    note_map_choice(t, matched);
+    if (w >= WAYS)
+      return;
+
+    // Credits
+    if (r.write) begin
+      if (avail_rwd[p] <= 0)
+        fail($sformatf("port %0d issued write tag %0d with no RwD credit", p, t));
+      else
+        avail_rwd[p]--;
+    end else begin
+      if (avail_req[p] <= 0)
+        fail($sformatf("port %0d issued read tag %0d with no Req credit", p, t));
+      else
+        avail_req[p]--;
+    end
+
+    // Throttled limit, with completions taken up to the edge before the issue
+    begin
+      int count = outstanding[p][w] - int'(cpl_last[p][w]);
+      int allowed = limit_now[p][w] > limit_prev[p][w] ? limit_now[p][w] : limit_prev[p][w];
+      if (!throttle_on[p])
+        allowed = limit_max[p][w];
+
+      // The core copies a commit at an edge that the bench cannot see, so either limit is allowed until the reply
+      if (commit_window[p] && window_max[p][w] > allowed)
+        allowed = window_max[p][w];
+      if (count >= allowed)
+        fail($sformatf("port %0d way %0d issued tag %0d with %0d outstanding against limit %0d", p, w, t, count, allowed));
+    end
+    outstanding[p][w]++;
+    if (outstanding[p][w] > peak_outstanding[p][w])
+      peak_outstanding[p][w] = outstanding[p][w];
+
+    // Order against other requests
+    for (int o = 0; o < TAGS; o++) begin
+      bit settled;
+      bit same_queue;
+      bit same_hash;
+      if (o == t || !req[o].active || !req[o].taken)
+        continue;
+      if (req[o].age > r.age && !(r.write && req[o].write && req[o].issued))
+        continue;
+      settled = req[o].done && req[o].done_edge <= issue - 1;
+      same_queue = req[o].issued ? (int'(req[o].port) == p && int'(req[o].way) == w)
+                 : (req[o].candidates == 2'b01 && !req[o].exp_error0 && int'(req[o].exp_port0) == p && int'(req[o].exp_way0) == w);
+      if (!same_queue && req[o].addr != r.addr && !check_oldest)
+        continue;
+      same_hash = req[o].hash == r.hash;
+      if (req[o].write && req[o].age < r.age && !settled) begin
+        if (req[o].addr == r.addr)
+          fail($sformatf("tag %0d (%s) issued before the completion of older write tag %0d to line %h", t, r.write ? "write" : "read", o, r.addr));
+        else if (!r.write && same_queue && same_hash)
+          fail($sformatf("read tag %0d passed older write tag %0d of its hash on port %0d way %0d", t, o, p, w));
+      end
+      if (r.write && req[o].write && req[o].issued && !settled && same_queue && same_hash)
+        fail($sformatf("write tag %0d issued while write tag %0d of the same way and hash is outstanding", t, o));
+      if (!req[o].issued && same_queue && req[o].write == r.write && req[o].age < r.age)
+        fail($sformatf("%s tag %0d issued ahead of older tag %0d of the same queue (port %0d way %0d)", r.write ? "write" : "read", t, o, p, w));
+      if (check_oldest && !req[o].issued && req[o].candidates == 2'b01 && !req[o].exp_error0 && int'(req[o].exp_port0) == p
+          && req[o].age < r.age && req[o].accept_edge <= issue - 7 && oldest_of_queue(o))
+        fail($sformatf("port %0d picked tag %0d ahead of older ready tag %0d", p, t, o));
+    end
+
+    // Latency
+    if (r.probe) begin
+      int latency = issue - r.accept_edge;
+      probe_requests++;
+      if (latency > max_req_latency)
+        max_req_latency = latency;
+      if (latency > LATENCY_BOUND)
+        fail($sformatf("uncontended request tag %0d took %0d cycles", t, latency));
+    end
+
+    req[t].issued = 1;
+    req[t].issue_edge = issue;
+    req[t].port = 2'(p);
+    req[t].way = 3'(w);
+    if (issue_count[p] == 0)
+      first_issue_edge[p] = issue;
+    issue_count[p]++;
+    last_issue_edge[p] = issue;
+    if (!r.write)
+      last_read_issue_edge[p] = issue;
+    device_take(p, t);
+  endfunction
+
+  function automatic bit oldest_of_queue(int t);
+    for (int o = 0; o < TAGS; o++)
+      if (o != t && req[o].active && req[o].taken && !req[o].issued && req[o].write == req[t].write
+          && req[o].exp_port0 == req[t].exp_port0 && req[o].exp_way0 == req[t].exp_way0 && req[o].age < req[t].age)
+        return 0;
+    return 1;
+  endfunction
+
+  // Record which map a request of the commit window followed
+  function automatic void note_map_choice(int t, bit [1:0] matched);
+    if (req[t].candidates != 2'b11)
+      return;
+    if (trial_mode) begin
+      trial_agreed &= matched;
+      return;
+    end
+    if (matched == 2'b11)
+      return;
+    if (matched == 2'b01 && req[t].age > newest_old_age)
+      newest_old_age = req[t].age;
+    if (matched == 2'b10 && (oldest_new_age < 0 || req[t].age < oldest_new_age))
+      oldest_new_age = req[t].age;
+    if (matched == 2'b10)
+      map_switch_seen = 1;
+    if (oldest_new_age >= 0 && newest_old_age > oldest_new_age)
+      fail($sformatf("tag %0d: a request decoded with the old map is younger than one decoded with the new map", t));
+  endfunction
+
+  // Device model: take the request, schedule its credit and response
+  function automatic void device_take(int p, int t);
+    bit [45:0] address = req[t].addr;
+    if (!line_version.exists(address))
+      line_version[address] = 0;
+    if (req[t].write) begin
+      line_version[address]++;
+      req[t].device_ready = cycle + random_range(write_latency_min, write_latency_max);
+      crd_rwd_due[p].push_back(cycle + random_range(crd_delay_min, crd_delay_max));
+    end else begin
+      if (!req[t].relaxed && line_version[address] != req[t].version)
+        fail($sformatf("read tag %0d of line %h reached the device after %0d writes, expected %0d", t, address,
+                       line_version[address], req[t].version));
+      req[t].line[255:0] = beat_data(address, line_version[address], 0);
+      req[t].line[511:256] = beat_data(address, line_version[address], 1);
+      req[t].device_ready = cycle + random_range(dev_latency_min, dev_latency_max);
+      crd_req_due[p].push_back(cycle + random_range(crd_delay_min, crd_delay_max));
+    end
+    dev_queue[p].push_back(t);
+  endfunction
+
+  // Response taken by the block at this edge
+  function automatic void take_response(int p, bit [276:0] response);
+    int  t = int'(response[265:256]);
+    int  w = int'(response[271:269]);
+    int  load = int'(response[276:275]);
+    bit  final_response;
+    rsp_count[p]++;
+    if (spurious_allowed && t == spurious_tag)
+      return;
+    final_response = response[273] || response[272];
+    if (final_response) begin
+      req[t].done = 1;
+      req[t].done_edge = cycle;
+      if (outstanding[p][w] > 0)
+        outstanding[p][w]--;
+      cpl_last[p][w] = 1;
+      if (throttle_on[p])
+        case (load)
+          0: if (limit_now[p][w] < limit_max[p][w]) limit_now[p][w]++;
+          2: if (limit_now[p][w] > limit_min[p][w]) limit_now[p][w]--;
+          3: limit_now[p][w] = limit_min[p][w];
+          default: ;
+        endcase
+    end
+  endfunction
+
+  // Link-layer outputs for the next edge
+  task automatic drive_link(int p);
+    bit [276:0] response;
+    int         t;
+    bit         poison;
+    bit [15:0]  cxl_tag;
+    ll_rsp_valid[p] <= 0;
+    ll_crd_req[p] <= 0;
+    ll_crd_rwd[p] <= 0;
+    if (link_reset)
+      return;
+
+    // Credits
+    if (crd_pulse_req[p]) begin
+      ll_crd_req[p] <= 1;
+      crd_pulse_req[p] = 0;
+      crd_pulse_edge[p] = cycle + 1;
+    end else if (!crd_hold[p] && crd_req_due[p].size() > 0 && crd_req_due[p][0] <= cycle) begin
+      ll_crd_req[p] <= 1;
+      void'(crd_req_due[p].pop_front());
+    end
+    if (crd_pulse_rwd[p]) begin
+      ll_crd_rwd[p] <= 1;
+      crd_pulse_rwd[p] = 0;
+      crd_pulse_edge[p] = cycle + 1;
+    end else if (!crd_hold[p] && crd_rwd_due[p].size() > 0 && crd_rwd_due[p][0] <= cycle) begin
+      ll_crd_rwd[p] <= 1;
+      void'(crd_rwd_due[p].pop_front());
+    end
+
+    // Responses, at most one every two cycles
+    if (cycle < rsp_next[p] || (parity_lock[p] && (cycle % 2) != 0))
+      return;
+    response = 0;
+    response[276:275] = devload_mode[p] < 4 ? 2'(devload_mode[p]) : 2'($urandom % 4);
+    if (spurious_pending && spurious_port == p && beat1_tag[p] < 0) begin
+      response[271:256] = {3'(spurious_way), 3'd0, 10'(spurious_tag)};
+      response[273] = 1;
+      spurious_pending = 0;
+      ll_rsp_valid[p] <= 1;
+      ll_rsp_data[p] <= response;
+      rsp_next[p] = cycle + 2;
+      return;
+    end
+    if (beat1_tag[p] >= 0) begin
+      t = beat1_tag[p];
+      beat1_tag[p] = -1;
+      poison = ($urandom % 100) < poison_percent;
+      cxl_tag = {req[t].way, req[t].hash, 10'(t)};
+      response[255:0] = req[t].line[511:256];
+      response[271:256] = cxl_tag;
+      response[272] = 1;
+      response[274] = poison;
+      req[t].poison |= poison;
+      ll_rsp_valid[p] <= 1;
+      ll_rsp_data[p] <= response;
+      rsp_next[p] = cycle + 2 + (rsp_gap_max > 0 ? random_range(0, rsp_gap_max) : 0);
+      return;
+    end
+    foreach (dev_queue[p][i]) begin
+      t = dev_queue[p][i];
+      if (req[t].device_ready > cycle)
+        continue;
+      dev_queue[p].delete(i);
+      cxl_tag = {req[t].way, req[t].hash, 10'(t)};
+      response[271:256] = cxl_tag;
+      if (req[t].write) begin
+        response[273] = 1;
+      end else begin
+        poison = ($urandom % 100) < poison_percent;
+        response[255:0] = req[t].line[255:0];
+        response[274] = poison;
+        req[t].poison = poison;
+        beat1_tag[p] = t;
+      end
+      ll_rsp_valid[p] <= 1;
+      ll_rsp_data[p] <= response;
+      rsp_next[p] = cycle + 2 + (req[t].write && rsp_gap_max > 0 ? random_range(0, rsp_gap_max) : 0);
+      return;
+    end
+  endtask
+
+  // Completion check on the home-agent channel
+  function automatic void check_completion(bit [529:0] line);
+    int t = int'(line[521:512]);
+    int kind = int'(line[523:522]);
+    request_t r;
+    completions_out++;
+    if (!cpl_ready_last)
+      fail("ha_cpl_valid high although ha_cpl_ready was low in the cycle before");
+    if (line[529:525] != 0)
+      fail("ha_cpl_data reserved bits are not 0");
+    if (spurious_allowed && t == spurious_tag && kind == 1)
+      return;
+    if (!req[t].active || !req[t].taken) begin
+      fail($sformatf("completion kind %0d for tag %0d, which has no request", kind, t));
+      return;
+    end
+    r = req[t];
+    if (r.issued) begin
+      if (!r.done)
+        fail($sformatf("completion for tag %0d before its device response", t));
+      if (kind != (r.write ? 1 : 0))
+        fail($sformatf("tag %0d %s completed with kind %0d", t, r.write ? "write" : "read", kind));
+      if (kind == 0) begin
+        int latency = cycle - 1 - r.done_edge;
+        lines_out++;
+        if (line[511:0] != r.line)
+          fail($sformatf("tag %0d line %h: data does not match the device", t, r.addr));
+        if (line[524] != r.poison)
+          fail($sformatf("tag %0d poison %0d, expected %0d", t, line[524], r.poison));
+        if (r.probe) begin
+          probe_lines++;
+          if (latency > max_line_latency)
+            max_line_latency = latency;
+          if (latency > LATENCY_BOUND)
+            fail($sformatf("uncontended line tag %0d took %0d cycles", t, latency));
+        end
+      end
+    end else begin
+      bit [1:0] matched = {r.candidates[1] & r.exp_error1, r.candidates[0] & r.exp_error0};
+      if (kind != 2 || matched == 0)
+        fail($sformatf("tag %0d completed with kind %0d before it was issued (address %h)", t, kind, r.addr));
+      note_map_choice(t, matched);
+      req[t].matched = matched;
+    end
+    release_tag(t);
+  endfunction
+
+  // End-of-run status
+  task automatic check_status(int sticky_port [4]);
+    bit [31:0] status;
+    ring_read(0, 8'h40, status);
+    if (status[3])
+      fail("node 0 STATUS reports staging overflow");
+    if (status[2:0] != 3'b110 && node_committed[0])
+      fail($sformatf("node 0 STATUS %h, expected map loaded and committed", status));
+    for (int p = 0; p < 4; p++) begin
+      ring_read(1 + p, 8'h20, status);
+      if (int'(status[8:3]) != sticky_port[p])
+        fail($sformatf("port %0d STATUS %h, expected error bits %h", p, status, sticky_port[p]));
+      if (!status[2])
+        fail($sformatf("port %0d STATUS %h: credits not loaded", p, status));
+    end
+  endtask
+
+  task automatic print_figures();
+    if (probe_requests > 0)
+      $display("FIGURE req_latency_cycles %0d", max_req_latency);
+    if (probe_lines > 0)
+      $display("FIGURE line_latency_cycles %0d", max_line_latency);
+  endtask
+
+  // Uncontended probes: one read and one write per port, each alone
+  task automatic probes(int count);
+    for (int i = 0; i < count; i++) begin
+      int p = i % 4;
+      int w = (i / 4) % WAYS;
+      send(address_for(p, w, 4000 + i), 0, 1);
+      wait_idle();
+      send(address_for(p, w, 4100 + i), 1, 1);
+      wait_idle();
+    end
+  endtask
+
+  // Random traffic over a set of lines
+  task automatic random_traffic(int count, int lines, int write_percent, int error_percent);
+    for (int i = 0; i < count; i++) begin
+      bit [45:0] address;
+      int pick = int'($urandom % 100);
+      if (pick < error_percent / 2)
+        address = {6'h01, 40'($urandom)};
+      else if (pick < error_percent)
+        address = {6'h00, 18'h00020, 22'($urandom)};
+      else
+        address = address_for(int'($urandom % 4), int'($urandom % WAYS), int'($urandom % lines));
+      send(address, ($urandom % 100) < write_percent);
+    end
+  endtask
+
+  // Tests
+  task automatic test_basic();
+    bit [31:0] value;
+    int sticky [4] = '{0, 0, 0, 0};
+    power_up();
+    wait_cycles(100);
+    if (lane_ready !== 2'b00)
+      fail("ha_req ready high with no configuration loaded");
+    configure(32, 4, 16, 16);
+    wait_ready();
+
+    // Read back and ring rules
+    ring_read(0, 1 * 8 + 1, value);
+    if (value != 32'h00020)
+      fail($sformatf("RANGE_BASE of range 1 reads %h", value));
+    ring_read(1, 8'h10, value);
+    if (value[15:0] != 16'h1010)
+      fail($sformatf("CREDIT_INIT of port 0 reads %h", value));
+    ring_read(2, 8'h3f, value);
+    if (value != 0)
+      fail($sformatf("unmapped address reads %h", value));
+    begin
+      bit [45:0] messages [$];
+      bit [45:0] served [$];
+      messages.push_back(ring_message(3, 3, 8'h10, 32'h1234));
+      messages.push_back(ring_message(6, 1, 8'h10, 32'h1234));
+      ring_exchange(messages, served);
+    end
+    ring_write(3, 8'h20, 32'hffff_ffff);
+    ring_read(3, 8'h20, value);
+    if (value[8:3] != 0)
+      fail($sformatf("write to read-only STATUS changed it to %h", value));
+    ring_commit(3);
+    wait_commit_done(3);
+
+    $display("[%0d] probes", cycle);
+    probes(8);
+    $display("[%0d] random traffic", cycle);
+    poison_percent = 10;
+    random_traffic(400, 40, 40, 8);
+    wait_idle();
+    check_status(sticky);
+  endtask
+
+  logic [63:0] map_words [0:4095];
+  logic [63:0] request_words [0:8191];
+
+  task automatic test_decode();
+    int        count;
+    int        sticky [4] = '{0, 0, 0, 0};
+    bit [45:0] messages [$];
+    bit [45:0] served [$];
+    power_up();
+    for (int i = 0; i < 4096; i++)
+      map_words[i] = 64'hx;
+    for (int i = 0; i < 8192; i++)
+      request_words[i] = 64'hx;
+    $readmemh({cases_dir, "/decode_map.mem"}, map_words);
+    $readmemh({cases_dir, "/decode_requests.mem"}, request_words);
+    if ($isunknown(map_words[0]) || $isunknown(request_words[0]) || map_words[0] == 0 || request_words[0] == 0) begin
+      fail({"decode vectors missing or empty in ", cases_dir});
+      return;
+    end
+
+    // Ports first, then the map messages of the file
+    for (int p = 0; p < 4; p++)
+      port_messages(p, 32, 4, 16, 16, 0, messages);
+    for (int n = 1; n < 5; n++)
+      messages.push_back(ring_message(n, 2, 0, 32'h0));
+    ring_exchange(messages, served);
+    messages.delete();
+    count = int'(map_words[0]);
+    $display("[%0d] decode: %0d map messages", cycle, count);
+    for (int i = 1; i <= count; i++)
+      messages.push_back(map_words[i][45:0]);
+    ring_exchange(messages, served);
+    wait_commit_done(0);
+    wait_ready();
+
+    count = int'(request_words[0]);
+    $display("[%0d] decode: %0d requests", cycle, count);
+    for (int i = 1; i <= count; i++) begin
+      bit [63:0] word = request_words[i];
+      bit error;
+      bit [1:0] port;
+      bit [2:0] way;
+      decode(0, word[45:0], error, port, way);
+      if (error != word[51] || (!error && (port != word[47:46] || way != word[50:48])))
+        fail($sformatf("vector %0d address %h expects port %0d way %0d error %0d, bench decodes port %0d way %0d error %0d",
+                       i, word[45:0], word[47:46], word[50:48], word[51], port, way, error));
+      send(word[45:0], i % 3 == 0);
+    end
+    wait_idle(20000);
+    check_status(sticky);
+  endtask
+
+  // Preload one port, then open its limits and measure the burst
+  task automatic test_issue(int ways);
+    int per_way = 62;
+    int total = per_way * ways;
+    int port = ways == 1 ? 0 : 1;
+    int sticky [4] = '{0, 0, 0, 0};
+    int rate;
+    power_up();
+    configure(63, 63, 200, 200);
+    wait_ready();
+    dev_latency_min = 2;
+    dev_latency_max = 4;
+    set_port(port, 0, 0, 200, 200, 0);
+    for (int i = 0; i < per_way; i++)
+      for (int w = 0; w < ways; w++)
+        send(address_for(port, w, i), 0);
+    while (ha_queue.size() > 0 || lane_busy != 0)
+      @(negedge clk);
+    wait_cycles(20);
+    if (issue_count[port] != 0)
+      fail($sformatf("port %0d issued %0d requests at limit 0", port, issue_count[port]));
+    check_oldest = 1;
+    $display("[%0d] releasing %0d preloaded reads on port %0d", cycle, total, port);
+    set_port(port, 63, 63, 200, 200, 0);
+    wait_idle();
+    check_oldest = 0;
+    if (issue_count[port] != total)
+      fail($sformatf("port %0d issued %0d of %0d", port, issue_count[port], total));
+    rate = (issue_count[port] * 1000) / (last_issue_edge[port] - first_issue_edge[port] + 1);
+    $display("[%0d] port %0d issued %0d from edge %0d to %0d", cycle, port, issue_count[port], first_issue_edge[port], last_issue_edge[port]);
+    $display("FIGURE issue_per_kcycle %0d", rate);
+    probes(4);
+    check_status(sticky);
+  endtask
+
+  task automatic test_workload();
+    int sticky [4] = '{0, 0, 0, 0};
+    int window = 1000;
+    int start_lines;
+    int start_rsp [4];
+    int rate;
+    power_up();
+    configure(63, 8, 64, 64);
+    wait_ready();
+    dev_latency_min = 12;
+    dev_latency_max = 30;
+    devload_mode = '{4, 4, 4, 4};
+    parity_lock = 4'hf;
+    ha_max_active = 480;
+
+    // Keep reads coming to every port and way
+    $display("[%0d] workload: reads at full rate", cycle);
+    for (int i = 0; i < 1500; i++)
+      send(address_for(i % 4, (i / 4) % WAYS, i / 16 + 64 * int'($urandom % 8)), 0);
+    wait_cycles(200);
+    start_lines = lines_out;
+    for (int p = 0; p < 4; p++)
+      start_rsp[p] = rsp_count[p];
+    wait_cycles(window);
+    rate = ((lines_out - start_lines) * 1000) / window;
+    for (int p = 0; p < 4; p++)
+      if (rsp_count[p] - start_rsp[p] != window / 2)
+        fail($sformatf("port %0d gave %0d responses in the window, not %0d: the window is not at full rate", p,
+                       rsp_count[p] - start_rsp[p], window / 2));
+    $display("[%0d] workload: %0d lines in %0d cycles", cycle, lines_out - start_lines, window);
+    $display("FIGURE lines_per_kcycle %0d", rate);
+    wait_idle();
+
+    // Mixed traffic with a random completion ready
+    $display("[%0d] workload: mixed traffic, random ha_cpl_ready", cycle);
+    parity_lock = 0;
+    cpl_ready_mode = 1;
+    poison_percent = 5;
+    random_traffic(300, 64, 30, 4);
+    wait_idle();
+    cpl_ready_mode = 0;
+    check_status(sticky);
+  endtask
+
+  task automatic test_ordering();
+    int sticky [4] = '{0, 0, 0, 0};
+    bit [45:0] line_x;
+    int read_tag;
+    int first_write_done;
+    power_up();
+    configure(32, 4, 16, 16);
+    wait_ready();
+    write_latency_min = 40;
+    write_latency_max = 40;
+
+    // Read ahead of a stream of writes to its hash and its line
+    $display("[%0d] read before writes of its hash and line", cycle);
+    line_x = address_with_hash(0, 0, 5, 0);
+    ha_single_lane = 1;
+    send(line_x, 0);
+    for (int i = 1; i <= 6; i++)
+      send(address_with_hash(0, 0, 5, i), 1);
+    send(line_x, 1, 0, 1);
+    send(line_x, 1, 0, 1);
+    while (ha_queue.size() > 0 || lane_busy != 0)
+      @(negedge clk);
+    read_tag = -1;
+    for (int t = 0; t < TAGS; t++)
+      if (req[t].active && !req[t].write && req[t].addr == line_x)
+        read_tag = t;
+    wait_cycles(30);
+    if (read_tag < 0 || !req[read_tag].issued)
+      fail("the read did not issue ahead of younger writes of its hash");
+    wait_idle();
+    ha_single_lane = 0;
+
+    // Read after a write to its line, and writes to one line
+    $display("[%0d] read after write, writes to one line", cycle);
+    write_latency_min = 10;
+    write_latency_max = 30;
+    for (int i = 0; i < 4; i++) begin
+      bit [45:0] line_y = address_for(i, i % WAYS, 77);
+      send(line_y, 1);
+      send(line_y, 0);
+      send(line_y, 1);
+      send(line_y, 1);
+      send(line_y, 1);
+      send(line_y, 0);
+      send(address_with_hash(i, i % WAYS, int'(line_hash(line_y[39:0])), 3), 0);
+    end
+    wait_idle();
+
+    // Random mix on a few lines
+    $display("[%0d] random mix on few lines", cycle);
+    write_latency_min = 2;
+    write_latency_max = 30;
+    dev_latency_min = 2;
+    dev_latency_max = 30;
+    rsp_gap_max = 3;
+    random_traffic(600, 6, 50, 0);
+    wait_idle();
+    check_status(sticky);
+  endtask
+
+  task automatic test_credits_limits();
+    int sticky [4] = '{0, 0, 0, 0};
+    bit [31:0] status;
+    int issued_before;
+    power_up();
+    configure(32, 4, 16, 16, 3, 2);
+    wait_ready();
+
+    // Exhaust the credits of port 0
+    $display("[%0d] credit exhaustion", cycle);
+    crd_hold[0] = 1;
+    for (int i = 0; i < 8; i++)
+      send(address_for(0, i % WAYS, 200 + i), 0);
+    for (int h = 0; h < 5; h++)
+      send(address_with_hash(0, h % WAYS, h, 0), 1);
+    wait_cycles(150);
+    if (avail_req[0] != 0 || avail_rwd[0] != 0 || issue_count[0] != 5)
+      fail($sformatf("port 0 issued %0d with 3 Req and 2 RwD credits", issue_count[0]));
+
+    // Return single credits and expect the pick in the next cycle
+    for (int i = 0; i < 3; i++) begin
+      issued_before = issue_count[0];
+      void'(crd_req_due[0].pop_front());
+      crd_pulse_req[0] = 1;
+      wait_cycles(6);
+      if (issue_count[0] != issued_before + 1 || last_read_issue_edge[0] != crd_pulse_edge[0] + 1)
+        fail($sformatf("Req credit taken at edge %0d, read issued at edge %0d", crd_pulse_edge[0], last_read_issue_edge[0]));
+    end
+    crd_hold[0] = 0;
+    wait_idle();
+
+    // Over-return of each kind
+    $display("[%0d] credit over-return", cycle);
+    ring_read(1, 8'h20, status);
+    if (status[4:3] != 0)
+      fail($sformatf("port 0 STATUS %h before any over-return", status));
+    crd_pulse_req[0] = 1;
+    wait_cycles(10);
+    ring_read(1, 8'h20, status);
+    if (status[4:3] != 2'b01)
+      fail($sformatf("port 0 STATUS %h after a Req over-return", status));
+    crd_pulse_rwd[0] = 1;
+    wait_cycles(10);
+    ring_read(1, 8'h20, status);
+    if (status[4:3] != 2'b11)
+      fail($sformatf("port 0 STATUS %h after an RwD over-return", status));
+    sticky[0] = 3;
+
+    // The pools must not have grown
+    crd_hold[0] = 1;
+    issued_before = issue_count[0];
+    for (int i = 0; i < 6; i++)
+      send(address_for(0, i % WAYS, 300 + i), 0);
+    wait_cycles(120);
+    if (issue_count[0] != issued_before + 3)
+      fail($sformatf("port 0 issued %0d reads after the over-return, pool is 3", issue_count[0] - issued_before));
+    crd_hold[0] = 0;
+    wait_idle();
+
+    // Completion with nothing outstanding on way 2
+    $display("[%0d] completion beyond the outstanding count", cycle);
+    spurious_tag = free_tags.pop_back();
+    spurious_allowed = 1;
+    spurious_port = 0;
+    spurious_way = 2;
+    spurious_pending = 1;
+    wait_cycles(20);
+    ring_read(1, 8'h20, status);
+    if (status[8:5] != 4'b0100)
+      fail($sformatf("port 0 STATUS %h after a completion on idle way 2", status));
+    sticky[0] = 3 | (1 << (2 + 2));
+
+    // DevLoad throttle on port 1 way 0
+    $display("[%0d] DevLoad throttle", cycle);
+    set_port(1, 8, 2, 32, 32, 1);
+    dev_latency_min = 30;
+    dev_latency_max = 30;
+    devload_mode[1] = 3;
+    for (int i = 0; i < 40; i++)
+      send(address_for(1, 0, 400 + i), 0);
+    wait_cycles(200);
+    peak_outstanding[1][0] = 0;
+    for (int i = 0; i < 4; i++)
+      send(address_for(1, 1, 500 + i), 0);
+    wait_cycles(100);
+    if (peak_outstanding[1][0] != 2)
+      fail($sformatf("way 0 reached %0d outstanding under severe load, limit minimum is 2", peak_outstanding[1][0]));
+    for (int t = 0; t < TAGS; t++)
+      if (req[t].active && req[t].issued && req[t].port == 1 && req[t].way == 1 && req[t].issue_edge - req[t].accept_edge > 8)
+        fail($sformatf("way 1 read tag %0d waited %0d cycles behind a throttled way", t, req[t].issue_edge - req[t].accept_edge));
+    devload_mode[1] = 0;
+    peak_outstanding[1][0] = 0;
+    for (int i = 0; i < 20; i++)
+      send(address_for(1, 0, 450 + i), 0);
+    wait_cycles(300);
+    if (peak_outstanding[1][0] != 8)
+      fail($sformatf("way 0 reached %0d outstanding under light load, limit maximum is 8", peak_outstanding[1][0]));
+    devload_mode[1] = 2;
+    for (int i = 0; i < 40; i++)
+      send(address_for(1, 0, 600 + i), 0);
+    wait_cycles(200);
+    devload_mode[1] = 4;
+    wait_idle();
+    check_status(sticky);
+  endtask
+
+  task automatic test_cpl_stall();
+    int sticky [4] = '{0, 0, 0, 0};
+    power_up();
+    configure(32, 4, 16, 16);
+    wait_ready();
+    dev_latency_min = 10;
+    dev_latency_max = 10;
+    cpl_ready_mode = 2;
+
+    // Stall one line at each offset after its last beat
+    for (int offset = 0; offset < 8; offset++) begin
+      int t;
+      stall_from = 0;
+      stall_to = -1;
+      send(address_for(offset % 4, 1, 900 + offset), 0);
+      while (ha_queue.size() > 0 || lane_busy != 0)
+        @(negedge clk);
+      t = lane_tag[0];
+      while (req[t].active && !req[t].done)
+        @(negedge clk);
+      stall_from = req[t].done_edge + 2 + offset;
+      stall_to = stall_from + offset % 3;
+      wait_idle();
+    end
+
+    // Four lines together, stalled at each offset
+    $display("[%0d] four lines per stall", cycle);
+    for (int offset = 0; offset < 8; offset++) begin
+      stall_from = 0;
+      stall_to = -1;
+      for (int p = 0; p < 4; p++)
+        send(address_for(p, 2, 950 + offset), 0);
+      while (ha_queue.size() > 0 || lane_busy != 0)
+        @(negedge clk);
+      wait_cycles(12);
+      stall_from = cycle + offset;
+      stall_to = stall_from + 1 + offset % 4;
+      wait_idle();
+    end
+
+    // Random ready under load
+    $display("[%0d] random ha_cpl_ready", cycle);
+    cpl_ready_mode = 1;
+    dev_latency_min = 4;
+    dev_latency_max = 20;
+    random_traffic(600, 50, 20, 4);
+    wait_idle();
+    cpl_ready_mode = 0;
+    check_status(sticky);
+  endtask
+
+  task automatic test_core_reset();
+    int sticky [4] = '{0, 0, 0, 0};
+    int issued_before;
+    power_up();
+    configure(32, 4, 16, 16);
+    wait_ready();
+
+    // Core reset in mid-traffic, then an access at the first ready cycle
+    $display("[%0d] core reset in mid-traffic", cycle);
+    random_traffic(300, 40, 40, 4);
+    wait_cycles(200);
+    core_reset(16);
+    wait_cycles(3);
+    send(address_for(1, 2, 5), 0, 1);
+    send(address_for(2, 3, 6), 0);
+    wait_ready();
+    wait_idle();
+    probes(4);
+    random_traffic(200, 40, 40, 4);
+    wait_idle();
+
+    // A later commit with credits in use leaves the pools alone
+    $display("[%0d] commit with credits in use", cycle);
+    set_port(2, 32, 4, 4, 4, 0);
+    core_reset(16);
+    wait_cycles(3);
+    wait_ready();
+    crd_hold[2] = 1;
+    issued_before = issue_count[2];
+    for (int i = 0; i < 12; i++)
+      send(address_for(2, i % WAYS, 700 + i), 0);
+    wait_cycles(100);
+    if (issue_count[2] != issued_before + 4)
+      fail($sformatf("port 2 issued %0d reads with 4 Req credits", issue_count[2] - issued_before));
+    set_port(2, 32, 4, 8, 8, 0);
+    wait_cycles(100);
+    if (issue_count[2] != issued_before + 4)
+      fail($sformatf("port 2 issued %0d reads after a commit with credits in use", issue_count[2] - issued_before));
+    crd_hold[2] = 0;
+    wait_idle();
+
+    // Core reset alone reloads the committed CREDIT_INIT of 8
+    $display("[%0d] core reset reloads the committed values", cycle);
+    core_reset(16);
+    wait_cycles(3);
+    wait_ready();
+    crd_hold[2] = 1;
+    issued_before = issue_count[2];
+    for (int i = 0; i < 12; i++)
+      send(address_for(2, i % WAYS, 800 + i), 0);
+    wait_cycles(100);
+    if (issue_count[2] != issued_before + 8)
+      fail($sformatf("port 2 issued %0d reads after reload, expected 8", issue_count[2] - issued_before));
+    crd_hold[2] = 0;
+    wait_idle();
+
+    // A node with its committed flag clear waits for software
+    $display("[%0d] core reset with port 3 uncommitted", cycle);
+    ring_write(4, 8'h11, 32'h0);
+    core_reset(16);
+    wait_cycles(300);
+    send(address_for(3, 1, 9), 0, 1);
+    send(address_for(0, 1, 9), 0);
+    ring_commit(4);
+    wait_ready();
+    wait_idle();
+    random_traffic(200, 40, 40, 4);
+    wait_idle();
+    check_status(sticky);
+  endtask
+
+  // Probe set for the commit trials, decoded under both maps
+  task automatic map_probes(output bit [1:0] agreed);
+    trial_mode = 1;
+    trial_agreed = 2'b11;
+    for (int i = 0; i < 16; i++)
+      send(46'(i * 4 + 3), 0, 0, 0, 2'b11);
+    for (int i = 0; i < 4; i++)
+      send({6'h00, 18'h00020, 22'(i * 1237)}, 0, 0, 0, 2'b11);
+    wait_idle();
+    trial_mode = 0;
+    agreed = trial_agreed;
+  endtask
+
+  task automatic wait_not_busy(int node);
+    bit [31:0] status;
+    for (int i = 0; i < 50; i++) begin
+      ring_read(node, node == 0 ? 8'h40 : 8'h20, status);
+      if (!status[0])
+        return;
+    end
+    fail($sformatf("node %0d stays busy", node));
+  endtask
+
+  task automatic test_ring_reset();
+    int sticky [4] = '{0, 0, 0, 0};
+    bit [31:0] status;
+    int old_variant;
+    int new_variant;
+    power_up();
+    configure(32, 4, 16, 16);
+    wait_ready();
+
+    // Ring reset alone in mid-traffic
+    $display("[%0d] ring reset in mid-traffic", cycle);
+    random_traffic(400, 40, 40, 4);
+    wait_cycles(150);
+    ring_reset(8);
+
+    // Message at the third ring edge after the rise
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+    ring_replies.delete();
+    ring_in_valid <= 1;
+    ring_in_data <= ring_message(0, 0, 8'h40, 32'h0);
+    @(posedge ring_clk);
+    ring_in_valid <= 0;
+    repeat (10) @(posedge ring_clk);
+    if (ring_replies.size() != 1 || !ring_replies[0][45])
+      fail($sformatf("the message at the third ring edge after the ring reset was not served (%0d replies, first %h)",
+                     ring_replies.size(), ring_replies.size() > 0 ? ring_replies[0] : 46'h0));
+    else if (ring_replies[0][2:0] != 3'b100)
+      fail($sformatf("node 0 STATUS %h after ring reset, expected map loaded and not committed", ring_replies[0][31:0]));
+    wait_idle();
+
+    // Ring reset at each ring cycle of a map commit
+    map_manual = 1;
+    old_variant = 0;
+    for (int offset = -4; offset < 14; offset++) begin
+      bit [45:0] messages [$];
+      bit [45:0] served [$];
+      bit [1:0] agreed;
+      new_variant = old_variant == 0 ? 2 : 0;
+      build_map(0, old_variant);
+      build_map(1, new_variant);
+      build_map(2, new_variant);
+      wait_not_busy(0);
+      map_messages(2, messages);
+      ring_exchange(messages, served);
+      // Offsets -4 and -3 send no commit, with no reset and with a reset alone, so the map must stay
+      // Offset -2 presents the commit while the ring is already in reset, so it must not be served
+      if (offset == -3) begin
+        ring_reset(8);
+      end else if (offset == -2) begin
+        fork
+          ring_reset(8);
+          begin
+            repeat (4) @(posedge ring_clk);
+            ring_in_valid <= 1;
+            ring_in_data <= ring_message(0, 2, 0, 32'h0);
+            @(posedge ring_clk);
+            ring_in_valid <= 0;
+          end
+        join
+      end else if (offset >= -1) begin
+        @(posedge ring_clk);
+        ring_in_valid <= 1;
+        ring_in_data <= ring_message(0, 2, 0, 32'h0);
+        @(posedge ring_clk);
+        if (offset == -1) begin
+          #0.5;
+          ring_reset_now(8);
+        end else begin
+          ring_in_valid <= 0;
+          repeat (offset) @(posedge ring_clk);
+          ring_reset(8);
+        end
+      end
+      repeat (20) @(posedge ring_clk);
+      trial_agreed = 2'b11;
+      map_probes(agreed);
+      if (agreed == 0)
+        fail($sformatf("ring reset %0d ring cycles into a commit left a mixed map", offset));
+      $display("[%0d] ring reset %0d cycles into a commit: core has the %s map", cycle, offset,
+               agreed == 2'b01 ? "old" : agreed == 2'b10 ? "new" : "either");
+      if (agreed == 2'b10)
+        old_variant = new_variant;
+      if (offset <= -2 && agreed != 2'b01)
+        fail($sformatf("the map changed with no commit served (trial %0d)", offset));
+      if (offset == 13 && agreed != 2'b10)
+        fail("a commit allowed to finish before the ring reset did not apply");
+    end
+    build_map(0, old_variant);
+    build_map(1, old_variant);
+    map_manual = 0;
+    ring_commit(0);
+    wait_commit_done(0);
+    for (int n = 1; n < 5; n++) begin
+      ring_commit(n);
+      wait_commit_done(n);
+    end
+    random_traffic(200, 40, 40, 4);
+    wait_idle();
+    check_status(sticky);
+  endtask
+
+  task automatic test_map_commit();
+    int sticky [4] = '{0, 0, 0, 0};
+    bit [45:0] messages [$];
+    bit [45:0] served [$];
+    bit [45:0] lines [12];
+    power_up();
+    configure(32, 4, 16, 16);
+    wait_ready();
+    write_latency_min = 8;
+    write_latency_max = 24;
+    for (int i = 0; i < 12; i++)
+      lines[i] = address_for(i % 4, (i / 4) % WAYS, 10 + i);
+
+    // Write the new map during a write stream
+    $display("[%0d] map write during a write stream", cycle);
+    for (int i = 0; i < 300; i++)
+      send(lines[i % 12], (i % 5) != 4);
+    wait_cycles(40);
+    map_manual = 1;
+    build_map(1, 1);
+    build_map(2, 1);
+    map_messages(2, messages);
+    ring_exchange(messages, served);
+
+    // Commit it while the stream runs
+    $display("[%0d] map commit during the stream", cycle);
+    for (int i = 0; i < ha_queue.size(); i++)
+      ha_queue[i].candidates = 2'b11;
+    ready_low_cycles = 0;
+    messages.delete();
+    messages.push_back(ring_message(0, 2, 0, 32'h0));
+    ring_exchange(messages, served);
+    wait_commit_done(0);
+    build_map(0, 1);
+    for (int i = 0; i < ha_queue.size(); i++)
+      ha_queue[i].candidates = 2'b01;
+    map_manual = 0;
+    $display("[%0d] lanes stalled %0d cycles during the commit", cycle, ready_low_cycles);
+    if (ready_low_cycles == 0)
+      fail("the lanes never stopped for the map commit");
+    for (int i = 0; i < 300; i++)
+      send(lines[i % 12], (i % 5) != 4);
+    wait_idle();
+    if (!map_switch_seen)
+      fail("no request in the commit window took the new map");
+    check_status(sticky);
+  endtask
+
+  task automatic test_both_resets();
+    int sticky [4] = '{0, 0, 0, 0};
+    int start;
+    power_up();
+    configure(32, 4, 16, 16);
+    wait_ready();
+
+    // Reach a random state, then reset both domains together
+    start = random_range(50, 600);
+    $display("[%0d] both resets after %0d cycles of traffic", cycle, start);
+    random_traffic(500, 40, 40, 4);
+    wait_cycles(start);
+    // Odd seeds cut a port commit short
+    if (seed % 2 == 1) begin
+      @(posedge ring_clk);
+      ring_in_valid <= 1;
+      ring_in_data <= ring_message(1 + seed % 4, 2, 0, 32'h0);
+      @(posedge ring_clk);
+      ring_in_valid <= 0;
+      repeat (random_range(0, 8)) @(posedge ring_clk);
+    end
+    fork
+      core_reset(16, 0);
+      ring_reset(8);
+    join
+    wait_cycles(300);
+    if (lane_ready !== 2'b00)
+      fail("ha_req ready high after both resets with no commit");
+
+    // Software commits the working registers again
+    $display("[%0d] commit after both resets", cycle);
+    send(address_for(3, 0, 15), 0, 1);
+    commit_all();
+    wait_ready();
+    wait_idle();
+    probes(4);
+    random_traffic(300, 40, 40, 4);
+    wait_idle();
+    check_status(sticky);
+  endtask
+
+  // Main sequence
+  bit started;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "basic";
+    if (!$value$plusargs("cases=%s", cases_dir))
+      cases_dir = "tests/cases";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = default_seed();
+    #0;
+    void'($urandom(seed));
+    cycle_limit = 30000;
+    dev_latency_min = 6;
+    dev_latency_max = 24;
+    write_latency_min = 6;
+    write_latency_max = 24;
+    crd_delay_min = 1;
+    crd_delay_max = 3;
+    ha_max_active = TAGS;
+    devload_mode = '{1, 1, 1, 1};
+    newest_old_age = -1;
+    oldest_new_age = -1;
+    spurious_tag = -1;
+    cpl_ready = 1;
+    for (int p = 0; p < 4; p++) begin
+      beat1_tag[p] = -1;
+      for (int w = 0; w < WAYS; w++) begin
+        limit_max[p][w] = 0;
+        limit_now[p][w] = 0;
+        limit_prev[p][w] = 0;
+      end
+    end
+    $display("[0] test %s, seed %0d, clk %0.3f ns, ring phase %0.2f ns", test_name, seed, period_ns, ring_phase_ns);
+
+    started = 1;
+    if (test_name != "basic" && test_name != "decode" && test_name != "issue_one_way" && test_name != "issue_all_ways" && test_name != "workload" && test_name != "ordering" && test_name != "credits_limits" && test_name != "cpl_stall" && test_name != "core_reset" && test_name != "ring_reset" && test_name != "map_commit" && test_name != "both_resets") begin
+      fail({"unknown test ", test_name});
+      finish_run();
+    end
+  end
+
+  task automatic finish_run();
+    print_figures();
+    $display("[%0d] %0d completions, %0d lines", cycle, completions_out, lines_out);
+    if (errors == 0 && completions_out > 0)
+      $display("BENCH PASS");
+    else begin
+      if (completions_out == 0)
+        $display("BENCH FAIL: no completion seen");
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  // One process per run keeps each generated function small
+  initial begin
+    wait (started);
+    if (test_name == "basic") begin
+      test_basic();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "decode") begin
+      test_decode();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "issue_one_way") begin
+      test_issue(1);
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "issue_all_ways") begin
+      test_issue(4);
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "ordering") begin
+      test_ordering();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "credits_limits") begin
+      test_credits_limits();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "cpl_stall") begin
+      test_cpl_stall();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "ring_reset") begin
+      test_ring_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "map_commit") begin
+      test_map_commit();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "both_resets") begin
+      test_both_resets();
+      finish_run();
+    end
+  end
+
+endmodule
