@@ -189,7 +189,7 @@ Address           Register           Fields
 Commit
 ------
 
-A commit copies a node's working registers into the core domain through a four-phase handshake. The ring side raises its request, the core side copies every register at one edge and raises its acknowledge, the ring side drops its request, and the core side drops its acknowledge. Each direction passes a two-flop synchronizer. Commit busy is high from the commit message until the acknowledge is seen low again. A commit completes about 6 ring cycles after it starts.
+A commit copies a node's working registers into the core domain through a four-phase handshake. The ring side raises its request, the core side copies every register at one edge and raises its acknowledge, the ring side drops its request, and the core side drops its acknowledge. Each direction passes a two-flop synchronizer. The handshake relies on ``clk`` running at least twice as fast as ``ring_clk``, as it does in the functional mode, so that the core samples the request within one ring cycle of a change. In the test modes both clocks run at 10 ns and no commit is made. Commit busy is high from the commit message until the acknowledge is seen low again. A commit completes about 6 ring cycles after it starts.
 
 - A port node's limits and throttle enable take effect at the core edge of the copy. Each way's throttled limit then restarts at its maximum. Outstanding counts are kept, so a limit below the count stops the way until it drains.
 - A port's credit pools are loaded from ``CREDIT_INIT`` only by the first copy after a core reset. Later commits leave the pools alone.
