@@ -225,7 +225,7 @@ Each port partition holds a read queue and a write queue of 64 entries for each 
 - for a write, no other write of the same way and line hash is outstanding,
 - for a read, every write of the same way and line hash that is older than the read has completed, that is, its completion has been taken at the response input.
 
-A way at its limit, or a queue that waits for a credit or for an older write, does not stop the other queues. Reads of a way issue in age order, and so do writes of a way. A read waits only for older writes of its hash, never for a younger one. A read issues at the earliest in the cycle after the older write's completion is taken.
+A way at its limit, or a queue that waits for a credit or for an older write, does not stop the other queues. Reads of a way issue in age order, and so do writes of a way. A read waits only for older writes of its hash, never for a younger one, with one bounded exception: once a younger write of its hash has issued, a read can be held up to two more cycles while a newly queued write is loaded into the head of the write queue. A read issues at the earliest two cycles after the older write's completion is taken at the response input.
 
 A request counts as outstanding from its issue until its completion is taken: beat 1 for a read, the write completion for a write. Each such completion adjusts the way's throttled limit when the throttle is enabled. Light load raises it by one up to the maximum, optimal load keeps it, moderate overload lowers it by one down to the minimum, and severe overload sets it to the minimum. With the throttle disabled the limit is the maximum. A limit of 0 stops the way.
 

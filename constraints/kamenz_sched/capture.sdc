@@ -1,0 +1,3 @@
+# Top level, scan capture
+set scan_enable 0
+source [file join [file dirname [info script]] test.sdc]

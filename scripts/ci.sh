@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# Landing checks
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+out=build/ci
+mkdir -p "$out"
+started=$SECONDS
+failed=()
+
+# Run one step, print its time and keep going, so one failure does not hide the others
+step() {
+    local name=$1
+    shift
+    local begun=$SECONDS
+    echo "ci: [$name] $*"
+    if "$@" > "$out/$name.log" 2>&1; then
+        echo "ci: [$name] passed in $((SECONDS - begun)) s"
+    else
+        echo "ci: [$name] FAILED in $((SECONDS - begun)) s, last lines of $out/$name.log:"
+        tail -n 25 "$out/$name.log" | sed 's/^/    /'
+        failed+=("$name")
+    fi
+}
+
+# Expect the floorplan check to reject its bad input
+rejects_keepout_cell() {
+    if python3 scripts/check_floorplan.py --dump tests/cases/floorplan_keepout_cell.dump; then
+        echo "check_floorplan.py passed a cell inside the keep-out"
+        return 1
+    fi
+}
+
+# Function on RTL, both levels
+step function_top signoff run signoff/kamenz_sched.toml -j "$threads" --only lock,design,bench,mutants --out "$out/function_top"
+step function_port signoff run signoff/kamenz_port.toml -j "$threads" --only lock,design,bench,mutants --out "$out/function_port"
+
+# Partition through global placement
+step place_port make place-global LEVEL=kamenz_port THREADS="$threads"
+step early_port signoff run signoff/kamenz_port.toml -j "$threads" --early build/kamenz_port/global.odb --out "$out/early_port"
+
+# Top level netlist
+step synth_top make synth LEVEL=kamenz_sched THREADS="$threads"
+step early_top signoff run signoff/kamenz_sched.toml -j "$threads" --early build/kamenz_sched/synth.v --out "$out/early_top"
+
+# Floorplan and scan targets
+step floorplan_bad_case rejects_keepout_cell
+step floorplan python3 scripts/check_floorplan.py --partition build/kamenz_port/global.odb --top build/kamenz_sched/floorplan.odb
+
+total=$((SECONDS - started))
+steps=8
+echo "ci: $((steps - ${#failed[@]})) passed, ${#failed[@]} failed"
+echo "ci: finished in $((total / 60)) min $((total % 60)) s"
+if [ ${#failed[@]} -gt 0 ]; then
+    echo "ci: failed steps: ${failed[*]}"
+    exit 1
+fi
