@@ -1,0 +1,164 @@
+# Top-level floorplan
+
+source $::env(FLOW_DIR)/setup.tcl
+
+read_verilog $out_dir/synth.v
+link_design kamenz_sched
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+    return [expr {$value / double($::dbu)}]
+}
+
+# Find the partitions and banks by master
+set ports {}
+set banks {}
+foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] {
+        kamenz_port { lappend ports [$inst getName] }
+        fakeram7_256x256 { lappend banks [$inst getName] }
+    }
+}
+set ports [lsort -dictionary $ports]
+set banks [lsort -dictionary $banks]
+puts "floorplan: partitions $ports"
+puts "floorplan: banks $banks"
+set port_master [[ord::get_db] findMaster kamenz_port]
+set port_width [um [$port_master getWidth]]
+set port_height [um [$port_master getHeight]]
+
+# Space the partitions so that every origin offset is a multiple of the M7 strap pitch
+set strap_pitch 10.8
+set keepout_size 40.0
+set keepout_clearance 3.9
+set channel_pitch [expr {$strap_pitch * ceil($port_width / $strap_pitch)}]
+set keepout_pitch [expr {$strap_pitch * ceil(($port_width + $keepout_size + 2 * $keepout_clearance) / $strap_pitch)}]
+set row_width [expr {2 * $channel_pitch + $keepout_pitch + $port_width}]
+puts "floorplan: partition pitch [format %.3f $channel_pitch] um beside a channel, [format %.3f $keepout_pitch] um across the keep-out"
+
+# Leave room at the sides for the ring nodes and port buffers
+set row_height 0.27
+set site_width 0.054
+set side 24.516
+set margin 1.08
+set die_width [expr {$site_width * round(($row_width + 2 * $side) / $site_width)}]
+
+# Stack partitions, routing band, banks and the home-agent logic from the south
+set port_y 5.4
+set band 20.0
+set bank_width 33.25
+set bank_height 84.0
+set north_logic 32.0
+set stack [expr {$port_y + $port_height + $band + $bank_height + $north_logic}]
+set die_height [expr {$row_height * ceil(max($stack, $die_width / 1.5) / $row_height)}]
+puts "floorplan: die [format %.3f $die_width] x [format %.3f $die_height] um"
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Place partitions 0 to 3 west to east
+set port_x0 [expr {$site_width * round(($die_width - $row_width) / 2 / $site_width)}]
+set offsets [list 0 $channel_pitch [expr {$channel_pitch + $keepout_pitch}] [expr {2 * $channel_pitch + $keepout_pitch}]]
+set port_x {}
+foreach name $ports offset $offsets {
+    set x [expr {$port_x0 + $offset}]
+    lappend port_x $x
+    place_macro -macro_name $name -location [list $x $port_y] -orientation R0
+}
+
+# Block every layer over the sensor keep-out between partitions 1 and 2
+set gap_low [expr {[lindex $port_x 1] + $port_width}]
+set gap_high [lindex $port_x 2]
+set keepout_x [expr {($gap_low + $gap_high - $keepout_size) / 2}]
+set keepout_box [list $keepout_x 0 [expr {$keepout_x + $keepout_size}] $keepout_size]
+lassign [lmap value $keepout_box {expr {round($value * $dbu)}}] kx1 ky1 kx2 ky2
+odb::dbBlockage_create $block $kx1 $ky1 $kx2 $ky2
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $kx1 $ky1 $kx2 $ky2
+}
+puts "floorplan: keep-out [format {%.3f %.3f %.3f %.3f} {*}$keepout_box]"
+
+# Fence the beat staging above the keep-out, so the gap is no plain channel
+# The tag state stays outside, because its 3,072 flops do not fit beside the staging FIFOs.
+set region [odb::dbRegion_create $block staging_region]
+set fence_low [expr {round(($gap_low + 1.08) * $dbu)}]
+set fence_high [expr {round(($gap_high - 1.08) * $dbu)}]
+set fence_bottom [expr {round(($keepout_size + 1.08) * $dbu)}]
+set fence_top [expr {round(($port_y + $port_height) * $dbu)}]
+odb::dbBox_create $region $fence_low $fence_bottom $fence_high $fence_top
+$region setRegionType EXCLUSIVE
+set group [odb::dbGroup_create $region staging_group]
+set fenced 0
+foreach inst [$block getInsts] {
+    if {[regexp {^u_cpl_buffer\.g_port\\?\[[0-9]+\\?\]\.u_stage\.} [$inst getName]]} {
+        $group addInst $inst
+        incr fenced
+    }
+}
+puts "floorplan: $fenced cells fenced above the keep-out"
+
+# Place the banks in facing pairs across the middle, pins toward each pair's channel
+set bank_y [expr {$port_y + $port_height + $band}]
+set pair_pitch [expr {($die_width - 2 * $margin) / 4.0}]
+set pair_channel 18.0
+foreach name $banks {
+    regexp {g_bank\\?\[([0-9]+)\\?\]} $name -> index
+    set pair [expr {$index / 2}]
+    set pair_x [expr {$margin + $pair * $pair_pitch + ($pair_pitch - 2 * $bank_width - $pair_channel) / 2}]
+    if {$index % 2 == 0} {
+        place_macro -macro_name $name -location [list $pair_x $bank_y] -orientation MY
+    } else {
+        place_macro -macro_name $name -location [list [expr {$pair_x + $bank_width + $pair_channel}] $bank_y] -orientation R0
+    }
+}
+
+# Pins by interface and edge
+set_io_pin_constraint -pin_names [get_ports {ha_*}] -region top:*
+set_io_pin_constraint -pin_names [get_ports {clk rst_n scan_en test_mode}] -region top:*
+set_io_pin_constraint -pin_names [get_ports {ring_clk ring_rst_n scan_in* scan_out*}] -region left:*
+set_io_pin_constraint -pin_names [get_ports {ring_in_*}] -region left:*
+set_io_pin_constraint -pin_names [get_ports {ring_out_*}] -region right:*
+foreach port_index {0 1 2 3} x [lmap x $port_x {expr {$x}}] {
+    set low [format %.3f [expr {$x + 1.0}]]
+    set high [format %.3f [expr {$x + $port_width - 1.0}]]
+    set_io_pin_constraint -pin_names [get_ports ll${port_index}_*] -region bottom:$low-$high
+}
+
+# Bring clk in at the middle of the north edge
+place_pin -pin_name clk -layer M5 -location [list [expr {$die_width / 2}] $die_height] -pin_size {0.024 0.4}
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks \
+    -exclude bottom:[format %.3f [expr {$keepout_x - 1}]]-[format %.3f [expr {$keepout_x + $keepout_size + 1}]]
+
+# Cut the rows at the keep-out, so that no tap or endcap lands inside it
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $ky2 || [$box xMax] <= $kx1 || [$box xMin] >= $kx2} {
+        continue
+    }
+    set site [$row getSite]
+    set site_step [$row getSpacing]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    set left_sites [expr {($kx1 - [$box xMin]) / $site_step}]
+    if {$left_sites > 0} {
+        odb::dbRow_create $block ${name}_west $site [$box xMin] $y $orient HORIZONTAL $left_sites $site_step
+    }
+    set east_x [expr {[$box xMin] + $site_step * int(ceil(double($kx2 - [$box xMin]) / $site_step))}]
+    set right_sites [expr {([$box xMax] - $east_x) / $site_step}]
+    if {$right_sites > 0} {
+        odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $right_sites $site_step
+    }
+}
+
+# Insert taps every 25 um, closer than the 30 um rule
+tapcell -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_L \
+    -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x 1.08 -halo_width_y 1.08
+
+write_db $out_dir/floorplan.odb

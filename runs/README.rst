@@ -1,0 +1,19 @@
+Runs
+====
+
+Each row is one run of the flow on one level. Timing is setup and hold at SS (0.63 V, 100 C) with 5% OCV, 35 ps of setup uncertainty and ideal clocks, from the placement parasitics estimate of the platform. Figures that rest on the queue SRAMs or the banks are estimates, because both macros have only a typical view. No run has been routed yet, so overflow and DRC counts do not exist. Area is the standard-cell area, and utilization counts cells, taps and macros over the core.
+
+===  ============  =============================  ========  ===========  =========  ========  =======  ===============================
+Run  Level         Stage reached                  WNS (ps)  TNS (ps)     Hold (ps)  Overflow  DRC      Area
+===  ============  =============================  ========  ===========  =========  ========  =======  ===============================
+P1   kamenz_port   global placement, checks fail  -2,737    -8,141,533   not run    not run   not run  19,510 cells at synthesis
+P2   kamenz_port   detailed placement             -1.8      -54.8        +13.1      not run   not run  4,608 um2 with macros, 57%
+P3   kamenz_port   detailed placement, views      +0.03     0            -1.8       not run   not run  3,427 um2, 21,882 cells, 57.1%
+P4   kamenz_port   global placement, checks pass  -388      -94,772      not run    not run   not run  28,151 cells at floorplan
+S1   kamenz_sched  global placement, stopped      not read  not read     not run    not run   not run  72,004 cells at synthesis
+S2   kamenz_sched  legalized after repair_design  -2,486    -11,861,574  +11.7      not run   not run  12,118 um2, 85,151 cells, 64.9%
+===  ============  =============================  ========  ===========  =========  ========  =======  ===============================
+
+P1 and P2 are described in "Partition placement: scan enable buffered as a chain" and "Partition placement: hold cells used as port buffers". S1 and S2 are described in "Top-level placement: global placement that did not converge" and "Top-level placement: completion buffer paths". The cell counts by unit are in "Cells of kamenz_port by unit", from the synthesis of P4, and "Cells of kamenz_sched by unit", from that of S1.
+
+P3 ran on the netlist of the RTL as it stood at the time. P4 is ``make place-global`` on a later RTL, whose partition is larger (a die of 77.4 x 129.6 um against 71.0 x 118.8 um), and it stops where CI stops. The top (S1 and S2) was built on the views of P3. The stage times of P3 were 22 s for synthesis, 9 s for the floorplan, 8 s for the scan swap, 14 s for the power grid, 123 s for global placement and 89 s for repair and detailed placement, and about 25 s for each timing view.
