@@ -6,6 +6,7 @@ module kamenz_bank_arbiter (
     input  wire [3:0] request,
     input  wire [3:0] waited,
     input  wire       read_request,
+    output reg  [3:0] choice,
     output reg  [3:0] grant,
     output wire       read_grant,
     output wire       any_waited
@@ -18,29 +19,36 @@ module kamenz_bank_arbiter (
     assign any_waited = |waited_request;
     assign read_grant = read_request && !any_waited;
 
-    wire [3:0] candidates = any_waited ? waited_request : (read_request ? 4'd0 : request);
+    wire [3:0] candidates = any_waited ? waited_request : request;
 
-    // Serve candidates in turn after the last one
+    // Serve candidates in turn after the last one. The line read, which comes late from
+    // the selector, only gates the choice at the end.
     reg [1:0] winner;
     reg [1:0] slot;
     integer step;
     always @(*) begin
-        grant = 4'd0;
+        choice = 4'd0;
         winner = last;
         for (step = 4; step >= 1; step = step - 1) begin
             slot = last + step[1:0];
             if (candidates[slot]) begin
-                grant = 4'd0;
-                grant[slot] = 1'b1;
+                choice = 4'd0;
+                choice[slot] = 1'b1;
                 winner = slot;
             end
         end
     end
 
+    wire write_open = any_waited || !read_request;
+
+    always @(*) begin
+        grant = choice & {4{write_open}};
+    end
+
     always @(posedge clk) begin
         if (rst) begin
             last <= 2'd3;
-        end else if (|candidates) begin
+        end else if (write_open && (|candidates)) begin
             last <= winner;
         end
     end

@@ -60,39 +60,38 @@ module kamenz_cpl_buffer (
     assign staging_overflow = |overflow;
 
     // Line selector
-    wire [1023:0] line_ready;
-    wire [1023:0] no_data;
-    wire [1023:0] detail;
+    wire [1023:0] ready;
     wire [7:0]    bank_waited;
     wire [3:0]    banks_free;
     wire          place_free;
     wire          launch;
     wire [1:0]    launch_group;
     wire [7:0]    launch_row;
-    wire          launch_line;
-    wire          launch_detail;
+    wire [31:0]   group_row;
     wire [3:0]    read_group;
+    wire          flight_valid;
+    wire [1:0]    flight_group;
+    wire [7:0]    flight_row;
+    wire [3:0]    flight_no_data;
+    wire [3:0]    flight_detail;
 
-    // A group's line may be read only while neither of its banks holds a waited beat
+    // A group may be read only while neither of its banks holds a waited beat
     assign banks_free[0] = !(bank_waited[0] || bank_waited[1]);
     assign banks_free[1] = !(bank_waited[2] || bank_waited[3]);
     assign banks_free[2] = !(bank_waited[4] || bank_waited[5]);
     assign banks_free[3] = !(bank_waited[6] || bank_waited[7]);
 
     kamenz_line_select u_select (
-        .clk           (clk),
-        .rst           (rst),
-        .line_ready    (line_ready),
-        .no_data       (no_data),
-        .detail        (detail),
-        .banks_free    (banks_free),
-        .place_free    (place_free),
-        .launch        (launch),
-        .launch_group  (launch_group),
-        .launch_row    (launch_row),
-        .launch_line   (launch_line),
-        .launch_detail (launch_detail),
-        .read_group    (read_group)
+        .clk          (clk),
+        .rst          (rst),
+        .ready        (ready),
+        .banks_free   (banks_free),
+        .place_free   (place_free),
+        .launch       (launch),
+        .launch_group (launch_group),
+        .launch_row   (launch_row),
+        .group_row    (group_row),
+        .read_group   (read_group)
     );
 
     // Banks and write arbiters. Beat b of group g lives in bank 2g + b.
@@ -106,6 +105,7 @@ module kamenz_cpl_buffer (
     generate
         for (b = 0; b < 8; b = b + 1) begin : g_bank
             wire [3:0]   request;
+            wire [3:0]   choice;
             wire [3:0]   grant;
             wire         read_grant;
             reg  [7:0]   write_row;
@@ -123,20 +123,21 @@ module kamenz_cpl_buffer (
                 .request      (request),
                 .waited       (head_waited),
                 .read_request (read_group[b/2]),
+                .choice       (choice),
                 .grant        (grant),
                 .read_grant   (read_grant),
                 .any_waited   (bank_waited[b])
             );
 
-            // Select the granted port's beat
+            // Select the chosen port's beat, ahead of the grant that the line read gates
             always @(*) begin
                 write_row = 8'd0;
                 write_data = 256'd0;
                 write_poison = 1'b0;
                 for (q = 0; q < 4; q = q + 1) begin
-                    write_row = write_row | ({8{grant[q]}} & head_row[8*q +: 8]);
-                    write_data = write_data | ({256{grant[q]}} & head_data[256*q +: 256]);
-                    write_poison = write_poison | (grant[q] & head_poison[q]);
+                    write_row = write_row | ({8{choice[q]}} & head_row[8*q +: 8]);
+                    write_data = write_data | ({256{choice[q]}} & head_data[256*q +: 256]);
+                    write_poison = write_poison | (choice[q] & head_poison[q]);
                 end
             end
 
@@ -144,7 +145,7 @@ module kamenz_cpl_buffer (
                 .clk          (clk),
                 .enable       ((|grant) || read_grant),
                 .write_enable (|grant),
-                .address      ((|grant) ? write_row : launch_row),
+                .address      ((|grant) ? write_row : group_row[8*(b/2) +: 8]),
                 .write_data   (write_data),
                 .read_data    (bank_data[256*b +: 256])
             );
@@ -226,30 +227,34 @@ module kamenz_cpl_buffer (
                 .write_done_row   (done_row),
                 .error_valid      (error_here),
                 .error_row        (error_row),
-                .clear_valid      (launch && (launch_group == g)),
-                .clear_row        (launch_row),
-                .line_ready       (line_ready[256*g +: 256]),
-                .no_data          (no_data[256*g +: 256]),
-                .detail           (detail[256*g +: 256])
+                .clear_valid      (flight_valid && (flight_group == g)),
+                .clear_row        (flight_row),
+                .ready            (ready[256*g +: 256]),
+                .lookup_row       (flight_row),
+                .lookup_no_data   (flight_no_data[g]),
+                .lookup_detail    (flight_detail[g])
             );
         end
     endgenerate
 
     // Output stage
     kamenz_cpl_output u_output (
-        .clk           (clk),
-        .rst           (rst),
-        .scan_en       (scan_en),
-        .launch        (launch),
-        .launch_group  (launch_group),
-        .launch_row    (launch_row),
-        .launch_line   (launch_line),
-        .launch_detail (launch_detail),
-        .bank_data     (bank_data),
-        .place_free    (place_free),
-        .ha_cpl_valid  (ha_cpl_valid),
-        .ha_cpl_ready  (ha_cpl_ready),
-        .ha_cpl_data   (ha_cpl_data)
+        .clk            (clk),
+        .rst            (rst),
+        .scan_en        (scan_en),
+        .launch         (launch),
+        .launch_group   (launch_group),
+        .launch_row     (launch_row),
+        .flight_valid   (flight_valid),
+        .flight_group   (flight_group),
+        .flight_row     (flight_row),
+        .flight_no_data (flight_no_data),
+        .flight_detail  (flight_detail),
+        .bank_data      (bank_data),
+        .place_free     (place_free),
+        .ha_cpl_valid   (ha_cpl_valid),
+        .ha_cpl_ready   (ha_cpl_ready),
+        .ha_cpl_data    (ha_cpl_data)
     );
 
 endmodule

@@ -7,8 +7,11 @@ module kamenz_cpl_output (
     input  wire          launch,
     input  wire [1:0]    launch_group,
     input  wire [7:0]    launch_row,
-    input  wire          launch_line,
-    input  wire          launch_detail,
+    output reg           flight_valid,
+    output reg  [1:0]    flight_group,
+    output reg  [7:0]    flight_row,
+    input  wire [3:0]    flight_no_data,
+    input  wire [3:0]    flight_detail,
     input  wire [2047:0] bank_data,
     output wire          place_free,
     output wire          ha_cpl_valid,
@@ -24,12 +27,6 @@ module kamenz_cpl_output (
     end
 
     // Launched completion while its banks are read
-    reg       flight_valid;
-    reg [1:0] flight_group;
-    reg [7:0] flight_row;
-    reg [1:0] flight_kind;
-    reg       flight_poison;
-
     always @(posedge clk) begin
         if (rst) begin
             flight_valid <= 1'b0;
@@ -41,15 +38,13 @@ module kamenz_cpl_output (
     always @(posedge clk) begin
         flight_group <= launch_group;
         flight_row <= launch_row;
-        if (launch_line) begin
-            flight_kind <= 2'd0;
-        end else if (launch_detail) begin
-            flight_kind <= 2'd2;
-        end else begin
-            flight_kind <= 2'd1;
-        end
-        flight_poison <= launch_line && launch_detail;
     end
+
+    // Kind and poison of the launched row, read from the tag state while the banks are read
+    wire       no_data = flight_no_data[flight_group];
+    wire       detail = flight_detail[flight_group];
+    wire [1:0] flight_kind = !no_data ? 2'd0 : detail ? 2'd2 : 2'd1;
+    wire       flight_poison = !no_data && detail;
 
     // Line from banks 2g and 2g + 1
     wire [511:0] line_pairs [0:3];
@@ -61,13 +56,15 @@ module kamenz_cpl_output (
         end
     endgenerate
 
-    wire [529:0] arriving = {5'd0, flight_poison, flight_kind, flight_row, flight_group, line_pairs[flight_group]};
+    wire [12:0] flight_fields = {flight_poison, flight_kind, flight_row, flight_group};
 
-    // Two places, the output register and a holding register. The selector counts the
-    // line in flight, so a launch needs a place that is free after this edge.
-    reg          output_valid;
-    reg          hold_valid;
-    reg  [529:0] hold_data;
+    // Two places, the output register and a held line. The selector counts the line in
+    // flight, so a launch needs a place that is free after this edge. A held line stays in
+    // the read data of its banks, which holds until their next read, and the count allows
+    // no launch until the output register takes the held line at that same edge.
+    reg        output_valid;
+    reg        hold_valid;
+    reg [12:0] hold_fields;
 
     wire take = output_valid && ready_q;
     wire [1:0] occupied = output_valid + hold_valid + flight_valid - take;
@@ -97,9 +94,14 @@ module kamenz_cpl_output (
         end
     end
 
-    // Clock-gated data registers
+    always @(posedge clk) begin
+        if (hold_load) begin
+            hold_fields <= flight_fields;
+        end
+    end
+
+    // Clock-gated output register
     wire output_clk;
-    wire hold_clk;
 
     kamenz_clock_gate u_output_gate (
         .clk         (clk),
@@ -108,19 +110,11 @@ module kamenz_cpl_output (
         .gated_clk   (output_clk)
     );
 
-    kamenz_clock_gate u_hold_gate (
-        .clk         (clk),
-        .enable      (hold_load),
-        .scan_enable (scan_en),
-        .gated_clk   (hold_clk)
-    );
+    wire [12:0]  fields = hold_valid ? hold_fields : flight_fields;
+    wire [511:0] line = line_pairs[fields[1:0]];
 
     always @(posedge output_clk) begin
-        ha_cpl_data <= hold_valid ? hold_data : arriving;
-    end
-
-    always @(posedge hold_clk) begin
-        hold_data <= arriving;
+        ha_cpl_data <= {5'd0, fields, line};
     end
 
 endmodule

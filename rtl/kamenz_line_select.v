@@ -3,60 +3,49 @@
 module kamenz_line_select (
     input  wire          clk,
     input  wire          rst,
-    input  wire [1023:0] line_ready,
-    input  wire [1023:0] no_data,
-    input  wire [1023:0] detail,
+    input  wire [1023:0] ready,
     input  wire [3:0]    banks_free,
     input  wire          place_free,
     output wire          launch,
     output wire [1:0]    launch_group,
     output wire [7:0]    launch_row,
-    output wire          launch_line,
-    output wire          launch_detail,
+    output wire [31:0]   group_row,
     output wire [3:0]    read_group
 );
 
-    reg  [3:0] prefer_no_data;
     reg  [1:0] last_group;
     wire [3:0] eligible;
-    wire [3:0] group_line;
-    wire [7:0] group_row [0:3];
-    wire [3:0] group_detail;
 
-    // Per group, choose the kind first so the bank read is known early, then the row.
-    // Lines and no-data completions take turns, so neither starves the other.
+    // Per group, sweep a pointer up through the ready rows. Every launch reads the
+    // group's banks, so a group waits while either bank holds a waited beat.
     genvar g;
     generate
         for (g = 0; g < 4; g = g + 1) begin : g_group
-            wire [255:0] lines = line_ready[256*g +: 256];
-            wire [255:0] others = no_data[256*g +: 256];
-            wire [255:0] details = detail[256*g +: 256];
-            wire         any_line = |lines && banks_free[g];
-            wire         any_other = |others;
-            reg  [7:0]   last_row;
-
-            assign group_line[g] = any_line && (!any_other || !prefer_no_data[g]);
-            assign eligible[g] = any_line || any_other;
+            reg  [8:0] start;
+            wire       row_found;
+            wire       found = row_found && !start[8];
 
             kamenz_row_pick u_pick (
-                .request (group_line[g] ? lines : others),
-                .last    (last_row),
-                .index   (group_row[g])
+                .request (ready[256*g +: 256]),
+                .start   (start[7:0]),
+                .found   (row_found),
+                .index   (group_row[8*g +: 8])
             );
 
-            assign group_detail[g] = details[group_row[g]];
+            assign eligible[g] = found && banks_free[g];
 
-            // Remember the row served
+            // Move past the row served, and go back to row 0 once no row is left above.
+            // The tag state clears a launched row one cycle late, so the pointer has a
+            // ninth bit to keep row 255 from being found again in that cycle.
             always @(posedge clk) begin
                 if (rst) begin
-                    last_row <= 8'd255;
-                    prefer_no_data[g] <= 1'b0;
+                    start <= 9'd0;
                 end else if (launch && (launch_group == g)) begin
-                    last_row <= group_row[g];
-                    prefer_no_data[g] <= group_line[g];
+                    start <= {1'b0, group_row[8*g +: 8]} + 9'd1;
+                end else if (!found) begin
+                    start <= 9'd0;
                 end
             end
-
         end
     endgenerate
 
@@ -84,9 +73,7 @@ module kamenz_line_select (
 
     assign launch = place_free && (|eligible);
     assign launch_group = winner;
-    assign launch_row = group_row[winner];
-    assign launch_line = group_line[winner];
-    assign launch_detail = group_detail[winner];
-    assign read_group = {4{launch}} & group_line & (4'd1 << winner);
+    assign launch_row = group_row[8*winner +: 8];
+    assign read_group = {4{launch}} & (4'd1 << winner);
 
 endmodule

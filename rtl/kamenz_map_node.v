@@ -12,7 +12,7 @@ module kamenz_map_node (
     output wire [45:0]  ring_out_data,
     input  wire         permit,
     input  wire         staging_overflow,
-    output reg  [983:0] map,
+    output wire [983:0] map,
     output wire         map_loaded,
     output wire         drain
 );
@@ -167,8 +167,10 @@ module kamenz_map_node (
     assign map_loaded = loaded;
 
     // Core copy of the map. Only the range enables are reset, because the decoders
-    // read nothing else of a disabled range.
+    // read nothing else of a disabled range. The copy is held inverted, because the
+    // flop has only QN, and neither the copy nor the decoders then need an inverter.
     wire copy_clk;
+    reg [983:0] map_inverted;
 
     kamenz_clock_gate u_copy_gate (
         .clk         (clk),
@@ -179,11 +181,13 @@ module kamenz_map_node (
 
     integer range;
     always @(posedge copy_clk) begin
-        map <= working;
+        map_inverted <= ~working;
         for (range = 0; range < 8; range = range + 1) begin
-            map[123*range] <= working[123*range] && !rst;
+            map_inverted[123*range] <= !working[123*range] || rst;
         end
     end
+
+    assign map = ~map_inverted;
 
     // Read value
     wire [31:0] status_value = {28'd0, overflow_sync, loaded_sync, committed, busy};

@@ -9,7 +9,7 @@ module kamenz_steer_fifo (
     input  wire        lane1_valid,
     input  wire [67:0] lane1_request,
     output reg         req_valid,
-    output reg  [67:0] req_data,
+    output wire [67:0] req_data,
     input  wire        req_ready,
     output wire [3:0]  used
 );
@@ -35,6 +35,10 @@ module kamenz_steer_fifo (
     wire        slot1_write = !bypass && (incoming == 2'd2);
     wire [2:0]  slot1_pointer = write_pointer + 3'd1;
 
+    // The two slots always differ in parity, so even and odd entries each share one input
+    wire [67:0] even_data = write_pointer[0] ? second : slot0_data;
+    wire [67:0] odd_data = write_pointer[0] ? slot0_data : second;
+
     // Entries
     wire [67:0] entries [0:7];
 
@@ -54,7 +58,7 @@ module kamenz_steer_fifo (
             );
 
             always @(posedge entry_clk) begin
-                value <= slot0_here ? slot0_data : second;
+                value <= (e % 2 == 0) ? even_data : odd_data;
             end
 
             assign entries[e] = value;
@@ -95,9 +99,14 @@ module kamenz_steer_fifo (
         end
     end
 
+    // Hold the request inverted, so that its QN drives the partition with no inverter
+    reg [67:0] request_inverted;
+
     always @(posedge output_clk) begin
-        req_data <= pop ? head : first;
+        request_inverted <= ~(pop ? head : first);
     end
+
+    assign req_data = ~request_inverted;
 
     assign used = count + req_valid;
 

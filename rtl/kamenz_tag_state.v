@@ -12,9 +12,10 @@ module kamenz_tag_state (
     input  wire [15:0]  error_row,
     input  wire         clear_valid,
     input  wire [7:0]   clear_row,
-    output reg  [255:0] line_ready,
-    output reg  [255:0] no_data,
-    output reg  [255:0] detail
+    output wire [255:0] ready,
+    input  wire [7:0]   lookup_row,
+    output wire         lookup_no_data,
+    output wire         lookup_detail
 );
 
     function [15:0] one_hot;
@@ -48,22 +49,32 @@ module kamenz_tag_state (
     wire [255:0] set_error = row_select(error_valid[0], error_row[7:0])
                            | row_select(error_valid[1], error_row[15:8]);
     wire [255:0] clear = row_select(clear_valid, clear_row);
-    wire [255:0] set_any = set_line | set_write_done | set_error;
 
-    // State per row
+    // Ready per row, held inverted so that the flop's QN feeds the selector directly
+    reg [255:0] ready_inverted;
+
     always @(posedge clk) begin
         if (rst) begin
-            line_ready <= 256'd0;
-            no_data <= 256'd0;
+            ready_inverted <= {256{1'b1}};
         end else begin
-            line_ready <= set_line | (line_ready & ~clear);
-            no_data <= set_write_done | set_error | (no_data & ~clear);
+            ready_inverted <= ~(set_line | set_write_done | set_error | (ready & ~clear));
         end
     end
 
-    // Detail is the poison of a line, or 1 for a decode error among no-data completions
+    assign ready = ~ready_inverted;
+
+    // Kind of each row, written when the row is set. One tag has one completion at a
+    // time, so no row is set twice in one cycle, nor set while it is ready.
+    reg [255:0] no_data;
+    reg [255:0] detail;
+
     always @(posedge clk) begin
-        detail <= (detail & ~set_any) | (set_line & {256{line_poison}}) | set_error;
+        no_data <= (no_data | set_write_done | set_error) & ~set_line;
+        detail <= set_error | (set_line & {256{line_poison}}) | (detail & ~(set_line | set_write_done));
     end
+
+    // Read the kind of the launched row a cycle after its launch
+    assign lookup_no_data = no_data[lookup_row];
+    assign lookup_detail = detail[lookup_row];
 
 endmodule
