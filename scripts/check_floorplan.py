@@ -409,7 +409,7 @@ def main():
             judge(lines, path, misses, report)
     else:
         check_settings(arguments.settings, misses)
-        levels = [("kamenz_port", arguments.partition, True), ("kamenz_sched", arguments.top, False)]
+        levels = [("kamenz_port", arguments.partition, True), ("kamenz_sched", arguments.top, True)]
         for level, database, needed in levels:
             if not os.path.exists(database):
                 if needed:

@@ -44,12 +44,15 @@ step early_port signoff run signoff/kamenz_port.toml -j "$threads" --early build
 step synth_top make synth LEVEL=kamenz_sched THREADS="$threads"
 step early_top signoff run signoff/kamenz_sched.toml -j "$threads" --early build/kamenz_sched/synth.v --out "$out/early_top"
 
+# Top-level floorplan, on the partition views that the top synthesis built
+step floorplan_top make floorplan LEVEL=kamenz_sched THREADS="$threads"
+
 # Floorplan and scan targets
 step floorplan_bad_case rejects_keepout_cell
 step floorplan python3 scripts/check_floorplan.py --partition build/kamenz_port/global.odb --top build/kamenz_sched/floorplan.odb
 
 total=$((SECONDS - started))
-steps=8
+steps=9
 echo "ci: $((steps - ${#failed[@]})) passed, ${#failed[@]} failed"
 echo "ci: finished in $((total / 60)) min $((total % 60)) s"
 if [ ${#failed[@]} -gt 0 ]; then

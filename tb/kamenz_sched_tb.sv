@@ -168,6 +168,8 @@ module kamenz_sched_tb;
     bit [511:0] line;
     bit        poison;
     int        device_ready;
+    int        pick_from;
+    bit        late;
   } request_t;
 
   request_t req [TAGS];
@@ -184,6 +186,7 @@ module kamenz_sched_tb;
   pending_t ha_queue [$];
   bit  ha_pause;
   bit  ha_single_lane;
+  bit  ha_free_lanes;
   int  ha_max_active;
   int  active_count;
   bit [1:0] lane_busy;
@@ -265,18 +268,31 @@ module kamenz_sched_tb;
   int  max_line_latency;
   int  probe_requests;
   int  probe_lines;
-  bit  check_oldest;
   int  issue_count [4];
   int  first_issue_edge [4];
   int  last_issue_edge [4];
   int  rsp_count [4];
   int  last_read_issue_edge [4];
+  int  enqueued_reads [4][WAYS];
+  int  enqueued_writes [4][WAYS];
   bit  map_switch_seen;
   bit  trial_mode;
   bit  [1:0] trial_agreed;
   int  newest_old_age;
   int  oldest_new_age;
   int  ready_low_cycles;
+
+  // Queue and hash-bucket model of each port, in age order
+  int  queue_tags [4][WAYS][2][$];
+  int  bucket_writes [4][WAYS][8][$];
+  int  bucket_done_edge [4][WAYS][8];
+  int  bucket_issue_age [4][WAYS][8];
+  int  entry_last [4];
+  int  way_done_edge [4][WAYS];
+  int  limit_old [4][WAYS];
+  bit  [3:0] limit_window;
+  bit  check_pick;
+  int  completion_bound;
 
   // Line hash and beat data
   function automatic bit [2:0] line_hash(bit [39:0] address);
@@ -477,6 +493,8 @@ module kamenz_sched_tb;
     req[t].exp_error1 = error;
     req[t].exp_port1 = port;
     req[t].exp_way1 = way;
+    if (req[t].candidates == 2'b01 && !req[t].exp_error0)
+      enter_queue(t);
     if (!line_accepted.exists(req[t].addr))
       line_accepted[req[t].addr] = 0;
     req[t].version = line_accepted[req[t].addr];
@@ -487,6 +505,54 @@ module kamenz_sched_tb;
           req[o].relaxed = 1;
     end
     lane_busy[lane] = 0;
+  endfunction
+
+  // Follow each queue of the first map, and the writes of each way and hash that have not completed
+  function automatic void enter_queue(int t);
+    int p = int'(req[t].exp_port0);
+    int w = int'(req[t].exp_way0);
+    int kind = int'(req[t].write);
+    // Each partition takes one request per cycle, so requests to one port reach their queues in turn
+    req[t].pick_from = cycle + 6 > entry_last[p] + 1 ? cycle + 6 : entry_last[p] + 1;
+    entry_last[p] = req[t].pick_from;
+    queue_tags[p][w][kind].push_back(t);
+    if (req[t].write) begin
+      bucket_writes[p][w][req[t].hash].push_back(t);
+      enqueued_writes[p][w]++;
+    end else begin
+      enqueued_reads[p][w]++;
+    end
+  endfunction
+
+  function automatic void leave_queue(int t, int p, int w, int issue);
+    int kind = int'(req[t].write);
+    int other;
+
+    // The two queues of a way share one SRAM read port, and the queue that issues fetches first,
+    // so an issue delays the other queue's head by a cycle if that head was due to be read then
+    if (queue_tags[p][w][1 - kind].size() > 0) begin
+      other = queue_tags[p][w][1 - kind][0];
+      if (req[other].pick_from - 2 == issue)
+        req[other].pick_from++;
+    end
+    foreach (queue_tags[p][w][kind][i])
+      if (queue_tags[p][w][kind][i] == t) begin
+        queue_tags[p][w][kind].delete(i);
+        // Allow a cycle for the refill, since the next entry may still be in the SRAM
+        if (i == 0 && queue_tags[p][w][kind].size() > 0 && req[queue_tags[p][w][kind][0]].pick_from <= issue + 1)
+          req[queue_tags[p][w][kind][0]].pick_from = issue + 2;
+        return;
+      end
+  endfunction
+
+  function automatic void write_completed(int t, int p, int w);
+    int h = int'(req[t].hash);
+    bucket_done_edge[p][w][h] = cycle;
+    foreach (bucket_writes[p][w][h][i])
+      if (bucket_writes[p][w][h][i] == t) begin
+        bucket_writes[p][w][h].delete(i);
+        return;
+      end
   endfunction
 
   function automatic void release_tag(int t);
@@ -508,6 +574,7 @@ module kamenz_sched_tb;
     lane_busy = 0;
     lane_valid <= 0;
     for (int p = 0; p < 4; p++) begin
+      entry_last[p] = 0;
       dev_queue[p].delete();
       crd_req_due[p].delete();
       crd_rwd_due[p].delete();
@@ -516,6 +583,12 @@ module kamenz_sched_tb;
       for (int w = 0; w < WAYS; w++) begin
         outstanding[p][w] = 0;
         cpl_last[p][w] = 0;
+        queue_tags[p][w][0].delete();
+        queue_tags[p][w][1].delete();
+        for (int h = 0; h < 8; h++) begin
+          bucket_writes[p][w][h].delete();
+          bucket_issue_age[p][w][h] = 0;
+        end
       end
     end
     crd_req_hist1 = 0;
@@ -577,6 +650,9 @@ module kamenz_sched_tb;
           window_max[node - 1][w] = limit_now[node - 1][w] > limit_max[node - 1][w] ? limit_now[node - 1][w] : limit_max[node - 1][w];
       end
       commit_window[node - 1] = 1;
+      for (int w = 0; w < WAYS; w++)
+        limit_old[node - 1][w] = limit_max[node - 1][w];
+      limit_window[node - 1] = 1;
       apply_port_commit(node - 1, !pool_loaded[node - 1]);
     end
   endfunction
@@ -700,8 +776,11 @@ module kamenz_sched_tb;
     bit [31:0] status;
     for (int i = 0; i < 50; i++) begin
       ring_read(node, node == 0 ? 8'h40 : 8'h20, status);
-      if (!status[0] && status[1])
+      if (!status[0] && status[1]) begin
+        if (node >= 1)
+          limit_window[node - 1] = 0;
         return;
+      end
     end
     fail($sformatf("node %0d commit never completed", node));
   endtask
@@ -909,8 +988,19 @@ module kamenz_sched_tb;
           fail($sformatf("ll%0d_req_valid is %b while the core is in reset or unconfigured", p, ll_req_valid[p]));
         else
           check_issue(p, data);
+      end else if (ll_req_valid[p] === 1'b0 && check_pick && !ignore_outputs && !quiet_outputs) begin
+        check_pick_idle(p, cycle - 1);
       end
     end
+
+    // Every request completes within the bound of the run
+    if (completion_bound > 0 && cycle % 32 == 0)
+      for (t = 0; t < TAGS; t++)
+        if (req[t].active && req[t].taken && !req[t].late && cycle - req[t].accept_edge > completion_bound) begin
+          req[t].late = 1;
+          fail($sformatf("tag %0d (%s, line %h) not completed %0d cycles after it was taken", t, req[t].write ? "write" : "read",
+                         req[t].addr, cycle - req[t].accept_edge));
+        end
 
     // Take responses driven at the previous edge
     for (p = 0; p < port_count; p++) begin
@@ -952,6 +1042,11 @@ module kamenz_sched_tb;
         if (!ha_single_lane && ha_queue.size() > 0 && can_load(ha_queue[0]) && !conflict(first, ha_queue[0]))
           load_lane(1, ha_queue.pop_front());
       end
+
+    // Refill a lane as soon as it is free, while the other still waits
+    end else if (ha_free_lanes && !link_reset && !ha_pause && lane_busy != 2'b11 && ha_queue.size() > 0) begin
+      if (can_load(ha_queue[0]))
+        load_lane(lane_busy[0] ? 1 : 0, ha_queue.pop_front());
     end
 
     // Drive the link layers
@@ -1011,6 +1106,12 @@ module kamenz_sched_tb;
     if (w >= WAYS)
       return;
 
+    // Oldest ready head first
+    if (check_pick)
+      check_pick_order(p, t, issue);
+    if (limit_window[p] && outstanding[p][w] - int'(cpl_last[p][w]) >= limit_old[p][w])
+      limit_window[p] = 0;
+
     // Credits
     if (r.write) begin
       if (avail_rwd[p] <= 0)
@@ -1053,7 +1154,7 @@ module kamenz_sched_tb;
       settled = req[o].done && req[o].done_edge <= issue - 1;
       same_queue = req[o].issued ? (int'(req[o].port) == p && int'(req[o].way) == w)
                  : (req[o].candidates == 2'b01 && !req[o].exp_error0 && int'(req[o].exp_port0) == p && int'(req[o].exp_way0) == w);
-      if (!same_queue && req[o].addr != r.addr && !check_oldest)
+      if (!same_queue && req[o].addr != r.addr)
         continue;
       same_hash = req[o].hash == r.hash;
       if (req[o].write && req[o].age < r.age && !settled) begin
@@ -1066,9 +1167,6 @@ module kamenz_sched_tb;
         fail($sformatf("write tag %0d issued while write tag %0d of the same way and hash is outstanding", t, o));
       if (!req[o].issued && same_queue && req[o].write == r.write && req[o].age < r.age)
         fail($sformatf("%s tag %0d issued ahead of older tag %0d of the same queue (port %0d way %0d)", r.write ? "write" : "read", t, o, p, w));
-      if (check_oldest && !req[o].issued && req[o].candidates == 2'b01 && !req[o].exp_error0 && int'(req[o].exp_port0) == p
-          && req[o].age < r.age && req[o].accept_edge <= issue - 7 && oldest_of_queue(o))
-        fail($sformatf("port %0d picked tag %0d ahead of older ready tag %0d", p, t, o));
     end
 
     // Latency
@@ -1083,8 +1181,11 @@ module kamenz_sched_tb;
 
     req[t].issued = 1;
     req[t].issue_edge = issue;
+    if (r.write)
+      bucket_issue_age[p][w][r.hash] = r.age;
     req[t].port = 2'(p);
     req[t].way = 3'(w);
+    leave_queue(t, p, w, issue);
     if (issue_count[p] == 0)
       first_issue_edge[p] = issue;
     issue_count[p]++;
@@ -1094,12 +1195,79 @@ module kamenz_sched_tb;
     device_take(p, t);
   endfunction
 
-  function automatic bit oldest_of_queue(int t);
-    for (int o = 0; o < TAGS; o++)
-      if (o != t && req[o].active && req[o].taken && !req[o].issued && req[o].write == req[t].write
-          && req[o].exp_port0 == req[t].exp_port0 && req[o].exp_way0 == req[t].exp_way0 && req[o].age < req[t].age)
-        return 0;
-    return 1;
+  // Ready head of one queue at this edge, or -1
+  function automatic int ready_head(int p, int w, int kind, int pick_edge);
+    int o;
+    int h;
+    int first;
+    int count;
+    int allowed;
+    int start;
+    if (queue_tags[p][w][kind].size() == 0)
+      return -1;
+    o = queue_tags[p][w][kind][0];
+    if (req[o].issued || pick_edge < req[o].pick_from)
+      return -1;
+
+    // Way below its limit. A completion taken at edge n frees its place for an issue at edge n + 2.
+    count = outstanding[p][w] + (way_done_edge[p][w] > pick_edge - 2 ? 1 : 0);
+    allowed = limit_max[p][w];
+    if (limit_window[p] && limit_old[p][w] < allowed)
+      allowed = limit_old[p][w];
+    if (throttle_on[p]) begin
+      if (limit_window[p] || way_done_edge[p][w] > pick_edge - 3)
+        return -1;
+      allowed = limit_now[p][w];
+    end
+    if (count >= allowed)
+      return -1;
+
+    // Credit of its kind
+    if ((kind == 1 ? avail_rwd[p] : avail_req[p]) <= 0)
+      return -1;
+
+    // Writes of its way and hash, freed on the same terms
+    h = int'(req[o].hash);
+    if (bucket_done_edge[p][w][h] > pick_edge - 2)
+      return -1;
+    if (bucket_writes[p][w][h].size() > 0) begin
+      first = bucket_writes[p][w][h][0];
+      if (kind == 1 && first != o)
+        return -1;
+      if (kind == 0 && req[first].age < req[o].age)
+        return -1;
+    end
+
+    // Allow four cycles more for a read once a younger write of its hash has issued, because the
+    // partition then waits for the next write to reach its head buffer and show that it is younger
+    if (kind == 0 && bucket_issue_age[p][w][h] > req[o].age) begin
+      start = req[o].pick_from > bucket_done_edge[p][w][h] + 2 ? req[o].pick_from : bucket_done_edge[p][w][h] + 2;
+      if (pick_edge < start + 4)
+        return -1;
+    end
+    return o;
+  endfunction
+
+  function automatic void check_pick_order(int p, int t, int issue);
+    int o;
+    for (int w = 0; w < WAYS; w++)
+      for (int kind = 0; kind < 2; kind++) begin
+        o = ready_head(p, w, kind, issue);
+        if (o >= 0 && o != t && req[o].age < req[t].age)
+          fail($sformatf("port %0d picked tag %0d (age %0d) ahead of older ready %s tag %0d (age %0d, way %0d)", p, t, req[t].age,
+                         kind == 1 ? "write" : "read", o, req[o].age, w));
+      end
+  endfunction
+
+  function automatic void check_pick_idle(int p, int issue);
+    int o;
+    for (int w = 0; w < WAYS; w++)
+      for (int kind = 0; kind < 2; kind++) begin
+        o = ready_head(p, w, kind, issue);
+        if (o >= 0)
+          fail($sformatf("port %0d issued nothing at edge %0d although %s tag %0d of way %0d was ready", p, issue,
+                         kind == 1 ? "write" : "read", o, w));
+      end
   endfunction
 
   // Record which map a request of the commit window followed
@@ -1156,6 +1324,9 @@ module kamenz_sched_tb;
     if (final_response) begin
       req[t].done = 1;
       req[t].done_edge = cycle;
+      way_done_edge[p][w] = cycle;
+      if (req[t].write)
+        write_completed(t, p, w);
       if (outstanding[p][w] > 0)
         outstanding[p][w]--;
       cpl_last[p][w] = 1;
@@ -1396,32 +1567,24 @@ module kamenz_sched_tb;
   logic [63:0] map_words [0:4095];
   logic [63:0] request_words [0:8191];
 
-  task automatic test_decode();
+  // Apply one map file by its own ring messages and commit, then send its request vectors
+  task automatic decode_vectors(string map_name, string request_name);
     int        count;
-    int        sticky [4] = '{0, 0, 0, 0};
     bit [45:0] messages [$];
     bit [45:0] served [$];
-    power_up();
     for (int i = 0; i < 4096; i++)
       map_words[i] = 64'hx;
     for (int i = 0; i < 8192; i++)
       request_words[i] = 64'hx;
-    $readmemh({cases_dir, "/decode_map.mem"}, map_words);
-    $readmemh({cases_dir, "/decode_requests.mem"}, request_words);
+    $readmemh({cases_dir, "/", map_name}, map_words);
+    $readmemh({cases_dir, "/", request_name}, request_words);
     if ($isunknown(map_words[0]) || $isunknown(request_words[0]) || map_words[0] == 0 || request_words[0] == 0) begin
-      fail({"decode vectors missing or empty in ", cases_dir});
+      fail({"decode vectors missing or empty: ", cases_dir, "/", map_name, " or ", request_name});
       return;
     end
 
-    // Ports first, then the map messages of the file
-    for (int p = 0; p < 4; p++)
-      port_messages(p, 32, 4, 16, 16, 0, messages);
-    for (int n = 1; n < 5; n++)
-      messages.push_back(ring_message(n, 2, 0, 32'h0));
-    ring_exchange(messages, served);
-    messages.delete();
     count = int'(map_words[0]);
-    $display("[%0d] decode: %0d map messages", cycle, count);
+    $display("[%0d] decode: %0d map messages from %s", cycle, count, map_name);
     for (int i = 1; i <= count; i++)
       messages.push_back(map_words[i][45:0]);
     ring_exchange(messages, served);
@@ -1429,7 +1592,7 @@ module kamenz_sched_tb;
     wait_ready();
 
     count = int'(request_words[0]);
-    $display("[%0d] decode: %0d requests", cycle, count);
+    $display("[%0d] decode: %0d requests from %s", cycle, count, request_name);
     for (int i = 1; i <= count; i++) begin
       bit [63:0] word = request_words[i];
       bit error;
@@ -1437,45 +1600,186 @@ module kamenz_sched_tb;
       bit [2:0] way;
       decode(0, word[45:0], error, port, way);
       if (error != word[51] || (!error && (port != word[47:46] || way != word[50:48])))
-        fail($sformatf("vector %0d address %h expects port %0d way %0d error %0d, bench decodes port %0d way %0d error %0d",
-                       i, word[45:0], word[47:46], word[50:48], word[51], port, way, error));
+        fail($sformatf("%s vector %0d address %h expects port %0d way %0d error %0d, bench decodes port %0d way %0d error %0d",
+                       request_name, i, word[45:0], word[47:46], word[50:48], word[51], port, way, error));
       send(word[45:0], i % 3 == 0);
     end
     wait_idle(20000);
+  endtask
+
+  task automatic test_decode();
+    int        sticky [4] = '{0, 0, 0, 0};
+    bit [45:0] messages [$];
+    bit [45:0] served [$];
+    power_up();
+
+    // Ports first, then each map with its requests
+    for (int p = 0; p < 4; p++)
+      port_messages(p, 32, 4, 16, 16, 0, messages);
+    for (int n = 1; n < 5; n++)
+      messages.push_back(ring_message(n, 2, 0, 32'h0));
+    ring_exchange(messages, served);
+    decode_vectors("decode_map.mem", "decode_requests.mem");
+    decode_vectors("decode_map_disabled.mem", "decode_requests_disabled.mem");
     check_status(sticky);
   endtask
 
-  // Preload one port, then open its limits and measure the burst
-  task automatic test_issue(int ways);
-    int per_way = 62;
-    int total = per_way * ways;
-    int port = ways == 1 ? 0 : 1;
-    int sticky [4] = '{0, 0, 0, 0};
+  // Lines of every port, way and hash bucket, four of each
+  bit [45:0] bucket_lines [4][WAYS][8][4];
+
+  task automatic build_bucket_lines();
+    int found [8];
+    for (int p = 0; p < 4; p++)
+      for (int w = 0; w < WAYS; w++) begin
+        int left = 32;
+        found = '{default: 0};
+        for (int i = 1000; left > 0; i++) begin
+          bit [45:0] address = address_for(p, w, i);
+          int h = int'(line_hash(address[39:0]));
+          if (found[h] < 4) begin
+            bucket_lines[p][w][h][found[h]] = address;
+            found[h]++;
+            left--;
+          end
+        end
+      end
+  endtask
+
+  // Burst rate of one port from its first to its last issue
+  task automatic print_issue_rate(int port, int total);
     int rate;
-    power_up();
-    configure(63, 63, 200, 200);
-    wait_ready();
-    dev_latency_min = 2;
-    dev_latency_max = 4;
-    set_port(port, 0, 0, 200, 200, 0);
-    for (int i = 0; i < per_way; i++)
-      for (int w = 0; w < ways; w++)
-        send(address_for(port, w, i), 0);
-    while (ha_queue.size() > 0 || lane_busy != 0)
-      @(negedge clk);
-    wait_cycles(20);
-    if (issue_count[port] != 0)
-      fail($sformatf("port %0d issued %0d requests at limit 0", port, issue_count[port]));
-    check_oldest = 1;
-    $display("[%0d] releasing %0d preloaded reads on port %0d", cycle, total, port);
-    set_port(port, 63, 63, 200, 200, 0);
-    wait_idle();
-    check_oldest = 0;
     if (issue_count[port] != total)
       fail($sformatf("port %0d issued %0d of %0d", port, issue_count[port], total));
     rate = (issue_count[port] * 1000) / (last_issue_edge[port] - first_issue_edge[port] + 1);
     $display("[%0d] port %0d issued %0d from edge %0d to %0d", cycle, port, issue_count[port], first_issue_edge[port], last_issue_edge[port]);
     $display("FIGURE issue_per_kcycle %0d", rate);
+  endtask
+
+  // Fill one read queue and the steering FIFO of its port behind a limit of 0, then release the burst
+  task automatic test_issue_one_way();
+    int sticky [4] = '{0, 0, 0, 0};
+    int total = 88;
+    int stalled = 0;
+    power_up();
+    configure(63, 63, 200, 200);
+    wait_ready();
+    dev_latency_min = 2;
+    dev_latency_max = 4;
+    set_port(0, 0, 0, 200, 200, 0);
+
+    // Fill way 0 to its capacity, then keep both lanes busy with more reads for port 0
+    $display("[%0d] filling port 0 behind a limit of 0", cycle);
+    ha_free_lanes = 1;
+    for (int i = 0; i < 64; i++)
+      send(address_for(0, 0, i), 0);
+    for (int i = 0; i < total - 64; i++)
+      send(address_for(0, 1 + i % 3, i), 0);
+    for (int waited = 0; waited < 2000 && stalled < 50; waited++) begin
+      @(negedge clk);
+      stalled = lane_ready == 2'b00 && lane_busy != 0 ? stalled + 1 : 0;
+    end
+    if (stalled < 50)
+      fail("the lanes did not stop while port 0 was stopped with a full queue");
+    if (issue_count[0] != 0)
+      fail($sformatf("port 0 issued %0d requests at limit 0", issue_count[0]));
+    $display("[%0d] lanes stopped with %0d requests taken and %0d waiting", cycle, enqueued_reads[0][0] + enqueued_reads[0][1]
+             + enqueued_reads[0][2] + enqueued_reads[0][3], ha_queue.size() + lane_busy[0] + lane_busy[1]);
+
+    // Open the limit and expect every request once
+    $display("[%0d] releasing port 0", cycle);
+    set_port(0, 63, 63, 200, 200, 0);
+    wait_idle();
+    ha_free_lanes = 0;
+    print_issue_rate(0, total);
+    probes(4);
+    check_status(sticky);
+  endtask
+
+  // Preload reads and writes into every queue of every port, then open the limits together
+  task automatic test_issue_all_ways();
+    int sticky [4] = '{0, 0, 0, 0};
+    int runs [$];
+    int late_runs [$];
+    int total [4];
+    bit [45:0] messages [$];
+    bit [45:0] served [$];
+    power_up();
+    configure(0, 0, 200, 200);
+    wait_ready();
+    dev_latency_min = 2;
+    dev_latency_max = 4;
+    write_latency_min = 2;
+    write_latency_max = 6;
+    build_bucket_lines();
+
+    // Cut every queue's requests into runs of four, so that each queue also issues back to back.
+    // Port 1 gets one write per hash and way, younger than all its reads, so that its burst never
+    // waits for a write completion queued behind read beats at the device.
+    for (int p = 0; p < 4; p++) begin
+      int reads = p == 1 ? 62 : 24;
+      int writes = p == 1 ? 8 : 16;
+      total[p] = WAYS * (reads + writes);
+      for (int w = 0; w < WAYS; w++) begin
+        for (int first = 0; first < reads; first += 4)
+          runs.push_back(((p * WAYS + w) * 2 + 0) * 256 + first);
+        for (int first = 0; first < writes; first += 4)
+          if (p == 1)
+            late_runs.push_back(((p * WAYS + w) * 2 + 1) * 256 + first);
+          else
+            runs.push_back(((p * WAYS + w) * 2 + 1) * 256 + first);
+      end
+    end
+    $display("[%0d] preloading %0d requests in %0d runs", cycle, total[0] + total[1] + total[2] + total[3],
+             runs.size() + late_runs.size());
+    while (runs.size() > 0 || late_runs.size() > 0) begin
+      int pick;
+      int code;
+      int first;
+      int queue;
+      int p;
+      int w;
+      bit write;
+      int last;
+      if (runs.size() > 0) begin
+        pick = int'($urandom % runs.size());
+        code = runs[pick];
+        runs.delete(pick);
+      end else begin
+        code = late_runs.pop_front();
+      end
+      first = code % 256;
+      queue = code / 256;
+      p = queue / (2 * WAYS);
+      w = (queue / 2) % WAYS;
+      write = queue % 2 == 1;
+      last = write ? (p == 1 ? 8 : 16) : (p == 1 ? 62 : 24);
+      for (int i = first; i < first + 4 && i < last; i++)
+        if (write)
+          send(bucket_lines[p][w][i % 8][i / 8], 1);
+        else
+          send(address_for(p, w, i), 0);
+    end
+    while (ha_queue.size() > 0 || lane_busy != 0)
+      @(negedge clk);
+    wait_cycles(20);
+    for (int p = 0; p < 4; p++)
+      if (issue_count[p] != 0)
+        fail($sformatf("port %0d issued %0d requests at limit 0", p, issue_count[p]));
+
+    // Open every port in one ring pass
+    $display("[%0d] releasing all four ports", cycle);
+    for (int p = 0; p < 4; p++) begin
+      port_messages(p, 63, 63, 200, 200, 0, messages);
+      messages.push_back(ring_message(1 + p, 2, 0, 32'h0));
+    end
+    ring_exchange(messages, served);
+    for (int p = 0; p < 4; p++)
+      wait_commit_done(1 + p);
+    wait_idle();
+    for (int p = 0; p < 4; p++)
+      if (p != 1 && issue_count[p] != total[p])
+        fail($sformatf("port %0d issued %0d of %0d", p, issue_count[p], total[p]));
+    print_issue_rate(1, total[1]);
     probes(4);
     check_status(sticky);
   endtask
@@ -1522,6 +1826,79 @@ module kamenz_sched_tb;
     wait_idle();
     cpl_ready_mode = 0;
     check_status(sticky);
+  endtask
+
+  function automatic bit read_pending(bit [45:0] address);
+    foreach (ha_queue[i])
+      if (!ha_queue[i].write && ha_queue[i].addr == address)
+        return 1;
+    return read_active_to(address);
+  endfunction
+
+  // Requests spread over all sixteen ways, half of them to one hot bucket of each way that moves
+  // every 40 requests of the way
+  task automatic bucket_traffic(int count, int write_percent, int hot_percent);
+    int order [16];
+    int hot [4][WAYS];
+    for (int i = 0; i < count; i++) begin
+      int slot;
+      int p;
+      int w;
+      int h;
+      int line;
+      bit write;
+      bit [45:0] address;
+
+      // Shuffle the ways for each group of sixteen
+      if (i % 16 == 0) begin
+        for (int k = 0; k < 16; k++)
+          order[k] = k;
+        for (int k = 15; k > 0; k--) begin
+          int j = int'($urandom % (k + 1));
+          int swap = order[k];
+          order[k] = order[j];
+          order[j] = swap;
+        end
+      end
+      if (i % 640 == 0)
+        for (int q = 0; q < 16; q++)
+          hot[q % 4][q / 4] = int'($urandom % 8);
+      slot = order[i % 16];
+      p = slot % 4;
+      w = slot / 4;
+      h = ($urandom % 100) < hot_percent ? hot[p][w] : int'($urandom % 8);
+      write = ($urandom % 100) < write_percent;
+      line = int'($urandom % 4);
+      address = bucket_lines[p][w][h][line];
+
+      // Keep the home agent's rule: no write to a line that an older read has not completed
+      if (write && read_pending(address)) begin
+        write = 0;
+        for (int k = 1; k < 4; k++)
+          if (!read_pending(bucket_lines[p][w][h][(line + k) % 4])) begin
+            address = bucket_lines[p][w][h][(line + k) % 4];
+            write = 1;
+            break;
+          end
+      end
+      while (ha_queue.size() >= 8)
+        @(negedge clk);
+      send(address, write);
+    end
+  endtask
+
+  // Show that every queue wrapped its 64 rows
+  task automatic report_queue_use();
+    int fewest_reads = TAGS;
+    int fewest_writes = TAGS;
+    for (int p = 0; p < 4; p++)
+      for (int w = 0; w < WAYS; w++) begin
+        if (enqueued_reads[p][w] < fewest_reads)
+          fewest_reads = enqueued_reads[p][w];
+        if (enqueued_writes[p][w] < fewest_writes)
+          fewest_writes = enqueued_writes[p][w];
+      end
+    $display("[%0d] fewest requests through one queue: %0d reads, %0d writes", cycle, fewest_reads, fewest_writes);
   endtask
 
   task automatic test_ordering();
@@ -1581,6 +1958,57 @@ module kamenz_sched_tb;
     rsp_gap_max = 3;
     random_traffic(600, 6, 50, 0);
     wait_idle();
+
+    // Every port, way and bucket, with slow writes so that reads wait behind them
+    $display("[%0d] shared lines over every port, way and hash bucket", cycle);
+    write_latency_min = 20;
+    write_latency_max = 70;
+    dev_latency_min = 4;
+    dev_latency_max = 30;
+    rsp_gap_max = 0;
+    ha_max_active = 96;
+
+    // A request can wait at most for every other active request to be served one after another
+    completion_bound = ha_max_active * (write_latency_max + 8);
+    build_bucket_lines();
+    bucket_traffic(2600, 50, 50);
+    wait_idle(completion_bound);
+    report_queue_use();
+
+    // In every way, a read behind another read while a younger write of its own hash issues first,
+    // then no more writes, so the read must go once the read ahead of it has gone
+    $display("[%0d] read behind a read, younger write of its hash already issued", cycle);
+    write_latency_min = 60;
+    write_latency_max = 60;
+    for (int q = 0; q < 16; q++) begin
+      int p = q % 4;
+      int w = q / 4;
+      int first_hash = (q + 3) % 8;
+      int second_hash = (q + 6) % 8;
+      send(bucket_lines[p][w][first_hash][2], 1);
+      send(bucket_lines[p][w][first_hash][2], 0);
+      send(bucket_lines[p][w][second_hash][2], 0);
+      send(bucket_lines[p][w][second_hash][3], 1);
+    end
+    wait_idle(completion_bound);
+
+    // In every way, a read waits for an older write of its hash while younger writes of three other
+    // hashes issue, one of them in the bucket that differs from the read's only in hash bit 2
+    $display("[%0d] read held by an older write while younger writes of other hashes issue", cycle);
+    for (int round = 0; round < 4; round++) begin
+      for (int q = 0; q < 16; q++) begin
+        int p = q % 4;
+        int w = q / 4;
+        int h = 4 + (q + round) % 4;
+        send(bucket_lines[p][w][h][0], 1);
+        send(bucket_lines[p][w][h][1], 0);
+        send(bucket_lines[p][w][h - 4][0], 1);
+        send(bucket_lines[p][w][(h + 1) % 4][0], 1);
+        send(bucket_lines[p][w][4 + (h + 1) % 4][0], 1);
+      end
+      wait_idle(completion_bound);
+    end
+    completion_bound = 0;
     check_status(sticky);
   endtask
 
@@ -1840,6 +2268,8 @@ module kamenz_sched_tb;
     bit [31:0] status;
     int old_variant;
     int new_variant;
+    // Requests of a commit window may follow either map, so the bench cannot follow the queues here
+    check_pick = 0;
     power_up();
     configure(32, 4, 16, 16);
     wait_ready();
@@ -1942,6 +2372,8 @@ module kamenz_sched_tb;
     bit [45:0] messages [$];
     bit [45:0] served [$];
     bit [45:0] lines [12];
+    // Requests of a commit window may follow either map, so the bench cannot follow the queues here
+    check_pick = 0;
     power_up();
     configure(32, 4, 16, 16);
     wait_ready();
@@ -2039,6 +2471,7 @@ module kamenz_sched_tb;
     #0;
     void'($urandom(seed));
     cycle_limit = 30000;
+    check_pick = 1;
     dev_latency_min = 6;
     dev_latency_max = 24;
     write_latency_min = 6;
@@ -2101,7 +2534,7 @@ module kamenz_sched_tb;
   initial begin
     wait (started);
     if (test_name == "issue_one_way") begin
-      test_issue(1);
+      test_issue_one_way();
       finish_run();
     end
   end
@@ -2109,7 +2542,7 @@ module kamenz_sched_tb;
   initial begin
     wait (started);
     if (test_name == "issue_all_ways") begin
-      test_issue(4);
+      test_issue_all_ways();
       finish_run();
     end
   end

@@ -49,6 +49,9 @@ set_input_delay {*}$outside -min 0 $ll_credits
 set_input_delay {*}$outside -max 450 $ll_responses
 set_input_delay {*}$outside -min 0 $ll_responses
 
+# Way bit 2 of a request is tied low in the partition at WAYS = 4, so the partition's view has no arc to it. Hold it constant rather than leave an endpoint without a path.
+set_case_analysis 0 [get_ports {ll*_req_data[55]}]
+
 # Register ring
 set ring_inputs [get_ports {ring_in_valid ring_in_data*}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data*}]

@@ -38,6 +38,9 @@ set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max 3000 $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
 
+# Way bit 2 of a request is tied low in the partition at WAYS = 4, so the partition's view has no arc to it. Hold it constant rather than leave an endpoint without a path.
+set_case_analysis 0 [get_ports {ll*_req_data[55]}]
+
 # Ring domain ports
 set ring_inputs [get_ports {ring_rst_n ring_in_valid ring_in_data*}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
