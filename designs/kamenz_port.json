@@ -57,7 +57,7 @@
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "instance": "dut.g_port[0].u_port",
+    "instance": "dut.u_port0",
     "plusargs": [
       "+test=basic",
       "+test=decode",

@@ -107,7 +107,7 @@ A credit in its input register at edge n can be used by the pick that registers 
 Line path
 ~~~~~~~~~
 
-Edge 0 is the edge at which the last beat of a line enters the partition's response input register. Without contention the line is in the completion output register at edge 4, within the limit of 7 cycles.
+Edge 0 is the edge at which the last beat of a line enters the partition's response input register. Without contention the line is in the completion output register at edge 6, within the limit of 7 cycles. The selector and the bank read each take a registered stage of their own, because a selection, a bank grant and a tag-state update in one cycle are far too deep for the 1.176 ns period.
 
 .. list-table::
    :header-rows: 1
@@ -127,10 +127,18 @@ Edge 0 is the edge at which the last beat of a line enters the partition's respo
      - Bank write and tag state update.
    * - 3
      - top
-     - The line selector sets the read address of both banks of the line.
+     - The line selector registers a candidate row in each tag group.
    * - 4
      - top
+     - The selector registers its choice of group and row, and clears the row in the tag state.
+   * - 5
+     - top
+     - Both banks of the line take the read address.
+   * - 6
+     - top
      - Completion output register.
+
+The selector launches a group only if each of its two banks has at most one beat asking for it in that cycle, so a launched read always takes its banks and a beat that has waited a cycle never meets a read. Each group launches at most every second cycle, and the four groups together launch one line per cycle. Write completions and decode errors share the same sweep of the tag state as lines.
 
 Memories
 --------
@@ -206,12 +214,12 @@ Each port has a staging FIFO of four beats in front of the banks. Its size rests
 - Write completions go straight to the tag state and never enter the FIFO.
 - At a bank, a beat that has already waited a cycle wins over a line read, and otherwise the read wins. Beats that have waited are served in round robin over the ports.
 
-Four ports can thus bring at most one beat per cycle to a bank, which the bank can always write. In the worst case all four ports send lines of one tag group in step. A head beat then waits at most one cycle for a line read and three cycles for the other ports, and two more beats of its port arrive meanwhile, so a FIFO holds at most three beats. Four places cover that with one to spare. In this pattern the line reads wait, but no beat is lost, and the lines stay in the banks until reads resume. The STATUS bit for staging overflow records a violation of these rules.
+Four ports can thus bring at most one beat per cycle to a bank, which the bank can always write. In the worst case all four ports send lines of one tag group in step. A head beat then waits at most one cycle for a line read and three cycles for the other ports, and two more beats of its port arrive meanwhile, so a FIFO holds at most three beats when the bank decides at once. With the selector's launch decided a cycle ahead, a new head can also lose its first cycle to a read chosen the cycle before, and a cycle model of the FIFOs, arbiters and launch rule reached four beats, never five, over 400 seeds of 20,000 cycles of legal traffic. Four places therefore have no place to spare, and the bound rests on that model rather than on a proof. In this pattern the line reads wait, but no beat is lost, and the lines stay in the banks until reads resume. The STATUS bit for staging overflow records a violation of these rules.
 
 Output stage
 ~~~~~~~~~~~~
 
-``ha_cpl_ready`` goes to a register at the boundary, so the line selector sees a stall one cycle late. When ready falls in cycle n, the line in the output register cannot leave in cycle n + 1, and the reads launched at edges n and n + 1 are already on their way out of the banks. The output stage therefore has three places from the bank output (the output register and two more), and the selector launches a read only while it counts a free place for it. A stall then neither loses nor repeats a line.
+``ha_cpl_ready`` goes to a register at the boundary, so the line selector sees a stall one cycle late. When ready falls in cycle n, the line in the output register cannot leave in cycle n + 1, and the reads launched at edges n and n + 1 are already on their way out of the banks. The output stage therefore has three places (the output register and two held lines), the count includes the line in the read register, and the selector launches a read only while it counts a free place for it. A held line stays in its banks' read data, which holds until the next read, so a group is not launched while one of its lines is held. A stall then neither loses nor repeats a line.
 
 Steering FIFO
 ~~~~~~~~~~~~~
@@ -303,7 +311,7 @@ The partition's 8,784 um\ :sup:`2` less four queue SRAMs (1,124 um\ :sup:`2`) le
 From south to north:
 
 - The four partitions stand in a row, ports 0 to 3 from west to east, all in R0 and a few microns above the south edge to leave room for the top's port buffers. Partitions 1 and 2 stand 40 um apart around the keep-out.
-- Above the keep-out, between partitions 1 and 2, a placement region holds the tag state, so that the gap is not a plain channel. Each port's staging FIFO is placed directly above its own partition.
+- Above the keep-out, between partitions 1 and 2, a placement region holds the tag state, so that the gap is not a plain channel. Each port's staging FIFO is placed directly above its own partition. The trial floorplan does not do this yet: it fences the four staging FIFOs above the keep-out, and the tag state is placed freely, so the split stays open until the top's global route shows the band's use.
 - The routing band runs across the die on M2, M4 and M6.
 - The eight banks stand in one row in facing pairs (MY, channel, R0), so that each channel takes the pins of two banks and holds their write muxes and read path. The banks block M1 to M4, and the buses reach the channels on M5 and M7. The channel width is set at RTL freeze from the synthesized muxes.
 - Along the north edge sit the home-agent interface, the decoders, the steering FIFOs, ring node 0 and the completion output register, under the ``ha_`` pins.
@@ -454,7 +462,13 @@ The ordering and credit rules are checked in Murphi models, and the block is che
    * - Murphi model of the pick
      - The pick pipeline cycle by cycle, with its queues, head buffers, filter, limits and credits, and only the stalls and bypasses stated here. It is sized at two ways, two buckets, two lines, three tags and queues of three entries.
 
-``make model`` runs the Murphi models outside CI. What they find, and what their writer had to decide, will be recorded here, and each counterexample becomes a testbench case. No model result is recorded yet.
+``make model`` runs the Murphi models outside CI, in about two minutes on one thread. The message model (1,144,329 states) covers requests, credits, responses, DevLoad and the commit handshake with one ring reset and one core reset at any point. The pick model (277,776 states) runs the pick of one port cycle by cycle with the design's own filter tables. Both are described, with their sizes and the decisions of their writer, in the models' own README. Their findings are these:
+
+- A filter that compares a count of completed writes for equality with the read's note deadlocks once a younger write of the hash completes first, and such counts drift with tag reuse. The design therefore counts issued writes and compares the head of the write queue, and holds at most one write outstanding per way and hash.
+- The commit handshake needs ``clk`` at least twice as fast as ``ring_clk``. Interface states this.
+- Once a younger write of its hash has issued, a read can be held up to two more cycles while a newly queued write reaches the head of the write queue. The model proves this window never exceeds two cycles, and Interface states it.
+
+Each counterexample is kept as a case description in ``tests/cases/``.
 
 The testbench checks every request issued exactly once, read-after-write order per line, credit and limit use, line data by tag, and the 7-cycle bounds. It has twelve runs.
 

@@ -7,22 +7,15 @@ module kamenz_bank_arbiter (
     input  wire [3:0] waited,
     input  wire       read_request,
     output reg  [3:0] choice,
-    output reg  [3:0] grant,
-    output wire       read_grant,
-    output wire       any_waited
+    output wire [3:0] grant
 );
 
     reg [1:0] last;
 
-    // A beat that has waited a cycle beats a line read, and a line read beats a fresh beat
+    // Beats that have waited a cycle go first, in turn after the last port served
     wire [3:0] waited_request = request & waited;
-    assign any_waited = |waited_request;
-    assign read_grant = read_request && !any_waited;
+    wire [3:0] candidates = (|waited_request) ? waited_request : request;
 
-    wire [3:0] candidates = any_waited ? waited_request : request;
-
-    // Serve candidates in turn after the last one. The line read, which comes late from
-    // the selector, only gates the choice at the end.
     reg [1:0] winner;
     reg [1:0] slot;
     integer step;
@@ -39,16 +32,14 @@ module kamenz_bank_arbiter (
         end
     end
 
-    wire write_open = any_waited || !read_request;
-
-    always @(*) begin
-        grant = choice & {4{write_open}};
-    end
+    // A registered line read always takes the bank. The selector launches it only when no
+    // beat at this bank will have waited by then, so a waited beat still never loses to a read.
+    assign grant = choice & {4{!read_request}};
 
     always @(posedge clk) begin
         if (rst) begin
             last <= 2'd3;
-        end else if (write_open && (|candidates)) begin
+        end else if (!read_request && (|candidates)) begin
             last <= winner;
         end
     end

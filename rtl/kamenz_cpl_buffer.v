@@ -20,8 +20,10 @@ module kamenz_cpl_buffer (
 
     // Staging FIFOs, one per port
     wire [3:0]    head_valid;
-    wire [11:0]   head_bank;
+    wire [31:0]   head_banks;
     wire [31:0]   head_row;
+    wire [63:0]   head_high;
+    wire [63:0]   head_low;
     wire [1023:0] head_data;
     wire [3:0]    head_poison;
     wire [3:0]    head_waited;
@@ -44,8 +46,10 @@ module kamenz_cpl_buffer (
                 .cpl_kind         (cpl_kind[p]),
                 .cpl_poison       (cpl_poison[p]),
                 .head_valid       (head_valid[p]),
-                .head_bank        (head_bank[3*p +: 3]),
+                .head_banks       (head_banks[8*p +: 8]),
                 .head_row         (head_row[8*p +: 8]),
+                .head_high        (head_high[16*p +: 16]),
+                .head_low         (head_low[16*p +: 16]),
                 .head_data        (head_data[256*p +: 256]),
                 .head_poison      (head_poison[p]),
                 .head_waited      (head_waited[p]),
@@ -61,44 +65,40 @@ module kamenz_cpl_buffer (
 
     // Line selector
     wire [1023:0] ready;
-    wire [7:0]    bank_waited;
+    wire [7:0]    bank_single;
     wire [3:0]    banks_free;
+    wire [3:0]    hold_open;
     wire          place_free;
-    wire          launch;
-    wire [1:0]    launch_group;
-    wire [7:0]    launch_row;
-    wire [31:0]   group_row;
-    wire [3:0]    read_group;
-    wire          flight_valid;
-    wire [1:0]    flight_group;
-    wire [7:0]    flight_row;
-    wire [3:0]    flight_no_data;
-    wire [3:0]    flight_detail;
+    wire          read_valid;
+    wire [1:0]    read_group;
+    wire [7:0]    read_row;
+    wire [3:0]    read_no_data;
+    wire [3:0]    read_detail;
 
-    // A group may be read only while neither of its banks holds a waited beat
-    assign banks_free[0] = !(bank_waited[0] || bank_waited[1]);
-    assign banks_free[1] = !(bank_waited[2] || bank_waited[3]);
-    assign banks_free[2] = !(bank_waited[4] || bank_waited[5]);
-    assign banks_free[3] = !(bank_waited[6] || bank_waited[7]);
+    // A group read at the next edge must meet no beat that has waited by then. A beat waits
+    // only if it loses its bank now, so each bank of the group may have one request at most.
+    assign banks_free[0] = bank_single[0] && bank_single[1];
+    assign banks_free[1] = bank_single[2] && bank_single[3];
+    assign banks_free[2] = bank_single[4] && bank_single[5];
+    assign banks_free[3] = bank_single[6] && bank_single[7];
 
     kamenz_line_select u_select (
-        .clk          (clk),
-        .rst          (rst),
-        .ready        (ready),
-        .banks_free   (banks_free),
-        .place_free   (place_free),
-        .launch       (launch),
-        .launch_group (launch_group),
-        .launch_row   (launch_row),
-        .group_row    (group_row),
-        .read_group   (read_group)
+        .clk        (clk),
+        .rst        (rst),
+        .ready      (ready),
+        .group_open (banks_free & hold_open),
+        .place_free (place_free),
+        .read_valid (read_valid),
+        .read_group (read_group),
+        .read_row   (read_row)
     );
 
     // Banks and write arbiters. Beat b of group g lives in bank 2g + b.
     wire [31:0]   grants;
     wire [2047:0] bank_data;
     wire [3:0]    line_valid;
-    wire [31:0]   line_row;
+    wire [63:0]   line_high;
+    wire [63:0]   line_low;
     wire [3:0]    line_poison;
 
     genvar b;
@@ -107,35 +107,43 @@ module kamenz_cpl_buffer (
             wire [3:0]   request;
             wire [3:0]   choice;
             wire [3:0]   grant;
-            wire         read_grant;
+            localparam integer GROUP = b / 2;
+            wire         read_request = read_valid && (read_group == GROUP[1:0]);
             reg  [7:0]   write_row;
+            reg  [15:0]  write_high;
+            reg  [15:0]  write_low;
             reg  [255:0] write_data;
             reg          write_poison;
             integer      q;
 
             for (p = 0; p < 4; p = p + 1) begin : g_request
-                assign request[p] = head_valid[p] && (head_bank[3*p +: 3] == b);
+                assign request[p] = head_valid[p] && head_banks[8*p+b];
             end
+
+            assign bank_single[b] = !((request[0] && request[1]) || (request[0] && request[2]) || (request[0] && request[3])
+                                   || (request[1] && request[2]) || (request[1] && request[3]) || (request[2] && request[3]));
 
             kamenz_bank_arbiter u_arbiter (
                 .clk          (clk),
                 .rst          (rst),
                 .request      (request),
                 .waited       (head_waited),
-                .read_request (read_group[b/2]),
+                .read_request (read_request),
                 .choice       (choice),
-                .grant        (grant),
-                .read_grant   (read_grant),
-                .any_waited   (bank_waited[b])
+                .grant        (grant)
             );
 
             // Select the chosen port's beat, ahead of the grant that the line read gates
             always @(*) begin
                 write_row = 8'd0;
+                write_high = 16'd0;
+                write_low = 16'd0;
                 write_data = 256'd0;
                 write_poison = 1'b0;
                 for (q = 0; q < 4; q = q + 1) begin
                     write_row = write_row | ({8{choice[q]}} & head_row[8*q +: 8]);
+                    write_high = write_high | ({16{choice[q]}} & head_high[16*q +: 16]);
+                    write_low = write_low | ({16{choice[q]}} & head_low[16*q +: 16]);
                     write_data = write_data | ({256{choice[q]}} & head_data[256*q +: 256]);
                     write_poison = write_poison | (choice[q] & head_poison[q]);
                 end
@@ -143,9 +151,9 @@ module kamenz_cpl_buffer (
 
             kamenz_bank_sram u_bank (
                 .clk          (clk),
-                .enable       ((|grant) || read_grant),
+                .enable       ((|grant) || read_request),
                 .write_enable (|grant),
-                .address      ((|grant) ? write_row : group_row[8*(b/2) +: 8]),
+                .address      (read_request ? read_row : write_row),
                 .write_data   (write_data),
                 .read_data    (bank_data[256*b +: 256])
             );
@@ -155,7 +163,8 @@ module kamenz_cpl_buffer (
             // Beat 1 written makes the line ready
             if (b % 2 == 1) begin : g_line
                 assign line_valid[b/2] = |grant;
-                assign line_row[8*(b/2) +: 8] = write_row;
+                assign line_high[16*(b/2) +: 16] = write_high;
+                assign line_low[16*(b/2) +: 16] = write_low;
                 assign line_poison[b/2] = write_poison;
             end
         end
@@ -201,6 +210,22 @@ module kamenz_cpl_buffer (
         end
     endgenerate
 
+    // Register the decode errors, which come late in the decoder's second stage
+    reg [1:0]  error_seen;
+    reg [19:0] error_seen_tag;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            error_seen <= 2'b00;
+        end else begin
+            error_seen <= error_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        error_seen_tag <= error_tag;
+    end
+
     // Tag state by group
     genvar g;
     generate
@@ -213,48 +238,47 @@ module kamenz_cpl_buffer (
             assign done_here[0] = merged_valid[0] && (merged_tag[1:0] == g);
             assign done_here[1] = merged_valid[1] && (merged_tag[11:10] == g);
             assign done_row = {merged_tag[19:12], merged_tag[9:2]};
-            assign error_here[0] = error_valid[0] && (error_tag[1:0] == g);
-            assign error_here[1] = error_valid[1] && (error_tag[11:10] == g);
-            assign error_row = {error_tag[19:12], error_tag[9:2]};
+            assign error_here[0] = error_seen[0] && (error_seen_tag[1:0] == g);
+            assign error_here[1] = error_seen[1] && (error_seen_tag[11:10] == g);
+            assign error_row = {error_seen_tag[19:12], error_seen_tag[9:2]};
 
             kamenz_tag_state u_state (
                 .clk              (clk),
                 .rst              (rst),
                 .line_valid       (line_valid[g]),
-                .line_row         (line_row[8*g +: 8]),
+                .line_high        (line_high[16*g +: 16]),
+                .line_low         (line_low[16*g +: 16]),
                 .line_poison      (line_poison[g]),
                 .write_done_valid (done_here),
                 .write_done_row   (done_row),
                 .error_valid      (error_here),
                 .error_row        (error_row),
-                .clear_valid      (flight_valid && (flight_group == g)),
-                .clear_row        (flight_row),
+                .clear_valid      (read_valid && (read_group == g)),
+                .clear_row        (read_row),
                 .ready            (ready[256*g +: 256]),
-                .lookup_row       (flight_row),
-                .lookup_no_data   (flight_no_data[g]),
-                .lookup_detail    (flight_detail[g])
+                .lookup_row       (read_row),
+                .lookup_no_data   (read_no_data[g]),
+                .lookup_detail    (read_detail[g])
             );
         end
     endgenerate
 
     // Output stage
     kamenz_cpl_output u_output (
-        .clk            (clk),
-        .rst            (rst),
-        .scan_en        (scan_en),
-        .launch         (launch),
-        .launch_group   (launch_group),
-        .launch_row     (launch_row),
-        .flight_valid   (flight_valid),
-        .flight_group   (flight_group),
-        .flight_row     (flight_row),
-        .flight_no_data (flight_no_data),
-        .flight_detail  (flight_detail),
-        .bank_data      (bank_data),
-        .place_free     (place_free),
-        .ha_cpl_valid   (ha_cpl_valid),
-        .ha_cpl_ready   (ha_cpl_ready),
-        .ha_cpl_data    (ha_cpl_data)
+        .clk          (clk),
+        .rst          (rst),
+        .scan_en      (scan_en),
+        .read_valid   (read_valid),
+        .read_group   (read_group),
+        .read_row     (read_row),
+        .read_no_data (read_no_data),
+        .read_detail  (read_detail),
+        .bank_data    (bank_data),
+        .place_free   (place_free),
+        .group_open   (hold_open),
+        .ha_cpl_valid (ha_cpl_valid),
+        .ha_cpl_ready (ha_cpl_ready),
+        .ha_cpl_data  (ha_cpl_data)
     );
 
 endmodule

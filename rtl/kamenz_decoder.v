@@ -14,7 +14,7 @@ module kamenz_decoder #(
     output wire         busy,
     output wire         out_valid,
     output wire         out_error,
-    output wire [1:0]   out_port,
+    output wire [3:0]   out_steer,
     output wire [67:0]  out_request,
     output wire [9:0]   out_tag
 );
@@ -88,13 +88,29 @@ module kamenz_decoder #(
         end
     end
 
+    // Residue of the granule bits below A[8] for every granularity, so that stage 2 only
+    // selects one and adds the high part
+    reg [13:0] low_residue;
+    reg [5:0]  below;
+    integer shift;
+    always @(*) begin
+        for (shift = 0; shift < 7; shift = shift + 1) begin
+            below = in_address[7:2] >> shift;
+            low_residue[2*shift +: 2] = mod3_add(mod3_add(mod3_digit(below[1:0]), mod3_digit(below[3:2])), mod3_digit(below[5:4]));
+        end
+    end
+
+    // Granularity one-hot, codes 6 and 7 both 16 KB
+    wire [6:0] granularity_select = (hit_ctrl[6:4] > 3'd6) ? 7'b1000000 : (7'd1 << hit_ctrl[6:4]);
+
     // Stage 1 registers
     reg        s1_valid;
     reg        s1_hit;
     reg [2:0]  s1_range;
     reg [2:0]  s1_ways;
-    reg [2:0]  s1_granularity;
+    reg [6:0]  s1_granularity;
     reg [1:0]  s1_residue_high;
+    reg [13:0] s1_residue_low;
     reg [39:0] s1_address;
     reg [9:0]  s1_tag;
     reg        s1_write;
@@ -112,44 +128,53 @@ module kamenz_decoder #(
         s1_hit <= |range_hit;
         s1_range <= hit_index;
         s1_ways <= hit_ctrl[3:1];
-        if (hit_ctrl[6:4] > 3'd6) begin
-            s1_granularity <= 3'd6;
-        end else begin
-            s1_granularity <= hit_ctrl[6:4];
-        end
+        s1_granularity <= granularity_select;
         s1_residue_high <= residue_tree[1:0];
+        s1_residue_low <= low_residue;
         s1_address <= in_address[39:0];
         s1_tag <= in_tag;
         s1_write <= in_write;
         s1_stamp <= in_stamp;
     end
 
-    // Granule index bits above the granularity
-    wire [9:0] granule_shifted = s1_address[11:2] >> s1_granularity;
-    wire [3:0] granule = granule_shifted[3:0];
-
-    // Residue of the granule index, from the high part weighted by 2^(6-g) and the bits below A[8]
-    wire [5:0] below = s1_address[7:2] >> s1_granularity;
-    wire [1:0] below_residue = mod3_add(mod3_add(mod3_digit(below[1:0]), mod3_digit(below[3:2])), mod3_digit(below[5:4]));
-    wire [1:0] high_weighted = s1_granularity[0] ? {s1_residue_high[0], s1_residue_high[1]} : s1_residue_high;
-    wire [1:0] residue = mod3_add(high_weighted, below_residue);
-
-    // Target index from the ways code
-    reg [3:0] target_index;
+    // Granule index bits above the granularity, and their residue. The high part weighs
+    // 2^(6-g), which is 2 modulo 3 for odd g.
+    reg [3:0] granule;
+    reg [1:0] residue_low;
+    integer code;
     always @(*) begin
-        case (s1_ways)
-            3'd0: target_index = 4'd0;
-            3'd1: target_index = {3'd0, granule[0]};
-            3'd2: target_index = {2'd0, granule[1:0]};
-            3'd3: target_index = {1'b0, granule[2:0]};
-            3'd4: target_index = granule;
-            3'd5: target_index = {2'd0, residue};
-            3'd6: target_index = {2'd0, granule[0], granule[0]} + {2'd0, residue};
-            default: target_index = {1'b0, granule[1:0], 1'b0} + {2'd0, granule[1:0]} + {2'd0, residue};
-        endcase
+        granule = 4'd0;
+        residue_low = 2'd0;
+        for (code = 0; code < 7; code = code + 1) begin
+            granule = granule | ({4{s1_granularity[code]}} & s1_address[2+code +: 4]);
+            residue_low = residue_low | ({2{s1_granularity[code]}} & s1_residue_low[2*code +: 2]);
+        end
     end
 
-    // Look up the target
+    wire       granularity_odd = s1_granularity[1] || s1_granularity[3] || s1_granularity[5];
+    wire [1:0] high_weighted = granularity_odd ? {s1_residue_high[0], s1_residue_high[1]} : s1_residue_high;
+    wire [1:0] residue = mod3_add(high_weighted, residue_low);
+
+    // Target index from the ways code, for each of the three residues
+    function [3:0] target_index;
+        input [2:0] ways;
+        input [3:0] bits;
+        input [1:0] remainder;
+        begin
+            case (ways)
+                3'd0: target_index = 4'd0;
+                3'd1: target_index = {3'd0, bits[0]};
+                3'd2: target_index = {2'd0, bits[1:0]};
+                3'd3: target_index = {1'b0, bits[2:0]};
+                3'd4: target_index = bits;
+                3'd5: target_index = {2'd0, remainder};
+                3'd6: target_index = {2'd0, bits[0], bits[0]} + {2'd0, remainder};
+                default: target_index = {1'b0, bits[1:0], 1'b0} + {2'd0, bits[1:0]} + {2'd0, remainder};
+            endcase
+        end
+    endfunction
+
+    // Look up the target for every residue while the residue settles, then pick one
     wire [79:0] targets = range_targets[s1_range];
     wire [4:0]  target_list [0:15];
 
@@ -160,13 +185,34 @@ module kamenz_decoder #(
         end
     endgenerate
 
-    wire [4:0] target = target_list[target_index];
+    // Decode every target to a legal port one-hot before the lookup, so that the steering
+    // FIFOs get their write enables straight from the last mux
+    wire [2:0] way_list [0:15];
+    wire [3:0] steer_list [0:15];
+
+    generate
+        for (t = 0; t < 16; t = t + 1) begin : g_steer
+            wire legal = (target_list[t][2:0] < WAYS);
+            assign way_list[t] = target_list[t][2:0];
+            assign steer_list[t] = {4{legal}} & (4'd1 << target_list[t][4:3]);
+        end
+    endgenerate
+
+    wire [2:0] way_zero = way_list[target_index(s1_ways, granule, 2'd0)];
+    wire [2:0] way_one = way_list[target_index(s1_ways, granule, 2'd1)];
+    wire [2:0] way_two = way_list[target_index(s1_ways, granule, 2'd2)];
+    wire [2:0] way = (residue == 2'd0) ? way_zero : (residue == 2'd1) ? way_one : way_two;
+
+    wire [3:0] steer_zero = steer_list[target_index(s1_ways, granule, 2'd0)];
+    wire [3:0] steer_one = steer_list[target_index(s1_ways, granule, 2'd1)];
+    wire [3:0] steer_two = steer_list[target_index(s1_ways, granule, 2'd2)];
+    wire [3:0] steer = (residue == 2'd0) ? steer_zero : (residue == 2'd1) ? steer_one : steer_two;
 
     assign busy = s1_valid;
     assign out_valid = s1_valid;
-    assign out_error = !s1_hit || (target[2:0] >= WAYS);
-    assign out_port = target[4:3];
+    assign out_error = !s1_hit || (steer == 4'd0);
+    assign out_steer = {4{s1_valid && s1_hit}} & steer;
     assign out_tag = s1_tag;
-    assign out_request = {s1_write, target[2:0], s1_stamp, s1_tag, s1_address};
+    assign out_request = {s1_write, way, s1_stamp, s1_tag, s1_address};
 
 endmodule

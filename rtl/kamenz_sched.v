@@ -112,7 +112,7 @@ module kamenz_sched #(
     wire [983:0] map;
     wire [1:0]   decode_valid;
     wire [1:0]   decode_error;
-    wire [3:0]   decode_port;
+    wire [7:0]   decode_steer;
     wire [135:0] decode_request;
     wire [19:0]  decode_tag;
 
@@ -130,7 +130,7 @@ module kamenz_sched #(
         .busy        (decode_busy[0]),
         .out_valid   (decode_valid[0]),
         .out_error   (decode_error[0]),
-        .out_port    (decode_port[1:0]),
+        .out_steer   (decode_steer[3:0]),
         .out_request (decode_request[67:0]),
         .out_tag     (decode_tag[9:0])
     );
@@ -149,7 +149,7 @@ module kamenz_sched #(
         .busy        (decode_busy[1]),
         .out_valid   (decode_valid[1]),
         .out_error   (decode_error[1]),
-        .out_port    (decode_port[3:2]),
+        .out_steer   (decode_steer[7:4]),
         .out_request (decode_request[135:68]),
         .out_tag     (decode_tag[19:10])
     );
@@ -166,9 +166,9 @@ module kamenz_sched #(
                 .clk           (clk),
                 .rst           (rst),
                 .scan_en       (scan_en),
-                .lane0_valid   (decode_valid[0] && !decode_error[0] && (decode_port[1:0] == p)),
+                .lane0_valid   (decode_steer[p]),
                 .lane0_request (decode_request[67:0]),
-                .lane1_valid   (decode_valid[1] && !decode_error[1] && (decode_port[3:2] == p)),
+                .lane1_valid   (decode_steer[4+p]),
                 .lane1_request (decode_request[135:68]),
                 .req_valid     (req_valid[p]),
                 .req_data      (req_data[68*p +: 68]),
@@ -240,42 +240,137 @@ module kamenz_sched #(
     assign ring_valid[0] = node0_out_valid;
     assign ring_data[45:0] = node0_out_data;
 
-    generate
-        for (p = 0; p < 4; p = p + 1) begin : g_port
-            kamenz_port u_port (
-                .clk            (clk),
-                .ring_clk       (ring_clk),
-                .rst_n          (rst_n),
-                .ring_rst_n     (ring_rst_n),
-                .scan_en        (scan_en),
-                .test_mode      (test_mode),
-                .scan_in        (scan_in[2+2*p +: 2]),
-                .scan_out       (scan_out[2+2*p +: 2]),
-                .port_id        (p[1:0]),
-                .req_valid      (req_valid[p]),
-                .req_ready      (req_ready[p]),
-                .req_data       (req_data[68*p +: 68]),
-                .queues_empty   (queues_empty[p]),
-                .credits_loaded (credits_loaded[p]),
-                .cpl_valid      (cpl_valid[p]),
-                .cpl_data       (cpl_data[256*p +: 256]),
-                .cpl_tag        (cpl_tag[10*p +: 10]),
-                .cpl_beat       (cpl_beat[p]),
-                .cpl_kind       (cpl_kind[p]),
-                .cpl_poison     (cpl_poison[p]),
-                .ll_req_valid   (ll_req_valid[p]),
-                .ll_req_data    (ll_req_data[57*p +: 57]),
-                .ll_crd_req     (ll_crd_req[p]),
-                .ll_crd_rwd     (ll_crd_rwd[p]),
-                .ll_rsp_valid   (ll_rsp_valid[p]),
-                .ll_rsp_data    (ll_rsp_data[277*p +: 277]),
-                .ring_in_valid  (ring_valid[p]),
-                .ring_in_data   (ring_data[46*p +: 46]),
-                .ring_out_valid (ring_valid[p+1]),
-                .ring_out_data  (ring_data[46*(p+1) +: 46])
-            );
-        end
-    endgenerate
+    kamenz_port u_port0 (
+        .clk            (clk),
+        .ring_clk       (ring_clk),
+        .rst_n          (rst_n),
+        .ring_rst_n     (ring_rst_n),
+        .scan_en        (scan_en),
+        .test_mode      (test_mode),
+        .scan_in        (scan_in[2 +: 2]),
+        .scan_out       (scan_out[2 +: 2]),
+        .port_id        (2'd0),
+        .req_valid      (req_valid[0]),
+        .req_ready      (req_ready[0]),
+        .req_data       (req_data[0 +: 68]),
+        .queues_empty   (queues_empty[0]),
+        .credits_loaded (credits_loaded[0]),
+        .cpl_valid      (cpl_valid[0]),
+        .cpl_data       (cpl_data[0 +: 256]),
+        .cpl_tag        (cpl_tag[0 +: 10]),
+        .cpl_beat       (cpl_beat[0]),
+        .cpl_kind       (cpl_kind[0]),
+        .cpl_poison     (cpl_poison[0]),
+        .ll_req_valid   (ll_req_valid[0]),
+        .ll_req_data    (ll_req_data[0 +: 57]),
+        .ll_crd_req     (ll_crd_req[0]),
+        .ll_crd_rwd     (ll_crd_rwd[0]),
+        .ll_rsp_valid   (ll_rsp_valid[0]),
+        .ll_rsp_data    (ll_rsp_data[0 +: 277]),
+        .ring_in_valid  (ring_valid[0]),
+        .ring_in_data   (ring_data[0 +: 46]),
+        .ring_out_valid (ring_valid[1]),
+        .ring_out_data  (ring_data[46 +: 46])
+    );
+
+    kamenz_port u_port1 (
+        .clk            (clk),
+        .ring_clk       (ring_clk),
+        .rst_n          (rst_n),
+        .ring_rst_n     (ring_rst_n),
+        .scan_en        (scan_en),
+        .test_mode      (test_mode),
+        .scan_in        (scan_in[4 +: 2]),
+        .scan_out       (scan_out[4 +: 2]),
+        .port_id        (2'd1),
+        .req_valid      (req_valid[1]),
+        .req_ready      (req_ready[1]),
+        .req_data       (req_data[68 +: 68]),
+        .queues_empty   (queues_empty[1]),
+        .credits_loaded (credits_loaded[1]),
+        .cpl_valid      (cpl_valid[1]),
+        .cpl_data       (cpl_data[256 +: 256]),
+        .cpl_tag        (cpl_tag[10 +: 10]),
+        .cpl_beat       (cpl_beat[1]),
+        .cpl_kind       (cpl_kind[1]),
+        .cpl_poison     (cpl_poison[1]),
+        .ll_req_valid   (ll_req_valid[1]),
+        .ll_req_data    (ll_req_data[57 +: 57]),
+        .ll_crd_req     (ll_crd_req[1]),
+        .ll_crd_rwd     (ll_crd_rwd[1]),
+        .ll_rsp_valid   (ll_rsp_valid[1]),
+        .ll_rsp_data    (ll_rsp_data[277 +: 277]),
+        .ring_in_valid  (ring_valid[1]),
+        .ring_in_data   (ring_data[46 +: 46]),
+        .ring_out_valid (ring_valid[2]),
+        .ring_out_data  (ring_data[92 +: 46])
+    );
+
+    kamenz_port u_port2 (
+        .clk            (clk),
+        .ring_clk       (ring_clk),
+        .rst_n          (rst_n),
+        .ring_rst_n     (ring_rst_n),
+        .scan_en        (scan_en),
+        .test_mode      (test_mode),
+        .scan_in        (scan_in[6 +: 2]),
+        .scan_out       (scan_out[6 +: 2]),
+        .port_id        (2'd2),
+        .req_valid      (req_valid[2]),
+        .req_ready      (req_ready[2]),
+        .req_data       (req_data[136 +: 68]),
+        .queues_empty   (queues_empty[2]),
+        .credits_loaded (credits_loaded[2]),
+        .cpl_valid      (cpl_valid[2]),
+        .cpl_data       (cpl_data[512 +: 256]),
+        .cpl_tag        (cpl_tag[20 +: 10]),
+        .cpl_beat       (cpl_beat[2]),
+        .cpl_kind       (cpl_kind[2]),
+        .cpl_poison     (cpl_poison[2]),
+        .ll_req_valid   (ll_req_valid[2]),
+        .ll_req_data    (ll_req_data[114 +: 57]),
+        .ll_crd_req     (ll_crd_req[2]),
+        .ll_crd_rwd     (ll_crd_rwd[2]),
+        .ll_rsp_valid   (ll_rsp_valid[2]),
+        .ll_rsp_data    (ll_rsp_data[554 +: 277]),
+        .ring_in_valid  (ring_valid[2]),
+        .ring_in_data   (ring_data[92 +: 46]),
+        .ring_out_valid (ring_valid[3]),
+        .ring_out_data  (ring_data[138 +: 46])
+    );
+
+    kamenz_port u_port3 (
+        .clk            (clk),
+        .ring_clk       (ring_clk),
+        .rst_n          (rst_n),
+        .ring_rst_n     (ring_rst_n),
+        .scan_en        (scan_en),
+        .test_mode      (test_mode),
+        .scan_in        (scan_in[8 +: 2]),
+        .scan_out       (scan_out[8 +: 2]),
+        .port_id        (2'd3),
+        .req_valid      (req_valid[3]),
+        .req_ready      (req_ready[3]),
+        .req_data       (req_data[204 +: 68]),
+        .queues_empty   (queues_empty[3]),
+        .credits_loaded (credits_loaded[3]),
+        .cpl_valid      (cpl_valid[3]),
+        .cpl_data       (cpl_data[768 +: 256]),
+        .cpl_tag        (cpl_tag[30 +: 10]),
+        .cpl_beat       (cpl_beat[3]),
+        .cpl_kind       (cpl_kind[3]),
+        .cpl_poison     (cpl_poison[3]),
+        .ll_req_valid   (ll_req_valid[3]),
+        .ll_req_data    (ll_req_data[171 +: 57]),
+        .ll_crd_req     (ll_crd_req[3]),
+        .ll_crd_rwd     (ll_crd_rwd[3]),
+        .ll_rsp_valid   (ll_rsp_valid[3]),
+        .ll_rsp_data    (ll_rsp_data[831 +: 277]),
+        .ring_in_valid  (ring_valid[3]),
+        .ring_in_data   (ring_data[138 +: 46]),
+        .ring_out_valid (ring_valid[4]),
+        .ring_out_data  (ring_data[184 +: 46])
+    );
 
     assign ll0_req_valid = ll_req_valid[0];
     assign ll1_req_valid = ll_req_valid[1];

@@ -18,22 +18,30 @@ module kamenz_steer_fifo (
     reg [2:0] read_pointer;
     reg [3:0] count;
 
-    // Order the incoming requests, lane 0 first
-    wire [1:0]  incoming = lane0_valid + lane1_valid;
-    wire [67:0] first = lane0_valid ? lane0_request : lane1_request;
-    wire [67:0] second = lane1_request;
-
+    // Work out every count, pointer and slot from flops first, and let the lane valids,
+    // which come late from the decoder, only choose among them
     wire taken = req_valid && req_ready;
     wire output_free = !req_valid || taken;
     wire fifo_empty = (count == 4'd0);
-    wire bypass = output_free && fifo_empty && (incoming != 2'd0);
     wire pop = output_free && !fifo_empty;
+    wire bypass_open = output_free && fifo_empty;
+    wire one = lane0_valid ^ lane1_valid;
+    wire both = lane0_valid && lane1_valid;
 
     // A bypass sends the first request straight to the output register
-    wire        slot0_write = bypass ? (incoming == 2'd2) : (incoming != 2'd0);
-    wire [67:0] slot0_data = bypass ? second : first;
-    wire        slot1_write = !bypass && (incoming == 2'd2);
+    wire        bypass = bypass_open && (lane0_valid || lane1_valid);
+    wire        slot0_write = (one && !bypass_open) || both;
+    wire        slot1_write = both && !bypass_open;
+    wire [67:0] first = lane0_valid ? lane0_request : lane1_request;
+    wire [67:0] second = lane1_request;
+    wire [67:0] slot0_data = (lane0_valid && !(both && bypass_open)) ? lane0_request : lane1_request;
     wire [2:0]  slot1_pointer = write_pointer + 3'd1;
+
+    wire [3:0] count_none = count - {3'd0, pop};
+    wire [3:0] count_one = count + {3'd0, !bypass_open} - {3'd0, pop};
+    wire [3:0] count_both = count + 4'd1 + {3'd0, !bypass_open} - {3'd0, pop};
+    wire [2:0] write_one = write_pointer + {2'd0, !bypass_open};
+    wire [2:0] write_both = write_pointer + 3'd1 + {2'd0, !bypass_open};
 
     // The two slots always differ in parity, so even and odd entries each share one input
     wire [67:0] even_data = write_pointer[0] ? second : slot0_data;
@@ -45,8 +53,10 @@ module kamenz_steer_fifo (
     genvar e;
     generate
         for (e = 0; e < 8; e = e + 1) begin : g_entry
-            wire slot0_here = slot0_write && (write_pointer == e);
-            wire slot1_here = slot1_write && (slot1_pointer == e);
+            wire at_slot0 = (write_pointer == e);
+            wire at_slot1 = (slot1_pointer == e);
+            wire slot0_here = slot0_write && at_slot0;
+            wire slot1_here = slot1_write && at_slot1;
             wire entry_clk;
             reg [67:0] value;
 
@@ -74,9 +84,9 @@ module kamenz_steer_fifo (
             read_pointer <= 3'd0;
             count <= 4'd0;
         end else begin
-            write_pointer <= write_pointer + slot0_write + slot1_write;
-            read_pointer <= read_pointer + pop;
-            count <= count + slot0_write + slot1_write - pop;
+            write_pointer <= both ? write_both : one ? write_one : write_pointer;
+            read_pointer <= read_pointer + {2'd0, pop};
+            count <= both ? count_both : one ? count_one : count_none;
         end
     end
 

@@ -4,7 +4,8 @@ module kamenz_tag_state (
     input  wire         clk,
     input  wire         rst,
     input  wire         line_valid,
-    input  wire [7:0]   line_row,
+    input  wire [15:0]  line_high,
+    input  wire [15:0]  line_low,
     input  wire         line_poison,
     input  wire [1:0]   write_done_valid,
     input  wire [15:0]  write_done_row,
@@ -43,7 +44,15 @@ module kamenz_tag_state (
         end
     endfunction
 
-    wire [255:0] set_line = row_select(line_valid, line_row);
+    // The line's row comes decoded from the staging FIFO heads
+    reg [255:0] set_line;
+    integer     block;
+    always @(*) begin
+        for (block = 0; block < 16; block = block + 1) begin
+            set_line[16*block +: 16] = line_low & {16{line_valid && line_high[block]}};
+        end
+    end
+
     wire [255:0] set_write_done = row_select(write_done_valid[0], write_done_row[7:0])
                                 | row_select(write_done_valid[1], write_done_row[15:8]);
     wire [255:0] set_error = row_select(error_valid[0], error_row[7:0])
@@ -73,7 +82,7 @@ module kamenz_tag_state (
         detail <= set_error | (set_line & {256{line_poison}}) | (detail & ~(set_line | set_write_done));
     end
 
-    // Read the kind of the launched row a cycle after its launch
+    // Read the kind of the row in the read register
     assign lookup_no_data = no_data[lookup_row];
     assign lookup_detail = detail[lookup_row];
 
