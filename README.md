@@ -6,15 +6,44 @@ The block is built in ASAP7 at 850 MHz as one top level, `kamenz_sched`, around 
 
 ![Placed top level](doc/images/kamenz_sched_placed.png)
 
-The picture shows the placed top level (run S2): the four partitions along the south edge with the keep-out between partitions 1 and 2 and the staging region above it, the eight completion banks in facing pairs across the middle, and the home-agent logic under the north edge.
+The picture shows the placed top level (run S3): the four partitions along the south edge with the keep-out between partitions 1 and 2 and the staging region above it, the eight completion banks in facing pairs across the middle, and the home-agent logic under the north edge.
 
 ## Targets and results
 
-FIGURES_TABLE
+Figures come from commit 37f603e: the bench, coverage and goals through `signoff run --only lock,design,bench,coverage,goals` (goals PASS), partition run P5 and top run S3 (see `runs/`). Placement timing is at SS (0.63 V, 100 C) with 5% OCV, 35 ps setup uncertainty, scan flops and clock gates in, ideal clocks and placement parasitics. Both SRAM macros have only a typical view, so every timing figure that rests on them is an estimate.
+
+| Target | Limit | Measured | Run |
+| --- | --- | --- | --- |
+| Request latency, home agent to root port, uncontended | at most 7 cycles | 6 | bench, all runs |
+| Last beat to line out, uncontended | at most 7 cycles | 6 | bench, all runs |
+| Issue rate, one way and all ways preloaded | at least 990 per 1,000 cycles | 1,000 (least of both runs) | bench `issue_one_way`, `issue_all_ways` |
+| Lines out, four response inputs at full rate | at least 990 per 1,000 cycles | 999 | bench `workload` |
+| Coverage of RTL lines and branches | at least 90% | 99.1% and 98.9% | signoff coverage on 37f603e |
+| Mutants caught, top level | 26 of 30, 14 of 20 in control | not measured: the tool's mutated netlist does not build (pending) | signoff on 37f603e |
+| Mutants caught, partition | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20 | signoff on 37f603e |
+| Partition setup at placement | WNS no worse than -59 ps | +0.72 ps, TNS 0 | P5 |
+| Top setup at placement | WNS no worse than -59 ps | -192 ps, TNS -338 ns (open) | S3 |
+| Hold 8 ps, at SS and FF | no violation | not run (no clock tree yet) | |
+| Partition utilization | 54% | 54.0% at the floorplan, 57.8% after placement repair | P5 |
+| Plain channels between partitions | at most 12 um | 9.0 um (partition 77.4 x 129.6 um at an 86.4 um pitch) | S3 floorplan |
+| Keep-out 40 x 40 um, no cells or wires | none inside | none (floorplan check in CI) | S3 floorplan |
+| SLVT share | at most 35% of cells | 7.3% partition, 11.1% top | P5, S3 |
+| Cells, partition and top | 48,000 and 36,000 planned x 1.5 in synthesis | 26,341 and 51,301 logic cells | P5 synthesis, 37f603e |
+| Outline | about 3:2 | 428.8 x 285.9 um | S3 |
+| Static IR drop, routing, DRC, LVS, flat timing | as specified | not run | |
 
 ## Status
 
-STATUS_TEXT
+The design is not signed off. It is placed at both levels, with `WAYS` = 4 (25,535 cells at four ways against 18,744 at three, nearest the plan's 24,000). Closed: the specification, the interface, the reference model and the two Murphi models, the RTL of both levels, the self-checking testbench with its four figures, the constraints by mode, the flow through detailed placement at both levels, and the partition's placement timing.
+
+Open, each listed in `signoff/pending` where `signoff` judges it:
+
+- The top level misses placement timing by 133 ps against the -59 ps bar (run S3): decoder stage 1, the tag-state set path and the scan enable at the partitions' pins under the crossing bound.
+- The top's mutant check cannot run: `signoff` writes a mutated netlist with a constant inside the target of an assign at the lane-0 address register, and the bench does not build from it. This is a fault of the command. No own check stands in yet; the last completed top run, on the RTL before the pipelining, caught 25 of 30 and 17 of 20.
+- The partition's mutant check catches 25 of 30 against 26.
+- The staging FIFO depth of four now rests on a cycle model rather than a proof, with no place to spare.
+- The trial floorplan fences the four staging FIFOs in the gap above the keep-out rather than each above its own partition, and the top's global route has not been run.
+- Clock trees, routing, GDS, the full sign-off runs, flat timing, the scan shift and four-state simulations, IR drop and the hand-off views are not built yet.
 
 ## Using the repository
 
