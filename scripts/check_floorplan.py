@@ -332,7 +332,7 @@ def check_partition(layout, misses, report):
 def check_top(layout, misses, report):
     partitions = {}
     for name, master, _, _, box, _ in layout.insts:
-        match = re.search(r"g_port\\?\[(\d)\\?\]", name)
+        match = re.fullmatch(r"u_port(\d)", name)
         if master == "kamenz_port" and match:
             partitions[int(match[1])] = box
     if sorted(partitions) != [0, 1, 2, 3]:

@@ -2008,6 +2008,44 @@ module kamenz_sched_tb;
       end
       wait_idle(completion_bound);
     end
+
+    // Write runs per bucket of port 0
+    // Hold each write queue behind a slow write of the next bucket, so that the read reaches the head of its queue
+    // with exactly 32 older writes of its bucket queued and none outstanding. Two runs per bucket put the count of
+    // writes of the bucket on both sides of a multiple of 32. Lift the cap on active requests, because 96 would
+    // hold the reads at the home agent until the slow writes complete.
+    ha_max_active = TAGS;
+    for (int run = 0; run < 16; run++) begin
+      int h = run / 2;
+      int blocker = (h + 1) % 8;
+      $display("[%0d] port 0, bucket %0d: read behind 32 queued writes of its bucket, run %0d", cycle, h, run % 2);
+
+      // Issue a slow write of the next bucket in every way
+      write_latency_min = 600;
+      write_latency_max = 600;
+      for (int w = 0; w < WAYS; w++)
+        send(bucket_lines[0][w][blocker][0], 1);
+      wait_cycles(20);
+
+      // Queue a second write of that bucket, 32 writes of the bucket and one read of its lines
+      write_latency_min = 4;
+      write_latency_max = 8;
+      dev_latency_min = 4;
+      dev_latency_max = 8;
+      for (int w = 0; w < WAYS; w++)
+        send(bucket_lines[0][w][blocker][1], 1);
+      for (int i = 0; i < 32; i++)
+        for (int w = 0; w < WAYS; w++)
+          send(bucket_lines[0][w][h][i % 4], 1);
+      for (int w = 0; w < WAYS; w++)
+        send(bucket_lines[0][w][h][run % 4], 0);
+      while (ha_queue.size() > 0 || lane_busy != 0)
+        @(negedge clk);
+      $display("[%0d] reads taken, %0d writes of bucket %0d still to issue in way 0", cycle, bucket_writes[0][0][h].size(), h);
+      wait_idle(completion_bound);
+    end
+    for (int w = 0; w < WAYS; w++)
+      $display("[%0d] port 0 way %0d: %0d reads and %0d writes queued in all", cycle, w, enqueued_reads[0][w], enqueued_writes[0][w]);
     completion_bound = 0;
     check_status(sticky);
   endtask
@@ -2115,6 +2153,39 @@ module kamenz_sched_tb;
     wait_cycles(200);
     devload_mode[1] = 4;
     wait_idle();
+
+    // Throttle every way of port 0 down to its minimum, then raise it again with light load
+    for (int w = 0; w < WAYS; w++) begin
+      string overload = w % 2 == 0 ? "severe" : "moderate";
+      $display("[%0d] DevLoad throttle on port 0 way %0d, %s load then light load", cycle, w, overload);
+      set_port(0, 8, 2, 3, 2, 1);
+      dev_latency_min = 30;
+      dev_latency_max = 30;
+
+      // Lower the limit to its minimum of 2
+      devload_mode[0] = w % 2 == 0 ? 3 : 2;
+      for (int i = 0; i < 16; i++)
+        send(address_for(0, w, 1000 + 100 * w + i), 0);
+      wait_idle();
+      if (limit_now[0][w] != 2)
+        fail($sformatf("bench limit of port 0 way %0d is %0d after the overload, expected the minimum 2", w, limit_now[0][w]));
+      peak_outstanding[0][w] = 0;
+      for (int i = 0; i < 6; i++)
+        send(address_for(0, w, 1020 + 100 * w + i), 0);
+      wait_idle();
+      if (peak_outstanding[0][w] != 2)
+        fail($sformatf("port 0 way %0d reached %0d outstanding at the throttled minimum of 2", w, peak_outstanding[0][w]));
+
+      // Light load must raise the limit one step per completion back to the maximum of 8
+      devload_mode[0] = 0;
+      peak_outstanding[0][w] = 0;
+      for (int i = 0; i < 30; i++)
+        send(address_for(0, w, 1040 + 100 * w + i), 0);
+      wait_idle();
+      if (peak_outstanding[0][w] != 8)
+        fail($sformatf("port 0 way %0d reached %0d outstanding under light load, limit maximum is 8", w, peak_outstanding[0][w]));
+    end
+    devload_mode[0] = 1;
     check_status(sticky);
   endtask
 

@@ -20,7 +20,7 @@ Figures come from commit 37f603e: the bench, coverage and goals through `signoff
 | Lines out, four response inputs at full rate | at least 990 per 1,000 cycles | 999 | bench `workload` |
 | Coverage of RTL lines and branches | at least 90% | 99.1% and 98.9% | signoff coverage on 37f603e |
 | Mutants caught, top level | 26 of 30, 14 of 20 in control | not measured: the tool's mutated netlist does not build (pending) | signoff on 37f603e |
-| Mutants caught, partition | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20 | signoff on 37f603e |
+| Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff with the bench of the following commit |
 | Partition setup at placement | WNS no worse than -59 ps | +0.72 ps, TNS 0 | P5 |
 | Top setup at placement | WNS no worse than -59 ps | -192 ps, TNS -338 ns (open) | S3 |
 | Hold 8 ps, at SS and FF | no violation | not run (no clock tree yet) | |
@@ -40,7 +40,6 @@ Open, each listed in `signoff/pending` where `signoff` judges it:
 
 - The top level misses placement timing by 133 ps against the -59 ps bar (run S3): decoder stage 1, the tag-state set path and the scan enable at the partitions' pins under the crossing bound.
 - The top's mutant check cannot run: `signoff` writes a mutated netlist with a constant inside the target of an assign at the lane-0 address register, and the bench does not build from it. This is a fault of the command. No own check stands in yet; the last completed top run, on the RTL before the pipelining, caught 25 of 30 and 17 of 20.
-- The partition's mutant check catches 25 of 30 against 26.
 - The staging FIFO depth of four now rests on a cycle model rather than a proof, with no place to spare.
 - The trial floorplan fences the four staging FIFOs in the gap above the keep-out rather than each above its own partition, and the top's global route has not been run.
 - Clock trees, routing, GDS, the full sign-off runs, flat timing, the scan shift and four-state simulations, IR drop and the hand-off views are not built yet.
