@@ -20,7 +20,7 @@ Figures come from commit 37f603e: the bench, coverage and goals through `signoff
 | Lines out, four response inputs at full rate | at least 990 per 1,000 cycles | 999 | bench `workload` |
 | Coverage of RTL lines and branches | at least 90% | 99.1% and 98.9% | signoff coverage on 37f603e |
 | Mutants caught, top level | 26 of 30, 14 of 20 in control | not measured: the tool's mutated netlist does not build (pending) | signoff on 37f603e |
-| Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff with the bench of the following commit |
+| Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff on 37f603e RTL with the current bench |
 | Partition setup at placement | WNS no worse than -59 ps | +0.72 ps, TNS 0 | P5 |
 | Top setup at placement | WNS no worse than -59 ps | -192 ps, TNS -338 ns (open) | S3 |
 | Hold 8 ps, at SS and FF | no violation | not run (no clock tree yet) | |
