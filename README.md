@@ -36,7 +36,7 @@ Figures come from commit 37f603e: the bench, coverage and goals through `signoff
 
 The design is not signed off. It is placed at both levels, with `WAYS` = 4 (25,535 cells at four ways against 18,744 at three, nearest the plan's 24,000). Closed: the specification, the interface, the reference model and the two Murphi models, the RTL of both levels, the self-checking testbench with its four figures, the constraints by mode, the flow through detailed placement at both levels, and the partition's placement timing.
 
-Open, each listed in `signoff/pending` where `signoff` judges it:
+Open items follow. `signoff/pending` holds the one among them that the checks run in CI judge (the top's mutants); the others are judged only by a full sign-off run, which needs a routed layout.
 
 - The top level misses placement timing by 133 ps against the -59 ps bar (run S3): decoder stage 1, the tag-state set path and the scan enable at the partitions' pins under the crossing bound.
 - The top's mutant check cannot run: `signoff` writes a mutated netlist with a constant inside the target of an assign at the lane-0 address register, and the bench does not build from it. This is a fault of the command. No own check stands in yet; the last completed top run, on the RTL before the pipelining, caught 25 of 30 and 17 of 20.
