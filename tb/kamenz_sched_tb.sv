@@ -1701,6 +1701,8 @@ module kamenz_sched_tb;
     int runs [$];
     int late_runs [$];
     int total [4];
+    int reads [4];
+    int writes [4];
     bit [45:0] messages [$];
     bit [45:0] served [$];
     power_up();
@@ -1714,15 +1716,17 @@ module kamenz_sched_tb;
 
     // Cut every queue's requests into runs of four, so that each queue also issues back to back.
     // Port 1 gets one write per hash and way, younger than all its reads, so that its burst never
-    // waits for a write completion queued behind read beats at the device.
+    // waits for a write completion queued behind read beats at the device. It holds 63 requests per
+    // way, the largest limit, because reads complete only once every four cycles and a larger load
+    // lets one way reach its limit after the other ways have emptied.
     for (int p = 0; p < 4; p++) begin
-      int reads = p == 1 ? 62 : 24;
-      int writes = p == 1 ? 8 : 16;
-      total[p] = WAYS * (reads + writes);
+      reads[p] = p == 1 ? 55 : 24;
+      writes[p] = p == 1 ? 8 : 16;
+      total[p] = WAYS * (reads[p] + writes[p]);
       for (int w = 0; w < WAYS; w++) begin
-        for (int first = 0; first < reads; first += 4)
+        for (int first = 0; first < reads[p]; first += 4)
           runs.push_back(((p * WAYS + w) * 2 + 0) * 256 + first);
-        for (int first = 0; first < writes; first += 4)
+        for (int first = 0; first < writes[p]; first += 4)
           if (p == 1)
             late_runs.push_back(((p * WAYS + w) * 2 + 1) * 256 + first);
           else
@@ -1752,7 +1756,7 @@ module kamenz_sched_tb;
       p = queue / (2 * WAYS);
       w = (queue / 2) % WAYS;
       write = queue % 2 == 1;
-      last = write ? (p == 1 ? 8 : 16) : (p == 1 ? 62 : 24);
+      last = write ? writes[p] : reads[p];
       for (int i = first; i < first + 4 && i < last; i++)
         if (write)
           send(bucket_lines[p][w][i % 8][i / 8], 1);
@@ -1780,6 +1784,9 @@ module kamenz_sched_tb;
       if (p != 1 && issue_count[p] != total[p])
         fail($sformatf("port %0d issued %0d of %0d", p, issue_count[p], total[p]));
     print_issue_rate(1, total[1]);
+    for (int w = 0; w < WAYS; w++)
+      $display("[%0d] port 1 way %0d: %0d requests, at most %0d outstanding against a limit of 63", cycle, w,
+               reads[1] + writes[1], peak_outstanding[1][w]);
     probes(4);
     check_status(sticky);
   endtask
