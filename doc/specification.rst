@@ -107,7 +107,7 @@ A credit in its input register at edge n can be used by the pick that registers 
 Line path
 ~~~~~~~~~
 
-Edge 0 is the edge at which the last beat of a line enters the partition's response input register. Without contention the line is in the completion output register at edge 6, within the limit of 7 cycles. The selector and the bank read each take a registered stage of their own, because a selection, a bank grant and a tag-state update in one cycle are far too deep for the 1.176 ns period.
+Edge 0 is the edge at which the last beat of a line enters the partition's response input register. Without contention the line is in the completion output register at edge 7, which is the limit. The tag-state update, the selector and the bank read each take a registered stage of their own, because a bank grant, a tag-state update and a selection in one cycle are far too deep for the 1.176 ns period. The update waits one cycle after the bank write, because the grant and its fanout to 256 rows of a tag group do not fit in one cycle between banks that stand up to 400 um apart.
 
 .. list-table::
    :header-rows: 1
@@ -124,17 +124,20 @@ Edge 0 is the edge at which the last beat of a line enters the partition's respo
      - Staging register of the port.
    * - 2
      - top
-     - Bank write and tag state update.
+     - Bank write, and the register of the written row in the tag state.
    * - 3
      - top
-     - The line selector registers a candidate row in each tag group.
+     - Tag state marks the row ready.
    * - 4
      - top
-     - The selector registers its choice of group and row, and clears the row in the tag state.
+     - The line selector registers a candidate row in each tag group.
    * - 5
      - top
-     - Both banks of the line take the read address.
+     - The selector registers its choice of group and row, and clears the row in the tag state.
    * - 6
+     - top
+     - Both banks of the line take the read address.
+   * - 7
      - top
      - Completion output register.
 

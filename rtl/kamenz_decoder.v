@@ -61,19 +61,18 @@ module kamenz_decoder #(
         end
     endgenerate
 
-    // Pick the lowest range that hits
-    reg [2:0] hit_index;
-    integer i;
-    always @(*) begin
-        hit_index = 3'd0;
-        for (i = 7; i >= 0; i = i - 1) begin
-            if (range_hit[i]) begin
-                hit_index = i[2:0];
+    // Pick the lowest range that hits, as a one-hot
+    wire [7:0] range_first;
+
+    generate
+        for (r = 0; r < 8; r = r + 1) begin : g_first
+            if (r == 0) begin : g_lowest
+                assign range_first[r] = range_hit[r];
+            end else begin : g_higher
+                assign range_first[r] = range_hit[r] && !(|range_hit[r-1:0]);
             end
         end
-    end
-
-    wire [6:0] hit_ctrl = range_ctrl[hit_index];
+    endgenerate
 
     // Reduce A[39:8] modulo 3 as a tree of two-bit digits
     reg [61:0] residue_tree;
@@ -100,17 +99,38 @@ module kamenz_decoder #(
         end
     end
 
-    // Granularity one-hot, codes 6 and 7 both 16 KB
-    wire [6:0] granularity_select = (hit_ctrl[6:4] > 3'd6) ? 7'b1000000 : (7'd1 << hit_ctrl[6:4]);
+    // Select each range's granule bits and their low residue by the range's own granularity,
+    // which is static while requests flow, so that the address compare meets only an AND-OR
+    // select. Codes 6 and 7 are both 16 KB.
+    reg [3:0] hit_granule;
+    reg [1:0] hit_residue_low;
+    reg       hit_odd;
+    reg [2:0] hit_ways;
+    reg [2:0] code;
+    integer   i;
+    always @(*) begin
+        hit_granule = 4'd0;
+        hit_residue_low = 2'd0;
+        hit_odd = 1'b0;
+        hit_ways = 3'd0;
+        for (i = 0; i < 8; i = i + 1) begin
+            code = (range_ctrl[i][6:4] > 3'd6) ? 3'd6 : range_ctrl[i][6:4];
+            hit_granule = hit_granule | ({4{range_first[i]}} & in_address[2+code +: 4]);
+            hit_residue_low = hit_residue_low | ({2{range_first[i]}} & low_residue[2*code +: 2]);
+            hit_odd = hit_odd | (range_first[i] & code[0]);
+            hit_ways = hit_ways | ({3{range_first[i]}} & range_ctrl[i][3:1]);
+        end
+    end
 
     // Stage 1 registers
     reg        s1_valid;
     reg        s1_hit;
-    reg [2:0]  s1_range;
+    reg [7:0]  s1_range;
     reg [2:0]  s1_ways;
-    reg [6:0]  s1_granularity;
+    reg [3:0]  s1_granule;
+    reg        s1_odd;
     reg [1:0]  s1_residue_high;
-    reg [13:0] s1_residue_low;
+    reg [1:0]  s1_residue_low;
     reg [39:0] s1_address;
     reg [9:0]  s1_tag;
     reg        s1_write;
@@ -126,34 +146,23 @@ module kamenz_decoder #(
 
     always @(posedge clk) begin
         s1_hit <= |range_hit;
-        s1_range <= hit_index;
-        s1_ways <= hit_ctrl[3:1];
-        s1_granularity <= granularity_select;
+        s1_range <= range_first;
+        s1_ways <= hit_ways;
+        s1_granule <= hit_granule;
+        s1_odd <= hit_odd;
         s1_residue_high <= residue_tree[1:0];
-        s1_residue_low <= low_residue;
+        s1_residue_low <= hit_residue_low;
         s1_address <= in_address[39:0];
         s1_tag <= in_tag;
         s1_write <= in_write;
         s1_stamp <= in_stamp;
     end
 
-    // Granule index bits above the granularity, and their residue. The high part weighs
-    // 2^(6-g), which is 2 modulo 3 for odd g.
-    reg [3:0] granule;
-    reg [1:0] residue_low;
-    integer code;
-    always @(*) begin
-        granule = 4'd0;
-        residue_low = 2'd0;
-        for (code = 0; code < 7; code = code + 1) begin
-            granule = granule | ({4{s1_granularity[code]}} & s1_address[2+code +: 4]);
-            residue_low = residue_low | ({2{s1_granularity[code]}} & s1_residue_low[2*code +: 2]);
-        end
-    end
-
-    wire       granularity_odd = s1_granularity[1] || s1_granularity[3] || s1_granularity[5];
-    wire [1:0] high_weighted = granularity_odd ? {s1_residue_high[0], s1_residue_high[1]} : s1_residue_high;
-    wire [1:0] residue = mod3_add(high_weighted, residue_low);
+    // Add the residue of the granule bits above A[8], which weighs 2^(6-g), so 2 modulo 3
+    // for odd g
+    wire [3:0] granule = s1_granule;
+    wire [1:0] high_weighted = s1_odd ? {s1_residue_high[0], s1_residue_high[1]} : s1_residue_high;
+    wire [1:0] residue = mod3_add(high_weighted, s1_residue_low);
 
     // Target index from the ways code, for each of the three residues
     function [3:0] target_index;
@@ -175,7 +184,15 @@ module kamenz_decoder #(
     endfunction
 
     // Look up the target for every residue while the residue settles, then pick one
-    wire [79:0] targets = range_targets[s1_range];
+    reg  [79:0] targets;
+    integer     select;
+    always @(*) begin
+        targets = 80'd0;
+        for (select = 0; select < 8; select = select + 1) begin
+            targets = targets | ({80{s1_range[select]}} & range_targets[select]);
+        end
+    end
+
     wire [4:0]  target_list [0:15];
 
     genvar t;

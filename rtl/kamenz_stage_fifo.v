@@ -24,61 +24,91 @@ module kamenz_stage_fifo (
     output reg          overflow
 );
 
-    // Pointers count modulo 8 over four entries, so that fill and empty need no count register
-    reg [2:0] write_pointer;
-    reg [2:0] read_pointer;
+    // The head sits in registers of its own and three store slots hold the beats behind it,
+    // so that the arbiters, the tag state and the banks start from flops
+    reg [2:0] used;
+    reg [1:0] write_slot;
+    reg [1:0] read_slot;
     reg       beat0_poison;
 
-    wire [2:0] used = write_pointer - read_pointer;
-    wire       full = (used == 3'd4);
-    wire       beat_valid = cpl_valid && !cpl_kind;
+    wire full = (used == 3'd4);
+    wire beat_valid = cpl_valid && !cpl_kind;
 
     // Refuse a beat at a full FIFO even when the head leaves in the same cycle, so that the
     // push does not wait for the bank grant. The overflow bit records the refusal.
     wire push = beat_valid && !full;
 
+    // A beat goes to the head when nothing else is left, and to the store otherwise
+    wire empty_after_pop = (used == 3'd0) || ((used == 3'd1) && pop);
+    wire to_store = push && !empty_after_pop;
+    wire from_store = pop && (used >= 3'd2);
+
     // Carry beat 0's poison into beat 1, which sets the line's state
     wire line_poison = cpl_beat ? (beat0_poison || cpl_poison) : cpl_poison;
 
     // Store the bank one-hot, so that the arbiters need no decoder
-    wire [2:0] bank = {cpl_tag[1:0], cpl_beat};
-    wire [7:0] banks = 8'd1 << bank;
+    wire [2:0]  bank = {cpl_tag[1:0], cpl_beat};
+    wire [7:0]  banks = 8'd1 << bank;
+    wire [16:0] arriving_head = {line_poison, banks, cpl_tag[9:2]};
 
-    // Entries: poison, banks, row, data
-    wire [16:0]  entry_head [0:3];
-    wire [255:0] entry_data [0:3];
+    // Store slots: poison, banks, row, data. A slot is written at every push behind a held
+    // head, because the slot at the write pointer is free whether or not the head leaves in
+    // that cycle, and so the late pop never reaches the slots' clock gates.
+    wire [16:0]  slot_head [0:2];
+    wire [255:0] slot_data [0:2];
 
     genvar e;
     generate
-        for (e = 0; e < 4; e = e + 1) begin : g_entry
-            wire entry_clk;
+        for (e = 0; e < 3; e = e + 1) begin : g_slot
+            wire slot_clk;
             reg [272:0] value;
 
             kamenz_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (push && (write_pointer[1:0] == e)),
+                .enable      (push && (used != 3'd0) && (write_slot == e)),
                 .scan_enable (scan_en),
-                .gated_clk   (entry_clk)
+                .gated_clk   (slot_clk)
             );
 
-            always @(posedge entry_clk) begin
-                value <= {line_poison, banks, cpl_tag[9:2], cpl_data};
+            always @(posedge slot_clk) begin
+                value <= ~{arriving_head, cpl_data};
             end
 
-            assign entry_head[e] = value[272:256];
-            assign entry_data[e] = value[255:0];
+            assign slot_head[e] = ~value[272:256];
+            assign slot_data[e] = ~value[255:0];
         end
     endgenerate
 
-    assign head_data = entry_data[read_pointer[1:0]];
+    // Load the head from the arriving beat while at most one beat is held, and from the store
+    // at a pop otherwise. With one beat held the head loads only at a pop, so the select
+    // comes from the count alone and the late pop reaches only the enable.
+    wire        head_load = ((used == 3'd0) && beat_valid) || pop;
+    wire        head_from_beat = (used < 3'd2);
+    wire [16:0] next_head = head_from_beat ? arriving_head : slot_head[read_slot];
+    wire [2:0]  slot_select = {3{!head_from_beat}} & (3'd1 << read_slot);
+    wire        head_clk;
 
-    // Keep the head's bank, row and poison in flops, so that the arbiters and the tag state
-    // start from registers. The head comes from the beat arriving when nothing else is left.
-    wire [1:0]   next_read = read_pointer[1:0] + 2'd1;
-    wire [16:0]  next_stored = entry_head[next_read];
-    wire         empty_after_pop = (used == 3'd0) || ((used == 3'd1) && pop);
-    wire [16:0]  arriving_head = {line_poison, banks, cpl_tag[9:2]};
-    wire [16:0]  next_head = empty_after_pop ? arriving_head : next_stored;
+    kamenz_clock_gate u_head_gate (
+        .clk         (clk),
+        .enable      (head_load),
+        .scan_enable (scan_en),
+        .gated_clk   (head_clk)
+    );
+
+    // Hold the head's data inverted, so that each flop's QN drives the banks with no inverter
+    reg [255:0] head_data_inverted;
+
+    always @(posedge head_clk) begin
+        head_data_inverted <= ~(({256{head_from_beat}} & cpl_data)
+                              | ({256{slot_select[0]}} & slot_data[0])
+                              | ({256{slot_select[1]}} & slot_data[1])
+                              | ({256{slot_select[2]}} & slot_data[2]));
+        head_poison <= next_head[16];
+        head_banks <= next_head[15:8];
+        head_row <= next_head[7:0];
+        head_high <= 16'd1 << next_head[7:4];
+        head_low <= 16'd1 << next_head[3:0];
+    end
 
     always @(posedge clk) begin
         if (rst) begin
@@ -88,28 +118,26 @@ module kamenz_stage_fifo (
         end
     end
 
-    always @(posedge clk) begin
-        if (empty_after_pop || pop) begin
-            head_poison <= next_head[16];
-            head_banks <= next_head[15:8];
-            head_row <= next_head[7:0];
-            head_high <= 16'd1 << next_head[7:4];
-            head_low <= 16'd1 << next_head[3:0];
-        end
-    end
-
-    // Pointers and the waited flag
+    // Count, slot pointers modulo 3 and the waited flag
     always @(posedge clk) begin
         if (rst) begin
-            write_pointer <= 3'd0;
-            read_pointer <= 3'd0;
+            used <= 3'd0;
+            write_slot <= 2'd0;
+            read_slot <= 2'd0;
             head_waited <= 1'b0;
         end else begin
-            write_pointer <= write_pointer + push;
-            read_pointer <= read_pointer + pop;
+            used <= used + {2'd0, push} - {2'd0, pop};
+            if (to_store) begin
+                write_slot <= (write_slot == 2'd2) ? 2'd0 : write_slot + 2'd1;
+            end
+            if (from_store) begin
+                read_slot <= (read_slot == 2'd2) ? 2'd0 : read_slot + 2'd1;
+            end
             head_waited <= head_valid && !pop;
         end
     end
+
+    assign head_data = ~head_data_inverted;
 
     // Hold beat 0's poison
     always @(posedge clk) begin

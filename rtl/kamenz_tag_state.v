@@ -44,12 +44,33 @@ module kamenz_tag_state (
         end
     endfunction
 
-    // The line's row comes decoded from the staging FIFO heads
+    // Register the written line's row, which comes decoded from the staging FIFO heads, and
+    // set it ready one cycle after the bank write. The bank grant and the fanout to 256 rows
+    // do not fit in one cycle across the die, and the line is in its bank by then anyway.
+    reg        written_valid;
+    reg [15:0] written_high;
+    reg [15:0] written_low;
+    reg        written_poison;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            written_valid <= 1'b0;
+        end else begin
+            written_valid <= line_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        written_high <= line_high;
+        written_low <= line_low;
+        written_poison <= line_poison;
+    end
+
     reg [255:0] set_line;
     integer     block;
     always @(*) begin
         for (block = 0; block < 16; block = block + 1) begin
-            set_line[16*block +: 16] = line_low & {16{line_valid && line_high[block]}};
+            set_line[16*block +: 16] = written_low & {16{written_valid && written_high[block]}};
         end
     end
 
@@ -79,7 +100,7 @@ module kamenz_tag_state (
 
     always @(posedge clk) begin
         no_data <= (no_data | set_write_done | set_error) & ~set_line;
-        detail <= set_error | (set_line & {256{line_poison}}) | (detail & ~(set_line | set_write_done));
+        detail <= set_error | (set_line & {256{written_poison}}) | (detail & ~(set_line | set_write_done));
     end
 
     // Read the kind of the row in the read register

@@ -33,19 +33,19 @@ rejects_keepout_cell() {
 }
 
 # Function on RTL, both levels
-step function_top signoff run signoff/kamenz_sched.toml -j "$threads" --only lock,design,bench,mutants --out "$out/function_top"
+step function_top signoff run signoff/kamenz_sched.toml -j "$threads" --only lock,design,bench,mutants,coverage --out "$out/function_top"
 step function_port signoff run signoff/kamenz_port.toml -j "$threads" --only lock,design,bench,mutants --out "$out/function_port"
 
 # Partition through global placement
 step place_port make place-global LEVEL=kamenz_port THREADS="$threads"
 step early_port signoff run signoff/kamenz_port.toml -j "$threads" --early build/kamenz_port/global.odb --out "$out/early_port"
 
-# Top level netlist
-step synth_top make synth LEVEL=kamenz_sched THREADS="$threads"
+# Top level netlist, on partition views from the placed partition, because CI does not route it
+step synth_top make synth LEVEL=kamenz_sched PORT_VIEW_SOURCE=placed THREADS="$threads"
 step early_top signoff run signoff/kamenz_sched.toml -j "$threads" --early build/kamenz_sched/synth.v --out "$out/early_top"
 
 # Top-level floorplan, on the partition views that the top synthesis built
-step floorplan_top make floorplan LEVEL=kamenz_sched THREADS="$threads"
+step floorplan_top make floorplan LEVEL=kamenz_sched PORT_VIEW_SOURCE=placed THREADS="$threads"
 
 # Floorplan and scan targets
 step floorplan_bad_case rejects_keepout_cell

@@ -79,6 +79,13 @@ set test_controls [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -max 353 $test_controls
 set_input_delay {*}$outside -min 0 $test_controls
 
+# The flow leaves the test controls free, so that the shift paths get hold repair and both nets
+# get buffer trees. Their setup belongs to the shift and capture modes at the 10 ns scan clock,
+# so the flow drops it here.
+if {![info exists ::hold_test_pins]} {
+    set_false_path -setup -from $test_controls
+}
+
 # Asynchronous resets
 # Both reset pins are asynchronous and meet only the reset synchronizers in this mode. Give them a zero input delay so that the timer starts paths there, a bound of one core period and no hold check.
 set_input_delay {*}$outside 0 [get_ports rst_n]

@@ -81,24 +81,9 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
 }
 puts "floorplan: keep-out [format {%.3f %.3f %.3f %.3f} {*}$keepout_box]"
 
-# Fence the beat staging above the keep-out, so the gap is no plain channel
-# The tag state stays outside, because its 3,072 flops do not fit beside the staging FIFOs.
-set region [odb::dbRegion_create $block staging_region]
-set fence_low [expr {round(($gap_low + 1.08) * $dbu)}]
-set fence_high [expr {round(($gap_high - 1.08) * $dbu)}]
-set fence_bottom [expr {round(($keepout_size + 1.08) * $dbu)}]
-set fence_top [expr {round(($port_y + $port_height) * $dbu)}]
-odb::dbBox_create $region $fence_low $fence_bottom $fence_high $fence_top
-$region setRegionType EXCLUSIVE
-set group [odb::dbGroup_create $region staging_group]
-set fenced 0
-foreach inst [$block getInsts] {
-    if {[regexp {^u_cpl_buffer\.g_port\\?\[[0-9]+\\?\]\.u_stage\.} [$inst getName]]} {
-        $group addInst $inst
-        incr fenced
-    }
-}
-puts "floorplan: $fenced cells fenced above the keep-out"
+# Leave the gap above the keep-out to free placement, so that standard cells fill it and it is
+# no plain channel. A fence of the tag state there put the grant-to-ready paths 900 ps over the
+# period, and fences of the staging FIFOs in the band stopped global placement (GPL-0307).
 
 # Place the banks in facing pairs across the middle, pins toward each pair's channel
 set bank_y [expr {$port_y + $port_height + $band}]
