@@ -1,0 +1,2 @@
+# Partition netlist under another module name
+s/^module kamenz_port /module kamenz_port_old /
