@@ -314,7 +314,8 @@ The partition's 8,784 um\ :sup:`2` less four queue SRAMs (1,124 um\ :sup:`2`) le
 From south to north:
 
 - The four partitions stand in a row, ports 0 to 3 from west to east, all in R0 and a few microns above the south edge to leave room for the top's port buffers. Partitions 1 and 2 stand 40 um apart around the keep-out.
-- Above the keep-out, between partitions 1 and 2, a placement region holds the tag state, so that the gap is not a plain channel. Each port's staging FIFO is placed directly above its own partition. The trial floorplan does not do this yet: it fences the four staging FIFOs above the keep-out, and the tag state is placed freely, so the split stays open until the top's global route shows the band's use.
+- Each port's staging FIFO stands in the band directly above its own partition. No fence holds it there. Its beat bus from the partition and its staged bus to the banks pull it into place.
+- The gap above the keep-out, between partitions 1 and 2, was planned to hold the tag state in a placement region, so that the gap would not be a plain channel. Three fences there missed timing by far: the four staging FIFOs (run S3), the tag state (S6, -914 ps after legalization) and the tag state with the line selector (-679 ps), because every bank's grant and every bank's read address must cross to the middle of the die and back. The gap is therefore left to free placement, and the placer leaves it empty. It is a 52 um plain channel above the keep-out, over the limit of 12 um, and the miss is listed as open.
 - The routing band runs across the die on M2, M4 and M6.
 - The eight banks stand in one row in facing pairs (MY, channel, R0), so that each channel takes the pins of two banks and holds their write muxes and read path. The banks block M1 to M4, and the buses reach the channels on M5 and M7. The channel width is set at RTL freeze from the synthesized muxes.
 - Along the north edge sit the home-agent interface, the decoders, the steering FIFOs, ring node 0 and the completion output register, under the ``ha_`` pins.

@@ -19,10 +19,11 @@ S5   kamenz_sched  detailed placement, stopped    not read  not read     not run
 S6   kamenz_sched  legalized, stopped in repair   -914      -1,489,368   not read   not run   not run  tag state fenced in the gap
 S7   kamenz_sched  detailed placement             -7.3      -49.7        +12.2      not run   not run  11,037 um2, 69,978 cells, 61.0%
 S8   kamenz_sched  detailed placement             -7.3      -49.7        +12.2      not run   not run  11,038 um2, 69,983 cells, 61.0%
+S9   kamenz_sched  detailed placement             -679      -910,554     +12.0      not run   not run  11,922 um2, 76,109 cells, gap fenced
 ===  ============  =============================  ========  ===========  =========  ========  =======  ===============================
 
 P1 and P2 are described in "Partition placement: scan enable buffered as a chain" and "Partition placement: hold cells used as port buffers". S1 and S2 are described in "Top-level placement: global placement that did not converge" and "Top-level placement: completion buffer paths". S3 is described in "Top-level placement: pipelined completion buffer". The cell counts by unit are in "Cells of kamenz_port by unit", from the synthesis of P4, and "Cells of kamenz_sched by unit", from that of S1.
 
-S4 to S8 are described in "Top-level placement: registered staging head and ready set". S8 is ``make place LEVEL=kamenz_sched PORT_VIEW_SOURCE=placed`` on the views of P5.
+S4 to S9 are described in "Top-level placement: registered staging head and ready set". S8 is ``make place LEVEL=kamenz_sched PORT_VIEW_SOURCE=placed`` on the views of P5.
 
 P5 is ``make place LEVEL=kamenz_port`` on the committed partition RTL (commit 767ee1b), continuing from the global placement of P4 (worst setup slack +0.72 ps, worst hold slack +8.8 ps with ideal clocks). SLVT cells are 7.3% of the placed cells. P3 ran on the netlist of the RTL as it stood at the time. P4 is ``make place-global`` on a later RTL, whose partition is larger (a die of 77.4 x 129.6 um against 71.0 x 118.8 um), and it stops where CI stops. The top (S1 and S2) was built on the views of P3. The stage times of P3 were 22 s for synthesis, 9 s for the floorplan, 8 s for the scan swap, 14 s for the power grid, 123 s for global placement and 89 s for repair and detailed placement, and about 25 s for each timing view.

@@ -42,4 +42,12 @@ SLVT share                  11.1%        9.8%
 
 The logic cells are those that ``signoff run --only size`` counts, at most 54,000. The head registers first cost 3,052 cells, because each head bit took an inverter after the flop and a mux of four levels. Storing the head inverted and selecting it by a one-hot AND-OR brought the staging FIFO from 2,848 to 2,307 cells.
 
-The staging FIFOs now stand in the band above their own partitions, as the specification places them. The gap above the keep-out stays empty in S8. The top's global route has not been run, and the figures rest on the placement views of the partition and on typical-only SRAM views, so they are estimates.
+The staging FIFOs now stand in the band above their own partitions, as the specification places them. The gap above the keep-out stays empty in S8, which leaves a 52 um plain channel there. S9 tried once more to fill it, on the RTL and SDC of S8, with the tag state and the line selector fenced in the gap (3,293 registers), and the placer could not close it:
+
+.. code-block:: text
+
+   place_detail: worst slack max -678.79
+   place_detail: tns max -910553.94
+   place_detail: cells 76109, cell area 11921.7 um2
+
+The worst endpoints were the selector's candidate rows, whose ready bits, grants and read address then cross from the gap to every bank pair. With the staging FIFOs in S3, the tag state in S6 and the tag state and selector in S9, three fences of the gap have missed timing, so the channel stays open with its width and cause. S9 ran from a copy of the floorplan script with the fence added, outside the make flow, in its own build folder. The top's global route has not been run, and the figures rest on the placement views of the partition and on typical-only SRAM views, so they are estimates.

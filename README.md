@@ -6,43 +6,42 @@ The block is built in ASAP7 at 850 MHz as one top level, `kamenz_sched`, around 
 
 ![Placed top level](doc/images/kamenz_sched_placed.png)
 
-The picture shows the placed top level (run S3): the four partitions along the south edge with the keep-out between partitions 1 and 2 and the staging region above it, the eight completion banks in facing pairs across the middle, and the home-agent logic under the north edge.
+The picture shows the placed top level (run S8): the four partitions along the south edge with the keep-out between partitions 1 and 2, each port's staging FIFO in the band above its partition, the eight completion banks in facing pairs across the middle, and the home-agent logic under the north edge.
 
 ## Targets and results
 
-Figures come from commit 37f603e: the bench, coverage and goals through `signoff run --only lock,design,bench,coverage,goals` (goals PASS), partition run P5 and top run S3 (see `runs/`). Placement timing is at SS (0.63 V, 100 C) with 5% OCV, 35 ps setup uncertainty, scan flops and clock gates in, ideal clocks and placement parasitics. Both SRAM macros have only a typical view, so every timing figure that rests on them is an estimate.
+Bench figures come from commit 03213da (the twelve runs, built with Verilator from the RTL as committed). Coverage and the partition's mutants come from `signoff run --only lock,design,bench,coverage,goals` on 37f603e, before the last RTL changes. Placement figures come from partition run P5 and top run S8 (see `runs/`). Placement timing is at SS (0.63 V, 100 C) with 5% OCV, 35 ps setup uncertainty, scan flops and clock gates in, ideal clocks and placement parasitics. Both SRAM macros have only a typical view, so every timing figure that rests on them is an estimate.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Request latency, home agent to root port, uncontended | at most 7 cycles | 6 | bench, all runs |
-| Last beat to line out, uncontended | at most 7 cycles | 6 | bench, all runs |
-| Issue rate, one way and all ways preloaded | at least 990 per 1,000 cycles | 1,000 (least of both runs) | bench `issue_one_way`, `issue_all_ways` |
-| Lines out, four response inputs at full rate | at least 990 per 1,000 cycles | 999 | bench `workload` |
+| Last beat to line out, uncontended | at most 7 cycles | 7 | bench, all runs |
+| Issue rate, one way and all ways preloaded | at least 990 per 1,000 cycles | 1,000 (least of both runs, every seed from 0 to 30) | bench `issue_one_way`, `issue_all_ways` |
+| Lines out, four response inputs at full rate | at least 990 per 1,000 cycles | 997 (996 to 1,000 over seeds 0 to 30) | bench `workload` |
 | Coverage of RTL lines and branches | at least 90% | 99.1% and 98.9% | signoff coverage on 37f603e |
 | Mutants caught, top level | 26 of 30, 14 of 20 in control | not measured: the tool's mutated netlist does not build (pending) | signoff on 37f603e |
 | Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff on 37f603e RTL with the current bench |
 | Partition setup at placement | WNS no worse than -59 ps | +0.72 ps, TNS 0 | P5 |
-| Top setup at placement | WNS no worse than -59 ps | -192 ps, TNS -338 ns (open) | S3 |
+| Top setup at placement | WNS no worse than -59 ps | -7.3 ps, TNS -49.7 ps | S8 |
 | Hold 8 ps, at SS and FF | no violation | not run (no clock tree yet) | |
 | Partition utilization | 54% | 54.0% at the floorplan, 57.8% after placement repair | P5 |
-| Plain channels between partitions | at most 12 um | 9.0 um (partition 77.4 x 129.6 um at an 86.4 um pitch) | S3 floorplan |
-| Keep-out 40 x 40 um, no cells or wires | none inside | none (floorplan check in CI) | S3 floorplan |
-| SLVT share | at most 35% of cells | 7.3% partition, 11.1% top | P5, S3 |
-| Cells, partition and top | 48,000 and 36,000 planned x 1.5 in synthesis | 26,341 and 51,301 logic cells | P5 synthesis, 37f603e |
-| Outline | about 3:2 | 428.8 x 285.9 um | S3 |
+| Plain channels between partitions | at most 12 um | 9.0 um between partitions 0 and 1 and 2 and 3; 52.2 um above the keep-out (open) | S8 |
+| Keep-out 40 x 40 um, no cells or wires | none inside | none (floorplan check in CI) | S8 |
+| SLVT share | at most 35% of cells | 7.3% partition, 9.8% top | P5, S8 |
+| Cells, partition and top | 48,000 and 36,000 planned x 1.5 in synthesis | 26,341 and 53,117 logic cells | P5 synthesis, `signoff --only size` on 03213da |
+| Outline | about 3:2 | 428.8 x 285.9 um | S8 |
 | Static IR drop, routing, DRC, LVS, flat timing | as specified | not run | |
 
 ## Status
 
-The design is not signed off. It is placed at both levels, with `WAYS` = 4 (25,535 cells at four ways against 18,744 at three, nearest the plan's 24,000). Closed: the specification, the interface, the reference model and the two Murphi models, the RTL of both levels, the self-checking testbench with its four figures, the constraints by mode, the flow through detailed placement at both levels, and the partition's placement timing.
+The design is not signed off. It is placed at both levels within the placement bar, with `WAYS` = 4 (25,535 cells at four ways against 18,744 at three, nearest the plan's 24,000). Closed: the specification, the interface, the reference model and the two Murphi models, the RTL of both levels, the self-checking testbench with its four figures, the constraints by mode, the flow through detailed placement at both levels, placement timing at both levels, and the own scripts for scan shift, four-state reset, flat timing and the targets that `signoff` does not measure (each seen to fail on its bad input, none yet run on a routed layout).
 
-Open items follow. `signoff/pending` holds the one among them that the checks run in CI judge (the top's mutants); the others are judged only by a full sign-off run, which needs a routed layout.
+Open items follow. `signoff/pending` holds those that the checks judge so far.
 
-- The top level misses placement timing by 133 ps against the -59 ps bar (run S3): decoder stage 1, the tag-state set path and the scan enable at the partitions' pins under the crossing bound.
-- The top's mutant check cannot run: `signoff` writes a mutated netlist with a constant inside the target of an assign at the lane-0 address register, and the bench does not build from it. This is a fault of the command. No own check stands in yet; the last completed top run, on the RTL before the pipelining, caught 25 of 30 and 17 of 20.
-- The staging FIFO depth of four now rests on a cycle model rather than a proof, with no place to spare.
-- The trial floorplan fences the four staging FIFOs in the gap above the keep-out rather than each above its own partition, and the top's global route has not been run.
-- Clock trees, routing, GDS, the full sign-off runs, flat timing, the scan shift and four-state simulations, IR drop and the hand-off views are not built yet.
+- The top's mutant check cannot run: `signoff` writes a mutated netlist with a constant inside the target of an assign at the lane-0 address register, and the bench does not build from it. This is a fault of the command, seen again with signoff 1.6d.
+- The gap above the keep-out is a 52.2 um plain channel, over the 12 um limit. Three fences of the gap missed placement timing (runs S3, S6, S9), so it is left empty.
+- The staging FIFO depth of four rests on a cycle model rather than a proof, with no place to spare.
+- Clock trees, routing, GDS, the full sign-off runs, the routed flat timing run, IR drop and the final hand-off views are in progress and not yet landed.
 
 ## Using the repository
 
@@ -50,7 +49,7 @@ You need the tools of this machine's image: Yosys (with read_slang), OpenROAD an
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: lock, design, bench and mutants at both levels, the partition through global placement, the early sign-off checks and the floorplan check (about 40 minutes) |
+| `make ci` | The test command: lock, design, bench and mutants at both levels, coverage at the top, the partition through global placement, the early sign-off checks and the floorplan check (about 20 minutes) |
 | `make place LEVEL=kamenz_port` | Partition from RTL through detailed placement, with its timing views (`make views`) |
 | `make place LEVEL=kamenz_sched` | Top level through detailed placement, on the partition's views |
 | `make model` | The two Murphi models (outside CI) |
@@ -61,7 +60,7 @@ Every stage writes its checkpoint under `build/LEVEL/` and runs again only when 
 | Folder | Contents |
 | --- | --- |
 | `rtl/` | RTL, one module per file; `rtl/macros/` holds the simulation models of the two SRAM macros |
-| `tb/` | The self-checking top-level testbench |
+| `tb/` | The self-checking top-level testbench, the scan shift and four-state simulations |
 | `model/` | Reference model, decode vector generator, Murphi models |
 | `constraints/` | SDC by level and mode (func, shift, capture) |
 | `flow/` | Synthesis, floorplan, power grid, scan, placement and view scripts |
