@@ -294,22 +294,22 @@ The outline is about 3:2 wide. It is fixed at RTL freeze from the synthesized ar
      - Value
      - Basis
    * - Partition
-     - about 72 x 122 um
-     - 24,000 cells at an assumed 0.17 um\ :sup:`2` each, at 54% of the area left by four queue SRAMs
+     - 77.382 x 129.600 um (10,029 um\ :sup:`2`)
+     - cells and four queue SRAMs at 54% of the core
    * - Die
-     - about 390 x 260 um
-     - partition row, routing band, bank row and the north logic
+     - 428.814 x 285.930 um (122,612 um\ :sup:`2`)
+     - partition row with its channels and keep-out gap, at 3:2
    * - Channel between partitions 0 and 1, and 2 and 3
-     - at most 12 um
-     - plain channel limit
+     - 9.018 um
+     - plain channel limit of 12 um, on the M7 strap pitch
    * - Keep-out on the south edge, between partitions 1 and 2
      - 40 x 40 um
      - thermal sensor and process monitor of the quadrant, blocked on M1 to M9
    * - Routing band between partitions and banks
-     - about 20 um high
+     - 20 um high
      - the four beat buses, derived below
 
-The partition's 8,784 um\ :sup:`2` less four queue SRAMs (1,124 um\ :sup:`2`) leaves 7,660 um\ :sup:`2`, and 54% of that holds 24,000 cells at about 0.17 um\ :sup:`2` each. Across the die, four partitions, two 12 um channels and the 40 um keep-out take 352 um of the 390 um. Upward, a margin of about 4 um, the partition (122 um), the band (20 um), the bank row (84 um) and about 30 um of north logic make up the 260 um.
+The outline is set at RTL freeze from the partition's synthesized netlist. Its cells take 4,051 um\ :sup:`2` and its four queue SRAMs (8.36 x 33.6 um each) 1,124 um\ :sup:`2`. At 54% utilization with the taps, that needs a core of about 9,590 um\ :sup:`2`, which is 75.222 x 127.440 um on whole rows and sites, and a margin of 1.08 um on each side gives the partition 77.382 x 129.600 um. The floorplan script measures 54.4% on the scanned netlist. Across the die, the partitions stand at a pitch of 86.4 um (eight M7 strap pitches of 10.8 um), which leaves channels of 9.018 um, and partitions 1 and 2 stand 129.6 um apart, so that the keep-out has 6.1 um of clearance on each side. With 24.5 um at each end for the ring nodes and port buffers, the die is 428.814 um wide. The stack from the south (a margin of 5.4 um, the partition, the band of 20 um, the bank row of 84 um and 32 um of north logic) needs 271 um, and the 3:2 outline sets the height at 285.930 um, a whole number of rows.
 
 From south to north:
 

@@ -4,7 +4,7 @@ design = "designs/kamenz_port.json"
 
 [files]
 synth = "build/kamenz_port/synth.v"
-odb = "build/kamenz_port/placed.odb"
+odb = "build/kamenz_port/final.odb"
 gds = "build/kamenz_port/final.gds"
 
 # Modes

@@ -4,7 +4,7 @@ design = "designs/kamenz_sched.json"
 
 [files]
 synth = "build/kamenz_sched/synth.v"
-odb = "build/kamenz_sched/placed.odb"
+odb = "build/kamenz_sched/final.odb"
 gds = "build/kamenz_sched/final.gds"
 
 # Modes
