@@ -56,7 +56,7 @@ Clocks and resets
 Scan
 ----
 
-The block has ten scan chains on ``scan_in[9:0]`` and ``scan_out[9:0]``, and no chain mixes the two clocks. Drive ``scan_en`` high and ``test_mode`` high for shift, and ``scan_en`` low with ``test_mode`` high for capture. Shift runs at 100 MHz on both clocks. In test mode the reset synchronizers are bypassed, so the reset pins act directly, and every clock gate is open while ``scan_en`` is high. Note that a chain can invert the data that it shifts, because the scan flop has only an inverted output. Chain lengths will be given with the scan netlist.
+The block has ten scan chains on ``scan_in[9:0]`` and ``scan_out[9:0]``, and no chain mixes the two clocks. The top's own chains are chain 0 on ``clk`` and chain 1 on ``ring_clk``, and chains 2 + 2p and 3 + 2p are those of partition p, on ``clk`` and ``ring_clk``. Drive ``scan_en`` high and ``test_mode`` high for shift, and ``scan_en`` low with ``test_mode`` high for capture. Shift runs at 100 MHz on both clocks. In test mode the reset synchronizers are bypassed, so the reset pins act directly, and every clock gate is open while ``scan_en`` is high. Note that a chain can invert the data that it shifts, because the scan flop has only an inverted output. Chain lengths will be given with the scan netlist.
 
 Power
 -----
@@ -66,10 +66,10 @@ The block has one supply pair, ``VDD`` and ``VSS``, on its M8 and M9 mesh. The m
 Estimates and open items
 ------------------------
 
-- The outline of about 390 x 260 um is a first estimate and is fixed at RTL freeze.
+- The outline is 428.814 x 285.930 um, fixed at RTL freeze.
 - Timing, power and IR drop through the SRAMs rest on typical-only views and are estimates.
 - The macro powers (6 mW per bank and 2 mW per queue SRAM) are taken as given, and the logic's power is not yet measured.
-- The hand-off views, the pin orders and the flat timing across both levels are not built yet.
+- The routed hand-off views and the pin orders come from the back-end flow, and the flat timing script has run only on the placed databases so far.
 - The block is not signed off.
 
 Flat timing

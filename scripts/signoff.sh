@@ -1,0 +1,61 @@
+#!/usr/bin/env bash
+# Full sign-off of both levels
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+out=build/signoff_steps
+mkdir -p "$out"
+started=$SECONDS
+failed=()
+steps=0
+
+# Run one step, print its time and keep going, so one failure does not hide the others
+step() {
+    local name=$1
+    shift
+    local begun=$SECONDS
+    steps=$((steps + 1))
+    echo "signoff: [$name] $*"
+    if "$@" > "$out/$name.log" 2>&1; then
+        echo "signoff: [$name] passed in $((SECONDS - begun)) s"
+    else
+        echo "signoff: [$name] FAILED in $((SECONDS - begun)) s, last lines of $out/$name.log:"
+        tail -n 25 "$out/$name.log" | sed 's/^/    /'
+        failed+=("$name")
+    fi
+}
+
+# Accept SIGNOFF PASS only, since OPEN and PARTIAL also exit 0
+signoff_pass() {
+    local log
+    log=$(signoff run "$@" -j "$threads" 2>&1)
+    local status=$?
+    echo "$log"
+    [ $status -eq 0 ] && echo "$log" | tail -n 1 | grep -q '^SIGNOFF PASS'
+}
+
+# Partition to GDS and its views, then its sign-off and own checks
+step port_layout make gds views LEVEL=kamenz_port THREADS="$threads"
+step port_signoff signoff_pass signoff/kamenz_port.toml
+step port_targets python3 scripts/check_targets.py --level kamenz_port
+step port_scan_shift scripts/scan_shift.sh kamenz_port build/kamenz_port/final.v
+
+# Top level to GDS on the final views, then its sign-off and own checks
+step top_layout make gds LEVEL=kamenz_sched THREADS="$threads"
+step top_signoff signoff_pass signoff/kamenz_sched.toml
+step top_targets python3 scripts/check_targets.py --level kamenz_sched
+step top_scan_shift scripts/scan_shift.sh kamenz_sched build/kamenz_sched/final.v build/kamenz_port/final.v
+
+# Checks across the levels and on the RTL
+step flat_timing python3 scripts/flat_timing.py
+step four_state scripts/four_state.sh
+step rtl_mutants python3 scripts/rtl_mutants.py
+
+total=$((SECONDS - started))
+echo "signoff: $((steps - ${#failed[@]})) passed, ${#failed[@]} failed"
+echo "signoff: finished in $((total / 60)) min $((total % 60)) s"
+if [ ${#failed[@]} -gt 0 ]; then
+    echo "signoff: failed steps: ${failed[*]}"
+    exit 1
+fi
