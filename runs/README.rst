@@ -27,3 +27,8 @@ P1 and P2 are described in "Partition placement: scan enable buffered as a chain
 S4 to S9 are described in "Top-level placement: registered staging head and ready set". S8 is ``make place LEVEL=kamenz_sched PORT_VIEW_SOURCE=placed`` on the views of P5.
 
 P5 is ``make place LEVEL=kamenz_port`` on the committed partition RTL (commit 767ee1b), continuing from the global placement of P4 (worst setup slack +0.72 ps, worst hold slack +8.8 ps with ideal clocks). SLVT cells are 7.3% of the placed cells. P3 ran on the netlist of the RTL as it stood at the time. P4 is ``make place-global`` on a later RTL, whose partition is larger (a die of 77.4 x 129.6 um against 71.0 x 118.8 um), and it stops where CI stops. The top (S1 and S2) was built on the views of P3. The stage times of P3 were 22 s for synthesis, 9 s for the floorplan, 8 s for the scan swap, 14 s for the power grid, 123 s for global placement and 89 s for repair and detailed placement, and about 25 s for each timing view.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 03213da, on which runs S8 and P5 rest (the partition's RTL has not changed since 767ee1b). The outline that the freeze fixes is 428.814 x 285.930 um (122,612 um2) for the top and 77.382 x 129.600 um (10,029 um2) for the partition, derived in the specification under "Floorplan". From here on, an RTL change needs a reason from a report, a review or a failing test, named in its commit.

@@ -34,7 +34,7 @@ Bench figures come from commit 03213da (the twelve runs, built with Verilator fr
 
 ## Status
 
-The design is not signed off. It is placed at both levels within the placement bar, with `WAYS` = 4 (25,535 cells at four ways against 18,744 at three, nearest the plan's 24,000). Closed: the specification, the interface, the reference model and the two Murphi models, the RTL of both levels, the self-checking testbench with its four figures, the constraints by mode, the flow through detailed placement at both levels, placement timing at both levels, and the own scripts for scan shift, four-state reset, flat timing and the targets that `signoff` does not measure (each seen to fail on its bad input, none yet run on a routed layout).
+The design is not signed off. The RTL is frozen at commit 03213da. It is placed at both levels within the placement bar, with `WAYS` = 4 (25,535 cells at four ways against 18,744 at three, nearest the plan's 24,000). Closed: the specification, the interface, the reference model and the two Murphi models, the RTL of both levels, the self-checking testbench with its four figures, the constraints by mode, the flow through detailed placement at both levels, placement timing at both levels, and the own scripts for scan shift, four-state reset, flat timing and the targets that `signoff` does not measure (each seen to fail on its bad input, none yet run on a routed layout).
 
 Open items follow. `signoff/pending` holds those that the checks judge so far.
 
