@@ -22,7 +22,7 @@ PORT_VIEWS = $(PORT_VIEW_DIR)/kamenz_port.lef $(PORT_VIEW_DIR)/kamenz_port_SS.li
 	$(PORT_VIEW_DIR)/kamenz_port_TT.lib $(PORT_VIEW_DIR)/kamenz_port_FF.lib
 endif
 
-.PHONY: synth floorplan scan pdn place-global place views images port-views model ci clean
+.PHONY: synth floorplan scan pdn place-global place cts route-global route-detail finish gds views images port-views model ci clean
 
 synth: $(if $(PORT_VIEWS),port-views)
 	$(STAGE) synth $(COMMON) flow/synth.tcl flow/cell_table.py flow/cells/kamenz_clock_gate.v $(RTL) $(PORT_VIEWS) -- \
@@ -49,14 +49,62 @@ place: place-global
 	$(STAGE) place_detail $(COMMON) flow/place_detail.tcl $(OUT_DIR)/global.odb $(SDC) -- \
 		$(OPENROAD) flow/place_detail.tcl
 
+# Clock tree, routing and finishing, with the slow and fast corners loaded together
+BACKEND = flow/stage.sh flow/setup.tcl flow/corners.tcl
+FINAL = $(OUT_DIR)/final.odb $(OUT_DIR)/final.spef
+
+cts: place
+	$(STAGE) cts $(BACKEND) flow/cts.tcl $(OUT_DIR)/placed.odb $(SDC) -- \
+		$(OPENROAD) flow/cts.tcl
+	@grep -a -h '^cts:' $(OUT_DIR)/cts.log
+
+route-global: cts
+	$(STAGE) route_global $(BACKEND) flow/route_global.tcl $(OUT_DIR)/cts.odb $(SDC) -- \
+		$(OPENROAD) flow/route_global.tcl
+	@grep -a -h '^route_global:' $(OUT_DIR)/route_global.log
+
+route-detail: route-global
+	$(STAGE) route_detail $(BACKEND) flow/route_detail.tcl $(OUT_DIR)/grt.odb -- \
+		$(OPENROAD) flow/route_detail.tcl
+	@grep -a -h '^route_detail:' $(OUT_DIR)/route_detail.log
+
+finish: route-detail
+	$(STAGE) finish $(BACKEND) flow/finish.tcl $(OUT_DIR)/routed.odb $(SDC) -- \
+		$(OPENROAD) flow/finish.tcl
+	@grep -a -h '^finish:' $(OUT_DIR)/finish.log
+
+# GDS by KLayout, with the partition's own GDS merged in at the top
+gds: finish
+	$(STAGE) gds flow/stage.sh flow/gds.sh $(OUT_DIR)/final.def $(if $(PORT_VIEWS),$(BUILD_ROOT)/kamenz_port/final.gds) -- \
+		sh flow/gds.sh
+	@grep -a -h '^gds:' $(OUT_DIR)/gds.log
+
 # Partition views for the top, one session per corner
+# PORT_VIEW_SOURCE=placed writes them from the placed database, which CI uses because it does not route the partition.
+PORT_VIEW_SOURCE ?= final
+export PORT_VIEW_SOURCE
+# Both sources write the same files, so each clears the other's stamps.
+ifeq ($(PORT_VIEW_SOURCE),placed)
 views: place
+	rm -f $(OUT_DIR)/final_views_SS.stamp $(OUT_DIR)/final_views_TT.stamp $(OUT_DIR)/final_views_FF.stamp
 	$(STAGE) views_SS $(COMMON) flow/views.tcl $(OUT_DIR)/placed.odb $(SDC) -- \
 		env CORNER=SS $(OPENROAD) flow/views.tcl
 	$(STAGE) views_TT $(COMMON) flow/views.tcl $(OUT_DIR)/placed.odb $(SDC) -- \
 		env CORNER=TT $(OPENROAD) flow/views.tcl
 	$(STAGE) views_FF $(COMMON) flow/views.tcl $(OUT_DIR)/placed.odb $(SDC) -- \
 		env CORNER=FF $(OPENROAD) flow/views.tcl
+
+else
+views: finish
+	rm -f $(OUT_DIR)/views_SS.stamp $(OUT_DIR)/views_TT.stamp $(OUT_DIR)/views_FF.stamp
+	$(STAGE) final_views_SS $(BACKEND) flow/final_views.tcl flow/kamenz_port/pin_order.tcl $(FINAL) $(SDC) -- \
+		env CORNER=SS $(OPENROAD) flow/final_views.tcl
+	$(STAGE) final_views_TT $(BACKEND) flow/final_views.tcl $(FINAL) $(SDC) -- \
+		env CORNER=TT $(OPENROAD) flow/final_views.tcl
+	$(STAGE) final_views_FF $(BACKEND) flow/final_views.tcl $(FINAL) $(SDC) -- \
+		env CORNER=FF $(OPENROAD) flow/final_views.tcl
+	@grep -a -h -E '^(final_views|pin_order):' $(OUT_DIR)/final_views_SS.log $(OUT_DIR)/final_views_TT.log $(OUT_DIR)/final_views_FF.log
+endif
 
 port-views:
 	$(MAKE) views LEVEL=kamenz_port SDC=constraints/kamenz_port/func.sdc
