@@ -42,11 +42,11 @@ pdn: scan
 		$(OPENROAD) flow/$(LEVEL)/pdn.tcl
 
 place-global: pdn
-	$(STAGE) place_global $(COMMON) flow/place_global.tcl flow/scan_stitch.tcl $(OUT_DIR)/pdn.odb $(SDC) -- \
+	$(STAGE) place_global $(COMMON) flow/place_global.tcl flow/scan_stitch.tcl $(OUT_DIR)/pdn.odb $(SDC) $(PORT_VIEWS) -- \
 		$(OPENROAD) flow/place_global.tcl
 
 place: place-global
-	$(STAGE) place_detail $(COMMON) flow/place_detail.tcl $(OUT_DIR)/global.odb $(SDC) -- \
+	$(STAGE) place_detail $(COMMON) flow/place_detail.tcl $(OUT_DIR)/global.odb $(SDC) $(PORT_VIEWS) -- \
 		$(OPENROAD) flow/place_detail.tcl
 
 # Clock tree, routing and finishing, with the slow and fast corners loaded together
@@ -54,12 +54,12 @@ BACKEND = flow/stage.sh flow/setup.tcl flow/corners.tcl
 FINAL = $(OUT_DIR)/final.odb $(OUT_DIR)/final.spef
 
 cts: place
-	$(STAGE) cts $(BACKEND) flow/cts.tcl $(OUT_DIR)/placed.odb $(SDC) -- \
+	$(STAGE) cts $(BACKEND) flow/cts.tcl $(OUT_DIR)/placed.odb $(SDC) $(PORT_VIEWS) -- \
 		$(OPENROAD) flow/cts.tcl
 	@grep -a -h '^cts:' $(OUT_DIR)/cts.log
 
 route-global: cts
-	$(STAGE) route_global $(BACKEND) flow/route_global.tcl $(OUT_DIR)/cts.odb $(SDC) -- \
+	$(STAGE) route_global $(BACKEND) flow/route_global.tcl $(OUT_DIR)/cts.odb $(SDC) $(PORT_VIEWS) -- \
 		$(OPENROAD) flow/route_global.tcl
 	@grep -a -h '^route_global:' $(OUT_DIR)/route_global.log
 
@@ -69,9 +69,9 @@ route-detail: route-global
 	@grep -a -h '^route_detail:' $(OUT_DIR)/route_detail.log
 
 finish: route-detail
-	$(STAGE) finish $(BACKEND) flow/finish.tcl $(OUT_DIR)/routed.odb $(SDC) -- \
+	$(STAGE) finish $(BACKEND) flow/finish.tcl $(OUT_DIR)/routed.odb $(SDC) $(PORT_VIEWS) -- \
 		$(OPENROAD) flow/finish.tcl
-	@grep -a -h '^finish:' $(OUT_DIR)/finish.log
+	@grep -a -h -E '^(finish|final):' $(OUT_DIR)/finish.log
 
 # GDS by KLayout, with the partition's own GDS merged in at the top
 gds: finish

@@ -96,22 +96,11 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "finish: worst clock pin slew [format %.1f $worst_slew] ps at $worst_pin, over both corners"
 
-# Write cells, area and wire length
-set wire_length 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        incr wire_length [$wire getLength]
-    }
-}
+# Write cells and area
 set area_file [open $reports/final_area.txt w]
 puts $area_file "cells $cell_count, cell area [format %.1f $cell_area] um2"
 puts $area_file "utilization [format %.1f [expr {100.0 * $used_area / $core_area}]]% of [format %.1f $core_area] um2"
 puts $area_file "SLVT [format %.1f [expr {100.0 * $slvt_count / $cell_count}]]% of cells"
-puts $area_file "signal wire length [format %.0f [expr {$wire_length / double($dbu)}]] um"
 close $area_file
 foreach line [split [string trim [read [set channel [open $reports/final_area.txt]]]] "\n"] {
     puts "finish: $line"

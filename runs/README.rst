@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on one level. Timing is setup and hold at SS (0.63 V, 100 C) with 5% OCV, 35 ps of setup uncertainty and ideal clocks, from the placement parasitics estimate of the platform. Figures that rest on the queue SRAMs or the banks are estimates, because both macros have only a typical view. No run has been routed yet, so overflow and DRC counts do not exist. Area is the standard-cell area, and utilization counts cells, taps and macros over the core.
+Each row is one run of the flow on one level. Timing is setup and hold at SS (0.63 V, 100 C) with 5% OCV, 35 ps of setup uncertainty and ideal clocks, from the placement parasitics estimate of the platform. Figures that rest on the queue SRAMs or the banks are estimates, because both macros have only a typical view. Overflow is that of global routing, and the DRC count is that of the detailed router's own checker. P6 is timed with extracted parasitics at SS and FF, and its clocks are propagated. Area is the standard-cell area, and utilization counts cells, taps and macros over the core.
 
 ===  ============  =============================  ========  ===========  =========  ========  =======  ===============================
 Run  Level         Stage reached                  WNS (ps)  TNS (ps)     Hold (ps)  Overflow  DRC      Area
@@ -11,6 +11,7 @@ P2   kamenz_port   detailed placement             -1.8      -54.8        +13.1  
 P3   kamenz_port   detailed placement, views      +0.03     0            -1.8       not run   not run  3,427 um2, 21,882 cells, 57.1%
 P4   kamenz_port   global placement, checks pass  -388      -94,772      not run    not run   not run  28,151 cells at floorplan
 P5   kamenz_port   detailed placement             +0.72     0            +8.8       not run   not run  4,374 um2, 31,502 cells, 57.8%
+P6   kamenz_port   routed, filled, GDS            -0.7      -1.3         +3.8 (FF)  0         0        5,008 um2, 37,472 cells, 64.4%
 S1   kamenz_sched  global placement, stopped      not read  not read     not run    not run   not run  72,004 cells at synthesis
 S2   kamenz_sched  legalized after repair_design  -2,486    -11,861,574  +11.7      not run   not run  12,118 um2, 85,151 cells, 64.9%
 S3   kamenz_sched  detailed placement             -192      -338,499     +11.5      not run   not run  11,580 um2, 71,570 cells, 61.5%
@@ -23,6 +24,8 @@ S9   kamenz_sched  detailed placement             -679      -910,554     +12.0  
 ===  ============  =============================  ========  ===========  =========  ========  =======  ===============================
 
 P1 and P2 are described in "Partition placement: scan enable buffered as a chain" and "Partition placement: hold cells used as port buffers". S1 and S2 are described in "Top-level placement: global placement that did not converge" and "Top-level placement: completion buffer paths". S3 is described in "Top-level placement: pipelined completion buffer". The cell counts by unit are in "Cells of kamenz_port by unit", from the synthesis of P4, and "Cells of kamenz_sched by unit", from that of S1.
+
+P6 is ``make gds LEVEL=kamenz_port`` from the placement of P5: the clock tree, global routing with overflow 0, detailed routing to 0 violations, fill and GDS. At the tree, SS setup was -4.8 ps and hold -53.9 ps before hold repair, at global route -1.0 ps and +25.6 ps (+10.0 ps at FF), and after extraction -0.7 ps and +21.5 ps (+3.8 ps at FF). Detailed routing took 3 h 50 min on six threads, from 9,462 violations after the first pass through 1,254, 988, 28 and 2, then several stubborn-tile passes. The worst clock-pin slew is 70.7 ps at a queue SRAM's read clock, over both corners. SLVT cells are 8.4%.
 
 S4 to S9 are described in "Top-level placement: registered staging head and ready set". S8 is ``make place LEVEL=kamenz_sched PORT_VIEW_SOURCE=placed`` on the views of P5.
 

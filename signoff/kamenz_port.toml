@@ -101,12 +101,12 @@ reason = "flops are swapped for scan flops and stitched by an odb script after s
 # Commit handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring*u_commit*request"]
+from = ["u_ring.u_commit.request_reg"]
 reason = "commit request from the ring node into the core, through u_config.u_request_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config*u_commit*ack", "u_config*u_commit*loaded"]
+from = ["u_config.u_commit.ack_reg", "u_config.u_commit.loaded_reg"]
 reason = "commit acknowledge and loaded flag back to the ring node, through u_ring.u_handshake_sync"
 
 [[crossing]]
@@ -136,5 +136,5 @@ reason = "asynchronous reset pins, each through its own kamenz_reset_sync"
 # Structure
 [[allow]]
 what = "constant_output"
-names = ["scan_out"]
-reason = "scan outputs are tied low in the RTL until the chains are stitched"
+names = ["ll_req_data[55]"]
+reason = "bit 2 of the request's way field is always 0 with WAYS = 4, and the field keeps three bits so that the link layer's format does not change with WAYS"

@@ -47,7 +47,7 @@ reason = "flops are swapped for scan flops and stitched by an odb script after s
 # Commit handshake of node 0
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_map_node*u_commit_ring*request"]
+from = ["u_map_node*u_commit_ring*request*"]
 reason = "map commit request from the ring node into the core, through u_map_node.u_request_sync"
 
 [[crossing]]
@@ -82,5 +82,5 @@ reason = "reserved request bits, which the home agent may drive and the block ig
 
 [[allow]]
 what = "constant_output"
-names = ["ha_cpl_data[525]", "ha_cpl_data[526]", "ha_cpl_data[527]", "ha_cpl_data[528]", "ha_cpl_data[529]", "scan_out"]
-reason = "reserved completion bits are driven 0, and scan outputs are tied low in the RTL until the chains are stitched"
+names = ["ha_cpl_data[525]", "ha_cpl_data[526]", "ha_cpl_data[527]", "ha_cpl_data[528]", "ha_cpl_data[529]", "ll*_req_data[55]"]
+reason = "reserved completion bits are driven 0, and bit 2 of each request's way field is always 0 with WAYS = 4"

@@ -51,6 +51,12 @@ set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 3000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
+# Reset synchronizers
+# In test mode the bypass takes each reset from its pin, so the synchronizer flops reach no register
+# or output, and they are on no scan chain. Their first stage keeps a setup check from the pin but
+# drops the hold check, which has no effect to protect.
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}] -to [get_pins {u_reset_sync.stage1_reg/D u_ring_reset_sync.stage1_reg/D}]
+
 # Crossings between clk and ring_clk
 # The tester clocks stay unrelated, as in functional mode. Keep the functional bound of one core period so that capture cannot hide a slow crossing, and drop the hold check between the clocks.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -23,14 +23,15 @@ Bench figures come from commit 03213da (the twelve runs, built with Verilator fr
 | Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff on 37f603e RTL with the current bench |
 | Partition setup at placement | WNS no worse than -59 ps | +0.72 ps, TNS 0 | P5 |
 | Top setup at placement | WNS no worse than -59 ps | -7.3 ps, TNS -49.7 ps | S8 |
-| Hold 8 ps, at SS and FF | no violation | not run (no clock tree yet) | |
+| Hold 8 ps, at SS and FF | no violation | partition +21.5 ps at SS, +3.8 ps at FF after extraction; top not routed | P6 |
 | Partition utilization | 54% | 54.0% at the floorplan, 57.8% after placement repair | P5 |
 | Plain channels between partitions | at most 12 um | 9.0 um between partitions 0 and 1 and 2 and 3; 52.2 um above the keep-out (open) | S8 |
 | Keep-out 40 x 40 um, no cells or wires | none inside | none (floorplan check in CI) | S8 |
 | SLVT share | at most 35% of cells | 7.3% partition, 9.8% top | P5, S8 |
 | Cells, partition and top | 48,000 and 36,000 planned x 1.5 in synthesis | 26,341 and 53,117 logic cells | P5 synthesis, `signoff --only size` on 03213da |
 | Outline | about 3:2 | 428.8 x 285.9 um | S8 |
-| Static IR drop, routing, DRC, LVS, flat timing | as specified | not run | |
+| Partition routed | no overflow, no router violations | overflow 0, 0 violations, setup -0.7 ps at SS after extraction | P6 |
+| Static IR drop, DRC, LVS, top routing, flat timing | as specified | partition sign-off run started on P6 (see `runs/`); top not routed | |
 
 ## Status
 
@@ -41,7 +42,7 @@ Open items follow. `signoff/pending` holds those that the checks judge so far.
 - The top's mutant check cannot run: `signoff` writes a mutated netlist with a constant inside the target of an assign at the lane-0 address register, and the bench does not build from it. This is a fault of the command, seen again with signoff 1.6d.
 - The gap above the keep-out is a 52.2 um plain channel, over the 12 um limit. Three fences of the gap missed placement timing (runs S3, S6, S9), so it is left empty.
 - The staging FIFO depth of four rests on a cycle model rather than a proof, with no place to spare.
-- Clock trees, routing, GDS, the full sign-off runs, the routed flat timing run, IR drop and the final hand-off views are in progress and not yet landed.
+- The partition is routed to GDS with its final views (run P6), with setup at -0.7 ps after extraction at SS, short of 0, and a clock-pin slew of 70.7 ps at a queue SRAM against the 60 ps limit. The top level has not been through its clock tree and routing on the final views, so its GDS, its sign-off run, the routed flat timing run and the IR share are open.
 
 ## Using the repository
 
