@@ -217,7 +217,7 @@ Each port has a staging FIFO of four beats in front of the banks. Its size rests
 - Write completions go straight to the tag state and never enter the FIFO.
 - At a bank, a beat that has already waited a cycle wins over a line read, and otherwise the read wins. Beats that have waited are served in round robin over the ports.
 
-Four ports can thus bring at most one beat per cycle to a bank, which the bank can always write. In the worst case all four ports send lines of one tag group in step. A head beat then waits at most one cycle for a line read and three cycles for the other ports, and two more beats of its port arrive meanwhile, so a FIFO holds at most three beats when the bank decides at once. With the selector's launch decided a cycle ahead, a new head can also lose its first cycle to a read chosen the cycle before, and a cycle model of the FIFOs, arbiters and launch rule reached four beats, never five, over 400 seeds of 20,000 cycles of legal traffic. Four places therefore have no place to spare, and the bound rests on that model rather than on a proof. In this pattern the line reads wait, but no beat is lost, and the lines stay in the banks until reads resume. The STATUS bit for staging overflow records a violation of these rules.
+Four ports can thus bring at most one beat per cycle to a bank, which the bank can always write. In the worst case all four ports send lines of one tag group in step. A head beat then waits at most one cycle for a line read and three cycles for the other ports, and two more beats of its port arrive meanwhile, so a FIFO holds at most three beats when the bank decides at once. With the selector's launch decided a cycle ahead, a new head can also lose its first cycle to a read chosen the cycle before, and a cycle model of the FIFOs, arbiters and launch rule reached four beats, never five, over 400 seeds of 20,000 cycles of legal traffic. Four places therefore have no place to spare, and the bound rests on that model rather than on a proof. The model kept the ports in step. With one port two cycles out of step, four ports at full rate on one tag group keep both banks of the group busy in every cycle, each line read that the launch rule still lets in leaves one more beat in a FIFO, and a testbench pass of that pattern overflowed a FIFO on three of eleven seeds. The depth of four is therefore an open fault. In this pattern the line reads wait, but no beat is lost, and the lines stay in the banks until reads resume. The STATUS bit for staging overflow records a violation of these rules.
 
 Output stage
 ~~~~~~~~~~~~
