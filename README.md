@@ -6,11 +6,11 @@ The block is built in ASAP7 at 850 MHz as one top level, `kamenz_sched`, around 
 
 ![Placed top level](doc/images/kamenz_sched_placed.png)
 
-The picture shows the placed top level (run S8): the four partitions along the south edge with the keep-out between partitions 1 and 2, each port's staging FIFO in the band above its partition, the eight completion banks in facing pairs across the middle, and the home-agent logic under the north edge.
+The picture shows the placed top level (run S10): the four partitions along the south edge with the keep-out between partitions 1 and 2, each port's staging FIFO in the band above its partition, the eight completion banks in facing pairs across the middle, and the home-agent logic under the north edge.
 
 ## Targets and results
 
-Bench figures come from commit 03213da (the twelve runs, built with Verilator from the RTL as committed). Coverage and the partition's mutants come from `signoff run --only lock,design,bench,coverage,goals` on 37f603e, before the last RTL changes. Placement figures come from partition run P5 and top run S8 (see `runs/`). Placement timing is at SS (0.63 V, 100 C) with 5% OCV, 35 ps setup uncertainty, scan flops and clock gates in, ideal clocks and placement parasitics. Both SRAM macros have only a typical view, so every timing figure that rests on them is an estimate.
+Bench figures come from commit 03213da (the twelve runs, built with Verilator from the RTL as committed). Coverage and goals come from `signoff run --only lock,design,bench,coverage,goals` on the RTL of 03213da, and the partition's mutants from the sign-off run on P6. Placement figures come from partition run P5 and top run S10, and routed figures from partition run P6 (see `runs/`). Placement timing is at SS (0.63 V, 100 C) with 5% OCV, 35 ps setup uncertainty, scan flops and clock gates in, ideal clocks and placement parasitics. Both SRAM macros have only a typical view, so every timing figure that rests on them is an estimate.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -18,16 +18,16 @@ Bench figures come from commit 03213da (the twelve runs, built with Verilator fr
 | Last beat to line out, uncontended | at most 7 cycles | 7 | bench, all runs |
 | Issue rate, one way and all ways preloaded | at least 990 per 1,000 cycles | 1,000 (least of both runs, every seed from 0 to 30) | bench `issue_one_way`, `issue_all_ways` |
 | Lines out, four response inputs at full rate | at least 990 per 1,000 cycles | 997 (996 to 1,000 over seeds 0 to 30) | bench `workload` |
-| Coverage of RTL lines and branches | at least 90% | 99.1% and 98.9% | signoff coverage on 37f603e |
-| Mutants caught, top level | 26 of 30, 14 of 20 in control | not measured: the tool's mutated netlist does not build (pending) | signoff on 37f603e |
-| Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff on 37f603e RTL with the current bench |
+| Coverage of RTL lines and branches | at least 90% | 99.2% and 98.9% | signoff coverage on 03213da RTL |
+| Mutants caught, top level | 26 of 30, 14 of 20 in control | not judged by `signoff`: its mutated netlist does not build (pending); the own stand-in kills 17 of 26 | `scripts/rtl_mutants.py` |
+| Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff on P6 |
 | Partition setup at placement | WNS no worse than -59 ps | +0.72 ps, TNS 0 | P5 |
-| Top setup at placement | WNS no worse than -59 ps | -7.3 ps, TNS -49.7 ps | S8 |
+| Top setup at placement | WNS no worse than -59 ps | -8.1 ps, TNS -0.3 ns on the partition's final views (-7.3 ps on its placement views, S8) | S10 |
 | Hold 8 ps, at SS and FF | no violation | partition +21.5 ps at SS, +3.8 ps at FF after extraction; top not routed | P6 |
 | Partition utilization | 54% | 54.0% at the floorplan, 57.8% after placement repair | P5 |
 | Plain channels between partitions | at most 12 um | 9.0 um between partitions 0 and 1 and 2 and 3; 52.2 um above the keep-out (open) | S8 |
 | Keep-out 40 x 40 um, no cells or wires | none inside | none (floorplan check in CI) | S8 |
-| SLVT share | at most 35% of cells | 7.3% partition, 9.8% top | P5, S8 |
+| SLVT share | at most 35% of cells | 8.4% partition, 9.7% top | P6, S10 |
 | Cells, partition and top | 48,000 and 36,000 planned x 1.5 in synthesis | 26,341 and 53,117 logic cells | P5 synthesis, `signoff --only size` on 03213da |
 | Outline | about 3:2 | 428.8 x 285.9 um | S8 |
 | Partition routed | no overflow, no router violations | overflow 0, 0 violations, setup -0.7 ps at SS after extraction | P6 |
