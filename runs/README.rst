@@ -28,6 +28,8 @@ P1 and P2 are described in "Partition placement: scan enable buffered as a chain
 
 P6 is ``make gds LEVEL=kamenz_port`` from the placement of P5: the clock tree, global routing with overflow 0, detailed routing to 0 violations, fill and GDS. At the tree, SS setup was -4.8 ps and hold -53.9 ps before hold repair, at global route -1.0 ps and +25.6 ps (+10.0 ps at FF), and after extraction -0.7 ps and +21.5 ps (+3.8 ps at FF). Detailed routing took 3 h 50 min on six threads, from 9,462 violations after the first pass through 1,254, 988, 28 and 2, then several stubborn-tile passes. The worst clock-pin slew is 70.7 ps at a queue SRAM's read clock, over both corners. SLVT cells are 8.4%.
 
+The sign-off run on P6 is described in "Partition sign-off on the routed layout".
+
 S10 is S8 repeated on the final views of P6, with ``make place LEVEL=kamenz_sched``: the synthesized netlist and the floorplan came out the same, and global placement and repair ran again on the new views.
 
 S4 to S9 are described in "Top-level placement: registered staging head and ready set". S8 is ``make place LEVEL=kamenz_sched PORT_VIEW_SOURCE=placed`` on the views of P5.

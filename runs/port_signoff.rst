@@ -1,0 +1,31 @@
+Partition sign-off on the routed layout
+=======================================
+
+``signoff run signoff/kamenz_port.toml --record`` ran on the layout of run P6, from a clean checkout of commit fb3d5de with the build folder linked in. It took 19 minutes on eight cores. Of the checks that apply, 25 passed and one failed:
+
+.. code-block:: text
+
+   FAIL  slack        53 of 54 items passed, 275 s
+           fail setup/func/SS: -0.00073 ns (at least 0), g_way[3].u_way.u_sram.u_macro/rdata_out[39] to g_way[3].u_way.read_ready_reg/D; 2 of 10082 endpoints miss, by 0.001307 ns in all
+   SIGNOFF FAIL kamenz_port (not signed off): 25 passed; failed: slack
+
+The miss is listed in ``signoff/pending``, so the next run reads OPEN. It rests on the queue SRAM's typical-only view and is an estimate.
+
+An earlier run on commit a65d0b7 had also failed three checks, which that commit's successor fixed. The structure check found ``ll_req_data[55]`` constant (way bit 2 at ``WAYS`` = 4) and the scan outputs no longer constant. The crossing entries for the commit handshake named their flops without the ``_reg`` suffix and matched nothing. In shift and capture, the reset pins' hold into the reset synchronizers' first stage missed by 52 ps at SS, on flops that the bypass leaves unread in test mode.
+
+=========================  ================
+Figure                     Value
+=========================  ================
+Setup slack, func SS       -0.73 ps
+Hold slack, worst (FF)     +3.8 ps
+Clock latency, clk (SS)    334 ps
+Clock skew                 52 ps
+Port skew                  25 ps
+Clock-pin slew (TT)        46.3 ps
+Power (TT, workload)       31.4 mW, 26.8 mW of it in the queue SRAMs
+Static IR drop             0.70% (4.9 mV)
+DRC                        0 judged markers
+Wire length                235,101 um
+=========================  ================
+
+The IR drop is fed at the partition's M6 pins, within the partition's share of 0.8%. The DRC deck ran on 36 of the die's 104 windows, as the command chooses, and 13,428 markers in 15 rules that stock blocks break too were not judged.

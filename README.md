@@ -31,7 +31,8 @@ Bench figures come from commit 03213da (the twelve runs, built with Verilator fr
 | Cells, partition and top | 48,000 and 36,000 planned x 1.5 in synthesis | 26,341 and 53,117 logic cells | P5 synthesis, `signoff --only size` on 03213da |
 | Outline | about 3:2 | 428.8 x 285.9 um | S8 |
 | Partition routed | no overflow, no router violations | overflow 0, 0 violations, setup -0.7 ps at SS after extraction | P6 |
-| Static IR drop, DRC, LVS, top routing, flat timing | as specified | partition sign-off run started on P6 (see `runs/`); top not routed | |
+| Partition sign-off | SIGNOFF PASS | 25 checks pass, setup misses by 0.73 ps at SS (pending); IR drop 0.70%, DRC 0, LVS pass | `signoff run` on P6 |
+| Top IR drop, DRC, LVS, routing, flat timing | as specified | not run: the top is not routed | |
 
 ## Status
 
