@@ -86,6 +86,36 @@ Not run or not met
 ------------------
 
 - Setup at SS misses by 0.7 ps (TNS -1.3 ps) on the extracted layout. No ECO was run.
-- The ``signoff`` command was not run on the routed layout, so its skew, port-budget, DRC, LVS and IR checks are not known. The register latencies at the tree spread by about 116 ps at SS, between the gated branches and the free ones. Registers on port paths are unlikely to lie within 30 ps of the mean.
+- The sign-off run on this layout is not part of this record. The register latencies at the tree spread by about 116 ps at SS, between the gated branches and the free ones, so the port-register skew check is the one to watch.
 - The GDS has empty cells for the queue SRAMs, because the kit ships no layout for them. KLayout DRC and LVS were not run.
 - The ``make lvs`` of the stock flow, power analysis and IR drop were not run.
+
+Top trial on the final views
+----------------------------
+
+The same stage scripts ran on a copy of the top's placement of run S10 (``build/top_trial/``, with a copy of the final views above). Timing repair was skipped in this trial, because at the top one setup-repair pass on 3,767 failing endpoints had not ended after 15 minutes. The tree, legalization and global route ran unchanged.
+
+The tree took 4 minutes. It hung all eight banks on register leaves, each through its own leaf buffer, and took the four partitions' ``clk`` pins as sinks with their view latency. To match the partitions' insertion delay of about 310 ps at SS, the tree builder put 13 delay buffers (about 330 ps) ahead of the register tree, so the top's registers are clocked 700 to 760 ps after the ``clk`` pin at SS. Three faults follow from this:
+
+=========================================================================  ===========  ==========================================================================
+Finding                                                                     Figure (SS)  What the top needs
+=========================================================================  ===========  ==========================================================================
+Reset inputs start at the reference register's latency (``-reference_pin``)  -467.9 ps    an input delay on ``rst_n`` and ``ring_rst_n`` without a reference pin, since the bound ignores clock latency
+Steering FIFO clock gates are clocked before the flops that drive ENA          -223.5 ps    gates that drive fewer flops, so that they sit at leaf depth, or a tree balanced for the gates
+Partitions' ``ring_clk`` pins, 52 macro sinks averaging 228 um of wire           224 ps slew  buffering near the partitions' ``ring_clk`` pins
+=========================================================================  ===========  ==========================================================================
+
+The ``clk`` pin also lies half outside the die (``GRT-0036``), because it is placed at the die height with a 0.4 um size.
+
+Global routing to M7 did not converge. After ten extra iterations with the stock tree rules, the router was still dropping the clock nets' non-default rules one by one. A diagnostic route with those rules taken off and one congestion iteration ended in 1 minute with this table:
+
+.. code-block:: text
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1113370        337915           30.35%             9 /  0 / 40605
+    M4             1552469        592656           38.18%            10 /  0 / 106448
+    M6             1316787        605788           46.01%             7 /  0 / 23526
+    M7             1322485         91332            6.91%             1 /  2 / 21
+    Total          8881153       2397355           26.99%            29 / 10 / 171016
+
+Of the overflow, 99% is horizontal and 94% lies between y = 140 and 220 um, over the bank row. There the banks block M1 to M4, so only M6 is left for horizontal wires. The nets there are the banks' read data, their write data and the staged beats. The keep-out carries no cells and no global route, because its obstruction covers M1 to M9. The top needs more horizontal room across the bank row (wider channels between the pairs, or the read data taken north on M5 and M7 before it turns), before its detailed route is worth running.

@@ -43,6 +43,7 @@ Open items follow. `signoff/pending` holds those that the checks judge so far.
 - The top's mutant check cannot run: `signoff` writes a mutated netlist with a constant inside the target of an assign at the lane-0 address register, and the bench does not build from it. This is a fault of the command, seen again with signoff 1.6d.
 - The gap above the keep-out is a 52.2 um plain channel, over the 12 um limit. Three fences of the gap missed placement timing (runs S3, S6, S9), so it is left empty.
 - The staging FIFO depth of four is too small. An extension of the `workload` run, with all four ports returning lines of one tag group at full rate and one port two cycles out of step, overflows a staging FIFO on three of eleven seeds (0, 5 and 6) on this RTL: a beat arrives at a FIFO that holds four, is dropped, and its line leaves with wrong data, while every link-layer rule is kept. The specification's depth assumed ports in step. The extended bench, which also kills every surviving top-level mutant of `scripts/rtl_mutants.py` (25 of 26, the 26th proved equivalent by k-induction), has not landed yet, so the committed bench does not show the fault.
+- A trial of the top's clock tree and global route on the placement of S10, with timing repair skipped, did not converge: 171,016 overflow, 99% of it horizontal and 94% over the bank row, where the banks block M1 to M4. The trial also showed the reset pins' bound counting the mean-arrival register's latency, steering FIFO clock gates clocked about 230 ps before the flops that drive their enables, 224 ps of slew at the partitions' `ring_clk` pins and the `clk` pin half outside the die. Details are in "Partition routing: clock tree to GDS and final views".
 - The partition is routed to GDS with its final views (run P6), with setup at -0.7 ps after extraction at SS, short of 0, and a clock-pin slew of 70.7 ps at a queue SRAM against the 60 ps limit. The top level has not been through its clock tree and routing on the final views, so its GDS, its sign-off run, the routed flat timing run and the IR share are open.
 
 ## Using the repository
