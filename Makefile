@@ -22,7 +22,7 @@ PORT_VIEWS = $(PORT_VIEW_DIR)/kamenz_port.lef $(PORT_VIEW_DIR)/kamenz_port_SS.li
 	$(PORT_VIEW_DIR)/kamenz_port_TT.lib $(PORT_VIEW_DIR)/kamenz_port_FF.lib
 endif
 
-.PHONY: synth floorplan scan pdn place-global place cts route-global route-detail finish gds views images port-views model ci clean
+.PHONY: synth floorplan scan pdn place-global place cts route-global route-detail eco finish gds views images port-views model ci signoff clean
 
 synth: $(if $(PORT_VIEWS),port-views)
 	$(STAGE) synth $(COMMON) flow/synth.tcl flow/cell_table.py flow/cells/kamenz_clock_gate.v $(RTL) $(PORT_VIEWS) -- \
@@ -53,9 +53,12 @@ place: place-global
 BACKEND = flow/stage.sh flow/setup.tcl flow/corners.tcl
 FINAL = $(OUT_DIR)/final.odb $(OUT_DIR)/final.spef
 
+# A level may wrap the shared tree script with a script of its own
+CTS_SCRIPT = $(or $(wildcard flow/$(LEVEL)/cts.tcl),flow/cts.tcl)
+
 cts: place
-	$(STAGE) cts $(BACKEND) flow/cts.tcl $(OUT_DIR)/placed.odb $(SDC) $(PORT_VIEWS) -- \
-		$(OPENROAD) flow/cts.tcl
+	$(STAGE) cts $(BACKEND) flow/cts.tcl $(wildcard flow/$(LEVEL)/cts.tcl) $(OUT_DIR)/placed.odb $(SDC) $(PORT_VIEWS) -- \
+		$(OPENROAD) $(CTS_SCRIPT)
 	@grep -a -h '^cts:' $(OUT_DIR)/cts.log
 
 route-global: cts
@@ -68,8 +71,14 @@ route-detail: route-global
 		$(OPENROAD) flow/route_detail.tcl
 	@grep -a -h '^route_detail:' $(OUT_DIR)/route_detail.log
 
-finish: route-detail
-	$(STAGE) finish $(BACKEND) flow/finish.tcl $(OUT_DIR)/routed.odb $(SDC) $(PORT_VIEWS) -- \
+# Timing ECO on the routed layout, by Vt swaps that keep every wire
+eco: route-detail
+	$(STAGE) eco $(BACKEND) flow/eco.tcl $(OUT_DIR)/routed.odb $(SDC) $(PORT_VIEWS) -- \
+		$(OPENROAD) flow/eco.tcl
+	@grep -a -h -E '^eco(_before)?:' $(OUT_DIR)/eco.log | grep -v ' -> '
+
+finish: eco
+	$(STAGE) finish $(BACKEND) flow/finish.tcl $(OUT_DIR)/routed_eco.odb $(SDC) $(PORT_VIEWS) -- \
 		$(OPENROAD) flow/finish.tcl
 	@grep -a -h -E '^(finish|final):' $(OUT_DIR)/finish.log
 
@@ -119,6 +128,10 @@ model:
 
 ci:
 	bash scripts/ci.sh
+
+# Both levels to GDS from a clean checkout, then sign-off and the project's own checks
+signoff:
+	bash scripts/signoff.sh
 
 clean:
 	rm -rf $(OUT_DIR)

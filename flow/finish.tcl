@@ -1,6 +1,6 @@
 # Filler, netlists, extraction and final timing
 
-set input_db $::env(OUT_DIR)/routed.odb
+set input_db $::env(OUT_DIR)/routed_eco.odb
 source $::env(FLOW_DIR)/corners.tcl
 
 set block [ord::get_db_block]

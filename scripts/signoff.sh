@@ -35,6 +35,14 @@ signoff_pass() {
     [ $status -eq 0 ] && echo "$log" | tail -n 1 | grep -q '^SIGNOFF PASS'
 }
 
+# Print the verdict of each sign-off run, so that OPEN is told apart from FAIL
+verdicts() {
+    local log
+    for log in "$out"/port_signoff.log "$out"/top_signoff.log; do
+        [ -f "$log" ] && echo "signoff: $(basename "$log" .log) verdict: $(grep -a '^SIGNOFF' "$log" | tail -n 1)"
+    done
+}
+
 # Partition to GDS and its views, then its sign-off and own checks
 step port_layout make gds views LEVEL=kamenz_port THREADS="$threads"
 step port_signoff signoff_pass signoff/kamenz_port.toml
@@ -53,6 +61,7 @@ step four_state scripts/four_state.sh
 step rtl_mutants python3 scripts/rtl_mutants.py
 
 total=$((SECONDS - started))
+verdicts
 echo "signoff: $((steps - ${#failed[@]})) passed, ${#failed[@]} failed"
 echo "signoff: finished in $((total / 60)) min $((total % 60)) s"
 if [ ${#failed[@]} -gt 0 ]; then
