@@ -73,7 +73,7 @@ route-detail: route-global
 
 # Timing ECO on the routed layout, by Vt swaps that keep every wire
 eco: route-detail
-	$(STAGE) eco $(BACKEND) flow/eco.tcl $(OUT_DIR)/routed.odb $(SDC) $(PORT_VIEWS) -- \
+	$(STAGE) eco $(BACKEND) flow/eco.tcl flow/eco_apply.tcl $(OUT_DIR)/routed.odb $(SDC) $(PORT_VIEWS) -- \
 		$(OPENROAD) flow/eco.tcl
 	@grep -a -h -E '^eco(_before)?:' $(OUT_DIR)/eco.log | grep -v ' -> '
 

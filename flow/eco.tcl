@@ -81,6 +81,7 @@ set after [masters]
 if {[dict size $after] != [dict size $before]} {
     error "eco: the cell count changed from [dict size $before] to [dict size $after]"
 }
+set swaps [open $out_dir/eco_swaps.txt w]
 set swapped 0
 dict for {name master} $after {
     set old [dict get $before $name]
@@ -93,8 +94,10 @@ dict for {name master} $after {
         error "eco: $name changed from $old to $master, which is not a Vt swap"
     }
     puts "eco: $name $old -> $master"
+    puts $swaps [list $name $master]
     incr swapped
 }
+close $swaps
 puts "eco: $swapped cells swapped to another Vt"
 
 # The swaps change pin capacitance only, so the extracted nets stand
@@ -109,4 +112,5 @@ foreach corner $corners {
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
     -fields {slew cap input_pins fanout} -digits 1 > $reports/eco_setup_paths.txt
 
-write_db $out_dir/routed_eco.odb
+# Apply the swaps to the routed database in a session of its own, since extraction drops the router's patches
+exec openroad -no_init -exit $::env(FLOW_DIR)/eco_apply.tcl >@ stdout 2>@ stderr
