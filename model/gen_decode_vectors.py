@@ -20,12 +20,13 @@ def target(port, way):
 
 # One range per ways code, windows in units of 2^22 lines (256 MB)
 # Range 3 overlaps range 2 at window 0x004, where the lower range must win
+# Range 3 also names way 5 and way 4, which equals WAYS and must give a decode error as well
 RANGE_PLAN = [
     (0, 0, 0x000, 0x000, [target(2, 3)]),
     (1, 1, 0x001, 0x002, [target(0, 1), target(3, 2)]),
     (2, 2, 0x003, 0x004, [target(1, w) for w in range(4)]),
     (3, 3, 0x004, 0x006, [target(0, 0), target(1, 1), target(2, 5), target(3, 3),
-                          target(0, 2), target(1, 3), target(2, 0), target(3, 1)]),
+                          target(0, 2), target(1, 3), target(2, 4), target(3, 1)]),
     (4, 4, 0x007, 0x00A, [target(p, w) for w in (3, 1, 0, 2) for p in (2, 0, 3, 1)]),
     (5, 5, 0x00B, 0x00B, [target(3, 0), target(2, 1), target(1, 2)]),
     (6, 6, 0x00C, 0x00E, [target(0, 3), target(1, 0), target(2, 2), target(3, 1),

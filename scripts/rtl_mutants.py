@@ -15,7 +15,7 @@ import time
 
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 KEYS = ("mutant", "what", "file", "old", "new")
-LINE = re.compile(r"^(mutant|what|file|old|new)(?:[ \t]+(.*?))?[ \t]*$")
+LINE = re.compile(r"^(mutant|what|file|old|new|proof)(?:[ \t]+(.*?))?[ \t]*$")
 NAME = re.compile(r"^[a-z][a-z0-9_]*$")
 VERILATOR_FLAGS = ["--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style"]
 
@@ -43,6 +43,11 @@ def read_list(path):
             errors.append("%s:%d: mutant %s has no old text" % (path, block_line, block["mutant"]))
         elif block["old"] == block["new"]:
             errors.append("%s:%d: mutant %s changes nothing" % (path, block_line, block["mutant"]))
+        elif "proof" in block and not re.match(r"^tests/cases/mutants_top_[a-z0-9_]+/[a-z0-9_]+\.sby$", block["proof"]):
+            errors.append("%s:%d: proof %s of mutant %s is not an .sby file under tests/cases/mutants_top_*/"
+                          % (path, block_line, block["proof"], block["mutant"]))
+        elif "proof" in block and not os.path.isfile(os.path.join(ROOT, block["proof"])):
+            errors.append("%s:%d: proof %s of mutant %s does not exist" % (path, block_line, block["proof"], block["mutant"]))
         else:
             mutants.append(dict(block, line=block_line))
 
@@ -177,6 +182,37 @@ def build(label, rtl_dir, bench, version, threads, out, timeout):
     return binary, "built", seconds
 
 
+# Prove a mutant equivalent with its SBY job, on a copy of the unmutated RTL (base/) and of the
+# mutated RTL (mutant/) beside the job's own files
+def run_proof(mutant, base_dir, rtl_dir, out, timeout):
+    name = mutant["mutant"]
+    if shutil.which("sby") is None:
+        return False, "sby is not on PATH, so the proof cannot run", 0
+    work = os.path.join(out, "proofs", name)
+    if os.path.isdir(work):
+        shutil.rmtree(work)
+    os.makedirs(work)
+    source = os.path.join(ROOT, os.path.dirname(mutant["proof"]))
+    for path in glob.glob(os.path.join(source, "*")):
+        if os.path.isfile(path):
+            shutil.copy(path, work)
+    copy_rtl(base_dir, os.path.join(work, "base"))
+    copy_rtl(rtl_dir, os.path.join(work, "mutant"))
+    job = os.path.basename(mutant["proof"])
+    log_path = os.path.join(out, "logs", name, "proof.log")
+    begun = time.time()
+    code, timed_out = run_limited(["sby", "-f", job], log_path, timeout, work)
+    seconds = time.time() - begun
+    if timed_out:
+        return False, "proof %s timed out after %d s, see %s" % (mutant["proof"], timeout, log_path), seconds
+    with open(log_path, errors="replace") as handle:
+        done = [line.rstrip() for line in handle if " DONE (" in line]
+    if code == 0 and done and "DONE (PASS" in done[-1]:
+        return True, "proof %s passed in %d s" % (mutant["proof"], seconds), seconds
+    verdict = done[-1].split(" DONE ", 1)[1] if done else "no verdict, exit code %s" % code
+    return False, "proof %s did not pass: %s, see %s" % (mutant["proof"], verdict, log_path), seconds
+
+
 # Judge one run by the bench's own verdict lines
 def run_bench(binary, plusargs, period, log_path, timeout):
     command = [binary] + plusargs.split() + ["+period_ns=%g" % period]
@@ -218,6 +254,7 @@ def main():
     parser.add_argument("--threads", type=int, default=3, help="Verilator threads and build jobs")
     parser.add_argument("--build-timeout", type=int, default=1800, help="seconds per build")
     parser.add_argument("--run-timeout", type=int, default=0, help="seconds per run (default: the bench's seconds)")
+    parser.add_argument("--proof-timeout", type=int, default=1800, help="seconds per equivalence proof")
     args = parser.parse_args()
 
     os.chdir(ROOT)
@@ -299,14 +336,30 @@ def main():
         copy_rtl(base_dir, rtl_dir)
         apply_mutant(mutant, rtl_dir)
         os.makedirs(os.path.join(out, "logs", name), exist_ok=True)
-        binary, how, _ = build(name, rtl_dir, bench, version, args.threads, out, args.build_timeout)
-        if binary is None:
-            status, run_name, detail = "error", "", how
+
+        # A mutant marked as proved equivalent counts as such only if its proof passes now and the
+        # bench does not kill it either, since a kill would show the proof to be wrong
+        proved = False
+        binary, how = None, "not built"
+        if "proof" in mutant:
+            say("[%d/%d] %s: running %s" % (index, len(mutants), name, mutant["proof"]))
+            proved, proof_detail, _ = run_proof(mutant, base_dir, rtl_dir, out, args.proof_timeout)
+        if "proof" in mutant and not proved:
+            status, run_name, detail = "error", "", proof_detail
         else:
+            binary, how, _ = build(name, rtl_dir, bench, version, args.threads, out, args.build_timeout)
+            if binary is None:
+                status, run_name, detail = "error", "", how
+        if binary is not None:
             results = run_all(name, binary, runs, period, out, run_timeout, True)
             run_name, verdict, detail, _ = results[-1]
-            if verdict == "fail":
+            if verdict == "fail" and proved:
+                status = "error"
+                detail = "killed by %s although %s: %s" % (run_name, proof_detail, detail)
+            elif verdict == "fail":
                 status = "killed"
+            elif verdict == "pass" and proved:
+                status, run_name, detail = "equivalent", "", "%s, all %d runs pass" % (proof_detail, len(results))
             elif verdict == "pass":
                 status, run_name, detail = "survived", "", "all %d runs pass" % len(results)
             else:
@@ -320,16 +373,17 @@ def main():
 
     # Summary
     killed = sum(1 for row in table if row[2] == "killed")
+    equivalent = sum(1 for row in table if row[2] == "equivalent")
     survived = [row[0] for row in table if row[2] == "survived"]
     unjudged = [row[0] for row in table if row[2] == "error"]
     total = time.time() - started
     lines = ["Generated by scripts/rtl_mutants.py from %s on the RTL in %s" % (args.list, base_dir), ""]
-    lines.append("%-22s %-26s %-9s %-15s %6s  %s" % ("mutant", "file", "result", "run", "time", "detail"))
+    lines.append("%-22s %-26s %-10s %-15s %6s  %s" % ("mutant", "file", "result", "run", "time", "detail"))
     for name, file_name, status, run_name, elapsed, detail in table:
-        lines.append("%-22s %-26s %-9s %-15s %5ds  %s" % (name, file_name, status, run_name or "-", elapsed, detail))
+        lines.append("%-22s %-26s %-10s %-15s %5ds  %s" % (name, file_name, status, run_name or "-", elapsed, detail))
     lines.append("")
-    lines.append("%d killed, %d survived, %d not judged of %d, in %d min %d s"
-                 % (killed, len(survived), len(unjudged), len(table), total // 60, total % 60))
+    lines.append("%d killed, %d proved equivalent, %d survived, %d not judged of %d, in %d min %d s"
+                 % (killed, equivalent, len(survived), len(unjudged), len(table), total // 60, total % 60))
     with open(os.path.join(out, "results.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print()
@@ -340,9 +394,10 @@ def main():
     if unjudged:
         say("not judged: %s" % ", ".join(unjudged))
     if survived or unjudged:
-        say("FAIL: %d of %d mutants killed, %d survived, %d not judged" % (killed, len(table), len(survived), len(unjudged)))
+        say("FAIL: %d of %d mutants killed, %d proved equivalent, %d survived, %d not judged"
+            % (killed, len(table), equivalent, len(survived), len(unjudged)))
         return 1
-    say("PASS: %d of %d mutants killed" % (killed, len(table)))
+    say("PASS: %d of %d mutants killed, %d proved equivalent" % (killed, len(table), equivalent))
     return 0
 
 

@@ -184,6 +184,7 @@ module kamenz_sched_tb;
   } pending_t;
 
   pending_t ha_queue [$];
+  int  tag_group;
   bit  ha_pause;
   bit  ha_single_lane;
   bit  ha_free_lanes;
@@ -241,6 +242,10 @@ module kamenz_sched_tb;
   int  dev_latency_min, dev_latency_max;
   int  write_latency_min, write_latency_max;
   bit  [3:0] parity_lock;
+  bit  step_lock;
+  bit  step_drift;
+  int  step_skip_percent;
+  int  step_all_four;
   int  devload_mode [4];
   int  poison_percent;
   bit  spurious_pending;
@@ -449,8 +454,16 @@ module kamenz_sched_tb;
     return 0;
   endfunction
 
+  // Find a free tag of the chosen tag group (tag[1:0]), or of any group when tag_group is negative
+  function automatic int free_tag_index();
+    foreach (free_tags[i])
+      if (tag_group < 0 || free_tags[i] % 4 == tag_group)
+        return i;
+    return -1;
+  endfunction
+
   function automatic bit can_load(pending_t item);
-    if (free_tags.size() == 0 || active_count >= ha_max_active)
+    if (free_tag_index() < 0 || active_count >= ha_max_active)
       return 0;
     if (item.write && !item.force_order && read_active_to(item.addr))
       return 0;
@@ -462,7 +475,9 @@ module kamenz_sched_tb;
   endfunction
 
   task automatic load_lane(int lane, pending_t item);
-    int t = free_tags.pop_front();
+    int index = free_tag_index();
+    int t = free_tags[index];
+    free_tags.delete(index);
     req[t] = '{default: 0};
     req[t].active = 1;
     req[t].addr = item.addr;
@@ -950,6 +965,11 @@ module kamenz_sched_tb;
     end
   end
 
+  // Count cycles with a beat on all four response inputs
+  always @(posedge clk)
+    if (step_lock && ll_rsp_valid == 4'hf)
+      step_all_four++;
+
   // Per-edge model and checker
   // Loop over ports with a variable bound so that Verilator does not unroll and inline the checks four times.
   int port_count = 4;
@@ -1399,6 +1419,10 @@ module kamenz_sched_tb;
       rsp_next[p] = cycle + 2 + (rsp_gap_max > 0 ? random_range(0, rsp_gap_max) : 0);
       return;
     end
+    // In step, every port starts a read's beat 0 on the same edges, one in four. With drift, a port
+    // starts on any even edge, so the ports fall in and out of step.
+    if (step_lock && ((!step_drift && cycle % 4 != 0) || ($urandom % 100) < step_skip_percent))
+      return;
     foreach (dev_queue[p][i]) begin
       t = dev_queue[p][i];
       if (req[t].device_ready > cycle)
@@ -1523,6 +1547,7 @@ module kamenz_sched_tb;
   // Tests
   task automatic test_basic();
     bit [31:0] value;
+    int node0_unmapped [4] = '{8'h06, 8'h07, 8'h0e, 8'h41};
     int sticky [4] = '{0, 0, 0, 0};
     power_up();
     wait_cycles(100);
@@ -1541,6 +1566,13 @@ module kamenz_sched_tb;
     ring_read(2, 8'h3f, value);
     if (value != 0)
       fail($sformatf("unmapped address reads %h", value));
+
+    // Node 0 holds only 8r to 8r + 5 and STATUS, so 8r + 6, 8r + 7 and 0x41 read 0
+    foreach (node0_unmapped[i]) begin
+      ring_read(0, node0_unmapped[i], value);
+      if (value != 0)
+        fail($sformatf("node 0 unmapped address %h reads %h", node0_unmapped[i], value));
+    end
     begin
       bit [45:0] messages [$];
       bit [45:0] served [$];
@@ -1787,8 +1819,68 @@ module kamenz_sched_tb;
     for (int w = 0; w < WAYS; w++)
       $display("[%0d] port 1 way %0d: %0d requests, at most %0d outstanding against a limit of 63", cycle, w,
                reads[1] + writes[1], peak_outstanding[1][w]);
+    long_wait();
     probes(4);
     check_status(sticky);
+  endtask
+
+  // Write the limit of every way of one port and commit
+  task automatic set_way_limits(int p, int limits [WAYS]);
+    bit [45:0] messages [$];
+    bit [45:0] served [$];
+    for (int w = 0; w < WAYS; w++)
+      messages.push_back(ring_message(1 + p, 1, w, {18'd0, 6'(limits[w]), 2'd0, 6'(limits[w])}));
+    messages.push_back(ring_message(1 + p, 2, 0, 32'h0));
+    ring_exchange(messages, served);
+    wait_commit_done(1 + p);
+  endtask
+
+  // Hold one read of port 3 way 0 behind a limit of 0 for more than 4,096 cycles. Ways 1 to 3 run at
+  // a limit of 1 against a slow device, so their heads are loaded one by one from a backlog taken
+  // 1,000 cycles after the held read, and the heads loaded more than 4,096 cycles after the held read
+  // are compared with it then. Reads queued behind the held one keep the port's latest stamp recent.
+  // Every way then opens at one edge, and the held read must go first, since it is the oldest ready head.
+  task automatic long_wait();
+    int first_tag;
+    int first_edge;
+    int backlog [WAYS];
+    $display("[%0d] port 3: one read held behind a limit of 0 while ways 1 to 3 issue from a backlog", cycle);
+    set_way_limits(3, '{0, 1, 1, 1});
+    dev_latency_min = 120;
+    dev_latency_max = 120;
+    send(address_for(3, 0, 2000), 0);
+    while (ha_queue.size() > 0 || lane_busy != 0)
+      @(negedge clk);
+    first_tag = lane_tag[0];
+    first_edge = req[first_tag].accept_edge;
+    wait_cycles(1000);
+    for (int i = 0; i < 180; i++)
+      send(address_for(3, 1 + i % 3, 2100 + i), 0);
+
+    // Open every way 4,600 cycles after the held read, while the backlog still waits
+    for (int i = 0; cycle < first_edge + 4600; i++) begin
+      if (i % 100 == 0)
+        send(address_for(3, 0, 2400 + i / 100), 0);
+      @(negedge clk);
+    end
+    for (int w = 0; w < WAYS; w++)
+      backlog[w] = queue_tags[3][w][0].size();
+    $display("[%0d] port 3: opening every way %0d cycles after read tag %0d was taken, %0d %0d %0d reads still queued in ways 1 to 3",
+             cycle, cycle - first_edge, first_tag, backlog[1], backlog[2], backlog[3]);
+    if (req[first_tag].issued)
+      fail($sformatf("read tag %0d issued on port 3 way 0 at a limit of 0", first_tag));
+    if (backlog[1] == 0 || backlog[2] == 0 || backlog[3] == 0)
+      fail("port 3 ways 1 to 3 emptied their queues before the held read was released");
+    set_way_limits(3, '{8, 8, 8, 8});
+    for (int waited = 0; waited < 2000 && !req[first_tag].issued; waited++)
+      @(negedge clk);
+    if (req[first_tag].issued)
+      $display("[%0d] port 3: the held read issued %0d cycles after it was taken", cycle, req[first_tag].issue_edge - first_edge);
+    else
+      fail($sformatf("read tag %0d not issued 2,000 cycles after its way opened", first_tag));
+    wait_idle();
+    dev_latency_min = 2;
+    dev_latency_max = 4;
   endtask
 
   task automatic test_workload();
@@ -1821,8 +1913,10 @@ module kamenz_sched_tb;
         fail($sformatf("port %0d gave %0d responses in the window, not %0d: the window is not at full rate", p,
                        rsp_count[p] - start_rsp[p], window / 2));
     $display("[%0d] workload: %0d lines in %0d cycles", cycle, lines_out - start_lines, window);
-    $display("FIGURE lines_per_kcycle %0d", rate);
+    if (test_name == "workload")
+      $display("FIGURE lines_per_kcycle %0d", rate);
     wait_idle();
+    one_group_passes();
 
     // Mixed traffic with a random completion ready
     $display("[%0d] workload: mixed traffic, random ha_cpl_ready", cycle);
@@ -1833,6 +1927,52 @@ module kamenz_sched_tb;
     wait_idle();
     cpl_ready_mode = 0;
     check_status(sticky);
+  endtask
+
+  // Every port returns lines of one tag group, first in step, so that all four send beat 0 to bank
+  // 2g at one edge and beat 1 to bank 2g + 1 two cycles later. Two more passes start reads on any
+  // even edge with random gaps, so that the ports fall out of step and line reads of the group find
+  // room between the beats, where new heads lose their first cycle to them.
+  task automatic one_group_passes();
+    bit [31:0] status;
+    int        start_lines;
+    int        start_rsp [4];
+    int        start_edge;
+    for (int pass = 0; pass < 12; pass++) begin
+      int g = pass / 3;
+      int count;
+      step_drift = pass % 3 != 0;
+      step_skip_percent = 10 * (pass % 3);
+      count = step_drift ? 600 : 300;
+      if (step_drift)
+        $display("[%0d] workload: all ports on tag group %0d, drifting with %0d%% gaps", cycle, g, step_skip_percent);
+      else
+        $display("[%0d] workload: all ports on tag group %0d in step", cycle, g);
+      step_all_four = 0;
+      tag_group = g;
+      step_lock = 1;
+      start_lines = lines_out;
+      start_edge = cycle;
+      for (int p = 0; p < 4; p++)
+        start_rsp[p] = rsp_count[p];
+      for (int i = 0; i < count; i++)
+        send(address_for(i % 4, (i / 4) % WAYS, 3000 + i / 16 + 64 * int'($urandom % 8)), 0);
+      wait_idle(3000);
+      $display("[%0d] workload: %0d lines in %0d cycles, responses %0d %0d %0d %0d, all four ports together in %0d cycles", cycle,
+               lines_out - start_lines, cycle - start_edge, rsp_count[0] - start_rsp[0], rsp_count[1] - start_rsp[1],
+               rsp_count[2] - start_rsp[2], rsp_count[3] - start_rsp[3], step_all_four);
+      if (lines_out - start_lines != count)
+        fail($sformatf("tag group %0d gave %0d of %0d lines", g, lines_out - start_lines, count));
+      ring_read(0, 8'h40, status);
+      if (status[3]) begin
+        fail($sformatf("node 0 STATUS reports staging overflow with all ports on tag group %0d", g));
+        break;
+      end
+    end
+    step_lock = 0;
+    step_drift = 0;
+    step_skip_percent = 0;
+    tag_group = -1;
   endtask
 
   function automatic bit read_pending(bit [45:0] address);
@@ -2196,6 +2336,25 @@ module kamenz_sched_tb;
     check_status(sticky);
   endtask
 
+  // Wait until every active request has had its last response, and give the latest such edge
+  task automatic wait_responses(int timeout, output int last);
+    bit waiting = 1;
+    for (int waited = 0; waiting && waited < timeout; waited++) begin
+      @(negedge clk);
+      waiting = 0;
+      last = 0;
+      for (int t = 0; t < TAGS; t++)
+        if (req[t].active && !req[t].write) begin
+          if (!req[t].done)
+            waiting = 1;
+          else if (req[t].done_edge > last)
+            last = req[t].done_edge;
+        end
+    end
+    if (waiting)
+      fail($sformatf("reads still without their beat 1 after %0d cycles", timeout));
+  endtask
+
   task automatic test_cpl_stall();
     int sticky [4] = '{0, 0, 0, 0};
     power_up();
@@ -2235,6 +2394,26 @@ module kamenz_sched_tb;
       stall_to = stall_from + 1 + offset % 4;
       wait_idle();
     end
+
+    // Four lines of one tag group, so that lines of one group wait in the output stage. The group
+    // gives a line every second cycle from 7 cycles after the last beat 1, and each stall of two to
+    // five cycles starts at an offset from that beat.
+    $display("[%0d] four lines of one tag group per stall", cycle);
+    for (int offset = 0; offset < 32; offset++) begin
+      int last_done;
+      stall_from = 0;
+      stall_to = -1;
+      tag_group = offset % 4;
+      for (int p = 0; p < 4; p++)
+        send(address_for(p, 3, 970 + offset), 0);
+      while (ha_queue.size() > 0 || lane_busy != 0)
+        @(negedge clk);
+      wait_responses(200, last_done);
+      stall_from = last_done + 5 + offset % 8;
+      stall_to = stall_from + 1 + (offset / 8) % 4;
+      wait_idle();
+    end
+    tag_group = -1;
 
     // Random ready under load
     $display("[%0d] random ha_cpl_ready", cycle);
@@ -2492,7 +2671,69 @@ module kamenz_sched_tb;
     wait_idle();
     if (!map_switch_seen)
       fail("no request in the commit window took the new map");
+    busy_map_write();
     check_status(sticky);
+  endtask
+
+  // Send lines of range 1, whose one target names way 5 in this run's map
+  task automatic send_range1(int count, int first);
+    for (int i = 0; i < count; i++)
+      send({6'h00, 18'h00020, 22'((first + i) * 613)}, i % 2);
+  endtask
+
+  // Send a node 0 write in the ring cycle right behind a node 0 commit. The write must pass
+  // unserved and change nothing, so range 1 stays a decode error until the write is sent again.
+  task automatic busy_map_write();
+    bit [45:0] commit_message = ring_message(0, 2, 0, 32'h0);
+    bit [31:0] new_targets = {27'd0, 2'd2, 3'd1};
+    bit [45:0] write_message = ring_message(0, 1, 8 * 1 + 3, new_targets);
+    bit [31:0] old_targets = map_regs[0][8 * 1 + 3];
+    bit [31:0] value;
+    int        waited;
+    $display("[%0d] node 0 write right behind a node 0 commit", cycle);
+    wait_not_busy(0);
+
+    // Drive the two messages on consecutive ring cycles
+    ring_replies.delete();
+    @(posedge ring_clk);
+    ring_in_valid <= 1;
+    ring_in_data <= commit_message;
+    commit_sent[0] = 1;
+    @(posedge ring_clk);
+    ring_in_data <= write_message;
+    @(posedge ring_clk);
+    ring_in_valid <= 0;
+    for (waited = 0; ring_replies.size() < 2 && waited < 20; waited++)
+      @(posedge ring_clk);
+    if (ring_replies.size() != 2) begin
+      fail($sformatf("ring returned %0d of 2 messages of the busy write trial", ring_replies.size()));
+      return;
+    end
+    if (ring_replies[0] != {1'b1, commit_message[44:0]})
+      fail($sformatf("node 0 commit %h came back as %h", commit_message, ring_replies[0]));
+    else
+      ring_model(ring_replies[0]);
+    if (ring_replies[1] != write_message)
+      fail($sformatf("node 0 write %h sent behind its commit came back as %h, expected it unserved and unchanged",
+                     write_message, ring_replies[1]));
+    wait_commit_done(0);
+
+    // Expect the refused write in neither the working copy nor the core map
+    ring_read(0, 8 * 1 + 3, value);
+    if (value != old_targets)
+      fail($sformatf("node 0 TARGETS_A of range 1 reads %h after a write refused as busy, expected %h", value, old_targets));
+    send_range1(8, 0);
+    wait_idle();
+
+    // Send the write again while the node is idle, commit it, and expect range 1 on port 2 way 1
+    $display("[%0d] the same write with the node idle, then a commit", cycle);
+    ring_write(0, 8 * 1 + 3, new_targets);
+    ring_commit(0);
+    wait_commit_done(0);
+    if (map_regs[0][8 * 1 + 3] != new_targets)
+      fail("the bench map did not take the node 0 write");
+    send_range1(8, 100);
+    wait_idle();
   endtask
 
   task automatic test_both_resets();
@@ -2560,6 +2801,7 @@ module kamenz_sched_tb;
     devload_mode = '{1, 1, 1, 1};
     newest_old_age = -1;
     oldest_new_age = -1;
+    tag_group = -1;
     spurious_tag = -1;
     cpl_ready = 1;
     for (int p = 0; p < 4; p++) begin
@@ -2573,7 +2815,7 @@ module kamenz_sched_tb;
     $display("[0] test %s, seed %0d, clk %0.3f ns, ring phase %0.2f ns", test_name, seed, period_ns, ring_phase_ns);
 
     started = 1;
-    if (test_name != "basic" && test_name != "decode" && test_name != "issue_one_way" && test_name != "issue_all_ways" && test_name != "workload" && test_name != "ordering" && test_name != "credits_limits" && test_name != "cpl_stall" && test_name != "core_reset" && test_name != "ring_reset" && test_name != "map_commit" && test_name != "both_resets") begin
+    if (test_name != "basic" && test_name != "decode" && test_name != "issue_one_way" && test_name != "issue_all_ways" && test_name != "workload" && test_name != "ordering" && test_name != "credits_limits" && test_name != "cpl_stall" && test_name != "core_reset" && test_name != "ring_reset" && test_name != "map_commit" && test_name != "both_resets" && test_name != "one_group") begin
       fail({"unknown test ", test_name});
       finish_run();
     end
@@ -2685,6 +2927,15 @@ module kamenz_sched_tb;
     wait (started);
     if (test_name == "both_resets") begin
       test_both_resets();
+      finish_run();
+    end
+  end
+
+  // Run the workload sequence without its figure, at a seed that overflows a staging FIFO
+  initial begin
+    wait (started);
+    if (test_name == "one_group") begin
+      test_workload();
       finish_run();
     end
   end
