@@ -29,3 +29,45 @@ Wire length                235,101 um
 =========================  ================
 
 The IR drop is fed at the partition's M6 pins, within the partition's share of 0.8%. The DRC deck ran on 36 of the die's 104 windows, as the command chooses, and 13,428 markers in 15 rules that stock blocks break too were not judged.
+
+Sign-off after the timing ECO (P7)
+----------------------------------
+
+The ``eco`` stage (``make gds views LEVEL=kamenz_port``, which now runs it between detailed routing and finishing) extracted the routed layout of P6 and swapped the cells of every path under 2 ps of SS setup slack to a faster Vt, in three rounds:
+
+.. code-block:: text
+
+   eco_before: SS setup WNS -0.7 ps TNS -1.3 ps, hold WNS 21.5 ps TNS 0.0 ps
+   eco: round 0, 10 cells swapped, SS setup -0.6 ps
+   eco: round 1, 14 cells swapped, SS setup 0.7 ps
+   eco: round 2, 13 cells swapped, SS setup 2.5 ps
+   eco: FF setup WNS 152.7 ps TNS 0.0 ps, hold WNS 3.8 ps TNS 0.0 ps
+   eco_apply: 37 cells swapped
+
+A cell of another Vt has the same outline and pins, so the wires stay as they were. The final views came out byte for byte the same as those of P6, since no swapped cell lies on a boundary path, and the top's placement stages stayed up to date.
+
+The first ECO run wrote its database after extraction, which drops the detailed router's patches. Sign-off then failed routing (6,239 ``Min_Area/M2`` markers among others) and lvs (``gds/wires``: 7 wires of the database missing from the GDS). The stage now applies its swap list to the routed database in a session of its own (``flow/eco_apply.tcl``).
+
+``signoff run signoff/kamenz_port.toml --record`` on P7, from a clean checkout of commit 8bc9018 with the build folder linked in, took 19.5 minutes on six cores:
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 448 s
+   PASS  drc          3 of 3 items passed, 1063 s
+   PASS  mutants      2 of 2 items passed, 1151 s
+   SIGNOFF PASS kamenz_port: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+
+=========================  ================
+Figure                     Value
+=========================  ================
+Setup slack, func SS       +2.5 ps
+Hold slack, worst (FF)     +3.8 ps
+Clock latency, clk (SS)    334 ps
+Clock skew                 52 ps
+Port skew                  25 ps
+Clock-pin slew (TT)        46.3 ps
+Power (TT, workload)       31.4 mW
+Static IR drop             0.70% (4.9 mV)
+=========================  ================
+
+The lock check read N/A in that run, which found no locked limits beside its checkout; CI compares them on every landing (`lock` in its function steps). The slack figures rest on the queue SRAM's typical-only view and are estimates.

@@ -11,8 +11,8 @@ kamenz_port,exceptions,15
 kamenz_port,hold_slack_ns,0.003838
 kamenz_port,max_delays_ns,1.176
 kamenz_port,period_ns,1.176
-kamenz_port,power_mw,31.3832
-kamenz_port,setup_slack_ns,-0.00073
+kamenz_port,power_mw,31.3835
+kamenz_port,setup_slack_ns,0.002539
 kamenz_port,synth_cells,28147
 kamenz_port,timed_endpoints,31379
 kamenz_port,wire_length_um,235101
