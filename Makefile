@@ -41,9 +41,13 @@ pdn: scan
 	$(STAGE) pdn $(COMMON) flow/$(LEVEL)/pdn.tcl $(OUT_DIR)/scan.odb -- \
 		$(OPENROAD) flow/$(LEVEL)/pdn.tcl
 
+# A level may wrap the shared placement or tree script with a script of its own
+PLACE_GLOBAL_SCRIPT = $(or $(wildcard flow/$(LEVEL)/place_global.tcl),flow/place_global.tcl)
+CTS_SCRIPT = $(or $(wildcard flow/$(LEVEL)/cts.tcl),flow/cts.tcl)
+
 place-global: pdn
-	$(STAGE) place_global $(COMMON) flow/place_global.tcl flow/scan_stitch.tcl $(OUT_DIR)/pdn.odb $(SDC) $(PORT_VIEWS) -- \
-		$(OPENROAD) flow/place_global.tcl
+	$(STAGE) place_global $(COMMON) flow/place_global.tcl $(wildcard flow/$(LEVEL)/place_global.tcl) flow/scan_stitch.tcl $(OUT_DIR)/pdn.odb $(SDC) $(PORT_VIEWS) -- \
+		$(OPENROAD) $(PLACE_GLOBAL_SCRIPT)
 
 place: place-global
 	$(STAGE) place_detail $(COMMON) flow/place_detail.tcl $(OUT_DIR)/global.odb $(SDC) $(PORT_VIEWS) -- \
@@ -52,9 +56,6 @@ place: place-global
 # Clock tree, routing and finishing, with the slow and fast corners loaded together
 BACKEND = flow/stage.sh flow/setup.tcl flow/corners.tcl
 FINAL = $(OUT_DIR)/final.odb $(OUT_DIR)/final.spef
-
-# A level may wrap the shared tree script with a script of its own
-CTS_SCRIPT = $(or $(wildcard flow/$(LEVEL)/cts.tcl),flow/cts.tcl)
 
 cts: place
 	$(STAGE) cts $(BACKEND) flow/cts.tcl $(wildcard flow/$(LEVEL)/cts.tcl) $(OUT_DIR)/placed.odb $(SDC) $(PORT_VIEWS) -- \

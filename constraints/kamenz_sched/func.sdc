@@ -6,6 +6,19 @@ create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Clock gates in the flow, before the tree is built
+# A gate is clocked ahead of the registers that drive its enable, by the depth of the tree below it
+# (120 ps or so at SS in the top's tree trial), so placement times each enable against that early edge.
+# Sign-off and the stages after the tree time the built tree, so they drop the estimate.
+if {![info exists ::hold_test_pins]} {
+    set clock_gates [get_pins *u_icg/CLK]
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        unset_clock_latency $clock_gates
+    } else {
+        set_clock_latency -120 $clock_gates
+    }
+}
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -88,8 +101,9 @@ if {![info exists ::hold_test_pins]} {
 
 # Asynchronous resets
 # Both reset pins are asynchronous and meet only the reset synchronizers in this mode. Give them a zero input delay so that the timer starts paths there, a bound of one core period and no hold check.
-set_input_delay {*}$outside 0 [get_ports rst_n]
-set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
+# The delay has no reference pin: the bound ignores clock latency, and a delay counted from the registers' mean arrival put the top's reset paths 468 ps over it once the tree was built.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

@@ -46,7 +46,10 @@ set die_width [expr {$site_width * round(($row_width + 2 * $side) / $site_width)
 
 # Stack partitions, routing band, banks and the home-agent logic from the south
 set port_y 5.4
-set band 20.0
+# The band under the bank row carries the four beat buses to every pair, and the north strip the
+# pairs' read data to the completion register. The outline leaves 15 um of height spare, of which the band
+# takes 10 um: at 20 um (S10) its logic spread over the bank row, and at 26 um (S13) around the partitions.
+set band 30.0
 set bank_width 33.25
 set bank_height 84.0
 set north_logic 32.0
@@ -86,19 +89,43 @@ puts "floorplan: keep-out [format {%.3f %.3f %.3f %.3f} {*}$keepout_box]"
 # period, and fences of the staging FIFOs in the band stopped global placement (GPL-0307).
 
 # Place the banks in facing pairs across the middle, pins toward each pair's channel
+# A line's low half is read from an even bank and its high half from an odd one, so the even banks face
+# each other in the west half (0 with 2, 4 with 6) and the odd banks in the east half (1 with 3, 5 with 7).
+# Each bit of the completion register then reads four banks of one half, and no read data crosses the
+# middle of the die: with the tag groups' pairs side by side (S14), 1,024 read wires crossed it, and the
+# global route overflowed over the inner banks.
+# The banks stand upside down (R180 and MX), so that their read pins, which lie in the lower 37 um of
+# the macro, face the completion register in the north and their write and address pins face the band.
 set bank_y [expr {$port_y + $port_height + $band}]
 set pair_pitch [expr {($die_width - 2 * $margin) / 4.0}]
 set pair_channel 18.0
+set bank_slots {0 {0 0} 2 {0 1} 4 {1 0} 6 {1 1} 1 {2 0} 3 {2 1} 5 {3 0} 7 {3 1}}
 foreach name $banks {
     regexp {g_bank\\?\[([0-9]+)\\?\]} $name -> index
-    set pair [expr {$index / 2}]
+    lassign [dict get $bank_slots $index] pair side
     set pair_x [expr {$margin + $pair * $pair_pitch + ($pair_pitch - 2 * $bank_width - $pair_channel) / 2}]
-    if {$index % 2 == 0} {
-        place_macro -macro_name $name -location [list $pair_x $bank_y] -orientation MY
+    if {$side == 0} {
+        place_macro -macro_name $name -location [list $pair_x $bank_y] -orientation R180
     } else {
-        place_macro -macro_name $name -location [list [expr {$pair_x + $bank_width + $pair_channel}] $bank_y] -orientation R0
+        place_macro -macro_name $name -location [list [expr {$pair_x + $bank_width + $pair_channel}] $bank_y] -orientation MX
     }
 }
+
+# Keep standard cells out of the bank row, channels included
+# A cell in the row sits at the height of the bank pins that it joins, and its nets to the other pairs
+# then cross the banks on M6 alone: in S10, 2,223 of the 3,149 nets across the die's middle had every pin
+# in the row. Out of the row, the write muxes sit in the band and the read muxes in the north.
+set row_low [expr {round($bank_y * $dbu)}]
+set row_high [expr {round(($bank_y + $bank_height) * $dbu)}]
+set removed 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] > $row_low && [$box yMin] < $row_high} {
+        odb::dbRow_destroy $row
+        incr removed
+    }
+}
+puts "floorplan: bank row [format {%.3f %.3f} $bank_y [expr {$bank_y + $bank_height}]] kept free of cells, $removed rows removed"
 
 # Pins by interface and edge
 set_io_pin_constraint -pin_names [get_ports {ha_*}] -region top:*
@@ -112,8 +139,31 @@ foreach port_index {0 1 2 3} x [lmap x $port_x {expr {$x}}] {
     set_io_pin_constraint -pin_names [get_ports ll${port_index}_*] -region bottom:$low-$high
 }
 
-# Bring clk in at the middle of the north edge
-place_pin -pin_name clk -layer M5 -location [list [expr {$die_width / 2}] $die_height] -pin_size {0.024 0.4}
+# Bring clk in at the middle of the north edge, its pin shape inside the die
+place_pin -pin_name clk -layer M5 -location [list [expr {$die_width / 2}] [expr {$die_height - 0.2}]] -pin_size {0.024 0.4}
+
+# Spread the completion data pins over the half of the die that holds their banks, in bit order
+# Each bit's read mux lies between the channels of the two pairs that it reads, and its register under
+# its pin there adds no wire across the die. The 18 pins above the line go between the halves.
+set pair_centers {}
+foreach pair {0 1 2 3} {
+    lappend pair_centers [expr {$margin + ($pair + 0.5) * $pair_pitch}]
+}
+set cpl_ranges [list {0 255} [lrange $pair_centers 0 1] {256 511} [lrange $pair_centers 2 3] \
+    {512 529} [lrange $pair_centers 1 2]]
+set m5_pitch 0.048
+set m5_offset 0.012
+foreach {bits span} $cpl_ranges {
+    lassign $bits first last
+    lassign $span low high
+    set step [expr {($high - $low) / ($last - $first + 1)}]
+    for {set bit $first} {$bit <= $last} {incr bit} {
+        set x [expr {$low + ($bit - $first + 0.5) * $step}]
+        set x [expr {$m5_offset + $m5_pitch * round(($x - $m5_offset) / $m5_pitch)}]
+        place_pin -pin_name ha_cpl_data\[$bit\] -layer M5 -location [list $x [expr {$die_height - 0.2}]] -pin_size {0.024 0.4}
+    }
+}
+puts "floorplan: completion data pins 0-255 over the west pairs, 256-511 over the east pairs"
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks \
     -exclude bottom:[format %.3f [expr {$keepout_x - 1}]]-[format %.3f [expr {$keepout_x + $keepout_size + 1}]]
 

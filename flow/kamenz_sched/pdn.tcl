@@ -36,7 +36,7 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Reach the banks' M4 supply bars from the M5 straps
 define_pdn_grid -name bank -voltage_domains CORE -macro -cells fakeram7_256x256 \
-    -orient {R0 MY} -halo {1.08 1.08 1.08 1.08}
+    -orient {R180 MX} -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid bank -layers {M4 M5}
 
 pdngen
