@@ -306,19 +306,20 @@ The outline is about 3:2 wide. It is fixed at RTL freeze from the synthesized ar
      - 40 x 40 um
      - thermal sensor and process monitor of the quadrant, blocked on M1 to M9
    * - Routing band between partitions and banks
-     - 20 um high
-     - the four beat buses, derived below
+     - 30 um high
+     - the four beat buses and the staging FIFOs, derived below
 
-The outline is set at RTL freeze from the partition's synthesized netlist. Its cells take 4,051 um\ :sup:`2` and its four queue SRAMs (8.36 x 33.6 um each) 1,124 um\ :sup:`2`. At 54% utilization with the taps, that needs a core of about 9,590 um\ :sup:`2`, which is 75.222 x 127.440 um on whole rows and sites, and a margin of 1.08 um on each side gives the partition 77.382 x 129.600 um. The floorplan script measures 54.4% on the scanned netlist. Across the die, the partitions stand at a pitch of 86.4 um (eight M7 strap pitches of 10.8 um), which leaves channels of 9.018 um, and partitions 1 and 2 stand 129.6 um apart, so that the keep-out has 6.1 um of clearance on each side. With 24.5 um at each end for the ring nodes and port buffers, the die is 428.814 um wide. The stack from the south (a margin of 5.4 um, the partition, the band of 20 um, the bank row of 84 um and 32 um of north logic) needs 271 um, and the 3:2 outline sets the height at 285.930 um, a whole number of rows.
+The outline is set at RTL freeze from the partition's synthesized netlist. Its cells take 4,051 um\ :sup:`2` and its four queue SRAMs (8.36 x 33.6 um each) 1,124 um\ :sup:`2`. At 54% utilization with the taps, that needs a core of about 9,590 um\ :sup:`2`, which is 75.222 x 127.440 um on whole rows and sites, and a margin of 1.08 um on each side gives the partition 77.382 x 129.600 um. The floorplan script measures 54.4% on the scanned netlist. Across the die, the partitions stand at a pitch of 86.4 um (eight M7 strap pitches of 10.8 um), which leaves channels of 9.018 um, and partitions 1 and 2 stand 129.6 um apart, so that the keep-out has 6.1 um of clearance on each side. With 24.5 um at each end for the ring nodes and port buffers, the die is 428.814 um wide. The stack from the south (a margin of 5.4 um, the partition, the band of 20 um, the bank row of 84 um and 32 um of north logic) needs 271 um, and the 3:2 outline sets the height at 285.930 um, a whole number of rows. The band later took 10 um of the 15 um that this leaves, and the north strip has the remaining 35.9 um.
 
 From south to north:
 
 - The four partitions stand in a row, ports 0 to 3 from west to east, all in R0 and a few microns above the south edge to leave room for the top's port buffers. Partitions 1 and 2 stand 40 um apart around the keep-out.
 - Each port's staging FIFO stands in the band directly above its own partition. No fence holds it there. Its beat bus from the partition and its staged bus to the banks pull it into place.
-- The gap above the keep-out, between partitions 1 and 2, was planned to hold the tag state in a placement region, so that the gap would not be a plain channel. Three fences there missed timing by far: the four staging FIFOs (run S3), the tag state (S6, -914 ps after legalization) and the tag state with the line selector (-679 ps), because every bank's grant and every bank's read address must cross to the middle of the die and back. The gap is therefore left to free placement, and the placer leaves it empty. It is a 52 um plain channel above the keep-out, over the limit of 12 um, and the miss is listed as open.
-- The routing band runs across the die on M2, M4 and M6.
-- The eight banks stand in one row in facing pairs (MY, channel, R0), so that each channel takes the pins of two banks and holds their write muxes and read path. The banks block M1 to M4, and the buses reach the channels on M5 and M7. The channel width is set at RTL freeze from the synthesized muxes.
-- Along the north edge sit the home-agent interface, the decoders, the steering FIFOs, ring node 0 and the completion output register, under the ``ha_`` pins.
+- The gap above the keep-out, between partitions 1 and 2, was planned to hold the tag state in a placement region, so that the gap would not be a plain channel. Three fences there missed timing by far: the four staging FIFOs (run S3), the tag state (S6, -914 ps after legalization) and the tag state with the line selector (-679 ps), because every bank's grant and every bank's read address must cross to the middle of the die and back. The gap is therefore left to free placement. Since the band grew to 30 um (S15), the placer fills the upper half of the gap with band logic, and about 46 um above the keep-out stay empty. With no placement region in it, the gap counts as a 52 um plain channel, over the limit of 12 um, and the miss is listed as open.
+- The routing band runs across the die on M2, M4 and M6, and holds the write muxes of every bank.
+- The eight banks stand in one row in facing pairs with an 18 um channel between the two banks of a pair. The even banks face each other in the west half (0 with 2, 4 with 6) and the odd banks in the east half (1 with 3, 5 with 7), each bank upside down (R180 west of its channel, MX east of it). A line's low 256 bits come from an even bank and its high 256 bits from an odd one, so each bit of the completion register reads four banks of one half, and no read data crosses the middle of the die. The banks' read pins, in the lower 37 um of the macro, then face the north strip, and their write and address pins face the band.
+- No standard cell stands in the bank row: its rows are removed, channels included. A cell there sits at the height of the bank pins that it joins, and its nets to the other pairs cross the banks on M6 alone. The banks block M1 to M4, and wires cross the row on M5 to M7.
+- Along the north edge sit the home-agent interface, the decoders, the steering FIFOs, ring node 0 and the completion output register, under the ``ha_`` pins. The completion data pins are spread in bit order over the half of the die that holds their banks (bits 0 to 255 over the west pairs, 256 to 511 over the east pairs, the 18 field bits between), so that each bit's read mux and register sit under its pin.
 
 Inside a partition, the ``WAYS`` queue SRAMs stand on the west and east edges with their pins facing inward. Enqueue sits at the north, the pick and the ``ll_req`` register at the south, and the response pass-through runs through the middle on M5.
 
@@ -352,12 +353,12 @@ Each staging FIFO must reach every bank, so four buses of 270 wires (1,080 in al
      - 312
      - about 234 after power stripes
 
-The band and the half-full M6 over the banks give about 1,620 tracks for 1,080 wires, or about two thirds of what is there. If the staging FIFOs stood in the central gap, the four port buses and the staged buses would both run beside it, six buses in all, which is why each FIFO is placed above its own partition. The top's global route has not been run yet.
+The band and the half-full M6 over the banks give about 1,620 tracks for 1,080 wires, or about two thirds of what is there. If the staging FIFOs stood in the central gap, the four port buses and the staged buses would both run beside it, six buses in all, which is why each FIFO is placed above its own partition. The read data needs the same care in the north: with the tag groups' pairs side by side, 1,024 read wires crossed the middle of the die over the inner banks, and a global route overflowed there. The bank order by line half removes that crossing ("Top-level floorplan for routing" in the run records).
 
 Clocking
 --------
 
-``clk`` enters at the middle of the north edge. Its tree is balanced to the partitions' clock pins, the banks and the top's registers, and the partitions' insertion delay, read from their views, is allowed for in the top's tree. ``ring_clk`` enters on the west edge and drives a small tree. The two clocks are asynchronous, and every crossing passes a two-flop synchronizer.
+``clk`` enters at the middle of the north edge. The tree builder builds the tree of the top's own registers, and the flow then balances it leaf by leaf, clock gates first, adding delay only. Each partition's clock pin is fed by a buffer chain from the clock port and delayed until the partition's registers, at the pin's arrival plus the mean of the view's shortest and longest clock-tree path, meet the mean of the top's registers. Each bank hangs on a buffer of its own beside the nearest ungated register leaf. ``ring_clk`` enters on the west edge and is built the same way. The two clocks are asynchronous, and every crossing passes a two-flop synchronizer.
 
 ============  ===========  =============  =====================================
 Mode          ``scan_en``  ``test_mode``  Clocks

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on one level. Timing is setup and hold at SS (0.63 V, 100 C) with 5% OCV, 35 ps of setup uncertainty and ideal clocks, from the placement parasitics estimate of the platform. Figures that rest on the queue SRAMs or the banks are estimates, because both macros have only a typical view. Overflow is that of global routing, and the DRC count is that of the detailed router's own checker. P6 is timed with extracted parasitics at SS and FF, and its clocks are propagated. Area is the standard-cell area, and utilization counts cells, taps and macros over the core.
+Each row is one run of the flow on one level. Timing is setup and hold at SS (0.63 V, 100 C) with 5% OCV, 35 ps of setup uncertainty and ideal clocks, from the placement parasitics estimate of the platform. Figures that rest on the queue SRAMs or the banks are estimates, because both macros have only a typical view. Overflow is that of global routing, and the DRC count is that of the detailed router's own checker. P6 and P7 are timed with extracted parasitics at SS and FF, and their clocks are propagated. Overflows marked * come from a global route with three congestion iterations on the placed database, before the clock tree, used to judge a floorplan. Hold at S12 to S15 is read before the tree, with ideal clocks, and was not traced to its endpoints. Area is the standard-cell area, and utilization counts cells, taps and macros over the core.
 
 ===  ============  =============================  ========  ===========  =========  ========  =======  ===============================
 Run  Level         Stage reached                  WNS (ps)  TNS (ps)     Hold (ps)  Overflow  DRC      Area
@@ -22,6 +22,12 @@ S7   kamenz_sched  detailed placement             -7.3      -49.7        +12.2  
 S8   kamenz_sched  detailed placement             -7.3      -49.7        +12.2      not run   not run  11,038 um2, 69,983 cells, 61.0%
 S9   kamenz_sched  detailed placement             -679      -910,554     +12.0      not run   not run  11,922 um2, 76,109 cells, gap fenced
 S10  kamenz_sched  detailed placement             -8.1      -315         +12.2      not run   not run  11,033 um2, 69,951 cells, 61.0%
+P7   kamenz_port   timing ECO on P6, GDS, views   +2.5      0            +3.8 (FF)  0         0        5,008 um2, 37,472 cells, 64.4%
+S11  kamenz_sched  detailed placement, stopped    not read  not read     not read   not run   not run  checks failed (DPL-0033)
+S12  kamenz_sched  detailed placement             -37.5     -11,530      -79.3      69,469 *  not run  11,503 um2, 73,749 cells, 61.3%
+S13  kamenz_sched  detailed placement             -304.6    -811,047     -79.6      160,016 * not run  12,781 um2, 82,267 cells, 62.3%
+S14  kamenz_sched  detailed placement             -20.1     -7,234       -79.1      54,457 *  not run  11,501 um2, 73,747 cells, 61.3%
+S15  kamenz_sched  detailed placement             -46.3     -11,551      -79.9      5,401 *   not run  11,446 um2, 73,184 cells, 61.2%
 ===  ============  =============================  ========  ===========  =========  ========  =======  ===============================
 
 P1 and P2 are described in "Partition placement: scan enable buffered as a chain" and "Partition placement: hold cells used as port buffers". S1 and S2 are described in "Top-level placement: global placement that did not converge" and "Top-level placement: completion buffer paths". S3 is described in "Top-level placement: pipelined completion buffer". The cell counts by unit are in "Cells of kamenz_port by unit", from the synthesis of P4, and "Cells of kamenz_sched by unit", from that of S1.
@@ -40,3 +46,5 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 03213da, on which runs S8 and P5 rest (the partition's RTL has not changed since 767ee1b). The outline that the freeze fixes is 428.814 x 285.930 um (122,612 um2) for the top and 77.382 x 129.600 um (10,029 um2) for the partition, derived in the specification under "Floorplan". From here on, an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+
+P7 is the ``eco`` stage on the routed layout of P6 (Vt swaps of 37 cells), with its fill, GDS and views, and the partition's sign-off run on it passed. Both are described in "Partition sign-off on the routed layout". S11 to S15 are described in "Top-level floorplan for routing".
