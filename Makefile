@@ -44,6 +44,7 @@ pdn: scan
 # A level may wrap the shared placement or tree script with a script of its own
 PLACE_GLOBAL_SCRIPT = $(or $(wildcard flow/$(LEVEL)/place_global.tcl),flow/place_global.tcl)
 CTS_SCRIPT = $(or $(wildcard flow/$(LEVEL)/cts.tcl),flow/cts.tcl)
+ROUTE_GLOBAL_SCRIPT = $(or $(wildcard flow/$(LEVEL)/route_global.tcl),flow/route_global.tcl)
 
 place-global: pdn
 	$(STAGE) place_global $(COMMON) flow/place_global.tcl $(wildcard flow/$(LEVEL)/place_global.tcl) flow/scan_stitch.tcl $(OUT_DIR)/pdn.odb $(SDC) $(PORT_VIEWS) -- \
@@ -58,13 +59,13 @@ BACKEND = flow/stage.sh flow/setup.tcl flow/corners.tcl
 FINAL = $(OUT_DIR)/final.odb $(OUT_DIR)/final.spef
 
 cts: place
-	$(STAGE) cts $(BACKEND) flow/cts.tcl $(wildcard flow/$(LEVEL)/cts.tcl) $(OUT_DIR)/placed.odb $(SDC) $(PORT_VIEWS) -- \
+	$(STAGE) cts $(BACKEND) flow/cts.tcl $(wildcard flow/$(LEVEL)/cts.tcl flow/$(LEVEL)/repair.tcl) $(OUT_DIR)/placed.odb $(SDC) $(PORT_VIEWS) -- \
 		$(OPENROAD) $(CTS_SCRIPT)
 	@grep -a -h '^cts:' $(OUT_DIR)/cts.log
 
 route-global: cts
-	$(STAGE) route_global $(BACKEND) flow/route_global.tcl $(OUT_DIR)/cts.odb $(SDC) $(PORT_VIEWS) -- \
-		$(OPENROAD) flow/route_global.tcl
+	$(STAGE) route_global $(BACKEND) flow/route_global.tcl $(wildcard flow/$(LEVEL)/route_global.tcl flow/$(LEVEL)/repair.tcl) $(OUT_DIR)/cts.odb $(SDC) $(PORT_VIEWS) -- \
+		$(OPENROAD) $(ROUTE_GLOBAL_SCRIPT)
 	@grep -a -h '^route_global:' $(OUT_DIR)/route_global.log
 
 route-detail: route-global
@@ -91,12 +92,14 @@ gds: finish
 
 # Partition views for the top, one session per corner
 # PORT_VIEW_SOURCE=placed writes them from the placed database, which CI uses because it does not route the partition.
+# PORT_VIEW_SOURCE=global writes them from the global route, so that the top can start while the partition is routed.
 PORT_VIEW_SOURCE ?= final
 export PORT_VIEW_SOURCE
-# Both sources write the same files, so each clears the other's stamps.
+# Every source writes the same files, so each clears the others' stamps.
+VIEW_STAMPS = $(foreach prefix,views final_views global_views,$(foreach corner,SS TT FF,$(OUT_DIR)/$(prefix)_$(corner).stamp))
 ifeq ($(PORT_VIEW_SOURCE),placed)
 views: place
-	rm -f $(OUT_DIR)/final_views_SS.stamp $(OUT_DIR)/final_views_TT.stamp $(OUT_DIR)/final_views_FF.stamp
+	rm -f $(filter-out $(OUT_DIR)/views_%,$(VIEW_STAMPS))
 	$(STAGE) views_SS $(COMMON) flow/views.tcl $(OUT_DIR)/placed.odb $(SDC) -- \
 		env CORNER=SS $(OPENROAD) flow/views.tcl
 	$(STAGE) views_TT $(COMMON) flow/views.tcl $(OUT_DIR)/placed.odb $(SDC) -- \
@@ -104,9 +107,20 @@ views: place
 	$(STAGE) views_FF $(COMMON) flow/views.tcl $(OUT_DIR)/placed.odb $(SDC) -- \
 		env CORNER=FF $(OPENROAD) flow/views.tcl
 
+else ifeq ($(PORT_VIEW_SOURCE),global)
+views: route-global
+	rm -f $(filter-out $(OUT_DIR)/global_views_%,$(VIEW_STAMPS))
+	$(STAGE) global_views_SS $(BACKEND) flow/final_views.tcl flow/kamenz_port/pin_order.tcl $(OUT_DIR)/grt.odb $(SDC) -- \
+		env CORNER=SS VIEW_SOURCE=global $(OPENROAD) flow/final_views.tcl
+	$(STAGE) global_views_TT $(BACKEND) flow/final_views.tcl $(OUT_DIR)/grt.odb $(SDC) -- \
+		env CORNER=TT VIEW_SOURCE=global $(OPENROAD) flow/final_views.tcl
+	$(STAGE) global_views_FF $(BACKEND) flow/final_views.tcl $(OUT_DIR)/grt.odb $(SDC) -- \
+		env CORNER=FF VIEW_SOURCE=global $(OPENROAD) flow/final_views.tcl
+	@grep -a -h -E '^(final_views|pin_order):' $(OUT_DIR)/global_views_SS.log $(OUT_DIR)/global_views_TT.log $(OUT_DIR)/global_views_FF.log
+
 else
 views: finish
-	rm -f $(OUT_DIR)/views_SS.stamp $(OUT_DIR)/views_TT.stamp $(OUT_DIR)/views_FF.stamp
+	rm -f $(filter-out $(OUT_DIR)/final_views_%,$(VIEW_STAMPS))
 	$(STAGE) final_views_SS $(BACKEND) flow/final_views.tcl flow/kamenz_port/pin_order.tcl $(FINAL) $(SDC) -- \
 		env CORNER=SS $(OPENROAD) flow/final_views.tcl
 	$(STAGE) final_views_TT $(BACKEND) flow/final_views.tcl $(FINAL) $(SDC) -- \

@@ -1,6 +1,8 @@
 # Partition views from the routed layout
 
-set input_db $::env(OUT_DIR)/final.odb
+# Take the global route instead when asked, so that the top can start before detailed routing ends
+set view_source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "final"}]
+set input_db $::env(OUT_DIR)/[expr {$view_source eq "global" ? "grt.odb" : "final.odb"}]
 source $::env(FLOW_DIR)/setup.tcl
 source $platform_dir/setRC.tcl
 set_level_layers
@@ -23,8 +25,13 @@ foreach line [split [read $source] "\n"] {
 close $source
 close $target
 
-# Time the built tree on the extracted parasitics of this corner
-read_spef $out_dir/final.spef
+# Time the built tree on the extracted parasitics of this corner, or on the global route
+if {$view_source eq "global"} {
+    global_route -congestion_iterations 30
+    estimate_parasitics -global_routing
+} else {
+    read_spef $out_dir/final.spef
+}
 set ::clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
