@@ -1,0 +1,53 @@
+Top-level clock tree on early partition views
+=============================================
+
+The top's clock tree and repair were tried on a placement made while the partition was still in detailed routing. Its views came from the partition's global route, by the commands that ``make views LEVEL=kamenz_port PORT_VIEW_SOURCE=global`` runs. Their mean clock arrivals at the partition's registers are 288.5 ps for ``clk`` and 121.2 ps for ``ring_clk`` at SS. Run S16 is ``make place LEVEL=kamenz_sched`` on those views in a second worktree at commit a22fd5b, with six threads. It placed 73,172 cells (11,443.6 um\ :sup:`2`, 61.2% of the core, SLVT 10.5%) at -45.8 ps of setup with ideal clocks, the same worst path as S15.
+
+The partition's views from its placed database serve placement, but not the top's tree. Their clock pins carry the load of every register clock pin of the partition, since no tree is built there yet. A first trial on them put each partition pin about 1,100 ps behind the clock port, and the loop that matches the partitions' registers to the top's delayed each side in turn without converging.
+
+Leaf balancing (S17)
+--------------------
+
+S17 is ``make cts LEVEL=kamenz_sched`` on S16, with the top's wrapper as in ``flow/kamenz_sched/cts.tcl`` (tree for the top's registers, leaves balanced to the latest one, gates first, partitions fed by buffer chains and matched to the top's registers, banks beside the nearest ungated register leaf) and the bounded repair of ``flow/kamenz_sched/repair.tcl``. The matching loop ended with the top's registers at a mean of 741.8 ps at SS and the partitions' registers at 729.2 to 742.3 ps.
+
+.. code-block:: text
+
+   cts_before_repair: SS setup WNS -279.7 ps TNS -86304.6 ps, hold WNS -102.4 ps TNS -76386.8 ps
+   cts_before_repair: FF setup WNS 265.3 ps TNS 0.0 ps, hold WNS -71.1 ps TNS -103126.8 ps
+
+Setup repair, bounded at 300 moves, took the worst slack from -279.7 to -115.6 ps and the failing endpoints from 2,001 to 93. It swapped the Vt of 1,002 cells. The worst endpoint stayed a staging FIFO's head-gate enable. Hold repair then found 9,478 failing endpoints, most of them scan shift paths into the staging slots and the steering entries, and stopped at its cap of 5% of the instances in buffers:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 9478 endpoints with hold violations.
+       final |       0 |    4225 |            0 |    +0.4% | -82.358 | -55192.066 | u_cpl_buffer.g_port[3].u_stage.read_slot[1]_reg/SI
+   [ERROR RSZ-0060] Max buffer count reached.
+
+The cap ends hold repair with an error, which stopped the stage. The wrapper now takes RSZ-0060 as the end of hold repair and goes on, and S19 repeats the stage with that change.
+
+Hold of -100 ps over 9,500 endpoints is skew, not short logic. Most failing paths run from a register on one leaf to a scan input on a leaf that the balancing delayed, and 4,225 buffers took the worst path only from -109.6 to -82.4 ps. Repair cannot close that within a sensible buffer count, so the tree itself has to come closer.
+
+Clock gates split by location (S18)
+-----------------------------------
+
+S18 tried to bring the gates' subtrees down instead. Before the tree, each clock gate with more than 24 registers was copied, one copy per group of at most 24 nearby registers (by halving the registers' bounding box along its longer side), and each copy was placed at its group's centre. The wrapper then built the tree with no leaf balancing. 70 gates became 528. On the placement made on the partition's placed views, the copies narrowed the tree builder's own spread of register arrivals to 70 ps between the 2nd and 98th percentile (540 to 609 ps at SS), where the leaves without copies had ranged from 454 to 650 ps. On S16, timing was worse all the same:
+
+===============================================  ========  ===========  =========
+Trial on S16, before repair, SS                  WNS (ps)  TNS (ps)     Hold (ps)
+===============================================  ========  ===========  =========
+S17, leaf balancing                              -279.7    -86,305      -102.4
+S18, gates split, no buffering of the enables    -499.4    -347,985     -191.0
+S18, gates split, enables buffered               -354.9    -329,534     -191.0
+===============================================  ========  ===========  =========
+
+Two causes showed in the worst paths. Each enable net now drove up to 16 gate copies across the FIFO, unbuffered until ``repair_design`` ran (an AO21x1 with 42.5 fF and a slew of 688 ps). And the tree builder kept the copies' clock pins on a tree of their own and put eight delay buffers (about 200 ps) at the root of the ungated registers' tree to match its estimate of the gated subtrees, so an ungated register launched at 851 ps into a gate copy clocked at 538 ps. The split is not in the flow.
+
+Repair time
+-----------
+
+A full timing update of the top after the tree takes 55 s with both corners loaded, and 30 setup repair moves took 75 s. Hold repair inserted about two buffers per iteration. The bounded repair of ``flow/kamenz_sched/repair.tcl`` is sized by these figures.
+
+What stays open
+---------------
+
+The top's tree still misses: 93 setup endpoints at up to -115.6 ps and hold at -82.4 ps after repair, on views from the partition's global route, whose clock latency can differ from the routed partition's. The next steps are a tree whose gated and ungated branches meet without delaying the whole register root, and the routed partition's final views.
