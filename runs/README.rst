@@ -28,6 +28,7 @@ S12  kamenz_sched  detailed placement             -37.5     -11,530      -79.3  
 S13  kamenz_sched  detailed placement             -304.6    -811,047     -79.6      160,016 * not run  12,781 um2, 82,267 cells, 62.3%
 S14  kamenz_sched  detailed placement             -20.1     -7,234       -79.1      54,457 *  not run  11,501 um2, 73,747 cells, 61.3%
 S15  kamenz_sched  detailed placement             -46.3     -11,551      -79.9      5,401 *   not run  11,446 um2, 73,184 cells, 61.2%
+P8   kamenz_port   rebuild of P7, GDS, views      +2.5      0            +3.8 (FF)  0         0        5,008 um2, 37,472 cells, 64.4%
 S16  kamenz_sched  detailed placement             -45.8     not read     -79.9      not run   not run  11,444 um2, 73,172 cells, 61.2%
 S17  kamenz_sched  clock tree, stopped in repair  -115.6    not read     -82.4      not run   not run  not read
 S18  kamenz_sched  clock tree, before repair      -354.9    -329,534     -191.0     not run   not run  not read
@@ -50,4 +51,4 @@ RTL freeze
 
 The RTL is frozen at commit 03213da, on which runs S8 and P5 rest (the partition's RTL has not changed since 767ee1b). The outline that the freeze fixes is 428.814 x 285.930 um (122,612 um2) for the top and 77.382 x 129.600 um (10,029 um2) for the partition, derived in the specification under "Floorplan". From here on, an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
-P7 is the ``eco`` stage on the routed layout of P6 (Vt swaps of 37 cells), with its fill, GDS and views, and the partition's sign-off run on it passed. Both are described in "Partition sign-off on the routed layout". S11 to S15 are described in "Top-level floorplan for routing". S16 to S18 are described in "Top-level clock tree on early partition views". They rest on partition views written from the partition's global route, and their clocks are propagated from S17 on; setup and hold after the tree are at SS, with the tree's own wire estimate.
+P7 is the ``eco`` stage on the routed layout of P6 (Vt swaps of 37 cells), with its fill, GDS and views, and the partition's sign-off run on it passed. Both are described in "Partition sign-off on the routed layout". S11 to S15 are described in "Top-level floorplan for routing". P8 is described in "Partition sign-off on the routed layout", under "Rebuild from an empty build folder (P8)". S16 to S18 are described in "Top-level clock tree on early partition views". They rest on partition views written from the partition's global route, and their clocks are propagated from S17 on; setup and hold after the tree are at SS, with the tree's own wire estimate.

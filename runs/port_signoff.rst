@@ -71,3 +71,21 @@ Static IR drop             0.70% (4.9 mV)
 =========================  ================
 
 The lock check read N/A in that run, which found no locked limits beside its checkout; CI compares them on every landing (`lock` in its function steps). The slack figures rest on the queue SRAM's typical-only view and are estimates.
+
+Rebuild from an empty build folder (P8)
+---------------------------------------
+
+P8 is ``make gds views LEVEL=kamenz_port`` with six threads from an empty build folder, on commit 4c03212, whose flow for the partition is the same as that of P7. Every stage gave the figures of P6 and P7 again: 9,462, 988, 28 and 2 router violations through the iterations and none at the end, the same 37 Vt swaps at the ECO, +2.5 ps of setup at SS and +3.8 ps of hold at FF after extraction, 37,472 cells, 5,007.9 um\ :sup:`2` and 64.4%. The stages took 13.4 minutes up to detailed routing, 1 h 52 min of detailed routing and 2.5 minutes for the ECO, fill and GDS. Detailed routing took half as long as in P6, which ran beside other jobs.
+
+``signoff run signoff/kamenz_port.toml -j 6`` on P8 took 17.8 minutes:
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 500 s
+   PASS  ir           2 of 2 items passed, 799 s
+   PASS  drc          3 of 3 items passed, 826 s
+   PASS  mutants      2 of 2 items passed, 917 s
+   PASS  clocks       24 of 24 items passed, 1068 s
+   SIGNOFF PASS kamenz_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Setup and hold slack, clock latency (334 ps), skew (52 ps), port skew (25 ps), clock-pin slew (46.3 ps) and IR drop (0.70%) are those of P7. Power read 30.9 mW against 31.4 mW. The lock and record checks ran in this run and passed, and no figures were recorded.
