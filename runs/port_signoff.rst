@@ -75,7 +75,7 @@ The lock check read N/A in that run, which found no locked limits beside its che
 Rebuild from an empty build folder (P8)
 ---------------------------------------
 
-P8 is ``make gds views LEVEL=kamenz_port`` with six threads from an empty build folder, on commit 4c03212, whose flow for the partition is the same as that of P7. Every stage gave the figures of P6 and P7 again: 9,462, 988, 28 and 2 router violations through the iterations and none at the end, the same 37 Vt swaps at the ECO, +2.5 ps of setup at SS and +3.8 ps of hold at FF after extraction, 37,472 cells, 5,007.9 um\ :sup:`2` and 64.4%. The stages took 13.4 minutes up to detailed routing, 1 h 52 min of detailed routing and 2.5 minutes for the ECO, fill and GDS. Detailed routing took half as long as in P6, which ran beside other jobs.
+P8 is ``make gds views LEVEL=kamenz_port`` with six threads from an empty build folder, on commit 4c03212, whose flow for the partition is the same as that of P7. Every stage gave the figures of P6 and P7 again: 9,462, 1,254, 988, 28, 2 and 2 router violations after the iterations and none at the end, the same 37 Vt swaps at the ECO, +2.5 ps of setup at SS and +3.8 ps of hold at FF after extraction, 37,472 cells, 5,007.9 um\ :sup:`2` and 64.4%. The stages took 13.4 minutes up to detailed routing, 1 h 52 min of detailed routing and 2.5 minutes for the ECO, fill and GDS. Detailed routing took half as long as in P6, which ran beside other jobs.
 
 ``signoff run signoff/kamenz_port.toml -j 6`` on P8 took 17.8 minutes:
 
