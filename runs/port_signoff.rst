@@ -89,3 +89,11 @@ P8 is ``make gds views LEVEL=kamenz_port`` with six threads from an empty build 
    SIGNOFF PASS kamenz_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
 Setup and hold slack, clock latency (334 ps), skew (52 ps), port skew (25 ps), clock-pin slew (46.3 ps) and IR drop (0.70%) are those of P7. Power read 30.9 mW against 31.4 mW. The lock and record checks ran in this run and passed, and no figures were recorded.
+
+The project's own checks ran on P8 as well. ``scripts/check_targets.py --level kamenz_port`` passed its four checks: utilization 54.44% at the floorplan (64.43% routed, not judged), SLVT 8.4% of 37,472 cells, a ``clk`` tree with 324.4 to 394.5 ps of insertion at SS on the extracted parasitics (70.1 ps from the earliest to the latest sink, macro pins included), and a worst register or macro clock-pin slew of 70.7 ps at SS, 49.7 ps at TT and 42.1 ps at FF. ``scripts/scan_shift.sh kamenz_port build/kamenz_port/final.v`` flushed both chains of the routed netlist with no error:
+
+.. code-block:: text
+
+   scan: chain 0 on clk, length 4606, inverts 0, 4606 bits compared
+   scan: chain 1 on ring_clk, length 132, inverts 0, 132 bits compared
+   SCAN PASS 2 chains flushed
