@@ -25,7 +25,8 @@ Bench figures, coverage and goals come from `signoff run --only lock,design,benc
 | Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff on P7 |
 | Partition setup at placement | WNS no worse than -59 ps | +0.72 ps, TNS 0 | P5 |
 | Top setup at placement | WNS no worse than -59 ps | -46.3 ps, TNS -11.6 ns on the routable floorplan (S15); -8.1 ps on the earlier one (S10), which did not route | S15 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +2.5 ps, hold +3.8 ps, IR drop 0.70%, DRC and LVS pass, clock skew 52 ps | P7 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +2.5 ps, hold +3.8 ps, IR drop 0.70%, DRC and LVS pass, clock skew 52 ps (repeated on the rebuild P8, 28 checks) | P7, P8 |
+| Partition scan shift and own targets | every chain flushed; utilization, SLVT, clock tree, clock slew | both routed chains flushed (4,606 and 132 flops); 4 of 4 targets pass | P8 |
 | Top global route | no overflow | 5,401 after three congestion iterations on the placement (171,016 on S10) | S15 |
 | Top clock tree | balanced, hold repaired | not met: after bounded repair, setup -115.6 ps on 93 endpoints and hold -82.4 ps at SS (9,478 hold endpoints, repair stopped at its 5% buffer cap), on partition views from the partition's global route | S17 |
 | Partition utilization | 54% | 54.0% at the floorplan, 64.4% routed | P5, P7 |
@@ -38,7 +39,7 @@ Bench figures, coverage and goals come from `signoff run --only lock,design,benc
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 03213da. The partition is routed, filled and streamed to GDS with its hand-off views, and signs off (SIGNOFF PASS, run P7). The top is placed on a reworked floorplan whose trial global route (three congestion iterations, before the clock tree) leaves 5,401 overflow against 171,016 before; its clock tree and bounded repair leave setup at -115.6 ps and hold at -82.4 ps (S17), and it is not routed. Closed: the specification, the interface, the reference model and the two Murphi models, the RTL of both levels, the self-checking testbench, the constraints by mode, the flow at both levels through GDS (with a Vt-swap ECO stage), the partition's sign-off, and the own scripts for scan shift, four-state reset, flat timing and the targets that `signoff` does not measure.
+The design is not signed off. The RTL is frozen at commit 03213da. The partition is routed, filled and streamed to GDS with its hand-off views, and signs off (SIGNOFF PASS, run P7, repeated from an empty build folder as P8, where its own scan shift and target scripts also pass on the routed netlist). The top is placed on a reworked floorplan whose trial global route (three congestion iterations, before the clock tree) leaves 5,401 overflow against 171,016 before; its clock tree and bounded repair leave setup at -115.6 ps and hold at -82.4 ps (S17), and it is not routed. Closed: the specification, the interface, the reference model and the two Murphi models, the RTL of both levels, the self-checking testbench, the constraints by mode, the flow at both levels through GDS (with a Vt-swap ECO stage), the partition's sign-off, and the own scripts for scan shift, four-state reset, flat timing and the targets that `signoff` does not measure.
 
 Open items follow. `signoff/pending` holds those that the checks judge so far.
 
