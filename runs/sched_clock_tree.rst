@@ -1,5 +1,5 @@
-Top-level clock tree on early partition views
-=============================================
+Top-level clock tree and bounded repair
+======================================
 
 The top's clock tree and repair were tried on a placement made while the partition was still in detailed routing. Its views came from the partition's global route, by the commands that ``make views LEVEL=kamenz_port PORT_VIEW_SOURCE=global`` runs. Their mean clock arrivals at the partition's registers are 288.5 ps for ``clk`` and 121.2 ps for ``ring_clk`` at SS. Run S16 is ``make place LEVEL=kamenz_sched`` on those views in a second worktree at commit a22fd5b, with six threads. It placed 73,172 cells (11,443.6 um\ :sup:`2`, 61.2% of the core, SLVT 10.5%) at -45.8 ps of setup with ideal clocks, the same worst path as S15.
 
@@ -41,6 +41,29 @@ S18, gates split, enables buffered               -354.9    -329,534     -191.0
 ===============================================  ========  ===========  =========
 
 Two causes showed in the worst paths. Each enable net now drove up to 16 gate copies across the FIFO, unbuffered until ``repair_design`` ran (an AO21x1 with 42.5 fF and a slew of 688 ps). And the tree builder kept the copies' clock pins on a tree of their own and put eight delay buffers (about 200 ps) at the root of the ungated registers' tree to match its estimate of the gated subtrees, so an ungated register launched at 851 ps into a gate copy clocked at 538 ps. The split is not in the flow.
+
+Repeat with the buffer cap taken (S19), and on the final views (S20)
+--------------------------------------------------------------------
+
+S19 repeats S17 with eight threads and the wrapper that takes RSZ-0060 as the end of hold repair. The stage finished and wrote its database:
+
+.. code-block:: text
+
+   cts: SS setup WNS -115.6 ps TNS -2101.3 ps, hold WNS -81.1 ps TNS -24678.2 ps
+   cts: FF setup WNS 265.3 ps TNS 0.0 ps, hold WNS -59.1 ps TNS -54385.6 ps
+   cts: worst clock pin slew 127.9 ps at g_steer[3].u_fifo.request_inverted[10]_reg/CLK
+   cts: 1165 tree buffers
+
+S20 is ``make cts LEVEL=kamenz_sched`` with eight threads in the main checkout once the partition's final views were written (P8). Its placement came out as that of S15, with -46.3 ps and 73,184 cells, and its tree before repair gave S15's trial figures again (-278.2 ps, TNS -100.2 ns, hold -102.3 ps at SS). Bounded repair left 955 of 2,827 setup endpoints failing and stopped hold repair at the cap after 4,215 buffers:
+
+.. code-block:: text
+
+   cts: SS setup WNS -116.4 ps TNS -14450.4 ps, hold WNS -89.9 ps TNS -28860.9 ps
+   cts: FF setup WNS 273.7 ps TNS 0.0 ps, hold WNS -71.6 ps TNS -53932.3 ps
+
+The worst clock-pin slew, 127.9 ps at SS in both runs, is at a steering FIFO register behind a chain of the balancing's delay buffers.
+
+A hold path at FF shows the cause of the hold misses. A staging slot register, behind its slot's gate, launches at 389.9 ps, and the head register that it feeds, behind the head gate of 260 registers, captures at 586.3 ps: the balancing delayed the head gate until its latest leaf met the target, and the head gate's own subtree spreads its registers by about 130 ps.
 
 Repair time
 -----------

@@ -12,7 +12,7 @@ The picture shows the placed top level (run S15): the four partitions along the 
 
 ## Targets and results
 
-Bench figures, coverage and goals come from `signoff run --only lock,design,bench,mutants,coverage` on the RTL as committed (frozen at 03213da). The partition's figures come from its sign-off run on the routed layout of P7 (`signoff run signoff/kamenz_port.toml --record`, commit 8bc9018), and the top's from runs S10, S15 and S17 (see `runs/`). Placement timing is at SS (0.63 V, 100 C) with 5% OCV, 35 ps setup uncertainty, scan flops and clock gates in, ideal clocks and placement parasitics. Both SRAM macros have only a typical view, so every timing figure that rests on them is an estimate.
+Bench figures, coverage and goals come from `signoff run --only lock,design,bench,mutants,coverage` on the RTL as committed (frozen at 03213da). The partition's figures come from its sign-off run on the routed layout of P7 (`signoff run signoff/kamenz_port.toml --record`, commit 8bc9018), and the top's from runs S10, S15 and S20 (see `runs/`). Placement timing is at SS (0.63 V, 100 C) with 5% OCV, 35 ps setup uncertainty, scan flops and clock gates in, ideal clocks and placement parasitics. Both SRAM macros have only a typical view, so every timing figure that rests on them is an estimate.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -28,7 +28,7 @@ Bench figures, coverage and goals come from `signoff run --only lock,design,benc
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +2.5 ps, hold +3.8 ps, IR drop 0.70%, DRC and LVS pass, clock skew 52 ps (repeated on the rebuild P8, 28 checks) | P7, P8 |
 | Partition scan shift and own targets | every chain flushed; utilization, SLVT, clock tree, clock slew | both routed chains flushed (4,606 and 132 flops); 4 of 4 targets pass | P8 |
 | Top global route | no overflow | 5,401 after three congestion iterations on the placement (171,016 on S10) | S15 |
-| Top clock tree | balanced, hold repaired | not met: after bounded repair, setup -115.6 ps on 93 endpoints and hold -82.4 ps at SS (9,478 hold endpoints, repair stopped at its 5% buffer cap), on partition views from the partition's global route | S17 |
+| Top clock tree | balanced, hold repaired | not met: after bounded repair, setup -116.4 ps on 955 endpoints and hold -89.9 ps at SS (9,586 hold endpoints, repair stopped at its 5% buffer cap), on the partition's final views | S20 |
 | Partition utilization | 54% | 54.0% at the floorplan, 64.4% routed | P5, P7 |
 | Plain channels between partitions | at most 12 um | 9.0 um between partitions 0 and 1 and 2 and 3; 52.2 um above the keep-out (open) | S15 |
 | Keep-out 40 x 40 um, no cells or wires | none inside | none (floorplan check in CI) | S15 |
@@ -39,11 +39,11 @@ Bench figures, coverage and goals come from `signoff run --only lock,design,benc
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 03213da. The partition is routed, filled and streamed to GDS with its hand-off views, and signs off (SIGNOFF PASS, run P7, repeated from an empty build folder as P8, where its own scan shift and target scripts also pass on the routed netlist). The top is placed on a reworked floorplan whose trial global route (three congestion iterations, before the clock tree) leaves 5,401 overflow against 171,016 before; its clock tree and bounded repair leave setup at -115.6 ps and hold at -82.4 ps (S17), and it is not routed. Closed: the specification, the interface, the reference model and the two Murphi models, the RTL of both levels, the self-checking testbench, the constraints by mode, the flow at both levels through GDS (with a Vt-swap ECO stage), the partition's sign-off, and the own scripts for scan shift, four-state reset, flat timing and the targets that `signoff` does not measure.
+The design is not signed off. The RTL is frozen at commit 03213da. The partition is routed, filled and streamed to GDS with its hand-off views, and signs off (SIGNOFF PASS, run P7, repeated from an empty build folder as P8, where its own scan shift and target scripts also pass on the routed netlist). The top is placed on a reworked floorplan whose trial global route (three congestion iterations, before the clock tree) leaves 5,401 overflow against 171,016 before; its clock tree and bounded repair leave setup at -116.4 ps and hold at -89.9 ps (S20), and it is not routed. Closed: the specification, the interface, the reference model and the two Murphi models, the RTL of both levels, the self-checking testbench, the constraints by mode, the flow at both levels through GDS (with a Vt-swap ECO stage), the partition's sign-off, and the own scripts for scan shift, four-state reset, flat timing and the targets that `signoff` does not measure.
 
 Open items follow. `signoff/pending` holds those that the checks judge so far.
 
-- The top level is not routed, streamed to GDS or signed off. Its clock tree leaves about 100 ps of skew between leaves, which shows as hold misses on 9,500 endpoints (mostly scan shift paths) that bounded repair cannot close, and the staging FIFOs' head-gate enables still miss setup by up to 115.6 ps after repair (S17). Splitting the clock gates by location made setup worse (S18). A full timing update takes 55 s at the top, so repair is bounded. The routed flat timing run, the top's IR share and its scan shift on final netlists wait for the routed top.
+- The top level is not routed, streamed to GDS or signed off. Its clock tree leaves about 100 ps of skew between leaves, which shows as hold misses on 9,500 endpoints (mostly scan shift paths) that bounded repair cannot close, and the staging FIFOs' head-gate enables still miss setup by up to 116.4 ps after repair (S20). Splitting the clock gates by location made setup worse (S18). A full timing update takes 55 s at the top, so repair is bounded. The routed flat timing run, the top's IR share and its scan shift on final netlists wait for the routed top.
 - The staging FIFO depth of four is too small. The bench run `one_group`, with all four ports returning lines of one tag group at full rate and one port two cycles out of step, overflows a staging FIFO at seeds 0, 5 and 6 of 0 to 10: a beat is dropped and its line leaves with wrong data, while every link-layer rule is kept. A bounded model check also overflows a FIFO with no line reads, through the bank arbitration. The run stays in as a listed miss (`tb/README.rst`), with a trial fix that was not landed and why.
 - The top's mutant check cannot run: `signoff` writes a mutated netlist with a constant inside the target of an assign at the lane-0 address register, and the bench does not build from it. This is a fault of the command, seen again with signoff 1.6d; the stand-in `scripts/rtl_mutants.py` kills 25 of its 26 mutants and proves the 26th equivalent.
 - The gap above the keep-out is a 52.2 um plain channel, over the 12 um limit. Three fences of the gap missed placement timing (runs S3, S6, S9); free placement now fills its upper half.
