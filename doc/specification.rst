@@ -313,7 +313,7 @@ The outline is set at RTL freeze from the partition's synthesized netlist. Its c
 
 From south to north:
 
-- The four partitions stand in a row, ports 0 to 3 from west to east, all in R0 and a few microns above the south edge to leave room for the top's port buffers. Partitions 1 and 2 stand 40 um apart around the keep-out.
+- The four partitions stand in a row, ports 0 to 3 from west to east, all in R0 and a few microns above the south edge to leave room for the top's port buffers. Partitions 1 and 2 stand 40 um apart around the keep-out. The channels between partitions 0 and 1 and between partitions 2 and 3 have no rows up to the partitions' top edge, so they carry wires only. A cell there would sit beside one partition, and its nets to cells on the other side would have to cross the partition, which blocks M1 to M6.
 - Each port's staging FIFO stands in the band directly above its own partition. No fence holds it there. Its beat bus from the partition and its staged bus to the banks pull it into place.
 - The gap above the keep-out, between partitions 1 and 2, was planned to hold the tag state in a placement region, so that the gap would not be a plain channel. Three fences there missed timing by far: the four staging FIFOs (run S3), the tag state (S6, -914 ps after legalization) and the tag state with the line selector (-679 ps), because every bank's grant and every bank's read address must cross to the middle of the die and back. The gap is therefore left to free placement. Since the band grew to 30 um (S15), the placer fills the upper half of the gap with band logic, and about 46 um above the keep-out stay empty. With no placement region in it, the gap counts as a 52 um plain channel, over the limit of 12 um, and the miss is listed as open.
 - The routing band runs across the die on M2, M4 and M6, and holds the write muxes of every bank.

@@ -65,6 +65,35 @@ The worst clock-pin slew, 127.9 ps at SS in both runs, is at a steering FIFO reg
 
 A hold path at FF shows the cause of the hold misses. A staging slot register, behind its slot's gate, launches at 389.9 ps, and the head register that it feeds, behind the head gate of 260 registers, captures at 586.3 ps: the balancing delayed the head gate until its latest leaf met the target, and the head gate's own subtree spreads its registers by about 130 ps.
 
+Global route after the tree
+---------------------------
+
+The flow's global route on S20 (``make route-global``, up to 100 congestion iterations) took about three minutes an iteration and had not removed the overflow when the session's runs were stopped. A probe on the tree's database, with the tree's non-default rules taken off and three congestion iterations, gave:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1156268        339714           29.38%             5 /  0 / 2182
+   M4             1560344        561527           35.99%             6 /  1 / 2181
+   M6             1316787        493289           37.46%             7 /  0 / 1847
+   Total          8952802       2715075           30.33%            21 / 14 / 6733
+
+Against 5,401 before the tree (S15), the tree and its 4,215 hold buffers added about 1,300. 93% of the overflow is horizontal, in two places east of the middle (x = 240 to 320 um):
+
+- 3,888 in the north strip over and above the inner odd pair, on the banks' read data (5,050 of the gcells' net entries) and the staging head data, where only M6 runs horizontally over the banks.
+- 1,485 over partition 2, on gcells with no horizontal capacity. Eleven nets of steering FIFO 2 join cells that the placer put in the gap west of the partition to cells in the 9 um channel east of it, and each runs 76 um straight across the partition, which blocks M1 to M6.
+
+S21 cuts the rows in the two 9 um channels below the partitions' top edge, so that no cell stands there (``flow/kamenz_sched/floorplan.tcl``). It is ``make place LEVEL=kamenz_sched`` in the second worktree on the global-route views, as S16. The same probe, before the tree, on S20's placement and on S21's:
+
+==========================================  ========  ========  ===================  ==============
+Placement                                   WNS (ps)  Overflow  On zero capacity     North strip, x 120-320
+==========================================  ========  ========  ===================  ==============
+S20 (as S15), cells in the channels         -46.3     5,401     1,652                3,548
+S21, no rows in the channels                -28.5     5,586     145                  5,289
+==========================================  ========  ========  ===================  ==============
+
+The nets across partition 2 are gone, and setup after placement improved by 18 ps, but the overflow in the north strip rose from 3,548 to 5,289, so the total did not fall. Where the channels' cells went was not traced. The north strip over the inner pairs is therefore the next cause to remove, by spreading the read path of the two inner pairs or by giving it more room. S21 is the committed floorplan.
+
 Repair time
 -----------
 

@@ -167,28 +167,45 @@ puts "floorplan: completion data pins 0-255 over the west pairs, 256-511 over th
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks \
     -exclude bottom:[format %.3f [expr {$keepout_x - 1}]]-[format %.3f [expr {$keepout_x + $keepout_size + 1}]]
 
-# Cut the rows at the keep-out, so that no tap or endcap lands inside it
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] >= $ky2 || [$box xMax] <= $kx1 || [$box xMin] >= $kx2} {
-        continue
-    }
-    set site [$row getSite]
-    set site_step [$row getSpacing]
-    set name [$row getName]
-    set orient [$row getOrient]
-    set y [$box yMin]
-    odb::dbRow_destroy $row
-    set left_sites [expr {($kx1 - [$box xMin]) / $site_step}]
-    if {$left_sites > 0} {
-        odb::dbRow_create $block ${name}_west $site [$box xMin] $y $orient HORIZONTAL $left_sites $site_step
-    }
-    set east_x [expr {[$box xMin] + $site_step * int(ceil(double($kx2 - [$box xMin]) / $site_step))}]
-    set right_sites [expr {([$box xMax] - $east_x) / $site_step}]
-    if {$right_sites > 0} {
-        odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $right_sites $site_step
+# Cut the rows from the die's south edge up to a height, between two x positions
+proc cut_rows {x1 x2 y2} {
+    set block [ord::get_db_block]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $y2 || [$box xMax] <= $x1 || [$box xMin] >= $x2} {
+            continue
+        }
+        set site [$row getSite]
+        set site_step [$row getSpacing]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set y [$box yMin]
+        odb::dbRow_destroy $row
+        set left_sites [expr {($x1 - [$box xMin]) / $site_step}]
+        if {$left_sites > 0} {
+            odb::dbRow_create $block ${name}_west $site [$box xMin] $y $orient HORIZONTAL $left_sites $site_step
+        }
+        set east_x [expr {[$box xMin] + $site_step * int(ceil(double($x2 - [$box xMin]) / $site_step))}]
+        set right_sites [expr {([$box xMax] - $east_x) / $site_step}]
+        if {$right_sites > 0} {
+            odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $right_sites $site_step
+        }
     }
 }
+
+# Cut the rows at the keep-out, so that no tap or endcap lands inside it
+cut_rows $kx1 $kx2 $ky2
+
+# Keep standard cells out of the channels between partitions 0 and 1 and partitions 2 and 3
+# A net between a cell in a channel and one on the far side of the partition must go around it, since
+# the partition blocks M1 to M6: in S20, eleven steering FIFO nets from the gap to the channel east of
+# partition 2 ran 76 um across the partition, where no horizontal track is free.
+set channel_top [expr {round(($port_y + $port_height) * $dbu)}]
+foreach index {0 2} {
+    cut_rows [expr {round(([lindex $port_x $index] + $port_width) * $dbu)}] \
+        [expr {round([lindex $port_x [expr {$index + 1}]] * $dbu)}] $channel_top
+}
+puts "floorplan: rows cut in the channels between partitions 0 and 1 and partitions 2 and 3"
 
 # Insert taps every 25 um, closer than the 30 um rule
 tapcell -distance 25 \
