@@ -27,7 +27,7 @@ Bench figures, coverage and goals come from `signoff run --only lock,design,benc
 | Top setup at placement | WNS no worse than -59 ps | -46.3 ps, TNS -11.6 ns on the routable floorplan (S15); -8.1 ps on the earlier one (S10), which did not route | S15 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +2.5 ps, hold +3.8 ps, IR drop 0.70%, DRC and LVS pass, clock skew 52 ps (repeated on the rebuild P8, 28 checks) | P7, P8 |
 | Partition scan shift and own targets | every chain flushed; utilization, SLVT, clock tree, clock slew | both routed chains flushed (4,606 and 132 flops); 4 of 4 targets pass | P8 |
-| Top global route | no overflow | 5,401 after three congestion iterations on the placement (171,016 on S10) | S15 |
+| Top global route | no overflow | not met: 6,733 after three congestion iterations on the tree of S20, 93% of it horizontal, most in the north strip over the inner pairs; 5,586 before the tree on the current floorplan (S21), 5,401 on S15, 171,016 on S10 | S20, S21 |
 | Top clock tree | balanced, hold repaired | not met: after bounded repair, setup -116.4 ps on 955 endpoints and hold -89.9 ps at SS (9,586 hold endpoints, repair stopped at its 5% buffer cap), on the partition's final views | S20 |
 | Partition utilization | 54% | 54.0% at the floorplan, 64.4% routed | P5, P7 |
 | Plain channels between partitions | at most 12 um | 9.0 um between partitions 0 and 1 and 2 and 3; 52.2 um above the keep-out (open) | S15 |
@@ -43,7 +43,7 @@ The design is not signed off. The RTL is frozen at commit 03213da. The partition
 
 Open items follow. `signoff/pending` holds those that the checks judge so far.
 
-- The top level is not routed, streamed to GDS or signed off. Its clock tree leaves about 100 ps of skew between leaves, which shows as hold misses on 9,500 endpoints (mostly scan shift paths) that bounded repair cannot close, and the staging FIFOs' head-gate enables still miss setup by up to 116.4 ps after repair (S20). Splitting the clock gates by location made setup worse (S18). A full timing update takes 55 s at the top, so repair is bounded. The routed flat timing run, the top's IR share and its scan shift on final netlists wait for the routed top.
+- The top level is not routed, streamed to GDS or signed off. Its clock tree leaves about 100 ps of skew between leaves, which shows as hold misses on 9,500 endpoints (mostly scan shift paths) that bounded repair cannot close, and the staging FIFOs' head-gate enables still miss setup by up to 116.4 ps after repair (S20). Splitting the clock gates by location made setup worse (S18). A full timing update takes 55 s at the top, so repair is bounded. The global route after the tree does not converge: a probe leaves 6,733 overflow, most of it on the banks' read data in the north strip over the two inner pairs, and the flow's route with 100 iterations took about three minutes an iteration without reaching zero. The routed flat timing run, the top's IR share and its scan shift on final netlists wait for the routed top.
 - The staging FIFO depth of four is too small. The bench run `one_group`, with all four ports returning lines of one tag group at full rate and one port two cycles out of step, overflows a staging FIFO at seeds 0, 5 and 6 of 0 to 10: a beat is dropped and its line leaves with wrong data, while every link-layer rule is kept. A bounded model check also overflows a FIFO with no line reads, through the bank arbitration. The run stays in as a listed miss (`tb/README.rst`), with a trial fix that was not landed and why.
 - The top's mutant check cannot run: `signoff` writes a mutated netlist with a constant inside the target of an assign at the lane-0 address register, and the bench does not build from it. This is a fault of the command, seen again with signoff 1.6d; the stand-in `scripts/rtl_mutants.py` kills 25 of its 26 mutants and proves the 26th equivalent.
 - The gap above the keep-out is a 52.2 um plain channel, over the 12 um limit. Three fences of the gap missed placement timing (runs S3, S6, S9); free placement now fills its upper half.
