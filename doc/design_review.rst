@@ -23,8 +23,8 @@ First reading
    * - R2
      - All four ports take beats on the same edges. If beats always win their bank, every bank pair is busy on alternate cycles and only half a line per cycle leaves.
      - serious
-     - A beat that has waited a cycle wins its bank, otherwise the line read wins. The staging FIFO depth is derived for this rule.
-     - Same-parity beat pattern in the ``workload`` run, and the staging overflow STATUS bit read by the testbench
+     - A beat that has waited a cycle wins its bank, otherwise the line read wins. A FIFO that holds three beats goes first, and a group is not launched while a FIFO holds a beat of it behind the head. The depth of four rests on these rules, a bounded model check and the testbench (Specification, Staging FIFO).
+     - Same-parity beat pattern and one-group passes in the ``workload`` run, the ``one_group`` seeds, and the staging floods of the ``core_reset`` run
    * - R3
      - A filter that counts every queued write makes a read wait for writes younger than itself, without bound under a write stream to its hash, and with the wrong data when the line is the same.
      - serious

@@ -168,7 +168,7 @@ Address         Register          Fields
 0x40            ``STATUS``        ``[0]`` commit busy, ``[1]`` committed, ``[2]`` map loaded in the core, ``[3]`` staging overflow (read only)
 ==============  ================  ==================================================
 
-A target is ``{port[1:0], way[2:0]}``. Staging overflow is a sticky bit, cleared only by a core reset, that is set if a beat ever arrives at a full staging FIFO of the completion buffer. It never sets while the link layers keep their rules. The ways code selects 1, 2, 4, 8, 16, 3, 6 or 12 ways (codes 0 to 7). The granularity code g selects 256 bytes times 2 to the power g, and codes 6 and 7 both select 16 KB.
+A target is ``{port[1:0], way[2:0]}``. Staging overflow is a sticky bit, cleared only by a core reset, that is set if a beat ever arrives at a full staging FIFO of the completion buffer. Each port's staging FIFO holds four beats, and a beat that arrives while it holds four is refused even if its head is written to the bank in the same cycle. The bit never sets while the link layers keep their rules. The ways code selects 1, 2, 4, 8, 16, 3, 6 or 12 ways (codes 0 to 7). The granularity code g selects 256 bytes times 2 to the power g, and codes 6 and 7 both select 16 KB.
 
 A request with line address ``A`` hits range r when the range is enabled, ``A[45:40]`` is 0, and ``RANGE_BASE <= A[39:22] <= RANGE_LIMIT``. The lowest range that hits is used. The granule index is ``c = A >> (2 + g)``. For a ways count of 2 to the power k, the target index is ``c mod 2^k``. For 3 times 2 to the power k ways, it is ``3 * (c mod 2^k) + (c mod 3)``. Either way, each run of consecutive granules as long as the ways count visits every target once.
 
@@ -244,7 +244,7 @@ Two writes to one line                     Issued in age order and outstanding o
 Two reads to one line                      Issued in age order. Their completions may return in any order.
 Read behind a write of another line        The read may issue first, even when the two share a hash, once the older writes of its hash have completed.
 One tag twice                              Excluded by the home agent.
-Beats of several ports at one bank         A beat that has waited a cycle wins the bank over a line read. Otherwise the line read wins. Ports waiting together are served in turn.
+Beats of several ports at one bank         A beat that has waited a cycle wins the bank over a line read. Otherwise the line read wins. A port that holds three or more beats goes first, then beats that have waited, each class in turn.
 A credit returned as the last one is used  The returned credit counts. The pick can use it in the next cycle.
 A ring write during traffic                Only the working copy changes. The core sees it at the next commit.
 A limit commit during traffic              Takes effect at one edge. Requests issued before it stay counted.

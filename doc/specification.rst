@@ -141,7 +141,7 @@ Edge 0 is the edge at which the last beat of a line enters the partition's respo
      - top
      - Completion output register.
 
-The selector launches a group only if each of its two banks has at most one beat asking for it in that cycle, so a launched read always takes its banks and a beat that has waited a cycle never meets a read. Each group launches at most every second cycle, and the four groups together launch one line per cycle. Write completions and decode errors share the same sweep of the tag state as lines.
+The selector launches a group only if each of its two banks has at most one beat asking for it in that cycle and no staging FIFO holds a beat of the group right behind its head. A launched read therefore always takes its banks, and a beat that has waited never meets a read. Each group launches at most every second cycle, and the four groups together launch one line per cycle. Write completions and decode errors share the same sweep of the tag state as lines.
 
 Memories
 --------
@@ -211,13 +211,18 @@ The rule is exact for the following reasons:
 Staging FIFO
 ~~~~~~~~~~~~
 
-Each port has a staging FIFO of four beats in front of the banks. Its size rests on three rules:
+Each port has a staging FIFO of four beats in front of the banks. Its size rests on these rules:
 
 - A port gives at most one response every two cycles, and the two beats of a read follow each other on the port. Beats of one port therefore alternate between an even and an odd bank, and one port reaches a given bank at most once in four cycles.
 - Write completions go straight to the tag state and never enter the FIFO.
-- At a bank, a beat that has already waited a cycle wins over a line read, and otherwise the read wins. Beats that have waited are served in round robin over the ports.
+- At a bank, a port whose FIFO holds three or more beats is served first, then a beat that has waited, then a new beat. Ports of one class are served in round robin. A beat counts as waited once it has lost its bank, and also when it comes up to the head from behind another beat.
+- A line read wins over a new beat and never meets a beat that has waited (see Line path).
 
-Four ports can thus bring at most one beat per cycle to a bank, which the bank can always write. In the worst case all four ports send lines of one tag group in step. A head beat then waits at most one cycle for a line read and three cycles for the other ports, and two more beats of its port arrive meanwhile, so a FIFO holds at most three beats when the bank decides at once. With the selector's launch decided a cycle ahead, a new head can also lose its first cycle to a read chosen the cycle before, and a cycle model of the FIFOs, arbiters and launch rule reached four beats, never five, over 400 seeds of 20,000 cycles of legal traffic. Four places therefore have no place to spare, and the bound rests on that model rather than on a proof. The model kept the ports in step. With one port two cycles out of step, four ports at full rate on one tag group keep both banks of the group busy in every cycle, each line read that the launch rule still lets in leaves one more beat in a FIFO, and a testbench pass of that pattern overflowed a FIFO on three of eleven seeds. The depth of four is therefore an open fault. In this pattern the line reads wait, but no beat is lost, and the lines stay in the banks until reads resume. The STATUS bit for staging overflow records a violation of these rules.
+Four ports can bring one beat per cycle to a bank on average, which is exactly what the bank can write. A cycle that a read takes from a busy group is therefore never given back while the ports stay at full rate, and every such read leaves one beat more in a FIFO. The launch rule admits a read only when no beat that arrived before the launch cycle can ask for the group's banks in the read cycle, so the read can delay only beats that arrive in the launch cycle. In a burst of all four ports on one tag group the reads find room only in the gaps that the ports leave, and otherwise the lines wait in their banks.
+
+The order at the bank matters as much as the reads. With waited beats first and nothing else, one port can lose every tie at both banks of a group, because a beat that comes up from its store looks new while the other ports' beats have waited. Its FIFO then fills although the banks are never idle, and a bounded model check found a beat refused by a full FIFO in the 13th cycle after reset with no line read at all. Serving a FIFO that holds three or more beats first, and counting a beat from the store as waited, removes that sequence.
+
+The depth of four rests on these rules, on the testbench and on a bounded model check, not on a proof. The check drives the staging FIFOs, the arbiters, the output stage and a selector that may launch any group that the launch rule allows, with every response sequence that the link-layer rules permit. It found no overflow in the first 16 cycles after reset. The former rules overflowed in the 11th cycle, and the rules of this section without the priority for a FIFO of three beats in the 15th. The ``one_group`` testbench run, which keeps one port out of step with the other three, passes with seeds 0 to 30. The STATUS bit for staging overflow records a violation of these rules. The ``core_reset`` run sends beats faster than the link-layer rules allow and checks that the bit stays clear while no FIFO of four beats has to refuse a beat, and sets when one does.
 
 Output stage
 ~~~~~~~~~~~~

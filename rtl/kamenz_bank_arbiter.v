@@ -5,6 +5,7 @@ module kamenz_bank_arbiter (
     input  wire       rst,
     input  wire [3:0] request,
     input  wire [3:0] waited,
+    input  wire [3:0] crowded,
     input  wire       read_request,
     output reg  [3:0] choice,
     output wire [3:0] grant
@@ -12,9 +13,12 @@ module kamenz_bank_arbiter (
 
     reg [1:0] last;
 
-    // Beats that have waited a cycle go first, in turn after the last port served
+    // Serve FIFOs holding three beats or more first, then beats that have waited a cycle, each
+    // in turn after the last port served. Waited first alone can leave one port behind every
+    // tie at both banks of a group until its FIFO overflows.
+    wire [3:0] crowded_request = request & crowded;
     wire [3:0] waited_request = request & waited;
-    wire [3:0] candidates = (|waited_request) ? waited_request : request;
+    wire [3:0] candidates = (|crowded_request) ? crowded_request : (|waited_request) ? waited_request : request;
 
     reg [1:0] winner;
     reg [1:0] slot;

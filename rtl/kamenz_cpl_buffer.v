@@ -27,6 +27,8 @@ module kamenz_cpl_buffer (
     wire [1023:0] head_data;
     wire [3:0]    head_poison;
     wire [3:0]    head_waited;
+    wire [15:0]   next_groups;
+    wire [3:0]    crowded;
     wire [3:0]    pop;
     wire [3:0]    write_done_valid;
     wire [39:0]   write_done_tag;
@@ -53,6 +55,8 @@ module kamenz_cpl_buffer (
                 .head_data        (head_data[256*p +: 256]),
                 .head_poison      (head_poison[p]),
                 .head_waited      (head_waited[p]),
+                .next_groups      (next_groups[4*p +: 4]),
+                .crowded          (crowded[p]),
                 .pop              (pop[p]),
                 .write_done_valid (write_done_valid[p]),
                 .write_done_tag   (write_done_tag[10*p +: 10]),
@@ -75,12 +79,16 @@ module kamenz_cpl_buffer (
     wire [3:0]    read_no_data;
     wire [3:0]    read_detail;
 
-    // A group read at the next edge must meet no beat that has waited by then. A beat waits
-    // only if it loses its bank now, so each bank of the group may have one request at most.
-    assign banks_free[0] = bank_single[0] && bank_single[1];
-    assign banks_free[1] = bank_single[2] && bank_single[3];
-    assign banks_free[2] = bank_single[4] && bank_single[5];
-    assign banks_free[3] = bank_single[6] && bank_single[7];
+    // A group read at the next edge must meet no beat that has waited by then. A head waits if
+    // it loses its bank now, and a beat from a store counts as waited, so each bank of the group
+    // may have one request at most and no FIFO may hold a beat of the group behind its head.
+    // Any other read could take a bank cycle that four ports at full rate never give back.
+    wire [3:0] group_behind = next_groups[3:0] | next_groups[7:4] | next_groups[11:8] | next_groups[15:12];
+
+    assign banks_free[0] = bank_single[0] && bank_single[1] && !group_behind[0];
+    assign banks_free[1] = bank_single[2] && bank_single[3] && !group_behind[1];
+    assign banks_free[2] = bank_single[4] && bank_single[5] && !group_behind[2];
+    assign banks_free[3] = bank_single[6] && bank_single[7] && !group_behind[3];
 
     kamenz_line_select u_select (
         .clk        (clk),
@@ -128,6 +136,7 @@ module kamenz_cpl_buffer (
                 .rst          (rst),
                 .request      (request),
                 .waited       (head_waited),
+                .crowded      (crowded),
                 .read_request (read_request),
                 .choice       (choice),
                 .grant        (grant)

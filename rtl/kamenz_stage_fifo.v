@@ -18,6 +18,8 @@ module kamenz_stage_fifo (
     output wire [255:0] head_data,
     output reg          head_poison,
     output reg          head_waited,
+    output wire [3:0]   next_groups,
+    output wire         crowded,
     input  wire         pop,
     output reg          write_done_valid,
     output reg  [9:0]   write_done_tag,
@@ -118,7 +120,9 @@ module kamenz_stage_fifo (
         end
     end
 
-    // Count, slot pointers modulo 3 and the waited flag
+    // Count, slot pointers modulo 3 and the waited flag. A beat that comes up from the store
+    // has already waited behind the head, so it starts as waited. Otherwise a port with beats
+    // held loses every tie to newer beats of the other ports, and its FIFO fills.
     always @(posedge clk) begin
         if (rst) begin
             used <= 3'd0;
@@ -133,11 +137,21 @@ module kamenz_stage_fifo (
             if (from_store) begin
                 read_slot <= (read_slot == 2'd2) ? 2'd0 : read_slot + 2'd1;
             end
-            head_waited <= head_valid && !pop;
+            head_waited <= (head_valid && !pop) || from_store;
         end
     end
 
     assign head_data = ~head_data_inverted;
+
+    assign crowded = (used >= 3'd3);
+
+    // Tag group of the beat behind the head
+    wire [7:0] next_banks = slot_head[read_slot][15:8];
+
+    assign next_groups[0] = (used >= 3'd2) && (next_banks[0] || next_banks[1]);
+    assign next_groups[1] = (used >= 3'd2) && (next_banks[2] || next_banks[3]);
+    assign next_groups[2] = (used >= 3'd2) && (next_banks[4] || next_banks[5]);
+    assign next_groups[3] = (used >= 3'd2) && (next_banks[6] || next_banks[7]);
 
     // Hold beat 0's poison
     always @(posedge clk) begin

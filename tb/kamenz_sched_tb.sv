@@ -246,6 +246,9 @@ module kamenz_sched_tb;
   bit  step_drift;
   int  step_skip_percent;
   int  step_all_four;
+  int  flood_edge [4][$];
+  int  flood_tag [4][$];
+  bit  flood_used [TAGS];
   int  devload_mode [4];
   int  poison_percent;
   bit  spurious_pending;
@@ -1390,10 +1393,19 @@ module kamenz_sched_tb;
       void'(crd_rwd_due[p].pop_front());
     end
 
+    // Flood beats, which break the link-layer rules
+    response = 0;
+    if (flood_edge[p].size() > 0 && flood_edge[p][0] == cycle) begin
+      void'(flood_edge[p].pop_front());
+      response[265:256] = 10'(flood_tag[p].pop_front());
+      ll_rsp_valid[p] <= 1;
+      ll_rsp_data[p] <= response;
+      return;
+    end
+
     // Responses, at most one every two cycles
     if (cycle < rsp_next[p] || (parity_lock[p] && (cycle % 2) != 0))
       return;
-    response = 0;
     response[276:275] = devload_mode[p] < 4 ? 2'(devload_mode[p]) : 2'($urandom % 4);
     if (spurious_pending && spurious_port == p && beat1_tag[p] < 0) begin
       response[271:256] = {3'(spurious_way), 3'd0, 10'(spurious_tag)};
@@ -2426,6 +2438,89 @@ module kamenz_sched_tb;
     check_status(sticky);
   endtask
 
+  // Queue beats 0 on port p in consecutive cycles from edge first, all of tag group 0 or alternating
+  // between groups 0 and 1. Their tags belong to no request.
+  function automatic void queue_flood(int p, int first, int count, bit alternate);
+    int t;
+    for (int k = 0; k < count; k++) begin
+      t = alternate ? k % 2 : 0;
+      while (req[t].active || flood_used[t])
+        t += 4;
+      flood_used[t] = 1;
+      flood_edge[p].push_back(first + k);
+      flood_tag[p].push_back(t);
+    end
+  endfunction
+
+  task automatic expect_overflow(bit expected, string what);
+    bit [31:0] status;
+    ring_read(0, 8'h40, status);
+    $display("[%0d] staging: node 0 STATUS %h after %s", cycle, status, what);
+    if (status[3] != expected)
+      fail($sformatf("node 0 STATUS staging overflow is %0d after %s, expected %0d", status[3], what, expected));
+  endtask
+
+  // Beats faster than the link-layer rules allow, to fill the staging FIFOs to a known depth. Each
+  // flood ends before a FIFO of four beats can refuse a beat, except the last one, which a core
+  // reset then clears.
+  task automatic staging_floods();
+    int first;
+    int start_lines;
+    int start_rsp;
+    flood_used = '{default: 0};
+
+    // Two ports, six beats each, at bank 0
+    $display("[%0d] staging: ports 0 and 1 send six beats each to bank 0, one per cycle", cycle);
+    first = cycle + 2;
+    queue_flood(0, first, 6, 0);
+    queue_flood(1, first, 6, 0);
+    wait_cycles(30);
+    expect_overflow(0, "six beats each from ports 0 and 1");
+
+    // Three ports, fourteen beats in six cycles, at bank 0
+    $display("[%0d] staging: port 2 sends six beats and ports 0 and 1 four each to bank 0, one per cycle", cycle);
+    flood_used = '{default: 0};
+    first = cycle + 2;
+    queue_flood(2, first, 6, 0);
+    queue_flood(0, first + 1, 4, 0);
+    queue_flood(1, first + 1, 4, 0);
+    wait_cycles(30);
+    expect_overflow(0, "fourteen beats from ports 0 to 2");
+
+    // Lines of group 0 wait for the channel, then ports 2 and 3 meet at bank 0 as the lines leave
+    $display("[%0d] staging: eight lines of group 0 held, then ports 2 and 3 send beats to banks 0 and 2", cycle);
+    flood_used = '{default: 0};
+    start_lines = lines_out;
+    start_rsp = rsp_count[0];
+    tag_group = 0;
+    stall_from = cycle + 1;
+    stall_to = cycle + 100000;
+    cpl_ready_mode = 2;
+    for (int i = 0; i < 8; i++)
+      send(address_for(0, i % WAYS, 900 + i), 0);
+    wait_cycles(150);
+    if (rsp_count[0] - start_rsp != 16)
+      fail($sformatf("port 0 gave %0d of 16 beats before the channel opened", rsp_count[0] - start_rsp));
+    stall_to = cycle;
+    queue_flood(2, cycle + 3, 8, 1);
+    queue_flood(3, cycle + 3, 8, 1);
+    wait_idle();
+    cpl_ready_mode = 0;
+    tag_group = -1;
+    if (lines_out - start_lines != 8)
+      fail($sformatf("%0d of 8 held lines of group 0 arrived", lines_out - start_lines));
+    expect_overflow(0, "beats of ports 2 and 3 at banks 0 and 2");
+
+    // Seven beats each from two ports must overflow
+    $display("[%0d] staging: ports 0 and 1 send seven beats each to bank 0, one per cycle", cycle);
+    flood_used = '{default: 0};
+    first = cycle + 2;
+    queue_flood(0, first, 7, 0);
+    queue_flood(1, first, 7, 0);
+    wait_cycles(30);
+    expect_overflow(1, "seven beats each from ports 0 and 1");
+  endtask
+
   task automatic test_core_reset();
     int sticky [4] = '{0, 0, 0, 0};
     int issued_before;
@@ -2467,11 +2562,15 @@ module kamenz_sched_tb;
     crd_hold[2] = 0;
     wait_idle();
 
+    // Staging overflow, then a core reset that clears it
+    staging_floods();
+
     // Core reset alone reloads the committed CREDIT_INIT of 8
     $display("[%0d] core reset reloads the committed values", cycle);
     core_reset(16);
     wait_cycles(3);
     wait_ready();
+    expect_overflow(0, "a core reset");
     crd_hold[2] = 1;
     issued_before = issue_count[2];
     for (int i = 0; i < 12; i++)

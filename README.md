@@ -12,15 +12,15 @@ The picture shows the placed top level (run S15): the four partitions along the 
 
 ## Targets and results
 
-Bench figures, coverage and goals come from `signoff run --only lock,design,bench,mutants,coverage` on the RTL as committed (frozen at 03213da). The partition's figures come from its sign-off run on the routed layout of P7 (`signoff run signoff/kamenz_port.toml --record`, commit 8bc9018), and the top's from runs S10, S15 and S20 (see `runs/`). Placement timing is at SS (0.63 V, 100 C) with 5% OCV, 35 ps setup uncertainty, scan flops and clock gates in, ideal clocks and placement parasitics. Both SRAM macros have only a typical view, so every timing figure that rests on them is an estimate.
+Bench figures, coverage and goals come from `signoff run --only lock,design,bench,mutants,coverage` on the RTL as committed. The partition's figures come from its sign-off run on the routed layout of P7 (`signoff run signoff/kamenz_port.toml --record`, commit 8bc9018), and the top's from runs S10, S15 and S20 (see `runs/`). Placement timing is at SS (0.63 V, 100 C) with 5% OCV, 35 ps setup uncertainty, scan flops and clock gates in, ideal clocks and placement parasitics. Both SRAM macros have only a typical view, so every timing figure that rests on them is an estimate.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Request latency, home agent to root port, uncontended | at most 7 cycles | 6 | bench, all runs |
 | Last beat to line out, uncontended | at most 7 cycles | 7 | bench, all runs |
 | Issue rate, one way and all ways preloaded | at least 990 per 1,000 cycles | 1,000 | bench `issue_one_way`, `issue_all_ways` |
-| Lines out, four response inputs at full rate | at least 990 per 1,000 cycles | 999 at the default seed; the run `one_group` (the same workload, seeds 0 to 10) fails at seeds 0, 5 and 6 (open, staging FIFO depth) | bench `workload`, `one_group` |
-| Coverage of RTL lines and branches | at least 90% | 99.2% and 98.9% | signoff coverage |
+| Lines out, four response inputs at full rate | at least 990 per 1,000 cycles | 999 at the default seed; 988 at seed 18 and 997 to 1,000 at the other seeds from 0 to 30 (seed 18 listed); `one_group` passes at seeds 0 to 30 | bench `workload`, `one_group` |
+| Coverage of RTL lines and branches | at least 90% | 99.5% (591 of 594) and 99.3% (267 of 269) | signoff coverage on the staging change |
 | Mutants caught, top level | 26 of 30, 14 of 20 in control | not judged by `signoff`: its mutated netlist does not build (pending); the own stand-in kills 25 of 26 and proves the 26th equivalent | `scripts/rtl_mutants.py` |
 | Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff on P7 |
 | Partition setup at placement | WNS no worse than -59 ps | +0.72 ps, TNS 0 | P5 |
@@ -33,18 +33,18 @@ Bench figures, coverage and goals come from `signoff run --only lock,design,benc
 | Plain channels between partitions | at most 12 um | 9.0 um between partitions 0 and 1 and 2 and 3; 52.2 um above the keep-out (open) | S15 |
 | Keep-out 40 x 40 um, no cells or wires | none inside | none (floorplan check in CI) | S15 |
 | SLVT share | at most 35% of cells | 8.4% partition, 10.5% top | P7, S15 |
-| Cells, partition and top | 48,000 and 36,000 planned x 1.5 in synthesis | 26,341 and 53,117 logic cells | P5 synthesis, `signoff --only size` on 03213da |
+| Cells, partition and top | 48,000 and 36,000 planned x 1.5 in synthesis | 26,341 and 53,705 logic cells | P5 synthesis, `signoff --only size` on the staging change |
 | Outline | about 3:2 | 428.8 x 285.9 um | S15 |
 | Top IR drop, DRC, LVS, routing, flat timing, sign-off | as specified | not run: the top is not routed | |
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 03213da. The partition is routed, filled and streamed to GDS with its hand-off views, and signs off (SIGNOFF PASS, run P7, repeated from an empty build folder as P8, where its own scan shift and target scripts also pass on the routed netlist). The top is placed on a reworked floorplan whose trial global route (three congestion iterations, before the clock tree) leaves 5,401 overflow against 171,016 before; its clock tree and bounded repair leave setup at -116.4 ps and hold at -89.9 ps (S20), and it is not routed. Closed: the specification, the interface, the reference model and the two Murphi models, the RTL of both levels, the self-checking testbench, the constraints by mode, the flow at both levels through GDS (with a Vt-swap ECO stage), the partition's sign-off, and the own scripts for scan shift, four-state reset, flat timing and the targets that `signoff` does not measure.
+The design is not signed off. The RTL was frozen at commit 03213da, and changed since only where a failing test asked for it (the staging FIFO overflow of `one_group`). The partition is routed, filled and streamed to GDS with its hand-off views, and signs off (SIGNOFF PASS, run P7, repeated from an empty build folder as P8, where its own scan shift and target scripts also pass on the routed netlist). The top is placed on a reworked floorplan whose trial global route (three congestion iterations, before the clock tree) leaves 5,401 overflow against 171,016 before; its clock tree and bounded repair leave setup at -116.4 ps and hold at -89.9 ps (S20), and it is not routed. Closed: the specification, the interface, the reference model and the two Murphi models, the RTL of both levels, the self-checking testbench, the constraints by mode, the flow at both levels through GDS (with a Vt-swap ECO stage), the partition's sign-off, and the own scripts for scan shift, four-state reset, flat timing and the targets that `signoff` does not measure.
 
 Open items follow. `signoff/pending` holds those that the checks judge so far.
 
 - The top level is not routed, streamed to GDS or signed off. Its clock tree leaves about 100 ps of skew between leaves, which shows as hold misses on 9,500 endpoints (mostly scan shift paths) that bounded repair cannot close, and the staging FIFOs' head-gate enables still miss setup by up to 116.4 ps after repair (S20). Splitting the clock gates by location made setup worse (S18). A full timing update takes 55 s at the top, so repair is bounded. The global route after the tree does not converge: a probe leaves 6,733 overflow, most of it on the banks' read data in the north strip over the two inner pairs, and the flow's route with 100 iterations took about three minutes an iteration without reaching zero. The routed flat timing run, the top's IR share and its scan shift on final netlists wait for the routed top.
-- The staging FIFO depth of four is too small. The bench run `one_group`, with all four ports returning lines of one tag group at full rate and one port two cycles out of step, overflows a staging FIFO at seeds 0, 5 and 6 of 0 to 10: a beat is dropped and its line leaves with wrong data, while every link-layer rule is kept. A bounded model check also overflows a FIFO with no line reads, through the bank arbitration. The run stays in as a listed miss (`tb/README.rst`), with a trial fix that was not landed and why.
+- The staging FIFO overflow that the bench run `one_group` showed (seeds 0, 5 and 6) is fixed in the RTL: a beat from a FIFO's store counts as waited, a FIFO of three beats or more is served first at its bank, and a tag group is not launched while a FIFO holds a beat of it behind its head. `one_group` now passes at seeds 0 to 30, and `core_reset` floods the FIFOs to check the overflow bit. Two weaknesses stay listed: `workload` at seed 18 measures 988 lines per 1,000 cycles, under the limit of 990, and the depth of four rests on the testbench and a bounded model check of 16 cycles, not on a proof. The top's layout runs up to S21 rest on the RTL before this change.
 - The top's mutant check cannot run: `signoff` writes a mutated netlist with a constant inside the target of an assign at the lane-0 address register, and the bench does not build from it. This is a fault of the command, seen again with signoff 1.6d; the stand-in `scripts/rtl_mutants.py` kills 25 of its 26 mutants and proves the 26th equivalent.
 - The gap above the keep-out is a 52.2 um plain channel, over the 12 um limit. Three fences of the gap missed placement timing (runs S3, S6, S9); free placement now fills its upper half.
 
