@@ -12,7 +12,7 @@ The picture shows the placed top level (run S15): the four partitions along the 
 
 ## Targets and results
 
-Bench figures, coverage and goals come from `signoff run --only lock,design,bench,mutants,coverage` on the RTL as committed. The partition's figures come from its sign-off run on the routed layout of P7 (`signoff run signoff/kamenz_port.toml --record`, commit 8bc9018), and the top's from runs S10, S15 and S20 (see `runs/`). Placement timing is at SS (0.63 V, 100 C) with 5% OCV, 35 ps setup uncertainty, scan flops and clock gates in, ideal clocks and placement parasitics. Both SRAM macros have only a typical view, so every timing figure that rests on them is an estimate.
+Bench figures, coverage and goals come from `signoff run --only lock,design,bench,mutants,coverage` on the RTL as committed. The partition's figures come from its sign-off run on the routed layout of P7 (`signoff run signoff/kamenz_port.toml --record`, commit 8bc9018), and the top's from runs S10 to S22 (see `runs/`). Placement timing is at SS (0.63 V, 100 C) with 5% OCV, 35 ps setup uncertainty, scan flops and clock gates in, ideal clocks and placement parasitics. Both SRAM macros have only a typical view, so every timing figure that rests on them is an estimate.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -24,22 +24,22 @@ Bench figures, coverage and goals come from `signoff run --only lock,design,benc
 | Mutants caught, top level | 26 of 30, 14 of 20 in control | not judged by `signoff`: its mutated netlist does not build (pending); the own stand-in kills 25 of 26 and proves the 26th equivalent | `scripts/rtl_mutants.py` |
 | Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff on P7 |
 | Partition setup at placement | WNS no worse than -59 ps | +0.72 ps, TNS 0 | P5 |
-| Top setup at placement | WNS no worse than -59 ps | -46.3 ps, TNS -11.6 ns on the routable floorplan (S15); -8.1 ps on the earlier one (S10), which did not route | S15 |
+| Top setup at placement | WNS no worse than -59 ps | -17.8 ps on the current RTL and floorplan, on the partition's global-route views (S22); -46.3 ps, TNS -11.6 ns on S15's floorplan with the final views (S15, S20); -8.1 ps on the floorplan of S10, which did not route | S22, S20 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +2.5 ps, hold +3.8 ps, IR drop 0.70%, DRC and LVS pass, clock skew 52 ps (repeated on the rebuild P8, 28 checks) | P7, P8 |
 | Partition scan shift and own targets | every chain flushed; utilization, SLVT, clock tree, clock slew | both routed chains flushed (4,606 and 132 flops); 4 of 4 targets pass | P8 |
 | Top global route | no overflow | not met: 6,733 after three congestion iterations on the tree of S20, 93% of it horizontal, most in the north strip over the inner pairs; 5,586 before the tree on the current floorplan (S21), 5,401 on S15, 171,016 on S10 | S20, S21 |
 | Top clock tree | balanced, hold repaired | not met: after bounded repair, setup -116.4 ps on 955 endpoints and hold -89.9 ps at SS (9,586 hold endpoints, repair stopped at its 5% buffer cap), on the partition's final views | S20 |
 | Partition utilization | 54% | 54.0% at the floorplan, 64.4% routed | P5, P7 |
-| Plain channels between partitions | at most 12 um | 9.0 um between partitions 0 and 1 and 2 and 3; 52.2 um above the keep-out (open) | S15 |
+| Plain channels between partitions | at most 12 um | 9.0 um between partitions 0 and 1 and 2 and 3, without rows since S21; 52.2 um above the keep-out (open) | S21 |
 | Keep-out 40 x 40 um, no cells or wires | none inside | none (floorplan check in CI) | S15 |
-| SLVT share | at most 35% of cells | 8.4% partition, 10.5% top | P7, S15 |
+| SLVT share | at most 35% of cells | 8.4% partition, 11.5% top after placement | P8, S22 |
 | Cells, partition and top | 48,000 and 36,000 planned x 1.5 in synthesis | 26,341 and 53,705 logic cells | P5 synthesis, `signoff --only size` on the staging change |
 | Outline | about 3:2 | 428.8 x 285.9 um | S15 |
 | Top IR drop, DRC, LVS, routing, flat timing, sign-off | as specified | not run: the top is not routed | |
 
 ## Status
 
-The design is not signed off. The RTL was frozen at commit 03213da, and changed since only where a failing test asked for it (the staging FIFO overflow of `one_group`). The partition is routed, filled and streamed to GDS with its hand-off views, and signs off (SIGNOFF PASS, run P7, repeated from an empty build folder as P8, where its own scan shift and target scripts also pass on the routed netlist). The top is placed on a reworked floorplan whose trial global route (three congestion iterations, before the clock tree) leaves 5,401 overflow against 171,016 before; its clock tree and bounded repair leave setup at -116.4 ps and hold at -89.9 ps (S20), and it is not routed. Closed: the specification, the interface, the reference model and the two Murphi models, the RTL of both levels, the self-checking testbench, the constraints by mode, the flow at both levels through GDS (with a Vt-swap ECO stage), the partition's sign-off, and the own scripts for scan shift, four-state reset, flat timing and the targets that `signoff` does not measure.
+The design is not signed off. The RTL was frozen at commit 03213da, and changed since only where a failing test asked for it (the staging FIFO overflow of `one_group`). The partition is routed, filled and streamed to GDS with its hand-off views, and signs off (SIGNOFF PASS, run P7, repeated from an empty build folder as P8, where its own scan shift and target scripts also pass on the routed netlist). The top is placed within the placement bar (-17.8 ps, S22), but a trial global route of its placement (three congestion iterations, before the clock tree) still leaves 7,682 overflow, its clock tree and bounded repair leave setup at -116.4 ps and hold at -89.9 ps (S20), and it is not routed. Closed: the specification, the interface, the reference model and the two Murphi models, the RTL of both levels, the self-checking testbench, the constraints by mode, the flow at both levels through GDS (with a Vt-swap ECO stage), the partition's sign-off, and the own scripts for scan shift, four-state reset, flat timing and the targets that `signoff` does not measure.
 
 Open items follow. `signoff/pending` holds those that the checks judge so far.
 
@@ -57,8 +57,8 @@ You need the tools of this machine's image: Yosys (with read_slang), OpenROAD an
 | `make ci` | The test command: lock, design, bench and mutants at both levels, coverage at the top, the partition through global placement, the early sign-off checks and the floorplan check (about 20 minutes) |
 | `make place LEVEL=kamenz_port` | Partition from RTL through detailed placement, with its timing views (`make views`) |
 | `make place LEVEL=kamenz_sched` | Top level through detailed placement, on the partition's views |
-| `make gds views LEVEL=kamenz_port` | Partition through the clock tree, routing, the timing ECO, fill and GDS, with its final views (about 4.5 hours on six threads) |
-| `make views LEVEL=kamenz_port PORT_VIEW_SOURCE=global` | Partition views from its global route (about 40 minutes from RTL), so that the top can start while the partition is in detailed routing |
+| `make gds views LEVEL=kamenz_port` | Partition through the clock tree, routing, the timing ECO, fill and GDS, with its final views (about 2.2 hours on six threads, P8) |
+| `make views LEVEL=kamenz_port PORT_VIEW_SOURCE=global` | Partition views from its global route (about 15 minutes from RTL on six threads), so that the top can start while the partition is in detailed routing |
 | `make signoff` | Both levels from RTL to GDS, then `signoff run` on each and the project's own checks (`scripts/signoff.sh`) |
 | `make model` | The two Murphi models (outside CI) |
 | `signoff run signoff/kamenz_sched.toml --only lock,design,bench --out build/so` | The testbench's twelve runs through sign-off |
