@@ -6,7 +6,7 @@ The block is built in ASAP7 at 850 MHz as one top level, `kamenz_sched`, around 
 
 ![Placed top level](doc/images/kamenz_sched_placed.png)
 
-The picture shows the placed top level (run S15): the four partitions along the south edge with the keep-out between partitions 1 and 2, the staging FIFOs and the banks' write muxes in the band above the partitions, the eight completion banks in one row with no cell between them (even banks in the west half, odd banks in the east half), and the home-agent logic and completion register under the north edge.
+The picture shows the placed top level (run S22, written by `make images`): the four partitions along the south edge with the keep-out between partitions 1 and 2 and no cell in the channels beside them, the staging FIFOs and the banks' write muxes in the band above the partitions, the eight completion banks in one row with no cell between them (even banks in the west half, odd banks in the east half), and the home-agent logic and completion register under the north edge, where the cells crowd over the middle.
 
 ![Routed partition](doc/images/kamenz_port_routed.png)
 
