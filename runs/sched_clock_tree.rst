@@ -94,7 +94,7 @@ S21, no rows in the channels                -28.5     5,586     145             
 
 The nets across partition 2 are gone, and setup after placement improved by 18 ps, but the overflow in the north strip rose from 3,548 to 5,289, so the total did not fall. Where the channels' cells went was not traced. The north strip over the inner pairs is therefore the next cause to remove, by spreading the read path of the two inner pairs or by giving it more room. S21 is the committed floorplan.
 
-S22 places the RTL with the staging fix on S21's floorplan, again on the global-route views, at -17.8 ps of setup, with 73,960 cells (11,531.6 um\ :sup:`2`, 61.3%, SLVT 11.5%). The same probe gave 7,682 overflow, 7,128 of it in the north strip between x = 120 and 320 um. Above the bank row (y above 249 um), that part of the strip holds about 3,200 um\ :sup:`2` of cells on about 6,200 um\ :sup:`2`, against about 400 and 280 um\ :sup:`2` in the parts west and east of it, mostly unnamed logic of synthesis, the completion buffer's registers and 540 um\ :sup:`2` of repair buffers. The logic that the north strip serves gathers over its middle, and spreading it is the next floorplan change to try.
+S22 places the RTL with the staging fix on S21's floorplan, again on the global-route views, at -17.8 ps of setup, with 73,960 cells (11,531.6 um\ :sup:`2`, 61.3%, SLVT 11.5%). The same probe gave 7,682 overflow, 7,128 of it in the north strip between x = 120 and 320 um. Above the bank row (y above 249 um), that part of the strip holds about 3,200 um\ :sup:`2` of cells on about 6,200 um\ :sup:`2`, against about 400 and 280 um\ :sup:`2` in the parts west and east of it, mostly unnamed logic of synthesis, the completion buffer's registers and 540 um\ :sup:`2` of repair buffers. Tracing each unnamed cell of that part to the named registers and nets beside it gave 20,602 such cells. 4,740 of them touch the tag state of the four groups (``u_cpl_buffer.g_group``), 2,478 the banks' read and address nets, 1,708 the line selector and 1,597 the staging FIFOs. Since S15, each tag group reads its low half from an even bank in the west and its high half from an odd bank in the east, so every group's state and selector are drawn to the middle of the die. Spreading that logic, or giving the middle of the north strip more room, is the next floorplan change to try.
 
 Repair time
 -----------
