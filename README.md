@@ -43,7 +43,7 @@ The design is not signed off. The RTL was frozen at commit 03213da, and changed 
 
 Open items follow. `signoff/pending` holds those that the checks judge so far.
 
-- The top level is not routed, streamed to GDS or signed off. Its clock tree leaves about 100 ps of skew between leaves, which shows as hold misses on 9,500 endpoints (mostly scan shift paths) that bounded repair cannot close, and the staging FIFOs' head-gate enables still miss setup by up to 116.4 ps after repair (S20). Splitting the clock gates by location made setup worse (S18). A full timing update takes 55 s at the top, so repair is bounded. The global route after the tree does not converge: a probe leaves 6,733 overflow, most of it on the banks' read data in the north strip over the two inner pairs, and the flow's route was stopped at its 24th of 100 congestion iterations, after an hour and a half, without reaching zero. Cells gather in the middle of the north strip (about half of its area between x = 120 and 320 um, against a tenth beside it), which the next floorplan change must spread. The routed flat timing run, the top's IR share and its scan shift on final netlists wait for the routed top.
+- The top level is not routed, streamed to GDS or signed off. Its clock tree leaves about 100 ps of skew between leaves, which shows as hold misses on 9,500 endpoints (mostly scan shift paths) that bounded repair cannot close, and the staging FIFOs' head-gate enables still miss setup by up to 116.4 ps after repair (S20). Splitting the clock gates by location made setup worse (S18). A full timing update takes 55 s at the top, so repair is bounded. The global route after the tree does not converge: a probe leaves 6,733 overflow, most of it on the banks' read data in the north strip over the two inner pairs, and the flow's route was stopped at its 24th of 100 congestion iterations, after an hour and a half, without reaching zero. Cells gather in the middle of the north strip (about half of its area between x = 120 and 320 um, against a tenth beside it), mostly the tag state and the line selector, which every group's two line halves (west and east) draw to the middle. The next floorplan change must spread them. The routed flat timing run, the top's IR share and its scan shift on final netlists wait for the routed top.
 - The staging FIFO overflow that the bench run `one_group` showed (seeds 0, 5 and 6) is fixed in the RTL: a beat from a FIFO's store counts as waited, a FIFO of three beats or more is served first at its bank, and a tag group is not launched while a FIFO holds a beat of it behind its head. `one_group` now passes at seeds 0 to 30, and `core_reset` floods the FIFOs to check the overflow bit. Two weaknesses stay listed: `workload` at seed 18 measures 988 lines per 1,000 cycles, under the limit of 990, and the depth of four rests on the testbench and a bounded model check of 16 cycles, not on a proof. The top's layout runs up to S21 rest on the RTL before this change, and S22 places the changed RTL at -17.8 ps.
 - The top's mutant check cannot run: `signoff` writes a mutated netlist with a constant inside the target of an assign at the lane-0 address register, and the bench does not build from it. This is a fault of the command, seen again with signoff 1.6d; the stand-in `scripts/rtl_mutants.py` kills 25 of its 26 mutants and proves the 26th equivalent.
 - The gap above the keep-out is a 52.2 um plain channel, over the 12 um limit. Three fences of the gap missed placement timing (runs S3, S6, S9); free placement now fills its upper half.
