@@ -66,7 +66,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, on its M8 and M9 mesh. The m
 Estimates and open items
 ------------------------
 
-- The outline is 428.814 x 285.930 um, fixed at RTL freeze.
+- The outline is 428.814 x 305.100 um. RTL freeze fixed it at 428.814 x 285.930 um, and the north strip was raised by 20 um when the top's trial global route overflowed there.
 - Timing, power and IR drop through the SRAMs rest on typical-only views and are estimates.
 - The macro powers (6 mW per bank and 2 mW per queue SRAM) are taken as given, and the logic's power is not yet measured.
 - The routed hand-off views and the pin orders come from the back-end flow, and the flat timing script has run only on the placed databases so far.

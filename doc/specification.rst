@@ -302,8 +302,8 @@ The outline is about 3:2 wide. It is fixed at RTL freeze from the synthesized ar
      - 77.382 x 129.600 um (10,029 um\ :sup:`2`)
      - cells and four queue SRAMs at 54% of the core
    * - Die
-     - 428.814 x 285.930 um (122,612 um\ :sup:`2`)
-     - partition row with its channels and keep-out gap, at 3:2
+     - 428.814 x 305.100 um (130,831 um\ :sup:`2`)
+     - partition row with its channels and keep-out gap, and the stack from the south
    * - Channel between partitions 0 and 1, and 2 and 3
      - 9.018 um
      - plain channel limit of 12 um, on the M7 strap pitch
@@ -314,7 +314,9 @@ The outline is about 3:2 wide. It is fixed at RTL freeze from the synthesized ar
      - 30 um high
      - the four beat buses and the staging FIFOs, derived below
 
-The outline is set at RTL freeze from the partition's synthesized netlist. Its cells take 4,051 um\ :sup:`2` and its four queue SRAMs (8.36 x 33.6 um each) 1,124 um\ :sup:`2`. At 54% utilization with the taps, that needs a core of about 9,590 um\ :sup:`2`, which is 75.222 x 127.440 um on whole rows and sites, and a margin of 1.08 um on each side gives the partition 77.382 x 129.600 um. The floorplan script measures 54.4% on the scanned netlist. Across the die, the partitions stand at a pitch of 86.4 um (eight M7 strap pitches of 10.8 um), which leaves channels of 9.018 um, and partitions 1 and 2 stand 129.6 um apart, so that the keep-out has 6.1 um of clearance on each side. With 24.5 um at each end for the ring nodes and port buffers, the die is 428.814 um wide. The stack from the south (a margin of 5.4 um, the partition, the band of 20 um, the bank row of 84 um and 32 um of north logic) needs 271 um, and the 3:2 outline sets the height at 285.930 um, a whole number of rows. The band later took 10 um of the 15 um that this leaves, and the north strip has the remaining 35.9 um.
+The outline is set at RTL freeze from the partition's synthesized netlist. Its cells take 4,051 um\ :sup:`2` and its four queue SRAMs (8.36 x 33.6 um each) 1,124 um\ :sup:`2`. At 54% utilization with the taps, that needs a core of about 9,590 um\ :sup:`2`, which is 75.222 x 127.440 um on whole rows and sites, and a margin of 1.08 um on each side gives the partition 77.382 x 129.600 um. The floorplan script measures 54.4% on the scanned netlist. Across the die, the partitions stand at a pitch of 86.4 um (eight M7 strap pitches of 10.8 um), which leaves channels of 9.018 um, and partitions 1 and 2 stand 129.6 um apart, so that the keep-out has 6.1 um of clearance on each side. With 24.5 um at each end for the ring nodes and port buffers, the die is 428.814 um wide. The stack from the south (a margin of 5.4 um, the partition, the band of 20 um, the bank row of 84 um and 32 um of north logic) needs 271 um, and the 3:2 outline sets the height at 285.930 um, a whole number of rows. The band later took 10 um of the 15 um that this leaves, which left 35.9 um for the north strip.
+
+The top's trial global routes then showed that this strip is too low. The tag state, the line selector and the read muxes sit in it, and their nets cross it from east to west about 1,800 times near the middle of the die, against about 1,440 horizontal tracks on M2, M4 and M6 in 35.9 um after the router's adjustments. A trial route of three congestion iterations left 7,682 overflow, 7,128 of it in the north strip (run S22). With 56 um of north logic the stack needs 305 um, the die grows to 428.814 x 305.100 um (130,831 um\ :sup:`2`, 1.41:1), and the same trial route leaves 757 overflow in the whole die (S23). The partition's outline does not change.
 
 From south to north:
 

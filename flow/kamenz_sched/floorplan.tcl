@@ -47,12 +47,15 @@ set die_width [expr {$site_width * round(($row_width + 2 * $side) / $site_width)
 # Stack partitions, routing band, banks and the home-agent logic from the south
 set port_y 5.4
 # The band under the bank row carries the four beat buses to every pair, and the north strip the
-# pairs' read data to the completion register. The outline leaves 15 um of height spare, of which the band
-# takes 10 um: at 20 um (S10) its logic spread over the bank row, and at 26 um (S13) around the partitions.
+# pairs' read data to the completion register. At 20 um (S10) the band's logic spread over the bank row,
+# and at 26 um (S13) around the partitions.
+# The north strip holds the tag state, the line selector and the read muxes, whose nets cross it from
+# east to west about 1,800 times at x = 260 um. At 32 um (S22) a trial route left 7,128 overflow there,
+# and at 56 um 757 in the whole die (S23).
 set band 30.0
 set bank_width 33.25
 set bank_height 84.0
-set north_logic 32.0
+set north_logic 56.0
 set stack [expr {$port_y + $port_height + $band + $bank_height + $north_logic}]
 set die_height [expr {$row_height * ceil(max($stack, $die_width / 1.5) / $row_height)}]
 puts "floorplan: die [format %.3f $die_width] x [format %.3f $die_height] um"
