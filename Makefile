@@ -45,6 +45,7 @@ pdn: scan
 PLACE_GLOBAL_SCRIPT = $(or $(wildcard flow/$(LEVEL)/place_global.tcl),flow/place_global.tcl)
 CTS_SCRIPT = $(or $(wildcard flow/$(LEVEL)/cts.tcl),flow/cts.tcl)
 ROUTE_GLOBAL_SCRIPT = $(or $(wildcard flow/$(LEVEL)/route_global.tcl),flow/route_global.tcl)
+ROUTE_DETAIL_SCRIPT = $(or $(wildcard flow/$(LEVEL)/route_detail.tcl),flow/route_detail.tcl)
 
 place-global: pdn
 	$(STAGE) place_global $(COMMON) flow/place_global.tcl $(wildcard flow/$(LEVEL)/place_global.tcl) flow/scan_stitch.tcl $(OUT_DIR)/pdn.odb $(SDC) $(PORT_VIEWS) -- \
@@ -69,8 +70,8 @@ route-global: cts
 	@grep -a -h '^route_global:' $(OUT_DIR)/route_global.log
 
 route-detail: route-global
-	$(STAGE) route_detail $(BACKEND) flow/route_detail.tcl $(OUT_DIR)/grt.odb -- \
-		$(OPENROAD) flow/route_detail.tcl
+	$(STAGE) route_detail $(BACKEND) flow/route_detail.tcl $(wildcard flow/$(LEVEL)/route_detail.tcl) $(OUT_DIR)/grt.odb -- \
+		$(OPENROAD) $(ROUTE_DETAIL_SCRIPT)
 	@grep -a -h '^route_detail:' $(OUT_DIR)/route_detail.log
 
 # Timing ECO on the routed layout, by Vt swaps that keep every wire

@@ -101,7 +101,8 @@ proc gate_above {iterm} {
 # the latest leaf behind it meets the target, then delays each early leaf at its driver's input.
 proc balance_clock_leaves {} {
     set block [ord::get_db_block]
-    for {set round 0} {$round < 4} {incr round} {
+    set targets {}
+    for {set round 0} {$round < 6} {incr round} {
         set changed 0
         dict for {clock pins} [sink_arrivals] {
             set leaves {}
@@ -120,7 +121,13 @@ proc balance_clock_leaves {} {
                 dict set means $driver [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
             }
             set sorted [lsort -real [dict values $means]]
-            set target [lindex $sorted [expr {int(0.98 * ([llength $sorted] - 1))}]]
+
+            # Keep the first round's target, since each whole delay buffer overshoots a little
+            # In S20 a target taken again each round crept from 555 to 658 ps at SS.
+            if {![dict exists $targets $clock]} {
+                dict set targets $clock [lindex $sorted [expr {int(0.98 * ([llength $sorted] - 1))}]]
+            }
+            set target [dict get $targets $clock]
 
             # Gates first: the latest leaf behind each gate
             set gate_late {}
@@ -131,16 +138,19 @@ proc balance_clock_leaves {} {
                     dict set gate_late $gate [expr {[dict exists $gate_late $gate] ? max([dict get $gate_late $gate], $mean) : $mean}]
                 }
             }
-            set gates 0
+            set delayed_gates {}
             dict for {gate late} $gate_late {
                 set count [expr {int(($target - $late) / 28.0 + 0.5)}]
                 if {$target - $late > $::tolerance_ps && $count > 0} {
                     delay_pin $gate $::delay_cell $count clkgate
-                    incr gates
+                    dict set delayed_gates $gate 1
                 }
             }
+            set gates [dict size $delayed_gates]
 
-            # Then free leaves; leaves behind a delayed gate wait for the next round
+            # Then the leaves, except those behind a gate delayed in this round
+            # In S20 every leaf behind any gate waited while some gate was delayed, so the leaves of the
+            # 260-register head gate were never balanced and spread by 130 ps.
             set delayed 0
             dict for {driver mean} $means {
                 set inst [$driver getInst]
@@ -150,7 +160,7 @@ proc balance_clock_leaves {} {
                     continue
                 }
                 set gate [expr {[string match ICG* $cell] ? $head : [gate_above $head]}]
-                if {$gates > 0 && $gate ne "" && [dict exists $gate_late $gate]} {
+                if {$gate ne "" && [dict exists $delayed_gates $gate]} {
                     continue
                 }
                 set count [expr {int(($target - $mean) / 28.0 + 0.5)}]
@@ -160,7 +170,8 @@ proc balance_clock_leaves {} {
                 }
             }
             puts "cts: $clock leaves round $round, target [format %.1f $target] ps at SS,\
-                [dict size $means] leaves from [format %.1f [lindex $sorted 0]] ps, $gates gates and $delayed leaves delayed"
+                [dict size $means] leaves from [format %.1f [lindex $sorted 0]] to [format %.1f [lindex $sorted end]] ps,\
+                $gates gates and $delayed leaves delayed"
             incr changed [expr {$gates + $delayed}]
         }
         if {$changed == 0} {
