@@ -46,6 +46,7 @@ PLACE_GLOBAL_SCRIPT = $(or $(wildcard flow/$(LEVEL)/place_global.tcl),flow/place
 CTS_SCRIPT = $(or $(wildcard flow/$(LEVEL)/cts.tcl),flow/cts.tcl)
 ROUTE_GLOBAL_SCRIPT = $(or $(wildcard flow/$(LEVEL)/route_global.tcl),flow/route_global.tcl)
 ROUTE_DETAIL_SCRIPT = $(or $(wildcard flow/$(LEVEL)/route_detail.tcl),flow/route_detail.tcl)
+ECO_SCRIPT = $(or $(wildcard flow/$(LEVEL)/eco.tcl),flow/eco.tcl)
 
 place-global: pdn
 	$(STAGE) place_global $(COMMON) flow/place_global.tcl $(wildcard flow/$(LEVEL)/place_global.tcl) flow/scan_stitch.tcl $(OUT_DIR)/pdn.odb $(SDC) $(PORT_VIEWS) -- \
@@ -76,8 +77,8 @@ route-detail: route-global
 
 # Timing ECO on the routed layout, by Vt swaps that keep every wire
 eco: route-detail
-	$(STAGE) eco $(BACKEND) flow/eco.tcl flow/eco_apply.tcl $(OUT_DIR)/routed.odb $(SDC) $(PORT_VIEWS) -- \
-		$(OPENROAD) flow/eco.tcl
+	$(STAGE) eco $(BACKEND) flow/eco.tcl flow/eco_apply.tcl $(wildcard flow/$(LEVEL)/eco.tcl) $(OUT_DIR)/routed.odb $(SDC) $(PORT_VIEWS) -- \
+		$(OPENROAD) $(ECO_SCRIPT)
 	@grep -a -h -E '^eco(_before)?:' $(OUT_DIR)/eco.log | grep -v ' -> '
 
 finish: eco

@@ -36,6 +36,8 @@ S19  kamenz_sched  clock tree, bounded repair     -115.6    -2,101       -81.1  
 S20  kamenz_sched  clock tree, bounded repair     -116.4    -14,450      -89.9      not run   not run  11,446 um2, 73,184 cells at placement
 S21  kamenz_sched  detailed placement             -28.5     not read     -79.2      5,586 *   not run  11,417 um2, 73,100 cells, 61.2%
 S22  kamenz_sched  detailed placement             -17.8     not read     -79.1      7,682 *   not run  11,532 um2, 73,960 cells, 61.3%
+S23  kamenz_sched  detailed placement             -21.1     -3,251       -79.3      757 *     not run  11,495 um2, 73,320 cells, 57.4%
+S24  kamenz_sched  clock tree, bounded repair     -115.1    -2,477       -128.5     not run   not run  SLVT 11.4% at placement
 ===  ============  =============================  ========  ===========  =========  ========  =======  ===============================
 
 P1 and P2 are described in "Partition placement: scan enable buffered as a chain" and "Partition placement: hold cells used as port buffers". S1 and S2 are described in "Top-level placement: global placement that did not converge" and "Top-level placement: completion buffer paths". S3 is described in "Top-level placement: pipelined completion buffer". The cell counts by unit are in "Cells of kamenz_port by unit", from the synthesis of P4, and "Cells of kamenz_sched by unit", from that of S1.
@@ -55,6 +57,6 @@ RTL freeze
 
 The RTL is frozen at commit 03213da, on which runs S8 and P5 rest (the partition's RTL has not changed since 767ee1b). The outline that the freeze fixes is 428.814 x 285.930 um (122,612 um2) for the top and 77.382 x 129.600 um (10,029 um2) for the partition, derived in the specification under "Floorplan". From here on, an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
-P7 is the ``eco`` stage on the routed layout of P6 (Vt swaps of 37 cells), with its fill, GDS and views, and the partition's sign-off run on it passed. Both are described in "Partition sign-off on the routed layout". S11 to S15 are described in "Top-level floorplan for routing". P8 is described in "Partition sign-off on the routed layout", under "Rebuild from an empty build folder (P8)". S16 to S22 are described in "Top-level clock tree and bounded repair". S16 to S19 rest on partition views written from the partition's global route, and S20 on the final views of P8, and their clocks are propagated from S17 on; setup and hold after the tree are at SS, with the tree's own wire estimate.
+P7 is the ``eco`` stage on the routed layout of P6 (Vt swaps of 37 cells), with its fill, GDS and views, and the partition's sign-off run on it passed. Both are described in "Partition sign-off on the routed layout". S11 to S15 are described in "Top-level floorplan for routing". P8 is described in "Partition sign-off on the routed layout", under "Rebuild from an empty build folder (P8)". S16 to S22 are described in "Top-level clock tree and bounded repair", and S23 onwards in "Top-level routing". S16 to S19 rest on partition views written from the partition's global route, and S20 on the final views of P8, and their clocks are propagated from S17 on; setup and hold after the tree are at SS, with the tree's own wire estimate.
 
 The RTL changed once after the freeze, because the testbench run ``one_group`` failed at seeds 0, 5 and 6 with a staging FIFO overflow (``tb/README.rst``, "Staging overflow"). The change touches the staging FIFO, the bank arbiter and the launch rule of the completion buffer, adds no register, and takes the top from 53,117 to 53,705 logic cells by ``signoff --only size``. S22 places the changed RTL.

@@ -8,9 +8,11 @@ if {![grt::have_routes]} {
 }
 
 # Route on the global guides, within the layers that corners.tcl sets
+# The global route hands on some overflow, so the router's search is bounded at 12 iterations.
 set drc_file $reports/route_drc.rpt
 detailed_route \
     -output_drc $drc_file \
+    -droute_end_iter 12 \
     -drc_report_iter_step 10 \
     -verbose 1
 

@@ -1,4 +1,45 @@
 # Top-level global routing
 
-source $::env(FLOW_DIR)/kamenz_sched/repair.tcl
-source $::env(FLOW_DIR)/route_global.tcl
+set input_db $::env(OUT_DIR)/cts.odb
+source $::env(FLOW_DIR)/corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# Leave room for the detailed router, most on M2 under the follow-pin rails
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+foreach layer {M4 M5 M6 M7} {
+    set_global_routing_layer_adjustment $layer 0.25
+}
+
+# Take the tree's non-default rules off
+# With overflow left after its iterations, the router drops the rule of one clock net and starts its
+# iterations again (GRT-0273), which after 30 iterations of one to three minutes each began a second round.
+set rules 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr rules
+    }
+}
+puts "route_global: non-default rules taken off $rules nets"
+
+# Route with a bounded number of congestion iterations, and keep what is left for the detailed router
+# The flow's 100 iterations were still running after 34 and two hours (S25), so the top stops at 10.
+pin_access
+set congestion_file $reports/route_global_congestion.rpt
+file delete -force $congestion_file
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $congestion_file -verbose
+write_db $out_dir/grt.odb
+
+# Count the overflow that is left, by the congestion report
+set overflow 0
+set report [open $congestion_file]
+while {[gets $report line] >= 0} {
+    if {[regexp {overflow:([0-9]+)} $line -> value]} {
+        incr overflow $value
+    }
+}
+close $report
+puts "route_global: overflow $overflow in $congestion_file, left to the detailed router"
