@@ -2,6 +2,9 @@
 include = "signoff/kamenz_sched.limits.toml"
 design = "designs/kamenz_sched.json"
 
+# Give every tool four times its usual time, since the top holds about 80,000 cells and four partitions
+patience = 4
+
 [files]
 synth = "build/kamenz_sched/synth.v"
 odb = "build/kamenz_sched/final.odb"

@@ -1,0 +1,59 @@
+Top-level routing
+=================
+
+North strip raised (S23)
+------------------------
+
+On S22's placement, the nets of the tag state, the line selector and the read muxes cross the north strip from east to west 1,251 times at x = 160 um and 1,468 times at x = 260 um, counting only nets with every pin north of the bank row, and the banks' read data adds 300 to 500 more at each cut. The strip was 35.9 um high, which gives about 1,440 horizontal tracks on M2, M4 and M6 after the router's adjustments (0.45, 0.25 and 0.25). Spreading the cells along the strip would not lower that count, so the strip was made higher.
+
+S23 is ``make place LEVEL=kamenz_sched`` on the final views of P8 with eight threads, with ``north_logic`` raised from 32 to 56 um in ``flow/kamenz_sched/floorplan.tcl``, which makes the die 428.814 x 305.100 um. A second placement with 46 um ran beside it. The same trial route as in S21 and S22 (three congestion iterations on the placed database, before the tree) gave:
+
+==================  ========  ========  =========  =====================================
+North strip         WNS (ps)  TNS (ps)  Overflow   Where
+==================  ========  ========  =========  =====================================
+35.9 um (S22)       -17.8     not read  7,682      7,128 in the north strip
+46 um               -48.0     -30,324   5,985      4,600 over partition 2 and the band
+56 um (S23)         -21.1     -3,251    757        scattered, at most 237 in a 40 x 30 um bin
+==================  ========  ========  =========  =====================================
+
+With 46 um, the overflow moved over partition 2 and the band east of the middle, as in S20, and was not traced further. S23 placed 73,320 cells (11,495.4 um\ :sup:`2`, 57.4% of 129,250.6 um\ :sup:`2`, SLVT 11.4%), and is the committed floorplan.
+
+Tree on S23 (S24)
+-----------------
+
+S24 is ``make cts LEVEL=kamenz_sched`` on S23 with 14 threads. The leaf balancing now keeps the first round's target and holds back only the leaves behind a gate that is delayed in the same round:
+
+.. code-block:: text
+
+   cts: clk leaves round 0, target 536.5 ps at SS, 802 leaves from 443.5 to 542.1 ps, 43 gates and 198 leaves delayed
+   cts: clk leaves round 1, target 536.5 ps at SS, 802 leaves from 469.1 to 589.4 ps, 2 gates and 14 leaves delayed
+   cts: clk leaves round 4, target 536.5 ps at SS, 802 leaves from 522.9 to 589.4 ps, 0 gates and 0 leaves delayed
+   cts_before_repair: SS setup WNS -331.2 ps TNS -26783.0 ps, hold WNS -127.4 ps TNS -40026.1 ps
+   cts: SS setup WNS -115.1 ps TNS -2476.6 ps, hold WNS -128.5 ps TNS -29947.5 ps
+   cts: FF setup WNS 289.4 ps TNS 0.0 ps, hold WNS -95.4 ps TNS -37397.2 ps
+   cts: worst clock pin slew 161.6 ps at u_cpl_buffer.u_output.ha_cpl_data[101]_reg/CLK
+
+Setup TNS after repair fell from -14.5 ns (S20) to -2.5 ns, but the worst hold is 38 ps worse. The leaf means spread by 66 ps when the balancing ends, yet the register clock pins of ``clk`` arrive between 700 and 860 ps at SS once the stage is done, in two groups (about 9,100 pins at 725 to 775 ps and 3,150 at 800 to 850 ps). The worst hold path launches from a staging slot register behind its slot gate at 642.9 ps and captures at the head register ``head_waited_reg`` at 840.7 ps, behind a leaf at 838.2 ps whose parent (``clkbuf_4_0__f_clk_regs``) drives 12 buffers over up to 121 um. What moves the leaves between the balancing and the end of the stage (the tree's own wire estimate, the legalization of 4,000 hold buffers beside the tree, or the banks' buffers) was not traced.
+
+Global route (S25)
+------------------
+
+The flow's global route (``flow/route_global.tcl``, up to 100 congestion iterations, fail on any overflow) ran on S24 with 14 threads. Its iterations took one minute at first and three minutes by the 30th, and it was stopped at its 34th after two hours. A second session on the same database, with 30 iterations and congestion allowed, reached its last iteration and then started its iterations again after dropping the non-default rule of one clock net:
+
+.. code-block:: text
+
+   [INFO GRT-0102] Start extra iteration 29/30
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_g_steer\[1\].u_fifo.g_entry\[1\].entry_clk
+   [INFO GRT-0102] Start extra iteration 1/30
+
+The top's own script (``flow/kamenz_sched/route_global.tcl``) now takes the tree's non-default rules (double spacing) off its 226 clock nets, runs 10 congestion iterations with congestion allowed and hands what is left to the detailed router. S25 is ``make route-global LEVEL=kamenz_sched`` with 14 threads, 17 minutes:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1324713        377937           28.53%             3 /  0 / 63
+   M4             1780293        574563           32.27%             5 /  1 / 259
+   M6             1449154        436598           30.13%             3 /  0 / 148
+   Total         10093045       2826250           28.00%            13 / 12 / 643
+
+No timing repair runs at the top's global route, so the tree's figures of S24 stand until extraction.

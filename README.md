@@ -6,7 +6,7 @@ The block is built in ASAP7 at 850 MHz as one top level, `kamenz_sched`, around 
 
 ![Placed top level](doc/images/kamenz_sched_placed.png)
 
-The picture shows the placed top level (run S22, written by `make images`): the four partitions along the south edge with the keep-out between partitions 1 and 2 and no cell in the channels beside them, the staging FIFOs and the banks' write muxes in the band above the partitions, the eight completion banks in one row with no cell between them (even banks in the west half, odd banks in the east half), and the home-agent logic and completion register under the north edge, where the cells crowd over the middle.
+The picture shows the placed top level (run S23, written by `make images`): the four partitions along the south edge with the keep-out between partitions 1 and 2 and no cell in the channels beside them, the staging FIFOs and the banks' write muxes in the band above the partitions, the eight completion banks in one row with no cell between them (even banks in the west half, odd banks in the east half), and the home-agent logic, tag state, line selector and completion register in the 56 um north strip.
 
 ![Routed partition](doc/images/kamenz_port_routed.png)
 
@@ -24,17 +24,17 @@ Bench figures, coverage and goals come from `signoff run --only lock,design,benc
 | Mutants caught, top level | 26 of 30, 14 of 20 in control | not judged by `signoff`: its mutated netlist does not build (pending); the own stand-in kills 25 of 26 and proves the 26th equivalent | `scripts/rtl_mutants.py` |
 | Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff on P7 |
 | Partition setup at placement | WNS no worse than -59 ps | +0.72 ps, TNS 0 | P5 |
-| Top setup at placement | WNS no worse than -59 ps | -17.8 ps on the current RTL and floorplan, on the partition's global-route views (S22); -46.3 ps, TNS -11.6 ns on S15's floorplan with the final views (S15, S20); -8.1 ps on the floorplan of S10, which did not route | S22, S20 |
+| Top setup at placement | WNS no worse than -59 ps | -21.1 ps, TNS -3.3 ns, on the current RTL and floorplan with the partition's final views | S23 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +2.5 ps, hold +3.8 ps, IR drop 0.70%, DRC and LVS pass, clock skew 52 ps (repeated on the rebuild P8, 28 checks) | P7, P8 |
 | Partition scan shift and own targets | every chain flushed; utilization, SLVT, clock tree, clock slew | both routed chains flushed (4,606 and 132 flops); 4 of 4 targets pass | P8 |
-| Top global route | no overflow | not met: 6,733 after three congestion iterations on the tree of S20, 93% of it horizontal, most in the north strip over the inner pairs; 5,586 before the tree on the current floorplan (S21), 5,401 on S15, 171,016 on S10 | S20, S21 |
-| Top clock tree | balanced, hold repaired | not met: after bounded repair, setup -116.4 ps on 955 endpoints and hold -89.9 ps at SS (9,586 hold endpoints, repair stopped at its 5% buffer cap), on the partition's final views | S20 |
+| Top global route | no overflow | not met: 643 after ten congestion iterations on the tree of S24, handed to the detailed router; a trial route of the placement gave 757 on the current floorplan and 7,682 with the 35.9 um north strip of S22 | S25, S23 |
+| Top clock tree | balanced, hold repaired | not met: after bounded repair, setup -115.1 ps (TNS -2.5 ns) and hold -128.5 ps at SS, -95.4 ps at FF (repair stopped at its 5% buffer cap); register clock pins arrive from 700 to 860 ps at SS | S24 |
 | Partition utilization | 54% | 54.0% at the floorplan, 64.4% routed | P5, P7 |
 | Plain channels between partitions | at most 12 um | 9.0 um between partitions 0 and 1 and 2 and 3, without rows since S21; 52.2 um above the keep-out (open) | S21 |
 | Keep-out 40 x 40 um, no cells or wires | none inside | none (floorplan check in CI) | S15 |
 | SLVT share | at most 35% of cells | 8.4% partition, 11.5% top after placement | P8, S22 |
 | Cells, partition and top | 48,000 and 36,000 planned x 1.5 in synthesis | 26,341 and 53,705 logic cells | P5 synthesis, `signoff --only size` on the staging change |
-| Outline | about 3:2 | 428.8 x 285.9 um | S15 |
+| Outline | about 3:2 | 428.8 x 305.1 um (1.41:1), raised from the 428.8 x 285.9 um fixed at RTL freeze, because the north strip overflowed in global routing | S23 |
 | Top IR drop, DRC, LVS, routing, flat timing, sign-off | as specified | not run: the top is not routed | |
 
 ## Status
