@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on one level. Timing is setup and hold at SS (0.63 V, 100 C) with 5% OCV, 35 ps of setup uncertainty and ideal clocks, from the placement parasitics estimate of the platform. Figures that rest on the queue SRAMs or the banks are estimates, because both macros have only a typical view. Overflow is that of global routing, and the DRC count is that of the detailed router's own checker. P6 and P7 are timed with extracted parasitics at SS and FF, and their clocks are propagated. Overflows marked * come from a global route with three congestion iterations on the placed database, before the clock tree, used to judge a floorplan. Hold at S12 to S15 is read before the tree, with ideal clocks, and was not traced to its endpoints. Area is the standard-cell area, and utilization counts cells, taps and macros over the core.
+Each row is one run of the flow on one level. Timing is setup and hold at SS (0.63 V, 100 C) with 5% OCV, 35 ps of setup uncertainty and ideal clocks, from the placement parasitics estimate of the platform. Figures that rest on the queue SRAMs or the banks are estimates, because both macros have only a typical view. Overflow is that of global routing, and the DRC count is that of the detailed router's own checker. P6, P7 and S26 are timed with extracted parasitics at SS and FF (hold of S26 at SS), and their clocks are propagated. Overflows marked * come from a global route with three congestion iterations on the placed database, before the clock tree, used to judge a floorplan. Hold at S12 to S15 is read before the tree, with ideal clocks, and was not traced to its endpoints. Area is the standard-cell area, and utilization counts cells, taps and macros over the core.
 
 ===  ============  =============================  ========  ===========  =========  ========  =======  ===============================
 Run  Level         Stage reached                  WNS (ps)  TNS (ps)     Hold (ps)  Overflow  DRC      Area
@@ -38,6 +38,8 @@ S21  kamenz_sched  detailed placement             -28.5     not read     -79.2  
 S22  kamenz_sched  detailed placement             -17.8     not read     -79.1      7,682 *   not run  11,532 um2, 73,960 cells, 61.3%
 S23  kamenz_sched  detailed placement             -21.1     -3,251       -79.3      757 *     not run  11,495 um2, 73,320 cells, 57.4%
 S24  kamenz_sched  clock tree, bounded repair     -115.1    -2,477       -128.5     not run   not run  SLVT 11.4% at placement
+S25  kamenz_sched  global route, 10 iterations    not read  not read     not read   643       not run  no repair at this stage
+S26  kamenz_sched  routed (12 iterations), GDS    -322.3    -739,197     -239.9     643       417      12,146 um2, 79,504 cells, 57.9%
 ===  ============  =============================  ========  ===========  =========  ========  =======  ===============================
 
 P1 and P2 are described in "Partition placement: scan enable buffered as a chain" and "Partition placement: hold cells used as port buffers". S1 and S2 are described in "Top-level placement: global placement that did not converge" and "Top-level placement: completion buffer paths". S3 is described in "Top-level placement: pipelined completion buffer". The cell counts by unit are in "Cells of kamenz_port by unit", from the synthesis of P4, and "Cells of kamenz_sched by unit", from that of S1.

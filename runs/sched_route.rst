@@ -57,3 +57,35 @@ The top's own script (``flow/kamenz_sched/route_global.tcl``) now takes the tree
    Total         10093045       2826250           28.00%            13 / 12 / 643
 
 No timing repair runs at the top's global route, so the tree's figures of S24 stand until extraction.
+
+Detailed route (S26)
+--------------------
+
+S26 is ``make route-detail LEVEL=kamenz_sched`` on S25 with 14 threads and ``ROUTE_DETAIL_VIOLATIONS_ALLOWED=1``, bounded at 12 iterations. It took 1 h 40 min:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 42294.
+   [INFO DRT-0199]   Number of violations = 12339.
+   [INFO DRT-0199]   Number of violations = 11116.
+   [INFO DRT-0199]   Number of violations = 1986.
+   [INFO DRT-0199]   Number of violations = 1099.
+   ...
+   [INFO DRT-0199]   Number of violations = 524.
+   route_detail: 417 violations left by the router
+
+413 of the 417 lie within about 15 um of one point, x = 145 to 160 um and y = 155 to 170 um, where the band meets the corner of bank 4's pin edge, on M2 to M4 between the bank's write data nets and the write muxes beside them (208 end-of-line keep-out, 87 shorts, 49 end-of-line spacing, 42 metal spacing, 27 cut spacing). The other pin corners of the bank row are clean. A keep-out for cells under that corner is the next change; it was not tried.
+
+Finish and GDS (S26)
+--------------------
+
+The top's ECO stage takes the routed database as it is, and ``make gds LEVEL=kamenz_sched`` then filled, extracted and streamed it with the partition's GDS merged in (428.814 x 305.100 um). Timing on the flow's extraction:
+
+.. code-block:: text
+
+   final: SS setup WNS -322.3 ps TNS -739197.2 ps, hold WNS -239.9 ps TNS -70013.6 ps
+   final: FF setup WNS 45.1 ps TNS 0.0 ps, hold WNS -191.3 ps TNS -122497.3 ps
+   finish: worst clock pin slew 321.1 ps at u_cpl_buffer.u_output.ha_cpl_data[305]_reg/CLK, over both corners
+   finish: cells 79504, cell area 12146.1 um2
+
+Against S24 (-115.1 ps and -128.5 ps on the tree's estimate), setup lost about 200 ps and hold about 110 ps. Three causes show in the reports and were not separated: no repair ran after the tree, the tree was built for wires on M5 (``set_wire_rc -clock -layer M5``) but its nets were routed without their non-default rules on M4 to M7, and the clock port's net, which feeds the partitions' buffer chains and the register tree's delay buffers, reaches 302.6 ps of slew at the port. The worst setup path ends at bank 3's write pins from a staging head register. The top is not fit for tape-out in this state, and its sign-off run lists every miss.

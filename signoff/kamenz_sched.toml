@@ -85,5 +85,5 @@ reason = "reserved request bits, which the home agent may drive and the block ig
 
 [[allow]]
 what = "constant_output"
-names = ["ha_cpl_data[525]", "ha_cpl_data[526]", "ha_cpl_data[527]", "ha_cpl_data[528]", "ha_cpl_data[529]", "ll*_req_data[55]"]
-reason = "reserved completion bits are driven 0, and bit 2 of each request's way field is always 0 with WAYS = 4"
+names = ["ha_cpl_data[525]", "ha_cpl_data[526]", "ha_cpl_data[527]", "ha_cpl_data[528]", "ha_cpl_data[529]"]
+reason = "reserved completion bits are driven 0"
