@@ -17,6 +17,12 @@ view.max_hier()
 view.add_missing_layers()
 view.zoom_fit()
 
+# Hide the M8 and M9 mesh and its vias, which would cover the routing below
+for layer in view.each_layer():
+    if layer.source_layer >= 80:
+        layer.visible = False
+view.set_config("text-visible", "false")
+
 # Keep the picture about 600 pixels wide
 die = view.cellview(index).layout().top_cell().dbbox()
 width = 600

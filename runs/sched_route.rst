@@ -89,3 +89,52 @@ The top's ECO stage takes the routed database as it is, and ``make gds LEVEL=kam
    finish: cells 79504, cell area 12146.1 um2
 
 Against S24 (-115.1 ps and -128.5 ps on the tree's estimate), setup lost about 200 ps and hold about 110 ps. Three causes show in the reports and were not separated: no repair ran after the tree, the tree was built for wires on M5 (``set_wire_rc -clock -layer M5``) but its nets were routed without their non-default rules on M4 to M7, and the clock port's net, which feeds the partitions' buffer chains and the register tree's delay buffers, reaches 302.6 ps of slew at the port. The worst setup path ends at bank 3's write pins from a staging head register. The top is not fit for tape-out in this state, and its sign-off run lists every miss.
+
+Flat timing and scan shift on S26
+---------------------------------
+
+``scripts/flat_timing.py`` linked the final netlists of both levels (the top's and P8's from their sign-off runs) with each level's extracted parasitics for every copy, in nine sessions of about three minutes each. It fails, as the top's own timing does:
+
+.. code-block:: text
+
+   mode     corner  setup   hold    setup TNS  setup ends  hold ends
+   func     SS      -322.3  -239.9  -739388.5  4866        1825
+   func     TT      -195.5  -212.2  -522.8     25          2579
+   func     FF      -115.1  -191.3  -115.1     1           4339
+   shift    SS      599.7   -239.9  0.0        0           1825
+   capture  FF      804.8   -191.3  0.0        0           4339
+   FLAT TIMING FAIL
+
+Of 324 boundary rows (port groups by mode, corner and copy), 107 hold their budget and 217 do not. Most misses are the top's hold share at the partitions' inputs and the top's setup share on scan and ``ll_req`` paths, which follow the tree's spread and the missing repair. The partition's own shares mostly stand. The full table is in ``build/flat/report.txt``.
+
+``scripts/scan_shift.sh kamenz_sched`` on the final netlists of both levels flushed all ten chains (32,301 flops: the top's 12,307 on ``clk`` and 1,042 on ``ring_clk``, and 4,606 and 132 in each partition), in 361 s.
+
+``scripts/check_targets.py --level kamenz_sched`` passed the keep-out in the layout and the GDS, the SLVT share and the clock-pin slew, and failed the IR share, since the top's sign-off report did not yet exist when it ran.
+
+Sign-off on S26
+---------------
+
+``signoff run signoff/kamenz_sched.toml -j 12`` ran on S26 with the partition's run of P8 in ``build/signoff/kamenz_port``. The checks it had finished when this record was written:
+
+=============  ======  ==========================================================================
+Check          Result  Figure
+=============  ======  ==========================================================================
+lock, design   PASS
+bench          PASS    16 of 16
+coverage       PASS
+equiv, rtl     PASS    compared with scan_en = 0
+gatesim        PASS    24 of 24
+grid, power    PASS
+placement      PASS
+macros         PASS    11 of 11
+parasitics     PASS
+corners        PASS    14 of 14
+mutants        OPEN    the command's mutated netlist does not build (pending, tool)
+structure      FAIL    the allow of a constant at ``ll*_req_data[55]`` matched nothing, since the top sees the partition only through its view; the entry is dropped
+crossings      FAIL    984 map crossings unlisted (the entry names ``g_range``, the registers are ``field_value`` and ``map_inverted``), the staging overflow bits ORed ahead of a synchronizer, and ``ring_rst_n`` into the partitions' pins
+lvs            FAIL    49 shorts, the router's shorts at bank 4's pin corner, some to VDD
+electrical     FAIL    604 pins over 320 ps of slew at SS, 58 at TT, 16 at FF
+slack          FAIL    setup -322.3 ps SS, -52.2 ps TT; hold -239.9 ps SS, -212.2 ps TT, -191.3 ps FF
+=============  ======  ==========================================================================
+
+The grid check alone took 25 minutes, and placement, LVS and crossings ended after 38 to 44 minutes, so ``patience = 4`` in ``signoff/kamenz_sched.toml`` is needed. Each failing check is in ``signoff/pending`` with its figure.

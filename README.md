@@ -10,9 +10,11 @@ The picture shows the placed top level (run S23, written by `make images`): the 
 
 ![Routed partition](doc/images/kamenz_port_routed.png)
 
+![Routed top level, M8 and M9 hidden (run S26)](doc/images/kamenz_sched_routed.png)
+
 ## Targets and results
 
-Bench figures, coverage and goals come from `signoff run --only lock,design,bench,mutants,coverage` on the RTL as committed. The partition's figures come from its sign-off run on the routed layout of P7 (`signoff run signoff/kamenz_port.toml --record`, commit 8bc9018), and the top's from runs S10 to S22 (see `runs/`). Placement timing is at SS (0.63 V, 100 C) with 5% OCV, 35 ps setup uncertainty, scan flops and clock gates in, ideal clocks and placement parasitics. Both SRAM macros have only a typical view, so every timing figure that rests on them is an estimate.
+Bench figures, coverage and goals come from `signoff run --only lock,design,bench,mutants,coverage` on the RTL as committed. The partition's figures come from its sign-off run on the routed layout of P7 (`signoff run signoff/kamenz_port.toml --record`, commit 8bc9018), and the top's from runs S10 to S26 (see `runs/`). Placement timing is at SS (0.63 V, 100 C) with 5% OCV, 35 ps setup uncertainty, scan flops and clock gates in, ideal clocks and placement parasitics. Both SRAM macros have only a typical view, so every timing figure that rests on them is an estimate.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -35,15 +37,16 @@ Bench figures, coverage and goals come from `signoff run --only lock,design,benc
 | SLVT share | at most 35% of cells | 8.4% partition, 11.5% top after placement | P8, S22 |
 | Cells, partition and top | 48,000 and 36,000 planned x 1.5 in synthesis | 26,341 and 53,705 logic cells | P5 synthesis, `signoff --only size` on the staging change |
 | Outline | about 3:2 | 428.8 x 305.1 um (1.41:1), raised from the 428.8 x 285.9 um fixed at RTL freeze, because the north strip overflowed in global routing | S23 |
-| Top IR drop, DRC, LVS, routing, flat timing, sign-off | as specified | not run: the top is not routed | |
+| Top scan shift | every chain flushed | all 10 chains flushed on the final netlists of both levels (32,301 flops, top chains of 12,307 and 1,042) | S26 |
+| Top IR drop, DRC, LVS, routing, flat timing, sign-off | as specified | full `signoff run` on S26: lock, design, bench, size, coverage, equiv, rtl, gatesim, grid, power, placement, macros, parasitics and corners pass; slack (setup -322.3 ps, hold -239.9 ps at SS), electrical (604 slew misses at SS), lvs (49 router shorts), crossings (a stale map entry, an OR ahead of a synchronizer, partition reset pins) and structure (a stale allow, since dropped) fail; flat timing fails with the same worst slacks, 217 of 324 boundary rows over budget; the other checks' results are in `runs/` | S26 |
 
 ## Status
 
-The design is not signed off. The RTL was frozen at commit 03213da, and changed since only where a failing test asked for it (the staging FIFO overflow of `one_group`). The partition is routed, filled and streamed to GDS with its hand-off views, and signs off (SIGNOFF PASS, run P7, repeated from an empty build folder as P8, where its own scan shift and target scripts also pass on the routed netlist). The top is placed within the placement bar (-17.8 ps, S22), but a trial global route of its placement (three congestion iterations, before the clock tree) still leaves 7,682 overflow, its clock tree and bounded repair leave setup at -116.4 ps and hold at -89.9 ps (S20), and it is not routed. Closed: the specification, the interface, the reference model and the two Murphi models, the RTL of both levels, the self-checking testbench, the constraints by mode, the flow at both levels through GDS (with a Vt-swap ECO stage), the partition's sign-off, and the own scripts for scan shift, four-state reset, flat timing and the targets that `signoff` does not measure.
+The design is not signed off. The RTL was frozen at commit 03213da, and changed since only where a failing test asked for it (the staging FIFO overflow of `one_group`). The partition is routed, filled and streamed to GDS with its hand-off views, and signs off (SIGNOFF PASS, run P7, repeated from an empty build folder as P8, where its own scan shift and target scripts also pass on the routed netlist). The top is placed within the placement bar (-21.1 ps, S23), and routed and streamed to GDS (S26), but far from clean: the detailed router leaves 417 violations, and on the flow's extraction setup is -322.3 ps and hold -239.9 ps at SS. Its sign-off run (S26) is described in `runs/`. Closed: the specification, the interface, the reference model and the two Murphi models, the RTL of both levels, the self-checking testbench, the constraints by mode, the flow at both levels through GDS (with a Vt-swap ECO stage), the partition's sign-off, and the own scripts for scan shift, four-state reset, flat timing and the targets that `signoff` does not measure.
 
 Open items follow. `signoff/pending` holds those that the checks judge so far.
 
-- The top level is not routed, streamed to GDS or signed off. Its clock tree leaves about 100 ps of skew between leaves, which shows as hold misses on 9,500 endpoints (mostly scan shift paths) that bounded repair cannot close, and the staging FIFOs' head-gate enables still miss setup by up to 116.4 ps after repair (S20). Splitting the clock gates by location made setup worse (S18). A full timing update takes 55 s at the top, so repair is bounded. The global route after the tree does not converge: a probe leaves 6,733 overflow, most of it on the banks' read data in the north strip over the two inner pairs, and the flow's route was stopped at its 24th of 100 congestion iterations, after an hour and a half, without reaching zero. Cells gather in the middle of the north strip (about half of its area between x = 120 and 320 um, against a tenth beside it), mostly the tag state and the line selector, which every group's two line halves (west and east) draw to the middle. The next floorplan change must spread them. The routed flat timing run, the top's IR share and its scan shift on final netlists wait for the routed top.
+- The top level does not sign off. Its clock tree leaves the registers' clock pins spread from 700 to 860 ps at SS, which shows as hold misses that bounded repair cannot close (-128.5 ps at SS and -95.4 ps at FF after the tree, S24), and the staging FIFOs' head-gate enables miss setup by up to 115.1 ps. The global route stops after ten congestion iterations with 643 overflow (S25), since the flow's hundred iterations were still running after two hours, and the detailed router, bounded at twelve iterations, leaves 417 violations, 413 of them where the band meets the corner of bank 4's pin edge (S26). No timing repair ran after the tree, the tree's nets lost their non-default rules for the global route, and the clock port's net reaches 302.6 ps of slew, so after extraction setup is -322.3 ps (TNS -739 ns) and hold -239.9 ps at SS. The next steps are the tree's spread after the leaf balancing, repair at global route, and a cell keep-out under the banks' pin corners.
 - The staging FIFO overflow that the bench run `one_group` showed (seeds 0, 5 and 6) is fixed in the RTL: a beat from a FIFO's store counts as waited, a FIFO of three beats or more is served first at its bank, and a tag group is not launched while a FIFO holds a beat of it behind its head. `one_group` now passes at seeds 0 to 30, and `core_reset` floods the FIFOs to check the overflow bit. Two weaknesses stay listed: `workload` at seed 18 measures 988 lines per 1,000 cycles, under the limit of 990, and the depth of four rests on the testbench and a bounded model check of 16 cycles, not on a proof. The top's layout runs up to S21 rest on the RTL before this change, and S22 places the changed RTL at -17.8 ps.
 - The top's mutant check cannot run: `signoff` writes a mutated netlist with a constant inside the target of an assign at the lane-0 address register, and the bench does not build from it. This is a fault of the command, seen again with signoff 1.6d; the stand-in `scripts/rtl_mutants.py` kills 25 of its 26 mutants and proves the 26th equivalent.
 - The gap above the keep-out is a 52.2 um plain channel, over the 12 um limit. Three fences of the gap missed placement timing (runs S3, S6, S9); free placement now fills its upper half.
