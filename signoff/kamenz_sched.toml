@@ -61,7 +61,8 @@ reason = "acknowledge, loaded flag and staging overflow back to the ring node fo
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_map_node*g_range*"]
+from = ["u_map_node.field_value*"]
+to = ["u_map_node.map_inverted*"]
 reason = "working map registers are held while the request is high, and the core copies them only at the copy pulse from the synchronized request"
 
 # Resets
