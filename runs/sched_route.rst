@@ -114,7 +114,7 @@ Of 324 boundary rows (port groups by mode, corner and copy), 107 hold their budg
 Sign-off on S26
 ---------------
 
-``signoff run signoff/kamenz_sched.toml -j 12`` ran on S26 with the partition's run of P8 in ``build/signoff/kamenz_port``. The checks it had finished when this record was written:
+``signoff run signoff/kamenz_sched.toml -j 12`` ran on S26 with the partition's run of P8 in ``build/signoff/kamenz_port``. The checks it had finished when this record was written (the timing audits of the SDC were still running):
 
 =============  ======  ==========================================================================
 Check          Result  Figure
@@ -135,6 +135,8 @@ crossings      FAIL    984 map crossings unlisted (the entry names ``g_range``, 
 lvs            FAIL    49 shorts, the router's shorts at bank 4's pin corner, some to VDD
 electrical     FAIL    604 pins over 320 ps of slew at SS, 58 at TT, 16 at FF
 slack          FAIL    setup -322.3 ps SS, -52.2 ps TT; hold -239.9 ps SS, -212.2 ps TT, -191.3 ps FF
+ir             PASS    1.81% on VDD, 1.77% on VSS (limit 2.2%), over the 20 supply pin shapes on M9
+drc            FAIL    46 markers in 267 of 1,333 windows (M4.S.1, M4.S.2, M5.S.2, V4.S.1-2-3), all at bank 4's pin corner
 =============  ======  ==========================================================================
 
 The grid check alone took 25 minutes, and placement, LVS and crossings ended after 38 to 44 minutes, so ``patience = 4`` in ``signoff/kamenz_sched.toml`` is needed. Each failing check is in ``signoff/pending`` with its figure.

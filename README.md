@@ -38,7 +38,7 @@ Bench figures, coverage and goals come from `signoff run --only lock,design,benc
 | Cells, partition and top | 48,000 and 36,000 planned x 1.5 in synthesis | 26,341 and 53,705 logic cells | P5 synthesis, `signoff --only size` on the staging change |
 | Outline | about 3:2 | 428.8 x 305.1 um (1.41:1), raised from the 428.8 x 285.9 um fixed at RTL freeze, because the north strip overflowed in global routing | S23 |
 | Top scan shift | every chain flushed | all 10 chains flushed on the final netlists of both levels (32,301 flops, top chains of 12,307 and 1,042) | S26 |
-| Top IR drop, DRC, LVS, routing, flat timing, sign-off | as specified | full `signoff run` on S26: lock, design, bench, size, coverage, equiv, rtl, gatesim, grid, power, placement, macros, parasitics and corners pass; slack (setup -322.3 ps, hold -239.9 ps at SS), electrical (604 slew misses at SS), lvs (49 router shorts), crossings (a stale map entry, an OR ahead of a synchronizer, partition reset pins) and structure (a stale allow, since dropped) fail; flat timing fails with the same worst slacks, 217 of 324 boundary rows over budget; the other checks' results are in `runs/` | S26 |
+| Top IR drop, DRC, LVS, routing, flat timing, sign-off | as specified | full `signoff run` on S26: lock, design, bench, size, coverage, equiv, rtl, gatesim, grid, power, placement, macros, parasitics, corners and ir (1.81% VDD, 1.77% VSS, limit 2.2%) pass; slack (setup -322.3 ps, hold -239.9 ps at SS), electrical (604 slew misses at SS), lvs (49 router shorts), crossings (a stale map entry, an OR ahead of a synchronizer, partition reset pins) structure (a stale allow, since dropped) and drc (46 markers at bank 4's pin corner) fail; flat timing fails with the same worst slacks, 217 of 324 boundary rows over budget; the other checks' results are in `runs/` | S26 |
 
 ## Status
 
