@@ -365,7 +365,7 @@ The band and the half-full M6 over the banks give about 1,620 tracks for 1,080 w
 Clocking
 --------
 
-``clk`` enters at the middle of the north edge. The tree builder builds the tree of the top's own registers, and the flow then balances it leaf by leaf, clock gates first, adding delay only. Each partition's clock pin is fed by a buffer chain from the clock port and delayed until the partition's registers, at the pin's arrival plus the mean of the view's shortest and longest clock-tree path, meet the mean of the top's registers. Each bank hangs on a buffer of its own beside the nearest ungated register leaf. ``ring_clk`` enters on the west edge and is built the same way. The two clocks are asynchronous, and every crossing passes a two-flop synchronizer.
+``clk`` enters at the middle of the north edge. The tree builder builds the tree of the top's own registers, and the flow then balances it leaf by leaf, clock gates first, adding delay only. Each partition's clock pin is fed by a buffer chain from the clock port and delayed until the partition's registers, at the pin's arrival plus the mean of the view's shortest and longest clock-tree path, meet the mean of the top's registers. Each bank hangs on a buffer of its own beside the nearest ungated register leaf. ``ring_clk`` enters on the west edge and is built the same way. The two clocks are asynchronous, and every crossing passes a two-flop synchronizer whose input is one register of the sending domain: the four staging FIFOs' overflow bits are ORed and registered in the core before they cross to the STATUS register of node 0.
 
 ============  ===========  =============  =====================================
 Mode          ``scan_en``  ``test_mode``  Clocks

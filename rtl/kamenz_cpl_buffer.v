@@ -65,7 +65,18 @@ module kamenz_cpl_buffer (
         end
     endgenerate
 
-    assign staging_overflow = |overflow;
+    // The four sticky bits are ORed and registered here, so that the STATUS
+    // synchronizer of the ring domain samples one register of this domain.
+    reg overflow_any;
+    always @(posedge clk) begin
+        if (rst) begin
+            overflow_any <= 1'b0;
+        end else begin
+            overflow_any <= |overflow;
+        end
+    end
+
+    assign staging_overflow = overflow_any;
 
     // Line selector
     wire [1023:0] ready;
