@@ -73,6 +73,13 @@ modes = ["shift", "capture"]
 reason = "test mode bypasses the reset synchronizers, so the reset pins act as synchronous inputs timed by the test SDC"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_port*.rst_n", "u_port*.ring_rst_n"]
+modes = ["func"]
+reason = "each partition takes both raw resets at its pins and synchronizes each in its own kamenz_reset_sync, whose structure the partition's own crossings check judges"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
