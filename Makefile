@@ -47,6 +47,7 @@ CTS_SCRIPT = $(or $(wildcard flow/$(LEVEL)/cts.tcl),flow/cts.tcl)
 ROUTE_GLOBAL_SCRIPT = $(or $(wildcard flow/$(LEVEL)/route_global.tcl),flow/route_global.tcl)
 ROUTE_DETAIL_SCRIPT = $(or $(wildcard flow/$(LEVEL)/route_detail.tcl),flow/route_detail.tcl)
 ECO_SCRIPT = $(or $(wildcard flow/$(LEVEL)/eco.tcl),flow/eco.tcl)
+GDS_SCRIPT = $(or $(wildcard flow/$(LEVEL)/gds.sh),flow/gds.sh)
 
 place-global: pdn
 	$(STAGE) place_global $(COMMON) flow/place_global.tcl $(wildcard flow/$(LEVEL)/place_global.tcl) flow/scan_stitch.tcl $(OUT_DIR)/pdn.odb $(SDC) $(PORT_VIEWS) -- \
@@ -88,8 +89,8 @@ finish: eco
 
 # GDS by KLayout, with the partition's own GDS merged in at the top
 gds: finish
-	$(STAGE) gds flow/stage.sh flow/gds.sh $(OUT_DIR)/final.def $(if $(PORT_VIEWS),$(BUILD_ROOT)/kamenz_port/final.gds) -- \
-		sh flow/gds.sh
+	$(STAGE) gds flow/stage.sh flow/gds.sh $(wildcard flow/$(LEVEL)/gds.sh) $(OUT_DIR)/final.def $(if $(PORT_VIEWS),$(BUILD_ROOT)/kamenz_port/final.gds) -- \
+		sh $(GDS_SCRIPT)
 	@grep -a -h '^gds:' $(OUT_DIR)/gds.log
 
 # Partition views for the top, one session per corner
