@@ -57,6 +57,7 @@ proc delay_pin {iterm cell count prefix} {
     }
 }
 set ::clock_delay_count 0
+set ::clock_source_nets {}
 
 # SS arrival of each sink's clock pin in ps, by clock
 proc sink_arrivals {} {
@@ -223,10 +224,30 @@ proc clock_tree_synthesis {args} {
     set_propagated_clock [all_clocks]
     balance_clock_leaves
 
-    # Feed each partition pin by a buffer chain from its clock port, a buffer every 50 um
+    # Drive each clock port's loads from one buffer beside the port
+    # The port's net reached the register trees' roots and the first buffer of each partition chain,
+    # 204 um of wire behind the SDC's driving cell, and its slew at SS was 302.6 ps after routing (S26).
+    set core [$block getCoreArea]
     foreach clock $::partition_clock_pins {
         set port [$block findBTerm $clock]
-        set root [$port getNet]
+        set port_net [$port getNet]
+        set port_box [[lindex [$port getBPins] 0] getBBox]
+        set x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core xMin] + 2 * $dbu), [$core xMax] - 4 * $dbu)}]
+        set y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core yMin] + 2 * $dbu), [$core yMax] - 4 * $dbu)}]
+        set loads [$port_net getITerms]
+        set source [add_clock_buffer $::chain_cell clkport_root_$clock $port_net $x $y]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $source
+        }
+        dict set ::clock_source_nets $clock $source
+        puts "cts: $clock port drives clkport_root_$clock, which takes its [llength $loads] loads"
+    }
+
+    # Feed each partition pin by a buffer chain from its clock port's buffer, a buffer every 50 um
+    foreach clock $::partition_clock_pins {
+        set port [$block findBTerm $clock]
+        set root [dict get $::clock_source_nets $clock]
         set port_box [[lindex [$port getBPins] 0] getBBox]
         set x0 [expr {([$port_box xMin] + [$port_box xMax]) / 2.0}]
         set y0 [expr {([$port_box yMin] + [$port_box yMax]) / 2.0}]
@@ -280,11 +301,21 @@ proc clock_tree_synthesis {args} {
         if {$best eq ""} {
             error "cts: no register leaf of $root for $name"
         }
-        set net [add_clock_buffer [[$best getMaster] getName] clkbuf_sram_$bank_count [[$best findITerm A] getNet] $x $y]
+        set parent [[$best findITerm A] getNet]
+        set net [add_clock_buffer [[$best getMaster] getName] clkbuf_sram_$bank_count $parent $x $y]
         foreach entry $entries {
             [lindex $entry 0] connect $net
         }
         puts "cts: $name on clkbuf_sram_$bank_count, beside [$best getName]"
+
+        # A leaf's last delay buffer now also drives the wire to the bank's buffer
+        # In S27 that load put 76 ps on the BUFx4 before bank 0's leaf, whose registers then came up
+        # to 130 ps after the others, the latest of the clock at SS. The delay buffer is made a BUFx12.
+        set driver [$parent getFirstOutput]
+        if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $::delay_cell} {
+            [$driver getInst] swapMaster [[ord::get_db] findMaster $::chain_cell]
+            puts "cts: [[$driver getInst] getName] before [$best getName] made $::chain_cell"
+        }
         incr bank_count
     }
     set ::sram_pins {}
@@ -316,7 +347,7 @@ proc clock_tree_synthesis {args} {
             # Delay the register tree when a partition comes late
             set count [expr {int(($target - $mean) / 28.0 + 0.5)}]
             if {$target - $mean > $::tolerance_ps && $count > 0} {
-                set root [[$block findBTerm $clock] getNet]
+                set root [dict get $::clock_source_nets $clock]
                 foreach iterm [$root getITerms] {
                     if {![string match clkport_* [[$iterm getInst] getName]]} {
                         delay_pin $iterm $::delay_cell $count clkroot
