@@ -31,15 +31,48 @@ pin_access
 set congestion_file $reports/route_global_congestion.rpt
 file delete -force $congestion_file
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $congestion_file -verbose
-write_db $out_dir/grt.odb
 
 # Count the overflow that is left, by the congestion report
-set overflow 0
-set report [open $congestion_file]
-while {[gets $report line] >= 0} {
-    if {[regexp {overflow:([0-9]+)} $line -> value]} {
-        incr overflow $value
+# The router writes the report only where congestion is left, so a missing report counts as none.
+proc count_overflow {file} {
+    set overflow 0
+    if {![file exists $file]} {
+        return 0
     }
+    set report [open $file]
+    while {[gets $report line] >= 0} {
+        if {[regexp {overflow:([0-9]+)} $line -> value]} {
+            incr overflow $value
+        }
+    }
+    close $report
+    return $overflow
 }
-close $report
-puts "route_global: overflow $overflow in $congestion_file, left to the detailed router"
+puts "route_global: overflow [count_overflow $congestion_file] in $congestion_file"
+
+# Repair on the global route's parasitics and route the changed nets again
+# S26 had no repair after the tree: after routing, 604 pins broke the slew limit at SS, and setup fell
+# from -115.1 ps after the tree to -322.3 ps. Setup and hold repair stay bounded as after the tree.
+source $::env(FLOW_DIR)/kamenz_sched/repair.tcl
+set_max_fanout 24 [current_design]
+estimate_parasitics -global_routing
+report_corners route_global_before_repair
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup
+repair_timing -hold
+join_fences
+detailed_placement -max_displacement {60 60}
+check_placement -verbose
+file delete -force $congestion_file
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion_file
+puts "route_global: overflow [count_overflow $congestion_file] after repair, left to the detailed router"
+
+# Report timing on the global route
+estimate_parasitics -global_routing
+report_corners route_global
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 > $reports/route_global_setup_paths.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/route_global_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_global_electrical.txt
+write_db $out_dir/grt.odb
