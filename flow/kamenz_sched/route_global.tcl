@@ -50,29 +50,18 @@ proc count_overflow {file} {
 }
 puts "route_global: overflow [count_overflow $congestion_file] in $congestion_file"
 
-# Repair on the global route's parasitics and route the changed nets again
-# S26 had no repair after the tree: after routing, 604 pins broke the slew limit at SS, and setup fell
-# from -115.1 ps after the tree to -322.3 ps. Setup and hold repair stay bounded as after the tree.
-source $::env(FLOW_DIR)/kamenz_sched/repair.tcl
-set_max_fanout 24 [current_design]
-estimate_parasitics -global_routing
-report_corners route_global_before_repair
-global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup
-repair_timing -hold
-join_fences
-detailed_placement -max_displacement {60 60}
-check_placement -verbose
-file delete -force $congestion_file
-global_route -end_incremental -allow_congestion -congestion_report_file $congestion_file
-puts "route_global: overflow [count_overflow $congestion_file] after repair, left to the detailed router"
+write_db $out_dir/grt.odb
+
+# No repair at this stage
+# With repair_design and the bounded repair of repair.tcl inside an incremental route, the first run of
+# this script on the top (S28) printed no progress line of repair_design in 25 minutes over 84,339 nets,
+# and was stopped. The route goes to the detailed router as it is; the timing below is read only.
 
 # Report timing on the global route
+set_max_fanout 24 [current_design]
 estimate_parasitics -global_routing
 report_corners route_global
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
     -fields {slew cap input_pins fanout} -digits 1 > $reports/route_global_setup_paths.txt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/route_global_hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_global_electrical.txt
-write_db $out_dir/grt.odb
