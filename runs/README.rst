@@ -40,6 +40,7 @@ S23  kamenz_sched  detailed placement             -21.1     -3,251       -79.3  
 S24  kamenz_sched  clock tree, bounded repair     -115.1    -2,477       -128.5     not run   not run  SLVT 11.4% at placement
 S25  kamenz_sched  global route, 10 iterations    not read  not read     not read   643       not run  no repair at this stage
 S26  kamenz_sched  routed (12 iterations), GDS    -322.3    -739,197     -239.9     643       417      12,146 um2, 79,504 cells, 57.9%
+S27  kamenz_sched  global route, stopped         -615.8    -668,724     -286.4     2,008     not run  11,517 um2, 73,651 cells placed, 57.4%
 ===  ============  =============================  ========  ===========  =========  ========  =======  ===============================
 
 P1 and P2 are described in "Partition placement: scan enable buffered as a chain" and "Partition placement: hold cells used as port buffers". S1 and S2 are described in "Top-level placement: global placement that did not converge" and "Top-level placement: completion buffer paths". S3 is described in "Top-level placement: pipelined completion buffer". The cell counts by unit are in "Cells of kamenz_port by unit", from the synthesis of P4, and "Cells of kamenz_sched by unit", from that of S1.
@@ -62,3 +63,5 @@ The RTL is frozen at commit 03213da, on which runs S8 and P5 rest (the partition
 P7 is the ``eco`` stage on the routed layout of P6 (Vt swaps of 37 cells), with its fill, GDS and views, and the partition's sign-off run on it passed. Both are described in "Partition sign-off on the routed layout". S11 to S15 are described in "Top-level floorplan for routing". P8 is described in "Partition sign-off on the routed layout", under "Rebuild from an empty build folder (P8)". S16 to S22 are described in "Top-level clock tree and bounded repair", and S23 onwards in "Top-level routing". S16 to S19 rest on partition views written from the partition's global route, and S20 on the final views of P8, and their clocks are propagated from S17 on; setup and hold after the tree are at SS, with the tree's own wire estimate.
 
 The RTL changed once after the freeze, because the testbench run ``one_group`` failed at seeds 0, 5 and 6 with a staging FIFO overflow (``tb/README.rst``, "Staging overflow"). The change touches the staging FIFO, the bank arbiter and the launch rule of the completion buffer, adds no register, and takes the top from 53,117 to 53,705 logic cells by ``signoff --only size``. S22 places the changed RTL.
+
+The RTL changed a second time after the freeze, because the top's crossings check on S26 found the four staging FIFOs' sticky overflow registers ORed ahead of the first stage of the STATUS synchronizer of node 0, which can glitch (commit 54278db). The OR now feeds one ``clk`` register, reset with the core, and only that register crosses; the STATUS bit sets one cycle later. On it, ``signoff run --only lock,design,bench,coverage`` passed the bench (16 of 16 items) and coverage. S27 onwards place this RTL.

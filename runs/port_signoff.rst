@@ -97,3 +97,19 @@ The project's own checks ran on P8 as well. ``scripts/check_targets.py --level k
    scan: chain 0 on clk, length 4606, inverts 0, 4606 bits compared
    scan: chain 1 on ring_clk, length 132, inverts 0, 132 bits compared
    SCAN PASS 2 chains flushed
+
+Sign-off repeated on the current RTL (P8)
+-----------------------------------------
+
+The top's full run on S26 failed its levels check, because the partition's report predated the staging change of the top's RTL: the partition is tested where it stands, in the top's bench, so its run reads the top's files too. ``signoff run signoff/kamenz_port.toml -j 6`` ran again on the layout of P8, on commit 85b9be8 (with the staging change and the registered overflow bit of the top), and took 25.6 minutes beside the top's detailed routing:
+
+.. code-block:: text
+
+   PASS  crossings    10 of 10 items passed, 616 s
+   PASS  drc          3 of 3 items passed, 1332 s
+   PASS  mutants      2 of 2 items passed, 1449 s
+   PASS  clocks       24 of 24 items passed, 1535 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS kamenz_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Its figures are those of P8: setup +2.5 ps, hold +3.8 ps, 5,007.9 um\ :sup:`2`, 30.9 mW, and the bench's 999 lines per 1,000 cycles.

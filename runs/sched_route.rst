@@ -114,7 +114,7 @@ Of 324 boundary rows (port groups by mode, corner and copy), 107 hold their budg
 Sign-off on S26
 ---------------
 
-``signoff run signoff/kamenz_sched.toml -j 12`` ran on S26 with the partition's run of P8 in ``build/signoff/kamenz_port``. The checks it had finished when this record was written (the timing audits of the SDC were still running):
+``signoff run signoff/kamenz_sched.toml -j 12`` ran on S26 with the partition's run of P8 in ``build/signoff/kamenz_port``, and was stopped with the session while the timing audits of the SDC were still running. The table gives the checks that it had finished:
 
 =============  ======  ==========================================================================
 Check          Result  Figure
@@ -139,4 +139,40 @@ ir             PASS    1.81% on VDD, 1.77% on VSS (limit 2.2%), over the 20 supp
 drc            FAIL    46 markers in 267 of 1,333 windows (M4.S.1, M4.S.2, M5.S.2, V4.S.1-2-3), all at bank 4's pin corner
 =============  ======  ==========================================================================
 
+A second full run, ``signoff run signoff/kamenz_sched.toml -j 6`` on commit ba99ce4 (the map entry renamed and the stale allow dropped), ran to its verdict in 2 h 52 min, of which the timing audits of the SDC took about 1 h 45 min, one mode after another:
+
+.. code-block:: text
+
+   OPEN  crossings    7 of 9 items passed, 319 s
+   FAIL  clocks       20 of 24 items passed, 9566 s
+           fail port_skew/func/SS/clk: 0.063512 ns (at most 0.0588), u_cpl_buffer.u_output.ha_cpl_data[514]_reg/CLK at 0.7355, mean 0.799; 5 of 646 port registers over
+           fail slew/func/TT: 301.06 ps (at most 60), u_cpl_buffer.u_output.ha_cpl_data[305]_reg/CLK; 56 of 13353 pins over
+   FAIL  routing      4 of 27 items passed, 10341 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail kamenz_port: build/signoff/kamenz_port/report.json says PASS, but changed since: rtl/kamenz_bank_arbiter.v, rtl/kamenz_cpl_buffer.v, rtl/kamenz_stage_fifo.v
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL kamenz_sched (not signed off): 20 passed; failed: routing, clocks, levels, record; open: mutants, crossings, drc, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+Structure now passes, and so do the SDC audits (sdc, constrained, exceptions), ir (1.81% and 1.77%) and goals. Crossings keeps two misses: the ORed overflow bits, and the raw resets at the partitions' pins (the reset scheme allows only synchronizer chains, and a macro pin is none). The routing check lists the router's own violations at bank 4's pin corner. The clocks check fails on the clock-pin slew at TT (301.1 ps against 60 ps) and on the skew of five ``ha_cpl_data`` registers against the port mean (63.5 ps against 58.8 ps). Levels fails because the partition's sign-off run of P8 predates the staging change of the top's RTL, whose files the partition's bench also reads, and record because no top run has been recorded. The failures of clocks, routing and record now have pending rows; the RTL change and the crossing entry that the crossings report asks for are in commits 54278db and bed6f73, and the partition's run was repeated on the current RTL and passed ("Sign-off repeated on the current RTL (P8)" in the partition's record).
+
 The grid check alone took 25 minutes, and placement, LVS and crossings ended after 38 to 44 minutes, so ``patience = 4`` in ``signoff/kamenz_sched.toml`` is needed. Each failing check is in ``signoff/pending`` with its figure.
+
+Channel-mouth blockages (S27)
+-----------------------------
+
+In S25, 461 of the 600 overflow counted in the congestion report, and in S26 all 417 of the detailed router's violations, lay within 15 um of the south mouths of the two inner pairs' channels (pairs 1 and 2, x = 152 and 259 um at y = 165 um). S27 tried partial placement blockages at 40% cell density, 42 x 12 um, at both mouths of every pair's channel, on the RTL of commit 54278db. The detailed placer takes every blockage as hard and failed on the taps inside them (``DPL-0004``, 313 taps out of rows), so the top's global placement wrapper took them off once the global placer had spread the cells. The tree stage also gained a buffer at each clock port (below). S27 is ``make route-global LEVEL=kamenz_sched`` with eight threads:
+
+.. code-block:: text
+
+   place_detail: worst slack max -23.52
+   place_detail: cells 73651, cell area 11516.5 um2
+   cts: SS setup WNS -128.8 ps TNS -5003.1 ps, hold WNS -189.3 ps TNS -33827.2 ps
+   cts: FF setup WNS 292.0 ps TNS 0.0 ps, hold WNS -112.9 ps TNS -62587.4 ps
+   cts: worst clock pin slew 136.2 ps at u_map_node.ring_out_data[35]_reg/CLK
+   route_global: overflow 1959 in build/kamenz_sched/reports/route_global_congestion.rpt
+   Total         10092804       2815151           27.89%            18 / 19 / 2008
+   route_global_before_repair: SS setup WNS -615.8 ps TNS -668724.0 ps, hold WNS -286.4 ps TNS -110078.6 ps
+
+The overflow tripled and moved into the band itself, between x = 140 and 320 um and y = 120 and 180 um, with 438 in one 20 um bin at x = 240 um, y = 120 um, over partition 2 and the keep-out's gap. The likely cause is that the cells pushed out of the mouths packed the rest of the band, which holds the staging FIFOs and the write muxes; the cell density of the band was not measured. The run was stopped during repair and the blockages were dropped. A taller band, which moves the bank row and the north strip, was not tried.
+
+The tree of S27 was read before the run was stopped, with the tree's wire estimate at SS. The port buffer took the registers' mean arrival of ``clk`` from 724.6 ps (S24) to 603.2 ps, since the port's net had carried about 200 um of wire behind the SDC's driving cell. The ``clk`` registers behind clock gates arrive mostly from 550 to 625 ps and the others from 600 to 675 ps, and 134 registers arrive from 725 to 775 ps: those of the leaves beside which the banks hang, whose last delay buffer (a BUFx4) also drove the wire to the bank's buffer (76 ps on ``clkleaf_65`` before bank 0's leaf). The worst hold path launches behind a gate at 514.6 ps and captures on such a leaf at 773.5 ps, early and late derates included. The two trees that the builder makes, one for the gates and one for the registers, part at the root, so the check gets 5.2 ps of reconvergence credit.
