@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on one level. Timing is setup and hold at SS (0.63 V, 100 C) with 5% OCV, 35 ps of setup uncertainty and ideal clocks, from the placement parasitics estimate of the platform. Figures that rest on the queue SRAMs or the banks are estimates, because both macros have only a typical view. Overflow is that of global routing, and the DRC count is that of the detailed router's own checker. P6, P7 and S26 are timed with extracted parasitics at SS and FF (hold of S26 at SS), and their clocks are propagated. Overflows marked * come from a global route with three congestion iterations on the placed database, before the clock tree, used to judge a floorplan. Hold at S12 to S15 is read before the tree, with ideal clocks, and was not traced to its endpoints. Area is the standard-cell area, and utilization counts cells, taps and macros over the core.
+Each row is one run of the flow on one level. Timing is setup and hold at SS (0.63 V, 100 C) with 5% OCV, 35 ps of setup uncertainty and ideal clocks, from the placement parasitics estimate of the platform. Figures that rest on the queue SRAMs or the banks are estimates, because both macros have only a typical view. Overflow is that of global routing, and the DRC count is that of the detailed router's own checker. P6, P7, S26 and S28 are timed with extracted parasitics at SS and FF (hold of S26 and S28 at SS), and their clocks are propagated; S27 is timed on its global route's parasitics before repair. Overflows marked * come from a global route with three congestion iterations on the placed database, before the clock tree, used to judge a floorplan. Hold at S12 to S15 is read before the tree, with ideal clocks, and was not traced to its endpoints. Area is the standard-cell area, and utilization counts cells, taps and macros over the core.
 
 ===  ============  =============================  ========  ===========  =========  ========  =======  ===============================
 Run  Level         Stage reached                  WNS (ps)  TNS (ps)     Hold (ps)  Overflow  DRC      Area
@@ -41,6 +41,7 @@ S24  kamenz_sched  clock tree, bounded repair     -115.1    -2,477       -128.5 
 S25  kamenz_sched  global route, 10 iterations    not read  not read     not read   643       not run  no repair at this stage
 S26  kamenz_sched  routed (12 iterations), GDS    -322.3    -739,197     -239.9     643       417      12,146 um2, 79,504 cells, 57.9%
 S27  kamenz_sched  global route, stopped         -615.8    -668,724     -286.4     2,008     not run  11,517 um2, 73,651 cells placed, 57.4%
+S28  kamenz_sched  routed (12 iterations), GDS    -431.5    -740,862     -158.2     564       13       12,124 um2, 79,393 cells, 57.9%
 ===  ============  =============================  ========  ===========  =========  ========  =======  ===============================
 
 P1 and P2 are described in "Partition placement: scan enable buffered as a chain" and "Partition placement: hold cells used as port buffers". S1 and S2 are described in "Top-level placement: global placement that did not converge" and "Top-level placement: completion buffer paths". S3 is described in "Top-level placement: pipelined completion buffer". The cell counts by unit are in "Cells of kamenz_port by unit", from the synthesis of P4, and "Cells of kamenz_sched by unit", from that of S1.

@@ -176,3 +176,77 @@ In S25, 461 of the 600 overflow counted in the congestion report, and in S26 all
 The overflow tripled and moved into the band itself, between x = 140 and 320 um and y = 120 and 180 um, with 438 in one 20 um bin at x = 240 um, y = 120 um, over partition 2 and the keep-out's gap. The likely cause is that the cells pushed out of the mouths packed the rest of the band, which holds the staging FIFOs and the write muxes; the cell density of the band was not measured. The run was stopped during repair and the blockages were dropped. A taller band, which moves the bank row and the north strip, was not tried.
 
 The tree of S27 was read before the run was stopped, with the tree's wire estimate at SS. The port buffer took the registers' mean arrival of ``clk`` from 724.6 ps (S24) to 603.2 ps, since the port's net had carried about 200 um of wire behind the SDC's driving cell. The ``clk`` registers behind clock gates arrive mostly from 550 to 625 ps and the others from 600 to 675 ps, and 134 registers arrive from 725 to 775 ps: those of the leaves beside which the banks hang, whose last delay buffer (a BUFx4) also drove the wire to the bank's buffer (76 ps on ``clkleaf_65`` before bank 0's leaf). The worst hold path launches behind a gate at 514.6 ps and captures on such a leaf at 773.5 ps, early and late derates included. The two trees that the builder makes, one for the gates and one for the registers, part at the root, so the check gets 5.2 ps of reconvergence credit.
+
+Port buffers and the routed RTL change (S28)
+--------------------------------------------
+
+S28 is ``make gds LEVEL=kamenz_sched`` on commit 85b9be8 (the registered overflow bit, no blockages), with eight threads up to the tree and 14 from the global route on, and ``ROUTE_DETAIL_VIOLATIONS_ALLOWED=1``. The tree stage puts a BUFx12 beside each clock port, which takes the port's loads, and makes the last delay buffer before each bank's leaf a BUFx12:
+
+.. code-block:: text
+
+   place_detail: worst slack max -50.59
+   place_detail: cells 73064, cell area 11456.8 um2
+   cts: clk leaves round 0, target 574.8 ps at SS, 806 leaves from 412.8 to 586.8 ps, 41 gates and 198 leaves delayed
+   cts: clk leaves round 4, target 574.8 ps at SS, 806 leaves from 560.5 to 718.9 ps, 0 gates and 0 leaves delayed
+   cts: clk port drives clkport_root_clk, which takes its 2 loads
+   cts: clkleaf_435 before clkbuf_leaf_0_clk_regs made BUFx12_ASAP7_75t_L
+   cts: clk round 1, top registers 612.5 ps at SS, partitions' registers 600.0 604.1 606.8 612.8 ps
+   cts: SS setup WNS -92.8 ps TNS -11975.3 ps, hold WNS -127.7 ps TNS -17019.9 ps
+   cts: FF setup WNS 283.0 ps TNS 0.0 ps, hold WNS -96.5 ps TNS -25985.8 ps
+   cts: worst clock pin slew 169.3 ps at u_cpl_buffer.u_output.ha_cpl_data[338]_reg/CLK
+
+Against S24, the registers' mean arrival of ``clk`` fell from 724.6 to 612.5 ps, the worst hold stayed (-127.7 against -128.5 ps at SS) and its sum fell from 29.9 to 17.0 ns; the worst setup is 22 ps better and its sum 9.5 ns worse. Placement, on the RTL with one more register, came out 29 ps worse than S23 (-50.6 against -21.1 ps).
+
+The global route was first run with repair: ``repair_design`` and the bounded setup and hold repair inside an incremental route, as the partition does. On the top, ``repair_design`` printed only its first progress line in 25 minutes (84,339 nets to check) and was stopped. The timing that it read first, on the global route's parasitics, shows how far the placement estimate is from the routed top:
+
+.. code-block:: text
+
+   route_global: overflow 526 in build/kamenz_sched/reports/route_global_congestion.rpt
+   Total         10092971       2834537           28.08%            13 / 10 / 564
+   route_global: SS setup WNS -383.5 ps TNS -631866.5 ps, hold WNS -179.8 ps TNS -30956.9 ps
+   route_global: FF setup WNS 142.0 ps TNS 0.0 ps, hold WNS -151.1 ps TNS -66323.6 ps
+
+The script now writes the global route without repair and reads this timing out, and the second session gave the same lines. On S24's tree, S26 went from -115.1 ps after the tree to -322.3 ps after extraction; here the global route alone already reads -383.5 ps and a setup sum of -631.9 ns, against -92.8 ps and -12.0 ns on the tree's placement estimate, so most of the loss shows before detailed routing. Repair at this size needs a faster path than the resizer's incremental route (for instance repair on placement parasitics with a wire estimate fitted to the global route, or a repair bounded by net count).
+
+The detailed router, with the same 12 iterations and 14 threads, took 1 h 24 min (beside the partition's sign-off run for 26 minutes) and left 13 violations, against 417 in S26:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 41170.
+   [INFO DRT-0199]   Number of violations = 9975.
+   [INFO DRT-0199]   Number of violations = 8872.
+   [INFO DRT-0199]   Number of violations = 467.
+   [INFO DRT-0199]   Number of violations = 146.
+   [INFO DRT-0199]   Number of violations = 61.
+   ...
+   [INFO DRT-0199]   Number of violations = 13.
+   route_detail: 13 violations left by the router
+
+Three are M3 spacing at the lower edges of banks 1, 4 and 6 (y = 164.98 um), and ten lie on partition 2's upper edge at x = 240 to 244 um, y = 131 um: one net (``_03279_``) shorted to the partition's obstruction on M2 to M6, and a VDD and a VSS short on M6. The corner of bank 4, which held 413 violations in S26, holds one. Finish and GDS:
+
+.. code-block:: text
+
+   final: SS setup WNS -431.5 ps TNS -740862.2 ps, hold WNS -158.2 ps TNS -35215.4 ps
+   final: FF setup WNS 130.9 ps TNS 0.0 ps, hold WNS -145.2 ps TNS -79525.8 ps
+   finish: worst clock pin slew 159.6 ps at u_cpl_buffer.u_output.ha_cpl_data[338]_reg/CLK, over both corners
+   finish: cells 79393, cell area 12123.5 um2
+   finish: SLVT 10.9% of cells
+   gds: removed 1 shapes of layer 31/0 from kamenz_sched, box (194.407, 0.000) to (234.407, 40.000) um
+
+Against S26, the worst clock-pin slew halved (159.6 against 321.1 ps), hold improved by 82 ps at SS and 46 ps at FF, and setup is 109 ps worse; S28's global route already read -383.5 ps, and S25's was not read. No repair ran after the tree in either run, so these figures judge the tree and the routing, not a closed design.
+
+Own checks on S28
+-----------------
+
+``scripts/scan_shift.sh kamenz_sched`` on the final netlists of S28 and P8 flushed all ten chains (the top's ``clk`` chain now holds 12,308 flops with the overflow register) in 373 s. ``scripts/check_targets.py --level kamenz_sched --only channels,keepout_layout,keepout_gds,slvt,clock_tree,clock_slew`` passed five of six:
+
+.. code-block:: text
+
+   check_targets: [channels] channel between u_port1 and u_port2: 52.22 um, limit 12 um
+   check_targets: [keepout_gds] 0 shapes inside on any layer, limit 0
+   check_targets: [slvt] SLVT share 10.9%, limit 35%
+   check_targets: [clock_tree] SS clk: 12,322 sinks (8 macro pins, 4 partitions, 12,310 registers), insertion 615.7 to 806.8 ps, mean 676.5 ps, skew 191.1 ps (extracted parasitics)
+   check_targets: [clock_tree] SS clk: the partitions' mean arrival is -15.9 ps from the top's registers' mean (Budgets assumes at most 50 ps, not judged)
+   check_targets: kamenz_sched: FAIL, 5 of 6 checks passed
+
+On S26 the same tree figures were 741.8 to 990.9 ps and 249.1 ps of skew. The GDS keep-out check now passes, since the marker layer is gone. The IR share was read on S26 once both levels' reports existed: 1.81% at the top and 0.70% in the partition, 2.51% of the 3% allowed (``--only ir_share``, PASS).

@@ -14,7 +14,7 @@ The picture shows the placed top level (run S23, written by `make images`): the 
 
 ## Targets and results
 
-Bench figures, coverage and goals come from `signoff run --only lock,design,bench,mutants,coverage` on the RTL as committed. The partition's figures come from its sign-off run on the routed layout of P7 (`signoff run signoff/kamenz_port.toml --record`, commit 8bc9018), and the top's from runs S10 to S26 (see `runs/`). Placement timing is at SS (0.63 V, 100 C) with 5% OCV, 35 ps setup uncertainty, scan flops and clock gates in, ideal clocks and placement parasitics. Both SRAM macros have only a typical view, so every timing figure that rests on them is an estimate.
+Bench figures, coverage and goals come from `signoff run --only lock,design,bench,mutants,coverage` on the RTL as committed. The partition's figures come from its sign-off run on the routed layout of P7 (`signoff run signoff/kamenz_port.toml --record`, commit 8bc9018), and the top's from runs S10 to S28 (see `runs/`). Placement timing is at SS (0.63 V, 100 C) with 5% OCV, 35 ps setup uncertainty, scan flops and clock gates in, ideal clocks and placement parasitics. Both SRAM macros have only a typical view, so every timing figure that rests on them is an estimate.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -26,27 +26,29 @@ Bench figures, coverage and goals come from `signoff run --only lock,design,benc
 | Mutants caught, top level | 26 of 30, 14 of 20 in control | not judged by `signoff`: its mutated netlist does not build (pending); the own stand-in kills 25 of 26 and proves the 26th equivalent | `scripts/rtl_mutants.py` |
 | Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff on P7 |
 | Partition setup at placement | WNS no worse than -59 ps | +0.72 ps, TNS 0 | P5 |
-| Top setup at placement | WNS no worse than -59 ps | -21.1 ps, TNS -3.3 ns, on the current RTL and floorplan with the partition's final views | S23 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +2.5 ps, hold +3.8 ps, IR drop 0.70%, DRC and LVS pass, clock skew 52 ps (repeated on the rebuild P8, 28 checks) | P7, P8 |
+| Top setup at placement | WNS no worse than -59 ps | -50.6 ps, TNS -9.8 ns, on the current RTL and floorplan with the partition's final views (-21.1 ps in S23, before the registered overflow bit) | S28 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +2.5 ps, hold +3.8 ps, IR drop 0.70%, DRC and LVS pass, clock skew 52 ps (repeated on the rebuild P8, 28 checks, and on P8's layout at commit 85b9be8, after the top's RTL change) | P7, P8 |
 | Partition scan shift and own targets | every chain flushed; utilization, SLVT, clock tree, clock slew | both routed chains flushed (4,606 and 132 flops); 4 of 4 targets pass | P8 |
-| Top global route | no overflow | not met: 643 after ten congestion iterations on the tree of S24, handed to the detailed router; a trial route of the placement gave 757 on the current floorplan and 7,682 with the 35.9 um north strip of S22 | S25, S23 |
-| Top clock tree | balanced, hold repaired | not met: after bounded repair, setup -115.1 ps (TNS -2.5 ns) and hold -128.5 ps at SS, -95.4 ps at FF (repair stopped at its 5% buffer cap); register clock pins arrive from 700 to 860 ps at SS | S24 |
+| Top global route | no overflow | not met: 564 after ten congestion iterations on the tree of S28 (643 on S24's tree in S25), handed to the detailed router; a trial route of the placement gave 757 on the current floorplan and 7,682 with the 35.9 um north strip of S22 | S28, S25, S23 |
+| Top clock tree | balanced, hold repaired | not met: after bounded repair, setup -92.8 ps (TNS -12.0 ns) and hold -127.7 ps at SS, -96.5 ps at FF (repair stopped at its 5% buffer cap); a buffer at each clock port took the registers' mean arrival of `clk` from 724.6 ps (S24) to 612.5 ps at SS; routed, the worst clock-pin slew is 159.6 ps at SS (321.1 ps in S26) | S28 |
 | Partition utilization | 54% | 54.0% at the floorplan, 64.4% routed | P5, P7 |
 | Plain channels between partitions | at most 12 um | 9.0 um between partitions 0 and 1 and 2 and 3, without rows since S21; 52.2 um above the keep-out (open) | S21 |
-| Keep-out 40 x 40 um, no cells or wires | none inside | none (floorplan check in CI) | S15 |
-| SLVT share | at most 35% of cells | 8.4% partition, 11.5% top after placement | P8, S22 |
+| Keep-out 40 x 40 um, no cells or wires | none inside | none (floorplan check in CI); the placement blockage's marker layer, which the stream put over it, is taken out of the top's GDS since S28 | S15, S28 |
+| SLVT share | at most 35% of cells | 8.4% partition, 10.9% top routed | P8, S28 |
 | Cells, partition and top | 48,000 and 36,000 planned x 1.5 in synthesis | 26,341 and 53,705 logic cells | P5 synthesis, `signoff --only size` on the staging change |
 | Outline | about 3:2 | 428.8 x 305.1 um (1.41:1), raised from the 428.8 x 285.9 um fixed at RTL freeze, because the north strip overflowed in global routing | S23 |
+| Top detailed route | no violations | not met: 13 after 12 iterations (417 in S26), three at the banks' lower edges and ten on partition 2's upper edge | S28 |
 | Top scan shift | every chain flushed | all 10 chains flushed on the final netlists of both levels (32,301 flops, top chains of 12,307 and 1,042) | S26 |
-| Top IR drop, DRC, LVS, routing, flat timing, sign-off | as specified | full `signoff run` on S26: lock, design, bench, size, coverage, equiv, rtl, gatesim, grid, power, placement, macros, parasitics, corners and ir (1.81% VDD, 1.77% VSS, limit 2.2%) pass; slack (setup -322.3 ps, hold -239.9 ps at SS), electrical (604 slew misses at SS), lvs (49 router shorts), crossings (a stale map entry, an OR ahead of a synchronizer, partition reset pins) structure (a stale allow, since dropped) and drc (46 markers at bank 4's pin corner) fail; flat timing fails with the same worst slacks, 217 of 324 boundary rows over budget; the other checks' results are in `runs/` | S26 |
+| Top IR drop, DRC, LVS, routing, flat timing, sign-off | as specified | full `signoff run` on S26 (commit ba99ce4): SIGNOFF FAIL. Pass: lock, design, bench, size, coverage, equiv, rtl, structure, gatesim, grid, power, ir (1.81% VDD, 1.77% VSS, limit 2.2%), placement, macros, parasitics, corners, sdc, constrained, exceptions, goals. Open (pending): slack (setup -322.3 ps, hold -239.9 ps at SS), electrical (604 slew misses at SS), lvs (49 router shorts), drc (46 markers at bank 4's pin corner), crossings (an OR ahead of a synchronizer, the raw resets at the partitions' pins), mutants (tool). Failed, since listed as pending: clocks (clock-pin slew 301.1 ps at TT against 60 ps, port skew 63.5 ps against 58.8 ps), routing (the router's violations), record (no top run recorded). Failed, since fixed: levels (the partition's run predated the RTL; repeated, PASS). IR share of both levels 2.51% of 3% (check_targets). Flat timing fails with the same worst slacks, 217 of 324 boundary rows over budget | S26 |
 
 ## Status
 
-The design is not signed off. The RTL was frozen at commit 03213da, and changed since only where a failing test asked for it (the staging FIFO overflow of `one_group`). The partition is routed, filled and streamed to GDS with its hand-off views, and signs off (SIGNOFF PASS, run P7, repeated from an empty build folder as P8, where its own scan shift and target scripts also pass on the routed netlist). The top is placed within the placement bar (-21.1 ps, S23), and routed and streamed to GDS (S26), but far from clean: the detailed router leaves 417 violations, and on the flow's extraction setup is -322.3 ps and hold -239.9 ps at SS. Its sign-off run (S26) is described in `runs/`. Closed: the specification, the interface, the reference model and the two Murphi models, the RTL of both levels, the self-checking testbench, the constraints by mode, the flow at both levels through GDS (with a Vt-swap ECO stage), the partition's sign-off, and the own scripts for scan shift, four-state reset, flat timing and the targets that `signoff` does not measure.
+The design is not signed off. The RTL was frozen at commit 03213da, and changed since only where a failing test or a report asked for it: the staging FIFO overflow of `one_group`, and the top's crossings report, which found the staging overflow bits ORed ahead of a synchronizer (commit 54278db). The partition is routed, filled and streamed to GDS with its hand-off views, and signs off (SIGNOFF PASS, run P7, repeated from an empty build folder as P8, where its own scan shift and target scripts also pass on the routed netlist). The top is placed within the placement bar (-21.1 ps in S23, -50.6 ps in S28 on the current RTL), and routed and streamed to GDS (S28), but far from clean: the detailed router leaves 13 violations, and on the flow's extraction setup is -431.5 ps and hold -158.2 ps at SS. Its last full sign-off run (S26) and the partial run on S28 are described in `runs/`. Closed: the specification, the interface, the reference model and the two Murphi models, the RTL of both levels, the self-checking testbench, the constraints by mode, the flow at both levels through GDS (with a Vt-swap ECO stage), the partition's sign-off, and the own scripts for scan shift, four-state reset, flat timing and the targets that `signoff` does not measure.
 
 Open items follow. `signoff/pending` holds those that the checks judge so far.
 
-- The top level does not sign off. Its clock tree leaves the registers' clock pins spread from 700 to 860 ps at SS, which shows as hold misses that bounded repair cannot close (-128.5 ps at SS and -95.4 ps at FF after the tree, S24), and the staging FIFOs' head-gate enables miss setup by up to 115.1 ps. The global route stops after ten congestion iterations with 643 overflow (S25), since the flow's hundred iterations were still running after two hours, and the detailed router, bounded at twelve iterations, leaves 417 violations, 413 of them where the band meets the corner of bank 4's pin edge (S26). No timing repair ran after the tree, the tree's nets lost their non-default rules for the global route, and the clock port's net reaches 302.6 ps of slew, so after extraction setup is -322.3 ps (TNS -739 ns) and hold -239.9 ps at SS. The next steps are the tree's spread after the leaf balancing, repair at global route, and a cell keep-out under the banks' pin corners.
+- The top level does not sign off. The latest layout, S28, has the registered overflow bit, a buffer at each clock port and a strong last delay before each bank's leaf. Its tree leaves hold at -127.7 ps (SS) and -96.5 ps (FF) after bounded repair. The tree's read-out on S27 traces such misses to two trees that part at the root (one for the clock gates, one for the registers), which leaves little reconvergence credit, and to leaves that end late. Repair after the tree does not run at the global route: `repair_design` inside the incremental route printed no progress in 25 minutes at this size and was stopped, and the global route's parasitics already read -383.5 ps of setup (TNS -632 ns) against -92.8 ps on the placement estimate. After extraction S28 reads setup -431.5 ps and hold -158.2 ps at SS (S26: -322.3 and -239.9 ps). The detailed router leaves 13 violations (S26: 417). The next steps are a repair that the top can afford (on placement parasitics fitted to the global route, or a bounded ECO after routing), one tree for gated and free registers, and a clean-up round of the 13 violations.
+- The last full sign-off run is that of S26 (SIGNOFF FAIL: routing, clocks, levels and record failed, six checks open). Clocks, routing and record now have pending rows, and levels passes once the partition's run is repeated on the current RTL, as it was. S28 has had only a partial run (below and in `runs/`), since a full run of the top takes about three hours, most of it in the SDC audits.
 - The staging FIFO overflow that the bench run `one_group` showed (seeds 0, 5 and 6) is fixed in the RTL: a beat from a FIFO's store counts as waited, a FIFO of three beats or more is served first at its bank, and a tag group is not launched while a FIFO holds a beat of it behind its head. `one_group` now passes at seeds 0 to 30, and `core_reset` floods the FIFOs to check the overflow bit. Two weaknesses stay listed: `workload` at seed 18 measures 988 lines per 1,000 cycles, under the limit of 990, and the depth of four rests on the testbench and a bounded model check of 16 cycles, not on a proof. The top's layout runs up to S21 rest on the RTL before this change, and S22 places the changed RTL at -17.8 ps.
 - The top's mutant check cannot run: `signoff` writes a mutated netlist with a constant inside the target of an assign at the lane-0 address register, and the bench does not build from it. This is a fault of the command, seen again with signoff 1.6d; the stand-in `scripts/rtl_mutants.py` kills 25 of its 26 mutants and proves the 26th equivalent.
 - The gap above the keep-out is a 52.2 um plain channel, over the 12 um limit. Three fences of the gap missed placement timing (runs S3, S6, S9); free placement now fills its upper half.
