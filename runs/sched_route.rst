@@ -250,3 +250,28 @@ Own checks on S28
    check_targets: kamenz_sched: FAIL, 5 of 6 checks passed
 
 On S26 the same tree figures were 741.8 to 990.9 ps and 249.1 ps of skew. The GDS keep-out check now passes, since the marker layer is gone. The IR share was read on S26 once both levels' reports existed: 1.81% at the top and 0.70% in the partition, 2.51% of the 3% allowed (``--only ir_share``, PASS).
+
+Partial sign-off on S28
+-----------------------
+
+A full run of the top takes about three hours (S26), so S28 had a partial one: ``signoff run signoff/kamenz_sched.toml --only equiv,structure,crossings,lvs,drc,routing,slack,electrical,levels -j 11 --out build/signoff_s28``, with the partition's run on the current RTL in ``build/signoff/kamenz_port``. The checks that it had finished when this record was written (routing was still checking its tiles, and levels is judged at the end):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 60 s
+   PASS  structure    7 of 7 items passed, 66 s
+   FAIL  crossings    10 of 11 items passed, 390 s
+           fail pending/*: nothing fails under the pending row kamenz_sched:crossings: remove the row
+   OPEN  lvs          6 of 7 items passed, 848 s
+           fail shorts: 2 shorts: VDD to net11516, VSS to _03279_
+   OPEN  drc          3 of 5 items passed, 2112 s
+           fail rule/M6.AUX.3: 4 of 'M6 may not bend' at (241.61, 131.14) in kamenz_sched, (241.61, 131.17) in kamenz_sched, (243.32, 131.46) in kamenz_sched and 1 more
+           fail rule/V6.S.1-2-3: 1 of 'Min. spacing between V6 : 45nm' at (243.38, 131.47) in kamenz_sched
+   OPEN  electrical   10 of 19 items passed, 2954 s
+           fail slew/func/SS: 648 pins over; worst u_decoder0.out_request[50]_reg/D 0.6271 ns (at most 0.32), _73948_/A1 0.5939 ns (at most 0.32)
+   OPEN  slack        43 of 54 items passed, 2956 s
+           fail setup/func/SS: -0.43145 ns (at least 0), u_decoder0.s1_range[2]_reg/QN to g_steer[1].u_fifo.request_inverted[0]_reg/D; 4458 of 30534 endpoints miss, by 740.9 ns in all
+           fail hold/func/SS: -0.15822 ns (at least 0), u_cpl_buffer.g_port[1].u_stage.g_slot[2].value[127]_reg/QN to u_cpl_buffer.g_port[1].u_stage.head_data_inverted[123]_reg/SI; 1023 of 29543 endpoints miss, by 35.38 ns in all
+           fail hold/func/FF: -0.14518 ns (at least 0), u_cpl_buffer.g_port[1].u_stage.g_slot[2].value[127]_reg/QN to u_cpl_buffer.g_port[1].u_stage.head_data_inverted[123]_reg/SI; 4085 of 29543 endpoints miss, by 79.19 ns in all
+
+Every crossing of the top now has its scheme's structure: the only failure left in crossings is its stale pending row, which is removed. LVS and DRC now fail only where the router left its shorts on partition 2's edge. Setup at TT is -78.1 ps (446 endpoints). The pending rows of lvs, drc, slack, electrical and routing carry S28's figures; clocks keeps S26's, since this run left it out. Flat timing was not repeated on S28; S26's stands in the record above.

@@ -14,7 +14,7 @@ The picture shows the placed top level (run S23, written by `make images`): the 
 
 ## Targets and results
 
-Bench figures, coverage and goals come from `signoff run --only lock,design,bench,mutants,coverage` on the RTL as committed. The partition's figures come from its sign-off run on the routed layout of P7 (`signoff run signoff/kamenz_port.toml --record`, commit 8bc9018), and the top's from runs S10 to S28 (see `runs/`). Placement timing is at SS (0.63 V, 100 C) with 5% OCV, 35 ps setup uncertainty, scan flops and clock gates in, ideal clocks and placement parasitics. Both SRAM macros have only a typical view, so every timing figure that rests on them is an estimate.
+Bench figures, coverage and goals come from `signoff run --only lock,design,bench,mutants,coverage` on the RTL as committed. The partition's figures come from its sign-off run on the routed layout of P7 (`signoff run signoff/kamenz_port.toml --record`, commit 8bc9018), and the top's from runs S10 to S28 (see `runs/`; S28 rests on commit 85b9be8 and S26 on ba99ce4). Placement timing is at SS (0.63 V, 100 C) with 5% OCV, 35 ps setup uncertainty, scan flops and clock gates in, ideal clocks and placement parasitics. Both SRAM macros have only a typical view, so every timing figure that rests on them is an estimate.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -38,8 +38,8 @@ Bench figures, coverage and goals come from `signoff run --only lock,design,benc
 | Cells, partition and top | 48,000 and 36,000 planned x 1.5 in synthesis | 26,341 and 53,705 logic cells | P5 synthesis, `signoff --only size` on the staging change |
 | Outline | about 3:2 | 428.8 x 305.1 um (1.41:1), raised from the 428.8 x 285.9 um fixed at RTL freeze, because the north strip overflowed in global routing | S23 |
 | Top detailed route | no violations | not met: 13 after 12 iterations (417 in S26), three at the banks' lower edges and ten on partition 2's upper edge | S28 |
-| Top scan shift | every chain flushed | all 10 chains flushed on the final netlists of both levels (32,301 flops, top chains of 12,307 and 1,042) | S26 |
-| Top IR drop, DRC, LVS, routing, flat timing, sign-off | as specified | full `signoff run` on S26 (commit ba99ce4): SIGNOFF FAIL. Pass: lock, design, bench, size, coverage, equiv, rtl, structure, gatesim, grid, power, ir (1.81% VDD, 1.77% VSS, limit 2.2%), placement, macros, parasitics, corners, sdc, constrained, exceptions, goals. Open (pending): slack (setup -322.3 ps, hold -239.9 ps at SS), electrical (604 slew misses at SS), lvs (49 router shorts), drc (46 markers at bank 4's pin corner), crossings (an OR ahead of a synchronizer, the raw resets at the partitions' pins), mutants (tool). Failed, since listed as pending: clocks (clock-pin slew 301.1 ps at TT against 60 ps, port skew 63.5 ps against 58.8 ps), routing (the router's violations), record (no top run recorded). Failed, since fixed: levels (the partition's run predated the RTL; repeated, PASS). IR share of both levels 2.51% of 3% (check_targets). Flat timing fails with the same worst slacks, 217 of 324 boundary rows over budget | S26 |
+| Top scan shift | every chain flushed | all 10 chains flushed on the final netlists of both levels (32,302 flops, top chains of 12,308 and 1,042) | S28 |
+| Top IR drop, DRC, LVS, routing, flat timing, sign-off | as specified | full `signoff run` on S26 (commit ba99ce4): SIGNOFF FAIL. Pass: lock, design, bench, size, coverage, equiv, rtl, structure, gatesim, grid, power, ir (1.81% VDD, 1.77% VSS, limit 2.2%), placement, macros, parasitics, corners, sdc, constrained, exceptions, goals. Open (pending): slack (setup -322.3 ps, hold -239.9 ps at SS), electrical (604 slew misses at SS), lvs (49 router shorts), drc (46 markers at bank 4's pin corner), crossings (an OR ahead of a synchronizer, the raw resets at the partitions' pins), mutants (tool). Failed, since listed as pending: clocks (clock-pin slew 301.1 ps at TT against 60 ps, port skew 63.5 ps against 58.8 ps), routing (the router's violations), record (no top run recorded). Failed, since fixed: levels (the partition's run predated the RTL; repeated, PASS). IR share of both levels 2.51% of 3% (check_targets). Flat timing fails with the same worst slacks, 217 of 324 boundary rows over budget. Partial run on S28 (equiv, structure, crossings, lvs, drc, slack, electrical): equiv, structure and every crossing pass; lvs (2 shorts) and drc (5 markers) fail only at the router's shorts on partition 2's edge; slack -431.5 ps setup and -158.2 ps hold at SS; 648 slew misses at SS; routing had not finished when this was written; flat timing not repeated | S26, S28 |
 
 ## Status
 
@@ -48,7 +48,7 @@ The design is not signed off. The RTL was frozen at commit 03213da, and changed 
 Open items follow. `signoff/pending` holds those that the checks judge so far.
 
 - The top level does not sign off. The latest layout, S28, has the registered overflow bit, a buffer at each clock port and a strong last delay before each bank's leaf. Its tree leaves hold at -127.7 ps (SS) and -96.5 ps (FF) after bounded repair. The tree's read-out on S27 traces such misses to two trees that part at the root (one for the clock gates, one for the registers), which leaves little reconvergence credit, and to leaves that end late. Repair after the tree does not run at the global route: `repair_design` inside the incremental route printed no progress in 25 minutes at this size and was stopped, and the global route's parasitics already read -383.5 ps of setup (TNS -632 ns) against -92.8 ps on the placement estimate. After extraction S28 reads setup -431.5 ps and hold -158.2 ps at SS (S26: -322.3 and -239.9 ps). The detailed router leaves 13 violations (S26: 417). The next steps are a repair that the top can afford (on placement parasitics fitted to the global route, or a bounded ECO after routing), one tree for gated and free registers, and a clean-up round of the 13 violations.
-- The last full sign-off run is that of S26 (SIGNOFF FAIL: routing, clocks, levels and record failed, six checks open). Clocks, routing and record now have pending rows, and levels passes once the partition's run is repeated on the current RTL, as it was. S28 has had only a partial run (below and in `runs/`), since a full run of the top takes about three hours, most of it in the SDC audits.
+- The last full sign-off run is that of S26 (SIGNOFF FAIL: routing, clocks, levels and record failed, six checks open). Clocks, routing and record now have pending rows, and levels passes once the partition's run is repeated on the current RTL, as it was. S28 has had only a partial run (in the table above and in `runs/`), since a full run of the top takes about three hours, most of it in the SDC audits.
 - The staging FIFO overflow that the bench run `one_group` showed (seeds 0, 5 and 6) is fixed in the RTL: a beat from a FIFO's store counts as waited, a FIFO of three beats or more is served first at its bank, and a tag group is not launched while a FIFO holds a beat of it behind its head. `one_group` now passes at seeds 0 to 30, and `core_reset` floods the FIFOs to check the overflow bit. Two weaknesses stay listed: `workload` at seed 18 measures 988 lines per 1,000 cycles, under the limit of 990, and the depth of four rests on the testbench and a bounded model check of 16 cycles, not on a proof. The top's layout runs up to S21 rest on the RTL before this change, and S22 places the changed RTL at -17.8 ps.
 - The top's mutant check cannot run: `signoff` writes a mutated netlist with a constant inside the target of an assign at the lane-0 address register, and the bench does not build from it. This is a fault of the command, seen again with signoff 1.6d; the stand-in `scripts/rtl_mutants.py` kills 25 of its 26 mutants and proves the 26th equivalent.
 - The gap above the keep-out is a 52.2 um plain channel, over the 12 um limit. Three fences of the gap missed placement timing (runs S3, S6, S9); free placement now fills its upper half.
