@@ -274,4 +274,18 @@ A full run of the top takes about three hours (S26), so S28 had a partial one: `
            fail hold/func/SS: -0.15822 ns (at least 0), u_cpl_buffer.g_port[1].u_stage.g_slot[2].value[127]_reg/QN to u_cpl_buffer.g_port[1].u_stage.head_data_inverted[123]_reg/SI; 1023 of 29543 endpoints miss, by 35.38 ns in all
            fail hold/func/FF: -0.14518 ns (at least 0), u_cpl_buffer.g_port[1].u_stage.g_slot[2].value[127]_reg/QN to u_cpl_buffer.g_port[1].u_stage.head_data_inverted[123]_reg/SI; 4085 of 29543 endpoints miss, by 79.19 ns in all
 
-Every crossing of the top now has its scheme's structure: the only failure left in crossings is its stale pending row, which is removed. LVS and DRC now fail only where the router left its shorts on partition 2's edge. Setup at TT is -78.1 ps (446 endpoints). The pending rows of lvs, drc, slack, electrical and routing carry S28's figures; clocks keeps S26's, since this run left it out. Flat timing was not repeated on S28; S26's stands in the record above.
+Every crossing of the top now has its scheme's structure: the only failure left in crossings is its stale pending row, which is removed. LVS and DRC now fail only where the router left its shorts on partition 2's edge. Setup at TT is -78.1 ps (446 endpoints). The pending rows of lvs, drc, slack, electrical and routing carry S28's figures; clocks keeps S26's, since this run left it out.
+
+``scripts/flat_timing.py --top-netlist build/signoff_s28/layout/final.v --top-spef build/signoff_s28/parasitics/CORNER.spef --out build/flat_s28 --jobs 5`` then linked S28's netlist and parasitics with P8's, in sessions of about five minutes each. It fails, with the top's own worst slacks:
+
+.. code-block:: text
+
+   mode     corner  setup   hold    setup TNS  setup ends  hold ends
+   func     SS      -431.5  -158.2  -740897.2  4459        1023
+   func     TT      -78.1   -150.0  -4448.0    446         2197
+   func     FF      130.9   -145.2  0.0        0           4119
+   shift    SS      842.4   -158.2  0.0        0           1023
+   capture  FF      1008.3  -145.2  0.0        0           4119
+   FLAT TIMING FAIL
+
+Of the 324 boundary rows with a budget, 126 hold it and 198 do not (S26: 107 and 217). The misses are mostly the top's share: of the reasons that the report gives, 151 are the top's setup share, 78 the top's hold share, 22 the partition's hold share and 6 the partition's setup share (a row can give two).

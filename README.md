@@ -39,7 +39,7 @@ Bench figures, coverage and goals come from `signoff run --only lock,design,benc
 | Outline | about 3:2 | 428.8 x 305.1 um (1.41:1), raised from the 428.8 x 285.9 um fixed at RTL freeze, because the north strip overflowed in global routing | S23 |
 | Top detailed route | no violations | not met: 13 after 12 iterations (417 in S26), three at the banks' lower edges and ten on partition 2's upper edge | S28 |
 | Top scan shift | every chain flushed | all 10 chains flushed on the final netlists of both levels (32,302 flops, top chains of 12,308 and 1,042) | S28 |
-| Top IR drop, DRC, LVS, routing, flat timing, sign-off | as specified | full `signoff run` on S26 (commit ba99ce4): SIGNOFF FAIL. Pass: lock, design, bench, size, coverage, equiv, rtl, structure, gatesim, grid, power, ir (1.81% VDD, 1.77% VSS, limit 2.2%), placement, macros, parasitics, corners, sdc, constrained, exceptions, goals. Open (pending): slack (setup -322.3 ps, hold -239.9 ps at SS), electrical (604 slew misses at SS), lvs (49 router shorts), drc (46 markers at bank 4's pin corner), crossings (an OR ahead of a synchronizer, the raw resets at the partitions' pins), mutants (tool). Failed, since listed as pending: clocks (clock-pin slew 301.1 ps at TT against 60 ps, port skew 63.5 ps against 58.8 ps), routing (the router's violations), record (no top run recorded). Failed, since fixed: levels (the partition's run predated the RTL; repeated, PASS). IR share of both levels 2.51% of 3% (check_targets). Flat timing fails with the same worst slacks, 217 of 324 boundary rows over budget. Partial run on S28 (equiv, structure, crossings, lvs, drc, slack, electrical): equiv, structure and every crossing pass; lvs (2 shorts) and drc (5 markers) fail only at the router's shorts on partition 2's edge; slack -431.5 ps setup and -158.2 ps hold at SS; 648 slew misses at SS; routing had not finished when this was written; flat timing not repeated | S26, S28 |
+| Top IR drop, DRC, LVS, routing, flat timing, sign-off | as specified | full `signoff run` on S26 (commit ba99ce4): SIGNOFF FAIL. Pass: lock, design, bench, size, coverage, equiv, rtl, structure, gatesim, grid, power, ir (1.81% VDD, 1.77% VSS, limit 2.2%), placement, macros, parasitics, corners, sdc, constrained, exceptions, goals. Open (pending): slack (setup -322.3 ps, hold -239.9 ps at SS), electrical (604 slew misses at SS), lvs (49 router shorts), drc (46 markers at bank 4's pin corner), crossings (an OR ahead of a synchronizer, the raw resets at the partitions' pins), mutants (tool). Failed, since listed as pending: clocks (clock-pin slew 301.1 ps at TT against 60 ps, port skew 63.5 ps against 58.8 ps), routing (the router's violations), record (no top run recorded). Failed, since fixed: levels (the partition's run predated the RTL; repeated, PASS). IR share of both levels 2.51% of 3% (check_targets). Flat timing fails with the same worst slacks, 217 of 324 boundary rows over budget. Partial run on S28 (equiv, structure, crossings, lvs, drc, slack, electrical): equiv, structure and every crossing pass; lvs (2 shorts) and drc (5 markers) fail only at the router's shorts on partition 2's edge; slack -431.5 ps setup and -158.2 ps hold at SS; 648 slew misses at SS; routing had not finished when this was written; flat timing on S28 fails with the same slacks, 198 of 324 boundary rows over budget (S26: 217) | S26, S28 |
 
 ## Status
 
