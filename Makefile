@@ -76,11 +76,17 @@ route-detail: route-global
 		$(OPENROAD) $(ROUTE_DETAIL_SCRIPT)
 	@grep -a -h '^route_detail:' $(OUT_DIR)/route_detail.log
 
-# Timing ECO on the routed layout, by Vt swaps that keep every wire
+# Timing ECO on the routed layout: Vt swaps that keep every wire in the partition; at the top, repair
+# on the extracted layout, and a detailed route of the nets that it touched in a stage of its own
 eco: route-detail
-	$(STAGE) eco $(BACKEND) flow/eco.tcl flow/eco_apply.tcl $(wildcard flow/$(LEVEL)/eco.tcl) $(OUT_DIR)/routed.odb $(SDC) $(PORT_VIEWS) -- \
+	$(STAGE) eco $(BACKEND) flow/eco.tcl flow/eco_apply.tcl $(wildcard flow/$(LEVEL)/eco.tcl flow/$(LEVEL)/eco_extract.tcl) $(OUT_DIR)/routed.odb $(SDC) $(PORT_VIEWS) -- \
 		$(OPENROAD) $(ECO_SCRIPT)
-	@grep -a -h -E '^eco(_before)?:' $(OUT_DIR)/eco.log | grep -v ' -> '
+	@grep -a -h -E '^eco(_[a-z]+)?:' $(OUT_DIR)/eco.log | grep -v ' -> '
+ifneq ($(wildcard flow/$(LEVEL)/eco_route.tcl),)
+	$(STAGE) eco_route $(BACKEND) flow/$(LEVEL)/eco_route.tcl $(OUT_DIR)/eco_grt.odb -- \
+		$(OPENROAD) flow/$(LEVEL)/eco_route.tcl
+	@grep -a -h '^eco_route:' $(OUT_DIR)/eco_route.log
+endif
 
 finish: eco
 	$(STAGE) finish $(BACKEND) flow/finish.tcl $(OUT_DIR)/routed_eco.odb $(SDC) $(PORT_VIEWS) -- \
