@@ -46,7 +46,18 @@ PLACE_GLOBAL_SCRIPT = $(or $(wildcard flow/$(LEVEL)/place_global.tcl),flow/place
 CTS_SCRIPT = $(or $(wildcard flow/$(LEVEL)/cts.tcl),flow/cts.tcl)
 ROUTE_GLOBAL_SCRIPT = $(or $(wildcard flow/$(LEVEL)/route_global.tcl),flow/route_global.tcl)
 ROUTE_DETAIL_SCRIPT = $(or $(wildcard flow/$(LEVEL)/route_detail.tcl),flow/route_detail.tcl)
+# TOP_ECO=repair selects the top's repair ECO (eco_repair.tcl, then eco_route.tcl) in place of its
+# pass-through eco.tcl; S28, the top's signed-off layout, is built without it.
+TOP_ECO ?= none
+ifeq ($(LEVEL)-$(TOP_ECO),kamenz_sched-repair)
+ECO_SCRIPT = flow/kamenz_sched/eco_repair.tcl
+ECO_INPUTS = flow/kamenz_sched/eco_repair.tcl flow/kamenz_sched/eco_extract.tcl
+ECO_ROUTE = flow/kamenz_sched/eco_route.tcl
+else
 ECO_SCRIPT = $(or $(wildcard flow/$(LEVEL)/eco.tcl),flow/eco.tcl)
+ECO_INPUTS = $(wildcard flow/$(LEVEL)/eco.tcl)
+ECO_ROUTE =
+endif
 GDS_SCRIPT = $(or $(wildcard flow/$(LEVEL)/gds.sh),flow/gds.sh)
 
 place-global: pdn
@@ -76,15 +87,16 @@ route-detail: route-global
 		$(OPENROAD) $(ROUTE_DETAIL_SCRIPT)
 	@grep -a -h '^route_detail:' $(OUT_DIR)/route_detail.log
 
-# Timing ECO on the routed layout: Vt swaps that keep every wire in the partition; at the top, repair
-# on the extracted layout, and a detailed route of the nets that it touched in a stage of its own
+# Timing ECO on the routed layout: Vt swaps that keep every wire in the partition, the routed
+# database as it is at the top; with TOP_ECO=repair, the top's repair on the extracted layout, and a
+# detailed route in a stage of its own
 eco: route-detail
-	$(STAGE) eco $(BACKEND) flow/eco.tcl flow/eco_apply.tcl $(wildcard flow/$(LEVEL)/eco.tcl flow/$(LEVEL)/eco_extract.tcl) $(OUT_DIR)/routed.odb $(SDC) $(PORT_VIEWS) -- \
+	$(STAGE) eco $(BACKEND) flow/eco.tcl flow/eco_apply.tcl $(ECO_INPUTS) $(OUT_DIR)/routed.odb $(SDC) $(PORT_VIEWS) -- \
 		$(OPENROAD) $(ECO_SCRIPT)
 	@grep -a -h -E '^eco(_[a-z]+)?:' $(OUT_DIR)/eco.log | grep -v ' -> '
-ifneq ($(wildcard flow/$(LEVEL)/eco_route.tcl),)
-	$(STAGE) eco_route $(BACKEND) flow/$(LEVEL)/eco_route.tcl $(OUT_DIR)/eco_grt.odb -- \
-		$(OPENROAD) flow/$(LEVEL)/eco_route.tcl
+ifneq ($(ECO_ROUTE),)
+	$(STAGE) eco_route $(BACKEND) $(ECO_ROUTE) $(OUT_DIR)/eco_grt.odb -- \
+		$(OPENROAD) $(ECO_ROUTE)
 	@grep -a -h '^eco_route:' $(OUT_DIR)/eco_route.log
 endif
 
