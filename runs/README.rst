@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on one level. Timing is setup and hold at SS (0.63 V, 100 C) with 5% OCV, 35 ps of setup uncertainty and ideal clocks, from the placement parasitics estimate of the platform. Figures that rest on the queue SRAMs or the banks are estimates, because both macros have only a typical view. Overflow is that of global routing, and the DRC count is that of the detailed router's own checker. P6, P7, S26 and S28 are timed with extracted parasitics at SS and FF (hold of S26 and S28 at SS), and their clocks are propagated; S27 is timed on its global route's parasitics before repair. Overflows marked * come from a global route with three congestion iterations on the placed database, before the clock tree, used to judge a floorplan. Hold at S12 to S15 is read before the tree, with ideal clocks, and was not traced to its endpoints. Area is the standard-cell area, and utilization counts cells, taps and macros over the core.
+Each row is one run of the flow on one level. Timing is setup and hold at SS (0.63 V, 100 C) with 5% OCV, 35 ps of setup uncertainty and ideal clocks, from the placement parasitics estimate of the platform. Figures that rest on the queue SRAMs or the banks are estimates, because both macros have only a typical view. Overflow is that of global routing, and the DRC count is that of the detailed router's own checker. P6, P7, S26, S28 and S31 are timed with extracted parasitics at SS and FF (hold of S26, S28 and S31 at SS), and their clocks are propagated; figures marked e (S29) come from the repair ECO's own estimate, extraction for unchanged nets and the placement estimate with the wire RC raised 1.5 times for changed ones; S27 is timed on its global route's parasitics before repair. Overflows marked * come from a global route with three congestion iterations on the placed database, before the clock tree, used to judge a floorplan. Hold at S12 to S15 is read before the tree, with ideal clocks, and was not traced to its endpoints. Area is the standard-cell area, and utilization counts cells, taps and macros over the core.
 
 ===  ============  =============================  ========  ===========  =========  ========  =======  ===============================
 Run  Level         Stage reached                  WNS (ps)  TNS (ps)     Hold (ps)  Overflow  DRC      Area
@@ -25,7 +25,7 @@ S10  kamenz_sched  detailed placement             -8.1      -315         +12.2  
 P7   kamenz_port   timing ECO on P6, GDS, views   +2.5      0            +3.8 (FF)  0         0        5,008 um2, 37,472 cells, 64.4%
 S11  kamenz_sched  detailed placement, stopped    not read  not read     not read   not run   not run  checks failed (DPL-0033)
 S12  kamenz_sched  detailed placement             -37.5     -11,530      -79.3      69,469 *  not run  11,503 um2, 73,749 cells, 61.3%
-S13  kamenz_sched  detailed placement             -304.6    -811,047     -79.6      160,016 * not run  12,781 um2, 82,267 cells, 62.3%
+S13  kamenz_sched  detailed placement             -304.6    -811,047     -79.6      160,016*  not run  12,781 um2, 82,267 cells, 62.3%
 S14  kamenz_sched  detailed placement             -20.1     -7,234       -79.1      54,457 *  not run  11,501 um2, 73,747 cells, 61.3%
 S15  kamenz_sched  detailed placement             -46.3     -11,551      -79.9      5,401 *   not run  11,446 um2, 73,184 cells, 61.2%
 P8   kamenz_port   rebuild of P7, GDS, views      +2.5      0            +3.8 (FF)  0         0        5,008 um2, 37,472 cells, 64.4%
@@ -40,8 +40,11 @@ S23  kamenz_sched  detailed placement             -21.1     -3,251       -79.3  
 S24  kamenz_sched  clock tree, bounded repair     -115.1    -2,477       -128.5     not run   not run  SLVT 11.4% at placement
 S25  kamenz_sched  global route, 10 iterations    not read  not read     not read   643       not run  no repair at this stage
 S26  kamenz_sched  routed (12 iterations), GDS    -322.3    -739,197     -239.9     643       417      12,146 um2, 79,504 cells, 57.9%
-S27  kamenz_sched  global route, stopped         -615.8    -668,724     -286.4     2,008     not run  11,517 um2, 73,651 cells placed, 57.4%
+S27  kamenz_sched  global route, stopped          -615.8    -668,724     -286.4     2,008     not run  11,517 um2, 73,651 cells placed, 57.4%
 S28  kamenz_sched  routed (12 iterations), GDS    -431.5    -740,862     -158.2     564       13       12,124 um2, 79,393 cells, 57.9%
+S29  kamenz_sched  repair ECO, route killed       -241.2 e  -136,875 e   -158.2 e   not read  not run  625 cells added to S28
+S30  kamenz_sched  repair ECO, stopped            not read  not read     not read   not run   not run  GRT-0703 in an incremental route
+S31  kamenz_sched  S31_STAGE
 ===  ============  =============================  ========  ===========  =========  ========  =======  ===============================
 
 P1 and P2 are described in "Partition placement: scan enable buffered as a chain" and "Partition placement: hold cells used as port buffers". S1 and S2 are described in "Top-level placement: global placement that did not converge" and "Top-level placement: completion buffer paths". S3 is described in "Top-level placement: pipelined completion buffer". The cell counts by unit are in "Cells of kamenz_port by unit", from the synthesis of P4, and "Cells of kamenz_sched by unit", from that of S1.

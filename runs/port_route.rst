@@ -97,13 +97,13 @@ The same stage scripts ran on a copy of the top's placement of run S10 (``build/
 
 The tree took 4 minutes. It hung all eight banks on register leaves, each through its own leaf buffer, and took the four partitions' ``clk`` pins as sinks with their view latency. To match the partitions' insertion delay of about 310 ps at SS, the tree builder put 13 delay buffers (about 330 ps) ahead of the register tree, so the top's registers are clocked 700 to 760 ps after the ``clk`` pin at SS. Three faults follow from this:
 
-=========================================================================  ===========  ==========================================================================
-Finding                                                                     Figure (SS)  What the top needs
-=========================================================================  ===========  ==========================================================================
+===========================================================================  ===========  =============================================================================================================
+Finding                                                                      Figure (SS)  What the top needs
+===========================================================================  ===========  =============================================================================================================
 Reset inputs start at the reference register's latency (``-reference_pin``)  -467.9 ps    an input delay on ``rst_n`` and ``ring_rst_n`` without a reference pin, since the bound ignores clock latency
-Steering FIFO clock gates are clocked before the flops that drive ENA          -223.5 ps    gates that drive fewer flops, so that they sit at leaf depth, or a tree balanced for the gates
-Partitions' ``ring_clk`` pins, 52 macro sinks averaging 228 um of wire           224 ps slew  buffering near the partitions' ``ring_clk`` pins
-=========================================================================  ===========  ==========================================================================
+Steering FIFO clock gates are clocked before the flops that drive ENA        -223.5 ps    gates that drive fewer flops, so that they sit at leaf depth, or a tree balanced for the gates
+Partitions' ``ring_clk`` pins, 52 macro sinks averaging 228 um of wire       224 ps slew  buffering near the partitions' ``ring_clk`` pins
+===========================================================================  ===========  =============================================================================================================
 
 The ``clk`` pin also lies half outside the die (``GRT-0036``), because it is placed at the die height with a 0.4 um size.
 

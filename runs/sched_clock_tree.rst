@@ -1,5 +1,5 @@
 Top-level clock tree and bounded repair
-======================================
+=======================================
 
 The top's clock tree and repair were tried on a placement made while the partition was still in detailed routing. Its views came from the partition's global route, by the commands that ``make views LEVEL=kamenz_port PORT_VIEW_SOURCE=global`` runs. Their mean clock arrivals at the partition's registers are 288.5 ps for ``clk`` and 121.2 ps for ``ring_clk`` at SS. Run S16 is ``make place LEVEL=kamenz_sched`` on those views in a second worktree at commit a22fd5b, with six threads. It placed 73,172 cells (11,443.6 um\ :sup:`2`, 61.2% of the core, SLVT 10.5%) at -45.8 ps of setup with ideal clocks, the same worst path as S15.
 

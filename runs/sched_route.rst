@@ -289,3 +289,93 @@ Every crossing of the top now has its scheme's structure: the only failure left 
    FLAT TIMING FAIL
 
 Of the 324 boundary rows with a budget, 126 hold it and 198 do not (S26: 107 and 217). The misses are mostly the top's share: of the reasons that the report gives, 151 are the top's setup share, 78 the top's hold share, 22 the partition's hold share and 6 the partition's setup share (a row can give two).
+
+Full sign-off on S28
+--------------------
+
+``signoff run signoff/kamenz_sched.toml -j 6 --record`` on S28 (commit e73f4af, the partition's run on the current RTL in ``build/signoff/kamenz_port``) ran to its verdict in 2 h 51 min:
+
+.. code-block:: text
+
+   PASS  crossings    10 of 10 items passed, 1100 s
+   OPEN  lvs          6 of 7 items passed, 1462 s
+   OPEN  electrical   10 of 19 items passed, 4038 s
+   OPEN  slack        43 of 54 items passed, 4044 s
+   OPEN  drc          3 of 5 items passed, 4649 s
+   OPEN  clocks       18 of 24 items passed, 9140 s
+           fail port_skew/func/SS/clk: 0.080504 ns (at most 0.0588), u_cpl_buffer.u_output.ha_cpl_data[130]_reg/CLK at 0.7165, mean 0.636; 2 of 646 port registers over
+           fail slew/func/TT: 148.61 ps (at most 60), u_cpl_buffer.u_output.ha_cpl_data[338]_reg/CLK; 34 of 13354 pins over
+   PASS  ir           2 of 2 items passed, 9607 s
+   OPEN  routing      4 of 13 items passed, 10238 s
+   PASS  levels       1 of 1 items passed, 0 s
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row kamenz_sched:record: remove the row
+           note: 17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL kamenz_sched (not signed off): 22 passed; failed: record; open: mutants, routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+Every check that missed is on the pending list except record, which failed only because its pending row was stale once the run recorded the top's figures. The row is removed and the figures are committed (commit 5e0358f). Against S26, levels now passes (the partition's run is on the current RTL), crossings passes, the clock-pin slew at TT halved (148.6 against 301.1 ps, 34 pins over) and the port skew of ``clk`` is over its limit at two registers instead of five, but by more (80.5 against 63.5 ps at SS). The mutants check was tried again and failed as before, with the same syntax error in its mutated netlist.
+
+Hold on S28, traced
+-------------------
+
+All hold misses on S28's extraction were listed by endpoint (``find_timing_paths -path_delay min``, one path an endpoint, SS and FF):
+
+=======  =========================  =========================  ====================
+Corner   Scan inputs (SI)           Data inputs (D)            Other
+=======  =========================  =========================  ====================
+SS       660, worst -158.2 ps       354, worst -120.0 ps       9, worst -16.1 ps
+FF       2,565, worst -145.2 ps     1,046, worst -126.0 ps     478, worst -41.2 ps
+=======  =========================  =========================  ====================
+
+The others at FF are mostly the banks' write data pins. The worst path launches from a staging slot register behind its slot gate, whose clock pin sees 562.6 ps at SS, and captures at a head register of the same port behind the head gate at 806.5 ps. Behind the head gate, the tree's second level (``clkbuf_1_1__f_..._head_clk``) drives 69.6 fF of extracted net, and the leaf buffer after it takes 198.6 ps with its input wire, while its own net carries 7.8 fF to 21 registers. The head registers of each port (307) are spread over a long net, and the tree was built on its placement estimate. Hold buffers cannot close this: the tree stage already stopped at its cap of 5% of the instances in buffers (4,112). The fix belongs in the tree: a shorter second level behind the head gates, balanced against the slot gates.
+
+Wire estimate against extraction
+--------------------------------
+
+On S28's routed layout, the placement estimate (``estimate_parasitics -placement`` with the platform's signal wire RC) and the flow's extraction give, at SS:
+
+==================================  ==========  ============  =========================================
+Parasitics                          WNS (ps)    TNS (ns)      worst extracted path, same endpoints (ps)
+==================================  ==========  ============  =========================================
+placement estimate, RC x 1.0        -122.9      -62.4         -37.2
+placement estimate, RC x 1.5        -423.5      -974.1        -276.2
+placement estimate, RC x 2.0        -1,035.2    -2,793.5      -557.1
+extraction                          -431.5      -740.9        -431.5
+==================================  ==========  ============  =========================================
+
+On the worst path the extracted load of several nets is two to three times the estimate (8.5 against 24.7 fF, 14.7 against 30.1 fF) and the wire delays to far pins reach 85 ps, as routed nets run round the partitions and banks. Scaling resistance and capacitance by 1.5 brings the worst slack to the extracted one; the sum overshoots and the single path stays short. The repair ECO below uses the factor of 1.5 for the nets that it changes.
+
+Repair ECO on the routed top (S29 to S31)
+-----------------------------------------
+
+``flow/kamenz_sched/eco_repair.tcl`` (``make ... TOP_ECO=repair``) extracts the routed database in a session of its own (``eco_extract.tcl``, since extraction drops the router's patches), reads the extraction at SS and FF over a placement estimate with the wire RC raised 1.5 times, runs ``repair_design`` and a bounded ``repair_timing -setup``, legalizes only new and resized cells (the others locked), takes the wires off every net of an added, resized or moved cell and off the nets of the router's violations, and routes globally again; ``eco_route.tcl`` then routes in detail. The default build of the top keeps the pass-through ECO, so that ``make`` still builds S28.
+
+S29 ran it on S28 with a repair of the worst 5% of the violating endpoints, inside an incremental global route, with eight threads:
+
+.. code-block:: text
+
+   eco_before: SS setup WNS -431.5 ps TNS -740862.2 ps, hold WNS -158.2 ps TNS -35215.4 ps
+   [INFO RSZ-0034] Found 338 slew violations.
+   [INFO RSZ-0038] Inserted 544 buffers in 338 nets.
+   eco_design: SS setup WNS -431.4 ps TNS -685482.9 ps, hold WNS -158.2 ps TNS -35253.7 ps
+   [INFO RSZ-0099] Repairing 206 out of 4125 (5.00%) violating endpoints...
+       final |       3 |    1048 |       76 |      7 |    50 |    +0.0% | -241.195 |   -12870.2 |  -136874.9 |   2943 | u_cpl_buffer.u_output.flight_fields\[10\]_reg/D
+   eco_setup: SS setup WNS -241.2 ps TNS -136874.9 ps, hold WNS -158.2 ps TNS -30486.0 ps
+   eco: 07:04:40 625 cells added, 1 removed, 205 resized or moved, 719 swapped to another Vt
+   eco: 07:04:40 1505 nets to route again (5 from the router's violations), 880 wires taken off
+
+``repair_design`` took one minute and ``repair_timing`` eleven. The slacks after repair rest on the raised estimate for the changed nets. The detailed router worked on every tile again (its track assignment took all 498,397 vertical wires, as in the first route) and was killed by the kernel for want of memory at 60% of its first iteration (27.1 GB, beside the sign-off run of S28). S30 repaired the worst 20% inside the incremental route and stopped after 20 minutes with ``GRT-0703`` (no segment connects to a pin's position). The script now opens no incremental route: after the edits it runs the global route stage's own route again, which routes only the nets without wires.
+
+S31 repaired the worst 10% with at most 800 iterations:
+
+.. code-block:: text
+
+   [INFO RSZ-0099] Repairing 412 out of 4125 (10.00%) violating endpoints...
+       final |       5 |    1385 |      125 |     13 |   140 |    +0.0% | -241.195 |   -12651.5 |  -129766.3 |   2562 | u_cpl_buffer.u_output.flight_fields\[10\]_reg/D
+   eco_setup: SS setup WNS -241.2 ps TNS -129766.3 ps, hold WNS -158.2 ps TNS -30492.6 ps
+   eco: 08:26:57 680 cells added, 3 removed, 281 resized or moved, 856 swapped to another Vt
+   eco: 08:26:57 1725 nets to route again (5 from the router's violations), 1044 wires taken off
+   Total          7630496         99461            1.30%             2 /  0 /  2
+   [INFO GRT-0018] Total wirelength: 66065 um
+
+The repair took 17 minutes and reached the same worst slack as S29: the worst path that it leaves is the enable of port 1's head gate (-230.7 ps at its last progress line), which sizing and buffering do not shorten. The global route of the 1,725 nets took four minutes, with an overflow of 2.

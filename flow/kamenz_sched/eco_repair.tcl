@@ -35,16 +35,32 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 report_corners eco_before
 
-# Record each cell's master and place, to find what the repair adds, resizes or moves
+# Record each cell's master and place, to find what the repair adds, resizes or moves, and each net's
+# pins, to find the nets whose pins the repair changes (pin swaps keep the cell and its place)
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $pins]
+}
+set pins_before {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set pins_before [$net getName] [net_pins $net]
+    }
 }
 
 # Repair slew and capacitance, then setup at SS on a bounded number of moves
 # One move takes seconds at this size (see repair.tcl), so setup repair covers the worst 10% of the
 # violating endpoints and stops after a fixed number of iterations: on S28, 400 iterations over the
 # worst 5% took 11 minutes and left -241.2 ps on this stage's estimate.
+# A first detailed route after this repair stopped with DRT-0206 (a pin not reached) on 19 nets whose
+# pins a pin swap had exchanged, since their wires were kept; such nets are now routed again too.
 # The resizer ran without an incremental global route here: with one open (global_route
 # -start_incremental before the repair), a repair over the worst 20% stopped after 20 minutes with
 # GRT-0703 (no segment connects to a pin's position).
@@ -112,6 +128,20 @@ dict for {name value} $before {
     }
 }
 stamp "$added cells added, $removed removed, $resized resized or moved, $swapped swapped to another Vt"
+
+# Add the nets whose pins changed: pin swaps, and nets that a removed buffer merged
+set rewired 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [dict exists $touched $name]} {
+        continue
+    }
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set touched $name 1
+        incr rewired
+    }
+}
+stamp "$rewired more nets whose pins changed"
 
 # Add the nets of the router's own violations, except the supplies
 set drc_nets 0
