@@ -47,7 +47,7 @@ CTS_SCRIPT = $(or $(wildcard flow/$(LEVEL)/cts.tcl),flow/cts.tcl)
 ROUTE_GLOBAL_SCRIPT = $(or $(wildcard flow/$(LEVEL)/route_global.tcl),flow/route_global.tcl)
 ROUTE_DETAIL_SCRIPT = $(or $(wildcard flow/$(LEVEL)/route_detail.tcl),flow/route_detail.tcl)
 # TOP_ECO=repair selects the top's repair ECO (eco_repair.tcl, then eco_route.tcl) in place of its
-# pass-through eco.tcl; S28, the top's signed-off layout, is built without it.
+# pass-through eco.tcl; S28, the layout that the top's sign-off runs judge, is built without it.
 TOP_ECO ?= none
 ifeq ($(LEVEL)-$(TOP_ECO),kamenz_sched-repair)
 ECO_SCRIPT = flow/kamenz_sched/eco_repair.tcl

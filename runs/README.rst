@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on one level. Timing is setup and hold at SS (0.63 V, 100 C) with 5% OCV, 35 ps of setup uncertainty and ideal clocks, from the placement parasitics estimate of the platform. Figures that rest on the queue SRAMs or the banks are estimates, because both macros have only a typical view. Overflow is that of global routing, and the DRC count is that of the detailed router's own checker. P6, P7, S26, S28 and S31 are timed with extracted parasitics at SS and FF (hold of S26, S28 and S31 at SS), and their clocks are propagated; figures marked e (S29) come from the repair ECO's own estimate, extraction for unchanged nets and the placement estimate with the wire RC raised 1.5 times for changed ones; S27 is timed on its global route's parasitics before repair. Overflows marked * come from a global route with three congestion iterations on the placed database, before the clock tree, used to judge a floorplan. Hold at S12 to S15 is read before the tree, with ideal clocks, and was not traced to its endpoints. Area is the standard-cell area, and utilization counts cells, taps and macros over the core.
+Each row is one run of the flow on one level. Timing is setup and hold at SS (0.63 V, 100 C) with 5% OCV, 35 ps of setup uncertainty and ideal clocks, from the placement parasitics estimate of the platform. Figures that rest on the queue SRAMs or the banks are estimates, because both macros have only a typical view. Overflow is that of global routing, and the DRC count is that of the detailed router's own checker. P6, P7, S26 and S28 are timed with extracted parasitics at SS and FF (hold of S26 and S28 at SS), and their clocks are propagated; figures marked e (S29, S31) come from the repair ECO's own estimate, extraction for unchanged nets and the placement estimate with the wire RC raised 1.5 times for changed ones; S27 is timed on its global route's parasitics before repair. Overflows marked * come from a global route with three congestion iterations on the placed database, before the clock tree, used to judge a floorplan. Hold at S12 to S15 is read before the tree, with ideal clocks, and was not traced to its endpoints. Area is the standard-cell area, and utilization counts cells, taps and macros over the core.
 
 ===  ============  =============================  ========  ===========  =========  ========  =======  ===============================
 Run  Level         Stage reached                  WNS (ps)  TNS (ps)     Hold (ps)  Overflow  DRC      Area
@@ -44,7 +44,7 @@ S27  kamenz_sched  global route, stopped          -615.8    -668,724     -286.4 
 S28  kamenz_sched  routed (12 iterations), GDS    -431.5    -740,862     -158.2     564       13       12,124 um2, 79,393 cells, 57.9%
 S29  kamenz_sched  repair ECO, route killed       -241.2 e  -136,875 e   -158.2 e   not read  not run  625 cells added to S28
 S30  kamenz_sched  repair ECO, stopped            not read  not read     not read   not run   not run  GRT-0703 in an incremental route
-S31  kamenz_sched  S31_STAGE
+S31  kamenz_sched  repair ECO, route unfinished   -241.2 e  -129,766 e   -158.2 e   2         n/a      680 cells added to S28
 ===  ============  =============================  ========  ===========  =========  ========  =======  ===============================
 
 P1 and P2 are described in "Partition placement: scan enable buffered as a chain" and "Partition placement: hold cells used as port buffers". S1 and S2 are described in "Top-level placement: global placement that did not converge" and "Top-level placement: completion buffer paths". S3 is described in "Top-level placement: pipelined completion buffer". The cell counts by unit are in "Cells of kamenz_port by unit", from the synthesis of P4, and "Cells of kamenz_sched by unit", from that of S1.

@@ -313,7 +313,21 @@ Full sign-off on S28
            note: 17 figures were written to runs/signoff.csv, not compared
    SIGNOFF FAIL kamenz_sched (not signed off): 22 passed; failed: record; open: mutants, routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
 
-Every check that missed is on the pending list except record, which failed only because its pending row was stale once the run recorded the top's figures. The row is removed and the figures are committed (commit 5e0358f). Against S26, levels now passes (the partition's run is on the current RTL), crossings passes, the clock-pin slew at TT halved (148.6 against 301.1 ps, 34 pins over) and the port skew of ``clk`` is over its limit at two registers instead of five, but by more (80.5 against 63.5 ps at SS). The mutants check was tried again and failed as before, with the same syntax error in its mutated netlist.
+Every check that missed is on the pending list except record, which failed only because its pending row was stale once the run recorded the top's figures. The row is removed and the figures are committed (commit 5e0358f). The run was then repeated without ``--record`` on commit 5e0358f, and took 2 h 27 min:
+
+.. code-block:: text
+
+   OPEN  lvs          6 of 7 items passed, 2029 s
+   OPEN  electrical   10 of 19 items passed, 2677 s
+   OPEN  slack        43 of 54 items passed, 2678 s
+   OPEN  drc          3 of 5 items passed, 4299 s
+   OPEN  clocks       18 of 24 items passed, 8064 s
+   OPEN  routing      4 of 13 items passed, 8830 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF OPEN kamenz_sched (not signed off): 23 passed; open: mutants, routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures are those of the first run. Against S26, levels now passes (the partition's run is on the current RTL), crossings passes, the clock-pin slew at TT halved (148.6 against 301.1 ps, 34 pins over) and the port skew of ``clk`` is over its limit at two registers instead of five, but by more (80.5 against 63.5 ps at SS). The mutants check was tried again and failed as before, with the same syntax error in its mutated netlist.
 
 Hold on S28, traced
 -------------------
@@ -379,3 +393,5 @@ S31 repaired the worst 10% with at most 800 iterations:
    [INFO GRT-0018] Total wirelength: 66065 um
 
 The repair took 17 minutes and reached the same worst slack as S29: the worst path that it leaves is the enable of port 1's head gate (-230.7 ps at its last progress line), which sizing and buffering do not shorten. The global route of the 1,725 nets took four minutes, with an overflow of 2.
+
+The first detailed route of S31 (eight threads, beside the sign-off run of S28) reached 17,303 violations after its first iteration and 159 after its fourth, and then stopped in its connectivity check with ``DRT-0206``: 19 nets had a pin that no wire reached (``Error: _02829_ 1 pin not visited``). On these nets the repair had swapped the input pins of a cell (140 pin swaps in all), which keeps the cell's place and master, so the script had kept their wires. The script now compares every net's pins before and after the repair and routes again each net whose pins changed: 117 more nets on the second run of S31, 1,842 in all, 1,161 wires taken off. The second detailed route of S31 reached 16,625 violations after its first iteration and had not completed when this record was written; its result, the finishing stage and a sign-off run on it are open. The repair ECO stays out of the default build until a routed result of it has been extracted and judged.

@@ -10,11 +10,11 @@ The picture shows the placed top level (run S23, written by `make images`): the 
 
 ![Routed partition](doc/images/kamenz_port_routed.png)
 
-![Routed top level, M8 and M9 hidden (run S26)](doc/images/kamenz_sched_routed.png)
+![Routed top level, M8 and M9 hidden (run S28)](doc/images/kamenz_sched_routed.png)
 
 ## Targets and results
 
-Bench figures, coverage and goals come from `signoff run --only lock,design,bench,mutants,coverage` on the RTL as committed. The partition's figures come from its sign-off run on the routed layout of P7 (`signoff run signoff/kamenz_port.toml --record`, commit 8bc9018), and the top's from runs S10 to S28 (see `runs/`; S28 rests on commit 85b9be8 and S26 on ba99ce4). Placement timing is at SS (0.63 V, 100 C) with 5% OCV, 35 ps setup uncertainty, scan flops and clock gates in, ideal clocks and placement parasitics. Both SRAM macros have only a typical view, so every timing figure that rests on them is an estimate.
+Bench figures, coverage and goals come from `signoff run --only lock,design,bench,mutants,coverage` on the RTL as committed. The partition's figures come from its sign-off run on the routed layout of P7 (`signoff run signoff/kamenz_port.toml --record`, commit 8bc9018), and the top's from runs S10 to S31 (see `runs/`; S28 rests on commit 85b9be8, its full sign-off runs on e73f4af and 5e0358f, and S26 on ba99ce4). Placement timing is at SS (0.63 V, 100 C) with 5% OCV, 35 ps setup uncertainty, scan flops and clock gates in, ideal clocks and placement parasitics. Both SRAM macros have only a typical view, so every timing figure that rests on them is an estimate.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -39,16 +39,16 @@ Bench figures, coverage and goals come from `signoff run --only lock,design,benc
 | Outline | about 3:2 | 428.8 x 305.1 um (1.41:1), raised from the 428.8 x 285.9 um fixed at RTL freeze, because the north strip overflowed in global routing | S23 |
 | Top detailed route | no violations | not met: 13 after 12 iterations (417 in S26), three at the banks' lower edges and ten on partition 2's upper edge | S28 |
 | Top scan shift | every chain flushed | all 10 chains flushed on the final netlists of both levels (32,302 flops, top chains of 12,308 and 1,042) | S28 |
-| Top IR drop, DRC, LVS, routing, flat timing, sign-off | as specified | full `signoff run` on S26 (commit ba99ce4): SIGNOFF FAIL. Pass: lock, design, bench, size, coverage, equiv, rtl, structure, gatesim, grid, power, ir (1.81% VDD, 1.77% VSS, limit 2.2%), placement, macros, parasitics, corners, sdc, constrained, exceptions, goals. Open (pending): slack (setup -322.3 ps, hold -239.9 ps at SS), electrical (604 slew misses at SS), lvs (49 router shorts), drc (46 markers at bank 4's pin corner), crossings (an OR ahead of a synchronizer, the raw resets at the partitions' pins), mutants (tool). Failed, since listed as pending: clocks (clock-pin slew 301.1 ps at TT against 60 ps, port skew 63.5 ps against 58.8 ps), routing (the router's violations), record (no top run recorded). Failed, since fixed: levels (the partition's run predated the RTL; repeated, PASS). IR share of both levels 2.51% of 3% (check_targets). Flat timing fails with the same worst slacks, 217 of 324 boundary rows over budget. Partial run on S28 (equiv, structure, crossings, lvs, drc, slack, electrical): equiv, structure and every crossing pass; lvs (2 shorts) and drc (5 markers) fail only at the router's shorts on partition 2's edge; slack -431.5 ps setup and -158.2 ps hold at SS; 648 slew misses at SS; routing had not finished when this was written; flat timing on S28 fails with the same slacks, 198 of 324 boundary rows over budget (S26: 217) | S26, S28 |
+| Top IR drop, DRC, LVS, routing, flat timing, sign-off | as specified | full `signoff run` on S28 (commit e73f4af, with `--record`): SIGNOFF FAIL only on record, whose pending row had gone stale once the run recorded the top's figures; the row is removed and the figures committed. Repeated on commit 5e0358f: SIGNOFF OPEN, 23 passed, every miss on the pending list. Pass: lock, design, size, bench, coverage, equiv, rtl, structure, gatesim, crossings, parasitics, corners, power, grid, ir, placement, macros, sdc, constrained, exceptions, levels, goals. Open (pending): slack (setup -431.5 ps at SS and -78.1 ps at TT; hold -158.2 ps at SS, -145.2 ps at FF), electrical (648 slew misses at SS), clocks (clock-pin slew 148.6 ps at TT against 60 ps, port skew 80.5 ps against 58.8 ps), routing, lvs (2 shorts) and drc (5 markers), all three at the router's 13 violations, mutants (tool). IR share of both levels 2.51% of 3% (check_targets on S26). Flat timing on S28 fails with the same worst slacks, 198 of 324 boundary rows over budget (S26: 217) | S28 |
 
 ## Status
 
-The design is not signed off. The RTL was frozen at commit 03213da, and changed since only where a failing test or a report asked for it: the staging FIFO overflow of `one_group`, and the top's crossings report, which found the staging overflow bits ORed ahead of a synchronizer (commit 54278db). The partition is routed, filled and streamed to GDS with its hand-off views, and signs off (SIGNOFF PASS, run P7, repeated from an empty build folder as P8, where its own scan shift and target scripts also pass on the routed netlist). The top is placed within the placement bar (-21.1 ps in S23, -50.6 ps in S28 on the current RTL), and routed and streamed to GDS (S28), but far from clean: the detailed router leaves 13 violations, and on the flow's extraction setup is -431.5 ps and hold -158.2 ps at SS. Its last full sign-off run (S26) and the partial run on S28 are described in `runs/`. Closed: the specification, the interface, the reference model and the two Murphi models, the RTL of both levels, the self-checking testbench, the constraints by mode, the flow at both levels through GDS (with a Vt-swap ECO stage), the partition's sign-off, and the own scripts for scan shift, four-state reset, flat timing and the targets that `signoff` does not measure.
+The design is not signed off. The RTL was frozen at commit 03213da, and changed since only where a failing test or a report asked for it: the staging FIFO overflow of `one_group`, and the top's crossings report, which found the staging overflow bits ORed ahead of a synchronizer (commit 54278db). The partition is routed, filled and streamed to GDS with its hand-off views, and signs off (SIGNOFF PASS, run P7, repeated from an empty build folder as P8, where its own scan shift and target scripts also pass on the routed netlist). The top is placed within the placement bar (-21.1 ps in S23, -50.6 ps in S28 on the current RTL), and routed and streamed to GDS (S28), but far from clean: the detailed router leaves 13 violations, and on the flow's extraction setup is -431.5 ps and hold -158.2 ps at SS. Its full sign-off runs on S28 are described in `runs/` ("Full sign-off on S28"): every check that misses is on the pending list. A repair ECO on the routed top (`make ... TOP_ECO=repair`, runs S29 to S31) is not yet the default build; its repair reads -241.2 ps of setup on its own estimate (S28: -431.5 ps extracted), and its detailed route has not been completed. Closed: the specification, the interface, the reference model and the two Murphi models, the RTL of both levels, the self-checking testbench, the constraints by mode, the flow at both levels through GDS (with a Vt-swap ECO stage in the partition, and a repair ECO at the top that is not yet the default), the partition's sign-off, and the own scripts for scan shift, four-state reset, flat timing and the targets that `signoff` does not measure.
 
 Open items follow. `signoff/pending` holds those that the checks judge so far.
 
-- The top level does not sign off. The latest layout, S28, has the registered overflow bit, a buffer at each clock port and a strong last delay before each bank's leaf. Its tree leaves hold at -127.7 ps (SS) and -96.5 ps (FF) after bounded repair. The tree's read-out on S27 traces such misses to two trees that part at the root (one for the clock gates, one for the registers), which leaves little reconvergence credit, and to leaves that end late. Repair after the tree does not run at the global route: `repair_design` inside the incremental route printed no progress in 25 minutes at this size and was stopped, and the global route's parasitics already read -383.5 ps of setup (TNS -632 ns) against -92.8 ps on the placement estimate. After extraction S28 reads setup -431.5 ps and hold -158.2 ps at SS (S26: -322.3 and -239.9 ps). The detailed router leaves 13 violations (S26: 417). The next steps are a repair that the top can afford (on placement parasitics fitted to the global route, or a bounded ECO after routing), one tree for gated and free registers, and a clean-up round of the 13 violations.
-- The last full sign-off run is that of S26 (SIGNOFF FAIL: routing, clocks, levels and record failed, six checks open). Clocks, routing and record now have pending rows, and levels passes once the partition's run is repeated on the current RTL, as it was. S28 has had only a partial run (in the table above and in `runs/`), since a full run of the top takes about three hours, most of it in the SDC audits.
+- The top level does not sign off. The layout that its sign-off runs judge is S28: the registered overflow bit, a buffer at each clock port and a strong last delay before each bank's leaf. After extraction it reads setup -431.5 ps and hold -158.2 ps at SS. The placement estimate reads the same routed layout at -122.9 ps, since routed nets run round the partitions and banks (2 to 3 times the estimated load on the worst path), so the repairs at placement and after the tree aim short; the wire RC raised 1.5 times brings the estimate to the extracted worst slack (`runs/`, "Wire estimate against extraction"). The repair ECO on the extracted layout (S29 to S31) takes setup to -241.2 ps on its own estimate; the path that it leaves is the enable of port 1's head gate. Hold misses are mostly scan inputs (660 of 1,023 endpoints at SS) and come from the tree: the head registers' gated subtree ends up to 244 ps after the slot registers' (a second level of 69.6 fF and a 198.6 ps leaf), and the tree stage's hold repair already stopped at its 5% buffer cap. The next steps are a tree whose gated subtrees are built and balanced on the routed wire length (one tree for gated and free registers), the repair ECO made the default once its route is clean, and the 13 router violations at the banks' lower edges and partition 2's upper edge.
+- The top's full sign-off runs are on S28 (the first with `--record`, the second after the stale record row was removed): SIGNOFF OPEN in the second, with 23 checks passed and seven open (mutants, routing, drc, lvs, slack, clocks, electrical). A full run takes two and a half to three hours, most of it in the SDC audits and the routing check, and beside it the detailed router of the repair ECO (about 25 GB) ran out of the machine's 48 GB of memory twice.
 - The staging FIFO overflow that the bench run `one_group` showed (seeds 0, 5 and 6) is fixed in the RTL: a beat from a FIFO's store counts as waited, a FIFO of three beats or more is served first at its bank, and a tag group is not launched while a FIFO holds a beat of it behind its head. `one_group` now passes at seeds 0 to 30, and `core_reset` floods the FIFOs to check the overflow bit. Two weaknesses stay listed: `workload` at seed 18 measures 988 lines per 1,000 cycles, under the limit of 990, and the depth of four rests on the testbench and a bounded model check of 16 cycles, not on a proof. The top's layout runs up to S21 rest on the RTL before this change, and S22 places the changed RTL at -17.8 ps.
 - The top's mutant check cannot run: `signoff` writes a mutated netlist with a constant inside the target of an assign at the lane-0 address register, and the bench does not build from it. This is a fault of the command, seen again with signoff 1.6d; the stand-in `scripts/rtl_mutants.py` kills 25 of its 26 mutants and proves the 26th equivalent.
 - The gap above the keep-out is a 52.2 um plain channel, over the 12 um limit. Three fences of the gap missed placement timing (runs S3, S6, S9); free placement now fills its upper half.
