@@ -394,4 +394,4 @@ S31 repaired the worst 10% with at most 800 iterations:
 
 The repair took 17 minutes and reached the same worst slack as S29: the worst path that it leaves is the enable of port 1's head gate (-230.7 ps at its last progress line), which sizing and buffering do not shorten. The global route of the 1,725 nets took four minutes, with an overflow of 2.
 
-The first detailed route of S31 (eight threads, beside the sign-off run of S28) reached 17,303 violations after its first iteration and 159 after its fourth, and then stopped in its connectivity check with ``DRT-0206``: 19 nets had a pin that no wire reached (``Error: _02829_ 1 pin not visited``). On these nets the repair had swapped the input pins of a cell (140 pin swaps in all), which keeps the cell's place and master, so the script had kept their wires. The script now compares every net's pins before and after the repair and routes again each net whose pins changed: 117 more nets on the second run of S31, 1,842 in all, 1,161 wires taken off. The second detailed route of S31 reached 16,625 violations after its first iteration and had not completed when this record was written; its result, the finishing stage and a sign-off run on it are open. The repair ECO stays out of the default build until a routed result of it has been extracted and judged.
+The first detailed route of S31 (eight threads, beside the sign-off run of S28) reached 17,303 violations after its first iteration and 159 after its fourth, and then stopped in its connectivity check with ``DRT-0206``: 19 nets had a pin that no wire reached (``Error: _02829_ 1 pin not visited``). On these nets the repair had swapped the input pins of a cell (140 pin swaps in all), which keeps the cell's place and master, so the script had kept their wires. The script now compares every net's pins before and after the repair and routes again each net whose pins changed: 117 more nets on the second run of S31, 1,842 in all, 1,161 wires taken off. The second detailed route of S31 reached 16,625 violations after its first iteration and was stopped during its second, unfinished, since it would not end in the time left; its result, the finishing stage and a sign-off run on it are open. The repair ECO stays out of the default build until a routed result of it has been extracted and judged.
