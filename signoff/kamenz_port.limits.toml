@@ -35,3 +35,8 @@ uncertainty_ns = [0.008, 0.035]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at RTL freeze, from 54% utilization: 77.382 x 129.600 um
+[[goal]]
+figure = "die_area_um2"
+max = 10029

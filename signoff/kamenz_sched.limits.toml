@@ -1,7 +1,8 @@
 # kamenz_sched: the specification's limits for the top level
 kind = "block"
 kit = "asap7"
-cells = 36000
+# Planned size, twice the top's own estimate: about 54,000 logic cells at RTL freeze, where the first estimate was 18,000
+cells = 108000
 
 [limits]
 ir_drop_pct = 2.2
@@ -104,3 +105,8 @@ max = 7
 [[goal]]
 figure = "bench_max_line_latency_cycles"
 max = 7
+
+# Outline at the end of the first full pass: 428.814 x 305.100 um
+[[goal]]
+figure = "die_area_um2"
+max = 130832
