@@ -1,47 +1,274 @@
 Port budgets
 ============
 
-The port partition ``kamenz_port`` is closed alone, so every one of its ports carries a budget that holds in all four placements. Each partition port meets a register on the other side of the boundary, and the clock period is split between the two sides of that path. The top's part is what the partition sees as its external delay (``set_input_delay`` or ``set_output_delay`` in the partition's SDC), and the partition keeps the rest. Both parts count from the mean clock arrival at the registers of their own level, as the top's budgets do.
+The port partition ``kamenz_port`` is closed alone, so each of its ports carries a budget that holds in all four placements. A partition port meets a register on the other side of the boundary, and the clock period is split between the two sides of that path. The top's part is the external delay in the partition's SDC (``set_input_delay`` or ``set_output_delay``), and the partition keeps the rest. Both parts count from the mean clock arrival at the registers of their own level, as the top's own port budgets do, so the split holds only while the two means stay close (see "Clock arrival").
 
-You can find the numbers in the partition's SDC (the constraints of ``kamenz_port`` by mode) and in its sign-off configuration, which holds the same figures as ``[[timing.port]]`` entries. The partition's limits file is not locked, so these budgets are the project's own.
+The figures stand in three places: the tables below, the partition's SDC of each mode, and its sign-off configuration as ``[[timing.port]]`` entries. ``python3 scripts/check_budgets.py`` fails unless all three agree for every port group, and it also fails on a port of the partition's RTL without a budget. The partition's limits file is not locked, so these budgets are the project's own.
 
-Core clock
-----------
+The partition is closed against these figures by run P8, whose sign-off on the current RTL (commit 85b9be8) gives SIGNOFF PASS with +2.5 ps of setup slack at SS and +3.8 ps of hold slack at FF ("Partition sign-off on the routed layout" in the run records). The slack figures rest on the queue SRAM's typical-only view and are estimates.
 
-The core period is 1,176 ps. The top's part of each path allows for the launch or capture register at the top, up to about 250 um of buffered wire between the north logic and the farthest partition (port 0 or 3), and 50 ps of skew between the top's tree and the partition's mean arrival. A wire of that length costs about 300 ps at the slow corner.
+Budgets in functional mode
+--------------------------
 
-=====================================  ===============================================  ===========  =================
-Port group                             Source or sink at the top                        Top's part   Partition's part
-=====================================  ===============================================  ===========  =================
-``req_valid``, ``req_data``            Output register of the port's steering FIFO      500 ps       676 ps
-``req_ready``                          Steering FIFO read logic and output register     800 ps       376 ps
-``queues_empty``, ``credits_loaded``   Node 0 drain and load registers                  800 ps       376 ps
-``cpl_*``                              Beat staging FIFO of the completion buffer       800 ps       376 ps
-``ll_req_*``                           Link layer, through one top-level buffer         510 ps       666 ps
-``ll_crd_*``                           Link layer, through one top-level buffer         450 ps       726 ps
-``ll_rsp_*``                           Link layer, through one top-level buffer         490 ps       686 ps
-=====================================  ===============================================  ===========  =================
+The core period is 1,176 ps and the ring period 5,000 ps. Every minimum external delay is 0, so the partition's hold checks assume that the top adds no delay and no clock offset at the boundary.
 
-The partition drives ``req_ready``, ``queues_empty``, ``credits_loaded`` and ``cpl_*`` straight from registers, so 376 ps is enough for the clock-to-output delay and the buffers to the north edge. The top needs its larger part for the wire back to the north logic, the staging FIFO's write select and the AND of the four ``queues_empty`` bits at node 0.
+.. list-table:: Functional mode
+   :header-rows: 1
+   :widths: 28 8 5 9 10 9 10 11
 
-The link-layer ports pass the top through one buffer each, with nothing else between the partition's register and the die edge. Their budget at the partition is therefore the specification's budget at the top (470 ps for requests out, 410 ps for credits in, 450 ps for responses in) plus 40 ps for the top buffer (a ``BUFx2_ASAP7_75t_R`` at the slow corner) and the few microns of wire from the partition's south edge to the pin.
+   * - Ports
+     - Modes
+     - Dir
+     - Clock
+     - Top's part (ps)
+     - Top's minimum (ps)
+     - Partition's part (ps)
+     - Sign-off entry
+   * - ``req_valid`` ``req_data*``
+     - func
+     - in
+     - ``clk``
+     - 500
+     - 0
+     - 676
+     - 0 to 0.5 ns
+   * - ``req_ready``
+     - func
+     - out
+     - ``clk``
+     - 800
+     - 0
+     - 376
+     - 0 to 0.8 ns
+   * - ``queues_empty`` ``credits_loaded``
+     - func
+     - out
+     - ``clk``
+     - 800
+     - 0
+     - 376
+     - 0 to 0.8 ns
+   * - ``cpl_*``
+     - func
+     - out
+     - ``clk``
+     - 800
+     - 0
+     - 376
+     - 0 to 0.8 ns
+   * - ``ll_req_valid`` ``ll_req_data*``
+     - func
+     - out
+     - ``clk``
+     - 510
+     - 0
+     - 666
+     - 0 to 0.51 ns
+   * - ``ll_crd_req`` ``ll_crd_rwd``
+     - func
+     - in
+     - ``clk``
+     - 450
+     - 0
+     - 726
+     - 0 to 0.45 ns
+   * - ``ll_rsp_valid`` ``ll_rsp_data*``
+     - func
+     - in
+     - ``clk``
+     - 490
+     - 0
+     - 686
+     - 0 to 0.49 ns
+   * - ``ring_in_valid`` ``ring_in_data*``
+     - func
+     - in
+     - ``ring_clk``
+     - 3,000
+     - 0
+     - 2,000
+     - 0 to 3 ns
+   * - ``ring_out_valid`` ``ring_out_data*``
+     - func
+     - out
+     - ``ring_clk``
+     - 3,000
+     - 0
+     - 2,000
+     - 0 to 3 ns
+   * - ``port_id*``
+     - func
+     - in
+     - ``ring_clk``
+     - 3,000
+     - 0
+     - 2,000
+     - 0 to 3 ns
+   * - ``scan_in[0]``
+     - func
+     - in
+     - ``clk``
+     - 353
+     - 0
+     - 823
+     - 0 to 30%
+   * - ``scan_out[0]``
+     - func
+     - out
+     - ``clk``
+     - 353
+     - 0
+     - 823
+     - 0 to 30%
+   * - ``scan_in[1]``
+     - func
+     - in
+     - ``ring_clk``
+     - 1,500
+     - 0
+     - 3,500
+     - 0 to 30%
+   * - ``scan_out[1]``
+     - func
+     - out
+     - ``ring_clk``
+     - 1,500
+     - 0
+     - 3,500
+     - 0 to 30%
+   * - ``scan_en`` ``test_mode``
+     - func
+     - in
+     - ``clk``
+     - 353
+     - 0
+     - 823
+     - none
+   * - ``rst_n``
+     - func
+     - in
+     - ``clk``
+     - bound 1,176
+     - 0
+     - bound 1,176
+     - none
+   * - ``ring_rst_n``
+     - func
+     - in
+     - ``ring_clk``
+     - bound 1,176
+     - 0
+     - bound 1,176
+     - none
 
-Ring clock
-----------
+The SDC writes whole picoseconds, so 30% of the core period (352.8 ps) stands there as 353 ps, and the check allows half a picosecond between the two.
 
-The ring period is 5,000 ps. Each ring port meets the register of the neighbouring node, which is node 0 at the top for ``ring_in`` of port 0 and another partition for the other hops. The external delay is 3,000 ps each way, so each node keeps 2,000 ps inside its own boundary and 1,000 ps is left for the wire between two nodes. The longest hop runs from node 0 in the north to port 0 on the west side. Only the ring node reads ``port_id``, so it is timed on ``ring_clk`` like the ring inputs, although it is static.
+Sign-off holds ``scan_en`` and ``test_mode`` at 0 in functional mode, so their 353 ps binds only the flow's own timing, in which the two pins are free, and the sign-off configuration has no entry for them. The resets have no budget. Each level bounds its own reset paths to one core period from its pin (``set_max_delay -ignore_clock_latency`` with no hold check), so the flat path from the top's pin to a partition's synchronizer is bounded by neither level alone (see "Resets").
 
-==================  ===============================================  ===========  =================
-Port group          Source or sink                                   Top's part   Partition's part
-==================  ===============================================  ===========  =================
-``ring_in_*``       Output register of the previous node             3,000 ps     2,000 ps
-``ring_out_*``      Input register of the next node                  3,000 ps     2,000 ps
-``port_id``         Tie cells at the top                             3,000 ps     2,000 ps
-==================  ===============================================  ===========  =================
-
-Test ports and test modes
+Budgets in the test modes
 -------------------------
 
-In functional mode the scan ports have 30% of their chain's clock period, as at the top (353 ps on ``clk`` for chain 0, 1,500 ps on ``ring_clk`` for chain 1). In shift and capture both clocks run at 10 ns, and every partition port has 30% of the period outside, as every top port does. The scan ports reach the top's scan pins with no register between, so they get 33% (3,300 ps) to cover the wire from the top's pins to the partition's north edge.
+In shift and capture both clocks run at 10 ns, and every partition port has 30% of the period outside, as every top port does. The scan ports reach the top's scan pins with no register between, so they get 33% (3,300 ps), and the extra 300 ps covers the top's wire and buffers from its scan pins to the partition's north edge.
 
-The resets are asynchronous in functional mode and are bounded by ``set_max_delay`` to one core period, with no hold check. In the test modes the reset synchronizers are bypassed, and the reset pins are timed as inputs on their own clock.
+.. list-table:: Test modes
+   :header-rows: 1
+   :widths: 28 8 5 9 10 9 10 11
+
+   * - Ports
+     - Modes
+     - Dir
+     - Clock
+     - Top's part (ps)
+     - Top's minimum (ps)
+     - Partition's part (ps)
+     - Sign-off entry
+   * - ``rst_n`` ``req_valid`` ``req_data*`` ``ll_crd_req`` ``ll_crd_rwd`` ``ll_rsp_valid`` ``ll_rsp_data*``
+     - shift, capture
+     - in
+     - ``clk``
+     - 3,000
+     - 0
+     - 7,000
+     - 0 to 30%
+   * - ``req_ready`` ``queues_empty`` ``credits_loaded`` ``cpl_*`` ``ll_req_valid`` ``ll_req_data*``
+     - shift, capture
+     - out
+     - ``clk``
+     - 3,000
+     - 0
+     - 7,000
+     - 0 to 30%
+   * - ``ring_rst_n`` ``ring_in_valid`` ``ring_in_data*`` ``port_id*``
+     - shift, capture
+     - in
+     - ``ring_clk``
+     - 3,000
+     - 0
+     - 7,000
+     - 0 to 30%
+   * - ``ring_out_valid`` ``ring_out_data*``
+     - shift, capture
+     - out
+     - ``ring_clk``
+     - 3,000
+     - 0
+     - 7,000
+     - 0 to 30%
+   * - ``scan_in[0]``
+     - shift, capture
+     - in
+     - ``clk``
+     - 3,300
+     - 0
+     - 6,700
+     - 0 to 33%
+   * - ``scan_out[0]``
+     - shift, capture
+     - out
+     - ``clk``
+     - 3,300
+     - 0
+     - 6,700
+     - 0 to 33%
+   * - ``scan_in[1]``
+     - shift, capture
+     - in
+     - ``ring_clk``
+     - 3,300
+     - 0
+     - 6,700
+     - 0 to 33%
+   * - ``scan_out[1]``
+     - shift, capture
+     - out
+     - ``ring_clk``
+     - 3,300
+     - 0
+     - 6,700
+     - 0 to 33%
+   * - ``test_mode``
+     - shift, capture
+     - in
+     - ``clk``
+     - held at 1
+     - none
+     - none
+     - 0 to 30%
+   * - ``scan_en``
+     - shift
+     - in
+     - ``clk``
+     - held at 1
+     - none
+     - none
+     - 0 to 30%
+   * - ``scan_en``
+     - capture
+     - in
+     - ``clk``
+     - held at 0
+     - none
+     - none
+     - 0 to 30%
+
+The sign-off entry of ``test_mode`` and ``scan_en`` in the test modes is the catch-all 30% of every port. The SDC holds both pins constant there and sets no delay on them, so the entry times nothing.
