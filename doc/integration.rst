@@ -3,38 +3,382 @@ Integration
 
 kamenz-sched is delivered as one hard macro, ``kamenz_sched``, which contains four placements of the partition ``kamenz_port``, eight completion banks and sixteen queue SRAMs. You place it in one I/O quadrant with the home agent to the north, the link layers of root ports 0 to 3 to the south from west to east, and the register ring entering on the west and leaving on the east. The ports and the rules at each of them are given in Interface, and the floorplan, clocking and power plan in Specification.
 
-Hand-off views
---------------
+The figures below come from the routed top of run S28 and the partition's run P8. The partition signs off. The top does not: its sign-off on S28 reads SIGNOFF OPEN, and every miss is listed under "Open items" at the end of this guide. Figures that rest on the SRAMs' typical-only views are estimates.
+
+Outline and placement
+---------------------
+
+The macro is placed in R0. Its origin is the lower left corner of the outline, and every coordinate in this guide is in um from that corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 55 30
+   :widths: 35 65
 
-   * - View
+   * - Item
+     - Value
+   * - Outline
+     - 428.814 x 305.100 um (130,831 um\ :sup:`2`), 1.41:1
+   * - Core
+     - 1.08 um inside the outline on every side
+   * - Partitions ``u_port0`` to ``u_port3``
+     - 77.382 x 129.600 um each, in R0, origins at x = 24.528, 110.928, 240.528 and 326.928 um, y = 5.424 um
+   * - Completion banks
+     - one row from y = 165.0 to 249.0 um
+   * - Signal routing
+     - M2 to M7 at the top, M1 to M6 inside the partitions
+   * - Supply routing
+     - M8 and M9 carry only the mesh
+
+Keep-out
+--------
+
+A 40 x 40 um area on the south edge, from x = 194.407 to 234.407 um and y = 0 to 40 um, holds the quadrant's thermal sensor and process monitor. The block places no cell there and draws no shape on any layer from M1 to M9. The floorplan puts a placement blockage and a routing obstruction on every layer over the area, and the M9 supply stripes above it start at y = 41.0 um. The GDS of S28 holds no shape inside (``check_targets.py``, ``keepout_gds``). You must wire the sensor and monitor from the south, since the block surrounds the keep-out on its other three sides. The south pins of the block stay under their own partitions, so the nearest pins are 27 um from the keep-out.
+
+Pins
+----
+
+Every signal pin is placed on the outline, on M5 on the north and south edges and on M4 on the west and east edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 10 15 35
+
+   * - Edge
+     - Pins
+     - Layer
+     - Count
+     - Extent
+   * - North
+     - ``ha_req0_*``, ``ha_req1_*``, ``ha_cpl_*``, ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
+     - M5
+     - 732
+     - x = 54.6 to 426.7 um. ``ha_cpl_data[255:0]`` spread in bit order over x = 54.6 to 160.9 um and ``ha_cpl_data[511:256]`` over x = 267.9 to 374.2 um, under their banks. ``clk`` at x = 214.407 um
+   * - South
+     - ``llP_*`` of ports 0 to 3, 338 pins each
+     - M5
+     - 1,352
+     - port 0 at x = 45.7 to 78.2 um, port 1 at 132.1 to 164.6 um, port 2 at 261.7 to 294.2 um, port 3 at 348.1 to 380.6 um
+   * - West
+     - ``ring_in_*``, ``ring_clk``, ``ring_rst_n``, ``scan_in[9:0]``, ``scan_out[9:0]``
+     - M4
+     - 69
+     - y = 134.2 to 303.0 um. ``ring_in_*`` at 150.3 to 154.9 um, ``ring_clk`` at 149.388 um
+   * - East
+     - ``ring_out_*``
+     - M4
+     - 47
+     - y = 109.1 to 113.5 um
+
+``make handoff`` writes one pin order file for each edge of the top, ``build/handoff/pins/kamenz_sched_north.csv``, ``_south.csv``, ``_west.csv`` and ``_east.csv``, and one for the partition's abstract, ``build/handoff/pins/kamenz_port.csv``. Each holds one row for each pin in order along its edge, with these columns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Column
      - Content
-     - Source
-   * - GDS
+   * - ``pin``
+     - Port name with its bit, such as ``ll2_rsp_data[17]``
+   * - ``edge``
+     - ``north``, ``south``, ``west`` or ``east``
+   * - ``layer``
+     - Pin layer
+   * - ``x_um``, ``y_um``
+     - Centre of the pin shape from the origin
+   * - ``width_um``
+     - Width of the pin shape along the edge
+   * - ``neighbour``
+     - The block that the pin faces: the home agent, the link layer of one port, or the previous or next ring node
+
+The pin orders were not built when this guide was written, and the extents in the table above are read from the pin placement of S28.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal. The grid is built by ``flow/kamenz_sched/pdn.tcl``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 18 54
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - Rails on the standard-cell rows
+   * - M5
+     - 0.12
+     - 5.4
+     - Straps for the top's cells, and to the banks' M4 supply bars
+   * - M6
+     - 0.288
+     - 5.4
+     - Straps for the top's cells
+   * - M7
+     - 0.544
+     - 10.8
+     - Straps over every partition, meeting its M6 supply pins at the same place in all four placements
+   * - M8
+     - 1.6
+     - 21.6
+     - Mesh
+   * - M9
+     - 1.6
+     - 21.6
+     - Mesh, and the supply pins
+
+The supply pins are the vertical M9 stripes, 20 for each net over the whole height of the block. The ``VDD`` stripes are centred at x = 8.28 + 21.6 k um and the ``VSS`` stripes at x = 5.08 + 21.6 k um (k = 0 to 19). The two stripes of each net over the keep-out start at y = 41.0 um. The plan takes supply points at a bump pitch of 50 um per rail. You must connect every M9 stripe, with supply points no farther apart than that along each rail.
+
+The static IR drop limit of 3% per rail is shared between the two levels, since their drops add. The chip's drop above the M9 pins is outside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 20 44
+
+   * - Level
+     - Share
+     - Measured
+     - Run
+   * - Partition
+     - 0.8%
+     - 0.70% (4.9 mV)
+     - P8 sign-off, fed at its M6 supply pins
+   * - Top
+     - 2.2%
+     - 1.81% on ``VDD`` (12.7 mV), 1.77% on ``VSS`` (12.4 mV)
+     - S28 sign-off, fed at the 20 M9 pins of each net
+   * - Both
+     - 3%
+     - 2.51%
+     - ``check_targets.py --only ir_share``
+
+Both runs hold every supply pin at its nominal voltage over its whole length, so the drop along M9 between your bumps is not in these figures. Nor is the drop along M6 inside a partition between the M7 straps, since the partition's run is fed at its whole M6 pins. The currents come from the workload run of the top-level testbench at TT, with each completion bank at 6 mW and each queue SRAM at 2 mW. The sign-off power check of S28 reads 208.4 mW in all at TT, of which 191.3 mW is in the macros and the partitions, and this figure is an estimate.
+
+Clocks
+------
+
+``clk`` enters at the middle of the north edge and ``ring_clk`` on the west edge. The two are asynchronous, and every crossing between them inside the block passes a two-flop synchronizer. In the test modes both run at 10 ns.
+
+Every port budget of the block counts from the mean clock arrival at the block's registers, not from the clock pin. Your neighbours' registers on these paths must therefore be clocked at that mean, so the chip's tree must reach them later than the block's clock pin by the insertion delay in the table. On S28 the sign-off run reads these means, counted from the clock pin behind the SDC's ``BUFx2_ASAP7_75t_R`` driver:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+     - Spread at SS
+   * - ``clk``
+     - 636.0 ps
+     - 486.4 ps
+     - 401.1 ps
+     - 615.7 to 806.8 ps (latest arrival) over all 12,322 sinks
+   * - ``ring_clk``
+     - 480.6 ps
+     - 367.9 ps
+     - 303.0 ps
+     - 49 port registers within 39.8 ps of the mean
+
+S28 is not signed off, and these figures will change with its clock tree. The ``clk`` registers at the ports stray from the mean by up to 80.5 ps at SS (``ha_cpl_data[130]``), against the specification's limit of 58.8 ps (5% of the period), which is one of the open items.
+
+Port budgets at the top
+-----------------------
+
+The top's budgets are the specification's, counted from the mean arrival above. The minimum external delay is 0 at every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 15 35
+
+   * - Ports
+     - Dir
+     - Clock
+     - Budget outside the block
+   * - ``ha_req0_*`` and ``ha_req1_*`` inputs, ``ha_cpl_ready``
+     - in
+     - ``clk``
+     - 620 ps
+   * - ``ha_req0_ready``, ``ha_req1_ready``, ``ha_cpl_valid``, ``ha_cpl_data``
+     - out
+     - ``clk``
+     - 600 ps
+   * - ``llP_req_valid``, ``llP_req_data``
+     - out
+     - ``clk``
+     - 470 ps
+   * - ``llP_crd_req``, ``llP_crd_rwd``
+     - in
+     - ``clk``
+     - 410 ps
+   * - ``llP_rsp_valid``, ``llP_rsp_data``
+     - in
+     - ``clk``
+     - 450 ps
+   * - ``ring_in_*``
+     - in
+     - ``ring_clk``
+     - 2,000 ps
+   * - ``ring_out_*``
+     - out
+     - ``ring_clk``
+     - 2,000 ps
+   * - ``scan_in`` and ``scan_out``, even chains
+     - in, out
+     - ``clk``
+     - 353 ps (30%)
+   * - ``scan_in`` and ``scan_out``, odd chains
+     - in, out
+     - ``ring_clk``
+     - 1,500 ps (30%)
+   * - ``scan_en``, ``test_mode``
+     - in
+     - ``clk``
+     - 353 ps, held at 0 in functional mode
+   * - ``rst_n``, ``ring_rst_n``
+     - in
+     - asynchronous
+     - none, bounded to 1,176 ps inside the block
+   * - every port in shift and capture
+     - in, out
+     - both
+     - 3,000 ps (30% of 10 ns)
+
+Each port is driven or loaded as a ``BUFx2_ASAP7_75t_R`` with 5 fF in the block's timing. ``llP_req_data[55]`` is constant 0 at ``WAYS`` = 4. The budgets of the partition's own ports are given in Budgets.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each level and domain synchronizes its reset in two flip-flops, which assert and release on their own clock, and every other flip-flop is reset synchronously. Each partition takes both raw resets at its pins and has its own synchronizers. You can therefore assert and release either reset at any time against the clocks. Each level bounds the path from its reset pin to its synchronizers to one core period, and the flat run of S28 meets that bound from the top's pins with 489.9 ps or more to spare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - Clears the queues, head buffers, filters, credit pools, outstanding counts, the completion buffer's tag state, the core copies of the configuration and the sticky error bits
+   * - ``ring_rst_n``
+     - 8 ``ring_clk`` cycles
+     - Clears the ring messages in flight, the committed flags and the ring side of any commit. The core keeps running
+
+At power-up, assert both resets together for at least their minimum lengths with both clocks running. After both, no node holds a committed configuration, so the request lanes stay closed (``ha_req0_ready`` and ``ha_req1_ready`` low) until software has written and committed every node over the ring. The first ring message served after ``ring_rst_n`` rises is the one present at the third rising edge of ``ring_clk`` after the rise.
+
+You must assert ``rst_n`` together with the resets of the four link layers and of the home agent's request state, because credits and responses that arrive while the core is in reset are dropped. After a core reset alone, each node whose committed flag is set reloads its last committed values by itself, and the lanes open once node 0's map is loaded and every partition reports its credits loaded. ``ring_rst_n`` can be asserted alone at any time.
+
+Test
+----
+
+The block has full scan with ten chains, and no chain mixes the two clocks. Shift runs at 100 MHz on both clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 1.176 ns, ``ring_clk`` 5.0 ns
+   * - ``shift``
+     - 1
+     - 1
+     - both 10 ns
+   * - ``capture``
+     - 0
+     - 1
+     - both 10 ns
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 20 30
+
+   * - Chain
+     - Flops
+     - Clock
+     - Length on S28 and P8
+   * - 0
+     - top level
+     - ``clk``
+     - 12,308
+   * - 1
+     - top level
+     - ``ring_clk``
+     - 1,042
+   * - 2 + 2P
+     - partition P
+     - ``clk``
+     - 4,606
+   * - 3 + 2P
+     - partition P
+     - ``ring_clk``
+     - 132
+
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, both on the west edge. In test mode the reset synchronizers are bypassed, so the reset pins act directly on every flop, and every clock gate is open while ``scan_en`` is high. The synchronizer flops are on no chain. The scan flop ``SDFHx1`` has only an inverted output, so a chain can invert the data that it shifts, and you should take the inversion of each chain from the scan netlist. ``scripts/scan_shift.sh`` flushed all ten chains of the final netlists of S28 and P8 (32,302 flops).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 30 30
+
+   * - Macro
+     - Count
+     - Use
+     - Power taken
+   * - ``fakeram7_256x256``
+     - 8
+     - Completion banks, at the top
+     - 6 mW each
+   * - ``fakeregfile_128x64``
+     - 16
+     - Queue SRAMs, four in each partition
+     - 2 mW each
+
+Both macros have only a typical Liberty view, which every corner reads. The SDC of each level derates their cell delays by a further 10% (0.90 early, 1.10 late) on top of the 5% OCV derate, and the partition's Liberty view is written from timing with that derate. Every timing, power and IR figure through them is an estimate until views at SS and FF exist.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the hand-off views from the final routed databases of both levels into ``build/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File
+     - Content
+   * - ``kamenz_sched.gds``
      - The assembled top level with the partition and the macros merged in
-     - final routed database of the top
-   * - LEF
-     - Abstract of the top level, with its pins, blockages and the 40 x 40 um keep-out
-     - final routed database of the top
-   * - Liberty
-     - Timing model of the top level at the slow and the fast corner, one file per corner
-     - signed-off timing of the top
-   * - Netlist
-     - Verilog netlist of the top with the partition as a module, and the partition's own netlist
-     - final routed databases of both levels
+   * - ``kamenz_sched.lef``, ``kamenz_port.lef``
+     - Abstracts of the top level, with its pins, blockages and the keep-out, and of the partition
+   * - ``kamenz_sched_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Timing models of the top level by corner
+   * - ``kamenz_port_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Timing models of the partition by corner
+   * - Netlists
+     - Verilog netlists of the top, with the partition as a module, and of the partition
    * - SPEF
-     - Extracted parasitics of both levels for every corner
-     - extraction of both levels
+     - Extracted parasitics of both levels, one file for each corner
    * - SDC
-     - Constraints of the top for the modes ``func``, ``shift`` and ``capture``
-     - the constraints of the top level
+     - Constraints of both levels for ``func``, ``shift`` and ``capture``
+   * - ``pins/``
+     - The pin order files described under "Pins"
+   * - ``MANIFEST.txt``
+     - Every file of the hand-off with the run and commit that it comes from
 
-``make`` is to build every view from a clean checkout into the build folder. The Makefile and its hand-off targets are not written yet, so no view exists so far. The Liberty view times the macros from their typical views with a 10% derate, so its arcs through the SRAMs are estimates.
-
-Pin orders for the neighbours will be written from the placed top level, one file each for the home agent (north edge), the link layer of each port (south edge, under its partition) and the ring neighbours (west and east edges). They give every pin in order along its edge, with its layer and offset. They are planned and not built yet.
+The top's views come from S28 until a later layout replaces it, so they carry its open items.
 
 Neighbour rules
 ---------------
@@ -45,32 +389,6 @@ The block relies on its neighbours to keep the rules stated in Interface. You sh
 - A link layer cannot stall the block. It must return responses no closer than the stated rate, keep the two beats of a read together on its port, and accept one request for each credit it has returned.
 
 The block reports a broken link-layer rule in sticky STATUS bits (credit over-return, completion with nothing outstanding, staging overflow), which you can read over the ring. It does not check the home agent's rules.
-
-Clocks and resets
------------------
-
-``clk`` enters at the middle of the north edge and ``ring_clk`` on the west edge. The two are asynchronous to each other, and the block synchronizes every crossing between them. The insertion delay of the ``clk`` tree will be given in the Liberty view.
-
-``rst_n`` and ``ring_rst_n`` are asynchronous and active low, and each is synchronized inside the block. Their minimum lengths are given in Interface. You must assert ``rst_n`` together with the resets of the four link layers and of the home agent's request state. After it, the request lanes stay closed until the block has reloaded its last committed configuration, or until software has committed one. ``ring_rst_n`` can be asserted alone at any time and leaves the core running.
-
-Scan
-----
-
-The block has ten scan chains on ``scan_in[9:0]`` and ``scan_out[9:0]``, and no chain mixes the two clocks. The top's own chains are chain 0 on ``clk`` and chain 1 on ``ring_clk``, and chains 2 + 2p and 3 + 2p are those of partition p, on ``clk`` and ``ring_clk``. Drive ``scan_en`` high and ``test_mode`` high for shift, and ``scan_en`` low with ``test_mode`` high for capture. Shift runs at 100 MHz on both clocks. In test mode the reset synchronizers are bypassed, so the reset pins act directly, and every clock gate is open while ``scan_en`` is high. Note that a chain can invert the data that it shifts, because the scan flop has only an inverted output. Chain lengths will be given with the scan netlist.
-
-Power
------
-
-The block has one supply pair, ``VDD`` and ``VSS``, on its M8 and M9 mesh. The mesh takes supply points at a bump pitch of 50 um per rail, and you must connect every one of them. The static IR drop limit of 3% per rail is counted inside the block from those points, so the chip's drop above them is outside it. The block routes nothing in the keep-out on any layer, so the thermal sensor and process monitor that you place there must be wired from the south.
-
-Estimates and open items
-------------------------
-
-- The outline is 428.814 x 305.100 um. RTL freeze fixed it at 428.814 x 285.930 um, and the north strip was raised by 20 um when the top's trial global route overflowed there.
-- Timing, power and IR drop through the SRAMs rest on typical-only views and are estimates.
-- The macro powers (6 mW per bank and 2 mW per queue SRAM) are taken as given, and the logic's power is not yet measured.
-- The routed hand-off views and the pin orders come from the back-end flow, and the flat timing script has run only on the placed databases so far.
-- The block is not signed off.
 
 Flat timing
 -----------
@@ -156,4 +474,36 @@ The run exits with 1 in any of these cases, and a budget overrun alone does not 
 
 The run does not look for unclocked registers or unconstrained endpoints, which the sign-off run of each level covers.
 
-So far only development runs have been made, on the placed databases of both levels, with no clock tree and no routing. One ``func`` SS session has also been run with propagated clocks on the same export, to exercise that path of the script, and took 11 minutes. Its slacks mean nothing, because every clock net there is unbuffered. The final run waits for the routed databases and their extraction.
+The final run has been made on S28 and P8 (the netlists and parasitics of their sign-off runs), with ``--top-netlist``, ``--top-spef`` and ``--out build/flat_s28``. It fails with the top's own worst slacks (setup -431.5 ps and hold -158.2 ps at SS), and 198 of its 324 boundary rows miss their budget, 151 of them on the top's setup part. Budgets explains which of those misses come from the budgets themselves.
+
+Open items
+----------
+
+Each row of ``signoff/pending`` stands for a check that misses. They stay open until a run of the top gives SIGNOFF PASS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Figure
+   * - Setup and hold slack
+     - S28 after extraction: setup -431.5 ps at SS (4,458 of 30,534 endpoints) and -78.1 ps at TT; hold -158.2 ps at SS, -150.0 ps at TT and -145.2 ps at FF, mostly scan inputs behind the clock tree's spread of 615.7 to 806.8 ps
+   * - Clocks
+     - Clock-pin slew up to 148.6 ps at TT against 60 ps (34 of 13,354 pins), and port skew of ``clk`` 80.5 ps at SS against 58.8 ps (2 of 646 port registers)
+   * - Electrical
+     - 648 pins over the 320 ps slew limit at SS, 107 at TT and 47 at FF
+   * - Routing
+     - The detailed router left 13 violations: three M3 spacing at the lower edges of banks 1, 4 and 6, and ten on partition 2's upper edge at x = 240 to 244 um, y = 131 um
+   * - LVS
+     - 2 shorts, ``VDD`` to ``net11516`` and ``VSS`` to ``_03279_``, among the router's violations on partition 2's upper edge
+   * - DRC
+     - 5 markers (4 M6.AUX.3, 1 V6.S.1-2-3) at the same place
+   * - Mutants
+     - Not judged: the sign-off command's mutated netlist of the top does not build. ``scripts/rtl_mutants.py`` stands in and kills 25 of its 26 mutants, and proves the 26th equivalent
+   * - Channels
+     - The gap above the keep-out is a 52.2 um plain channel, against the limit of 12 um
+   * - Staging depth
+     - The testbench run ``workload`` measures 988 lines per 1,000 cycles at seed 18, under the limit of 990 (999 at the default seed), and the depth of four beats rests on the testbench and a bounded model check of 16 cycles, not on a proof
+
+Budgets lists the partition budgets that the routed top of S28 does not meet.
