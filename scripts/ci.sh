@@ -50,9 +50,10 @@ step floorplan_top make floorplan LEVEL=kamenz_sched PORT_VIEW_SOURCE=placed THR
 # Floorplan and scan targets
 step floorplan_bad_case rejects_keepout_cell
 step floorplan python3 scripts/check_floorplan.py --partition build/kamenz_port/global.odb --top build/kamenz_sched/floorplan.odb
+step budgets python3 scripts/check_budgets.py
 
 total=$((SECONDS - started))
-steps=9
+steps=10
 echo "ci: $((steps - ${#failed[@]})) passed, ${#failed[@]} failed"
 echo "ci: finished in $((total / 60)) min $((total % 60)) s"
 if [ ${#failed[@]} -gt 0 ]; then
