@@ -136,6 +136,28 @@ The top's part that the worst path of each group uses, against its budget, is ta
 
 The loads on the partition's outputs reach 43.1 fF (``credits_loaded`` of ``u_port2``), 34.9 fF (``req_ready`` of ``u_port3``) and 32.1 fF (``cpl_beat`` of ``u_port3``), where the partition's own timing assumes 5 fF.
 
+Budget check
+------------
+
+``python3 scripts/check_budgets.py`` reads the tables of Budgets, the partition's SDC of the three modes named in its sign-off configuration, the configuration's ``[[timing.port]]`` entries and the partition's RTL, and passes on the committed files in about a second:
+
+.. code-block:: text
+
+   check_budgets: kamenz_port: 786 port bits in rtl/kamenz_port.v
+   check_budgets: func: 784 port delays, 2 bounds, 2 constants in ./constraints/kamenz_port/func.sdc
+   check_budgets: 37 rows by mode compared, 0 problems
+   BUDGETS PASS
+
+``sh tests/cases/budgets_cases.sh`` runs it on six bad inputs, each of which fails for its own reason: the credit budget changed in the table alone, in the sign-off configuration alone, the response budget changed in the SDC alone, an RTL port without a row, a row whose top's part cannot be read, and a missing configuration:
+
+.. code-block:: text
+
+   budgets_cases: crd_config: exit 1 with 'the sign-off configuration gives ll_crd_req '0 to 0.46 ns' in func', as it must
+   budgets_cases: spare_port: exit 1 with 'func: 1 port bits have no budget in doc/budgets.rst: ll_crd_spare', as it must
+   budgets_cases: every case ended as expected
+
+The check holds the three sources to each other, not to the layout: it passes while S28 misses some of the budgets above.
+
 What failed and what was not checked
 ------------------------------------
 
