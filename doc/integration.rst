@@ -488,7 +488,7 @@ Each row of ``signoff/pending`` stands for a check that misses. They stay open u
    * - Item
      - Figure
    * - Setup and hold slack
-     - S28 after extraction: setup -431.5 ps at SS (4,458 of 30,534 endpoints) and -78.1 ps at TT; hold -158.2 ps at SS, -150.0 ps at TT and -145.2 ps at FF, mostly scan inputs behind the clock tree's spread of 615.7 to 806.8 ps
+     - S28 after extraction: setup -431.5 ps at SS (4,458 of 30,534 endpoints) and -78.1 ps at TT. Hold is -158.2 ps at SS, -150.0 ps at TT and -145.2 ps at FF, mostly scan inputs behind the clock tree's spread of 615.7 to 806.8 ps
    * - Clocks
      - Clock-pin slew up to 148.6 ps at TT against 60 ps (34 of 13,354 pins), and port skew of ``clk`` 80.5 ps at SS against 58.8 ps (2 of 646 port registers)
    * - Electrical

@@ -163,4 +163,4 @@ What failed and what was not checked
 
 The first two sessions stopped on errors of the script before any figure was written: the view's clock pins are written ``pin("clk")``, which its first pattern missed, and the copies' names were read with one call on a list. The figures above come from a session that read the same databases and ran the corrected script's measurement. The script was then run once more as committed, with the command above.
 
-Only setup at SS in functional mode was traced. Hold, the other corners and the test modes were not; the wires and delays of the test modes are those of functional mode, since the layout is the same. The partition's mean is taken as the middle of its view's shortest and longest tree path, since the view carries no mean, and that choice moves the offsets by tens of picoseconds: ``check_targets.py``, which takes the latest arrival and the view's longest path, reads the partitions 15.9 ps early on the same layout. S28 is not signed off, and these wires will move with the next layout of the top.
+Only setup at SS in functional mode was traced. Hold, the other corners and the test modes were not, although the wires and delays of the test modes are those of functional mode, since the layout is the same. The partition's mean is taken as the middle of its view's shortest and longest tree path, since the view carries no mean, and that choice moves the offsets by tens of picoseconds. ``check_targets.py``, which takes the latest arrival and the view's longest path, reads the partitions 15.9 ps early on the same layout. S28 is not signed off, and these wires will move with the next layout of the top.
