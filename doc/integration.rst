@@ -376,7 +376,7 @@ Hand-off views
    * - ``pins/``
      - The pin order files described under "Pins"
    * - ``MANIFEST.txt``
-     - Every file of the hand-off with the run and commit that it comes from
+     - The list of the hand-off's files
 
 The top's views come from S28 until a later layout replaces it, so they carry its open items.
 
