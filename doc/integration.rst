@@ -69,7 +69,7 @@ Every signal pin is placed on the outline, on M5 on the north and south edges an
      - 47
      - y = 109.1 to 113.5 um
 
-``make handoff`` writes one pin order file for each edge of the top, ``build/handoff/pins/kamenz_sched_north.csv``, ``_south.csv``, ``_west.csv`` and ``_east.csv``, and one for the partition's abstract, ``build/handoff/pins/kamenz_port.csv``. Each holds one row for each pin in order along its edge, with these columns:
+``make handoff`` writes one pin order file for each edge of the top, ``build/handoff/pins/kamenz_sched_north.csv``, ``_south.csv``, ``_west.csv`` and ``_east.csv``, and one file with every edge of the partition's abstract, ``build/handoff/pins/kamenz_port.csv``. The pins run from west to east along the north and south edges and from south to north along the west and east edges.
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +88,7 @@ Every signal pin is placed on the outline, on M5 on the north and south edges an
    * - ``width_um``
      - Width of the pin shape along the edge
    * - ``neighbour``
-     - The block that the pin faces: the home agent, the link layer of one port, or the previous or next ring node
+     - Top level only: ``home agent``, ``link layer of port P``, ``ring west``, ``ring east``, or ``test/clock/reset`` for the clocks, resets and scan pins
 
 The pin orders were not built when this guide was written, and the extents in the table above are read from the pin placement of S28.
 
@@ -351,7 +351,7 @@ Both macros have only a typical Liberty view, which every corner reads. The SDC 
 Hand-off views
 --------------
 
-``make handoff`` builds the hand-off views from the final routed databases of both levels into ``build/handoff/``.
+``make handoff`` builds both levels to their final layouts and views, and then assembles the hand-off into ``build/handoff/``. It refuses to assemble views that do not come from the final layouts.
 
 .. list-table::
    :header-rows: 1
@@ -367,16 +367,16 @@ Hand-off views
      - Timing models of the top level by corner
    * - ``kamenz_port_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - Timing models of the partition by corner
-   * - Netlists
+   * - ``kamenz_sched.v``, ``kamenz_port.v``
      - Verilog netlists of the top, with the partition as a module, and of the partition
-   * - SPEF
-     - Extracted parasitics of both levels, one file for each corner
-   * - SDC
-     - Constraints of both levels for ``func``, ``shift`` and ``capture``
+   * - ``kamenz_sched_SS.spef`` and ``kamenz_port_SS.spef``, with ``_TT`` and ``_FF``
+     - Extracted parasitics of each level by corner. The flow extracts once with the kit's single rule set, so the three files of a level are the same
+   * - ``kamenz_sched_func.sdc`` and ``kamenz_port_func.sdc``, with ``_shift`` and ``_capture``
+     - Constraints of each level and mode, resolved on the final layout
    * - ``pins/``
      - The pin order files described under "Pins"
    * - ``MANIFEST.txt``
-     - The list of the hand-off's files
+     - Every file of the hand-off with its size, MD5 sum, source stage and the script that wrote it
 
 The top's views come from S28 until a later layout replaces it, so they carry its open items.
 
