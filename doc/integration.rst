@@ -132,7 +132,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal. The grid i
 
 The supply pins are the vertical M9 stripes, 20 for each net, which run from y = 1.07 to 304.03 um. The ``VDD`` stripes are centred at x = 8.28 + 21.6 k um and the ``VSS`` stripes at x = 5.08 + 21.6 k um (k = 0 to 19). The two stripes of each net over the keep-out start at y = 41.0 um. The plan takes supply points at a bump pitch of 50 um per rail. You must connect every M9 stripe, with supply points no farther apart than that along each rail.
 
-The static IR drop limit of 3% per rail is shared between the two levels, since their drops add. The chip's drop above the M9 pins is outside it.
+The static IR drop limit of 3% per rail is divided between the two levels, since their drops add. The chip's drop above the M9 pins is outside it.
 
 .. list-table::
    :header-rows: 1

@@ -153,7 +153,7 @@ Budget check
 .. code-block:: text
 
    budgets_cases: crd_config: exit 1 with 'the sign-off configuration gives ll_crd_req '0 to 0.46 ns' in func', as it must
-   budgets_cases: spare_port: exit 1 with 'func: 1 port bits have no budget in doc/budgets.rst: ll_crd_spare', as it must
+   budgets_cases: rsp_sdc: exit 1 with 'the func SDC gives ll_rsp_valid 500.0/0.0 ps, the table 490/0 ps', as it must
    budgets_cases: every case ended as expected
 
 The check holds the three sources to each other, not to the layout: it passes while S28 misses some of the budgets above.
