@@ -483,7 +483,7 @@ S28 does not meet these budgets:
 - The scan ports in functional mode, in every placement, by up to 608 ps. The scan routes from the west edge to the partitions' north edges run up to 501 um, each scan input is driven by one cell into up to 94 fF, and the routes take 49 to 589 ps. The same routes exceed the 300 ps that the test modes allow above the top's 30% at ``u_port2`` and ``u_port3`` (up to 588.5 ps). Timing in the test modes still passes, with 842.4 ps of setup slack at SS in the flat run.
 - ``scan_en`` and ``test_mode`` in functional mode, which pass the test controls' buffer trees (8 to 13 cells, 460 to 833 ps). Sign-off holds both pins at 0, so this miss binds only the partition's flow.
 
-The partition's outputs are timed into 5 fF, but on S28 the top loads them with up to 43.1 fF (``credits_loaded`` of ``u_port2``), 34.9 fF at ``req_ready`` and 32.1 fF on the beats. The flat run of S28 shows the partition's part of that group short by 14.9 to 40.8 ps at SS for this reason. Hold is not measured here. The flat run shows the top's hold part at the beats short by up to 168 ps, which comes from the spread of the top's clock tree rather than from the budget.
+The partition's outputs are timed into 5 fF, but on S28 the top loads them with up to 43.1 fF (``credits_loaded`` of ``u_port2``), 34.9 fF at ``req_ready`` and 32.1 fF on the beats. The flat run of S28 shows the partition's part of that group short by 14.9 to 40.8 ps at SS, which fits the heavier load, although the cause was not traced path by path. Hold is not measured here. The flat run shows the top's hold part at the beats short by up to 168 ps, which comes from the spread of the top's clock tree rather than from the budget.
 
 Checking the figures
 --------------------
