@@ -90,7 +90,7 @@ Every signal pin is placed on the outline, on M5 on the north and south edges an
    * - ``neighbour``
      - Top level only: ``home agent``, ``link layer of port P``, ``ring west``, ``ring east``, or ``test/clock/reset`` for the clocks, resets and scan pins
 
-The pin orders were not built when this guide was written, and the extents in the table above are read from the pin placement of S28.
+The partition's abstract has 354 pins on its north edge and 338 on its south edge, on M5, and the 47 ring pins on each of its west and east edges, on M4. The pin orders were not built when this guide was written, and the extents in the table above are read from the pin placement of S28.
 
 Power
 -----
