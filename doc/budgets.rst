@@ -68,18 +68,18 @@ The core period is 1,176 ps and the ring period 5,000 ps. Every minimum external
      - func
      - in
      - ``clk``
-     - 450
+     - 550
      - 0
-     - 726
-     - 0 to 0.45 ns
+     - 626
+     - 0 to 0.55 ns
    * - ``ll_rsp_valid`` ``ll_rsp_data*``
      - func
      - in
      - ``clk``
-     - 490
+     - 600
      - 0
-     - 686
-     - 0 to 0.49 ns
+     - 576
+     - 0 to 0.6 ns
    * - ``ring_in_valid`` ``ring_in_data*``
      - func
      - in
@@ -316,7 +316,7 @@ The top's part of a core port covers the top's register, its wire to the partiti
 Link-layer ports
 ~~~~~~~~~~~~~~~~
 
-The link-layer ports pass the top through one buffer each, with nothing else between the partition's register and the die edge. Their budget at the partition is the specification's budget at the top (470 ps for requests, 410 ps for credits, 450 ps for responses) plus 40 ps for the buffer and the few microns of wire to the pin. On S28 the buffer and wire take 24.8 to 36.0 ps, within the 40 ps. The clock offset was left out of this split. The timer also adds the top's external delay to the late, derated arrival at the budget's reference pin, so the partition's early clock (up to 49.7 ps) and the derate (about 40 ps at these latencies) both fall on the inputs.
+The link-layer ports pass the top through one buffer each, with nothing else between the partition's register and the die edge. Their budget at the partition is the specification's budget at the top (470 ps for requests, 410 ps for credits, 450 ps for responses) plus 40 ps for the buffer and the few microns of wire to the pin. On S28 the buffer and wire take 24.8 to 36.0 ps, within the 40 ps. The timer also adds the top's external delay to the late, derated arrival at the budget's reference pin, so the partition's early clock (up to 49.7 ps) and the derate (about 40 ps at these latencies) both fall on the inputs. The inputs therefore carry 100 ps more for credits and 110 ps more for responses: 550 ps and 600 ps. The partition used at most 235 ps and 364 ps of its own part on these paths in the flat run of S28, so the smaller part still leaves it room. The requests out keep 510 ps, because the early clock helps an output.
 
 Ring ports and ``port_id``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -399,21 +399,21 @@ The table gives the top's part that the worst path through each group uses in ea
      - 6.8
      - yes
    * - ``ll_crd_*``
-     - 450
+     - 550
      - 511.5
      - 525.0
      - 497.8
      - 500.0
      - 5.9
-     - no
+     - yes
    * - ``ll_rsp_*``
-     - 490
+     - 600
      - 558.6
      - 570.9
      - 545.2
      - 547.1
      - 7.7
-     - no
+     - yes
    * - ``ring_in_*``
      - 3,000
      - 1,518.6
@@ -478,12 +478,11 @@ Where the top misses
 
 S28 does not meet these budgets:
 
-- ``ll_crd_*`` and ``ll_rsp_*``, in every placement, by 48 to 75 ps and 55 to 81 ps. The buffer and wire fit their 40 ps, but the split has no room for the clock offset and the derate at the reference. The partition leaves more than 200 ps of its own part unused on these paths (flat run of S28), so a larger top's part costs the partition nothing.
 - ``queues_empty`` of ``u_port2`` and ``u_port3``, by 10.2 and 98.8 ps. The flag crosses up to 538.5 um of the top, through four to six cells, to the enable of node 0's copy gate.
 - The scan ports in functional mode, in every placement, by up to 608 ps. The scan routes from the west edge to the partitions' north edges run up to 501 um, each scan input is driven by one cell into up to 94 fF, and the routes take 49 to 589 ps. The same routes exceed the 300 ps that the test modes allow above the top's 30% at ``u_port2`` and ``u_port3`` (up to 588.5 ps). Timing in the test modes still passes, with 842.4 ps of setup slack at SS in the flat run.
 - ``scan_en`` and ``test_mode`` in functional mode, which pass the test controls' buffer trees (8 to 13 cells, 460 to 833 ps). Sign-off holds both pins at 0, so this miss binds only the partition's flow.
 
-The partition's outputs are timed into 5 fF, but on S28 the top loads them with up to 43.1 fF (``credits_loaded`` of ``u_port2``), 34.9 fF at ``req_ready`` and 32.1 fF on the beats. The flat run of S28 shows the partition's part of that group short by 14.9 to 40.8 ps at SS, which fits the heavier load, although the cause was not traced path by path. Hold is not measured here. The flat run shows the top's hold part at the beats short by up to 168 ps, which comes from the spread of the top's clock tree rather than from the budget.
+On S28 the top loads the partition's outputs to the north logic with up to 43.1 fF (``credits_loaded`` of ``u_port2``), 34.9 fF at ``req_ready`` and 32.1 fF on the beats, and the flat run of S28 shows the partition's part of that group short by 14.9 to 40.8 ps at SS. The partition was timed into 5 fF on every output then. It is now timed into 45 fF on ``req_ready``, ``queues_empty``, ``credits_loaded``, ``cpl_*``, ``ring_out_*`` and ``scan_out*``, and into 5 fF on the link-layer requests, whose top-level buffer stands a few microns from the pin. Hold is not measured here. The flat run shows the top's hold part at the beats short by up to 168 ps, which comes from the spread of the top's clock tree rather than from the budget.
 
 Checking the figures
 --------------------

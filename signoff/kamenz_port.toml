@@ -51,12 +51,12 @@ output_ns = [0.0, 0.51]
 [[timing.port]]
 name = ["ll_crd_*"]
 modes = ["func"]
-input_ns = [0.0, 0.45]
+input_ns = [0.0, 0.55]
 
 [[timing.port]]
 name = ["ll_rsp_*"]
 modes = ["func"]
-input_ns = [0.0, 0.49]
+input_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = ["ring_in_*", "port_id*"]

@@ -9,6 +9,8 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+# The top's wires to the north logic and the next ring node load these outputs with up to 43 fF (S28)
+set_load 45 [get_ports {req_ready queues_empty credits_loaded cpl_* ring_out_* scan_out*}]
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay -net_delay
@@ -46,9 +48,9 @@ set ll_credits [get_ports {ll_crd_req ll_crd_rwd}]
 set ll_responses [get_ports {ll_rsp_valid ll_rsp_data*}]
 set_output_delay {*}$outside -max 510 $ll_requests
 set_output_delay {*}$outside -min 0 $ll_requests
-set_input_delay {*}$outside -max 450 $ll_credits
+set_input_delay {*}$outside -max 550 $ll_credits
 set_input_delay {*}$outside -min 0 $ll_credits
-set_input_delay {*}$outside -max 490 $ll_responses
+set_input_delay {*}$outside -max 600 $ll_responses
 set_input_delay {*}$outside -min 0 $ll_responses
 
 # Register ring, to and from the neighbouring nodes, and port_id, which only the ring node reads

@@ -9,6 +9,8 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+# The top's wires to the north logic and the next ring node load these outputs with up to 43 fF (S28)
+set_load 45 [get_ports {req_ready queues_empty credits_loaded cpl_* ring_out_* scan_out*}]
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay -net_delay
