@@ -171,3 +171,45 @@ signoff:
 
 clean:
 	rm -rf $(OUT_DIR)
+
+# Hand-off views of both levels, written in their own sessions and assembled into build/handoff
+HANDOFF_DIR = $(BUILD_ROOT)/handoff
+HANDOFF_SDC = $(wildcard constraints/$(LEVEL)/*.sdc) signoff/$(LEVEL).toml
+export HANDOFF_DIR
+.PHONY: handoff handoff-views handoff-sdc flat
+
+# The top's Liberty and abstract, one session per corner with only that corner loaded
+handoff-views: finish
+	$(STAGE) handoff_views_SS $(COMMON) flow/handoff_views.tcl $(FINAL) $(SDC) $(PORT_VIEWS) -- \
+		env CORNER=SS $(OPENROAD) flow/handoff_views.tcl
+	$(STAGE) handoff_views_TT $(COMMON) flow/handoff_views.tcl $(FINAL) $(SDC) $(PORT_VIEWS) -- \
+		env CORNER=TT $(OPENROAD) flow/handoff_views.tcl
+	$(STAGE) handoff_views_FF $(COMMON) flow/handoff_views.tcl $(FINAL) $(SDC) $(PORT_VIEWS) -- \
+		env CORNER=FF $(OPENROAD) flow/handoff_views.tcl
+	@grep -a -h '^handoff_views:' $(OUT_DIR)/handoff_views_SS.log $(OUT_DIR)/handoff_views_TT.log $(OUT_DIR)/handoff_views_FF.log
+
+# Each mode's constraints, resolved on the final layout at SS
+handoff-sdc: finish
+	$(STAGE) handoff_sdc_func $(COMMON) flow/handoff_sdc.tcl $(FINAL) $(HANDOFF_SDC) $(PORT_VIEWS) -- \
+		env MODE=func $(OPENROAD) flow/handoff_sdc.tcl
+	$(STAGE) handoff_sdc_shift $(COMMON) flow/handoff_sdc.tcl $(FINAL) $(HANDOFF_SDC) $(PORT_VIEWS) -- \
+		env MODE=shift $(OPENROAD) flow/handoff_sdc.tcl
+	$(STAGE) handoff_sdc_capture $(COMMON) flow/handoff_sdc.tcl $(FINAL) $(HANDOFF_SDC) $(PORT_VIEWS) -- \
+		env MODE=capture $(OPENROAD) flow/handoff_sdc.tcl
+	@grep -a -h '^handoff_sdc:' $(OUT_DIR)/handoff_sdc_func.log $(OUT_DIR)/handoff_sdc_shift.log $(OUT_DIR)/handoff_sdc_capture.log
+
+# Both levels come from their final layouts, whatever PORT_VIEW_SOURCE is set to
+handoff:
+	$(MAKE) gds views handoff-sdc LEVEL=kamenz_port SDC=constraints/kamenz_port/func.sdc PORT_VIEW_SOURCE=final
+	$(MAKE) gds handoff-views handoff-sdc LEVEL=kamenz_sched SDC=constraints/kamenz_sched/func.sdc PORT_VIEW_SOURCE=final
+	bash scripts/handoff.sh
+
+# Flat timing of both levels' final netlists and extractions in every mode and corner
+# The flow extracts once with the platform's single rule set, so every corner reads the same SPEF.
+FLAT_JOBS ?= 2
+flat:
+	$(MAKE) gds views LEVEL=kamenz_port SDC=constraints/kamenz_port/func.sdc PORT_VIEW_SOURCE=final
+	$(MAKE) gds LEVEL=kamenz_sched SDC=constraints/kamenz_sched/func.sdc PORT_VIEW_SOURCE=final
+	python3 scripts/flat_timing.py --jobs $(FLAT_JOBS) --out $(BUILD_ROOT)/flat \
+		--top-netlist $(BUILD_ROOT)/kamenz_sched/final.v --top-spef $(BUILD_ROOT)/kamenz_sched/final.spef \
+		--port-netlist $(BUILD_ROOT)/kamenz_port/final.v --port-spef $(BUILD_ROOT)/kamenz_port/final.spef

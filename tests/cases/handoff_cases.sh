@@ -51,6 +51,21 @@ echo "library (kamenz_port_TT) { }" > "$out/folder/kamenz_port_TT.lib"
 expect 1 "kamenz_port_TT.lib is in $out/folder but has no source line" manifest_unlisted_file \
     python3 scripts/manifest.py --folder "$out/folder" --sources tests/cases/manifest_missing_file.tsv --out "$out/folder/MANIFEST.txt"
 
+# Hand-off GDS checked against a partition GDS that holds one rectangle, which the top's copies do not match
+$PYTHON_EXE -c "
+import klayout.db as db
+layout = db.Layout()
+layout.dbu = 0.00025
+cell = layout.create_cell('kamenz_port')
+cell.shapes(layout.layer(19, 0)).insert(db.Box(0, 0, 4000, 4000))
+layout.write('$out/wrong_port.gds')
+"
+kit=$FLOW_HOME/platforms/asap7/gds
+expect 1 "FAIL kamenz_port layer 19/0" handoff_gds_wrong_port \
+    $PYTHON_EXE scripts/handoff_gds.py --top build/kamenz_sched/final.gds --port "$out/wrong_port.gds" \
+    --kit "$kit/asap7sc7p5t_28_L_220121a.gds" "$kit/asap7sc7p5t_28_R_220121a.gds" "$kit/asap7sc7p5t_28_SL_220121a.gds" \
+    --out "$out/wrong_port_top.gds"
+
 if [ "$missed" -gt 0 ]; then
     echo "handoff_cases: $missed cases did not end as expected"
     exit 1
