@@ -3,6 +3,7 @@
 
 import argparse
 import concurrent.futures
+import csv
 import os
 import subprocess
 import sys
@@ -129,7 +130,7 @@ def run_session(session, arguments):
     """Run one mode and corner in its own sta session, and read back what it wrote."""
     mode, corner, environment, folder = session
     folder.mkdir(parents=True, exist_ok=True)
-    for stale in ("summary.txt", "boundary.tsv"):
+    for stale in ("summary.txt", "boundary.tsv", "ports.tsv"):
         (folder / stale).unlink(missing_ok=True)
     say(f"{mode} {corner}: started, log in {folder / 'flat_timing.log'}")
     started = time.time()
@@ -184,11 +185,25 @@ def run_session(session, arguments):
     elif not failures:
         failures.append("wrote no boundary table")
 
+    ports = []
+    table = folder / "ports.tsv"
+    if table.exists():
+        lines = [line for line in table.read_text().splitlines() if not line.startswith("#")]
+        header = lines[0].split("\t") if lines else []
+        for line in lines[1:]:
+            fields = line.split("\t")
+            if len(fields) != len(header):
+                failures.append(f"cannot read the port line '{line}'")
+                continue
+            ports.append(dict(zip(header, fields)))
+    elif not failures:
+        failures.append("wrote no port table")
+
     if failures:
         say(f"{mode} {corner}: FAILED after {seconds:.0f} s: {failures[0]}")
     else:
         say(f"{mode} {corner}: done in {seconds:.0f} s, worst setup {summary['setup_ps']} ps, worst hold {summary['hold_ps']} ps")
-    return {"mode": mode, "corner": corner, "summary": summary, "rows": rows, "failures": failures, "seconds": seconds}
+    return {"mode": mode, "corner": corner, "summary": summary, "rows": rows, "ports": ports, "failures": failures, "seconds": seconds}
 
 
 def negative(value):
@@ -209,13 +224,54 @@ def held(row):
     return "no: " + ", ".join(overrun) if overrun else "yes"
 
 
+PORT_COLUMNS = ["port", "placement", "mode", "corner", "direction", "clock", "group", "check", "status", "flat_slack_ps",
+                "budget_top_ps", "budget_partition_ps", "top_margin_ps", "partition_margin_ps", "over_share"]
+
+
+def port_lines(result):
+    """One line for each port, copy and check, with the side that used more than its share."""
+    lines = []
+    for row in result["ports"]:
+        for check in ("setup", "hold"):
+            margins = {side: row[f"{check}_{side}_ps"] for side in ("top", "partition")}
+            if row["status"] == "timed" and row[f"{check}_ps"] != "-":
+                over = [side for side, margin in margins.items() if negative(margin)]
+                over_share = " and ".join(over) if over else "neither"
+            else:
+                over_share = "-"
+            lines.append({"port": row["port"], "placement": row["copy"], "mode": result["mode"], "corner": result["corner"],
+                          "direction": row["direction"], "clock": row["clock"], "group": row["group"], "check": check,
+                          "status": row["status"], "flat_slack_ps": row[f"{check}_ps"],
+                          "budget_top_ps": row[f"{check}_budget_top_ps"], "budget_partition_ps": row[f"{check}_budget_partition_ps"],
+                          "top_margin_ps": margins["top"], "partition_margin_ps": margins["partition"], "over_share": over_share})
+    return lines
+
+
+def write_ports(path, results):
+    """Write every boundary port of every copy, mode and corner, and return the count of each outcome."""
+    counts = {"lines": 0, "negative": 0, "top": 0, "partition": 0, "unmatched": 0, "constant": 0}
+    with open(path, "w", newline="") as file:
+        writer = csv.DictWriter(file, fieldnames=PORT_COLUMNS, lineterminator="\n")
+        writer.writeheader()
+        for result in results:
+            for line in port_lines(result):
+                writer.writerow(line)
+                counts["lines"] += 1
+                counts["negative"] += negative(line["flat_slack_ps"])
+                counts["top"] += "top" in line["over_share"]
+                counts["partition"] += "partition" in line["over_share"]
+                counts["unmatched"] += line["status"] == "unmatched"
+                counts["constant"] += line["status"] == "constant"
+    return counts
+
+
 def table(header, rows):
     widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
     lines = ["  ".join(str(cell).ljust(width) for cell, width in zip(line, widths)).rstrip() for line in [header] + rows]
     return lines[:1] + ["  ".join("-" * width for width in widths)] + lines[1:]
 
 
-def write_report(path, arguments, inputs, results, failures):
+def write_report(path, arguments, inputs, results, failures, counts):
     kind = ("development: netlists and placement estimates of parasitics written from build/LEVEL/placed.odb, ideal clocks"
             if arguments.development else "final: netlists and extracted parasitics of both levels, propagated clocks")
     lines = ["Flat timing of kamenz_sched with kamenz_port in u_port0 to u_port3",
@@ -249,13 +305,17 @@ def write_report(path, arguments, inputs, results, failures):
 
     overruns = sum(1 for line in boundary if line[-1].startswith("no:"))
     lines += ["", f"Budget overruns: {overruns} of {len(boundary)} group lines. An overrun alone does not fail the run."]
+    lines += ["", f"Boundary ports: {counts['lines']} lines (port, placement, mode, corner, check) in boundary.csv, "
+              f"{counts['negative']} with negative flat slack, {counts['top']} over the top's share, "
+              f"{counts['partition']} over the partition's share, {counts['constant']} constant, {counts['unmatched']} unmatched."]
     lines += ["", "Failures", ""] + ([f"- {failure}" for failure in failures] or ["none"])
     verdict = "FLAT TIMING " + ("FAIL" if failures else "PASS")
     if arguments.development:
         verdict += " (development run, not a sign-off result)"
     lines += ["", verdict]
     path.write_text("\n".join(lines) + "\n")
-    return lines[:shown] + ["", f"Boundary groups: {len(boundary)} lines, {overruns} with a budget overrun"] + lines[lines.index("Failures") - 1:]
+    start = next(index for index, line in enumerate(lines) if line.startswith("Boundary ports:"))
+    return lines[:shown] + ["", f"Boundary groups: {len(boundary)} lines, {overruns} with a budget overrun"] + lines[start - 1:]
 
 
 def main():
@@ -360,10 +420,16 @@ def main():
             for key, check in (("setup_ps", "setup"), ("hold_ps", "hold")):
                 if negative(result["summary"].get(key, "")):
                     failures.append(f"{result['mode']} {result['corner']}: negative {check} slack {result['summary'][key]} ps")
+            negatives = [line for line in port_lines(result) if negative(line["flat_slack_ps"])]
+            if negatives:
+                worst = min(negatives, key=lambda line: float(line["flat_slack_ps"]))
+                failures.append(f"{result['mode']} {result['corner']}: {len(negatives)} boundary port checks with negative flat slack, "
+                                f"worst {worst['flat_slack_ps']} ps {worst['check']} at {worst['placement']}/{worst['port']}")
 
+    counts = write_ports(out / "boundary.csv", results)
     report = out / "report.txt"
     labels = {"Top": "kamenz_sched", "Partition": "kamenz_port"}
-    shown = write_report(report, arguments, {label: inputs.get(level, ("-", "-")) for label, level in labels.items()}, results, failures)
+    shown = write_report(report, arguments, {label: inputs.get(level, ("-", "-")) for label, level in labels.items()}, results, failures, counts)
     print("\n".join(shown))
     say(f"report in {report}, with every boundary group")
     return 1 if failures else 0

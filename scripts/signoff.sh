@@ -56,10 +56,22 @@ step top_signoff signoff_pass signoff/kamenz_sched.toml
 step top_targets python3 scripts/check_targets.py --level kamenz_sched
 step top_scan_shift scripts/scan_shift.sh kamenz_sched build/kamenz_sched/final.v build/kamenz_port/final.v
 
-# Checks across the levels and on the RTL
-step flat_timing python3 scripts/flat_timing.py
+# Checks on the RTL
 step four_state scripts/four_state.sh
 step rtl_mutants python3 scripts/rtl_mutants.py
+
+# Flat timing and hand-off views on the final layouts of both levels
+# Skip both when a layout failed, since make would start that stage again and the top's route takes hours.
+if [[ " ${failed[*]} " == *" port_layout "* || " ${failed[*]} " == *" top_layout "* ]]; then
+    for name in flat_timing handoff; do
+        steps=$((steps + 1))
+        echo "signoff: [$name] FAILED, not run because a layout failed"
+        failed+=("$name")
+    done
+else
+    step flat_timing env ROUTE_DETAIL_VIOLATIONS_ALLOWED=1 make flat THREADS="$threads"
+    step handoff env ROUTE_DETAIL_VIOLATIONS_ALLOWED=1 make handoff THREADS="$threads"
+fi
 
 total=$((SECONDS - started))
 verdicts

@@ -46,6 +46,12 @@ expect 1 "unlinked instance u_port0 (kamenz_port)" module_renamed --development 
 # Partition budgets that name a port the partition lacks
 expect 1 "no partition port matches ll_crd_rwx" budget_unmatched --development --port-sdc shift=tests/cases/flat_budget_unmatched.sdc
 
+# Partition budgets that leave a port without a budget
+expect 1 "partition port ll_crd_rwd has no budget" port_unbudgeted --development --port-sdc shift=tests/cases/flat_port_unbudgeted.sdc
+
+# Top constraints that cut every path through one partition pin, which then matches no path
+expect 1 "no path matches u_port0/ll_crd_rwd" boundary_false_path --development --sdc shift=tests/cases/flat_boundary_false_path.sdc
+
 # Top parasitics that are not there
 expect 1 "do not exist" missing_spef --development --top-spef "$out/missing_CORNER.spef"
 
