@@ -457,6 +457,10 @@ proc edge_figures {pin clock side what} {
                 continue
             }
             if {$what eq "slack"} {
+                # Skip a tag that no check constrains, such as a false path through the pin, which the timer leaves at a required time of exactly zero
+                if {[$path required] == 0.0} {
+                    continue
+                }
                 set value [expr {$side eq "max" ? [$path required] - [$path arrival] : [$path arrival] - [$path required]}]
                 set worse [expr {![dict exists $found $edge] || $value < [dict get $found $edge]}]
             } else {
