@@ -36,7 +36,7 @@ take() {
     echo "handoff: $name from $from"
 }
 
-# Write the top's GDS with one copy of each shared cell, and check the four partition copies against the partition's own GDS
+# Write the top's GDS with one copy of each library and via cell, and check the four partition copies against the partition's own GDS
 kit=$FLOW_HOME/platforms/asap7/gds
 $PYTHON_EXE scripts/handoff_gds.py --top "$top/final.gds" --port "$port/final.gds" \
     --kit "$kit/asap7sc7p5t_28_L_220121a.gds" "$kit/asap7sc7p5t_28_R_220121a.gds" "$kit/asap7sc7p5t_28_SL_220121a.gds" \
