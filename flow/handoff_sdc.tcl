@@ -6,29 +6,34 @@ source $platform_dir/setRC.tcl
 set_level_layers
 
 set mode $::env(MODE)
-set mode_sdc constraints/$level/$mode.sdc
 set view_dir $out_dir/views
 file mkdir $view_dir
 
-# Take the mode's variables from the sign-off configuration, as sign-off reads the same file
+# Take the mode's files and variables from the sign-off configuration, as sign-off reads the same file
 set channel [open signoff/$level.toml]
 set configuration [read $channel]
 close $channel
 set found 0
+set mode_sdc {}
 set variables {}
 foreach block [split [string map {"\[\[" "\x01"} $configuration] "\x01"] {
     if {![regexp "^mode\\\]\\\].*?\\nname = \"$mode\"" $block]} {
         continue
     }
     incr found
+    if {[regexp {\nsdc = \[([^\]]*)\]} $block -> files]} {
+        foreach {-> file} [regexp -all -inline {"([^"]+)"} $files] {
+            lappend mode_sdc $file
+        }
+    }
     if {[regexp {\nvars = \{([^\}]*)\}} $block -> pairs]} {
         foreach {-> name value} [regexp -all -inline {(\w+)\s*=\s*"([^"]*)"} $pairs] {
             lappend variables $name $value
         }
     }
 }
-if {$found != 1} {
-    error "handoff_sdc: signoff/$level.toml has $found modes named $mode"
+if {$found != 1 || ![llength $mode_sdc]} {
+    error "handoff_sdc: signoff/$level.toml has $found modes named $mode, with SDC files {$mode_sdc}"
 }
 
 # Read the mode on the built tree, with the budgets counted from this corner's mean arrival
@@ -37,7 +42,9 @@ set ::clock_tree_built 1
 foreach {name value} $variables {
     set ::$name $value
 }
-read_sdc $mode_sdc
+foreach file $mode_sdc {
+    read_sdc $file
+}
 set_propagated_clock [all_clocks]
 puts "handoff_sdc: $mode on $corner with variables {$variables}, setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
     hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
