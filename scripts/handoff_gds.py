@@ -124,7 +124,10 @@ def main():
         say(f"FAIL {len(failures) - 20} more")
     if failures:
         return 1
-    top_layout.write(arguments.out)
+    # Leave the write time out of the library header, so that the same layout gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    top_layout.write(arguments.out, options)
     say(f"wrote {arguments.out}")
     return 0
 
