@@ -202,8 +202,8 @@ module kamenz_decoder #(
         end
     endgenerate
 
-    // Decode every target to a legal port one-hot before the lookup, so that the steering
-    // FIFOs get their write enables straight from the last mux
+    // Decode every target to a legal port one-hot before the lookup, so that the steer
+    // register takes its value straight from the last mux
     wire [2:0] way_list [0:15];
     wire [3:0] steer_list [0:15];
 
@@ -225,11 +225,29 @@ module kamenz_decoder #(
     wire [3:0] steer_two = steer_list[target_index(s1_ways, granule, 2'd2)];
     wire [3:0] steer = (residue == 2'd0) ? steer_zero : (residue == 2'd1) ? steer_one : steer_two;
 
+    // Stage 2 registers. They stay beside the decoder and drive the wires across the bank row
+    // to the steering FIFOs with no logic after them, so the crossing carries wire only.
+    reg [3:0]  s2_steer;
+    reg [67:0] s2_request;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            s2_steer <= 4'd0;
+        end else begin
+            s2_steer <= {4{s1_valid && s1_hit}} & steer;
+        end
+    end
+
+    always @(posedge clk) begin
+        s2_request <= {s1_write, way, s1_stamp, s1_tag, s1_address};
+    end
+
+    // Decode errors leave from stage 1, since the completion buffer registers them itself
     assign busy = s1_valid;
     assign out_valid = s1_valid;
     assign out_error = !s1_hit || (steer == 4'd0);
-    assign out_steer = {4{s1_valid && s1_hit}} & steer;
     assign out_tag = s1_tag;
-    assign out_request = {s1_write, way, s1_stamp, s1_tag, s1_address};
+    assign out_steer = s2_steer;
+    assign out_request = s2_request;
 
 endmodule

@@ -12,6 +12,7 @@ module kamenz_request_lanes (
     input  wire        admit,
     input  wire [15:0] steer_used,
     input  wire [1:0]  decode_busy,
+    input  wire [7:0]  decode_steer,
     output wire        lane0_valid,
     output reg  [45:0] lane0_address,
     output reg  [9:0]  lane0_tag,
@@ -27,22 +28,25 @@ module kamenz_request_lanes (
 
     // Count requests that can still land in a steering FIFO. Requests taken at the
     // coming edge are bounded by the ready registers, because the valid pins must
-    // meet their input registers with no logic between.
-    wire [4:0] in_flight = {4'd0, lane0_valid} + {4'd0, lane1_valid} + {3'd0, decode_busy} + {4'd0, ha_req0_ready} + {4'd0, ha_req1_ready};
+    // meet their input registers with no logic between. Requests in the decoders'
+    // second stage already know their port and count against it alone.
+    wire [4:0] in_flight = {4'd0, lane0_valid} + {4'd0, lane1_valid} + {4'd0, decode_busy[0]} + {4'd0, decode_busy[1]} + {4'd0, ha_req0_ready} + {4'd0, ha_req1_ready};
 
-    reg room_one;
-    reg room_two;
-    integer port;
+    reg [4:0] port_load;
+    reg       room_one;
+    reg       room_two;
+    integer   port;
 
     // Check every port against its FIFO and output register
     always @(*) begin
         room_one = 1'b1;
         room_two = 1'b1;
         for (port = 0; port < 4; port = port + 1) begin
-            if ({1'b0, steer_used[4*port +: 4]} + in_flight + 5'd1 > 5'd9) begin
+            port_load = {1'b0, steer_used[4*port +: 4]} + {4'd0, decode_steer[port]} + {4'd0, decode_steer[4+port]} + in_flight;
+            if (port_load + 5'd1 > 5'd9) begin
                 room_one = 1'b0;
             end
-            if ({1'b0, steer_used[4*port +: 4]} + in_flight + 5'd2 > 5'd9) begin
+            if (port_load + 5'd2 > 5'd9) begin
                 room_two = 1'b0;
             end
         end

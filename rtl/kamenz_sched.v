@@ -75,6 +75,7 @@ module kamenz_sched #(
     wire        admit;
     wire [15:0] steer_used;
     wire [1:0]  decode_busy;
+    wire [7:0]  decode_steer;
     wire        lane0_valid;
     wire [45:0] lane0_address;
     wire [9:0]  lane0_tag;
@@ -97,6 +98,7 @@ module kamenz_sched #(
         .admit         (admit),
         .steer_used    (steer_used),
         .decode_busy   (decode_busy),
+        .decode_steer  (decode_steer),
         .lane0_valid   (lane0_valid),
         .lane0_address (lane0_address),
         .lane0_tag     (lane0_tag),
@@ -112,7 +114,6 @@ module kamenz_sched #(
     wire [983:0] map;
     wire [1:0]   decode_valid;
     wire [1:0]   decode_error;
-    wire [7:0]   decode_steer;
     wire [135:0] decode_request;
     wire [19:0]  decode_tag;
 
@@ -194,7 +195,7 @@ module kamenz_sched #(
     end
 
     wire top_idle = !ha_req0_ready && !ha_req1_ready && !lane0_valid && !lane1_valid
-                 && (decode_busy == 2'd0) && (steer_used == 16'd0);
+                 && (decode_busy == 2'd0) && (decode_steer == 8'd0) && (steer_used == 16'd0);
     wire permit = top_idle && (&queues_empty) && queues_empty_q;
 
     assign admit = map_loaded && (&credits_loaded) && !drain;

@@ -19,7 +19,7 @@ module kamenz_steer_fifo (
     reg [3:0] count;
 
     // Work out every count, pointer and slot from flops first, and let the lane valids,
-    // which come late from the decoder, only choose among them
+    // which arrive late over the wires from the decoders, only choose among them
     wire taken = req_valid && req_ready;
     wire output_free = !req_valid || taken;
     wire fifo_empty = (count == 4'd0);

@@ -531,7 +531,7 @@ module kamenz_sched_tb;
     int w = int'(req[t].exp_way0);
     int kind = int'(req[t].write);
     // Each partition takes one request per cycle, so requests to one port reach their queues in turn
-    req[t].pick_from = cycle + 6 > entry_last[p] + 1 ? cycle + 6 : entry_last[p] + 1;
+    req[t].pick_from = cycle + 7 > entry_last[p] + 1 ? cycle + 7 : entry_last[p] + 1;
     entry_last[p] = req[t].pick_from;
     queue_tags[p][w][kind].push_back(t);
     if (req[t].write) begin
