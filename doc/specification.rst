@@ -22,7 +22,7 @@ The top level is estimated at 18,000 cells.
    * - Request lanes
      - Two input lanes with registered ready and the age counter that stamps each request.
    * - Interleave decoders
-     - One per lane. Eight ranges are matched, the granule index is formed and the residue modulo 3 is computed in a pipeline stage of its own.
+     - One per lane. Eight ranges are matched, the granule index is formed and the residue modulo 3 is computed in a pipeline stage of its own. The port and way are registered beside the decoder.
    * - Request steering
      - One FIFO per port with two write ports, which keep lane order, and one read per cycle into the partition.
    * - Completion buffer
@@ -66,7 +66,7 @@ Pipelines
 Request path
 ~~~~~~~~~~~~
 
-A request is taken at edge 0 by the top's input register. Without contention it reaches the link-layer request register at edge 6, within the limit of 7 cycles.
+A request is taken at edge 0 by the top's input register. Without contention it reaches the link-layer request register at edge 7, which is the limit of 7 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -83,21 +83,26 @@ A request is taken at edge 0 by the top's input register. Without contention it 
      - Range match, granule index and residue modulo 3.
    * - 2
      - top
-     - Target to port and way. The steering FIFO is written, and its output register drives the partition.
+     - Target to port and way, registered in the decoder's stage 2 (``s2_steer``, ``s2_request``).
    * - 3
-     - partition
-     - Queue SRAM write, queue state and filter update.
+     - top
+     - The steering FIFO is written, and its output register drives the partition.
    * - 4
      - partition
-     - The SRAM takes the read address of the empty head buffer's refill.
+     - Queue SRAM write, queue state and filter update.
    * - 5
      - partition
-     - Read data, stamp and hash enter the head buffer.
+     - The SRAM takes the read address of the empty head buffer's refill.
    * - 6
+     - partition
+     - Read data, stamp and hash enter the head buffer.
+   * - 7
      - partition
      - Pick. The chosen head enters the ``ll_req`` output register.
 
 A refill must never read a row at the edge at which that row is written, because the macro then returns X. An entry written at edge n is read at edge n + 1 at the earliest, as in the table.
+
+The decoders stand in the north strip and the steering FIFOs in the band above the partitions, with the bank row between them. The stage 2 registers are placed beside their decoder and drive the wires across the bank row with no logic after them, so the crossing carries wire and buffers only, and the FIFO's write logic has the rest of the cycle. Without this stage the target lookup and the FIFO's write shared one cycle across the crossing, and the routed top missed setup there by 431.5 ps at SS (run S28). The stage takes the spare cycle of the request path, which now meets its limit with no margin. A request that has to wait for its way's SRAM read port, because both queues of the way refill, takes one cycle more, and this counts as contention.
 
 Credit-to-pick loop
 ~~~~~~~~~~~~~~~~~~~
@@ -232,7 +237,11 @@ Output stage
 Steering FIFO
 ~~~~~~~~~~~~~
 
-Each steering FIFO has 8 places behind its output register. Because ``ha_reqN_ready`` comes from a register and the valid inputs meet their input registers with no logic between, up to six requests (two lanes in each of the ready register's cycle, the input register and the decode stage) can still arrive after the room check. Ready is given only while those six fit, and the remaining places let a FIFO absorb a short burst of both lanes to one port without stalling the lanes.
+Each steering FIFO has 8 places behind its output register, so it holds at most nine requests. Because ``ha_reqN_ready`` comes from a register and the valid inputs meet their input registers with no logic between, up to eight requests can still arrive after the room check: two lanes in each of the ready register's cycle, the input register, the decode stage and the stage 2 register. The six of the first three steps can still go to any port, so they count against every FIFO. The two of the stage 2 register have their port, so each counts against its own FIFO only.
+
+In each cycle the lanes check every port p, where ``used`` is the number of requests in the FIFO and its output register, ``steered`` the number of stage 2 registers that hold a request for p, and ``in_flight`` the number of valid input registers, busy decode stages and high ready registers. Lane 0 is made ready for the next cycle only if ``used + steered + in_flight + 1 <= 9`` for every port, and lane 1 only if ``used + steered + in_flight + 2 <= 9``.
+
+The check holds from cycle to cycle. From one cycle to the next, ``used`` grows by at most ``steered``, the stage 2 registers take at most what the decode stages held, the decode stages take exactly what the input registers held, and the input registers take at most what the ready registers allowed. The sum for the next cycle is therefore at most the sum that the check allowed, which is 9, and a FIFO never has to refuse a request. At the full rate of two requests per cycle ``in_flight`` is 6, and both lanes stay open while ``used + steered`` is at most 1 for every port. Counting the stage 2 requests by port keeps this margin with the same 8 places. Counted against every FIFO, they would need 10 places for the same margin.
 
 Pin counts
 ~~~~~~~~~~
@@ -452,7 +461,7 @@ The committed flag is set only by a completed commit and cleared by a write to t
 Map commit
 ~~~~~~~~~~
 
-When node 0 asks for a drain, the lanes close (``ha_req0_ready`` and ``ha_req1_ready`` low). Node 0 then waits until its decoders and steering FIFOs are empty and every partition's ``queues_empty`` has been high for two consecutive cycles, and only then gives permit. ``queues_empty`` describes the state after an edge, including a request taken at that edge and any write still outstanding. Two cycles are required so that the flag that node 0 samples and its own view of the steering FIFOs refer to a common edge, with nothing in transit between the steering register and a queue. No request is decoded with two maps, and no read reaches a new way ahead of an older write to its line queued or outstanding at the old one.
+When node 0 asks for a drain, the lanes close (``ha_req0_ready`` and ``ha_req1_ready`` low). Node 0 then waits until its decoders, including their stage 2 registers, and steering FIFOs are empty and every partition's ``queues_empty`` has been high for two consecutive cycles, and only then gives permit. ``queues_empty`` describes the state after an edge, including a request taken at that edge and any write still outstanding. Two cycles are required so that the flag that node 0 samples and its own view of the steering FIFOs refer to a common edge, with nothing in transit between the steering register and a queue. No request is decoded with two maps, and no read reaches a new way ahead of an older write to its line queued or outstanding at the old one.
 
 Way limits and the throttle enable take effect at the core edge of any commit, with no drain.
 
