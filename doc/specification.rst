@@ -102,7 +102,7 @@ A request is taken at edge 0 by the top's input register. Without contention it 
 
 A refill must never read a row at the edge at which that row is written, because the macro then returns X. An entry written at edge n is read at edge n + 1 at the earliest, as in the table.
 
-The decoders stand in the north strip and the steering FIFOs in the band above the partitions, with the bank row between them. The stage 2 registers are placed beside their decoder and drive the wires across the bank row with no logic after them, so the crossing carries wire and buffers only, and the FIFO's write logic has the rest of the cycle. Without this stage the target lookup and the FIFO's write shared one cycle across the crossing, and the routed top missed setup there by 431.5 ps at SS (run S28). The stage takes the spare cycle of the request path, which now meets its limit with no margin. A request that has to wait for its way's SRAM read port, because both queues of the way refill, takes one cycle more, and this counts as contention.
+The decoders stand in the north strip and the steering FIFOs in the band above the partitions, with the bank row between them. The stage 2 registers must stand beside their decoder and drive the wires across the bank row with no logic after them, so that the crossing carries wire and buffers only and the FIFO's write logic has the rest of the cycle. Without this stage the target lookup and the FIFO's write shared one cycle across the crossing, and the routed top missed setup there by 431.5 ps at SS (run S28). The stage takes the spare cycle of the request path, which now meets its limit with no margin. A request that has to wait for its way's SRAM read port, because both queues of the way refill, takes one cycle more, and this counts as contention.
 
 Credit-to-pick loop
 ~~~~~~~~~~~~~~~~~~~

@@ -225,8 +225,8 @@ module kamenz_decoder #(
     wire [3:0] steer_two = steer_list[target_index(s1_ways, granule, 2'd2)];
     wire [3:0] steer = (residue == 2'd0) ? steer_zero : (residue == 2'd1) ? steer_one : steer_two;
 
-    // Stage 2 registers. They stay beside the decoder and drive the wires across the bank row
-    // to the steering FIFOs with no logic after them, so the crossing carries wire only.
+    // Stage 2 registers, to be placed beside the decoder. They drive the wires across the bank
+    // row to the steering FIFOs with no logic after them, so the crossing carries wire only.
     reg [3:0]  s2_steer;
     reg [67:0] s2_request;
 
