@@ -40,7 +40,7 @@ Bench and mutants
    PASS  coverage     3 of 3 items passed, 95 s
    figures: bench_req_latency_cycles=7 bench_line_latency_cycles=7 bench_issue_per_kcycle=1000 bench_lines_per_kcycle=998 synth_cells=59342
 
-Coverage reads 99.5% of lines and 99.3% of branches, and the size check counts 53,913 logic cells (53,705 before). Run by hand on both RTL versions, the twelve runs with their default seeds give a request latency of 6 before and 7 after, and ``workload`` gives 999 and 998 lines per 1,000 cycles. Over seeds 0 to 30, ``workload`` gives 997 to 1,000 on the new RTL. Seed 18, which gave 988 before, gives 999.
+The same run on commit 3e3ccac, after a comment change in the decoder, gave the same verdicts and figures. Coverage reads 99.5% of lines and 99.3% of branches, and the size check counts 53,913 logic cells (53,705 before). Run by hand on both RTL versions, the twelve runs with their default seeds give a request latency of 6 before and 7 after, and ``workload`` gives 999 and 998 lines per 1,000 cycles. Over seeds 0 to 30, ``workload`` gives 997 to 1,000 on the new RTL. Seed 18, which gave 988 before, gives 999.
 
 ``python3 scripts/rtl_mutants.py --threads 4`` on commit d98870b, with every substitution still matching once:
 
