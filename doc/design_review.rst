@@ -18,7 +18,7 @@ First reading
    * - R1
      - After a pop, the next head's stamp and hash are still in an SRAM row that has not been read. A queue can then issue only every second cycle, or the pick takes a younger head.
      - serious
-     - Two-entry head buffer per queue in flops, refilled by the read that the pick drives. The SRAM is written straight from the steering register, so the request path stays at 6 cycles.
+     - Two-entry head buffer per queue in flops, refilled by the read that the pick drives. The SRAM is written straight from the steering register, so the head buffer adds no cycle to the request path. The path was 6 cycles then, and is 7 since the decoders' stage 2 registers were added for the top's routed timing (Specification, request path).
      - ``issue_one_way`` and ``issue_all_ways`` runs
    * - R2
      - All four ports take beats on the same edges. If beats always win their bank, every bank pair is busy on alternate cycles and only half a line per cycle leaves.
