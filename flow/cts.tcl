@@ -131,8 +131,10 @@ estimate_parasitics -placement
 report_corners cts_before_repair
 
 # Repair setup at SS, then hold at both corners
+# Hold is repaired to 30 ps because flat timing read the partition's input paths up to 14 ps worse
+# than its own sign-off did, and a 10 ps margin left 3.8 ps at FF.
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+repair_timing -hold -hold_margin 30 -max_buffer_percent 30
 
 # Legalize the tree and the repair buffers
 join_fences
