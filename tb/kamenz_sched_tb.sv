@@ -2770,6 +2770,7 @@ module kamenz_sched_tb;
     wait_idle();
     if (!map_switch_seen)
       fail("no request in the commit window took the new map");
+    last_edge_writes();
     busy_map_write();
     check_status(sticky);
   endtask
@@ -2833,6 +2834,112 @@ module kamenz_sched_tb;
       fail("the bench map did not take the node 0 write");
     send_range1(8, 100);
     wait_idle();
+  endtask
+
+  // Send a lone write so that it is taken at the last ready edge before the lanes close for a node 0
+  // commit, with a read of its line queued behind it. The new map moves the line to another port and
+  // way, so the read must not issue there before the write has completed at the old one.
+  task automatic last_edge_writes();
+    bit [45:0] commit_message = ring_message(0, 2, 0, 32'h0);
+    bit [45:0] line = address_for(1, 2, 40);
+    int saved_min = write_latency_min;
+    int saved_max = write_latency_max;
+    int old_variant = 1;
+    int new_variant;
+    int send_step = 30;
+    int hits = 0;
+    int trial;
+    string outcome;
+    $display("[%0d] lone writes at the last ready edge before a drain", cycle);
+    map_manual = 1;
+    write_latency_min = 40;
+    write_latency_max = 60;
+    for (trial = 0; trial < 40 && hits < 4; trial++) begin
+      bit [45:0] messages [$];
+      bit [45:0] served [$];
+      int step = 0;
+      int close_step = -1;
+      int write_tag = -1;
+      int read_tag = -1;
+      int waited;
+      bit hit = 0;
+
+      // Load the other map into the working copy
+      new_variant = 1 - old_variant;
+      build_map(0, old_variant);
+      build_map(1, new_variant);
+      build_map(2, new_variant);
+      wait_not_busy(0);
+      map_messages(2, messages);
+      ring_exchange(messages, served);
+
+      // Commit it and count clk cycles from the ring edge of the commit message
+      ring_replies.delete();
+      @(posedge ring_clk);
+      ring_in_valid <= 1;
+      ring_in_data <= commit_message;
+      fork
+        begin
+          @(posedge ring_clk);
+          ring_in_valid <= 0;
+        end
+        while (read_tag < 0 && step < 400) begin
+          @(negedge clk);
+          step++;
+          if (step == send_step) begin
+            send(line, 1, 0, 0, 2'b11);
+            send(line, 0, 0, 0, 2'b11);
+          end
+
+          // Expect the old map for a request taken before the lanes closed and the new map after
+          for (int t = 0; t < TAGS; t++)
+            if (req[t].active && req[t].taken && req[t].accept_edge == cycle && req[t].addr == line) begin
+              req[t].candidates = close_step < 0 ? 2'b01 : 2'b10;
+              if (req[t].write) begin
+                write_tag = t;
+                hit = close_step < 0 && lane_ready[0] !== 1'b1;
+              end else begin
+                read_tag = t;
+              end
+            end
+          if (close_step < 0 && lane_ready[0] !== 1'b1)
+            close_step = step;
+        end
+      join
+
+      // Check the commit reply, then let the write and the read complete
+      for (waited = 0; ring_replies.size() < 1 && waited < 40; waited++)
+        @(posedge ring_clk);
+      if (ring_replies.size() < 1 || ring_replies[0] != {1'b1, commit_message[44:0]})
+        fail($sformatf("node 0 commit of drain trial %0d was not served", trial));
+      else
+        ring_model(ring_replies[0]);
+      if (write_tag < 0 || read_tag < 0)
+        fail($sformatf("drain trial %0d: the write and read were not both taken within 400 cycles of the commit", trial));
+      wait_idle();
+      wait_commit_done(0);
+      build_map(0, new_variant);
+      old_variant = new_variant;
+      if (hit)
+        hits++;
+      outcome = hit ? "at the last ready edge" : write_tag >= 0 && req[write_tag].candidates == 2'b10 ? "after the drain" : "too early";
+      $display("[%0d] drain trial %0d: write sent at step %0d, lanes closed at step %0d, write taken %s", cycle, trial, send_step,
+               close_step, outcome);
+      if (hit)
+        $display("[%0d] drain trial %0d: write taken at edge %0d and completed at edge %0d, read issued at edge %0d", cycle, trial,
+                 req[write_tag].accept_edge, req[write_tag].done_edge, req[read_tag].issue_edge);
+
+      // Move the next write by one edge towards the last ready edge
+      if (outcome == "too early")
+        send_step++;
+      else if (outcome == "after the drain")
+        send_step = close_step > 2 && close_step - 2 < send_step ? close_step - 2 : send_step - 1;
+    end
+    if (hits < 4)
+      fail($sformatf("only %0d of %0d drain trials took the write at the last ready edge, 4 needed", hits, trial));
+    write_latency_min = saved_min;
+    write_latency_max = saved_max;
+    map_manual = 0;
   endtask
 
   task automatic test_both_resets();
