@@ -184,6 +184,8 @@ module kamenz_sched_tb;
   } pending_t;
 
   pending_t ha_queue [$];
+  pending_t lane1_item;
+  bit  lane1_alone;
   int  tag_group;
   bit  ha_pause;
   bit  ha_single_lane;
@@ -1057,7 +1059,10 @@ module kamenz_sched_tb;
     cpl_ready_last = cpl_ready;
 
     // Drive the home-agent lanes
-    if (!link_reset && !ha_pause && lane_busy == 0 && ha_queue.size() > 0) begin
+    if (lane1_alone && !link_reset && lane_busy == 0) begin
+      load_lane(1, lane1_item);
+      lane1_alone = 0;
+    end else if (!link_reset && !ha_pause && lane_busy == 0 && ha_queue.size() > 0) begin
       if (can_load(ha_queue[0])) begin
         pending_t first;
         first = ha_queue.pop_front();
@@ -2838,27 +2843,32 @@ module kamenz_sched_tb;
 
   // Send a lone write so that it is taken at the last ready edge before the lanes close for a node 0
   // commit, with a read of its line queued behind it. The new map moves the line to another port and
-  // way, so the read must not issue there before the write has completed at the old one.
+  // way, so the read must not issue there before the write has completed at the old one. Odd trials
+  // give the write to lane 1 with lane 0 idle, because the home agent's queue always fills lane 0
+  // first and decoder 1 would then never hold the write alone.
   task automatic last_edge_writes();
     bit [45:0] commit_message = ring_message(0, 2, 0, 32'h0);
     bit [45:0] line = address_for(1, 2, 40);
+    pending_t  write_item = '{addr: line, write: 1, probe: 0, force_order: 0, candidates: 2'b11};
     int saved_min = write_latency_min;
     int saved_max = write_latency_max;
     int old_variant = 1;
     int new_variant;
     int send_step = 30;
-    int hits = 0;
+    int hits [2] = '{0, 0};
     int trial;
     string outcome;
     $display("[%0d] lone writes at the last ready edge before a drain", cycle);
     map_manual = 1;
     write_latency_min = 40;
     write_latency_max = 60;
-    for (trial = 0; trial < 40 && hits < 4; trial++) begin
+    for (trial = 0; trial < 40 && (hits[0] < 2 || hits[1] < 2); trial++) begin
       bit [45:0] messages [$];
       bit [45:0] served [$];
       int step = 0;
       int close_step = -1;
+      int lane = trial % 2;
+      int write_lane = -1;
       int write_tag = -1;
       int read_tag = -1;
       int waited;
@@ -2887,22 +2897,28 @@ module kamenz_sched_tb;
           @(negedge clk);
           step++;
           if (step == send_step) begin
-            send(line, 1, 0, 0, 2'b11);
+            if (lane == 1) begin
+              lane1_item = write_item;
+              lane1_alone = 1;
+            end else begin
+              send(line, 1, 0, 0, 2'b11);
+            end
             send(line, 0, 0, 0, 2'b11);
           end
 
           // Expect the old map for a request taken before the lanes closed and the new map after
           for (int t = 0; t < TAGS; t++)
-            if (req[t].active && req[t].taken && req[t].accept_edge == cycle && req[t].addr == line) begin
+            if (req[t].active && req[t].taken && req[t].accept_edge == cycle) begin
               req[t].candidates = close_step < 0 ? 2'b01 : 2'b10;
-              if (req[t].write) begin
+              if (req[t].addr == line && req[t].write) begin
                 write_tag = t;
-                hit = close_step < 0 && lane_ready[0] !== 1'b1;
-              end else begin
+                write_lane = lane_tag[1] == t ? 1 : 0;
+                hit = close_step < 0 && lane_ready !== 2'b11;
+              end else if (req[t].addr == line) begin
                 read_tag = t;
               end
             end
-          if (close_step < 0 && lane_ready[0] !== 1'b1)
+          if (close_step < 0 && lane_ready !== 2'b11)
             close_step = step;
         end
       join
@@ -2920,11 +2936,13 @@ module kamenz_sched_tb;
       wait_commit_done(0);
       build_map(0, new_variant);
       old_variant = new_variant;
-      if (hit)
-        hits++;
+      if (hit && write_lane != lane)
+        fail($sformatf("drain trial %0d: the write took lane %0d instead of lane %0d", trial, write_lane, lane));
+      else if (hit)
+        hits[lane]++;
       outcome = hit ? "at the last ready edge" : write_tag >= 0 && req[write_tag].candidates == 2'b10 ? "after the drain" : "too early";
-      $display("[%0d] drain trial %0d: write sent at step %0d, lanes closed at step %0d, write taken %s", cycle, trial, send_step,
-               close_step, outcome);
+      $display("[%0d] drain trial %0d: write sent on lane %0d at step %0d, lanes closed at step %0d, write taken %s", cycle, trial,
+               lane, send_step, close_step, outcome);
       if (hit)
         $display("[%0d] drain trial %0d: write taken at edge %0d and completed at edge %0d, read issued at edge %0d", cycle, trial,
                  req[write_tag].accept_edge, req[write_tag].done_edge, req[read_tag].issue_edge);
@@ -2935,8 +2953,9 @@ module kamenz_sched_tb;
       else if (outcome == "after the drain")
         send_step = close_step > 2 && close_step - 2 < send_step ? close_step - 2 : send_step - 1;
     end
-    if (hits < 4)
-      fail($sformatf("only %0d of %0d drain trials took the write at the last ready edge, 4 needed", hits, trial));
+    if (hits[0] < 2 || hits[1] < 2)
+      fail($sformatf("%0d trials on lane 0 and %0d on lane 1 took the write at the last ready edge in %0d, 2 needed on each", hits[0],
+                     hits[1], trial));
     write_latency_min = saved_min;
     write_latency_max = saved_max;
     map_manual = 0;
