@@ -500,7 +500,7 @@ Each row of ``signoff/pending`` stands for a check that misses. They stay open u
    * - DRC
      - 5 markers (4 M6.AUX.3, 1 V6.S.1-2-3) at the same place
    * - Mutants
-     - Not judged: the sign-off command's mutated netlist of the top does not build. ``scripts/rtl_mutants.py`` stands in and kills 25 of its 26 mutants, and proves the 26th equivalent
+     - Not judged: the sign-off command's mutated netlist of the top does not build. ``scripts/rtl_mutants.py`` stands in and kills 27 of its 28 mutants, and proves the other one equivalent
    * - Channels
      - The gap above the keep-out is a 52.2 um plain channel, against the limit of 12 um
    * - Staging depth
