@@ -143,6 +143,8 @@ Edge 0 is the edge at which the last beat of a line enters the partition's respo
 
 The selector launches a group only if each of its two banks has at most one beat asking for it in that cycle and no staging FIFO holds a beat of the group right behind its head. A launched read therefore always takes its banks, and a beat that has waited never meets a read. Each group launches at most every second cycle, and the four groups together launch one line per cycle. Write completions and decode errors share the same sweep of the tag state as lines.
 
+Among the groups that may launch, the selector takes the one that launched least recently. With all four response inputs at full rate, one line arrives per cycle, so a cycle without a launch is never made up. A round robin after the last group served can fall into a repeating pattern in which it serves a group with a backlog of ready lines just before a cycle in which every other group is held off, by two beats at one of its banks or by having no line ready. The backlogged group cannot launch in that cycle because it launched in the one before, and the cycle is lost. The least recently launched group is rarely the one with a backlog, which keeps that group available for such cycles. The order also keeps any eligible group from waiting for more than three launches of the others.
+
 Memories
 --------
 

@@ -11,24 +11,30 @@ module kamenz_line_select (
     output reg  [7:0]    read_row
 );
 
-    reg  [1:0]  last_group;
+    reg  [15:0] older;
     reg  [3:0]  candidate_valid;
     reg  [31:0] candidate_row;
     wire [3:0]  eligible = candidate_valid & group_open;
     wire        launch = place_free && (|eligible);
 
-    // Pick the group in turn after the last one
+    // Pick the eligible group that launched least recently. A plain round robin after the last
+    // group can serve a group with a backlog just before a cycle in which every other group is
+    // held off, and with one line per cycle arriving that cycle is never made up. Bit 4i + j of
+    // older is set while group i launched less recently than group j.
+    reg [3:0] pick;
     reg [1:0] winner;
-    reg [1:0] slot;
-    integer step;
+    integer   first;
+    integer   second;
     always @(*) begin
-        winner = last_group;
-        for (step = 4; step >= 1; step = step - 1) begin
-            slot = last_group + step[1:0];
-            if (eligible[slot]) begin
-                winner = slot;
+        for (first = 0; first < 4; first = first + 1) begin
+            pick[first] = eligible[first];
+            for (second = 0; second < 4; second = second + 1) begin
+                if (second != first && eligible[second] && !older[4*first+second]) begin
+                    pick[first] = 1'b0;
+                end
             end
         end
+        winner = {pick[3] || pick[2], pick[3] || pick[1]};
     end
 
     // Find stage. Per group, sweep a pointer up through the ready rows and register the row found.
@@ -80,11 +86,26 @@ module kamenz_line_select (
     always @(posedge clk) begin
         if (rst) begin
             read_valid <= 1'b0;
-            last_group <= 2'd3;
         end else begin
             read_valid <= launch;
-            if (launch) begin
-                last_group <= winner;
+        end
+    end
+
+    // Move the launched group to the back of the order, starting from groups 0 to 3 oldest first
+    integer member;
+    integer other;
+    always @(posedge clk) begin
+        if (rst) begin
+            older <= 16'b0000_1000_1100_1110;
+        end else if (launch) begin
+            for (member = 0; member < 4; member = member + 1) begin
+                for (other = 0; other < 4; other = other + 1) begin
+                    if (member == winner) begin
+                        older[4*member+other] <= 1'b0;
+                    end else if (other == winner) begin
+                        older[4*member+other] <= 1'b1;
+                    end
+                end
             end
         end
     end

@@ -31,7 +31,7 @@ done | xargs -P "$jobs" -L 1 sh -c \
     'timeout 120 "$0/obj/sim" +test=$1 +seed=$2 +period_ns=1.176 > "$0/logs/$1_$2.log" 2>&1; echo "bench_seeds: $1 seed $2 finished"' "$out"
 
 # Judge every log by its verdict and figure
-failed=0
+misses=()
 lowest=""
 printf '%-6s %-10s %-10s %s\n' seed workload one_group lines_per_kcycle
 for seed in $(seq "$first_seed" "$last_seed"); do
@@ -40,25 +40,21 @@ for seed in $(seq "$first_seed" "$last_seed"); do
         log=$out/logs/${run}_${seed}.log
         if grep -q "BENCH FAIL" "$log"; then
             row+=(FAIL)
-            echo "bench_seeds: $run seed $seed: $(grep -m 1 'BENCH FAIL' "$log")" >&2
-            failed=$((failed + 1))
+            misses+=("$run seed $seed: $(grep -m 1 'BENCH FAIL' "$log")")
         elif grep -q "^BENCH PASS" "$log"; then
             row+=(pass)
         else
             row+=(no-verdict)
-            echo "bench_seeds: $run seed $seed ended without a verdict, see $log" >&2
-            failed=$((failed + 1))
+            misses+=("$run seed $seed ended without a verdict, see $log")
         fi
     done
     lines=$(sed -n 's/^FIGURE lines_per_kcycle \([0-9][0-9]*\)$/\1/p' "$out/logs/workload_${seed}.log")
     if [ -z "$lines" ]; then
         lines=missing
-        echo "bench_seeds: workload seed $seed printed no lines_per_kcycle figure" >&2
-        failed=$((failed + 1))
+        misses+=("workload seed $seed printed no lines_per_kcycle figure")
     else
         if [ "$lines" -lt "$limit" ]; then
-            echo "bench_seeds: workload seed $seed gives $lines lines per 1,000 cycles, under $limit" >&2
-            failed=$((failed + 1))
+            misses+=("workload seed $seed gives $lines lines per 1,000 cycles, under $limit")
         fi
         if [ -z "$lowest" ] || [ "$lines" -lt "$lowest" ]; then
             lowest=$lines
@@ -68,8 +64,9 @@ for seed in $(seq "$first_seed" "$last_seed"); do
 done
 
 echo "bench_seeds: lowest lines_per_kcycle ${lowest:-none} over seeds $first_seed to $last_seed, in $((SECONDS - started)) s"
-if [ "$failed" -gt 0 ]; then
-    echo "bench_seeds: FAIL, $failed misses"
+if [ ${#misses[@]} -gt 0 ]; then
+    printf 'bench_seeds: %s\n' "${misses[@]}"
+    echo "bench_seeds: FAIL, ${#misses[@]} misses"
     exit 1
 fi
 echo "bench_seeds: PASS"

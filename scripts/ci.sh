@@ -36,6 +36,9 @@ rejects_keepout_cell() {
 step function_top signoff run signoff/kamenz_sched.toml -j "$threads" --only lock,design,bench,mutants,coverage --out "$out/function_top"
 step function_port signoff run signoff/kamenz_port.toml -j "$threads" --only lock,design,bench,mutants --out "$out/function_port"
 
+# Line rate and staging at seeds 0 to 30, which the bench runs of signoff take at one seed each
+step bench_seeds env OUT="$out/bench_seeds" scripts/bench_seeds.sh
+
 # Partition through global placement
 step place_port make place-global LEVEL=kamenz_port THREADS="$threads"
 step early_port signoff run signoff/kamenz_port.toml -j "$threads" --early build/kamenz_port/global.odb --out "$out/early_port"
@@ -52,7 +55,7 @@ step floorplan_bad_case rejects_keepout_cell
 step floorplan python3 scripts/check_floorplan.py --partition build/kamenz_port/global.odb --top build/kamenz_sched/floorplan.odb
 
 total=$((SECONDS - started))
-steps=9
+steps=10
 echo "ci: $((steps - ${#failed[@]})) passed, ${#failed[@]} failed"
 echo "ci: finished in $((total / 60)) min $((total % 60)) s"
 if [ ${#failed[@]} -gt 0 ]; then

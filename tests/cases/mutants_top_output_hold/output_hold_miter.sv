@@ -127,7 +127,7 @@ module output_hold_miter (
             end
 
             // Selector state
-            assert (u_base_select.last_group == u_mutant_select.last_group);
+            assert (u_base_select.older == u_mutant_select.older);
             assert (u_base_select.candidate_valid == u_mutant_select.candidate_valid);
             for (int g = 0; g < 4; g++) begin
                 if (u_base_select.candidate_valid[g]) begin
