@@ -126,8 +126,22 @@ module output_hold_miter (
                 assert (base_cpl_data == mutant_cpl_data);
             end
 
-            // Selector state
+            // Selector state. The launch order must be a strict order of the four groups, or the
+            // induction step may start where two groups or none come first.
             assert (u_base_select.older == u_mutant_select.older);
+            for (int first = 0; first < 4; first++) begin
+                for (int second = 0; second < 4; second++) begin
+                    if (second != first) begin
+                        assert (u_base_select.older[4 * first + second] != u_base_select.older[4 * second + first]);
+                        for (int third = 0; third < 4; third++) begin
+                            if (third != first && third != second
+                                && u_base_select.older[4 * first + second] && u_base_select.older[4 * second + third]) begin
+                                assert (u_base_select.older[4 * first + third]);
+                            end
+                        end
+                    end
+                end
+            end
             assert (u_base_select.candidate_valid == u_mutant_select.candidate_valid);
             for (int g = 0; g < 4; g++) begin
                 if (u_base_select.candidate_valid[g]) begin
