@@ -224,7 +224,9 @@ Four ports can bring one beat per cycle to a bank on average, which is exactly w
 
 The order at the bank matters as much as the reads. With waited beats first and nothing else, one port can lose every tie at both banks of a group, because a beat that comes up from its store looks new while the other ports' beats have waited. Its FIFO then fills although the banks are never idle, and a bounded model check found a beat refused by a full FIFO in the 13th cycle after reset with no line read at all. Serving a FIFO that holds three or more beats first, and counting a beat from the store as waited, removes that sequence.
 
-The depth of four rests on these rules, on the testbench and on a bounded model check, not on a proof. The check drives the staging FIFOs, the arbiters, the output stage and a selector that may launch any group that the launch rule allows, with every response sequence that the link-layer rules permit. It found no overflow in the first 16 cycles after reset. The former rules overflowed in the 11th cycle, and the rules of this section without the priority for a FIFO of three beats in the 15th. The ``one_group`` testbench run, which keeps one port out of step with the other three, passes with seeds 0 to 30. The STATUS bit for staging overflow records a violation of these rules. The ``core_reset`` run sends beats faster than the link-layer rules allow and checks that the bit stays clear while no FIFO of four beats has to refuse a beat, and sets when one does.
+The depth of four rests on these rules, on the testbench and on a bounded model check, not on a proof. The check (``scripts/staging_depth.sh``) takes the staging FIFOs, the arbiters and the launch rule as they are, with a selector that may launch any group that the launch rule leaves open except the group that it launched in the cycle before, and with every response sequence that the link-layer rules permit. It finds no overflow within 16 cycles of reset, and within 20 in its longest run. An unbounded search (PDR) gave no verdict in 30 minutes. The former rules overflow in the 11th cycle. Within 16 cycles the check cannot tell a depth of four from three, and taking out either the priority for a FIFO of three beats or the term for a beat behind a head does not change its result, so these three rest on the staging floods below. An earlier check, whose harness was not kept, reported an overflow in the 15th cycle without the priority for a FIFO of three beats, which the present harness does not reproduce. The ``one_group`` testbench run, which keeps one port out of step with the other three, passes with seeds 0 to 30. The STATUS bit for staging overflow records a violation of these rules. The ``core_reset`` run sends beats faster than the link-layer rules allow and checks that the bit stays clear while no FIFO of four beats has to refuse a beat, and sets when one does.
+
+The head registers of a FIFO sit behind one clock gate, whose enable is high when the FIFO is empty and a beat arrives, or when the head is written to its bank. The second term comes from the bank arbiters of the same cycle and cannot be taken from a register. The grant in cycle n depends on the heads loaded at edge n, on their waited and crowded flags, and on the line read launched in cycle n - 1, so a registered enable would need the arbitration of cycle n - 1 and the launch decision, followed by a second arbitration, in one cycle. Making the grant a cycle later would add a cycle to the line latency, which is already at its limit of 7. The clock tree must therefore give each head gate a short subtree, so that the gate's early clock leaves time for the enable.
 
 Output stage
 ~~~~~~~~~~~~
