@@ -8,12 +8,14 @@ out=build/ci
 mkdir -p "$out"
 started=$SECONDS
 failed=()
+steps=0
 
 # Run one step, print its time and keep going, so one failure does not hide the others
 step() {
     local name=$1
     shift
     local begun=$SECONDS
+    steps=$((steps + 1))
     echo "ci: [$name] $*"
     if "$@" > "$out/$name.log" 2>&1; then
         echo "ci: [$name] passed in $((SECONDS - begun)) s"
@@ -56,7 +58,6 @@ step floorplan python3 scripts/check_floorplan.py --partition build/kamenz_port/
 step budgets python3 scripts/check_budgets.py
 
 total=$((SECONDS - started))
-steps=10
 echo "ci: $((steps - ${#failed[@]})) passed, ${#failed[@]} failed"
 echo "ci: finished in $((total / 60)) min $((total % 60)) s"
 if [ ${#failed[@]} -gt 0 ]; then
