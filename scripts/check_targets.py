@@ -337,7 +337,59 @@ def partitions_of(layout):
     return found
 
 
+def free_spans(low, high, blocked):
+    """The stretches of [low, high] that no interval in blocked covers."""
+    spans, cursor = [], low
+    for start, stop in sorted(blocked):
+        if start > cursor + 1e-6:
+            spans.append((cursor, start))
+        cursor = max(cursor, stop)
+    if cursor < high - 1e-6:
+        spans.append((cursor, high))
+    return spans
+
+
+def overlap_spans(first, second):
+    spans = []
+    for a_low, a_high in first:
+        for b_low, b_high in second:
+            low, high = max(a_low, b_low), min(a_high, b_high)
+            if high - low > 1e-6:
+                spans.append((low, high))
+    return spans
+
+
+def widest_empty(gap, obstacles, length):
+    """Widest empty stretch of the gap that runs at least length along it, as (width, y low, y high)."""
+    x1, y1, x2, y2 = gap
+    inside = [box for box in obstacles if box[0] < x2 and box[2] > x1 and box[1] < y2 and box[3] > y1]
+    edges = sorted({y1, y2} | {min(max(box[1], y1), y2) for box in inside} | {min(max(box[3], y1), y2) for box in inside})
+    slices = [(low, high) for low, high in zip(edges, edges[1:]) if high - low > 1e-6]
+    free = []
+    for low, high in slices:
+        blocked = [(max(box[0], x1), min(box[2], x2)) for box in inside if box[1] < high - 1e-6 and box[3] > low + 1e-6]
+        free.append(free_spans(x1, x2, blocked))
+    best = (0.0, y1, y1)
+    for first in range(len(slices)):
+        common, last = free[first], first
+        while common and slices[last][1] - slices[first][0] < length - 1e-6 and last + 1 < len(slices):
+            last += 1
+            common = overlap_spans(common, free[last])
+        if slices[last][1] - slices[first][0] < length - 1e-6:
+            break
+        if common:
+            width = max(high - low for low, high in common)
+            if width > best[0]:
+                best = (width, slices[first][0], slices[last][1])
+    return best
+
+
 def check_channels(inputs, report):
+    """Partitions that stand further apart than the limit must have the space between them filled with cells.
+
+    An empty stretch of the gap that is wider than the limit and at least as long as it is a plain channel.
+    Hard blockages (the keep-out) count as filled, and taps and fill do not.
+    """
     layout = inputs.layouts.get("final")
     if layout is None:
         return False
@@ -345,9 +397,8 @@ def check_channels(inputs, report):
     if len(found) != 4:
         report(f"expected four {PARTITION} placements, found {len(found)}: {sorted(found)}")
         return False
-    die = numbers(layout.first("DIE"))
     hard = [numbers(fields[:4]) for fields in layout.get("BLOCKAGE") if fields[4] == "0"]
-    regions = [(fields[0], numbers(fields[1:5])) for fields in layout.get("REGION")]
+    cells = [box for _, _, kind, _, box in instances(layout) if kind == "core"]
     ordered = sorted(found.items(), key=lambda item: item[1][0])
     passed = True
     for (west, left), (east, right) in zip(ordered, ordered[1:]):
@@ -356,17 +407,24 @@ def check_channels(inputs, report):
             passed = False
             continue
         gap = right[0] - left[2]
-        span = (left[2] - 1e-3, right[0] + 1e-3)
-        keepout = [box for box in hard if abs(box[1] - die[1]) < 1e-3 and span[0] <= box[0] and box[2] <= span[1]]
-        filled = [name for name, box in regions if span[0] <= box[0] and box[2] <= span[1]]
         if gap < 0:
             report(f"{west} and {east} overlap by {-gap:.2f} um")
             passed = False
-        elif keepout and filled:
-            report(f"gap between {west} and {east}: {gap:.2f} um, holds the keep-out and region {filled[0]}, so it is no plain channel")
-        else:
+            continue
+        if gap <= CHANNEL_MAX_UM:
             report(f"channel between {west} and {east}: {gap:.2f} um, limit {CHANNEL_MAX_UM:.0f} um")
-            passed = passed and gap <= CHANNEL_MAX_UM
+            continue
+        box = (left[2], max(left[1], right[1]), right[0], min(left[3], right[3]))
+        width, low, high = widest_empty(box, cells + hard, CHANNEL_MAX_UM)
+        filled = sum(max(0.0, min(cell[2], box[2]) - max(cell[0], box[0])) * max(0.0, min(cell[3], box[3]) - max(cell[1], box[1]))
+                     for cell in cells)
+        report(f"gap between {west} and {east}: {gap:.2f} um, cells cover {filled:.0f} of {area(box):.0f} um2")
+        if width > 0:
+            report(f"channel between {west} and {east}: widest empty stretch {width:.2f} um over y = {low:.2f} to {high:.2f} um, "
+                   f"limit {CHANNEL_MAX_UM:.0f} um")
+        else:
+            report(f"channel between {west} and {east}: no empty stretch {CHANNEL_MAX_UM:.0f} um long, limit {CHANNEL_MAX_UM:.0f} um")
+        passed = passed and width <= CHANNEL_MAX_UM
     return passed
 
 

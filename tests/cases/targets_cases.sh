@@ -35,6 +35,12 @@ expect() {
 expect FAIL utilization_high utilization --level kamenz_port --dump tests/cases/targets_utilization_high.dump
 expect FAIL slvt_high slvt --level kamenz_port --dump tests/cases/targets_slvt_high.dump
 expect FAIL channel_wide channels --level kamenz_sched --dump tests/cases/targets_channel_wide.dump
+
+# Gaps with a region and no cells, filled in their upper half, and filled from the keep-out up
+python3 tests/cases/targets_channel_dumps.py "$out"
+expect FAIL channel_region_empty channels --level kamenz_sched --dump "$out/channel_region_empty.dump"
+expect FAIL channel_half_filled channels --level kamenz_sched --dump "$out/channel_half_filled.dump"
+expect PASS channel_filled channels --level kamenz_sched --dump "$out/channel_filled.dump"
 expect FAIL keepout_filled keepout_layout --level kamenz_sched --dump tests/cases/targets_keepout_filled.dump
 
 # Clock dumps
