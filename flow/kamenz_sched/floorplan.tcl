@@ -87,9 +87,99 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
 }
 puts "floorplan: keep-out [format {%.3f %.3f %.3f %.3f} {*}$keepout_box]"
 
-# Leave the gap above the keep-out to free placement, so that standard cells fill it and it is
-# no plain channel. A fence of the tag state there put the grant-to-ready paths 900 ps over the
-# period, and fences of the staging FIFOs in the band stopped global placement (GPL-0307).
+# Find a unit's cells: those named under it and the logic that serves it alone
+# A gate joins when every load of its outputs is already in the unit, so logic shared with another
+# unit (the decoders' lanes, the scan enable tree) stays free.
+proc sequential {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        return 1
+    }
+    return [regexp {^(SDF|DFF|ICG|DHL|DLL|ASYNC)} [$master getName]]
+}
+
+proc owned_by {inst members} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+            continue
+        }
+        if {[llength [$net getBTerms]] > 0} {
+            return 0
+        }
+        foreach load [$net getITerms] {
+            if {![$load isOutputSignal] && ![dict exists $members [[$load getInst] getName]]} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+proc unit_cells {prefix} {
+    set block [ord::get_db_block]
+    set members [dict create]
+    foreach inst [$block getInsts] {
+        if {[string first $prefix [$inst getName]] == 0} {
+            dict set members [$inst getName] $inst
+        }
+    }
+    set frontier [dict values $members]
+    while {[llength $frontier] > 0} {
+        set next {}
+        foreach inst $frontier {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                foreach driver [$net getITerms] {
+                    set candidate [$driver getInst]
+                    if {![$driver isOutputSignal] || [dict exists $members [$candidate getName]] || [sequential $candidate]} {
+                        continue
+                    }
+                    if {[owned_by $candidate $members]} {
+                        dict set members [$candidate getName] $candidate
+                        lappend next $candidate
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return [dict values $members]
+}
+
+# Fence the four steering FIFOs in the gap above the keep-out
+# The decoders' lanes come down the die's middle into the gap's mouth, and each FIFO's output
+# register drives its partition's 69 request pins. With FIFO 1 alone fenced there (G4), FIFOs 2
+# and 3 took the middle of the band and pushed the staging FIFOs aside. The global placer adds the
+# keep-out's blockage to the fixed area of every region (1,567 um2, GPL-0307 in G1), so a fence
+# under about 2,300 um2 does not converge and the whole gap is one fence.
+set row_step [expr {round(0.27 * $dbu)}]
+set site_step [expr {round(0.054 * $dbu)}]
+set core [$block getCoreArea]
+set fence_box {}
+foreach value [list [expr {$gap_low + 1.08}] [expr {$keepout_size + 1.08}] [expr {$gap_high - 1.08}] [expr {$port_y + $port_height}]] \
+    step [list $site_step $row_step $site_step $row_step] origin [list [$core xMin] [$core yMin] [$core xMin] [$core yMin]] {
+    lappend fence_box [expr {$origin + $step * round((round($value * $dbu) - $origin) / double($step))}]
+}
+set region [odb::dbRegion_create $block gap_fence]
+odb::dbBox_create $region {*}$fence_box
+$region setRegionType EXCLUSIVE
+set group [odb::dbGroup_create $region gap_fence]
+set fenced 0
+set fenced_area 0.0
+foreach index {0 1 2 3} {
+    foreach inst [unit_cells "g_steer\\\[$index\\\]."] {
+        $group addInst $inst
+        incr fenced
+        set master [$inst getMaster]
+        set fenced_area [expr {$fenced_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+}
+puts [format "floorplan: gap fence %.3f %.3f %.3f %.3f um holds %d cells of the steering FIFOs, %.1f um2" \
+    {*}[lmap value $fence_box {um $value}] $fenced $fenced_area]
 
 # Place the banks in facing pairs across the middle, pins toward each pair's channel
 # A line's low half is read from an even bank and its high half from an odd one, so the even banks face
