@@ -3,7 +3,7 @@ Top-level gap above the keep-out
 
 Partitions 1 and 2 stand 52.2 um apart, so that the 40 x 40 um keep-out fits between them with its clearance. Above the keep-out the gap is 52.2 um wide and 95 um high. In S28, free placement filled only its upper 32 um, with steering FIFOs 2 and 3, which the placer pulled under the decoders' lanes where they come down the middle of the die. Their outputs then ran up to 150 um east along partition 2's upper edge to the request pins, which lie 60 to 68 um from each partition's west side. S28's global route had its worst congestion at the gap's mouth and partition 2's upper west corner, and the detailed router left ten of its 13 violations there, most of them on one net from a FIFO 2 gate in the gap (``_03279_``).
 
-Runs G1 to G7 change only ``flow/kamenz_sched/floorplan.tcl``, on the RTL, the synthesized netlist and the partition views of S28. The decoders' stage 2 registers (S32 to S34) came later and are not in these runs. Each is ``make -o port-views place LEVEL=kamenz_sched`` with four threads (two for G5 and G6, which ran side by side, G6 from a copy of the tree with a build folder of its own). ``-o port-views`` keeps make from rebuilding the partition, whose synthesis stamp predates the top's last RTL change. A trial global route of each placed database followed, with ``flow/kamenz_sched/route_trial.tcl``: the global route stage's layer adjustments, three congestion iterations, congestion allowed, and the ideal clocks routed as signals. G0 is that trial on S28's placed database. No run went on to the clock tree or to detailed routing.
+Runs G1 to G8 change only ``flow/kamenz_sched/floorplan.tcl`` (G8 also the top's global placement script, below), on the RTL, the synthesized netlist and the partition views of S28. The decoders' stage 2 registers (S32 to S34) came later and are not in these runs. Each is ``make -o port-views place LEVEL=kamenz_sched`` with four threads (two for G5 and G6, which ran side by side; G6 and G8 ran from a copy of the tree with a build folder of its own). ``-o port-views`` keeps make from rebuilding the partition, whose synthesis stamp predates the top's last RTL change. A trial global route of each placed database followed, with ``flow/kamenz_sched/route_trial.tcl``: the global route stage's layer adjustments, three congestion iterations, congestion allowed, and the ideal clocks routed as signals. G0 is that trial on S28's placed database. No run went on to the clock tree or to detailed routing.
 
 Channel measure
 ---------------
@@ -45,6 +45,9 @@ G4     FIFO 1 in the gap, halos                    -16.4     -5.8      52.22    
 G5     gap free, halos                             -178.3    -338.1    52.22         3,181           x 240, y 120: 853
 G6     steering FIFOs 0 to 3 in the gap, halos     -45.9     -4.2      8.37          25,647          x 240, y 120: 3,468
 G7     steering FIFOs 0 to 3 in the gap            -81.0     -26.7     9.23          23,304          x 240, y 120: 3,625
+G8     FIFOs 0 to 3 by their pins, 650 um2          -55.1     -63.8     52.22         13,307          x 240, y 120: 2,718
+       fences, keep-out blockage off in global
+       placement
 =====  ==========================================  ========  ========  ============  ==============  ==========================
 
 Timing is ``place_detail``'s at SS with ideal clocks. The channel is the widest empty stretch of the gap from ``check_targets.py --only channels`` on the placed database, and the overflow is the trial route's total. A box is named by its lower left corner. Hold was -79.1 to -80.3 ps in every run (S28: -79.4 ps).
@@ -61,6 +64,7 @@ G4     154-192, 144 band     192-209, 113 gap      208-274, 140 band     212-274
 G5     87-112, 148 band      120-178, 141 band     192-210, 117 gap      213-235, 117 gap
 G6     192-209, 71 gap       193-211, 113 gap      216-235, 71 gap       216-236, 112 gap
 G7     192-209, 70 gap       193-211, 114 gap      216-235, 72 gap       216-236, 112 gap
+G8     73-106, 144 band      194-234, 129 gap      288-320, 144 band     373-405, 144 band
 =====  ====================  ====================  ====================  ====================
 
 G2 fenced FIFO 1 in the whole gap above the keep-out and FIFO 3 in the east margin beside partition 3, whose request pins are 10 to 18 um from it. The free FIFOs followed the lanes rather than their pins: FIFO 2 went east beside FIFO 3 and FIFO 0 to the middle of the band, so the lanes ran the width of the band. The trial overflowed in the band and the lower half of the bank row east of the gap (x = 240 to 340 um), and the decoders' paths to FIFO 2 lost 90 ps.
@@ -87,6 +91,18 @@ G6 fences all four steering FIFOs in the gap, which then holds the lanes' ends, 
 
 G7 is G6 without the halos. The gap fills as in G6 (widest empty stretch 9.23 um), and the trial overflows by 23,304, with 3,625 in the same box at partition 2's corner. The halos account for about a tenth of G6's overflow, and the request wires from the gap for the rest. Setup at placement reads -81.0 ps, on the decoders' paths to FIFO 2's output register in the gap, whose pins are about 70 um east of it.
 
+G8 tests fences by the pins with the placer's fault taken out of the way. It ran from a copy of the tree in which the top's global placement script takes the keep-out's placement blockage off around ``global_placement`` and puts it back after, a change that is not committed. The keep-out's rows are cut, so no cell can land there either way. FIFO 1 was fenced at the top of the gap and FIFOs 0, 2 and 3 in the band over their pins, each in 650 um\ :sup:`2`:
+
+.. code-block:: text
+
+   scratch: 1 hard blockages off for global placement
+   [INFO GPL-0017] Fixed instances area:            0.000 um^2
+   [INFO GPL-0019] Utilization:                    65.921 %
+   [WARNING GPL-0302] Target density 0.6200 is too low for the available free area.
+   place_global: all checks passed
+
+Global placement converged and every FIFO landed by its pins, with setup at -55.1 ps. The trial still overflowed ten times as much as G0, again most at the gap's mouth and partition 2's corner (4,559 in x = 220 to 260 um, y = 120 to 160 um, against 391 in G0), and the gap was left empty below FIFO 1. What crowds the mouth once the FIFOs have left the gap was not traced. A likely part is the lanes, which now run along the band from its middle to FIFO 3 near the east end, and staging FIFO 2, whose cells spread from x = 230 to 339 um.
+
 Halos at the partitions and the banks
 -------------------------------------
 
@@ -100,11 +116,11 @@ G5 is S28's floorplan with only these halos. Its FIFOs landed as in S28, and the
 Result
 ------
 
-The gap can be filled only with the steering FIFOs, and then only all four together. Nothing else in the top has its pins near the gap below the band: partition 1 and partition 2 have only their ring pins on the sides that face it, and every other unit that was tried there (staging FIFO 1 in G3, and the tag state in S6 and S9) has a wide bus that must cross a partition's corner or the die. With the four FIFOs fenced there, the channel meets its limit and placement timing stays near S28's, but the trial route overflows 18 to 20 times as much as S28's placement, at the gap's mouth and over partition 2's corner, where S28's detailed router already left its shorts. Fences beside the pins of partitions 2 and 3 should take those wires out of the mouth, but the global placer does not converge with fences of that size (G1).
+The gap can be filled only with the steering FIFOs, and then only all four together. Nothing else in the top has its pins near the gap below the band: partition 1 and partition 2 have only their ring pins on the sides that face it, and every other unit that was tried there (staging FIFO 1 in G3, and the tag state in S6 and S9) has a wide bus that must cross a partition's corner or the die. With the four FIFOs fenced there, the channel meets its limit and placement timing stays near S28's (-45.9 and -81.0 ps against -50.6 ps), but the trial route overflows 18 to 20 times as much as S28's placement, at the gap's mouth and over partition 2's corner, where S28's detailed router already left its shorts. Fences beside the pins of partitions 2 and 3 do not converge in the global placer as it stands (G1). With its fault worked round (G8) they placed the FIFOs by their pins, but did not clear the mouth either.
 
-The committed floorplan therefore leaves the gap free, as in S28, and the channel stays open at 52.2 um. The fence of G7 is commit ca7073f, taken back by the next commit. The halos are not kept either. Two changes that were not tried could make the fences by the pins possible: taking the keep-out's placement blockage off for global placement and putting it back before legalization (the keep-out's rows are already cut, so no cell can land there), or a placer that counts only the blockages inside a region.
+Of the floorplans tried, the free gap of S28 routes best, so the committed floorplan leaves the gap free and the channel stays open at 52.2 um. The fence of G7 is commit ca7073f, taken back by the next commit. The halos are not kept either.
 
 What was not run
 ----------------
 
-No run went beyond placement, so none of these floorplans was judged by the clock tree, by a global route with the flow's ten iterations, or by the detailed router, and the halos' effect on the router's violations is unknown. Placement timing moved by 35 ps between G6 and G7 and by 128 ps between G0 and G5, pairs that differ only by the halos and whose steering FIFOs landed alike, so differences of this size between runs are within the placer's noise. The trial routes route the ideal clocks as signals. Figures that rest on the banks are estimates, because they have only a typical view.
+No run went beyond placement, so none of these floorplans was judged by the clock tree, by a global route with the flow's ten iterations, or by the detailed router, and the halos' effect on the router's violations is unknown. Placement timing moved by 35 ps between G6 and G7 and by 128 ps between G0 and G5, pairs that differ only by the halos and whose steering FIFOs landed alike, so differences of this size between runs are within the placer's noise. The trial routes route the ideal clocks as signals. G8's change to the global placement script is not committed, and G8 is the only run with fences by the pins. Figures that rest on the banks are estimates, because they have only a typical view.
