@@ -335,7 +335,7 @@ From south to north:
 
 - The four partitions stand in a row, ports 0 to 3 from west to east, all in R0 and a few microns above the south edge to leave room for the top's port buffers. Partitions 1 and 2 stand 40 um apart around the keep-out. The channels between partitions 0 and 1 and between partitions 2 and 3 have no rows up to the partitions' top edge, so they carry wires only. A cell there would sit beside one partition, and its nets to cells on the other side would have to cross the partition, which blocks M1 to M6.
 - Each port's staging FIFO stands in the band directly above its own partition. No fence holds it there. Its beat bus from the partition and its staged bus to the banks pull it into place.
-- The gap above the keep-out, between partitions 1 and 2, was planned to hold the tag state in a placement region, so that the gap would not be a plain channel. Three fences there missed timing by far: the four staging FIFOs (run S3), the tag state (S6, -914 ps after legalization) and the tag state with the line selector (-679 ps), because every bank's grant and every bank's read address must cross to the middle of the die and back. The gap is therefore left to free placement. Since the band grew to 30 um (S15), the placer fills the upper half of the gap with band logic, and about 46 um above the keep-out stay empty. With no placement region in it, the gap counts as a 52 um plain channel, over the limit of 12 um, and the miss is listed as open.
+- The gap above the keep-out, between partitions 1 and 2, was planned to hold the tag state in a placement region, so that the gap would not be a plain channel. Three fences there missed timing by far: the four staging FIFOs (run S3), the tag state (S6, -914 ps after legalization) and the tag state with the line selector (-679 ps), because every bank's grant and every bank's read address must cross to the middle of the die and back. The gap is therefore left to free placement. Since the band grew to 30 um (S15), the placer fills the upper half of the gap with band logic, and about 46 um above the keep-out stay empty. Its widest empty stretch is 52 um, over the limit of 12 um, and the miss is listed as open. Fences of all four steering FIFOs fill the gap, but every request wire then leaves through its 52 um mouth, and a trial global route overflowed 18 to 20 times as much as with the gap left free (runs G6 and G7).
 - The routing band runs across the die on M2, M4 and M6, and holds the write muxes of every bank.
 - The eight banks stand in one row in facing pairs with an 18 um channel between the two banks of a pair. The even banks face each other in the west half (0 with 2, 4 with 6) and the odd banks in the east half (1 with 3, 5 with 7), each bank upside down (R180 west of its channel, MX east of it). A line's low 256 bits come from an even bank and its high 256 bits from an odd one, so each bit of the completion register reads four banks of one half, and no read data crosses the middle of the die. The banks' read pins, in the lower 37 um of the macro, then face the north strip, and their write and address pins face the band.
 - No standard cell stands in the bank row: its rows are removed, channels included. A cell there sits at the height of the bank pins that it joins, and its nets to the other pairs cross the banks on M6 alone. The banks block M1 to M4, and wires cross the row on M5 to M7.
