@@ -45,6 +45,17 @@ S28  kamenz_sched  routed (12 iterations), GDS    -431.5    -740,862     -158.2 
 S29  kamenz_sched  repair ECO, route killed       -241.2 e  -136,875 e   -158.2 e   not read  not run  625 cells added to S28
 S30  kamenz_sched  repair ECO, stopped            not read  not read     not read   not run   not run  GRT-0703 in an incremental route
 S31  kamenz_sched  repair ECO, route unfinished   -241.2 e  -129,766 e   -158.2 e   2         n/a      680 cells added to S28
+G1   kamenz_sched  global placement, diverged     not read  not read     not run    not run   not run  steering FIFOs fenced in 650 um2 (GPL-0307)
+G2   kamenz_sched  detailed placement             -147.1    -278,039     -80.3      9,550 *   not run  11,500 um2, 73,007 cells, 57.4%
+G3   kamenz_sched  detailed placement             -66.0     -42,128      -79.5      15,459 *  not run  11,520 um2, 73,503 cells, 57.4%
+G4   kamenz_sched  detailed placement             -16.4     -5,826       -79.3      46,169 *  not run  11,404 um2, 72,980 cells, 57.3%
+G5   kamenz_sched  detailed placement             -178.3    -338,099     -79.1      3,181 *   not run  11,586 um2, 73,748 cells, 57.4%
+G6   kamenz_sched  detailed placement             -45.9     -4,213       -79.4      25,647 *  not run  11,485 um2, 73,291 cells, 57.4%
+G7   kamenz_sched  detailed placement             -81.0     -26,728      -79.1      23,304 *  not run  11,515 um2, 73,495 cells, 57.4%
+G8   kamenz_sched  detailed placement             -55.1     -63,839      -79.6      13,307 *  not run  11,538 um2, 73,574 cells, 57.4%
+S32  kamenz_sched  detailed placement             +2.8      0            -79.1      not run   not run  11,440 um2, 72,710 cells, 57.3%
+S33  kamenz_sched  placement, hint trial          +1.0      0            -79.5      not run   not run  11,400 um2, 72,681 cells, 57.3%
+S34  kamenz_sched  placement, hint trial          +0.6      0            -79.1      not run   not run  11,422 um2, 72,845 cells, 57.3%
 ===  ============  =============================  ========  ===========  =========  ========  =======  ===============================
 
 P1 and P2 are described in "Partition placement: scan enable buffered as a chain" and "Partition placement: hold cells used as port buffers". S1 and S2 are described in "Top-level placement: global placement that did not converge" and "Top-level placement: completion buffer paths". S3 is described in "Top-level placement: pipelined completion buffer". The cell counts by unit are in "Cells of kamenz_port by unit", from the synthesis of P4, and "Cells of kamenz_sched by unit", from that of S1.
@@ -69,3 +80,9 @@ P7 is the ``eco`` stage on the routed layout of P6 (Vt swaps of 37 cells), with 
 The RTL changed once after the freeze, because the testbench run ``one_group`` failed at seeds 0, 5 and 6 with a staging FIFO overflow (``tb/README.rst``, "Staging overflow"). The change touches the staging FIFO, the bank arbiter and the launch rule of the completion buffer, adds no register, and takes the top from 53,117 to 53,705 logic cells by ``signoff --only size``. S22 places the changed RTL.
 
 The RTL changed a second time after the freeze, because the top's crossings check on S26 found the four staging FIFOs' sticky overflow registers ORed ahead of the first stage of the STATUS synchronizer of node 0, which can glitch (commit 54278db). The OR now feeds one ``clk`` register, reset with the core, and only that register crosses; the STATUS bit sets one cycle later. On it, ``signoff run --only lock,design,bench,coverage`` passed the bench (16 of 16 items) and coverage. S27 onwards place this RTL.
+
+The RTL changed a third time after the freeze, because the routed top's worst setup path on S28 (``u_decoder0.s1_range[2]_reg`` to ``g_steer[1].u_fifo.request_inverted[0]_reg``, -431.5 ps at SS) carried decode logic on both sides of the bank row. Each decoder now registers its steer and request in a stage 2 register with no logic after it, so the request path takes 7 cycles, the limit. S32 places this RTL, and S33 and S34 try a placement hint for the new registers that is not kept. All three are described in "Top-level request path: stage 2 registers across the bank row". The drain's new term got a testbench check, described in "Top-level drain: a write in a stage 2 register at permit".
+
+The RTL changed a fourth time because ``workload`` at seed 18 measured 988 lines per 1,000 cycles, under the limit of 990: the line selector now launches the eligible group that launched least recently (commit 40c40bb), and every seed from 0 to 30 gives 997 to 1,000. It is described in "Completion line rate at seed 18, staging depth and the head gate enable". No layout has placed this change alone; S35 places all four changes together.
+
+G1 to G8 are described in "Top-level gap above the keep-out". They place the RTL of S28 with fences of the steering FIFOs in and around the gap, and judge each floorplan with a trial global route of three congestion iterations (overflows marked *). None is kept. The boundary wires of S28 against the port budgets are described in "Partition boundary wires on S28", and the hand-off views and flat timing on S28 and P8 in "Hand-off views and flat timing on S28 and P8".
