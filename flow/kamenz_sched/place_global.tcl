@@ -8,5 +8,8 @@ proc global_placement {args} {
     place_cells -routability_driven {*}$args
 }
 
+# Estimate wires with the top's fitted RC
+source $::env(FLOW_DIR)/kamenz_sched/wire_rc.tcl
+
 # Check, place and stitch the scan chains as at the partition
 source $::env(FLOW_DIR)/place_global.tcl

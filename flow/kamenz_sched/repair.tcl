@@ -1,9 +1,16 @@
 # Bounded timing repair
 
-# One repair move takes about 2 s at the top once the tree is built, against milliseconds in the
-# partition, and a full timing update about a minute, so the shared scripts' full passes over thousands
-# of setup and hold endpoints would run for hours. Setup repair works on the worst paths for a fixed
-# number of moves, and hold repair stops at 5% of the instances in buffers.
+# Estimate the nets that repair changes with the top's fitted wire RC
+source $::env(FLOW_DIR)/kamenz_sched/wire_rc.tcl
+
+# Bound setup and hold repair once the tree is built
+# After the tree, each timing update at the top takes about 0.7 s against 0.12 s before the constraints
+# are read again, because the port budgets then count from a register's clock pin (-reference_pin) and
+# the reconvergence credit is traced for every port path. Turning that credit off cost 48 ps on the worst
+# path and 1,000 more failing endpoints on S28's tree, so it stays on. A setup iteration tries up to 70
+# moves on one path, and a full pass over the 1,200 failing endpoints would run for hours. Setup repair
+# therefore works on the worst paths for a fixed number of moves, and hold repair stops at 5% of the
+# instances in buffers.
 rename repair_timing repair_timing_unbounded
 proc repair_timing {args} {
     if {"-setup" in $args} {
