@@ -43,6 +43,7 @@ pdn: scan
 
 # A level may wrap the shared placement or tree script with a script of its own
 PLACE_GLOBAL_SCRIPT = $(or $(wildcard flow/$(LEVEL)/place_global.tcl),flow/place_global.tcl)
+PLACE_DETAIL_SCRIPT = $(or $(wildcard flow/$(LEVEL)/place_detail.tcl),flow/place_detail.tcl)
 CTS_SCRIPT = $(or $(wildcard flow/$(LEVEL)/cts.tcl),flow/cts.tcl)
 ROUTE_GLOBAL_SCRIPT = $(or $(wildcard flow/$(LEVEL)/route_global.tcl),flow/route_global.tcl)
 ROUTE_DETAIL_SCRIPT = $(or $(wildcard flow/$(LEVEL)/route_detail.tcl),flow/route_detail.tcl)
@@ -61,24 +62,24 @@ endif
 GDS_SCRIPT = $(or $(wildcard flow/$(LEVEL)/gds.sh),flow/gds.sh)
 
 place-global: pdn
-	$(STAGE) place_global $(COMMON) flow/place_global.tcl $(wildcard flow/$(LEVEL)/place_global.tcl) flow/scan_stitch.tcl $(OUT_DIR)/pdn.odb $(SDC) $(PORT_VIEWS) -- \
+	$(STAGE) place_global $(COMMON) flow/place_global.tcl $(wildcard flow/$(LEVEL)/place_global.tcl flow/$(LEVEL)/wire_rc.tcl) flow/scan_stitch.tcl $(OUT_DIR)/pdn.odb $(SDC) $(PORT_VIEWS) -- \
 		$(OPENROAD) $(PLACE_GLOBAL_SCRIPT)
 
 place: place-global
-	$(STAGE) place_detail $(COMMON) flow/place_detail.tcl $(OUT_DIR)/global.odb $(SDC) $(PORT_VIEWS) -- \
-		$(OPENROAD) flow/place_detail.tcl
+	$(STAGE) place_detail $(COMMON) flow/place_detail.tcl $(wildcard flow/$(LEVEL)/place_detail.tcl flow/$(LEVEL)/wire_rc.tcl) $(OUT_DIR)/global.odb $(SDC) $(PORT_VIEWS) -- \
+		$(OPENROAD) $(PLACE_DETAIL_SCRIPT)
 
 # Clock tree, routing and finishing, with the slow and fast corners loaded together
 BACKEND = flow/stage.sh flow/setup.tcl flow/corners.tcl
 FINAL = $(OUT_DIR)/final.odb $(OUT_DIR)/final.spef
 
 cts: place
-	$(STAGE) cts $(BACKEND) flow/cts.tcl $(wildcard flow/$(LEVEL)/cts.tcl flow/$(LEVEL)/repair.tcl) $(OUT_DIR)/placed.odb $(SDC) $(PORT_VIEWS) -- \
+	$(STAGE) cts $(BACKEND) flow/cts.tcl $(wildcard flow/$(LEVEL)/cts.tcl flow/$(LEVEL)/repair.tcl flow/$(LEVEL)/wire_rc.tcl) $(OUT_DIR)/placed.odb $(SDC) $(PORT_VIEWS) -- \
 		$(OPENROAD) $(CTS_SCRIPT)
 	@grep -a -h '^cts:' $(OUT_DIR)/cts.log
 
 route-global: cts
-	$(STAGE) route_global $(BACKEND) flow/route_global.tcl $(wildcard flow/$(LEVEL)/route_global.tcl flow/$(LEVEL)/repair.tcl) $(OUT_DIR)/cts.odb $(SDC) $(PORT_VIEWS) -- \
+	$(STAGE) route_global $(BACKEND) flow/route_global.tcl $(wildcard flow/$(LEVEL)/route_global.tcl flow/$(LEVEL)/repair.tcl flow/$(LEVEL)/wire_rc.tcl) $(OUT_DIR)/cts.odb $(SDC) $(PORT_VIEWS) -- \
 		$(OPENROAD) $(ROUTE_GLOBAL_SCRIPT)
 	@grep -a -h '^route_global:' $(OUT_DIR)/route_global.log
 
