@@ -134,7 +134,7 @@ R5 runs the top's new global route stage (``flow/kamenz_sched/route_global.tcl``
    route_global_before_repair: SS electrical misses 601: slew 601, capacitance 0, fanout 0
    route_global_before_repair: FF electrical misses 72: slew 72, capacitance 0, fanout 0
 
-Setup at SS is 7.7 ps from extraction (-431.5 ps) and its sum 2% over it (-740.9 ns). Hold at SS reads 40 ps worse than extraction (-158.2 ps), where the platform's values read -179.8 ps, so the fitted layer capacitance makes the clock nets' estimate pessimistic. The route's parasitics, written to SPEF and read back over the placement estimate, read 10.9 ps better than the estimate itself (-412.9 ps, -705.3 ns). The cause was not traced.
+Setup at SS is 7.7 ps from extraction (-431.5 ps) and its sum 2% over it (-740.9 ns). Hold at SS reads 40 ps worse than extraction (-158.2 ps), where the platform's values read -179.8 ps, so the fitted layer capacitance makes the clock nets' estimate pessimistic. The route's parasitics, written to SPEF and read back over the placement estimate, read 10.9 ps better than the estimate itself (-412.9 ps, -705.3 ns). On the worst path each net comes back about 0.1 fF lighter (0.8 against 0.7 fF on a short net, 40.0 against 39.8 fF on the clock port's net), which takes 14 ps off its data arrival. Where the SPEF writer or reader loses that capacitance was not traced, so the repair at this stage sees setup about 11 ps better than the route's own estimate.
 
 On that reading ``repair_design`` took 41 s, where S28's first session had shown no progress after 25 minutes:
 

@@ -28,6 +28,46 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "route_global: non-default rules taken off $rules nets"
 
+# Give each load of a tie cell a tie cell of its own, beside the load
+# One TIELO drives the partitions' port_id pins and a decoder register across the die, and its net
+# reached 570 ps of slew at SS. repair_design does not buffer a constant net, and repair_tie_fanout
+# stopped here with a floating-point exception in the detailed placer (pointOffMacro).
+proc repair_ties {} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![string match TIE* [$master getName]]} {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            set net [$output getNet]
+            if {![$output isOutputSignal] || $net eq "NULL"} {
+                continue
+            }
+            set loads [lsearch -all -inline -not -exact [$net getITerms] $output]
+            foreach load [lrange $loads 1 end] {
+                set name tiefanout_$count
+                set tie [odb::dbInst_create $block $master $name]
+                set tie_net [odb::dbNet_create $block ${name}_net]
+                lassign [$load getAvgXY] found x y
+                $tie setLocation $x $y
+                $tie setPlacementStatus PLACED
+                [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
+                $load disconnect
+                $load connect $tie_net
+                incr count
+            }
+        }
+    }
+    global_connect
+    puts "route_global: $count tie cells added, one a load"
+}
+repair_ties
+join_fences
+detailed_placement -max_displacement {60 60}
+check_placement -verbose
+
 # Route with a bounded number of congestion iterations, and keep what is left for the detailed router
 # The flow's 100 iterations were still running after 34 and two hours (S25), so the top stops at 10.
 pin_access
@@ -90,7 +130,8 @@ proc report_electrical {stage} {
 
 # Size up the buffer that drives a clock net with a slew miss, one step
 # repair_design leaves clock nets alone, and the second level behind port 1's head gate reached
-# 358 ps at SS on S28's global route.
+# 358 ps at SS on S28's global route. Call it only ahead of a full estimate, since the resizer stops
+# with EST-0104 (inconsistent parasitics) on a cell that changed behind its back.
 proc size_up_clock_drivers {pins} {
     set sizes {BUFx4 BUFx8 BUFx12 BUFx16f BUFx24}
     set block [ord::get_db_block]
@@ -144,50 +185,14 @@ proc annotate_global_route {} {
     }
 }
 
-# Give each load of a tie cell a tie cell of its own, beside the load
-# One TIELO drives the partitions' port_id pins and a decoder register across the die, and its net
-# reached 570 ps of slew at SS. repair_design does not buffer a constant net, and repair_tie_fanout
-# stopped here with a floating-point exception in the detailed placer (pointOffMacro).
-proc repair_ties {} {
-    set block [ord::get_db_block]
-    set count 0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {![string match TIE* [$master getName]]} {
-            continue
-        }
-        foreach output [$inst getITerms] {
-            set net [$output getNet]
-            if {![$output isOutputSignal] || $net eq "NULL"} {
-                continue
-            }
-            set loads [lsearch -all -inline -not -exact [$net getITerms] $output]
-            foreach load [lrange $loads 1 end] {
-                set name tiefanout_$count
-                set tie [odb::dbInst_create $block $master $name]
-                set tie_net [odb::dbNet_create $block ${name}_net]
-                lassign [$load getAvgXY] found x y
-                $tie setLocation $x $y
-                $tie setPlacementStatus PLACED
-                [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
-                $load disconnect
-                $load connect $tie_net
-                incr count
-            }
-        }
-    }
-    global_connect
-    puts "route_global: $count tie cells added, one a load"
-}
 
 # Repair in the partition's order, then legalize and route the changed nets
 annotate_global_route
 report_corners route_global_annotated
 global_route -start_incremental
 puts "route_global: [clock format [clock seconds] -format %H:%M:%S] repair_design"
-repair_ties
 repair_design -slew_margin 20 -cap_margin 20
-size_up_clock_drivers [report_electrical route_global_design]
+report_electrical route_global_design
 puts "route_global: [clock format [clock seconds] -format %H:%M:%S] repair_timing"
 repair_timing -setup
 repair_timing -hold
@@ -209,10 +214,10 @@ for {set round 1} {$round <= 2} {incr round} {
     if {[llength $misses] == 0} {
         break
     }
+    size_up_clock_drivers $misses
     annotate_global_route
     global_route -start_incremental
     repair_design -slew_margin 20 -cap_margin 20
-    size_up_clock_drivers $misses
     join_fences
     detailed_placement -max_displacement {60 60}
     check_placement -verbose
