@@ -3,7 +3,7 @@ Top-level wire estimate and repair after the tree
 
 The top's stages estimate wires in two ways. Placement and the tree stage put a Steiner tree on each net and give it one resistance and capacitance per micron (``set_wire_rc -signal``). The global route stage takes the route's own segments by layer and gives each layer its own values (``set_layer_rc``). Both used the platform's values, which read S28's routed layout far short of extraction: -122.9 ps of setup at SS on the placement estimate and -383.5 ps on the global route, against -431.5 ps extracted. The values that the top now uses are in ``flow/kamenz_sched/wire_rc.tcl``. They are fitted to S28, as R1 to R3 describe, and the placement, tree and global route stages of the top source that file.
 
-Every figure below is at SS (0.63 V, 100 C) with 5% OCV and propagated clocks, read with the functional SDC after the tree. Extraction means signoff's own extraction of S28's final layout, which is the same as the flow's ``final.spef``. The banks and the queue SRAMs have only a typical view, so every slack here is an estimate.
+Every figure below is at SS (0.63 V, 100 C) with 5% OCV and the functional SDC. Placement figures have ideal clocks, and every later figure has the built tree's propagated clocks, with the SDC read as the tree stage reads it. Extraction means signoff's own extraction of S28's final layout, which is the same as the flow's ``final.spef``. The banks and the queue SRAMs have only a typical view, so every slack here is an estimate.
 
 Wire by layer and by length (R1)
 --------------------------------
@@ -33,7 +33,7 @@ under 10 um     54,554  1.03            1.17          0.189             81.6
 25 to 50 um     11,174  1.36            1.98          0.266             42.3
 50 to 100 um     6,138  1.22            1.73          0.222             32.3
 100 to 200 um    1,268  1.24            1.65          0.216             28.0
-over 200 um         12  1.26            1.36          0.224             30.8
+over 200 um         12  1.26            1.36          0.224             30.6
 all             82,883  1.24                          0.231             42.4
 ==============  ======  ==============  ============  ================  ================
 
@@ -178,3 +178,28 @@ after the tree                -278.6 ps, -592.4 ns        -263.5 ps, -390.9 ns
 ============================  ==========================  ==========================
 
 At placement, ``repair_design`` found 4,110 slew and 1,431 capacitance misses on the fitted estimate (S28: 3,466 and 971) and inserted 16,164 buffers (S28: 11,793). The placement has 4,373 more cells and 672 um2 more cell area (57.9% utilization against 57.3%). Its worst path, ``u_decoder1.s1_range[1]_reg`` to ``g_steer[2].u_fifo.request_inverted[64]_reg``, is of the same kind as the routed worst path, and setup repair did not shorten it. The reset's bound reads -41.9 ps. After the tree, the worst setup slack is 15 ps better than S28's on the same estimate and the sum 201 ns better. The worst clock-pin slew rose from 169.3 to 264.5 ps at the same register; the clock wire estimate is the tree stage's own (``set_wire_rc -clock -layer M5``) and did not change, and the cause was not traced.
+
+The first global route of R6 stopped right after its timing read-out. The tie cells were then added inside the incremental route, by odb outside the resizer, and ``repair_design`` refused to start:
+
+.. code-block:: text
+
+   route_global: 15 tie cells added, one a load
+   [ERROR EST-0104] inconsistent parasitics state
+
+The stage now splits the tie nets and legalizes before it routes, and sizes clock drivers up only ahead of a full estimate. The second global route of R6 gave:
+
+.. code-block:: text
+
+   Total         10092965       2902506           28.76%            16 / 12 / 835
+   route_global_before_repair: SS setup WNS -419.4 ps TNS -732549.8 ps, hold WNS -268.1 ps TNS -73236.3 ps
+   route_global_before_repair: FF setup WNS 1.7 ps TNS 0.0 ps, hold WNS -223.0 ps TNS -147015.8 ps
+   route_global_before_repair: SS electrical misses 386: slew 386, capacitance 0, fanout 0
+   route_global_before_repair: FF electrical misses 57: slew 57, capacitance 0, fanout 0
+   route_global: 15:22:56 repair_design
+   [INFO RSZ-0034] Found 341 slew violations.
+   [INFO RSZ-0038] Inserted 400 buffers in 330 nets.
+   route_global_design: SS electrical misses 24: slew 24, capacitance 0, fanout 0
+   route_global_design: FF electrical misses 19: slew 19, capacitance 0, fanout 0
+   route_global: 15:23:46 repair_timing
+
+``repair_design`` took 50 s. Every pin that it leaves is the input of a leaf buffer of the tree (``clkbuf_leaf_131_clk_regs`` to ``clkbuf_leaf_140_clk_regs`` and the leaves behind the staging head gates), up to 501.6 ps at SS. The tie net of S28 no longer shows. The first route of R6 had read -367.1 ps and -707.7 ns before repair with 809 overflow, so two routes of the same placement, 15 tie cells apart, differ by 52 ps in worst slack.
