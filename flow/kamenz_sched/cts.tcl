@@ -1,18 +1,121 @@
-# Top-level clock tree
-
-# Hang the partitions off each clock's root, out of the tree builder's reach
-# Given the partitions' clock pins as macro sinks, the tree builder balanced them by the views' clock-tree
-# paths with delay chains, and left the registers behind clock gates up to 220 ps before the free ones
-# (S14, 212 ps of spread at SS). The tree is now built for the top's own registers alone, and each
-# partition pin is fed by a buffer chain from the clock port, then delayed until the partition's
-# registers (pin arrival plus the mean of the view's min and max clock-tree path) meet the mean of the
-# top's registers. Where the partitions come late, the register tree's root is delayed instead.
+# Top-level clock distribution
 
 set partition_clock_pins {clk ring_clk}
-set chain_cell BUFx12_ASAP7_75t_L
+set trunk_cell BUFx16f_ASAP7_75t_L
+set tap_cell BUFx12f_ASAP7_75t_L
 set delay_cell BUFx4_ASAP7_75t_L
-set chain_step_um 50.0
+set enable_cell BUFx4_ASAP7_75t_L
+set enable_root_cell BUFx8_ASAP7_75t_L
+set gate_cell ICGx4_ASAP7_75t_R
+set match_cell BUFx3_ASAP7_75t_L
+set bank_cell BUFx6f_ASAP7_75t_L
+set gate_group_size 12
+set gate_group_diameter 30.0
+set chain_step_um 60.0
 set tolerance_ps 15.0
+
+# Make a buffer at a point in microns, driven by a net, and return its output net
+proc add_buffer {cell name input_net x y type} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType $type
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    return $output
+}
+proc add_clock_buffer {cell name input_net x y} {
+    return [add_buffer $cell $name $input_net $x $y CLOCK]
+}
+
+# Put buffers in front of a pin, each driving the next
+proc delay_pin {iterm cell count prefix} {
+    lassign [$iterm getAvgXY] found x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    for {set index 0} {$index < $count} {incr index} {
+        set net [$iterm getNet]
+        $iterm disconnect
+        set output [add_clock_buffer $cell ${prefix}_$::clock_delay_count $net [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        incr ::clock_delay_count
+        $iterm connect $output
+    }
+}
+set ::clock_delay_count 0
+
+# Split located items {item x y} in two at the median of the longer side, until each group is small and narrow
+proc split_by_location {items size diameter} {
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] <= $size && $width + $height <= $diameter} {
+        return [list $items]
+    }
+    if {[llength $items] < 2} {
+        return [list $items]
+    }
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size $diameter] \
+        [split_by_location [lrange $sorted $half end] $size $diameter]]
+}
+
+# Centre of located items, in microns
+proc centre_of {items} {
+    set count [llength $items]
+    set x [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / double($count)}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 2}]] / double($count)}]
+    return [list $x $y]
+}
+
+# Input pins of a net with their places in microns
+proc located_loads {net} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] ok x y
+        lappend found [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+    return $found
+}
+
+# SS arrival of each register and macro clock pin in ps, by clock
+proc sink_arrivals {} {
+    estimate_parasitics -placement
+    set result {}
+    dict for {clock pins} [::clock_arrival::latencies] {
+        dict for {pin corners} $pins {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm ne "NULL" && $iterm ne ""} {
+                dict set result $clock $iterm [expr {[dict get $corners SS] * 1e12}]
+            }
+        }
+    }
+    return $result
+}
+
+# Find the tap above a clock net, climbing through buffers and clock gates
+proc tap_above {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        if {[dict exists $::clock_taps [$net getName]]} {
+            return [$net getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+        set net [[$inst findITerm $input] getNet]
+    }
+    return ""
+}
 
 # Read the mean of a partition clock pin's min and max clock-tree path, rising, from its SS view
 proc partition_tree_delay {pin_name} {
@@ -30,245 +133,226 @@ proc partition_tree_delay {pin_name} {
     return [expr {([lindex $found 0] + [lindex $found 1]) / 2.0}]
 }
 
-# Make a buffer at a point, between two nets
-proc add_clock_buffer {cell name input_net x y} {
+# Drive the gate copies' pin from buffers near them, in groups of up to six, behind one buffer at the source
+proc buffer_gate_inputs {copies pin_name} {
     set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $input_net
-    [$buffer findITerm Y] connect $output
-    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-    $buffer setPlacementStatus PLACED
-    return $output
-}
-
-# Put buffers in front of a pin, each driving the next
-proc delay_pin {iterm cell count prefix} {
-    set block [ord::get_db_block]
-    lassign [$iterm getAvgXY] found x y
-    for {set index 0} {$index < $count} {incr index} {
-        set net [$iterm getNet]
-        $iterm disconnect
-        set name ${prefix}_$::clock_delay_count
-        incr ::clock_delay_count
-        set output [add_clock_buffer $cell $name $net $x $y]
-        $iterm connect $output
+    set dbu [$block getDbUnitsPerMicron]
+    set source [[[lindex $copies 0] findITerm $pin_name] getNet]
+    set located {}
+    foreach gate $copies {
+        set iterm [$gate findITerm $pin_name]
+        lassign [$gate getLocation] x y
+        lappend located [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     }
-}
-set ::clock_delay_count 0
-set ::clock_source_nets {}
-
-# SS arrival of each sink's clock pin in ps, by clock
-proc sink_arrivals {} {
-    estimate_parasitics -placement
-    set result {}
-    dict for {clock pins} [::clock_arrival::latencies] {
-        dict for {pin corners} $pins {
-            set iterm [sta::sta_to_db_pin $pin]
-            if {$iterm ne "NULL" && $iterm ne ""} {
-                dict set result $clock $iterm [expr {[dict get $corners SS] * 1e12}]
-            }
+    set groups [split_by_location $located 6 60.0]
+    set name [[lindex $copies 0] getName]_$pin_name
+    if {[llength $groups] > 1} {
+        set driver [$source getFirstOutput]
+        lassign [expr {$driver eq "NULL" ? [[lindex $copies 0] getLocation] : [[$driver getInst] getLocation]}] x y
+        set source [add_buffer $::enable_root_cell ${name}_root $source [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] SIGNAL]
+    }
+    foreach group $groups index [lsearch -all $groups *] {
+        lassign [centre_of $group] x y
+        set output [add_buffer $::enable_cell ${name}_$index $source $x $y SIGNAL]
+        foreach entry $group {
+            [lindex $entry 0] disconnect
+            [lindex $entry 0] connect $output
         }
     }
-    return $result
-}
-
-# Find the clock gate above a register's clock pin, through the tree's buffers
-proc gate_above {iterm} {
-    set net [$iterm getNet]
-    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set inst [$driver getInst]
-        set cell [[$inst getMaster] getName]
-        if {[string match ICG* $cell]} {
-            return [$inst findITerm CLK]
-        }
-        if {![string match BUF* $cell]} {
-            return ""
-        }
-        set net [[$inst findITerm A] getNet]
-    }
-    return ""
-}
-
-# Balance the tree's leaves to its latest one, adding delay only
-# The tree builder takes a clock gate's CLK pin as a sink with an estimated insertion delay, and at the top
-# its arrivals at SS spread from 510 to 845 ps: registers behind the large gates (the map copy, the staging
-# slots, the steering entries) came up to 220 ps early or 170 ps late. Each round first delays a gate until
-# the latest leaf behind it meets the target, then delays each early leaf at its driver's input.
-proc balance_clock_leaves {} {
-    set block [ord::get_db_block]
-    set targets {}
-    for {set round 0} {$round < 6} {incr round} {
-        set changed 0
-        dict for {clock pins} [sink_arrivals] {
-            set leaves {}
-            dict for {iterm time} $pins {
-                if {[[[$iterm getInst] getMaster] isBlock]} {
-                    continue
-                }
-                set driver [[$iterm getNet] getFirstOutput]
-                if {$driver eq "NULL"} {
-                    continue
-                }
-                dict lappend leaves $driver $time
-            }
-            set means {}
-            dict for {driver times} $leaves {
-                dict set means $driver [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
-            }
-            set sorted [lsort -real [dict values $means]]
-
-            # Keep the first round's target, since each whole delay buffer overshoots a little
-            # In S20 a target taken again each round crept from 555 to 658 ps at SS.
-            if {![dict exists $targets $clock]} {
-                dict set targets $clock [lindex $sorted [expr {int(0.98 * ([llength $sorted] - 1))}]]
-            }
-            set target [dict get $targets $clock]
-
-            # Gates first: the latest leaf behind each gate
-            set gate_late {}
-            dict for {driver mean} $means {
-                set inst [$driver getInst]
-                set gate [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [gate_above [$inst findITerm A]]}]
-                if {$gate ne ""} {
-                    dict set gate_late $gate [expr {[dict exists $gate_late $gate] ? max([dict get $gate_late $gate], $mean) : $mean}]
-                }
-            }
-            set delayed_gates {}
-            dict for {gate late} $gate_late {
-                set count [expr {int(($target - $late) / 28.0 + 0.5)}]
-                if {$target - $late > $::tolerance_ps && $count > 0} {
-                    delay_pin $gate $::delay_cell $count clkgate
-                    dict set delayed_gates $gate 1
-                }
-            }
-            set gates [dict size $delayed_gates]
-
-            # Then the leaves, except those behind a gate delayed in this round
-            # In S20 every leaf behind any gate waited while some gate was delayed, so the leaves of the
-            # 260-register head gate were never balanced and spread by 130 ps.
-            set delayed 0
-            dict for {driver mean} $means {
-                set inst [$driver getInst]
-                set cell [[$inst getMaster] getName]
-                set head [expr {[string match ICG* $cell] ? [$inst findITerm CLK] : [$inst findITerm A]}]
-                if {$head eq "NULL" || $head eq ""} {
-                    continue
-                }
-                set gate [expr {[string match ICG* $cell] ? $head : [gate_above $head]}]
-                if {$gate ne "" && [dict exists $delayed_gates $gate]} {
-                    continue
-                }
-                set count [expr {int(($target - $mean) / 28.0 + 0.5)}]
-                if {$target - $mean > $::tolerance_ps && $count > 0} {
-                    delay_pin $head $::delay_cell $count clkleaf
-                    incr delayed
-                }
-            }
-            puts "cts: $clock leaves round $round, target [format %.1f $target] ps at SS,\
-                [dict size $means] leaves from [format %.1f [lindex $sorted 0]] to [format %.1f [lindex $sorted end]] ps,\
-                $gates gates and $delayed leaves delayed"
-            incr changed [expr {$gates + $delayed}]
-        }
-        if {$changed == 0} {
-            break
-        }
-        detailed_placement -max_displacement {60 60}
-    }
-}
-
-# Find the name of the net at the top of a clock net's buffer chain, or nothing behind a clock gate
-proc clock_root {net} {
-    for {set depth 0} {$depth < 128} {incr depth} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return [$net getName]
-        }
-        set inst [$driver getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} {
-            return [$net getName]
-        }
-        set net [[$inst findITerm A] getNet]
-        if {$net eq "NULL"} {
-            return ""
-        }
-    }
-    return ""
+    return [expr {[llength $groups] + ([llength $groups] > 1)}]
 }
 
 rename clock_tree_synthesis build_clock_tree
 proc clock_tree_synthesis {args} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
 
     # Take the partitions' clock pins off their nets
     set partition_pins {}
+    set partitions {}
+    set banks {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne "kamenz_port"} {
-            continue
-        }
-        foreach pin $::partition_clock_pins {
-            set iterm [$inst findITerm $pin]
-            dict lappend partition_pins $pin $iterm
-            $iterm disconnect
+        switch [[$inst getMaster] getName] {
+            kamenz_port {
+                lappend partitions $inst
+                foreach pin $::partition_clock_pins {
+                    set iterm [$inst findITerm $pin]
+                    dict lappend partition_pins $pin $iterm
+                    $iterm disconnect
+                }
+            }
+            fakeram7_256x256 {
+                lappend banks $inst
+            }
         }
     }
     puts "cts: [llength [concat {*}[dict values $partition_pins]]] partition clock pins taken off the tree"
 
-    build_clock_tree {*}$args
-    set_propagated_clock [all_clocks]
-    balance_clock_leaves
-
-    # Drive each clock port's loads from one buffer beside the port
-    # The port's net reached the register trees' roots and the first buffer of each partition chain,
-    # 204 um of wire behind the SDC's driving cell, and its slew at SS was 302.6 ps after routing (S26).
-    set core [$block getCoreArea]
-    foreach clock $::partition_clock_pins {
-        set port [$block findBTerm $clock]
-        set port_net [$port getNet]
-        set port_box [[lindex [$port getBPins] 0] getBBox]
-        set x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core xMin] + 2 * $dbu), [$core xMax] - 4 * $dbu)}]
-        set y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core yMin] + 2 * $dbu), [$core yMax] - 4 * $dbu)}]
-        set loads [$port_net getITerms]
-        set source [add_clock_buffer $::chain_cell clkport_root_$clock $port_net $x $y]
-        foreach iterm $loads {
-            $iterm disconnect
-            $iterm connect $source
+    # Copy each clock gate once for every group of nearby registers
+    # A gate that feeds 305 registers over 200 um needs a subtree of its own, which ends up to 244 ps
+    # after its neighbours (S28). Copies placed among their registers drive them directly, and the tree
+    # takes the copies' clock pins as sinks.
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend gates $inst
         }
-        dict set ::clock_source_nets $clock $source
-        puts "cts: $clock port drives clkport_root_$clock, which takes its [llength $loads] loads"
     }
-
-    # Feed each partition pin by a buffer chain from its clock port's buffer, a buffer every 50 um
-    foreach clock $::partition_clock_pins {
-        set port [$block findBTerm $clock]
-        set root [dict get $::clock_source_nets $clock]
-        set port_box [[lindex [$port getBPins] 0] getBBox]
-        set x0 [expr {([$port_box xMin] + [$port_box xMax]) / 2.0}]
-        set y0 [expr {([$port_box yMin] + [$port_box yMax]) / 2.0}]
-        foreach iterm [dict get $partition_pins $clock] {
-            set inst_name [[$iterm getInst] getName]
-            lassign [$iterm getAvgXY] found x1 y1
-            set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
-            set count [expr {max(1, int(ceil($length / $::chain_step_um)))}]
-            set net $root
-            for {set index 1} {$index <= $count} {incr index} {
-                set fraction [expr {double($index) / $count}]
-                set net [add_clock_buffer $::chain_cell clkport_${inst_name}_${clock}_$index $net \
-                    [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]]
+    set gate_copies 0
+    set enable_buffers 0
+    set gate_master [[ord::get_db] findMaster $::gate_cell]
+    foreach gate $gates {
+        set gated_net [[$gate findITerm GCLK] getNet]
+        set groups [split_by_location [located_loads $gated_net] $::gate_group_size $::gate_group_diameter]
+        set copies [list $gate]
+        foreach group [lrange $groups 1 end] {
+            set name [$gate getName]_copy[llength $copies]
+            set copy [odb::dbInst_create $block $gate_master $name]
+            foreach pin {CLK ENA SE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
             }
-            $iterm connect $net
-            puts "cts: $inst_name/$clock fed through $count buffers over [format %.0f $length] um"
+            set output [odb::dbNet_create $block [$gated_net getName]_copy[llength $copies]]
+            $output setSigType CLOCK
+            [$copy findITerm GCLK] connect $output
+            foreach entry $group {
+                [lindex $entry 0] disconnect
+                [lindex $entry 0] connect $output
+            }
+            lappend copies $copy
+        }
+        $gate swapMaster $gate_master
+        foreach copy $copies group $groups {
+            lassign [centre_of $group] x y
+            $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            $copy setPlacementStatus PLACED
+        }
+        if {[llength $copies] > 1} {
+            incr gate_copies [expr {[llength $copies] - 1}]
+            incr enable_buffers [buffer_gate_inputs $copies ENA]
+            incr enable_buffers [buffer_gate_inputs $copies SE]
         }
     }
-    # Hang each bank beside the nearest register leaf of its clock, after that leaf's delay
-    # The shared script hangs them on the leaf's parent net, which the balancing above leaves up to
-    # 150 ps early, and the bank write paths then missed setup by up to 242 ps.
+    puts "cts: [llength $gates] clock gates, $gate_copies copies added, $enable_buffers enable and scan-enable buffers"
+
+    # Lay out the trunk of clk
+    # The port buffer feeds the partitions' spine and, through the registers' root, a north spine and a
+    # south spine, which drops through the gap between the middle bank pairs to the band. Each register
+    # spine splits west and east to two taps. Each tap serves a quarter of its region's sinks, taken in
+    # order of x, so that the trees below the taps come out equally deep. With one tap above each
+    # partition (C2), the taps served 67 to 1,574 sinks, and their means spread from 297 to 404 ps at SS.
+    set bank_low [tcl::mathfunc::min {*}[lmap bank $banks {[$bank getBBox] yMin}]]
+    set bank_high [tcl::mathfunc::max {*}[lmap bank $banks {[$bank getBBox] yMax}]]
+    set partition_top [tcl::mathfunc::max {*}[lmap inst $partitions {[$inst getBBox] yMax}]]
+    set north_y [expr {($bank_high + [$core yMax]) / 2.0 / $dbu}]
+    set band_y [expr {($partition_top + $bank_low) / 2.0 / $dbu}]
+    set middle [expr {($bank_low + $bank_high) / 2.0 / $dbu}]
+
+    set port [$block findBTerm clk]
+    set port_net [$port getNet]
+    set port_box [[lindex [$port getBPins] 0] getBBox]
+    set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+    set port_y [expr {min([$port_box yMin], [$core yMax] - 4 * $dbu) / double($dbu)}]
+    set sinks [located_loads $port_net]
+    set ::clock_root [add_clock_buffer $::trunk_cell clktrunk_port $port_net $port_x $port_y]
+    set registers_root [add_clock_buffer $::trunk_cell clktrunk_registers $::clock_root $port_x [expr {$port_y - 2.0}]]
+
+    set ::clock_taps {}
+    set ::clock_spines {}
+    foreach region {north band} y [list $north_y $band_y] {
+        set members {}
+        foreach entry $sinks {
+            if {($region eq "north") == ([lindex $entry 2] > $middle)} {
+                lappend members $entry
+            }
+        }
+        set members [lsort -real -index 1 $members]
+        set count [llength $members]
+        set quarters {}
+        for {set index 0} {$index < 4} {incr index} {
+            lappend quarters [lrange $members [expr {$index * $count / 4}] [expr {($index + 1) * $count / 4 - 1}]]
+        }
+        set spine [add_clock_buffer $::trunk_cell clktrunk_$region $registers_root $port_x $y]
+        foreach side {west east} pair {{0 1} {2 3}} {
+            set centres [lmap index $pair {lindex [centre_of [lindex $quarters $index]] 0}]
+            set branch [add_clock_buffer $::tap_cell clktrunk_${region}_$side $spine [expr {([lindex $centres 0] + [lindex $centres 1]) / 2}] $y]
+            foreach index $pair x $centres {
+                set tap [add_clock_buffer $::tap_cell clktap_${region}_$index $branch $x $y]
+                dict set ::clock_taps [$tap getName] [dict create clock clk x $x y $y]
+                foreach entry [lindex $quarters $index] {
+                    [lindex $entry 0] disconnect
+                    [lindex $entry 0] connect $tap
+                }
+                puts "cts: clktap_${region}_$index at x = [format %.1f $x] um takes [llength [lindex $quarters $index]] sinks"
+            }
+        }
+    }
+
+    # Feed the partitions from a spine of their own, which leaves the port before the registers' root
+    set partition_spine [add_clock_buffer $::trunk_cell clktrunk_partitions $::clock_root $port_x [expr {$band_y - 4.0}]]
+    set partition_x [lsort -real [lmap inst $partitions {expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2.0 / $dbu}}]]
+    foreach side {west east} pair {{0 1} {2 3}} {
+        set x [expr {([lindex $partition_x [lindex $pair 0]] + [lindex $partition_x [lindex $pair 1]]) / 2}]
+        dict set ::clock_spines partitions $side [add_clock_buffer $::tap_cell clktrunk_partitions_$side $partition_spine $x [expr {$band_y - 4.0}]]
+    }
+
+    # Give ring_clk one tap behind its port buffer, since its 60 registers and 48 gates need no trunk
+    set port [$block findBTerm ring_clk]
+    set ring_net [$port getNet]
+    set port_box [[lindex [$port getBPins] 0] getBBox]
+    set x [expr {max([$port_box xMax], [$core xMin] + 2 * $dbu) / double($dbu)}]
+    set y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+    set ring_loads [located_loads $ring_net]
+    set ring_root [add_clock_buffer $::tap_cell clktrunk_ring $ring_net $x $y]
+    set ring_tap [add_clock_buffer $::tap_cell clktap_ring $ring_root [expr {$x + 2.0}] $y]
+    dict set ::clock_taps [$ring_tap getName] [dict create clock ring_clk x $x y $y]
+    foreach entry $ring_loads {
+        [lindex $entry 0] disconnect
+        [lindex $entry 0] connect $ring_tap
+    }
+    puts "cts: clktap_ring takes [llength $ring_loads] sinks"
+
+    # Build a tree below each tap, with the wire of the layers that clock nets use
+    set_wire_rc -clock -layers {M4 M5}
+    build_clock_tree {*}$args -clk_nets [dict keys $::clock_taps]
+    set_propagated_clock [all_clocks]
+
+    # Put a buffer in front of each group of up to 12 free registers on a leaf net
+    # The tree builder balances the gates' clock pins against the registers' own, so the registers behind a
+    # gate come later by the gate's delay. A buffer with a load like a gate copy's brings the free registers
+    # to the same depth. Lifting the gates to their leaf buffer's input instead (C4) left up to 20 gate pins
+    # on one net, with 298 ps of slew at a head gate copy at SS.
+    set matched 0
+    set groups_made 0
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set free {}
+        foreach entry [located_loads $net] {
+            set master [[[lindex $entry 0] getInst] getMaster]
+            if {[string match {[SD][DF]F*} [$master getName]]} {
+                lappend free $entry
+            }
+        }
+        if {![llength $free] || [tap_above $net] eq ""} {
+            continue
+        }
+        foreach group [split_by_location $free $::gate_group_size $::gate_group_diameter] {
+            lassign [centre_of $group] x y
+            set output [add_clock_buffer $::match_cell clkmatch_$groups_made $net $x $y]
+            foreach entry $group {
+                [lindex $entry 0] disconnect
+                [lindex $entry 0] connect $output
+            }
+            incr groups_made
+            incr matched [llength $group]
+        }
+    }
+    puts "cts: $matched free registers behind $groups_made matching buffers"
+
+    # Collect the leaf buffers, those that drive register clock pins, by clock
     set leaves {}
     foreach net [$block getNets] {
         set driver [$net getFirstOutput]
@@ -276,103 +360,177 @@ proc clock_tree_synthesis {args} {
             continue
         }
         foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-                lappend leaves [$driver getInst]
+            if {[[$iterm getMTerm] getName] eq "CLK" && [string match {[SD][DF]F*} [[[$iterm getInst] getMaster] getName]]} {
+                set tap [tap_above $net]
+                if {$tap eq ""} {
+                    error "cts: leaf [$net getName] hangs from no tap"
+                }
+                dict lappend leaves [dict get $::clock_taps $tap clock] [$driver getInst]
                 break
             }
         }
     }
-    set bank_count 0
-    dict for {name entries} $::sram_pins {
-        lassign [lindex $entries 0] first_iterm root
-        lassign [$first_iterm getAvgXY] found x y
+    dict for {clock buffers} $leaves {
+        puts "cts: $clock has [llength $buffers] leaf buffers"
+    }
+
+    # Hang each bank beside the nearest leaf of its clock, on the leaf's input net
+    proc nearest_leaf {buffers x y} {
         set best ""
-        foreach leaf $leaves {
-            if {[clock_root [[$leaf findITerm A] getNet]] ne $root} {
-                continue
-            }
-            lassign [$leaf getLocation] leaf_x leaf_y
+        foreach buffer $buffers {
+            lassign [$buffer getLocation] leaf_x leaf_y
             set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
             if {$best eq "" || $distance < $best_distance} {
-                set best $leaf
+                set best $buffer
                 set best_distance $distance
             }
         }
-        if {$best eq ""} {
-            error "cts: no register leaf of $root for $name"
-        }
-        set parent [[$best findITerm A] getNet]
-        set net [add_clock_buffer [[$best getMaster] getName] clkbuf_sram_$bank_count $parent $x $y]
+        return $best
+    }
+    set bank_count 0
+    dict for {name entries} $::sram_pins {
+        lassign [lindex $entries 0] first_iterm net_name
+        set clock [expr {$net_name eq "ring_clk" ? "ring_clk" : "clk"}]
+        lassign [$first_iterm getAvgXY] found x y
+        set leaf [nearest_leaf [dict get $leaves $clock] $x $y]
+        set net [add_clock_buffer $::bank_cell clkbuf_sram_$bank_count [[$leaf findITerm A] getNet] \
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
         foreach entry $entries {
             [lindex $entry 0] connect $net
         }
-        puts "cts: $name on clkbuf_sram_$bank_count, beside [$best getName]"
-
-        # A leaf's last delay buffer now also drives the wire to the bank's buffer
-        # In S27 that load put 76 ps on the BUFx4 before bank 0's leaf, whose registers then came up
-        # to 130 ps after the others, the latest of the clock at SS. The delay buffer is made a BUFx12.
-        set driver [$parent getFirstOutput]
-        if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $::delay_cell} {
-            [$driver getInst] swapMaster [[ord::get_db] findMaster $::chain_cell]
-            puts "cts: [[$driver getInst] getName] before [$best getName] made $::chain_cell"
-        }
+        puts "cts: $name on clkbuf_sram_$bank_count, beside [$leaf getName]"
         incr bank_count
     }
     set ::sram_pins {}
 
+    # Feed each partition's clock pins from the partitions' spine of clk and the ring port buffer, a buffer every 60 um
+    foreach clock $::partition_clock_pins {
+        foreach iterm [dict get $partition_pins $clock] {
+            set inst_name [[$iterm getInst] getName]
+            lassign [$iterm getAvgXY] found x1 y1
+            set x1 [expr {$x1 / double($dbu)}]
+            set y1 [expr {$y1 / double($dbu)}]
+            if {$clock eq "clk"} {
+                set side [expr {$x1 < $port_x ? "west" : "east"}]
+                set net [dict get $::clock_spines partitions $side]
+            } else {
+                set net $ring_root
+            }
+            set driver [[$net getFirstOutput] getInst]
+            lassign [$driver getLocation] x0 y0
+            set x0 [expr {$x0 / double($dbu)}]
+            set y0 [expr {$y0 / double($dbu)}]
+            set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+            set count [expr {max(1, int(ceil($length / $::chain_step_um)))}]
+            for {set index 1} {$index <= $count} {incr index} {
+                set fraction [expr {double($index) / $count}]
+                set net [add_clock_buffer $::tap_cell clkport_${inst_name}_${clock}_$index $net \
+                    [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]]
+            }
+            $iterm connect $net
+            puts "cts: $inst_name/$clock fed through $count buffers over [format %.0f $length] um"
+        }
+    }
+
     detailed_placement -max_displacement {60 60}
     set_propagated_clock [all_clocks]
 
-    # Meet the top's registers with the partitions' registers, adding delay only
-    # A delay buffer adds about 25 ps at the root and 30 ps at a partition pin at SS; the counts
-    # use slightly larger steps, so that the rounds approach the latest arrival from below.
+    # Trim the taps to the latest one, then meet the partitions, adding delay only
+    # A delay buffer adds about 22 ps ahead of a tap or a partition pin at SS.
+    set internal {}
     foreach clock $::partition_clock_pins {
-        set internal [partition_tree_delay $clock]
-        for {set round 0} {$round < 4} {incr round} {
-            set registers {}
-            set partitions {}
-            dict for {iterm time} [dict get [sink_arrivals] $clock] {
-                if {[[[$iterm getInst] getMaster] getName] eq "kamenz_port"} {
-                    dict set partitions $iterm [expr {$time + $internal}]
-                } else {
-                    lappend registers $time
+        dict set internal $clock [partition_tree_delay $clock]
+    }
+    for {set round 0} {$round < 3} {incr round} {
+        set changed 0
+        set arrivals [sink_arrivals]
+        set tap_times {}
+        set partition_times {}
+        dict for {clock pins} $arrivals {
+            dict for {iterm time} $pins {
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] getName] eq "kamenz_port"} {
+                    dict set partition_times $clock $iterm [expr {$time + [dict get $internal $clock]}]
+                } elseif {![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
+                    dict lappend tap_times [tap_above [$iterm getNet]] $time
                 }
             }
+        }
+        set means {}
+        dict for {tap times} $tap_times {
+            dict set means $tap [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+        }
+        foreach clock $::partition_clock_pins {
+            set taps [dict filter $means script {tap mean} {expr {[dict get $::clock_taps $tap clock] eq $clock}}]
+            set registers [concat {*}[lmap tap [dict keys $taps] {dict get $tap_times $tap}]]
             set mean [expr {[tcl::mathop::+ {*}$registers] / double([llength $registers])}]
-            set target [tcl::mathfunc::max $mean {*}[dict values $partitions]]
-            puts "cts: $clock round $round, top registers [format %.1f $mean] ps at SS, partitions' registers\
-                [join [lmap {name time} $partitions {format %.1f $time}] { }] ps"
-            set changed 0
+            set tap_latest [tcl::mathfunc::max {*}[dict values $taps]]
+            set partition_latest [tcl::mathfunc::max {*}[dict values [dict get $partition_times $clock]]]
+            puts "cts: $clock round $round, top registers [format %.1f $mean] ps at SS, taps\
+                [join [lmap {tap time} $taps {format %.1f $time}] { }] ps, partitions' registers\
+                [join [lmap {iterm time} [dict get $partition_times $clock] {format %.1f $time}] { }] ps"
 
-            # Delay the register tree when a partition comes late
-            set count [expr {int(($target - $mean) / 28.0 + 0.5)}]
-            if {$target - $mean > $::tolerance_ps && $count > 0} {
-                set root [dict get $::clock_source_nets $clock]
-                foreach iterm [$root getITerms] {
-                    if {![string match clkport_* [[$iterm getInst] getName]]} {
-                        delay_pin $iterm $::delay_cell $count clkroot
-                        incr changed
-                    }
+            # Meet the latest tap in the first round, and later only the taps left under the median
+            # Taken again each round, the latest tap drew every tap up by 60 ps over three rounds (C3).
+            set sorted [lsort -real [dict values $taps]]
+            set tap_target [expr {$round == 0 ? $tap_latest : [lindex $sorted [expr {[llength $sorted] / 2}]]}]
+            dict for {tap time} $taps {
+                set count [expr {int(($tap_target - $time) / 22.0 + 0.5)}]
+                if {$tap_target - $time > $::tolerance_ps && $count > 0} {
+                    delay_pin [[[[$block findNet $tap] getFirstOutput] getInst] findITerm A] $::delay_cell $count clktrim
+                    incr changed
                 }
             }
 
-            # Delay each partition that comes early
-            dict for {iterm time} $partitions {
-                set count [expr {int(($target - $time) / 33.0 + 0.5)}]
+            # Delay the registers' common root when the partitions come late, in the first round only
+            # Their views put 288 ps of clk between pin and registers at SS, more than the trunk can give
+            # back, so the top's registers wait for them on the path that they all share.
+            set target [expr {$round == 0 ? $tap_latest : $mean}]
+            set count [expr {int(($partition_latest - $tap_latest) / 22.0 + 0.5)}]
+            if {$round == 0 && $partition_latest - $tap_latest > $::tolerance_ps && $count > 0} {
+                set root [expr {$clock eq "clk" ? "clktrunk_registers" : "clktap_ring"}]
+                delay_pin [[$block findInst $root] findITerm A] $::delay_cell $count clkroot
+                set target [expr {$tap_latest + 22.0 * $count}]
+                incr changed
+            }
+            dict for {iterm time} [dict get $partition_times $clock] {
+                set count [expr {int(($target - $time) / 22.0 + 0.5)}]
                 if {$target - $time > $::tolerance_ps && $count > 0} {
                     delay_pin $iterm $::delay_cell $count clkport_delay
                     incr changed
                 }
             }
-            if {$changed == 0} {
+        }
+        if {$changed == 0} {
+            break
+        }
+        detailed_placement -max_displacement {60 60}
+    }
+
+    # Route the trunk and the tree above the leaves at double width and spacing
+    create_ndr -name clock_double -width {M2:M7 *2} -spacing {M2:M7 *2}
+    set rules 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+            continue
+        }
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {![$iterm isOutputSignal] && ([string match {[SD][DF]F*} [$master getName]] || [$master isBlock])} {
+                set leaf 1
                 break
             }
-            detailed_placement -max_displacement {60 60}
+        }
+        if {!$leaf} {
+            assign_ndr -ndr clock_double -net [$net getName]
+            incr rules
         }
     }
+    puts "cts: double width and spacing on $rules clock nets above the leaves"
 }
 
 source $::env(FLOW_DIR)/kamenz_sched/repair.tcl
 
-# Build, hang the banks, repair and report as at the partition
+# Build, report and repair as at the partition
 source $::env(FLOW_DIR)/cts.tcl
