@@ -70,6 +70,7 @@ foreach blockage [$block getBlockages] {
 
 # Draw each clock net from its driver to its loads: trunk, tree, gates and leaves
 set counts {}
+set layers {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
@@ -98,13 +99,21 @@ foreach net [$block getNets] {
         set thickness [expr {$leaf ? 1 : 2}]
     }
     dict incr counts $colour
-    lassign [$driver getAvgXY] found x1 y1
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
+    dict lappend layers $colour [list $net $driver $thickness]
+}
+
+# Draw the trunk last, so that it stays on top
+foreach colour {3 6 5 4} {
+    foreach entry [expr {[dict exists $layers $colour] ? [dict get $layers $colour] : {}}] {
+        lassign $entry net driver thickness
+        lassign [$driver getAvgXY] found x1 y1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x2 y2
+            draw_leg $x1 $y1 $x2 $y2 $colour $thickness
         }
-        lassign [$iterm getAvgXY] found x2 y2
-        draw_leg $x1 $y1 $x2 $y2 $colour $thickness
     }
 }
 if {![dict exists $counts 4]} {

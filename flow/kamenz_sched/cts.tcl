@@ -31,6 +31,29 @@ proc add_clock_buffer {cell name input_net x y} {
     return [add_buffer $cell $name $input_net $x $y CLOCK]
 }
 
+# Run a clock from a net to a point along an L, a buffer at most every 60 um and one at the end
+# No rows stand in the bank row, so a repeater that would fall there waits at its edge.
+proc route_clock {cell name input_net x0 y0 x1 y1} {
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set count [expr {max(1, int(ceil($length / $::chain_step_um)))}]
+    set net $input_net
+    for {set index 1} {$index <= $count} {incr index} {
+        set along [expr {$length * $index / $count}]
+        if {$along <= abs($x1 - $x0)} {
+            set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $along}]
+            set y $y0
+        } else {
+            set x $x1
+            set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - abs($x1 - $x0))}]
+        }
+        if {$y > $::bank_row_low && $y < $::bank_row_high} {
+            set y [expr {$y - $::bank_row_low < $::bank_row_high - $y ? $::bank_row_low - 2.0 : $::bank_row_high + 2.0}]
+        }
+        set net [add_clock_buffer $cell [expr {$index == $count ? $name : "${name}_repeat$index"}] $net $x $y]
+    }
+    return $net
+}
+
 # Put buffers in front of a pin, each driving the next
 proc delay_pin {iterm cell count prefix} {
     lassign [$iterm getAvgXY] found x y
@@ -247,6 +270,8 @@ proc clock_tree_synthesis {args} {
     set north_y [expr {($bank_high + [$core yMax]) / 2.0 / $dbu}]
     set band_y [expr {($partition_top + $bank_low) / 2.0 / $dbu}]
     set middle [expr {($bank_low + $bank_high) / 2.0 / $dbu}]
+    set ::bank_row_low [expr {$bank_low / double($dbu)}]
+    set ::bank_row_high [expr {$bank_high / double($dbu)}]
 
     set port [$block findBTerm clk]
     set port_net [$port getNet]
@@ -272,10 +297,10 @@ proc clock_tree_synthesis {args} {
         for {set index 0} {$index < 4} {incr index} {
             lappend quarters [lrange $members [expr {$index * $count / 4}] [expr {($index + 1) * $count / 4 - 1}]]
         }
-        set spine [add_clock_buffer $::trunk_cell clktrunk_$region $registers_root $port_x $y]
+        set spine [route_clock $::trunk_cell clktrunk_$region $registers_root $port_x [expr {$port_y - 2.0}] $port_x $y]
         foreach side {west east} pair {{0 1} {2 3}} {
             set centres [lmap index $pair {lindex [centre_of [lindex $quarters $index]] 0}]
-            set branch [add_clock_buffer $::tap_cell clktrunk_${region}_$side $spine [expr {([lindex $centres 0] + [lindex $centres 1]) / 2}] $y]
+            set branch [route_clock $::tap_cell clktrunk_${region}_$side $spine $port_x $y [expr {([lindex $centres 0] + [lindex $centres 1]) / 2}] $y]
             foreach index $pair x $centres {
                 set tap [add_clock_buffer $::tap_cell clktap_${region}_$index $branch $x $y]
                 dict set ::clock_taps [$tap getName] [dict create clock clk x $x y $y]
@@ -289,14 +314,19 @@ proc clock_tree_synthesis {args} {
     }
 
     # Feed the partitions from a spine of their own, which leaves the port before the registers' root
-    set partition_spine [add_clock_buffer $::trunk_cell clktrunk_partitions $::clock_root $port_x [expr {$band_y - 4.0}]]
+    set spine_x [expr {$port_x + 3.0}]
+    set spine_y [expr {$band_y - 4.0}]
+    set partition_spine [route_clock $::trunk_cell clktrunk_partitions $::clock_root $spine_x $port_y $spine_x $spine_y]
     set partition_x [lsort -real [lmap inst $partitions {expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2.0 / $dbu}}]]
     foreach side {west east} pair {{0 1} {2 3}} {
         set x [expr {([lindex $partition_x [lindex $pair 0]] + [lindex $partition_x [lindex $pair 1]]) / 2}]
-        dict set ::clock_spines partitions $side [add_clock_buffer $::tap_cell clktrunk_partitions_$side $partition_spine $x [expr {$band_y - 4.0}]]
+        dict set ::clock_spines partitions $side [route_clock $::tap_cell clktrunk_partitions_$side $partition_spine $spine_x $spine_y $x $spine_y]
     }
 
-    # Give ring_clk one tap behind its port buffer, since its 60 registers and 48 gates need no trunk
+    # Give ring_clk one tap at the centre of its sinks, since its 60 registers and 48 gates need no trunk
+    # Its partitions hang from a spine along the band, which runs from the port buffer to the last partition.
+    # Fed from the port buffer alone, each by a chain of its own, they loaded it with 200 um of wire and
+    # 165 ps of slew at TT (C5).
     set port [$block findBTerm ring_clk]
     set ring_net [$port getNet]
     set port_box [[lindex [$port getBPins] 0] getBBox]
@@ -304,13 +334,26 @@ proc clock_tree_synthesis {args} {
     set y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
     set ring_loads [located_loads $ring_net]
     set ring_root [add_clock_buffer $::tap_cell clktrunk_ring $ring_net $x $y]
-    set ring_tap [add_clock_buffer $::tap_cell clktap_ring $ring_root [expr {$x + 2.0}] $y]
-    dict set ::clock_taps [$ring_tap getName] [dict create clock ring_clk x $x y $y]
+    lassign [centre_of $ring_loads] tap_x tap_y
+    set ring_tap [route_clock $::tap_cell clktap_ring $ring_root $x $y $tap_x $tap_y]
+    dict set ::clock_taps [$ring_tap getName] [dict create clock ring_clk x $tap_x y $tap_y]
     foreach entry $ring_loads {
         [lindex $entry 0] disconnect
         [lindex $entry 0] connect $ring_tap
     }
     puts "cts: clktap_ring takes [llength $ring_loads] sinks"
+
+    set ring_pins [lsort -real -index 1 [lmap iterm [dict get $partition_pins ring_clk] {
+        list $iterm [expr {[lindex [$iterm getAvgXY] 1] / double($dbu)}]
+    }]]
+    set ring_spine {}
+    set net $ring_root
+    set from $x
+    foreach entry $ring_pins {
+        set net [route_clock $::tap_cell clkring_spine_[llength $ring_spine] $net $from $spine_y [lindex $entry 1] $spine_y]
+        lappend ring_spine $net
+        set from [lindex $entry 1]
+    }
 
     # Build a tree below each tap, with the wire of the layers that clock nets use
     set_wire_rc -clock -layers {M4 M5}
@@ -403,7 +446,7 @@ proc clock_tree_synthesis {args} {
     }
     set ::sram_pins {}
 
-    # Feed each partition's clock pins from the partitions' spine of clk and the ring port buffer, a buffer every 60 um
+    # Feed each partition's clock pins from the partitions' spine of clk and the ring spine
     foreach clock $::partition_clock_pins {
         foreach iterm [dict get $partition_pins $clock] {
             set inst_name [[$iterm getInst] getName]
@@ -411,24 +454,15 @@ proc clock_tree_synthesis {args} {
             set x1 [expr {$x1 / double($dbu)}]
             set y1 [expr {$y1 / double($dbu)}]
             if {$clock eq "clk"} {
-                set side [expr {$x1 < $port_x ? "west" : "east"}]
-                set net [dict get $::clock_spines partitions $side]
+                set net [dict get $::clock_spines partitions [expr {$x1 < $port_x ? "west" : "east"}]]
             } else {
-                set net $ring_root
+                set net [lindex $ring_spine [lsearch -exact -index 0 $ring_pins $iterm]]
             }
             set driver [[$net getFirstOutput] getInst]
             lassign [$driver getLocation] x0 y0
-            set x0 [expr {$x0 / double($dbu)}]
-            set y0 [expr {$y0 / double($dbu)}]
-            set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-            set count [expr {max(1, int(ceil($length / $::chain_step_um)))}]
-            for {set index 1} {$index <= $count} {incr index} {
-                set fraction [expr {double($index) / $count}]
-                set net [add_clock_buffer $::tap_cell clkport_${inst_name}_${clock}_$index $net \
-                    [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]]
-            }
+            set net [route_clock $::tap_cell clkport_${inst_name}_$clock $net [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] $x1 $y1]
             $iterm connect $net
-            puts "cts: $inst_name/$clock fed through $count buffers over [format %.0f $length] um"
+            puts "cts: $inst_name/$clock fed from [$driver getName]"
         }
     }
 
