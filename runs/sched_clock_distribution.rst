@@ -227,3 +227,70 @@ Clock pins over 60 ps, of 15,820                    56      5       5
 ==================================================  ======  ======  ======
 
 The trunk's slews are gone: the worst pin is now ``clkmatch_430/A``, a matching buffer in front of one ring register in the north strip that the tree builder put on a leaf in the band, 120 um away. The trims, however, had more to even out (taps 293 to 420 ps before trim against 309 to 401 ps in C5), the top's registers came 49 ps later, and the port skew at SS rose from 41.1 to 62.7 ps, over the 58.8 ps limit, at the completion data registers of the north strip (``ha_cpl_data[281]_reg``).
+
+Global route of C6 (R6)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+R6 is the same global route on C6, with three threads beside C7, in 34 minutes:
+
+.. code-block:: text
+
+   route_global: non-default rules taken off 705 nets
+   Total         10091637       2873869           28.48%            15 /  9 / 539
+   route_global: overflow 523 in build/kamenz_sched/reports/route_global_congestion.rpt
+   route_global: SS setup WNS -369.3 ps TNS -607485.8 ps, hold WNS -12.5 ps TNS -22.6 ps
+   route_global: FF setup WNS -17.7 ps TNS -257.2 ps, hold WNS -32.8 ps TNS -14791.9 ps
+
+================================  ==============  ==============  ==============
+Global route, no repair           S28             R5 (tree C5)    R6 (tree C6)
+================================  ==============  ==============  ==============
+Overflow (report, total)          526, 564        503, 530        523, 539
+SS setup WNS, TNS                 -383.5, -631.9  -355.7, -375.4  -369.3, -607.5
+SS hold WNS, TNS                  -179.8, -31.0   -122.7, -59.0   -12.5, -0.02
+FF setup WNS, TNS                 +142.0, 0       -15.6, -0.3     -17.7, -0.3
+FF hold WNS, TNS                  -151.1, -66.3   -162.8, -133.5  -32.8, -14.8
+================================  ==============  ==============  ==============
+
+With repeaters on the trunk, the hold that the tree stage repaired on its estimate largely holds on the global route: the worst hold at FF is -32.8 ps, from a staging head register to a tag state register, and partition 1's inputs follow at -29.6 ps. The worst setup path is still the map copy gate's enable (-369.3 ps at SS). The setup sum at SS rose from 375.4 to 607.5 ns against R5; its endpoints were not traced.
+
+Enable trees and two ring taps (C7)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+C7 builds each split enable and scan enable as a tree of buffers with at most six loads a buffer at every level (BUFx4 at the gate copies, BUFx8 above), and gives ``ring_clk`` a tap in each region behind a common ring root (``clktrunk_ring_registers``), which takes the ring's common delay. The ``clk`` trunk and tree are those of C6. It ran with one thread beside R6, in 27 minutes:
+
+.. code-block:: text
+
+   cts: 102 clock gates, 1144 copies added, 932 enable and scan-enable buffers
+   cts: clktap_ring_north takes 167 sinks
+   cts: clktap_ring_band takes 59 sinks
+   cts: ring_clk round 0, top registers 325.1 ps at SS, taps 334.5 168.4 ps, partitions' registers 207.2 265.5 351.6 402.3 ps
+   cts_before_repair: SS setup WNS -457.9 ps TNS -85384.8 ps, hold WNS -95.9 ps TNS -11278.0 ps
+   [INFO RSZ-0032] Inserted 2043 hold buffers.
+   cts: SS setup WNS -40.4 ps TNS -1027.0 ps, hold WNS 23.0 ps TNS 0.0 ps
+   cts: FF setup WNS 285.5 ps TNS 0.0 ps, hold WNS 3.3 ps TNS 0.0 ps
+
+==================================================  ======  ======  ======
+C7, placement estimate                              SS      TT      FF
+==================================================  ======  ======  ======
+``clk`` skew over all registers (ps)                98.4    78.9    68.4
+Port skew of ``clk`` (ps)                           62.7    45.9    36.7
+Partitions' mean against the registers' (ps)        -4.7    +4.4    +10.6
+Partitions' spread among themselves (ps)            8.2     8.2     8.4
+``ring_clk`` partitions' mean (ps)                  +5.0    +6.0    +6.6
+Port skew of ``ring_clk`` (ps, limit 250)           64.1    40.2    25.5
+Worst clock-pin slew (ps)                           72.6    59.7    54.2
+Clock pins over 60 ps, of 15,835                    51      0       0
+Hold buffers added                                  2,043
+==================================================  ======  ======  ======
+
+On the tree's estimate, every clock pin is within 60 ps at TT and FF, and the worst at SS (72.6 ps) is the clock pin of a head gate copy. The setup sum at SS fell from 2.8 to 1.0 ns against C6, and hold repair again ended well under its cap. The ring's band tap had to wait 166 ps for the north one, so the ring trim put a chain of BUFx4 in front of it.
+
+What is open
+------------
+
+- The trunk's non-default rule is taken off again by the top's global route, so no global route of this record routes the trunk at double width. Keeping it on the script's 109 trunk nets is the next change to that stage.
+- The map copy gate's enable reached its 128 copies through a single BUFx8 and 22 BUFx4, which on R5's and R6's parasitics missed the reset bound by 355.7 and 369.3 ps. C7 builds that enable as a tree; its global route R7 decides whether that is enough.
+- The port skew of ``clk`` at SS was 41.1 ps in C5 and 62.7 ps in C6 and C7, over the 58.8 ps limit, on the tree's estimate. The completion data registers sit under four north taps whose trim chains differ by up to five BUFx4, and the difference was not traced further.
+- The tap trim still adds up to six BUFx4 in front of a tap (non-common path). The taps' trees differ in depth by up to 127 ps before trim, though they serve equal numbers of sinks, since gate copies and free registers are spread unevenly.
+- The gate copies change the netlist: every gate of the top becomes up to 128 cells. The equivalence, scan shift and crossings checks were not run on a netlist with copies, nor was the detailed route, extraction or sign-off on any tree of this record.
+- All figures rest on the placement estimate or the global route's parasitics, and on the banks' typical-only view, so they are estimates.

@@ -156,33 +156,42 @@ proc partition_tree_delay {pin_name} {
     return [expr {([lindex $found 0] + [lindex $found 1]) / 2.0}]
 }
 
-# Drive the gate copies' pin from buffers near them, in groups of up to six, behind one buffer at the source
+# Drive the gate copies' pin through a tree of buffers, at most six loads a buffer at every level
+# A single BUFx8 before 22 group buffers left the map copy gate's enable 355.7 ps over the reset bound
+# on the global route's parasitics (R5).
 proc buffer_gate_inputs {copies pin_name} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set source [[[lindex $copies 0] findITerm $pin_name] getNet]
-    set located {}
-    foreach gate $copies {
-        set iterm [$gate findITerm $pin_name]
-        lassign [$gate getLocation] x y
-        lappend located [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    }
-    set groups [split_by_location $located 6 60.0]
     set name [[lindex $copies 0] getName]_$pin_name
-    if {[llength $groups] > 1} {
-        set driver [$source getFirstOutput]
-        lassign [expr {$driver eq "NULL" ? [[lindex $copies 0] getLocation] : [[$driver getInst] getLocation]}] x y
-        set source [add_buffer $::enable_root_cell ${name}_root $source [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] SIGNAL]
+    set pins {}
+    foreach gate $copies {
+        lassign [$gate getLocation] x y
+        lappend pins [list [$gate findITerm $pin_name] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     }
-    foreach group $groups index [lsearch -all $groups *] {
-        lassign [centre_of $group] x y
-        set output [add_buffer $::enable_cell ${name}_$index $source $x $y SIGNAL]
-        foreach entry $group {
-            [lindex $entry 0] disconnect
-            [lindex $entry 0] connect $output
+    set count 0
+    for {set level 0} {$level == 0 || [llength $pins] > 1} {incr level} {
+        set diameter [expr {$level == 0 ? 60.0 : 1e6}]
+        set cell [expr {$level == 0 ? $::enable_cell : $::enable_root_cell}]
+        set inputs {}
+        foreach group [split_by_location $pins 6 $diameter] {
+            lassign [centre_of $group] x y
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${name}_${level}_$count]
+            set output [odb::dbNet_create $block ${name}_${level}_${count}_net]
+            [$buffer findITerm Y] connect $output
+            $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            $buffer setPlacementStatus PLACED
+            foreach entry $group {
+                [lindex $entry 0] disconnect
+                [lindex $entry 0] connect $output
+            }
+            lappend inputs [list [$buffer findITerm A] $x $y]
+            incr count
         }
+        set pins $inputs
     }
-    return [expr {[llength $groups] + ([llength $groups] > 1)}]
+    [lindex $pins 0 0] connect $source
+    return $count
 }
 
 rename clock_tree_synthesis build_clock_tree
@@ -323,7 +332,8 @@ proc clock_tree_synthesis {args} {
         dict set ::clock_spines partitions $side [route_clock $::tap_cell clktrunk_partitions_$side $partition_spine $spine_x $spine_y $x $spine_y]
     }
 
-    # Give ring_clk one tap at the centre of its sinks, since its 60 registers and 48 gates need no trunk
+    # Give ring_clk a tap at the centre of its sinks in each region, since its 60 registers and 48 gates need no trunk
+    # With one tap (C6), the tree builder hung a north register on a leaf in the band, 120 um away.
     # Its partitions hang from a spine along the band, which runs from the port buffer to the last partition.
     # Fed from the port buffer alone, each by a chain of its own, they loaded it with 200 um of wire and
     # 165 ps of slew at TT (C5).
@@ -334,14 +344,26 @@ proc clock_tree_synthesis {args} {
     set y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
     set ring_loads [located_loads $ring_net]
     set ring_root [add_clock_buffer $::tap_cell clktrunk_ring $ring_net $x $y]
-    lassign [centre_of $ring_loads] tap_x tap_y
-    set ring_tap [route_clock $::tap_cell clktap_ring $ring_root $x $y $tap_x $tap_y]
-    dict set ::clock_taps [$ring_tap getName] [dict create clock ring_clk x $tap_x y $tap_y]
-    foreach entry $ring_loads {
-        [lindex $entry 0] disconnect
-        [lindex $entry 0] connect $ring_tap
+    set ring_registers [add_clock_buffer $::tap_cell clktrunk_ring_registers $ring_root [expr {$x + 2.0}] $y]
+    foreach region {north band} {
+        set members {}
+        foreach entry $ring_loads {
+            if {($region eq "north") == ([lindex $entry 2] > $middle)} {
+                lappend members $entry
+            }
+        }
+        if {![llength $members]} {
+            continue
+        }
+        lassign [centre_of $members] tap_x tap_y
+        set ring_tap [route_clock $::tap_cell clktap_ring_$region $ring_registers $x $y $tap_x $tap_y]
+        dict set ::clock_taps [$ring_tap getName] [dict create clock ring_clk x $tap_x y $tap_y]
+        foreach entry $members {
+            [lindex $entry 0] disconnect
+            [lindex $entry 0] connect $ring_tap
+        }
+        puts "cts: clktap_ring_$region takes [llength $members] sinks"
     }
-    puts "cts: clktap_ring takes [llength $ring_loads] sinks"
 
     set ring_pins [lsort -real -index 1 [lmap iterm [dict get $partition_pins ring_clk] {
         list $iterm [expr {[lindex [$iterm getAvgXY] 1] / double($dbu)}]
@@ -522,7 +544,7 @@ proc clock_tree_synthesis {args} {
             set target [expr {$round == 0 ? $tap_latest : $mean}]
             set count [expr {int(($partition_latest - $tap_latest) / 22.0 + 0.5)}]
             if {$round == 0 && $partition_latest - $tap_latest > $::tolerance_ps && $count > 0} {
-                set root [expr {$clock eq "clk" ? "clktrunk_registers" : "clktap_ring"}]
+                set root [expr {$clock eq "clk" ? "clktrunk_registers" : "clktrunk_ring_registers"}]
                 delay_pin [[$block findInst $root] findITerm A] $::delay_cell $count clkroot
                 set target [expr {$tap_latest + 22.0 * $count}]
                 incr changed
