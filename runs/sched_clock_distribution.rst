@@ -64,7 +64,9 @@ Reading the tree
        OUT_DIR=build/kamenz_sched PORT_VIEW_DIR=build/kamenz_port/views FLOW_DIR=flow \
        SDC=constraints/kamenz_sched/func.sdc openroad -no_init -exit flow/kamenz_sched/clock_report.tcl
 
-It stops with an error when the floorplan lacks its partitions or banks, when a clock has no propagated arrival, no port register or no clock net. ``flow/kamenz_sched/clock_image.tcl`` draws the tree of ``build/kamenz_sched/cts.odb`` into ``doc/images/kamenz_sched_clock.png``: the trunk in red, the builder's tree in blue, leaf nets in grey and the gate copies' nets in green, each net from its driver to its loads as a horizontal and a vertical leg.
+The report gives figures, not a verdict. It stops with an error, and exits with status 1, when the floorplan lacks its partitions or banks (as on the partition's own database), when a clock has no propagated arrival, no port register or no clock net.
+
+``OUT_DIR=build/kamenz_sched openroad -no_init -exit flow/kamenz_sched/clock_image.tcl`` draws the tree of ``cts.odb`` into ``doc/images/kamenz_sched_clock.png``: the trunk in red, the builder's tree in blue, leaf nets in grey and the gate copies' nets in green, each net from its driver to its loads as a horizontal and a vertical leg. The picture below is C7's tree.
 
 .. image:: ../doc/images/kamenz_sched_clock.png
 
