@@ -11,9 +11,9 @@ The distribution
 - the registers' root (``clktrunk_registers``), which feeds a north spine in the middle of the north strip and a south spine that drops through the 22 um gap between the two middle bank pairs to the middle of the band. Each spine splits west and east (``clktrunk_REGION_SIDE``), and each side drives two taps (``clktap_REGION_INDEX``). A tap serves a quarter of its region's sinks, taken in order of x, so that the eight trees below the taps have about the same number of sinks (573 to 661);
 - the partitions' spine (``clktrunk_partitions``), which drops beside the south spine and splits west and east to the four partitions' ``clk`` pins.
 
-``ring_clk`` enters on the west edge. Its port buffer (``clktrunk_ring``) drives one tap at the centre of the top's ring registers and gates (``clktap_ring``, 226 sinks), and a spine along the band (``clkring_spine_INDEX``) from which each partition's ``ring_clk`` pin is fed.
+``ring_clk`` enters on the west edge. Its port buffer (``clktrunk_ring``) drives the ring's registers' root (``clktrunk_ring_registers``), which feeds one tap at the centre of the top's ring registers and gates in each region (``clktap_ring_north`` with 167 sinks, ``clktap_ring_band`` with 59), and a spine along the band (``clkring_spine_INDEX``) from which each partition's ``ring_clk`` pin is fed.
 
-Every trunk segment has a buffer at most every 60 um (``*_repeatN``). No rows stand in the bank row, so a repeater that would fall there is placed at the row's edge, and the south spines cross the row's 84 um unbuffered. The tree builder then builds a tree below each tap (``clock_tree_synthesis -clk_nets`` with the nine tap nets). Every other net of the distribution is placed by the script, so that the builder does not buffer it again.
+Every trunk segment has a buffer at most every 60 um (``*_repeatN``). No rows stand in the bank row, so a repeater that would fall there is placed at the row's edge, and the south spines cross the row's 84 um unbuffered. The tree builder then builds a tree below each tap (``clock_tree_synthesis -clk_nets`` with the ten tap nets). Every other net of the distribution is placed by the script, so that the builder does not buffer it again.
 
 =====================  ===================  =================================================
 Level                  Cell                 Placed
@@ -33,9 +33,9 @@ Banks                  BUFx6f               at the bank's clock pin, beside the 
 Clock gates and matching buffers
 --------------------------------
 
-Each clock gate is copied once for every group of at most 12 of its registers within 30 um (by halving the registers' box along its longer side), and each copy is placed among its registers. The 102 gates of the top become 1,246. The copies take the gate's enable and scan enable through a BUFx8 at the source and a BUFx4 for each group of up to six copies within 60 um. The tree builder takes the copies' clock pins as sinks, as it takes the registers'.
+Each clock gate is copied once for every group of at most 12 of its registers within 30 um (by halving the registers' box along its longer side), and each copy is placed among its registers. The 102 gates of the top become 1,246. The copies take the gate's enable and scan enable through a tree of buffers with at most six loads a buffer at every level: a BUFx4 for each group of copies within 60 um, and BUFx8 above. The tree builder takes the copies' clock pins as sinks, as it takes the registers'.
 
-A register behind a gate copy then comes later than a free register on the same leaf by the copy's delay. To bring the free registers to the same depth, the stage puts a BUFx3 in front of every group of at most 12 free registers within 30 um on each leaf net (431 buffers for 3,917 registers), which carries about the load of a gate copy.
+A register behind a gate copy then comes later than a free register on the same leaf by the copy's delay. To bring the free registers to the same depth, the stage puts a BUFx3 in front of every group of at most 12 free registers within 30 um on each leaf net (429 buffers for 3,917 registers in C7), which carries about the load of a gate copy.
 
 Banks, partitions and trim
 --------------------------
@@ -43,15 +43,15 @@ Banks, partitions and trim
 Each bank's clock pin gets a BUFx6f of its own once the tree is built, on the input net of the nearest matching buffer, so that it sits at the registers' depth. The partitions' registers see their pin's arrival plus the clock-tree path of the partition's view (288 ps for ``clk`` at SS, the mean of the view's min and max), which is more than the trunk can give back: even from their own spine they came 110 to 150 ps after the top's registers. The stage therefore trims in up to three rounds, adding BUFx4 (about 22 ps each at SS):
 
 1. Each tap is delayed at its input to the latest tap in the first round, and in later rounds only where it lies more than 15 ps under the median tap.
-2. In the first round only, the registers' root (or the ring tap) is delayed by the partitions' lateness, on the path that all the top's registers share, so that it adds no skew between them.
+2. In the first round only, the registers' root (``clktrunk_registers``, or ``clktrunk_ring_registers``) is delayed by the partitions' lateness, on the path that all the top's registers share, so that it adds no skew between them.
 3. Each partition pin that comes more than 15 ps early is delayed to the top's registers.
 
 Nets and wire
 -------------
 
-The trunk and every net of the tree above the registers carry a non-default rule of double width and spacing on M2 to M7 (``clock_double``, 705 nets in C6). The nets that drive registers keep the default rule. The tree is built and estimated with the clock wire of M4 and M5 (``set_wire_rc -clock -layers {M4 M5}``, about 20 ohm/um) in place of the platform's 51 ohm/um, since the clock nets are routed on M4 to M7.
+The trunk and every net of the tree above the registers carry a non-default rule of double width and spacing on M2 to M7 (``clock_double``, 719 nets in C7). The nets that drive registers keep the default rule. The tree is built and estimated with the clock wire of M4 and M5 (``set_wire_rc -clock -layers {M4 M5}``, about 20 ohm/um) in place of the platform's 51 ohm/um, since the clock nets are routed on M4 to M7.
 
-Note that the top's global route (``flow/kamenz_sched/route_global.tcl``) still takes every non-default rule off before it routes (705 nets in R6), so R5 and R6 route the trunk at single width. It should keep ``clock_double`` at least on the nets driven by the script's own buffers (names starting ``clktrunk``, ``clktap``, ``clkring``, ``clkport``, ``clkroot`` and ``clktrim``, 109 nets in C6), and take it off the tree builder's nets only where the router names them in GRT-0273.
+Note that the top's global route (``flow/kamenz_sched/route_global.tcl``) still takes every non-default rule off before it routes (719 nets in R7), so no global route of this record routes the trunk at double width. It should keep ``clock_double`` at least on the nets driven by the script's own buffers (names starting ``clktrunk``, ``clktap``, ``clkring``, ``clkport``, ``clkroot`` and ``clktrim``, 109 nets in C6), and take it off the tree builder's nets only where the router names them in GRT-0273.
 
 Reading the tree
 ----------------
@@ -73,7 +73,7 @@ The report gives figures, not a verdict. It stops with an error, and exits with 
 Runs
 ----
 
-Every run is ``make -o port-views cts LEVEL=kamenz_sched THREADS=4`` on S28's placement (``placed.odb`` of S28, the partition's final views of P8), in a worktree whose build folder holds copies of both levels' builds; ``-o port-views`` keeps make from synthesizing the partition again, whose stamp predates the top's last RTL change. The tree stage ends with the bounded repair of ``flow/kamenz_sched/repair.tcl`` (300 setup moves, hold buffers up to 5% of the instances). Figures come from the stage's log and from ``clock_report.tcl`` on the stage's database, all on the placement estimate.
+Every run is ``make -o port-views cts LEVEL=kamenz_sched`` on S28's placement (``placed.odb`` of S28, the partition's final views of P8), with four threads up to C5 and one thread from C6 on, in a worktree whose build folder holds copies of both levels' builds. The option ``-o port-views`` keeps make from synthesizing the partition again, since the partition's synthesis stamp predates the top's last RTL change. The tree stage ends with the bounded repair of ``flow/kamenz_sched/repair.tcl`` (300 setup moves, hold buffers up to 5% of the instances). Figures come from the stage's log and from ``clock_report.tcl`` on the stage's database, all on the placement estimate.
 
 Gates beside the nearest leaf (C1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -90,7 +90,7 @@ The run was stopped in its trim rounds.
 Gates as sinks, lifted one level (C2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-C2 gave the gate copies' clock pins to the tree builder as sinks (groups of 20 within 40 um, 713 gates), and after the tree lifted each copy to the input net of the leaf buffer that the builder gave it, so that the copy would drive its registers at the depth of the leaf buffers beside it. Taps stood above the partitions. They served 33 to 1,545 sinks, and their trees came out 298 to 641 ps deep before trim, so the trim put up to ten BUFx4 in front of a tap. After repair:
+C2 gave the gate copies' clock pins to the tree builder as sinks (groups of 20 within 40 um, 713 gates), and after the tree lifted each copy to the input net of the leaf buffer that the builder gave it, so that the copy would drive its registers at the depth of the leaf buffers beside it. Taps stood above the partitions. They served 67 to 1,574 sinks, and their registers' means spread from 297 to 404 ps before trim, so the trim put up to ten BUFx4 in front of a tap. After repair:
 
 .. code-block:: text
 
@@ -144,7 +144,7 @@ C5 leaves the gate copies where the tree builder puts them, as sinks beside the 
    cts: SS setup WNS -37.5 ps TNS -3297.3 ps, hold WNS 20.8 ps TNS 0.0 ps
    cts: FF setup WNS 283.1 ps TNS 0.0 ps, hold WNS 2.6 ps TNS 0.0 ps
 
-Hold repair found 4,165 failing endpoints (S28: 8,267) and met hold at both corners with 1,936 buffers, under its cap of about 4,100. The worst setup path after repair, into ``u_decoder1.granule[0]_reg``, is no clock path.
+Hold repair found 4,165 failing endpoints (S28: 8,267) and met hold at both corners with 1,936 buffers, under its cap of about 4,100. The worst setup path after repair ends at ``u_decoder1.granule[0]_reg``.
 
 The clock report on C5's database, against S28's tree on the same estimate (S28's TT and FF columns were not read):
 
