@@ -287,12 +287,38 @@ Hold buffers added                                  2,043
 
 On the tree's estimate, every clock pin is within 60 ps at TT and FF, and the worst at SS (72.6 ps) is the clock pin of a head gate copy. The setup sum at SS fell from 2.8 to 1.0 ns against C6, and hold repair again ended well under its cap. The ring's band tap had to wait 166 ps for the north one, so the ring trim put a chain of BUFx4 in front of it.
 
+Global route of C7 (R7)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+R7 is the same global route on C7, with three threads, in 30 minutes:
+
+.. code-block:: text
+
+   route_global: non-default rules taken off 719 nets
+   Total         10091638       2879403           28.53%            15 / 11 / 571
+   route_global: overflow 553 in build/kamenz_sched/reports/route_global_congestion.rpt
+   route_global: SS setup WNS -324.4 ps TNS -519730.1 ps, hold WNS -9.3 ps TNS -66.7 ps
+   route_global: FF setup WNS 18.2 ps TNS 0.0 ps, hold WNS -34.0 ps TNS -6809.2 ps
+
+================================  ==============  ==============  ==============  ==============
+Global route, no repair           S28             R5 (tree C5)    R6 (tree C6)    R7 (tree C7)
+================================  ==============  ==============  ==============  ==============
+Overflow (report, total)          526, 564        503, 530        523, 539        553, 571
+SS setup WNS, TNS                 -383.5, -631.9  -355.7, -375.4  -369.3, -607.5  -324.4, -519.7
+SS hold WNS, TNS                  -179.8, -31.0   -122.7, -59.0   -12.5, -0.02    -9.3, -0.07
+FF setup WNS, TNS                 +142.0, 0       -15.6, -0.3     -17.7, -0.3     +18.2, 0
+FF hold WNS, TNS                  -151.1, -66.3   -162.8, -133.5  -32.8, -14.8    -34.0, -6.8
+================================  ==============  ==============  ==============  ==============
+
+The enable tree took the map copy gate's enable off the list of worst paths. The worst setup path at SS now runs from port 0's ``head_waited_reg`` to bank 5 (-324.4 ps), and the next ones from the same register to a tag state register and to a head gate copy's enable, so the head gate's enable logic still binds. Hold at FF is -34.0 ps at worst, from a steering FIFO entry to a tag state register, with 6.8 ns in all (S28: -151.1 ps and 66.3 ns). The total overflow grew by 32 against R6, on M4 (200 to 234) and M6 (106 to 123), and where it grew was not traced. C7 is the tree that the committed script builds.
+
 What is open
 ------------
 
 - The trunk's non-default rule is taken off again by the top's global route, so no global route of this record routes the trunk at double width. Keeping it on the script's 109 trunk nets is the next change to that stage.
-- The map copy gate's enable reached its 128 copies through a single BUFx8 and 22 BUFx4, which on R5's and R6's parasitics missed the reset bound by 355.7 and 369.3 ps. C7 builds that enable as a tree; its global route R7 decides whether that is enough.
+- The map copy gate's enable reached its 128 copies through a single BUFx8 and 22 BUFx4, which on R5's and R6's parasitics missed the reset bound by 355.7 and 369.3 ps. C7 builds that enable as a tree, and in R7 that path no longer appears among the worst.
 - The port skew of ``clk`` at SS was 41.1 ps in C5 and 62.7 ps in C6 and C7, over the 58.8 ps limit, on the tree's estimate. The completion data registers sit under four north taps whose trim chains differ by up to five BUFx4, and the difference was not traced further.
 - The tap trim still adds up to six BUFx4 in front of a tap (non-common path). The taps' trees differ in depth by up to 127 ps before trim, though they serve equal numbers of sinks, since gate copies and free registers are spread unevenly.
 - The gate copies change the netlist: every gate of the top becomes up to 128 cells. The equivalence, scan shift and crossings checks were not run on a netlist with copies, nor was the detailed route, extraction or sign-off on any tree of this record.
 - All figures rest on the placement estimate or the global route's parasitics, and on the banks' typical-only view, so they are estimates.
+- Setup at SS on the global route's parasitics (-324.4 ps in R7) is still far from closed. No repair runs at the top's global route, and the tree stage repairs on an estimate that reads the global route's paths as much as 300 ps short.
