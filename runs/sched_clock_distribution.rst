@@ -11,9 +11,9 @@ The distribution
 - the registers' root (``clktrunk_registers``), which feeds a north spine in the middle of the north strip and a south spine that drops through the 22 um gap between the two middle bank pairs to the middle of the band. Each spine splits west and east (``clktrunk_REGION_SIDE``), and each side drives two taps (``clktap_REGION_INDEX``). A tap serves a quarter of its region's sinks, taken in order of x, so that the eight trees below the taps have about the same number of sinks (573 to 661);
 - the partitions' spine (``clktrunk_partitions``), which drops beside the south spine and splits west and east to the four partitions' ``clk`` pins.
 
-``ring_clk`` enters on the west edge. Its port buffer (``clktrunk_ring``) drives one tap at the centre of the top's ring registers and gates (``clktap_ring``, 226 sinks), and a spine along the band (``clkring_spine_INDEX``) from which each partition's ``ring_clk`` pin is fed.
+``ring_clk`` enters on the west edge. Its port buffer (``clktrunk_ring``) drives the ring's registers' root (``clktrunk_ring_registers``), which feeds one tap at the centre of the top's ring registers and gates in each region (``clktap_ring_north`` with 167 sinks, ``clktap_ring_band`` with 59), and a spine along the band (``clkring_spine_INDEX``) from which each partition's ``ring_clk`` pin is fed.
 
-Every trunk segment has a buffer at most every 60 um (``*_repeatN``). No rows stand in the bank row, so a repeater that would fall there is placed at the row's edge, and the south spines cross the row's 84 um unbuffered. The tree builder then builds a tree below each tap (``clock_tree_synthesis -clk_nets`` with the nine tap nets). Every other net of the distribution is placed by the script, so that the builder does not buffer it again.
+Every trunk segment has a buffer at most every 60 um (``*_repeatN``). No rows stand in the bank row, so a repeater that would fall there is placed at the row's edge, and the south spines cross the row's 84 um unbuffered. The tree builder then builds a tree below each tap (``clock_tree_synthesis -clk_nets`` with the ten tap nets). Every other net of the distribution is placed by the script, so that the builder does not buffer it again.
 
 =====================  ===================  =================================================
 Level                  Cell                 Placed
@@ -33,9 +33,9 @@ Banks                  BUFx6f               at the bank's clock pin, beside the 
 Clock gates and matching buffers
 --------------------------------
 
-Each clock gate is copied once for every group of at most 12 of its registers within 30 um (by halving the registers' box along its longer side), and each copy is placed among its registers. The 102 gates of the top become 1,246. The copies take the gate's enable and scan enable through a BUFx8 at the source and a BUFx4 for each group of up to six copies within 60 um. The tree builder takes the copies' clock pins as sinks, as it takes the registers'.
+Each clock gate is copied once for every group of at most 12 of its registers within 30 um (by halving the registers' box along its longer side), and each copy is placed among its registers. The 102 gates of the top become 1,246. The copies take the gate's enable and scan enable through a tree of buffers with at most six loads a buffer at every level: a BUFx4 for each group of copies within 60 um, and BUFx8 above. The tree builder takes the copies' clock pins as sinks, as it takes the registers'.
 
-A register behind a gate copy then comes later than a free register on the same leaf by the copy's delay. To bring the free registers to the same depth, the stage puts a BUFx3 in front of every group of at most 12 free registers within 30 um on each leaf net (431 buffers for 3,917 registers), which carries about the load of a gate copy.
+A register behind a gate copy then comes later than a free register on the same leaf by the copy's delay. To bring the free registers to the same depth, the stage puts a BUFx3 in front of every group of at most 12 free registers within 30 um on each leaf net (429 buffers for 3,917 registers in C7), which carries about the load of a gate copy.
 
 Banks, partitions and trim
 --------------------------
@@ -43,15 +43,15 @@ Banks, partitions and trim
 Each bank's clock pin gets a BUFx6f of its own once the tree is built, on the input net of the nearest matching buffer, so that it sits at the registers' depth. The partitions' registers see their pin's arrival plus the clock-tree path of the partition's view (288 ps for ``clk`` at SS, the mean of the view's min and max), which is more than the trunk can give back: even from their own spine they came 110 to 150 ps after the top's registers. The stage therefore trims in up to three rounds, adding BUFx4 (about 22 ps each at SS):
 
 1. Each tap is delayed at its input to the latest tap in the first round, and in later rounds only where it lies more than 15 ps under the median tap.
-2. In the first round only, the registers' root (or the ring tap) is delayed by the partitions' lateness, on the path that all the top's registers share, so that it adds no skew between them.
+2. In the first round only, the registers' root (``clktrunk_registers``, or ``clktrunk_ring_registers``) is delayed by the partitions' lateness, on the path that all the top's registers share, so that it adds no skew between them.
 3. Each partition pin that comes more than 15 ps early is delayed to the top's registers.
 
 Nets and wire
 -------------
 
-The trunk and every net of the tree above the registers carry a non-default rule of double width and spacing on M2 to M7 (``clock_double``, 705 nets in C6). The nets that drive registers keep the default rule. The tree is built and estimated with the clock wire of M4 and M5 (``set_wire_rc -clock -layers {M4 M5}``, about 20 ohm/um) in place of the platform's 51 ohm/um, since the clock nets are routed on M4 to M7.
+The trunk and every net of the tree above the registers carry a non-default rule of double width and spacing on M2 to M7 (``clock_double``, 719 nets in C7). The nets that drive registers keep the default rule. The tree is built and estimated with the clock wire of M4 and M5 (``set_wire_rc -clock -layers {M4 M5}``, about 20 ohm/um) in place of the platform's 51 ohm/um, since the clock nets are routed on M4 to M7.
 
-Note that the top's global route (``flow/kamenz_sched/route_global.tcl``) still takes every non-default rule off before it routes (705 nets in R6), so R5 and R6 route the trunk at single width. It should keep ``clock_double`` at least on the nets driven by the script's own buffers (names starting ``clktrunk``, ``clktap``, ``clkring``, ``clkport``, ``clkroot`` and ``clktrim``, 109 nets in C6), and take it off the tree builder's nets only where the router names them in GRT-0273.
+Note that the top's global route (``flow/kamenz_sched/route_global.tcl``) still takes every non-default rule off before it routes (719 nets in R7), so no global route of this record routes the trunk at double width. It should keep ``clock_double`` at least on the nets driven by the script's own buffers (names starting ``clktrunk``, ``clktap``, ``clkring``, ``clkport``, ``clkroot`` and ``clktrim``, 109 nets in C6), and take it off the tree builder's nets only where the router names them in GRT-0273.
 
 Reading the tree
 ----------------
@@ -64,14 +64,16 @@ Reading the tree
        OUT_DIR=build/kamenz_sched PORT_VIEW_DIR=build/kamenz_port/views FLOW_DIR=flow \
        SDC=constraints/kamenz_sched/func.sdc openroad -no_init -exit flow/kamenz_sched/clock_report.tcl
 
-It stops with an error when the floorplan lacks its partitions or banks, when a clock has no propagated arrival, no port register or no clock net. ``flow/kamenz_sched/clock_image.tcl`` draws the tree of ``build/kamenz_sched/cts.odb`` into ``doc/images/kamenz_sched_clock.png``: the trunk in red, the builder's tree in blue, leaf nets in grey and the gate copies' nets in green, each net from its driver to its loads as a horizontal and a vertical leg.
+The report gives figures, not a verdict. It stops with an error, and exits with status 1, when the floorplan lacks its partitions or banks (as on the partition's own database), when a clock has no propagated arrival, no port register or no clock net.
+
+``OUT_DIR=build/kamenz_sched openroad -no_init -exit flow/kamenz_sched/clock_image.tcl`` draws the tree of ``cts.odb`` into ``doc/images/kamenz_sched_clock.png``: the trunk in red, the builder's tree in blue, leaf nets in grey and the gate copies' nets in green, each net from its driver to its loads as a horizontal and a vertical leg. The picture below is C7's tree.
 
 .. image:: ../doc/images/kamenz_sched_clock.png
 
 Runs
 ----
 
-Every run is ``make -o port-views cts LEVEL=kamenz_sched THREADS=4`` on S28's placement (``placed.odb`` of S28, the partition's final views of P8), in a worktree whose build folder holds copies of both levels' builds; ``-o port-views`` keeps make from synthesizing the partition again, whose stamp predates the top's last RTL change. The tree stage ends with the bounded repair of ``flow/kamenz_sched/repair.tcl`` (300 setup moves, hold buffers up to 5% of the instances). Figures come from the stage's log and from ``clock_report.tcl`` on the stage's database, all on the placement estimate.
+Every run is ``make -o port-views cts LEVEL=kamenz_sched`` on S28's placement (``placed.odb`` of S28, the partition's final views of P8), with four threads up to C5 and one thread from C6 on, in a worktree whose build folder holds copies of both levels' builds. The option ``-o port-views`` keeps make from synthesizing the partition again, since the partition's synthesis stamp predates the top's last RTL change. The tree stage ends with the bounded repair of ``flow/kamenz_sched/repair.tcl`` (300 setup moves, hold buffers up to 5% of the instances). Figures come from the stage's log and from ``clock_report.tcl`` on the stage's database, all on the placement estimate.
 
 Gates beside the nearest leaf (C1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -88,7 +90,7 @@ The run was stopped in its trim rounds.
 Gates as sinks, lifted one level (C2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-C2 gave the gate copies' clock pins to the tree builder as sinks (groups of 20 within 40 um, 713 gates), and after the tree lifted each copy to the input net of the leaf buffer that the builder gave it, so that the copy would drive its registers at the depth of the leaf buffers beside it. Taps stood above the partitions. They served 33 to 1,545 sinks, and their trees came out 298 to 641 ps deep before trim, so the trim put up to ten BUFx4 in front of a tap. After repair:
+C2 gave the gate copies' clock pins to the tree builder as sinks (groups of 20 within 40 um, 713 gates), and after the tree lifted each copy to the input net of the leaf buffer that the builder gave it, so that the copy would drive its registers at the depth of the leaf buffers beside it. Taps stood above the partitions. They served 67 to 1,574 sinks, and their registers' means spread from 297 to 404 ps before trim, so the trim put up to ten BUFx4 in front of a tap. After repair:
 
 .. code-block:: text
 
@@ -142,7 +144,7 @@ C5 leaves the gate copies where the tree builder puts them, as sinks beside the 
    cts: SS setup WNS -37.5 ps TNS -3297.3 ps, hold WNS 20.8 ps TNS 0.0 ps
    cts: FF setup WNS 283.1 ps TNS 0.0 ps, hold WNS 2.6 ps TNS 0.0 ps
 
-Hold repair found 4,165 failing endpoints (S28: 8,267) and met hold at both corners with 1,936 buffers, under its cap of about 4,100. The worst setup path after repair, into ``u_decoder1.granule[0]_reg``, is no clock path.
+Hold repair found 4,165 failing endpoints (S28: 8,267) and met hold at both corners with 1,936 buffers, under its cap of about 4,100. The worst setup path after repair ends at ``u_decoder1.granule[0]_reg``.
 
 The clock report on C5's database, against S28's tree on the same estimate (S28's TT and FF columns were not read):
 
@@ -227,3 +229,96 @@ Clock pins over 60 ps, of 15,820                    56      5       5
 ==================================================  ======  ======  ======
 
 The trunk's slews are gone: the worst pin is now ``clkmatch_430/A``, a matching buffer in front of one ring register in the north strip that the tree builder put on a leaf in the band, 120 um away. The trims, however, had more to even out (taps 293 to 420 ps before trim against 309 to 401 ps in C5), the top's registers came 49 ps later, and the port skew at SS rose from 41.1 to 62.7 ps, over the 58.8 ps limit, at the completion data registers of the north strip (``ha_cpl_data[281]_reg``).
+
+Global route of C6 (R6)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+R6 is the same global route on C6, with three threads beside C7, in 34 minutes:
+
+.. code-block:: text
+
+   route_global: non-default rules taken off 705 nets
+   Total         10091637       2873869           28.48%            15 /  9 / 539
+   route_global: overflow 523 in build/kamenz_sched/reports/route_global_congestion.rpt
+   route_global: SS setup WNS -369.3 ps TNS -607485.8 ps, hold WNS -12.5 ps TNS -22.6 ps
+   route_global: FF setup WNS -17.7 ps TNS -257.2 ps, hold WNS -32.8 ps TNS -14791.9 ps
+
+================================  ==============  ==============  ==============
+Global route, no repair           S28             R5 (tree C5)    R6 (tree C6)
+================================  ==============  ==============  ==============
+Overflow (report, total)          526, 564        503, 530        523, 539
+SS setup WNS, TNS                 -383.5, -631.9  -355.7, -375.4  -369.3, -607.5
+SS hold WNS, TNS                  -179.8, -31.0   -122.7, -59.0   -12.5, -0.02
+FF setup WNS, TNS                 +142.0, 0       -15.6, -0.3     -17.7, -0.3
+FF hold WNS, TNS                  -151.1, -66.3   -162.8, -133.5  -32.8, -14.8
+================================  ==============  ==============  ==============
+
+With repeaters on the trunk, the hold that the tree stage repaired on its estimate largely holds on the global route: the worst hold at FF is -32.8 ps, from a staging head register to a tag state register, and partition 1's inputs follow at -29.6 ps. The worst setup path is still the map copy gate's enable (-369.3 ps at SS). The setup sum at SS rose from 375.4 to 607.5 ns against R5; its endpoints were not traced.
+
+Enable trees and two ring taps (C7)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+C7 builds each split enable and scan enable as a tree of buffers with at most six loads a buffer at every level (BUFx4 at the gate copies, BUFx8 above), and gives ``ring_clk`` a tap in each region behind a common ring root (``clktrunk_ring_registers``), which takes the ring's common delay. The ``clk`` trunk and tree are those of C6. It ran with one thread beside R6, in 27 minutes:
+
+.. code-block:: text
+
+   cts: 102 clock gates, 1144 copies added, 932 enable and scan-enable buffers
+   cts: clktap_ring_north takes 167 sinks
+   cts: clktap_ring_band takes 59 sinks
+   cts: ring_clk round 0, top registers 325.1 ps at SS, taps 334.5 168.4 ps, partitions' registers 207.2 265.5 351.6 402.3 ps
+   cts_before_repair: SS setup WNS -457.9 ps TNS -85384.8 ps, hold WNS -95.9 ps TNS -11278.0 ps
+   [INFO RSZ-0032] Inserted 2043 hold buffers.
+   cts: SS setup WNS -40.4 ps TNS -1027.0 ps, hold WNS 23.0 ps TNS 0.0 ps
+   cts: FF setup WNS 285.5 ps TNS 0.0 ps, hold WNS 3.3 ps TNS 0.0 ps
+
+==================================================  ======  ======  ======
+C7, placement estimate                              SS      TT      FF
+==================================================  ======  ======  ======
+``clk`` skew over all registers (ps)                98.4    78.9    68.4
+Port skew of ``clk`` (ps)                           62.7    45.9    36.7
+Partitions' mean against the registers' (ps)        -4.7    +4.4    +10.6
+Partitions' spread among themselves (ps)            8.2     8.2     8.4
+``ring_clk`` partitions' mean (ps)                  +5.0    +6.0    +6.6
+Port skew of ``ring_clk`` (ps, limit 250)           64.1    40.2    25.5
+Worst clock-pin slew (ps)                           72.6    59.7    54.2
+Clock pins over 60 ps, of 15,835                    51      0       0
+Hold buffers added                                  2,043
+==================================================  ======  ======  ======
+
+On the tree's estimate, every clock pin is within 60 ps at TT and FF, and the worst at SS (72.6 ps) is the clock pin of a head gate copy. The setup sum at SS fell from 2.8 to 1.0 ns against C6, and hold repair again ended well under its cap. The ring's band tap had to wait 166 ps for the north one, so the ring trim put a chain of BUFx4 in front of it.
+
+Global route of C7 (R7)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+R7 is the same global route on C7, with three threads, in 30 minutes:
+
+.. code-block:: text
+
+   route_global: non-default rules taken off 719 nets
+   Total         10091638       2879403           28.53%            15 / 11 / 571
+   route_global: overflow 553 in build/kamenz_sched/reports/route_global_congestion.rpt
+   route_global: SS setup WNS -324.4 ps TNS -519730.1 ps, hold WNS -9.3 ps TNS -66.7 ps
+   route_global: FF setup WNS 18.2 ps TNS 0.0 ps, hold WNS -34.0 ps TNS -6809.2 ps
+
+================================  ==============  ==============  ==============  ==============
+Global route, no repair           S28             R5 (tree C5)    R6 (tree C6)    R7 (tree C7)
+================================  ==============  ==============  ==============  ==============
+Overflow (report, total)          526, 564        503, 530        523, 539        553, 571
+SS setup WNS, TNS                 -383.5, -631.9  -355.7, -375.4  -369.3, -607.5  -324.4, -519.7
+SS hold WNS, TNS                  -179.8, -31.0   -122.7, -59.0   -12.5, -0.02    -9.3, -0.07
+FF setup WNS, TNS                 +142.0, 0       -15.6, -0.3     -17.7, -0.3     +18.2, 0
+FF hold WNS, TNS                  -151.1, -66.3   -162.8, -133.5  -32.8, -14.8    -34.0, -6.8
+================================  ==============  ==============  ==============  ==============
+
+The enable tree took the map copy gate's enable off the list of worst paths. The worst setup path at SS now runs from port 0's ``head_waited_reg`` to bank 5 (-324.4 ps), and the next ones from the same register to a tag state register and to a head gate copy's enable, so the head gate's enable logic still binds. Hold at FF is -34.0 ps at worst, from a steering FIFO entry to a tag state register, with 6.8 ns in all (S28: -151.1 ps and 66.3 ns). The total overflow grew by 32 against R6, on M4 (200 to 234) and M6 (106 to 123), and where it grew was not traced. C7 is the tree that the committed script builds.
+
+What is open
+------------
+
+- The trunk's non-default rule is taken off again by the top's global route, so no global route of this record routes the trunk at double width. Keeping it on the script's 109 trunk nets is the next change to that stage.
+- The map copy gate's enable reached its 128 copies through a single BUFx8 and 22 BUFx4, which on R5's and R6's parasitics missed the reset bound by 355.7 and 369.3 ps. C7 builds that enable as a tree, and in R7 that path no longer appears among the worst.
+- The port skew of ``clk`` at SS was 41.1 ps in C5 and 62.7 ps in C6 and C7, over the 58.8 ps limit, on the tree's estimate. The completion data registers sit under four north taps whose trim chains differ by up to five BUFx4, and the difference was not traced further.
+- The tap trim still adds up to six BUFx4 in front of a tap (non-common path). The taps' trees differ in depth by up to 127 ps before trim, though they serve equal numbers of sinks, since gate copies and free registers are spread unevenly.
+- The gate copies change the netlist: every gate of the top becomes up to 128 cells. The equivalence, scan shift and crossings checks were not run on a netlist with copies, nor was the detailed route, extraction or sign-off on any tree of this record.
+- All figures rest on the placement estimate or the global route's parasitics, and on the banks' typical-only view, so they are estimates.
+- Setup at SS on the global route's parasitics (-324.4 ps in R7) is still far from closed. No repair runs at the top's global route, and the tree stage repairs on an estimate that reads the global route's paths as much as 300 ps short.
