@@ -203,3 +203,28 @@ The stage now splits the tie nets and legalizes before it routes, and sizes cloc
    route_global: 15:23:46 repair_timing
 
 ``repair_design`` took 50 s. Every pin that it leaves is the input of a leaf buffer of the tree (``clkbuf_leaf_131_clk_regs`` to ``clkbuf_leaf_140_clk_regs`` and the leaves behind the staging head gates), up to 501.6 ps at SS. The tie net of S28 no longer shows. The first route of R6 had read -367.1 ps and -707.7 ns before repair with 809 overflow, so two routes of the same placement, 15 tie cells apart, differ by 52 ps in worst slack.
+
+Setup repair at the global route, bounded at 300 iterations, took 17 minutes on the route's parasitics read back from SPEF:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 4933 endpoints with setup violations.
+          0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -406.320 |  -130274.6 |  -614227.9 |   4933 | u_cpl_buffer.g_port\[3\].u_stage.u_head_gate.u_icg/ENA
+       final |      11 |     619 |       41 |      0 |    33 |    +0.0% | -223.168 |  -115456.7 |  -251117.4 |   3037 | u_cpl_buffer.g_port\[0\].u_stage.u_head_gate.u_icg/ENA
+   [INFO RSZ-0046] Found 8851 endpoints with hold violations.
+
+It took the worst slack from -406.3 to -223.2 ps and the failing endpoints from 4,933 to 3,037, and the worst endpoint is still a staging head gate's enable.
+
+What is open
+------------
+
+- The global route reads within 7.7 ps of extraction only on S28, where both readings exist. R6 was not routed in detail or extracted, so its global route figures are not checked against an extraction.
+- The placement estimate still reads the worst extracted path about 150 ps short (R2), because one long net in ten detours round the partitions and the bank row. Repair at placement and after the tree aims short by that much, and the global route stage has to make up the rest.
+- On the fitted values, placement repair added 4,373 cells to S28's placement and left the worst path where it was (R6), and the global route's overflow rose from 564 to 809 on that placement.
+- Hold reads about 40 ps more pessimistic on the global route than extracted on S28 (-198.4 against -158.2 ps), so hold repair at that stage buys buffers against misses that extraction does not show.
+- Setup and hold repair after the tree and at the global route stay bounded (``flow/kamenz_sched/repair.tcl``). Their cost comes from the reconvergence credit of the port paths that the SDC counts from a register's clock pin (R4), which the top's scripts cannot drop without losing up to 48 ps of credit on the worst path.
+- The route's parasitics lose about 0.1 fF a net when written to SPEF and read back, so the repair at the global route sees setup about 11 ps better than the route's own estimate (R5).
+- The flow loads SS and FF only, so slew, capacitance and fanout at TT are left to sign-off.
+- The tree's clock wire estimate (``set_wire_rc -clock -layer M5``, 19.3 ohm/um) is far below what the routed clock nets carry (54.4 ohm/um on the Steiner length, R1). It belongs to the tree stage and was not changed.
+- The worst clock-pin slew after R6's tree is 264.5 ps against 169.3 ps in S28, at the same register, and was not traced.
+- Every fit rests on S28's layout. A later RTL or floorplan can move the detours, and the fit of R1 to R3 would then have to be repeated on its routed layout.
