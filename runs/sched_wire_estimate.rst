@@ -215,9 +215,38 @@ Setup repair at the global route, bounded at 300 iterations, took 17 minutes on 
 
 It took the worst slack from -406.3 to -223.2 ps and the failing endpoints from 4,933 to 3,037, and the worst endpoint is still a staging head gate's enable.
 
+The legalization and the incremental route of the changed nets followed, then two rounds of ``repair_design`` on the new routes, with the clock drivers sized up ahead of each:
+
+.. code-block:: text
+
+   route_global: overflow 0 after repair
+   route_global_routed_1: SS electrical misses 90: slew 90, capacitance 0, fanout 0
+   route_global: clkbuf_4_11_0_clk_regs on clock net clknet_4_11_0_clk_regs made BUFx16f_ASAP7_75t_L
+   route_global_routed_2: SS electrical misses 48: slew 48, capacitance 0, fanout 0
+   route_global: clkbuf_4_11_0_clk_regs on clock net clknet_4_11_0_clk_regs made BUFx24_ASAP7_75t_L
+   route_global: SS setup WNS -402.0 ps TNS -507398.6 ps, hold WNS -124.9 ps TNS -2144.4 ps
+   route_global: FF setup WNS 1.7 ps TNS 0.0 ps, hold WNS -152.0 ps TNS -14443.7 ps
+   route_global: SS electrical misses 47: slew 47, capacitance 0, fanout 0
+   route_global: FF electrical misses 36: slew 36, capacitance 0, fanout 0
+
+The stage took 68 minutes on four threads, 25 of them in the first route and 20 in setup and hold repair.
+
+=====================  ======================  ======================
+R6, global route       Before repair           After repair
+=====================  ======================  ======================
+SS setup               -419.4 ps, -732.5 ns    -402.0 ps, -507.4 ns
+SS hold                -268.1 ps, -73.2 ns     -124.9 ps, -2.1 ns
+FF hold                -223.0 ps, -147.0 ns    -152.0 ps, -14.4 ns
+Slew misses, SS / FF   386 / 57                47 / 36
+=====================  ======================  ======================
+
+Setup repair reached -223.2 ps on its own reading, but the routed result reads -402.0 ps. The nets that repair changed were timed on the placement estimate until they were routed, and once routed they read as far short as the rest of the top. Slew is not closed either. Of the 47 pins left at SS, 18 are inputs of the tree's leaf buffers (up to 491.5 ps) whose drivers were sized up twice, so the wire behind them needs buffering in the tree. The other 29 are data pins on nets that the repair itself buffered (``wire6362/A`` at 621.3 ps), each round fixing some and the new routes breaking others. The line ``overflow 0 after repair`` counts only the congestion report of the incremental route, which the router writes where congestion is left. The overflow of the whole route was not read again after repair.
+
 What is open
 ------------
 
+- Slew is not closed at the global route: R6 ends with 47 misses at SS and 36 at FF, on the tree's leaf inputs and on nets that the repair buffered (R6). The tree's leaf wires need buffering in the tree stage, and repair on the route's own parasitics for the changed nets needs an incremental route that is fast enough at this size.
+- Setup repair at the global route aims at the placement estimate for every net that it changes, so its gain does not survive the new routes (-223.2 ps on its reading, -402.0 ps routed, R6).
 - The global route reads within 7.7 ps of extraction only on S28, where both readings exist. R6 was not routed in detail or extracted, so its global route figures are not checked against an extraction.
 - The placement estimate still reads the worst extracted path about 150 ps short (R2), because one long net in ten detours round the partitions and the bank row. Repair at placement and after the tree aims short by that much, and the global route stage has to make up the rest.
 - On the fitted values, placement repair added 4,373 cells to S28's placement and left the worst path where it was (R6), and the global route's overflow rose from 564 to 809 on that placement.
