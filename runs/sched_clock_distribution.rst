@@ -23,7 +23,7 @@ Registers' root        BUFx16f              beside the port buffer, behind the c
 North and south        BUFx16f              middle of the north strip and of the band, x of the port
 West and east          BUFx12f              between the two taps of a side
 Taps                   BUFx12f              centre in x of the tap's sinks
-Repeaters              as the segment's end at most every 60 um along the segment
+Repeaters              as the segment end   at most every 60 um along the segment
 Tree below a tap       BUFx4 to BUFx12      by the tree builder
 Gate copies            ICGx4                centre of their registers, at most 12 within 30 um
 Matching buffers       BUFx3                centre of their free registers, at most 12 within 30 um
@@ -51,7 +51,7 @@ Nets and wire
 
 The trunk and every net of the tree above the registers carry a non-default rule of double width and spacing on M2 to M7 (``clock_double``, 719 nets in C7). The nets that drive registers keep the default rule. The tree is built and estimated with the clock wire of M4 and M5 (``set_wire_rc -clock -layers {M4 M5}``, about 20 ohm/um) in place of the platform's 51 ohm/um, since the clock nets are routed on M4 to M7.
 
-Note that the top's global route (``flow/kamenz_sched/route_global.tcl``) still takes every non-default rule off before it routes (719 nets in R7), so no global route of this record routes the trunk at double width. It should keep ``clock_double`` at least on the nets driven by the script's own buffers (names starting ``clktrunk``, ``clktap``, ``clkring``, ``clkport``, ``clkroot`` and ``clktrim``, 109 nets in C6), and take it off the tree builder's nets only where the router names them in GRT-0273.
+Note that the top's global route (``flow/kamenz_sched/route_global.tcl``) still takes every non-default rule off before it routes (719 nets in CR7), so no global route of this record routes the trunk at double width. It should keep ``clock_double`` at least on the nets driven by the script's own buffers (names starting ``clktrunk``, ``clktap``, ``clkring``, ``clkport``, ``clkroot`` and ``clktrim``, 109 nets in C6), and take it off the tree builder's nets only where the router names them in GRT-0273.
 
 Reading the tree
 ----------------
@@ -170,10 +170,10 @@ Hold WNS after repair (ps)                          -127.7           +20.8   +14
 
 Every pin over 60 ps at TT lies on the trunk. The ring's port buffer drove its tap, which the tree builder had moved to the centre of the ring's sinks 100 um away, and four chains of 50 um first wires to the partitions (165.2 ps at ``clkroot_24/A``). On ``clk`` the worst are the inputs of the band spine (110.3 ps, at the end of the 150 um drop from the registers' root) and of the west and east branches (80 to 85 ps, 110 um from their spines). These wires are estimated with M4 and M5's resistance, where the trunk is routed with double width. The partitions' own spread is within 8 ps of each other at every corner.
 
-Global route of C5 (R5)
+Global route of C5 (CR5)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-R5 is ``make -o port-views route-global LEVEL=kamenz_sched THREADS=3`` on C5, with the global route script as it stands (non-default rules taken off, 10 congestion iterations, no repair). It took 34 minutes:
+CR5 is ``make -o port-views route-global LEVEL=kamenz_sched THREADS=3`` on C5, with the global route script as it stands (non-default rules taken off, 10 congestion iterations, no repair). It took 34 minutes:
 
 .. code-block:: text
 
@@ -184,7 +184,7 @@ R5 is ``make -o port-views route-global LEVEL=kamenz_sched THREADS=3`` on C5, wi
    route_global: FF setup WNS -15.6 ps TNS -275.2 ps, hold WNS -162.8 ps TNS -133528.0 ps
 
 ================================  ==============  ==============
-Global route, no repair           S28             R5 (tree C5)
+Global route, no repair           S28             CR5 (tree C5)
 ================================  ==============  ==============
 Overflow (report, total)          526, 564        503, 530
 SS setup WNS, TNS                 -383.5, -631.9  -355.7, -375.4
@@ -203,7 +203,7 @@ The trunk's long wires are thus where the global route's parasitics and the tree
 Repeaters on the trunk (C6)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-C6 runs every trunk segment (``route_clock``) with a buffer at most every 60 um, holding a repeater that would fall in the bank row at the row's edge. The south spine now drops from the registers' root through two repeaters (50 and 86 um), each spine reaches its west and east branches through one more, and the partitions' spine does the same. The ring's tap stands at the centre of its sinks, reached by repeaters, and the ring's partitions hang from a spine along the band. C6 ran with one thread, beside R5, and took 27 minutes.
+C6 runs every trunk segment (``route_clock``) with a buffer at most every 60 um, holding a repeater that would fall in the bank row at the row's edge. The south spine now drops from the registers' root through two repeaters (50 and 86 um), each spine reaches its west and east branches through one more, and the partitions' spine does the same. The ring's tap stands at the centre of its sinks, reached by repeaters, and the ring's partitions hang from a spine along the band. C6 ran with one thread, beside CR5, and took 27 minutes.
 
 .. code-block:: text
 
@@ -230,10 +230,10 @@ Clock pins over 60 ps, of 15,820                    56      5       5
 
 The trunk's slews are gone: the worst pin is now ``clkmatch_430/A``, a matching buffer in front of one ring register in the north strip that the tree builder put on a leaf in the band, 120 um away. The trims, however, had more to even out (taps 293 to 420 ps before trim against 309 to 401 ps in C5), the top's registers came 49 ps later, and the port skew at SS rose from 41.1 to 62.7 ps, over the 58.8 ps limit, at the completion data registers of the north strip (``ha_cpl_data[281]_reg``).
 
-Global route of C6 (R6)
+Global route of C6 (CR6)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-R6 is the same global route on C6, with three threads beside C7, in 34 minutes:
+CR6 is the same global route on C6, with three threads beside C7, in 34 minutes:
 
 .. code-block:: text
 
@@ -244,7 +244,7 @@ R6 is the same global route on C6, with three threads beside C7, in 34 minutes:
    route_global: FF setup WNS -17.7 ps TNS -257.2 ps, hold WNS -32.8 ps TNS -14791.9 ps
 
 ================================  ==============  ==============  ==============
-Global route, no repair           S28             R5 (tree C5)    R6 (tree C6)
+Global route, no repair           S28             CR5 (tree C5)    CR6 (tree C6)
 ================================  ==============  ==============  ==============
 Overflow (report, total)          526, 564        503, 530        523, 539
 SS setup WNS, TNS                 -383.5, -631.9  -355.7, -375.4  -369.3, -607.5
@@ -253,12 +253,12 @@ FF setup WNS, TNS                 +142.0, 0       -15.6, -0.3     -17.7, -0.3
 FF hold WNS, TNS                  -151.1, -66.3   -162.8, -133.5  -32.8, -14.8
 ================================  ==============  ==============  ==============
 
-With repeaters on the trunk, the hold that the tree stage repaired on its estimate largely holds on the global route: the worst hold at FF is -32.8 ps, from a staging head register to a tag state register, and partition 1's inputs follow at -29.6 ps. The worst setup path is still the map copy gate's enable (-369.3 ps at SS). The setup sum at SS rose from 375.4 to 607.5 ns against R5; its endpoints were not traced.
+With repeaters on the trunk, the hold that the tree stage repaired on its estimate largely holds on the global route: the worst hold at FF is -32.8 ps, from a staging head register to a tag state register, and partition 1's inputs follow at -29.6 ps. The worst setup path is still the map copy gate's enable (-369.3 ps at SS). The setup sum at SS rose from 375.4 to 607.5 ns against CR5; its endpoints were not traced.
 
 Enable trees and two ring taps (C7)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-C7 builds each split enable and scan enable as a tree of buffers with at most six loads a buffer at every level (BUFx4 at the gate copies, BUFx8 above), and gives ``ring_clk`` a tap in each region behind a common ring root (``clktrunk_ring_registers``), which takes the ring's common delay. The ``clk`` trunk and tree are those of C6. It ran with one thread beside R6, in 27 minutes:
+C7 builds each split enable and scan enable as a tree of buffers with at most six loads a buffer at every level (BUFx4 at the gate copies, BUFx8 above), and gives ``ring_clk`` a tap in each region behind a common ring root (``clktrunk_ring_registers``), which takes the ring's common delay. The ``clk`` trunk and tree are those of C6. It ran with one thread beside CR6, in 27 minutes:
 
 .. code-block:: text
 
@@ -287,10 +287,10 @@ Hold buffers added                                  2,043
 
 On the tree's estimate, every clock pin is within 60 ps at TT and FF, and the worst at SS (72.6 ps) is the clock pin of a head gate copy. The setup sum at SS fell from 2.8 to 1.0 ns against C6, and hold repair again ended well under its cap. The ring's band tap had to wait 166 ps for the north one, so the ring trim put a chain of BUFx4 in front of it.
 
-Global route of C7 (R7)
+Global route of C7 (CR7)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-R7 is the same global route on C7, with three threads, in 30 minutes:
+CR7 is the same global route on C7, with three threads, in 30 minutes:
 
 .. code-block:: text
 
@@ -301,7 +301,7 @@ R7 is the same global route on C7, with three threads, in 30 minutes:
    route_global: FF setup WNS 18.2 ps TNS 0.0 ps, hold WNS -34.0 ps TNS -6809.2 ps
 
 ================================  ==============  ==============  ==============  ==============
-Global route, no repair           S28             R5 (tree C5)    R6 (tree C6)    R7 (tree C7)
+Global route, no repair           S28             CR5 (tree C5)    CR6 (tree C6)    CR7 (tree C7)
 ================================  ==============  ==============  ==============  ==============
 Overflow (report, total)          526, 564        503, 530        523, 539        553, 571
 SS setup WNS, TNS                 -383.5, -631.9  -355.7, -375.4  -369.3, -607.5  -324.4, -519.7
@@ -310,15 +310,15 @@ FF setup WNS, TNS                 +142.0, 0       -15.6, -0.3     -17.7, -0.3   
 FF hold WNS, TNS                  -151.1, -66.3   -162.8, -133.5  -32.8, -14.8    -34.0, -6.8
 ================================  ==============  ==============  ==============  ==============
 
-The enable tree took the map copy gate's enable off the list of worst paths. The worst setup path at SS now runs from port 0's ``head_waited_reg`` to bank 5 (-324.4 ps), and the next ones from the same register to a tag state register and to a head gate copy's enable, so the head gate's enable logic still binds. Hold at FF is -34.0 ps at worst, from a steering FIFO entry to a tag state register, with 6.8 ns in all (S28: -151.1 ps and 66.3 ns). The total overflow grew by 32 against R6, on M4 (200 to 234) and M6 (106 to 123), and where it grew was not traced. C7 is the tree that the committed script builds.
+The enable tree took the map copy gate's enable off the list of worst paths. The worst setup path at SS now runs from port 0's ``head_waited_reg`` to bank 5 (-324.4 ps), and the next ones from the same register to a tag state register and to a head gate copy's enable, so the head gate's enable logic still binds. Hold at FF is -34.0 ps at worst, from a steering FIFO entry to a tag state register, with 6.8 ns in all (S28: -151.1 ps and 66.3 ns). The total overflow grew by 32 against CR6, on M4 (200 to 234) and M6 (106 to 123), and where it grew was not traced. C7 is the tree that the committed script builds.
 
 What is open
 ------------
 
 - The trunk's non-default rule is taken off again by the top's global route, so no global route of this record routes the trunk at double width. Keeping it on the script's 109 trunk nets is the next change to that stage.
-- The map copy gate's enable reached its 128 copies through a single BUFx8 and 22 BUFx4, which on R5's and R6's parasitics missed the reset bound by 355.7 and 369.3 ps. C7 builds that enable as a tree, and in R7 that path no longer appears among the worst.
+- The map copy gate's enable reached its 128 copies through a single BUFx8 and 22 BUFx4, which on CR5's and CR6's parasitics missed the reset bound by 355.7 and 369.3 ps. C7 builds that enable as a tree, and in CR7 that path no longer appears among the worst.
 - The port skew of ``clk`` at SS was 41.1 ps in C5 and 62.7 ps in C6 and C7, over the 58.8 ps limit, on the tree's estimate. The completion data registers sit under four north taps whose trim chains differ by up to five BUFx4, and the difference was not traced further.
 - The tap trim still adds up to six BUFx4 in front of a tap (non-common path). The taps' trees differ in depth by up to 127 ps before trim, though they serve equal numbers of sinks, since gate copies and free registers are spread unevenly.
 - The gate copies change the netlist: every gate of the top becomes up to 128 cells. The equivalence, scan shift and crossings checks were not run on a netlist with copies, nor was the detailed route, extraction or sign-off on any tree of this record.
 - All figures rest on the placement estimate or the global route's parasitics, and on the banks' typical-only view, so they are estimates.
-- Setup at SS on the global route's parasitics (-324.4 ps in R7) is still far from closed. No repair runs at the top's global route, and the tree stage repairs on an estimate that reads the global route's paths as much as 300 ps short.
+- Setup at SS on the global route's parasitics (-324.4 ps in CR7) is still far from closed. No repair runs at the top's global route, and the tree stage repairs on an estimate that reads the global route's paths as much as 300 ps short.
