@@ -171,7 +171,7 @@ Hold WNS after repair (ps)                          -127.7           +20.8   +14
 Every pin over 60 ps at TT lies on the trunk. The ring's port buffer drove its tap, which the tree builder had moved to the centre of the ring's sinks 100 um away, and four chains of 50 um first wires to the partitions (165.2 ps at ``clkroot_24/A``). On ``clk`` the worst are the inputs of the band spine (110.3 ps, at the end of the 150 um drop from the registers' root) and of the west and east branches (80 to 85 ps, 110 um from their spines). These wires are estimated with M4 and M5's resistance, where the trunk is routed with double width. The partitions' own spread is within 8 ps of each other at every corner.
 
 Global route of C5 (CR5)
-~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 CR5 is ``make -o port-views route-global LEVEL=kamenz_sched THREADS=3`` on C5, with the global route script as it stands (non-default rules taken off, 10 congestion iterations, no repair). It took 34 minutes:
 
@@ -231,7 +231,7 @@ Clock pins over 60 ps, of 15,820                    56      5       5
 The trunk's slews are gone: the worst pin is now ``clkmatch_430/A``, a matching buffer in front of one ring register in the north strip that the tree builder put on a leaf in the band, 120 um away. The trims, however, had more to even out (taps 293 to 420 ps before trim against 309 to 401 ps in C5), the top's registers came 49 ps later, and the port skew at SS rose from 41.1 to 62.7 ps, over the 58.8 ps limit, at the completion data registers of the north strip (``ha_cpl_data[281]_reg``).
 
 Global route of C6 (CR6)
-~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 CR6 is the same global route on C6, with three threads beside C7, in 34 minutes:
 
@@ -288,7 +288,7 @@ Hold buffers added                                  2,043
 On the tree's estimate, every clock pin is within 60 ps at TT and FF, and the worst at SS (72.6 ps) is the clock pin of a head gate copy. The setup sum at SS fell from 2.8 to 1.0 ns against C6, and hold repair again ended well under its cap. The ring's band tap had to wait 166 ps for the north one, so the ring trim put a chain of BUFx4 in front of it.
 
 Global route of C7 (CR7)
-~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 CR7 is the same global route on C7, with three threads, in 30 minutes:
 
