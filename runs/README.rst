@@ -56,6 +56,18 @@ G8   kamenz_sched  detailed placement             -55.1     -63,839      -79.6  
 S32  kamenz_sched  detailed placement             +2.8      0            -79.1      not run   not run  11,440 um2, 72,710 cells, 57.3%
 S33  kamenz_sched  placement, hint trial          +1.0      0            -79.5      not run   not run  11,400 um2, 72,681 cells, 57.3%
 S34  kamenz_sched  placement, hint trial          +0.6      0            -79.1      not run   not run  11,422 um2, 72,845 cells, 57.3%
+C1   kamenz_sched  clock tree, stopped in trim    not read  not read     not read   not run   not run  gates hung beside leaves
+C2   kamenz_sched  clock tree, bounded repair     -74.7     -10,264      -76.2      not run   not run  4,080 hold buffers (cap)
+C3   kamenz_sched  clock tree, crashed in repair  -999.2 b  -197,679 b   -162.5 b   not run   not run  assertion in repairSetup_LastGasp
+C4   kamenz_sched  clock tree, bounded repair     -59.3     -3,157       -132.7     not run   not run  4,124 hold buffers (cap)
+C5   kamenz_sched  clock tree, bounded repair     -37.5     -3,297       +20.8      not run   not run  1,936 hold buffers
+CR5  kamenz_sched  global route of C5, no repair  -355.7    -375,389     -122.7     530       not run  hold -162.8 ps at FF
+C6   kamenz_sched  clock tree, bounded repair     -28.3     -2,794       +23.0      not run   not run  2,120 hold buffers
+CR6  kamenz_sched  global route of C6, no repair  -369.3    -607,486     -12.5      539       not run  hold -32.8 ps at FF
+C7   kamenz_sched  clock tree, bounded repair     -40.4     -1,027       +23.0      not run   not run  2,043 hold buffers
+CR7  kamenz_sched  global route of C7, no repair  -324.4    -519,730     -9.3       571       not run  hold -34.0 ps at FF
+R5   kamenz_sched  global route of S28's tree     -423.8    -755,891     -198.4     564       not run  S28's cells, stopped in setup repair
+R6   kamenz_sched  placement to global route      -402.0    -507,399     -124.9     835       not run  12,129 um2, 77,437 cells placed, 57.9%
 ===  ============  =============================  ========  ===========  =========  ========  =======  ===============================
 
 P1 and P2 are described in "Partition placement: scan enable buffered as a chain" and "Partition placement: hold cells used as port buffers". S1 and S2 are described in "Top-level placement: global placement that did not converge" and "Top-level placement: completion buffer paths". S3 is described in "Top-level placement: pipelined completion buffer". The cell counts by unit are in "Cells of kamenz_port by unit", from the synthesis of P4, and "Cells of kamenz_sched by unit", from that of S1.
@@ -85,4 +97,6 @@ The RTL changed a third time after the freeze, because the routed top's worst se
 
 The RTL changed a fourth time because ``workload`` at seed 18 measured 988 lines per 1,000 cycles, under the limit of 990: the line selector now launches the eligible group that launched least recently (commit 40c40bb), and every seed from 0 to 30 gives 997 to 1,000. It is described in "Completion line rate at seed 18, staging depth and the head gate enable". No layout has placed this change alone; S35 places all four changes together.
 
-G1 to G8 are described in "Top-level gap above the keep-out". They place the RTL of S28 with fences of the steering FIFOs in and around the gap, and judge each floorplan with a trial global route of three congestion iterations (overflows marked *). None is kept. The boundary wires of S28 against the port budgets are described in "Partition boundary wires on S28", and the hand-off views and flat timing on S28 and P8 in "Hand-off views and flat timing on S28 and P8".
+G1 to G8 are described in "Top-level gap above the keep-out". They place the RTL of S28 with fences of the steering FIFOs in and around the gap, and judge each floorplan with a trial global route of three congestion iterations (overflows marked with an asterisk). None is kept. The boundary wires of S28 against the port budgets are described in "Partition boundary wires on S28", and the hand-off views and flat timing on S28 and P8 in "Hand-off views and flat timing on S28 and P8".
+
+C1 to C7 build the top's own clock distribution on S28's placement, and CR5 to CR7 route C5 to C7 globally without repair. They are described in "Top-level clock distribution". Their C rows are read on the placement estimate with propagated clocks after the tree's bounded repair, except where marked b (before repair). R1 to R6 fit the top's wire estimate to S28's extraction and run placement, the tree and the global route on it (R6, from S28's power grid), and are described in "Top-level wire estimate and repair after the tree"; R5 and R6 are timed on the global route's parasitics after repair.
