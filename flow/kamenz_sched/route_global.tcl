@@ -16,26 +16,17 @@ foreach layer {M4 M5 M6 M7} {
     set_global_routing_layer_adjustment $layer 0.25
 }
 
-# Take the tree's non-default rules off below the trunk
+# Take the tree's non-default rules off
 # With overflow left after its iterations, the router drops the rule of one clock net and starts its
-# iterations again (GRT-0273), which after 30 iterations of one to three minutes each began a second round
-# with the rule on all 226 clock nets of S25. The trunk's nets keep theirs, because their length makes
-# the double spacing worth most there.
+# iterations again (GRT-0273), which after 30 iterations of one to three minutes each began a second round.
 set rules 0
-set kept 0
 foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] eq "NULL"} {
-        continue
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr rules
     }
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [regexp {^clk(trunk|tap|ring|port|root|trim)} [[$driver getInst] getName]]} {
-        incr kept
-        continue
-    }
-    $net setNonDefaultRule NULL
-    incr rules
 }
-puts "route_global: non-default rules taken off $rules nets and kept on $kept trunk nets"
+puts "route_global: non-default rules taken off $rules nets"
 
 # Give each load of a tie cell a tie cell of its own, beside the load
 # One TIELO drives the partitions' port_id pins and a decoder register across the die, and its net
