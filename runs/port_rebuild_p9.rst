@@ -1,0 +1,36 @@
+Partition rebuild on the new budgets and hold margin (P9)
+=========================================================
+
+Flat timing of S28 with P8 read the partition's own hold share short at its inputs, by 2.0 to 4.0 ps at FF in functional mode and by up to 13.9 ps at SS in the test modes, although P8 signed off alone with +3.8 ps of hold at FF. The boundary wires of S28 also showed two budgets that the top could not meet whatever its repair: the link-layer credits and responses, where the split left no room for the partitions' early clock and the derate at the reference, and the outputs to the north logic, which the partition drove into 5 fF while the top loads them with up to 43.1 fF (see "Partition boundary wires on S28").
+
+P9 is ``make gds views LEVEL=kamenz_port THREADS=6`` with three changes (commits e9c49c9 and 4ae32ec):
+
+=====================================  ==============  ==============
+Setting                                P8              P9
+=====================================  ==============  ==============
+Hold margin, tree and global route     10 ps           30 ps
+``ll_crd_*`` input budget              450 ps          550 ps
+``ll_rsp_*`` input budget              490 ps          600 ps
+Load on outputs to the top's logic     5 fF            45 fF
+=====================================  ==============  ==============
+
+The partition's SDC, its sign-off entries and ``doc/budgets.rst`` hold the same figures, and ``scripts/check_budgets.py`` passes on them. The budget change made placement run again. The stage lines:
+
+.. code-block:: text
+
+   place_detail: worst slack max -2.12
+   cts: SS setup WNS -15.8 ps TNS -221.7 ps, hold WNS -55.1 ps TNS -131.8 ps
+   route_global: overflow 0 after repair
+   route_global: SS setup WNS -2.9 ps TNS -30.2 ps, hold WNS 60.3 ps TNS 0.0 ps
+   route_global: FF setup WNS 137.3 ps TNS 0.0 ps, hold WNS 28.0 ps TNS 0.0 ps
+
+============================  ==========  ==========
+Global route, after repair    P8          P9
+============================  ==========  ==========
+SS setup                      -1.0 ps     -2.9 ps
+SS hold                       +25.6 ps    +60.3 ps
+FF hold                       +10.0 ps    +28.0 ps
+Overflow                      0           0
+============================  ==========  ==========
+
+The hold misses left after the tree (-55.8 ps at FF, at the queue SRAMs' write pins from ``req_data``; P8 had -41.3 ps at FF after its tree) are repaired at the global route, where the margin of 30 ps is met. The detailed router converged more slowly than P8's, on a machine shared with the top's runs: 13,411, 2,875, 2,601, 303, 106, 68, 4, 3 and 3 violations after its first nine iterations, about 40 minutes an iteration at first and 3 to 4 minutes at the end (P8: 9,462, 1,254, 988, 28, 2, 2 and 0).
