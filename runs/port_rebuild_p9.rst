@@ -33,4 +33,30 @@ FF hold                       +10.0 ps    +28.0 ps
 Overflow                      0           0
 ============================  ==========  ==========
 
-The hold misses left after the tree (-55.8 ps at FF, at the queue SRAMs' write pins from ``req_data``; P8 had -41.3 ps at FF after its tree) are repaired at the global route, where the margin of 30 ps is met. The detailed router converged more slowly than P8's, on a machine shared with the top's runs: 13,411, 2,875, 2,601, 303, 106, 68, 4, 3 and 3 violations after its first nine iterations, about 40 minutes an iteration at first and 3 to 4 minutes at the end (P8: 9,462, 1,254, 988, 28, 2, 2 and 0).
+The hold misses left after the tree (-55.8 ps at FF, at the queue SRAMs' write pins from ``req_data``; P8 had -41.3 ps at FF after its tree) are repaired at the global route, where the margin of 30 ps is met. The detailed router converged more slowly than P8's, on a machine shared with the top's runs: 13,411, 2,875, 2,601, 303, 106, 68, 4, 3 and 3 violations after its first nine iterations, about 40 minutes an iteration at first and 3 to 4 minutes at the end (P8: 9,462, 1,254, 988, 28, 2, 2 and 0) and left 0 after its tenth.
+
+The timing ECO (Vt swaps only, 20 rounds of four cells) then took SS setup on the flow's extraction from -23.8 ps to -6.8 ps and stopped at its round limit:
+
+.. code-block:: text
+
+   eco: round 0, 4 cells swapped, SS setup -23.8 ps
+   eco: round 19, 4 cells swapped, SS setup -6.8 ps
+   eco: SS setup WNS -6.8 ps TNS -61.4 ps, hold WNS 46.4 ps TNS 0.0 ps
+   eco: FF setup WNS 138.7 ps TNS 0.0 ps, hold WNS 20.1 ps TNS 0.0 ps
+   finish: cells 45375, cell area 5615.5 um2
+   finish: utilization 70.8% of 9586.3 um2
+   final_views: SS setup -7.7 ps, hold 56.7 ps
+
+=============================  ==============  ==============
+Routed, after the ECO          P8              P9
+=============================  ==============  ==============
+SS setup                       +2.5 ps         -6.8 ps
+FF hold                        +3.8 ps         +20.1 ps
+Cells                          37,472          45,375
+Cell area                      5,008 um2       5,616 um2
+Utilization                    64.4%           70.8%
+Vt swaps in the ECO            37              80
+=============================  ==============  ==============
+
+Hold at FF now has the margin that flat timing asked for, but setup misses by 6.8 ps at SS, and the partition holds 7,903 more cells and 607 um2 more area than P8 after the same placement (31,462 cells, 4,406 um2). Where the cells came in, and whether the heavier output loads or the hold margin caused them, was not traced. P9 is therefore not a sign-off candidate as it stands, and P8 stays the partition's signed-off layout.
+

@@ -29,8 +29,8 @@ Figures are from the commit named in each row's run. Bench, coverage and size fi
 | Partition utilization | 54% | 54.0% at the floorplan, 64.4% routed | P5, P8 |
 | Port budgets | one set for all four placements, the same in the partition's SDC and sign-off entries | `scripts/check_budgets.py` passes (in CI); S28 misses `queues_empty` at two placements and the scan ports in functional mode (doc/budgets.rst) | check_budgets, S28 |
 | Top setup at placement | WNS no worse than -59 ps | -69.9 ps, TNS -0.08 ns, on the fitted wire estimate (S28: -50.6 ps, TNS -9.8 ns on the platform's estimate, which read S28's routed worst path 300 ps short) | S35 |
-| Top clock tree | balanced, hold repaired | TREE_ROW | S36, C7 |
-| Top global route | no overflow | GRT_ROW | S35, S36 |
+| Top clock tree | balanced, hold repaired | not met: the top's own tree (C7) on the changed RTL meets hold after its bounded repair (+23.6 ps at SS, +10.0 ps at FF, 2,043 buffers on S28's placement against the 4,112-buffer cap), with setup -124.4 ps; on the placement estimate the port skew is 67.8 ps at SS, 51.2 ps at TT and 41.6 ps at FF (limit 58.8 ps), the worst clock-pin slew 68.7, 59.5 and 56.7 ps (limit 60 ps), and the partitions sit 49.0 ps after the registers' mean at SS (budget 50 ps). Routed S28: slew 148.6 ps at TT, port skew 80.5 ps | S36, C7 |
+| Top global route | no overflow | not met: 5,241 after ten congestion iterations on S35 (S28: 564), about 2,400 of its boxes at the gap's mouth and over partition 2; after repair setup -883.7 ps and hold -92.8 ps at SS on the route's parasitics, 182 slew misses at SS. S36_GRT | S35, S36 |
 | Plain channels between partitions | at most 12 um | 9.0 um between partitions 0 and 1 and 2 and 3; 52.2 um above the keep-out (open after runs G1 to G8) | S21, G0 to G8 |
 | Keep-out 40 x 40 um, no cells or wires | none inside | none (floorplan check in CI, keep-out layout and GDS checks on S28) | S15, S28 |
 | SLVT share | at most 35% of cells | 8.4% partition, 10.9% top routed | P8, S28 |
@@ -47,12 +47,12 @@ The design is not signed off, and no release has been made. The partition signs 
 - RTL, four changes after the freeze, each for a failing test or report line: the staging FIFO rules (`one_group`), the registered staging overflow bit (crossings on S26), the decoders' stage 2 registers across the bank row (S28's worst setup path; request latency 7), and the line selector's least-recently-launched order (`workload` at seed 18, 988 lines; now 998). A drain check in `map_commit` kills the one mutant of the new drain term that survived.
 - Wire estimate: the top's placement, tree and global route use a wire RC fitted to S28's extraction (`flow/kamenz_sched/wire_rc.tcl`). On S28's cells the global route then reads -423.8 ps against -431.5 ps extracted, and `repair_design` at the global route takes under a minute instead of not finishing. The tree's repair stays bounded, because every timing update after the tree traces the port budgets from their registers' clock pins (0.8 s an update).
 - Clock tree: the top builds its own trunk to taps by region, copies every clock gate for each group of up to 12 registers with a buffered enable tree, puts a matching buffer in front of free registers, and keeps the trunk's double-width rule through the global route. On S28's placement it meets hold after repair with 2,043 buffers (S28: the 4,112-buffer cap) and brings the worst clock-pin slew from 169 ps to 72.6 ps at SS; port skew is 62.7 ps at SS, over the 58.8 ps limit.
-- Partition: the budgets now give the link-layer inputs room for the early partition clock (credits 550 ps, responses 600 ps at the partition), the outputs to the north logic are timed into 45 fF, and hold is repaired to 30 ps, because flat timing read the partition's input paths up to 14 ps short. P9 rebuilds the partition on these figures: PARTITION_ROW.
+- Partition (P9): the budgets now give the link-layer inputs room for the early partition clock (credits 550 ps, responses 600 ps at the partition), the outputs to the north logic are timed into 45 fF, and hold is repaired to 30 ps, because flat timing read the partition's input paths up to 14 ps short. P9 rebuilds the partition on these figures. It routes clean and holds +20.1 ps of hold at FF, but after its Vt-swap ECO setup misses by 6.8 ps at SS, with 7,903 more cells than P8 (70.8% utilization), so P8 stays the signed-off layout. P9_SIGNOFF
 - Gap above the keep-out: fences of the steering FIFOs fill it (G6, G7) but overflow a trial global route 18 to 20 times as much as a free gap, so the gap stays free and the channel row stays open.
 
 Open items, each in `signoff/pending` with its figure:
 
-- Top timing and routing: S36's global route reads TOP_GRT. The next steps are the congestion at the gap's mouth and over partition 2's west corner, which the new placement made worse, and the port skew of the new tree.
+- Top timing and routing: on the changed RTL and the fitted estimate, S35's global route overflows 5,241 times at the gap's mouth and over partition 2, and reads -883.7 ps of setup after repair. S36_STATUS The next steps are the congestion there, the setup repair at the global route (its changed nets are timed on the placement estimate, so the repair does not survive the route), and the port skew of the new tree.
 - The router's 13 violations on S28, with 2 LVS shorts and 5 DRC markers at partition 2's upper edge and the banks' lower edges. Halos along the partitions' edges raised the trial overflow (G5) and are not kept.
 - `staging_depth`: the depth of four rests on the testbench, its floods and a bounded check of 16 cycles from reset (`scripts/staging_depth.sh`); a PDR proof gave no verdict in 30 minutes.
 - `channels`: 52.2 um above the keep-out, after the attempts S3, S6, S9 and G1 to G8.
