@@ -70,7 +70,7 @@ R5   kamenz_sched  global route of S28's tree     -423.8    -755,891     -198.4 
 R6   kamenz_sched  placement to global route      -402.0    -507,399     -124.9     835       not run  12,129 um2, 77,437 cells placed, 57.9%
 P9   kamenz_port   rebuild, GDS, views            -6.8      -61.4        +20.1 FF   0         0        5,616 um2, 45,375 cells, 70.8%
 S35  kamenz_sched  global route with repair       -883.7    -1,071,122   -92.8      5,241     not run  12,125 um2, 77,351 cells placed
-S36  kamenz_sched  clock tree, bounded repair     -124.4    -17,904      +23.6      S36_OVF   not run  S35's placement, tree of C7
+S36  kamenz_sched  clock tree, bounded repair     -124.4    -17,904      +23.6      5,545     not run  S35's placement, tree of C7
 ===  ============  =============================  ========  ===========  =========  ========  =======  ===============================
 
 P1 and P2 are described in "Partition placement: scan enable buffered as a chain" and "Partition placement: hold cells used as port buffers". S1 and S2 are described in "Top-level placement: global placement that did not converge" and "Top-level placement: completion buffer paths". S3 is described in "Top-level placement: pipelined completion buffer". The cell counts by unit are in "Cells of kamenz_port by unit", from the synthesis of P4, and "Cells of kamenz_sched by unit", from that of S1.
@@ -118,4 +118,4 @@ Run so_bench8 is ``signoff run signoff/kamenz_sched.toml -j 2 --only lock,design
 
 Coverage is 99.5% of lines and 99.3% of branches, and the top has 53,711 logic cells and 13,354 registers. ``python3 scripts/rtl_mutants.py --threads 2`` on the same commit reported ``PASS: 27 of 28 mutants killed, 1 proved equivalent``. Run so_mutants8 is ``signoff run signoff/kamenz_sched.toml --only mutants`` on commit 5c98257, which still stops where the bench fails to build from the command's mutated netlist (``mutated.v:49017:28: syntax error, unexpected INTEGER NUMBER``, at ``assign { _08930_[45:40], 2'h0, _08930_[37:0] } = _45876_;``).
 
-P9 is described in "Partition rebuild on the new budgets and hold margin (P9)", and S35 and S36 in "Top level on the changed RTL, fitted estimate and own clock tree (S35, S36)". P9's slacks are the flow's own after its Vt-swap ECO, on its extraction. S35's are on its global route's parasitics after repair, and S36's after the tree on the fitted estimate.
+P9 is described in "Partition rebuild on the new budgets and hold margin (P9)", and S35 and S36 in "Top level on the changed RTL, fitted estimate and own clock tree (S35, S36)". P9's slacks are the flow's own after its Vt-swap ECO, on its extraction. S35's are on its global route's parasitics after repair, and S36's after the tree on the fitted estimate; its overflow is that of its global route, whose repair was not finished.

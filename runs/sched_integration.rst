@@ -60,3 +60,23 @@ S35's global route, with every clock net's non-default rule taken off:
 The overflow is nine times S28's (564), and about 2,400 of the report's 3,160 boxes lie at x = 240 to 320 um, y = 120 to 180 um: the gap's mouth and the band over partition 2, where S28 also had its worst boxes. In the window x = 230 to 290 um, y = 110 to 180 um, S35's tree database holds 8,363 cells against 7,551 in S28's routed one, with 1,839 wire buffers from repair against 1,081. The placement repair on the fitted estimate buffers more long wires, and the cause of the rest of the rise was not traced. The setup repair at the global route ran 20 minutes and left the worst path worse than before it, because the nets that it changes are timed on the placement estimate while the rest carry the congested route. Its ``overflow 0 after repair`` lines count only the incremental route's own report. S35 is not fit for a detailed route.
 
 S36's first global route kept the non-default rule on the 109 nets of the trunk. The router then disabled it on one trunk net after another (``GRT-0273 Disabled NDR (to reduce congestion) for net: clkring_spine_2_repeat1_net``) and began its ten congestion iterations again each time, four rounds in 60 minutes, and the run was stopped. The rule is taken off every clock net again (commit 39ce370), and S36 was restarted from its tree with that script.
+
+S36's second global route, with every clock rule off:
+
+.. code-block:: text
+
+   route_global: non-default rules taken off 733 nets
+   route_global: overflow 5545 in build/kamenz_sched/reports/route_global_congestion.rpt
+   route_global_before_repair: SS setup WNS -892.8 ps TNS -1477433.6 ps, hold WNS -415.8 ps TNS -694307.2 ps
+   route_global_before_repair: FF setup WNS -342.1 ps TNS -39041.1 ps, hold WNS -427.8 ps TNS -1132364.9 ps
+   route_global_design: SS electrical misses 73: slew 73, capacitance 0, fanout 0
+
+The tree of C7 does not change the congestion, which comes with S35's placement, and on the congested route hold reads about -420 ps at both corners against +23.6 ps on the tree's estimate. The hold paths were not traced before this record was written. S36's setup repair at the global route was still running when the work was landed, so it has no figure after repair.
+
+What is next
+------------
+
+- Find what put S35's placement so far over S28's congestion at the gap's mouth (the placement repair's wire buffers on the fitted estimate are one candidate), and judge the fix with a trial global route of the placement before the tree.
+- Time the nets that the global route's repair changes on a route of their own, not on the placement estimate, so that its setup repair survives the route.
+- Trace the global route's hold on S36, and the port skew of the tree at SS (67.8 ps against 58.8 ps).
+

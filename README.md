@@ -30,7 +30,7 @@ Figures are from the commit named in each row's run. Bench, coverage and size fi
 | Port budgets | one set for all four placements, the same in the partition's SDC and sign-off entries | `scripts/check_budgets.py` passes (in CI); S28 misses `queues_empty` at two placements and the scan ports in functional mode (doc/budgets.rst) | check_budgets, S28 |
 | Top setup at placement | WNS no worse than -59 ps | -69.9 ps, TNS -0.08 ns, on the fitted wire estimate (S28: -50.6 ps, TNS -9.8 ns on the platform's estimate, which read S28's routed worst path 300 ps short) | S35 |
 | Top clock tree | balanced, hold repaired | not met: the top's own tree (C7) on the changed RTL meets hold after its bounded repair (+23.6 ps at SS, +10.0 ps at FF, 2,043 buffers on S28's placement against the 4,112-buffer cap), with setup -124.4 ps; on the placement estimate the port skew is 67.8 ps at SS, 51.2 ps at TT and 41.6 ps at FF (limit 58.8 ps), the worst clock-pin slew 68.7, 59.5 and 56.7 ps (limit 60 ps), and the partitions sit 49.0 ps after the registers' mean at SS (budget 50 ps). Routed S28: slew 148.6 ps at TT, port skew 80.5 ps | S36, C7 |
-| Top global route | no overflow | not met: 5,241 after ten congestion iterations on S35 (S28: 564), about 2,400 of its boxes at the gap's mouth and over partition 2; after repair setup -883.7 ps and hold -92.8 ps at SS on the route's parasitics, 182 slew misses at SS. S36_GRT | S35, S36 |
+| Top global route | no overflow | not met: 5,241 after ten congestion iterations on S35 (S28: 564), about 2,400 of its boxes at the gap's mouth and over partition 2; after repair setup -883.7 ps and hold -92.8 ps at SS on the route's parasitics, 182 slew misses at SS. S36, with the tree of C7 on the same placement, overflows 5,545 times and reads -892.8 ps of setup and -415.8 ps of hold at SS before repair | S35, S36 |
 | Plain channels between partitions | at most 12 um | 9.0 um between partitions 0 and 1 and 2 and 3; 52.2 um above the keep-out (open after runs G1 to G8) | S21, G0 to G8 |
 | Keep-out 40 x 40 um, no cells or wires | none inside | none (floorplan check in CI, keep-out layout and GDS checks on S28) | S15, S28 |
 | SLVT share | at most 35% of cells | 8.4% partition, 10.9% top routed | P8, S28 |
@@ -52,7 +52,7 @@ The design is not signed off, and no release has been made. The partition signs 
 
 Open items, each in `signoff/pending` with its figure:
 
-- Top timing and routing: on the changed RTL and the fitted estimate, S35's global route overflows 5,241 times at the gap's mouth and over partition 2, and reads -883.7 ps of setup after repair. S36_STATUS The next steps are the congestion there, the setup repair at the global route (its changed nets are timed on the placement estimate, so the repair does not survive the route), and the port skew of the new tree.
+- Top timing and routing: on the changed RTL and the fitted estimate, S35's global route overflows 5,241 times at the gap's mouth and over partition 2, and reads -883.7 ps of setup after repair. S36, with the tree of C7 on the same placement, overflows 5,545 times and reads -415.8 ps of hold at SS and -427.8 ps at FF before repair, against +23.6 ps and +10.0 ps on the tree's estimate. The next steps are the congestion there, the setup repair at the global route (its changed nets are timed on the placement estimate, so the repair does not survive the route), and the port skew of the new tree.
 - The router's 13 violations on S28, with 2 LVS shorts and 5 DRC markers at partition 2's upper edge and the banks' lower edges. Halos along the partitions' edges raised the trial overflow (G5) and are not kept.
 - `staging_depth`: the depth of four rests on the testbench, its floods and a bounded check of 16 cycles from reset (`scripts/staging_depth.sh`); a PDR proof gave no verdict in 30 minutes.
 - `channels`: 52.2 um above the keep-out, after the attempts S3, S6, S9 and G1 to G8.
