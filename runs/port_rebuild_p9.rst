@@ -60,3 +60,16 @@ Vt swaps in the ECO            37              80
 
 Hold at FF now has the margin that flat timing asked for, but setup misses by 6.8 ps at SS, and the partition holds 7,903 more cells and 607 um2 more area than P8 after the same placement (31,462 cells, 4,406 um2). Where the cells came in, and whether the heavier output loads or the hold margin caused them, was not traced. P9 is therefore not a sign-off candidate as it stands, and P8 stays the partition's signed-off layout.
 
+``signoff run signoff/kamenz_port.toml -j 4`` on P9 (worktree of commit e9c49c9, with the budgets and hold margin of this record) ended in 24 minutes:
+
+.. code-block:: text
+
+   FAIL  slack        53 of 54 items passed, 883 s
+           fail output_setup/func/SS: -0.006751 ns (at least 0), u_response.beat_data[203]_reg/QN to cpl_data[203]; 20 of 379 endpoints miss, by 0.06081 ns in all
+   FAIL  record       17 of 19 items passed, 0 s
+           fail cell_area_um2: 5615.5, recorded as 5007.9 (within 100)
+           fail wire_length_um: 2.7545e+05, recorded as 2.351e+05 (within 4.7e+03)
+   SIGNOFF FAIL kamenz_port (not signed off): 27 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passes, among them drc, lvs, ir, clocks, electrical, crossings, equiv and gatesim, with hold at +19.9 ps (P8: +3.8 ps). The setup miss is at the beat outputs, which now drive the 45 fF that the top puts on them, from their registers' QN. The wire length grew by 17% and the cell area by 12% against the recorded P8. P9 is not recorded, and P8 stays the partition's signed-off layout.
+

@@ -47,7 +47,7 @@ The design is not signed off, and no release has been made. The partition signs 
 - RTL, four changes after the freeze, each for a failing test or report line: the staging FIFO rules (`one_group`), the registered staging overflow bit (crossings on S26), the decoders' stage 2 registers across the bank row (S28's worst setup path; request latency 7), and the line selector's least-recently-launched order (`workload` at seed 18, 988 lines; now 998). A drain check in `map_commit` kills the one mutant of the new drain term that survived.
 - Wire estimate: the top's placement, tree and global route use a wire RC fitted to S28's extraction (`flow/kamenz_sched/wire_rc.tcl`). On S28's cells the global route then reads -423.8 ps against -431.5 ps extracted, and `repair_design` at the global route takes under a minute instead of not finishing. The tree's repair stays bounded, because every timing update after the tree traces the port budgets from their registers' clock pins (0.8 s an update).
 - Clock tree: the top builds its own trunk to taps by region, copies every clock gate for each group of up to 12 registers with a buffered enable tree, puts a matching buffer in front of free registers, and keeps the trunk's double-width rule through the global route. On S28's placement it meets hold after repair with 2,043 buffers (S28: the 4,112-buffer cap) and brings the worst clock-pin slew from 169 ps to 72.6 ps at SS; port skew is 62.7 ps at SS, over the 58.8 ps limit.
-- Partition (P9): the budgets now give the link-layer inputs room for the early partition clock (credits 550 ps, responses 600 ps at the partition), the outputs to the north logic are timed into 45 fF, and hold is repaired to 30 ps, because flat timing read the partition's input paths up to 14 ps short. P9 rebuilds the partition on these figures. It routes clean and holds +20.1 ps of hold at FF, but after its Vt-swap ECO setup misses by 6.8 ps at SS, with 7,903 more cells than P8 (70.8% utilization), so P8 stays the signed-off layout. P9_SIGNOFF
+- Partition (P9): the budgets now give the link-layer inputs room for the early partition clock (credits 550 ps, responses 600 ps at the partition), the outputs to the north logic are timed into 45 fF, and hold is repaired to 30 ps, because flat timing read the partition's input paths up to 14 ps short. P9 rebuilds the partition on these figures. It routes clean and holds +20.1 ps of hold at FF, but after its Vt-swap ECO setup misses by 6.8 ps at SS, with 7,903 more cells than P8 (70.8% utilization), so P8 stays the signed-off layout. Its sign-off run fails only on slack (-6.8 ps at SS at the beat outputs `cpl_data`, 20 of 379 output endpoints, into the new 45 fF) and on record (cell area and wire length against P8's recorded figures), with hold +19.9 ps and every other check passing.
 - Gap above the keep-out: fences of the steering FIFOs fill it (G6, G7) but overflow a trial global route 18 to 20 times as much as a free gap, so the gap stays free and the channel row stays open.
 
 Open items, each in `signoff/pending` with its figure:
