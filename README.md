@@ -10,7 +10,7 @@ The routed top level of run S28 (M8 and M9 hidden): the four partitions along th
 
 ## Targets and results
 
-Figures are from the commit named in each row's run. Bench, coverage and size figures come from `signoff run signoff/kamenz_sched.toml --only lock,design,bench,coverage,size` on the RTL of commit 9ed22dc (run so_bench8 below), which carries all four RTL changes since the freeze. The partition's sign-off figures come from P7 and P8. The top's routed figures come from S28 (commit 85b9be8, full sign-off runs on e73f4af and 5e0358f), which predates the last two RTL changes, the fitted wire estimate and the new clock tree; S35 and S36 carry all of them but reach only the global route. Timing is at SS (0.63 V, 100 C) with 5% OCV unless a corner is named. Both SRAM macros have only a typical view, so every timing figure that rests on them is an estimate.
+Figures are from the commit named in each row's run. Bench, coverage and size figures come from `signoff run signoff/kamenz_sched.toml --only lock,design,bench,coverage,size` on the RTL of commit 9ed22dc (run so_bench8, in `runs/`), which carries all four RTL changes since the freeze. The partition's sign-off figures come from P7 and P8. The top's routed figures come from S28 (commit 85b9be8, full sign-off runs on e73f4af and 5e0358f), which predates the last two RTL changes, the fitted wire estimate and the new clock tree; S35 and S36 carry all of them but reach only the global route. Timing is at SS (0.63 V, 100 C) with 5% OCV unless a corner is named. Both SRAM macros have only a typical view, so every timing figure that rests on them is an estimate.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
