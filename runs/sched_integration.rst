@@ -3,7 +3,7 @@ Top level on the changed RTL, fitted estimate and own clock tree (S35, S36)
 
 S35 and S36 are the first top runs with every change since S28 together: the four RTL changes (the decoders' stage 2 registers and the line selector's order among them), the fitted wire RC of ``flow/kamenz_sched/wire_rc.tcl`` in placement, the tree and the global route, the repair at the global route, and the top's own clock distribution. Both rest on the partition views of P9 written from its global route (``make views LEVEL=kamenz_port PORT_VIEW_SOURCE=global``), because P9 was still in detailed routing, so their partition arcs are those of P9's global route. Every figure is at SS unless a corner is named, and every figure rests on the banks' and queue SRAMs' typical-only views, so they are estimates.
 
-S35 is ``make route-global LEVEL=kamenz_sched PORT_VIEW_SOURCE=global THREADS=8`` with the clock tree of run C6. S36 starts from S35's placement with the tree of C7 (buffered enable trees for the gate copies, a ring tap in each region) and ``THREADS=6``.
+S35 is ``make route-global LEVEL=kamenz_sched PORT_VIEW_SOURCE=global THREADS=8`` on commit 4f408fc, with the clock tree of run C6. S36 starts from S35's placement on commit a4d64c6, with the tree of C7 (buffered enable trees for the gate copies, a ring tap in each region) and ``THREADS=6``. Its second global route ran on commit 39ce370 with ``THREADS=8``.
 
 Placement
 ---------
@@ -71,7 +71,7 @@ S36's second global route, with every clock rule off:
    route_global_before_repair: FF setup WNS -342.1 ps TNS -39041.1 ps, hold WNS -427.8 ps TNS -1132364.9 ps
    route_global_design: SS electrical misses 73: slew 73, capacitance 0, fanout 0
 
-The tree of C7 does not change the congestion, which comes with S35's placement, and on the congested route hold reads about -420 ps at both corners against +23.6 ps on the tree's estimate. The hold paths were not traced before this record was written. S36's setup repair at the global route was still running when the work was landed, so it has no figure after repair.
+The tree of C7 does not change the congestion, which comes with S35's placement, and on the congested route hold reads about -420 ps at both corners against +23.6 ps on the tree's estimate. The hold paths were not traced before this record was written. S36's setup repair at the global route had run 15 minutes when it was stopped for the session's end, so S36 has no figure after repair. The next step for it is to run the global route stage again from its tree (``make route-global LEVEL=kamenz_sched``) once the congestion at the gap's mouth is addressed, since a repair on this route would start from -892.8 ps.
 
 What is next
 ------------
