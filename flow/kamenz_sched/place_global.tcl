@@ -3,8 +3,18 @@
 # Place for routability as well as wire length
 # On the placement of S14, the routability pass took a global route's overflow after three iterations
 # from 54,457 to 31,837, for 26 ps of setup after repair.
+# Place at a target density of 0.40 instead of the shared 0.62
+# At 0.62 the placer packed the band's logic beside the gap's mouth to 58 to 60% (S35), and a trial
+# global route of S35's legalized placement overflowed 14,075 times, 3,853 of them in the 20 um box at
+# partition 2's upper-left corner (S28 on the RTL before the decoders' stage 2 registers: 1,591). At 0.40
+# the same netlist gave 1,673, for 20 ps of setup after placement repair (trials d40 and d50 in the run
+# records; at 0.50 the trial route stopped with GRT-0228).
 rename global_placement place_cells
 proc global_placement {args} {
+    set index [lsearch $args -density]
+    if {$index >= 0} {
+        set args [lreplace $args [expr {$index + 1}] [expr {$index + 1}] 0.40]
+    }
     place_cells -routability_driven {*}$args
 }
 
