@@ -74,12 +74,12 @@ BACKEND = flow/stage.sh flow/setup.tcl flow/corners.tcl
 FINAL = $(OUT_DIR)/final.odb $(OUT_DIR)/final.spef
 
 cts: place
-	$(STAGE) cts $(BACKEND) flow/cts.tcl $(wildcard flow/$(LEVEL)/cts.tcl flow/$(LEVEL)/repair.tcl flow/$(LEVEL)/wire_rc.tcl) $(OUT_DIR)/placed.odb $(SDC) $(PORT_VIEWS) -- \
+	$(STAGE) cts $(BACKEND) flow/cts.tcl $(wildcard flow/$(LEVEL)/cts.tcl flow/$(LEVEL)/repair.tcl flow/$(LEVEL)/wire_rc.tcl flow/$(LEVEL)/hold_margin.tcl) $(OUT_DIR)/placed.odb $(SDC) $(PORT_VIEWS) -- \
 		$(OPENROAD) $(CTS_SCRIPT)
 	@grep -a -h '^cts:' $(OUT_DIR)/cts.log
 
 route-global: cts
-	$(STAGE) route_global $(BACKEND) flow/route_global.tcl $(wildcard flow/$(LEVEL)/route_global.tcl flow/$(LEVEL)/repair.tcl flow/$(LEVEL)/wire_rc.tcl) $(OUT_DIR)/cts.odb $(SDC) $(PORT_VIEWS) -- \
+	$(STAGE) route_global $(BACKEND) flow/route_global.tcl $(wildcard flow/$(LEVEL)/route_global.tcl flow/$(LEVEL)/repair.tcl flow/$(LEVEL)/wire_rc.tcl flow/$(LEVEL)/hold_margin.tcl) $(OUT_DIR)/cts.odb $(SDC) $(PORT_VIEWS) -- \
 		$(OPENROAD) $(ROUTE_GLOBAL_SCRIPT)
 	@grep -a -h '^route_global:' $(OUT_DIR)/route_global.log
 

@@ -130,11 +130,14 @@ set_max_fanout 24 [current_design]
 estimate_parasitics -placement
 report_corners cts_before_repair
 
-# Repair setup at SS, then hold at both corners
-# Hold is repaired to 30 ps because flat timing read the partition's input paths up to 14 ps worse
-# than its own sign-off did, and a 10 ps margin left 3.8 ps at FF.
+# Repair setup at SS, then hold at both corners, to 10 ps; a level's hold_margin.tcl adds its
+# boundary margin (the partition: 20 ps more at its ports, since flat timing read its input paths up
+# to 14 ps worse than its own sign-off did)
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 30 -max_buffer_percent 30
+if {[file exists $::env(FLOW_DIR)/$level/hold_margin.tcl]} {
+    source $::env(FLOW_DIR)/$level/hold_margin.tcl
+}
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 
 # Legalize the tree and the repair buffers
 join_fences

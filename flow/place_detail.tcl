@@ -34,7 +34,13 @@ proc join_fences {} {
 }
 
 # Buffer the ports, then repair slew, capacitance and fanout
-buffer_ports
+# A level's wrapper may name a stronger buffer for its outputs (output_port_buffer)
+if {[info exists output_port_buffer]} {
+    buffer_ports -inputs
+    buffer_ports -outputs -buffer_cell $output_port_buffer
+} else {
+    buffer_ports
+}
 repair_design -slew_margin 20 -cap_margin 20
 
 # Legalize, then repair setup on the legal placement

@@ -38,7 +38,10 @@ report_corners route_global_before_repair
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 30 -max_buffer_percent 30
+if {[file exists $::env(FLOW_DIR)/$level/hold_margin.tcl]} {
+    source $::env(FLOW_DIR)/$level/hold_margin.tcl
+}
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 join_fences
 detailed_placement -max_displacement {60 60}
 check_placement -verbose
