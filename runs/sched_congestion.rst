@@ -1,0 +1,91 @@
+Top-level congestion at the gap's mouth (trials T1 to T6, S37)
+==============================================================
+
+S35's global route overflowed 5,241 times after ten congestion iterations, against 564 for S28, and most of the overflow lay at the gap's mouth and over partition 2 (see "Top level on the changed RTL, fitted estimate and own clock tree (S35, S36)"). This record finds where the rise came from and what removed it. Every trial is ``flow/kamenz_sched/route_trial.tcl`` (the global route stage's layer adjustments, three congestion iterations, congestion allowed, ideal clocks routed as signals) with four threads, on the database named. Each trial's overflow is the router's own total (``GRT-0096``), and the maps below sum it by 20 um box.
+
+Where the rise came from
+------------------------
+
+=====  ==================================================  ===================  =========
+Trial  Database                                            Layout               Overflow
+=====  ==================================================  ===================  =========
+T1     S28's ``legal.odb`` (RTL before the stage 2          legalized, before    1,591
+       registers, platform wire RC)                         timing repair
+T2     S32's ``legal.odb`` (stage 2 registers, platform     legalized, before    7,626
+       wire RC)                                             timing repair
+T3     S35's ``legal.odb`` (all four RTL changes, fitted    legalized, before    14,075
+       wire RC)                                             timing repair
+T4     S35's ``placed.odb``                                 after timing repair  12,467
+=====  ==================================================  ===================  =========
+
+The overflow is in place before the placement's timing repair (T3 against T4), so the repair's wire buffers on the fitted estimate are not its cause. The top is placed by wire length alone, so the fitted wire RC does not steer global placement either. The rise comes with the netlist: T2 differs from T1 only in the decoders' stage 2 registers, and T3 adds the line selector's order and the fitted estimate in ``repair_design``.
+
+In the window x = 230 to 300 um, y = 110 to 190 um, T1 holds 506 boxes of horizontal and 106 of vertical overflow, T2 3,231 and 679, and T3 8,776 and 2,403, so the misses are mostly horizontal. The overflow by 20 um box, x across and y up (T1, then T3):
+
+.. code-block:: text
+
+   T1      100   120   140   160   180   200   220   240   260   280   300   320   340   360
+   y 180     0     0     0     0     0     0     1     0     0     0     0     0     0     0
+   y 160     0     0    34    37     1     0     5    84    57     0     0     0   112    67
+   y 140     0     5    19    18     1     1    53   131     8     5     1     0   212    33
+   y 120     0     0    13     4    11     0    55   216     0     0     0     0    50    12
+   y 100     0     0     0     0     0     0     0     0     0     0     0     0     0     0
+
+   T3      100   120   140   160   180   200   220   240   260   280   300   320   340   360
+   y 180     0     0     3     6     1     0   143   160    16     6     0     0     0     0
+   y 160     2     5   280   419    72     3   117  1280   565   615    21     0     0     0
+   y 140     0    16   143   245   231     2   291  1629   348   651    12     0     0     0
+   y 120     0     2    21   159   333     0   405  3853   469   335    23     0     0     1
+   y 100     0     0     0     0     0     0    10   349   281   248   210     0     0     0
+
+The band under the bank row spans y = 135 to 165 um, and partition 2 starts at x = 240.5 um, so the worst box is the partition's upper-left corner beside the gap. The north strip stays nearly free in both. A count of the cells' area in the legalized databases (taps left out) shows the band's logic packed close to the placer's target density of 0.62 there:
+
+=========================================  ==============  ==============
+Cell area / area of the region             S28 (T1)        S35 (T3)
+=========================================  ==============  ==============
+Band, x = 230 to 300 um                    55%             58%
+Band, x = 150 to 230 um                    54%             60%
+Band, whole width                          43%             40%
+Gap above the keep-out (x = 190 to 240)    17%             19%
+North strip                                21%             25%
+=========================================  ==============  ==============
+
+The nets that the congestion report names in the window were traced back, up to four cells, to the first named register, macro or port. In T3, 20,210 of the window's net entries lead to a bank's pins, 12,031 to the completion groups and 11,225 to the staging FIFOs; in T1 these were 1,046, 1,408 and 1,070. Traced back three cells from each bank's ``wd_in`` pins, the write logic of the four middle banks (1, 3, 4 and 6) stands south of the bank row with 1,182 to 1,198 cells each in S35, against 800 to 842 in S28, where the rest stood north of the row. The band's logic is therefore denser in S35 and its wires to the bank channels climb out of a fuller band. The count of nets whose pins all lie south of the bank row and span x = 214 um changed little (1,536 in S28, 1,373 in S32, 1,619 in S35), so the crossing of the die's middle is not what grew. Why the placer moved the write logic south with the stage 2 registers was not traced further.
+
+What removed it
+---------------
+
+The fix lowers the band's packing rather than moving one unit, because the overflow follows the cells' density over the whole band and fences in and around the gap (runs G1 to G8) made it worse. Each trial places S35's netlist again from its ``pdn.odb`` with ``flow/kamenz_sched/place_global.tcl`` wrapped to replace the target density, then runs ``flow/kamenz_sched/place_detail.tcl`` and the trial route on the legalized database, with four threads, on commit 251d6ce:
+
+=====  ===============  ==============================  ==================  =============
+Trial  Target density   Placement after repair (SS,     Overflow (legal)    Worst box
+                        fitted estimate): WNS, TNS
+=====  ===============  ==============================  ==================  =============
+T3     0.62 (S35)       -69.9 ps, -0.08 ns              14,075              x 240, y 120: 3,853
+T5     0.50             -132.8 ps, -85.7 ns             not reached         ``GRT-0228``
+T6     0.40             -90.0 ps, -26.8 ns              1,673               x 240, y 160: 276
+=====  ===============  ==============================  ==================  =============
+
+At 0.50 the trial route stopped in its second extra iteration:
+
+.. code-block:: text
+
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (313, 236) usage=65535 limit=3300
+
+The usage of 65,535 is the router's counter at its limit, at the gap's mouth by partition 1 (about x = 178 um, y = 134 um). It was not traced. At 0.40 the overflow falls to that of S28's placement and its worst box holds 276, for about 20 ps of worst slack and 27 ns of TNS after the placement's repair on the fitted estimate. ``flow/kamenz_sched/place_global.tcl`` now places the top at 0.40 (commit 67afe4b). Run S37 takes T6's placement on into the clock tree and the global route.
+
+A taller band
+-------------
+
+Trial T7 keeps the density of 0.62 and gives the band 10 um more: the band from 30 to 40 um and the north strip from 56 to 46 um in ``flow/kamenz_sched/floorplan.tcl``, with the outline unchanged (428.814 x 305.100 um), since the north strip holds almost no overflow in T1 to T3. The bank row moves up to y = 175 to 259 um. ``make -o port-views place LEVEL=kamenz_sched THREADS=4`` on commit 64d7cf9 (a branch of 251d6ce), with S35's netlist and partition views, then the same trial route:
+
+.. code-block:: text
+
+   floorplan: bank row 175.000 259.000 kept free of cells, 312 rows removed
+   place_detail: worst slack max -80.77
+   place_detail: tns max -13476.33
+   route_trial: overflow 1534 in /var/cache/kamenz-exp/band/trial_legal/congestion.rpt
+   route_trial: box x 260-280 um, y 240-260 um: overflow 298
+   route_trial: box x 240-260 um, y 120-140 um: overflow 245
+
+The taller band also brings the overflow down to S28's, with better placement timing than T6 (-80.8 ps and -13.5 ns against -90.0 ps and -26.8 ns). Its worst box moves to the north strip's lower edge over the middle pair (x = 260 to 280 um, y = 240 to 260 um), where the read data of banks 1 and 3 leave their channel into the narrower strip. Run S38 takes T7's placement on into the clock tree and the global route beside S37, so that the two fixes are compared after the tree and at the global route. T7's floorplan is not on the main branch.
