@@ -89,3 +89,30 @@ Trial T7 keeps the density of 0.62 and gives the band 10 um more: the band from 
    route_trial: box x 240-260 um, y 120-140 um: overflow 245
 
 The taller band also brings the overflow down to S28's, with better placement timing than T6 (-80.8 ps and -13.5 ns against -90.0 ps and -26.8 ns). Its worst box moves to the north strip's lower edge over the middle pair (x = 260 to 280 um, y = 240 to 260 um), where the read data of banks 1 and 3 leave their channel into the narrower strip. Run S38 takes T7's placement on into the clock tree and the global route beside S37, so that the two fixes are compared after the tree and at the global route. T7's floorplan is not on the main branch.
+
+After the tree and at the global route (S37, S38, S39)
+------------------------------------------------------
+
+S37 takes T6's placed database (density 0.40) through the top's clock tree (``flow/kamenz_sched/cts.tcl``, the tree of C7) and the global route stage (``flow/kamenz_sched/route_global.tcl``, with its repair), each run as the stage's script with four threads, the tree on commit 67afe4b and the global route on 0877a4c (the merge between them changes nothing that the top's tree or route does), with S35's partition views (P9's global route). S38 does the same from T7's placed database (the taller band, density 0.62) on commit 64d7cf9. S39 repeats S37's global route stage from S37's tree with the setup repair's bound raised from 300 to 1,000 moves, in a copy of the flow kept outside the repository. Timing is on the global route's parasitics at SS unless FF is named, and rests on the banks' and queue SRAMs' typical-only views, so it is an estimate.
+
+==============================================  ===============  ===============  ===============  ===============
+Stage                                           S36 (0.62)       S37 (0.40)       S38 (band 40)    S39 (S37, 1,000)
+==============================================  ===============  ===============  ===============  ===============
+Tree, after its bounded repair: setup, TNS      -124.4, -17.9 ns -144.4, -14.0 ns -160.8, -57.1 ns as S37
+Tree: hold at SS, FF                            +23.6, +10.0     +5.6, -13.6      -7.0, -9.5       as S37
+Tree: hold buffers                              2,043            4,447 (cap)      not read         as S37
+Global route: overflow after ten iterations     5,545            490              681              490
+Global route, before repair: setup, TNS         -892.8, -1,477   -228.8, -39.9 ns -322.5, -180 ns  -228.8, -39.9 ns
+Global route, before repair: hold at SS, FF     -415.8, -427.8   -80.8, -121.2    -30.9, -51.6     -80.8, -121.2
+After repair: setup, TNS                        not finished     -162.9, -24.2 ns -313.4, -86.4 ns -240.5, -27.4 ns
+After repair: hold at SS, FF                    not finished     0.0, -46.7       +15.0, +3.8      +2.6, -46.7
+After repair: slew misses at SS, FF             not finished     16, 10           9, 7             20, 14
+==============================================  ===============  ===============  ===============  ===============
+
+The density of 0.40 brings the global route's overflow below S28's (564), and with it the route's parasitics no longer ruin the tree's hold: S37 reads -80.8 ps of hold at SS before repair, against -415.8 ps on S36's congested route. The taller band (S38) routes with more overflow and reads 94 ps worse before repair and 150 ps worse after it, though its hold after repair is met at both corners (+15.0 and +3.8 ps). It is not kept, since setup is the larger miss.
+
+S37's repair stage ends with the setup repair's worst path at -132.1 ps on its own estimate (``repair_timing`` reached its bound of 300 moves on one endpoint, since the top's repair works on the worst path only), and at -162.9 ps once the changed nets are routed. S39 shows that more moves do not help: its repair ends at -131.5 ps on the estimate, like S37's, but its route and the two rounds of electrical repair after it leave -240.5 ps. Two runs of the same stage thus part by 78 ps after the repair's nets are routed, which is the class of error that "Top-level wire estimate and repair after the tree" describes: the repair times the nets that it changes on the placement estimate.
+
+S37's worst paths after repair run from the staging FIFOs' ``used`` counts through the bank arbitration into another port's head gate enables, the banks' write pins and the completion groups' ``written_high`` state (``u_cpl_buffer.g_port[1].u_stage.used[2]_reg`` to ``u_cpl_buffer.g_group[2].u_state.written_high[7]_reg``, -162.9 ps). On that path one net of 41.9 fF reaches its load with 434.8 ps of slew and 144.5 ps of wire delay, one of the 16 slew misses at SS that the two rounds of ``repair_design`` after the route left. Hold at FF misses at the steering FIFOs' inputs (``g_steer[2].u_fifo.request_inverted[4]_reg/D``), where the tree's hold repair had stopped at its cap of 4,447 buffers.
+
+S37 is not taken into the detailed route: setup after the repair is 133 ps and hold at FF 17 ps outside the 30 ps that the route needs, and the global route's first pass still overflows 490 times. The next steps are the slew misses that the route leaves on repaired nets, the arbitration paths from the staging counts (the head gate enable, which the specification's staging FIFO leaves no cycle to register), and the tree's hold cap after the denser spread of the band's logic.
