@@ -71,6 +71,16 @@ R6   kamenz_sched  placement to global route      -402.0    -507,399     -124.9 
 P9   kamenz_port   rebuild, GDS, views            -6.8      -61.4        +20.1 FF   0         0        5,616 um2, 45,375 cells, 70.8%
 S35  kamenz_sched  global route with repair       -883.7    -1,071,122   -92.8      5,241     not run  12,125 um2, 77,351 cells placed
 S36  kamenz_sched  clock tree, bounded repair     -124.4    -17,904      +23.6      5,545     not run  S35's placement, tree of C7
+T1   kamenz_sched  trial route, S28 legalized     not read  not read     not read   1,591 *   not run  S28's legal.odb
+T2   kamenz_sched  trial route, S32 legalized     not read  not read     not read   7,626 *   not run  S32's legal.odb
+T3   kamenz_sched  trial route, S35 legalized     not read  not read     not read   14,075 *  not run  S35's legal.odb
+T4   kamenz_sched  trial route, S35 placed        -69.9     -79          -79.0      12,467 *  not run  S35's placed.odb
+T5   kamenz_sched  placement at density 0.50      -132.8    -85,709      -78.6      stopped   not run  12,240 um2, 78,213 cells, GRT-0228
+T6   kamenz_sched  placement at density 0.40      -90.0     -26,797      -78.0      1,673 *   not run  12,392 um2, 78,423 cells, 58.1%
+T7   kamenz_sched  placement, band 40 um          -80.8     -13,476      -78.3      1,534 *   not run  12,047 um2, 76,946 cells
+S37  kamenz_sched  global route with repair       -162.9    -24,169      -46.7 FF   490       not run  T6's placement, tree of C7
+S38  kamenz_sched  global route with repair       -313.4    -86,355      +3.8 FF    681       not run  T7's placement, tree of C7
+S39  kamenz_sched  global route with repair       -240.5    -27,375      -46.7 FF   490       not run  S37's tree, 1,000 repair moves
 ===  ============  =============================  ========  ===========  =========  ========  =======  ===============================
 
 P1 and P2 are described in "Partition placement: scan enable buffered as a chain" and "Partition placement: hold cells used as port buffers". S1 and S2 are described in "Top-level placement: global placement that did not converge" and "Top-level placement: completion buffer paths". S3 is described in "Top-level placement: pipelined completion buffer". The cell counts by unit are in "Cells of kamenz_port by unit", from the synthesis of P4, and "Cells of kamenz_sched by unit", from that of S1.
@@ -117,5 +127,7 @@ Run so_bench8 is ``signoff run signoff/kamenz_sched.toml -j 2 --only lock,design
    figures: bench_req_latency_cycles=7 bench_line_latency_cycles=7 bench_issue_per_kcycle=1000 bench_lines_per_kcycle=998 synth_cells=59182
 
 Coverage is 99.5% of lines and 99.3% of branches, and the top has 53,711 logic cells and 13,354 registers. ``python3 scripts/rtl_mutants.py --threads 2`` on the same commit reported ``PASS: 27 of 28 mutants killed, 1 proved equivalent``. Run so_mutants8 is ``signoff run signoff/kamenz_sched.toml --only mutants`` on commit 5c98257, which still stops where the bench fails to build from the command's mutated netlist (``mutated.v:49017:28: syntax error, unexpected INTEGER NUMBER``, at ``assign { _08930_[45:40], 2'h0, _08930_[37:0] } = _45876_;``). Run so_mutants9, the same command on commit 251d6ce, stops in the same way (``mutated.v:49163:28``, at ``assign { _08987_[45:40], 2'h0, _08987_[37:0] } = _46018_;``).
+
+T1 to T7 and S37 to S39 are described in "Top-level congestion at the gap's mouth (trials T1 to T7, S37)". T1 to T4 are trial global routes of existing databases; T5 to T7 place S35's netlist again at a target density of 0.50 and 0.40 and with a band of 40 um, and their slacks are after the placement's repair on the fitted estimate. S37 to S39 are read on their global route's parasitics after repair, hold at FF where marked; their overflow is that of the global route's first pass. P10 is described in "Partition rebuild with strong output drivers and the hold margin at the ports (P10)".
 
 P9 is described in "Partition rebuild on the new budgets and hold margin (P9)", and S35 and S36 in "Top level on the changed RTL, fitted estimate and own clock tree (S35, S36)". P9's slacks are the flow's own after its Vt-swap ECO, on its extraction. S35's are on its global route's parasitics after repair, and S36's after the tree on the fitted estimate; its overflow is that of its global route, whose repair was not finished.

@@ -6,17 +6,19 @@ S35's global route overflowed 5,241 times after ten congestion iterations, again
 Where the rise came from
 ------------------------
 
-=====  ==================================================  ===================  =========
-Trial  Database                                            Layout               Overflow
-=====  ==================================================  ===================  =========
-T1     S28's ``legal.odb`` (RTL before the stage 2          legalized, before    1,591
-       registers, platform wire RC)                         timing repair
-T2     S32's ``legal.odb`` (stage 2 registers, platform     legalized, before    7,626
-       wire RC)                                             timing repair
-T3     S35's ``legal.odb`` (all four RTL changes, fitted    legalized, before    14,075
-       wire RC)                                             timing repair
-T4     S35's ``placed.odb``                                 after timing repair  12,467
-=====  ==================================================  ===================  =========
+=====  ================================================  =========
+Trial  Database                                          Overflow
+=====  ================================================  =========
+T1     S28's ``legal.odb``: RTL before the stage 2       1,591
+       registers, platform wire RC
+T2     S32's ``legal.odb``: stage 2 registers,           7,626
+       platform wire RC
+T3     S35's ``legal.odb``: all four RTL changes,        14,075
+       fitted wire RC in repair_design
+T4     S35's ``placed.odb``, after timing repair         12,467
+=====  ================================================  =========
+
+``legal.odb`` is the legalized placement after ``repair_design`` and before the placement's timing repair.
 
 The overflow is in place before the placement's timing repair (T3 against T4), so the repair's wire buffers on the fitted estimate are not its cause. The top is placed by wire length alone, so the fitted wire RC does not steer global placement either. The rise comes with the netlist: T2 differs from T1 only in the decoders' stage 2 registers, and T3 adds the line selector's order and the fitted estimate in ``repair_design``.
 
@@ -95,19 +97,19 @@ After the tree and at the global route (S37, S38, S39)
 
 S37 takes T6's placed database (density 0.40) through the top's clock tree (``flow/kamenz_sched/cts.tcl``, the tree of C7) and the global route stage (``flow/kamenz_sched/route_global.tcl``, with its repair), each run as the stage's script with four threads, the tree on commit 67afe4b and the global route on 0877a4c (the merge between them changes nothing that the top's tree or route does), with S35's partition views (P9's global route). S38 does the same from T7's placed database (the taller band, density 0.62) on commit 64d7cf9. S39 repeats S37's global route stage from S37's tree with the setup repair's bound raised from 300 to 1,000 moves, in a copy of the flow kept outside the repository. Timing is on the global route's parasitics at SS unless FF is named, and rests on the banks' and queue SRAMs' typical-only views, so it is an estimate.
 
-==============================================  ===============  ===============  ===============  ===============
-Stage                                           S36 (0.62)       S37 (0.40)       S38 (band 40)    S39 (S37, 1,000)
-==============================================  ===============  ===============  ===============  ===============
-Tree, after its bounded repair: setup, TNS      -124.4, -17.9 ns -144.4, -14.0 ns -160.8, -57.1 ns as S37
-Tree: hold at SS, FF                            +23.6, +10.0     +5.6, -13.6      -7.0, -9.5       as S37
-Tree: hold buffers                              2,043            4,447 (cap)      not read         as S37
-Global route: overflow after ten iterations     5,545            490              681              490
-Global route, before repair: setup, TNS         -892.8, -1,477   -228.8, -39.9 ns -322.5, -180 ns  -228.8, -39.9 ns
-Global route, before repair: hold at SS, FF     -415.8, -427.8   -80.8, -121.2    -30.9, -51.6     -80.8, -121.2
-After repair: setup, TNS                        not finished     -162.9, -24.2 ns -313.4, -86.4 ns -240.5, -27.4 ns
-After repair: hold at SS, FF                    not finished     0.0, -46.7       +15.0, +3.8      +2.6, -46.7
-After repair: slew misses at SS, FF             not finished     16, 10           9, 7             20, 14
-==============================================  ===============  ===============  ===============  ===============
+===========================================  =================  ================  ================  ================
+Stage                                        S36 (0.62)         S37 (0.40)        S38 (band 40)     S39 (S37, 1,000)
+===========================================  =================  ================  ================  ================
+Tree, after its bounded repair: setup, TNS   -124.4, -17.9 ns   -144.4, -14.0 ns  -160.8, -57.1 ns  as S37
+Tree: hold at SS, FF                         +23.6, +10.0       +5.6, -13.6       -7.0, -9.5        as S37
+Tree: hold buffers                           2,043              4,447 (cap)       not read          as S37
+Global route: overflow after ten iterations  5,545              490               681               490
+Global route, before repair: setup, TNS      -892.8, -1,477 ns  -228.8, -39.9 ns  -322.5, -180 ns   -228.8, -39.9 ns
+Global route, before repair: hold at SS, FF  -415.8, -427.8     -80.8, -121.2     -30.9, -51.6      -80.8, -121.2
+After repair: setup, TNS                     not finished       -162.9, -24.2 ns  -313.4, -86.4 ns  -240.5, -27.4 ns
+After repair: hold at SS, FF                 not finished       0.0, -46.7        +15.0, +3.8       +2.6, -46.7
+After repair: slew misses at SS, FF          not finished       16, 10            9, 7              20, 14
+===========================================  =================  ================  ================  ================
 
 The density of 0.40 brings the global route's overflow below S28's (564), and with it the route's parasitics no longer ruin the tree's hold: S37 reads -80.8 ps of hold at SS before repair, against -415.8 ps on S36's congested route. The taller band (S38) routes with more overflow and reads 94 ps worse before repair and 150 ps worse after it, though its hold after repair is met at both corners (+15.0 and +3.8 ps). It is not kept, since setup is the larger miss.
 

@@ -28,9 +28,9 @@ Figures are from the commit named in each row's run. Bench, coverage and size fi
 | Partition scan shift and own targets | every chain flushed; utilization, SLVT, clock tree, clock slew | both routed chains flushed (4,606 and 132 flops); 4 of 4 targets pass | P8 |
 | Partition utilization | 54% | 54.0% at the floorplan, 64.4% routed | P5, P8 |
 | Port budgets | one set for all four placements, the same in the partition's SDC and sign-off entries | `scripts/check_budgets.py` passes (in CI); S28 misses `queues_empty` at two placements and the scan ports in functional mode (doc/budgets.rst) | check_budgets, S28 |
-| Top setup at placement | WNS no worse than -59 ps | -69.9 ps, TNS -0.08 ns, on the fitted wire estimate (S28: -50.6 ps, TNS -9.8 ns on the platform's estimate, which read S28's routed worst path 300 ps short) | S35 |
-| Top clock tree | balanced, hold repaired | not met: the top's own tree (C7) on the changed RTL meets hold after its bounded repair (+23.6 ps at SS, +10.0 ps at FF, 2,043 buffers on S28's placement against the 4,112-buffer cap), with setup -124.4 ps; on the placement estimate the port skew is 67.8 ps at SS, 51.2 ps at TT and 41.6 ps at FF (limit 58.8 ps), the worst clock-pin slew 68.7, 59.5 and 56.7 ps (limit 60 ps), and the partitions sit 49.0 ps after the registers' mean at SS (budget 50 ps). Routed S28: slew 148.6 ps at TT, port skew 80.5 ps | S36, C7 |
-| Top global route | no overflow | not met: 5,241 after ten congestion iterations on S35 (S28: 564), about 2,400 of its boxes at the gap's mouth and over partition 2; after repair setup -883.7 ps and hold -92.8 ps at SS on the route's parasitics, 182 slew misses at SS. S36, with the tree of C7 on the same placement, overflows 5,545 times and reads -892.8 ps of setup and -415.8 ps of hold at SS before repair | S35, S36 |
+| Top setup at placement | WNS no worse than -59 ps | not met: -90.0 ps, TNS -26.8 ns, on the fitted wire estimate, at the target density of 0.40 that the global route needs (at 0.62, S35: -69.9 ps, TNS -0.08 ns; S28: -50.6 ps, TNS -9.8 ns on the platform's estimate, which read S28's routed worst path 300 ps short) | T6 (S37's placement), S35 |
+| Top clock tree | balanced, hold repaired | not met: on S37's placement the tree of C7 reads setup -144.4 ps and hold +5.6 ps at SS and -13.6 ps at FF after its bounded repair, which stops at its cap of 4,447 buffers. On S35's placement (S36) it meets hold after its bounded repair (+23.6 ps at SS, +10.0 ps at FF, 2,043 buffers on S28's placement against the 4,112-buffer cap), with setup -124.4 ps; on the placement estimate the port skew is 67.8 ps at SS, 51.2 ps at TT and 41.6 ps at FF (limit 58.8 ps), the worst clock-pin slew 68.7, 59.5 and 56.7 ps (limit 60 ps), and the partitions sit 49.0 ps after the registers' mean at SS (budget 50 ps). Routed S28: slew 148.6 ps at TT, port skew 80.5 ps | S36, C7 |
+| Top global route | no overflow | not met: 490 after ten congestion iterations on S37 (placement density 0.40; S28: 564, S35 at 0.62: 5,241); after its repair, on the route's parasitics, setup -162.9 ps (TNS -24.2 ns) and hold 0.0 ps at SS, hold -46.7 ps at FF, 16 slew misses at SS. Its incremental route after the repair reports no overflow | S37 |
 | Plain channels between partitions | at most 12 um | 9.0 um between partitions 0 and 1 and 2 and 3; 52.2 um above the keep-out (open after runs G1 to G8) | S21, G0 to G8 |
 | Keep-out 40 x 40 um, no cells or wires | none inside | none (floorplan check in CI, keep-out layout and GDS checks on S28) | S15, S28 |
 | SLVT share | at most 35% of cells | 8.4% partition, 10.9% top routed | P8, S28 |
@@ -49,10 +49,11 @@ The design is not signed off, and no release has been made. The partition signs 
 - Clock tree: the top builds its own trunk to taps by region, copies every clock gate for each group of up to 12 registers with a buffered enable tree, puts a matching buffer in front of free registers, and keeps the trunk's double-width rule through the global route. On S28's placement it meets hold after repair with 2,043 buffers (S28: the 4,112-buffer cap) and brings the worst clock-pin slew from 169 ps to 72.6 ps at SS; port skew is 62.7 ps at SS, over the 58.8 ps limit.
 - Partition (P9): the budgets now give the link-layer inputs room for the early partition clock (credits 550 ps, responses 600 ps at the partition), the outputs to the north logic are timed into 45 fF, and hold is repaired to 30 ps, because flat timing read the partition's input paths up to 14 ps short. P9 rebuilds the partition on these figures. It routes clean and holds +20.1 ps of hold at FF, but after its Vt-swap ECO setup misses by 6.8 ps at SS, with 7,903 more cells than P8 (70.8% utilization), so P8 stays the signed-off layout. Its sign-off run fails only on slack (-6.8 ps at SS at the beat outputs `cpl_data`, 20 of 379 output endpoints, into the new 45 fF) and on record (cell area and wire length against P8's recorded figures), with hold +19.9 ps and every other check passing.
 - Gap above the keep-out: fences of the steering FIFOs fill it (G6, G7) but overflow a trial global route 18 to 20 times as much as a free gap, so the gap stays free and the channel row stays open.
+- Congestion at the gap's mouth (runs/ "Top-level congestion at the gap's mouth"): S35's overflow was already in its legalized placement before any timing repair (trial route 14,075, against 1,591 for S28's), came with the decoders' stage 2 registers (S32: 7,626), and sat where the placer packed the band's logic beside the gap to 58 to 60%, close to its target density of 0.62. The top is now placed at a target density of 0.40 (commit 67afe4b): the trial route reads 1,673, and S37's global route 490 after ten iterations, for about 20 ps of setup at placement. A taller band (40 um, with a 46 um north strip) also removed the overflow but read 150 ps worse after the global route's repair (S38), and is not kept.
 
 Open items, each in `signoff/pending` with its figure:
 
-- Top timing and routing: on the changed RTL and the fitted estimate, S35's global route overflows 5,241 times at the gap's mouth and over partition 2, and reads -883.7 ps of setup after repair. S36, with the tree of C7 on the same placement, overflows 5,545 times and reads -415.8 ps of hold at SS and -427.8 ps at FF before repair, against +23.6 ps and +10.0 ps on the tree's estimate. The next steps are the congestion there, the setup repair at the global route (its changed nets are timed on the placement estimate, so the repair does not survive the route), and the port skew of the new tree.
+- Top timing and routing: S37 (placement density 0.40, tree of C7) routes globally with 490 overflow and, after the global route's repair, reads setup -162.9 ps at SS and hold -46.7 ps at FF on the route's parasitics, so it is not taken into the detailed route, which waits for overflow 0 and both within about 30 ps. Its worst paths run from the staging FIFOs' counts through the bank arbitration into other ports' head gate enables and the banks' write pins, with slew misses left on nets that the repair buffered on the placement estimate: two runs of the same stage part by 78 ps once those nets are routed (S37, S39). The tree's hold repair stops at its cap of 4,447 buffers on this placement, and the tree's port skew (67.8 ps at SS on S36) is open too.
 - The router's 13 violations on S28, with 2 LVS shorts and 5 DRC markers at partition 2's upper edge and the banks' lower edges. Halos along the partitions' edges raised the trial overflow (G5) and are not kept.
 - `staging_depth`: the depth of four rests on the testbench, its floods and a bounded check of 16 cycles from reset (`scripts/staging_depth.sh`); a PDR proof gave no verdict in 30 minutes.
 - `channels`: 52.2 um above the keep-out, after the attempts S3, S6, S9 and G1 to G8.
