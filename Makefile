@@ -92,7 +92,7 @@ route-detail: route-global
 # database as it is at the top; with TOP_ECO=repair, the top's repair on the extracted layout, and a
 # detailed route in a stage of its own
 eco: route-detail
-	$(STAGE) eco $(BACKEND) flow/eco.tcl flow/eco_apply.tcl flow/eco_hold.tcl $(ECO_INPUTS) $(OUT_DIR)/routed.odb $(SDC) $(PORT_VIEWS) -- \
+	$(STAGE) eco $(BACKEND) flow/eco.tcl flow/eco_apply.tcl $(ECO_INPUTS) $(OUT_DIR)/routed.odb $(SDC) $(PORT_VIEWS) -- \
 		$(OPENROAD) $(ECO_SCRIPT)
 	@grep -a -h -E '^eco(_[a-z]+)?:' $(OUT_DIR)/eco.log | grep -v ' -> '
 ifneq ($(ECO_ROUTE),)

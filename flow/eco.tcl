@@ -102,43 +102,15 @@ puts "eco: $swapped cells swapped to another Vt"
 
 # The swaps change pin capacitance only, so the extracted nets stand
 report_corners eco
-
-# List the hold misses left at any corner for eco_hold.tcl, with the delay that each one needs
-# The tree's and the global route's repairs can leave a few (RSZ-0064): on P10 one request input into
-# a queue SRAM's address pin, whose input also feeds a setup-critical register. Each listed pin gets
-# delay buffers in front of it on the routed layout. A miss at a port, or more than 20 of them, stops
-# the stage, since that is no task for an ECO.
-set hold_margin 10.0
-set hold_misses {}
 foreach corner $corners {
-    foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 100 -slack_max 0.0] {
-        set pin [get_property $path endpoint]
-        set name [get_full_name $pin]
-        set slack [get_property $path slack]
-        if {[get_property $pin is_port]} {
-            error "eco: hold at $corner misses by [format %.1f $slack] ps at the port $name"
-        }
-        if {![dict exists $hold_misses $name] || $slack < [dict get $hold_misses $name]} {
-            dict set hold_misses $name $slack
-        }
+    set scene [sta::find_scene $corner]
+    set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+    if {$hold < 0.0} {
+        error "eco: hold at $corner is [format %.1f $hold] ps after the swaps"
     }
 }
-if {[dict size $hold_misses] > 20} {
-    error "eco: [dict size $hold_misses] hold misses after the swaps"
-}
-set hold_file [open $out_dir/eco_hold.txt w]
-dict for {name slack} $hold_misses {
-    puts "eco: hold miss [format %.1f $slack] ps at $name"
-    puts $hold_file [list $name [expr {$hold_margin - $slack}]]
-}
-close $hold_file
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
     -fields {slew cap input_pins fanout} -digits 1 > $reports/eco_setup_paths.txt
 
 # Apply the swaps to the routed database in a session of its own, since extraction drops the router's patches
 exec openroad -no_init -exit $::env(FLOW_DIR)/eco_apply.tcl >@ stdout 2>@ stderr
-
-# Mend the hold misses on the routed layout, in a session of its own
-if {[dict size $hold_misses] > 0} {
-    exec openroad -no_init -exit $::env(FLOW_DIR)/eco_hold.tcl >@ stdout 2>@ stderr
-}
