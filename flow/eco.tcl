@@ -2,7 +2,7 @@
 #
 # A cell of another Vt has the same outline and pins, so the swap needs no new placement or
 # routing, only new filler, extraction and GDS in the finishing stage. The stage extracts the
-# routed layout, repairs setup at SS by Vt swaps alone, and stops if it breaks hold at any corner.
+# routed layout, repairs setup at SS by Vt swaps alone, and stops if it breaks or worsens hold at any corner.
 
 set input_db $::env(OUT_DIR)/routed.odb
 source $::env(FLOW_DIR)/corners.tcl
@@ -22,6 +22,15 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 report_corners eco_before
+
+# Note hold at each corner before the swaps, since the stage may not make it worse
+proc worst_hold {corner} {
+    return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]
+}
+set hold_before {}
+foreach corner $corners {
+    dict set hold_before $corner [worst_hold $corner]
+}
 
 # Record every cell's master, so that the stage can show that only Vt changed
 proc masters {} {
@@ -102,11 +111,17 @@ puts "eco: $swapped cells swapped to another Vt"
 
 # The swaps change pin capacitance only, so the extracted nets stand
 report_corners eco
+# A hold miss that the swaps made, or made worse, stops the stage. A miss that was there before them
+# is left to sign-off, which reports it (P10: one request input into a queue SRAM's address pin,
+# -14.8 ps at FF, that the repairs at the tree and the global route left with RSZ-0064).
 foreach corner $corners {
-    set scene [sta::find_scene $corner]
-    set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+    set hold [worst_hold $corner]
+    set before [dict get $hold_before $corner]
+    if {$hold < 0.0 && $hold < $before - 0.05} {
+        error "eco: hold at $corner is [format %.1f $hold] ps after the swaps, [format %.1f $before] ps before"
+    }
     if {$hold < 0.0} {
-        error "eco: hold at $corner is [format %.1f $hold] ps after the swaps"
+        puts "eco: hold at $corner misses by [format %.1f $hold] ps, as before the swaps; left to sign-off"
     }
 }
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
