@@ -61,6 +61,7 @@ Run                                                 Result                      
 PDR (``abc pdr``), latch model                      no verdict, stopped by hand                        10 min
 PDR (``abc pdr``), enable model                     no verdict, stopped by its time limit              20 min
 PDR, enable model, ``scripts/staging_depth.sh``     no verdict, stopped by its time limit              30 min
+PDR, the same, ``TIMEOUT=10800`` on 251d6ce         no verdict, stopped by its time limit              3 h
 Bounded check (``abc bmc3``), 16 cycles             no overflow                                        214 s
 Bounded check, 24 cycles, stopped by its limit      no overflow in the first 20 cycles                 50 min
 Former rules, bounded check                         overflow bit set in the 13th cycle                 6 s

@@ -55,7 +55,7 @@ Open items, each in `signoff/pending` with its figure:
 
 - Top timing and routing: S37 (placement density 0.40, tree of C7) routes globally with 490 overflow and, after the global route's repair, reads setup -162.9 ps at SS and hold -46.7 ps at FF on the route's parasitics, so it is not taken into the detailed route, which waits for overflow 0 and both within about 30 ps. Its worst paths run from the staging FIFOs' counts through the bank arbitration into other ports' head gate enables and the banks' write pins, with slew misses left on nets that the repair buffered on the placement estimate: two runs of the same stage part by 78 ps once those nets are routed (S37, S39). The tree's hold repair stops at its cap of 4,447 buffers on this placement, and the tree's port skew (67.8 ps at SS on S36) is open too.
 - The router's 13 violations on S28, with 2 LVS shorts and 5 DRC markers at partition 2's upper edge and the banks' lower edges. Halos along the partitions' edges raised the trial overflow (G5) and are not kept.
-- `staging_depth`: the depth of four rests on the testbench, its floods and a bounded check of 16 cycles from reset (`scripts/staging_depth.sh`); a PDR proof gave no verdict in 30 minutes.
+- `staging_depth`: the depth of four rests on the testbench, its floods and a bounded check of 16 cycles from reset (`scripts/staging_depth.sh`); a PDR proof gave no verdict in 30 minutes, nor in 3 hours.
 - `channels`: 52.2 um above the keep-out, after the attempts S3, S6, S9 and G1 to G8.
 - `kamenz_sched:mutants` (tool): `signoff`'s mutated netlist of this RTL does not build (a constant inside the target of an assign), tried again with signoff 1.6d in runs so_mutants8 and so_mutants9; `scripts/rtl_mutants.py` stands in.
 
