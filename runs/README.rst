@@ -81,6 +81,7 @@ T7   kamenz_sched  placement, band 40 um          -80.8     -13,476      -78.3  
 S37  kamenz_sched  global route with repair       -162.9    -24,169      -46.7 FF   490       not run  T6's placement, tree of C7
 S38  kamenz_sched  global route with repair       -313.4    -86,355      +3.8 FF    681       not run  T7's placement, tree of C7
 S39  kamenz_sched  global route with repair       -240.5    -27,375      -46.7 FF   490       not run  S37's tree, 1,000 repair moves
+P10  kamenz_port   rebuild, GDS, views            +2.8      0            -14.8 FF   0         0        5,120 um2, 38,231 cells, 65.6%
 ===  ============  =============================  ========  ===========  =========  ========  =======  ===============================
 
 P1 and P2 are described in "Partition placement: scan enable buffered as a chain" and "Partition placement: hold cells used as port buffers". S1 and S2 are described in "Top-level placement: global placement that did not converge" and "Top-level placement: completion buffer paths". S3 is described in "Top-level placement: pipelined completion buffer". The cell counts by unit are in "Cells of kamenz_port by unit", from the synthesis of P4, and "Cells of kamenz_sched by unit", from that of S1.

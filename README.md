@@ -10,7 +10,7 @@ The routed top level of run S28 (M8 and M9 hidden): the four partitions along th
 
 ## Targets and results
 
-Figures are from the commit named in each row's run. Bench, coverage and size figures come from `signoff run signoff/kamenz_sched.toml --only lock,design,bench,coverage,size` on the RTL of commit 9ed22dc (run so_bench8, in `runs/`), which carries all four RTL changes since the freeze. The partition's sign-off figures come from P7 and P8. The top's routed figures come from S28 (commit 85b9be8, full sign-off runs on e73f4af and 5e0358f), which predates the last two RTL changes, the fitted wire estimate and the new clock tree; S35 and S36 carry all of them but reach only the global route. Timing is at SS (0.63 V, 100 C) with 5% OCV unless a corner is named. Both SRAM macros have only a typical view, so every timing figure that rests on them is an estimate.
+Figures are from the commit named in each row's run. Bench, coverage and size figures come from `signoff run signoff/kamenz_sched.toml --only lock,design,bench,coverage,size` on the RTL of commit 9ed22dc (run so_bench8, in `runs/`), which carries all four RTL changes since the freeze. The partition's sign-off figures come from P7 and P8, and on the current budgets from P10 (commit bc2b43e). The top's routed figures come from S28 (commit 85b9be8, full sign-off runs on e73f4af and 5e0358f), which predates the last two RTL changes, the fitted wire estimate and the new clock tree; S35 and S36 carry all of them but reach only the global route. Timing is at SS (0.63 V, 100 C) with 5% OCV unless a corner is named. Both SRAM macros have only a typical view, so every timing figure that rests on them is an estimate.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -24,7 +24,7 @@ Figures are from the commit named in each row's run. Bench, coverage and size fi
 | Cells, partition and top | 108,000 at the top (twice its planned size) | 26,341 and 53,711 logic cells (59,182 cells in the top's synthesis) | P5 synthesis, so_bench8 |
 | Outline | 130,832 um2 top, 10,029 um2 partition | 428.814 x 305.100 um (130,830 um2) and 77.382 x 129.600 um | S23, P5 |
 | Partition setup at placement | WNS no worse than -59 ps | +0.72 ps, TNS 0 | P5 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +2.5 ps, hold +3.8 ps at FF, IR drop 0.70%, DRC and LVS pass, clock skew 52 ps | P7, P8 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS on the earlier budgets: setup +2.5 ps, hold +3.8 ps at FF, IR drop 0.70%, DRC and LVS pass, clock skew 52 ps (P8). On the current budgets SIGNOFF OPEN: setup +2.8 ps, hold -13.4 ps at FF at one endpoint, record against P8 (P10) | P7, P8, P10 |
 | Partition scan shift and own targets | every chain flushed; utilization, SLVT, clock tree, clock slew | both routed chains flushed (4,606 and 132 flops); 4 of 4 targets pass | P8 |
 | Partition utilization | 54% | 54.0% at the floorplan, 64.4% routed | P5, P8 |
 | Port budgets | one set for all four placements, the same in the partition's SDC and sign-off entries | `scripts/check_budgets.py` passes (in CI); S28 misses `queues_empty` at two placements and the scan ports in functional mode (doc/budgets.rst) | check_budgets, S28 |
@@ -47,7 +47,7 @@ The design is not signed off, and no release has been made. The partition signs 
 - RTL, four changes after the freeze, each for a failing test or report line: the staging FIFO rules (`one_group`), the registered staging overflow bit (crossings on S26), the decoders' stage 2 registers across the bank row (S28's worst setup path; request latency 7), and the line selector's least-recently-launched order (`workload` at seed 18, 988 lines; now 998). A drain check in `map_commit` kills the one mutant of the new drain term that survived.
 - Wire estimate: the top's placement, tree and global route use a wire RC fitted to S28's extraction (`flow/kamenz_sched/wire_rc.tcl`). On S28's cells the global route then reads -423.8 ps against -431.5 ps extracted, and `repair_design` at the global route takes under a minute instead of not finishing. The tree's repair stays bounded, because every timing update after the tree traces the port budgets from their registers' clock pins (0.8 s an update).
 - Clock tree: the top builds its own trunk to taps by region, copies every clock gate for each group of up to 12 registers with a buffered enable tree, puts a matching buffer in front of free registers, and keeps the trunk's double-width rule through the global route. On S28's placement it meets hold after repair with 2,043 buffers (S28: the 4,112-buffer cap) and brings the worst clock-pin slew from 169 ps to 72.6 ps at SS; port skew is 62.7 ps at SS, over the 58.8 ps limit.
-- Partition (P9): the budgets now give the link-layer inputs room for the early partition clock (credits 550 ps, responses 600 ps at the partition), the outputs to the north logic are timed into 45 fF, and hold is repaired to 30 ps, because flat timing read the partition's input paths up to 14 ps short. P9 rebuilds the partition on these figures. It routes clean and holds +20.1 ps of hold at FF, but after its Vt-swap ECO setup misses by 6.8 ps at SS, with 7,903 more cells than P8 (70.8% utilization), so P8 stays the signed-off layout. Its sign-off run fails only on slack (-6.8 ps at SS at the beat outputs `cpl_data`, 20 of 379 output endpoints, into the new 45 fF) and on record (cell area and wire length against P8's recorded figures), with hold +19.9 ps and every other check passing.
+- Partition (P9, P10): the budgets now give the link-layer inputs room for the early partition clock (credits 550 ps, responses 600 ps at the partition), and the outputs to the north logic are timed into 45 fF, because flat timing read the partition's input paths up to 14 ps short. P9 repaired hold to 30 ps everywhere and missed setup by 6.8 ps at its BUFx3 port buffers into 45 fF, with 7,903 more cells than P8, almost all hold buffers. P10 drives the outputs with BUFx6f and keeps the 30 ps only at the ports (10 ps inside). It routes clean with 38,231 cells (65.6%) in half P9's router time, and its sign-off passes every check but two: slack, with hold -13.4 ps at FF at one endpoint (``req_data[67]`` into a queue SRAM's address pin, which the repairs left) while setup passes at +2.8 ps, and record against P8's figures. A hold ECO of three buffers on the routed layout did not route (the router reworked every tile and held 1,553 spacing markers) and was taken out. P8 stays the signed-off layout.
 - Gap above the keep-out: fences of the steering FIFOs fill it (G6, G7) but overflow a trial global route 18 to 20 times as much as a free gap, so the gap stays free and the channel row stays open.
 - Congestion at the gap's mouth (runs/ "Top-level congestion at the gap's mouth"): S35's overflow was already in its legalized placement before any timing repair (trial route 14,075, against 1,591 for S28's), came with the decoders' stage 2 registers (S32: 7,626), and sat where the placer packed the band's logic beside the gap to 58 to 60%, close to its target density of 0.62. The top is now placed at a target density of 0.40 (commit 67afe4b): the trial route reads 1,673, and S37's global route 490 after ten iterations, for about 20 ps of setup at placement. A taller band (40 um, with a 46 um north strip) also removed the overflow but read 150 ps worse after the global route's repair (S38), and is not kept.
 
