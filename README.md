@@ -29,7 +29,7 @@ Figures are from the commit named in each row's run. Bench, coverage and size fi
 | Partition utilization | 54% | 54.0% at the floorplan, 64.4% routed | P5, P8 |
 | Port budgets | one set for all four placements, the same in the partition's SDC and sign-off entries | `scripts/check_budgets.py` passes (in CI); S28 misses `queues_empty` at two placements and the scan ports in functional mode (doc/budgets.rst) | check_budgets, S28 |
 | Top setup at placement | WNS no worse than -59 ps | not met: -90.0 ps, TNS -26.8 ns, on the fitted wire estimate, at the target density of 0.40 that the global route needs (at 0.62, S35: -69.9 ps, TNS -0.08 ns; S28: -50.6 ps, TNS -9.8 ns on the platform's estimate, which read S28's routed worst path 300 ps short) | T6 (S37's placement), S35 |
-| Top clock tree | balanced, hold repaired | not met: on S37's placement the tree of C7 reads setup -144.4 ps and hold +5.6 ps at SS and -13.6 ps at FF after its bounded repair, which stops at its cap of 4,447 buffers. On S35's placement (S36) it meets hold after its bounded repair (+23.6 ps at SS, +10.0 ps at FF, 2,043 buffers on S28's placement against the 4,112-buffer cap), with setup -124.4 ps; on the placement estimate the port skew is 67.8 ps at SS, 51.2 ps at TT and 41.6 ps at FF (limit 58.8 ps), the worst clock-pin slew 68.7, 59.5 and 56.7 ps (limit 60 ps), and the partitions sit 49.0 ps after the registers' mean at SS (budget 50 ps). Routed S28: slew 148.6 ps at TT, port skew 80.5 ps | S36, C7 |
+| Top clock tree | balanced, hold repaired | not met: on S37's placement the tree of C7 reads setup -144.4 ps, hold +5.6 ps at SS and -13.6 ps at FF after its bounded repair, which stops at its cap of 4,447 buffers. On S35's placement (S36) the same tree met hold (+23.6 ps at SS, +10.0 ps at FF) with setup -124.4 ps, and on S28's placement (C7) it met hold with 2,043 buffers. On S36's placement estimate the port skew is 67.8 ps at SS, 51.2 ps at TT and 41.6 ps at FF (limit 58.8 ps), the worst clock-pin slew 68.7, 59.5 and 56.7 ps (limit 60 ps), and the partitions sit 49.0 ps after the registers' mean at SS (budget 50 ps). Routed S28: slew 148.6 ps at TT, port skew 80.5 ps | S37, S36, C7 |
 | Top global route | no overflow | not met: 490 after ten congestion iterations on S37 (placement density 0.40; S28: 564, S35 at 0.62: 5,241); after its repair, on the route's parasitics, setup -162.9 ps (TNS -24.2 ns) and hold 0.0 ps at SS, hold -46.7 ps at FF, 16 slew misses at SS. Its incremental route after the repair reports no overflow | S37 |
 | Plain channels between partitions | at most 12 um | 9.0 um between partitions 0 and 1 and 2 and 3; 52.2 um above the keep-out (open after runs G1 to G8) | S21, G0 to G8 |
 | Keep-out 40 x 40 um, no cells or wires | none inside | none (floorplan check in CI, keep-out layout and GDS checks on S28) | S15, S28 |
