@@ -504,6 +504,10 @@ Each row of ``signoff/pending`` stands for a check that misses. They stay open u
    * - Channels
      - The gap above the keep-out is a 52.2 um plain channel, against the limit of 12 um
    * - Staging depth
-     - The testbench run ``workload`` measures 988 lines per 1,000 cycles at seed 18, under the limit of 990 (999 at the default seed), and the depth of four beats rests on the testbench and a bounded model check of 16 cycles, not on a proof
+     - The depth of four beats rests on the testbench (``workload`` gives 997 to 1,000 lines per 1,000 cycles at seeds 0 to 30), its staging floods and a bounded model check of 16 cycles from reset; a PDR proof gave no verdict in 30 minutes, nor in 3 hours
+   * - Partition slack (current budgets)
+     - The partition rebuilt on the budgets of this guide (run P10) meets setup (+2.8 ps at SS) but misses hold by 13.4 ps at FF at one endpoint, ``req_data[67]`` into the address pin of a queue SRAM. The views in this guide come from P8, which signs off on the earlier budgets (credits 450 ps, responses 490 ps, outputs into 5 fF)
+   * - Partition record
+     - P10's cell area (5,119.5 um2) and wire length (240,350 um) lie outside the bands of P8's recorded figures, and its request latency of 7 cycles against the 6 recorded before the decoders' stage 2 registers
 
 Budgets lists the partition budgets that the routed top of S28 does not meet.
