@@ -508,6 +508,6 @@ Each row of ``signoff/pending`` stands for a check that misses. They stay open u
    * - Partition slack (current budgets)
      - The partition rebuilt on the budgets of this guide (run P10) meets setup (+2.8 ps at SS) but misses hold by 13.4 ps at FF at one endpoint, ``req_data[67]`` into the address pin of a queue SRAM. The views in this guide come from P8, which signs off on the earlier budgets (credits 450 ps, responses 490 ps, outputs into 5 fF)
    * - Partition record
-     - P10's cell area (5,119.5 um2) and wire length (240,350 um) lie outside the bands of P8's recorded figures, and its request latency of 7 cycles against the 6 recorded before the decoders' stage 2 registers
+     - P10's cell area (5,119.5 um2) and wire length (240,350 um) lie outside the bands of P8's recorded figures, and the bench's request latency is now 7 cycles against the 6 recorded before the decoders' stage 2 registers
 
 Budgets lists the partition budgets that the routed top of S28 does not meet.
