@@ -55,7 +55,7 @@ The global route's hold repair ended with ``RSZ-0064`` (unable to repair all hol
 
 The resizer's reason for leaving it was not traced.
 
-A hold ECO on the routed layout was tried (commit 0341dbd) and taken out again (commit e88874f). The ECO stage listed the misses left after its Vt swaps with the delay that each needs, and ``flow/eco_hold.tcl`` put a chain of BUFx2 (regular Vt) in front of each listed pin, one for each 10 ps, legalized them with every other cell locked, took the wires off the four changed nets and ran the detailed router again:
+A hold ECO on the routed layout was tried (commit 0341dbd) and taken out again (commit 4d86dae). The ECO stage listed the misses left after its Vt swaps with the delay that each needs, and ``flow/eco_hold.tcl`` put a chain of BUFx2 (regular Vt) in front of each listed pin, one for each 10 ps, legalized them with every other cell locked, took the wires off the four changed nets and ran the detailed router again:
 
 .. code-block:: text
 
