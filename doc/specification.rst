@@ -231,7 +231,7 @@ The order at the bank matters as much as the reads. With waited beats first and 
 
 The depth of four rests on these rules, on the testbench and on a bounded model check, not on a proof. The check (``scripts/staging_depth.sh``) takes the staging FIFOs, the arbiters and the launch rule as they are, with a selector that may launch any group that the launch rule leaves open except the group that it launched in the cycle before, and with every response sequence that the link-layer rules permit. It finds no overflow within 16 cycles of reset, and within 20 in its longest run. An unbounded search (PDR) gave no verdict in 30 minutes. The former rules overflow in the 11th cycle. Within 16 cycles the check cannot tell a depth of four from three, and taking out either the priority for a FIFO of three beats or the term for a beat behind a head does not change its result, so these three rest on the staging floods below. An earlier check, whose harness was not kept, reported an overflow in the 15th cycle without the priority for a FIFO of three beats, which the present harness does not reproduce. The ``one_group`` testbench run, which keeps one port out of step with the other three, passes with seeds 0 to 30. The STATUS bit for staging overflow records a violation of these rules. The ``core_reset`` run sends beats faster than the link-layer rules allow and checks that the bit stays clear while no FIFO of four beats has to refuse a beat, and sets when one does.
 
-The head registers of a FIFO sit behind one clock gate, whose enable is high when the FIFO is empty and a beat arrives, or when the head is written to its bank. The second term comes from the bank arbiters of the same cycle and cannot be taken from a register. The grant in cycle n depends on the heads loaded at edge n, on their waited and crowded flags, and on the line read launched in cycle n - 1, so a registered enable would need the arbitration of cycle n - 1 and the launch decision, followed by a second arbitration, in one cycle. Making the grant a cycle later would add a cycle to the line latency, which is already at its limit of 7. The clock tree must therefore give each head gate a short subtree, so that the gate's early clock leaves time for the enable.
+The head registers of a FIFO sit behind one clock gate, whose enable is high when the FIFO is empty and a beat arrives, or when the head is written to its bank. The second term comes from the bank arbiters of the same cycle and cannot be taken from a register. The grant in cycle n depends on the heads loaded at edge n, on their waited and crowded flags, and on the line read launched in cycle n - 1, so a registered enable would need the arbitration of cycle n - 1 and the launch decision, followed by a second arbitration, in one cycle. Making the grant a cycle later would add a cycle to the line latency, which is already at its limit of 7. The clock tree must therefore give each head gate a short subtree, so that the gate's early clock leaves time for the enable. The crowded flag is held in a register of its own, set from the next count, so that the arbiters start from flops and not from a compare behind the count.
 
 Output stage
 ~~~~~~~~~~~~
@@ -465,7 +465,7 @@ The committed flag is set only by a completed commit and cleared by a write to t
 Map commit
 ~~~~~~~~~~
 
-When node 0 asks for a drain, the lanes close (``ha_req0_ready`` and ``ha_req1_ready`` low). Node 0 then waits until its decoders, including their stage 2 registers, and steering FIFOs are empty and every partition's ``queues_empty`` has been high for two consecutive cycles, and only then gives permit. ``queues_empty`` describes the state after an edge, including a request taken at that edge and any write still outstanding. Two cycles are required so that the flag that node 0 samples and its own view of the steering FIFOs refer to a common edge, with nothing in transit between the steering register and a queue. No request is decoded with two maps, and no read reaches a new way ahead of an older write to its line queued or outstanding at the old one.
+When node 0 asks for a drain, the lanes close (``ha_req0_ready`` and ``ha_req1_ready`` low). Node 0 then waits until its decoders, including their stage 2 registers, and steering FIFOs are empty and every partition's ``queues_empty`` has been high for two consecutive cycles, and only then gives permit, from a register at the next edge, so that the enable of the map's copy gate starts from flops beside it. The lanes stay closed until the copy, so nothing that the check saw empty fills in that cycle. ``queues_empty`` describes the state after an edge, including a request taken at that edge and any write still outstanding. Two cycles are required so that the flag that node 0 samples and its own view of the steering FIFOs refer to a common edge, with nothing in transit between the steering register and a queue. No request is decoded with two maps, and no read reaches a new way ahead of an older write to its line queued or outstanding at the old one.
 
 Way limits and the throttle enable take effect at the core edge of any commit, with no drain.
 

@@ -196,7 +196,20 @@ module kamenz_sched #(
 
     wire top_idle = !ha_req0_ready && !ha_req1_ready && !lane0_valid && !lane1_valid
                  && (decode_busy == 2'd0) && (decode_steer == 8'd0) && (steer_used == 16'd0);
-    wire permit = top_idle && (&queues_empty) && queues_empty_q;
+
+    // Permit comes from a register, so that the map's copy gate, whose enable reaches about a hundred
+    // gate copies, starts from flops beside it and not from the partitions' late queues_empty outputs.
+    // The copy follows one edge later. The lanes stay closed until the map is loaded, so nothing that
+    // the drain check saw empty fills in that cycle.
+    reg permit;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            permit <= 1'b0;
+        end else begin
+            permit <= top_idle && (&queues_empty) && queues_empty_q;
+        end
+    end
 
     assign admit = map_loaded && (&credits_loaded) && !drain;
 

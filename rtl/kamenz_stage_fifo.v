@@ -44,6 +44,7 @@ module kamenz_stage_fifo (
     wire empty_after_pop = (used == 3'd0) || ((used == 3'd1) && pop);
     wire to_store = push && !empty_after_pop;
     wire from_store = pop && (used >= 3'd2);
+    wire [2:0] used_next = used + {2'd0, push} - {2'd0, pop};
 
     // Carry beat 0's poison into beat 1, which sets the line's state
     wire line_poison = cpl_beat ? (beat0_poison || cpl_poison) : cpl_poison;
@@ -130,7 +131,7 @@ module kamenz_stage_fifo (
             read_slot <= 2'd0;
             head_waited <= 1'b0;
         end else begin
-            used <= used + {2'd0, push} - {2'd0, pop};
+            used <= used_next;
             if (to_store) begin
                 write_slot <= (write_slot == 2'd2) ? 2'd0 : write_slot + 2'd1;
             end
@@ -143,7 +144,20 @@ module kamenz_stage_fifo (
 
     assign head_data = ~head_data_inverted;
 
-    assign crowded = (used >= 3'd3);
+    // Crowded comes from a register of its own, set from the next count, so that the eight bank
+    // arbiters start from a flop and not from a compare behind the count. It equals (used >= 3) at
+    // every edge.
+    reg        crowded_q;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            crowded_q <= 1'b0;
+        end else begin
+            crowded_q <= (used_next >= 3'd3);
+        end
+    end
+
+    assign crowded = crowded_q;
 
     // Tag group of the beat behind the head
     wire [7:0] next_banks = slot_head[read_slot][15:8];
