@@ -1,5 +1,5 @@
-Partition rebuild with strong output drivers and the hold margin at the ports (P10)
-===================================================================================
+Partition rebuild with strong output drivers and the hold margin at the ports (P10, P11)
+========================================================================================
 
 P9 closed the partition on the new budgets except for setup at the beat outputs, and it grew by 7,903 cells over P8. Both were traced before P10:
 
@@ -111,8 +111,52 @@ Hold at FF, flow's extraction   +3.8 ps      +20.1 ps     -14.8 ps
 
 Setup now passes at every corner (+2.8 ps at SS), and so do lvs, drc, electrical, clocks, ir, gatesim, equiv and the rest. The shift and capture modes fail on the same endpoint as ``func``. The next worst hold path at FF has +5.9 ps (``u_config.maximum[12]_reg`` to ``g_way[2].u_way.u_limit.underflow_reg``, from sign-off's hold report). The record check compares with P8's recorded figures: the cell area is 111.6 um2 over its band and the wire length 5,250 um over, and the request latency of 7 cycles came with the decoders' stage 2 registers after P8 was recorded. A run of the same command on an older GDS of the same folder, before ``make gds`` had written P10's (run ``signoff`` in ``port10a``), failed lvs on that stale file and is not counted. P8 therefore stays the signed-off partition, and the pending rows ``kamenz_port:slack`` and ``kamenz_port:record`` now carry P10's figures. The top's runs S37 to S39 still read P9's global-route views; P10's final views are in its build folder and no top run has used them yet.
 
-Open
-----
+Hold endpoint mended at the global route (P11)
+----------------------------------------------
 
-- The one hold miss needs a fix that survives the route: a hold repair at the global route that reaches this pin (RSZ-0064 there was not traced), or an ECO whose incremental detailed route does not work over every tile again.
-- The record's figures follow P10 once a run passes and is recorded.
+The partition's global route stage (``flow/route_global.tcl``, commit 4daa039) now mends the hold endpoints that its repair leaves: each gets one BUFx2 at a time in front of its own pin until its hold slack reaches the 10 ps margin at every corner (boundary margin included), and the stage stops if a buffer would take the pin's setup slack under the margin or eight buffers do not reach it. The repair buffers at the driver, and here the driver also feeds ``queues_empty_reg``, whose setup slack is 22.9 ps, so the repair left the SRAM's pin. P11 is ``make gds views LEVEL=kamenz_port THREADS=6`` in P10's build folder: every stage up to the tree was up to date, and the global route repeated P10's to its repair, then logged:
+
+.. code-block:: text
+
+   route_global: hold endpoint g_way[1].u_way.u_sram.u_macro/waddr_in[6], hold -25.6 ps, setup 356.2 ps after 0 buffers
+   route_global: hold endpoint g_way[1].u_way.u_sram.u_macro/waddr_in[6], hold -12.3 ps, setup 323.6 ps after 1 buffers
+   route_global: hold endpoint g_way[1].u_way.u_sram.u_macro/waddr_in[6], hold -1.1 ps, setup 298.0 ps after 2 buffers
+   route_global: hold endpoint g_way[1].u_way.u_sram.u_macro/waddr_in[6], hold 10.0 ps, setup 272.4 ps after 3 buffers
+   route_global: 1 hold endpoints mended after the repair
+   route_global: SS setup WNS -11.6 ps TNS -322.1 ps, hold WNS 26.5 ps TNS 0.0 ps
+   route_global: FF setup WNS 145.0 ps TNS 0.0 ps, hold WNS 9.0 ps TNS 0.0 ps
+
+The slacks here include the 20 ps boundary margin of ``flow/kamenz_port/hold_margin.tcl``. The detailed route took 1 h 41 min on six threads (9,894, 1,502, 1,032, 6 and 0 violations), and the rest of the flow logged:
+
+.. code-block:: text
+
+   route_detail: 0 violations left by the router
+   eco_before: SS setup WNS -2.9 ps TNS -4.9 ps, hold WNS 27.2 ps TNS 0.0 ps
+   eco_before: FF setup WNS 136.3 ps TNS 0.0 ps, hold WNS 5.9 ps TNS 0.0 ps
+   eco: 29 cells swapped to another Vt
+   final: SS setup WNS 2.7 ps TNS 0.0 ps, hold WNS 27.2 ps TNS 0.0 ps
+   final: FF setup WNS 136.3 ps TNS 0.0 ps, hold WNS 5.9 ps TNS 0.0 ps
+   finish: cells 38234, cell area 5119.7 um2
+   finish: utilization 65.6% of 9586.3 um2
+   final_views: SS setup -0.5 ps, hold 27.2 ps
+   final_views: TT setup 86.4 ps, hold 14.8 ps
+   final_views: FF setup 136.5 ps, hold 5.9 ps
+
+The final views' SS session reads setup 3.2 ps worse than the finishing stage, on the view SDC that drives only the data inputs. P11 has three cells more than P10.
+
+Sign-off of P11
+---------------
+
+``signoff run signoff/kamenz_port.toml -j 6 --record --out /var/cache/kamenz-exp/port10/signoff_p11``, from a worktree of commit 4daa039 with the pending rows ``kamenz_port:slack`` and ``kamenz_port:record`` taken out, ended in 15.5 minutes:
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 328 s
+   PASS  electrical   19 of 19 items passed, 328 s
+   PASS  clocks       24 of 24 items passed, 868 s
+   PASS  mutants      2 of 2 items passed, 926 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=5119.7 wire_length_um=2.4033e+05 power_mw=31.2 period_ns=1.176 setup_slack_ns=0.004223 hold_slack_ns=0.005866
+   SIGNOFF PASS kamenz_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed as well: lock, design, placement, size, grid, structure, equiv, lvs, rtl, crossings, parasitics, corners, routing, macros, coverage (98.8% of lines, 98.3% of branches), bench (16 of 16, through the top's bench), power (31.2 mW), gatesim, drc, ir (0.70%), constrained, exceptions, sdc and goals. Setup is +4.2 ps at SS and hold +5.9 ps at FF in every mode; the clock skew is 57.1 ps and the port skew 38.8 ps; mutants 93.3% (28 of 30), 90% in control (18 of 20). The record now holds P11's figures (commit of this record): the request latency of 7 cycles, which came with the decoders' stage 2 registers, the cell area of 5,119.7 um2 and the wire length of 240,331 um, which came with the output drivers and the boundary hold margin. P11 replaces P8 as the signed-off partition, and its final views are the ones for the top.
