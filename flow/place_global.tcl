@@ -79,7 +79,7 @@ proc stop_on_failures {failures} {
 stop_on_failures $failures
 
 # Place for timing and routability in the partition
-# The top is placed by wire length alone, because at 72,000 cells the timing and routability passes kept reverting and had not converged after 20 minutes.
+# The top's own wrapper (flow/kamenz_sched/place_global.tcl) sets its density and passes, timing included.
 if {$level eq "kamenz_port"} {
     global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
 } else {

@@ -14,6 +14,15 @@ set gate_group_diameter 30.0
 set chain_step_um 60.0
 set tolerance_ps 15.0
 
+# Registers that launch into the bank arbiters are clocked level with the gate copies
+# On S37's global route their paths into the head gates' enables, the banks' write pins and the groups'
+# written state missed setup by 96 to 155 ps, with the launch behind a matching buffer and the gate's
+# clock pin ahead of it, while their own inputs had 265 ps of setup slack or more at SS. Left on their
+# leaf nets (S40), some lay 50 to 103 um from the leaf buffer and their clock pins saw 204 ps of slew,
+# so each group gets a buffer of its own on the input net of the nearest leaf buffer, as the banks do.
+set early_registers {*u_stage.used* *u_stage.crowded_reg *u_stage.head_valid_reg *u_stage.head_waited_reg}
+set early_cell BUFx6f_ASAP7_75t_L
+
 # Make a buffer at a point in microns, driven by a net, and return its output net
 proc add_buffer {cell name input_net x y type} {
     set block [ord::get_db_block]
@@ -389,6 +398,8 @@ proc clock_tree_synthesis {args} {
     # on one net, with 298 ps of slew at a head gate copy at SS.
     set matched 0
     set groups_made 0
+    set early {}
+    set early_found {}
     foreach net [$block getNets] {
         set driver [$net getFirstOutput]
         if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
@@ -396,10 +407,19 @@ proc clock_tree_synthesis {args} {
         }
         set free {}
         foreach entry [located_loads $net] {
-            set master [[[lindex $entry 0] getInst] getMaster]
-            if {[string match {[SD][DF]F*} [$master getName]]} {
-                lappend free $entry
+            set inst [[lindex $entry 0] getInst]
+            if {![string match {[SD][DF]F*} [[$inst getMaster] getName]]} {
+                continue
             }
+            set name [string map {"\\" ""} [$inst getName]]
+            set hits [lmap pattern $::early_registers {string match $pattern $name}]
+            if {[lsearch -exact $hits 1] >= 0} {
+                dict incr early_found [lindex $::early_registers [lsearch -exact $hits 1]]
+                [lindex $entry 0] disconnect
+                lappend early $entry
+                continue
+            }
+            lappend free $entry
         }
         if {![llength $free] || [tap_above $net] eq ""} {
             continue
@@ -415,7 +435,12 @@ proc clock_tree_synthesis {args} {
             incr matched [llength $group]
         }
     }
-    puts "cts: $matched free registers behind $groups_made matching buffers"
+    puts "cts: $matched free registers behind $groups_made matching buffers, [llength $early] taken off for early clocks"
+    foreach pattern $::early_registers {
+        if {![dict exists $early_found $pattern]} {
+            error "cts: no register on a leaf matches $pattern"
+        }
+    }
 
     # Collect the leaf buffers, those that drive register clock pins, by clock
     set leaves {}
@@ -452,6 +477,24 @@ proc clock_tree_synthesis {args} {
         }
         return $best
     }
+    # Hang each group of early registers beside the nearest buffer of the tree's last level, the one that
+    # drives the matching buffers and the gate copies, on that buffer's input net
+    set tree_leaves {}
+    foreach buffer [dict get $leaves clk] {
+        dict set tree_leaves [[[[$buffer findITerm A] getNet] getFirstOutput] getInst] 1
+    }
+    set early_count 0
+    foreach group [split_by_location $early $::gate_group_size $::gate_group_diameter] {
+        lassign [centre_of $group] x y
+        set leaf [nearest_leaf [dict keys $tree_leaves] [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+        set net [add_clock_buffer $::early_cell clkearly_$early_count [[$leaf findITerm A] getNet] $x $y]
+        foreach entry $group {
+            [lindex $entry 0] connect $net
+        }
+        incr early_count
+    }
+    puts "cts: [llength $early] early registers behind $early_count buffers beside leaf buffers"
+
     set bank_count 0
     dict for {name entries} $::sram_pins {
         lassign [lindex $entries 0] first_iterm net_name

@@ -4,6 +4,8 @@ set input_db $::env(OUT_DIR)/cts.odb
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/kamenz_sched/wire_rc.tcl
 source $::env(FLOW_DIR)/kamenz_sched/repair.tcl
+# Hold repair here works on the routed estimate, so it keeps no extra setup slack
+set ::hold_setup_margin 0
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
