@@ -82,6 +82,11 @@ S37  kamenz_sched  global route with repair       -162.9    -24,169      -46.7 F
 S38  kamenz_sched  global route with repair       -313.4    -86,355      +3.8 FF    681       not run  T7's placement, tree of C7
 S39  kamenz_sched  global route with repair       -240.5    -27,375      -46.7 FF   490       not run  S37's tree, 1,000 repair moves
 P10  kamenz_port   rebuild, GDS, views            +2.8      0            -14.8 FF   0         0        5,120 um2, 38,231 cells, 65.6%
+P11  kamenz_port   hold mend, GDS, views, PASS    +2.7      0            +5.9 FF    0         0        5,120 um2, 38,234 cells, 65.6%
+S40  kamenz_sched  global route with repair       -197.4    -17,717      -8.0 FF    716       not run  12,347 um2, 78,217 cells placed
+S41  kamenz_sched  global route with repair       -389.1    -20,620      -16.8 FF   694       not run  S40's placement, early buffers
+S42  kamenz_sched  global route with repair       -19.7     -126         -16.8 FF   127       not run  11,226 um2, 69,488 cells placed
+S43  kamenz_sched  global route with repair       -389.1    -17,225      -16.8 FF   694       not run  S41's tree, hold margin at GRT
 ===  ============  =============================  ========  ===========  =========  ========  =======  ===============================
 
 P1 and P2 are described in "Partition placement: scan enable buffered as a chain" and "Partition placement: hold cells used as port buffers". S1 and S2 are described in "Top-level placement: global placement that did not converge" and "Top-level placement: completion buffer paths". S3 is described in "Top-level placement: pipelined completion buffer". The cell counts by unit are in "Cells of kamenz_port by unit", from the synthesis of P4, and "Cells of kamenz_sched by unit", from that of S1.
@@ -129,6 +134,6 @@ Run so_bench8 is ``signoff run signoff/kamenz_sched.toml -j 2 --only lock,design
 
 Coverage is 99.5% of lines and 99.3% of branches, and the top has 53,711 logic cells and 13,354 registers. ``python3 scripts/rtl_mutants.py --threads 2`` on the same commit reported ``PASS: 27 of 28 mutants killed, 1 proved equivalent``. Run so_mutants8 is ``signoff run signoff/kamenz_sched.toml --only mutants`` on commit 5c98257, which still stops where the bench fails to build from the command's mutated netlist (``mutated.v:49017:28: syntax error, unexpected INTEGER NUMBER``, at ``assign { _08930_[45:40], 2'h0, _08930_[37:0] } = _45876_;``). Run so_mutants9, the same command on commit 251d6ce, stops in the same way (``mutated.v:49163:28``, at ``assign { _08987_[45:40], 2'h0, _08987_[37:0] } = _46018_;``).
 
-T1 to T7 and S37 to S39 are described in "Top-level congestion at the gap's mouth (trials T1 to T7, S37)". T1 to T4 are trial global routes of existing databases; T5 to T7 place S35's netlist again at a target density of 0.50 and 0.40 and with a band of 40 um, and their slacks are after the placement's repair on the fitted estimate. S37 to S39 are read on their global route's parasitics after repair, hold at FF where marked; their overflow is that of the global route's first pass. P10 is described in "Partition rebuild with strong output drivers and the hold margin at the ports (P10)".
+T1 to T7 and S37 to S39 are described in "Top-level congestion at the gap's mouth (trials T1 to T7, S37)". T1 to T4 are trial global routes of existing databases; T5 to T7 place S35's netlist again at a target density of 0.50 and 0.40 and with a band of 40 um, and their slacks are after the placement's repair on the fitted estimate. S37 to S39 are read on their global route's parasitics after repair, hold at FF where marked; their overflow is that of the global route's first pass. S40 to S43 are described in "Top level: registered permit and crowded flag, early clocks, placement for timing (S40 to S43)"; their slacks are on the global route's parasitics after repair, and their overflow that of the route's first pass. S41's and S43's worst path is a reset path with a 157 fF net left by the route's repair. P10 and P11 are described in "Partition rebuild with strong output drivers and the hold margin at the ports (P10, P11)"; P11's slacks are the flow's own after its Vt swaps, and its sign-off run passes (+4.2 ps setup at SS, +5.9 ps hold at FF).
 
 P9 is described in "Partition rebuild on the new budgets and hold margin (P9)", and S35 and S36 in "Top level on the changed RTL, fitted estimate and own clock tree (S35, S36)". P9's slacks are the flow's own after its Vt-swap ECO, on its extraction. S35's are on its global route's parasitics after repair, and S36's after the tree on the fitted estimate; its overflow is that of its global route, whose repair was not finished.
