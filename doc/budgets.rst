@@ -5,7 +5,7 @@ The port partition ``kamenz_port`` is closed alone, so each of its ports carries
 
 The figures stand in three places: the tables below, the partition's SDC of each mode, and its sign-off configuration as ``[[timing.port]]`` entries. ``python3 scripts/check_budgets.py`` fails unless all three agree for every port group, and it also fails on a port of the partition's RTL without a budget. The partition's limits file is not locked, so these budgets are the project's own.
 
-No run has yet closed the partition against these figures. Run P8 closed it against the figures before the link-layer inputs and the output loads changed (credits 450 ps, responses 490 ps, every output into 5 fF): its sign-off on commit 85b9be8 gives SIGNOFF PASS with +2.5 ps of setup slack at SS and +3.8 ps of hold slack at FF ("Partition sign-off on the routed layout" in the run records). Run P10 builds the partition on the figures below. Its sign-off meets setup (+2.8 ps at SS) but misses hold by 13.4 ps at FF at one endpoint, ``req_data[67]`` into a queue SRAM's address pin, and is OPEN ("Partition rebuild with strong output drivers and the hold margin at the ports (P10)"). The slack figures rest on the queue SRAM's typical-only view and are estimates.
+Run P11 closes the partition against these figures: its sign-off on commit 4daa039 gives SIGNOFF PASS with +4.2 ps of setup slack at SS and +5.9 ps of hold slack at FF ("Partition rebuild with strong output drivers and the hold margin at the ports (P10, P11)" in the run records). P10, on the same figures, missed hold by 13.4 ps at FF at one endpoint, ``req_data[67]`` into a queue SRAM's address pin, which P11's global route mends. Run P8 closed the partition against the figures before the link-layer inputs and the output loads changed (credits 450 ps, responses 490 ps, every output into 5 fF). The slack figures rest on the queue SRAM's typical-only view and are estimates.
 
 Budgets in functional mode
 --------------------------

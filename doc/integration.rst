@@ -505,9 +505,7 @@ Each row of ``signoff/pending`` stands for a check that misses. They stay open u
      - The gap above the keep-out is a 52.2 um plain channel, against the limit of 12 um
    * - Staging depth
      - The depth of four beats rests on the testbench (``workload`` gives 997 to 1,000 lines per 1,000 cycles at seeds 0 to 30), its staging floods and a bounded model check of 16 cycles from reset; a PDR proof gave no verdict in 30 minutes, nor in 3 hours
-   * - Partition slack (current budgets)
-     - The partition rebuilt on the budgets of this guide (run P10) meets setup (+2.8 ps at SS) but misses hold by 13.4 ps at FF at one endpoint, ``req_data[67]`` into the address pin of a queue SRAM. The views in this guide come from P8, which signs off on the earlier budgets (credits 450 ps, responses 490 ps, outputs into 5 fF)
-   * - Partition record
-     - P10's cell area (5,119.5 um2) and wire length (240,350 um) lie outside the bands of P8's recorded figures, and the bench's request latency is now 7 cycles against the 6 recorded before the decoders' stage 2 registers
+   * - Partition views
+     - The partition rebuilt on the budgets of this guide (run P11) signs off (setup +4.2 ps at SS, hold +5.9 ps at FF). The views, LEF and GDS in this guide's tables still come from P8, which signed off on the earlier budgets (credits 450 ps, responses 490 ps, outputs into 5 fF); the hand-off has not yet been written from P11
 
 Budgets lists the partition budgets that the routed top of S28 does not meet.
