@@ -2,7 +2,7 @@
 
 kamenz-sched is the CXL.mem request issue scheduler of one I/O quadrant of a server processor. It takes up to two requests per cycle from the home agent, decodes the interleave map (1 to 16 ways, 3-, 6- and 12-way sets included) to one of four x4 root ports and a way behind its switch, queues each request by port and way, and issues one request per cycle to each root port's link layer, oldest ready first, within per-way outstanding limits that the devices' DevLoad throttles. A read never passes an older write to its line. Read data returns as 32-byte beats into a completion buffer of eight banks indexed by host tag and leaves as 64-byte lines on one 530-bit channel.
 
-The block is built in ASAP7 at 850 MHz as one top level, `kamenz_sched`, around four placements of one hardened partition, `kamenz_port` (`WAYS` = 4). Its RTL is hand-written Verilog, and the flow is the project's own Yosys and OpenROAD Tcl, driven by make. The design is not signed off: the partition signs off, and the top is routed but misses timing (see Status).
+The block is built in ASAP7 at 850 MHz as one top level, `kamenz_sched`, around four placements of one hardened partition, `kamenz_port` (`WAYS` = 4). Its RTL is hand-written Verilog, and the flow is the project's own Yosys and OpenROAD Tcl, driven by make. The design is not signed off: the partition signs off (P11), and the top is routed on an older layout (S28) but misses timing (see Status).
 
 <img src="doc/images/kamenz_sched_routed.png" alt="Routed top level, M8 and M9 hidden (run S28)" width="480">
 
@@ -10,7 +10,7 @@ The routed top level of run S28 (M8 and M9 hidden): the four partitions along th
 
 ## Targets and results
 
-Figures are from the commit named in each row's run. Bench, coverage and size figures come from `signoff run signoff/kamenz_sched.toml --only lock,design,bench,coverage,size` on the RTL of commit 9ed22dc (run so_bench8, in `runs/`), which carries all four RTL changes since the freeze. The partition's sign-off figures come from P7 and P8, and on the current budgets from P10 (commit bc2b43e). The top's routed figures come from S28 (commit 85b9be8, full sign-off runs on e73f4af and 5e0358f), which predates the last two RTL changes, the fitted wire estimate and the new clock tree; S35 and S36 carry all of them but reach only the global route. Timing is at SS (0.63 V, 100 C) with 5% OCV unless a corner is named. Both SRAM macros have only a typical view, so every timing figure that rests on them is an estimate.
+Figures are from the commit named in each row's run. Bench, coverage and size figures come from `signoff run signoff/kamenz_sched.toml --only lock,design,bench,coverage,size` on the RTL of commit 9ed22dc (run so_bench8, in `runs/`), which carries the first four RTL changes since the freeze; on the RTL of commit 386618e, which adds the registered permit and crowded flag, the bench (16 of 16 items) and coverage pass again with the same latencies and rates (run so_bench10). The partition's sign-off figures come from P11 (commit 4daa039, run signoff_p11), on the current budgets. The top's routed figures come from S28 (commit 85b9be8, full sign-off runs on e73f4af and 5e0358f), which predates the last four RTL changes, the fitted wire estimate, the new clock tree and the placement for timing; S42 (commit c2ba16f) carries all of them. Timing is at SS (0.63 V, 100 C) with 5% OCV unless a corner is named. Both SRAM macros have only a typical view, so every timing figure that rests on them is an estimate.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -19,21 +19,21 @@ Figures are from the commit named in each row's run. Bench, coverage and size fi
 | Issue rate, one way and all ways preloaded | at least 990 per 1,000 cycles | 1,000 | bench `issue_one_way`, `issue_all_ways` |
 | Lines out, four response inputs at full rate | at least 990 per 1,000 cycles | 998 at the default seed; 997 to 1,000 at seeds 0 to 30; `one_group` passes at seeds 0 to 30 | bench `workload`, `scripts/bench_seeds.sh` (in CI) |
 | Coverage of RTL lines and branches | at least 90% | 99.5% and 99.3% | so_bench8 |
-| Mutants caught, top level | 26 of 30, 14 of 20 in control | not judged by `signoff` (its mutated netlist does not build, pending); the own stand-in kills 27 of 28 and proves the 28th equivalent | `scripts/rtl_mutants.py` on commit 9ed22dc |
-| Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff on P7 |
+| Mutants caught, top level | 26 of 30, 14 of 20 in control | not judged by `signoff` (its mutated netlist does not build, pending); the own stand-in kills 27 of 28 and proves the 28th equivalent | `scripts/rtl_mutants.py` on commits 9ed22dc and 386618e |
+| Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff on P11 |
 | Cells, partition and top | 108,000 at the top (twice its planned size) | 26,341 and 53,711 logic cells (59,182 cells in the top's synthesis) | P5 synthesis, so_bench8 |
 | Outline | 130,832 um2 top, 10,029 um2 partition | 428.814 x 305.100 um (130,830 um2) and 77.382 x 129.600 um | S23, P5 |
 | Partition setup at placement | WNS no worse than -59 ps | +0.72 ps, TNS 0 | P5 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS on the earlier budgets: setup +2.5 ps, hold +3.8 ps at FF, IR drop 0.70%, DRC and LVS pass, clock skew 52 ps (P8). On the current budgets SIGNOFF OPEN: setup +2.8 ps, hold -13.4 ps at FF at one endpoint, record against P8 (P10) | P7, P8, P10 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +4.2 ps at SS, hold +5.9 ps at FF, IR drop 0.70%, DRC and LVS pass, clock skew 57.1 ps, port skew 38.8 ps, record renewed (P11). P10 missed hold by 13.4 ps at one endpoint, which the global route's hold mend now takes | P11, signoff_p11 |
 | Partition scan shift and own targets | every chain flushed; utilization, SLVT, clock tree, clock slew | both routed chains flushed (4,606 and 132 flops); 4 of 4 targets pass | P8 |
-| Partition utilization | 54% | 54.0% at the floorplan, 64.4% routed | P5, P8 |
+| Partition utilization | 54% | 54.0% at the floorplan, 65.6% routed | P5, P11 |
 | Port budgets | one set for all four placements, the same in the partition's SDC and sign-off entries | `scripts/check_budgets.py` passes (in CI); S28 misses `queues_empty` at two placements and the scan ports in functional mode (doc/budgets.rst) | check_budgets, S28 |
-| Top setup at placement | WNS no worse than -59 ps | not met: -90.0 ps, TNS -26.8 ns, on the fitted wire estimate, at the target density of 0.40 that the global route needs (at 0.62, S35: -69.9 ps, TNS -0.08 ns; S28: -50.6 ps, TNS -9.8 ns on the platform's estimate, which read S28's routed worst path 300 ps short) | T6 (S37's placement), S35 |
-| Top clock tree | balanced, hold repaired | not met: on S37's placement the tree of C7 reads setup -144.4 ps, hold +5.6 ps at SS and -13.6 ps at FF after its bounded repair, which stops at its cap of 4,447 buffers. On S35's placement (S36) the same tree met hold (+23.6 ps at SS, +10.0 ps at FF) with setup -124.4 ps, and on S28's placement (C7) it met hold with 2,043 buffers. On S36's placement estimate the port skew is 67.8 ps at SS, 51.2 ps at TT and 41.6 ps at FF (limit 58.8 ps), the worst clock-pin slew 68.7, 59.5 and 56.7 ps (limit 60 ps), and the partitions sit 49.0 ps after the registers' mean at SS (budget 50 ps). Routed S28: slew 148.6 ps at TT, port skew 80.5 ps | S37, S36, C7 |
-| Top global route | no overflow | not met: 490 after ten congestion iterations on S37 (placement density 0.40; S28: 564, S35 at 0.62: 5,241); after its repair, on the route's parasitics, setup -162.9 ps (TNS -24.2 ns) and hold 0.0 ps at SS, hold -46.7 ps at FF, 16 slew misses at SS. Its incremental route after the repair reports no overflow | S37 |
+| Top setup at placement | WNS no worse than -59 ps | -16.3 ps, TNS -0.05 ns, with global placement driven by timing (S42); placed by wire length, -42.1 ps (S40) and, before the registered permit and crowded flag, -90.0 ps (T6) | S42, S40, T6 |
+| Top clock tree | balanced, hold repaired | not met: on S42's placement the tree reads setup -36.3 ps and hold -93.1 ps at SS and -102.2 ps at FF after its bounded repair, which stops at its cap (3,997 buffers); worst clock-pin slew 62.8 ps at SS. Some of its last-level nets run 119 to 135 um. On S36's placement estimate the port skew is 67.8 ps at SS (limit 58.8 ps). Routed S28: slew 148.6 ps at TT, port skew 80.5 ps | S42, S36 |
+| Top global route | no overflow | overflow 127 in the first pass and 0 after repair (S42; S37: 490); after repair, on the route's parasitics, setup -19.7 ps (TNS -0.13 ns), hold -0.2 ps at SS and -16.8 ps at FF, 59 slew misses at SS | S42 |
 | Plain channels between partitions | at most 12 um | 9.0 um between partitions 0 and 1 and 2 and 3; 52.2 um above the keep-out (open after runs G1 to G8) | S21, G0 to G8 |
 | Keep-out 40 x 40 um, no cells or wires | none inside | none (floorplan check in CI, keep-out layout and GDS checks on S28) | S15, S28 |
-| SLVT share | at most 35% of cells | 8.4% partition, 10.9% top routed | P8, S28 |
+| SLVT share | at most 35% of cells | 7.9% partition, 10.9% top routed | P11, S28 |
 | Top detailed route | no violations | not met: 13 after 12 iterations, three at the banks' lower edges and ten on partition 2's upper edge | S28 |
 | Top scan shift | every chain flushed | all 10 chains flushed on the final netlists of both levels (32,302 flops) | S28 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 23 checks passed; open: slack (setup -431.5 ps at SS, -78.1 ps at TT; hold -158.2 ps at SS, -145.2 ps at FF), electrical (648 slew misses at SS), clocks (clock-pin slew 148.6 ps at TT, port skew 80.5 ps), routing, lvs (2 shorts), drc (5 markers), mutants (tool) | S28, commit 5e0358f |
@@ -42,22 +42,23 @@ Figures are from the commit named in each row's run. Bench, coverage and size fi
 
 ## Status
 
-The design is not signed off, and no release has been made. The partition signs off on P8's layout. The top's last routed layout, S28, signs off OPEN with every miss on the pending list. The work since then has gone to the causes of the top's misses, judged at placement, after the tree and at the global route:
+The design is not signed off, and no release has been made. The partition signs off on P11's layout, on the current budgets. The top's last layout with a sign-off run, S28, signs off OPEN with every miss on the pending list. The work since then has gone to the causes of the top's misses, judged at placement, after the tree and at the global route:
 
-- RTL, four changes after the freeze, each for a failing test or report line: the staging FIFO rules (`one_group`), the registered staging overflow bit (crossings on S26), the decoders' stage 2 registers across the bank row (S28's worst setup path; request latency 7), and the line selector's least-recently-launched order (`workload` at seed 18, 988 lines; now 998). A drain check in `map_commit` kills the one mutant of the new drain term that survived.
+- RTL, six changes after the freeze, each for a failing test or report line: the staging FIFO rules (`one_group`), the registered staging overflow bit (crossings on S26), the decoders' stage 2 registers across the bank row (S28's worst setup path; request latency 7), the line selector's least-recently-launched order (`workload` at seed 18, 988 lines; now 998), and, for S37's worst paths, permit for the map commit from a register (the copy one edge later, the lanes still closed) and each staging FIFO's crowded flag from a register set from the next count. A drain check in `map_commit` kills the one mutant of the new drain term that survived.
 - Wire estimate: the top's placement, tree and global route use a wire RC fitted to S28's extraction (`flow/kamenz_sched/wire_rc.tcl`). On S28's cells the global route then reads -423.8 ps against -431.5 ps extracted, and `repair_design` at the global route takes under a minute instead of not finishing. The tree's repair stays bounded, because every timing update after the tree traces the port budgets from their registers' clock pins (0.8 s an update).
 - Clock tree: the top builds its own trunk to taps by region, copies every clock gate for each group of up to 12 registers with a buffered enable tree, puts a matching buffer in front of free registers, and keeps the trunk's double-width rule through the global route. On S28's placement it meets hold after repair with 2,043 buffers (S28: the 4,112-buffer cap) and brings the worst clock-pin slew from 169 ps to 72.6 ps at SS; port skew is 62.7 ps at SS, over the 58.8 ps limit.
-- Partition (P9, P10): the budgets now give the link-layer inputs room for the early partition clock (credits 550 ps, responses 600 ps at the partition), and the outputs to the north logic are timed into 45 fF, because flat timing read the partition's input paths up to 14 ps short. P9 repaired hold to 30 ps everywhere and missed setup by 6.8 ps at its BUFx3 port buffers into 45 fF, with 7,903 more cells than P8, almost all hold buffers. P10 drives the outputs with BUFx6f and keeps the 30 ps only at the ports (10 ps inside). It routes clean with 38,231 cells (65.6%) in half P9's router time, and its sign-off passes every check but two: slack, with hold -13.4 ps at FF at one endpoint (``req_data[67]`` into a queue SRAM's address pin, which the repairs left) while setup passes at +2.8 ps, and record against P8's figures. A hold ECO of three buffers on the routed layout did not route (the router reworked every tile and held 1,553 spacing markers) and was taken out. P8 stays the signed-off layout.
+- Placement for timing (S42): the top's global placement is now driven by timing as well as routability, and the count, crowded, head valid and head waited registers of each staging FIFO are clocked level with the gate copies, by buffers of their own. S42 reads -16.3 ps after placement (S40, placed by wire length: -42.1 ps) with 8,729 cells fewer, and after the global route's repair -19.7 ps of setup and -16.8 ps of hold at FF, with overflow 0 after the repair (runs/ "Top level: registered permit and crowded flag, early clocks, placement for timing").
+- Partition (P9 to P11): the budgets now give the link-layer inputs room for the early partition clock (credits 550 ps, responses 600 ps at the partition), and the outputs to the north logic are timed into 45 fF, because flat timing read the partition's input paths up to 14 ps short. P9 repaired hold to 30 ps everywhere and missed setup by 6.8 ps at its BUFx3 port buffers into 45 fF, with 7,903 more cells than P8, almost all hold buffers. P10 drives the outputs with BUFx6f and keeps the 30 ps only at the ports (10 ps inside). It routes clean with 38,231 cells (65.6%) in half P9's router time, and its sign-off passes every check but two: slack, with hold -13.4 ps at FF at one endpoint (``req_data[67]`` into a queue SRAM's address pin, which the repairs left) while setup passes at +2.8 ps, and record against P8's figures. A hold ECO of three buffers on the routed layout did not route (the router reworked every tile and held 1,553 spacing markers) and was taken out. The global route stage now mends the endpoints that its hold repair leaves with buffers on the endpoint's own pin, and P11, built so, signs off (SIGNOFF PASS, setup +4.2 ps at SS, hold +5.9 ps at FF) and renews the record.
 - Gap above the keep-out: fences of the steering FIFOs fill it (G6, G7) but overflow a trial global route 18 to 20 times as much as a free gap, so the gap stays free and the channel row stays open.
 - Congestion at the gap's mouth (runs/ "Top-level congestion at the gap's mouth"): S35's overflow was already in its legalized placement before any timing repair (trial route 14,075, against 1,591 for S28's), came with the decoders' stage 2 registers (S32: 7,626), and sat where the placer packed the band's logic beside the gap to 58 to 60%, close to its target density of 0.62. The top is now placed at a target density of 0.40 (commit 67afe4b): the trial route reads 1,673, and S37's global route 490 after ten iterations, for about 20 ps of setup at placement. A taller band (40 um, with a 46 um north strip) also removed the overflow but read 150 ps worse after the global route's repair (S38), and is not kept.
 
 Open items, each in `signoff/pending` with its figure:
 
-- Top timing and routing: S37 (placement density 0.40, tree of C7) routes globally with 490 overflow and, after the global route's repair, reads setup -162.9 ps at SS and hold -46.7 ps at FF on the route's parasitics, so it is not taken into the detailed route, which waits for overflow 0 and both within about 30 ps. Its worst paths run from the staging FIFOs' counts through the bank arbitration into other ports' head gate enables and the banks' write pins, with slew misses left on nets that the repair buffered on the placement estimate: two runs of the same stage part by 78 ps once those nets are routed (S37, S39). The tree's hold repair stops at its cap of 4,447 buffers on this placement, and the tree's port skew (67.8 ps at SS on S36) is open too.
+- Top timing and routing: S42 (placed for timing, commit c2ba16f) meets the condition for the detailed route at its global route (overflow 0 after repair, setup -19.7 ps, hold -16.8 ps at FF), but leaves 59 slew misses at SS on nets that the repair buffered, up to 760 ps against 320 ps. Its tree's hold repair stops at its cap, and some of the tree's last-level nets run 119 to 135 um. The tree's port skew (67.8 ps at SS on S36) is open too.
 - The router's 13 violations on S28, with 2 LVS shorts and 5 DRC markers at partition 2's upper edge and the banks' lower edges. Halos along the partitions' edges raised the trial overflow (G5) and are not kept.
 - `staging_depth`: the depth of four rests on the testbench, its floods and a bounded check of 16 cycles from reset (`scripts/staging_depth.sh`); a PDR proof gave no verdict in 30 minutes, nor in 3 hours.
 - `channels`: 52.2 um above the keep-out, after the attempts S3, S6, S9 and G1 to G8.
-- `kamenz_sched:mutants` (tool): `signoff`'s mutated netlist of this RTL does not build (a constant inside the target of an assign), tried again with signoff 1.6d in runs so_mutants8 and so_mutants9; `scripts/rtl_mutants.py` stands in.
+- `kamenz_sched:mutants` (tool): `signoff`'s mutated netlist of this RTL does not build (a constant inside the target of an assign), tried again with signoff 1.6d in runs so_mutants8, so_mutants9 and so_mutants10; `scripts/rtl_mutants.py` stands in.
 
 ## Using the repository
 
