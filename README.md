@@ -25,7 +25,7 @@ Figures are from the commit named in each row's run. Bench, coverage and size fi
 | Outline | 130,832 um2 top, 10,029 um2 partition | 428.814 x 305.100 um (130,830 um2) and 77.382 x 129.600 um | S23, P5 |
 | Partition setup at placement | WNS no worse than -59 ps | +0.72 ps, TNS 0 | P5 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +4.2 ps at SS, hold +5.9 ps at FF, IR drop 0.70%, DRC and LVS pass, clock skew 57.1 ps, port skew 38.8 ps, record renewed (P11). P10 missed hold by 13.4 ps at one endpoint, which the global route's hold mend now takes | P11, signoff_p11 |
-| Partition scan shift and own targets | every chain flushed; utilization, SLVT, clock tree, clock slew | both routed chains flushed (4,606 and 132 flops); 4 of 4 targets pass | P8 |
+| Partition scan shift and own targets | every chain flushed; utilization, SLVT, clock tree, clock slew | both routed chains flushed (4,606 and 132 flops) on P11's final netlist by `scripts/scan_shift.sh kamenz_port`; 4 of 4 targets pass on P8 | P11, P8 |
 | Partition utilization | 54% | 54.0% at the floorplan, 65.6% routed | P5, P11 |
 | Port budgets | one set for all four placements, the same in the partition's SDC and sign-off entries | `scripts/check_budgets.py` passes (in CI); S28 misses `queues_empty` at two placements and the scan ports in functional mode (doc/budgets.rst) | check_budgets, S28 |
 | Top setup at placement | WNS no worse than -59 ps | -16.3 ps, TNS -0.05 ns, with global placement driven by timing (S42); placed by wire length, -42.1 ps (S40) and, before the registered permit and crowded flag, -90.0 ps (T6) | S42, S40, T6 |
