@@ -92,7 +92,7 @@ After repair, slew misses SS / FF   23 / 18           59 / 48           27 / 14
 
 S42's placement has 8,729 cells fewer than S40's: the timing passes leave less for the placement's repair to buffer. Its tree stops the hold repair at its cap (3,997 buffers) with hold at -93.1 ps at SS and -102.2 ps at FF on the tree's estimate; the global route's repair adds 2,246 hold buffers and ends at -0.2 ps and -16.8 ps. After the global route's repair the worst setup paths run from the head registers' bank bits (``head_banks``) into the banks' write pins (-19.7 ps), and none of the 20 worst carries a hold buffer. The slew misses sit on nets that the repair buffered: the worst inputs see 760 ps at SS against the limit of 320 ps.
 
-On S42's tree, the worst hold path at FF (-209.8 ps before the global route) is a scan path into a group's ``ready_inverted`` register whose clock passes a tree buffer driving 135 um of wire (``clkbuf_3_6_0_clktap_band_0_net_regs``) and one driving 119 um, with 99 and 100 ps of delay at FF. The tree builder clusters a tap's sinks by location, and these sinks lie far from the rest of their tap's quarter; this is not traced further.
+On S42's tree, the worst hold path at FF (-209.8 ps before the global route) is a scan path into a group's ``ready_inverted`` register whose clock passes a tree buffer driving 135 um of wire (``clkbuf_3_6_0_clktap_band_0_net_regs``) and one driving 119 um, with 99 and 100 ps of delay at FF. A list of S42's tree nets by half-perimeter shows 26 register-tree nets over 80 um below the band's taps, up to 167.7 um (``clknet_4_15__leaf_clktap_band_0_net_regs``, 2 pins), all under taps ``band_0`` and ``band_3``, against the 30 um groups that the tree puts its matching buffers and gate copies in. Each tap of the band serves a quarter of the band's sinks taken in order of x, so a quarter also takes the sinks far below the band, in the channels between the partitions; the tree builder then joins them with long nets. A split of the band's sinks by y as well is the next step for the tree, and is not yet tried.
 
 S43 is S41's tree with the global route's hold repair asked to keep 100 ps of setup slack as well (a copy of ``route_global.tcl`` with the margin changed). Against S41 it ends at TNS -17.2 ns instead of -20.6 ns with the same worst paths; the tree of S43, built with the margin, came out as S41's without it. The committed flow keeps the margin at the tree and not at the global route.
 
