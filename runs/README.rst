@@ -86,6 +86,7 @@ P11  kamenz_port   hold mend, GDS, views, PASS    +2.7      0            +5.9 FF
 S40  kamenz_sched  global route with repair       -197.4    -17,717      -8.0 FF    716       not run  12,347 um2, 78,217 cells placed
 S41  kamenz_sched  global route with repair       -389.1    -20,620      -16.8 FF   694       not run  S40's placement, early buffers
 S42  kamenz_sched  global route with repair       -19.7     -126         -16.8 FF   127       not run  11,226 um2, 69,488 cells placed
+S42  kamenz_sched  routed, extracted, GDS         -12.1     -23          -31.4      0         1        12,694 um2, 82,603 cells, 58.3%
 S43  kamenz_sched  global route with repair       -389.1    -17,225      -16.8 FF   694       not run  S41's tree, hold margin at GRT
 ===  ============  =============================  ========  ===========  =========  ========  =======  ===============================
 

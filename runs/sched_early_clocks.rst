@@ -97,3 +97,20 @@ On S42's tree, the worst hold path at FF (-209.8 ps before the global route) is 
 S43 is S41's tree with the global route's hold repair asked to keep 100 ps of setup slack as well (a copy of ``route_global.tcl`` with the margin changed). Against S41 it ends at TNS -17.2 ns instead of -20.6 ns with the same worst paths; the tree of S43, built with the margin, came out as S41's without it. The committed flow keeps the margin at the tree and not at the global route.
 
 S42 meets the condition for the detailed route (overflow 0 after repair, setup and hold within about 30 ps), and is routed in detail with 14 threads (below).
+
+Detailed route and extraction (S42)
+-----------------------------------
+
+``flow/kamenz_sched/route_detail.tcl`` on S42's global route, with 14 threads and ``ROUTE_DETAIL_VIOLATIONS_ALLOWED=1``, took 59 minutes for its 12 iterations: 33,363, 5,495, 3,618, 203, 46, 9, 9 and then 1 violation in each of the last five. The one left is an M3 spacing marker between net ``net22305`` and bank 4's obstruction at its lower edge (x = 146.3 um, y = 165.0 um); S28 left 13. The pass-through ECO stage, ``flow/finish.tcl`` (fill, netlists, extraction with the platform's rules, final timing) with six threads, and ``flow/kamenz_sched/gds.sh`` with P11's GDS merged in then logged:
+
+.. code-block:: text
+
+   final: SS setup WNS -12.1 ps TNS -22.8 ps, hold WNS -31.4 ps TNS -1504.1 ps
+   final: FF setup WNS 353.5 ps TNS 0.0 ps, hold WNS -24.4 ps TNS -3014.1 ps
+   finish: worst clock pin slew 62.2 ps at u_port0/clk, over both corners
+   finish: cells 82603, cell area 12694.1 um2
+   finish: utilization 58.3% of 129250.6 um2
+   finish: SLVT 5.0% of cells
+   gds: /var/cache/kamenz-exp/s42/kamenz_sched/final.gds, top cell kamenz_sched, 428.814 x 305.100 um, 218 cells
+
+Against S28 (setup -431.5 ps, hold -158.2 ps at SS on its extraction), the extracted top now misses setup by 12.1 ps, at the paths from port 0's ``head_banks[5]`` into bank 5's write pins, and hold by 31.4 ps at SS, at the home agent's request data inputs (``ha_req0_data[40]`` and its neighbours). 44 pins miss the slew limit at SS, up to 574.4 ps at ``wire32643/A``, on nets that the global route's repair buffered. These are the flow's own figures; the picture ``doc/images/kamenz_sched_routed.png`` is drawn from this GDS by ``flow/image_routed.py``. S42 read the partition views of P10, whose layout differs from P11's by three hold buffers at one input.
