@@ -2,11 +2,11 @@
 
 kamenz-sched is the CXL.mem request issue scheduler of one I/O quadrant of a server processor. It takes up to two requests per cycle from the home agent, decodes the interleave map (1 to 16 ways, 3-, 6- and 12-way sets included) to one of four x4 root ports and a way behind its switch, queues each request by port and way, and issues one request per cycle to each root port's link layer, oldest ready first, within per-way outstanding limits that the devices' DevLoad throttles. A read never passes an older write to its line. Read data returns as 32-byte beats into a completion buffer of eight banks indexed by host tag and leaves as 64-byte lines on one 530-bit channel.
 
-The block is built in ASAP7 at 850 MHz as one top level, `kamenz_sched`, around four placements of one hardened partition, `kamenz_port` (`WAYS` = 4). Its RTL is hand-written Verilog, and the flow is the project's own Yosys and OpenROAD Tcl, driven by make. The design is not signed off: the partition signs off (P11), and the top is routed on an older layout (S28) but misses timing (see Status).
+The block is built in ASAP7 at 850 MHz as one top level, `kamenz_sched`, around four placements of one hardened partition, `kamenz_port` (`WAYS` = 4). Its RTL is hand-written Verilog, and the flow is the project's own Yosys and OpenROAD Tcl, driven by make. The design is not signed off: the partition signs off (P11), and the top is routed (S42) but misses hold and slew limits and keeps one router violation, with no sign-off run on that layout yet (see Status).
 
-<img src="doc/images/kamenz_sched_routed.png" alt="Routed top level, M8 and M9 hidden (run S28)" width="480">
+<img src="doc/images/kamenz_sched_routed.png" alt="Routed top level, M8 and M9 hidden (run S42)" width="480">
 
-The routed top level of run S28 (M8 and M9 hidden): the four partitions along the south edge, the keep-out between partitions 1 and 2, the band of staging FIFOs and bank write muxes above them, the eight completion banks in one row, and the home-agent logic, tag state, line selector and completion register in the north strip.
+The routed top level of run S42 (M8 and M9 hidden): the four partitions along the south edge, the keep-out between partitions 1 and 2, the band of staging FIFOs and bank write muxes above them, the eight completion banks in one row, and the home-agent logic, tag state, line selector and completion register in the north strip.
 
 ## Targets and results
 
@@ -34,7 +34,7 @@ Figures are from the commit named in each row's run. Bench, coverage and size fi
 | Plain channels between partitions | at most 12 um | 9.0 um between partitions 0 and 1 and 2 and 3; 52.2 um above the keep-out (open after runs G1 to G8) | S21, G0 to G8 |
 | Keep-out 40 x 40 um, no cells or wires | none inside | none (floorplan check in CI, keep-out layout and GDS checks on S28) | S15, S28 |
 | SLVT share | at most 35% of cells | 7.9% partition, 10.9% top routed | P11, S28 |
-| Top detailed route | no violations | not met: 13 after 12 iterations, three at the banks' lower edges and ten on partition 2's upper edge | S28 |
+| Top detailed route | no violations | not met: 1 after 12 iterations, an M3 spacing marker at bank 4's lower edge (S42; S28: 13) | S42 |
 | Top scan shift | every chain flushed | all 10 chains flushed on the final netlists of both levels (32,302 flops) | S28 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 23 checks passed; open: slack (setup -431.5 ps at SS, -78.1 ps at TT; hold -158.2 ps at SS, -145.2 ps at FF), electrical (648 slew misses at SS), clocks (clock-pin slew 148.6 ps at TT, port skew 80.5 ps), routing, lvs (2 shorts), drc (5 markers), mutants (tool) | S28, commit 5e0358f |
 | Flat timing, both levels | every mode and corner positive, every boundary port within its budget | fails: func SS -431.5 / -158.2 ps, FF +130.9 / -145.2 ps; 265 of 56,352 boundary lines negative, 25,702 with the top over its share, 115 with the partition over | `make flat` on S28 and P8 |
@@ -54,8 +54,8 @@ The design is not signed off, and no release has been made. The partition signs 
 
 Open items, each in `signoff/pending` with its figure:
 
-- Top timing and routing: S42 (placed for timing, commit c2ba16f) meets the condition for the detailed route at its global route (overflow 0 after repair, setup -19.7 ps, hold -16.8 ps at FF), but leaves 59 slew misses at SS on nets that the repair buffered, up to 760 ps against 320 ps. Its tree's hold repair stops at its cap, and some of the tree's last-level nets run 119 to 135 um. The tree's port skew (67.8 ps at SS on S36) is open too.
-- The router's 13 violations on S28, with 2 LVS shorts and 5 DRC markers at partition 2's upper edge and the banks' lower edges. Halos along the partitions' edges raised the trial overflow (G5) and are not kept.
+- Top timing and routing: S42 (placed for timing, commit c2ba16f) is routed with one router violation left (an M3 spacing marker at bank 4's lower edge) and, on the flow's extraction, misses setup by 12.1 ps at SS (TNS -0.02 ns, head registers into bank 5's write pins) and hold by 31.4 ps at SS and 24.4 ps at FF (the home agent's request data inputs), with 44 slew misses at SS on nets that the global route's repair buffered. A hold and slew ECO on the routed layout, and the top's sign-off on it, are next. The tree's hold repair stops at its cap, some of its last-level nets run 119 to 135 um, and its port skew (67.8 ps at SS on S36) is open too.
+- The router's 13 violations on S28, with 2 LVS shorts and 5 DRC markers at partition 2's upper edge and the banks' lower edges; S42 leaves one, at bank 4's lower edge. Halos along the partitions' edges raised the trial overflow (G5) and are not kept.
 - `staging_depth`: the depth of four rests on the testbench, its floods and a bounded check of 16 cycles from reset (`scripts/staging_depth.sh`); a PDR proof gave no verdict in 30 minutes, nor in 3 hours.
 - `channels`: 52.2 um above the keep-out, after the attempts S3, S6, S9 and G1 to G8.
 - `kamenz_sched:mutants` (tool): `signoff`'s mutated netlist of this RTL does not build (a constant inside the target of an assign), tried again with signoff 1.6d in runs so_mutants8, so_mutants9 and so_mutants10; `scripts/rtl_mutants.py` stands in.
