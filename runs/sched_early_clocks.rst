@@ -113,4 +113,4 @@ Detailed route and extraction (S42)
    finish: SLVT 5.0% of cells
    gds: /var/cache/kamenz-exp/s42/kamenz_sched/final.gds, top cell kamenz_sched, 428.814 x 305.100 um, 218 cells
 
-Against S28 (setup -431.5 ps, hold -158.2 ps at SS on its extraction), the extracted top now misses setup by 12.1 ps, at the paths from port 0's ``head_banks[5]`` into bank 5's write pins, and hold by 31.4 ps at SS, at the home agent's request data inputs (``ha_req0_data[40]`` and its neighbours). 44 pins miss the slew limit at SS, up to 574.4 ps at ``wire32643/A``, on nets that the global route's repair buffered. These are the flow's own figures; the picture ``doc/images/kamenz_sched_routed.png`` is drawn from this GDS by ``flow/image_routed.py``. S42 read the partition views of P10, whose layout differs from P11's by three hold buffers at one input.
+Against S28 (setup -431.5 ps, hold -158.2 ps at SS on its extraction), the extracted top now misses setup by 12.1 ps, at the paths from port 0's ``head_banks[5]`` into bank 5's write pins, and hold by 31.4 ps at SS, at the home agent's request data inputs (``ha_req0_data[40]`` and its neighbours). 44 pins miss the slew limit at SS, up to 574.4 ps at ``wire32643/A``, on nets that the global route's repair buffered. ``scripts/scan_shift.sh kamenz_sched`` on S42's and P11's final netlists flushed all ten chains (32,458 flops). These are the flow's own figures; the picture ``doc/images/kamenz_sched_routed.png`` is drawn from this GDS by ``flow/image_routed.py``. S42 read the partition views of P10, whose layout differs from P11's by three hold buffers at one input.

@@ -33,9 +33,9 @@ Figures are from the commit named in each row's run. Bench, coverage and size fi
 | Top global route | no overflow | overflow 127 in the first pass and 0 after repair (S42; S37: 490); after repair, on the route's parasitics, setup -19.7 ps (TNS -0.13 ns), hold -0.2 ps at SS and -16.8 ps at FF, 59 slew misses at SS | S42 |
 | Plain channels between partitions | at most 12 um | 9.0 um between partitions 0 and 1 and 2 and 3; 52.2 um above the keep-out (open after runs G1 to G8) | S21, G0 to G8 |
 | Keep-out 40 x 40 um, no cells or wires | none inside | none (floorplan check in CI, keep-out layout and GDS checks on S28) | S15, S28 |
-| SLVT share | at most 35% of cells | 7.9% partition, 10.9% top routed | P11, S28 |
+| SLVT share | at most 35% of cells | 7.9% partition, 5.0% top routed (S28: 10.9%) | P11, S42 |
 | Top detailed route | no violations | not met: 1 after 12 iterations, an M3 spacing marker at bank 4's lower edge (S42; S28: 13) | S42 |
-| Top scan shift | every chain flushed | all 10 chains flushed on the final netlists of both levels (32,302 flops) | S28 |
+| Top scan shift | every chain flushed | all 10 chains flushed on the final netlists of S42 and P11 (32,458 flops) by `scripts/scan_shift.sh kamenz_sched`; S28 and P8 too | S42, P11 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 23 checks passed; open: slack (setup -431.5 ps at SS, -78.1 ps at TT; hold -158.2 ps at SS, -145.2 ps at FF), electrical (648 slew misses at SS), clocks (clock-pin slew 148.6 ps at TT, port skew 80.5 ps), routing, lvs (2 shorts), drc (5 markers), mutants (tool) | S28, commit 5e0358f |
 | Flat timing, both levels | every mode and corner positive, every boundary port within its budget | fails: func SS -431.5 / -158.2 ps, FF +130.9 / -145.2 ps; 265 of 56,352 boundary lines negative, 25,702 with the top over its share, 115 with the partition over | `make flat` on S28 and P8 |
 | Hand-off views | GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists, SDC by mode, pin orders, manifest | 28 files built by `make handoff` from S28 and P8 | runs/ "Hand-off views and flat timing on S28 and P8" |
