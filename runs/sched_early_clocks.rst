@@ -114,3 +114,22 @@ Detailed route and extraction (S42)
    gds: /var/cache/kamenz-exp/s42/kamenz_sched/final.gds, top cell kamenz_sched, 428.814 x 305.100 um, 218 cells
 
 Against S28 (setup -431.5 ps, hold -158.2 ps at SS on its extraction), the extracted top now misses setup by 12.1 ps, at the paths from port 0's ``head_banks[5]`` into bank 5's write pins, and hold by 31.4 ps at SS, at the home agent's request data inputs (``ha_req0_data[40]`` and its neighbours). 44 pins miss the slew limit at SS, up to 574.4 ps at ``wire32643/A``, on nets that the global route's repair buffered. ``scripts/scan_shift.sh kamenz_sched`` on S42's and P11's final netlists flushed all ten chains (32,458 flops). These are the flow's own figures; the picture ``doc/images/kamenz_sched_routed.png`` is drawn from this GDS by ``flow/image_routed.py``. S42 read the partition views of P10, whose layout differs from P11's by three hold buffers at one input.
+
+Partial sign-off on S42
+-----------------------
+
+``signoff run signoff/kamenz_sched.toml -j 6 --only slack,electrical,clocks --out /var/cache/kamenz-exp/s42/signoff_s42``, from a worktree of commit 698bfcb whose build folder holds S42 and P11:
+
+.. code-block:: text
+
+   OPEN  electrical   10 of 19 items passed, 2635 s
+           fail slew/func/SS: 44 pins over; worst wire32643/A 0.5744 ns (at most 0.32), _53459_/A1 0.5512 ns (at most 0.32)
+           fail slew/func/TT: 35 pins over; worst wire32643/A 0.5353 ns (at most 0.32), _53459_/A1 0.5236 ns (at most 0.32)
+           fail slew/func/FF: 32 pins over; worst wire32643/A 0.5165 ns (at most 0.32), _53459_/A1 0.5105 ns (at most 0.32)
+   OPEN  slack        44 of 54 items passed, 2637 s
+           fail setup/func/SS: -0.012145 ns (at least 0), u_cpl_buffer.g_port[0].u_stage.head_banks[5]_reg/QN to u_cpl_buffer.g_bank[5].u_bank.u_macro/wd_in[203]; 3 of 32062 endpoints miss, by 0.02282 ns in all
+           fail hold/func/SS: -0.032442 ns (at least 0), ha_req0_data[40] to u_lanes.lane0_address[40]_reg/D; 71 of 31071 endpoints miss, by 1.575 ns in all
+           fail hold/func/TT: -0.02612 ns (at least 0), ha_req0_data[54] to u_lanes.lane0_tag[8]_reg/D; 78 of 31071 endpoints miss, by 1.416 ns in all
+           fail hold/func/FF: -0.022968 ns (at least 0), ll3_crd_req to u_port3/ll_crd_req; 302 of 31071 endpoints miss, by 3.054 ns in all
+
+The shift and capture modes fail the same items with the same figures. Setup passes at TT and FF. Sign-off's setup figure at SS equals the flow's (-12.1 ps). The hold misses are the home agent's request inputs into the lane registers and, at FF, the link-layer credit inputs into the partitions, against the SDC's minimum input delays; 302 endpoints at FF miss by 10 ps on average. The slew misses are the nets that the global route's repair buffered. The clocks check had not reported after 58 minutes and was stopped with the run, so this run gives no clocks figure; the flow's worst clock-pin slew on S42 is 62.2 ps over SS and FF.

@@ -54,7 +54,7 @@ The design is not signed off, and no release has been made. The partition signs 
 
 Open items, each in `signoff/pending` with its figure:
 
-- Top timing and routing: S42 (placed for timing, commit c2ba16f) is routed with one router violation left (an M3 spacing marker at bank 4's lower edge) and, on the flow's extraction, misses setup by 12.1 ps at SS (TNS -0.02 ns, head registers into bank 5's write pins) and hold by 31.4 ps at SS and 24.4 ps at FF (the home agent's request data inputs), with 44 slew misses at SS on nets that the global route's repair buffered. A hold and slew ECO on the routed layout, and the top's sign-off on it, are next. The tree's hold repair stops at its cap, some of its last-level nets run 119 to 135 um, and its port skew (67.8 ps at SS on S36) is open too.
+- Top timing and routing: S42 (placed for timing, commit c2ba16f) is routed with one router violation left (an M3 spacing marker at bank 4's lower edge). A partial sign-off run on it (`--only slack,electrical,clocks`, run signoff_s42) reads setup -12.1 ps at SS at 3 endpoints (head registers into bank 5's write pins), hold -32.4 ps at SS and -23.0 ps at FF at 71 to 302 endpoints (the home agent's request inputs and the link-layer credit inputs), and 44 slew misses at SS on nets that the global route's repair buffered; its clocks check was stopped before it reported. A hold and slew ECO on the routed layout, and the top's full sign-off, are next. The tree's hold repair stops at its cap, some of its last-level nets run 119 to 167 um, and its port skew (67.8 ps at SS on S36) is open too.
 - The router's 13 violations on S28, with 2 LVS shorts and 5 DRC markers at partition 2's upper edge and the banks' lower edges; S42 leaves one, at bank 4's lower edge. Halos along the partitions' edges raised the trial overflow (G5) and are not kept.
 - `staging_depth`: the depth of four rests on the testbench, its floods and a bounded check of 16 cycles from reset (`scripts/staging_depth.sh`); a PDR proof gave no verdict in 30 minutes, nor in 3 hours.
 - `channels`: 52.2 um above the keep-out, after the attempts S3, S6, S9 and G1 to G8.
