@@ -36,7 +36,7 @@ Figures are from the commit named in each row's run. Bench, coverage and size fi
 | SLVT share | at most 35% of cells | 7.9% partition, 5.0% top routed (S28: 10.9%) | P11, S42 |
 | Top detailed route | no violations | not met: 1 after 12 iterations, an M3 spacing marker at bank 4's lower edge (S42; S28: 13) | S42 |
 | Top scan shift | every chain flushed | all 10 chains flushed on the final netlists of S42 and P11 (32,458 flops) by `scripts/scan_shift.sh kamenz_sched`; S28 and P8 too | S42, P11 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 23 checks passed; open: slack (setup -431.5 ps at SS, -78.1 ps at TT; hold -158.2 ps at SS, -145.2 ps at FF), electrical (648 slew misses at SS), clocks (clock-pin slew 148.6 ps at TT, port skew 80.5 ps), routing, lvs (2 shorts), drc (5 markers), mutants (tool) | S28, commit 5e0358f |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 23 checks passed; open: slack (setup -431.5 ps at SS, -78.1 ps at TT; hold -158.2 ps at SS, -145.2 ps at FF), electrical (648 slew misses at SS), clocks (clock-pin slew 148.6 ps at TT, port skew 80.5 ps), routing, lvs (2 shorts), drc (5 markers), mutants (tool) On S42 (commit c2ba16f) only a partial run (signoff_s42, on 698bfcb): slack open (setup -12.1 ps at SS, hold -32.4 ps at SS, -23.0 ps at FF), electrical open (44 slew misses at SS), clocks stopped before it reported | S28, commit 5e0358f; S42 partial |
 | Flat timing, both levels | every mode and corner positive, every boundary port within its budget | fails: func SS -431.5 / -158.2 ps, FF +130.9 / -145.2 ps; 265 of 56,352 boundary lines negative, 25,702 with the top over its share, 115 with the partition over | `make flat` on S28 and P8 |
 | Hand-off views | GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists, SDC by mode, pin orders, manifest | 28 files built by `make handoff` from S28 and P8 | runs/ "Hand-off views and flat timing on S28 and P8" |
 
