@@ -47,13 +47,16 @@ PLACE_DETAIL_SCRIPT = $(or $(wildcard flow/$(LEVEL)/place_detail.tcl),flow/place
 CTS_SCRIPT = $(or $(wildcard flow/$(LEVEL)/cts.tcl),flow/cts.tcl)
 ROUTE_GLOBAL_SCRIPT = $(or $(wildcard flow/$(LEVEL)/route_global.tcl),flow/route_global.tcl)
 ROUTE_DETAIL_SCRIPT = $(or $(wildcard flow/$(LEVEL)/route_detail.tcl),flow/route_detail.tcl)
-# TOP_ECO=repair selects the top's repair ECO (eco_repair.tcl, then eco_route.tcl) in place of its
-# pass-through eco.tcl; S28, the layout that the top's sign-off runs judge, is built without it.
-TOP_ECO ?= none
+# The top's ECO repairs slew, setup and hold on its extracted layout (eco_repair.tcl) and routes the
+# changed nets and the nets of the router's own violations again (eco_route.tcl). Its detailed route
+# therefore goes on with violations, and the ECO's route fails on any that it leaves. TOP_ECO=none
+# takes the routed layout as it is (eco.tcl), as S28 was built.
+TOP_ECO ?= repair
 ifeq ($(LEVEL)-$(TOP_ECO),kamenz_sched-repair)
 ECO_SCRIPT = flow/kamenz_sched/eco_repair.tcl
 ECO_INPUTS = flow/kamenz_sched/eco_repair.tcl flow/kamenz_sched/eco_extract.tcl
 ECO_ROUTE = flow/kamenz_sched/eco_route.tcl
+export ROUTE_DETAIL_VIOLATIONS_ALLOWED = 1
 else
 ECO_SCRIPT = $(or $(wildcard flow/$(LEVEL)/eco.tcl),flow/eco.tcl)
 ECO_INPUTS = $(wildcard flow/$(LEVEL)/eco.tcl)
@@ -88,9 +91,8 @@ route-detail: route-global
 		$(OPENROAD) $(ROUTE_DETAIL_SCRIPT)
 	@grep -a -h '^route_detail:' $(OUT_DIR)/route_detail.log
 
-# Timing ECO on the routed layout: Vt swaps that keep every wire in the partition, the routed
-# database as it is at the top; with TOP_ECO=repair, the top's repair on the extracted layout, and a
-# detailed route in a stage of its own
+# Timing ECO on the routed layout: Vt swaps that keep every wire in the partition; at the top, the
+# repair on the extracted layout, and a detailed route in a stage of its own
 eco: route-detail
 	$(STAGE) eco $(BACKEND) flow/eco.tcl flow/eco_apply.tcl $(ECO_INPUTS) $(OUT_DIR)/routed.odb $(SDC) $(PORT_VIEWS) -- \
 		$(OPENROAD) $(ECO_SCRIPT)

@@ -1,11 +1,13 @@
-# Top-level timing ECO on the routed layout, with repair (make TOP_ECO=repair)
+# Top-level repair ECO on the routed layout (make TOP_ECO=repair)
 #
-# The top's tree stage repairs setup on the placement's wire estimate, and no repair runs at the global
-# route (see route_global.tcl). On S28 that estimate read -122.9 ps of setup at SS where the extracted
-# layout reads -431.5 ps, since routed nets detour round the partitions and banks. This stage repairs
-# slew, capacitance and setup at SS on the extracted layout, legalizes only the new and resized cells,
-# takes the wires off the nets that these edits touched and the nets of the router's own violations,
-# and routes the layout globally again. eco_route.tcl routes it in detail, in a stage of its own.
+# The global route's repair works on the router's estimate, and the detailed route changes it: on S42
+# the extracted layout reads setup -12.1 ps at SS at 3 endpoints, hold -31.4 ps at SS and -24.4 ps at FF
+# at the home agent's request data inputs and the link layers' credit inputs into the partitions, and 44
+# slew misses on nets that the global route's repair buffered. This stage repairs slew, capacitance,
+# setup and hold on the extracted layout, legalizes only the new and resized cells, takes the wires off
+# the nets whose pins these edits changed and off the nets of the router's own violations, and routes
+# those nets globally again within an incremental global route, so that every other net keeps its
+# guides and wires. eco_route.tcl routes the layout in detail, in a stage of its own.
 
 set input_db $::env(OUT_DIR)/routed.odb
 source $::env(FLOW_DIR)/corners.tcl
@@ -33,7 +35,10 @@ foreach corner $corners {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+set_max_fanout 24 [current_design]
 report_corners eco_before
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_before_electrical.txt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/eco_before_hold_paths.txt
 
 # Record each cell's master and place, to find what the repair adds, resizes or moves, and each net's
 # pins, to find the nets whose pins the repair changes (pin swaps keep the cell and its place)
@@ -55,21 +60,126 @@ foreach net [$block getNets] {
     }
 }
 
-# Repair slew and capacitance, then setup at SS on a bounded number of moves
-# One move takes seconds at this size (see repair.tcl), so setup repair covers the worst 10% of the
-# violating endpoints and stops after a fixed number of iterations: on S28, 400 iterations over the
-# worst 5% took 11 minutes and left -241.2 ps on this stage's estimate.
-# A first detailed route after this repair stopped with DRT-0206 (a pin not reached) on 19 nets whose
-# pins a pin swap had exchanged, since their wires were kept; such nets are now routed again too.
-# The resizer ran without an incremental global route here: with one open (global_route
-# -start_incremental before the repair), a repair over the worst 20% stopped after 20 minutes with
-# GRT-0703 (no segment connects to a pin's position).
+# Open an incremental global route on the routed layout's guides, so that only changed nets are routed again
+stamp "incremental global route opened"
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+foreach layer {M4 M5 M6 M7} {
+    set_global_routing_layer_adjustment $layer 0.25
+}
+global_route -start_incremental
+
+# Find the registers on the interface's port paths: those that capture from an input or launch to an output
+# Scan, test and reset ports are left out, since the scan enable reaches every register.
+proc port_registers {} {
+    set found {}
+    # Read each search's paths before the next search, which frees them
+    foreach {side direction pattern end} {-from input {ha_* ll* ring_in_*} endpoint -to output {ha_* ll* ring_out_*} startpoint} {
+        set ports [get_ports -filter "direction == $direction" $pattern]
+        foreach path [find_timing_paths $side $ports -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+            set pin [get_property $path $end]
+            if {[get_ports -quiet [get_full_name $pin]] ne ""} {
+                continue
+            }
+            set cell [get_cells -of_objects $pin]
+            if {[string match {[SD][DF]F*} [get_property $cell ref_name]]} {
+                dict set found [get_full_name $cell]/CLK 1
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+# Report the port registers' clock arrival against the mean of every register of clk, by corner
+proc port_clock_offsets {registers} {
+    set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+    set offsets {}
+    foreach corner $::corners {
+        set times [lmap {pin corners} $latencies {dict get $corners $corner}]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set early 0.0
+        set late 0.0
+        dict for {pin corners} $latencies {
+            set name [get_full_name $pin]
+            if {$name ni $registers} {
+                continue
+            }
+            set offset [expr {([dict get $corners $corner] - $mean) * 1e12}]
+            dict set offsets $name $corner $offset
+            set early [expr {min($early, $offset)}]
+            set late [expr {max($late, $offset)}]
+        }
+        puts [format "eco: %s mean clk arrival %.1f ps, port registers from %.1f to %+.1f ps of it" \
+            $corner [expr {$mean * 1e12}] $early $late]
+    }
+    return $offsets
+}
+
+# Delay the clock of port registers that come early against the mean
+# Sign-off holds every register on a port path within 5% of the period (58.8 ps) of the mean clock
+# arrival of all registers at every corner. On S42, 8 of 646 completion output registers
+# (ha_cpl_data[276] and its neighbours) came 64.1 ps before the mean at SS, on short leaf nets near the
+# north taps, while the latest port register came 17 ps after it. A BUFx2 in front of each group of
+# such registers on one leaf net delays them by about 25 ps at SS, and hold is repaired after it.
+set port_clock_pins [port_registers]
+puts "eco: [llength $port_clock_pins] registers on port paths"
+set offsets [port_clock_offsets $port_clock_pins]
+set early_groups {}
+dict for {name by_corner} $offsets {
+    if {min([dict get $by_corner SS], [dict get $by_corner FF]) < -40.0} {
+        set pin [get_pins $name]
+        dict lappend early_groups [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+}
+set balanced 0
+dict for {net pins} $early_groups {
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        lappend xs [expr {$x / double($dbu)}]
+        lappend ys [expr {$y / double($dbu)}]
+    }
+    set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pins -location $location \
+        -buffer_name port_clock_delay_$balanced -net_name port_clock_delay_net_$balanced
+    [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+    incr balanced
+}
+puts "eco: [llength [concat {*}[dict values $early_groups]]] early port registers behind $balanced clock buffers"
+port_clock_offsets $port_clock_pins
+
+# Repair slew and capacitance, then setup at SS, then hold at both corners while keeping setup slack
+# The misses are few on S42 (3 setup endpoints, under 310 hold endpoints), so the repairs run unbounded
+# in endpoints but with a bound on iterations and on hold buffers. A hold margin of 10 ps left +5.3 ps at
+# FF after routing (S44); 15 ps took 5,290 hold buffers instead of 1,088, and their route stopped with
+# DRT-1231 at a register pin that the new cells had left without access (S45).
 stamp "repair_design"
 repair_design -slew_margin 10 -cap_margin 10
 report_corners eco_design
-stamp "repair_timing"
-repair_timing -setup -setup_margin 0 -repair_tns 10 -max_iterations 800
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_design_electrical.txt
+
+# Repair the nets that still miss with a wire estimate as heavy as their extraction
+# The resizer finds the misses on the extracted parasitics, but plans its buffers on the estimate. On
+# S42, with the fitted estimate, it left 36 slew misses at SS and FF (up to 569 ps at wire32643/A): nets of
+# 50 to 100 um along the banks' lower edge, such as net25307 (56 um between its pins, 7.4 kohm and
+# 66 fF extracted), which read 2.5 to 4.5 times the fitted estimate's resistance and capacitance. A
+# second pass plans with five times the platform's wire RC. The misses are found on the extraction, so
+# only they are repaired, and the wire length limit is set high, so that the heavier estimate does not
+# mark every long net as a miss.
+set heavy_factor 5.0
+set_wire_rc -signal -resistance [expr {3.23151e-02 * $heavy_factor}] -capacitance [expr {1.73323e-01 * $heavy_factor}]
+stamp "repair_design with the heavy estimate"
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 2000
+set_wire_rc -signal -resistance [expr {3.23151e-02 * $wire_factor}] -capacitance [expr {1.73323e-01 * $wire_factor}]
+report_corners eco_design_heavy
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_design_heavy_electrical.txt
+stamp "repair_timing -setup"
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 300
 report_corners eco_setup
+stamp "repair_timing -hold"
+repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 2
+report_corners eco_hold
 stamp "legalization"
 
 # Legalize only new and resized cells: lock every other placed cell around the detailed placement
@@ -84,7 +194,8 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-detailed_placement
+join_fences
+detailed_placement -max_displacement {60 60}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
@@ -173,16 +284,10 @@ dict for {name value} $touched {
 }
 stamp "[dict size $touched] nets to route again ($drc_nets from the router's violations), $destroyed wires taken off"
 
-# Route globally again, as the global route stage does (see route_global.tcl)
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.30
-foreach layer {M4 M5 M6 M7} {
-    set_global_routing_layer_adjustment $layer 0.25
-}
-stamp "global routing"
-pin_access
+# Close the incremental global route, which routes the changed nets on the kept guides of the others
+stamp "global routing of the changed nets"
 set congestion_file $reports/eco_congestion.rpt
 file delete -force $congestion_file
-global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $congestion_file -verbose
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion_file
 write_db $out_dir/eco_grt.odb
 stamp "global route written"

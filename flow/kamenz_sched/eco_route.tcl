@@ -1,8 +1,8 @@
-# Detailed routing of the top-level timing ECO
+# Detailed routing of the top-level ECO
 #
-# The router takes the layout's wires as they stand and routes the nets that eco.tcl took them off.
-# In OpenROAD it still works on every tile in its first iterations, so this takes about as long as the
-# first detailed route and needs about as much memory (27 GB at the top).
+# The router takes the layout's wires as they stand and routes the nets that eco_repair.tcl took them
+# off. In OpenROAD it still works on every tile in its first iteration: on S42's ECO (S44, 8 threads)
+# that iteration took 20 minutes and the whole route 49 minutes, at up to 27 GB.
 
 set input_db $::env(OUT_DIR)/eco_grt.odb
 source $::env(FLOW_DIR)/corners.tcl
@@ -20,3 +20,12 @@ detailed_route \
 set violations [drt::detailed_route_num_drvs]
 puts "eco_route: $violations violations left by the router, markers in $drc_file"
 write_db $out_dir/routed_eco.odb
+
+# The ECO is the last route: fail on any violation, unless asked to go on so that sign-off can judge them
+if {$violations > 0} {
+    if {[info exists ::env(ECO_ROUTE_VIOLATIONS_ALLOWED)] && $::env(ECO_ROUTE_VIOLATIONS_ALLOWED) eq "1"} {
+        puts "eco_route: going on with $violations violations"
+    } else {
+        error "eco_route: $violations violations, markers in $drc_file"
+    }
+}
