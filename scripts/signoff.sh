@@ -50,8 +50,8 @@ step port_targets python3 scripts/check_targets.py --level kamenz_port
 step port_scan_shift scripts/scan_shift.sh kamenz_port build/kamenz_port/final.v
 
 # Top level to GDS on the final views, then its sign-off and own checks
-# The top's detailed route may leave violations, which its sign-off run then lists under drc.
-step top_layout env ROUTE_DETAIL_VIOLATIONS_ALLOWED=1 make gds LEVEL=kamenz_sched THREADS="$threads"
+# The top's ECO routes the nets of the first route's violations again, and fails on any that it leaves.
+step top_layout make gds LEVEL=kamenz_sched THREADS="$threads"
 step top_signoff signoff_pass signoff/kamenz_sched.toml
 step top_targets python3 scripts/check_targets.py --level kamenz_sched
 step top_scan_shift scripts/scan_shift.sh kamenz_sched build/kamenz_sched/final.v build/kamenz_port/final.v
