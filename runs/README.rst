@@ -88,6 +88,9 @@ S41  kamenz_sched  global route with repair       -389.1    -20,620      -16.8 F
 S42  kamenz_sched  global route with repair       -19.7     -126         -16.8 FF   127       not run  11,226 um2, 69,488 cells placed
 S42  kamenz_sched  routed, extracted, GDS         -12.1     -23          -31.4      0         1        12,694 um2, 82,603 cells, 58.3%
 S43  kamenz_sched  global route with repair       -389.1    -17,225      -16.8 FF   694       not run  S41's tree, hold margin at GRT
+S44  kamenz_sched  repair ECO on S42, GDS         +7.7      0            +5.3 FF    0         0        12,776 um2, 83,699 cells, 58.4%
+S45  kamenz_sched  repair ECO on S42, stopped     +7.7 e    0 e          +15.0 FF   not read  stopped  DRT-1231, 5,349 cells added, hold e
+S46  kamenz_sched  repair ECO on S42, GDS         +6.6      0            +7.1 FF    0         1        12,792 um2, 83,756 cells, 58.4%
 ===  ============  =============================  ========  ===========  =========  ========  =======  ===============================
 
 P1 and P2 are described in "Partition placement: scan enable buffered as a chain" and "Partition placement: hold cells used as port buffers". S1 and S2 are described in "Top-level placement: global placement that did not converge" and "Top-level placement: completion buffer paths". S3 is described in "Top-level placement: pipelined completion buffer". The cell counts by unit are in "Cells of kamenz_port by unit", from the synthesis of P4, and "Cells of kamenz_sched by unit", from that of S1.
@@ -134,6 +137,8 @@ Run so_bench8 is ``signoff run signoff/kamenz_sched.toml -j 2 --only lock,design
    figures: bench_req_latency_cycles=7 bench_line_latency_cycles=7 bench_issue_per_kcycle=1000 bench_lines_per_kcycle=998 synth_cells=59182
 
 Coverage is 99.5% of lines and 99.3% of branches, and the top has 53,711 logic cells and 13,354 registers. ``python3 scripts/rtl_mutants.py --threads 2`` on the same commit reported ``PASS: 27 of 28 mutants killed, 1 proved equivalent``. Run so_mutants8 is ``signoff run signoff/kamenz_sched.toml --only mutants`` on commit 5c98257, which still stops where the bench fails to build from the command's mutated netlist (``mutated.v:49017:28: syntax error, unexpected INTEGER NUMBER``, at ``assign { _08930_[45:40], 2'h0, _08930_[37:0] } = _45876_;``). Run so_mutants9, the same command on commit 251d6ce, stops in the same way (``mutated.v:49163:28``, at ``assign { _08987_[45:40], 2'h0, _08987_[37:0] } = _46018_;``).
+
+S44 to S46 are described in "Top level: repair ECO on the routed layout (S44 to S46)". Each repairs S42's routed layout on its own extraction and routes the changed nets again; their slacks are the finishing stage's, on the extraction of the repaired layout, except S45's (e), which are the ECO's own estimate before its route stopped.
 
 T1 to T7 and S37 to S39 are described in "Top-level congestion at the gap's mouth (trials T1 to T7, S37)". T1 to T4 are trial global routes of existing databases; T5 to T7 place S35's netlist again at a target density of 0.50 and 0.40 and with a band of 40 um, and their slacks are after the placement's repair on the fitted estimate. S37 to S39 are read on their global route's parasitics after repair, hold at FF where marked; their overflow is that of the global route's first pass. S40 to S43 are described in "Top level: registered permit and crowded flag, early clocks, placement for timing (S40 to S43)"; their slacks are on the global route's parasitics after repair, and their overflow that of the route's first pass. S41's and S43's worst path is a reset path with a 157 fF net left by the route's repair. P10 and P11 are described in "Partition rebuild with strong output drivers and the hold margin at the ports (P10, P11)"; P11's slacks are the flow's own after its Vt swaps, and its sign-off run passes (+4.2 ps setup at SS, +5.9 ps hold at FF).
 
