@@ -3,7 +3,7 @@ Integration
 
 kamenz-sched is delivered as one hard macro, ``kamenz_sched``, which contains four placements of the partition ``kamenz_port``, eight completion banks and sixteen queue SRAMs. You place it in one I/O quadrant with the home agent to the north, the link layers of root ports 0 to 3 to the south from west to east, and the register ring entering on the west and leaving on the east. The ports and the rules at each of them are given in Interface, and the floorplan, clocking and power plan in Specification.
 
-The figures below come from the routed top of run S28 and the partition's run P8, whose views the hand-off holds, unless a section names a later run. The partition signs off, on P8 and again on P11 on the current budgets. The top's latest layout, S46, meets setup, hold, slew and port skew in its sign-off run, whose last checks (routing, levels, goals, faults and record) had not reported when this guide was written, and every item that is still open is listed under "Open items" at the end of this guide. Figures that rest on the SRAMs' typical-only views are estimates.
+The figures below come from the routed top of run S28 and the partition's run P8, whose views the hand-off holds, unless a section names a later run. The partition signs off, on P8 and again on P11 on the current budgets. The top's latest layout, S46, meets setup, hold, slew and port skew in its sign-off run, which ends SIGNOFF FAIL with 26 checks passed (levels failed for want of the partition's report in that run's build folder), and every item that is still open is listed under "Open items" at the end of this guide. Figures that rest on the SRAMs' typical-only views are estimates.
 
 Outline and placement
 ---------------------

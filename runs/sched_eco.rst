@@ -155,3 +155,24 @@ Flat timing on S46 and P11
 Setup passes in every mode and corner. Hold misses at FF at 42 endpoints, all on paths from the steering FIFOs into the partitions' queue SRAM write pins (worst ``g_steer[3].u_fifo.request_inverted[16]_reg`` into partition 3's ``wdata_in[16]``), and by 2.8 ps at SS in the test modes at partition 0's ``ring_rst_n``. At FF the report puts the top's part of the request inputs at -9.9 to -38.1 ps of its hold share, so the top's hold repair on the partition's view does not leave the margin that the flat run asks for there (S28: -158.2 ps at SS and -145.2 ps at FF in the flat run).
 
 The top's own timing on the partition's FF view reads the worst of these paths at +7.1 ps (the flow's final timing at FF, one corner loaded): the view asks 107.4 ps of hold at ``u_port3/req_data[16]`` after the clock pin. In the flat run the same data arrives at the pin at 367 ps and needs 116.7 ps more to reach the SRAM's ``wdata_in[16]``, whose write clock comes 198 ps after the partition's clock pin, with 50 ps of hold, so the requirement at the pin is about 133 ps. The view therefore asks about 26 ps too little at this pin at FF. Where that comes from (the clock latency or derate that ``write_timing_model`` uses for the internal hold check) is not traced. Until it is, the top's hold repair at the partitions' request inputs needs a margin of about 30 ps at FF on the view, which the next ECO can add at those pins only, since their setup slack is 280 ps or more at SS.
+
+Sign-off of S46
+---------------
+
+``signoff run signoff/kamenz_sched.toml -j 10 --record --out /var/cache/kamenz-exp/signoff_s46``, from a worktree of commit 52e18e3 whose build folder links S46 and P11, took 3 h 11 min:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 3182 s
+   PASS  electrical   19 of 19 items passed, 4128 s
+   PASS  slack        54 of 54 items passed, 4134 s
+   PASS  drc          3 of 3 items passed, 5062 s
+   PASS  ir           2 of 2 items passed, 6760 s
+   PASS  clocks       24 of 24 items passed, 10301 s
+   OPEN  routing      5 of 6 items passed, 11371 s
+           fail rules/Metal_Spacing/M3: 1 in .../routing/violations.txt: inst:u_cpl_buffer.g_bank[4].u_bank.u_macro and net22305 at 146.997 164.992 um
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail kamenz_port: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL kamenz_sched (not signed off): 26 passed; failed: levels; open: mutants, routing; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +6.6 ps at SS, and hold +23.8, +14.7 and +7.1 ps at SS, TT and FF in the functional mode (+20.1 ps at SS in shift and capture). ``levels`` looks for the partition's own sign-off report under the run's ``build/signoff`` or at the macro's report. P11's run (signoff_p11, SIGNOFF PASS on this GDS) was written to another folder, so the check found none; the next run needs that report linked there. The run wrote its 17 figures to ``runs/signoff.csv``.

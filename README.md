@@ -2,7 +2,7 @@
 
 kamenz-sched is the CXL.mem request issue scheduler of one I/O quadrant of a server processor. It takes up to two requests per cycle from the home agent, decodes the interleave map (1 to 16 ways, 3-, 6- and 12-way sets included) to one of four x4 root ports and a way behind its switch, queues each request by port and way, and issues one request per cycle to each root port's link layer, oldest ready first, within per-way outstanding limits that the devices' DevLoad throttles. A read never passes an older write to its line. Read data returns as 32-byte beats into a completion buffer of eight banks indexed by host tag and leaves as 64-byte lines on one 530-bit channel.
 
-The block is built in ASAP7 at 850 MHz as one top level, `kamenz_sched`, around four placements of one hardened partition, `kamenz_port` (`WAYS` = 4). Its RTL is hand-written Verilog, and the flow is the project's own Yosys and OpenROAD Tcl, driven by make. The design is not signed off: the partition signs off (P11), and the top (S46, the routed layout of S42 repaired by the flow's ECO) meets setup, hold, slew and port skew on its extraction but keeps one router violation, and its full sign-off run (signoff_s46) passed every check that reported before this commit, with mutants open on its tool row; routing, levels, goals, faults and record had not reported yet (see Status).
+The block is built in ASAP7 at 850 MHz as one top level, `kamenz_sched`, around four placements of one hardened partition, `kamenz_port` (`WAYS` = 4). Its RTL is hand-written Verilog, and the flow is the project's own Yosys and OpenROAD Tcl, driven by make. The design is not signed off: the partition signs off (P11), and the top (S46, the routed layout of S42 repaired by the flow's ECO) meets setup, hold, slew and port skew on its extraction but keeps one router violation, and its full sign-off run (signoff_s46) ends SIGNOFF FAIL with 26 checks passed: it failed levels only because the partition's own sign-off report was not in that run's build folder, and it is open on routing (the router marker) and mutants (tool) (see Status).
 
 <img src="doc/images/kamenz_sched_routed.png" alt="Routed top level, M8 and M9 hidden (run S46)" width="480">
 
@@ -37,13 +37,13 @@ Figures are from the commit named in each row's run. Bench, coverage and size fi
 | Top detailed route | no violations | not met: 1 after the ECO's route, an M3 spacing marker between `net22305` and bank 4's lower edge (S46; S42 left the same net's marker, S44 none, S28 13) | S46, S44 |
 | Top timing after the ECO, flow's extraction | setup and hold met, no slew miss | setup +6.6 ps at SS, hold +23.8 ps at SS and +7.1 ps at FF, no slew, capacitance or fanout miss, 83,756 cells (58.4%); S42 before it: -12.1 ps, -31.4 ps and -24.4 ps, 44 slew misses | S46 |
 | Top scan shift | every chain flushed | all 10 chains flushed on the final netlists of S46 and P11 (32,458 flops) by `scripts/scan_shift.sh kamenz_sched`; S42, S28 and P8 too | S46, P11 |
-| Top sign-off | SIGNOFF PASS | no verdict yet. Run signoff_s46 on S46 had passed 29 checks when this commit was made: slack (setup +6.6 ps at SS; hold +23.8, +14.7 and +7.1 ps at SS, TT and FF), electrical, clocks (clock-pin slew and port skew, 24 of 24 items), LVS, DRC, IR drop, crossings, gatesim, equiv, sdc and constrained among them; mutants is open on its tool row. Routing, levels, goals, faults and record had not reported, and routing is expected to fail on the one router marker (pending). S28: SIGNOFF OPEN, 23 checks passed | S46, signoff_s46 on commit 52e18e3 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed: slack (setup +6.6 ps at SS; hold +23.8, +14.7 and +7.1 ps at SS, TT and FF), electrical, clocks (24 of 24, clock-pin slew and port skew), LVS, DRC, IR drop, crossings, gatesim, equiv, sdc, constrained and goals among them. Failed: levels (`kamenz_port: no run of its own has judged this GDS`), because P11's sign-off report (signoff_p11) was not under the run's `build/signoff`. Open: routing (1 M3 spacing marker at bank 4) and mutants (tool). The run recorded its figures in `runs/signoff.csv`. S28: SIGNOFF OPEN, 23 checks passed | S46, signoff_s46 on commit 52e18e3 |
 | Flat timing, both levels | every mode and corner positive, every boundary port within its budget | fails: setup passes in every mode and corner (func SS +6.6 ps); hold -16.7 ps at FF at 42 endpoints, from the steering FIFOs into the partitions' queue SRAM write pins, and -2.8 ps at SS in the test modes at partition 0's `ring_rst_n`; S28 and P8: -431.5 / -158.2 ps | `scripts/flat_timing.py` on S46 and P11 |
 | Hand-off views | GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists, SDC by mode, pin orders, manifest | 28 files built by `make handoff` from S28 and P8 | runs/ "Hand-off views and flat timing on S28 and P8" |
 
 ## Status
 
-The design is not signed off, and no release has been made. The partition signs off on P11's layout, on the current budgets. The top's layout S46 is in a full sign-off run (signoff_s46), in which every check that reported before this commit passed except mutants (tool); S28, the one before it, signed off OPEN with every miss on the pending list. The work since S28 has gone to the causes of the top's misses, judged at placement, after the tree and at the global route, and then on the routed layout:
+The design is not signed off, and no release has been made. The partition signs off on P11's layout, on the current budgets. The top's layout S46 has had a full sign-off run (signoff_s46), which ends SIGNOFF FAIL with 26 checks passed, failed on levels for want of the partition's report in its build folder, and open on routing and mutants; S28, the one before it, signed off OPEN with every miss on the pending list. The work since S28 has gone to the causes of the top's misses, judged at placement, after the tree and at the global route, and then on the routed layout:
 
 - RTL, six changes after the freeze, each for a failing test or report line: the staging FIFO rules (`one_group`), the registered staging overflow bit (crossings on S26), the decoders' stage 2 registers across the bank row (S28's worst setup path; request latency 7), the line selector's least-recently-launched order (`workload` at seed 18, 988 lines; now 998), and, for S37's worst paths, permit for the map commit from a register (the copy one edge later, the lanes still closed) and each staging FIFO's crowded flag from a register set from the next count. A drain check in `map_commit` kills the one mutant of the new drain term that survived.
 - Wire estimate: the top's placement, tree and global route use a wire RC fitted to S28's extraction (`flow/kamenz_sched/wire_rc.tcl`). On S28's cells the global route then reads -423.8 ps against -431.5 ps extracted, and `repair_design` at the global route takes under a minute instead of not finishing. The tree's repair stays bounded, because every timing update after the tree traces the port budgets from their registers' clock pins (0.8 s an update).
@@ -56,7 +56,7 @@ The design is not signed off, and no release has been made. The partition signs 
 
 Open items, each in `signoff/pending` with its figure:
 
-- Top sign-off on S46 (run signoff_s46): every check that had reported when this was committed passed, except mutants (tool). Routing, levels, goals, faults and record had not reported, so the top has no verdict yet and its figures are not recorded in `runs/signoff.csv`. The one router marker at bank 4 stands in `signoff/pending` under routing.
+- Top sign-off on S46 (run signoff_s46, `signoff run signoff/kamenz_sched.toml -j 10 --record`, 3 h 11 min): SIGNOFF FAIL, 26 passed. `levels` failed because the run's build folder held no sign-off report of P11 (its run, signoff_p11, passed, but under another folder); a link to that report under `build/signoff/kamenz_port` is needed before the next run. `routing` is open on the one router marker at bank 4 and `mutants` on its tool row.
 - Routing: S46's ECO route leaves one M3 spacing marker between `net22305` and bank 4's lower edge, where S42's first route left the same net's marker; S44's route, with nearly the same nets taken off, had none. S28 left 13, with 2 LVS shorts and 5 DRC markers at partition 2's upper edge and the banks' lower edges. Halos along the partitions' edges raised the trial overflow (G5) and are not kept.
 - Flat timing on S46 and P11 fails on hold only: -16.7 ps at FF at 42 endpoints from the steering FIFOs into the partitions' queue SRAM write pins, and -2.8 ps at SS in the test modes at partition 0's `ring_rst_n`; setup passes in every mode and corner. The top's hold repair works on the partition's view and leaves less margin there than the flat run needs.
 - `staging_depth`: the depth of four rests on the testbench, its floods and a bounded check of 16 cycles from reset (`scripts/staging_depth.sh`); a PDR proof gave no verdict in 30 minutes, nor in 3 hours, and k-induction with invariants (`TASK=induct`) passes its base case to 10 steps but not its induction step (runs/ "Staging depth, induction with invariants").
