@@ -134,22 +134,22 @@ views: place
 else ifeq ($(PORT_VIEW_SOURCE),global)
 views: route-global
 	rm -f $(filter-out $(OUT_DIR)/global_views_%,$(VIEW_STAMPS))
-	$(STAGE) global_views_SS $(BACKEND) flow/final_views.tcl flow/kamenz_port/pin_order.tcl $(OUT_DIR)/grt.odb $(SDC) -- \
+	$(STAGE) global_views_SS $(BACKEND) flow/final_views.tcl flow/view_checks.tcl flow/view_checks.py flow/kamenz_port/pin_order.tcl $(OUT_DIR)/grt.odb $(SDC) -- \
 		env CORNER=SS VIEW_SOURCE=global $(OPENROAD) flow/final_views.tcl
-	$(STAGE) global_views_TT $(BACKEND) flow/final_views.tcl $(OUT_DIR)/grt.odb $(SDC) -- \
+	$(STAGE) global_views_TT $(BACKEND) flow/final_views.tcl flow/view_checks.tcl flow/view_checks.py $(OUT_DIR)/grt.odb $(SDC) -- \
 		env CORNER=TT VIEW_SOURCE=global $(OPENROAD) flow/final_views.tcl
-	$(STAGE) global_views_FF $(BACKEND) flow/final_views.tcl $(OUT_DIR)/grt.odb $(SDC) -- \
+	$(STAGE) global_views_FF $(BACKEND) flow/final_views.tcl flow/view_checks.tcl flow/view_checks.py $(OUT_DIR)/grt.odb $(SDC) -- \
 		env CORNER=FF VIEW_SOURCE=global $(OPENROAD) flow/final_views.tcl
 	@grep -a -h -E '^(final_views|pin_order):' $(OUT_DIR)/global_views_SS.log $(OUT_DIR)/global_views_TT.log $(OUT_DIR)/global_views_FF.log
 
 else
 views: finish
 	rm -f $(filter-out $(OUT_DIR)/final_views_%,$(VIEW_STAMPS))
-	$(STAGE) final_views_SS $(BACKEND) flow/final_views.tcl flow/kamenz_port/pin_order.tcl $(FINAL) $(SDC) -- \
+	$(STAGE) final_views_SS $(BACKEND) flow/final_views.tcl flow/view_checks.tcl flow/view_checks.py flow/kamenz_port/pin_order.tcl $(FINAL) $(SDC) -- \
 		env CORNER=SS $(OPENROAD) flow/final_views.tcl
-	$(STAGE) final_views_TT $(BACKEND) flow/final_views.tcl $(FINAL) $(SDC) -- \
+	$(STAGE) final_views_TT $(BACKEND) flow/final_views.tcl flow/view_checks.tcl flow/view_checks.py $(FINAL) $(SDC) -- \
 		env CORNER=TT $(OPENROAD) flow/final_views.tcl
-	$(STAGE) final_views_FF $(BACKEND) flow/final_views.tcl $(FINAL) $(SDC) -- \
+	$(STAGE) final_views_FF $(BACKEND) flow/final_views.tcl flow/view_checks.tcl flow/view_checks.py $(FINAL) $(SDC) -- \
 		env CORNER=FF $(OPENROAD) flow/final_views.tcl
 	@grep -a -h -E '^(final_views|pin_order):' $(OUT_DIR)/final_views_SS.log $(OUT_DIR)/final_views_TT.log $(OUT_DIR)/final_views_FF.log
 endif

@@ -53,7 +53,11 @@ foreach clock {clk ring_clk} {
     puts "final_views: $corner mean $clock arrival [format %.1f [mean_clock_arrival $clock]] ps"
 }
 
-write_timing_model -library_name kamenz_port_$corner -cell_name kamenz_port $view_dir/kamenz_port_$corner.lib
+# Write the model, then raise its input checks to what the partition's own paths ask (view_checks.tcl)
+set model $out_dir/kamenz_port_${corner}_model.lib
+write_timing_model -library_name kamenz_port_$corner -cell_name kamenz_port $model
+source $::env(FLOW_DIR)/view_checks.tcl
+puts [exec python3 $::env(FLOW_DIR)/view_checks.py $model $checks_file $view_dir/kamenz_port_$corner.lib]
 puts "final_views: wrote $view_dir/kamenz_port_$corner.lib"
 
 # Write the abstract and the pin order once, with the slow corner

@@ -19,6 +19,33 @@ detailed_route \
     -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts "eco_route: $violations violations left by the router, markers in $drc_file"
+
+# Remove the routing keep-outs that eco_repair.tcl put at the earlier route's markers
+set block [ord::get_db_block]
+set keepout_file $reports/eco_keepouts.tsv
+set keepouts [open $keepout_file]
+set wanted {}
+while {[gets $keepouts line] >= 0} {
+    if {[string match "#*" $line]} {
+        continue
+    }
+    dict set wanted [join [split $line "\t"] " "] 1
+}
+close $keepouts
+set removed 0
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set key "[[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    if {[dict exists $wanted $key]} {
+        odb::dbObstruction_destroy $obstruction
+        dict unset wanted $key
+        incr removed
+    }
+}
+if {[dict size $wanted]} {
+    error "eco_route: [dict size $wanted] keep-outs of $keepout_file are not in the layout: [dict keys $wanted]"
+}
+puts "eco_route: removed $removed routing keep-outs"
 write_db $out_dir/routed_eco.odb
 
 # The ECO is the last route: fail on any violation, unless asked to go on so that sign-off can judge them
