@@ -235,6 +235,7 @@ $reader eval {
     set unmatched {}
     set clock_ports {}
     set constant_ports {}
+    set internal_exceptions {}
 
     proc unknown {args} {}
 
@@ -278,6 +279,17 @@ $reader eval {
     }
     proc get_lib_cells {pattern} {
         return [list lib_cells $pattern]
+    }
+    proc get_pins {args} {
+        return [list pins {*}[join [lsearch -all -inline -not -glob $args -*]]]
+    }
+
+    # Keep the false paths that end at the partition's own pins: the top's SDC names only its own cells
+    proc set_false_path {args} {
+        set to [lsearch $args -to]
+        if {$to >= 0 && [lindex $args [expr {$to + 1}] 0] eq "pins"} {
+            lappend ::internal_exceptions $args
+        }
     }
 
     proc create_clock {args} {
@@ -367,6 +379,7 @@ set bounded [$reader eval {set bounded}]
 set derates [$reader eval {set derates}]
 set clock_ports [$reader eval {set clock_ports}]
 set constant_ports [$reader eval {set constant_ports}]
+set internal_exceptions [$reader eval {set internal_exceptions}]
 foreach pattern [$reader eval {set unmatched}] {
     fail "budgets: no partition port matches $pattern"
 }
@@ -394,6 +407,46 @@ foreach {options pattern} $derates {
     set_timing_derate {*}$options [get_lib_cells $pattern]
 }
 note "read [dict size $budget_groups] budget groups and [expr {[llength $derates] / 2}] macro derates from the partition SDC"
+
+# Apply the partition's false paths to its own pins in every copy, a -from at its ports becoming a
+# -through at the copy's pins: in the test modes its SDC drops hold at the first stage of its reset
+# synchronizers, which the bypass takes out of every path to a register
+set applied 0
+foreach exception $internal_exceptions {
+    foreach copy $copies {
+        set arguments {}
+        for {set i 0} {$i < [llength $exception]} {incr i} {
+            set word [lindex $exception $i]
+            switch -- $word {
+                -from - -through - -to {
+                    set objects [lindex $exception [incr i]]
+                    set kind [lindex $objects 0]
+                    if {$kind eq "pins"} {
+                        set names [lrange $objects 1 end]
+                    } elseif {$kind eq "clocks"} {
+                        lappend arguments $word [get_clocks [lrange $objects 1 end]]
+                        continue
+                    } else {
+                        set names $objects
+                        set word -through
+                    }
+                    set pins [get_pins -quiet [lmap name $names {string cat $copy/ $name}]]
+                    if {[llength $pins] != [llength $names]} {
+                        fail "constraints: the partition's false path {$exception} names pins that $copy lacks"
+                    }
+                    lappend arguments $word $pins
+                }
+                default {
+                    lappend arguments $word
+                }
+            }
+        }
+        set_false_path {*}$arguments
+        incr applied
+    }
+}
+stop_on_failures
+note "applied $applied of the partition's false paths to its copies"
 
 # Time the design
 set worst_setup [sta::worst_slack_cmd max]

@@ -57,6 +57,9 @@ step floorplan_bad_case rejects_keepout_cell
 step floorplan python3 scripts/check_floorplan.py --partition build/kamenz_port/global.odb --top build/kamenz_sched/floorplan.odb
 step budgets python3 scripts/check_budgets.py
 
+# The partition views' check raise, on its good and bad inputs
+step view_checks_cases env OUT="$out/view_checks_cases" sh tests/cases/view_checks_cases.sh
+
 total=$((SECONDS - started))
 echo "ci: $((steps - ${#failed[@]})) passed, ${#failed[@]} failed"
 echo "ci: finished in $((total / 60)) min $((total % 60)) s"

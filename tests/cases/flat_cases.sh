@@ -49,6 +49,9 @@ expect 1 "no partition port matches ll_crd_rwx" budget_unmatched --development -
 # Partition budgets that leave a port without a budget
 expect 1 "partition port ll_crd_rwd has no budget" port_unbudgeted --development --port-sdc shift=tests/cases/flat_port_unbudgeted.sdc
 
+# Partition false path to a pin that the partition lacks, which the copies cannot take
+expect 1 "names pins that u_port0 lacks" false_path_unmatched --development --port-sdc shift=tests/cases/flat_false_path_unmatched.sdc
+
 # Top constraints that cut every path through one partition pin, which then matches no path
 expect 1 "no path matches u_port0/ll_crd_rwd" boundary_false_path --development --sdc shift=tests/cases/flat_boundary_false_path.sdc
 
