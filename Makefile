@@ -183,11 +183,11 @@ export HANDOFF_DIR
 
 # The top's Liberty and abstract, one session per corner with only that corner loaded
 handoff-views: finish
-	$(STAGE) handoff_views_SS $(COMMON) flow/handoff_views.tcl $(FINAL) $(SDC) $(PORT_VIEWS) -- \
+	$(STAGE) handoff_views_SS $(COMMON) flow/handoff_views.tcl flow/view_checks.tcl flow/view_checks.py $(FINAL) $(SDC) $(PORT_VIEWS) -- \
 		env CORNER=SS $(OPENROAD) flow/handoff_views.tcl
-	$(STAGE) handoff_views_TT $(COMMON) flow/handoff_views.tcl $(FINAL) $(SDC) $(PORT_VIEWS) -- \
+	$(STAGE) handoff_views_TT $(COMMON) flow/handoff_views.tcl flow/view_checks.tcl flow/view_checks.py $(FINAL) $(SDC) $(PORT_VIEWS) -- \
 		env CORNER=TT $(OPENROAD) flow/handoff_views.tcl
-	$(STAGE) handoff_views_FF $(COMMON) flow/handoff_views.tcl $(FINAL) $(SDC) $(PORT_VIEWS) -- \
+	$(STAGE) handoff_views_FF $(COMMON) flow/handoff_views.tcl flow/view_checks.tcl flow/view_checks.py $(FINAL) $(SDC) $(PORT_VIEWS) -- \
 		env CORNER=FF $(OPENROAD) flow/handoff_views.tcl
 	@grep -a -h '^handoff_views:' $(OUT_DIR)/handoff_views_SS.log $(OUT_DIR)/handoff_views_TT.log $(OUT_DIR)/handoff_views_FF.log
 

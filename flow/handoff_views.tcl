@@ -39,7 +39,11 @@ foreach clock {clk ring_clk} {
     puts "handoff_views: $corner mean $clock arrival [format %.1f [mean_clock_arrival $clock]] ps"
 }
 
-write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${level}_$corner.lib
+# Write the model, then raise its input checks to what the level's own paths ask (view_checks.tcl)
+set model $out_dir/${level}_${corner}_model.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $model
+source $::env(FLOW_DIR)/view_checks.tcl
+puts [exec python3 $::env(FLOW_DIR)/view_checks.py $model $checks_file $view_dir/${level}_$corner.lib]
 puts "handoff_views: wrote $view_dir/${level}_$corner.lib"
 
 # Write the abstract once, with the slow corner

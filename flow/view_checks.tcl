@@ -1,7 +1,7 @@
-# Input setup and hold checks of a partition view, timed on the partition itself
+# Input setup and hold checks of a level's timing view, timed on the level itself
 #
-# Sourced by final_views.tcl once write_timing_model has written the view, in the same session, with the
-# view's SDC read. write_timing_model gives each input a scalar setup and hold constraint against its
+# Sourced by final_views.tcl (the partition) and handoff_views.tcl (the top) once write_timing_model has
+# written the view, in the same session, with the view's SDC read. write_timing_model gives each input a scalar setup and hold constraint against its
 # clock pin. On P11 these read short of the partition's own paths: at FF, req_data[16]'s hold
 # constraint was 107.4 ps where the partition's hold check asks 138.0 ps of the pin with the top's clock
 # slew (flat timing of S46 and P11: 137.8 ps), and req_data[33]'s 86.0 ps where it asks 135.3 ps; at SS
@@ -22,16 +22,24 @@
 # cannot follow it. view_checks.py writes the larger of these and write_timing_model's constraint into
 # the view.
 
-set checks_file $out_dir/kamenz_port_${corner}_checks.tsv
+set checks_file $out_dir/${level}_${corner}_checks.tsv
 
 # Slew at the partition's clock pins from the top's tree, by corner: the worst over the four copies of
-# S46's routed top (clk and ring_clk pins, flow's extraction, func mode)
+# S46's routed top (clk and ring_clk pins, flow's extraction, func mode). The top's own view keeps its
+# clock ports undriven, as its SDC for the views has them, since the chip's clock source is not known.
 set view_clock_slew_ps {
-    SS {clk 62.5 ring_clk 26.8}
-    TT {clk 42.3 ring_clk 18.5}
-    FF {clk 31.8 ring_clk 14.3}
+    kamenz_port {
+        SS {clk 62.5 ring_clk 26.8}
+        TT {clk 42.3 ring_clk 18.5}
+        FF {clk 31.8 ring_clk 14.3}
+    }
+    kamenz_sched {
+        SS {}
+        TT {}
+        FF {}
+    }
 }
-set clock_slew [dict get $view_clock_slew_ps $corner]
+set clock_slew [dict get $view_clock_slew_ps $level $corner]
 dict for {clock_port slew} $clock_slew {
     set_input_transition $slew [get_ports $clock_port]
 }
