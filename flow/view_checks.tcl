@@ -1,15 +1,15 @@
 # Input setup and hold checks of a level's timing view, timed on the level itself
 #
 # Sourced by final_views.tcl (the partition) and handoff_views.tcl (the top) once write_timing_model has
-# written the view, in the same session, with the view's SDC read. write_timing_model gives each input
-# a scalar setup and hold constraint against its clock pin. On P11 these read short of the partition's own paths: at FF, req_data[16]'s hold
-# constraint was 107.4 ps where the partition's hold check asks 138.0 ps of the pin with the top's clock
-# slew (flat timing of S46 and P11: 137.8 ps), and req_data[33]'s 86.0 ps where it asks 135.3 ps; at SS
-# req_data[33]'s was 52.9 ps for 152.5 ps. The model leaves out at least the delay of the input's
-# driving cell and of the first cell behind the pin (24.5 ps at req_data[16] with the clock pin
-# undriven). The top then reads hold at the partition's inputs as better than flat timing of both levels
-# does. This script times each input, rise and fall, as the view's SDC has it, and writes for each the
-# constraint that its worst path asks of the pin:
+# written the view, in the same session, with the view's SDC read. write_timing_model gives each input a
+# scalar setup and hold constraint against its clock pin. On P11 these read short of the partition's own
+# paths: at FF, req_data[16]'s hold constraint was 107.4 ps where the partition's hold check asks 138.0 ps
+# of the pin with the top's clock slew (flat timing of S46 and P11: 137.8 ps), and req_data[33]'s 86.0 ps
+# where it asks 135.3 ps; at SS req_data[33]'s was 52.9 ps for 152.5 ps. The model leaves out at least the
+# delay of the input's driving cell and of the first cell behind the pin (24.5 ps at req_data[16] with the
+# clock pin undriven). The top then reads hold at the partition's inputs as better than flat timing of
+# both levels does. This script times each input, rise and fall, as the view's SDC has it, and writes for
+# each the constraint that its worst path asks of the pin:
 #
 #   hold:  C = L + h - D
 #   setup: C = D + s - L
