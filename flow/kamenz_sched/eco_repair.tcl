@@ -177,8 +177,18 @@ report_check_types -max_slew -max_capacitance -violators > $reports/eco_design_h
 stamp "repair_timing -setup"
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 300
 report_corners eco_setup
+# Repair hold with the kit's hold buffers too (HB1xp67 to HB4xp67), which setup.tcl's *xp* pattern bars
+# On the partition views whose input checks are raised to the partition's own paths (P11c), S42's
+# routed layout misses hold by up to 43.6 ps at FF at the link layers' inputs into the partitions. With
+# BUFx2 alone the repair added 2,507 cells, most of them in the 5.4 um strip between the south edge and
+# the partitions, and the ECO's route took four of those port nets round detours of 0.8 to 1.4 mm
+# (S47: 508 ps of slew at ll3_rsp_data[250], setup -422 ps at SS). An HB4xp67 gives about three times a
+# BUFx2's delay in 1.4 times its width.
+set hold_buffers [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $hold_buffers
 stamp "repair_timing -hold"
 repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 2
+set_dont_use $hold_buffers
 report_corners eco_hold
 stamp "legalization"
 
