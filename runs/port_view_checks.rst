@@ -75,5 +75,26 @@ to P11's. The hold figures rest on the queue SRAMs' typical-only view, so they a
 Those views are called P11c from here on. On S42's routed layout they read hold -43.6 ps at FF
 (``ll3_crd_req`` into ``u_port3``), where P11's views read -24.4 ps.
 
+Checked against flat timing
+---------------------------
+
+A flat session of S46 and P11 at FF (``flow/flat_timing.tcl`` with path reports added by hand) and a
+top session of S46 on P11c's FF view give, for ``u_port0/ll_rsp_data[124]`` (falling data):
+
+- Flat: the partition's clock takes 185.9 ps from its pin to ``u_response.beat_data[124]_reg``, the
+  data 67.2 ps from the pin, and the register's hold time is 5.2 ps, so the pin needs 123.9 ps. P11c's
+  view asks 120.7 ps, P11's asked 101.0 ps.
+- The top's slack through that pin still reads about 22 ps under flat timing with P11c (12.9 ps
+  against 34.7 ps), for two reasons that lie outside the view. The link layers' input delays count
+  from the mean clock arrival of all ``clk`` registers (``at_mean_arrival``): flat timing counts the
+  partitions' registers into that mean, and its reference register arrives at 339.6 ps, where the
+  top's own timing, whose partitions are views without registers, takes one at 322.1 ps. And the
+  view's clock pin is a lumped load, so the last top-level clock buffer before it reads 25.9 ps where
+  it reads 20.1 ps into the partition's extracted net.
+
+On P11's views, the top's slack at the link layers' inputs came within 4 ps of flat timing's only
+because the view's 19 to 23 ps shortfall offset these two. The top's own timing on P11c is therefore
+the stricter of the two at those inputs.
+
 Open: the clock pin slews are those of S46 and stand in the script as figures; a top whose tree
 changes the slew at the partition's clock pins needs them measured again.
