@@ -50,22 +50,22 @@ bad input in CI.
 Raise on P11's views (``make views`` stage ``final_views`` of commit 42c3307, run by hand on P11's
 routed layout into a folder of its own; the largest and mean raise by port group):
 
-=====  ====================================  ==========  ==========  ===========
-Corner Group                                 Hold, max   Hold, mean  Setup, max
-=====  ====================================  ==========  ==========  ===========
-SS     req_valid req_data*                   +99.6       +62.3       +19.6
-SS     ll_rsp_valid ll_rsp_data*             +55.8       +42.5       +7.2
-SS     ll_crd_req ll_crd_rwd                 +41.9       +41.4       +0.2
-SS     ring_in_valid ring_in_data* port_id*  +27.3       +23.9       +17.1
-SS     scan_in                               +35.5       +28.3       +8.4
-TT     req_valid req_data*                   +66.8       +41.9       +17.1
-TT     ll_rsp_valid ll_rsp_data*             +36.9       +28.0       +7.5
-FF     req_valid req_data*                   +49.3       +31.0       +15.3
-FF     ll_rsp_valid ll_rsp_data*             +27.0       +20.6       +6.9
-FF     ll_crd_req ll_crd_rwd                 +20.5       +20.5       +4.1
-FF     ring_in_valid ring_in_data* port_id*  +14.0       +12.1       +10.8
-FF     scan_in                               +18.2       +14.4       +8.6
-=====  ====================================  ==========  ==========  ===========
+======  ====================================  ==========  ==========  ===========
+Corner  Group                                 Hold, max   Hold, mean  Setup, max
+======  ====================================  ==========  ==========  ===========
+SS      req_valid req_data*                   +99.6       +62.3       +19.6
+SS      ll_rsp_valid ll_rsp_data*             +55.8       +42.5       +7.2
+SS      ll_crd_req ll_crd_rwd                 +41.9       +41.4       +0.2
+SS      ring_in_valid ring_in_data* port_id*  +27.3       +23.9       +17.1
+SS      scan_in                               +35.5       +28.3       +8.4
+TT      req_valid req_data*                   +66.8       +41.9       +17.1
+TT      ll_rsp_valid ll_rsp_data*             +36.9       +28.0       +7.5
+FF      req_valid req_data*                   +49.3       +31.0       +15.3
+FF      ll_rsp_valid ll_rsp_data*             +27.0       +20.6       +6.9
+FF      ll_crd_req ll_crd_rwd                 +20.5       +20.5       +4.1
+FF      ring_in_valid ring_in_data* port_id*  +14.0       +12.1       +10.8
+FF      scan_in                               +18.2       +14.4       +8.6
+======  ====================================  ==========  ==========  ===========
 
 All 804 hold constraints rose at each corner; 719 to 771 of 804 setup constraints rose. The inputs held
 by case analysis in the functional SDC (scan_en, test_mode) have no timed path and keep the model's

@@ -1,4 +1,4 @@
-Top level: repair ECO on the routed layout (S44 to S46)
+Top level: repair ECO on the routed layout (S44 to S49)
 =======================================================
 
 S42's routed layout (commit c2ba16f, runs/ "Top level: registered permit and crowded flag, early clocks, placement for timing") misses setup by 12.1 ps at SS at 3 endpoints, hold by 31.4 ps at SS and 24.4 ps at FF at the home agent's request inputs and the link layers' credit inputs, and the slew limit at 44 pins, and its router leaves one M3 spacing marker at bank 4's lower edge. ``flow/kamenz_sched/eco_repair.tcl`` and ``flow/kamenz_sched/eco_route.tcl`` repair it on its own extraction, as a scripted stage of the flow (``make eco LEVEL=kamenz_sched``, now the top's default). Both runs below start from S42's ``routed.odb`` and read P11's partition views (S42 was built on P10's, which differ by three hold buffers at one input). Each ran with eight threads, from the flow's scripts by hand in a build folder of its own, with S42's database linked in.
@@ -176,3 +176,46 @@ Sign-off of S46
    SIGNOFF FAIL kamenz_sched (not signed off): 26 passed; failed: levels; open: mutants, routing; not applicable: frozen, antenna, rebuilt, faults, record
 
 Setup is +6.6 ps at SS, and hold +23.8, +14.7 and +7.1 ps at SS, TT and FF in the functional mode (+20.1 ps at SS in shift and capture). ``levels`` looks for the partition's own sign-off report under the run's ``build/signoff`` or at the macro's report. P11's run (signoff_p11, SIGNOFF PASS on this GDS) was written to another folder, so the check found none; the next run needs that report linked there. The run wrote its 17 figures to ``runs/signoff.csv``.
+
+S47 to S49: the ECO on P11c's views
+-----------------------------------
+
+The partition's views now carry input checks raised to the partition's own paths (P11c, described in
+"Partition views: input checks from the partition's own paths"), which explains the 26 ps that flat
+timing of S46 found missing at ``req_data[16]``. S47 to S49 run the ECO again on S42's routed layout,
+on P11c's views, each by ``openroad`` on ``flow/kamenz_sched/eco_repair.tcl``, ``eco_route.tcl``,
+``flow/finish.tcl`` and ``flow/kamenz_sched/gds.sh`` with eight threads (scripts by hand in
+``/var/cache/kamenz-exp/e47`` to ``e49``, ``run.sh``, with ``ECO_ROUTE_VIOLATIONS_ALLOWED=1`` so that
+the finish runs on a route with violations). On P11c's views, S42's routed layout reads hold -43.6 ps
+at FF (TNS -10.8 ns), where P11's views read -24.4 ps; the worst endpoints are the link layers' credit
+and response inputs into the partitions.
+
+- S47 (commit 42c3307): the hold repair added 2,507 cells, most of them BUFx2 in the 5.4 um strip
+  between the south edge and the partitions, where the link layers' ports enter. The route took 36
+  minutes and left one violation: net22305's M3 spacing marker at bank 4's lower edge, 0.4 um east of
+  the end of a 2 um routing keep-out that the ECO now puts at the earlier route's marker. The finish
+  read setup -422.2 ps at SS and -57.3 ps at FF: four port nets of ``ll3_rsp_data`` (bits 244, 249,
+  250 and 252) were routed round detours, up to 65 fF on ``ll3_rsp_data[250]``, with 1,482 ps of slew
+  at the hold buffer behind it. Not kept.
+- S48 (commit eeb1007): the keep-out along bank 4's whole lower edge, 0.05 um deep on M3. Stopped in
+  its detailed route, since its hold repair was S47's and would leave the same detours.
+- S49 (commit 05e839d): the hold repair may also use the kit's hold buffers HB1xp67 to HB4xp67, which
+  the flow otherwise bars with every ``*xp*`` cell. It chose HB4xp67 (about three times a BUFx2's delay
+  in 1.4 times its width) 1,290 times and added 1,365 cells in all. 2,682 nets were routed again, with
+  1,317 wires taken off. The detailed route took 35 minutes (31 minutes for its iterations, 1,866
+  violations after the first, then 95, 72, 3, 3 and 0) at up to 27.9 GB, and left no violation.
+
+S49 on the flow's extraction (``flow/finish.tcl``):
+
+.. code-block:: text
+
+   final: SS setup WNS 8.1 ps TNS 0.0 ps, hold WNS 23.8 ps TNS 0.0 ps
+   final: FF setup WNS 339.0 ps TNS 0.0 ps, hold WNS 5.6 ps TNS 0.0 ps
+   finish: worst clock pin slew 68.6 ps at u_cpl_buffer.u_output.ha_cpl_data[260]_reg/CLK, over both corners
+   finish: cells 83968, cell area 12845.5 um2
+   finish: utilization 58.4% of 129250.6 um2
+   finish: SLVT 5.0% of cells
+
+No slew, capacitance or fanout limit is missed. The port registers lie from -38.9 to +17.3 ps of the
+mean clock arrival at SS after the ECO's three clock buffers, as in S46. The hold figures at the
+partitions' inputs rest on the queue SRAMs' typical-only view through P11c, so they are estimates.
