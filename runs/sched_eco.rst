@@ -219,3 +219,45 @@ S49 on the flow's extraction (``flow/finish.tcl``):
 No slew, capacitance or fanout limit is missed. The port registers lie from -38.9 to +17.3 ps of the
 mean clock arrival at SS after the ECO's three clock buffers, as in S46. The hold figures at the
 partitions' inputs rest on the queue SRAMs' typical-only view through P11c, so they are estimates.
+
+Flat timing on S49 and P11
+--------------------------
+
+``python3 scripts/flat_timing.py --jobs 2`` on S49's and P11's final netlists and extractions
+(``--top-netlist``, ``--top-spef`` and the partition's likewise given by path), from a checkout of
+commit 875bca3 (whose ``flow/flat_timing.tcl`` applies the partition's false paths to its copies), took 17 minutes beside the
+sign-off run of S49 and passed:
+
+.. code-block:: text
+
+   mode     corner  setup   hold  setup TNS  setup ends  hold ends
+   func     SS      6.7     23.8  0.0        0           0
+   func     TT      236.3   14.7  0.0        0           0
+   func     FF      319.6   5.6   0.0        0           0
+   shift    SS      828.2   23.8  0.0        0           0
+   shift    FF      1001.1  5.6   0.0        0           0
+   capture  FF      1001.1  5.6   0.0        0           0
+   Boundary ports: 56352 lines (port, placement, mode, corner, check) in boundary.csv, 0 with negative
+   flat slack, 14947 over the top's share, 3 over the partition's share, 264 constant, 0 unmatched.
+   FLAT TIMING PASS
+
+The worst rows by port group at FF in the functional mode, partition 3 (hold, ps):
+
+.. code-block:: text
+
+   group                       dir  budget  setup   hold  top hold  partition hold  budget held
+   req_valid req_data*         in   500/0   687.9   16.4  -31.4     9.0             no: top hold
+   ll_crd_req ll_crd_rwd       in   550/0   511.3   61.4  22.8      31.3            yes
+   ll_rsp_valid ll_rsp_data*   in   600/0   451.3   29.8  -13.0     32.3            no: top hold
+   ring_in_valid ring_in_data* in   3000/0  4625.9  70.9  23.7      43.4            yes
+
+Hold at the request inputs now passes with the top's hold buffers where the partition's view asks for
+them, though the split still puts the top's part under its share of the budget; the shares are
+reported, and only a negative flat slack fails the run. At SS in the test modes, hold at partition
+0's ``ring_rst_n`` (-2.8 ps on S46) is no longer timed, as the partition's test SDC drops it.
+
+Scan shift on S49
+-----------------
+
+``scripts/scan_shift.sh kamenz_sched`` on S49's and P11's final netlists flushed all ten chains
+(``scan_shift: PASS kamenz_sched``, 251 s in all, 13 s of simulation).
