@@ -1,0 +1,25 @@
+Release 1.0 run
+===============
+
+Release 1.0 is ``make signoff THREADS=6`` (``scripts/signoff.sh``) in a fresh clone of commit 8ad98c6
+whose ``build/`` is an empty folder of its own, started at 15:51 on 2026-12-27. It builds both levels
+from RTL to GDS, runs ``signoff run`` on each, the flat run and the own checks, and writes the
+hand-off views. Each stage runs again only when the content of its inputs changes, so the run goes on
+across sessions from the stages that it has finished. Its steps ran at the lowest priority beside the
+sign-off run of S49.
+
+Partition
+---------
+
+``make gds views LEVEL=kamenz_port`` passed in 5,824 s (97 minutes). Its final netlist and DEF have
+the same MD5 sums as P11's (``final.v`` fc097fb3..., ``final.def`` d6d9dae9...), and its three views
+the same as P11c's, so the release's partition is P11 and its views are P11c:
+
+.. code-block:: text
+
+   final: SS setup WNS 2.7 ps TNS 0.0 ps, hold WNS 27.2 ps TNS 0.0 ps
+   final: FF setup WNS 136.3 ps TNS 0.0 ps, hold WNS 5.9 ps TNS 0.0 ps
+   view_checks: hold: 804 of 804 constraints raised, by up to 49.3 ps (req_data[33] rise: 86.0 to 135.3 ps)
+
+Not yet run to its end: the partition's sign-off step was running when this was written, and the
+top's layout, its sign-off, the flat run and the hand-off come after it.
