@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
-"""Raise a partition view's input setup and hold constraints to what the partition's own paths ask.
+"""Raise a level's timing view's input setup and hold constraints to what the level's own paths ask.
 
 Usage: view_checks.py MODEL.lib CHECKS.tsv OUT.lib
 
-MODEL.lib is write_timing_model's view, CHECKS.tsv what flow/view_checks.tcl timed on the partition.
+MODEL.lib is write_timing_model's view, CHECKS.tsv what flow/view_checks.tcl timed on the level.
 Each scalar setup_rising or hold_rising constraint of an input becomes the larger of the model's value
 and the timed one, for rise and fall. A constraint with no timed path (an input held by case analysis)
 keeps the model's value. The script fails on a check that it cannot match or a constraint that it
@@ -116,7 +116,7 @@ def main():
     if unmatched:
         fail(f"{len(unmatched)} timed checks have no constraint in the view, first {unmatched[0]}")
     with open(output, "w") as target:
-        target.write("/* Input setup and hold constraints raised by flow/view_checks.py to the partition's own paths */\n")
+        target.write("/* Input setup and hold constraints raised by flow/view_checks.py to the level's own paths */\n")
         target.write("".join(pieces))
     for check in ("hold", "setup"):
         items = sorted(raised[check])
