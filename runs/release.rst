@@ -21,5 +21,9 @@ the same as P11c's, so the release's partition is P11 and its views are P11c:
    final: FF setup WNS 136.3 ps TNS 0.0 ps, hold WNS 5.9 ps TNS 0.0 ps
    view_checks: hold: 804 of 804 constraints raised, by up to 49.3 ps (req_data[33] rise: 86.0 to 135.3 ps)
 
+Before the top's stages began, the clone was fast-forwarded to commit d755d46, which adds the ECO's
+hold buffers and bank edge keep-out (S49) and the top's view checks; ``scripts/signoff.sh`` is the same
+in both commits. The partition's view stages run again on it, since their scripts changed.
+
 Not yet run to its end: the partition's sign-off step was running when this was written, and the
 top's layout, its sign-off, the flat run and the hand-off come after it.
