@@ -42,15 +42,16 @@ step function_port signoff run signoff/kamenz_port.toml -j "$threads" --only loc
 step bench_seeds env OUT="$out/bench_seeds" scripts/bench_seeds.sh
 
 # Partition through global placement
-step place_port make place-global LEVEL=kamenz_port THREADS="$threads"
+# Each level's make names its SDC, since make ci exports the partition's default SDC to this script
+step place_port make place-global LEVEL=kamenz_port SDC=constraints/kamenz_port/func.sdc THREADS="$threads"
 step early_port signoff run signoff/kamenz_port.toml -j "$threads" --early build/kamenz_port/global.odb --out "$out/early_port"
 
 # Top level netlist, on partition views from the placed partition, because CI does not route it
-step synth_top make synth LEVEL=kamenz_sched PORT_VIEW_SOURCE=placed THREADS="$threads"
+step synth_top make synth LEVEL=kamenz_sched SDC=constraints/kamenz_sched/func.sdc PORT_VIEW_SOURCE=placed THREADS="$threads"
 step early_top signoff run signoff/kamenz_sched.toml -j "$threads" --early build/kamenz_sched/synth.v --out "$out/early_top"
 
 # Top-level floorplan, on the partition views that the top synthesis built
-step floorplan_top make floorplan LEVEL=kamenz_sched PORT_VIEW_SOURCE=placed THREADS="$threads"
+step floorplan_top make floorplan LEVEL=kamenz_sched SDC=constraints/kamenz_sched/func.sdc PORT_VIEW_SOURCE=placed THREADS="$threads"
 
 # Floorplan and scan targets
 step floorplan_bad_case rejects_keepout_cell

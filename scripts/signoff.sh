@@ -43,15 +43,17 @@ verdicts() {
     done
 }
 
+# Each level's make names its SDC: make signoff exports the partition's default SDC, which the
+# Makefile's SDC ?= would otherwise keep for the top (the first release run placed the top on it)
 # Partition to GDS and its views, then its sign-off and own checks
-step port_layout make gds views LEVEL=kamenz_port THREADS="$threads"
+step port_layout make gds views LEVEL=kamenz_port SDC=constraints/kamenz_port/func.sdc THREADS="$threads"
 step port_signoff signoff_pass signoff/kamenz_port.toml
 step port_targets python3 scripts/check_targets.py --level kamenz_port
 step port_scan_shift scripts/scan_shift.sh kamenz_port build/kamenz_port/final.v
 
 # Top level to GDS on the final views, then its sign-off and own checks
 # The top's ECO routes the nets of the first route's violations again, and fails on any that it leaves.
-step top_layout make gds LEVEL=kamenz_sched THREADS="$threads"
+step top_layout make gds LEVEL=kamenz_sched SDC=constraints/kamenz_sched/func.sdc THREADS="$threads"
 step top_signoff signoff_pass signoff/kamenz_sched.toml
 step top_targets python3 scripts/check_targets.py --level kamenz_sched
 step top_scan_shift scripts/scan_shift.sh kamenz_sched build/kamenz_sched/final.v build/kamenz_port/final.v
