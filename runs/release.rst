@@ -25,5 +25,13 @@ Before the top's stages began, the clone was fast-forwarded to commit d755d46, w
 hold buffers and bank edge keep-out (S49) and the top's view checks; ``scripts/signoff.sh`` is the same
 in both commits. The partition's view stages run again on it, since their scripts changed.
 
-Not yet run to its end: the partition's sign-off step was running when this was written, and the
-top's layout, its sign-off, the flat run and the hand-off come after it.
+The first pass of ``scripts/signoff.sh`` ended after 140 minutes with six failed steps. The partition's
+steps passed: its sign-off (``SIGNOFF PASS kamenz_port: 29 passed``, 725 s), its own targets, its scan
+flush, and on the RTL the four-state runs and ``scripts/rtl_mutants.py``. The top's layout failed in
+global placement, 191 s in, because its constraints named the partition's ports (``port 'req_ready'
+not found`` and 16 more). ``make signoff`` exports the partition's default SDC to the script, and the
+Makefile's ``SDC ?=`` kept it for the top. Every later top step failed for want of the layout. The
+script and ``scripts/ci.sh`` now name each level's SDC (commit 729fd66), and the run was started again
+on that commit; the stages it had finished, whose inputs did not change, were not run again.
+
+Not yet run to its end: the top's layout, its sign-off, the flat run and the hand-off.
