@@ -3,7 +3,7 @@ Integration
 
 kamenz-sched is delivered as one hard macro, ``kamenz_sched``, which contains four placements of the partition ``kamenz_port``, eight completion banks and sixteen queue SRAMs. You place it in one I/O quadrant with the home agent to the north, the link layers of root ports 0 to 3 to the south from west to east, and the register ring entering on the west and leaving on the east. The ports and the rules at each of them are given in Interface, and the floorplan, clocking and power plan in Specification.
 
-The figures below come from the routed top of run S28 and the partition's run P8, whose views the hand-off holds, unless a section names a later run. The partition signs off, on P8 and again on P11 on the current budgets. The top's latest layout, S46, meets setup, hold, slew and port skew in its sign-off run, which ends SIGNOFF FAIL with 26 checks passed (levels failed for want of the partition's report in that run's build folder), and every item that is still open is listed under "Open items" at the end of this guide. Figures that rest on the SRAMs' typical-only views are estimates.
+The figures below come from the routed top of run S28 and the partition's run P8, whose views the hand-off holds, unless a section names a later run. The partition signs off, on P8 and again on P11 on the current budgets. The top's latest layout, S49, built on P11's views with their input checks raised (P11c), signs off OPEN in its full sign-off run (signoff_s49): 28 checks pass, and only the mutants check stays open on its tool row. Flat timing of S49 and P11 passes in every mode and corner. Every item that is still open is listed under "Open items" at the end of this guide. Figures that rest on the SRAMs' typical-only views are estimates.
 
 Outline and placement
 ---------------------
@@ -184,7 +184,7 @@ Every port budget of the block counts from the mean clock arrival at the block's
      - 303.0 ps
      - 49 port registers within 39.8 ps of the mean
 
-These figures are S28's. On S28 the ``clk`` registers at the ports stray from the mean by up to 80.5 ps at SS (``ha_cpl_data[130]``), against the specification's limit of 58.8 ps (5% of the period). On S46 the top's ECO delays the earliest port registers' clocks, and they lie from -36.4 to +20.0 ps of the mean at SS, which its sign-off judges within the limit.
+These figures are S28's. On S28 the ``clk`` registers at the ports stray from the mean by up to 80.5 ps at SS (``ha_cpl_data[130]``), against the specification's limit of 58.8 ps (5% of the period). On S46 and S49 the top's ECO delays the earliest port registers' clocks, and they lie from -36.4 to +20.0 ps (S46) and from -38.9 to +17.3 ps (S49) of the mean at SS on the flow's extraction, which the sign-off runs of both judge within the limit.
 
 Port budgets at the top
 -----------------------
@@ -380,6 +380,8 @@ Hand-off views
 
 The top's views come from S28 until a later layout replaces it, so they carry its open items.
 
+Each Liberty view is written by ``write_timing_model`` in a session with one corner loaded, from an SDC whose driving cell leaves the clock ports undriven. That model leaves out at least the first stage behind each input from the input's setup and hold constraint: P11's FF view asked 107.4 ps of hold at ``req_data[16]`` where the partition's own paths ask 138.0 ps. The view stage therefore times every input of the level on its own layout, rise and fall, and writes into the view the larger of the model's constraint and the one that the level's paths ask of the pin (``flow/view_checks.tcl`` and ``flow/view_checks.py``). The partition's clock pins are driven there with the slew that the top's tree gives them (62.5, 42.3 and 31.8 ps on ``clk`` at SS, TT and FF), and the top's are left undriven, so a chip whose clock edge at ``clk`` and ``ring_clk`` is slower than ideal should add its own margin at the top's inputs.
+
 Neighbour rules
 ---------------
 
@@ -470,11 +472,15 @@ The run exits with 1 in any of these cases, and a budget overrun alone does not 
 - a warning or error while reading a mode's SDC, a mode that is missing from either sign-off configuration, or a partition SDC that sets no port delay or names a port that the partition lacks;
 - a session that fails, times out or leaves a summary that cannot be read.
 
-``sh tests/cases/flat_cases.sh`` runs the bad inputs on the development export at ``shift`` and SS. The clean run must pass, and a 400 ps core clock (``tests/cases/flat_tight_clock.sdc``), a partition netlist with ``ll_crd_rwd`` renamed (``tests/cases/flat_port_renamed.sed``) or with its module renamed (``tests/cases/flat_module_renamed.sed``), a budget on a port that the partition lacks (``tests/cases/flat_budget_unmatched.sdc``), a missing SPEF and an estimated SPEF in a final run must each fail for their own reason.
+``sh tests/cases/flat_cases.sh`` runs the bad inputs on the development export at ``shift`` and SS. The clean run must pass, and a 400 ps core clock (``tests/cases/flat_tight_clock.sdc``), a partition netlist with ``ll_crd_rwd`` renamed (``tests/cases/flat_port_renamed.sed``) or with its module renamed (``tests/cases/flat_module_renamed.sed``), a budget on a port that the partition lacks (``tests/cases/flat_budget_unmatched.sdc``), a partition false path to a pin that the partition lacks (``tests/cases/flat_false_path_unmatched.sdc``), a missing SPEF and an estimated SPEF in a final run must each fail for their own reason.
+
+The run applies the partition's false paths that end at its own pins to every copy, since the top's SDC names only the top's cells: in ``shift`` and ``capture`` these drop hold at the first stage of the partition's reset synchronizers, which the test bypass takes out of every path to a register.
 
 The run does not look for unclocked registers or unconstrained endpoints, which the sign-off run of each level covers.
 
 The final run has been made on S28 and P8 (the netlists and parasitics of their sign-off runs), with ``--top-netlist``, ``--top-spef`` and ``--out build/flat_s28``. It fails with the top's own worst slacks (setup -431.5 ps and hold -158.2 ps at SS), and 198 of its 324 boundary rows miss their budget, 151 of them on the top's setup part. Budgets explains which of those misses come from the budgets themselves.
+
+The latest run is on S49 and P11 (``--top-netlist``, ``--top-spef``, ``--port-netlist`` and ``--port-spef`` given by path). It passes: setup +6.7 ps at SS in ``func``, hold +5.6 ps at FF in every mode, and none of the 56,352 boundary port lines has a negative slack. 14,947 lines use more than the top's share of their budget and 3 more than the partition's; the report lists them, and they do not fail the run.
 
 Open items
 ----------
@@ -487,10 +493,6 @@ Each row of ``signoff/pending`` stands for a check that misses. They stay open u
 
    * - Item
      - Figure
-   * - Routing
-     - S46's ECO route leaves one M3 spacing marker between ``net22305`` and bank 4's lower edge (x = 147.0 um, y = 165.0 um). S28 left 13
-   * - Flat timing
-     - On S46 and P11, hold misses by 16.7 ps at FF at 42 endpoints from the steering FIFOs into the partitions' queue SRAM write pins, and by 2.8 ps at SS in the test modes at partition 0's ``ring_rst_n``. The partition's FF view asks about 26 ps too little hold at its request inputs. Setup passes in every mode and corner
    * - Mutants
      - Not judged: the sign-off command's mutated netlist of the top does not build. ``scripts/rtl_mutants.py`` stands in and kills 27 of its 28 mutants, and proves the other one equivalent
    * - Channels
@@ -498,6 +500,6 @@ Each row of ``signoff/pending`` stands for a check that misses. They stay open u
    * - Staging depth
      - The depth of four beats rests on the testbench (``workload`` gives 997 to 1,000 lines per 1,000 cycles at seeds 0 to 30), its staging floods and a bounded model check of 16 cycles from reset. A PDR proof gave no verdict in 30 minutes, nor in 3 hours, and k-induction with invariants passes its base case but not its induction step
    * - Hand-off views
-     - The views, LEF and GDS in this guide's tables come from S28 and P8. P11 signs off on the current budgets (setup +4.2 ps at SS, hold +5.9 ps at FF), and S46 is the top's latest layout. The hand-off has not yet been written from them
+     - The views, LEF and GDS in this guide's tables come from S28 and P8. P11 signs off on the current budgets (setup +4.2 ps at SS, hold +5.9 ps at FF), and S49 is the top's latest layout, built on P11c's views. The hand-off has not yet been written from them
 
 Budgets lists the partition budgets that the routed top of S28 does not meet.

@@ -261,3 +261,35 @@ Scan shift on S49
 
 ``scripts/scan_shift.sh kamenz_sched`` on S49's and P11's final netlists flushed all ten chains
 (``scan_shift: PASS kamenz_sched``, 251 s in all, 13 s of simulation).
+
+Sign-off of S49
+---------------
+
+``signoff run signoff/kamenz_sched.toml -j 10 --record --out /var/cache/kamenz-exp/signoff_s49``, from a
+worktree of commit 875bca3 whose build folder links S49, P11's layout with P11c's views, and P11's
+sign-off report (signoff_p11) as ``build/signoff/kamenz_port``, took 2 h 0 min beside other runs:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 1405 s
+   PASS  crossings    10 of 10 items passed, 1643 s
+   PASS  drc          3 of 3 items passed, 2088 s
+   PASS  electrical   19 of 19 items passed, 2736 s
+   PASS  slack        54 of 54 items passed, 2738 s
+   PASS  ir           2 of 2 items passed, 2886 s
+   PASS  clocks       24 of 24 items passed, 6473 s
+   PASS  routing      6 of 6 items passed, 6960 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   OPEN  mutants      0 of 1 items passed, 79 s
+   SIGNOFF OPEN kamenz_sched (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +8.1 ps at SS, and hold +23.8, +14.7 and +5.6 ps at SS, TT and FF in the functional mode
+(+19.5 ps at SS in shift and capture), on P11c's views. Clock-pin slew is 44.2 ps at TT, IR drop
+1.83% (12.8 mV), and the router and DRC report no violation. ``mutants`` stops as in so_mutants8 to
+so_mutants12, at ``mutated.v:49183``, and stays open on its tool row. Power reads 213.5 mW, of which
+192.5 mW is in macros: with P11's report in the build folder, each partition copy now counts with its
+own run's power, where S46's run (88.7 mW) had none. The run wrote its 17 figures to
+``runs/signoff.csv``.
+
+``scripts/check_targets.py --level kamenz_sched`` on S49 is described below when it has ended.

@@ -2,15 +2,15 @@
 
 kamenz-sched is the CXL.mem request issue scheduler of one I/O quadrant of a server processor. It takes up to two requests per cycle from the home agent, decodes the interleave map (1 to 16 ways, 3-, 6- and 12-way sets included) to one of four x4 root ports and a way behind its switch, queues each request by port and way, and issues one request per cycle to each root port's link layer, oldest ready first, within per-way outstanding limits that the devices' DevLoad throttles. A read never passes an older write to its line. Read data returns as 32-byte beats into a completion buffer of eight banks indexed by host tag and leaves as 64-byte lines on one 530-bit channel.
 
-The block is built in ASAP7 at 850 MHz as one top level, `kamenz_sched`, around four placements of one hardened partition, `kamenz_port` (`WAYS` = 4). Its RTL is hand-written Verilog, and the flow is the project's own Yosys and OpenROAD Tcl, driven by make. The design is not signed off: the partition signs off (P11), and the top (S46, the routed layout of S42 repaired by the flow's ECO) meets setup, hold, slew and port skew on its extraction but keeps one router violation, and its full sign-off run (signoff_s46) ends SIGNOFF FAIL with 26 checks passed: it failed levels only because the partition's own sign-off report was not in that run's build folder, and it is open on routing (the router marker) and mutants (tool) (see Status).
+The block is built in ASAP7 at 850 MHz as one top level, `kamenz_sched`, around four placements of one hardened partition, `kamenz_port` (`WAYS` = 4). Its RTL is hand-written Verilog, and the flow is the project's own Yosys and OpenROAD Tcl, driven by make. The partition signs off (P11, SIGNOFF PASS), and the top signs off OPEN on one item: S49, the routed layout of S42 repaired by the flow's ECO on the partition's views with their input checks raised (P11c), ends its full sign-off run (signoff_s49) SIGNOFF OPEN with 28 checks passed and only `mutants` open, on its 'tool:' row, with `scripts/rtl_mutants.py` standing in. Flat timing of S49 and P11 passes in every mode and corner. Release 1.0, the rebuild of both levels from an empty build folder, has rebuilt the partition equal to P11 and has not yet reached the end of the top (see Status).
 
-<img src="doc/images/kamenz_sched_routed.png" alt="Routed top level, M8 and M9 hidden (run S46)" width="480">
+<img src="doc/images/kamenz_sched_routed.png" alt="Routed top level, M8 and M9 hidden (run S49)" width="480">
 
-The routed top level of run S46 (M8 and M9 hidden): the four partitions along the south edge, the keep-out between partitions 1 and 2, the band of staging FIFOs and bank write muxes above them, the eight completion banks in one row, and the home-agent logic, tag state, line selector and completion register in the north strip.
+The routed top level of run S49 (M8 and M9 hidden): the four partitions along the south edge, the keep-out between partitions 1 and 2, the band of staging FIFOs and bank write muxes above them, the eight completion banks in one row, and the home-agent logic, tag state, line selector and completion register in the north strip.
 
 ## Targets and results
 
-Figures are from the commit named in each row's run. Bench, coverage and size figures come from `signoff run signoff/kamenz_sched.toml --only lock,design,bench,coverage,size` on the RTL of commit 9ed22dc (run so_bench8, in `runs/`), which carries the first four RTL changes since the freeze; on the RTL of commit 386618e, which adds the registered permit and crowded flag, the bench (16 of 16 items) and coverage pass again with the same latencies and rates (run so_bench10). The partition's sign-off figures come from P11 (commit 4daa039, run signoff_p11), on the current budgets. The top's routed figures come from S28 (commit 85b9be8, full sign-off runs on e73f4af and 5e0358f), which predates the last four RTL changes, the fitted wire estimate, the new clock tree and the placement for timing; S42 (commit c2ba16f) carries all of them, and S46 is S42's routed layout after the repair ECO of commit 0bdd281, judged by the full sign-off run signoff_s46 from a worktree of commit 52e18e3. Timing is at SS (0.63 V, 100 C) with 5% OCV unless a corner is named. Both SRAM macros have only a typical view, so every timing figure that rests on them is an estimate.
+Figures are from the commit named in each row's run. Bench, coverage and size figures come from `signoff run signoff/kamenz_sched.toml --only lock,design,bench,coverage,size` on the RTL of commit 9ed22dc (run so_bench8, in `runs/`), which carries the first four RTL changes since the freeze; on the RTL of commit 386618e, which adds the registered permit and crowded flag, the bench (16 of 16 items) and coverage pass again with the same latencies and rates (run so_bench10). The partition's sign-off figures come from P11 (commit 4daa039, run signoff_p11), on the current budgets. The top's routed figures come from S28 (commit 85b9be8, full sign-off runs on e73f4af and 5e0358f), which predates the last four RTL changes, the fitted wire estimate, the new clock tree and the placement for timing; S42 (commit c2ba16f) carries all of them, S46 is S42's routed layout after the repair ECO of commit 0bdd281 (sign-off run signoff_s46), and S49 is S42's routed layout after the repair ECO of commit 05e839d on the partition's views with their input checks raised (P11c), judged by the full sign-off run signoff_s49 from a worktree of commit 875bca3. Timing is at SS (0.63 V, 100 C) with 5% OCV unless a corner is named. Both SRAM macros have only a typical view, so every timing figure that rests on them is an estimate.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -29,39 +29,40 @@ Figures are from the commit named in each row's run. Bench, coverage and size fi
 | Partition utilization | 54% | 54.0% at the floorplan, 65.6% routed | P5, P11 |
 | Port budgets | one set for all four placements, the same in the partition's SDC and sign-off entries | `scripts/check_budgets.py` passes (in CI); S28 misses `queues_empty` at two placements and the scan ports in functional mode (doc/budgets.rst) | check_budgets, S28 |
 | Top setup at placement | WNS no worse than -59 ps | -16.3 ps, TNS -0.05 ns, with global placement driven by timing (S42); placed by wire length, -42.1 ps (S40) and, before the registered permit and crowded flag, -90.0 ps (T6) | S42, S40, T6 |
-| Top clock tree | balanced, hold repaired | not met at the tree: on S42's placement the tree reads setup -36.3 ps and hold -93.1 ps at SS and -102.2 ps at FF after its bounded repair, which stops at its cap (3,997 buffers), and some of its last-level nets run 119 to 167 um; the global route's repair and the ECO take hold to +23.8 ps at SS and +7.1 ps at FF (S46). Clock-pin slew 42.3 ps at TT (limit 60 ps) and port skew within limits at TT and FF on S42 (so_clocks_s42), 64.1 ps at SS at 8 of 646 port registers; the ECO's clock buffers before 11 early port registers bring S46 to -36.4 to +20.0 ps of the mean at SS on the flow's extraction. Routed S28: slew 148.6 ps at TT, port skew 80.5 ps | S42, S46 |
+| Top clock tree | balanced, hold repaired | not met at the tree: on S42's placement the tree reads setup -36.3 ps and hold -93.1 ps at SS and -102.2 ps at FF after its bounded repair, which stops at its cap (3,997 buffers), and some of its last-level nets run 119 to 167 um; the global route's repair and the ECO take hold to +23.8 ps at SS and +5.6 ps at FF (S49). Clock-pin slew 42.3 ps at TT (limit 60 ps) and port skew within limits at TT and FF on S42 (so_clocks_s42), 64.1 ps at SS at 8 of 646 port registers; the ECO's clock buffers before 11 early port registers bring S49's port registers to -38.9 to +17.3 ps of the mean at SS. Routed S28: slew 148.6 ps at TT, port skew 80.5 ps | S42, S49 |
 | Top global route | no overflow | overflow 127 in the first pass and 0 after repair (S42; S37: 490); after repair, on the route's parasitics, setup -19.7 ps (TNS -0.13 ns), hold -0.2 ps at SS and -16.8 ps at FF, 59 slew misses at SS | S42 |
 | Plain channels between partitions | at most 12 um | 9.0 um between partitions 0 and 1 and 2 and 3; 52.2 um above the keep-out (open after runs G1 to G8) | S21, G0 to G8 |
 | Keep-out 40 x 40 um, no cells or wires | none inside | none (floorplan check in CI, keep-out layout and GDS checks on S28) | S15, S28 |
-| SLVT share | at most 35% of cells | 7.9% partition, 5.0% top routed (S28: 10.9%) | P11, S46 |
-| Top detailed route | no violations | not met: 1 after the ECO's route, an M3 spacing marker between `net22305` and bank 4's lower edge (S46; S42 left the same net's marker, S44 none, S28 13) | S46, S44 |
-| Top timing after the ECO, flow's extraction | setup and hold met, no slew miss | setup +6.6 ps at SS, hold +23.8 ps at SS and +7.1 ps at FF, no slew, capacitance or fanout miss, 83,756 cells (58.4%); S42 before it: -12.1 ps, -31.4 ps and -24.4 ps, 44 slew misses | S46 |
-| Top scan shift | every chain flushed | all 10 chains flushed on the final netlists of S46 and P11 (32,458 flops) by `scripts/scan_shift.sh kamenz_sched`; S42, S28 and P8 too | S46, P11 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed: slack (setup +6.6 ps at SS; hold +23.8, +14.7 and +7.1 ps at SS, TT and FF), electrical, clocks (24 of 24, clock-pin slew and port skew), LVS, DRC, IR drop, crossings, gatesim, equiv, sdc, constrained and goals among them. Failed: levels (`kamenz_port: no run of its own has judged this GDS`), because P11's sign-off report (signoff_p11) was not under the run's `build/signoff`. Open: routing (1 M3 spacing marker at bank 4) and mutants (tool). The run recorded its figures in `runs/signoff.csv`. S28: SIGNOFF OPEN, 23 checks passed | S46, signoff_s46 on commit 52e18e3 |
-| Flat timing, both levels | every mode and corner positive, every boundary port within its budget | fails: setup passes in every mode and corner (func SS +6.6 ps); hold -16.7 ps at FF at 42 endpoints, from the steering FIFOs into the partitions' queue SRAM write pins, and -2.8 ps at SS in the test modes at partition 0's `ring_rst_n`; S28 and P8: -431.5 / -158.2 ps | `scripts/flat_timing.py` on S46 and P11 |
+| SLVT share | at most 35% of cells | 7.9% partition, 5.0% top routed (S28: 10.9%) | P11, S49 |
+| Top detailed route | no violations | none after the ECO's route (S49, 35 minutes on eight threads), with a routing keep-out along bank 4's lower edge during that route and HB4xp67 hold buffers; S46 left 1 M3 spacing marker there, S47 1, S28 13 | S49 |
+| Top timing after the ECO, flow's extraction | setup and hold met, no slew miss | setup +8.1 ps at SS, hold +23.8 ps at SS and +5.6 ps at FF on P11c's views, no slew, capacitance or fanout miss, 83,968 cells (58.4%), 1,365 cells added by the ECO (1,290 of them HB4xp67); S42 before it: -12.1 ps, -31.4 ps and -43.6 ps (P11c), 44 slew misses | S49 |
+| Top scan shift | every chain flushed | all 10 chains flushed on the final netlists of S49 and P11 by `scripts/scan_shift.sh kamenz_sched`; S46, S42, S28 and P8 too | S49, P11 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, open on `mutants` only (tool row, stand-in `scripts/rtl_mutants.py`): slack 54 of 54 (setup +8.1 ps at SS; hold +23.8, +14.7 and +5.6 ps at SS, TT and FF, on P11c's views), electrical 19 of 19, clocks 24 of 24 (clock-pin slew 44.2 ps at TT), routing 6 of 6 (no router violation), LVS, DRC (0 violations), IR drop 1.83%, crossings, gatesim, equiv, sdc, constrained, levels (P11's run) and goals. Power 213.5 mW with the four partitions' own runs counted (S46's run, without them: 88.7 mW). The run took 2 h 0 min and recorded its figures in `runs/signoff.csv`. S46: SIGNOFF FAIL on levels, open on routing and mutants | S49, signoff_s49 on commit 875bca3 |
+| Flat timing, both levels | every mode and corner positive, every boundary port within its budget | FLAT TIMING PASS: setup +6.7 ps (func SS), hold +5.6 ps (FF, every mode), 56,352 boundary port lines and none with negative slack; 14,947 use more than the top's share of a budget and 3 more than the partition's (reported, not failed). S46 and P11: hold -16.7 ps at FF | `scripts/flat_timing.py` on S49 and P11 |
 | Hand-off views | GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists, SDC by mode, pin orders, manifest | 28 files built by `make handoff` from S28 and P8 | runs/ "Hand-off views and flat timing on S28 and P8" |
 
 ## Status
 
-The design is not signed off, and no release has been made. The partition signs off on P11's layout, on the current budgets. The top's layout S46 has had a full sign-off run (signoff_s46), which ends SIGNOFF FAIL with 26 checks passed, failed on levels for want of the partition's report in its build folder, and open on routing and mutants; S28, the one before it, signed off OPEN with every miss on the pending list. The work since S28 has gone to the causes of the top's misses, judged at placement, after the tree and at the global route, and then on the routed layout:
+No release has been made yet. The partition signs off on P11's layout, on the current budgets, and the top signs off OPEN on S49 (run signoff_s49), open only on its `mutants` tool row; flat timing of both levels passes on S49 and P11. Release 1.0 (`make signoff` from an empty build folder, runs/ "Release 1.0 run") has rebuilt the partition with the same netlist and DEF as P11, passed its sign-off, and is building the top; its first pass stopped at the top's placement on the partition's SDC, which `scripts/signoff.sh` now avoids. The work since S28 has gone to the causes of the top's misses, judged at placement, after the tree and at the global route, and then on the routed layout:
 
 - RTL, six changes after the freeze, each for a failing test or report line: the staging FIFO rules (`one_group`), the registered staging overflow bit (crossings on S26), the decoders' stage 2 registers across the bank row (S28's worst setup path; request latency 7), the line selector's least-recently-launched order (`workload` at seed 18, 988 lines; now 998), and, for S37's worst paths, permit for the map commit from a register (the copy one edge later, the lanes still closed) and each staging FIFO's crowded flag from a register set from the next count. A drain check in `map_commit` kills the one mutant of the new drain term that survived.
 - Wire estimate: the top's placement, tree and global route use a wire RC fitted to S28's extraction (`flow/kamenz_sched/wire_rc.tcl`). On S28's cells the global route then reads -423.8 ps against -431.5 ps extracted, and `repair_design` at the global route takes under a minute instead of not finishing. The tree's repair stays bounded, because every timing update after the tree traces the port budgets from their registers' clock pins (0.8 s an update).
 - Clock tree: the top builds its own trunk to taps by region, copies every clock gate for each group of up to 12 registers with a buffered enable tree, puts a matching buffer in front of free registers, and keeps the trunk's double-width rule through the global route. On S28's placement it meets hold after repair with 2,043 buffers (S28: the 4,112-buffer cap) and brings the worst clock-pin slew from 169 ps to 72.6 ps at SS; port skew is 62.7 ps at SS, over the 58.8 ps limit.
 - Placement for timing (S42): the top's global placement is now driven by timing as well as routability, and the count, crowded, head valid and head waited registers of each staging FIFO are clocked level with the gate copies, by buffers of their own. S42 reads -16.3 ps after placement (S40, placed by wire length: -42.1 ps) with 8,729 cells fewer, and after the global route's repair -19.7 ps of setup and -16.8 ps of hold at FF, with overflow 0 after the repair (runs/ "Top level: registered permit and crowded flag, early clocks, placement for timing").
 - Repair ECO on the routed layout (S44 to S46, runs/ "Top level: repair ECO on the routed layout"): the top's ECO stage, now the flow's default, repairs slew, setup and hold on the layout's own extraction inside an incremental global route, and routes again only the nets that it changed and those of the router's violations. A second slew pass plans its buffers on five times the platform's wire RC, since the misses sit on nets along the banks' lower edge that extract at 2.5 to 4.5 times the fitted estimate. Port registers that come over 40 ps before the mean clock arrival get a BUFx2 in front of them. On S42's routed layout this took setup from -12.1 to +6.6 ps at SS, hold from -31.4 / -24.4 ps to +23.8 / +7.1 ps at SS / FF, slew misses from 44 to 0 and the earliest port register from -64.1 to -36.4 ps of the mean, with 1,153 cells added. A hold margin of 15 ps instead of 10 took five times the hold buffers, and that route stopped with DRT-1231 (S45).
+- Partition views (runs/ "Partition views: input checks from the partition's own paths"): `write_timing_model` drops at least the input's first stage from each input check, so P11's views asked up to 49 ps too little hold at FF (99.6 ps at SS) and flat timing of S46 failed where the top's own timing passed. The view stage now times every input on the partition, with the top's clock slew at the partition's clock pins, and writes the larger of that and the model's constraint into the view (`flow/view_checks.tcl` and `.py`; the top's hand-off views too). On these views (P11c) the top's ECO needed twice the hold buffers; with BUFx2 alone they crowded the strip under the partitions and four port nets were routed round long detours (S47), and with the kit's HB4xp67 hold buffers the ECO added 1,365 cells and routed clean (S49). Flat timing of S49 and P11 passes. A routing keep-out along bank 4's lower edge during the ECO's route took net22305's marker away.
 - Partition (P9 to P11): the budgets now give the link-layer inputs room for the early partition clock (credits 550 ps, responses 600 ps at the partition), and the outputs to the north logic are timed into 45 fF, because flat timing read the partition's input paths up to 14 ps short. P9 repaired hold to 30 ps everywhere and missed setup by 6.8 ps at its BUFx3 port buffers into 45 fF, with 7,903 more cells than P8, almost all hold buffers. P10 drives the outputs with BUFx6f and keeps the 30 ps only at the ports (10 ps inside). It routes clean with 38,231 cells (65.6%) in half P9's router time, and its sign-off passes every check but two: slack, with hold -13.4 ps at FF at one endpoint (``req_data[67]`` into a queue SRAM's address pin, which the repairs left) while setup passes at +2.8 ps, and record against P8's figures. A hold ECO of three buffers on the routed layout did not route (the router reworked every tile and held 1,553 spacing markers) and was taken out. The global route stage now mends the endpoints that its hold repair leaves with buffers on the endpoint's own pin, and P11, built so, signs off (SIGNOFF PASS, setup +4.2 ps at SS, hold +5.9 ps at FF) and renews the record.
 - Gap above the keep-out: fences of the steering FIFOs fill it (G6, G7) but overflow a trial global route 18 to 20 times as much as a free gap, so the gap stays free and the channel row stays open.
 - Congestion at the gap's mouth (runs/ "Top-level congestion at the gap's mouth"): S35's overflow was already in its legalized placement before any timing repair (trial route 14,075, against 1,591 for S28's), came with the decoders' stage 2 registers (S32: 7,626), and sat where the placer packed the band's logic beside the gap to 58 to 60%, close to its target density of 0.62. The top is now placed at a target density of 0.40 (commit 67afe4b): the trial route reads 1,673, and S37's global route 490 after ten iterations, for about 20 ps of setup at placement. A taller band (40 um, with a 46 um north strip) also removed the overflow but read 150 ps worse after the global route's repair (S38), and is not kept.
 
-Open items, each in `signoff/pending` with its figure:
+Open items. The first three are not sign-off rows; the last three are rows of `signoff/pending`, each with its figure there:
 
-- Top sign-off on S46 (run signoff_s46, `signoff run signoff/kamenz_sched.toml -j 10 --record`, 3 h 11 min): SIGNOFF FAIL, 26 passed. `levels` failed because the run's build folder held no sign-off report of P11 (its run, signoff_p11, passed, but under another folder); a link to that report under `build/signoff/kamenz_port` is needed before the next run. `routing` is open on the one router marker at bank 4 and `mutants` on its tool row.
-- Routing: S46's ECO route leaves one M3 spacing marker between `net22305` and bank 4's lower edge, where S42's first route left the same net's marker; S44's route, with nearly the same nets taken off, had none. S28 left 13, with 2 LVS shorts and 5 DRC markers at partition 2's upper edge and the banks' lower edges. Halos along the partitions' edges raised the trial overflow (G5) and are not kept.
-- Flat timing on S46 and P11 fails on hold only: -16.7 ps at FF at 42 endpoints from the steering FIFOs into the partitions' queue SRAM write pins, and -2.8 ps at SS in the test modes at partition 0's `ring_rst_n`; setup passes in every mode and corner. The top's hold repair works on the partition's view and leaves less margin there than the flat run needs.
+- Release 1.0 has not yet rebuilt the top from its empty build folder, so that `make signoff` gives S49's result from committed files rests so far on the partition alone, which came out equal to P11 (runs/ "Release 1.0 run"). The hand-off views in `build/handoff` still come from S28 and P8.
+- Budget shares: flat timing of S49 and P11 passes on slack, but 14,947 of its 56,352 boundary port lines use more than the top's share of their budget (8,140 in the test modes' group of core inputs, 5,106 at the outputs to the north logic, `req_ready`, `queues_empty`, `credits_loaded` and `cpl_*`, and 1,195 at the link layers' response inputs) and 3 more than the partition's; the run reports the split and fails only on negative slack.
+- The partition views' input checks assume the clock pin slews of S46's tree (`flow/view_checks.tcl`); a top whose tree changes them needs them measured again.
 - `staging_depth`: the depth of four rests on the testbench, its floods and a bounded check of 16 cycles from reset (`scripts/staging_depth.sh`); a PDR proof gave no verdict in 30 minutes, nor in 3 hours, and k-induction with invariants (`TASK=induct`) passes its base case to 10 steps but not its induction step (runs/ "Staging depth, induction with invariants").
 - `channels`: 52.2 um above the keep-out, after the attempts S3, S6, S9 and G1 to G8.
-- `kamenz_sched:mutants` (tool): `signoff`'s mutated netlist of this RTL does not build (a constant inside the target of an assign), tried again with signoff 1.6d in runs so_mutants8 to so_mutants11; `scripts/rtl_mutants.py` stands in.
+- `kamenz_sched:mutants` (tool): `signoff`'s mutated netlist of this RTL does not build (a constant inside the target of an assign), tried again with signoff 1.6d in runs so_mutants8 to so_mutants12 and in signoff_s49; `scripts/rtl_mutants.py` stands in.
 
 ## Using the repository
 
@@ -69,7 +70,7 @@ You need the tools of this machine's image: Yosys (with read_slang), OpenROAD an
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: lock, design, bench and mutants at both levels, coverage at the top, the bench seeds, the partition through global placement, the early sign-off checks, the floorplan check and the budget check (about 16 minutes) |
+| `make ci` | The test command: lock, design, bench and mutants at both levels, coverage at the top, the bench seeds, the partition through global placement, the early sign-off checks, the floorplan check, the budget check and the view check cases (about 16 minutes) |
 | `make place LEVEL=kamenz_port` | Partition from RTL through detailed placement, with its timing views (`make views`) |
 | `make place LEVEL=kamenz_sched` | Top level through detailed placement, on the partition's views |
 | `make gds views LEVEL=kamenz_port` | Partition through the clock tree, routing, the timing ECO, fill and GDS, with its final views (about 2.2 hours on six threads, P8) |
