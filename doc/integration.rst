@@ -495,8 +495,6 @@ Each row of ``signoff/pending`` stands for a check that misses. They stay open u
      - Figure
    * - Mutants
      - Not judged: the sign-off command's mutated netlist of the top does not build. ``scripts/rtl_mutants.py`` stands in and kills 27 of its 28 mutants, and proves the other one equivalent
-   * - Channels
-     - The gap above the keep-out is a 52.2 um plain channel, against the limit of 12 um
    * - Staging depth
      - The depth of four beats rests on the testbench (``workload`` gives 997 to 1,000 lines per 1,000 cycles at seeds 0 to 30), its staging floods and a bounded model check of 16 cycles from reset. A PDR proof gave no verdict in 30 minutes, nor in 3 hours, and k-induction with invariants passes its base case but not its induction step
    * - Hand-off views

@@ -292,4 +292,20 @@ so_mutants12, at ``mutated.v:49183``, and stays open on its tool row. Power read
 own run's power, where S46's run (88.7 mW) had none. The run wrote its 17 figures to
 ``runs/signoff.csv``.
 
-``scripts/check_targets.py --level kamenz_sched`` on S49 is described below when it has ended.
+``scripts/check_targets.py --level kamenz_sched`` on S49 (build folder as above, the sign-off report
+linked as ``build/signoff/kamenz_sched``) passed 7 of 7 targets:
+
+.. code-block:: text
+
+   check_targets: [channels] channel between u_port0 and u_port1: 9.02 um, limit 12 um
+   check_targets: [channels] gap between u_port1 and u_port2: 52.22 um, cells cover 1502 of 6767 um2
+   check_targets: [channels] channel between u_port1 and u_port2: widest empty stretch 7.68 um over y = 40.00 to 52.11 um, limit 12 um
+   check_targets: [channels] channel between u_port2 and u_port3: 9.02 um, limit 12 um
+   check_targets: [ir_share] partition plus top 2.530%, limit 3% per rail (the worst rail of each level)
+   check_targets: kamenz_sched: PASS, 7 of 7 checks passed
+
+The keep-out checks on the layout and on the GDS, the SLVT share, the clock tree and the clock slew
+(31.9 ps at a register clock pin at FF) pass too. The channel above the keep-out, which S28 left
+52.2 um wide and empty, is now no wider than 7.68 um anywhere: the top's placement at a target density
+of 0.40 (from S37 on) spreads the band's logic into the gap. The ``channels`` row of
+``signoff/pending`` is therefore removed.

@@ -31,7 +31,7 @@ Figures are from the commit named in each row's run. Bench, coverage and size fi
 | Top setup at placement | WNS no worse than -59 ps | -16.3 ps, TNS -0.05 ns, with global placement driven by timing (S42); placed by wire length, -42.1 ps (S40) and, before the registered permit and crowded flag, -90.0 ps (T6) | S42, S40, T6 |
 | Top clock tree | balanced, hold repaired | not met at the tree: on S42's placement the tree reads setup -36.3 ps and hold -93.1 ps at SS and -102.2 ps at FF after its bounded repair, which stops at its cap (3,997 buffers), and some of its last-level nets run 119 to 167 um; the global route's repair and the ECO take hold to +23.8 ps at SS and +5.6 ps at FF (S49). Clock-pin slew 42.3 ps at TT (limit 60 ps) and port skew within limits at TT and FF on S42 (so_clocks_s42), 64.1 ps at SS at 8 of 646 port registers; the ECO's clock buffers before 11 early port registers bring S49's port registers to -38.9 to +17.3 ps of the mean at SS. Routed S28: slew 148.6 ps at TT, port skew 80.5 ps | S42, S49 |
 | Top global route | no overflow | overflow 127 in the first pass and 0 after repair (S42; S37: 490); after repair, on the route's parasitics, setup -19.7 ps (TNS -0.13 ns), hold -0.2 ps at SS and -16.8 ps at FF, 59 slew misses at SS | S42 |
-| Plain channels between partitions | at most 12 um | 9.0 um between partitions 0 and 1 and 2 and 3; 52.2 um above the keep-out (open after runs G1 to G8) | S21, G0 to G8 |
+| Plain channels between partitions | at most 12 um | 9.02 um between partitions 0 and 1 and 2 and 3; above the keep-out between partitions 1 and 2 the widest empty stretch is 7.68 um (cells cover 1,502 of the gap's 6,767 um2), by `scripts/check_targets.py` on S49, which passes 7 of 7 targets. S28 left 52.2 um there, and fences of the gap (S3, S6, S9, G1 to G8) did not close it; the top's placement at a target density of 0.40 spreads logic into it | S49, S28 |
 | Keep-out 40 x 40 um, no cells or wires | none inside | none (floorplan check in CI, keep-out layout and GDS checks on S28) | S15, S28 |
 | SLVT share | at most 35% of cells | 7.9% partition, 5.0% top routed (S28: 10.9%) | P11, S49 |
 | Top detailed route | no violations | none after the ECO's route (S49, 35 minutes on eight threads), with a routing keep-out along bank 4's lower edge during that route and HB4xp67 hold buffers; S46 left 1 M3 spacing marker there, S47 1, S28 13 | S49 |
@@ -55,13 +55,12 @@ No release has been made yet. The partition signs off on P11's layout, on the cu
 - Gap above the keep-out: fences of the steering FIFOs fill it (G6, G7) but overflow a trial global route 18 to 20 times as much as a free gap, so the gap stays free and the channel row stays open.
 - Congestion at the gap's mouth (runs/ "Top-level congestion at the gap's mouth"): S35's overflow was already in its legalized placement before any timing repair (trial route 14,075, against 1,591 for S28's), came with the decoders' stage 2 registers (S32: 7,626), and sat where the placer packed the band's logic beside the gap to 58 to 60%, close to its target density of 0.62. The top is now placed at a target density of 0.40 (commit 67afe4b): the trial route reads 1,673, and S37's global route 490 after ten iterations, for about 20 ps of setup at placement. A taller band (40 um, with a 46 um north strip) also removed the overflow but read 150 ps worse after the global route's repair (S38), and is not kept.
 
-Open items. The first three are not sign-off rows; the last three are rows of `signoff/pending`, each with its figure there:
+Open items. The first three are not sign-off rows; the last two are rows of `signoff/pending`, each with its figure there:
 
 - Release 1.0 has not yet rebuilt the top from its empty build folder, so that `make signoff` gives S49's result from committed files rests so far on the partition alone, which came out equal to P11 (runs/ "Release 1.0 run"). The hand-off views in `build/handoff` still come from S28 and P8.
 - Budget shares: flat timing of S49 and P11 passes on slack, but 14,947 of its 56,352 boundary port lines use more than the top's share of their budget (8,140 in the test modes' group of core inputs, 5,106 at the outputs to the north logic, `req_ready`, `queues_empty`, `credits_loaded` and `cpl_*`, and 1,195 at the link layers' response inputs) and 3 more than the partition's; the run reports the split and fails only on negative slack.
 - The partition views' input checks assume the clock pin slews of S46's tree (`flow/view_checks.tcl`); a top whose tree changes them needs them measured again.
 - `staging_depth`: the depth of four rests on the testbench, its floods and a bounded check of 16 cycles from reset (`scripts/staging_depth.sh`); a PDR proof gave no verdict in 30 minutes, nor in 3 hours, and k-induction with invariants (`TASK=induct`) passes its base case to 10 steps but not its induction step (runs/ "Staging depth, induction with invariants").
-- `channels`: 52.2 um above the keep-out, after the attempts S3, S6, S9 and G1 to G8.
 - `kamenz_sched:mutants` (tool): `signoff`'s mutated netlist of this RTL does not build (a constant inside the target of an assign), tried again with signoff 1.6d in runs so_mutants8 to so_mutants12 and in signoff_s49; `scripts/rtl_mutants.py` stands in.
 
 ## Using the repository
