@@ -43,7 +43,7 @@ Figures are from the commit named in each row's run. Bench, coverage and size fi
 
 ## Status
 
-No release has been made yet. The partition signs off on P11's layout, on the current budgets, and the top signs off OPEN on S49 (run signoff_s49), open only on its `mutants` tool row; flat timing of both levels passes on S49 and P11. Release 1.0 (`make signoff` from an empty build folder, runs/ "Release 1.0 run") has rebuilt the partition with the same netlist and DEF as P11, passed its sign-off, and is building the top; its first pass stopped at the top's placement on the partition's SDC, which `scripts/signoff.sh` now avoids. The work since S28 has gone to the causes of the top's misses, judged at placement, after the tree and at the global route, and then on the routed layout:
+No release has been made yet. The partition signs off on P11's layout, on the current budgets, and the top signs off OPEN on S49 (run signoff_s49), open only on its `mutants` tool row; flat timing of both levels passes on S49 and P11, and so do the top's own targets (`scripts/check_targets.py`, 7 of 7 on S49, the channel above the keep-out included). Release 1.0 (`make signoff` from an empty build folder, runs/ "Release 1.0 run") has rebuilt the partition with the same netlist and DEF as P11, passed its sign-off, and is building the top; its first pass stopped at the top's placement on the partition's SDC, which `scripts/signoff.sh` now avoids. The work since S28 has gone to the causes of the top's misses, judged at placement, after the tree and at the global route, and then on the routed layout:
 
 - RTL, six changes after the freeze, each for a failing test or report line: the staging FIFO rules (`one_group`), the registered staging overflow bit (crossings on S26), the decoders' stage 2 registers across the bank row (S28's worst setup path; request latency 7), the line selector's least-recently-launched order (`workload` at seed 18, 988 lines; now 998), and, for S37's worst paths, permit for the map commit from a register (the copy one edge later, the lanes still closed) and each staging FIFO's crowded flag from a register set from the next count. A drain check in `map_commit` kills the one mutant of the new drain term that survived.
 - Wire estimate: the top's placement, tree and global route use a wire RC fitted to S28's extraction (`flow/kamenz_sched/wire_rc.tcl`). On S28's cells the global route then reads -423.8 ps against -431.5 ps extracted, and `repair_design` at the global route takes under a minute instead of not finishing. The tree's repair stays bounded, because every timing update after the tree traces the port budgets from their registers' clock pins (0.8 s an update).
