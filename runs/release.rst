@@ -34,4 +34,29 @@ Makefile's ``SDC ?=`` kept it for the top. Every later top step failed for want 
 script and ``scripts/ci.sh`` now name each level's SDC (commit 729fd66), and the run was started again
 on that commit; the stages it had finished, whose inputs did not change, were not run again.
 
-Not yet run to its end: the top's layout, its sign-off, the flat run and the hand-off.
+Top
+---
+
+On the second pass the top ran from synthesis on P11c's views (S42 was built on earlier ones). Figures of
+its stages, read from their logs (placement on the placement estimate with ideal clocks, the tree
+and the global route on the tree's and the route's estimates):
+
+=========================  ==========================  ==========================
+Stage                      Release (P11c's views)      S42 (earlier views)
+=========================  ==========================  ==========================
+Detailed placement         -18.5 ps, TNS -0.11 ns      -16.3 ps, TNS -0.05 ns
+Clock tree, after repair   -31.3 ps setup, -79.0 ps    -36.3 ps setup, -93.1 ps
+                           hold at SS, -86.6 ps at FF  hold at SS, -102.2 ps at FF
+Global route, repaired     -118.0 ps setup at SS,      -19.7 ps setup at SS,
+                           hold -13.2 ps at FF,        hold -16.8 ps at FF,
+                           overflow 0                  overflow 0
+=========================  ==========================  ==========================
+
+At the global route the release's top reads about 100 ps of setup worse than S42, so ``make
+signoff`` does not rebuild the top to S42's state, and S49 (S42's routed layout after the ECO) is not
+yet what the committed flow gives from an empty folder. The cause is not traced: the views changed,
+and every timing-driven stage after them works on different slacks. The run was in its detailed
+route when this session ended, which stops it; the next session goes on from the stages that it
+finished.
+
+Not yet run to its end: the top's routing and ECO, its sign-off, the flat run and the hand-off.
