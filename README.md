@@ -57,7 +57,7 @@ No release has been made yet. The partition signs off on P11's layout, on the cu
 
 Open items. The first three are not sign-off rows; the last two are rows of `signoff/pending`, each with its figure there:
 
-- Release 1.0 has not yet rebuilt the top from its empty build folder, so that `make signoff` gives S49's result from committed files rests so far on the partition alone, which came out equal to P11 (runs/ "Release 1.0 run"). The hand-off views in `build/handoff` still come from S28 and P8.
+- Release 1.0 has not yet rebuilt the top from its empty build folder, so that `make signoff` gives S49's result from committed files rests so far on the partition alone, which came out equal to P11 (runs/ "Release 1.0 run"). The release's top, rebuilt from synthesis on P11c's views, reads setup -118.0 ps at SS after the global route's repair, against S42's -19.7 ps, so the committed flow does not yet give S42's layout again; the cause is not traced. The hand-off views in `build/handoff` still come from S28 and P8.
 - Budget shares: flat timing of S49 and P11 passes on slack, but 14,947 of its 56,352 boundary port lines use more than the top's share of their budget (8,140 in the test modes' group of core inputs, 5,106 at the outputs to the north logic, `req_ready`, `queues_empty`, `credits_loaded` and `cpl_*`, and 1,195 at the link layers' response inputs) and 3 more than the partition's; the run reports the split and fails only on negative slack.
 - The partition views' input checks assume the clock pin slews of S46's tree (`flow/view_checks.tcl`); a top whose tree changes them needs them measured again.
 - `staging_depth`: the depth of four rests on the testbench, its floods and a bounded check of 16 cycles from reset (`scripts/staging_depth.sh`); a PDR proof gave no verdict in 30 minutes, nor in 3 hours, and k-induction with invariants (`TASK=induct`) passes its base case to 10 steps but not its induction step (runs/ "Staging depth, induction with invariants").
