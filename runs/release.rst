@@ -55,8 +55,10 @@ Global route, repaired     -118.0 ps setup at SS,      -19.7 ps setup at SS,
 At the global route the release's top reads about 100 ps of setup worse than S42, so ``make
 signoff`` does not rebuild the top to S42's state, and S49 (S42's routed layout after the ECO) is not
 yet what the committed flow gives from an empty folder. The cause is not traced: the views changed,
-and every timing-driven stage after them works on different slacks. The run was in its detailed
-route when this session ended, which stops it; the next session goes on from the stages that it
-finished.
+and every timing-driven stage after them works on different slacks. When this session ended, which
+stops it, the run was 20% into the first pass of the top's detailed route (3,534 violations), with
+the stages up to the global route stamped. Next: ``make signoff THREADS=6`` again in the same build
+folder, which goes on at the detailed route; and, beside it, the cause of the 100 ps at the global
+route, traced against S42's stage reports.
 
 Not yet run to its end: the top's routing and ECO, its sign-off, the flat run and the hand-off.

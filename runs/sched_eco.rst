@@ -259,7 +259,7 @@ reported, and only a negative flat slack fails the run. At SS in the test modes,
 Scan shift on S49
 -----------------
 
-``scripts/scan_shift.sh kamenz_sched`` on S49's and P11's final netlists flushed all ten chains
+``scripts/scan_shift.sh kamenz_sched`` on S49's and P11's final netlists (commit 875bca3) flushed all ten chains
 (``scan_shift: PASS kamenz_sched``, 251 s in all, 13 s of simulation).
 
 Sign-off of S49
@@ -292,8 +292,9 @@ so_mutants12, at ``mutated.v:49183``, and stays open on its tool row. Power read
 own run's power, where S46's run (88.7 mW) had none. The run wrote its 17 figures to
 ``runs/signoff.csv``.
 
-``scripts/check_targets.py --level kamenz_sched`` on S49 (build folder as above, the sign-off report
-linked as ``build/signoff/kamenz_sched``) passed 7 of 7 targets:
+``scripts/check_targets.py --level kamenz_sched`` on S49, from the same worktree at commit aa09fdc
+(build folder as above, the sign-off report linked as ``build/signoff/kamenz_sched``), passed 7 of 7
+targets:
 
 .. code-block:: text
 

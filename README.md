@@ -31,14 +31,14 @@ Figures are from the commit named in each row's run. Bench, coverage and size fi
 | Top setup at placement | WNS no worse than -59 ps | -16.3 ps, TNS -0.05 ns, with global placement driven by timing (S42); placed by wire length, -42.1 ps (S40) and, before the registered permit and crowded flag, -90.0 ps (T6) | S42, S40, T6 |
 | Top clock tree | balanced, hold repaired | not met at the tree: on S42's placement the tree reads setup -36.3 ps and hold -93.1 ps at SS and -102.2 ps at FF after its bounded repair, which stops at its cap (3,997 buffers), and some of its last-level nets run 119 to 167 um; the global route's repair and the ECO take hold to +23.8 ps at SS and +5.6 ps at FF (S49). Clock-pin slew 42.3 ps at TT (limit 60 ps) and port skew within limits at TT and FF on S42 (so_clocks_s42), 64.1 ps at SS at 8 of 646 port registers; the ECO's clock buffers before 11 early port registers bring S49's port registers to -38.9 to +17.3 ps of the mean at SS. Routed S28: slew 148.6 ps at TT, port skew 80.5 ps | S42, S49 |
 | Top global route | no overflow | overflow 127 in the first pass and 0 after repair (S42; S37: 490); after repair, on the route's parasitics, setup -19.7 ps (TNS -0.13 ns), hold -0.2 ps at SS and -16.8 ps at FF, 59 slew misses at SS | S42 |
-| Plain channels between partitions | at most 12 um | 9.02 um between partitions 0 and 1 and 2 and 3; above the keep-out between partitions 1 and 2 the widest empty stretch is 7.68 um (cells cover 1,502 of the gap's 6,767 um2), by `scripts/check_targets.py` on S49, which passes 7 of 7 targets. S28 left 52.2 um there, and fences of the gap (S3, S6, S9, G1 to G8) did not close it; the top's placement at a target density of 0.40 spreads logic into it | S49, S28 |
+| Plain channels between partitions | at most 12 um | 9.02 um between partitions 0 and 1 and 2 and 3; above the keep-out between partitions 1 and 2 the widest empty stretch is 7.68 um (cells cover 1,502 of the gap's 6,767 um2), by `scripts/check_targets.py` on S49 (commit aa09fdc), which passes 7 of 7 targets. S28 left 52.2 um there, and fences of the gap (S3, S6, S9, G1 to G8) did not close it; the top's placement at a target density of 0.40 spreads logic into it | S49, S28 |
 | Keep-out 40 x 40 um, no cells or wires | none inside | none (floorplan check in CI, keep-out layout and GDS checks on S28) | S15, S28 |
 | SLVT share | at most 35% of cells | 7.9% partition, 5.0% top routed (S28: 10.9%) | P11, S49 |
-| Top detailed route | no violations | none after the ECO's route (S49, 35 minutes on eight threads), with a routing keep-out along bank 4's lower edge during that route and HB4xp67 hold buffers; S46 left 1 M3 spacing marker there, S47 1, S28 13 | S49 |
+| Top detailed route | no violations | none after the ECO's route (S49, commit 05e839d, 35 minutes on eight threads), with a routing keep-out along bank 4's lower edge during that route and HB4xp67 hold buffers; S46 left 1 M3 spacing marker there, S47 1, S28 13 | S49 |
 | Top timing after the ECO, flow's extraction | setup and hold met, no slew miss | setup +8.1 ps at SS, hold +23.8 ps at SS and +5.6 ps at FF on P11c's views, no slew, capacitance or fanout miss, 83,968 cells (58.4%), 1,365 cells added by the ECO (1,290 of them HB4xp67); S42 before it: -12.1 ps, -31.4 ps and -43.6 ps (P11c), 44 slew misses | S49 |
-| Top scan shift | every chain flushed | all 10 chains flushed on the final netlists of S49 and P11 by `scripts/scan_shift.sh kamenz_sched`; S46, S42, S28 and P8 too | S49, P11 |
+| Top scan shift | every chain flushed | all 10 chains flushed on the final netlists of S49 and P11 by `scripts/scan_shift.sh kamenz_sched` (commit 875bca3); S46, S42, S28 and P8 too | S49, P11 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, open on `mutants` only (tool row, stand-in `scripts/rtl_mutants.py`): slack 54 of 54 (setup +8.1 ps at SS; hold +23.8, +14.7 and +5.6 ps at SS, TT and FF, on P11c's views), electrical 19 of 19, clocks 24 of 24 (clock-pin slew 44.2 ps at TT), routing 6 of 6 (no router violation), LVS, DRC (0 violations), IR drop 1.83%, crossings, gatesim, equiv, sdc, constrained, levels (P11's run) and goals. Power 213.5 mW with the four partitions' own runs counted (S46's run, without them: 88.7 mW). The run took 2 h 0 min and recorded its figures in `runs/signoff.csv`. S46: SIGNOFF FAIL on levels, open on routing and mutants | S49, signoff_s49 on commit 875bca3 |
-| Flat timing, both levels | every mode and corner positive, every boundary port within its budget | FLAT TIMING PASS: setup +6.7 ps (func SS), hold +5.6 ps (FF, every mode), 56,352 boundary port lines and none with negative slack; 14,947 use more than the top's share of a budget and 3 more than the partition's (reported, not failed). S46 and P11: hold -16.7 ps at FF | `scripts/flat_timing.py` on S49 and P11 |
+| Flat timing, both levels | every mode and corner positive, every boundary port within its budget | FLAT TIMING PASS: setup +6.7 ps (func SS), hold +5.6 ps (FF, every mode), 56,352 boundary port lines and none with negative slack; 14,947 use more than the top's share of a budget and 3 more than the partition's (reported, not failed). S46 and P11: hold -16.7 ps at FF | `scripts/flat_timing.py` on S49 and P11, commit 875bca3 |
 | Hand-off views | GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists, SDC by mode, pin orders, manifest | 28 files built by `make handoff` from S28 and P8 | runs/ "Hand-off views and flat timing on S28 and P8" |
 
 ## Status
