@@ -61,7 +61,7 @@ Open items. The first three are not sign-off rows; the last two are rows of `sig
 - Budget shares: flat timing of S49 and P11 passes on slack, but 14,947 of its 56,352 boundary port lines use more than the top's share of their budget (8,140 in the test modes' group of core inputs, 5,106 at the outputs to the north logic, `req_ready`, `queues_empty`, `credits_loaded` and `cpl_*`, and 1,195 at the link layers' response inputs) and 3 more than the partition's; the run reports the split and fails only on negative slack.
 - The partition views' input checks assume the clock pin slews of S46's tree (`flow/view_checks.tcl`); a top whose tree changes them needs them measured again.
 - `staging_depth`: the depth of four rests on the testbench, its floods and a bounded check of 16 cycles from reset (`scripts/staging_depth.sh`); a PDR proof gave no verdict in 30 minutes, nor in 3 hours, and k-induction with invariants (`TASK=induct`) passes its base case to 10 steps but not its induction step (runs/ "Staging depth, induction with invariants").
-- `kamenz_sched:mutants` (tool): `signoff`'s mutated netlist of this RTL does not build (a constant inside the target of an assign), tried again with signoff 1.6d in runs so_mutants8 to so_mutants12 and in signoff_s49; `scripts/rtl_mutants.py` stands in.
+- `kamenz_sched:mutants` (tool): `signoff`'s mutated netlist of this RTL does not build (a constant inside the target of an assign), tried again with signoff 1.6d in runs so_mutants8 to so_mutants13 and in signoff_s49; `scripts/rtl_mutants.py` stands in.
 
 ## Using the repository
 
