@@ -175,7 +175,12 @@ set_wire_rc -signal -resistance [expr {3.23151e-02 * $wire_factor}] -capacitance
 report_corners eco_design_heavy
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_design_heavy_electrical.txt
 stamp "repair_timing -setup"
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 300
+# Without buffer removal: on the release's routed layout the setup repair stopped with GRT-0703 (no
+# segment of the routing reaches the pin position) after 107 iterations, with no buffer removed, while
+# the same repair with -skip_buffer_removal ran to its end on the same database (runs/ "Release 1.0
+# run", probes A and B). The incremental global route keeps the routed guides of every net that the
+# repair has not yet routed again, and a buffer removal joins two such nets.
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 300 -skip_buffer_removal
 report_corners eco_setup
 # Repair hold with the kit's hold buffers too (HB1xp67 to HB4xp67), which setup.tcl's *xp* pattern bars
 # On the partition views whose input checks are raised to the partition's own paths (P11c), S42's
