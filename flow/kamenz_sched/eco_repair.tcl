@@ -178,8 +178,8 @@ stamp "repair_timing -setup"
 # Without buffer removal: on the release's routed layout the setup repair stopped with GRT-0703 (no
 # segment of the routing reaches the pin position) after 107 iterations, with no buffer removed, while
 # the same repair with -skip_buffer_removal ran to its end on the same database (runs/ "Release 1.0
-# run", probes A and B). The incremental global route keeps the routed guides of every net that the
-# repair has not yet routed again, and a buffer removal joins two such nets.
+# run", probes A and B). Which move the router failed on is not traced: the repair had removed no
+# buffer when it stopped, so the buffer removals that it tried and took back are the suspects.
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 300 -skip_buffer_removal
 report_corners eco_setup
 # Repair hold with the kit's hold buffers too (HB1xp67 to HB4xp67), which setup.tcl's *xp* pattern bars
