@@ -54,7 +54,7 @@ ROUTE_DETAIL_SCRIPT = $(or $(wildcard flow/$(LEVEL)/route_detail.tcl),flow/route
 TOP_ECO ?= repair
 ifeq ($(LEVEL)-$(TOP_ECO),kamenz_sched-repair)
 ECO_SCRIPT = flow/kamenz_sched/eco_repair.tcl
-ECO_INPUTS = flow/kamenz_sched/eco_repair.tcl flow/kamenz_sched/eco_extract.tcl
+ECO_INPUTS = flow/kamenz_sched/eco_repair.tcl flow/kamenz_sched/eco_extract.tcl flow/kamenz_sched/eco_skew.tcl
 ECO_ROUTE = flow/kamenz_sched/eco_route.tcl
 export ROUTE_DETAIL_VIOLATIONS_ALLOWED = 1
 else

@@ -182,6 +182,12 @@ stamp "repair_timing -setup"
 # buffer when it stopped, so the buffer removals that it tried and took back are the suspects.
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 300 -skip_buffer_removal
 report_corners eco_setup
+# Delay the clock of a bank whose write pins still miss setup, where its read outputs have the slack
+# (eco_skew.tcl); the hold repair below takes back what the bank's inputs lose in hold
+source $::env(FLOW_DIR)/kamenz_sched/eco_skew.tcl
+stamp "useful skew at the banks"
+bank_useful_skew 5.0 4
+report_corners eco_skew
 # Repair hold with the kit's hold buffers too (HB1xp67 to HB4xp67), which setup.tcl's *xp* pattern bars
 # On the partition views whose input checks are raised to the partition's own paths (P11c), S42's
 # routed layout misses hold by up to 43.6 ps at FF at the link layers' inputs into the partitions. With
