@@ -186,8 +186,13 @@ report_corners eco_setup
 # (eco_skew.tcl); the hold repair below takes back what the bank's inputs lose in hold
 source $::env(FLOW_DIR)/kamenz_sched/eco_skew.tcl
 stamp "useful skew at the banks"
-bank_useful_skew 5.0 4
+bank_useful_skew 10.0 6
 report_corners eco_skew
+# Repair setup again: the first pass stops on the bank that the skew then mends, and leaves the paths
+# next to it under the margin (release: +0.1 ps at SS after the skew, -1.8 ps at bank 2 once routed)
+stamp "repair_timing -setup after the skew"
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 300 -skip_buffer_removal
+report_corners eco_setup_skew
 # Repair hold with the kit's hold buffers too (HB1xp67 to HB4xp67), which setup.tcl's *xp* pattern bars
 # On the partition views whose input checks are raised to the partition's own paths (P11c), S42's
 # routed layout misses hold by up to 43.6 ps at FF at the link layers' inputs into the partitions. With

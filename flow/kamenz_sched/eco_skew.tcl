@@ -4,11 +4,14 @@
 # routed layout, bank 0's write data pins (the west end of the row) missed setup by 49.8 ps at SS after
 # the setup repair, on a path from port 3's staging head (the east end of the band) whose launch clock
 # came 86 ps after bank 0's clock (runs/ "Release 1.0 run"). A bank's clock pin is alone on its net, so
-# a delay in front of it moves only that bank's clock: its write and address pins gain the delay in
-# setup and lose it in hold, which the hold repair after this step takes back, and its read outputs lose
-# it in setup. A BUFx2 is put in front of the clock pin while the bank's inputs miss the margin and its
-# read outputs have the margin and 30 ps more (a BUFx2 there gives about 20 to 25 ps at SS). No buffer
-# is taken out again, since remove_buffers strips every buffer when its argument matches nothing.
+# a delay on that net moves only that bank's clock: its write and address pins gain the delay in setup
+# and lose it in hold, which the hold repair after this step takes back, and its read outputs lose it in
+# setup. The delays go in front of the input of the buffer that drives the bank's clock pin, which stays
+# the pin's driver: the bank's clock pin is 25 fF, and a BUFx2 put in front of the pin itself gave it
+# 150.9 ps of slew at SS in the release's first ECO. A BUFx2 is added while the bank's inputs miss the
+# margin and its read outputs have the margin and 30 ps more (a BUFx2 into one buffer's input gives about
+# 15 to 20 ps at SS). No buffer is taken out again, since remove_buffers strips every buffer when its
+# argument matches nothing.
 
 proc bank_pin_slacks {cell} {
     # Slacks in ps, as the SDC's time unit
@@ -51,18 +54,26 @@ proc bank_useful_skew {margin_ps max_buffers} {
             continue
         }
         set clock_pin [get_pins $name/clk]
-        lassign [[sta::sta_to_db_pin $clock_pin] getAvgXY] found x y
-        # Beside the clock pin on the bank's west edge, where the rows beside the bank row begin
-        set location [list [expr {$x / double($dbu) - 3.0}] [expr {$y / double($dbu)}]]
+        set driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            error "eco_skew: $name/clk has [llength $driver] drivers"
+        }
+        set driver_cell [get_cells -of_objects $driver]
+        set driver_input [get_pins -of_objects $driver_cell -filter "direction == input"]
+        if {[llength $driver_input] != 1} {
+            error "eco_skew: the driver of $name/clk, [get_full_name $driver_cell], has [llength $driver_input] inputs"
+        }
+        lassign [[sta::sta_to_db_inst $driver_cell] getLocation] x y
+        set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
         set count 0
         set next_in $worst_in
         set next_out $worst_out
         set next_hold $worst_hold
         while {$count < $max_buffers && $next_in < $margin && $next_out >= $margin + 30.0} {
             set index $added
-            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $clock_pin -location $location \
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $driver_input -location $location \
                 -buffer_name bank_clock_delay_$index -net_name bank_clock_delay_net_$index
-            [[sta::sta_to_db_pin $clock_pin] getNet] setSigType CLOCK
+            [[sta::sta_to_db_pin $driver_input] getNet] setSigType CLOCK
             incr added
             incr count
             lassign [bank_pin_slacks $cell] next_in next_out next_hold
