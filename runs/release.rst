@@ -53,12 +53,98 @@ Global route, repaired     -118.0 ps setup at SS,      -19.7 ps setup at SS,
 =========================  ==========================  ==========================
 
 At the global route the release's top reads about 100 ps of setup worse than S42, so ``make
-signoff`` does not rebuild the top to S42's state, and S49 (S42's routed layout after the ECO) is not
-yet what the committed flow gives from an empty folder. The cause is not traced: the views changed,
-and every timing-driven stage after them works on different slacks. When this session ended, which
-stops it, the run was 20% into the first pass of the top's detailed route (3,534 violations), with
-the stages up to the global route stamped. Next: ``make signoff THREADS=6`` again in the same build
-folder, which goes on at the detailed route; and, beside it, the cause of the 100 ps at the global
-route, traced against S42's stage reports.
+signoff`` does not rebuild the top to S42's state. The worst paths of both run from port 3's staging
+head (``u_cpl_buffer.g_port[3].u_stage.head_banks[0]_reg``, at the east end of the band) to the west
+end: in S42 into bank 0's write pins (-19.7 ps), in the release into seven of port 0's head gate copies
+(``u_head_gate.u_icg_copy30`` and six more, -110.4 to -118.0 ps), through four nets of 27 to 48 fF
+that carry 44 to 61 ps of wire delay each. Both global routes' setup repairs end near each other
+(release -15.5 ps, S42 -5.8 ps); the hold repair (561 buffers; S42 2,246), its legalization (cells
+moved up to 40.7 um; S42 38.1 um) and the route of the repaired nets then take the release to -118.0
+ps and S42 to -19.7 ps. Which nets that route lengthens is not traced net by net.
 
-Not yet run to its end: the top's routing and ECO, its sign-off, the flat run and the hand-off.
+Third to fifth passes
+---------------------
+
+The run went on in the same build folder with ``make signoff THREADS=12`` (the stages' stamps hold
+their inputs' content, not the thread count): the partition and the top up to the global route ran on
+six threads, the top's detailed route and every later stage on twelve. The clone was fast-forwarded
+before each pass; only the top's ECO scripts changed between them.
+
+- Third pass (commit 552558e, documents only since 729fd66): the partition's stages were up to date and
+  its sign-off passed again (``SIGNOFF PASS kamenz_port: 29 passed``, 540 s). The top's detailed route
+  ended with 0 violations in about 43 minutes. The extraction of the routed layout read setup -70.7 ps
+  (TNS -0.80 ns) at SS, hold +1.4 ps at SS and -17.4 ps at FF. The ECO's setup repair then stopped
+  with ``[ERROR GRT-0703] No segment was found in the routing that connects to the pin position.``
+  after 107 iterations, so the top's layout step failed after 3,369 s and every later top step failed
+  for want of it.
+- Probes on that routed layout (the ECO's script up to its setup repair, with the extraction of the
+  stage read back): with ``-verbose`` the repair stopped again with GRT-0703 at -41.2 ps, no buffer
+  removed (A); with ``-skip_buffer_removal`` it ran to its end at -49.8 ps, TNS -0.24 ns, 11 endpoints
+  (B, and again in C, the same moves). After B's repair the eight failing endpoints are all bank 0's
+  write data pins (``wd_in[110]`` to ``wd_in[125]``), from port 3's ``head_banks[0]``. On that path the
+  launch clock reaches port 3's register at 598.7 ps and bank 0's clock pin at 512.8 ps, 86 ps
+  earlier, and the data crosses the band through ten buffers from 1,070 to 1,489 ps. Bank 0's read
+  outputs had 523.9 ps of setup slack. One BUFx2 in front of bank 0's clock pin took its inputs to
+  +29.9 ps and the layout to +0.1 ps at SS, and the hold repair after it to +16.7 / +5.2 ps at SS / FF
+  (D). All probe figures are the ECO's own estimate.
+- Fourth pass (commit e38b5c3): the ECO's setup repair runs with ``-skip_buffer_removal``. Stopped
+  during the ECO's detailed route, once probe D had shown the bank skew.
+- Fifth pass (commit 722bc9b): the ECO puts the bank delay in (``flow/kamenz_sched/eco_skew.tcl``).
+  The partition's sign-off passed again (512 s). The ECO added 525 cells, one of them the bank's delay
+  buffer, and its route ended with 0 violations; the top's layout step passed in 2,431 s.
+
+Fifth pass, the top's result
+----------------------------
+
+The ECO's own estimate, then the finishing stage on the extraction of the repaired layout
+(``build/kamenz_sched/finish.log``):
+
+.. code-block:: text
+
+   eco_setup: SS setup WNS -49.8 ps TNS -235.0 ps, hold WNS 1.4 ps TNS 0.0 ps
+   eco_skew: u_cpl_buffer.g_bank[0].u_bank.u_macro inputs -49.8 ps, outputs 523.9 ps, input hold -7.9 ps; 1 delay buffers, then inputs 29.9 ps, outputs 435.5 ps, input hold -46.0 ps
+   eco_hold: SS setup WNS 0.1 ps TNS 0.0 ps, hold WNS 16.7 ps TNS 0.0 ps
+   eco_hold: FF setup WNS 338.9 ps TNS 0.0 ps, hold WNS 5.2 ps TNS 0.0 ps
+   final: SS setup WNS -1.8 ps TNS -1.8 ps, hold WNS 15.7 ps TNS 0.0 ps
+   final: FF setup WNS 335.4 ps TNS 0.0 ps, hold WNS -3.0 ps TNS -5.5 ps
+   finish: worst clock pin slew 150.9 ps at u_cpl_buffer.g_bank[0].u_bank.u_macro/clk, over both corners
+   finish: cells 80542, cell area 12581.0 um2
+   finish: utilization 58.2% of 129250.6 um2
+   finish: SLVT 5.3% of cells
+
+``signoff run signoff/kamenz_sched.toml -j 12`` on that layout (``build/signoff_steps/top_signoff.log``,
+7,948 s):
+
+.. code-block:: text
+
+   FAIL  slack        50 of 54 items passed, 2724 s
+           fail setup/func/SS: -0.00183 ns (at least 0), u_cpl_buffer.g_port[3].u_stage.head_waited_reg/QN to u_cpl_buffer.g_bank[2].u_bank.u_macro/wd_in[180]; 1 of 32091 endpoints miss, by 0.00183 ns in all
+           fail hold/func/FF: -0.003038 ns (at least 0), u_cpl_buffer.g_port[0].u_stage.head_data_inverted[230]_reg/QN to u_cpl_buffer.g_bank[0].u_bank.u_macro/wd_in[230]; 2 of 31100 endpoints miss, by 0.005456 ns in all
+   FAIL  record       18 of 19 items passed, 0 s
+           fail cell_area_um2: 12581, recorded as 12846 (within 257)
+   SIGNOFF FAIL kamenz_sched (not signed off): 27 passed; failed: slack, record; open: mutants; not applicable: frozen, antenna, rebuilt, faults
+
+Every other check passes: lvs, drc, routing (no router violation), electrical, clocks (24 of 24; its
+figures: clock-pin slew 37.6 ps at TT, port skew 100.3 ps, clock skew 170.9 ps), IR drop 1.83% (12.8 mV at partition 1), power 213.2 mW with the partitions' own runs,
+crossings, gatesim, equiv, levels and goals. The same hold miss stands in the shift and capture modes.
+
+What the three misses come from:
+
+- Setup -1.8 ps at bank 2: the ECO's setup repair had stopped on bank 0's miss, so the paths next to it
+  were left at the estimate's +0.1 ps, and the extraction after the route read 1.9 ps less.
+- Hold -3.0 ps at FF at bank 0's write pins: the bank's delay moved its clock 88 ps later, and the hold
+  repair after it reached +5.2 ps at FF on the estimate (RSZ-0064 at a completion group's register),
+  8.2 ps more than the extraction gave at ``wd_in[230]``.
+- Clock-pin slew 150.9 ps at bank 0 (the finishing stage's figure at SS; sign-off's clock slew check
+  judges the registers' clock pins): the delay buffer, a BUFx2, stood at the bank's clock pin, which is
+  25 fF, in place of the BUFx6f that drove it before.
+- Record: the release's top has 12,581 um2 of cells against S49's recorded 12,846 um2 (2.1% less, over
+  the 2% band); the record is renewed only by a run that signs off.
+
+The ECO after the release (commit 4e2863b) puts the bank delays in front of the input of the bank clock
+pin's own BUFx6f, at a 10 ps margin and up to six BUFx2, and repairs setup again after them. On the
+same routed layout (probe E, the ECO's estimate) that gave four delay buffers (two at bank 0, one each
+at banks 4 and 7), setup +9.3 ps at SS, hold +16.7 / +5.2 ps at SS / FF and bank clock pins of 43 to
+49 ps of slew. It has not been routed. In the same session, the slack read directly after the skew
+showed one endpoint at -1,163.6 ps at SS (-953.5 ps at FF) that no path report held and the next
+setup repair cleared; it is not traced.
