@@ -148,3 +148,44 @@ at banks 4 and 7), setup +9.3 ps at SS, hold +16.7 / +5.2 ps at SS / FF and bank
 49 ps of slew. It has not been routed. In the same session, the slack read directly after the skew
 showed one endpoint at -1,163.6 ps at SS (-953.5 ps at FF) that no path report held and the next
 setup repair cleared; it is not traced.
+
+Flat timing of the release
+--------------------------
+
+``make flat`` (``scripts/flat_timing.py``, two sessions at a time, 1,382 s) on the final netlists and
+extractions of S50 and P11 (``build/flat/report.txt``):
+
+.. code-block:: text
+
+   mode     corner  setup   hold  setup TNS  setup ends  hold ends  unannotated  time (s)  session
+   func     SS      -1.8    15.7  -1.8       1           0          0            274       done
+   func     TT      223.2   7.1   0.0        0           0          0            262       done
+   func     FF      293.3   -3.0  0.0        0           2          0            255       done
+   shift    SS      828.2   15.7  0.0        0           0          0            250       done
+   shift    TT      938.9   7.1   0.0        0           0          0            248       done
+   shift    FF      1001.1  -3.0  0.0        0           2          0            239       done
+   capture  SS      828.2   15.7  0.0        0           0          0            296       done
+   capture  TT      938.9   7.1   0.0        0           0          0            313       done
+   capture  FF      1001.1  -3.0  0.0        0           2          0            315       done
+
+   Boundary ports: 56352 lines (port, placement, mode, corner, check) in boundary.csv, 0 with negative flat slack, 21517 over the top's share, 3 over the partition's share, 264 constant, 0 unmatched.
+   FLAT TIMING FAIL
+
+The run fails on the top's own two misses, the same endpoints and figures as the top's sign-off: no
+boundary path has negative slack. The worst boundary lines by port group, read from
+``build/flat/boundary.csv``:
+
+.. code-block:: text
+
+   check  slack (ps)  port              copy     mode  corner  group
+   hold       10.4    cpl_tag[9]        u_port1  func  FF      req_ready queues_empty credits_loaded cpl_*
+   hold       22.4    ll_rsp_data[125]  u_port0  func  FF      ll_rsp_valid ll_rsp_data*
+   hold       23.7    ll_crd_rwd        u_port0  func  FF      ll_crd_req ll_crd_rwd
+   hold       28.5    req_data[10]      u_port0  func  FF      req_valid req_data*
+   hold       55.4    ll_req_data[6]    u_port2  func  FF      ll_req_valid ll_req_data*
+   hold       57.9    ring_in_data[13]  u_port2  func  FF      ring_in_valid ring_in_data* port_id*
+   hold       59.3    scan_in[0]        u_port0  func  FF      scan_in[0]
+   setup     103.7    req_ready         u_port0  func  SS      req_ready queues_empty credits_loaded cpl_*
+
+21,517 boundary lines use more than the top's share of their budget (S49: 14,947), and 3 more than the
+partition's; the run reports the split and does not fail on it.
