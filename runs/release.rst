@@ -189,3 +189,24 @@ boundary path has negative slack. The worst boundary lines by port group, read f
 
 21,517 boundary lines use more than the top's share of their budget (S49: 14,947), and 3 more than the
 partition's; the run reports the split and does not fail on it.
+
+Hand-off of the release
+-----------------------
+
+``make handoff`` began on S50 and P11 after the flat run. The partition's views and SDC stages were
+up to date. The top's SS view took about 20 minutes, most of it in its view checks:
+
+.. code-block:: text
+
+   handoff_views: SS setup -1.8 ps, hold 15.7 ps
+   handoff_views: SS mean clk arrival 530.2 ps
+   handoff_views: SS mean ring_clk arrival 397.9 ps
+   view_checks: SS timed 5180 input checks with clock pin slews {} ps, wrote build/kamenz_sched/kamenz_sched_SS_checks.tsv
+   view_checks: hold: 2592 of 2592 constraints raised, by up to 49.4 ps (test_mode rise: 372.2 to 421.6 ps); 4 without a timed path kept
+   view_checks: setup: 2588 of 2588 constraints raised, by up to 41.5 ps (scan_in[0] fall: -141.1 to -99.6 ps); 4 without a timed path kept
+
+The TT view was being written when the session ended, which stopped the run. The stages that finished
+are stamped, so ``make handoff`` in the same build folder goes on from the TT view. The release's
+hand-off folder and manifest have therefore not been written yet, and the hand-off views that this
+repository's documents describe still come from S28 and P8.
+
