@@ -205,8 +205,10 @@ up to date. The top's SS view took about 20 minutes, most of it in its view chec
    view_checks: hold: 2592 of 2592 constraints raised, by up to 49.4 ps (test_mode rise: 372.2 to 421.6 ps); 4 without a timed path kept
    view_checks: setup: 2588 of 2588 constraints raised, by up to 41.5 ps (scan_in[0] fall: -141.1 to -99.6 ps); 4 without a timed path kept
 
-The TT view was being written when the session ended, which stopped the run. The stages that finished
-are stamped, so ``make handoff`` in the same build folder goes on from the TT view. The release's
+The TT view followed in about 21 minutes (hold checks raised by up to 38.9 ps, setup by up to 33.6 ps,
+both at ``scan_in[0]``). The FF view was being written when the session ended, which stopped the run.
+The stages that finished are stamped, so ``make handoff`` in the same build folder goes on from the FF
+view. The release's
 hand-off folder and manifest have therefore not been written yet, and the hand-off views that this
 repository's documents describe still come from S28 and P8.
 

@@ -39,12 +39,12 @@ Figures are from the commit named in each row's run. Bench, coverage and size fi
 | Top scan shift | every chain flushed | all 10 chains flushed on the final netlists of S49 and P11 by `scripts/scan_shift.sh kamenz_sched` (commit 875bca3); S46, S42, S28 and P8 too | S49, P11 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, open on `mutants` only (tool row, stand-in `scripts/rtl_mutants.py`): slack 54 of 54 (setup +8.1 ps at SS; hold +23.8, +14.7 and +5.6 ps at SS, TT and FF, on P11c's views), electrical 19 of 19, clocks 24 of 24 (clock-pin slew 44.2 ps at TT), routing 6 of 6 (no router violation), LVS, DRC (0 violations), IR drop 1.83%, crossings, gatesim, equiv, sdc, constrained, levels (P11's run) and goals. Power 213.5 mW with the four partitions' own runs counted (S46's run, without them: 88.7 mW). The run took 2 h 0 min and recorded its figures in `runs/signoff.csv`. S46: SIGNOFF FAIL on levels, open on routing and mutants | S49, signoff_s49 on commit 875bca3 |
 | Flat timing, both levels | every mode and corner positive, every boundary port within its budget | FLAT TIMING PASS: setup +6.7 ps (func SS), hold +5.6 ps (FF, every mode), 56,352 boundary port lines and none with negative slack; 14,947 use more than the top's share of a budget and 3 more than the partition's (reported, not failed). S46 and P11: hold -16.7 ps at FF. Release 1.0 (S50 and P11): FLAT TIMING FAIL on the top's own two misses (setup -1.8 ps at SS, hold -3.0 ps at FF), no boundary line negative, worst boundary hold +10.4 ps (`cpl_tag[9]`, u_port1, FF), 21,517 lines over the top's share | `scripts/flat_timing.py` on S49 and P11, commit 875bca3; `make flat` in the release run, commit 722bc9b |
-| Hand-off views | GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists, SDC by mode, pin orders, manifest | 28 files built by `make handoff` from S28 and P8. In release 1.0, `make handoff` from S50 and P11 had written the top's SS view (its view checks raised 2,592 hold and 2,588 setup constraints, by up to 49.4 ps) and was writing the TT view when the session ended, which stopped it; the release's manifest is not yet in runs/ | runs/ "Hand-off views and flat timing on S28 and P8", "Release 1.0 run" |
+| Hand-off views | GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists, SDC by mode, pin orders, manifest | 28 files built by `make handoff` from S28 and P8. In release 1.0, `make handoff` from S50 and P11 had written the top's SS and TT views (at SS its view checks raised 2,592 hold and 2,588 setup constraints, by up to 49.4 ps) and was writing the FF view when the session ended, which stopped it; the release's manifest is not yet in runs/ | runs/ "Hand-off views and flat timing on S28 and P8", "Release 1.0 run" |
 | Release 1.0 | `make signoff` from an empty build folder rebuilds both levels, signs them off, and runs the flat run, own checks and hand-off | partition SIGNOFF PASS (29 checks, equal to P11); top S50 SIGNOFF FAIL, 27 passed, failed slack (setup -1.8 ps at SS at 1 endpoint, hold -3.0 ps at FF at 2, bank write pins) and record (cell area 12,581 um2 against S49's 12,846), open mutants (tool); lvs, drc, routing, electrical, clocks, IR drop (1.83%) pass | release run on commit 722bc9b, runs/ "Release 1.0 run" |
 
 ## Status
 
-Release 1.0 has been made (runs/ "Release 1.0 run"): `make signoff` in a fresh clone whose build folder began empty, run across three sessions in the same folder, with its last pass on commit 722bc9b. It rebuilt the partition with the same netlist and DEF as P11 (SIGNOFF PASS, 29 checks) and the top from synthesis on P11c's views (S50). S50 routes clean and passes lvs, drc, routing, electrical, clocks and IR drop, but its sign-off ends SIGNOFF FAIL on slack (setup -1.8 ps at SS at one endpoint, hold -3.0 ps at FF at two, both at the completion banks' write pins) and on the record of cell area, so the committed flow does not yet rebuild S49's result. Its flat run fails on the same two misses, with no boundary line negative, and its hand-off was still being written (the top's TT view) when the session ended. The top of S49 (run signoff_s49) remains the one that signs off OPEN, on its `mutants` tool row only; flat timing of S49 and P11 passes, and so do the top's own targets on S49. S50 came out about 100 ps worse than S42 at the global route, and its ECO, which now delays the clock of a bank whose write pins miss setup (one BUFx2 at bank 0, +80 ps at its write pins), left the three small misses above and 150.9 ps of slew at that bank's clock pin; the ECO of commit 4e2863b moves that delay in front of the bank clock's own driver and repairs setup once more, and reads +9.3 ps setup and +5.2 ps hold at FF on its estimate of S50's routed layout, not yet routed. The work since S28 has gone to the causes of the top's misses, judged at placement, after the tree and at the global route, and then on the routed layout:
+Release 1.0 has been made (runs/ "Release 1.0 run"): `make signoff` in a fresh clone whose build folder began empty, run across three sessions in the same folder, with its last pass on commit 722bc9b. It rebuilt the partition with the same netlist and DEF as P11 (SIGNOFF PASS, 29 checks) and the top from synthesis on P11c's views (S50). S50 routes clean and passes lvs, drc, routing, electrical, clocks and IR drop, but its sign-off ends SIGNOFF FAIL on slack (setup -1.8 ps at SS at one endpoint, hold -3.0 ps at FF at two, both at the completion banks' write pins) and on the record of cell area, so the committed flow does not yet rebuild S49's result. Its flat run fails on the same two misses, with no boundary line negative, and its hand-off was still being written (the top's FF view) when the session ended. The top of S49 (run signoff_s49) remains the one that signs off OPEN, on its `mutants` tool row only; flat timing of S49 and P11 passes, and so do the top's own targets on S49. S50 came out about 100 ps worse than S42 at the global route, and its ECO, which now delays the clock of a bank whose write pins miss setup (one BUFx2 at bank 0, +80 ps at its write pins), left the three small misses above and 150.9 ps of slew at that bank's clock pin; the ECO of commit 4e2863b moves that delay in front of the bank clock's own driver and repairs setup once more, and reads +9.3 ps setup and +5.2 ps hold at FF on its estimate of S50's routed layout, not yet routed. The work since S28 has gone to the causes of the top's misses, judged at placement, after the tree and at the global route, and then on the routed layout:
 
 - RTL, six changes after the freeze, each for a failing test or report line: the staging FIFO rules (`one_group`), the registered staging overflow bit (crossings on S26), the decoders' stage 2 registers across the bank row (S28's worst setup path; request latency 7), the line selector's least-recently-launched order (`workload` at seed 18, 988 lines; now 998), and, for S37's worst paths, permit for the map commit from a register (the copy one edge later, the lanes still closed) and each staging FIFO's crowded flag from a register set from the next count. A drain check in `map_commit` kills the one mutant of the new drain term that survived.
 - Wire estimate: the top's placement, tree and global route use a wire RC fitted to S28's extraction (`flow/kamenz_sched/wire_rc.tcl`). On S28's cells the global route then reads -423.8 ps against -431.5 ps extracted, and `repair_design` at the global route takes under a minute instead of not finishing. The tree's repair stays bounded, because every timing update after the tree traces the port budgets from their registers' clock pins (0.8 s an update).
@@ -59,7 +59,7 @@ Release 1.0 has been made (runs/ "Release 1.0 run"): `make signoff` in a fresh c
 Open items. The first is two rows of `signoff/pending`, the next three are not sign-off rows, and the last two are rows of `signoff/pending`, each with its figure there:
 
 - `kamenz_sched:slack` and `kamenz_sched:record` (rows of `signoff/pending`): release 1.0's top (S50) misses setup by 1.8 ps and hold by 3.0 ps at FF at the banks' write pins, and its cell area is 2.1% under S49's record. Next: the ECO of commit 4e2863b on S50's routed layout (`make signoff` in the release's build folder runs again from the ECO stage), then the top's sign-off with `--record`.
-- Release 1.0's hand-off: `make handoff` in the release's build folder stopped at the top's TT view when the session ended; the release's hand-off folder and manifest are not written yet.
+- Release 1.0's hand-off: `make handoff` in the release's build folder stopped at the top's FF view when the session ended; the release's hand-off folder and manifest are not written yet.
 - Budget shares: flat timing of S49 and P11 passes on slack, but 14,947 of its 56,352 boundary port lines use more than the top's share of their budget (8,140 in the test modes' group of core inputs, 5,106 at the outputs to the north logic, `req_ready`, `queues_empty`, `credits_loaded` and `cpl_*`, and 1,195 at the link layers' response inputs) and 3 more than the partition's; the run reports the split and fails only on negative slack.
 - The partition views' input checks assume the clock pin slews of S46's tree (`flow/view_checks.tcl`); a top whose tree changes them needs them measured again, and S50's tree (built anew in the release) has not been measured for them.
 - `staging_depth`: the depth of four rests on the testbench, its floods and a bounded check of 16 cycles from reset (`scripts/staging_depth.sh`); a PDR proof gave no verdict in 30 minutes, nor in 3 hours, and k-induction with invariants (`TASK=induct`) passes its base case to 10 steps but not its induction step (runs/ "Staging depth, induction with invariants").
