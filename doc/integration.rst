@@ -494,7 +494,7 @@ Each row of ``signoff/pending`` stands for a check that misses. They stay open u
    * - Item
      - Figure
    * - Top slack (release 1.0)
-     - S50 misses setup by 1.8 ps at SS (port 3's ``head_waited`` to bank 2's ``wd_in[180]``) and hold by 3.0 ps at FF (port 0's head data to bank 0's ``wd_in[230]``), in every mode. The ECO of commit 4e2863b reads +9.3 ps setup and +5.2 ps hold at FF on its estimate of S50's routed layout and has not been routed. S49 meets both.
+     - S50 misses setup by 1.8 ps at SS (port 3's ``head_waited`` to bank 2's ``wd_in[180]``) and hold by 3.0 ps at FF (port 0's head data to bank 0's ``wd_in[230]``), in every mode. The ECO of commit 4e2863b reads +9.3 ps setup and +5.2 ps hold at FF on its estimate of S50's routed layout (probe E, runs/ "Release 1.0 run") and has not been routed. S49 meets both.
    * - Top record (release 1.0)
      - S50 has 12,581 um2 of cells against S49's recorded 12,846 um2 (2.1% less, outside the 2% band).
    * - Mutants

@@ -44,7 +44,7 @@ Figures are from the commit named in each row's run. Bench, coverage and size fi
 
 ## Status
 
-Release 1.0 has been made (runs/ "Release 1.0 run"): `make signoff` in a fresh clone whose build folder began empty, run across three sessions in the same folder, with its last pass on commit 722bc9b. It rebuilt the partition with the same netlist and DEF as P11 (SIGNOFF PASS, 29 checks) and the top from synthesis on P11c's views (S50). S50 routes clean and passes lvs, drc, routing, electrical, clocks and IR drop, but its sign-off ends SIGNOFF FAIL on slack (setup -1.8 ps at SS at one endpoint, hold -3.0 ps at FF at two, both at the completion banks' write pins) and on the record of cell area, so the committed flow does not yet rebuild S49's result. Its flat run fails on the same two misses, with no boundary line negative, and its hand-off was still being written (the top's FF view) when the session ended. The top of S49 (run signoff_s49) remains the one that signs off OPEN, on its `mutants` tool row only; flat timing of S49 and P11 passes, and so do the top's own targets on S49. S50 came out about 100 ps worse than S42 at the global route, and its ECO, which now delays the clock of a bank whose write pins miss setup (one BUFx2 at bank 0, +80 ps at its write pins), left the three small misses above and 150.9 ps of slew at that bank's clock pin; the ECO of commit 4e2863b moves that delay in front of the bank clock's own driver and repairs setup once more, and reads +9.3 ps setup and +5.2 ps hold at FF on its estimate of S50's routed layout, not yet routed. The work since S28 has gone to the causes of the top's misses, judged at placement, after the tree and at the global route, and then on the routed layout:
+Release 1.0 has been made (runs/ "Release 1.0 run"): `make signoff` in a fresh clone whose build folder began empty, run across three sessions in the same folder, with its last pass on commit 722bc9b. It rebuilt the partition with the same netlist and DEF as P11 (SIGNOFF PASS, 29 checks) and the top from synthesis on P11c's views (S50). S50 routes clean and passes lvs, drc, routing, electrical, clocks and IR drop, but its sign-off ends SIGNOFF FAIL on slack (setup -1.8 ps at SS at one endpoint, hold -3.0 ps at FF at two, both at the completion banks' write pins) and on the record of cell area, so the committed flow does not yet rebuild S49's result. Its flat run fails on the same two misses, with no boundary line negative, and its hand-off was still being written (the top's FF view) when the session ended. The top of S49 (run signoff_s49) remains the one that signs off OPEN, on its `mutants` tool row only; flat timing of S49 and P11 passes, and so do the top's own targets on S49. S50 came out about 100 ps worse than S42 at the global route, and its ECO, which now delays the clock of a bank whose write pins miss setup (one BUFx2 at bank 0, +80 ps at its write pins), left the three small misses above and 150.9 ps of slew at that bank's clock pin; the ECO of commit 4e2863b moves that delay in front of the bank clock's own driver and repairs setup once more, and reads +9.3 ps setup and +5.2 ps hold at FF on its estimate of S50's routed layout (probe E in runs/ "Release 1.0 run", on commit 4e2863b), not yet routed. The work since S28 has gone to the causes of the top's misses, judged at placement, after the tree and at the global route, and then on the routed layout:
 
 - RTL, six changes after the freeze, each for a failing test or report line: the staging FIFO rules (`one_group`), the registered staging overflow bit (crossings on S26), the decoders' stage 2 registers across the bank row (S28's worst setup path; request latency 7), the line selector's least-recently-launched order (`workload` at seed 18, 988 lines; now 998), and, for S37's worst paths, permit for the map commit from a register (the copy one edge later, the lanes still closed) and each staging FIFO's crowded flag from a register set from the next count. A drain check in `map_commit` kills the one mutant of the new drain term that survived.
 - Wire estimate: the top's placement, tree and global route use a wire RC fitted to S28's extraction (`flow/kamenz_sched/wire_rc.tcl`). On S28's cells the global route then reads -423.8 ps against -431.5 ps extracted, and `repair_design` at the global route takes under a minute instead of not finishing. The tree's repair stays bounded, because every timing update after the tree traces the port budgets from their registers' clock pins (0.8 s an update).
@@ -58,7 +58,7 @@ Release 1.0 has been made (runs/ "Release 1.0 run"): `make signoff` in a fresh c
 
 Open items. The first is two rows of `signoff/pending`, the next three are not sign-off rows, and the last two are rows of `signoff/pending`, each with its figure there:
 
-- `kamenz_sched:slack` and `kamenz_sched:record` (rows of `signoff/pending`): release 1.0's top (S50) misses setup by 1.8 ps and hold by 3.0 ps at FF at the banks' write pins, and its cell area is 2.1% under S49's record. Next: the ECO of commit 4e2863b on S50's routed layout (`make signoff` in the release's build folder runs again from the ECO stage), then the top's sign-off with `--record`.
+- `kamenz_sched:slack` and `kamenz_sched:record` (rows of `signoff/pending`): release 1.0's top (S50, release run on commit 722bc9b, its sign-off run in runs/ "Release 1.0 run") misses setup by 1.8 ps and hold by 3.0 ps at FF at the banks' write pins, and its cell area is 2.1% under S49's record. Next: the ECO of commit 4e2863b on S50's routed layout (`make signoff` in the release's build folder runs again from the ECO stage), then the top's sign-off with `--record`.
 - Release 1.0's hand-off: `make handoff` in the release's build folder stopped at the top's FF view when the session ended; the release's hand-off folder and manifest are not written yet.
 - Budget shares: flat timing of S49 and P11 passes on slack, but 14,947 of its 56,352 boundary port lines use more than the top's share of their budget (8,140 in the test modes' group of core inputs, 5,106 at the outputs to the north logic, `req_ready`, `queues_empty`, `credits_loaded` and `cpl_*`, and 1,195 at the link layers' response inputs) and 3 more than the partition's; the run reports the split and fails only on negative slack.
 - The partition views' input checks assume the clock pin slews of S46's tree (`flow/view_checks.tcl`); a top whose tree changes them needs them measured again, and S50's tree (built anew in the release) has not been measured for them.
