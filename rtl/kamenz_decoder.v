@@ -19,7 +19,7 @@ module kamenz_decoder #(
     output wire [9:0]   out_tag
 );
 
-    function [1:0] mod3_add;
+    function automatic [1:0] mod3_add;
         input [1:0] a;
         input [1:0] b;
         reg   [2:0] sum;
@@ -32,7 +32,7 @@ module kamenz_decoder #(
         end
     endfunction
 
-    function [1:0] mod3_digit;
+    function automatic [1:0] mod3_digit;
         input [1:0] digit;
         begin
             if (digit == 2'd3) begin
@@ -165,7 +165,7 @@ module kamenz_decoder #(
     wire [1:0] residue = mod3_add(high_weighted, s1_residue_low);
 
     // Target index from the ways code, for each of the three residues
-    function [3:0] target_index;
+    function automatic [3:0] target_index;
         input [2:0] ways;
         input [3:0] bits;
         input [1:0] remainder;

@@ -7,7 +7,7 @@ module kamenz_find_first (
     output wire [7:0]   index
 );
 
-    function [3:0] lowest;
+    function automatic [3:0] lowest;
         input [15:0] bits;
         integer b;
         begin

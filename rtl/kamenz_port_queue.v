@@ -16,6 +16,8 @@ module kamenz_port_queue (
     output wire        empty_next,
     output wire        hold_empty,
     output wire        shift_empty,
+    output wire        starved,
+    output wire        held,
     output reg         head_valid,
     output wire [73:0] head,
     output wire        hold_valid,
@@ -99,6 +101,10 @@ module kamenz_port_queue (
     assign tail_row = tail[5:0];
     assign fetch_row = fetch_pointer[5:0];
     assign unfetched = (fetch_pointer != tail);
+
+    // Entries wait in the SRAM while the head buffer is empty with no read in flight
+    assign starved = unfetched && !head_valid && !in_flight;
+    assign held = head_valid || in_flight;
 
     // At most one of head, second entry and read in flight may be held
     assign room = !((head_valid && second_valid) || (head_valid && in_flight) || (second_valid && in_flight));

@@ -43,7 +43,9 @@ module kamenz_port_ring #(
     wire            throttle_hit = (address == 8'h11);
     wire            config_write = write_op && ((|limit_hit) || credits_hit || throttle_hit);
 
-    // Bring the handshake and status into the ring domain
+    // Bring the handshake and status into the ring domain. Both keep sampling the
+    // core through a ring reset, so that the first message served after it reads
+    // the core's state and busy still sees an acknowledge that the reset cut short.
     wire [1:0]      handshake_sync;
     wire [WAYS+1:0] status_sync;
 
@@ -51,7 +53,7 @@ module kamenz_port_ring #(
         .WIDTH (2)
     ) u_handshake_sync (
         .clk      (ring_clk),
-        .rst      (ring_rst),
+        .rst      (1'b0),
         .async_in ({loaded, ack}),
         .sync_out (handshake_sync)
     );
@@ -60,7 +62,7 @@ module kamenz_port_ring #(
         .WIDTH (WAYS + 2)
     ) u_status_sync (
         .clk      (ring_clk),
-        .rst      (ring_rst),
+        .rst      (1'b0),
         .async_in (core_status),
         .sync_out (status_sync)
     );

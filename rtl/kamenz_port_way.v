@@ -67,13 +67,20 @@ module kamenz_port_way (
     wire [73:0] read_head;
     wire [73:0] write_head;
 
-    // Pick the refill read, the issuing queue first
+    // Pick the refill read: first a starved queue while the other queue holds an
+    // entry or has one in flight, then the issuing queue, then the read queue
+    wire read_starved;
+    wire write_starved;
+    wire read_held;
+    wire write_held;
     wire take_read = grant_read && read_unfetched;
     wire take_write = grant_write && write_unfetched;
     wire idle_read = read_unfetched && read_room;
     wire idle_write = write_unfetched && write_room;
+    wire starved_read_first = read_starved && write_held;
+    wire starved_write_first = write_starved && read_held;
 
-    wire fetch_read = take_read || (!take_write && idle_read);
+    wire fetch_read = starved_read_first || (!starved_write_first && (take_read || (!take_write && idle_read)));
     wire fetch_write = !fetch_read && (take_write || idle_write);
 
     // Queue SRAM, read queue in rows 0 to 63 and write queue in rows 64 to 127
@@ -137,6 +144,8 @@ module kamenz_port_way (
         .empty_next      (read_empty_next),
         .hold_empty      (),
         .shift_empty     (),
+        .starved         (read_starved),
+        .held            (read_held),
         .head_valid      (),
         .head            (read_head),
         .hold_valid      (read_hold_valid),
@@ -163,6 +172,8 @@ module kamenz_port_way (
         .empty_next      (write_empty_next),
         .hold_empty      (write_hold_empty),
         .shift_empty     (write_shift_empty),
+        .starved         (write_starved),
+        .held            (write_held),
         .head_valid      (write_head_valid),
         .head            (write_head),
         .hold_valid      (write_hold_valid),

@@ -254,7 +254,9 @@ module kamenz_sched #(
     assign ring_valid[0] = node0_out_valid;
     assign ring_data[45:0] = node0_out_data;
 
-    kamenz_port u_port0 (
+    kamenz_port #(
+        .WAYS (WAYS)
+    ) u_port0 (
         .clk            (clk),
         .ring_clk       (ring_clk),
         .rst_n          (rst_n),
@@ -287,7 +289,9 @@ module kamenz_sched #(
         .ring_out_data  (ring_data[46 +: 46])
     );
 
-    kamenz_port u_port1 (
+    kamenz_port #(
+        .WAYS (WAYS)
+    ) u_port1 (
         .clk            (clk),
         .ring_clk       (ring_clk),
         .rst_n          (rst_n),
@@ -320,7 +324,9 @@ module kamenz_sched #(
         .ring_out_data  (ring_data[92 +: 46])
     );
 
-    kamenz_port u_port2 (
+    kamenz_port #(
+        .WAYS (WAYS)
+    ) u_port2 (
         .clk            (clk),
         .ring_clk       (ring_clk),
         .rst_n          (rst_n),
@@ -353,7 +359,9 @@ module kamenz_sched #(
         .ring_out_data  (ring_data[138 +: 46])
     );
 
-    kamenz_port u_port3 (
+    kamenz_port #(
+        .WAYS (WAYS)
+    ) u_port3 (
         .clk            (clk),
         .ring_clk       (ring_clk),
         .rst_n          (rst_n),

@@ -19,7 +19,7 @@ module kamenz_tag_state (
     output wire         lookup_detail
 );
 
-    function [15:0] one_hot;
+    function automatic [15:0] one_hot;
         input       valid;
         input [3:0] value;
         begin
@@ -29,7 +29,7 @@ module kamenz_tag_state (
     endfunction
 
     // Rows from two predecoded nibbles
-    function [255:0] row_select;
+    function automatic [255:0] row_select;
         input         valid;
         input [7:0]   row;
         reg   [15:0]  high;
