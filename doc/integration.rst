@@ -263,7 +263,7 @@ Resets
      - Minimum length
      - Effect
    * - ``rst_n``
-     - 16 ``clk`` cycles
+     - 16 ``clk`` cycles, and at least 3 ``clk`` cycles plus 3 ``ring_clk`` cycles
      - Clears the queues, head buffers, filters, credit pools, outstanding counts, the completion buffer's tag state, the core copies of the configuration and the sticky error bits
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles

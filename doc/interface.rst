@@ -65,9 +65,9 @@ Bits            Field         Meaning
 ``[95:57]``     reserved      Ignored
 ==============  ============  ==================================================
 
-``ha_reqN_ready`` is low while the core is in reset, until the interleave map and every partition's credit pools are loaded after a core reset, during the drain of a map commit, and while the steering FIFOs lack room. It can fall in any cycle. The home agent must keep these rules, which the block relies on:
+Valid can fall, and the request can change, before a transfer. ``ha_reqN_ready`` is low while the core is in reset, until the interleave map and every partition's credit pools are loaded after a core reset, during the drain of a map commit, and while the steering FIFOs lack room. It can fall in any cycle. The home agent must keep these rules, which the block relies on:
 
-- A tag is not sent again before the completion of its earlier request has been taken on the completion channel.
+- A tag is not sent again before the completion of its earlier request has been taken on the completion channel. It can be sent again at the edge that takes that completion.
 - A write is not sent to a line while an older read of that line has not completed. If it is sent, the order of the two is free.
 - A request is answered by its device within the home agent's response timer of 8 us (6,800 cycles). Ages are compared modulo 8,192 cycles, so the oldest-first rule holds for every request that the timer allows.
 
@@ -146,8 +146,8 @@ Bits            Field         Meaning
 
 A node serves a message whose ``node`` is its own and whose ``done`` is 0, and sets ``done``. Any other message passes unchanged, and so does one with op 3.
 
-- A read replaces ``data`` with the register's value. An unmapped address reads 0.
-- A write stores ``data`` into the node's working copy and clears the node's committed flag. A write to a read-only or unmapped address is served and changes nothing.
+- A read replaces ``data`` with the register's value. An unmapped address reads 0. Bits outside a register's fields read 0. A served write or commit leaves ``data`` unchanged.
+- A write stores ``data`` into the node's working copy and clears the node's committed flag. A write to a read-only or unmapped address is served and changes nothing, the committed flag included.
 - A commit starts the copy of the working registers into the core domain (see Commit).
 - While the node's commit is busy, a write or a commit passes with ``done`` still 0 and changes nothing. Software sends it again. Busy also covers the reload after a core reset and the cycles until an acknowledge cut short by a ring reset has fallen.
 
@@ -202,12 +202,12 @@ Resets
 
 Both reset pins are asynchronous. Each level and domain has a reset synchronizer of two flip-flops, and every other flip-flop is reset synchronously. In test mode the synchronizers are bypassed.
 
-==================  ==========================  =============================================
-Reset               Minimum length              Effect
-==================  ==========================  =============================================
-``rst_n``           16 ``clk`` cycles           Clears every queue, head buffer, filter, credit pool, outstanding counter, the completion buffer's tag state, the core copies of the configuration and the sticky error bits. Ring registers keep their values.
-``ring_rst_n``      8 ``ring_clk`` cycles       Clears the ring messages in flight, the committed flags and the ring side of any commit. The core keeps running on its last committed values.
-==================  ==========================  =============================================
+==================  ===========================================================================  =============================================
+Reset               Minimum length                                                               Effect
+==================  ===========================================================================  =============================================
+``rst_n``           16 ``clk`` cycles, and at least 3 ``clk`` cycles plus 3 ``ring_clk`` cycles  Clears every queue, head buffer, filter, credit pool, outstanding counter, the completion buffer's tag state, the core copies of the configuration and the sticky error bits. Ring registers keep their values.
+``ring_rst_n``      8 ``ring_clk`` cycles                                                        Clears the ring messages in flight, the committed flags and the ring side of any commit. The core keeps running on its last committed values.
+==================  ===========================================================================  =============================================
 
 The working registers of the ring nodes have no reset. They keep their values through a ring reset, so a commit that a ring reset cuts short copies either nothing or the complete new values. Their contents are not defined until software writes them.
 
@@ -227,7 +227,7 @@ Each port partition holds a read queue and a write queue of 64 entries for each 
 
 A way at its limit, or a queue that waits for a credit or for an older write, does not stop the other queues. Reads of a way issue in age order, and so do writes of a way. A read waits only for older writes of its hash, never for a younger one, with one bounded exception: once a younger write of its hash has issued, a read can be held up to two more cycles while a newly queued write is loaded into the head of the write queue. A read issues at the earliest two cycles after the older write's completion is taken at the response input.
 
-A request counts as outstanding from its issue until its completion is taken: beat 1 for a read, the write completion for a write. Each such completion adjusts the way's throttled limit when the throttle is enabled. Light load raises it by one up to the maximum, optimal load keeps it, moderate overload lowers it by one down to the minimum, and severe overload sets it to the minimum. With the throttle disabled the limit is the maximum. A limit of 0 stops the way.
+A request counts as outstanding from its issue until its completion is taken: beat 1 for a read, the write completion for a write. Each such completion adjusts the way's throttled limit when the throttle is enabled. Light load raises it by one up to the maximum, optimal load keeps it, moderate overload lowers it by one down to the minimum, and severe overload sets it to the minimum. With the throttle disabled the limit is the maximum. A limit of 0 stops the way. The minimum must not exceed the maximum, and with the throttle enabled it must be at least 1.
 
 Credit pools stop at their loaded value, and a credit returned beyond it sets the sticky over-return bit. An outstanding count stops at zero, and a completion beyond it sets that way's sticky bit.
 
@@ -257,7 +257,7 @@ Latency and throughput
 
 A request taken at edge 0 on an idle block is written to its queue at edge 4 and loaded into the issue register at edge 7. It is therefore on ``llP_req_data`` with ``llP_req_valid`` high in the cycle after edge 7. A beat 1 taken at the response input at edge 0 enters the staging FIFO at edge 1 and is written to its bank at edge 2, and the tag state marks the line ready at edge 3. The line selector registers its candidate at edge 4 and its choice at edge 5, the banks are read at edge 6, and the completion output register is loaded at edge 7. Latency counts the cycles between the edge that takes the input and the edge that takes the output, so it is 7 cycles for a request and 7 for a line. Neither can exceed 7 without contention.
 
-Each port issues one request per cycle while its queues hold ready entries. The read and write queues of one way share their SRAM's single read port for head refills, so when both queues of a way issue in the cycles just before, one of them can be a cycle late in offering its next entry. A completion taken at edge n frees its way's limit and its hash for an issue at edge n + 2, and a request sent to a way that is busy refilling can take one cycle more than the 7-cycle idle latency. Writes to one way and hash are outstanding one at a time, so a stream of writes to a single hash issues once per device round trip. With completion tags spread over the four tag groups (``tag[1:0]``), the completion buffer takes two beats and gives one line per cycle.
+Each port issues one request per cycle while its queues hold ready entries. The read and write queues of one way share their SRAM's single read port for head refills, so when both queues of a way issue in the cycles just before, one of them can be a cycle late in offering its next entry. A completion taken at edge n frees its way's limit and its hash, and applies its DevLoad change to the limit, for an issue at edge n + 2, and a request sent to a way that is busy refilling can take one cycle more than the 7-cycle idle latency. Writes to one way and hash are outstanding one at a time, so a stream of writes to a single hash issues once per device round trip. With completion tags spread over the four tag groups (``tag[1:0]``), the completion buffer takes two beats and gives one line per cycle.
 
 Port partition ``kamenz_port``
 ------------------------------

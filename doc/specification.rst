@@ -406,9 +406,9 @@ The scan flop ``SDFHx1`` has only an inverted output, so a chain can invert the 
 Power
 -----
 
-M8 and M9 carry the top's mesh, with supply points at the bump pitch, taken as 50 um per rail. M7 straps reach the partitions' M6 supply pins. The M7 strap pitch must divide the offsets between the partition origins (84, 196 and 280 um), so it is 28 um or a divisor of it, and all four placements see the straps at the same place. The partition's own IR run is fed at those strap crossings rather than at its whole M6 pins, so that the drop along M6 to the nearest strap is counted.
+M8 and M9 carry the top's mesh, with supply points at the bump pitch, taken as 50 um per rail. M7 straps at a pitch of 10.8 um reach the partitions' M6 supply pins. The pitch divides the offsets between the partition origins (86.4, 216 and 302.4 um), so all four placements see the straps at the same place. The partition's IR run is fed at the M7 strap crossings of its placement rather than at its whole M6 pins, so that the drop along M6 to the nearest strap is counted. The top's run is fed at points on its M9 stripes no more than 50 um apart on each rail, so that the drop along M9 between supply points is counted.
 
-The static IR drop limit of 3% per rail is shared out because the drops of the two levels add. A partition is allowed 0.8% and the top 2.2%. The macros are taken at 6 mW per completion bank and 2 mW per queue SRAM, which is 48 mW and 32 mW in all. The logic's power will come from the activity of the workload run. None of the IR figures has been run yet.
+The static IR drop limit of 3% per rail is shared out because the drops of the two levels add. A partition is allowed 0.8% and the top 2.2%. The macros are taken at 6 mW per completion bank and 2 mW per queue SRAM, which is 48 mW and 32 mW in all. The logic's power comes from the activity of the workload run.
 
 Resets
 ------
@@ -460,7 +460,7 @@ Commit handshake
 
 A commit takes about 6 ring cycles. The working registers have no reset and are never written while busy, so at every step they hold the complete new values. A ring reset in step 1 or 2 drops the request before the core has copied, or so late that the copy of the new values still happens, and the core holds the whole old or the whole new configuration. A ring reset after step 3 leaves the new configuration in place. In every case busy stays high after the reset until ``ack`` has fallen, and the committed flag is clear, so a later core reset does not reload values whose commit was not seen to complete.
 
-The committed flag is set only by a completed commit and cleared by a write to the node or by a ring reset. The automatic reload after a core reset runs only while it is set, which keeps the core from loading a configuration that was never committed, or the reset values of the credits.
+The committed flag is set only by a completed commit and cleared by a write to one of the node's working registers or by a ring reset. The automatic reload after a core reset runs only while it is set, which keeps the core from loading a configuration that was never committed, or the reset values of the credits.
 
 Map commit
 ~~~~~~~~~~
