@@ -102,6 +102,8 @@ A request is taken at edge 0 by the top's input register. Without contention it 
 
 A refill must never read a row at the edge at which that row is written, because the macro then returns X. An entry written at edge n is read at edge n + 1 at the earliest, as in the table.
 
+The read and write queues of a way share the SRAM's read port. A queue whose head buffer is empty, with entries in the SRAM and no read in flight, gets the port first while the other queue holds an entry or has one in flight. Otherwise the queue that issues gets it, and the read queue when neither issues. Without the first rule a queue could wait for as long as the other queue kept issuing, and a write would let younger reads of its way pass it.
+
 The decoders stand in the north strip and the steering FIFOs in the band above the partitions, with the bank row between them. The stage 2 registers must stand beside their decoder and drive the wires across the bank row with no logic after them, so that the crossing carries wire and buffers only and the FIFO's write logic has the rest of the cycle. Without this stage the target lookup and the FIFO's write shared one cycle across the crossing, and the routed top missed setup there by 431.5 ps at SS (run S28). The stage takes the spare cycle of the request path, which now meets its limit with no margin. A request that has to wait for its way's SRAM read port, because both queues of the way refill, takes one cycle more, and this counts as contention.
 
 Credit-to-pick loop
@@ -430,6 +432,8 @@ Ring reset alone
 ``ring_rst_n`` clears the ring messages in flight, the committed flags and the ring side of any commit. The core keeps running on its last committed values.
 
 The minimum length of 8 ``ring_clk`` cycles covers two edges for the synchronizer to assert and one edge at which the request falls. The core then sees the request low and drops its acknowledge in less than one ``ring_clk`` cycle, and the ring side's synchronizer needs up to three more cycles to see it fall. That makes seven cycles, and the eighth is margin. A handshake cut short is then over before the ring side leaves reset.
+
+The ring side's synchronizers of the handshake and of the STATUS bits have no reset and keep sampling the core through a ring reset. The first message served after the reset then reads the core's state, and busy still sees an acknowledge that the reset cut short.
 
 Both resets together
 ~~~~~~~~~~~~~~~~~~~~

@@ -46,19 +46,19 @@ foreach file $rtl_files {
     read_verilog -defer $file
 }
 
-# Read the hardened partition at the top
+# Read the hardened partition at the top as a black box of its RTL ports, which keeps its WAYS parameter
 if {$level eq "kamenz_sched"} {
-    set view $::env(PORT_VIEW_DIR)/kamenz_port_SS.lib
-    if {[file exists $view]} {
-        puts "synth: kamenz_port from $view"
-        read_liberty -lib $view
-    } else {
-        puts "synth: kamenz_port as a stub from its RTL ports"
-        read_verilog -lib $::env(RTL_DIR)/kamenz_port.v
-    }
+    read_verilog -lib $::env(RTL_DIR)/kamenz_port.v
 }
 
 hierarchy -check -top $level
+
+# The partition is hardened with WAYS = 4, so the netlist names it without the parameter
+if {$level eq "kamenz_sched"} {
+    select -assert-count 4 t:kamenz_port
+    select -assert-none t:kamenz_port r:WAYS!=4 %i
+    setparam -unset WAYS t:kamenz_port
+}
 
 # Generic synthesis, keeping the units apart
 synth -top $level -noabc
