@@ -207,6 +207,16 @@ handoff:
 	$(MAKE) gds handoff-views handoff-sdc LEVEL=kamenz_sched SDC=constraints/kamenz_sched/func.sdc PORT_VIEW_SOURCE=final
 	bash scripts/handoff.sh
 
+# IR feed points of both sign-off runs, from the top's power grid; fails if the committed ones differ
+IR_SOURCES_DIR = $(BUILD_ROOT)/ir_sources
+IR_SOURCES_COMMITTED ?= signoff
+.PHONY: ir-sources
+ir-sources:
+	mkdir -p $(IR_SOURCES_DIR)
+	env TOP_ODB=$(BUILD_ROOT)/kamenz_sched/pdn.odb OUT_DIR=$(IR_SOURCES_DIR) $(OPENROAD) scripts/ir_sources.tcl
+	diff $(IR_SOURCES_COMMITTED)/kamenz_port.ir_sources.toml $(IR_SOURCES_DIR)/kamenz_port.ir_sources.toml
+	diff $(IR_SOURCES_COMMITTED)/kamenz_sched.ir_sources.toml $(IR_SOURCES_DIR)/kamenz_sched.ir_sources.toml
+
 # Flat timing of both levels' final netlists and extractions in every mode and corner
 # The flow extracts once with the platform's single rule set, so every corner reads the same SPEF.
 FLAT_JOBS ?= 2

@@ -1,5 +1,5 @@
 # Port partition sign-off
-include = "signoff/kamenz_port.limits.toml"
+include = ["signoff/kamenz_port.limits.toml", "signoff/kamenz_port.ir_sources.toml"]
 design = "designs/kamenz_port.json"
 
 [files]

@@ -1,5 +1,5 @@
 # Top level sign-off
-include = "signoff/kamenz_sched.limits.toml"
+include = ["signoff/kamenz_sched.limits.toml", "signoff/kamenz_sched.ir_sources.toml"]
 design = "designs/kamenz_sched.json"
 
 # Give every tool four times its usual time, since the top holds about 80,000 cells and four partitions
