@@ -41,6 +41,10 @@ step function_port signoff run signoff/kamenz_port.toml -j "$threads" --only loc
 # Line rate and staging at seeds 0 to 30, which the bench runs of signoff take at one seed each
 step bench_seeds env OUT="$out/bench_seeds" scripts/bench_seeds.sh
 
+# The bench at six ways, and on the netlist that read_slang elaborates
+step bench_ways env OUT="$out/bench_ways" THREADS="$threads" scripts/bench_ways.sh
+step bench_slang env OUT="$out/bench_slang" THREADS="$threads" scripts/bench_slang.sh
+
 # Partition through global placement
 # Each level's make names its SDC, since make ci exports the partition's default SDC to this script
 step place_port make place-global LEVEL=kamenz_port SDC=constraints/kamenz_port/func.sdc THREADS="$threads"

@@ -63,6 +63,7 @@ step top_scan_shift scripts/scan_shift.sh kamenz_sched build/kamenz_sched/final.
 # Checks on the RTL
 step four_state scripts/four_state.sh
 step rtl_mutants python3 scripts/rtl_mutants.py
+step bench_builds_cases sh tests/cases/bench_builds_cases.sh
 
 # Flat timing and hand-off views on the final layouts of both levels
 # Skip both when a layout failed, since make would start that stage again and the top's route takes hours.

@@ -1,9 +1,10 @@
 // kamenz_sched testbench
 `timescale 1ns/1ps
 
-module kamenz_sched_tb;
+module kamenz_sched_tb #(
+  parameter int WAYS = 4
+);
 
-  localparam int WAYS = 4;
   localparam int TAGS = 1024;
   localparam int MAX_ERRORS = 8;
   localparam int LATENCY_BOUND = 7;
@@ -169,6 +170,7 @@ module kamenz_sched_tb;
     bit        poison;
     int        device_ready;
     int        pick_from;
+    bit        refill_late;
     bit        late;
   } request_t;
 
@@ -220,6 +222,7 @@ module kamenz_sched_tb;
   int  crd_req_due [4][$];
   int  crd_rwd_due [4][$];
   bit  [3:0] crd_hold;
+  bit  [3:0] req_credit_hold;
   int  crd_delay_min, crd_delay_max;
   bit  [3:0] crd_pulse_req, crd_pulse_rwd;
   int  crd_pulse_edge [4];
@@ -293,8 +296,10 @@ module kamenz_sched_tb;
   int  ready_low_cycles;
 
   // Queue and hash-bucket model of each port, in age order
-  int  queue_tags [4][WAYS][2][$];
-  int  bucket_writes [4][WAYS][8][$];
+  // Size the way dimension of these queue arrays to 8 whatever WAYS is. With a size that is not a power of
+  // two, Verilator 5.046 runs push_back on an empty copy of the element and so drops the queue's contents.
+  int  queue_tags [4][8][2][$];
+  int  bucket_writes [4][8][8][$];
   int  bucket_done_edge [4][WAYS][8];
   int  bucket_issue_age [4][WAYS][8];
   int  entry_last [4];
@@ -419,11 +424,22 @@ module kamenz_sched_tb;
       map_regs[m][10] = 32'h00030;
       map_regs[m][11] = {27'd0, 2'd3, 3'd1};
     end
+
+    // Ways 4 and up of every port in range 2, at window 0x40
+    if (WAYS > 4) begin
+      map_regs[m][16] = {25'd0, 3'd0, WAYS > 5 ? 3'd3 : 3'd2, 1'b1};
+      map_regs[m][17] = 32'h00040;
+      map_regs[m][18] = 32'h00040;
+      for (int i = 0; i < 4 * (WAYS - 4); i++)
+        map_regs[m][19 + i / 6][5 * (i % 6) +: 5] = {2'(i % 4), 3'(4 + i / 4)};
+    end
   endfunction
 
   // Address that the default map sends to a port and way
   function automatic bit [45:0] address_for(int port, int way, int index);
     bit [45:0] address;
+    if (way >= 4)
+      return (46'h40 << 22) | 46'((longint'(index / 4) * 4 * (WAYS - 4) + (way - 4) * 4 + port) << 2) | 46'(index % 4);
     address = 46'((longint'(index / 4) * 16 + way * 4 + port) << 2) | 46'(index % 4);
     return address;
   endfunction
@@ -547,20 +563,36 @@ module kamenz_sched_tb;
   function automatic void leave_queue(int t, int p, int w, int issue);
     int kind = int'(req[t].write);
     int other;
+    int next;
+    bit shared = 0;
 
-    // The two queues of a way share one SRAM read port, and the queue that issues fetches first,
-    // so an issue delays the other queue's head by a cycle if that head was due to be read then
+    // The two queues of a way share one SRAM read port. When the other queue's head was due to be
+    // read at this issue, either queue can offer its next entry a cycle late, but an entry only once,
+    // because a queue left waiting gets the port first at the next edge.
     if (queue_tags[p][w][1 - kind].size() > 0) begin
       other = queue_tags[p][w][1 - kind][0];
-      if (req[other].pick_from - 2 == issue)
-        req[other].pick_from++;
+      if (req[other].pick_from - 2 == issue) begin
+        shared = 1;
+        if (!req[other].refill_late) begin
+          req[other].pick_from++;
+          req[other].refill_late = 1;
+        end
+      end
     end
     foreach (queue_tags[p][w][kind][i])
       if (queue_tags[p][w][kind][i] == t) begin
         queue_tags[p][w][kind].delete(i);
+
         // Allow a cycle for the refill, since the next entry may still be in the SRAM
-        if (i == 0 && queue_tags[p][w][kind].size() > 0 && req[queue_tags[p][w][kind][0]].pick_from <= issue + 1)
-          req[queue_tags[p][w][kind][0]].pick_from = issue + 2;
+        if (i == 0 && queue_tags[p][w][kind].size() > 0) begin
+          next = queue_tags[p][w][kind][0];
+          if (req[next].pick_from <= issue + 1)
+            req[next].pick_from = issue + 2;
+          if (shared && !req[next].refill_late && req[next].pick_from <= issue + 2) begin
+            req[next].pick_from = issue + 3;
+            req[next].refill_late = 1;
+          end
+        end
         return;
       end
   endfunction
@@ -1231,6 +1263,7 @@ module kamenz_sched_tb;
     int count;
     int allowed;
     int start;
+    int shown;
     if (queue_tags[p][w][kind].size() == 0)
       return -1;
     o = queue_tags[p][w][kind][0];
@@ -1266,11 +1299,19 @@ module kamenz_sched_tb;
         return -1;
     end
 
-    // Allow four cycles more for a read once a younger write of its hash has issued, because the
-    // partition then waits for the next write to reach its head buffer and show that it is younger
+    // Once a younger write of its hash has issued, a read waits for the next write of its way to
+    // reach the write head buffer and show that it is younger, one edge after that head is due and
+    // never more than two edges. With no write queued nothing holds it.
     if (kind == 0 && bucket_issue_age[p][w][h] > req[o].age) begin
       start = req[o].pick_from > bucket_done_edge[p][w][h] + 2 ? req[o].pick_from : bucket_done_edge[p][w][h] + 2;
-      if (pick_edge < start + 4)
+      if (queue_tags[p][w][1].size() > 0) begin
+        shown = req[queue_tags[p][w][1][0]].pick_from + 1;
+        if (shown > start + 2)
+          shown = start + 2;
+        if (shown > start)
+          start = shown;
+      end
+      if (pick_edge < start)
         return -1;
     end
     return o;
@@ -1385,7 +1426,7 @@ module kamenz_sched_tb;
       ll_crd_req[p] <= 1;
       crd_pulse_req[p] = 0;
       crd_pulse_edge[p] = cycle + 1;
-    end else if (!crd_hold[p] && crd_req_due[p].size() > 0 && crd_req_due[p][0] <= cycle) begin
+    end else if (!crd_hold[p] && !req_credit_hold[p] && crd_req_due[p].size() > 0 && crd_req_due[p][0] <= cycle) begin
       ll_crd_req[p] <= 1;
       void'(crd_req_due[p].pop_front());
     end
@@ -1520,7 +1561,7 @@ module kamenz_sched_tb;
       fail($sformatf("node 0 STATUS %h, expected map loaded and committed", status));
     for (int p = 0; p < 4; p++) begin
       ring_read(1 + p, 8'h20, status);
-      if (int'(status[8:3]) != sticky_port[p])
+      if ((int'(status[31:3]) & ((1 << (WAYS + 2)) - 1)) != sticky_port[p])
         fail($sformatf("port %0d STATUS %h, expected error bits %h", p, status, sticky_port[p]));
       if (!status[2])
         fail($sformatf("port %0d STATUS %h: credits not loaded", p, status));
@@ -1669,8 +1710,65 @@ module kamenz_sched_tb;
       messages.push_back(ring_message(n, 2, 0, 32'h0));
     ring_exchange(messages, served);
     decode_vectors("decode_map.mem", "decode_requests.mem");
+    upper_bit_errors();
     decode_vectors("decode_map_disabled.mem", "decode_requests_disabled.mem");
+    upper_range();
     check_status(sticky);
+  endtask
+
+  // Mapped vectors of the last request file with host physical address bit 44, 45 or both set. Every
+  // range of the map ends below window 0x10000, so each must give a decode error.
+  task automatic upper_bit_errors();
+    int count = int'(request_words[0]);
+    int sent = 0;
+    $display("[%0d] decode: mapped vectors with host physical address bits 45:44 set", cycle);
+    for (int i = 1; i <= count && sent < 48; i++) begin
+      bit [45:0] address = request_words[i][45:0];
+      bit error;
+      bit [1:0] port;
+      bit [2:0] way;
+      decode(0, address, error, port, way);
+      if (error || address[39:38] != 0)
+        continue;
+      address[39:38] = 2'(1 + sent % 3);
+      decode(0, address, error, port, way);
+      if (!error)
+        fail($sformatf("address %h hits the map although every range ends below window 0x10000", address));
+      send(address, sent % 2 == 1);
+      sent++;
+    end
+    wait_idle(20000);
+  endtask
+
+  // Range 6 over windows 0x10000 to 0x3ffff, so that requests with host physical address bits 45:44
+  // set are issued, with all 40 address bits and the hash of the full line address
+  task automatic upper_range();
+    bit [45:0] messages [$];
+    bit [45:0] served [$];
+    bit [31:0] targets [3] = '{0, 0, 0};
+    $display("[%0d] decode: range 6 over windows 0x10000 to 0x3ffff", cycle);
+    for (int i = 0; i < 16; i++)
+      targets[i / 6][5 * (i % 6) +: 5] = {2'(i % 4), 3'(i / 4)};
+    messages.push_back(ring_message(0, 1, 8 * 6, {25'd0, 3'd2, 3'd4, 1'b1}));
+    messages.push_back(ring_message(0, 1, 8 * 6 + 1, 32'h10000));
+    messages.push_back(ring_message(0, 1, 8 * 6 + 2, 32'h3ffff));
+    for (int i = 0; i < 3; i++)
+      messages.push_back(ring_message(0, 1, 8 * 6 + 3 + i, targets[i]));
+    messages.push_back(ring_message(0, 2, 0, 32'h0));
+    ring_exchange(messages, served);
+    wait_commit_done(0);
+    wait_ready();
+    for (int i = 0; i < 96; i++) begin
+      bit [45:0] address = {6'h00, 2'(1 + i % 3), 38'({$urandom, $urandom})};
+      bit error;
+      bit [1:0] port;
+      bit [2:0] way;
+      decode(0, address, error, port, way);
+      if (error)
+        fail($sformatf("address %h misses range 6 in the bench's own decode", address));
+      send(address, i % 3 == 0);
+    end
+    wait_idle(20000);
   endtask
 
   // Lines of every port, way and hash bucket, four of each
@@ -1740,8 +1838,83 @@ module kamenz_sched_tb;
     wait_idle();
     ha_free_lanes = 0;
     print_issue_rate(0, total);
+    write_behind_reads();
     probes(4);
     check_status(sticky);
+  endtask
+
+  // Queue a write and 12 younger reads of port 0 way 1 while 13 older reads of the way issue one per
+  // cycle. The write must reach its head and issue before every younger read.
+  task automatic write_behind_reads();
+    int way = 1;
+    int issued_before;
+    int write_tag = -1;
+    int younger_tags [$];
+    int passed = 0;
+    int older_after = 0;
+    bit [45:0] write_line;
+    bit [45:0] read_lines [$];
+    $display("[%0d] write queued behind 13 reads of port 0 way %0d that issue back to back", cycle, way);
+    dev_latency_min = 100;
+    dev_latency_max = 150;
+    write_latency_min = 100;
+    write_latency_max = 150;
+
+    // Stop the way and queue the older reads
+    set_way_limits(0, way, 0, 63);
+    for (int i = 0; i < 13; i++)
+      send(address_for(0, way, 5000 + i), 0);
+    while (ha_queue.size() > 0 || lane_busy != 0)
+      @(negedge clk);
+    wait_cycles(20);
+
+    // Pick a write line of hash 0 and younger reads of other hashes, so that none waits for the write
+    write_line = address_with_hash(0, way, 0, 0);
+    for (int i = 5100; read_lines.size() < 12; i++)
+      if (line_hash(address_for(0, way, i)) != 0)
+        read_lines.push_back(address_for(0, way, i));
+
+    // Open the way, and send the write and the younger reads at its first issue
+    issued_before = issue_count[0];
+    fork
+      set_way_limits(0, way, 63, 63);
+      begin
+        while (issue_count[0] == issued_before)
+          @(negedge clk);
+        send(write_line, 1);
+        foreach (read_lines[i])
+          send(read_lines[i], 0);
+        while (ha_queue.size() > 0 || lane_busy != 0)
+          @(negedge clk);
+        for (int t = 0; t < TAGS; t++)
+          if (req[t].active && req[t].taken && req[t].addr == write_line && req[t].write)
+            write_tag = t;
+          else if (req[t].active && req[t].taken && !req[t].write && req[t].addr inside {read_lines})
+            younger_tags.push_back(t);
+      end
+    join
+    wait_idle();
+
+    // Expect the write ahead of every younger read
+    if (write_tag < 0 || younger_tags.size() != 12) begin
+      fail($sformatf("write behind reads: found write tag %0d and %0d of 12 younger reads", write_tag, younger_tags.size()));
+    end else begin
+      foreach (younger_tags[i])
+        if (req[younger_tags[i]].issue_edge < req[write_tag].issue_edge)
+          passed++;
+      for (int i = 0; i < 13; i++)
+        for (int t = 0; t < TAGS; t++)
+          if (req[t].addr == address_for(0, way, 5000 + i) && !req[t].write && req[t].issue_edge > req[write_tag].issue_edge)
+            older_after++;
+      $display("[%0d] write tag %0d taken at edge %0d, issued at edge %0d, after %0d of 12 younger reads, before %0d older reads",
+               cycle, write_tag, req[write_tag].accept_edge, req[write_tag].issue_edge, passed, older_after);
+      if (passed > 0)
+        fail($sformatf("%0d younger reads of port 0 way %0d issued ahead of write tag %0d", passed, way, write_tag));
+    end
+    dev_latency_min = 2;
+    dev_latency_max = 4;
+    write_latency_min = 6;
+    write_latency_max = 24;
   endtask
 
   // Preload reads and writes into every queue of every port, then open the limits together
@@ -1841,12 +2014,14 @@ module kamenz_sched_tb;
     check_status(sticky);
   endtask
 
-  // Write the limit of every way of one port and commit
-  task automatic set_way_limits(int p, int limits [WAYS]);
+  // Write the limit of one way and of every other way of one port, and commit
+  task automatic set_way_limits(int p, int way, int way_limit, int other_limit);
     bit [45:0] messages [$];
     bit [45:0] served [$];
-    for (int w = 0; w < WAYS; w++)
-      messages.push_back(ring_message(1 + p, 1, w, {18'd0, 6'(limits[w]), 2'd0, 6'(limits[w])}));
+    for (int w = 0; w < WAYS; w++) begin
+      int limit = w == way ? way_limit : other_limit;
+      messages.push_back(ring_message(1 + p, 1, w, {18'd0, 6'(limit), 2'd0, 6'(limit)}));
+    end
     messages.push_back(ring_message(1 + p, 2, 0, 32'h0));
     ring_exchange(messages, served);
     wait_commit_done(1 + p);
@@ -1862,7 +2037,7 @@ module kamenz_sched_tb;
     int first_edge;
     int backlog [WAYS];
     $display("[%0d] port 3: one read held behind a limit of 0 while ways 1 to 3 issue from a backlog", cycle);
-    set_way_limits(3, '{0, 1, 1, 1});
+    set_way_limits(3, 0, 0, 1);
     dev_latency_min = 120;
     dev_latency_max = 120;
     send(address_for(3, 0, 2000), 0);
@@ -1888,7 +2063,7 @@ module kamenz_sched_tb;
       fail($sformatf("read tag %0d issued on port 3 way 0 at a limit of 0", first_tag));
     if (backlog[1] == 0 || backlog[2] == 0 || backlog[3] == 0)
       fail("port 3 ways 1 to 3 emptied their queues before the held read was released");
-    set_way_limits(3, '{8, 8, 8, 8});
+    set_way_limits(3, 0, 8, 8);
     for (int waited = 0; waited < 2000 && !req[first_tag].issued; waited++)
       @(negedge clk);
     if (req[first_tag].issued)
@@ -2350,7 +2525,122 @@ module kamenz_sched_tb;
         fail($sformatf("port 0 way %0d reached %0d outstanding under light load, limit maximum is 8", w, peak_outstanding[0][w]));
     end
     devload_mode[0] = 1;
+    read_held_by_write_load();
     check_status(sticky);
+  endtask
+
+  // Return one Req credit to port p in time for a read to issue at edge issue_edge
+  task automatic credit_for_edge(int p, int issue_edge);
+    while (cycle < issue_edge - 3)
+      @(negedge clk);
+    if (cycle != issue_edge - 3)
+      fail($sformatf("Req credit for edge %0d sent too late", issue_edge));
+    void'(crd_req_due[p].pop_front());
+    crd_pulse_req[p] = 1;
+  endtask
+
+  function automatic int unissued_reads(int p);
+    int count = 0;
+    for (int t = 0; t < TAGS; t++)
+      if (req[t].active && req[t].taken && !req[t].write && !req[t].issued && !req[t].exp_error0 && int'(req[t].exp_port0) == p)
+        count++;
+    return count;
+  endfunction
+
+  function automatic int tag_of(bit [45:0] address, bit write);
+    for (int t = 0; t < TAGS; t++)
+      if (req[t].active && req[t].taken && req[t].addr == address && req[t].write == write)
+        return t;
+    return -1;
+  endfunction
+
+  // Port 2 way 2: read R of hash 1 waits behind eight reads that issue back to back, after a younger
+  // write of its hash has issued. The next write of the way arrives during the run, at a different
+  // edge in each trial, and the Req pool is empty for one edge after the run. At the edge E at which
+  // one more Req credit is usable, R is the oldest head, and a younger read of way 3 waits as well.
+  task automatic read_held_by_write_load();
+    int p = 2;
+    int ahead = 8;
+    $display("[%0d] port 2: read behind a run of reads, a younger write of its hash issued, the next write arriving", cycle);
+    build_bucket_lines();
+    write_latency_min = 10;
+    write_latency_max = 20;
+    dev_latency_min = 10;
+    dev_latency_max = 20;
+
+    // Take every Req credit of port 2 and return them one at a time from here on
+    req_credit_hold[p] = 1;
+    for (int i = 0; i < 16; i++)
+      send(address_for(p, 0, 1500 + i), 0);
+    wait_idle();
+    if (avail_req[p] != 0)
+      fail($sformatf("port %0d holds %0d Req credits after 16 reads", p, avail_req[p]));
+
+    for (int trial = 0; trial < 8; trial++) begin
+      int read_tag;
+      int other_tag;
+      int write_tag;
+      int first_edge;
+      int last_edge;
+      int credit_edge;
+      int count;
+
+      // Queue the run, R, the younger write of hash 1 and four reads behind R
+      for (int i = 0; i < ahead; i++)
+        send(address_for(p, 2, 1700 + 20 * trial + i), 0);
+      send(bucket_lines[p][2][1][0], 0);
+      send(bucket_lines[p][2][1][1], 1);
+      for (int h = 4; h < 8; h++)
+        send(bucket_lines[p][2][h][trial % 4], 0);
+      while (ha_queue.size() > 0 || lane_busy != 0)
+        @(negedge clk);
+      read_tag = tag_of(bucket_lines[p][2][1][0], 0);
+      wait_cycles(60);
+      if (tag_of(bucket_lines[p][2][1][1], 1) >= 0)
+        fail($sformatf("trial %0d: the younger write of hash 1 has not completed", trial));
+
+      // Release the run one credit per edge, send the next write during it and the way 3 read near its end
+      first_edge = cycle + 6;
+      last_edge = first_edge + ahead - 1;
+      credit_edge = last_edge + 2;
+      fork
+        begin
+          for (int i = 0; i < ahead; i++)
+            credit_for_edge(p, first_edge + i);
+          credit_for_edge(p, credit_edge);
+        end
+        begin
+          while (cycle < first_edge - 6 + trial)
+            @(negedge clk);
+          send(bucket_lines[p][2][2][trial % 4], 1);
+          while (cycle < last_edge - 7)
+            @(negedge clk);
+          send(address_for(p, 3, 1600 + trial), 0);
+        end
+      join
+      wait_cycles(10);
+      write_tag = tag_of(bucket_lines[p][2][2][trial % 4], 1);
+      other_tag = tag_of(address_for(p, 3, 1600 + trial), 0);
+      $display("[%0d] trial %0d: run issued by edge %0d, next write taken at edge %0d, credit usable at edge %0d, read tag %0d issued at %0d, way 3 read tag %0d at %0d",
+               cycle, trial, last_edge, req[write_tag].accept_edge, credit_edge, read_tag, req[read_tag].issued ? req[read_tag].issue_edge : -1,
+               other_tag, req[other_tag].issued ? req[other_tag].issue_edge : -1);
+
+      // A write taken in time to be in its head buffer at E must not hold R, and a later one only for two edges
+      if (req[write_tag].accept_edge + 8 <= credit_edge && !(req[read_tag].issued && req[read_tag].issue_edge == credit_edge))
+        fail($sformatf("trial %0d: read tag %0d did not issue at edge %0d, when the Req credit was usable", trial, read_tag, credit_edge));
+      if (req[read_tag].issued && req[read_tag].issue_edge > credit_edge + 2)
+        fail($sformatf("trial %0d: read tag %0d issued at edge %0d, more than two edges after the Req credit", trial, read_tag, req[read_tag].issue_edge));
+
+      // Let the rest issue
+      count = unissued_reads(p);
+      for (int i = 0; i < count; i++)
+        credit_for_edge(p, cycle + 4);
+      wait_idle();
+      if (avail_req[p] != 0)
+        fail($sformatf("port %0d holds %0d Req credits after trial %0d", p, avail_req[p], trial));
+    end
+    req_credit_hold[p] = 0;
+    wait_idle();
   endtask
 
   // Wait until every active request has had its last response, and give the latest such edge
@@ -2624,6 +2914,24 @@ module kamenz_sched_tb;
     fail($sformatf("node %0d stays busy", node));
   endtask
 
+  // Send a read at the third ring edge after ring_rst_n rises, which must be served
+  task automatic first_ring_read(int node, int address, output bit [31:0] data);
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+    ring_replies.delete();
+    ring_in_valid <= 1;
+    ring_in_data <= ring_message(node, 0, address, 32'h0);
+    @(posedge ring_clk);
+    ring_in_valid <= 0;
+    repeat (10) @(posedge ring_clk);
+    data = ring_replies.size() > 0 ? ring_replies[0][31:0] : 32'h0;
+    if (ring_replies.size() != 1 || !ring_replies[0][45])
+      fail($sformatf("the read of node %0d at the third ring edge after the ring reset was not served (%0d replies, first %h)",
+                     node, ring_replies.size(), ring_replies.size() > 0 ? ring_replies[0] : 46'h0));
+    else
+      $display("[%0d] node %0d address %h reads %h at the third ring edge after the ring reset", cycle, node, address, data);
+  endtask
+
   task automatic test_ring_reset();
     int sticky [4] = '{0, 0, 0, 0};
     bit [31:0] status;
@@ -2642,20 +2950,20 @@ module kamenz_sched_tb;
     ring_reset(8);
 
     // Message at the third ring edge after the rise
-    @(posedge ring_clk);
-    @(posedge ring_clk);
-    ring_replies.delete();
-    ring_in_valid <= 1;
-    ring_in_data <= ring_message(0, 0, 8'h40, 32'h0);
-    @(posedge ring_clk);
-    ring_in_valid <= 0;
-    repeat (10) @(posedge ring_clk);
-    if (ring_replies.size() != 1 || !ring_replies[0][45])
-      fail($sformatf("the message at the third ring edge after the ring reset was not served (%0d replies, first %h)",
-                     ring_replies.size(), ring_replies.size() > 0 ? ring_replies[0] : 46'h0));
-    else if (ring_replies[0][2:0] != 3'b100)
-      fail($sformatf("node 0 STATUS %h after ring reset, expected map loaded and not committed", ring_replies[0][31:0]));
+    first_ring_read(0, 8'h40, status);
+    if (status[2:0] != 3'b100)
+      fail($sformatf("node 0 STATUS %h after ring reset, expected map loaded and not committed", status));
     wait_idle();
+
+    // Port STATUS read at the third ring edge after a ring reset, with a sticky bit set
+    $display("[%0d] RwD credit over-return on port 0, ring reset, node 1 STATUS at the third ring edge", cycle);
+    crd_pulse_rwd[0] = 1;
+    wait_cycles(10);
+    sticky[0] = 2;
+    ring_reset(8);
+    first_ring_read(1, 8'h20, status);
+    if (status != 32'h14)
+      fail($sformatf("node 1 STATUS reads %h at the third ring edge after a ring reset, expected 00000014", status));
 
     // Ring reset at each ring cycle of a map commit
     map_manual = 1;
@@ -3002,6 +3310,73 @@ module kamenz_sched_tb;
     check_status(sticky);
   endtask
 
+  // Send one request alone to port p, way w and expect it on the link layer within 400 cycles
+  task automatic lone_request(int p, int w, int index, bit write);
+    int t;
+    send(address_for(p, w, index), write, 1);
+    while (ha_queue.size() > 0 || lane_busy != 0)
+      @(negedge clk);
+    t = lane_tag[0];
+    for (int waited = 0; waited < 400 && !req[t].issued; waited++)
+      @(negedge clk);
+    if (!req[t].issued) begin
+      fail($sformatf("%s tag %0d to port %0d way %0d not issued 400 cycles after it was taken", write ? "write" : "read", t, p, w));
+      return;
+    end
+    $display("[%0d] %s tag %0d to port %0d way %0d issued %0d cycles after it was taken", cycle, write ? "write" : "read", t, p, w,
+             req[t].issue_edge - req[t].accept_edge);
+    wait_idle();
+  endtask
+
+  // Ways 4 and 5 of every port, which range 2 of the map reaches, in a bench built with WAYS = 6
+  task automatic test_six_ways();
+    int sticky [4] = '{0, 0, 0, 0};
+    int port_order [4] = '{2, 0, 1, 3};
+    bit [31:0] value;
+    power_up();
+    if (WAYS != 6) begin
+      fail($sformatf("six_ways needs the bench built with WAYS = 6 (-GWAYS=6), this build has WAYS = %0d", WAYS));
+      return;
+    end
+    configure(63, 8, 64, 64);
+    wait_ready();
+
+    // Limit registers of ways 4 and 5, then one read and one write alone to each, port 2 first
+    foreach (port_order[i]) begin
+      int p = port_order[i];
+      $display("[%0d] port %0d: WAY_LIMIT of ways 4 and 5, and lone requests to them", cycle, p);
+      for (int w = 4; w < WAYS; w++) begin
+        bit [45:0] messages [$];
+        bit [45:0] served [$];
+        messages.push_back(ring_message(1 + p, 1, w, 32'h3f));
+        ring_exchange(messages, served);
+        if (served.size() != 1)
+          fail($sformatf("write of node %0d WAY_LIMIT %0d not served", 1 + p, w));
+        ring_read(1 + p, w, value);
+        if (value != 32'h3f)
+          fail($sformatf("node %0d WAY_LIMIT %0d reads %h after a write of 0000003f", 1 + p, w, value));
+      end
+      ring_commit(1 + p);
+      wait_commit_done(1 + p);
+      for (int w = 4; w < WAYS; w++) begin
+        lone_request(p, w, 4000 + 8 * p + w, 0);
+        lone_request(p, w, 4100 + 8 * p + w, 1);
+      end
+    end
+
+    // Traffic over all 24 ways, then a burst into each upper way
+    $display("[%0d] random traffic over every port and way", cycle);
+    random_traffic(600, 40, 40, 4);
+    wait_idle();
+    $display("[%0d] 24 reads and 8 writes to each of ways 4 and 5 of every port", cycle);
+    for (int i = 0; i < 32; i++)
+      for (int p = 0; p < 4; p++)
+        for (int w = 4; w < WAYS; w++)
+          send(address_for(p, w, 4200 + i), i % 4 == 3);
+    wait_idle();
+    check_status(sticky);
+  endtask
+
   // Main sequence
   bit started;
 
@@ -3040,7 +3415,7 @@ module kamenz_sched_tb;
     $display("[0] test %s, seed %0d, clk %0.3f ns, ring phase %0.2f ns", test_name, seed, period_ns, ring_phase_ns);
 
     started = 1;
-    if (test_name != "basic" && test_name != "decode" && test_name != "issue_one_way" && test_name != "issue_all_ways" && test_name != "workload" && test_name != "ordering" && test_name != "credits_limits" && test_name != "cpl_stall" && test_name != "core_reset" && test_name != "ring_reset" && test_name != "map_commit" && test_name != "both_resets" && test_name != "one_group") begin
+    if (test_name != "basic" && test_name != "decode" && test_name != "issue_one_way" && test_name != "issue_all_ways" && test_name != "workload" && test_name != "ordering" && test_name != "credits_limits" && test_name != "cpl_stall" && test_name != "core_reset" && test_name != "ring_reset" && test_name != "map_commit" && test_name != "both_resets" && test_name != "one_group" && test_name != "six_ways") begin
       fail({"unknown test ", test_name});
       finish_run();
     end
@@ -3152,6 +3527,14 @@ module kamenz_sched_tb;
     wait (started);
     if (test_name == "both_resets") begin
       test_both_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "six_ways") begin
+      test_six_ways();
       finish_run();
     end
   end
