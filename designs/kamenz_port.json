@@ -37,7 +37,7 @@
   "bench": {
     "top": "kamenz_sched_tb",
     "files": [
-      "rtl/kamenz_sched.v",
+      "tb/kamenz_sched_port.v",
       "rtl/kamenz_request_lanes.v",
       "rtl/kamenz_decoder.v",
       "rtl/kamenz_steer_fifo.v",

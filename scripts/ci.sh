@@ -41,6 +41,9 @@ step function_port signoff run signoff/kamenz_port.toml -j "$threads" --only loc
 # Line rate and staging at seeds 0 to 30, which the bench runs of signoff take at one seed each
 step bench_seeds env OUT="$out/bench_seeds" scripts/bench_seeds.sh
 
+# The partition bench's copy of the top, and its check on a stale copy
+step port_bench_top sh tests/cases/port_bench_top_cases.sh
+
 # The bench at six ways, and on the netlist that read_slang elaborates
 step bench_ways env OUT="$out/bench_ways" THREADS="$threads" scripts/bench_ways.sh
 step bench_slang env OUT="$out/bench_slang" THREADS="$threads" scripts/bench_slang.sh
