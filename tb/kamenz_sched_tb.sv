@@ -189,6 +189,7 @@ module kamenz_sched_tb #(
   pending_t lane1_item;
   bit  lane1_alone;
   int  tag_group;
+  int  tag_wanted;
   bit  ha_pause;
   bit  ha_single_lane;
   bit  ha_free_lanes;
@@ -475,8 +476,15 @@ module kamenz_sched_tb #(
     return 0;
   endfunction
 
-  // Find a free tag of the chosen tag group (tag[1:0]), or of any group when tag_group is negative
+  // Find a free tag of the chosen tag group (tag[1:0]), or of any group when tag_group is negative.
+  // A wanted tag overrides the group.
   function automatic int free_tag_index();
+    if (tag_wanted >= 0) begin
+      foreach (free_tags[i])
+        if (free_tags[i] == tag_wanted)
+          return i;
+      return -1;
+    end
     foreach (free_tags[i])
       if (tag_group < 0 || free_tags[i] % 4 == tag_group)
         return i;
@@ -1602,6 +1610,166 @@ module kamenz_sched_tb #(
     end
   endtask
 
+  // Working registers of one node, and the bits that their fields hold
+  function automatic void node_registers(int node, output int addresses [$]);
+    addresses.delete();
+    if (node == 0) begin
+      for (int r = 0; r < 8; r++)
+        for (int f = 0; f < 6; f++)
+          addresses.push_back(8 * r + f);
+    end else begin
+      for (int w = 0; w < WAYS; w++)
+        addresses.push_back(w);
+      addresses.push_back(8'h10);
+      addresses.push_back(8'h11);
+    end
+  endfunction
+
+  function automatic bit [31:0] field_mask(int node, int address);
+    if (node >= 1) begin
+      if (address < WAYS)
+        return 32'h3f3f;
+      return address == 8'h10 ? 32'hffff : 32'h1;
+    end
+    case (address % 8)
+      0: return 32'h7f;
+      1, 2: return 32'h3ffff;
+      3, 4: return 32'h3fff_ffff;
+      default: return 32'hfffff;
+    endcase
+  endfunction
+
+  // A pattern that differs by node and register, taken inverted in the second pass, so that
+  // every bit of every register is written both as 1 and as 0
+  function automatic bit [31:0] test_pattern(int node, int index, bit invert);
+    bit [31:0] base = 32'h9e37_79b9;
+    int        shift = (7 * node + 3 * index) % 32;
+    bit [31:0] value = shift == 0 ? base : (base << shift) | (base >> (32 - shift));
+    return invert ? ~value : value;
+  endfunction
+
+  // Drive messages on consecutive ring cycles, with no retry, and collect every reply in order
+  task automatic ring_burst(input bit [45:0] messages [$], output bit [45:0] replies [$]);
+    int waited;
+    ring_replies.delete();
+    foreach (messages[i]) begin
+      @(posedge ring_clk);
+      ring_in_valid <= 1;
+      ring_in_data <= messages[i];
+    end
+    @(posedge ring_clk);
+    ring_in_valid <= 0;
+    for (waited = 0; ring_replies.size() < messages.size() && waited < 20; waited++)
+      @(posedge ring_clk);
+    replies = ring_replies;
+    if (replies.size() != messages.size())
+      fail($sformatf("ring returned %0d of %0d messages of a burst", replies.size(), messages.size()));
+  endtask
+
+  // Write two patterns into every working register of every node. Each register is read in the
+  // ring cycle after its own write, because a write to a register that shares its clock gate
+  // clocks it again, and the whole node is read once more after the last write. The committed
+  // configuration is then written back.
+  task automatic register_read_back();
+    for (int node = 0; node < 5; node++) begin
+      int        addresses [$];
+      bit [45:0] messages [$];
+      bit [45:0] served [$];
+      bit [31:0] expected;
+      int        errors_before = errors;
+      node_registers(node, addresses);
+      for (int pass = 0; pass < 2; pass++) begin
+        messages.delete();
+        foreach (addresses[i]) begin
+          messages.push_back(ring_message(node, 1, addresses[i], test_pattern(node, i, pass)));
+          messages.push_back(ring_message(node, 0, addresses[i], 32'h0));
+        end
+        foreach (addresses[i])
+          messages.push_back(ring_message(node, 0, addresses[i], 32'h0));
+        ring_exchange(messages, served);
+        if (served.size() != messages.size()) begin
+          fail($sformatf("node %0d served %0d of %0d read-back messages", node, served.size(), messages.size()));
+          continue;
+        end
+
+        // Check each read against the pattern of its register
+        foreach (addresses[i]) begin
+          expected = test_pattern(node, i, pass) & field_mask(node, addresses[i]);
+          if (served[2 * i + 1][31:0] != expected)
+            fail($sformatf("node %0d address %h reads %h right after a write of %h, expected %h", node, addresses[i],
+                           served[2 * i + 1][31:0], test_pattern(node, i, pass), expected));
+          if (served[2 * addresses.size() + i][31:0] != expected)
+            fail($sformatf("node %0d address %h reads %h after the writes to the node's other registers, expected %h", node,
+                           addresses[i], served[2 * addresses.size() + i][31:0], expected));
+        end
+      end
+
+      // Write the committed values back
+      messages.delete();
+      foreach (addresses[i])
+        messages.push_back(ring_message(node, 1, addresses[i], node == 0 ? map_regs[0][addresses[i]] : port_core[node - 1][addresses[i]]));
+      ring_exchange(messages, served);
+      if (errors == errors_before)
+        $display("[%0d] node %0d: %0d registers read back after each write", cycle, node, addresses.size());
+    end
+  endtask
+
+  // Commit one node whose committed flag a write has cleared. A second commit and a write follow
+  // in the next two ring cycles and must pass unserved, and STATUS is read in every ring cycle
+  // after them. No read may show the committed flag while the node is still busy.
+  task automatic commit_sequence(int node);
+    int        status_address = node == 0 ? 8'h40 : 8'h20;
+    int        probe_address = node == 0 ? 8 * 7 + 1 : 8'h10;
+    bit [31:0] probe_value = node == 0 ? map_regs[0][probe_address] : port_core[node - 1][probe_address];
+    bit [45:0] commit_message = ring_message(node, 2, 0, 32'h0);
+    bit [45:0] write_message = ring_message(node, 1, probe_address, ~probe_value & field_mask(node, probe_address));
+    bit [45:0] messages [$];
+    bit [45:0] replies [$];
+    bit [31:0] value;
+    int        busy_reads = 0;
+
+    // Expect the committed flag clear after the write
+    ring_read(node, status_address, value);
+    if (value[1])
+      fail($sformatf("node %0d STATUS %h shows committed after a write", node, value));
+
+    messages.push_back(commit_message);
+    messages.push_back(commit_message);
+    messages.push_back(write_message);
+    for (int i = 0; i < 14; i++)
+      messages.push_back(ring_message(node, 0, status_address, 32'h0));
+    ring_model_send(commit_message);
+    commit_sent[node] = 1;
+    ring_burst(messages, replies);
+    if (replies.size() != messages.size())
+      return;
+    if (replies[0] != {1'b1, commit_message[44:0]})
+      fail($sformatf("node %0d commit %h came back as %h", node, commit_message, replies[0]));
+    else
+      ring_model(replies[0]);
+    if (replies[1] != commit_message)
+      fail($sformatf("node %0d commit sent behind its commit came back as %h, expected it unserved", node, replies[1]));
+    if (replies[2] != write_message)
+      fail($sformatf("node %0d write sent behind its commit came back as %h, expected it unserved", node, replies[2]));
+    for (int i = 3; i < messages.size(); i++) begin
+      value = replies[i][31:0];
+      if (value[0])
+        busy_reads++;
+      if (value[1:0] == 2'b11)
+        fail($sformatf("node %0d STATUS %h shows committed while the commit is busy, %0d ring cycles after it", node, value, i));
+    end
+    if (busy_reads == 0)
+      fail($sformatf("node %0d STATUS never showed busy after a commit", node));
+    wait_commit_done(node);
+
+    // Expect the refused write nowhere
+    ring_read(node, probe_address, value);
+    if (value != (probe_value & field_mask(node, probe_address)))
+      fail($sformatf("node %0d address %h reads %h after a write refused as busy, expected %h", node, probe_address, value,
+                     probe_value));
+    $display("[%0d] node %0d: commit busy for %0d STATUS reads, second commit and write refused", cycle, node, busy_reads);
+  endtask
+
   // Tests
   task automatic test_basic();
     bit [31:0] value;
@@ -1644,6 +1812,12 @@ module kamenz_sched_tb #(
       fail($sformatf("write to read-only STATUS changed it to %h", value));
     ring_commit(3);
     wait_commit_done(3);
+
+    // Every working register, then a commit of every node
+    $display("[%0d] register read-back", cycle);
+    register_read_back();
+    for (int n = 0; n < 5; n++)
+      commit_sequence(n);
 
     $display("[%0d] probes", cycle);
     probes(8);
@@ -1802,51 +1976,72 @@ module kamenz_sched_tb #(
     $display("FIGURE issue_per_kcycle %0d", rate);
   endtask
 
-  // Fill one read queue and the steering FIFO of its port behind a limit of 0, then release the burst
-  task automatic test_issue_one_way();
-    int sticky [4] = '{0, 0, 0, 0};
-    int total = 88;
-    int stalled = 0;
-    power_up();
-    configure(63, 63, 200, 200);
-    wait_ready();
-    dev_latency_min = 2;
-    dev_latency_max = 4;
-    set_port(0, 0, 0, 200, 200, 0);
+  function automatic int port_reads(int p);
+    int count = 0;
+    for (int w = 0; w < WAYS; w++)
+      count += enqueued_reads[p][w];
+    return count;
+  endfunction
 
-    // Fill way 0 to its capacity, then keep both lanes busy with more reads for port 0
-    $display("[%0d] filling port 0 behind a limit of 0", cycle);
+  // Stop port p with a limit of 0 and fill its way 0 read queue, then keep both lanes busy with more
+  // reads for the port until its steering FIFO is full. Both lanes must then stay low, and after
+  // the limit opens every read must issue once.
+  task automatic fill_port(int p, int total);
+    int stalled = 0;
+    int issued_before = issue_count[p];
+    int taken_before = port_reads(p);
+    set_port(p, 0, 0, 200, 200, 0);
+    $display("[%0d] filling port %0d behind a limit of 0", cycle, p);
     ha_free_lanes = 1;
     for (int i = 0; i < 64; i++)
-      send(address_for(0, 0, i), 0);
+      send(address_for(p, 0, i), 0);
     for (int i = 0; i < total - 64; i++)
-      send(address_for(0, 1 + i % 3, i), 0);
+      send(address_for(p, 1 + i % 3, i), 0);
     for (int waited = 0; waited < 2000 && stalled < 50; waited++) begin
       @(negedge clk);
       stalled = lane_ready == 2'b00 && lane_busy != 0 ? stalled + 1 : 0;
     end
     if (stalled < 50)
-      fail("the lanes did not stop while port 0 was stopped with a full queue");
-    if (issue_count[0] != 0)
-      fail($sformatf("port 0 issued %0d requests at limit 0", issue_count[0]));
-    $display("[%0d] lanes stopped with %0d requests taken and %0d waiting", cycle, enqueued_reads[0][0] + enqueued_reads[0][1]
-             + enqueued_reads[0][2] + enqueued_reads[0][3], ha_queue.size() + lane_busy[0] + lane_busy[1]);
+      fail($sformatf("the lanes did not stop while port %0d was stopped with a full queue", p));
+    if (issue_count[p] != issued_before)
+      fail($sformatf("port %0d issued %0d requests at limit 0", p, issue_count[p] - issued_before));
+    $display("[%0d] lanes stopped with %0d requests taken and %0d waiting", cycle, port_reads(p) - taken_before,
+             ha_queue.size() + lane_busy[0] + lane_busy[1]);
 
     // Open the limit and expect every request once
-    $display("[%0d] releasing port 0", cycle);
-    set_port(0, 63, 63, 200, 200, 0);
+    $display("[%0d] releasing port %0d", cycle, p);
+    set_port(p, 63, 63, 200, 200, 0);
     wait_idle();
     ha_free_lanes = 0;
+    if (issue_count[p] != issued_before + total)
+      fail($sformatf("port %0d issued %0d of %0d", p, issue_count[p] - issued_before, total));
+  endtask
+
+  // Fill one read queue and the steering FIFO of port 0, release the burst and measure it, and queue a
+  // write behind reads in every way. Then fill each other port in turn, since the lanes check the room
+  // of every FIFO on its own.
+  task automatic test_issue_one_way();
+    int sticky [4] = '{0, 0, 0, 0};
+    int total = 88;
+    power_up();
+    configure(63, 63, 200, 200);
+    wait_ready();
+    dev_latency_min = 2;
+    dev_latency_max = 4;
+    fill_port(0, total);
     print_issue_rate(0, total);
-    write_behind_reads();
+    for (int p = 0; p < 4; p++)
+      for (int w = 0; w < WAYS; w++)
+        write_behind_reads(p, w);
+    for (int p = 1; p < 4; p++)
+      fill_port(p, total);
     probes(4);
     check_status(sticky);
   endtask
 
-  // Queue a write and 12 younger reads of port 0 way 1 while 13 older reads of the way issue one per
-  // cycle. The write must reach its head and issue before every younger read.
-  task automatic write_behind_reads();
-    int way = 1;
+  // Queue a write and 12 younger reads of port p and one way while 13 older reads of the way issue one
+  // per cycle. The write must reach its head and issue before every younger read.
+  task automatic write_behind_reads(int p, int way);
     int issued_before;
     int write_tag = -1;
     int younger_tags [$];
@@ -1854,32 +2049,32 @@ module kamenz_sched_tb #(
     int older_after = 0;
     bit [45:0] write_line;
     bit [45:0] read_lines [$];
-    $display("[%0d] write queued behind 13 reads of port 0 way %0d that issue back to back", cycle, way);
+    $display("[%0d] write queued behind 13 reads of port %0d way %0d that issue back to back", cycle, p, way);
     dev_latency_min = 100;
     dev_latency_max = 150;
     write_latency_min = 100;
     write_latency_max = 150;
 
     // Stop the way and queue the older reads
-    set_way_limits(0, way, 0, 63);
+    set_way_limits(p, way, 0, 63);
     for (int i = 0; i < 13; i++)
-      send(address_for(0, way, 5000 + i), 0);
+      send(address_for(p, way, 5000 + i), 0);
     while (ha_queue.size() > 0 || lane_busy != 0)
       @(negedge clk);
     wait_cycles(20);
 
     // Pick a write line of hash 0 and younger reads of other hashes, so that none waits for the write
-    write_line = address_with_hash(0, way, 0, 0);
+    write_line = address_with_hash(p, way, 0, 0);
     for (int i = 5100; read_lines.size() < 12; i++)
-      if (line_hash(address_for(0, way, i)) != 0)
-        read_lines.push_back(address_for(0, way, i));
+      if (line_hash(address_for(p, way, i)) != 0)
+        read_lines.push_back(address_for(p, way, i));
 
     // Open the way, and send the write and the younger reads at its first issue
-    issued_before = issue_count[0];
+    issued_before = issue_count[p];
     fork
-      set_way_limits(0, way, 63, 63);
+      set_way_limits(p, way, 63, 63);
       begin
-        while (issue_count[0] == issued_before)
+        while (issue_count[p] == issued_before)
           @(negedge clk);
         send(write_line, 1);
         foreach (read_lines[i])
@@ -1904,12 +2099,12 @@ module kamenz_sched_tb #(
           passed++;
       for (int i = 0; i < 13; i++)
         for (int t = 0; t < TAGS; t++)
-          if (req[t].addr == address_for(0, way, 5000 + i) && !req[t].write && req[t].issue_edge > req[write_tag].issue_edge)
+          if (req[t].addr == address_for(p, way, 5000 + i) && !req[t].write && req[t].issue_edge > req[write_tag].issue_edge)
             older_after++;
       $display("[%0d] write tag %0d taken at edge %0d, issued at edge %0d, after %0d of 12 younger reads, before %0d older reads",
                cycle, write_tag, req[write_tag].accept_edge, req[write_tag].issue_edge, passed, older_after);
       if (passed > 0)
-        fail($sformatf("%0d younger reads of port 0 way %0d issued ahead of write tag %0d", passed, way, write_tag));
+        fail($sformatf("%0d younger reads of port %0d way %0d issued ahead of write tag %0d", passed, p, way, write_tag));
     end
     dev_latency_min = 2;
     dev_latency_max = 4;
@@ -2009,9 +2204,52 @@ module kamenz_sched_tb #(
     for (int w = 0; w < WAYS; w++)
       $display("[%0d] port 1 way %0d: %0d requests, at most %0d outstanding against a limit of 63", cycle, w,
                reads[1] + writes[1], peak_outstanding[1][w]);
+    round_preload();
     long_wait();
     probes(4);
     check_status(sticky);
+  endtask
+
+  // Preload every port behind a limit of 0 with four rounds of one request per queue, then open all
+  // four. Reads use buckets 0 to 3 and writes buckets 4 to 7, so that no head waits for a write and each
+  // port must issue its requests in age order. Each issue then moves the next entry of its queue up
+  // while the head of every other queue lies between the two in age.
+  task automatic round_preload();
+    bit [45:0] messages [$];
+    bit [45:0] served [$];
+    int        issued_before [4];
+    $display("[%0d] every port: four rounds of one request per queue, preloaded behind a limit of 0", cycle);
+    for (int p = 0; p < 4; p++) begin
+      port_messages(p, 0, 0, 200, 200, 0, messages);
+      messages.push_back(ring_message(1 + p, 2, 0, 32'h0));
+      issued_before[p] = issue_count[p];
+    end
+    ring_exchange(messages, served);
+    for (int p = 0; p < 4; p++)
+      wait_commit_done(1 + p);
+    for (int round = 0; round < 4; round++)
+      for (int w = 0; w < WAYS; w++)
+        for (int p = 0; p < 4; p++) begin
+          send(bucket_lines[p][w][round][3], 0);
+          send(bucket_lines[p][w][4 + round][3], 1);
+        end
+    while (ha_queue.size() > 0 || lane_busy != 0)
+      @(negedge clk);
+    wait_cycles(20);
+
+    // Open every port in one ring pass
+    messages.delete();
+    for (int p = 0; p < 4; p++) begin
+      port_messages(p, 63, 63, 200, 200, 0, messages);
+      messages.push_back(ring_message(1 + p, 2, 0, 32'h0));
+    end
+    ring_exchange(messages, served);
+    for (int p = 0; p < 4; p++)
+      wait_commit_done(1 + p);
+    wait_idle();
+    for (int p = 0; p < 4; p++)
+      if (issue_count[p] != issued_before[p] + 8 * WAYS)
+        fail($sformatf("port %0d issued %0d of %0d preloaded in rounds", p, issue_count[p] - issued_before[p], 8 * WAYS));
   endtask
 
   // Write the limit of one way and of every other way of one port, and commit
@@ -2240,6 +2478,55 @@ module kamenz_sched_tb #(
     $display("[%0d] fewest requests through one queue: %0d reads, %0d writes", cycle, fewest_reads, fewest_writes);
   endtask
 
+  // In every way of every port, a slow write of bucket b is outstanding and a second write of b waits
+  // at the head of the write queue. The way then takes 64 younger reads of the other buckets, one in
+  // every row of its read queue, and each must pass the waiting write as soon as it is at its head.
+  task automatic reads_past_held_write();
+    int slow_tags [$];
+    int waited = 0;
+    bit waiting = 1;
+    $display("[%0d] 64 reads in every way pass a write held by an older write of its bucket", cycle);
+    write_latency_min = 1500;
+    write_latency_max = 1500;
+    for (int q = 0; q < 16; q++)
+      send(bucket_lines[q % 4][q / 4][(q + 2) % 8][0], 1);
+    wait_cycles(20);
+    for (int t = 0; t < TAGS; t++)
+      if (req[t].active && req[t].write && req[t].issued)
+        slow_tags.push_back(t);
+    if (slow_tags.size() != 16)
+      fail($sformatf("%0d of 16 slow writes issued", slow_tags.size()));
+
+    // Queue the held writes, then the reads of the other buckets
+    write_latency_min = 4;
+    write_latency_max = 8;
+    dev_latency_min = 4;
+    dev_latency_max = 8;
+    for (int q = 0; q < 16; q++)
+      send(bucket_lines[q % 4][q / 4][(q + 2) % 8][1], 1);
+    for (int i = 0; i < 64; i++)
+      for (int q = 0; q < 16; q++)
+        send(bucket_lines[q % 4][q / 4][(q + 3 + i % 7) % 8][(i / 7) % 4], 0);
+
+    // Expect every read issued while the slow writes are still outstanding
+    while (waiting && waited < 1400) begin
+      @(negedge clk);
+      waited++;
+      waiting = ha_queue.size() > 0 || lane_busy != 0;
+      for (int t = 0; t < TAGS && !waiting; t++)
+        if (req[t].active && !req[t].write && !req[t].issued)
+          waiting = 1;
+    end
+    foreach (slow_tags[i])
+      if (req[slow_tags[i]].done)
+        fail($sformatf("slow write tag %0d completed before the reads had issued", slow_tags[i]));
+    if (waiting)
+      fail("reads still waiting behind the held writes after 1,400 cycles");
+    else
+      $display("[%0d] 1,024 reads issued past the held writes", cycle);
+    wait_idle(completion_bound);
+  endtask
+
   task automatic test_ordering();
     int sticky [4] = '{0, 0, 0, 0};
     bit [45:0] line_x;
@@ -2385,6 +2672,7 @@ module kamenz_sched_tb #(
     end
     for (int w = 0; w < WAYS; w++)
       $display("[%0d] port 0 way %0d: %0d reads and %0d writes queued in all", cycle, w, enqueued_reads[0][w], enqueued_writes[0][w]);
+    reads_past_held_write();
     completion_bound = 0;
     check_status(sticky);
   endtask
@@ -2662,6 +2950,36 @@ module kamenz_sched_tb #(
       fail($sformatf("reads still without their beat 1 after %0d cycles", timeout));
   endtask
 
+  // Pairs of probe reads of one tag group on two ports. The second line's beat 1 is taken two edges
+  // after the first's, so the first line has launched before the second is found, and each must reach
+  // the completion output within 7 cycles. The first line sits in row 6 of block a - 1 of its group's
+  // 16 blocks of 16 rows and the second in row 6 of block a, so that the sweep looks for the second
+  // line from row 7 of the block below it.
+  task automatic line_pairs();
+    ha_single_lane = 1;
+    for (int g = 0; g < 4; g++) begin
+      $display("[%0d] line pairs in tag group %0d, blocks 0 to 15", cycle, g);
+      for (int a = 1; a < 16; a++) begin
+        int first_tag = 4 * (16 * (a - 1) + 6) + g;
+        int second_tag = 4 * (16 * a + 6) + g;
+        tag_wanted = first_tag;
+        send(address_for(a % 4, g % WAYS, 8000 + 16 * g + a), 0, 1);
+        while (!(req[first_tag].active && req[first_tag].taken))
+          @(negedge clk);
+        tag_wanted = second_tag;
+        send(address_for((a + 1) % 4, g % WAYS, 8000 + 16 * g + a), 0, 1);
+        while (!(req[second_tag].active && req[second_tag].taken))
+          @(negedge clk);
+        tag_wanted = -1;
+        wait_idle();
+        if (req[second_tag].done_edge != req[first_tag].done_edge + 2)
+          fail($sformatf("line pair of tags %0d and %0d: beats 1 taken at edges %0d and %0d, not two edges apart", first_tag,
+                         second_tag, req[first_tag].done_edge, req[second_tag].done_edge));
+      end
+    end
+    ha_single_lane = 0;
+  endtask
+
   task automatic test_cpl_stall();
     int sticky [4] = '{0, 0, 0, 0};
     power_up();
@@ -2669,6 +2987,7 @@ module kamenz_sched_tb #(
     wait_ready();
     dev_latency_min = 10;
     dev_latency_max = 10;
+    line_pairs();
     cpl_ready_mode = 2;
 
     // Stall one line at each offset after its last beat
@@ -2782,6 +3101,18 @@ module kamenz_sched_tb #(
     wait_cycles(30);
     expect_overflow(0, "fourteen beats from ports 0 to 2");
 
+    // Three ports, eleven beats, at bank 0. Served in turn within each class, no FIFO holds more than
+    // three beats, whichever port the bank served last. A bank that kept serving ports 0 and 1 ahead
+    // of port 2 would leave port 2 to refuse its fifth beat.
+    $display("[%0d] staging: ports 0, 1 and 2 send two, four and five beats to bank 0, port 2 from a cycle later", cycle);
+    flood_used = '{default: 0};
+    first = cycle + 2;
+    queue_flood(0, first, 2, 0);
+    queue_flood(1, first, 4, 0);
+    queue_flood(2, first + 1, 5, 0);
+    wait_cycles(30);
+    expect_overflow(0, "eleven beats from ports 0 to 2");
+
     // Lines of group 0 wait for the channel, then ports 2 and 3 meet at bank 0 as the lines leave
     $display("[%0d] staging: eight lines of group 0 held, then ports 2 and 3 send beats to banks 0 and 2", cycle);
     flood_used = '{default: 0};
@@ -2814,6 +3145,77 @@ module kamenz_sched_tb #(
     queue_flood(1, first, 7, 0);
     wait_cycles(30);
     expect_overflow(1, "seven beats each from ports 0 and 1");
+  endtask
+
+  function automatic int unissued(int p, bit write);
+    int count = 0;
+    for (int t = 0; t < TAGS; t++)
+      if (req[t].active && req[t].taken && req[t].write == write && !req[t].issued && !req[t].exp_error0 && int'(req[t].exp_port0) == p)
+        count++;
+    return count;
+  endfunction
+
+  // Load pools of 255 Req and 255 RwD credits on every port through a core reset, hold every credit
+  // return, and send 256 reads and 256 writes to each port. Each port must issue exactly 255 of each
+  // kind, and the pick check fails a port that stops while the bench still counts a credit. Reads use
+  // buckets 0 to 3 and writes buckets 4 to 7, so that no read waits for a write.
+  task automatic deep_pools();
+    bit [45:0] messages [$];
+    bit [45:0] served [$];
+    int        issued_before [4];
+    int        quiet = 0;
+    int        last_total = -1;
+    $display("[%0d] pools of 255 Req and 255 RwD credits on every port", cycle);
+    build_bucket_lines();
+    for (int p = 0; p < 4; p++) begin
+      messages.push_back(ring_message(1 + p, 1, 8'h10, 32'hffff));
+      messages.push_back(ring_message(1 + p, 2, 0, 32'h0));
+    end
+    ring_exchange(messages, served);
+    for (int p = 0; p < 4; p++)
+      wait_commit_done(1 + p);
+    core_reset(16);
+    wait_cycles(3);
+    wait_ready();
+
+    // Hold the returns and send both kinds to every port
+    crd_hold = 4'hf;
+    for (int p = 0; p < 4; p++)
+      issued_before[p] = issue_count[p];
+    for (int i = 0; i < 256; i++)
+      for (int p = 0; p < 4; p++) begin
+        int w = i % WAYS;
+        int h = (i / WAYS) % 4;
+        int line = (i / (4 * WAYS)) % 4;
+        send(bucket_lines[p][w][h][line], 0);
+        send(bucket_lines[p][w][4 + h][line], 1);
+      end
+
+    // Wait until no port has issued for 100 cycles
+    for (int waited = 0; waited < 5000 && quiet < 100; waited++) begin
+      int total = 0;
+      @(negedge clk);
+      for (int p = 0; p < 4; p++)
+        total += issue_count[p];
+      quiet = total == last_total ? quiet + 1 : 0;
+      last_total = total;
+    end
+    for (int p = 0; p < 4; p++) begin
+      $display("[%0d] port %0d issued %0d requests with the returns held, %0d reads and %0d writes left", cycle, p,
+               issue_count[p] - issued_before[p], unissued(p, 0), unissued(p, 1));
+      if (unissued(p, 0) != 1 || unissued(p, 1) != 1)
+        fail($sformatf("port %0d left %0d reads and %0d writes of 256 each with pools of 255", p, unissued(p, 0), unissued(p, 1)));
+    end
+    crd_hold = 0;
+    wait_idle();
+
+    // Expect no over-return, since no port got back more credits than it used
+    for (int p = 0; p < 4; p++) begin
+      bit [31:0] status;
+      ring_read(1 + p, 8'h20, status);
+      if (status[4:3] != 0)
+        fail($sformatf("port %0d STATUS %h reports a credit over-return with pools of 255", p, status));
+    end
   endtask
 
   task automatic test_core_reset();
@@ -2888,6 +3290,7 @@ module kamenz_sched_tb #(
     wait_idle();
     random_traffic(200, 40, 40, 4);
     wait_idle();
+    deep_pools();
     check_status(sticky);
   endtask
 
@@ -3402,6 +3805,7 @@ module kamenz_sched_tb #(
     newest_old_age = -1;
     oldest_new_age = -1;
     tag_group = -1;
+    tag_wanted = -1;
     spurious_tag = -1;
     cpl_ready = 1;
     for (int p = 0; p < 4; p++) begin
