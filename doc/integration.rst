@@ -3,7 +3,7 @@ Integration
 
 kamenz-sched is delivered as one hard macro, ``kamenz_sched``, which contains four placements of the partition ``kamenz_port``, eight completion banks and sixteen queue SRAMs. You place it in one I/O quadrant with the home agent to the north, the link layers of root ports 0 to 3 to the south from west to east, and the register ring entering on the west and leaving on the east. The ports and the rules at each of them are given in Interface, and the floorplan, clocking and power plan in Specification.
 
-The figures below come from the routed top of run S28 and the partition's run P8 unless a section names a later run. The partition signs off, on P8 and again on P11 on the current budgets. The top's layout S49, built on P11's views with their input checks raised (P11c), signs off OPEN in its full sign-off run (signoff_s49): 28 checks pass, and only the mutants check stays open on its tool row; flat timing of S49 and P11 passes in every mode and corner. Release 1.0 (``make signoff`` from an empty build folder, commit 722bc9b) rebuilt the partition equal to P11 and the top anew (S50), whose sign-off ends FAIL on slack (setup -1.8 ps at SS at one endpoint, hold -3.0 ps at FF at two, both at the completion banks' write pins) and on the record of cell area. Every item that is still open is listed under "Open items" at the end of this guide. Figures that rest on the SRAMs' typical-only views are estimates.
+The figures below come from the routed top of run S28 and the partition's run P8 unless a section names a later run. The partition signs off, on P8 and again on P11 on the current budgets. The top's layout S49, built on P11's views with their input checks raised (P11c), signs off OPEN in its full sign-off run (signoff_s49): 28 checks pass, and only the mutants check stays open, which the sign-off command could not build from that RTL because of the decoder's static functions; flat timing of S49 and P11 passes in every mode and corner. Release 1.0 (``make signoff`` from an empty build folder, commit 722bc9b) rebuilt the partition equal to P11 and the top anew (S50), whose sign-off ends FAIL on slack (setup -1.8 ps at SS at one endpoint, hold -3.0 ps at FF at two, both at the completion banks' write pins) and on the record of cell area. Every item that is still open is listed under "Open items" at the end of this guide. Figures that rest on the SRAMs' typical-only views are estimates.
 
 Outline and placement
 ---------------------
@@ -497,10 +497,8 @@ Each row of ``signoff/pending`` stands for a check that misses. They stay open u
      - S50 misses setup by 1.8 ps at SS (port 3's ``head_waited`` to bank 2's ``wd_in[180]``) and hold by 3.0 ps at FF (port 0's head data to bank 0's ``wd_in[230]``), in every mode. The ECO of commit 4e2863b reads +9.3 ps setup and +5.2 ps hold at FF on its estimate of S50's routed layout (probe E, runs/ "Release 1.0 run") and has not been routed. S49 meets both.
    * - Top record (release 1.0)
      - S50 has 12,581 um2 of cells against S49's recorded 12,846 um2 (2.1% less, outside the 2% band).
-   * - Mutants
-     - Not judged: the sign-off command's mutated netlist of the top does not build. ``scripts/rtl_mutants.py`` stands in and kills 27 of its 28 mutants, and proves the other one equivalent
    * - Staging depth
-     - The depth of four beats rests on the testbench (``workload`` gives 997 to 1,000 lines per 1,000 cycles at seeds 0 to 30), its staging floods and a bounded model check of 16 cycles from reset. A PDR proof gave no verdict in 30 minutes, nor in 3 hours, and k-induction with invariants passes its base case but not its induction step
+     - The depth of four beats rests on the testbench (``workload`` gives 996 to 1,000 lines per 1,000 cycles at seeds 0 to 30), its staging floods and a bounded model check of 16 cycles from reset. A PDR proof gave no verdict in 30 minutes, nor in 3 hours, and k-induction with invariants passes its base case but not its induction step
    * - Hand-off views
      - The views, LEF and GDS in this guide's tables come from S28 and P8. P11 signs off on the current budgets (setup +4.2 ps at SS, hold +5.9 ps at FF), and S49 is the top's layout that signs off OPEN, on P11c's views. Release 1.0's ``make handoff`` from S50 and P11 had written the top's SS and TT views and stopped in its FF view when the session ended, so no hand-off has yet been written from P11 and a top on the current flow.
 

@@ -1,0 +1,99 @@
+RTL faults, the top's mutants and the IR feeds (P12, S51)
+=========================================================
+
+Four faults of the RTL were mended in commit 7a34365, each with a bench test that fails before it
+(commits 3dbad58 and bdcb2a6), and the design is being laid out once more on that RTL: the partition
+as P12, the top as S51. The same RTL lets the sign-off command judge the top's mutants, and both IR
+runs are now fed at their real supply points.
+
+Faults and tests
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Fault
+     - Cause and mend
+     - Test, and its first failure before the mend
+   * - Requests to ways 4 and 5 hang at ``WAYS`` = 6
+     - ``u_port0`` to ``u_port3`` took ``kamenz_port``'s default ``WAYS`` of 4. The top now passes its ``WAYS``.
+     - ``six_ways`` (``scripts/bench_ways.sh``): node 3 ``WAY_LIMIT`` 4 reads 0 after a write of 0x3f
+   * - A queue with an empty head buffer gets no refill while the other queue issues
+     - The way's SRAM read port went to the issuing queue, or to the read queue. A starved queue (empty head buffer, no read in flight) now goes first while the other queue holds an entry or has one in flight.
+     - ``issue_one_way``: port 0 picked tag 102 ahead of the older ready write 101. ``credits_limits``: port 2 issued nothing at edge 5210 although write 361 was ready
+   * - Port ``STATUS`` reads 0 just after a ring reset
+     - ``kamenz_port_ring`` reset its handshake and status synchronizers with the ring reset. They now run through it, as node 0's do.
+     - ``ring_reset``: node 1 ``STATUS`` read 0 at the third ``ring_clk`` edge, expected 0x14
+   * - Request address bits 39:38 tied to 0 by ``read_slang``
+     - ``mod3_add`` and ``mod3_digit`` were static and called from several processes. Every such function is now ``automatic``.
+     - ``decode`` on the ``read_slang`` netlist (``scripts/bench_slang.sh``): 12 driver conflicts, tag 184 issued on the wrong port
+
+The flow's own synthesis reads the RTL with ``read_verilog``, which elaborated the decoder's
+functions correctly, and the top's synthesis of the mended RTL has 59,550 cells, the number recorded
+for S49. The pass-through of ``WAYS`` needed two changes around it:
+
+- The top's synthesis stopped with ``Module `kamenz_port' referenced in module `kamenz_sched' in
+  cell `u_port3' does not have a parameter named 'WAYS'``, because the partition's Liberty view was
+  its black box. It now reads the partition's RTL ports with ``-lib``, asserts that all four are
+  built with ``WAYS`` = 4 and drops the parameter (commit 6d1feeb).
+- The partition's first sign-off run on P12 stopped in mutants, power, IR and gatesim with
+  ``%Error-PINNOTFOUND: rtl/kamenz_sched.v:258:10: Parameter not found: 'WAYS'``, since its netlists
+  have no parameter, and its design check failed ``bench/parameters``. The partition's bench now
+  reads ``tb/kamenz_sched_port.v``, the top without the four overrides, written by
+  ``scripts/port_bench_top.sh`` (commit cb1fa95).
+
+The top's mutants
+-----------------
+
+With the functions ``automatic``, ``signoff run signoff/kamenz_sched.toml --only mutants`` builds
+its mutated netlist, which stopped at a syntax error in every run from so_mutants8 to so_mutants13.
+On the bench of commit 3dbad58 it caught 23 of 30 mutants over all modules (26 needed) and 15 of 20
+in control (so_mutants14, 1,096 s at -j 4). The survivors got new checks (commit bdcb2a6, listed
+in the Top-level testbench guide under "Sign-off mutants"), and the same command then read:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 570 s
+
+with 29 of 30 caught and 20 of 20 in control (so_mut_c). The survivor is a note store's clock gate
+with its test enable held at 0, which no functional run reaches, since ``scan_en`` is 0 in all of
+them.
+
+IR feed points
+--------------
+
+``scripts/ir_sources.tcl`` reads the top's power grid and writes the ``[power] sources`` of both
+sign-off runs (commit 4f7359f). The partition's run is fed at the 168 crossings of each rail's M6
+pins with the top's M7 straps, the same for all four placements, and the top's at 76 ``VDD`` and
+65 ``VSS`` points on 11 of the 20 M9 stripes of each rail, 43.2 um apart across the stripes and
+50 um along them. Until then both runs fed every supply pin over its whole length. The points were
+written from the power grid of a top floorplan on P12's placed views (scratch build), and
+``make ir-sources`` compares them with the build's own grid.
+
+Partition P12
+-------------
+
+``make gds views LEVEL=kamenz_port THREADS=8`` on commit 7a34365, from an empty build folder. The
+mend of the ring synchronizers removes their reset logic, so the floorplan's cell area is 4,044.2
+um2 and the outline 77.328 x 129.600 um (P11: 77.382 x 129.600 um). The top's partition pitch stays
+at 86.4 um and its die becomes 428.760 x 305.100 um.
+
+==========================  ===============================  ===============================
+Stage                       P12                              P11
+==========================  ===============================  ===============================
+Clock tree, before hold     -8.2 ps setup, -55.2 ps hold     not recorded here
+repair                      at SS, -58.1 ps hold at FF
+Global route, repaired      -7.1 ps (TNS -0.14 ns) at SS,    -11.6 ps (TNS -0.32 ns) at SS,
+                            hold +9.1 ps at FF, overflow 0   hold +9.0 ps at FF, overflow 0
+Detailed route              0 violations, 3 h 2 min on 8     0 violations, 1 h 41 min on 6
+                            threads                          threads
+Vt-swap ECO, extraction     36 cells, setup +2.4 ps at SS,   setup +2.7 ps at SS, hold +5.9 ps
+                            hold +6.0 ps at FF               at FF
+Cells                       38,248, 5,124.7 um2, 65.7%,      38,234, 5,120 um2, 65.6%
+                            SLVT 7.8%
+==========================  ===============================  ===============================
+
+The new refill terms come from registers and sit ahead of the grant on the credit-to-pick path, and
+the global route reads 4.5 ps better than P11's. The router's second iteration alone took about 50
+minutes with 1,611 violations left after the first; its cause was not traced.

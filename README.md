@@ -2,7 +2,7 @@
 
 kamenz-sched is the CXL.mem request issue scheduler of one I/O quadrant of a server processor. It takes up to two requests per cycle from the home agent, decodes the interleave map (1 to 16 ways, 3-, 6- and 12-way sets included) to one of four x4 root ports and a way behind its switch, queues each request by port and way, and issues one request per cycle to each root port's link layer, oldest ready first, within per-way outstanding limits that the devices' DevLoad throttles. A read never passes an older write to its line. Read data returns as 32-byte beats into a completion buffer of eight banks indexed by host tag and leaves as 64-byte lines on one 530-bit channel.
 
-The block is built in ASAP7 at 850 MHz as one top level, `kamenz_sched`, around four placements of one hardened partition, `kamenz_port` (`WAYS` = 4). Its RTL is hand-written Verilog, and the flow is the project's own Yosys and OpenROAD Tcl, driven by make. The partition signs off (P11, SIGNOFF PASS), and the top signs off OPEN on one item: S49, the routed layout of S42 repaired by the flow's ECO on the partition's views with their input checks raised (P11c), ends its full sign-off run (signoff_s49) SIGNOFF OPEN with 28 checks passed and only `mutants` open, on its 'tool:' row, with `scripts/rtl_mutants.py` standing in. Flat timing of S49 and P11 passes in every mode and corner. Release 1.0, `make signoff` from an empty build folder (commit 722bc9b), rebuilt the partition equal to P11 (SIGNOFF PASS) and a top of its own, S50, which ends SIGNOFF FAIL on two of 30 checks: slack, by 1.8 ps of setup at SS and 3.0 ps of hold at FF at the completion banks' write pins, and the record of cell area; so the committed flow does not yet reproduce S49's sign-off (see Status).
+The block is built in ASAP7 at 850 MHz as one top level, `kamenz_sched`, around four placements of one hardened partition, `kamenz_port` (`WAYS` = 4). Its RTL is hand-written Verilog, and the flow is the project's own Yosys and OpenROAD Tcl, driven by make. Commit 7a34365 mends four faults of the RTL: the partitions were built at their default `WAYS` whatever the top's, a queue with an empty head buffer got no refill while the other queue of its way kept issuing, a port node's `STATUS` read 0 for the core's bits in the first message after a ring reset, and the decoder's static functions made Yosys `read_slang` tie two address bits to 0. Each has a bench test that fails before the mend (runs/ "RTL faults, the top's mutants and the IR feeds"). On that RTL the partition is laid out again as P12, whose sign-off passes 28 checks and fails one: IR drop, now fed at the top's M7 strap crossings, reads 2.06% against 0.8% (run signoff_p12). The top has not yet been laid out on it: its run S51 (`make gds` on P12's views) was in global placement at this commit, so the top's sign-off, flat timing and hand-off of the mended design are open. The routed tops before the mends remain as records: S49 (on P11) signed off OPEN on its mutants row alone, and S50, release 1.0's top, ended SIGNOFF FAIL on slack by 1.8 ps of setup and 3.0 ps of hold and on its area record (see Status).
 
 <img src="doc/images/kamenz_sched_routed.png" alt="Routed top level, M8 and M9 hidden (run S49)" width="480">
 
@@ -17,14 +17,14 @@ Figures are from the commit named in each row's run. Bench, coverage and size fi
 | Request latency, home agent to root port, uncontended | at most 7 cycles | 7 (6 before the decoders' stage 2 registers) | bench, so_bench8 |
 | Last beat to line out, uncontended | at most 7 cycles | 7 | bench, so_bench8 |
 | Issue rate, one way and all ways preloaded | at least 990 per 1,000 cycles | 1,000 | bench `issue_one_way`, `issue_all_ways` |
-| Lines out, four response inputs at full rate | at least 990 per 1,000 cycles | 998 at the default seed; 997 to 1,000 at seeds 0 to 30; `one_group` passes at seeds 0 to 30 | bench `workload`, `scripts/bench_seeds.sh` (in CI) |
+| Lines out, four response inputs at full rate | at least 990 per 1,000 cycles | 998 at the default seed; 996 to 1,000 at seeds 0 to 30; `one_group` passes at seeds 0 to 30 | bench `workload`, `scripts/bench_seeds.sh` (in CI) |
 | Coverage of RTL lines and branches | at least 90% | 99.5% and 99.3% | so_bench8 |
-| Mutants caught, top level | 26 of 30, 14 of 20 in control | not judged by `signoff` (its mutated netlist does not build, pending); the own stand-in kills 27 of 28 and proves the 28th equivalent | `scripts/rtl_mutants.py` on commits 9ed22dc and 386618e |
+| Mutants caught, top level | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20 by `signoff` (the survivor is a clock gate's test enable, which no functional run reaches); 23 of 30 and 15 of 20 before the survivors' tests (so_mutants14). Before commit 7a34365 the command's mutated netlist did not build, because of the decoder's static functions, and `scripts/rtl_mutants.py` stood in (27 of 28 killed, 1 proved equivalent) | so_mut_c on commit bdcb2a6 |
 | Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff on P11 |
 | Cells, partition and top | 108,000 at the top (twice its planned size) | 26,341 and 53,711 logic cells (59,182 cells in the top's synthesis) | P5 synthesis, so_bench8 |
-| Outline | 130,832 um2 top, 10,029 um2 partition | 428.814 x 305.100 um (130,830 um2) and 77.382 x 129.600 um | S23, P5 |
+| Outline | 130,832 um2 top, 10,029 um2 partition | partition 77.328 x 129.600 um (P12), top 428.760 x 305.100 um (S51's floorplan); before the mends 77.382 x 129.600 um and 428.814 x 305.100 um | P12, S51, S23 |
 | Partition setup at placement | WNS no worse than -59 ps | +0.72 ps, TNS 0 | P5 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +4.2 ps at SS, hold +5.9 ps at FF, IR drop 0.70%, DRC and LVS pass, clock skew 57.1 ps, port skew 38.8 ps, record renewed (P11). P10 missed hold by 13.4 ps at one endpoint, which the global route's hold mend now takes | P11, signoff_p11 |
+| Partition sign-off | SIGNOFF PASS | P12 (mended RTL): SIGNOFF FAIL, 28 checks passed, failed IR drop (2.06% on `VDD`, 1.71% on `VSS` against 0.8%, fed at the top's M7 strap crossings; pending): setup +2.4 ps at SS, hold +6.0 ps at FF, DRC, LVS, clocks, gatesim, mutants and record pass. P11 (RTL before the mends): SIGNOFF PASS, 28 checks, IR drop 0.70% fed over its whole M6 pins | P12, signoff_p12 on commit cb1fa95; P11, signoff_p11 |
 | Partition scan shift and own targets | every chain flushed; utilization, SLVT, clock tree, clock slew | both routed chains flushed (4,606 and 132 flops) on P11's final netlist by `scripts/scan_shift.sh kamenz_port`; 4 of 4 targets pass on P8 | P11, P8 |
 | Partition utilization | 54% | 54.0% at the floorplan, 65.6% routed | P5, P11 |
 | Port budgets | one set for all four placements, the same in the partition's SDC and sign-off entries | `scripts/check_budgets.py` passes (in CI); S28 misses `queues_empty` at two placements and the scan ports in functional mode (doc/budgets.rst) | check_budgets, S28 |
@@ -37,14 +37,20 @@ Figures are from the commit named in each row's run. Bench, coverage and size fi
 | Top detailed route | no violations | none after the ECO's route (S49, commit 05e839d, 35 minutes on eight threads), with a routing keep-out along bank 4's lower edge during that route and HB4xp67 hold buffers; S46 left 1 M3 spacing marker there, S47 1, S28 13 | S49 |
 | Top timing after the ECO, flow's extraction | setup and hold met, no slew miss | setup +8.1 ps at SS, hold +23.8 ps at SS and +5.6 ps at FF on P11c's views, no slew, capacitance or fanout miss, 83,968 cells (58.4%), 1,365 cells added by the ECO (1,290 of them HB4xp67); S42 before it: -12.1 ps, -31.4 ps and -43.6 ps (P11c), 44 slew misses | S49 |
 | Top scan shift | every chain flushed | all 10 chains flushed on the final netlists of S49 and P11 by `scripts/scan_shift.sh kamenz_sched` (commit 875bca3); S46, S42, S28 and P8 too | S49, P11 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, open on `mutants` only (tool row, stand-in `scripts/rtl_mutants.py`): slack 54 of 54 (setup +8.1 ps at SS; hold +23.8, +14.7 and +5.6 ps at SS, TT and FF, on P11c's views), electrical 19 of 19, clocks 24 of 24 (clock-pin slew 44.2 ps at TT), routing 6 of 6 (no router violation), LVS, DRC (0 violations), IR drop 1.83%, crossings, gatesim, equiv, sdc, constrained, levels (P11's run) and goals. Power 213.5 mW with the four partitions' own runs counted (S46's run, without them: 88.7 mW). The run took 2 h 0 min and recorded its figures in `runs/signoff.csv`. S46: SIGNOFF FAIL on levels, open on routing and mutants | S49, signoff_s49 on commit 875bca3 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, open on `mutants` only, which the command could not build from that RTL: slack 54 of 54 (setup +8.1 ps at SS; hold +23.8, +14.7 and +5.6 ps at SS, TT and FF, on P11c's views), electrical 19 of 19, clocks 24 of 24 (clock-pin slew 44.2 ps at TT), routing 6 of 6 (no router violation), LVS, DRC (0 violations), IR drop 1.83%, crossings, gatesim, equiv, sdc, constrained, levels (P11's run) and goals. Power 213.5 mW with the four partitions' own runs counted (S46's run, without them: 88.7 mW). The run took 2 h 0 min and recorded its figures in `runs/signoff.csv`. S46: SIGNOFF FAIL on levels, open on routing and mutants | S49, signoff_s49 on commit 875bca3 |
 | Flat timing, both levels | every mode and corner positive, every boundary port within its budget | FLAT TIMING PASS: setup +6.7 ps (func SS), hold +5.6 ps (FF, every mode), 56,352 boundary port lines and none with negative slack; 14,947 use more than the top's share of a budget and 3 more than the partition's (reported, not failed). S46 and P11: hold -16.7 ps at FF. Release 1.0 (S50 and P11): FLAT TIMING FAIL on the top's own two misses (setup -1.8 ps at SS, hold -3.0 ps at FF), no boundary line negative, worst boundary hold +10.4 ps (`cpl_tag[9]`, u_port1, FF), 21,517 lines over the top's share | `scripts/flat_timing.py` on S49 and P11, commit 875bca3; `make flat` in the release run, commit 722bc9b |
 | Hand-off views | GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists, SDC by mode, pin orders, manifest | 28 files built by `make handoff` from S28 and P8. In release 1.0, `make handoff` from S50 and P11 had written the top's SS and TT views (at SS its view checks raised 2,592 hold and 2,588 setup constraints, by up to 49.4 ps) and was writing the FF view when the session ended, which stopped it; the release's manifest is not yet in runs/ | runs/ "Hand-off views and flat timing on S28 and P8", "Release 1.0 run" |
-| Release 1.0 | `make signoff` from an empty build folder rebuilds both levels, signs them off, and runs the flat run, own checks and hand-off | partition SIGNOFF PASS (29 checks, equal to P11); top S50 SIGNOFF FAIL, 27 passed, failed slack (setup -1.8 ps at SS at 1 endpoint, hold -3.0 ps at FF at 2, bank write pins) and record (cell area 12,581 um2 against S49's 12,846), open mutants (tool); lvs, drc, routing, electrical, clocks, IR drop (1.83%) pass | release run on commit 722bc9b, runs/ "Release 1.0 run" |
+| Release 1.0 | `make signoff` from an empty build folder rebuilds both levels, signs them off, and runs the flat run, own checks and hand-off | partition SIGNOFF PASS (29 checks, equal to P11); top S50 SIGNOFF FAIL, 27 passed, failed slack (setup -1.8 ps at SS at 1 endpoint, hold -3.0 ps at FF at 2, bank write pins) and record (cell area 12,581 um2 against S49's 12,846), open mutants, which the command could not build on that RTL; lvs, drc, routing, electrical, clocks, IR drop (1.83%) pass | release run on commit 722bc9b, runs/ "Release 1.0 run" |
 
 ## Status
 
-Release 1.0 has been made (runs/ "Release 1.0 run"): `make signoff` in a fresh clone whose build folder began empty, run across three sessions in the same folder, with its last pass on commit 722bc9b. It rebuilt the partition with the same netlist and DEF as P11 (SIGNOFF PASS, 29 checks) and the top from synthesis on P11c's views (S50). S50 routes clean and passes lvs, drc, routing, electrical, clocks and IR drop, but its sign-off ends SIGNOFF FAIL on slack (setup -1.8 ps at SS at one endpoint, hold -3.0 ps at FF at two, both at the completion banks' write pins) and on the record of cell area, so the committed flow does not yet rebuild S49's result. Its flat run fails on the same two misses, with no boundary line negative, and its hand-off was still being written (the top's FF view) when the session ended. The top of S49 (run signoff_s49) remains the one that signs off OPEN, on its `mutants` tool row only; flat timing of S49 and P11 passes, and so do the top's own targets on S49. S50 came out about 100 ps worse than S42 at the global route, and its ECO, which now delays the clock of a bank whose write pins miss setup (one BUFx2 at bank 0, +80 ps at its write pins), left the three small misses above and 150.9 ps of slew at that bank's clock pin; the ECO of commit 4e2863b moves that delay in front of the bank clock's own driver and repairs setup once more, and reads +9.3 ps setup and +5.2 ps hold at FF on its estimate of S50's routed layout (probe E in runs/ "Release 1.0 run", on commit 4e2863b), not yet routed. The work since S28 has gone to the causes of the top's misses, judged at placement, after the tree and at the global route, and then on the routed layout:
+The RTL of commit 7a34365 mends four faults, each shown by a bench test that fails on the RTL before it and passes on it: `six_ways` (`scripts/bench_ways.sh`, the top and bench built with `WAYS` = 6), a write behind a run of reads in `issue_one_way`, a read held for the write head in `credits_limits`, a `STATUS` read at the third ring clock edge after a ring reset in `ring_reset`, and `decode` on the netlist that `read_slang` elaborates (`scripts/bench_slang.sh`). The top's synthesis now takes the partition's black box from its RTL ports, and the partition's bench reads `tb/kamenz_sched_port.v`, a copy of the top without the `WAYS` pass-through, because the partition's netlists have no parameter. With the decoder's functions `automatic`, `signoff` judges the top's mutants: 23 of 30 were caught on the first bench, and after new checks for the survivors 29 of 30 and 20 of 20 in control (run so_mut_c on the bench of commit bdcb2a6). Both IR runs are now fed at their real supply points, the partition's at the 168 M7 strap crossings of each rail and the top's at points no more than 50 um apart on its M9 stripes (`scripts/ir_sources.tcl`, checked against the build by `make ir-sources`).
+
+P12, the partition on the mended RTL (`make gds views` from an empty build folder on commit 7a34365), routes clean and reads setup +2.4 ps at SS and hold +6.0 ps at FF with 38,248 cells (65.7%); its outline is 77.328 x 129.600 um, 0.054 um narrower than P11's, because the ring synchronizers lost their reset logic. Its sign-off (`signoff run signoff/kamenz_port.toml -j 4`, signoff_p12 on commit cb1fa95) ends SIGNOFF FAIL with 28 checks passed, the record among them, and IR drop failed: fed at the 168 M7 strap crossings of each rail it reads 2.06% on `VDD` and 1.71% on `VSS`, against 0.8% (P11, fed over its whole M6 pins: 0.70%). Each rail's outermost strap at the partition's edge misses the partition's M6 pins, so the SRAM column at one edge is 6 to 10 um from the nearest crossing of that rail. The row `kamenz_port:ir` of `signoff/pending` holds it; a grid with a crossing of each rail over each SRAM column needs a new partition layout.
+
+The paragraphs below describe the layouts of the RTL before commit 7a34365.
+
+Release 1.0 has been made (runs/ "Release 1.0 run"): `make signoff` in a fresh clone whose build folder began empty, run across three sessions in the same folder, with its last pass on commit 722bc9b. It rebuilt the partition with the same netlist and DEF as P11 (SIGNOFF PASS, 29 checks) and the top from synthesis on P11c's views (S50). S50 routes clean and passes lvs, drc, routing, electrical, clocks and IR drop, but its sign-off ends SIGNOFF FAIL on slack (setup -1.8 ps at SS at one endpoint, hold -3.0 ps at FF at two, both at the completion banks' write pins) and on the record of cell area, so the committed flow does not yet rebuild S49's result. Its flat run fails on the same two misses, with no boundary line negative, and its hand-off was still being written (the top's FF view) when the session ended. The top of S49 (run signoff_s49) remains the one that signs off OPEN, with only `mutants` open, which the command could not build from that RTL because of the decoder's static functions; flat timing of S49 and P11 passes, and so do the top's own targets on S49. S50 came out about 100 ps worse than S42 at the global route, and its ECO, which now delays the clock of a bank whose write pins miss setup (one BUFx2 at bank 0, +80 ps at its write pins), left the three small misses above and 150.9 ps of slew at that bank's clock pin; the ECO of commit 4e2863b moves that delay in front of the bank clock's own driver and repairs setup once more, and reads +9.3 ps setup and +5.2 ps hold at FF on its estimate of S50's routed layout (probe E in runs/ "Release 1.0 run", on commit 4e2863b), not yet routed. The work since S28 has gone to the causes of the top's misses, judged at placement, after the tree and at the global route, and then on the routed layout:
 
 - RTL, six changes after the freeze, each for a failing test or report line: the staging FIFO rules (`one_group`), the registered staging overflow bit (crossings on S26), the decoders' stage 2 registers across the bank row (S28's worst setup path; request latency 7), the line selector's least-recently-launched order (`workload` at seed 18, 988 lines; now 998), and, for S37's worst paths, permit for the map commit from a register (the copy one edge later, the lanes still closed) and each staging FIFO's crowded flag from a register set from the next count. A drain check in `map_commit` kills the one mutant of the new drain term that survived.
 - Wire estimate: the top's placement, tree and global route use a wire RC fitted to S28's extraction (`flow/kamenz_sched/wire_rc.tcl`). On S28's cells the global route then reads -423.8 ps against -431.5 ps extracted, and `repair_design` at the global route takes under a minute instead of not finishing. The tree's repair stays bounded, because every timing update after the tree traces the port budgets from their registers' clock pins (0.8 s an update).
@@ -56,14 +62,14 @@ Release 1.0 has been made (runs/ "Release 1.0 run"): `make signoff` in a fresh c
 - Gap above the keep-out: fences of the steering FIFOs fill it (G6, G7) but overflow a trial global route 18 to 20 times as much as a free gap, so the gap stays free and the channel row stays open.
 - Congestion at the gap's mouth (runs/ "Top-level congestion at the gap's mouth"): S35's overflow was already in its legalized placement before any timing repair (trial route 14,075, against 1,591 for S28's), came with the decoders' stage 2 registers (S32: 7,626), and sat where the placer packed the band's logic beside the gap to 58 to 60%, close to its target density of 0.62. The top is now placed at a target density of 0.40 (commit 67afe4b): the trial route reads 1,673, and S37's global route 490 after ten iterations, for about 20 ps of setup at placement. A taller band (40 um, with a 46 um north strip) also removed the overflow but read 150 ps worse after the global route's repair (S38), and is not kept.
 
-Open items. The first is two rows of `signoff/pending`, the next three are not sign-off rows, and the last two are rows of `signoff/pending`, each with its figure there:
+Open items. The first three are not sign-off rows, the rest are rows of `signoff/pending`, each with its figure there:
 
-- `kamenz_sched:slack` and `kamenz_sched:record` (rows of `signoff/pending`): release 1.0's top (S50, release run on commit 722bc9b, its sign-off run in runs/ "Release 1.0 run") misses setup by 1.8 ps and hold by 3.0 ps at FF at the banks' write pins, and its cell area is 2.1% under S49's record. Next: the ECO of commit 4e2863b on S50's routed layout (`make signoff` in the release's build folder runs again from the ECO stage), then the top's sign-off with `--record`.
-- Release 1.0's hand-off: `make handoff` in the release's build folder stopped at the top's FF view when the session ended; the release's hand-off folder and manifest are not written yet.
+- The top on the mended RTL (S51): its layout, its sign-off (with the top's IR run on its new feed points, against 2.2%), its own targets, flat timing with P12 and the hand-off. S51 was in global placement at this commit.
 - Budget shares: flat timing of S49 and P11 passes on slack, but 14,947 of its 56,352 boundary port lines use more than the top's share of their budget (8,140 in the test modes' group of core inputs, 5,106 at the outputs to the north logic, `req_ready`, `queues_empty`, `credits_loaded` and `cpl_*`, and 1,195 at the link layers' response inputs) and 3 more than the partition's; the run reports the split and fails only on negative slack.
-- The partition views' input checks assume the clock pin slews of S46's tree (`flow/view_checks.tcl`); a top whose tree changes them needs them measured again, and S50's tree (built anew in the release) has not been measured for them.
+- The partition views' input checks assume the clock pin slews of S46's tree (`flow/view_checks.tcl`); a top whose tree changes them needs them measured again, and neither S50's tree nor S51's has been measured for them.
+- `kamenz_port:ir`: P12's IR drop fed at the strap crossings, 2.06% on `VDD` and 1.71% on `VSS` against 0.8% (signoff_p12), for want of a strap crossing of each rail over the SRAM columns at the partition's edges.
+- `kamenz_sched:slack` and `kamenz_sched:record`: release 1.0's top (S50, on the RTL before the mends) misses setup by 1.8 ps and hold by 3.0 ps at FF at the banks' write pins, and its cell area is 2.1% under S49's record. The ECO of commit 4e2863b, which reads +9.3 ps setup and +5.2 ps hold at FF on its estimate of S50, is the ECO that S51 runs.
 - `staging_depth`: the depth of four rests on the testbench, its floods and a bounded check of 16 cycles from reset (`scripts/staging_depth.sh`); a PDR proof gave no verdict in 30 minutes, nor in 3 hours, and k-induction with invariants (`TASK=induct`) passes its base case to 10 steps but not its induction step (runs/ "Staging depth, induction with invariants").
-- `kamenz_sched:mutants` (tool): `signoff`'s mutated netlist of this RTL does not build (a constant inside the target of an assign), tried again with signoff 1.6d in runs so_mutants8 to so_mutants13 and in signoff_s49; `scripts/rtl_mutants.py` stands in.
 
 ## Using the repository
 
@@ -71,7 +77,7 @@ You need the tools of this machine's image: Yosys (with read_slang), OpenROAD an
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: lock, design, bench and mutants at both levels, coverage at the top, the bench seeds, the partition through global placement, the early sign-off checks, the floorplan check, the budget check and the view check cases (about 16 minutes) |
+| `make ci` | The test command: lock, design, bench and mutants at both levels, coverage at the top, the bench seeds, the partition bench's copy of the top, the bench at six ways and on the `read_slang` netlist, the partition through global placement, the early sign-off checks, the floorplan check, the budget check and the view check cases (about 16 minutes) |
 | `make place LEVEL=kamenz_port` | Partition from RTL through detailed placement, with its timing views (`make views`) |
 | `make place LEVEL=kamenz_sched` | Top level through detailed placement, on the partition's views |
 | `make gds views LEVEL=kamenz_port` | Partition through the clock tree, routing, the timing ECO, fill and GDS, with its final views (about 2.2 hours on six threads, P8) |
@@ -82,6 +88,10 @@ You need the tools of this machine's image: Yosys (with read_slang), OpenROAD an
 | `make flat` | Flat timing of both levels' final netlists and extractions in every mode and corner, with one line per boundary port, placement and check in `build/flat/boundary.csv` (about 17 minutes on three threads) |
 | `make handoff` | Hand-off views of both levels from their final layouts into `build/handoff/`: GDS, LEFs, Liberty and SPEF at SS, TT and FF, netlists, SDC by mode, pin orders in `pins/` and `MANIFEST.txt` (doc/integration.rst) |
 | `scripts/bench_seeds.sh` | `workload` and `one_group` at seeds 0 to 30 (in `make ci`) |
+| `scripts/bench_ways.sh` | The bench's `six_ways` run with the top and bench built at `WAYS` = 6 (in `make ci`) |
+| `scripts/bench_slang.sh` | `decode` and `basic` on the netlist that Yosys `read_slang` elaborates, failing on any driver conflict (in `make ci`) |
+| `scripts/port_bench_top.sh` | Writes `tb/kamenz_sched_port.v`, the top for the partition's bench; `--check` compares the committed copy (in `make ci`) |
+| `make ir-sources` | Writes both levels' IR feed points from the top's power grid in `build/` and fails if the committed ones in `signoff/` differ (in `make signoff`) |
 | `scripts/staging_depth.sh` | The bounded check of the staging depth from reset |
 | `signoff run signoff/kamenz_sched.toml --only lock,design,bench --out build/so` | The testbench's twelve runs through sign-off |
 
