@@ -3,7 +3,7 @@ Integration
 
 kamenz-sched is delivered as one hard macro, ``kamenz_sched``, which contains four placements of the partition ``kamenz_port``, eight completion banks and sixteen queue SRAMs. You place it in one I/O quadrant with the home agent to the north, the link layers of root ports 0 to 3 to the south from west to east, and the register ring entering on the west and leaving on the east. The ports and the rules at each of them are given in Interface, and the floorplan, clocking and power plan in Specification.
 
-The figures below come from the routed top of run S28 and the partition's run P8 unless a section names a later run. The partition signs off, on P8 and again on P11 on the current budgets. The top's layout S49, built on P11's views with their input checks raised (P11c), signs off OPEN in its full sign-off run (signoff_s49): 28 checks pass, and only the mutants check stays open, which the sign-off command could not build from that RTL because of the decoder's static functions; flat timing of S49 and P11 passes in every mode and corner. Release 1.0 (``make signoff`` from an empty build folder, commit 722bc9b) rebuilt the partition equal to P11 and the top anew (S50), whose sign-off ends FAIL on slack (setup -1.8 ps at SS at one endpoint, hold -3.0 ps at FF at two, both at the completion banks' write pins) and on the record of cell area. Every item that is still open is listed under "Open items" at the end of this guide. Figures that rest on the SRAMs' typical-only views are estimates.
+The figures below come from the routed top of run S28 and the partition's run P8 unless a section names a later run. The RTL of commit 7a34365 mends four faults. Its partition is laid out as P12, but the top has not yet been laid out on it, so the top's outline, views and figures below come from the RTL before it. The partition signs off, on P8 and again on P11 on the current budgets. The top's layout S49, built on P11's views with their input checks raised (P11c), signs off OPEN in its full sign-off run (signoff_s49): 28 checks pass, and only the mutants check stays open, which the sign-off command could not build from that RTL because of the decoder's static functions; flat timing of S49 and P11 passes in every mode and corner. Release 1.0 (``make signoff`` from an empty build folder, commit 722bc9b) rebuilt the partition equal to P11 and the top anew (S50), whose sign-off ends FAIL on slack (setup -1.8 ps at SS at one endpoint, hold -3.0 ps at FF at two, both at the completion banks' write pins) and on the record of cell area. Every item that is still open is listed under "Open items" at the end of this guide. Figures that rest on the SRAMs' typical-only views are estimates.
 
 Outline and placement
 ---------------------
@@ -144,18 +144,18 @@ The static IR drop limit of 3% per rail is divided between the two levels, since
      - Run
    * - Partition
      - 0.8%
-     - 0.70% (4.9 mV)
-     - P8 sign-off, fed at its M6 supply pins
+     - 2.06% on ``VDD`` (14.4 mV), 1.71% on ``VSS`` (11.9 mV), over its share
+     - P12 sign-off, fed at the 168 crossings of each rail's M6 pins with the top's M7 straps
    * - Top
      - 2.2%
      - 1.81% on ``VDD`` (12.7 mV), 1.77% on ``VSS`` (12.4 mV)
-     - S28 sign-off, fed at the 20 M9 pins of each net
+     - S28 sign-off, fed at the 20 M9 pins of each net over their whole length
    * - Both
      - 3%
-     - 2.51%
+     - not measured on a top fed at its supply points
      - ``check_targets.py --only ir_share``
 
-Both runs hold every supply pin at its nominal voltage over its whole length, so the drop along M9 between your bumps is not in these figures. Nor is the drop along M6 inside a partition between the M7 straps, since the partition's run is fed at its whole M6 pins. The currents come from the workload run of the top-level testbench at TT, with each completion bank at 6 mW and each queue SRAM at 2 mW. The sign-off power check of S28 reads 208.4 mW in all at TT, of which 191.3 mW is in the macros and the partitions, and this figure is an estimate.
+The partition's run is fed where the top's M7 straps cross its M6 pins, so the drop along M6 to the nearest strap is counted. Each rail's outermost strap at the partition's edge misses the M6 pins, which end 1.08 um inside the outline, so one SRAM column is 6 to 10 um from the nearest crossing of each rail, and P12 exceeds its share there. The top's sign-off run is fed at points on its M9 stripes no more than 50 um apart on each rail, but that run needs a routed top on the current RTL, and S28's figure above holds every M9 pin at nominal voltage over its whole length. The currents come from the workload run of the top-level testbench at TT, with each completion bank at 6 mW and each queue SRAM at 2 mW. The sign-off power check of S28 reads 208.4 mW in all at TT, of which 191.3 mW is in the macros and the partitions, and this figure is an estimate.
 
 Clocks
 ------
