@@ -97,3 +97,42 @@ Cells                       38,248, 5,124.7 um2, 65.7%,      38,234, 5,120 um2, 
 The new refill terms come from registers and sit ahead of the grant on the credit-to-pick path, and
 the global route reads 4.5 ps better than P11's. The router's second iteration alone took about 50
 minutes with 1,611 violations left after the first; its cause was not traced.
+
+Sign-off of P12
+---------------
+
+``signoff run signoff/kamenz_port.toml -j 4`` on commit cb1fa95 (signoff_p12, 2,242 s):
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 1688 s
+           fail drop/VDD: 2.062 % (at most 0.8), 14.4 mV at g_way[3].u_way.u_sram.u_macro (72.068, 85.104)
+           fail drop/VSS: 1.7056 % (at most 0.8), 11.9 mV at g_way[1].u_way.u_sram.u_macro (5.26, 84.72)
+   PASS  slack        54 of 54 items passed, 1046 s
+   PASS  mutants      2 of 2 items passed, 2242 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL kamenz_port (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup is +2.4 ps at SS and hold +6.0 ps at FF, power 31.3 mW, and every figure lies within the
+record that P11 set. The IR run is the first one fed at the strap crossings. The ``VDD`` crossings
+lie at x = 1.208 + 10.8 k um (k = 0 to 6) and the ``VSS`` crossings at 10.952 + 10.8 k um, on
+every M6 pin of the rail. The next ``VDD`` strap, at 76.808 um, and the ``VSS`` strap before the
+first, at 0.152 um, fall outside the partition's M6 pins, which run from 1.08 to 76.248 um. The
+queue SRAMs of ways 2 and 3 stand at x = 67.9 to 76.2 um, so their ``VDD`` comes along M5 and M6
+from the crossings at 66.0 um, and those of ways 0 and 1 take their ``VSS`` from 10.95 um. Each SRAM
+is taken at 2 mW. The worst standard cells read 6.8 mV on ``VDD``, at the east edge. Fed over its
+whole M6 pins the same kind of run read 0.70% on P11.
+
+A fix needs a crossing of each rail over each SRAM column: M6 pins carried to the outline, so that
+the edge straps land on them, or a strap of each rail over each column. Either changes the
+partition's grid and needs a new layout, which has not been run.
+
+Top S51
+-------
+
+``make gds LEVEL=kamenz_sched THREADS=10`` on P12's views, started on commit 4f7359f (the later
+commits up to a956a72 change no input of its stages). Synthesis gives 59,550 cells, as for S49.
+Detailed placement reads +0.65 ps of setup with ideal clocks (S42: -16.3 ps, the release: -18.5
+ps), and the tree, before the global route's repair, -8.6 ps of setup and -45.4 ps of hold at SS and
+-71.4 ps at FF with 673 tree buffers (the release: -31.3, -79.0 and -86.6 ps after the tree's
+repair). The global route was running when this record was written.
