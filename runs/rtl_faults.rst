@@ -130,7 +130,7 @@ partition's grid and needs a new layout, which has not been run.
 Top S51
 -------
 
-``make gds LEVEL=kamenz_sched THREADS=10`` on P12's views, started on commit 4f7359f (the later
+``make gds LEVEL=kamenz_sched THREADS=10`` on P12's views, started on commit 3dbad58 (the later
 commits up to a956a72 change no input of its stages). Synthesis gives 59,550 cells, as for S49.
 Detailed placement reads +0.65 ps of setup with ideal clocks (S42: -16.3 ps, the release: -18.5
 ps), and the tree, before the global route's repair, -8.6 ps of setup and -45.4 ps of hold at SS and
