@@ -498,7 +498,7 @@ Each row of ``signoff/pending`` stands for a check that misses. They stay open u
    * - Top record (release 1.0)
      - S50 has 12,581 um2 of cells against S49's recorded 12,846 um2 (2.1% less, outside the 2% band).
    * - Staging depth
-     - The depth of four beats rests on the testbench (``workload`` gives 996 to 1,000 lines per 1,000 cycles at seeds 0 to 30), its staging floods and a bounded model check of 16 cycles from reset. A PDR proof gave no verdict in 30 minutes, nor in 3 hours, and k-induction with invariants passes its base case but not its induction step
+     - The depth of four beats rests on the testbench (``workload`` gives 996 to 1,000 lines per 1,000 cycles at seeds 0 to 30 in the CI run on commit 64c39f9), its staging floods and a bounded model check of 16 cycles from reset. A PDR proof gave no verdict in 30 minutes, nor in 3 hours, and k-induction with invariants passes its base case but not its induction step
    * - Hand-off views
      - The views, LEF and GDS in this guide's tables come from S28 and P8. P11 signs off on the current budgets (setup +4.2 ps at SS, hold +5.9 ps at FF), and S49 is the top's layout that signs off OPEN, on P11c's views. Release 1.0's ``make handoff`` from S50 and P11 had written the top's SS and TT views and stopped in its FF view when the session ended, so no hand-off has yet been written from P11 and a top on the current flow.
 

@@ -17,7 +17,7 @@ Figures are from the commit named in each row's run. Bench, coverage and size fi
 | Request latency, home agent to root port, uncontended | at most 7 cycles | 7 (6 before the decoders' stage 2 registers) | bench, so_bench8 |
 | Last beat to line out, uncontended | at most 7 cycles | 7 | bench, so_bench8 |
 | Issue rate, one way and all ways preloaded | at least 990 per 1,000 cycles | 1,000 | bench `issue_one_way`, `issue_all_ways` |
-| Lines out, four response inputs at full rate | at least 990 per 1,000 cycles | 998 at the default seed; 996 to 1,000 at seeds 0 to 30; `one_group` passes at seeds 0 to 30 | bench `workload`, `scripts/bench_seeds.sh` (in CI) |
+| Lines out, four response inputs at full rate | at least 990 per 1,000 cycles | 998 at the default seed; 996 to 1,000 at seeds 0 to 30 (CI on commit 64c39f9); `one_group` passes at seeds 0 to 30 | bench `workload`, `scripts/bench_seeds.sh` (in CI) |
 | Coverage of RTL lines and branches | at least 90% | 99.5% and 99.3% | so_bench8 |
 | Mutants caught, top level | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20 by `signoff` (the survivor is a clock gate's test enable, which no functional run reaches); 23 of 30 and 15 of 20 before the survivors' tests (so_mutants14). Before commit 7a34365 the command's mutated netlist did not build, because of the decoder's static functions, and `scripts/rtl_mutants.py` stood in (27 of 28 killed, 1 proved equivalent) | so_mut_c on commit bdcb2a6 |
 | Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff on P11 |
