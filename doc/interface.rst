@@ -257,7 +257,7 @@ Latency and throughput
 
 A request taken at edge 0 on an idle block is written to its queue at edge 4 and loaded into the issue register at edge 7. It is therefore on ``llP_req_data`` with ``llP_req_valid`` high in the cycle after edge 7. A beat 1 taken at the response input at edge 0 enters the staging FIFO at edge 1 and is written to its bank at edge 2, and the tag state marks the line ready at edge 3. The line selector registers its candidate at edge 4 and its choice at edge 5, the banks are read at edge 6, and the completion output register is loaded at edge 7. Latency counts the cycles between the edge that takes the input and the edge that takes the output, so it is 7 cycles for a request and 7 for a line. Neither can exceed 7 without contention.
 
-Each port issues one request per cycle while its queues hold ready entries. The read and write queues of one way share their SRAM's single read port for head refills, so when both queues of a way issue in the cycles just before, one of them can be a cycle late in offering its next entry. A completion taken at edge n frees its way's limit and its hash, and applies its DevLoad change to the limit, for an issue at edge n + 2, and a request sent to a way that is busy refilling can take one cycle more than the 7-cycle idle latency. Writes to one way and hash are outstanding one at a time, so a stream of writes to a single hash issues once per device round trip. With completion tags spread over the four tag groups (``tag[1:0]``), the completion buffer takes two beats and gives one line per cycle.
+Each port issues one request per cycle while its queues hold ready entries. The read and write queues of one way share their SRAM's single read port for head refills, so when both queues of a way issue in the cycles just before, or one issues while the other refills an empty head, one of them can be a cycle late in offering its next entry. A completion taken at edge n frees its way's limit and its hash, and applies its DevLoad change to the limit, for an issue at edge n + 2, and a request sent to a way that is busy refilling can take one cycle more than the 7-cycle idle latency. Writes to one way and hash are outstanding one at a time, so a stream of writes to a single hash issues once per device round trip. With completion tags spread over the four tag groups (``tag[1:0]``), the completion buffer takes two beats and gives one line per cycle.
 
 Port partition ``kamenz_port``
 ------------------------------
