@@ -135,4 +135,16 @@ commits up to a956a72 change no input of its stages). Synthesis gives 59,550 cel
 Detailed placement reads +0.65 ps of setup with ideal clocks (S42: -16.3 ps, the release: -18.5
 ps), and the tree, before the global route's repair, -8.6 ps of setup and -45.4 ps of hold at SS and
 -71.4 ps at FF with 673 tree buffers (the release: -31.3, -79.0 and -86.6 ps after the tree's
-repair). The global route was running when this record was written.
+repair). The global route's first pass overflowed 168 times, and after its repair it reads:
+
+.. code-block:: text
+
+   route_global: overflow 0 after repair
+   route_global: SS setup WNS -28.7 ps TNS -228.2 ps, hold WNS 20.7 ps TNS 0.0 ps
+   route_global: FF setup WNS 317.3 ps TNS 0.0 ps, hold WNS -1.6 ps TNS -3.1 ps
+   route_global: SS electrical misses 30: slew 30, capacitance 0, fanout 0
+
+against -118.0 ps of setup in the release and -19.7 ps in S42. Its detailed route (ten threads) was
+running when this record was written, and the session's stop ends it; the stages that follow (the
+repair ECO with the bank clock delays of commit 4e2863b, its route, fill and GDS) run from its
+stamps once the build folder is kept. Its worst paths have not been read.
