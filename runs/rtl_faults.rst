@@ -69,7 +69,7 @@ pins with the top's M7 straps, the same for all four placements, and the top's a
 65 ``VSS`` points on 11 of the 20 M9 stripes of each rail, 43.2 um apart across the stripes and
 50 um along them. Until then both runs fed every supply pin over its whole length. The points were
 written from the power grid of a top floorplan on P12's placed views (scratch build), and
-``make ir-sources`` compares them with the build's own grid.
+``make ir-sources`` on S51's own power grid writes the same files.
 
 Partition P12
 -------------
