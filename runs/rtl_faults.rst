@@ -144,7 +144,8 @@ repair). The global route's first pass overflowed 168 times, and after its repai
    route_global: FF setup WNS 317.3 ps TNS 0.0 ps, hold WNS -1.6 ps TNS -3.1 ps
    route_global: SS electrical misses 30: slew 30, capacitance 0, fanout 0
 
-against -118.0 ps of setup in the release and -19.7 ps in S42. Its detailed route (ten threads) was
-running when this record was written, and the session's stop ends it; the stages that follow (the
+against -118.0 ps of setup in the release and -19.7 ps in S42. Its detailed route (ten threads) was in
+its first iteration at 80% with 20,107 violations when the session's stop ended it; the stages that follow (the
 repair ECO with the bank clock delays of commit 4e2863b, its route, fill and GDS) run from its
-stamps once the build folder is kept. Its worst paths have not been read.
+stamps once the build folder is kept. The next step is ``make gds LEVEL=kamenz_sched THREADS=10``
+again, which starts at the detailed route, then the top's sign-off. Its worst paths have not been read.

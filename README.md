@@ -2,7 +2,7 @@
 
 kamenz-sched is the CXL.mem request issue scheduler of one I/O quadrant of a server processor. It takes up to two requests per cycle from the home agent, decodes the interleave map (1 to 16 ways, 3-, 6- and 12-way sets included) to one of four x4 root ports and a way behind its switch, queues each request by port and way, and issues one request per cycle to each root port's link layer, oldest ready first, within per-way outstanding limits that the devices' DevLoad throttles. A read never passes an older write to its line. Read data returns as 32-byte beats into a completion buffer of eight banks indexed by host tag and leaves as 64-byte lines on one 530-bit channel.
 
-The block is built in ASAP7 at 850 MHz as one top level, `kamenz_sched`, around four placements of one hardened partition, `kamenz_port` (`WAYS` = 4). Its RTL is hand-written Verilog, and the flow is the project's own Yosys and OpenROAD Tcl, driven by make. Commit 7a34365 mends four faults of the RTL: the partitions were built at their default `WAYS` whatever the top's, a queue with an empty head buffer got no refill while the other queue of its way kept issuing, a port node's `STATUS` read 0 for the core's bits in the first message after a ring reset, and the decoder's static functions made Yosys `read_slang` tie two address bits to 0. Each has a bench test that fails before the mend (runs/ "RTL faults, the top's mutants and the IR feeds"). On that RTL the partition is laid out again as P12, whose sign-off passes 28 checks and fails one: IR drop, now fed at the top's M7 strap crossings, reads 2.06% against 0.8% (run signoff_p12). The top has not yet been laid out on it: its run S51 (`make gds` on P12's views) reads -28.7 ps of setup at SS and -1.6 ps of hold at FF after its global route's repair, with no overflow, and was in detailed routing at this commit, so the top's sign-off, flat timing and hand-off of the mended design are open. The routed tops before the mends remain as records: S49 (on P11) signed off OPEN on its mutants row alone, and S50, release 1.0's top, ended SIGNOFF FAIL on slack by 1.8 ps of setup and 3.0 ps of hold and on its area record (see Status).
+The block is built in ASAP7 at 850 MHz as one top level, `kamenz_sched`, around four placements of one hardened partition, `kamenz_port` (`WAYS` = 4). Its RTL is hand-written Verilog, and the flow is the project's own Yosys and OpenROAD Tcl, driven by make. Commit 7a34365 mends four faults of the RTL: the partitions were built at their default `WAYS` whatever the top's, a queue with an empty head buffer got no refill while the other queue of its way kept issuing, a port node's `STATUS` read 0 for the core's bits in the first message after a ring reset, and the decoder's static functions made Yosys `read_slang` tie two address bits to 0. Each has a bench test that fails before the mend (runs/ "RTL faults, the top's mutants and the IR feeds"). On that RTL the partition is laid out again as P12, whose sign-off passes 28 checks and fails one: IR drop, now fed at the top's M7 strap crossings, reads 2.06% against 0.8% (run signoff_p12). The top has not yet been laid out on it: its run S51 (`make gds` on P12's views, started on commit 3dbad58, runs/ "RTL faults, the top's mutants and the IR feeds") reads -28.7 ps of setup at SS and -1.6 ps of hold at FF after its global route's repair, with no overflow, and its detailed route was stopped in its first iteration when the session ended (next: `make gds LEVEL=kamenz_sched` again, from that stage), so the top's sign-off, flat timing and hand-off of the mended design are open. The routed tops before the mends remain as records: S49 (on P11) signed off OPEN on its mutants row alone, and S50, release 1.0's top, ended SIGNOFF FAIL on slack by 1.8 ps of setup and 3.0 ps of hold and on its area record (see Status).
 
 <img src="doc/images/kamenz_sched_routed.png" alt="Routed top level, M8 and M9 hidden (run S49)" width="480">
 
