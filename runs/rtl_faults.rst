@@ -123,9 +123,16 @@ from the crossings at 66.0 um, and those of ways 0 and 1 take their ``VSS`` from
 is taken at 2 mW. The worst standard cells read 6.8 mV on ``VDD``, at the east edge. Fed over its
 whole M6 pins the same kind of run read 0.70% on P11.
 
-A fix needs a crossing of each rail over each SRAM column: M6 pins carried to the outline, so that
-the edge straps land on them, or a strap of each rail over each column. Either changes the
-partition's grid and needs a new layout, which has not been run.
+A trial then fed the same layout at 192 points per rail: the 168 crossings and one more strap of
+each rail at the edges, ``VDD`` at x = 75.9 um and ``VSS`` at 1.4 um, on every M6 pin of the rail
+(``signoff run --only ir`` with a trial feed list outside the tree, run ir_trial on commit 951efe5).
+It read 1.25% on ``VDD`` (8.72 mV) and 1.34% on ``VSS`` (9.37 mV), both at way 3's queue SRAM,
+against 0.8%. Edge straps alone therefore do not meet the limit. Fed over its whole M6 pins, the
+partition read 0.70%, so most of the drop lies below M6, in the M5 straps and the SRAMs' M4 bars,
+and the rest along M6 between straps 10.8 um apart. A grid that meets 0.8% at the crossings needs
+both: straps of each rail closer over the SRAM columns, and more of the partition's own M5 straps or
+M4-to-M5 connections over each SRAM. Either changes a grid and needs a new layout of the partition
+and of the top, which has not been run.
 
 Top S51
 -------
