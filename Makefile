@@ -49,7 +49,9 @@ ROUTE_GLOBAL_SCRIPT = $(or $(wildcard flow/$(LEVEL)/route_global.tcl),flow/route
 ROUTE_DETAIL_SCRIPT = $(or $(wildcard flow/$(LEVEL)/route_detail.tcl),flow/route_detail.tcl)
 # The top's ECO repairs slew, setup and hold on its extracted layout (eco_repair.tcl) and routes the
 # changed nets and the nets of the router's own violations again (eco_route.tcl). Its detailed route
-# therefore goes on with violations, and the ECO's route fails on any that it leaves. TOP_ECO=none
+# therefore goes on with violations, and eco_route_check.tcl fails on any that the ECO's route leaves,
+# apart from markers against the ECO's own keep-outs that the router's checker no longer finds once
+# they are removed. TOP_ECO=none
 # takes the routed layout as it is (eco.tcl), as S28 was built.
 TOP_ECO ?= repair
 ifeq ($(LEVEL)-$(TOP_ECO),kamenz_sched-repair)
@@ -101,6 +103,9 @@ ifneq ($(ECO_ROUTE),)
 	$(STAGE) eco_route $(BACKEND) $(ECO_ROUTE) $(OUT_DIR)/eco_grt.odb -- \
 		$(OPENROAD) $(ECO_ROUTE)
 	@grep -a -h '^eco_route:' $(OUT_DIR)/eco_route.log
+	$(STAGE) eco_route_check $(BACKEND) flow/kamenz_sched/eco_route_check.tcl $(OUT_DIR)/routed_eco.odb $(OUT_DIR)/reports/eco_drc.rpt $(OUT_DIR)/reports/eco_keepouts.tsv -- \
+		$(OPENROAD) flow/kamenz_sched/eco_route_check.tcl
+	@grep -a -h '^eco_route_check:' $(OUT_DIR)/eco_route_check.log
 endif
 
 finish: eco

@@ -68,6 +68,9 @@ step budgets python3 scripts/check_budgets.py
 # The partition views' check raise, on its good and bad inputs
 step view_checks_cases env OUT="$out/view_checks_cases" sh tests/cases/view_checks_cases.sh
 
+# The ECO route's marker check, on its bad inputs without a layout
+step eco_route_check_cases env OUT="$out/eco_route_check_cases" sh tests/cases/eco_route_check_cases.sh
+
 total=$((SECONDS - started))
 echo "ci: $((steps - ${#failed[@]})) passed, ${#failed[@]} failed"
 echo "ci: finished in $((total / 60)) min $((total % 60)) s"

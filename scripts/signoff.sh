@@ -53,10 +53,12 @@ step port_scan_shift scripts/scan_shift.sh kamenz_port build/kamenz_port/final.v
 
 # Top level to GDS on the final views, then its sign-off and own checks
 # Both IR runs are fed at points taken from the top's power grid, so the committed points are checked against it.
-# The top's ECO routes the nets of the first route's violations again, and fails on any that it leaves.
+# The top's ECO routes the nets of the first route's violations again, and its marker check fails on any
+# that it leaves.
 step top_layout make gds LEVEL=kamenz_sched SDC=constraints/kamenz_sched/func.sdc THREADS="$threads"
 step top_signoff signoff_pass signoff/kamenz_sched.toml
 step ir_sources sh tests/cases/ir_sources_cases.sh
+step eco_route_check_cases env LAYOUT=1 sh tests/cases/eco_route_check_cases.sh
 step top_targets python3 scripts/check_targets.py --level kamenz_sched
 step top_scan_shift scripts/scan_shift.sh kamenz_sched build/kamenz_sched/final.v build/kamenz_port/final.v
 

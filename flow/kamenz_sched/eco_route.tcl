@@ -48,11 +48,4 @@ if {[dict size $wanted]} {
 puts "eco_route: removed $removed routing keep-outs"
 write_db $out_dir/routed_eco.odb
 
-# The ECO is the last route: fail on any violation, unless asked to go on so that sign-off can judge them
-if {$violations > 0} {
-    if {[info exists ::env(ECO_ROUTE_VIOLATIONS_ALLOWED)] && $::env(ECO_ROUTE_VIOLATIONS_ALLOWED) eq "1"} {
-        puts "eco_route: going on with $violations violations"
-    } else {
-        error "eco_route: $violations violations, markers in $drc_file"
-    }
-}
+# eco_route_check.tcl judges the markers, in a stage of its own on the database written here
