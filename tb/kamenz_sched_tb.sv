@@ -2040,13 +2040,16 @@ module kamenz_sched_tb #(
   endtask
 
   // Queue a write and 12 younger reads of port p and one way while 13 older reads of the way issue one
-  // per cycle. The write must reach its head and issue before every younger read.
+  // per cycle. The write must reach its head and issue before every younger read, and the older reads
+  // must go on issuing back to back.
   task automatic write_behind_reads(int p, int way);
     int issued_before;
     int write_tag = -1;
     int younger_tags [$];
     int passed = 0;
     int older_after = 0;
+    int older_first = -1;
+    int older_last = -1;
     bit [45:0] write_line;
     bit [45:0] read_lines [$];
     $display("[%0d] write queued behind 13 reads of port %0d way %0d that issue back to back", cycle, p, way);
@@ -2101,10 +2104,23 @@ module kamenz_sched_tb #(
         for (int t = 0; t < TAGS; t++)
           if (req[t].addr == address_for(p, way, 5000 + i) && !req[t].write && req[t].issue_edge > req[write_tag].issue_edge)
             older_after++;
-      $display("[%0d] write tag %0d taken at edge %0d, issued at edge %0d, after %0d of 12 younger reads, before %0d older reads",
-               cycle, write_tag, req[write_tag].accept_edge, req[write_tag].issue_edge, passed, older_after);
+      for (int i = 0; i < 13; i++)
+        for (int t = 0; t < TAGS; t++)
+          if (req[t].addr == address_for(p, way, 5000 + i) && !req[t].write && req[t].issue_edge > 0) begin
+            if (older_first < 0 || req[t].issue_edge < older_first)
+              older_first = req[t].issue_edge;
+            if (req[t].issue_edge > older_last)
+              older_last = req[t].issue_edge;
+          end
+      $display("[%0d] write tag %0d taken at edge %0d, issued at edge %0d, after %0d of 12 younger reads, before %0d older reads; older reads issued at edges %0d to %0d",
+               cycle, write_tag, req[write_tag].accept_edge, req[write_tag].issue_edge, passed, older_after, older_first, older_last);
       if (passed > 0)
         fail($sformatf("%0d younger reads of port %0d way %0d issued ahead of write tag %0d", passed, p, way, write_tag));
+      // The 13 older reads and at most the write between them take one edge each, and one queue of the
+      // way can be a cycle late while both issue: the older reads span at most 14 edges
+      if (older_first < 0 || older_last - older_first > 14)
+        fail($sformatf("the 13 older reads of port %0d way %0d issued at edges %0d to %0d, more than 14 edges apart",
+                       p, way, older_first, older_last));
     end
     dev_latency_min = 2;
     dev_latency_max = 4;
