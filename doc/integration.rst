@@ -17,11 +17,11 @@ The macro is placed in R0. Its origin is the lower left corner of the outline, a
    * - Item
      - Value
    * - Outline
-     - 428.814 x 305.100 um (130,831 um\ :sup:`2`), 1.41:1
+     - 428.760 x 305.100 um (130,815 um\ :sup:`2`), 1.41:1
    * - Core
      - 1.08 um inside the outline on every side
    * - Partitions ``u_port0`` to ``u_port3``
-     - 77.382 x 129.600 um each, in R0, origins at x = 24.528, 110.928, 240.528 and 326.928 um, y = 5.424 um
+     - 77.328 x 129.600 um each, in R0, origins at x = 24.528, 110.928, 240.528 and 326.928 um, y = 5.424 um
    * - Completion banks
      - one row from y = 165.0 to 249.0 um
    * - Signal routing
@@ -32,7 +32,7 @@ The macro is placed in R0. Its origin is the lower left corner of the outline, a
 Keep-out
 --------
 
-A 40 x 40 um area on the south edge, from x = 194.407 to 234.407 um and y = 0 to 40 um, holds the quadrant's thermal sensor and process monitor. The block places no cell there and draws no shape on any layer from M1 to M9. The floorplan puts a placement blockage and a routing obstruction on every layer over the area, and the M9 supply stripes above it start at y = 41.0 um. The GDS of S28 holds no shape inside (``check_targets.py``, ``keepout_gds``). You must wire the sensor and monitor from the south, since the block surrounds the keep-out on its other three sides. The south pins of the block stay under their own partitions, so the nearest pins are 27 um from the keep-out.
+A 40 x 40 um area on the south edge, from x = 194.380 to 234.380 um and y = 0 to 40 um, holds the quadrant's thermal sensor and process monitor. The block places no cell there and draws no shape on any layer from M1 to M9. The floorplan puts a placement blockage and a routing obstruction on every layer over the area, and the M9 supply stripes above it start at y = 41.0 um. The layout and GDS of S51 hold no object or shape inside (``check_targets.py``, ``keepout_layout`` and ``keepout_gds``). You must wire the sensor and monitor from the south, since the block surrounds the keep-out on its other three sides. The south pins of the block stay under their own partitions, so the nearest pins are 27 um from the keep-out.
 
 Pins
 ----

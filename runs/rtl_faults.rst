@@ -151,8 +151,94 @@ repair). The global route's first pass overflowed 168 times, and after its repai
    route_global: FF setup WNS 317.3 ps TNS 0.0 ps, hold WNS -1.6 ps TNS -3.1 ps
    route_global: SS electrical misses 30: slew 30, capacitance 0, fanout 0
 
-against -118.0 ps of setup in the release and -19.7 ps in S42. Its detailed route (ten threads) was in
-its first iteration at 80% with 20,107 violations when the session's stop ended it; the stages that follow (the
-repair ECO with the bank clock delays of commit 4e2863b, its route, fill and GDS) run from its
-stamps once the build folder is kept. The next step is ``make gds LEVEL=kamenz_sched THREADS=10``
-again, which starts at the detailed route, then the top's sign-off. Its worst paths have not been read.
+against -118.0 ps of setup in the release and -19.7 ps in S42.
+
+``make gds LEVEL=kamenz_sched THREADS=10`` was started again on commit 951efe5 with the build folder
+kept, and began at the detailed route. The route took 2 h 5 min on ten threads (peak 26.3 GB): 34,400
+violations after the first iteration, 5,686 after the second, and 2 left after the last, both M3
+spacing between a net and the lower edge of banks 1 and 4. The ECO (``eco_repair.tcl`` with the bank
+clock delays of commit 4e2863b) read the extraction of the routed layout and repaired it:
+
+.. code-block:: text
+
+   eco_before: SS setup WNS -28.2 ps TNS -238.2 ps, hold WNS 11.9 ps TNS 0.0 ps
+   eco_before: FF setup WNS 331.1 ps TNS 0.0 ps, hold WNS -4.7 ps TNS -25.8 ps
+   eco: 33 early port registers behind 13 clock buffers
+   eco_setup: SS setup WNS 6.5 ps TNS 0.0 ps, hold WNS 4.4 ps TNS 0.0 ps
+   eco_skew: 2 delay buffers in front of bank clock pins
+   eco_hold: SS setup WNS 16.6 ps TNS 0.0 ps, hold WNS 16.1 ps TNS 0.0 ps
+   eco_hold: FF setup WNS 331.1 ps TNS 0.0 ps, hold WNS 10.0 ps TNS 0.0 ps
+   eco: 02:20:09 404 cells added, 0 removed, 0 resized or moved, 7 swapped to another Vt
+   eco: 02:20:14 787 nets to route again (1 from the router's violations), 383 wires taken off
+
+The delays went in front of banks 0 and 7, whose write pins had 6.5 and 8.5 ps of setup. The ECO's
+route took 1 h 8 min on ten threads (1,975 violations after its first iteration) and left 2
+markers, both M3 spacing between net25317 and the routing keep-out that the ECO puts along bank 4's
+lower edge, 11 nm from its wire. ``eco_route.tcl`` counted them before it removed the keep-outs, and
+the stage failed. The router's checker on the routed database without the keep-outs
+(``drt::check_drc`` in a box of 1 um round each marker) reports no marker of net25317 there: the wire
+ends 61 nm below the bank's edge. The count now sits in a stage of its own,
+``flow/kamenz_sched/eco_route_check.tcl`` (commit f16e366), which judges every marker against a
+keep-out so and counts every other marker as a violation; it fails on its bad inputs in
+``tests/cases/eco_route_check_cases.sh``, among them an obstruction added 5 nm below the keep-out
+beside the same wire. The route itself did not change, so its database was kept: the stamp of the
+``eco_route`` stage was written by hand from the new script's content, and ``make gds`` went on from
+the check (``eco_route_check: 0 violations``) through the finishing stage and the GDS. The finishing
+stage reads, on the extraction of the repaired layout:
+
+.. code-block:: text
+
+   final: SS setup WNS 17.3 ps TNS 0.0 ps, hold WNS 16.7 ps TNS 0.0 ps
+   final: FF setup WNS 331.2 ps TNS 0.0 ps, hold WNS 2.4 ps TNS 0.0 ps
+   finish: worst clock pin slew 54.1 ps at u_port2/clk, over both corners
+   finish: cells 81070, cell area 12693.6 um2
+   finish: utilization 58.3% of 129234.2 um2
+   finish: SLVT 5.2% of cells
+
+S49 read +8.1 ps of setup and +5.6 ps of hold at FF, release 1.0's top -1.8 ps and -3.0 ps.
+
+Own checks and flat timing on S51 and P12
+-----------------------------------------
+
+All on commit f16e366 or 5dc5a1b (the later one changes the bench only), on the final databases and
+netlists of S51 and P12:
+
+- ``python3 scripts/check_targets.py --level kamenz_port``: PASS, 4 of 4 (utilization 54.41% at the
+  floorplan, 65.69% routed; SLVT 7.8%; clock tree and clock slew reported).
+- ``scripts/scan_shift.sh kamenz_port build/kamenz_port/final.v``: PASS, 4,738 flops on 2 chains.
+- ``scripts/scan_shift.sh kamenz_sched build/kamenz_sched/final.v build/kamenz_port/final.v``: PASS,
+  32,458 flops on 10 chains.
+- ``python3 scripts/check_targets.py --level kamenz_sched``: FAIL, 5 of 7 before the top's sign-off.
+  ``keepout_layout``, ``keepout_gds``, ``slvt`` (5.2%), ``clock_tree`` and ``clock_slew`` pass.
+  ``ir_share`` failed because it reads the top's figure from the default sign-off folder, which this
+  run did not use (judged again below). ``channels`` fails:
+
+  .. code-block:: text
+
+     [channels] channel between u_port0 and u_port1: 9.07 um, limit 12 um
+     [channels] gap between u_port1 and u_port2: 52.27 um, cells cover 1503 of 6774 um2
+     [channels] channel between u_port1 and u_port2: widest empty stretch 18.35 um over y = 40.00 to 52.11 um, limit 12 um
+     [channels] channel between u_port2 and u_port3: 9.07 um, limit 12 um
+
+  The stretch lies straight above the keep-out, 12.11 um tall. S49 had cells there (widest empty
+  stretch 7.68 um), with the same floorplan, the same target density and about the same cell area
+  in the gap (1,502 um2). The placement of S51 left those rows empty; why has not been traced.
+  The clock tree reads an insertion of 533.5 to 763.4 ps at SS on ``clk`` (mean 621.7 ps), and the
+  partitions' mean arrival is 16.1 ps after the top registers' mean.
+
+``make flat FLAT_JOBS=3`` (``scripts/flat_timing.py`` on both final netlists and extractions, nine
+sessions of about 8 minutes) passes:
+
+.. code-block:: text
+
+   func     SS      2.4     22.6  0.0        0           0          0            519       done
+   func     TT      246.4   13.3  0.0        0           0          0            527       done
+   func     FF      327.6   2.4   0.0        0           0          0            524       done
+   shift    SS      836.7   22.6  ...
+   Boundary ports: 56352 lines (port, placement, mode, corner, check) in boundary.csv, 0 with negative
+   flat slack, 25425 over the top's share, 0 over the partition's share, 264 constant, 0 unmatched.
+   FLAT TIMING PASS
+
+Flat setup at SS (+2.4 ps) is 14.9 ps below the top's own figure (+17.3 ps), and flat hold at FF
+(+2.4 ps) equals it. 25,425 boundary lines use more than the top's share of their budget (S49:
+14,947), and none more than the partition's.
