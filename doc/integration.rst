@@ -3,7 +3,7 @@ Integration
 
 kamenz-sched is delivered as one hard macro, ``kamenz_sched``, which contains four placements of the partition ``kamenz_port``, eight completion banks and sixteen queue SRAMs. You place it in one I/O quadrant with the home agent to the north, the link layers of root ports 0 to 3 to the south from west to east, and the register ring entering on the west and leaving on the east. The ports and the rules at each of them are given in Interface, and the floorplan, clocking and power plan in Specification.
 
-The figures below come from the routed top of run S28 and the partition's run P8 unless a section names a later run. The RTL of commit 7a34365 mends four faults. Its partition is laid out as P12, but the top has not yet been laid out on it, so the top's outline, views and figures below come from the RTL before it. The partition signs off, on P8 and again on P11 on the current budgets. The top's layout S49, built on P11's views with their input checks raised (P11c), signs off OPEN in its full sign-off run (signoff_s49): 28 checks pass, and only the mutants check stays open, which the sign-off command could not build from that RTL because of the decoder's static functions; flat timing of S49 and P11 passes in every mode and corner. Release 1.0 (``make signoff`` from an empty build folder, commit 722bc9b) rebuilt the partition equal to P11 and the top anew (S50), whose sign-off ends FAIL on slack (setup -1.8 ps at SS at one endpoint, hold -3.0 ps at FF at two, both at the completion banks' write pins) and on the record of cell area. Every item that is still open is listed under "Open items" at the end of this guide. Figures that rest on the SRAMs' typical-only views are estimates.
+The figures below come from the routed top of run S28 and the partition's run P8 unless a section names a later run. The current layouts, on the RTL of commit 7a34365, are P12 (the partition) and S51 (the top on P12's views), and the outline, pins and supply figures of this guide are read from S51. Neither signs off: P12's sign-off (signoff_p12) fails on IR drop alone, fed at the top's M7 strap crossings, and S51's (so_s51) passes slack (setup +17.3 ps at SS, hold +2.4 ps at FF), routing, DRC and LVS and fails IR drop on its real supply points, port skew at one register and levels. Flat timing of S51 and P12 passes in every mode and corner. Every item that is still open is listed under "Open items" at the end of this guide. Figures that rest on the SRAMs' typical-only views are estimates.
 
 Outline and placement
 ---------------------
@@ -148,14 +148,14 @@ The static IR drop limit of 3% per rail is divided between the two levels, since
      - P12 sign-off, fed at the 168 crossings of each rail's M6 pins with the top's M7 straps
    * - Top
      - 2.2%
-     - 1.81% on ``VDD`` (12.7 mV), 1.77% on ``VSS`` (12.4 mV)
-     - S28 sign-off, fed at the 20 M9 pins of each net over their whole length
+     - 3.57% on ``VDD`` (25.0 mV), 4.11% on ``VSS`` (28.8 mV), over its share, worst inside ``u_port2``
+     - S51 sign-off (so_s51), fed at 76 ``VDD`` and 65 ``VSS`` points on the M9 stripes, at most 50 um apart; S28, fed over its whole M9 pins, read 1.81%
    * - Both
      - 3%
-     - not measured on a top fed at its supply points
+     - over the limit at both levels
      - ``check_targets.py --only ir_share``
 
-The partition's run is fed where the top's M7 straps cross its M6 pins, so the drop along M6 to the nearest strap is counted. Each rail's outermost strap at the partition's edge misses the M6 pins, which end 1.08 um inside the outline, so one SRAM column is 6 to 10 um from the nearest crossing of each rail, and P12 exceeds its share there. The top's sign-off run is fed at points on its M9 stripes no more than 50 um apart on each rail, but that run needs a routed top on the current RTL, and S28's figure above holds every M9 pin at nominal voltage over its whole length. The currents come from the workload run of the top-level testbench at TT, with each completion bank at 6 mW and each queue SRAM at 2 mW. The sign-off power check of S28 reads 208.4 mW in all at TT, of which 191.3 mW is in the macros and the partitions, and this figure is an estimate.
+The partition's run is fed where the top's M7 straps cross its M6 pins, so the drop along M6 to the nearest strap is counted. Each rail's outermost strap at the partition's edge misses the M6 pins, which end 1.08 um inside the outline, so one SRAM column is 6 to 10 um from the nearest crossing of each rail, and P12 exceeds its share there. The top's sign-off run is fed at points on its M9 stripes no more than 50 um apart on each rail, and S51 exceeds its share; the cause has not been traced. The currents come from the workload run of the top-level testbench at TT, with each completion bank at 6 mW and each queue SRAM at 2 mW. The sign-off power check of S28 reads 208.4 mW in all at TT, of which 191.3 mW is in the macros and the partitions, and this figure is an estimate.
 
 Clocks
 ------
@@ -480,7 +480,7 @@ The run does not look for unclocked registers or unconstrained endpoints, which 
 
 The final run has been made on S28 and P8 (the netlists and parasitics of their sign-off runs), with ``--top-netlist``, ``--top-spef`` and ``--out build/flat_s28``. It fails with the top's own worst slacks (setup -431.5 ps and hold -158.2 ps at SS), and 198 of its 324 boundary rows miss their budget, 151 of them on the top's setup part. Budgets explains which of those misses come from the budgets themselves.
 
-The latest run is on S49 and P11 (``--top-netlist``, ``--top-spef``, ``--port-netlist`` and ``--port-spef`` given by path). It passes: setup +6.7 ps at SS in ``func``, hold +5.6 ps at FF in every mode, and none of the 56,352 boundary port lines has a negative slack. 14,947 lines use more than the top's share of their budget and 3 more than the partition's; the report lists them, and they do not fail the run.
+The latest run is ``make flat`` on S51 and P12, the final netlists and extractions of both levels. It passes: setup +2.4 ps at SS in ``func``, hold +2.4 ps at FF in every mode, and none of the 56,352 boundary port lines has a negative slack. 25,425 lines use more than the top's share of their budget and none more than the partition's; the report lists them, and they do not fail the run.
 
 Open items
 ----------
@@ -493,10 +493,12 @@ Each row of ``signoff/pending`` stands for a check that misses. They stay open u
 
    * - Item
      - Figure
-   * - Top slack (release 1.0)
-     - S50 misses setup by 1.8 ps at SS (port 3's ``head_waited`` to bank 2's ``wd_in[180]``) and hold by 3.0 ps at FF (port 0's head data to bank 0's ``wd_in[230]``), in every mode. The ECO of commit 4e2863b reads +9.3 ps setup and +5.2 ps hold at FF on its estimate of S50's routed layout (probe E, runs/ "Release 1.0 run") and has not been routed. S49 meets both.
-   * - Top record (release 1.0)
-     - S50 has 12,581 um2 of cells against S49's recorded 12,846 um2 (2.1% less, outside the 2% band).
+   * - Top IR drop
+     - S51 reads 3.57% on ``VDD`` and 4.11% on ``VSS`` against 2.2%, fed at its supply points (so_s51).
+   * - Top port skew
+     - One of S51's 646 port registers at ``clk``, ``g_steer[2].u_fifo.entries[2][50]_reg``, is clocked 119.8 ps after the mean at SS, against 58.8 ps (so_s51).
+   * - Partition IR drop
+     - P12 reads 2.06% on ``VDD`` and 1.71% on ``VSS`` against 0.8%, fed at the top's strap crossings (signoff_p12).
    * - Staging depth
      - The depth of four beats rests on the testbench (``workload`` gives 996 to 1,000 lines per 1,000 cycles at seeds 0 to 30 in the CI run on commit 64c39f9), its staging floods and a bounded model check of 16 cycles from reset. A PDR proof gave no verdict in 30 minutes, nor in 3 hours, and k-induction with invariants passes its base case but not its induction step
    * - Hand-off views

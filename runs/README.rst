@@ -100,6 +100,7 @@ P12   kamenz_port   mended RTL, GDS, views         +2.4      0            +6.0 F
 S51   kamenz_sched  mended RTL, placement          +0.65     0            -78.1      not run   not run  11,331 um2, 69,890 cells placed
 S51   kamenz_sched  global route with repair       -28.7     -228         -1.6 FF    168       not run  overflow 0 after repair
 S51   kamenz_sched  repair ECO, GDS                +17.3     0            +2.4 FF    0         0        12,694 um2, 81,070 cells, 58.3%
+S51   kamenz_sched  sign-off so_s51                +17.3     0            +2.4 FF    0         0        FAIL: ir 4.11%, port skew, levels
 ====  ============  =============================  ========  ===========  =========  ========  =======  ===============================
 
 P1 and P2 are described in "Partition placement: scan enable buffered as a chain" and "Partition placement: hold cells used as port buffers". S1 and S2 are described in "Top-level placement: global placement that did not converge" and "Top-level placement: completion buffer paths". S3 is described in "Top-level placement: pipelined completion buffer". The cell counts by unit are in "Cells of kamenz_port by unit", from the synthesis of P4, and "Cells of kamenz_sched by unit", from that of S1.

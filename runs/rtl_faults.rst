@@ -242,3 +242,33 @@ sessions of about 8 minutes) passes:
 Flat setup at SS (+2.4 ps) is 14.9 ps below the top's own figure (+17.3 ps), and flat hold at FF
 (+2.4 ps) equals it. 25,425 boundary lines use more than the top's share of their budget (S49:
 14,947), and none more than the partition's.
+
+Top sign-off on S51 (so_s51)
+----------------------------
+
+``signoff run signoff/kamenz_sched.toml -j 12 --record --out build/signoff/so_s51`` on commit f16e366
+took 3 h 50 min and ended:
+
+.. code-block:: text
+
+   FAIL  slack        54 of 55 items passed, 5307 s
+           fail pending/*: nothing fails under the pending row kamenz_sched:slack: remove the row
+   FAIL  clocks       21 of 24 items passed, 12754 s
+           fail port_skew/func/SS/clk: 0.11981 ns (at most 0.0588), g_steer[2].u_fifo.entries[2][50]_reg/CLK at 0.7013, mean 0.5815; 1 of 646 port registers over
+   FAIL  ir           0 of 2 items passed, 13112 s
+           fail drop/VDD: 3.5687 % (at most 2.2), 25 mV at u_port2 (279.192, 69.501)
+           fail drop/VSS: 4.1123 % (at most 2.2), 28.8 mV at u_port2 (279.192, 69.117)
+   FAIL  levels       0 of 1 items passed, 0 s
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row kamenz_sched:record: remove the row
+   SIGNOFF FAIL kamenz_sched (not signed off): 25 passed; failed: ir, slack, clocks, levels, record
+
+Slack passes in every mode and corner (setup +17.3 ps at SS; hold +16.1, +12.6 and +2.4 ps at SS, TT
+and FF), as do electrical, routing (0 violations), DRC (0), LVS, crossings, gatesim, equiv, mutants
+(29 of 30, 20 of 20), coverage (99.52% and 99.29%), the bench (7 and 7 cycles, 1,000 issues and 998
+lines per 1,000 cycles) and power (213.6 mW at TT, an estimate). The rows ``kamenz_sched:slack`` and
+``kamenz_sched:record``, written for S50, are removed, and the run wrote S51's figures to
+``runs/signoff.csv``. New rows hold the three misses: IR drop on the real supply points (3.57% and
+4.11% against 2.2%, worst inside ``u_port2``; S49 read 1.83% fed over whole stripes), the port skew of
+one late register in steering FIFO 2 (119.8 ps after the mean at SS), and levels, since the
+partition's sign-off fails on IR. None of the three has been traced further or repaired.

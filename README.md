@@ -2,73 +2,71 @@
 
 kamenz-sched is the CXL.mem request issue scheduler of one I/O quadrant of a server processor. It takes up to two requests per cycle from the home agent, decodes the interleave map (1 to 16 ways, 3-, 6- and 12-way sets included) to one of four x4 root ports and a way behind its switch, queues each request by port and way, and issues one request per cycle to each root port's link layer, oldest ready first, within per-way outstanding limits that the devices' DevLoad throttles. A read never passes an older write to its line. Read data returns as 32-byte beats into a completion buffer of eight banks indexed by host tag and leaves as 64-byte lines on one 530-bit channel.
 
-The block is built in ASAP7 at 850 MHz as one top level, `kamenz_sched`, around four placements of one hardened partition, `kamenz_port` (`WAYS` = 4). Its RTL is hand-written Verilog, and the flow is the project's own Yosys and OpenROAD Tcl, driven by make. Commit 7a34365 mends four faults of the RTL: the partitions were built at their default `WAYS` whatever the top's, a queue with an empty head buffer got no refill while the other queue of its way kept issuing, a port node's `STATUS` read 0 for the core's bits in the first message after a ring reset, and the decoder's static functions made Yosys `read_slang` tie two address bits to 0. Each has a bench test that fails before the mend (runs/ "RTL faults, the top's mutants and the IR feeds"). On that RTL the partition is laid out again as P12, whose sign-off passes 28 checks and fails one: IR drop, now fed at the top's M7 strap crossings, reads 2.06% against 0.8% (run signoff_p12). The top has not yet been laid out on it: its run S51 (`make gds` on P12's views, started on commit 3dbad58, runs/ "RTL faults, the top's mutants and the IR feeds") reads -28.7 ps of setup at SS and -1.6 ps of hold at FF after its global route's repair, with no overflow, and its detailed route was stopped in its first iteration when the session ended (next: `make gds LEVEL=kamenz_sched` again, from that stage), so the top's sign-off, flat timing and hand-off of the mended design are open. The routed tops before the mends remain as records: S49 (on P11) signed off OPEN on its mutants row alone, and S50, release 1.0's top, ended SIGNOFF FAIL on slack by 1.8 ps of setup and 3.0 ps of hold and on its area record (see Status).
+The block is built in ASAP7 at 850 MHz as one top level, `kamenz_sched`, around four placements of one hardened partition, `kamenz_port` (`WAYS` = 4). Its RTL is hand-written Verilog, and the flow is the project's own Yosys and OpenROAD Tcl, driven by make. The current layouts are P12, the partition, and S51, the top on P12's views, both on the RTL of commit 7a34365 (runs/ "RTL faults, the top's mutants and the IR feeds"). The partition's sign-off fails one check, IR drop, which is now fed at the top's M7 strap crossings (2.06% against 0.8%, run signoff_p12). The top's sign-off on S51 (run so_s51) ends SIGNOFF FAIL with 25 checks passed, slack among them (setup +17.3 ps at SS, hold +2.4 ps at FF), and five failed: IR drop on the new feed points (4.11% against 2.2%), port skew at one register (119.8 ps against 58.8 ps), levels (the partition's IR), and slack and record, which failed only because their pending rows, written for the release's top, had nothing left to hold. Flat timing of S51 and P12 passes. Figures in this file come from the runs named beside them; the runs of S51 and its sign-off, flat timing, targets and scan shift are on commit f16e366.
 
-<img src="doc/images/kamenz_sched_routed.png" alt="Routed top level, M8 and M9 hidden (run S49)" width="480">
+<img src="doc/images/kamenz_sched_routed.png" alt="Routed top level, M8 and M9 hidden (run S51)" width="480">
 
-The routed top level of run S49 (M8 and M9 hidden): the four partitions along the south edge, the keep-out between partitions 1 and 2, the band of staging FIFOs and bank write muxes above them, the eight completion banks in one row, and the home-agent logic, tag state, line selector and completion register in the north strip.
+The routed top level of run S51 (M8 and M9 hidden): the four partitions along the south edge, the keep-out between partitions 1 and 2, the band of staging FIFOs and bank write muxes above them, the eight completion banks in one row, and the home-agent logic, tag state, line selector and completion register in the north strip.
 
 ## Targets and results
 
-Figures are from the commit named in each row's run. Bench, coverage and size figures come from `signoff run signoff/kamenz_sched.toml --only lock,design,bench,coverage,size` on the RTL of commit 9ed22dc (run so_bench8, in `runs/`), which carries the first four RTL changes since the freeze; on the RTL of commit 386618e, which adds the registered permit and crowded flag, the bench (16 of 16 items) and coverage pass again with the same latencies and rates (run so_bench10). The partition's sign-off figures come from P11 (commit 4daa039, run signoff_p11), on the current budgets. The top's routed figures come from S28 (commit 85b9be8, full sign-off runs on e73f4af and 5e0358f), which predates the last four RTL changes, the fitted wire estimate, the new clock tree and the placement for timing; S42 (commit c2ba16f) carries all of them, S46 is S42's routed layout after the repair ECO of commit 0bdd281 (sign-off run signoff_s46), and S49 is S42's routed layout after the repair ECO of commit 05e839d on the partition's views with their input checks raised (P11c), judged by the full sign-off run signoff_s49 from a worktree of commit 875bca3. Timing is at SS (0.63 V, 100 C) with 5% OCV unless a corner is named. Both SRAM macros have only a typical view, so every timing figure that rests on them is an estimate.
+Timing is at SS (0.63 V, 100 C) with 5% OCV unless a corner is named. Both SRAM macros have only a typical view, so every timing, power and IR figure that rests on them is an estimate. The bench, coverage and size figures of the top's sign-off run so_s51 are on the RTL of commit 7a34365 with the bench of commit bdcb2a6.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Request latency, home agent to root port, uncontended | at most 7 cycles | 7 (6 before the decoders' stage 2 registers) | bench, so_bench8 |
-| Last beat to line out, uncontended | at most 7 cycles | 7 | bench, so_bench8 |
-| Issue rate, one way and all ways preloaded | at least 990 per 1,000 cycles | 1,000 | bench `issue_one_way`, `issue_all_ways` |
-| Lines out, four response inputs at full rate | at least 990 per 1,000 cycles | 998 at the default seed; 996 to 1,000 at seeds 0 to 30 (CI on commit 64c39f9); `one_group` passes at seeds 0 to 30 | bench `workload`, `scripts/bench_seeds.sh` (in CI) |
-| Coverage of RTL lines and branches | at least 90% | 99.5% and 99.3% | so_bench8 |
-| Mutants caught, top level | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20 by `signoff` (the survivor is a clock gate's test enable, which no functional run reaches); 23 of 30 and 15 of 20 before the survivors' tests (so_mutants14). Before commit 7a34365 the command's mutated netlist did not build, because of the decoder's static functions, and `scripts/rtl_mutants.py` stood in (27 of 28 killed, 1 proved equivalent) | so_mut_c on commit bdcb2a6 |
-| Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff on P11 |
-| Cells, partition and top | 108,000 at the top (twice its planned size) | 26,341 and 53,711 logic cells (59,182 cells in the top's synthesis) | P5 synthesis, so_bench8 |
-| Outline | 130,832 um2 top, 10,029 um2 partition | partition 77.328 x 129.600 um (P12), top 428.760 x 305.100 um (S51's floorplan); before the mends 77.382 x 129.600 um and 428.814 x 305.100 um | P12, S51, S23 |
-| Partition setup at placement | WNS no worse than -59 ps | +0.72 ps, TNS 0 | P5 |
-| Partition sign-off | SIGNOFF PASS | P12 (mended RTL): SIGNOFF FAIL, 28 checks passed, failed IR drop (2.06% on `VDD`, 1.71% on `VSS` against 0.8%, fed at the top's M7 strap crossings; pending): setup +2.4 ps at SS, hold +6.0 ps at FF, DRC, LVS, clocks, gatesim, mutants and record pass. P11 (RTL before the mends): SIGNOFF PASS, 28 checks, IR drop 0.70% fed over its whole M6 pins | P12, signoff_p12 on commit cb1fa95; P11, signoff_p11 |
-| Partition scan shift and own targets | every chain flushed; utilization, SLVT, clock tree, clock slew | both routed chains flushed (4,606 and 132 flops) on P11's final netlist by `scripts/scan_shift.sh kamenz_port`; 4 of 4 targets pass on P8 | P11, P8 |
-| Partition utilization | 54% | 54.0% at the floorplan, 65.6% routed | P5, P11 |
-| Port budgets | one set for all four placements, the same in the partition's SDC and sign-off entries | `scripts/check_budgets.py` passes (in CI); S28 misses `queues_empty` at two placements and the scan ports in functional mode (doc/budgets.rst) | check_budgets, S28 |
-| Top setup at placement | WNS no worse than -59 ps | -16.3 ps, TNS -0.05 ns, with global placement driven by timing (S42); placed by wire length, -42.1 ps (S40) and, before the registered permit and crowded flag, -90.0 ps (T6) | S42, S40, T6 |
-| Top clock tree | balanced, hold repaired | not met at the tree: on S42's placement the tree reads setup -36.3 ps and hold -93.1 ps at SS and -102.2 ps at FF after its bounded repair, which stops at its cap (3,997 buffers), and some of its last-level nets run 119 to 167 um; the global route's repair and the ECO take hold to +23.8 ps at SS and +5.6 ps at FF (S49). Clock-pin slew 42.3 ps at TT (limit 60 ps) and port skew within limits at TT and FF on S42 (so_clocks_s42), 64.1 ps at SS at 8 of 646 port registers; the ECO's clock buffers before 11 early port registers bring S49's port registers to -38.9 to +17.3 ps of the mean at SS. Routed S28: slew 148.6 ps at TT, port skew 80.5 ps | S42, S49 |
-| Top global route | no overflow | overflow 127 in the first pass and 0 after repair (S42; S37: 490); after repair, on the route's parasitics, setup -19.7 ps (TNS -0.13 ns), hold -0.2 ps at SS and -16.8 ps at FF, 59 slew misses at SS | S42 |
-| Plain channels between partitions | at most 12 um | 9.02 um between partitions 0 and 1 and 2 and 3; above the keep-out between partitions 1 and 2 the widest empty stretch is 7.68 um (cells cover 1,502 of the gap's 6,767 um2), by `scripts/check_targets.py` on S49 (commit aa09fdc), which passes 7 of 7 targets. S28 left 52.2 um there, and fences of the gap (S3, S6, S9, G1 to G8) did not close it; the top's placement at a target density of 0.40 spreads logic into it | S49, S28 |
-| Keep-out 40 x 40 um, no cells or wires | none inside | none (floorplan check in CI, keep-out layout and GDS checks on S28) | S15, S28 |
-| SLVT share | at most 35% of cells | 7.9% partition, 5.0% top routed (S28: 10.9%) | P11, S49 |
-| Top detailed route | no violations | none after the ECO's route (S49, commit 05e839d, 35 minutes on eight threads), with a routing keep-out along bank 4's lower edge during that route and HB4xp67 hold buffers; S46 left 1 M3 spacing marker there, S47 1, S28 13 | S49 |
-| Top timing after the ECO, flow's extraction | setup and hold met, no slew miss | setup +8.1 ps at SS, hold +23.8 ps at SS and +5.6 ps at FF on P11c's views, no slew, capacitance or fanout miss, 83,968 cells (58.4%), 1,365 cells added by the ECO (1,290 of them HB4xp67); S42 before it: -12.1 ps, -31.4 ps and -43.6 ps (P11c), 44 slew misses | S49 |
-| Top scan shift | every chain flushed | all 10 chains flushed on the final netlists of S49 and P11 by `scripts/scan_shift.sh kamenz_sched` (commit 875bca3); S46, S42, S28 and P8 too | S49, P11 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, open on `mutants` only, which the command could not build from that RTL: slack 54 of 54 (setup +8.1 ps at SS; hold +23.8, +14.7 and +5.6 ps at SS, TT and FF, on P11c's views), electrical 19 of 19, clocks 24 of 24 (clock-pin slew 44.2 ps at TT), routing 6 of 6 (no router violation), LVS, DRC (0 violations), IR drop 1.83%, crossings, gatesim, equiv, sdc, constrained, levels (P11's run) and goals. Power 213.5 mW with the four partitions' own runs counted (S46's run, without them: 88.7 mW). The run took 2 h 0 min and recorded its figures in `runs/signoff.csv`. S46: SIGNOFF FAIL on levels, open on routing and mutants | S49, signoff_s49 on commit 875bca3 |
-| Flat timing, both levels | every mode and corner positive, every boundary port within its budget | FLAT TIMING PASS: setup +6.7 ps (func SS), hold +5.6 ps (FF, every mode), 56,352 boundary port lines and none with negative slack; 14,947 use more than the top's share of a budget and 3 more than the partition's (reported, not failed). S46 and P11: hold -16.7 ps at FF. Release 1.0 (S50 and P11): FLAT TIMING FAIL on the top's own two misses (setup -1.8 ps at SS, hold -3.0 ps at FF), no boundary line negative, worst boundary hold +10.4 ps (`cpl_tag[9]`, u_port1, FF), 21,517 lines over the top's share | `scripts/flat_timing.py` on S49 and P11, commit 875bca3; `make flat` in the release run, commit 722bc9b |
-| Hand-off views | GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists, SDC by mode, pin orders, manifest | 28 files built by `make handoff` from S28 and P8. In release 1.0, `make handoff` from S50 and P11 had written the top's SS and TT views (at SS its view checks raised 2,592 hold and 2,588 setup constraints, by up to 49.4 ps) and was writing the FF view when the session ended, which stopped it; the release's manifest is not yet in runs/ | runs/ "Hand-off views and flat timing on S28 and P8", "Release 1.0 run" |
-| Release 1.0 | `make signoff` from an empty build folder rebuilds both levels, signs them off, and runs the flat run, own checks and hand-off | partition SIGNOFF PASS (29 checks, equal to P11); top S50 SIGNOFF FAIL, 27 passed, failed slack (setup -1.8 ps at SS at 1 endpoint, hold -3.0 ps at FF at 2, bank write pins) and record (cell area 12,581 um2 against S49's 12,846), open mutants, which the command could not build on that RTL; lvs, drc, routing, electrical, clocks, IR drop (1.83%) pass | release run on commit 722bc9b, runs/ "Release 1.0 run" |
+| Request latency, home agent to root port, uncontended | at most 7 cycles | 7 | bench, so_s51 |
+| Last beat to line out, uncontended | at most 7 cycles | 7 | bench, so_s51 |
+| Issue rate, one way and all ways preloaded | at least 990 per 1,000 cycles | 1,000 | bench `issue_one_way`, `issue_all_ways`, so_s51 |
+| Lines out, four response inputs at full rate | at least 990 per 1,000 cycles | 998 at the default seed; 996 to 1,000 at seeds 0 to 30 (CI on commit 64c39f9); `one_group` passes at seeds 0 to 30 | bench `workload`, so_s51; `scripts/bench_seeds.sh` (in CI) |
+| Coverage of RTL lines and branches | at least 90% | 99.5% of lines and 99.3% of branches | so_s51 |
+| Mutants caught, top level | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20 in control (the survivor is a clock gate's test enable, which no functional run reaches) | so_s51 |
+| Mutants caught, partition | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 with the bench of commit 5dc5a1b (so_port_mut15); 30 of 30 and 19 of 20 before its check of the older reads' span (signoff_p12) | signoff_p12 |
+| Cells, partition and top | 108,000 at the top (twice its planned size) | 26,233 and 54,085 logic cells (59,550 cells in the top's synthesis; 159,017 in both levels) | signoff_p12, so_s51 |
+| Outline | 130,832 um2 top, 10,029 um2 partition | partition 77.328 x 129.600 um (10,022 um2), top 428.760 x 305.100 um (130,815 um2) | P12, S51 |
+| Partition utilization, SLVT share, clock tree and clock slew | 54% at the floorplan; at most 35% SLVT | 54.4% at the floorplan (65.7% routed), 7.8% SLVT; `scripts/check_targets.py --level kamenz_port` passes 4 of 4 | P12 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed (slack: setup +2.4 ps at SS, hold +6.0 ps at FF; DRC, LVS, clocks, gatesim, mutants and record), failed IR drop: 2.06% on `VDD`, 1.71% on `VSS` against 0.8%, fed at the top's M7 strap crossings (pending) | signoff_p12 on commit cb1fa95 |
+| Partition scan shift | every chain flushed | both chains flushed (4,738 flops) on P12's final netlist by `scripts/scan_shift.sh kamenz_port` | P12 |
+| Port budgets | one set for all four placements, the same in the partition's SDC and sign-off entries | `scripts/check_budgets.py` passes (in CI) | check_budgets |
+| Top setup at placement | WNS no worse than -59 ps | +0.65 ps, TNS 0, with ideal clocks | S51 |
+| Top clock tree | balanced, hold repaired | after the tree: setup -8.6 ps, hold -45.4 ps at SS and -71.4 ps at FF, 673 tree buffers; the global route's repair and the ECO take hold to +16.7 ps at SS and +2.4 ps at FF. Sign-off: clock-pin slew 35.6 ps (limit 60 ps); port skew misses at one of 646 port registers, `g_steer[2].u_fifo.entries[2][50]_reg`, 119.8 ps after the mean at SS (108.6 ps at TT, 103.2 ps at FF; limit 58.8 ps) | S51, so_s51 |
+| Top global route | no overflow | overflow 168 in the first pass and 0 after repair; after repair, on the route's parasitics, setup -28.7 ps (TNS -0.23 ns), hold -1.6 ps at FF, 30 slew misses at SS | S51 |
+| Top detailed route | no violations | none: sign-off's routing check (0 violations, 0 opens, 0 shorts) and DRC (0 violations) pass; the router left 2 markers against banks 1 and 4 (2 h 5 min on ten threads), the ECO's route 2 markers against its own keep-out, which the router's checker no longer finds once the keep-out is removed (`eco_route_check`) | S51, so_s51 |
+| Top timing after the ECO, flow's extraction | setup and hold met, no slew miss | setup +17.3 ps at SS, hold +16.7 ps at SS and +2.4 ps at FF, worst clock-pin slew 54.1 ps, 81,070 cells (58.3%), 404 cells added by the ECO, 2 bank clock delays | S51 |
+| Top's own targets | plain channels at most 12 um, keep-out 40 x 40 um empty, SLVT at most 35%, clock tree and slew, IR share | 5 of 7 pass (keep-out layout and GDS empty, SLVT 5.2%, clock tree, clock slew); `channels` fails: above the keep-out, between partitions 1 and 2, an empty stretch 18.35 um wide over y = 40.00 to 52.11 um (S49: 7.68 um), not traced; the channels between partitions 0 and 1 and 2 and 3 are 9.07 um. `ir_share` is open: the top's drop of 4.11% is over its share, and so is the partition's | S51 |
+| Top scan shift | every chain flushed | all 10 chains flushed (32,458 flops) on the final netlists of S51 and P12 by `scripts/scan_shift.sh kamenz_sched` | S51, P12 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed: slack 54 of 55 (setup +17.3 ps at SS, hold +16.1, +12.6 and +2.4 ps at SS, TT and FF; its one failed item says that the pending row for the release's top has nothing left to hold), electrical, routing, DRC, LVS, crossings, gatesim, equiv, mutants, power (213.6 mW at TT, an estimate), grid, sdc, constrained and goals. Failed: IR drop 3.57% on `VDD` and 4.11% on `VSS` against 2.2%, fed at 76 and 65 points on the M9 stripes (S49, fed over whole stripes: 1.83%); clocks, port skew at one register (above); levels, because the partition's sign-off fails on IR; record, whose pending row had nothing left to hold (the run wrote S51's figures to `runs/signoff.csv`). The run took 3 h 50 min on 12 cores | so_s51 on commit f16e366 |
+| Flat timing, both levels | every mode and corner positive, every boundary port within its budget | FLAT TIMING PASS: setup +2.4 ps (func SS), hold +2.4 ps (FF, every mode), 56,352 boundary port lines and none with negative slack; 25,425 use more than the top's share of a budget and none more than the partition's (reported, not failed) | `make flat` on S51 and P12, commit f16e366 |
+| Hand-off views | GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists, SDC by mode, pin orders, manifest | not written from P12 and S51; the last complete set, 28 files, came from S28 and P8 (runs/ "Hand-off views and flat timing on S28 and P8") | open |
+| Release | `make signoff` from an empty build folder rebuilds both levels, signs them off, and runs the flat run, own checks and hand-off | not run on the mended RTL; release 1.0 (commit 722bc9b, RTL before the mends) ended with the top SIGNOFF FAIL on slack and record (runs/ "Release 1.0 run") | open |
 
 ## Status
 
-The RTL of commit 7a34365 mends four faults, each shown by a bench test that fails on the RTL before it and passes on it: `six_ways` (`scripts/bench_ways.sh`, the top and bench built with `WAYS` = 6), a write behind a run of reads in `issue_one_way`, a read held for the write head in `credits_limits`, a `STATUS` read at the third ring clock edge after a ring reset in `ring_reset`, and `decode` on the netlist that `read_slang` elaborates (`scripts/bench_slang.sh`). The top's synthesis now takes the partition's black box from its RTL ports, and the partition's bench reads `tb/kamenz_sched_port.v`, a copy of the top without the `WAYS` pass-through, because the partition's netlists have no parameter. With the decoder's functions `automatic`, `signoff` judges the top's mutants: 23 of 30 were caught on the first bench, and after new checks for the survivors 29 of 30 and 20 of 20 in control (run so_mut_c on the bench of commit bdcb2a6). Both IR runs are now fed at their real supply points, the partition's at the 168 M7 strap crossings of each rail and the top's at points no more than 50 um apart on its M9 stripes (`scripts/ir_sources.tcl`, checked against the build by `make ir-sources`).
+The RTL of commit 7a34365 mends four faults, each shown by a bench test that fails on the RTL before it and passes on it: `six_ways` (`scripts/bench_ways.sh`, the top and bench built with `WAYS` = 6), a write behind a run of reads in `issue_one_way`, a read held for the write head in `credits_limits`, a `STATUS` read at the third ring clock edge after a ring reset in `ring_reset`, and `decode` on the netlist that `read_slang` elaborates (`scripts/bench_slang.sh`). The top's synthesis takes the partition's black box from its RTL ports and asserts `WAYS` = 4 on all four, and the partition's bench reads `tb/kamenz_sched_port.v`, a copy of the top without the `WAYS` pass-through, because the partition's netlists have no parameter. With the decoder's functions `automatic`, `signoff` judges the top's mutants. Both IR runs are fed at their real supply points: the partition's at the 168 M7 strap crossings of each rail, the top's at points no more than 50 um apart on its M9 stripes (`scripts/ir_sources.tcl`, checked against the build by `make ir-sources`).
 
-P12, the partition on the mended RTL (`make gds views` from an empty build folder on commit 7a34365), routes clean and reads setup +2.4 ps at SS and hold +6.0 ps at FF with 38,248 cells (65.7%); its outline is 77.328 x 129.600 um, 0.054 um narrower than P11's, because the ring synchronizers lost their reset logic. Its sign-off (`signoff run signoff/kamenz_port.toml -j 4`, signoff_p12 on commit cb1fa95) ends SIGNOFF FAIL with 28 checks passed, the record among them, and IR drop failed: fed at the 168 M7 strap crossings of each rail it reads 2.06% on `VDD` and 1.71% on `VSS`, against 0.8% (P11, fed over its whole M6 pins: 0.70%). Each rail's outermost strap at the partition's edge misses the partition's M6 pins, so the SRAM column at one edge is 6 to 10 um from the nearest crossing of that rail. The row `kamenz_port:ir` of `signoff/pending` holds it; a grid with a crossing of each rail over each SRAM column needs a new partition layout.
+P12, the partition (`make gds views` from an empty build folder on commit 7a34365), routes clean and reads setup +2.4 ps at SS and hold +6.0 ps at FF with 38,248 cells. Its sign-off fails on IR drop alone. Each rail's outermost M7 strap at the partition's edge misses the partition's M6 pins, so one SRAM column is 6 to 10 um from the nearest crossing of that rail; a trial feed with one more strap of each rail at the edges still read 1.25% and 1.34% (run ir_trial), and fed over its whole M6 pins P11 read 0.70%, so most of the drop lies below M6. A grid that meets 0.8% needs straps of each rail closer over the SRAM columns and more M5 straps or M4-to-M5 connections over each SRAM, and a new layout of both levels.
 
-The paragraphs below describe the layouts of the RTL before commit 7a34365.
+S51, the top on P12's views (`make gds LEVEL=kamenz_sched THREADS=10`, begun on commit 3dbad58 and finished on f16e366), is placed for timing on the fitted wire estimate, clocked by the project's own trunk and gate copies, and repaired at the global route and by the ECO on its own extraction, which routes only the nets it changed. The ECO added 404 cells, delayed the early port registers' clocks (33 registers behind 13 buffers) and the clocks of banks 0 and 7, whose write pins came within 9 ps of setup, and took the layout from -28.2 ps of setup and -4.7 ps of hold at FF to +17.3 ps and +2.4 ps. The ECO's route left two markers against the routing keep-out that the ECO itself puts along bank 4's edge; `flow/kamenz_sched/eco_route_check.tcl` checks each such marker again without the keep-out and counts every other marker, and found none standing. The top's sign-off (`signoff run signoff/kamenz_sched.toml -j 12 --record`, run so_s51 on commit f16e366) passes slack, electrical, routing, DRC and LVS, and fails IR drop, port skew at one register, and levels. It also failed slack and record only because their pending rows, written for S50, had nothing left to hold; those rows are removed, and new rows hold IR drop, port skew and levels. Fed at its real supply points, the top reads 3.57% on `VDD` and 4.11% on `VSS`, worst inside `u_port2`, against 2.2% (fed over its whole M9 stripes, S49 read 1.83%); the cause has not been traced. The one late port register, `g_steer[2].u_fifo.entries[2][50]_reg`, is clocked 119.8 ps after the port registers' mean at SS, and the ECO moves only registers that come early. The top's own targets fail on one channel (above), and flat timing passes.
 
-Release 1.0 has been made (runs/ "Release 1.0 run"): `make signoff` in a fresh clone whose build folder began empty, run across three sessions in the same folder, with its last pass on commit 722bc9b. It rebuilt the partition with the same netlist and DEF as P11 (SIGNOFF PASS, 29 checks) and the top from synthesis on P11c's views (S50). S50 routes clean and passes lvs, drc, routing, electrical, clocks and IR drop, but its sign-off ends SIGNOFF FAIL on slack (setup -1.8 ps at SS at one endpoint, hold -3.0 ps at FF at two, both at the completion banks' write pins) and on the record of cell area, so the committed flow does not yet rebuild S49's result. Its flat run fails on the same two misses, with no boundary line negative, and its hand-off was still being written (the top's FF view) when the session ended. The top of S49 (run signoff_s49) remains the one that signs off OPEN, with only `mutants` open, which the command could not build from that RTL because of the decoder's static functions; flat timing of S49 and P11 passes, and so do the top's own targets on S49. S50 came out about 100 ps worse than S42 at the global route, and its ECO, which now delays the clock of a bank whose write pins miss setup (one BUFx2 at bank 0, +80 ps at its write pins), left the three small misses above and 150.9 ps of slew at that bank's clock pin; the ECO of commit 4e2863b moves that delay in front of the bank clock's own driver and repairs setup once more, and reads +9.3 ps setup and +5.2 ps hold at FF on its estimate of S50's routed layout (probe E in runs/ "Release 1.0 run", on commit 4e2863b), not yet routed. The work since S28 has gone to the causes of the top's misses, judged at placement, after the tree and at the global route, and then on the routed layout:
+How the layout is built, and the runs that decided each part (the records are in `runs/`):
 
-- RTL, six changes after the freeze, each for a failing test or report line: the staging FIFO rules (`one_group`), the registered staging overflow bit (crossings on S26), the decoders' stage 2 registers across the bank row (S28's worst setup path; request latency 7), the line selector's least-recently-launched order (`workload` at seed 18, 988 lines; now 998), and, for S37's worst paths, permit for the map commit from a register (the copy one edge later, the lanes still closed) and each staging FIFO's crowded flag from a register set from the next count. A drain check in `map_commit` kills the one mutant of the new drain term that survived.
-- Wire estimate: the top's placement, tree and global route use a wire RC fitted to S28's extraction (`flow/kamenz_sched/wire_rc.tcl`). On S28's cells the global route then reads -423.8 ps against -431.5 ps extracted, and `repair_design` at the global route takes under a minute instead of not finishing. The tree's repair stays bounded, because every timing update after the tree traces the port budgets from their registers' clock pins (0.8 s an update).
-- Clock tree: the top builds its own trunk to taps by region, copies every clock gate for each group of up to 12 registers with a buffered enable tree, puts a matching buffer in front of free registers, and keeps the trunk's double-width rule through the global route. On S28's placement it meets hold after repair with 2,043 buffers (S28: the 4,112-buffer cap) and brings the worst clock-pin slew from 169 ps to 72.6 ps at SS; port skew is 62.7 ps at SS, over the 58.8 ps limit.
-- Placement for timing (S42): the top's global placement is now driven by timing as well as routability, and the count, crowded, head valid and head waited registers of each staging FIFO are clocked level with the gate copies, by buffers of their own. S42 reads -16.3 ps after placement (S40, placed by wire length: -42.1 ps) with 8,729 cells fewer, and after the global route's repair -19.7 ps of setup and -16.8 ps of hold at FF, with overflow 0 after the repair (runs/ "Top level: registered permit and crowded flag, early clocks, placement for timing").
-- Repair ECO on the routed layout (S44 to S46, runs/ "Top level: repair ECO on the routed layout"): the top's ECO stage, now the flow's default, repairs slew, setup and hold on the layout's own extraction inside an incremental global route, and routes again only the nets that it changed and those of the router's violations. A second slew pass plans its buffers on five times the platform's wire RC, since the misses sit on nets along the banks' lower edge that extract at 2.5 to 4.5 times the fitted estimate. Port registers that come over 40 ps before the mean clock arrival get a BUFx2 in front of them. On S42's routed layout this took setup from -12.1 to +6.6 ps at SS, hold from -31.4 / -24.4 ps to +23.8 / +7.1 ps at SS / FF, slew misses from 44 to 0 and the earliest port register from -64.1 to -36.4 ps of the mean, with 1,153 cells added. A hold margin of 15 ps instead of 10 took five times the hold buffers, and that route stopped with DRT-1231 (S45).
-- Partition views (runs/ "Partition views: input checks from the partition's own paths"): `write_timing_model` drops at least the input's first stage from each input check, so P11's views asked up to 49 ps too little hold at FF (99.6 ps at SS) and flat timing of S46 failed where the top's own timing passed. The view stage now times every input on the partition, with the top's clock slew at the partition's clock pins, and writes the larger of that and the model's constraint into the view (`flow/view_checks.tcl` and `.py`; the top's hand-off views too). On these views (P11c) the top's ECO needed twice the hold buffers; with BUFx2 alone they crowded the strip under the partitions and four port nets were routed round long detours (S47), and with the kit's HB4xp67 hold buffers the ECO added 1,365 cells and routed clean (S49). Flat timing of S49 and P11 passes. A routing keep-out along bank 4's lower edge during the ECO's route took net22305's marker away.
-- Partition (P9 to P11): the budgets now give the link-layer inputs room for the early partition clock (credits 550 ps, responses 600 ps at the partition), and the outputs to the north logic are timed into 45 fF, because flat timing read the partition's input paths up to 14 ps short. P9 repaired hold to 30 ps everywhere and missed setup by 6.8 ps at its BUFx3 port buffers into 45 fF, with 7,903 more cells than P8, almost all hold buffers. P10 drives the outputs with BUFx6f and keeps the 30 ps only at the ports (10 ps inside). It routes clean with 38,231 cells (65.6%) in half P9's router time, and its sign-off passes every check but two: slack, with hold -13.4 ps at FF at one endpoint (``req_data[67]`` into a queue SRAM's address pin, which the repairs left) while setup passes at +2.8 ps, and record against P8's figures. A hold ECO of three buffers on the routed layout did not route (the router reworked every tile and held 1,553 spacing markers) and was taken out. The global route stage now mends the endpoints that its hold repair leaves with buffers on the endpoint's own pin, and P11, built so, signs off (SIGNOFF PASS, setup +4.2 ps at SS, hold +5.9 ps at FF) and renews the record.
-- Gap above the keep-out: fences of the steering FIFOs fill it (G6, G7) but overflow a trial global route 18 to 20 times as much as a free gap, so the gap stays free and the channel row stays open.
-- Congestion at the gap's mouth (runs/ "Top-level congestion at the gap's mouth"): S35's overflow was already in its legalized placement before any timing repair (trial route 14,075, against 1,591 for S28's), came with the decoders' stage 2 registers (S32: 7,626), and sat where the placer packed the band's logic beside the gap to 58 to 60%, close to its target density of 0.62. The top is now placed at a target density of 0.40 (commit 67afe4b): the trial route reads 1,673, and S37's global route 490 after ten iterations, for about 20 ps of setup at placement. A taller band (40 um, with a 46 um north strip) also removed the overflow but read 150 ps worse after the global route's repair (S38), and is not kept.
+- RTL changes after the freeze, each for a failing test or report line: the staging FIFO rules, the registered staging overflow bit, the decoders' stage 2 registers across the bank row, the line selector's least-recently-launched order, the registered map-commit permit and crowded flag, and the four mends of commit 7a34365.
+- The top's placement, tree and global route use a wire RC fitted to an extracted top (`flow/kamenz_sched/wire_rc.tcl`), and the top is placed for timing at a target density of 0.40, which keeps the band beside the gap above the keep-out from overflowing (runs/ "Top-level wire estimate and repair after the tree", "Top-level congestion at the gap's mouth").
+- The top builds its own clock trunk to taps by region, copies every clock gate for each group of up to 12 registers, and clocks free registers behind matching buffers (runs/ "Top-level clock distribution").
+- The top's ECO repairs slew, setup and hold on its own extraction inside an incremental global route, delays early port registers and banks whose write pins miss setup, and routes again only the nets it changed (runs/ "Top level: repair ECO on the routed layout", "Release 1.0 run").
+- The partition's timing views are written one corner a session, and the view stage raises each input check to what the partition's own paths ask (runs/ "Partition views: input checks from the partition's own paths").
+- The partition's link-layer and north outputs have their budgets and drivers from P9 to P11 (runs/ "Partition rebuild with strong output drivers and the hold margin at the ports").
 
-Open items. The first three are not sign-off rows, the rest are rows of `signoff/pending`, each with its figure there:
+Open items. Those named in code are rows of `signoff/pending`, each with its figure there; the others are not sign-off rows:
 
-- The top on the mended RTL (S51): its detailed route, repair ECO and GDS, its sign-off (with the top's IR run on its new feed points, against 2.2%), its own targets, flat timing with P12 and the hand-off. After its global route's repair S51 reads setup -28.7 ps at SS (release 1.0's top: -118.0 ps) and hold -1.6 ps at FF, with 30 slew misses at SS that the ECO is built to take.
-- Budget shares: flat timing of S49 and P11 passes on slack, but 14,947 of its 56,352 boundary port lines use more than the top's share of their budget (8,140 in the test modes' group of core inputs, 5,106 at the outputs to the north logic, `req_ready`, `queues_empty`, `credits_loaded` and `cpl_*`, and 1,195 at the link layers' response inputs) and 3 more than the partition's; the run reports the split and fails only on negative slack.
-- The partition views' input checks assume the clock pin slews of S46's tree (`flow/view_checks.tcl`); a top whose tree changes them needs them measured again, and neither S50's tree nor S51's has been measured for them.
-- `kamenz_port:ir`: P12's IR drop fed at the strap crossings, 2.06% on `VDD` and 1.71% on `VSS` against 0.8% (signoff_p12), for want of a strap crossing of each rail over the SRAM columns at the partition's edges.
-- `kamenz_sched:slack` and `kamenz_sched:record`: release 1.0's top (S50, on the RTL before the mends) misses setup by 1.8 ps and hold by 3.0 ps at FF at the banks' write pins, and its cell area is 2.1% under S49's record. The ECO of commit 4e2863b, which reads +9.3 ps setup and +5.2 ps hold at FF on its estimate of S50, is the ECO that S51 runs.
+- Hand-off views from P12 and S51 (`make handoff`), and a release run (`make signoff` from an empty build folder) on the mended RTL.
+- Budget shares: flat timing of S51 and P12 passes on slack, but 25,425 of its 56,352 boundary port lines use more than the top's share of their budget (S49: 14,947); the run reports the split and fails only on negative slack.
+- The partition views' input checks assume the clock pin slews of S46's tree (`flow/view_checks.tcl`), and S51's tree has not been measured for them.
+- The partition's queue SRAM views are typical only, as are the banks', so timing, power and IR figures through them are estimates.
+- `kamenz_port:ir`: P12's IR drop, fed at the strap crossings, 2.06% on `VDD` and 1.71% on `VSS` against 0.8% (signoff_p12); see above.
+- `kamenz_sched:ir`: S51 fed at its supply points, 3.57% on `VDD` and 4.11% on `VSS` against 2.2% (so_s51), not traced.
+- `kamenz_sched:clocks`: port skew of S51 at one register, 119.8 ps at SS against 58.8 ps (so_s51), not repaired.
+- `kamenz_sched:levels`: the partition's sign-off fails on IR drop.
+- The top's own `channels` target (not a sign-off row): an empty stretch 18.35 um wide above the keep-out in S51, not traced.
 - `staging_depth`: the depth of four rests on the testbench, its floods and a bounded check of 16 cycles from reset (`scripts/staging_depth.sh`); a PDR proof gave no verdict in 30 minutes, nor in 3 hours, and k-induction with invariants (`TASK=induct`) passes its base case to 10 steps but not its induction step (runs/ "Staging depth, induction with invariants").
 
 ## Using the repository
@@ -77,7 +75,7 @@ You need the tools of this machine's image: Yosys (with read_slang), OpenROAD an
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: lock, design, bench and mutants at both levels, coverage at the top, the bench seeds, the partition bench's copy of the top, the bench at six ways and on the `read_slang` netlist, the partition through global placement, the early sign-off checks, the floorplan check, the budget check and the view check cases (about 16 minutes) |
+| `make ci` | The test command: lock, design, bench and mutants at both levels, coverage at the top, the bench seeds, the partition bench's copy of the top, the bench at six ways and on the `read_slang` netlist, the partition through global placement, the early sign-off checks, the floorplan check, the budget check, the view check cases and the ECO route check's cases (37 min 38 s in the CI run on commit 5dc5a1b) |
 | `make place LEVEL=kamenz_port` | Partition from RTL through detailed placement, with its timing views (`make views`) |
 | `make place LEVEL=kamenz_sched` | Top level through detailed placement, on the partition's views |
 | `make gds views LEVEL=kamenz_port` | Partition through the clock tree, routing, the timing ECO, fill and GDS, with its final views (about 2.2 hours on six threads, P8) |
