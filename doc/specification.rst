@@ -408,7 +408,9 @@ The scan flop ``SDFHx1`` has only an inverted output, so a chain can invert the 
 Power
 -----
 
-M8 and M9 carry the top's mesh, with supply points at the bump pitch, taken as 50 um per rail. M7 straps at a pitch of 10.8 um reach the partitions' M6 supply pins. The pitch divides the offsets between the partition origins (86.4, 216 and 302.4 um), so all four placements see the straps at the same place. The partition's IR run is fed at the M7 strap crossings of its placement rather than at its whole M6 pins, so that the drop along M6 to the nearest strap is counted. The top's run is fed at points on its M9 stripes no more than 50 um apart on each rail, so that the drop along M9 between supply points is counted.
+M8 and M9 carry the top's mesh, 1.6 um stripes of each rail at a pitch of 7.2 um, with supply points at the bump pitch, taken as 50 um per rail. M7 straps reach the partitions' M6 supply pins, at a pitch of 10.8 um over the top's own logic and 5.4 um over each partition. Both pitches divide the offsets between the partition origins (86.4, 216 and 302.4 um), so all four placements see the straps at the same place. The partition's M6 supply pins run the full width of its outline, so that the straps at its edges meet them too. Inside the partition, each queue SRAM's M4 supply bars are strapped on M5 at a pitch of 1.08 um and joined to the M6 straps above, because each SRAM draws its 2 mW through those bars.
+
+The partition's IR run is fed at the M7 strap crossings of its placement rather than at its whole M6 pins, so that the drop along M6 to the nearest strap is counted. The top's run is fed at points on its M9 stripes no more than 50 um apart on each rail, so that the drop along M9 between supply points is counted.
 
 The static IR drop limit of 3% per rail is shared out because the drops of the two levels add. A partition is allowed 0.8% and the top 2.2%. The macros are taken at 6 mW per completion bank and 2 mW per queue SRAM, which is 48 mW and 32 mW in all. The logic's power comes from the activity of the workload run.
 

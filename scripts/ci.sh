@@ -60,6 +60,11 @@ step early_top signoff run signoff/kamenz_sched.toml -j "$threads" --early build
 # Top-level floorplan, on the partition views that the top synthesis built
 step floorplan_top make floorplan LEVEL=kamenz_sched SDC=constraints/kamenz_sched/func.sdc PORT_VIEW_SOURCE=placed THREADS="$threads"
 
+# Top-level power grid on the same views, whose supply pins are the routed partition's, and the IR
+# feed points of both sign-off runs that it gives
+step pdn_top make pdn LEVEL=kamenz_sched SDC=constraints/kamenz_sched/func.sdc PORT_VIEW_SOURCE=placed THREADS="$threads"
+step ir_sources env OUT="$out/ir_sources_cases" sh tests/cases/ir_sources_cases.sh
+
 # Floorplan and scan targets
 step floorplan_bad_case rejects_keepout_cell
 step floorplan python3 scripts/check_floorplan.py --partition build/kamenz_port/global.odb --top build/kamenz_sched/floorplan.odb

@@ -18,8 +18,8 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 
 # Keep the M7 pitch at 10.8 um, which divides the offsets between partition origins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 7.2 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 7.2 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -29,10 +29,13 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Reach the partitions' M6 pins from the M7 straps
+# Strap the partitions on M7 at twice the core's density, in the core straps' phase, and reach their
+# M6 pins from there, since each partition's own drop is judged at these crossings
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells kamenz_port \
     -orient {R0} -halo {0.54 0.54 0.54 0.54}
+add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.512 -pitch 5.4 -offset 0.152
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partition -layers {M7 M8}
 
 # Reach the banks' M4 supply bars from the M5 straps
 define_pdn_grid -name bank -voltage_domains CORE -macro -cells fakeram7_256x256 \
