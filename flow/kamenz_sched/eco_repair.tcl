@@ -147,6 +147,107 @@ dict for {net pins} $early_groups {
     incr balanced
 }
 puts "eco: [llength [concat {*}[dict values $early_groups]]] early port registers behind $balanced clock buffers"
+
+# Hang port registers that come late on the nearest leaf clock net that comes near the mean
+# S51's ECO moved only early registers, and sign-off then read g_steer[2].u_fifo.entries[2][50]_reg
+# 119.8 ps after the mean at SS, against 58.8 ps. A port register over 40 ps late at SS or FF takes the
+# clock of the nearest leaf net, within 25 um of its pin, whose registers come within 20 ps of the mean
+# at both corners. Its old and new nets are routed again, and hold is repaired after it.
+set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+set means {}
+foreach corner $corners {
+    set times [lmap {pin by_corner} $latencies {dict get $by_corner $corner}]
+    dict set means $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+set leaf_offsets {}
+dict for {pin by_corner} $latencies {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![string match {[SD][DF]F*} [[[$iterm getInst] getMaster] getName]]} {
+        continue
+    }
+    set net [$iterm getNet]
+    foreach corner $corners {
+        dict lappend leaf_offsets [$net getName] $corner \
+            [expr {([dict get $by_corner $corner] - [dict get $means $corner]) * 1e12}]
+    }
+}
+# Find the clock gate above a leaf net, or the root, through buffers and inverters, with the number of
+# inversions, so that a register keeps its gating and its edge when it changes leaf
+proc gate_above {net} {
+    set inversions 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return [list root $inversions]
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match {BUF*} $master] && ![string match {INV*} $master]} {
+            return [list [$inst getName] $inversions]
+        }
+        if {[string match {INV*} $master]} {
+            incr inversions
+        }
+        set input [lindex [lmap iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {set iterm} else continue
+        }] 0]
+        if {$input eq ""} {
+            return [list [$inst getName] $inversions]
+        }
+        set net [$input getNet]
+    }
+    return [list unknown $inversions]
+}
+
+set leaf_drivers {}
+dict for {name by_corner} $leaf_offsets {
+    set near 1
+    foreach corner $corners {
+        set values [lmap {key value} $by_corner {if {$key eq $corner} {set value} else continue}]
+        if {abs([tcl::mathop::+ {*}$values] / [llength $values]) > 20.0} {
+            set near 0
+        }
+    }
+    set driver [[$block findNet $name] getFirstOutput]
+    if {$near && $driver ne "NULL"} {
+        lassign [$driver getAvgXY] found x y
+        dict set leaf_drivers $name [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+}
+set moved 0
+dict for {name by_corner} $offsets {
+    if {max([dict get $by_corner SS], [dict get $by_corner FF]) <= 40.0} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    lassign [$iterm getAvgXY] found x y
+    set x [expr {$x / double($dbu)}]
+    set y [expr {$y / double($dbu)}]
+    set best ""
+    set best_distance 25.0
+    set gate [gate_above [$iterm getNet]]
+    dict for {net place} $leaf_drivers {
+        if {[gate_above [$block findNet $net]] ne $gate} {
+            continue
+        }
+        set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        puts "eco: no leaf clock net near the mean within 25 um of late port register $name"
+        continue
+    }
+    set old [[$iterm getNet] getName]
+    $iterm disconnect
+    $iterm connect [$block findNet $best]
+    puts [format "eco: late port register %s (%+.1f ps at SS, %+.1f ps at FF) moved from %s to %s, %.1f um away" \
+        $name [dict get $by_corner SS] [dict get $by_corner FF] $old $best $best_distance]
+    incr moved
+}
+puts "eco: $moved late port registers moved to another leaf clock net"
 port_clock_offsets $port_clock_pins
 
 # Repair slew and capacitance, then setup at SS, then hold at both corners while keeping setup slack
