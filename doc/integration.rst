@@ -119,18 +119,18 @@ The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal. The grid i
      - Straps for the top's cells
    * - M7
      - 0.544
-     - 10.8
-     - Straps over every partition, meeting its M6 supply pins at the same place in all four placements
+     - 10.8, and 5.4 over each partition
+     - Straps for the top's cells, and over every partition, meeting its M6 supply pins at the same place in all four placements
    * - M8
      - 1.6
-     - 21.6
+     - 7.2
      - Mesh
    * - M9
      - 1.6
-     - 21.6
+     - 7.2
      - Mesh, and the supply pins
 
-The supply pins are the vertical M9 stripes, 20 for each net, which run from y = 1.07 to 304.03 um. The ``VDD`` stripes are centred at x = 8.28 + 21.6 k um and the ``VSS`` stripes at x = 5.08 + 21.6 k um (k = 0 to 19). The two stripes of each net over the keep-out start at y = 41.0 um. The plan takes supply points at a bump pitch of 50 um per rail. You must connect every M9 stripe, with supply points no farther apart than that along each rail.
+The grid in this table is the one that the flow builds now. The routed top S51 was built on the grid before it, whose M7 straps stood 10.8 um apart over the partitions too and whose M8 and M9 stripes stood 21.6 um apart (20 stripes of each net). On the current grid the supply pins are the vertical M9 stripes, 59 for each net, which run from y = 1.07 um to the north edge. The ``VDD`` stripes are centred at x = 8.68 + 7.2 k um and the ``VSS`` stripes at x = 5.08 + 7.2 k um (k = 0 to 58), and the stripes over the keep-out start at y = 40.3 to 41.0 um. The plan takes supply points at a bump pitch of 50 um per rail. You must connect every M9 stripe, with supply points no farther apart than that along each rail.
 
 The static IR drop limit of 3% per rail is divided between the two levels, since their drops add. The chip's drop above the M9 pins is outside it.
 
@@ -144,18 +144,18 @@ The static IR drop limit of 3% per rail is divided between the two levels, since
      - Run
    * - Partition
      - 0.8%
-     - 2.06% on ``VDD`` (14.4 mV), 1.71% on ``VSS`` (11.9 mV), over its share
-     - P12 sign-off, fed at the 168 crossings of each rail's M6 pins with the top's M7 straps
+     - 0.26% on ``VDD`` (1.82 mV), 0.24% on ``VSS`` (1.69 mV)
+     - P13 sign-off (signoff_p13), fed at the 360 crossings of each rail's M6 pins with the top's M7 straps
    * - Top
      - 2.2%
-     - 3.57% on ``VDD`` (25.0 mV), 4.11% on ``VSS`` (28.8 mV), over its share, worst inside ``u_port2``
-     - S51 sign-off (so_s51), fed at 76 ``VDD`` and 65 ``VSS`` points on the M9 stripes, at most 50 um apart; S28, fed over its whole M9 pins, read 1.81%
+     - 3.57% on ``VDD`` (25.0 mV), 4.11% on ``VSS`` (28.8 mV) on the old grid, over its share, worst inside ``u_port2``; the current grid has not been signed off (an own estimate at placement reads about 1.5%)
+     - S51 sign-off (so_s51), fed at 76 ``VDD`` and 65 ``VSS`` points on the M9 stripes, at most 50 um apart
    * - Both
      - 3%
-     - over the limit at both levels
+     - open until the top on the current grid is signed off
      - ``check_targets.py --only ir_share``
 
-The partition's run is fed where the top's M7 straps cross its M6 pins, so the drop along M6 to the nearest strap is counted. Each rail's outermost strap at the partition's edge misses the M6 pins, which end 1.08 um inside the outline, so one SRAM column is 6 to 10 um from the nearest crossing of each rail, and P12 exceeds its share there. The top's sign-off run is fed at points on its M9 stripes no more than 50 um apart on each rail, and S51 exceeds its share; the cause has not been traced. The currents come from the workload run of the top-level testbench at TT, with each completion bank at 6 mW and each queue SRAM at 2 mW. The sign-off power check of S28 reads 208.4 mW in all at TT, of which 191.3 mW is in the macros and the partitions, and this figure is an estimate.
+The partition's run is fed where the top's M7 straps cross its M6 pins, so the drop along M6 to the nearest strap is counted. The partition's M6 pins run the full width of its outline, so the straps at its edges meet them, and each queue SRAM's M4 supply bars are strapped on M5 at 1.08 um. The top's sign-off run is fed at points on its M9 stripes no more than 50 um apart on each rail. On the old grid, with its M8 and M9 stripes 21.6 um apart, S51 exceeded its share (runs/ "Power grid for the shared IR limit"). The currents come from the workload run of the top-level testbench at TT, with each completion bank at 6 mW and each queue SRAM at 2 mW. The sign-off power check of S28 reads 208.4 mW in all at TT, of which 191.3 mW is in the macros and the partitions, and this figure is an estimate.
 
 Clocks
 ------

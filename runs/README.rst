@@ -101,6 +101,8 @@ S51   kamenz_sched  mended RTL, placement          +0.65     0            -78.1 
 S51   kamenz_sched  global route with repair       -28.7     -228         -1.6 FF    168       not run  overflow 0 after repair
 S51   kamenz_sched  repair ECO, GDS                +17.3     0            +2.4 FF    0         0        12,694 um2, 81,070 cells, 58.3%
 S51   kamenz_sched  sign-off so_s51                +17.3     0            +2.4 FF    0         0        FAIL: ir 4.11%, port skew, levels
+P13   kamenz_port   new power grid, GDS, views     +3.4      0            +6.1 FF    0         0        5,108 um2, 38,076 cells, 65.5%
+P13   kamenz_port   sign-off signoff_p13           +3.4      0            +6.1 FF    0         0        PASS, IR drop 0.26%
 ====  ============  =============================  ========  ===========  =========  ========  =======  ===============================
 
 P1 and P2 are described in "Partition placement: scan enable buffered as a chain" and "Partition placement: hold cells used as port buffers". S1 and S2 are described in "Top-level placement: global placement that did not converge" and "Top-level placement: completion buffer paths". S3 is described in "Top-level placement: pipelined completion buffer". The cell counts by unit are in "Cells of kamenz_port by unit", from the synthesis of P4, and "Cells of kamenz_sched by unit", from that of S1.
@@ -147,6 +149,8 @@ Run so_bench8 is ``signoff run signoff/kamenz_sched.toml -j 2 --only lock,design
    figures: bench_req_latency_cycles=7 bench_line_latency_cycles=7 bench_issue_per_kcycle=1000 bench_lines_per_kcycle=998 synth_cells=59182
 
 Coverage is 99.5% of lines and 99.3% of branches, and the top has 53,711 logic cells and 13,354 registers. ``python3 scripts/rtl_mutants.py --threads 2`` on the same commit reported ``PASS: 27 of 28 mutants killed, 1 proved equivalent``. Run so_mutants8 is ``signoff run signoff/kamenz_sched.toml --only mutants`` on commit 5c98257, which still stops where the bench fails to build from the command's mutated netlist (``mutated.v:49017:28: syntax error, unexpected INTEGER NUMBER``, at ``assign { _08930_[45:40], 2'h0, _08930_[37:0] } = _45876_;``). Run so_mutants9, the same command on commit 251d6ce, stops in the same way (``mutated.v:49163:28``, at ``assign { _08987_[45:40], 2'h0, _08987_[37:0] } = _46018_;``).
+
+P13 is described in "Power grid for the shared IR limit (P13)": the partition on the same RTL as P12 with each queue SRAM strapped on M5 and its M6 pins run to its outline, its slacks the flow's own after its Vt swaps. Its sign-off passes.
 
 P12 and S51 are described in "RTL faults, the top's mutants and the IR feeds (P12, S51)". P12 is the partition on the RTL of commit 7a34365, its slacks the flow's own after its Vt swaps; its sign-off passes 28 checks and fails IR drop, now fed at the top's strap crossings. S51 is the top on that RTL and P12's views, read at its detailed placement with ideal clocks, on its global route's parasitics after repair (overflow of the first pass), and after its repair ECO by the finishing stage on the extraction of the repaired layout (DRC: the ECO route's marker check).
 

@@ -80,3 +80,54 @@ The causes, as the estimates show them:
 same 76 ``VDD`` and 65 ``VSS`` supply points on 11 of 59 M9 stripes of each rail, and the committed
 feed lists are that output. CI now builds the top's grid on the placed partition's views, whose
 supply pins are the routed partition's, and checks the committed lists against it.
+
+Partition P13
+-------------
+
+``make gds views LEVEL=kamenz_port THREADS=10`` on commit ac5dd4d (the grid of commit 2923313, whose
+partition stages are the same), from an empty build folder on a new machine. The RTL, synthesis and
+floorplan are P12's (4,044.2 um2 of cells, outline 77.328 x 129.600 um).
+
+==========================  ===============================  ===============================
+Stage                       P13                              P12
+==========================  ===============================  ===============================
+Clock tree, before hold     -4.9 ps setup, -66.9 ps hold     -8.2 ps setup, -55.2 ps hold
+repair                      at SS, -65.4 ps hold at FF       at SS, -58.1 ps hold at FF
+Global route, repaired      -4.1 ps (TNS -0.02 ns) at SS,    -7.1 ps (TNS -0.14 ns) at SS,
+                            hold +9.7 ps at FF, overflow 0   hold +9.1 ps at FF, overflow 0
+Detailed route              0 violations, 1 h 8 min on 10    0 violations, 3 h 2 min on 8
+                            threads (peak 15.0 GB)           threads
+Vt-swap ECO, extraction     16 cells, setup +3.4 ps at SS,   36 cells, setup +2.4 ps at SS,
+                            hold +6.1 ps at FF               hold +6.0 ps at FF
+Cells                       38,076, 5,108.0 um2, 65.5%,      38,248, 5,124.7 um2, 65.7%,
+                            SLVT 7.5%                        SLVT 7.8%
+==========================  ===============================  ===============================
+
+The router's iterations left 9,958, 1,659, 1,360, 42, 1, 1 and 0 violations. The worst clock-pin
+slew is 70.7 ps at SS and 49.7 ps at TT, at way 0's SRAM read clock. The abstract that the views
+stage writes is the same file as the one written from P13's placement, so the committed feed lists
+hold for the routed partition.
+
+Sign-off of P13
+---------------
+
+The pending row of the partition's IR drop was taken out first, so that the run judges it.
+``signoff run signoff/kamenz_port.toml -j 4 --record`` on commit ac5dd4d (signoff_p13, 1,154 s,
+beside the top's placement) ended:
+
+.. code-block:: text
+
+   PASS  grid         7 of 7 items passed, 257 s
+   PASS  slack        54 of 54 items passed, 517 s
+   PASS  power        4 of 4 items passed, 653 s
+   PASS  ir           2 of 2 items passed, 923 s
+   PASS  clocks       24 of 24 items passed, 1002 s
+   PASS  drc          3 of 3 items passed, 1138 s
+   PASS  mutants      2 of 2 items passed, 1154 s
+   SIGNOFF PASS kamenz_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The IR run reads 0.26% on ``VDD`` (1.82 mV) and 0.24% on ``VSS`` (1.69 mV) against 0.8%, fed at the
+360 crossings of each rail, where P12 read 2.06% and 1.71% at 168. Setup is +3.4 ps at SS and hold
++6.1 ps at FF, and power 31.3 mW at TT (an estimate, since the queue SRAMs have only a typical view
+and are taken at 2 mW each). The run wrote P13's figures to ``runs/signoff.csv``, which held P11's.
+The top on P13's views and the current top grid is S52; its figures follow in its own record.

@@ -3,19 +3,19 @@ kamenz_port,bench_issue_per_kcycle,1000
 kamenz_port,bench_line_latency_cycles,7
 kamenz_port,bench_lines_per_kcycle,998
 kamenz_port,bench_req_latency_cycles,7
-kamenz_port,cell_area_um2,5119.71
-kamenz_port,core_area_um2,9586.29
-kamenz_port,die_area_um2,10028.7
+kamenz_port,cell_area_um2,5108.03
+kamenz_port,core_area_um2,9579.41
+kamenz_port,die_area_um2,10021.7
 kamenz_port,excepted_endpoints,732
 kamenz_port,exceptions,15
-kamenz_port,hold_slack_ns,0.005866
+kamenz_port,hold_slack_ns,0.006075
 kamenz_port,max_delays_ns,1.176
 kamenz_port,period_ns,1.176
-kamenz_port,power_mw,31.2004
-kamenz_port,setup_slack_ns,0.004223
-kamenz_port,synth_cells,28147
+kamenz_port,power_mw,31.2567
+kamenz_port,setup_slack_ns,0.003383
+kamenz_port,synth_cells,28032
 kamenz_port,timed_endpoints,31379
-kamenz_port,wire_length_um,240331
+kamenz_port,wire_length_um,244818
 kamenz_sched,bench_issue_per_kcycle,1000
 kamenz_sched,bench_line_latency_cycles,7
 kamenz_sched,bench_lines_per_kcycle,998

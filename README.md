@@ -2,7 +2,7 @@
 
 kamenz-sched is the CXL.mem request issue scheduler of one I/O quadrant of a server processor. It takes up to two requests per cycle from the home agent, decodes the interleave map (1 to 16 ways, 3-, 6- and 12-way sets included) to one of four x4 root ports and a way behind its switch, queues each request by port and way, and issues one request per cycle to each root port's link layer, oldest ready first, within per-way outstanding limits that the devices' DevLoad throttles. A read never passes an older write to its line. Read data returns as 32-byte beats into a completion buffer of eight banks indexed by host tag and leaves as 64-byte lines on one 530-bit channel.
 
-The block is built in ASAP7 at 850 MHz as one top level, `kamenz_sched`, around four placements of one hardened partition, `kamenz_port` (`WAYS` = 4). Its RTL is hand-written Verilog, and the flow is the project's own Yosys and OpenROAD Tcl, driven by make. The current layouts are P12, the partition, and S51, the top on P12's views, both on the RTL of commit 7a34365 (runs/ "RTL faults, the top's mutants and the IR feeds"). The partition's sign-off fails one check, IR drop, which is now fed at the top's M7 strap crossings (2.06% against 0.8%, run signoff_p12). The top's sign-off on S51 (run so_s51) ends SIGNOFF FAIL with 25 checks passed, slack among them (setup +17.3 ps at SS, hold +2.4 ps at FF), and five failed: IR drop on the new feed points (4.11% against 2.2%), port skew at one register (119.8 ps against 58.8 ps), levels (the partition's IR), and slack and record, which failed only because their pending rows, written for the release's top, had nothing left to hold. Flat timing of S51 and P12 passes. Figures in this file come from the runs named beside them; the runs of S51 and its sign-off, flat timing, targets and scan shift are on commit f16e366.
+The block is built in ASAP7 at 850 MHz as one top level, `kamenz_sched`, around four placements of one hardened partition, `kamenz_port` (`WAYS` = 4). Its RTL is hand-written Verilog, and the flow is the project's own Yosys and OpenROAD Tcl, driven by make. Both levels are on the RTL of commit 7a34365. The partition is P13, on the power grid of commit 2923313, and it signs off (SIGNOFF PASS, run signoff_p13 on commit ac5dd4d, IR drop 0.26% against 0.8%). The last routed top is S51, built on the partition P12 and the top's grid before that commit. Its sign-off (run so_s51 on commit f16e366) ends SIGNOFF FAIL with 25 checks passed, slack among them (setup +17.3 ps at SS, hold +2.4 ps at FF), and fails IR drop (4.11% against 2.2%), port skew at one register (119.8 ps against 58.8 ps) and levels, and flat timing of S51 and P12 passes. The top on P13 and the new grid, S52, had reached its clock tree when this file was written and has not been routed or signed off. Figures in this file come from the runs named beside them.
 
 <img src="doc/images/kamenz_sched_routed.png" alt="Routed top level, M8 and M9 hidden (run S51)" width="480">
 
@@ -20,12 +20,12 @@ Timing is at SS (0.63 V, 100 C) with 5% OCV unless a corner is named. Both SRAM 
 | Lines out, four response inputs at full rate | at least 990 per 1,000 cycles | 998 at the default seed; 996 to 1,000 at seeds 0 to 30 (CI on commit 64c39f9); `one_group` passes at seeds 0 to 30 | bench `workload`, so_s51; `scripts/bench_seeds.sh` (in CI) |
 | Coverage of RTL lines and branches | at least 90% | 99.5% of lines and 99.3% of branches | so_s51 |
 | Mutants caught, top level | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20 in control (the survivor is a clock gate's test enable, which no functional run reaches) | so_s51 |
-| Mutants caught, partition | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 with the bench of commit 5dc5a1b (so_port_mut15); 30 of 30 and 19 of 20 before its check of the older reads' span (signoff_p12) | signoff_p12 |
-| Cells, partition and top | 108,000 at the top (twice its planned size) | 26,233 and 54,085 logic cells (59,550 cells in the top's synthesis; 159,017 in both levels) | signoff_p12, so_s51 |
-| Outline | 130,832 um2 top, 10,029 um2 partition | partition 77.328 x 129.600 um (10,022 um2), top 428.760 x 305.100 um (130,815 um2) | P12, S51 |
-| Partition utilization, SLVT share, clock tree and clock slew | 54% at the floorplan; at most 35% SLVT | 54.4% at the floorplan (65.7% routed), 7.8% SLVT; `scripts/check_targets.py --level kamenz_port` passes 4 of 4 | P12 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed (slack: setup +2.4 ps at SS, hold +6.0 ps at FF; DRC, LVS, clocks, gatesim, mutants and record), failed IR drop: 2.06% on `VDD`, 1.71% on `VSS` against 0.8%, fed at the top's M7 strap crossings (pending) | signoff_p12 on commit cb1fa95 |
-| Partition scan shift | every chain flushed | both chains flushed (4,738 flops) on P12's final netlist by `scripts/scan_shift.sh kamenz_port` | P12 |
+| Mutants caught, partition | 26 of 30, 14 of 20 in control | passes with the bench of commit 5dc5a1b (signoff_p13); 30 of 30 and 20 of 20 in so_port_mut15 on the same bench | signoff_p13, so_port_mut15 |
+| Cells, partition and top | 108,000 at the top (twice its planned size) | 26,233 and 54,085 logic cells (59,550 cells in the top's synthesis; 159,017 in both levels) | signoff_p13, so_s51 |
+| Outline | 130,832 um2 top, 10,029 um2 partition | partition 77.328 x 129.600 um (10,022 um2), top 428.760 x 305.100 um (130,815 um2) | P13, S51 |
+| Partition utilization, SLVT share, clock tree and clock slew | 54% at the floorplan; at most 35% SLVT | 54.4% at the floorplan (65.5% routed), 7.5% SLVT; `scripts/check_targets.py --level kamenz_port` passes 4 of 4 | P13 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed: slack (setup +3.4 ps at SS, hold +6.1 ps at FF), IR drop 0.26% on `VDD` and 0.24% on `VSS` fed at the top's 360 M7 strap crossings of each rail, DRC, LVS, clocks, gatesim, mutants, power 31.3 mW at TT (an estimate) | signoff_p13 on commit ac5dd4d |
+| Partition scan shift | every chain flushed | both chains flushed (4,738 flops) on P13's final netlist by `scripts/scan_shift.sh kamenz_port` | P13 |
 | Port budgets | one set for all four placements, the same in the partition's SDC and sign-off entries | `scripts/check_budgets.py` passes (in CI) | check_budgets |
 | Top setup at placement | WNS no worse than -59 ps | +0.65 ps, TNS 0, with ideal clocks | S51 |
 | Top clock tree | balanced, hold repaired | after the tree: setup -8.6 ps, hold -45.4 ps at SS and -71.4 ps at FF, 673 tree buffers; the global route's repair and the ECO take hold to +16.7 ps at SS and +2.4 ps at FF. Sign-off: clock-pin slew 35.6 ps (limit 60 ps); port skew misses at one of 646 port registers, `g_steer[2].u_fifo.entries[2][50]_reg`, 119.8 ps after the mean at SS (108.6 ps at TT, 103.2 ps at FF; limit 58.8 ps) | S51, so_s51 |
@@ -43,9 +43,11 @@ Timing is at SS (0.63 V, 100 C) with 5% OCV unless a corner is named. Both SRAM 
 
 The RTL of commit 7a34365 mends four faults, each shown by a bench test that fails on the RTL before it and passes on it: `six_ways` (`scripts/bench_ways.sh`, the top and bench built with `WAYS` = 6), a write behind a run of reads in `issue_one_way`, a read held for the write head in `credits_limits`, a `STATUS` read at the third ring clock edge after a ring reset in `ring_reset`, and `decode` on the netlist that `read_slang` elaborates (`scripts/bench_slang.sh`). The top's synthesis takes the partition's black box from its RTL ports and asserts `WAYS` = 4 on all four, and the partition's bench reads `tb/kamenz_sched_port.v`, a copy of the top without the `WAYS` pass-through, because the partition's netlists have no parameter. With the decoder's functions `automatic`, `signoff` judges the top's mutants. Both IR runs are fed at their real supply points: the partition's at the 168 M7 strap crossings of each rail, the top's at points no more than 50 um apart on its M9 stripes (`scripts/ir_sources.tcl`, checked against the build by `make ir-sources`).
 
-P12, the partition (`make gds views` from an empty build folder on commit 7a34365), routes clean and reads setup +2.4 ps at SS and hold +6.0 ps at FF with 38,248 cells. Its sign-off fails on IR drop alone. Each rail's outermost M7 strap at the partition's edge misses the partition's M6 pins, so one SRAM column is 6 to 10 um from the nearest crossing of that rail; a trial feed with one more strap of each rail at the edges still read 1.25% and 1.34% (run ir_trial), and fed over its whole M6 pins P11 read 0.70%, so most of the drop lies below M6. A grid that meets 0.8% needs straps of each rail closer over the SRAM columns and more M5 straps or M4-to-M5 connections over each SRAM, and a new layout of both levels.
+P13, the partition (`make gds views` from an empty build folder on commit ac5dd4d), routes clean in 1 h 8 min on ten threads and reads setup +3.4 ps at SS and hold +6.1 ps at FF with 38,076 cells, and its sign-off passes every check. Its grid straps each queue SRAM's M4 supply bars on M5 at 1.08 um and runs its M6 supply pins to the outline, so that the top's M7 straps at its edges meet them, and the top now straps each partition on M7 at 5.4 um instead of 10.8 um. Fed at those 360 crossings of each rail, its IR drop is 0.26% on `VDD` and 0.24% on `VSS` against 0.8%, where P12 read 2.06% on the old grids (runs/ "Power grid for the shared IR limit").
 
-S51, the top on P12's views (`make gds LEVEL=kamenz_sched THREADS=10`, begun on commit 3dbad58 and finished on f16e366), is placed for timing on the fitted wire estimate, clocked by the project's own trunk and gate copies, and repaired at the global route and by the ECO on its own extraction, which routes only the nets it changed. The ECO added 404 cells, delayed the early port registers' clocks (33 registers behind 13 buffers) and the clocks of banks 0 and 7, whose write pins came within 9 ps of setup, and took the layout from -28.2 ps of setup and -4.7 ps of hold at FF to +17.3 ps and +2.4 ps. The ECO's route left two markers against the routing keep-out that the ECO itself puts along bank 4's edge; `flow/kamenz_sched/eco_route_check.tcl` checks each such marker again without the keep-out and counts every other marker, and found none standing. The top's sign-off (`signoff run signoff/kamenz_sched.toml -j 12 --record`, run so_s51 on commit f16e366) passes slack, electrical, routing, DRC and LVS, and fails IR drop, port skew at one register, and levels. It also failed slack and record only because their pending rows, written for S50, had nothing left to hold; those rows are removed, and new rows hold IR drop, port skew and levels. Fed at its real supply points, the top reads 3.57% on `VDD` and 4.11% on `VSS`, worst inside `u_port2`, against 2.2% (fed over its whole M9 stripes, S49 read 1.83%); the cause has not been traced. The one late port register, `g_steer[2].u_fifo.entries[2][50]_reg`, is clocked 119.8 ps after the port registers' mean at SS, and the ECO moves only registers that come early. The top's own targets fail on one channel (above), and flat timing passes.
+The top's grid now has its M8 and M9 stripes 7.2 um apart instead of 21.6 um. On the old grid, fed at the same supply points, S51 read 4.11%. An own estimate with OpenROAD's `analyze_power_grid` on a trial top placement puts the drop at the partitions at 0.94% on the new grid against 2.30% on the old, which scales to about 1.5% against the sign-off's 2.2% limit; only S52's sign-off will judge it. The ECO now also hangs a port register that comes over 40 ps late on the nearest leaf clock net near the mean, for the register that missed port skew in S51. It has run only on a trial top's tree, not on a routed top.
+
+S51, the top on P12's views (`make gds LEVEL=kamenz_sched THREADS=10`, begun on commit 3dbad58 and finished on f16e366), is placed for timing on the fitted wire estimate, clocked by the project's own trunk and gate copies, and repaired at the global route and by the ECO on its own extraction, which routes only the nets it changed. The ECO added 404 cells, delayed the early port registers' clocks (33 registers behind 13 buffers) and the clocks of banks 0 and 7, whose write pins came within 9 ps of setup, and took the layout from -28.2 ps of setup and -4.7 ps of hold at FF to +17.3 ps and +2.4 ps. The ECO's route left two markers against the routing keep-out that the ECO itself puts along bank 4's edge; `flow/kamenz_sched/eco_route_check.tcl` checks each such marker again without the keep-out and counts every other marker, and found none standing. The top's sign-off (`signoff run signoff/kamenz_sched.toml -j 12 --record`, run so_s51 on commit f16e366) passes slack, electrical, routing, DRC and LVS, and fails IR drop, port skew at one register, and levels. It also failed slack and record only because their pending rows, written for S50, had nothing left to hold; those rows are removed, and new rows hold IR drop, port skew and levels. Fed at its real supply points, the top reads 3.57% on `VDD` and 4.11% on `VSS`, worst inside `u_port2`, against 2.2% (fed over its whole M9 stripes, S49 read 1.83%). The one late port register, `g_steer[2].u_fifo.entries[2][50]_reg`, is clocked 119.8 ps after the port registers' mean at SS, and the ECO of S51 moved only registers that came early. The top's own targets fail on one channel (above), and flat timing passes.
 
 How the layout is built, and the runs that decided each part (the records are in `runs/`):
 
@@ -58,15 +60,15 @@ How the layout is built, and the runs that decided each part (the records are in
 
 Open items. Those named in code are rows of `signoff/pending`, each with its figure there; the others are not sign-off rows:
 
-- Hand-off views from P12 and S51 (`make handoff`), and a release run (`make signoff` from an empty build folder) on the mended RTL.
+- The top on P13 and the current grid (S52): its route, ECO, sign-off and flat timing, which the RTL mends, the grids and the late port registers all wait on.
+- Hand-off views from P13 and a top on it (`make handoff`), and a release run (`make signoff` from an empty build folder) on the mended RTL.
 - Budget shares: flat timing of S51 and P12 passes on slack, but 25,425 of its 56,352 boundary port lines use more than the top's share of their budget (S49: 14,947); the run reports the split and fails only on negative slack.
 - The partition views' input checks assume the clock pin slews of S46's tree (`flow/view_checks.tcl`), and S51's tree has not been measured for them.
 - The partition's queue SRAM views are typical only, as are the banks', so timing, power and IR figures through them are estimates.
-- `kamenz_port:ir`: P12's IR drop, fed at the strap crossings, 2.06% on `VDD` and 1.71% on `VSS` against 0.8% (signoff_p12); see above.
-- `kamenz_sched:ir`: S51 fed at its supply points, 3.57% on `VDD` and 4.11% on `VSS` against 2.2% (so_s51), not traced.
-- `kamenz_sched:clocks`: port skew of S51 at one register, 119.8 ps at SS against 58.8 ps (so_s51), not repaired.
-- `kamenz_sched:levels`: the partition's sign-off fails on IR drop.
-- The top's own `channels` target (not a sign-off row): an empty stretch 18.35 um wide above the keep-out in S51, not traced.
+- `kamenz_sched:ir`: S51, on the old grid and fed at its supply points, read 3.57% on `VDD` and 4.11% on `VSS` against 2.2% (so_s51). The current grid (M8 and M9 at 7.2 um, M7 at 5.4 um over the partitions) is estimated at about 1.5% and has not been signed off.
+- `kamenz_sched:clocks`: port skew of S51 at one register, 119.8 ps at SS against 58.8 ps (so_s51). The ECO now moves late port registers, which no routed top has run yet.
+- `kamenz_sched:levels`: S51's sign-off read P12's, which failed on IR drop. P13 passes, and no top on P13 has been signed off.
+- The top's own `channels` target (not a sign-off row): an empty stretch 18.35 um wide above the keep-out in S51. A trial placement of the same netlist on P13's placed views leaves it too (17.94 um over y = 40.00 to 52.11 um), with its rows present and no cell there. No cell has a connection near that strip, and no fix has been tried.
 - `staging_depth`: the depth of four rests on the testbench, its floods and a bounded check of 16 cycles from reset (`scripts/staging_depth.sh`); a PDR proof gave no verdict in 30 minutes, nor in 3 hours, and k-induction with invariants (`TASK=induct`) passes its base case to 10 steps but not its induction step (runs/ "Staging depth, induction with invariants").
 
 ## Using the repository
