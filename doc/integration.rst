@@ -3,7 +3,7 @@ Integration
 
 kamenz-sched is delivered as one hard macro, ``kamenz_sched``, which contains four placements of the partition ``kamenz_port``, eight completion banks and sixteen queue SRAMs. You place it in one I/O quadrant with the home agent to the north, the link layers of root ports 0 to 3 to the south from west to east, and the register ring entering on the west and leaving on the east. The ports and the rules at each of them are given in Interface, and the floorplan, clocking and power plan in Specification.
 
-The figures below come from the routed top of run S28 and the partition's run P8 unless a section names a later run. The current layouts, on the RTL of commit 7a34365, are P12 (the partition) and S51 (the top on P12's views), and the outline, pins and supply figures of this guide are read from S51. Neither signs off: P12's sign-off (signoff_p12) fails on IR drop alone, fed at the top's M7 strap crossings, and S51's (so_s51) passes slack (setup +17.3 ps at SS, hold +2.4 ps at FF), routing, DRC and LVS and fails IR drop on its real supply points, port skew at one register and levels. Flat timing of S51 and P12 passes in every mode and corner. Every item that is still open is listed under "Open items" at the end of this guide. Figures that rest on the SRAMs' typical-only views are estimates.
+The figures below come from the routed top of run S28 and the partition's run P8 unless a section names a later run. On the RTL of commit 7a34365, the current partition is P13, which signs off (signoff_p13), and the last routed top is S51, built on P12's views and the earlier power grid. The outline and pins of this guide are read from S51, and the power grid is the current one. S51's sign-off (so_s51) passes slack (setup +17.3 ps at SS, hold +2.4 ps at FF), routing, DRC and LVS and fails IR drop on its real supply points, port skew at one register and levels, and flat timing of S51 and P12 passes in every mode and corner. The top on P13 and the current grid has not been signed off. Every item that is still open is listed under "Open items" at the end of this guide. Figures that rest on the SRAMs' typical-only views are estimates.
 
 Outline and placement
 ---------------------
@@ -493,12 +493,12 @@ Each row of ``signoff/pending`` stands for a check that misses. They stay open u
 
    * - Item
      - Figure
+   * - Top on P13
+     - The top on P13's views and the current power grid has not been routed or signed off, so every top figure in this guide is S51's.
    * - Top IR drop
-     - S51 reads 3.57% on ``VDD`` and 4.11% on ``VSS`` against 2.2%, fed at its supply points (so_s51).
+     - S51 reads 3.57% on ``VDD`` and 4.11% on ``VSS`` against 2.2%, fed at its supply points (so_s51), on the earlier grid. The current grid is estimated at about 1.5%.
    * - Top port skew
-     - One of S51's 646 port registers at ``clk``, ``g_steer[2].u_fifo.entries[2][50]_reg``, is clocked 119.8 ps after the mean at SS, against 58.8 ps (so_s51).
-   * - Partition IR drop
-     - P12 reads 2.06% on ``VDD`` and 1.71% on ``VSS`` against 0.8%, fed at the top's strap crossings (signoff_p12).
+     - One of S51's 646 port registers at ``clk``, ``g_steer[2].u_fifo.entries[2][50]_reg``, is clocked 119.8 ps after the mean at SS, against 58.8 ps (so_s51). The top's ECO now also moves port registers that come late.
    * - Staging depth
      - The depth of four beats rests on the testbench (``workload`` gives 996 to 1,000 lines per 1,000 cycles at seeds 0 to 30 in the CI run on commit 64c39f9), its staging floods and a bounded model check of 16 cycles from reset. A PDR proof gave no verdict in 30 minutes, nor in 3 hours, and k-induction with invariants passes its base case but not its induction step
    * - Hand-off views
