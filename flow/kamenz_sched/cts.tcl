@@ -310,6 +310,18 @@ proc clock_tree_synthesis {args} {
             }
         }
         set members [lsort -real -index 1 $members]
+
+        # Take the band's sinks in the gap above the keep-out out of the quarters
+        # Taken by x, the gap's lowest sinks went to the east quarter of S52, whose tap stood 90 um east
+        # and 90 um north of them, and the tree below it reached them by one unbuffered net of 170 um:
+        # 288.7 ps of skew after the tree, and 131 ps in the wire buffer that the global route's repair
+        # put on that net.
+        set gap_sinks {}
+        if {$region eq "band"} {
+            set partition_top_um [expr {$partition_top / double($dbu)}]
+            set gap_sinks [lmap entry $members {expr {[lindex $entry 2] < $partition_top_um ? $entry : [continue]}}]
+            set members [lmap entry $members {expr {[lindex $entry 2] < $partition_top_um ? [continue] : $entry}}]
+        }
         set count [llength $members]
         set quarters {}
         for {set index 0} {$index < 4} {incr index} {
@@ -328,6 +340,19 @@ proc clock_tree_synthesis {args} {
                 }
                 puts "cts: clktap_${region}_$index at x = [format %.1f $x] um takes [llength [lindex $quarters $index]] sinks"
             }
+        }
+
+        # Give the gap's sinks a tap of their own at their centre, reached from the spine
+        if {[llength $gap_sinks]} {
+            lassign [centre_of $gap_sinks] x y_gap
+            set branch [route_clock $::tap_cell clktrunk_gap $spine $port_x $y $x $y_gap]
+            set tap [add_clock_buffer $::tap_cell clktap_gap $branch $x $y_gap]
+            dict set ::clock_taps [$tap getName] [dict create clock clk x $x y $y_gap]
+            foreach entry $gap_sinks {
+                [lindex $entry 0] disconnect
+                [lindex $entry 0] connect $tap
+            }
+            puts "cts: clktap_gap at ([format %.1f $x], [format %.1f $y_gap]) um takes [llength $gap_sinks] sinks"
         }
     }
 
