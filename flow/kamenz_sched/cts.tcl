@@ -318,9 +318,21 @@ proc clock_tree_synthesis {args} {
         # put on that net.
         set gap_sinks {}
         if {$region eq "band"} {
-            set partition_top_um [expr {$partition_top / double($dbu)}]
-            set gap_sinks [lmap entry $members {expr {[lindex $entry 2] < $partition_top_um ? $entry : [continue]}}]
-            set members [lmap entry $members {expr {[lindex $entry 2] < $partition_top_um ? [continue] : $entry}}]
+            set boxes [lsort -integer -index 0 [lmap inst $partitions {
+                list [[$inst getBBox] xMin] [[$inst getBBox] xMax] [[$inst getBBox] yMax]
+            }]]
+            set gap [list [expr {[lindex $boxes 1 1] / double($dbu)}] [expr {[lindex $boxes 2 0] / double($dbu)}] \
+                [expr {[lindex $boxes 1 2] / double($dbu)}]]
+            set remaining {}
+            foreach entry $members {
+                lassign $entry iterm x_sink y_sink
+                if {$x_sink > [lindex $gap 0] && $x_sink < [lindex $gap 1] && $y_sink < [lindex $gap 2]} {
+                    lappend gap_sinks $entry
+                } else {
+                    lappend remaining $entry
+                }
+            }
+            set members $remaining
         }
         set count [llength $members]
         set quarters {}
