@@ -1,5 +1,5 @@
-Power grid for the shared IR limit (P13)
-========================================
+Power grid for the shared IR limit (P13, S52, S53)
+==================================================
 
 Fed at their real supply points, both levels missed their shares of the 3% IR drop limit: P12 read
 2.06% on ``VDD`` against 0.8%, at the queue SRAM of way 3, and S51 read 4.11% on ``VSS`` against
@@ -131,3 +131,53 @@ The IR run reads 0.26% on ``VDD`` (1.82 mV) and 0.24% on ``VSS`` (1.69 mV) again
 +6.1 ps at FF, and power 31.3 mW at TT (an estimate, since the queue SRAMs have only a typical view
 and are taken at 2 mW each). The run wrote P13's figures to ``runs/signoff.csv``, which held P11's.
 The top on P13's views and the current top grid is S52; its figures follow in its own record.
+
+Top S52: the gap's sinks on a far tap
+-------------------------------------
+
+``make gds LEVEL=kamenz_sched THREADS=12`` on P13's views, commit ac5dd4d. Synthesis gives 59,550
+cells, as for S51. After the placement's repair, with ideal clocks, it reads -7.5 ps of setup and
+-78.5 ps of hold at SS with 69,991 cells (11,348 um2; S51: +0.65 ps). The tree and the global route
+then read:
+
+.. code-block:: text
+
+   cts: SS setup WNS -50.8 ps TNS -729.3 ps, hold WNS -50.3 ps TNS -3269.8 ps
+   cts: FF setup WNS 297.5 ps TNS 0.0 ps, hold WNS -56.7 ps TNS -3686.1 ps
+   route_global: overflow 204 in build/kamenz_sched/reports/route_global_congestion.rpt
+   route_global: SS setup WNS -88.0 ps TNS -5447.6 ps, hold WNS -57.3 ps TNS -400.7 ps
+   route_global: FF setup WNS 166.5 ps TNS 0.0 ps, hold WNS -101.4 ps TNS -42915.3 ps
+   route_global: SS electrical misses 62: slew 62, capacitance 0, fanout 0
+
+against -28.7 ps of setup and -1.6 ps of hold at FF in S51. The tree spread ``clk`` from 409.2 to
+697.9 ps at SS on the placement estimate, the latest pins being registers of port 2's staging slot 0
+(``u_cpl_buffer.g_port[2].u_stage.g_slot[0].value[242]_reg``), which this placement put in the gap
+above the keep-out at y = 49 to 52 um, where S51 had left the rows empty. The tree takes the band's
+sinks in four quarters by x, so those went to the east quarter, whose tap stood at x = 324.9 um in the
+band; the tree builder reached their leaf buffer at (238.7, 49.7) um from a buffer at (317.8, 139.1)
+um by one net, and the global route's repair put a wire buffer of 131 ps on it. The mean clock arrival
+that the ports' budgets count from then lay late, and the completion outputs missed hold by 101 ps at
+FF. The 1,656 registers and 146 clock gates in the gap (x = 185 to 242 um, below the partitions' top
+edge) are mostly the steering FIFOs of ports 1 and 2.
+
+S52 was stopped in its detailed route. The tree now gives the band's sinks in the gap a tap of their
+own at their centre, reached from the band's spine through repeaters. Its first version (commit
+e698271) took every band sink below the partitions' top edge, the gate copies of steering FIFO 3 at
+the die's east end among them; the tree builder cloned the gap's tap for those, and the stage stopped
+where it looks for each register's tap (``key "" not known in dictionary``). The tap now takes only
+the sinks between partitions 1 and 2 (commit 8cc1bf7). On S52's placement it takes 843 of the band's
+1,957 sinks, and the tree after its repair reads, in a trial from S52's placement with the same
+script:
+
+.. code-block:: text
+
+   cts: clktap_gap at (214.6, 98.5) um takes 843 sinks
+   cts: SS setup WNS -24.7 ps TNS -972.8 ps, hold WNS -15.4 ps TNS -201.8 ps
+   cts: FF setup WNS 281.1 ps TNS 0.0 ps, hold WNS -16.5 ps TNS -802.9 ps
+
+with ``clk`` spread from 442.9 to 676.2 ps at SS (S52: 288.7 ps of spread). The latest register is
+``g_steer[2].u_fifo.entries[3][50]_reg``, in the steering FIFO whose register missed port skew in
+S51.
+
+S53 is ``make gds LEVEL=kamenz_sched THREADS=14`` on commit 8cc1bf7, which starts from S52's
+placement at the clock tree.
