@@ -181,3 +181,17 @@ S51.
 
 S53 is ``make gds LEVEL=kamenz_sched THREADS=14`` on commit 8cc1bf7, which starts from S52's
 placement at the clock tree.
+
+Its tree came out as in the trial, and its global route reads:
+
+.. code-block:: text
+
+   route_global: overflow 199 in build/kamenz_sched/reports/route_global_congestion.rpt
+   route_global: SS setup WNS -60.5 ps TNS -1067.8 ps, hold WNS 14.9 ps TNS 0.0 ps
+   route_global: FF setup WNS 279.8 ps TNS 0.0 ps, hold WNS -19.5 ps TNS -174.6 ps
+   route_global: SS electrical misses 52: slew 52, capacitance 0, fanout 0
+
+against -88.0 ps of setup and -101.4 ps of hold at FF in S52, and -28.7 and -1.6 ps in S51. The worst
+hold path at FF runs inside port 2's staging FIFO, into ``g_slot[0].value[20]_reg``. Its detailed
+route started at 20:05 on fourteen threads and had not ended when this record was written; its ECO,
+the ECO's route, sign-off and flat timing are still to run.
