@@ -68,7 +68,7 @@ Open items. Those named in code are rows of `signoff/pending`, each with its fig
 - `kamenz_sched:ir`: S51, on the old grid and fed at its supply points, read 3.57% on `VDD` and 4.11% on `VSS` against 2.2% (so_s51). The current grid (M8 and M9 at 7.2 um, M7 at 5.4 um over the partitions) is estimated at about 1.5% and has not been signed off.
 - `kamenz_sched:clocks`: port skew of S51 at one register, 119.8 ps at SS against 58.8 ps (so_s51). The ECO now moves late port registers, which no routed top has run yet.
 - `kamenz_sched:levels`: S51's sign-off read P12's, which failed on IR drop. P13 passes, and no top on P13 has been signed off.
-- The top's own `channels` target (not a sign-off row): an empty stretch 18.35 um wide above the keep-out in S51. A trial placement of the same netlist on P13's placed views leaves it too (17.94 um over y = 40.00 to 52.11 um), with its rows present and no cell there. No cell has a connection near that strip, and no fix has been tried.
+- The top's own `channels` target (not a sign-off row): an empty stretch 18.35 um wide above the keep-out in S51. S52's placement, which S53 keeps, leaves it too (20.83 um over y = 40.00 to 52.11 um, `check_targets.py --only channels` on its placed database), as did a trial placement on P13's placed views (17.94 um), with the rows present. No cell has a connection near that strip, and no fix has been tried.
 - `staging_depth`: the depth of four rests on the testbench, its floods and a bounded check of 16 cycles from reset (`scripts/staging_depth.sh`); a PDR proof gave no verdict in 30 minutes, nor in 3 hours, and k-induction with invariants (`TASK=induct`) passes its base case to 10 steps but not its induction step (runs/ "Staging depth, induction with invariants").
 
 ## Using the repository
