@@ -106,6 +106,7 @@ P13   kamenz_port   sign-off signoff_p13           +3.4      0            +6.1 F
 S52   kamenz_sched  P13's views, placement         -7.5      -7           -78.5      not run   not run  11,348 um2, 69,991 cells placed
 S52   kamenz_sched  global route, stopped in DRT   -88.0     -5,448       -101.4 FF  204       not run  tree spread 288.7 ps, gap sinks on a far tap
 S53   kamenz_sched  S52's placement, gap tap, GRT  -60.5     -1,068       -19.5 FF   199       not run  tree spread 233.3 ps, route unfinished
+S53   kamenz_sched  repair ECO, route unfinished   -14.3 e   -54 e        -14.9 FF e 0         2        583 cells added, port registers to -81.9 ps
 ====  ============  =============================  ========  ===========  =========  ========  =======  ===============================
 
 P1 and P2 are described in "Partition placement: scan enable buffered as a chain" and "Partition placement: hold cells used as port buffers". S1 and S2 are described in "Top-level placement: global placement that did not converge" and "Top-level placement: completion buffer paths". S3 is described in "Top-level placement: pipelined completion buffer". The cell counts by unit are in "Cells of kamenz_port by unit", from the synthesis of P4, and "Cells of kamenz_sched by unit", from that of S1.
@@ -153,7 +154,7 @@ Run so_bench8 is ``signoff run signoff/kamenz_sched.toml -j 2 --only lock,design
 
 Coverage is 99.5% of lines and 99.3% of branches, and the top has 53,711 logic cells and 13,354 registers. ``python3 scripts/rtl_mutants.py --threads 2`` on the same commit reported ``PASS: 27 of 28 mutants killed, 1 proved equivalent``. Run so_mutants8 is ``signoff run signoff/kamenz_sched.toml --only mutants`` on commit 5c98257, which still stops where the bench fails to build from the command's mutated netlist (``mutated.v:49017:28: syntax error, unexpected INTEGER NUMBER``, at ``assign { _08930_[45:40], 2'h0, _08930_[37:0] } = _45876_;``). Run so_mutants9, the same command on commit 251d6ce, stops in the same way (``mutated.v:49163:28``, at ``assign { _08987_[45:40], 2'h0, _08987_[37:0] } = _46018_;``).
 
-P13 is described in "Power grid for the shared IR limit (P13, S52, S53)": the partition on the same RTL as P12 with each queue SRAM strapped on M5 and its M6 pins run to its outline, its slacks the flow's own after its Vt swaps. Its sign-off passes. S52 is the top on P13's views and the new top grid, described in the same record; its placement is read with ideal clocks after the placement's repair, and its global route on the route's parasitics after repair (overflow of the first pass). It was stopped in its detailed route because its tree had put the gap's lowest sinks on a far tap. S53 starts from S52's placement with a tap for the gap's sinks; its row is its global route after repair.
+P13 is described in "Power grid for the shared IR limit (P13, S52, S53)": the partition on the same RTL as P12 with each queue SRAM strapped on M5 and its M6 pins run to its outline, its slacks the flow's own after its Vt swaps. Its sign-off passes. S52 is the top on P13's views and the new top grid, described in the same record; its placement is read with ideal clocks after the placement's repair, and its global route on the route's parasitics after repair (overflow of the first pass). It was stopped in its detailed route because its tree had put the gap's lowest sinks on a far tap. S53 starts from S52's placement with a tap for the gap's sinks; its rows are its global route after repair and its ECO's own estimate (e), with the router's violations before the ECO.
 
 P12 and S51 are described in "RTL faults, the top's mutants and the IR feeds (P12, S51)". P12 is the partition on the RTL of commit 7a34365, its slacks the flow's own after its Vt swaps; its sign-off passes 28 checks and fails IR drop, now fed at the top's strap crossings. S51 is the top on that RTL and P12's views, read at its detailed placement with ideal clocks, on its global route's parasitics after repair (overflow of the first pass), and after its repair ECO by the finishing stage on the extraction of the repaired layout (DRC: the ECO route's marker check).
 

@@ -193,5 +193,24 @@ Its tree came out as in the trial, and its global route reads:
 
 against -88.0 ps of setup and -101.4 ps of hold at FF in S52, and -28.7 and -1.6 ps in S51. The worst
 hold path at FF runs inside port 2's staging FIFO, into ``g_slot[0].value[20]_reg``. Its detailed
-route started at 20:05 on fourteen threads and had not ended when this record was written; its ECO,
-the ECO's route, sign-off and flat timing are still to run.
+route took 54 min on fourteen threads (peak 29.2 GB) and left 2 violations for the ECO. The ECO read
+and repaired its extraction:
+
+.. code-block:: text
+
+   eco_before: SS setup WNS -32.7 ps TNS -144.6 ps, hold WNS 15.5 ps TNS 0.0 ps
+   eco_before: FF setup WNS 268.7 ps TNS 0.0 ps, hold WNS -22.8 ps TNS -1427.5 ps
+   eco: SS mean clk arrival 608.4 ps, port registers from -104.5 to +24.1 ps of it
+   eco: 272 early port registers behind 48 clock buffers
+   eco: 0 late port registers moved to another leaf clock net
+   eco: SS mean clk arrival 609.2 ps, port registers from -81.9 to +23.3 ps of it
+   eco_hold: SS setup WNS -14.3 ps TNS -54.2 ps, hold WNS 16.0 ps TNS 0.0 ps
+   eco_hold: FF setup WNS 268.7 ps TNS 0.0 ps, hold WNS -14.9 ps TNS -72.9 ps
+   eco: 21:07:01 583 cells added, 0 removed, 10 resized or moved, 10 swapped to another Vt
+
+So the ECO, on its own estimate, leaves setup 14.3 ps short at SS and hold 14.9 ps short at FF, and
+the earliest port register 81.9 ps before the mean at SS against the sign-off's 58.8 ps: one BUFx2 in
+front of each group of early registers gives about 25 ps, and S53's earliest came 104.5 ps early (S51:
+33 early registers, none over the limit after the ECO). No port register came late. The ECO's route
+started at 21:07 and had not ended when this record was written. Sign-off and flat timing of S53 have
+not been run.

@@ -2,7 +2,7 @@
 
 kamenz-sched is the CXL.mem request issue scheduler of one I/O quadrant of a server processor. It takes up to two requests per cycle from the home agent, decodes the interleave map (1 to 16 ways, 3-, 6- and 12-way sets included) to one of four x4 root ports and a way behind its switch, queues each request by port and way, and issues one request per cycle to each root port's link layer, oldest ready first, within per-way outstanding limits that the devices' DevLoad throttles. A read never passes an older write to its line. Read data returns as 32-byte beats into a completion buffer of eight banks indexed by host tag and leaves as 64-byte lines on one 530-bit channel.
 
-The block is built in ASAP7 at 850 MHz as one top level, `kamenz_sched`, around four placements of one hardened partition, `kamenz_port` (`WAYS` = 4). Its RTL is hand-written Verilog, and the flow is the project's own Yosys and OpenROAD Tcl, driven by make. Both levels are on the RTL of commit 7a34365. The partition is P13, on the power grid of commit 2923313, and it signs off (SIGNOFF PASS, run signoff_p13 on commit ac5dd4d, IR drop 0.26% against 0.8%). The last routed top is S51, built on the partition P12 and the top's grid before that commit. Its sign-off (run so_s51 on commit f16e366) ends SIGNOFF FAIL with 25 checks passed, slack among them (setup +17.3 ps at SS, hold +2.4 ps at FF), and fails IR drop (4.11% against 2.2%), port skew at one register (119.8 ps against 58.8 ps) and levels, and flat timing of S51 and P12 passes. The top on P13 and the new grid is S53: S52, its first run, was stopped in its detailed route because its clock tree reached the gap's lowest registers from a far tap, and S53 starts again from S52's placement with a tap of the gap's own (runs/ "Power grid for the shared IR limit (P13, S52, S53)"). S53's global route reads -60.5 ps of setup at SS and -19.5 ps of hold at FF after its repair (S51: -28.7 and -1.6 ps), and its detailed route had not ended when this file was written, so no top on P13 has been routed or signed off. Figures in this file come from the runs named beside them.
+The block is built in ASAP7 at 850 MHz as one top level, `kamenz_sched`, around four placements of one hardened partition, `kamenz_port` (`WAYS` = 4). Its RTL is hand-written Verilog, and the flow is the project's own Yosys and OpenROAD Tcl, driven by make. Both levels are on the RTL of commit 7a34365. The partition is P13, on the power grid of commit 2923313, and it signs off (SIGNOFF PASS, run signoff_p13 on commit ac5dd4d, IR drop 0.26% against 0.8%). The last routed top is S51, built on the partition P12 and the top's grid before that commit. Its sign-off (run so_s51 on commit f16e366) ends SIGNOFF FAIL with 25 checks passed, slack among them (setup +17.3 ps at SS, hold +2.4 ps at FF), and fails IR drop (4.11% against 2.2%), port skew at one register (119.8 ps against 58.8 ps) and levels, and flat timing of S51 and P12 passes. The top on P13 and the new grid is S53: S52, its first run, was stopped in its detailed route because its clock tree reached the gap's lowest registers from a far tap, and S53 starts again from S52's placement with a tap of the gap's own (runs/ "Power grid for the shared IR limit (P13, S52, S53)"). S53's global route reads -60.5 ps of setup at SS and -19.5 ps of hold at FF after its repair (S51: -28.7 and -1.6 ps). Its detailed route left 2 violations, and its ECO, on its own estimate, leaves setup 14.3 ps short at SS, hold 14.9 ps short at FF and the earliest port register 81.9 ps before the mean against 58.8 ps. The ECO's route had not ended when this file was written, so no top on P13 has been routed or signed off. Figures in this file come from the runs named beside them.
 
 <img src="doc/images/kamenz_sched_routed.png" alt="Routed top level, M8 and M9 hidden (run S51)" width="480">
 
@@ -60,7 +60,7 @@ How the layout is built, and the runs that decided each part (the records are in
 
 Open items. Those named in code are rows of `signoff/pending`, each with its figure there; the others are not sign-off rows:
 
-- The top on P13 and the current grid (S53): its route, ECO, sign-off and flat timing, which the RTL mends, the grids and the late port registers all wait on.
+- The top on P13 and the current grid (S53): its ECO's route, sign-off and flat timing, which the RTL mends, the grids and the late port registers all wait on. The ECO's own estimate misses setup by 14.3 ps, hold by 14.9 ps and port skew on early registers by about 23 ps, so a further repair is likely to be needed.
 - Hand-off views from P13 and a top on it (`make handoff`), and a release run (`make signoff` from an empty build folder) on the mended RTL.
 - Budget shares: flat timing of S51 and P12 passes on slack, but 25,425 of its 56,352 boundary port lines use more than the top's share of their budget (S49: 14,947); the run reports the split and fails only on negative slack.
 - The partition views' input checks assume the clock pin slews of S46's tree (`flow/view_checks.tcl`), and S51's tree has not been measured for them.
