@@ -212,5 +212,11 @@ So the ECO, on its own estimate, leaves setup 14.3 ps short at SS and hold 14.9 
 the earliest port register 81.9 ps before the mean at SS against the sign-off's 58.8 ps: one BUFx2 in
 front of each group of early registers gives about 25 ps, and S53's earliest came 104.5 ps early (S51:
 33 early registers, none over the limit after the ECO). No port register came late. The ECO's route
-started at 21:07 and had not ended when this record was written. Sign-off and flat timing of S53 have
-not been run.
+started at 21:07 and left 2,407 violations after its first iteration; it was in its second when the
+session ended, which stopped it, so S53 has no routed ECO, finished database or GDS. Sign-off and flat
+timing of S53 have not been run.
+
+Next step: the ECO's estimate already misses, so before routing it again the early port registers
+need more delay than one BUFx2 a group (about 25 ps against S53's 104.5 ps), and setup and hold need
+a further pass. ``make gds LEVEL=kamenz_sched THREADS=14`` on the same commit starts again at the
+ECO from S53's routed database where the build folder is kept, and from synthesis on a new machine.

@@ -2,7 +2,7 @@
 
 kamenz-sched is the CXL.mem request issue scheduler of one I/O quadrant of a server processor. It takes up to two requests per cycle from the home agent, decodes the interleave map (1 to 16 ways, 3-, 6- and 12-way sets included) to one of four x4 root ports and a way behind its switch, queues each request by port and way, and issues one request per cycle to each root port's link layer, oldest ready first, within per-way outstanding limits that the devices' DevLoad throttles. A read never passes an older write to its line. Read data returns as 32-byte beats into a completion buffer of eight banks indexed by host tag and leaves as 64-byte lines on one 530-bit channel.
 
-The block is built in ASAP7 at 850 MHz as one top level, `kamenz_sched`, around four placements of one hardened partition, `kamenz_port` (`WAYS` = 4). Its RTL is hand-written Verilog, and the flow is the project's own Yosys and OpenROAD Tcl, driven by make. Both levels are on the RTL of commit 7a34365. The partition is P13, on the power grid of commit 2923313, and it signs off (SIGNOFF PASS, run signoff_p13 on commit ac5dd4d, IR drop 0.26% against 0.8%). The last routed top is S51, built on the partition P12 and the top's grid before that commit. Its sign-off (run so_s51 on commit f16e366) ends SIGNOFF FAIL with 25 checks passed, slack among them (setup +17.3 ps at SS, hold +2.4 ps at FF), and fails IR drop (4.11% against 2.2%), port skew at one register (119.8 ps against 58.8 ps) and levels, and flat timing of S51 and P12 passes. The top on P13 and the new grid is S53: S52, its first run, was stopped in its detailed route because its clock tree reached the gap's lowest registers from a far tap, and S53 starts again from S52's placement with a tap of the gap's own (runs/ "Power grid for the shared IR limit (P13, S52, S53)"). S53's global route reads -60.5 ps of setup at SS and -19.5 ps of hold at FF after its repair (S51: -28.7 and -1.6 ps). Its detailed route left 2 violations, and its ECO, on its own estimate, leaves setup 14.3 ps short at SS, hold 14.9 ps short at FF and the earliest port register 81.9 ps before the mean against 58.8 ps. The ECO's route had not ended when this file was written, so no top on P13 has been routed or signed off. Figures in this file come from the runs named beside them.
+The block is built in ASAP7 at 850 MHz as one top level, `kamenz_sched`, around four placements of one hardened partition, `kamenz_port` (`WAYS` = 4). Its RTL is hand-written Verilog, and the flow is the project's own Yosys and OpenROAD Tcl, driven by make. Both levels are on the RTL of commit 7a34365. The partition is P13, on the power grid of commit 2923313, and it signs off (SIGNOFF PASS, run signoff_p13 on commit ac5dd4d, IR drop 0.26% against 0.8%). The last routed top is S51, built on the partition P12 and the top's grid before that commit. Its sign-off (run so_s51 on commit f16e366) ends SIGNOFF FAIL with 25 checks passed, slack among them (setup +17.3 ps at SS, hold +2.4 ps at FF), and fails IR drop (4.11% against 2.2%), port skew at one register (119.8 ps against 58.8 ps) and levels, and flat timing of S51 and P12 passes. The top on P13 and the new grid is S53: S52, its first run, was stopped in its detailed route because its clock tree reached the gap's lowest registers from a far tap, and S53 (`make gds LEVEL=kamenz_sched THREADS=14` on commit 8cc1bf7) starts again from S52's placement with a tap of the gap's own (runs/ "Power grid for the shared IR limit (P13, S52, S53)"). S53's global route reads -60.5 ps of setup at SS and -19.5 ps of hold at FF after its repair (S51: -28.7 and -1.6 ps). Its detailed route left 2 violations, and its ECO, on its own estimate, leaves setup 14.3 ps short at SS, hold 14.9 ps short at FF and the earliest port register 81.9 ps before the mean against 58.8 ps. The ECO's route was in its second iteration (2,407 violations after the first) when the session that ran it ended, which stopped it, so no top on P13 has been routed or signed off. Figures in this file come from the runs named beside them.
 
 <img src="doc/images/kamenz_sched_routed.png" alt="Routed top level, M8 and M9 hidden (run S51)" width="480">
 
@@ -45,7 +45,7 @@ The RTL of commit 7a34365 mends four faults, each shown by a bench test that fai
 
 P13, the partition (`make gds views` from an empty build folder on commit ac5dd4d), routes clean in 1 h 8 min on ten threads and reads setup +3.4 ps at SS and hold +6.1 ps at FF with 38,076 cells, and its sign-off passes every check. Its grid straps each queue SRAM's M4 supply bars on M5 at 1.08 um and runs its M6 supply pins to the outline, so that the top's M7 straps at its edges meet them, and the top now straps each partition on M7 at 5.4 um instead of 10.8 um. Fed at those 360 crossings of each rail, its IR drop is 0.26% on `VDD` and 0.24% on `VSS` against 0.8%, where P12 read 2.06% on the old grids (runs/ "Power grid for the shared IR limit").
 
-The top's grid now has its M8 and M9 stripes 7.2 um apart instead of 21.6 um. On the old grid, fed at the same supply points, S51 read 4.11%. An own estimate with OpenROAD's `analyze_power_grid` on a trial top placement puts the drop at the partitions at 0.94% on the new grid against 2.30% on the old, which scales to about 1.5% against the sign-off's 2.2% limit; only the sign-off of a top on this grid will judge it. The ECO now also hangs a port register that comes over 40 ps late on the nearest leaf clock net near the mean, for the register that missed port skew in S51. It has run only on a trial top's tree, not on a routed top.
+The top's grid now has its M8 and M9 stripes 7.2 um apart instead of 21.6 um. On the old grid, fed at the same supply points, S51 read 4.11%. An own estimate with OpenROAD's `analyze_power_grid` on a trial top placement (commit 2923313, runs/ "Power grid for the shared IR limit") puts the drop at the partitions at 0.94% on the new grid against 2.30% on the old, which scales to about 1.5% against the sign-off's 2.2% limit; only the sign-off of a top on this grid will judge it. The ECO now also hangs a port register that comes over 40 ps late on the nearest leaf clock net near the mean, for the register that missed port skew in S51. It has run only on a trial top's tree, not on a routed top.
 
 S51, the top on P12's views (`make gds LEVEL=kamenz_sched THREADS=10`, begun on commit 3dbad58 and finished on f16e366), is placed for timing on the fitted wire estimate, clocked by the project's own trunk and gate copies, and repaired at the global route and by the ECO on its own extraction, which routes only the nets it changed. The ECO added 404 cells, delayed the early port registers' clocks (33 registers behind 13 buffers) and the clocks of banks 0 and 7, whose write pins came within 9 ps of setup, and took the layout from -28.2 ps of setup and -4.7 ps of hold at FF to +17.3 ps and +2.4 ps. The ECO's route left two markers against the routing keep-out that the ECO itself puts along bank 4's edge; `flow/kamenz_sched/eco_route_check.tcl` checks each such marker again without the keep-out and counts every other marker, and found none standing. The top's sign-off (`signoff run signoff/kamenz_sched.toml -j 12 --record`, run so_s51 on commit f16e366) passes slack, electrical, routing, DRC and LVS, and fails IR drop, port skew at one register, and levels. It also failed slack and record only because their pending rows, written for S50, had nothing left to hold; those rows are removed, and new rows hold IR drop, port skew and levels. Fed at its real supply points, the top reads 3.57% on `VDD` and 4.11% on `VSS`, worst inside `u_port2`, against 2.2% (fed over its whole M9 stripes, S49 read 1.83%). The one late port register, `g_steer[2].u_fifo.entries[2][50]_reg`, is clocked 119.8 ps after the port registers' mean at SS, and the ECO of S51 moved only registers that came early. The top's own targets fail on one channel (above), and flat timing passes.
 
