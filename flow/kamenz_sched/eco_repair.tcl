@@ -124,29 +124,43 @@ proc port_clock_offsets {registers} {
 set port_clock_pins [port_registers]
 puts "eco: [llength $port_clock_pins] registers on port paths"
 set offsets [port_clock_offsets $port_clock_pins]
-set early_groups {}
-dict for {name by_corner} $offsets {
-    if {min([dict get $by_corner SS], [dict get $by_corner FF]) < -40.0} {
-        set pin [get_pins $name]
-        dict lappend early_groups [get_full_name [get_nets -of_objects $pin]] $pin
-    }
-}
+# One BUFx2 is too little for the earliest: on S53 port registers came up to 104.5 ps early at SS and
+# 74.4 ps at FF, and one buffer a group left them 81.9 ps early at SS and 63.1 ps at FF, since a BUFx2
+# adds about 23 ps at SS and 11 ps at FF. The offsets are therefore read again after each round, and a
+# register still over 40 ps early at SS or FF gets one more buffer in front of it, in series with the
+# last, for up to five rounds.
 set balanced 0
-dict for {net pins} $early_groups {
-    set xs {}
-    set ys {}
-    foreach pin $pins {
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-        lappend xs [expr {$x / double($dbu)}]
-        lappend ys [expr {$y / double($dbu)}]
+set delayed {}
+for {set round 0} {$round < 5} {incr round} {
+    set early_groups {}
+    dict for {name by_corner} $offsets {
+        if {min([dict get $by_corner SS], [dict get $by_corner FF]) < -40.0} {
+            set pin [get_pins $name]
+            dict lappend early_groups [get_full_name [get_nets -of_objects $pin]] $pin
+            dict set delayed $name 1
+        }
     }
-    set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pins -location $location \
-        -buffer_name port_clock_delay_$balanced -net_name port_clock_delay_net_$balanced
-    [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
-    incr balanced
+    if {[dict size $early_groups] == 0} {
+        break
+    }
+    dict for {net pins} $early_groups {
+        set xs {}
+        set ys {}
+        foreach pin $pins {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            lappend xs [expr {$x / double($dbu)}]
+            lappend ys [expr {$y / double($dbu)}]
+        }
+        set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pins -location $location \
+            -buffer_name port_clock_delay_$balanced -net_name port_clock_delay_net_$balanced
+        [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+        incr balanced
+    }
+    puts "eco: round $round: [llength [concat {*}[dict values $early_groups]]] early port registers behind [dict size $early_groups] clock buffers"
+    set offsets [port_clock_offsets $port_clock_pins]
 }
-puts "eco: [llength [concat {*}[dict values $early_groups]]] early port registers behind $balanced clock buffers"
+puts "eco: [dict size $delayed] early port registers behind $balanced clock buffers"
 
 # Hang port registers that come late on the nearest leaf clock net that comes near the mean
 # S51's ECO moved only early registers, and sign-off then read g_steer[2].u_fifo.entries[2][50]_reg
@@ -307,6 +321,69 @@ stamp "repair_timing -hold"
 repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 2
 set_dont_use $hold_buffers
 report_corners eco_hold
+
+# Mend the hold endpoints that the repair leaves (RSZ-0064) with buffers in front of the endpoint's own pin
+# On S53 the repair left u_cpl_buffer.g_group[1].u_state.written_low[4]_reg/D at -14.9 ps at FF. Each
+# endpoint under the margin at any corner gets one BUFx2 at a time on its own pin, which delays only that
+# branch, until its hold slack reaches the margin. A BUFx2 adds up to about 25 ps at SS, so no buffer goes
+# in where setup has under 30 ps, and four buffers are the most. What is left is reported, and the route's extraction judges it.
+proc eco_mend_hold {margin} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set endpoints {}
+    foreach corner $::corners {
+        foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 200 \
+                -endpoint_path_count 1 -slack_max $margin] {
+            dict set endpoints [get_full_name [get_property $path endpoint]] 1
+        }
+    }
+    set mended 0
+    set left 0
+    foreach name [dict keys $endpoints] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            puts "eco_mend_hold: hold endpoint $name is no cell pin, left as it is"
+            incr left
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set box [[$iterm getInst] getBBox]
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            set x [$box xMin]
+            set y [$box yMin]
+        }
+        set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        for {set index 0} {1} {incr index} {
+            set hold 1e9
+            set setup 1e9
+            foreach corner $::corners {
+                foreach {kind delay} {hold min setup max} {
+                    set path [find_timing_paths -path_delay $delay -scenes $corner -to $pin]
+                    if {$path ne ""} {
+                        set $kind [expr {min([set $kind], [get_property $path slack])}]
+                    }
+                }
+            }
+            puts [format "eco_mend_hold: %s, hold %.1f ps, setup %.1f ps after %d buffers" $name $hold $setup $index]
+            if {$hold >= $margin} {
+                incr mended
+                break
+            }
+            if {$setup < 30.0 || $index == 4} {
+                puts "eco_mend_hold: $name left at $hold ps of hold"
+                incr left
+                break
+            }
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location $location \
+                -buffer_name eco_hold_mend_${mended}_${left}_$index -net_name eco_hold_mend_net_${mended}_${left}_$index
+        }
+    }
+    puts "eco_mend_hold: [dict size $endpoints] endpoints under $margin ps, $mended mended, $left left"
+}
+stamp "hold endpoints mended one by one"
+eco_mend_hold 10.0
+report_corners eco_hold_mend
 stamp "legalization"
 
 # Legalize only new and resized cells: lock every other placed cell around the detailed placement
