@@ -4,14 +4,22 @@
 # off. In OpenROAD it still works on every tile in its first iteration: on S42's ECO (S44, 8 threads)
 # that iteration took 20 minutes and the whole route 49 minutes, at up to 27 GB.
 
-set input_db $::env(OUT_DIR)/eco_grt.odb
+# Pass 1 repairs the detailed route (routed.odb). With ECO_PASSES=2, it writes routed_eco1.odb, and pass
+# 2 (ECO_PASS=2) repairs what the route of pass 1 left, under the prefix eco2 for its files; the last pass
+# writes routed_eco.odb, which the finishing stage reads
+set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+set eco_passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 1}]
+set eco_tag [expr {$eco_pass == 1 ? "eco" : "eco$eco_pass"}]
+set eco_input [expr {$eco_pass == 1 ? "routed.odb" : "routed_eco[expr {$eco_pass - 1}].odb"}]
+set eco_output [expr {$eco_pass == $eco_passes ? "routed_eco.odb" : "routed_eco$eco_pass.odb"}]
+set input_db $::env(OUT_DIR)/${eco_tag}_grt.odb
 source $::env(FLOW_DIR)/corners.tcl
 
 if {![grt::have_routes]} {
     error "eco_route: the database holds no global routes"
 }
 
-set drc_file $reports/eco_drc.rpt
+set drc_file $reports/${eco_tag}_drc.rpt
 detailed_route \
     -output_drc $drc_file \
     -droute_end_iter 12 \
@@ -22,7 +30,7 @@ puts "eco_route: $violations violations left by the router, markers in $drc_file
 
 # Remove the routing keep-outs that eco_repair.tcl put at the earlier route's markers
 set block [ord::get_db_block]
-set keepout_file $reports/eco_keepouts.tsv
+set keepout_file $reports/${eco_tag}_keepouts.tsv
 set keepouts [open $keepout_file]
 set wanted {}
 while {[gets $keepouts line] >= 0} {
@@ -46,6 +54,6 @@ if {[dict size $wanted]} {
     error "eco_route: [dict size $wanted] keep-outs of $keepout_file are not in the layout: [dict keys $wanted]"
 }
 puts "eco_route: removed $removed routing keep-outs"
-write_db $out_dir/routed_eco.odb
+write_db $out_dir/$eco_output
 
 # eco_route_check.tcl judges the markers, in a stage of its own on the database written here

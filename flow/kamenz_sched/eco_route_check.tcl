@@ -9,7 +9,8 @@
 # checker reports a marker of the same net on the same layer within 0.1 um of it.
 #
 # Inputs (environment): OUT_DIR, ECO_DRC_REPORT (default $OUT_DIR/reports/eco_drc.rpt),
-# ECO_KEEPOUTS (default $OUT_DIR/reports/eco_keepouts.tsv), ECO_ROUTE_VIOLATIONS_ALLOWED=1 to go on.
+# ECO_KEEPOUTS (default $OUT_DIR/reports/eco_keepouts.tsv), ECO_ROUTED (default routed_eco.odb, in
+# OUT_DIR), ECO_ROUTE_VIOLATIONS_ALLOWED=1 to go on.
 
 set out_dir $::env(OUT_DIR)
 set report [expr {[info exists ::env(ECO_DRC_REPORT)] ? $::env(ECO_DRC_REPORT) : "$out_dir/reports/eco_drc.rpt"}]
@@ -102,7 +103,7 @@ puts "eco_route_check: [llength $markers] markers, [llength $against] against th
 
 # Check the markers against keep-outs again on the layout without them
 if {[llength $against] > 0} {
-    read_db $out_dir/routed_eco.odb
+    read_db $out_dir/[expr {[info exists ::env(ECO_ROUTED)] ? $::env(ECO_ROUTED) : "routed_eco.odb"}]
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     foreach keepout $keepouts {
