@@ -208,15 +208,58 @@ and repaired its extraction:
    eco_hold: FF setup WNS 268.7 ps TNS 0.0 ps, hold WNS -14.9 ps TNS -72.9 ps
    eco: 21:07:01 583 cells added, 0 removed, 10 resized or moved, 10 swapped to another Vt
 
-So the ECO, on its own estimate, leaves setup 14.3 ps short at SS and hold 14.9 ps short at FF, and
+So the ECO, on its own estimate, left setup 14.3 ps short at SS and hold 14.9 ps short at FF, and
 the earliest port register 81.9 ps before the mean at SS against the sign-off's 58.8 ps: one BUFx2 in
-front of each group of early registers gives about 25 ps, and S53's earliest came 104.5 ps early (S51:
-33 early registers, none over the limit after the ECO). No port register came late. The ECO's route
-started at 21:07 and left 2,407 violations after its first iteration; it was in its second when the
-session ended, which stopped it, so S53 has no routed ECO, finished database or GDS. Sign-off and flat
-timing of S53 have not been run.
+front of each group of early registers gives about 23 ps at SS and 11 ps at FF, and S53's earliest
+came 104.5 ps early (S51: 33 early registers, none over the limit after the ECO). No port register
+came late. Its route was stopped with the session in its second iteration.
 
-Next step: the ECO's estimate already misses, so before routing it again the early port registers
-need more delay than one BUFx2 a group (about 25 ps against S53's 104.5 ps), and setup and hold need
-a further pass. ``make gds LEVEL=kamenz_sched THREADS=14`` on the same commit starts again at the
-ECO from S53's routed database where the build folder is kept, and from synthesis on a new machine.
+S53's ECO, second try
+---------------------
+
+The ECO now reads the port registers' offsets again after each round of buffers, and a register
+still over 40 ps early at SS or FF gets one more BUFx2 in series, for up to five rounds; after the
+hold repair, each hold endpoint still under 10 ps gets one BUFx2 at a time on its own pin, where
+setup has 30 ps to spare (commit 38be4e1). ``make gds LEVEL=kamenz_sched THREADS=14`` on that commit,
+with the build folder kept, started again at the ECO from S53's routed database:
+
+.. code-block:: text
+
+   eco: round 0: 272 early port registers behind 48 clock buffers
+   eco: round 1: 75 early port registers behind 18 clock buffers
+   eco: round 2: 12 early port registers behind 5 clock buffers
+   eco: round 3: 1 early port registers behind 1 clock buffers
+   eco: SS mean clk arrival 609.3 ps, port registers from -39.4 to +23.2 ps of it
+   eco: FF mean clk arrival 378.3 ps, port registers from -40.0 to +24.6 ps of it
+   eco_mend_hold: 15 endpoints under 10.0 ps, 15 mended, 0 left
+   eco_hold_mend: SS setup WNS -14.3 ps TNS -54.2 ps, hold WNS 16.0 ps TNS 0.0 ps
+   eco_hold_mend: FF setup WNS 268.7 ps TNS 0.0 ps, hold WNS 10.0 ps TNS 0.0 ps
+   eco: 22:08:02 602 cells added, 0 removed, 10 resized or moved, 10 swapped to another Vt
+
+The setup miss left is at the enables of port 0's head gate copies in the completion buffer
+(``u_cpl_buffer.g_port[0].u_stage.u_head_gate.u_icg_copy36/ENA``). The ECO's route took 29.5 min
+on fourteen threads and left 1 marker, M3 spacing between ``net32295`` and the keep-out along bank
+1's lower edge, which the route check finds gone without the keep-out. The finishing stage then read:
+
+.. code-block:: text
+
+   final: SS setup WNS -2.4 ps TNS -2.4 ps, hold WNS 15.6 ps TNS 0.0 ps
+   final: FF setup WNS 268.5 ps TNS 0.0 ps, hold WNS -7.5 ps TNS -10.2 ps
+
+with the hold misses at the read address pins of banks 3 and 1 from
+``u_cpl_buffer.u_select.read_row[1]_reg`` (-7.5 and -2.7 ps at FF), which the ECO's estimate had
+above 10 ps. The ECO therefore runs a second pass of the same scripts on the first pass's routed
+database (commit aa9cf87): the first pass writes ``routed_eco1.odb``, the second ``routed_eco.odb``.
+Since the first pass's logic and outputs did not change, its stamps were rewritten by hand for the
+new script content and its routed database renamed, and ``make gds`` went on at the second pass:
+
+.. code-block:: text
+
+   eco_before: SS setup WNS -2.4 ps TNS -2.4 ps, hold WNS 15.6 ps TNS 0.0 ps
+   eco_before: FF setup WNS 268.5 ps TNS 0.0 ps, hold WNS -7.5 ps TNS -10.2 ps
+   eco: SS mean clk arrival 609.1 ps, port registers from -45.0 to +23.5 ps of it
+   eco: 58 early port registers behind 11 clock buffers
+   eco_hold_mend: SS setup WNS 7.6 ps TNS 0.0 ps, hold WNS 15.6 ps TNS 0.0 ps
+   eco_hold_mend: FF setup WNS 268.5 ps TNS 0.0 ps, hold WNS 10.0 ps TNS 0.0 ps
+   eco: 23:24:17 61 cells added, 0 removed, 0 resized or moved, 2 swapped to another Vt
+
