@@ -59,10 +59,11 @@ ECO_SCRIPT = flow/kamenz_sched/eco_repair.tcl
 ECO_INPUTS = flow/kamenz_sched/eco_repair.tcl flow/kamenz_sched/eco_extract.tcl flow/kamenz_sched/eco_skew.tcl
 ECO_ROUTE = flow/kamenz_sched/eco_route.tcl
 export ROUTE_DETAIL_VIOLATIONS_ALLOWED = 1
-# A second pass of the same ECO repairs what the first pass's route left (S53: setup -2.4 ps at SS,
-# hold -7.5 ps at FF at bank 3's address pins) with the same scripts and ECO_PASS=2. It writes
-# routed_eco.odb, which the finishing stage reads, and the first pass writes routed_eco1.odb
-export ECO_PASSES = 2
+# Further passes of the same ECO (ECO_PASS=2 and 3) repair what the route of the pass before left: on
+# S53 the first pass's route read setup -2.4 ps at SS and hold -7.5 ps at FF at bank 3's address pins,
+# and the second pass's route still read hold -7.7 ps there. Pass N writes routed_ecoN.odb, and the
+# last routed_eco.odb, which the finishing stage reads.
+export ECO_PASSES = 3
 else
 ECO_SCRIPT = $(or $(wildcard flow/$(LEVEL)/eco.tcl),flow/eco.tcl)
 ECO_INPUTS = $(wildcard flow/$(LEVEL)/eco.tcl)
@@ -116,10 +117,20 @@ ifneq ($(ECO_ROUTE),)
 	ECO_PASS=2 $(STAGE) eco2_route $(BACKEND) $(ECO_ROUTE) $(OUT_DIR)/eco2_grt.odb -- \
 		$(OPENROAD) $(ECO_ROUTE)
 	@grep -a -h '^eco_route:' $(OUT_DIR)/eco2_route.log
-	ECO_DRC_REPORT=$(OUT_DIR)/reports/eco2_drc.rpt ECO_KEEPOUTS=$(OUT_DIR)/reports/eco2_keepouts.tsv ECO_ROUTED=routed_eco.odb \
-		$(STAGE) eco2_route_check $(BACKEND) flow/kamenz_sched/eco_route_check.tcl $(OUT_DIR)/routed_eco.odb $(OUT_DIR)/reports/eco2_drc.rpt $(OUT_DIR)/reports/eco2_keepouts.tsv -- \
+	ECO_DRC_REPORT=$(OUT_DIR)/reports/eco2_drc.rpt ECO_KEEPOUTS=$(OUT_DIR)/reports/eco2_keepouts.tsv ECO_ROUTED=routed_eco2.odb \
+		$(STAGE) eco2_route_check $(BACKEND) flow/kamenz_sched/eco_route_check.tcl $(OUT_DIR)/routed_eco2.odb $(OUT_DIR)/reports/eco2_drc.rpt $(OUT_DIR)/reports/eco2_keepouts.tsv -- \
 		$(OPENROAD) flow/kamenz_sched/eco_route_check.tcl
 	@grep -a -h '^eco_route_check:' $(OUT_DIR)/eco2_route_check.log
+	ECO_PASS=3 $(STAGE) eco3 $(BACKEND) flow/eco.tcl flow/eco_apply.tcl $(ECO_INPUTS) $(OUT_DIR)/routed_eco2.odb $(SDC) $(PORT_VIEWS) -- \
+		$(OPENROAD) $(ECO_SCRIPT)
+	@grep -a -h -E '^eco(_[a-z]+)?:' $(OUT_DIR)/eco3.log | grep -v ' -> '
+	ECO_PASS=3 $(STAGE) eco3_route $(BACKEND) $(ECO_ROUTE) $(OUT_DIR)/eco3_grt.odb -- \
+		$(OPENROAD) $(ECO_ROUTE)
+	@grep -a -h '^eco_route:' $(OUT_DIR)/eco3_route.log
+	ECO_DRC_REPORT=$(OUT_DIR)/reports/eco3_drc.rpt ECO_KEEPOUTS=$(OUT_DIR)/reports/eco3_keepouts.tsv ECO_ROUTED=routed_eco.odb \
+		$(STAGE) eco3_route_check $(BACKEND) flow/kamenz_sched/eco_route_check.tcl $(OUT_DIR)/routed_eco.odb $(OUT_DIR)/reports/eco3_drc.rpt $(OUT_DIR)/reports/eco3_keepouts.tsv -- \
+		$(OPENROAD) flow/kamenz_sched/eco_route_check.tcl
+	@grep -a -h '^eco_route_check:' $(OUT_DIR)/eco3_route_check.log
 endif
 
 finish: eco

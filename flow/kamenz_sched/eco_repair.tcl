@@ -317,26 +317,15 @@ report_corners eco_skew
 stamp "repair_timing -setup after the skew"
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 300 -skip_buffer_removal
 report_corners eco_setup_skew
-# Repair hold with the kit's hold buffers too (HB1xp67 to HB4xp67), which setup.tcl's *xp* pattern bars
-# On the partition views whose input checks are raised to the partition's own paths (P11c), S42's
-# routed layout misses hold by up to 43.6 ps at FF at the link layers' inputs into the partitions. With
-# BUFx2 alone the repair added 2,507 cells, most of them in the 5.4 um strip between the south edge and
-# the partitions, and the ECO's route took four of those port nets round detours of 0.8 to 1.4 mm
-# (S47: 508 ps of slew at ll3_rsp_data[250], setup -422 ps at SS). An HB4xp67 gives about three times a
-# BUFx2's delay in 1.4 times its width.
-set hold_buffers [get_lib_cells */HB*xp67_ASAP7_75t_*]
-unset_dont_use $hold_buffers
-stamp "repair_timing -hold"
-repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 2
-set_dont_use $hold_buffers
-report_corners eco_hold
-
 # Mend the hold endpoints that the repair leaves (RSZ-0064) with buffers in front of the endpoint's own pin
 # On S53 the repair left u_cpl_buffer.g_group[1].u_state.written_low[4]_reg/D at -14.9 ps at FF. Each
 # endpoint under the margin at any corner gets one BUFx2 at a time on its own pin, which delays only that
 # branch, until its hold slack reaches the margin. A BUFx2 adds up to about 25 ps at SS, so no buffer goes
-# in where setup has under 30 ps, and four buffers are the most. What is left is reported, and the route's extraction judges it.
+# in where setup has under 30 ps, and four buffers are the most. What is left is reported, and the
+# route's extraction judges it.
+set mend_calls 0
 proc eco_mend_hold {margin} {
+    incr ::mend_calls
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set endpoints {}
@@ -384,12 +373,36 @@ proc eco_mend_hold {margin} {
                 incr left
                 break
             }
+            set tag ${::eco_tag}_hold_mend_${::mend_calls}_${mended}_${left}_$index
             insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location $location \
-                -buffer_name eco_hold_mend_${mended}_${left}_$index -net_name eco_hold_mend_net_${mended}_${left}_$index
+                -buffer_name $tag -net_name ${tag}_net
         }
     }
     puts "eco_mend_hold: [dict size $endpoints] endpoints under $margin ps, $mended mended, $left left"
 }
+# Mend the hold endpoints under the margin on the extraction before the repair, too
+# On S53's second pass the repair read bank 3's addr_in[1] at -7.5 ps of hold at FF, inserted 9 hold
+# buffers elsewhere and then read it at +10.0 ps, and the route's extraction read it at -7.7 ps again,
+# with no buffer on that net. The cause is not traced; one that fits is a change that the repair makes
+# and takes back, which leaves the net with the placement estimate in place of its extraction. Endpoints
+# that miss on the extraction therefore get their buffers first, while their nets still read as extracted.
+stamp "hold endpoints mended before the repair"
+eco_mend_hold 10.0
+report_corners eco_hold_premend
+# Repair hold with the kit's hold buffers too (HB1xp67 to HB4xp67), which setup.tcl's *xp* pattern bars
+# On the partition views whose input checks are raised to the partition's own paths (P11c), S42's
+# routed layout misses hold by up to 43.6 ps at FF at the link layers' inputs into the partitions. With
+# BUFx2 alone the repair added 2,507 cells, most of them in the 5.4 um strip between the south edge and
+# the partitions, and the ECO's route took four of those port nets round detours of 0.8 to 1.4 mm
+# (S47: 508 ps of slew at ll3_rsp_data[250], setup -422 ps at SS). An HB4xp67 gives about three times a
+# BUFx2's delay in 1.4 times its width.
+set hold_buffers [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $hold_buffers
+stamp "repair_timing -hold"
+repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 2
+set_dont_use $hold_buffers
+report_corners eco_hold
+
 stamp "hold endpoints mended one by one"
 eco_mend_hold 10.0
 report_corners eco_hold_mend
