@@ -263,3 +263,48 @@ new script content and its routed database renamed, and ``make gds`` went on at 
    eco_hold_mend: FF setup WNS 268.5 ps TNS 0.0 ps, hold WNS 10.0 ps TNS 0.0 ps
    eco: 23:24:17 61 cells added, 0 removed, 0 resized or moved, 2 swapped to another Vt
 
+Its route took 27.4 min on fourteen threads and left no marker, and the finishing stage read:
+
+.. code-block:: text
+
+   final: SS setup WNS 7.7 ps TNS 0.0 ps, hold WNS 15.7 ps TNS 0.0 ps
+   final: FF setup WNS 268.5 ps TNS 0.0 ps, hold WNS -7.7 ps TNS -10.5 ps
+   finish: worst clock pin slew 70.9 ps at u_cpl_buffer.u_output.ha_cpl_data[443]_reg/CLK, over both corners
+   finish: cells 85300, cell area 13014.6 um2
+   finish: utilization 58.5% of 129234.2 um2
+
+The hold miss is the same path as after the first pass, ``u_cpl_buffer.u_select.read_row[1]_reg``
+to bank 3's ``addr_in[1]`` (-7.7 ps at FF; bank 1's ``addr_in[1]`` -2.7 ps). The second pass's hold
+repair had read it at -7.5 ps, put 9 buffers elsewhere and then read +10.0 ps, while the routed
+database holds no buffer on the pin's net (``net19810``, driven by ``place19810``). Why the repair's
+estimate moved is not traced. In the third pass below, the first buffer on that pin made the
+estimate worse (-7.7 to -12.8 ps), which shows that the net's estimate after an edit differs from its
+extraction by some picoseconds.
+
+This layout (S53 after two passes, commit aa9cf87 for the flow, with ``signoff/pending`` of commit
+1a41b2a) went to sign-off as run so_s53; its results follow below.
+
+Third ECO pass (S53c)
+---------------------
+
+The endpoint mender now runs ahead of the hold repair as well, on the extraction as read, and a third
+pass repairs the second pass's route (commit 6350de7). It ran in a copy of the build folder, so that
+sign-off could read the second pass's layout meanwhile: a second work tree at commit 6350de7 with
+``build`` linked to the copy, the second pass's routed database renamed to ``routed_eco2.odb``, and the
+stamps of the passes before rewritten by hand for the new script content (those passes ran without the
+mender ahead of the repair, so a build from the committed files differs from S53 there).
+``make gds LEVEL=kamenz_sched THREADS=6`` then began at the third pass:
+
+.. code-block:: text
+
+   eco_before: FF setup WNS 268.5 ps TNS 0.0 ps, hold WNS -7.7 ps TNS -10.5 ps
+   eco: SS mean clk arrival 609.3 ps, port registers from -39.4 to +23.4 ps of it
+   eco: FF mean clk arrival 378.3 ps, port registers from -39.9 to +24.8 ps of it
+   eco_mend_hold: u_cpl_buffer.g_bank[3].u_bank.u_macro/addr_in[1], hold 18.1 ps, setup 157.5 ps after 4 buffers
+   eco_mend_hold: 12 endpoints under 10.0 ps, 11 mended, 1 left
+   eco_hold: SS setup WNS 7.7 ps TNS 0.0 ps, hold WNS 15.7 ps TNS 0.0 ps
+   eco_hold: FF setup WNS 268.5 ps TNS 0.0 ps, hold WNS 10.0 ps TNS 0.0 ps
+   eco: 00:13:27 19 cells added, 0 removed, 0 resized or moved, 0 swapped to another Vt
+
+The endpoint left is the output port ``ha_cpl_data[312]``, which has no cell pin to buffer; its hold
+slack lies between 0 and 10 ps on the estimate.
