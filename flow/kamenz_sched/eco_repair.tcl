@@ -273,6 +273,57 @@ dict for {name by_corner} $offsets {
 puts "eco: $moved late port registers moved to another leaf clock net"
 port_clock_offsets $port_clock_pins
 
+# Split clock nets whose loads miss the slew limit: a buffer at the centre of the missing loads
+# repair_design leaves clock nets alone. S53's second pass ended with 7 leaf buffer inputs on the band's
+# east tap over the limit of 320 ps (clkbuf_leaf_28_clktap_band_2_net/A 338.1 ps at FF), all on the net
+# of clkbuf_2_2__f_clktap_band_2_net (BUFx24 at x = 237.7 um), whose loads reach x = 307.6 um. A BUFx12
+# near those loads drives them over a short wire; the hold and setup repairs below take up the delay
+# that it adds to their registers.
+proc slew_violations {file} {
+    report_check_types -max_slew -violators > $file
+    set found {}
+    set report [open $file]
+    while {[gets $report line] >= 0} {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin slack]} {
+            dict set found $pin $slack
+        }
+    }
+    close $report
+    return $found
+}
+set clock_slew_file $reports/${eco_tag}_clock_slew.txt
+set clock_groups {}
+dict for {name slack} [slew_violations $clock_slew_file] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        dict lappend clock_groups [$net getName] $pin
+    }
+}
+set clock_splits 0
+dict for {net pins} $clock_groups {
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        lappend xs [expr {$x / double($dbu)}]
+        lappend ys [expr {$y / double($dbu)}]
+    }
+    set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins -location $location \
+        -buffer_name ${eco_tag}_clock_slew_$clock_splits -net_name ${eco_tag}_clock_slew_net_$clock_splits
+    [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+    puts [format "eco: %d clock loads of %s over the slew limit behind a BUFx12 at (%.1f, %.1f) um" \
+        [llength $pins] $net {*}$location]
+    incr clock_splits
+}
+set left [dict size [slew_violations $clock_slew_file]]
+puts "eco: $clock_splits clock nets split for slew, $left pins over the slew limit after"
+port_clock_offsets $port_clock_pins
+
 # Repair slew and capacitance, then setup at SS, then hold at both corners while keeping setup slack
 # The misses are few on S42 (3 setup endpoints, under 310 hold endpoints), so the repairs run unbounded
 # in endpoints but with a bound on iterations and on hold buffers. A hold margin of 10 ps left +5.3 ps at
