@@ -44,6 +44,14 @@ foreach corner $corners {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+# Judge hold through the partitions on early arcs: their timing views are written under the partition's
+# SDC, whose late OCV derate (1.05) goes into the one table of each arc, and the top's early derate then
+# scales that late table. On S53 flat timing read port 2's cpl_data[253] out at 269.7 ps after the
+# partition's clock pin at FF, where the FF view gives 310.8 ps, and missed hold by 10.3 ps at 137
+# endpoints (the staging registers behind cpl_data) that the top read with over 20 ps to spare. The ECO
+# times the partitions' arcs early at 0.87 of the view (269.7 / 310.8) in place of 0.95; late arcs keep
+# the SDC's derate, as sign-off reads them.
+set_timing_derate -early 0.87 -cell_delay [get_lib_cells */kamenz_port]
 set_max_fanout 24 [current_design]
 report_corners eco_before
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_before_electrical.txt
