@@ -284,27 +284,54 @@ extraction by some picoseconds.
 This layout (S53 after two passes, commit aa9cf87 for the flow, with ``signoff/pending`` of commit
 1a41b2a) went to sign-off as run so_s53; its results follow below.
 
-Third ECO pass (S53c)
----------------------
+Flat timing of S53 and P13
+--------------------------
 
-The endpoint mender now runs ahead of the hold repair as well, on the extraction as read, and a third
-pass repairs the second pass's route (commit 6350de7). It ran in a copy of the build folder, so that
-sign-off could read the second pass's layout meanwhile: a second work tree at commit 6350de7 with
-``build`` linked to the copy, the second pass's routed database renamed to ``routed_eco2.odb``, and the
-stamps of the passes before rewritten by hand for the new script content (those passes ran without the
-mender ahead of the repair, so a build from the committed files differs from S53 there).
-``make gds LEVEL=kamenz_sched THREADS=6`` then began at the third pass:
+``scripts/flat_timing.py --jobs 2`` on the finished databases of S53 (second pass) and P13, commit
+1a41b2a (the same run as ``make flat`` without its build steps, which would have started the ECO again
+under sign-off):
 
 .. code-block:: text
 
-   eco_before: FF setup WNS 268.5 ps TNS 0.0 ps, hold WNS -7.7 ps TNS -10.5 ps
-   eco: SS mean clk arrival 609.3 ps, port registers from -39.4 to +23.4 ps of it
-   eco: FF mean clk arrival 378.3 ps, port registers from -39.9 to +24.8 ps of it
-   eco_mend_hold: u_cpl_buffer.g_bank[3].u_bank.u_macro/addr_in[1], hold 18.1 ps, setup 157.5 ps after 4 buffers
-   eco_mend_hold: 12 endpoints under 10.0 ps, 11 mended, 1 left
-   eco_hold: SS setup WNS 7.7 ps TNS 0.0 ps, hold WNS 15.7 ps TNS 0.0 ps
-   eco_hold: FF setup WNS 268.5 ps TNS 0.0 ps, hold WNS 10.0 ps TNS 0.0 ps
-   eco: 00:13:27 19 cells added, 0 removed, 0 resized or moved, 0 swapped to another Vt
+   func     SS      3.4    15.7
+   func     FF      265.5  -10.3   137 hold endpoints
+   FLAT TIMING FAIL
 
-The endpoint left is the output port ``ha_cpl_data[312]``, which has no cell pin to buffer; after
-the mender the worst hold at FF reads 9.9 ps, so that port is within 0.1 ps of the margin.
+The worst hold path runs from ``u_port2/u_response.beat_data[253]_reg`` out of ``cpl_data[253]`` into
+the top's staging register ``u_cpl_buffer.g_port[2].u_stage.g_slot[1].value[253]_reg``, -10.3 ps at
+FF, where the top's own timing on the partition's views reads +23.7 ps. The FF view gives 310.8 ps from
+``clk`` to ``cpl_data[253]`` at its smallest load, while flat timing has the pin 269.7 ps after the
+partition's clock pin: the view is written under the partition's SDC, whose late derate of 1.05 goes
+into the one table of each arc, and the top's early derate of 0.95 then scales that late table. All
+137 failing endpoints are top registers behind the partitions' completion outputs. Sign-off times the
+top on the views as given, so its slack check does not see them.
+
+Third ECO pass (S53c)
+---------------------
+
+Three changes went into the ECO for a third pass on S53's second-pass database:
+
+- the endpoint mender also runs ahead of the hold repair, on the extraction as read (commit 6350de7);
+- a clock net whose loads miss the slew limit gets a BUFx12 at the centre of those loads (commit
+  927d718), for sign-off's electrical misses below;
+- the partition's arcs are timed early at 0.87 of their views (269.7 / 310.8) in place of 0.95, for
+  hold only (commit 1f97b85).
+
+The pass ran in a copy of the build folder, so that sign-off could read the second pass's layout
+meanwhile: a second work tree at commit 1f97b85 with ``build`` linked to the copy, the second pass's
+routed database renamed to ``routed_eco2.odb``, and the stamps of the passes before rewritten by hand
+for the new script content. Those passes ran without the three changes, so a build from the committed
+files differs from S53 there. A first try of the pass at commit 6350de7 (6 threads) was killed by
+the kernel for memory in its route (27.3 GB) while sign-off ran beside it, and a second at commit
+927d718 was stopped for the third change. ``make gds LEVEL=kamenz_sched THREADS=10`` then read:
+
+.. code-block:: text
+
+   eco_before: FF setup WNS 268.5 ps TNS 0.0 ps, hold WNS -7.7 ps TNS -19.2 ps
+   eco: 7 clock loads of clknet_2_3__leaf_clktap_band_2_net over the slew limit behind a BUFx12 at (307.8, 146.5) um
+   eco: 1 clock nets split for slew, 0 pins over the slew limit after
+   eco_mend_hold: 201 endpoints under 10.0 ps, 188 mended, 13 left
+   eco_hold_mend: SS setup WNS 7.7 ps TNS 0.0 ps, hold WNS 15.7 ps TNS 0.0 ps
+   eco_hold_mend: FF setup WNS 268.5 ps TNS 0.0 ps, hold WNS 10.0 ps TNS 0.0 ps
+   eco: 01:24:20 303 cells added, 0 removed, 1 resized or moved, 0 swapped to another Vt
+

@@ -284,7 +284,7 @@ port_clock_offsets $port_clock_pins
 # Split clock nets whose loads miss the slew limit: a buffer at the centre of the missing loads
 # repair_design leaves clock nets alone. S53's second pass ended with 7 leaf buffer inputs on the band's
 # east tap over the limit of 320 ps (clkbuf_leaf_28_clktap_band_2_net/A 338.1 ps at FF), all on the net
-# of clkbuf_2_2__f_clktap_band_2_net (BUFx24 at x = 237.7 um), whose loads reach x = 307.6 um. A BUFx12
+# of clkbuf_2_3__f_clktap_band_2_net (BUFx24 at x = 233.7 um), whose loads reach x = 307.6 um. A BUFx12
 # near those loads drives them over a short wire; the hold and setup repairs below take up the delay
 # that it adds to their registers.
 proc slew_violations {file} {
