@@ -17,9 +17,11 @@ view.max_hier()
 view.add_missing_layers()
 view.zoom_fit()
 
-# Hide the M8 and M9 mesh and its vias, which would cover the routing below
+# Hide the supply mesh above the signal routing, which would cover it: M8 and M9 with their vias, and at
+# the top M6 and M7 too, whose straps stand 5.4 um apart over the partitions since commit 2923313
+hidden_from = 60 if level == "kamenz_sched" else 80
 for layer in view.each_layer():
-    if layer.source_layer >= 80:
+    if layer.source_layer >= hidden_from:
         layer.visible = False
 view.set_config("text-visible", "false")
 

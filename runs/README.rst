@@ -107,6 +107,12 @@ S52   kamenz_sched  P13's views, placement         -7.5      -7           -78.5 
 S52   kamenz_sched  global route, stopped in DRT   -88.0     -5,448       -101.4 FF  204       not run  tree spread 288.7 ps, gap sinks on a far tap
 S53   kamenz_sched  S52's placement, gap tap, GRT  -60.5     -1,068       -19.5 FF   199       not run  tree spread 233.3 ps, route unfinished
 S53   kamenz_sched  repair ECO, route unfinished   -14.3 e   -54 e        -14.9 FF e 0         2        583 cells added, port registers to -81.9 ps
+S53   kamenz_sched  ECO pass 1, GDS                -2.4      -2           -7.5 FF    0         1        602 cells added, port regs -39.4 ps
+S53   kamenz_sched  ECO pass 2, GDS                +7.7      0            -7.7 FF    0         0        13,015 um2, 85,300 cells, 58.5%
+S53   kamenz_sched  sign-off so_s53                +7.7      0            -7.7 FF    0         0        FAIL: drc, slack, clocks, electrical
+S53   kamenz_sched  flat timing with P13           +3.4      0            -10.3 FF   0         0        FAIL: 137 hold endpoints at FF
+S53c  kamenz_sched  ECO pass 3 on S53, GDS         +4.8      0            +2.5 FF    0         0        13,038 um2, 85,603 cells, 58.6%
+S53c  kamenz_sched  flat timing with P13           +3.4      0            -0.6 FF    0         0        FAIL: 1 hold endpoint at FF
 ====  ============  =============================  ========  ===========  =========  ========  =======  ===============================
 
 P1 and P2 are described in "Partition placement: scan enable buffered as a chain" and "Partition placement: hold cells used as port buffers". S1 and S2 are described in "Top-level placement: global placement that did not converge" and "Top-level placement: completion buffer paths". S3 is described in "Top-level placement: pipelined completion buffer". The cell counts by unit are in "Cells of kamenz_port by unit", from the synthesis of P4, and "Cells of kamenz_sched by unit", from that of S1.

@@ -284,6 +284,60 @@ extraction by some picoseconds.
 This layout (S53 after two passes, commit aa9cf87 for the flow, with ``signoff/pending`` of commit
 1a41b2a) went to sign-off as run so_s53; its results follow below.
 
+Sign-off of S53 (so_s53)
+------------------------
+
+``signoff run signoff/kamenz_sched.toml -j 13 --record --out build/signoff/so_s53`` on commit
+1a41b2a (the pending rows of the top's IR drop, clocks and levels removed) took 2 h 37 min and ended:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 2164 s
+           fail rule/M4.W.3: 488 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (246.98, 76.32) in kamenz_sched, ...
+           note: the deck ran on 267 of the die's 1333 windows; --seed draws others
+   FAIL  electrical   10 of 19 items passed, 3608 s
+           fail slew/func/FF: 7 pins over; worst clkbuf_leaf_28_clktap_band_2_net/A 0.3381 ns (at most 0.32), ...
+   FAIL  slack        51 of 54 items passed, 3611 s
+           fail hold/func/FF: -0.007674 ns (at least 0), u_cpl_buffer.u_select.read_row[1]_reg/QN to u_cpl_buffer.g_bank[3].u_bank.u_macro/addr_in[1]; 2 of 31087 endpoints miss, by 0.01054 ns in all
+   FAIL  clocks       21 of 24 items passed, 7716 s
+           fail port_skew/func/SS/clk: 0.1339 ns (at most 0.0588), g_steer[2].u_fifo.entries[2][50]_reg/CLK at 0.7432, mean 0.6093; 1 of 646 port registers over
+   PASS  ir           2 of 2 items passed, 8573 s
+   PASS  routing      6 of 6 items passed, 8639 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF FAIL kamenz_sched (not signed off): 25 passed; failed: drc, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+IR drop reads 0.975% on ``VDD`` and 0.961% on ``VSS`` against 2.2%, worst at bank 1 (242.1, 207.1),
+fed at the same 76 and 65 points as S51's 3.57% and 4.11%; the own estimate of about 1.5% was on the
+safe side. Levels passes, since P13 signs off. Setup is +7.7 ps at SS, power 213.9 mW at TT (an
+estimate), the worst register clock slew 45.7 ps at TT, and bench, coverage (99.52% and 99.29%) and
+mutants (29 of 30, 20 of 20) pass as on S51. The run wrote S53's figures to ``runs/signoff.csv``.
+
+The four failures:
+
+- Slack: the hold path of the finishing stage, bank 3's ``addr_in[1]`` at -7.7 ps at FF.
+- Electrical: the leaf buffer inputs of the band's east tap, on the net of
+  ``clkbuf_2_3__f_clktap_band_2_net``, a BUFx24 at (233.7, 123.7) um whose loads reach x = 307.6 um.
+  The flow's own reports had carried these misses since the global route, and no stage repairs
+  clock nets.
+- Clocks: ``g_steer[2].u_fifo.entries[2][50]_reg`` comes 133.9 ps after the port registers' mean at
+  SS, the register that missed in S51 (119.8 ps). The ECO's own list of port registers, taken from the
+  paths of the home agent, link layer and ring ports, has 691 registers, and the ECO read all of them
+  within -39.4 to +23.4 ps of the mean; sign-off counts 646 port registers, and this one among them.
+  Why the lists differ has not been traced.
+- DRC: all 488 edges lie inside partitions 1 and 2, at the M4 pads (0.216 by 0.096 um) of the vias
+  ``VIA_via4_5_216_96_2_1_250_58`` that join each queue SRAM grid's M5 straps to the SRAM's M4 supply
+  bars (commit 2923313). The pad is as tall as the bar in the SRAM's abstract, and 0.096 um is an even
+  multiple of M4's minimum width. P13 holds 2,464 of these vias; its own sign-off ran the deck on 36
+  of its 104 windows and found none. A fix (another via, or straps that do not land on the bars) needs
+  a new partition run and has not been tried.
+
+Own checks on S53: ``scripts/scan_shift.sh kamenz_sched`` flushes all 10 chains of S53's and P13's
+final netlists; ``scripts/check_targets.py --level kamenz_sched`` passes 5 of 7 checks, and
+``--only ir_share`` with ``--top-report build/signoff/so_s53/report.json`` passes (partition 0.26%
+and top 0.98%, 1.24% of the 3% per rail); ``channels`` fails on the same 20.83 um stretch above the
+keep-out as S52's placement, and ``ir_share`` failed in the full run only for want of a sign-off
+report at its default path.
+
 Flat timing of S53 and P13
 --------------------------
 
@@ -335,3 +389,30 @@ the kernel for memory in its route (27.3 GB) while sign-off ran beside it, and a
    eco_hold_mend: FF setup WNS 268.5 ps TNS 0.0 ps, hold WNS 10.0 ps TNS 0.0 ps
    eco: 01:24:20 303 cells added, 0 removed, 1 resized or moved, 0 swapped to another Vt
 
+The route took 35 min on ten threads (598 violations after its first iteration, none after its last)
+and the route check found no marker. The finishing stage, on the extraction with the SDC's derates
+alone (the partition's early derate of 0.87 is the ECO's own), read:
+
+.. code-block:: text
+
+   final: SS setup WNS 4.8 ps TNS 0.0 ps, hold WNS 15.7 ps TNS 0.0 ps
+   final: FF setup WNS 269.4 ps TNS 0.0 ps, hold WNS 2.5 ps TNS 0.0 ps
+   finish: worst clock pin slew 70.5 ps at u_cpl_buffer.u_output.ha_cpl_data[443]_reg/CLK, over both corners
+   finish: cells 85603, cell area 13037.6 um2
+   finish: utilization 58.6% of 129234.2 um2
+
+with no slew or capacitance miss in its electrical report.
+
+Flat timing of S53c and P13 (``scripts/flat_timing.py --jobs 2`` in the second work tree):
+
+.. code-block:: text
+
+   func     SS      3.4    15.7
+   func     FF      265.8  -0.6
+   Boundary ports: 56352 lines (port, placement, mode, corner, check) in boundary.csv, 3 with negative flat slack, 17763 over the top's share, 0 over the partition's share, 264 constant, 0 unmatched.
+   FLAT TIMING FAIL
+
+The 137 hold misses of S53 (-10.3 ps) are down to one endpoint per mode at FF, behind port 2's
+``cpl_data[26]`` (-0.6 ps): the early derate of 0.87 leaves the ECO about 10 ps more hopeful than
+flat timing at that pin, so the margin that the ECO keeps there is used up. A fourth pass, or views
+without the late derate, would be needed; neither has been run.

@@ -2,41 +2,41 @@
 
 kamenz-sched is the CXL.mem request issue scheduler of one I/O quadrant of a server processor. It takes up to two requests per cycle from the home agent, decodes the interleave map (1 to 16 ways, 3-, 6- and 12-way sets included) to one of four x4 root ports and a way behind its switch, queues each request by port and way, and issues one request per cycle to each root port's link layer, oldest ready first, within per-way outstanding limits that the devices' DevLoad throttles. A read never passes an older write to its line. Read data returns as 32-byte beats into a completion buffer of eight banks indexed by host tag and leaves as 64-byte lines on one 530-bit channel.
 
-The block is built in ASAP7 at 850 MHz as one top level, `kamenz_sched`, around four placements of one hardened partition, `kamenz_port` (`WAYS` = 4). Its RTL is hand-written Verilog, and the flow is the project's own Yosys and OpenROAD Tcl, driven by make. Both levels are on the RTL of commit 7a34365. The partition is P13, on the power grid of commit 2923313, and it signs off (SIGNOFF PASS, run signoff_p13 on commit ac5dd4d, IR drop 0.26% against 0.8%). The last routed top is S51, built on the partition P12 and the top's grid before that commit. Its sign-off (run so_s51 on commit f16e366) ends SIGNOFF FAIL with 25 checks passed, slack among them (setup +17.3 ps at SS, hold +2.4 ps at FF), and fails IR drop (4.11% against 2.2%), port skew at one register (119.8 ps against 58.8 ps) and levels, and flat timing of S51 and P12 passes. The top on P13 and the new grid is S53: S52, its first run, was stopped in its detailed route because its clock tree reached the gap's lowest registers from a far tap, and S53 (`make gds LEVEL=kamenz_sched THREADS=14` on commit 8cc1bf7) starts again from S52's placement with a tap of the gap's own (runs/ "Power grid for the shared IR limit (P13, S52, S53)"). S53's global route reads -60.5 ps of setup at SS and -19.5 ps of hold at FF after its repair (S51: -28.7 and -1.6 ps). Its detailed route left 2 violations, and its ECO, on its own estimate, leaves setup 14.3 ps short at SS, hold 14.9 ps short at FF and the earliest port register 81.9 ps before the mean against 58.8 ps. The ECO's route was in its second iteration (2,407 violations after the first) when the session that ran it ended, which stopped it, so no top on P13 has been routed or signed off. Figures in this file come from the runs named beside them.
+The block is built in ASAP7 at 850 MHz as one top level, `kamenz_sched`, around four placements of one hardened partition, `kamenz_port` (`WAYS` = 4). Its RTL is hand-written Verilog, and the flow is the project's own Yosys and OpenROAD Tcl, driven by make. Both levels are on the RTL of commit 7a34365. The partition is P13, on the power grid of commit 2923313, and it signs off (SIGNOFF PASS, run signoff_p13 on commit ac5dd4d, IR drop 0.26% against 0.8%), though the top's DRC has since found breaks of one rule inside it that the partition's sampled DRC windows missed. The top on P13 and the current grid is S53 (`make gds LEVEL=kamenz_sched THREADS=14`, begun on commit 8cc1bf7 from the placement of S52, the run before it, and finished with two ECO passes, the second of commit aa9cf87). It routes with no violation and reads, on the flow's own extraction, setup +7.7 ps at SS and hold -7.7 ps at FF at one bank's read address. Its sign-off (run so_s53 on commit 1a41b2a) ends SIGNOFF FAIL with 25 checks passed, IR drop among them (0.98% on `VDD` and 0.96% on `VSS` against 2.2%, where S51 read 4.11%), levels, routing, LVS and power, and fails four: slack (hold -7.7 ps at FF there), electrical (7 clock leaf buffer inputs over the slew limit), clocks (port skew at the same steering FIFO register as S51, 133.9 ps late against 58.8 ps) and DRC (M4.W.3 at the vias of the partition's SRAM straps, which P13's own run did not sample). Flat timing of S53 and P13 fails hold at FF by 10.3 ps at 137 endpoints behind the partitions' completion outputs, which the partition's views hide (below). A third ECO pass with three more repairs (commit 1f97b85) was run on S53 as S53c: it routes clean and reads setup +4.8 ps at SS and hold +2.5 ps at FF on the flow's extraction with no slew miss, and flat timing misses hold by 0.6 ps at one endpoint; sign-off has not judged it. S51, on P12 and the old grids, is the last top whose slack passed sign-off (so_s51 on commit f16e366). Figures in this file come from the runs named beside them.
 
-<img src="doc/images/kamenz_sched_routed.png" alt="Routed top level, M8 and M9 hidden (run S51)" width="480">
+<img src="doc/images/kamenz_sched_routed.png" alt="Routed top level, M6 to M9 hidden (run S53)" width="480">
 
-The routed top level of run S51 (M8 and M9 hidden): the four partitions along the south edge, the keep-out between partitions 1 and 2, the band of staging FIFOs and bank write muxes above them, the eight completion banks in one row, and the home-agent logic, tag state, line selector and completion register in the north strip.
+The routed top level of run S53 after its second ECO pass (M6 to M9 hidden): the four partitions along the south edge, the keep-out between partitions 1 and 2, the band of staging FIFOs and bank write muxes above them, the eight completion banks in one row, and the home-agent logic, tag state, line selector and completion register in the north strip.
 
 ## Targets and results
 
-Timing is at SS (0.63 V, 100 C) with 5% OCV unless a corner is named. Both SRAM macros have only a typical view, so every timing, power and IR figure that rests on them is an estimate. The bench, coverage and size figures of the top's sign-off run so_s51 are on the RTL of commit 7a34365 with the bench of commit bdcb2a6.
+Timing is at SS (0.63 V, 100 C) with 5% OCV unless a corner is named. Both SRAM macros have only a typical view, so every timing, power and IR figure that rests on them is an estimate. The bench, coverage and size figures of the top's sign-off run so_s53 are on the RTL of commit 7a34365 with the bench of commit 5dc5a1b.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Request latency, home agent to root port, uncontended | at most 7 cycles | 7 | bench, so_s51 |
-| Last beat to line out, uncontended | at most 7 cycles | 7 | bench, so_s51 |
-| Issue rate, one way and all ways preloaded | at least 990 per 1,000 cycles | 1,000 | bench `issue_one_way`, `issue_all_ways`, so_s51 |
-| Lines out, four response inputs at full rate | at least 990 per 1,000 cycles | 998 at the default seed; 996 to 1,000 at seeds 0 to 30 (CI on commit 64c39f9); `one_group` passes at seeds 0 to 30 | bench `workload`, so_s51; `scripts/bench_seeds.sh` (in CI) |
-| Coverage of RTL lines and branches | at least 90% | 99.5% of lines and 99.3% of branches | so_s51 |
-| Mutants caught, top level | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20 in control (the survivor is a clock gate's test enable, which no functional run reaches) | so_s51 |
+| Request latency, home agent to root port, uncontended | at most 7 cycles | 7 | bench, so_s53 |
+| Last beat to line out, uncontended | at most 7 cycles | 7 | bench, so_s53 |
+| Issue rate, one way and all ways preloaded | at least 990 per 1,000 cycles | 1,000 | bench `issue_one_way`, `issue_all_ways`, so_s53 |
+| Lines out, four response inputs at full rate | at least 990 per 1,000 cycles | 998 at the default seed; 996 to 1,000 at seeds 0 to 30 (CI on commit 64c39f9); `one_group` passes at seeds 0 to 30 | bench `workload`, so_s53; `scripts/bench_seeds.sh` (in CI) |
+| Coverage of RTL lines and branches | at least 90% | 99.5% of lines and 99.3% of branches | so_s53 |
+| Mutants caught, top level | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20 in control (the survivor is a clock gate's test enable, which no functional run reaches) | so_s53 |
 | Mutants caught, partition | 26 of 30, 14 of 20 in control | passes with the bench of commit 5dc5a1b (signoff_p13); 30 of 30 and 20 of 20 in so_port_mut15 on the same bench | signoff_p13, so_port_mut15 |
-| Cells, partition and top | 108,000 at the top (twice its planned size) | 26,233 and 54,085 logic cells (59,550 cells in the top's synthesis; 159,017 in both levels) | signoff_p13, so_s51 |
-| Outline | 130,832 um2 top, 10,029 um2 partition | partition 77.328 x 129.600 um (10,022 um2), top 428.760 x 305.100 um (130,815 um2) | P13, S51 |
+| Cells, partition and top | 108,000 at the top (twice its planned size) | 26,233 and 54,085 logic cells (59,550 cells in the top's synthesis; 159,017 in both levels) | signoff_p13, so_s53 |
+| Outline | 130,832 um2 top, 10,029 um2 partition | partition 77.328 x 129.600 um (10,022 um2), top 428.760 x 305.100 um (130,815 um2) | P13, S53 |
 | Partition utilization, SLVT share, clock tree and clock slew | 54% at the floorplan; at most 35% SLVT | 54.4% at the floorplan (65.5% routed), 7.5% SLVT; `scripts/check_targets.py --level kamenz_port` passes 4 of 4 | P13 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed: slack (setup +3.4 ps at SS, hold +6.1 ps at FF), IR drop 0.26% on `VDD` and 0.24% on `VSS` fed at the top's 360 M7 strap crossings of each rail, DRC, LVS, clocks, gatesim, mutants, power 31.3 mW at TT (an estimate) | signoff_p13 on commit ac5dd4d |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed: slack (setup +3.4 ps at SS, hold +6.1 ps at FF), IR drop 0.26% on `VDD` and 0.24% on `VSS` fed at the top's 360 M7 strap crossings of each rail, DRC, LVS, clocks, gatesim, mutants, power 31.3 mW at TT (an estimate). Its DRC ran on 36 of 104 windows and missed the M4.W.3 breaks at its SRAM straps' vias that the top's run found (Open items) | signoff_p13 on commit ac5dd4d |
 | Partition scan shift | every chain flushed | both chains flushed (4,738 flops) on P13's final netlist by `scripts/scan_shift.sh kamenz_port` | P13 |
 | Port budgets | one set for all four placements, the same in the partition's SDC and sign-off entries | `scripts/check_budgets.py` passes (in CI) | check_budgets |
-| Top setup at placement | WNS no worse than -59 ps | +0.65 ps, TNS 0, with ideal clocks | S51 |
-| Top clock tree | balanced, hold repaired | after the tree: setup -8.6 ps, hold -45.4 ps at SS and -71.4 ps at FF, 673 tree buffers; the global route's repair and the ECO take hold to +16.7 ps at SS and +2.4 ps at FF. Sign-off: clock-pin slew 35.6 ps (limit 60 ps); port skew misses at one of 646 port registers, `g_steer[2].u_fifo.entries[2][50]_reg`, 119.8 ps after the mean at SS (108.6 ps at TT, 103.2 ps at FF; limit 58.8 ps) | S51, so_s51 |
-| Top global route | no overflow | overflow 168 in the first pass and 0 after repair; after repair, on the route's parasitics, setup -28.7 ps (TNS -0.23 ns), hold -1.6 ps at FF, 30 slew misses at SS | S51 |
-| Top detailed route | no violations | none: sign-off's routing check (0 violations, 0 opens, 0 shorts) and DRC (0 violations) pass; the router left 2 markers against banks 1 and 4 (2 h 5 min on ten threads), the ECO's route 2 markers against its own keep-out, which the router's checker no longer finds once the keep-out is removed (`eco_route_check`) | S51, so_s51 |
-| Top timing after the ECO, flow's extraction | setup and hold met, no slew miss | setup +17.3 ps at SS, hold +16.7 ps at SS and +2.4 ps at FF, worst clock-pin slew 54.1 ps, 81,070 cells (58.3%), 404 cells added by the ECO, 2 bank clock delays | S51 |
-| Top's own targets | plain channels at most 12 um, keep-out 40 x 40 um empty, SLVT at most 35%, clock tree and slew, IR share | 5 of 7 pass (keep-out layout and GDS empty, SLVT 5.2%, clock tree, clock slew); `channels` fails: above the keep-out, between partitions 1 and 2, an empty stretch 18.35 um wide over y = 40.00 to 52.11 um (S49: 7.68 um), not traced; the channels between partitions 0 and 1 and 2 and 3 are 9.07 um. `ir_share` is open: the top's drop of 4.11% is over its share, and so is the partition's | S51 |
-| Top scan shift | every chain flushed | all 10 chains flushed (32,458 flops) on the final netlists of S51 and P12 by `scripts/scan_shift.sh kamenz_sched` | S51, P12 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed: slack 54 of 55 (setup +17.3 ps at SS, hold +16.1, +12.6 and +2.4 ps at SS, TT and FF; its one failed item says that the pending row for the release's top has nothing left to hold), electrical, routing, DRC, LVS, crossings, gatesim, equiv, mutants, power (213.6 mW at TT, an estimate), grid, sdc, constrained and goals. Failed: IR drop 3.57% on `VDD` and 4.11% on `VSS` against 2.2%, fed at 76 and 65 points on the M9 stripes (S49, fed over whole stripes: 1.83%); clocks, port skew at one register (above); levels, because the partition's sign-off fails on IR; record, whose pending row had nothing left to hold (the run wrote S51's figures to `runs/signoff.csv`). The run took 3 h 50 min on 12 cores | so_s51 on commit f16e366 |
-| Flat timing, both levels | every mode and corner positive, every boundary port within its budget | FLAT TIMING PASS: setup +2.4 ps (func SS), hold +2.4 ps (FF, every mode), 56,352 boundary port lines and none with negative slack; 25,425 use more than the top's share of a budget and none more than the partition's (reported, not failed) | `make flat` on S51 and P12, commit f16e366 |
-| Hand-off views | GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists, SDC by mode, pin orders, manifest | not written from P12 and S51; the last complete set, 28 files, came from S28 and P8 (runs/ "Hand-off views and flat timing on S28 and P8") | open |
+| Top setup at placement | WNS no worse than -59 ps | -7.5 ps with ideal clocks, 69,991 cells after the placement's repair | S52 (S53 starts from its placement) |
+| Top clock tree | balanced, hold repaired | after the tree: setup -24.7 ps, hold -15.4 ps at SS and -16.5 ps at FF, 690 tree buffers, the gap between partitions 1 and 2 on a tap of its own (843 sinks); `check_targets.py` on the finished layout: `clk` insertion 569.1 to 849.6 ps at SS, worst clock-pin slew 70.9 ps at a register; 7 leaf buffer inputs of the band's east tap over the 320 ps slew limit (338.1 ps at FF). The ECO holds the port registers within -39.4 to +23.4 ps of the mean at SS and -39.9 to +24.8 ps at FF on its own estimate (limit 58.8 ps) | S53 |
+| Top global route | no overflow | overflow 199 in the first pass and 0 after repair; after repair, on the route's parasitics, setup -60.5 ps (TNS -1.07 ns), hold -19.5 ps at FF, 52 slew misses at SS | S53 |
+| Top detailed route | no violations | the router left 2 markers (54 min on fourteen threads), the first ECO pass's route 1 against its own keep-out, which the router's checker no longer finds once the keep-out is removed (`eco_route_check`), and the second pass's route none; sign-off: routing (0 violations, 0 opens, 0 shorts) passes, DRC fails on rule M4.W.3 inside the partitions (Open items) | S53, so_s53 |
+| Top timing after the ECO, flow's extraction | setup and hold met, no slew miss | setup +7.7 ps at SS, hold +15.7 ps at SS and -7.7 ps at FF (bank 3's `addr_in[1]`, and -2.7 ps at bank 1's), 7 clock slew misses (above), 85,300 cells (58.5%), 602 cells added by the first ECO pass and 61 by the second. S53c's third pass (commit 1f97b85): setup +4.8 ps at SS, hold +15.7 ps at SS and +2.5 ps at FF, no slew miss, 85,603 cells (58.6%), 303 cells added | S53, S53c |
+| Top's own targets | plain channels at most 12 um, keep-out 40 x 40 um empty, SLVT at most 35%, clock tree and slew, IR share | 6 of 7 pass on S53 (keep-out layout and GDS empty, SLVT 5.0%, clock tree, clock slew, IR share); `channels` fails: above the keep-out, between partitions 1 and 2, an empty stretch 20.83 um wide over y = 40.00 to 52.11 um (S51: 18.35 um), not traced; the channels between partitions 0 and 1 and 2 and 3 are 9.07 um. `ir_share`: passes on so_s53 (partition 0.26% and top 0.98%, 1.24% of the 3% per rail); `scripts/check_targets.py --only ir_share --top-report build/signoff/so_s53/report.json` | S53 |
+| Top scan shift | every chain flushed | all 10 chains flushed on the final netlists of S53 and P13 by `scripts/scan_shift.sh kamenz_sched` (longest chains 12,464 flops on `clk` and 1,042 on `ring_clk`) | S53, P13 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed: IR drop 0.975% on `VDD` and 0.961% on `VSS` against 2.2%, fed at 76 and 65 points on the M9 stripes, worst at bank 1; levels; routing (0 violations); LVS; power 213.9 mW at TT (an estimate); bench (7 and 7 cycles, 1,000 issues and 998 lines per 1,000 cycles); coverage 99.52% and 99.29%; mutants 29 of 30 and 20 of 20; crossings, gatesim, equiv, grid, sdc, constrained and goals. Failed: slack, hold -7.7 ps at FF at bank 3's `addr_in[1]`, 2 of 31,087 endpoints (setup +7.7 ps at SS); electrical, 6 to 7 clock leaf buffer inputs up to 338.1 ps at FF against 320 ps; clocks, port skew at `g_steer[2].u_fifo.entries[2][50]_reg`, 133.9 ps after the mean at SS; DRC, 488 edges of M4.W.3 in 267 of 1,333 sampled windows. The run took 2 h 37 min on 13 cores and wrote S53's figures to `runs/signoff.csv`; its four failures are now rows of `signoff/pending` | so_s53 on commit 1a41b2a |
+| Flat timing, both levels | every mode and corner positive, every boundary port within its budget | FLAT TIMING FAIL: setup +3.4 ps (func SS), hold -10.3 ps at FF in every mode, 137 hold endpoints: the top's staging registers behind the partitions' `cpl_data`, which the top reads 34 ps better than flat timing does at FF (runs/ "Flat timing of S53 and P13"); 56,352 boundary port lines, 165 with negative flat slack, 17,958 over the top's share of a budget and none over the partition's | `scripts/flat_timing.py` on S53 and P13, commit 1a41b2a |
+| Hand-off views | GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists, SDC by mode, pin orders, manifest | not written from P13 and S53; the last complete set, 28 files, came from S28 and P8 (runs/ "Hand-off views and flat timing on S28 and P8") | open |
 | Release | `make signoff` from an empty build folder rebuilds both levels, signs them off, and runs the flat run, own checks and hand-off | not run on the mended RTL; release 1.0 (commit 722bc9b, RTL before the mends) ended with the top SIGNOFF FAIL on slack and record (runs/ "Release 1.0 run") | open |
 
 ## Status
@@ -45,9 +45,11 @@ The RTL of commit 7a34365 mends four faults, each shown by a bench test that fai
 
 P13, the partition (`make gds views` from an empty build folder on commit ac5dd4d), routes clean in 1 h 8 min on ten threads and reads setup +3.4 ps at SS and hold +6.1 ps at FF with 38,076 cells, and its sign-off passes every check. Its grid straps each queue SRAM's M4 supply bars on M5 at 1.08 um and runs its M6 supply pins to the outline, so that the top's M7 straps at its edges meet them, and the top now straps each partition on M7 at 5.4 um instead of 10.8 um. Fed at those 360 crossings of each rail, its IR drop is 0.26% on `VDD` and 0.24% on `VSS` against 0.8%, where P12 read 2.06% on the old grids (runs/ "Power grid for the shared IR limit").
 
-The top's grid now has its M8 and M9 stripes 7.2 um apart instead of 21.6 um. On the old grid, fed at the same supply points, S51 read 4.11%. An own estimate with OpenROAD's `analyze_power_grid` on a trial top placement (commit 2923313, runs/ "Power grid for the shared IR limit") puts the drop at the partitions at 0.94% on the new grid against 2.30% on the old, which scales to about 1.5% against the sign-off's 2.2% limit; only the sign-off of a top on this grid will judge it. The ECO now also hangs a port register that comes over 40 ps late on the nearest leaf clock net near the mean, for the register that missed port skew in S51. It has run only on a trial top's tree, not on a routed top.
+The top's grid now has its M8 and M9 stripes 7.2 um apart instead of 21.6 um. On the old grid, fed at the same supply points, S51 read 4.11%; an own estimate with OpenROAD's `analyze_power_grid` on a trial placement (commit 2923313) put the new grid at about 1.5%, and S53's sign-off reads 0.98% on it. The ECO also hangs a port register that comes over 40 ps late on the nearest leaf clock net near the mean; on S53 it found none late in its own list of port registers.
 
-S51, the top on P12's views (`make gds LEVEL=kamenz_sched THREADS=10`, begun on commit 3dbad58 and finished on f16e366), is placed for timing on the fitted wire estimate, clocked by the project's own trunk and gate copies, and repaired at the global route and by the ECO on its own extraction, which routes only the nets it changed. The ECO added 404 cells, delayed the early port registers' clocks (33 registers behind 13 buffers) and the clocks of banks 0 and 7, whose write pins came within 9 ps of setup, and took the layout from -28.2 ps of setup and -4.7 ps of hold at FF to +17.3 ps and +2.4 ps. The ECO's route left two markers against the routing keep-out that the ECO itself puts along bank 4's edge; `flow/kamenz_sched/eco_route_check.tcl` checks each such marker again without the keep-out and counts every other marker, and found none standing. The top's sign-off (`signoff run signoff/kamenz_sched.toml -j 12 --record`, run so_s51 on commit f16e366) passes slack, electrical, routing, DRC and LVS, and fails IR drop, port skew at one register, and levels. It also failed slack and record only because their pending rows, written for S50, had nothing left to hold; those rows are removed, and new rows hold IR drop, port skew and levels. Fed at its real supply points, the top reads 3.57% on `VDD` and 4.11% on `VSS`, worst inside `u_port2`, against 2.2% (fed over its whole M9 stripes, S49 read 1.83%). The one late port register, `g_steer[2].u_fifo.entries[2][50]_reg`, is clocked 119.8 ps after the port registers' mean at SS, and the ECO of S51 moved only registers that came early. The top's own targets fail on one channel (above), and flat timing passes.
+S53, the top on P13's views and the current grid (runs/ "Power grid for the shared IR limit (P13, S52, S53)"), starts from the placement of S52, whose tree had reached the gap's lowest registers from a far tap; the tree now gives the gap between partitions 1 and 2 a tap of its own. Its ECO runs in passes on the extracted layout, each routing only the nets it changed: the first delays the early port registers in rounds of one BUFx2 until each is within 40 ps of the mean (283 registers behind 72 buffers), mends the hold endpoints that the repair leaves, and with the second pass took setup from -32.7 ps to +7.7 ps at SS; the second pass repaired the first pass's route, but its hold repair read bank 3's read address as mended while the route's extraction still read -7.7 ps at FF, with no buffer added on that net. Sign-off of S53 (so_s53) ends SIGNOFF FAIL with 25 checks passed. The new grid passes IR drop at 0.98% against 2.2% (S51: 4.11%), and with P13 signed off the levels check passes. It fails slack on that read address, electrical on 7 clock pins of the band's east tap, port skew at the same steering FIFO register that missed in S51 (133.9 ps late, which the ECO's own list of port registers does not hold), and DRC at the partition's SRAM strap vias (Open items). Flat timing of S53 and P13 fails hold by 10.3 ps (below), and the top's own targets pass 6 of 7 (channels fails).
+
+Three further faults were found on S53 and are mended in the flow but not yet in a signed-off layout. The partition's timing views carry its SDC's late derate in their single arc tables, and the top's early derate then scales that late table, so the top reads hold through a partition's outputs about 34 ps better than flat timing does at FF (-10.3 ps flat); the ECO now times the partitions' arcs early at 0.87 of their views (commit 1f97b85). A clock net of the band's east tap, driven from 70 um away, leaves 7 leaf buffer inputs over the slew limit; the ECO now splits such nets (commit 927d718). The hold mender now also runs ahead of the repair (commit 6350de7). S53c, a third ECO pass on S53 with all three, routes clean and reads setup +4.8 ps and hold +2.5 ps at FF on the flow's extraction; flat timing of S53c misses hold by 0.6 ps at one endpoint behind port 2's `cpl_data[26]` (S53: 10.3 ps at 137), so the derate of 0.87 is still about 10 ps hopeful there. The views themselves still carry the late derate; writing them without it, for the top and for sign-off's slack, needs a new partition run.
 
 How the layout is built, and the runs that decided each part (the records are in `runs/`):
 
@@ -60,15 +62,15 @@ How the layout is built, and the runs that decided each part (the records are in
 
 Open items. Those named in code are rows of `signoff/pending`, each with its figure there; the others are not sign-off rows:
 
-- The top on P13 and the current grid (S53): its ECO's route, sign-off and flat timing, which the RTL mends, the grids and the late port registers all wait on. The ECO's own estimate misses setup by 14.3 ps, hold by 14.9 ps and port skew on early registers by about 23 ps, so a further repair is likely to be needed.
+- A top that passes sign-off on the mended RTL and the current grids. S53 (so_s53) fails as listed in the rows below. The next layout needs a new partition run: the SRAM strap vias (below) and views written without the late derate in their early arcs.
+- DRC at the partition's SRAM straps: the vias that join the M5 straps of each queue SRAM's grid to its M4 supply bars have M4 pads 0.216 by 0.096 um, and 0.096 um is an even multiple of M4's minimum width, which rule M4.W.3 bars. The top's sign-off found 488 such edges in the 267 of 1,333 windows it sampled, all inside the partitions; P13's own sign-off sampled 36 of its 104 windows and found none. The bars' height is the SRAM abstract's own; no fix has been tried.
+- Partition views and hold: the views carry the partition SDC's late derate in their single arc tables, so the top, and sign-off, which times the top on the views as given, read hold through the partitions' outputs about 34 ps better than flat timing at FF. The ECO's early derate of 0.87 on the partitions is a stand-in until the views are written so.
+- `kamenz_sched:slack`, `kamenz_sched:electrical`, `kamenz_sched:clocks` and `kamenz_sched:drc`: S53's four failures in so_s53, as above; S53c answers the first two on the flow's own figures and has not been signed off.
 - Hand-off views from P13 and a top on it (`make handoff`), and a release run (`make signoff` from an empty build folder) on the mended RTL.
-- Budget shares: flat timing of S51 and P12 passes on slack, but 25,425 of its 56,352 boundary port lines use more than the top's share of their budget (S49: 14,947); the run reports the split and fails only on negative slack.
-- The partition views' input checks assume the clock pin slews of S46's tree (`flow/view_checks.tcl`), and S51's tree has not been measured for them.
+- Budget shares: flat timing of S53 and P13 fails hold (above), and 17,958 of its 56,352 boundary port lines use more than the top's share of their budget; the run reports the split and fails only on negative slack.
+- The partition views' input checks assume the clock pin slews of S46's tree (`flow/view_checks.tcl`), and S53's tree has not been measured for them.
 - The partition's queue SRAM views are typical only, as are the banks', so timing, power and IR figures through them are estimates.
-- `kamenz_sched:ir`: S51, on the old grid and fed at its supply points, read 3.57% on `VDD` and 4.11% on `VSS` against 2.2% (so_s51). The current grid (M8 and M9 at 7.2 um, M7 at 5.4 um over the partitions) is estimated at about 1.5% and has not been signed off.
-- `kamenz_sched:clocks`: port skew of S51 at one register, 119.8 ps at SS against 58.8 ps (so_s51). The ECO now moves late port registers, which no routed top has run yet.
-- `kamenz_sched:levels`: S51's sign-off read P12's, which failed on IR drop. P13 passes, and no top on P13 has been signed off.
-- The top's own `channels` target (not a sign-off row): an empty stretch 18.35 um wide above the keep-out in S51. S52's placement, which S53 keeps, leaves it too (20.83 um over y = 40.00 to 52.11 um, `check_targets.py --only channels` on its placed database), as did a trial placement on P13's placed views (17.94 um), with the rows present. No cell has a connection near that strip, and no fix has been tried.
+- The top's own `channels` target (not a sign-off row): an empty stretch 20.83 um wide over y = 40.00 to 52.11 um above the keep-out in S53 (S51: 18.35 um), with the rows present. No cell has a connection near that strip, and no fix has been tried.
 - `staging_depth`: the depth of four rests on the testbench, its floods and a bounded check of 16 cycles from reset (`scripts/staging_depth.sh`); a PDR proof gave no verdict in 30 minutes, nor in 3 hours, and k-induction with invariants (`TASK=induct`) passes its base case to 10 steps but not its induction step (runs/ "Staging depth, induction with invariants").
 
 ## Using the repository
