@@ -416,3 +416,14 @@ The 137 hold misses of S53 (-10.3 ps) are down to one endpoint per mode at FF, b
 ``cpl_data[26]`` (-0.6 ps): the early derate of 0.87 leaves the ECO about 10 ps more hopeful than
 flat timing at that pin, so the margin that the ECO keeps there is used up. A fourth pass, or views
 without the late derate, would be needed; neither has been run.
+
+``signoff run signoff/kamenz_sched.toml -j 4 --only slack,electrical,clocks --out
+build/signoff/s53c_timing`` in the second work tree (not a sign-off, since it leaves checks out):
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 2329 s
+   PASS  slack        54 of 54 items passed, 2330 s
+
+with setup +4.8 ps at SS and hold +2.5 ps at FF in ``func``, as the flow read them. S53c's DRC is
+that of S53 inside the partitions, since P13 is unchanged, and no full sign-off has judged it.
