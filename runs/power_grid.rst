@@ -425,5 +425,6 @@ build/signoff/s53c_timing`` in the second work tree (not a sign-off, since it le
    PASS  electrical   19 of 19 items passed, 2329 s
    PASS  slack        54 of 54 items passed, 2330 s
 
-with setup +4.8 ps at SS and hold +2.5 ps at FF in ``func``, as the flow read them. S53c's DRC is
+with setup +4.8 ps at SS and hold +2.5 ps at FF in ``func``, as the flow read them. The run's clocks
+check did not finish, so S53c's port skew is not known. S53c's DRC is
 that of S53 inside the partitions, since P13 is unchanged, and no full sign-off has judged it.

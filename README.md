@@ -2,7 +2,7 @@
 
 kamenz-sched is the CXL.mem request issue scheduler of one I/O quadrant of a server processor. It takes up to two requests per cycle from the home agent, decodes the interleave map (1 to 16 ways, 3-, 6- and 12-way sets included) to one of four x4 root ports and a way behind its switch, queues each request by port and way, and issues one request per cycle to each root port's link layer, oldest ready first, within per-way outstanding limits that the devices' DevLoad throttles. A read never passes an older write to its line. Read data returns as 32-byte beats into a completion buffer of eight banks indexed by host tag and leaves as 64-byte lines on one 530-bit channel.
 
-The block is built in ASAP7 at 850 MHz as one top level, `kamenz_sched`, around four placements of one hardened partition, `kamenz_port` (`WAYS` = 4). Its RTL is hand-written Verilog, and the flow is the project's own Yosys and OpenROAD Tcl, driven by make. Both levels are on the RTL of commit 7a34365. The partition is P13, on the power grid of commit 2923313, and it signs off (SIGNOFF PASS, run signoff_p13 on commit ac5dd4d, IR drop 0.26% against 0.8%), though the top's DRC has since found breaks of one rule inside it that the partition's sampled DRC windows missed. The top on P13 and the current grid is S53 (`make gds LEVEL=kamenz_sched THREADS=14`, begun on commit 8cc1bf7 from the placement of S52, the run before it, and finished with two ECO passes, the second of commit aa9cf87). It routes with no violation and reads, on the flow's own extraction, setup +7.7 ps at SS and hold -7.7 ps at FF at one bank's read address. Its sign-off (run so_s53 on commit 1a41b2a) ends SIGNOFF FAIL with 25 checks passed, IR drop among them (0.98% on `VDD` and 0.96% on `VSS` against 2.2%, where S51 read 4.11%), levels, routing, LVS and power, and fails four: slack (hold -7.7 ps at FF there), electrical (7 clock leaf buffer inputs over the slew limit), clocks (port skew at the same steering FIFO register as S51, 133.9 ps late against 58.8 ps) and DRC (M4.W.3 at the vias of the partition's SRAM straps, which P13's own run did not sample). Flat timing of S53 and P13 fails hold at FF by 10.3 ps at 137 endpoints behind the partitions' completion outputs, which the partition's views hide (below). A third ECO pass with three more repairs (commit 1f97b85) was run on S53 as S53c: it routes clean and reads setup +4.8 ps at SS and hold +2.5 ps at FF on the flow's extraction with no slew miss, and flat timing misses hold by 0.6 ps at one endpoint; `signoff run --only slack,electrical,clocks` on it (run s53c_timing, not a sign-off) passes slack (setup +4.8 ps at SS, hold +2.5 ps at FF) and electrical, and no full sign-off has judged it. S51, on P12 and the old grids, is the last top whose slack passed sign-off (so_s51 on commit f16e366). Figures in this file come from the runs named beside them.
+The block is built in ASAP7 at 850 MHz as one top level, `kamenz_sched`, around four placements of one hardened partition, `kamenz_port` (`WAYS` = 4). Its RTL is hand-written Verilog, and the flow is the project's own Yosys and OpenROAD Tcl, driven by make. Both levels are on the RTL of commit 7a34365. The partition is P13, on the power grid of commit 2923313, and it signs off (SIGNOFF PASS, run signoff_p13 on commit ac5dd4d, IR drop 0.26% against 0.8%), though the top's DRC has since found breaks of one rule inside it that the partition's sampled DRC windows missed. The top on P13 and the current grid is S53 (`make gds LEVEL=kamenz_sched THREADS=14`, begun on commit 8cc1bf7 from the placement of S52, the run before it, and finished with two ECO passes, the second of commit aa9cf87). It routes with no violation and reads, on the flow's own extraction, setup +7.7 ps at SS and hold -7.7 ps at FF at one bank's read address. Its sign-off (run so_s53 on commit 1a41b2a) ends SIGNOFF FAIL with 25 checks passed, IR drop among them (0.98% on `VDD` and 0.96% on `VSS` against 2.2%, where S51 read 4.11%), levels, routing, LVS and power, and fails four: slack (hold -7.7 ps at FF there), electrical (7 clock leaf buffer inputs over the slew limit), clocks (port skew at the same steering FIFO register as S51, 133.9 ps late against 58.8 ps) and DRC (M4.W.3 at the vias of the partition's SRAM straps, which P13's own run did not sample). Flat timing of S53 and P13 fails hold at FF by 10.3 ps at 137 endpoints behind the partitions' completion outputs, which the partition's views hide (below). A third ECO pass with three more repairs (commit 1f97b85) was run on S53 as S53c: it routes clean and reads setup +4.8 ps at SS and hold +2.5 ps at FF on the flow's extraction with no slew miss, and flat timing misses hold by 0.6 ps at one endpoint; `signoff run --only slack,electrical,clocks` on it (run s53c_timing, not a sign-off) passes slack (setup +4.8 ps at SS, hold +2.5 ps at FF) and electrical, its clocks check did not finish, and no full sign-off has judged it. S51, on P12 and the old grids, is the last top whose slack passed sign-off (so_s51 on commit f16e366). Figures in this file come from the runs named beside them.
 
 <img src="doc/images/kamenz_sched_routed.png" alt="Routed top level, M6 to M9 hidden (run S53)" width="480">
 
