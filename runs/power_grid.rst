@@ -323,7 +323,9 @@ The four failures:
   SS, the register that missed in S51 (119.8 ps). The ECO's own list of port registers, taken from the
   paths of the home agent, link layer and ring ports, has 691 registers, and the ECO read all of them
   within -39.4 to +23.4 ps of the mean; sign-off counts 646 port registers, and this one among them.
-  Why the lists differ has not been traced.
+  On S53's finished database (OpenSTA, SS) the register's only timed input comes from ``u_port2``
+  and its only timed output goes to ``g_steer[2].u_fifo.request_inverted[50]_reg``: no path joins
+  it to a top-level port, so the ECO's list leaves it out. Why sign-off counts it has not been traced.
 - DRC: all 488 edges lie inside partitions 1 and 2, at the M4 pads (0.216 by 0.096 um) of the vias
   ``VIA_via4_5_216_96_2_1_250_58`` that join each queue SRAM grid's M5 straps to the SRAM's M4 supply
   bars (commit 2923313). The pad is as tall as the bar in the SRAM's abstract, and 0.096 um is an even

@@ -47,7 +47,7 @@ P13, the partition (`make gds views` from an empty build folder on commit ac5dd4
 
 The top's grid now has its M8 and M9 stripes 7.2 um apart instead of 21.6 um. On the old grid, fed at the same supply points, S51 read 4.11%; an own estimate with OpenROAD's `analyze_power_grid` on a trial placement (commit 2923313) put the new grid at about 1.5%, and S53's sign-off reads 0.98% on it. The ECO also hangs a port register that comes over 40 ps late on the nearest leaf clock net near the mean; on S53 it found none late in its own list of port registers.
 
-S53, the top on P13's views and the current grid (runs/ "Power grid for the shared IR limit (P13, S52, S53)"), starts from the placement of S52, whose tree had reached the gap's lowest registers from a far tap; the tree now gives the gap between partitions 1 and 2 a tap of its own. Its ECO runs in passes on the extracted layout, each routing only the nets it changed: the first delays the early port registers in rounds of one BUFx2 until each is within 40 ps of the mean (283 registers behind 72 buffers), mends the hold endpoints that the repair leaves, and with the second pass took setup from -32.7 ps to +7.7 ps at SS; the second pass repaired the first pass's route, but its hold repair read bank 3's read address as mended while the route's extraction still read -7.7 ps at FF, with no buffer added on that net. Sign-off of S53 (so_s53) ends SIGNOFF FAIL with 25 checks passed. The new grid passes IR drop at 0.98% against 2.2% (S51: 4.11%), and with P13 signed off the levels check passes. It fails slack on that read address, electrical on 7 clock pins of the band's east tap, port skew at the same steering FIFO register that missed in S51 (133.9 ps late, which the ECO's own list of port registers does not hold), and DRC at the partition's SRAM strap vias (Open items). Flat timing of S53 and P13 fails hold by 10.3 ps (below), and the top's own targets pass 6 of 7 (channels fails).
+S53, the top on P13's views and the current grid (runs/ "Power grid for the shared IR limit (P13, S52, S53)"), starts from the placement of S52, whose tree had reached the gap's lowest registers from a far tap; the tree now gives the gap between partitions 1 and 2 a tap of its own. Its ECO runs in passes on the extracted layout, each routing only the nets it changed: the first delays the early port registers in rounds of one BUFx2 until each is within 40 ps of the mean (283 registers behind 72 buffers), mends the hold endpoints that the repair leaves, and with the second pass took setup from -32.7 ps to +7.7 ps at SS; the second pass repaired the first pass's route, but its hold repair read bank 3's read address as mended while the route's extraction still read -7.7 ps at FF, with no buffer added on that net. Sign-off of S53 (so_s53) ends SIGNOFF FAIL with 25 checks passed. The new grid passes IR drop at 0.98% against 2.2% (S51: 4.11%), and with P13 signed off the levels check passes. It fails slack on that read address, electrical on 7 clock pins of the band's east tap, port skew at the same steering FIFO register that missed in S51 (133.9 ps late; no timed path joins it to a top-level port, so the ECO's own list of port registers, built from the ports' paths, leaves it out), and DRC at the partition's SRAM strap vias (Open items). Flat timing of S53 and P13 fails hold by 10.3 ps (below), and the top's own targets pass 6 of 7 (channels fails).
 
 Three further faults were found on S53 and are mended in the flow but not yet in a signed-off layout. The partition's timing views carry its SDC's late derate in their single arc tables, and the top's early derate then scales that late table, so the top reads hold through a partition's outputs about 34 ps better than flat timing does at FF (-10.3 ps flat); the ECO now times the partitions' arcs early at 0.87 of their views (commit 1f97b85). A clock net of the band's east tap, driven from 70 um away, leaves 7 leaf buffer inputs over the slew limit; the ECO now splits such nets (commit 927d718). The hold mender now also runs ahead of the repair (commit 6350de7). S53c, a third ECO pass on S53 with all three, routes clean and reads setup +4.8 ps and hold +2.5 ps at FF on the flow's extraction; flat timing of S53c misses hold by 0.6 ps at one endpoint behind port 2's `cpl_data[26]` (S53: 10.3 ps at 137), so the derate of 0.87 is still about 10 ps hopeful there. The views themselves still carry the late derate; writing them without it, for the top and for sign-off's slack, needs a new partition run.
 
