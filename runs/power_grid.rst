@@ -430,3 +430,9 @@ build/signoff/s53c_timing`` in the second work tree (not a sign-off, since it le
 with setup +4.8 ps at SS and hold +2.5 ps at FF in ``func``, as the flow read them. The run's clocks
 check did not finish, so S53c's port skew is not known. S53c's DRC is
 that of S53 inside the partitions, since P13 is unchanged, and no full sign-off has judged it.
+
+Next step: a new partition run with SRAM strap vias that keep M4.W.3 and timing views written
+without the late derate in their early arcs, then a top on it with the ECO of commit 1f97b85 (which
+also needs to balance the port register above, which has no path to a top-level port), a full
+sign-off of both levels, flat timing and the README table. The clocks check of s53c_timing was still
+running when the session that ran it ended, which stops it.
