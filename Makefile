@@ -59,14 +59,15 @@ ECO_SCRIPT = flow/kamenz_sched/eco_repair.tcl
 ECO_INPUTS = flow/kamenz_sched/eco_repair.tcl flow/kamenz_sched/eco_extract.tcl flow/kamenz_sched/eco_skew.tcl
 ECO_ROUTE = flow/kamenz_sched/eco_route.tcl
 export ROUTE_DETAIL_VIOLATIONS_ALLOWED = 1
-# Further passes of the same ECO (ECO_PASS=2 and 3) repair what the route of the pass before left: on
+# Further passes of the same ECO (ECO_PASS=2 to 4) repair what the route of the pass before left: on
 # S53 the first pass's route read setup -2.4 ps at SS and hold -7.5 ps at FF at bank 3's address pins,
-# and the second pass's route still read hold -7.7 ps there. Pass N writes routed_ecoN.odb, and the
-# last routed_eco.odb, which the finishing stage reads.
-export ECO_PASSES = 3
+# the second pass's route still read hold -7.7 ps there, and the third pass's route (S53c) missed hold by
+# 0.6 ps in flat timing. Pass N writes routed_ecoN.odb, and the last routed_eco.odb, which the
+# finishing stage reads.
+export ECO_PASSES = 4
 else
 ECO_SCRIPT = $(or $(wildcard flow/$(LEVEL)/eco.tcl),flow/eco.tcl)
-ECO_INPUTS = $(wildcard flow/$(LEVEL)/eco.tcl)
+ECO_INPUTS = $(wildcard flow/$(LEVEL)/eco.tcl flow/$(LEVEL)/sram_vias.tcl)
 ECO_ROUTE =
 endif
 GDS_SCRIPT = $(or $(wildcard flow/$(LEVEL)/gds.sh),flow/gds.sh)
@@ -127,10 +128,20 @@ ifneq ($(ECO_ROUTE),)
 	ECO_PASS=3 $(STAGE) eco3_route $(BACKEND) $(ECO_ROUTE) $(OUT_DIR)/eco3_grt.odb -- \
 		$(OPENROAD) $(ECO_ROUTE)
 	@grep -a -h '^eco_route:' $(OUT_DIR)/eco3_route.log
-	ECO_DRC_REPORT=$(OUT_DIR)/reports/eco3_drc.rpt ECO_KEEPOUTS=$(OUT_DIR)/reports/eco3_keepouts.tsv ECO_ROUTED=routed_eco.odb \
-		$(STAGE) eco3_route_check $(BACKEND) flow/kamenz_sched/eco_route_check.tcl $(OUT_DIR)/routed_eco.odb $(OUT_DIR)/reports/eco3_drc.rpt $(OUT_DIR)/reports/eco3_keepouts.tsv -- \
+	ECO_DRC_REPORT=$(OUT_DIR)/reports/eco3_drc.rpt ECO_KEEPOUTS=$(OUT_DIR)/reports/eco3_keepouts.tsv ECO_ROUTED=routed_eco3.odb \
+		$(STAGE) eco3_route_check $(BACKEND) flow/kamenz_sched/eco_route_check.tcl $(OUT_DIR)/routed_eco3.odb $(OUT_DIR)/reports/eco3_drc.rpt $(OUT_DIR)/reports/eco3_keepouts.tsv -- \
 		$(OPENROAD) flow/kamenz_sched/eco_route_check.tcl
 	@grep -a -h '^eco_route_check:' $(OUT_DIR)/eco3_route_check.log
+	ECO_PASS=4 $(STAGE) eco4 $(BACKEND) flow/eco.tcl flow/eco_apply.tcl $(ECO_INPUTS) $(OUT_DIR)/routed_eco3.odb $(SDC) $(PORT_VIEWS) -- \
+		$(OPENROAD) $(ECO_SCRIPT)
+	@grep -a -h -E '^eco(_[a-z]+)?:' $(OUT_DIR)/eco4.log | grep -v ' -> '
+	ECO_PASS=4 $(STAGE) eco4_route $(BACKEND) $(ECO_ROUTE) $(OUT_DIR)/eco4_grt.odb -- \
+		$(OPENROAD) $(ECO_ROUTE)
+	@grep -a -h '^eco_route:' $(OUT_DIR)/eco4_route.log
+	ECO_DRC_REPORT=$(OUT_DIR)/reports/eco4_drc.rpt ECO_KEEPOUTS=$(OUT_DIR)/reports/eco4_keepouts.tsv ECO_ROUTED=routed_eco.odb \
+		$(STAGE) eco4_route_check $(BACKEND) flow/kamenz_sched/eco_route_check.tcl $(OUT_DIR)/routed_eco.odb $(OUT_DIR)/reports/eco4_drc.rpt $(OUT_DIR)/reports/eco4_keepouts.tsv -- \
+		$(OPENROAD) flow/kamenz_sched/eco_route_check.tcl
+	@grep -a -h '^eco_route_check:' $(OUT_DIR)/eco4_route_check.log
 endif
 
 finish: eco

@@ -19,4 +19,10 @@ while {[gets $swaps line] >= 0} {
 close $swaps
 puts "eco_apply: $count cells swapped"
 
+# The partition's SRAM strap vias get M4 pads that rule M4.W.3 allows (sram_vias.tcl)
+if {$::env(LEVEL) eq "kamenz_port"} {
+    source $::env(FLOW_DIR)/kamenz_port/sram_vias.tcl
+    reform_sram_vias $block
+}
+
 write_db $::env(OUT_DIR)/routed_eco.odb

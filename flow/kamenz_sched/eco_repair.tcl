@@ -44,14 +44,17 @@ foreach corner $corners {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-# Judge hold through the partitions on early arcs: their timing views are written under the partition's
-# SDC, whose late OCV derate (1.05) goes into the one table of each arc, and the top's early derate then
-# scales that late table. On S53 flat timing read port 2's cpl_data[253] out at 269.7 ps after the
-# partition's clock pin at FF, where the FF view gives 310.8 ps, and missed hold by 10.3 ps at 137
-# endpoints (the staging registers behind cpl_data) that the top read with over 20 ps to spare. The ECO
-# times the partitions' arcs early at 0.87 of the view (269.7 / 310.8) in place of 0.95; late arcs keep
-# the SDC's derate, as sign-off reads them.
-set_timing_derate -early 0.87 -cell_delay [get_lib_cells */kamenz_port]
+# Judge hold through the partitions on early arcs below the views'. write_timing_model writes one table
+# for each arc, from the partition's latest path through it, and leaves the derates out: P14's views,
+# written with the partition's derates set and without them, agree to 0.001 ps. The top's early derate
+# then scales a late delay. At FF, port 2's cpl_data[253] comes out 298.1 ps after the partition's clock
+# pin on its earliest path without derate (P14), where the view gives 310.8 ps at the top's load, and
+# flat timing of S53 and P13 read 269.7 ps with the derate and missed hold by 10.3 ps at 137 endpoints
+# (the staging registers behind cpl_data) that the top read with over 20 ps to spare. At 0.87 of the
+# views (269.7 / 310.8) the third pass (S53c) read hold +2.5 ps at FF, and flat timing still missed by
+# 0.6 ps at port 2's cpl_data[26]: the ratio differs by arc, so the ECO takes 0.85. Late arcs keep the
+# SDC's derate, as sign-off reads them.
+set_timing_derate -early 0.85 -cell_delay [get_lib_cells */kamenz_port]
 set_max_fanout 24 [current_design]
 report_corners eco_before
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_before_electrical.txt
@@ -87,11 +90,14 @@ foreach layer {M4 M5 M6 M7} {
 global_route -start_incremental
 
 # Find the registers on the interface's port paths: those that capture from an input or launch to an output
-# Scan, test and reset ports are left out, since the scan enable reaches every register.
+# The scan enable, test and reset ports are left out, since they reach every register. The scan chains'
+# inputs and outputs are in: sign-off's port skew counts the register that scan_in[0] reaches
+# (g_steer[2].u_fifo.entries[2][50]_reg, 133.9 ps after the mean at SS on S53), whose data comes from a
+# partition and which no other port reaches.
 proc port_registers {} {
     set found {}
     # Read each search's paths before the next search, which frees them
-    foreach {side direction pattern end} {-from input {ha_* ll* ring_in_*} endpoint -to output {ha_* ll* ring_out_*} startpoint} {
+    foreach {side direction pattern end} {-from input {ha_* ll* ring_in_* scan_in*} endpoint -to output {ha_* ll* ring_out_* scan_out*} startpoint} {
         set ports [get_ports -filter "direction == $direction" $pattern]
         foreach path [find_timing_paths $side $ports -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
             set pin [get_property $path $end]
