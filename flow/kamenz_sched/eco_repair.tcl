@@ -273,15 +273,56 @@ dict for {name by_corner} $offsets {
             set best_distance $distance
         }
     }
+    set relocated ""
     if {$best eq ""} {
-        puts "eco: no leaf clock net near the mean within 25 um of late port register $name"
-        continue
+        # No such net nearby: take the nearest one under a copy of the same gate, and move the register
+        # among that net's registers. On S53c, scan_in[0]'s register g_steer[2].u_fifo.entries[2][50]_reg
+        # stood at the die's south edge (y = 2.0 um), pulled there by its scan input, on the gate copy
+        # of the FIFO's entry 2 that serves that corner, 135.5 ps after the mean at SS, and no net near
+        # the mean came within 25 um. The copies of a gate (cts.tcl, named _copyN) share its clock and
+        # enables, so a register keeps its gating on any of them. The detailed placement below
+        # legalizes the register at its new place, and its nets are routed again.
+        lassign $gate gate_name gate_inversions
+        regsub {_copy[0-9]+$} $gate_name {} gate_base
+        set best_distance ""
+        dict for {net place} $leaf_drivers {
+            lassign [gate_above [$block findNet $net]] other_name other_inversions
+            regsub {_copy[0-9]+$} $other_name {} other_base
+            if {$other_base ne $gate_base || $other_inversions != $gate_inversions || $gate_base in {root unknown}} {
+                continue
+            }
+            set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+            if {$best_distance eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            puts "eco: no leaf clock net near the mean under a copy of the gate of late port register $name"
+            continue
+        }
+        # The centre of the new net's registers
+        set xs {}
+        set ys {}
+        foreach load [[$block findNet $best] getITerms] {
+            if {[$load isInputSignal] || [$load getIoType] eq "INPUT"} {
+                lassign [$load getAvgXY] found load_x load_y
+                lappend xs $load_x
+                lappend ys $load_y
+            }
+        }
+        set inst [$iterm getInst]
+        set new_x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+        set new_y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        $inst setLocation $new_x $new_y
+        $inst setPlacementStatus PLACED
+        set relocated [format ", the register moved to (%.1f, %.1f) um" [expr {$new_x / double($dbu)}] [expr {$new_y / double($dbu)}]]
     }
     set old [[$iterm getNet] getName]
     $iterm disconnect
     $iterm connect [$block findNet $best]
-    puts [format "eco: late port register %s (%+.1f ps at SS, %+.1f ps at FF) moved from %s to %s, %.1f um away" \
-        $name [dict get $by_corner SS] [dict get $by_corner FF] $old $best $best_distance]
+    puts [format "eco: late port register %s (%+.1f ps at SS, %+.1f ps at FF) moved from %s to %s, %.1f um away%s" \
+        $name [dict get $by_corner SS] [dict get $by_corner FF] $old $best $best_distance $relocated]
     incr moved
 }
 puts "eco: $moved late port registers moved to another leaf clock net"
@@ -473,14 +514,14 @@ eco_mend_hold 10.0
 report_corners eco_hold_mend
 stamp "legalization"
 
-# Legalize only new and resized cells: lock every other placed cell around the detailed placement
+# Legalize only new, resized and moved cells: lock every other placed cell around the detailed placement
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
         continue
     }
-    if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
