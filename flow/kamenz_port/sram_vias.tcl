@@ -2,14 +2,19 @@
 #
 # Sourced by eco_apply.tcl on the partition's routed database, before it is written.
 # pdngen (pdn.tcl, grids sram_R0 and sram_MY) joins each 0.216 um M5 strap to each 0.096 um M4 bar of
-# the SRAM with a via of rule M5_M4widePWR0p864: two rows of 0.216 x 0.024 um cuts at 0.034 um, with
-# 0.007 um of M4 above and below, so an M4 pad of 0.216 x 0.096 um. The SRAM's abstract has no GDS of
-# its own, so the pad stands alone in the GDS, and 0.096 um is four times M4's minimum width of
-# 0.024 um, which rule M4.W.3 forbids ("M4 vertical width may not be an even integer multiple of its
-# minimum width"): P13 held 2,464 such pads, and the top's sign-off of S53 found 488 edges in its sampled
-# windows. The same via with 0.019 um of M4 above and below has a pad 0.120 um tall, five times the
-# minimum width, and keeps both cuts. The pad then overhangs its bar by 0.012 um on each side, inside
-# the SRAM's outline, where the next bar of the other supply is 0.288 um away.
+# the SRAM with a via of rule M5_M4widePWR0p864: two rows of 0.216 x 0.024 um cuts 0.034 um apart, with
+# 0.007 um of M4 above and below, so an M4 pad of 0.216 x 0.096 um that covers the bar's height.
+#
+# The SRAM's abstract has no GDS of its own. The partition's DRC draws the abstract's pins, so the pad
+# merges with its bar there; at the top the partition's GDS holds the pad alone, and 0.096 um is four
+# times M4's minimum width of 0.024 um, which rule M4.W.3 forbids ("M4 vertical width may not be an
+# even integer multiple of its minimum width"): the top's sign-off of S53 found 488 such edges.
+# The pad must therefore be an odd multiple of 0.024 um tall, keep its horizontal edges on M4's 0.024 um
+# grid (M4.AUX.1; the bars' edges are on it) and stay inside its bar, so that the merged shape does not
+# bend (M4.AUX.3). Two rows of cuts need at least 0.104 um of M4, more than the bar, so the via becomes
+# one row of the same cut with 0.024 um of M4 above and below: a pad of 0.216 x 0.072 um (three times
+# the minimum width), placed 0.012 um lower so that it stands on the bar's lower edge. A pad of
+# 0.216 x 0.120 um with both rows stood 0.012 um off the grid on both sides of its bar.
 
 proc reform_sram_vias {block} {
     set old_name via4_5_216_96_2_1_250_58
@@ -19,25 +24,27 @@ proc reform_sram_vias {block} {
     }
     set params [$old getViaParams]
     if {[$params getNumCutRows] != 2 || [$params getYCutSize] != 24 || [$params getYCutSpacing] != 34
-            || [$params getYBottomEnclosure] != 7} {
+            || [$params getYBottomEnclosure] != 7 || [$params getYTopEnclosure] != 0} {
         error "sram_vias: $old_name is not two rows of 24 nm cuts 34 nm apart with 7 nm of M4"
     }
-    $params setYBottomEnclosure 19
-    set new_name via4_5_216_120_2_1_250_58
+    $params setNumCutRows 1
+    $params setYBottomEnclosure 24
+    set new_name via4_5_216_72_1_1_250_58
     set new [odb::dbVia_create $block $new_name]
     $new setViaGenerateRule [$old getViaGenerateRule]
     $new setViaParams $params
 
-    # The M4 pad's height in nm, which must be an odd multiple of 24
-    set height 0
+    # The M4 pad, in nm from the via's origin: 72 tall, centred
+    set pad {}
     foreach box [$new getBoxes] {
         if {[[$box getTechLayer] getName] eq "M4"} {
-            set height [expr {[$box yMax] - [$box yMin]}]
+            set pad [list [$box yMin] [$box yMax]]
         }
     }
-    if {$height != 120} {
-        error "sram_vias: $new_name has an M4 pad $height nm tall, not 120"
+    if {$pad ne {-36 36}} {
+        error "sram_vias: $new_name has an M4 pad from $pad nm, not -36 to 36"
     }
+    set shift -12
 
     set count 0
     foreach net_name {VDD VSS} {
@@ -46,10 +53,18 @@ proc reform_sram_vias {block} {
                 if {![$sbox isVia] || [$sbox getBlockVia] ne $old} {
                     continue
                 }
+                # The old pad covers its bar; the new one stands on the bar's lower edge
+                set bar_bottom [$sbox yMin]
+                if {$bar_bottom % 24 != 0} {
+                    error "sram_vias: the bar under the via at [$sbox getViaXY] is off M4's 24 nm grid"
+                }
                 lassign [$sbox getViaXY] x y
                 set shape [$sbox getWireShapeType]
                 odb::dbSBox_destroy $sbox
-                odb::dbSBox_create $swire $new $x $y $shape
+                set placed [odb::dbSBox_create $swire $new $x [expr {$y + $shift}] $shape]
+                if {[$placed yMin] != $bar_bottom || [$placed yMax] != $bar_bottom + 72} {
+                    error "sram_vias: the new via at ($x, $y) spans [$placed yMin] to [$placed yMax], not its bar's lower 72 nm"
+                }
                 incr count
             }
         }
@@ -67,5 +82,5 @@ proc reform_sram_vias {block} {
             }
         }
     }
-    puts "sram_vias: $count SRAM strap vias re-formed with M4 pads of 0.216 x 0.120 um"
+    puts "sram_vias: $count SRAM strap vias re-formed with one row of cuts and M4 pads of 0.216 x 0.072 um"
 }
