@@ -3,7 +3,7 @@ Integration
 
 kamenz-sched is delivered as one hard macro, ``kamenz_sched``, which contains four placements of the partition ``kamenz_port``, eight completion banks and sixteen queue SRAMs. You place it in one I/O quadrant with the home agent to the north, the link layers of root ports 0 to 3 to the south from west to east, and the register ring entering on the west and leaving on the east. The ports and the rules at each of them are given in Interface, and the floorplan, clocking and power plan in Specification.
 
-The figures below come from the routed top of run S28 and the partition's run P8 unless a section names a later run. On the RTL of commit 7a34365, the current partition is P13, which signs off (signoff_p13), and the last routed top is S51, built on P12's views and the earlier power grid. The outline and pins of this guide are read from S51, and the power grid is the current one. S51's sign-off (so_s51) passes slack (setup +17.3 ps at SS, hold +2.4 ps at FF), routing, DRC and LVS and fails IR drop on its real supply points, port skew at one register and levels, and flat timing of S51 and P12 passes in every mode and corner. The top on P13 and the current grid has not been signed off. Every item that is still open is listed under "Open items" at the end of this guide. Figures that rest on the SRAMs' typical-only views are estimates.
+The figures below come from the routed top of run S28 and the partition's run P8 unless a section names a later run. On the RTL of commit 7a34365, the last layout that sign-off has judged is the top S53 on the partition P13 and the current power grid. P13 signs off (signoff_p13). S53's sign-off (so_s53 on commit 1a41b2a) passes IR drop, routing, LVS and levels and fails slack, electrical, clocks and DRC, and flat timing of S53 and P13 fails hold at FF. The outline and pins of this guide are read from S51, whose outline S53 keeps. Every item that is still open is listed under "Open items" at the end of this guide. Figures that rest on the SRAMs' typical-only views are estimates.
 
 Outline and placement
 ---------------------
@@ -32,7 +32,7 @@ The macro is placed in R0. Its origin is the lower left corner of the outline, a
 Keep-out
 --------
 
-A 40 x 40 um area on the south edge, from x = 194.380 to 234.380 um and y = 0 to 40 um, holds the quadrant's thermal sensor and process monitor. The block places no cell there and draws no shape on any layer from M1 to M9. The floorplan puts a placement blockage and a routing obstruction on every layer over the area, and the M9 supply stripes above it start at y = 41.0 um. The layout and GDS of S51 hold no object or shape inside (``check_targets.py``, ``keepout_layout`` and ``keepout_gds``). You must wire the sensor and monitor from the south, since the block surrounds the keep-out on its other three sides. The south pins of the block stay under their own partitions, so the nearest pins are 27 um from the keep-out.
+A 40 x 40 um area on the south edge, from x = 194.380 to 234.380 um and y = 0 to 40 um, holds the quadrant's thermal sensor and process monitor. The block places no cell there and draws no shape on any layer from M1 to M9. The floorplan puts a placement blockage and a routing obstruction on every layer over the area, and the M9 supply stripes above it start at y = 41.0 um. The layout and GDS of S53 hold no object or shape inside (``check_targets.py``, ``keepout_layout`` and ``keepout_gds``). You must wire the sensor and monitor from the south, since the block surrounds the keep-out on its other three sides. The south pins of the block stay under their own partitions, so the nearest pins are 27 um from the keep-out.
 
 Pins
 ----
@@ -130,7 +130,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal. The grid i
      - 7.2
      - Mesh, and the supply pins
 
-The grid in this table is the one that the flow builds now. The routed top S51 was built on the grid before it, whose M7 straps stood 10.8 um apart over the partitions too and whose M8 and M9 stripes stood 21.6 um apart (20 stripes of each net). On the current grid the supply pins are the vertical M9 stripes, 59 for each net, which run from y = 1.07 um to the north edge. The ``VDD`` stripes are centred at x = 8.68 + 7.2 k um and the ``VSS`` stripes at x = 5.08 + 7.2 k um (k = 0 to 58), and the stripes over the keep-out start at y = 40.3 to 41.0 um. The plan takes supply points at a bump pitch of 50 um per rail. You must connect every M9 stripe, with supply points no farther apart than that along each rail.
+The grid in this table is the one that the flow builds now, and S53's. The routed top S51 was built on the grid before it, whose M7 straps stood 10.8 um apart over the partitions too and whose M8 and M9 stripes stood 21.6 um apart (20 stripes of each net). On the current grid the supply pins are the vertical M9 stripes, 59 for each net, which run from y = 1.07 um to the north edge. The ``VDD`` stripes are centred at x = 8.68 + 7.2 k um and the ``VSS`` stripes at x = 5.08 + 7.2 k um (k = 0 to 58), and the stripes over the keep-out start at y = 40.3 to 41.0 um. The plan takes supply points at a bump pitch of 50 um per rail. You must connect every M9 stripe, with supply points no farther apart than that along each rail.
 
 The static IR drop limit of 3% per rail is divided between the two levels, since their drops add. The chip's drop above the M9 pins is outside it.
 
@@ -148,14 +148,14 @@ The static IR drop limit of 3% per rail is divided between the two levels, since
      - P13 sign-off (signoff_p13), fed at the 360 crossings of each rail's M6 pins with the top's M7 straps
    * - Top
      - 2.2%
-     - 3.57% on ``VDD`` (25.0 mV), 4.11% on ``VSS`` (28.8 mV) on the old grid, over its share, worst inside ``u_port2``; the current grid has not been signed off (an own estimate at placement reads about 1.5%)
-     - S51 sign-off (so_s51), fed at 76 ``VDD`` and 65 ``VSS`` points on the M9 stripes, at most 50 um apart
+     - 0.975% on ``VDD``, 0.961% on ``VSS``, worst at bank 1 (S51 on the old grid: 3.57% and 4.11%)
+     - S53 sign-off (so_s53), fed at 76 ``VDD`` and 65 ``VSS`` points on the M9 stripes, at most 50 um apart
    * - Both
      - 3%
-     - open until the top on the current grid is signed off
-     - ``check_targets.py --only ir_share``
+     - 1.24% (0.26% and 0.98%)
+     - ``check_targets.py --only ir_share`` on so_s53
 
-The partition's run is fed where the top's M7 straps cross its M6 pins, so the drop along M6 to the nearest strap is counted. The partition's M6 pins run the full width of its outline, so the straps at its edges meet them, and each queue SRAM's M4 supply bars are strapped on M5 at 1.08 um. The top's sign-off run is fed at points on its M9 stripes no more than 50 um apart on each rail. On the old grid, with its M8 and M9 stripes 21.6 um apart, S51 exceeded its share (runs/ "Power grid for the shared IR limit"). The currents come from the workload run of the top-level testbench at TT, with each completion bank at 6 mW and each queue SRAM at 2 mW. The sign-off power check of S28 reads 208.4 mW in all at TT, of which 191.3 mW is in the macros and the partitions, and this figure is an estimate.
+The partition's run is fed where the top's M7 straps cross its M6 pins, so the drop along M6 to the nearest strap is counted. The partition's M6 pins run the full width of its outline, so the straps at its edges meet them, and each queue SRAM's M4 supply bars are strapped on M5 at 1.08 um. The top's sign-off run is fed at points on its M9 stripes no more than 50 um apart on each rail. On the old grid, with its M8 and M9 stripes 21.6 um apart, S51 exceeded its share (runs/ "Power grid for the shared IR limit"). The currents come from the workload run of the top-level testbench at TT, with each completion bank at 6 mW and each queue SRAM at 2 mW. The sign-off power check of S53 reads 213.9 mW in all at TT, an estimate.
 
 Clocks
 ------
@@ -346,7 +346,7 @@ Memories
      - Queue SRAMs, four in each partition
      - 2 mW each
 
-Both macros have only a typical Liberty view, which every corner reads. The SDC of each level derates their cell delays by a further 10% (0.90 early, 1.10 late) on top of the 5% OCV derate, and the partition's Liberty view is written from timing with that derate. Every timing, power and IR figure through them is an estimate until views at SS and FF exist.
+Both macros have only a typical Liberty view, which every corner reads. The SDC of each level derates their cell delays by a further 10% (0.90 early, 1.10 late) on top of the 5% OCV derate. ``write_timing_model`` leaves derates out of the partition's Liberty view, so its arcs through the queue SRAMs carry their typical delays. Every timing, power and IR figure through them is an estimate until views at SS and FF exist.
 
 Hand-off views
 --------------
@@ -480,12 +480,12 @@ The run does not look for unclocked registers or unconstrained endpoints, which 
 
 The final run has been made on S28 and P8 (the netlists and parasitics of their sign-off runs), with ``--top-netlist``, ``--top-spef`` and ``--out build/flat_s28``. It fails with the top's own worst slacks (setup -431.5 ps and hold -158.2 ps at SS), and 198 of its 324 boundary rows miss their budget, 151 of them on the top's setup part. Budgets explains which of those misses come from the budgets themselves.
 
-The latest run is ``make flat`` on S51 and P12, the final netlists and extractions of both levels. It passes: setup +2.4 ps at SS in ``func``, hold +2.4 ps at FF in every mode, and none of the 56,352 boundary port lines has a negative slack. 25,425 lines use more than the top's share of their budget and none more than the partition's; the report lists them, and they do not fail the run.
+The latest run on a signed-off layout is ``scripts/flat_timing.py`` on S53 and P13 (commit 1a41b2a). It fails: setup passes (+3.4 ps at SS in ``func``), and hold misses by 10.3 ps at FF in every mode at 137 endpoints, the top's staging registers behind the partitions' ``cpl_data`` outputs, which the top, timed on the partition's views, reads about 34 ps better. 165 of the 56,352 boundary port lines have a negative flat slack, 17,958 use more than the top's share of their budget and none more than the partition's; the shares do not fail the run.
 
 Open items
 ----------
 
-Each row of ``signoff/pending`` stands for a check that misses. They stay open until a run of the top gives SIGNOFF PASS.
+Each item named in code is a row of ``signoff/pending``, a check that misses; the others are not sign-off rows. They stay open until a run of the top gives SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -493,15 +493,27 @@ Each row of ``signoff/pending`` stands for a check that misses. They stay open u
 
    * - Item
      - Figure
-   * - Top on P13
-     - The top on P13's views and the current power grid has not been routed or signed off, so every top figure in this guide is S51's.
-   * - Top IR drop
-     - S51 reads 3.57% on ``VDD`` and 4.11% on ``VSS`` against 2.2%, fed at its supply points (so_s51), on the earlier grid. The current grid is estimated at about 1.5%.
-   * - Top port skew
-     - One of S51's 646 port registers at ``clk``, ``g_steer[2].u_fifo.entries[2][50]_reg``, is clocked 119.8 ps after the mean at SS, against 58.8 ps (so_s51). The top's ECO now also moves port registers that come late.
-   * - Staging depth
-     - The depth of four beats rests on the testbench (``workload`` gives 996 to 1,000 lines per 1,000 cycles at seeds 0 to 30 in the CI run on commit 64c39f9), its staging floods and a bounded model check of 16 cycles from reset. A PDR proof gave no verdict in 30 minutes, nor in 3 hours, and k-induction with invariants passes its base case but not its induction step
-   * - Hand-off views
-     - The views, LEF and GDS in this guide's tables come from S28 and P8. P11 signs off on the current budgets (setup +4.2 ps at SS, hold +5.9 ps at FF), and S49 is the top's layout that signs off OPEN, on P11c's views. Release 1.0's ``make handoff`` from S50 and P11 had written the top's SS and TT views and stopped in its FF view when the session ended, so no hand-off has yet been written from P11 and a top on the current flow.
+   * - Top DRC (``kamenz_sched:drc``)
+     - S53's GDS breaks rule M4.W.3 at 488 edges in the 267 of 1,333 windows that so_s53 sampled, all inside the partitions, at the M4 pads (0.216 by 0.096 um) of the vias that join each queue SRAM grid's M5 straps to the SRAM's M4 supply bars. The partition's ECO stage now re-forms these vias with one row of cuts and pads 0.216 by 0.072 um; no top with them has been signed off.
+   * - Top slack (``kamenz_sched:slack``)
+     - S53 misses hold at FF by 7.7 ps at bank 3's ``addr_in[1]``, 2 of 31,087 endpoints (so_s53); setup passes at +7.7 ps at SS.
+   * - Top clock slew (``kamenz_sched:electrical``)
+     - 6 to 7 leaf clock buffer inputs of the band's east tap exceed the 320 ps slew limit, up to 338.1 ps at FF (so_s53).
+   * - Top port skew (``kamenz_sched:clocks``)
+     - One of S53's 646 port registers at ``clk``, ``g_steer[2].u_fifo.entries[2][50]_reg``, which ``scan_in[0]`` reaches, is clocked 133.9 ps after the mean at SS, against 58.8 ps (so_s53).
+   * - Flat timing
+     - S53 and P13 miss hold by 10.3 ps at FF at 137 endpoints behind the partitions' ``cpl_data`` (Flat timing above); 17,958 boundary port lines use more than the top's share of their budget.
+   * - Partition views and hold
+     - The partition's views give each arc one table, from its latest path, so the top reads hold through the partitions' outputs better than flat timing does; the top's ECO times the partitions' arcs early at 0.85 of their views to make up for it.
+   * - Channels
+     - Above the keep-out, between partitions 1 and 2, S53 leaves an empty stretch 20.83 um wide over y = 40.00 to 52.11 um, against 12 um for a plain channel.
+   * - Staging depth (``staging_depth``)
+     - The depth of four beats rests on the testbench (``workload`` gives 996 to 1,000 lines per 1,000 cycles at seeds 0 to 30 in the CI run on commit 64c39f9), its staging floods and a bounded model check of 16 cycles from reset. A PDR proof gave no verdict in 30 minutes, nor in 3 hours, and k-induction with invariants passes its base case but not its induction step.
+   * - View input checks
+     - The partition views' input checks assume the clock pin slews of S46's tree (``flow/view_checks.tcl``), and S53's tree has not been measured for them.
+   * - Typical-only SRAM views
+     - Both macros have only a typical view, so every timing, power and IR figure through them is an estimate.
+   * - Hand-off views and release
+     - The views, LEF and GDS in this guide's tables come from S28 and P8. No hand-off (``make handoff``) and no release run (``make signoff`` from an empty build folder) has been made on the mended RTL.
 
 Budgets lists the partition budgets that the routed top of S28 does not meet.

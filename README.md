@@ -41,15 +41,15 @@ Timing is at SS (0.63 V, 100 C) with 5% OCV unless a corner is named. Both SRAM 
 
 ## Status
 
-The RTL of commit 7a34365 mends four faults, each shown by a bench test that fails on the RTL before it and passes on it: `six_ways` (`scripts/bench_ways.sh`, the top and bench built with `WAYS` = 6), a write behind a run of reads in `issue_one_way`, a read held for the write head in `credits_limits`, a `STATUS` read at the third ring clock edge after a ring reset in `ring_reset`, and `decode` on the netlist that `read_slang` elaborates (`scripts/bench_slang.sh`). The top's synthesis takes the partition's black box from its RTL ports and asserts `WAYS` = 4 on all four, and the partition's bench reads `tb/kamenz_sched_port.v`, a copy of the top without the `WAYS` pass-through, because the partition's netlists have no parameter. With the decoder's functions `automatic`, `signoff` judges the top's mutants. Both IR runs are fed at their real supply points: the partition's at the 168 M7 strap crossings of each rail, the top's at points no more than 50 um apart on its M9 stripes (`scripts/ir_sources.tcl`, checked against the build by `make ir-sources`).
+The RTL of commit 7a34365 mends four faults, each shown by a bench test that fails on the RTL before it and passes on it: `six_ways` (`scripts/bench_ways.sh`, the top and bench built with `WAYS` = 6), a write behind a run of reads in `issue_one_way`, a read held for the write head in `credits_limits`, a `STATUS` read at the third ring clock edge after a ring reset in `ring_reset`, and `decode` on the netlist that `read_slang` elaborates (`scripts/bench_slang.sh`). The top's synthesis takes the partition's black box from its RTL ports and asserts `WAYS` = 4 on all four, and the partition's bench reads `tb/kamenz_sched_port.v`, a copy of the top without the `WAYS` pass-through, because the partition's netlists have no parameter. With the decoder's functions `automatic`, `signoff` judges the top's mutants. Both IR runs are fed at their real supply points: the partition's at the 360 M7 strap crossings of each rail, the top's at points no more than 50 um apart on its M9 stripes (`scripts/ir_sources.tcl`, checked against the build by `make ir-sources`).
 
 P13, the partition (`make gds views` from an empty build folder on commit ac5dd4d), routes clean in 1 h 8 min on ten threads and reads setup +3.4 ps at SS and hold +6.1 ps at FF with 38,076 cells, and its sign-off passes every check. Its grid straps each queue SRAM's M4 supply bars on M5 at 1.08 um and runs its M6 supply pins to the outline, so that the top's M7 straps at its edges meet them, and the top now straps each partition on M7 at 5.4 um instead of 10.8 um. Fed at those 360 crossings of each rail, its IR drop is 0.26% on `VDD` and 0.24% on `VSS` against 0.8%, where P12 read 2.06% on the old grids (runs/ "Power grid for the shared IR limit").
 
-The top's grid now has its M8 and M9 stripes 7.2 um apart instead of 21.6 um. On the old grid, fed at the same supply points, S51 read 4.11%; an own estimate with OpenROAD's `analyze_power_grid` on a trial placement (commit 2923313) put the new grid at about 1.5%, and S53's sign-off reads 0.98% on it. The ECO also hangs a port register that comes over 40 ps late on the nearest leaf clock net near the mean; on S53 it found none late in its own list of port registers.
+The top's grid now has its M8 and M9 stripes 7.2 um apart instead of 21.6 um. On the old grid, fed at the same supply points, S51 read 4.11%; an own estimate with OpenROAD's `analyze_power_grid` on a trial placement (commit 2923313) put the new grid at about 1.5%, and S53's sign-off reads 0.98% on it. The ECO also hangs a port register that comes over 40 ps late on the nearest leaf clock net near the mean, and moves it to such a net under a copy of its clock gate where none lies within 25 um (commit 2269ec5, not yet run on a layout); on S53 it found none late in its own list of port registers, which now also holds the registers that the scan ports reach (commit 2fa0072).
 
 S53, the top on P13's views and the current grid (runs/ "Power grid for the shared IR limit (P13, S52, S53)"), starts from the placement of S52, whose tree had reached the gap's lowest registers from a far tap; the tree now gives the gap between partitions 1 and 2 a tap of its own. Its ECO runs in passes on the extracted layout, each routing only the nets it changed: the first delays the early port registers in rounds of one BUFx2 until each is within 40 ps of the mean (283 registers behind 72 buffers), mends the hold endpoints that the repair leaves, and with the second pass took setup from -32.7 ps to +7.7 ps at SS; the second pass repaired the first pass's route, but its hold repair read bank 3's read address as mended while the route's extraction still read -7.7 ps at FF, with no buffer added on that net. Sign-off of S53 (so_s53) ends SIGNOFF FAIL with 25 checks passed. The new grid passes IR drop at 0.98% against 2.2% (S51: 4.11%), and with P13 signed off the levels check passes. It fails slack on that read address, electrical on 7 clock pins of the band's east tap, port skew at the same steering FIFO register that missed in S51 (133.9 ps late; no timed path joins it to a top-level port, so the ECO's own list of port registers, built from the ports' paths, leaves it out), and DRC at the partition's SRAM strap vias (Open items). Flat timing of S53 and P13 fails hold by 10.3 ps (below), and the top's own targets pass 6 of 7 (channels fails).
 
-Three further faults were found on S53 and are mended in the flow but not yet in a signed-off layout. The partition's timing views carry its SDC's late derate in their single arc tables, and the top's early derate then scales that late table, so the top reads hold through a partition's outputs about 34 ps better than flat timing does at FF (-10.3 ps flat); the ECO now times the partitions' arcs early at 0.87 of their views (commit 1f97b85). A clock net of the band's east tap, driven from 70 um away, leaves 7 leaf buffer inputs over the slew limit; the ECO now splits such nets (commit 927d718). The hold mender now also runs ahead of the repair (commit 6350de7). S53c, a third ECO pass on S53 with all three, routes clean and reads setup +4.8 ps and hold +2.5 ps at FF on the flow's extraction; flat timing of S53c misses hold by 0.6 ps at one endpoint behind port 2's `cpl_data[26]` (S53: 10.3 ps at 137), so the derate of 0.87 is still about 10 ps hopeful there. The views themselves still carry the late derate; writing them without it, for the top and for sign-off's slack, needs a new partition run.
+Three further faults were found on S53 and are mended in the flow but not yet in a signed-off layout. The partition's timing views give each arc one table, which `write_timing_model` writes from the arc's latest path and without the SDC's derates, so the top reads hold through a partition's outputs about 34 ps better than flat timing does at FF (-10.3 ps flat); the ECO times the partitions' arcs early at a fraction of their views, 0.85 in the flow of commit 2fa0072 (0.87 in commit 1f97b85). A clock net of the band's east tap, driven from 70 um away, leaves 7 leaf buffer inputs over the slew limit; the ECO now splits such nets (commit 927d718). The hold mender now also runs ahead of the repair (commit 6350de7). S53c, a third ECO pass on S53 with all three, routes clean and reads setup +4.8 ps and hold +2.5 ps at FF on the flow's extraction; flat timing of S53c misses hold by 0.6 ps at one endpoint behind port 2's `cpl_data[26]` (S53: 10.3 ps at 137), so the derate of 0.87 is still about 10 ps hopeful there, and the flow now uses 0.85. Sign-off times the top on the views as given, so its slack check does not see these paths; flat timing does.
 
 How the layout is built, and the runs that decided each part (the records are in `runs/`):
 
@@ -62,9 +62,9 @@ How the layout is built, and the runs that decided each part (the records are in
 
 Open items. Those named in code are rows of `signoff/pending`, each with its figure there; the others are not sign-off rows:
 
-- A top that passes sign-off on the mended RTL and the current grids. S53 (so_s53) fails as listed in the rows below. The next layout needs a new partition run: the SRAM strap vias (below) and views written without the late derate in their early arcs.
-- DRC at the partition's SRAM straps: the vias that join the M5 straps of each queue SRAM's grid to its M4 supply bars have M4 pads 0.216 by 0.096 um, and 0.096 um is an even multiple of M4's minimum width, which rule M4.W.3 bars. The top's sign-off found 488 such edges in the 267 of 1,333 windows it sampled, all inside the partitions; P13's own sign-off sampled 36 of its 104 windows and found none. The bars' height is the SRAM abstract's own; no fix has been tried.
-- Partition views and hold: the views carry the partition SDC's late derate in their single arc tables, so the top, and sign-off, which times the top on the views as given, read hold through the partitions' outputs about 34 ps better than flat timing at FF. The ECO's early derate of 0.87 on the partitions is a stand-in until the views are written so.
+- A top that passes sign-off on the mended RTL and the current grids. S53 (so_s53) fails as listed in the rows below. The next layout needs a new partition run, for the SRAM strap vias (below).
+- DRC at the partition's SRAM straps: the vias that join the M5 straps of each queue SRAM's grid to its M4 supply bars have M4 pads 0.216 by 0.096 um, and 0.096 um is an even multiple of M4's minimum width, which rule M4.W.3 bars. The top's sign-off found 488 such edges in the 267 of 1,333 windows it sampled, all inside the partitions; P13's own sign-off sampled 36 of its 104 windows and found none. The bars' height is the SRAM abstract's own. The partition's ECO stage now re-forms these vias with one row of cuts and M4 pads 0.216 by 0.072 um on each bar's lower edge (`flow/kamenz_port/sram_vias.tcl`, commit ed8c1fd; the 0.120 um pads of commit 2fa0072 stood off M4's 0.024 um grid); no layout with them has been signed off.
+- Partition views and hold: the views give each arc one table, from its latest path, so the top, and sign-off, which times the top on the views as given, read hold through the partitions' outputs about 34 ps better than flat timing at FF. The ECO's early derate of 0.85 on the partitions makes up for it in the ECO only.
 - `kamenz_sched:slack`, `kamenz_sched:electrical`, `kamenz_sched:clocks` and `kamenz_sched:drc`: S53's four failures in so_s53, as above. On S53c, sign-off's slack and electrical checks pass (s53c_timing, run with `--only`), and no full sign-off has judged it.
 - Hand-off views from P13 and a top on it (`make handoff`), and a release run (`make signoff` from an empty build folder) on the mended RTL.
 - Budget shares: flat timing of S53 and P13 fails hold (above), and 17,958 of its 56,352 boundary port lines use more than the top's share of their budget; the run reports the split and fails only on negative slack.
