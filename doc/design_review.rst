@@ -59,7 +59,7 @@ First reading
      - The partition's IR run is fed over all its M6 pins, so the drop along M6 to the nearest M7 strap of the top is counted at neither level.
      - moderate
      - The partition's IR run is fed at the top's M7 strap crossings, and the strap pitch divides the offsets between partition origins.
-     - Partition sign-off of P13, fed at the 360 strap crossings of each rail, with M7 straps 5.4 um apart over the partition, each queue SRAM strapped on M5 and the M6 pins run to the outline: 0.26% on ``VDD`` and 0.24% on ``VSS``, within the partition's 0.8% (P12 on the earlier grids: 2.06%). Top sign-off of S53 on P13 and the current grid (so_s53), fed at 76 ``VDD`` and 65 ``VSS`` points no more than 50 um apart on its M9 stripes: 0.975% on ``VDD`` and 0.961% on ``VSS``, within the top's 2.2% (S51 on the earlier grid: 3.57% and 4.11%); both levels together 1.24% of the 3% per rail. Closed for IR drop; so_s53 fails on slack, electrical, clocks and DRC
+     - Partition sign-off of P14 (signoff_p14; P13 read the same), fed at the 360 strap crossings of each rail, with M7 straps 5.4 um apart over the partition, each queue SRAM strapped on M5 and the M6 pins run to the outline: 0.26% on ``VDD`` and 0.24% on ``VSS``, within the partition's 0.8% (P12 on the earlier grids: 2.06%). Top sign-off of S53 on P13 and the current grid (so_s53), fed at 76 ``VDD`` and 65 ``VSS`` points no more than 50 um apart on its M9 stripes: 0.975% on ``VDD`` and 0.961% on ``VSS``, within the top's 2.2% (S51 on the earlier grid: 3.57% and 4.11%); both levels together 1.24% of the 3% per rail. Closed for IR drop; so_s53 fails on slack, electrical, clocks and DRC
    * - R10
      - The locked cell ceilings are twice the estimates, so a partition of up to twice the planned size passes the size check while the floorplan needs twice the area.
      - moderate

@@ -3,7 +3,7 @@ Integration
 
 kamenz-sched is delivered as one hard macro, ``kamenz_sched``, which contains four placements of the partition ``kamenz_port``, eight completion banks and sixteen queue SRAMs. You place it in one I/O quadrant with the home agent to the north, the link layers of root ports 0 to 3 to the south from west to east, and the register ring entering on the west and leaving on the east. The ports and the rules at each of them are given in Interface, and the floorplan, clocking and power plan in Specification.
 
-The figures below come from the routed top of run S28 and the partition's run P8 unless a section names a later run. On the RTL of commit 7a34365, the last layout that sign-off has judged is the top S53 on the partition P13 and the current power grid. P13 signs off (signoff_p13). S53's sign-off (so_s53 on commit 1a41b2a) passes IR drop, routing, LVS and levels and fails slack, electrical, clocks and DRC, and flat timing of S53 and P13 fails hold at FF. The outline and pins of this guide are read from S51, whose outline S53 keeps. Every item that is still open is listed under "Open items" at the end of this guide. Figures that rest on the SRAMs' typical-only views are estimates.
+The figures below come from the routed top of run S28 and the partition's run P8 unless a section names a later run. On the RTL of commit 7a34365, the last layout that sign-off has judged is the top S53 on the partition P13 and the current power grid. P13 signs off (signoff_p13), and so does P14 (signoff_p14), P13 with its SRAM strap vias re-formed, on which no top has been signed off yet. S53's sign-off (so_s53 on commit 1a41b2a) passes IR drop, routing, LVS and levels and fails slack, electrical, clocks and DRC, and flat timing of S53 and P13 fails hold at FF. The outline and pins of this guide are read from S51, whose outline S53 keeps. Every item that is still open is listed under "Open items" at the end of this guide. Figures that rest on the SRAMs' typical-only views are estimates.
 
 Outline and placement
 ---------------------
@@ -145,7 +145,7 @@ The static IR drop limit of 3% per rail is divided between the two levels, since
    * - Partition
      - 0.8%
      - 0.26% on ``VDD`` (1.82 mV), 0.24% on ``VSS`` (1.69 mV)
-     - P13 sign-off (signoff_p13), fed at the 360 crossings of each rail's M6 pins with the top's M7 straps
+     - P14 sign-off (signoff_p14; P13 read the same), fed at the 360 crossings of each rail's M6 pins with the top's M7 straps
    * - Top
      - 2.2%
      - 0.975% on ``VDD``, 0.961% on ``VSS``, worst at bank 1 (S51 on the old grid: 3.57% and 4.11%)
@@ -494,7 +494,7 @@ Each item named in code is a row of ``signoff/pending``, a check that misses; th
    * - Item
      - Figure
    * - Top DRC (``kamenz_sched:drc``)
-     - S53's GDS breaks rule M4.W.3 at 488 edges in the 267 of 1,333 windows that so_s53 sampled, all inside the partitions, at the M4 pads (0.216 by 0.096 um) of the vias that join each queue SRAM grid's M5 straps to the SRAM's M4 supply bars. The partition's ECO stage now re-forms these vias with one row of cuts and pads 0.216 by 0.072 um; no top with them has been signed off.
+     - S53's GDS breaks rule M4.W.3 at 488 edges in the 267 of 1,333 windows that so_s53 sampled, all inside the partitions, at the M4 pads (0.216 by 0.096 um) of the vias that join each queue SRAM grid's M5 straps to the SRAM's M4 supply bars. P14's ECO stage re-forms these vias with one row of cuts and pads 0.216 by 0.072 um, and P14 signs off (signoff_p14); no top on P14 has been signed off.
    * - Top slack (``kamenz_sched:slack``)
      - S53 misses hold at FF by 7.7 ps at bank 3's ``addr_in[1]``, 2 of 31,087 endpoints (so_s53); setup passes at +7.7 ps at SS.
    * - Top clock slew (``kamenz_sched:electrical``)

@@ -106,13 +106,17 @@ P13   kamenz_port   sign-off signoff_p13           +3.4      0            +6.1 F
 S52   kamenz_sched  P13's views, placement         -7.5      -7           -78.5      not run   not run  11,348 um2, 69,991 cells placed
 S52   kamenz_sched  global route, stopped in DRT   -88.0     -5,448       -101.4 FF  204       not run  tree spread 288.7 ps, gap sinks on a far tap
 S53   kamenz_sched  S52's placement, gap tap, GRT  -60.5     -1,068       -19.5 FF   199       not run  tree spread 233.3 ps, route unfinished
-S53   kamenz_sched  repair ECO, route unfinished   -14.3 e   -54 e        -14.9 FF e 0         2        583 cells added, port registers to -81.9 ps
+S53   kamenz_sched  repair ECO, route unfinished   -14.3 e   -54 e        -14.9e FF  0         2        583 cells added, port registers to -81.9 ps
 S53   kamenz_sched  ECO pass 1, GDS                -2.4      -2           -7.5 FF    0         1        602 cells added, port regs -39.4 ps
 S53   kamenz_sched  ECO pass 2, GDS                +7.7      0            -7.7 FF    0         0        13,015 um2, 85,300 cells, 58.5%
 S53   kamenz_sched  sign-off so_s53                +7.7      0            -7.7 FF    0         0        FAIL: drc, slack, clocks, electrical
 S53   kamenz_sched  flat timing with P13           +3.4      0            -10.3 FF   0         0        FAIL: 137 hold endpoints at FF
 S53c  kamenz_sched  ECO pass 3 on S53, GDS         +4.8      0            +2.5 FF    0         0        13,038 um2, 85,603 cells, 58.6%
 S53c  kamenz_sched  flat timing with P13           +3.4      0            -0.6 FF    0         0        FAIL: 1 hold endpoint at FF
+P14   kamenz_port   P13 rebuilt, one-row vias      +3.4      0            +6.1 FF    0         0        5,108 um2, 38,076 cells, 65.5%
+P14   kamenz_port   sign-off signoff_p14           +3.4      0            +6.1 FF    0         0        PASS, IR drop 0.26%
+S54   kamenz_sched  P14's views, clock tree        -24.7     -973         -16.5 FF   not run   not run  690 tree buffers, as S53
+S54   kamenz_sched  global route with repair       -60.5     -1,068       -19.5 FF   199       not run  as S53, overflow 0 after repair
 ====  ============  =============================  ========  ===========  =========  ========  =======  ===============================
 
 P1 and P2 are described in "Partition placement: scan enable buffered as a chain" and "Partition placement: hold cells used as port buffers". S1 and S2 are described in "Top-level placement: global placement that did not converge" and "Top-level placement: completion buffer paths". S3 is described in "Top-level placement: pipelined completion buffer". The cell counts by unit are in "Cells of kamenz_port by unit", from the synthesis of P4, and "Cells of kamenz_sched by unit", from that of S1.
@@ -159,6 +163,8 @@ Run so_bench8 is ``signoff run signoff/kamenz_sched.toml -j 2 --only lock,design
    figures: bench_req_latency_cycles=7 bench_line_latency_cycles=7 bench_issue_per_kcycle=1000 bench_lines_per_kcycle=998 synth_cells=59182
 
 Coverage is 99.5% of lines and 99.3% of branches, and the top has 53,711 logic cells and 13,354 registers. ``python3 scripts/rtl_mutants.py --threads 2`` on the same commit reported ``PASS: 27 of 28 mutants killed, 1 proved equivalent``. Run so_mutants8 is ``signoff run signoff/kamenz_sched.toml --only mutants`` on commit 5c98257, which still stops where the bench fails to build from the command's mutated netlist (``mutated.v:49017:28: syntax error, unexpected INTEGER NUMBER``, at ``assign { _08930_[45:40], 2'h0, _08930_[37:0] } = _45876_;``). Run so_mutants9, the same command on commit 251d6ce, stops in the same way (``mutated.v:49163:28``, at ``assign { _08987_[45:40], 2'h0, _08987_[37:0] } = _46018_;``).
+
+P14 and S54 are described in "Partition P14: SRAM strap vias of one row", "Sign-off of P14 (signoff_p14)" and "Top S54 on P14" in the same record. P14 repeats P13 from an empty build folder with the SRAM strap vias re-formed in its ECO stage, its slacks the flow's own; its sign-off passes. S54 is the top on P14's views from an empty build folder, read after its tree and at its global route after repair (overflow of the first pass); its detailed route had not finished when this table was written.
 
 P13 is described in "Power grid for the shared IR limit (P13, S52, S53)": the partition on the same RTL as P12 with each queue SRAM strapped on M5 and its M6 pins run to its outline, its slacks the flow's own after its Vt swaps. Its sign-off passes. S52 is the top on P13's views and the new top grid, described in the same record; its placement is read with ideal clocks after the placement's repair, and its global route on the route's parasitics after repair (overflow of the first pass). It was stopped in its detailed route because its tree had put the gap's lowest sinks on a far tap. S53 starts from S52's placement with a tap for the gap's sinks; its rows are its global route after repair and its ECO's own estimate (e), with the router's violations before the ECO.
 

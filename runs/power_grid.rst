@@ -436,3 +436,85 @@ without the late derate in their early arcs, then a top on it with the ECO of co
 also needs to balance the port register above, which has no path to a top-level port), a full
 sign-off of both levels, flat timing and the README table. The clocks check of s53c_timing was still
 running when the session that ran it ended, which stops it.
+
+Partition P14: SRAM strap vias of one row
+-----------------------------------------
+
+The build folders of S53, S53c and P13 were lost with their machine, so P14 is
+``make gds views LEVEL=kamenz_port THREADS=10`` from an empty build folder, begun on commit 2fa0072;
+``flow/kamenz_port/sram_vias.tcl`` of commit ed8c1fd was committed before the ECO stage started, so
+every stage's inputs are those of commit ed8c1fd, whose partition flow differs from P13's only in
+that script. Every stage up to
+the ECO repeated P13: the tree read setup -4.9 ps and hold -66.9 ps at SS before hold repair, and the
+router's iterations left 9,958, 1,659, 1,360, 42, 1, 1 and 0 violations, as in P13. The route took
+2 h 3 min on ten threads, with the landing run of the test command on four threads beside it (P13:
+1 h 8 min alone). The ECO stage swapped the same 16 cells and then read:
+
+.. code-block:: text
+
+   sram_vias: 2464 SRAM strap vias re-formed with one row of cuts and M4 pads of 0.216 x 0.072 um
+   final: SS setup WNS 3.4 ps TNS 0.0 ps, hold WNS 28.1 ps TNS 0.0 ps
+   final: FF setup WNS 153.1 ps TNS 0.0 ps, hold WNS 6.1 ps TNS 0.0 ps
+   finish: cells 38076, cell area 5108.0 um2
+   finish: SLVT 7.5% of cells
+
+Each via joins a 0.216 um M5 strap to a 0.096 um M4 supply bar of a queue SRAM. P13's via had two
+rows of 0.216 x 0.024 um cuts and an M4 pad 0.216 x 0.096 um, the bar's own height; commit 2fa0072
+made the pad 0.120 um tall (five times M4's minimum width), and commit ed8c1fd keeps one row of cuts
+with a pad 0.072 um tall on the bar's lower edge (three times). The SRAM has no layout, and the
+partition's DRC draws its LEF pins, so there the pad merges with its bar; at the top the pad stands
+alone. The partition's DRC with the default draw runs on 36 of the 104 windows, among them windows 34
+and 35, which hold 49 of these vias each (counted from the V4 cuts of the windows' GDS). With those
+windows, ``signoff run signoff/kamenz_port.toml --only drc`` on the same database with each via form
+(the earlier forms written back into P14's final database by a script outside the repository, and
+the GDS streamed by ``flow/gds.sh``) read:
+
+====================================  ===========================================================
+Via form                              Partition DRC, windows 34 and 35 among the 36
+====================================  ===========================================================
+P13, two rows, pad 0.096 um           PASS: the pad is the bar's height and merges with it
+commit 2fa0072, two rows, pad 0.120   FAIL: 28 of M4.AUX.3 ("M4 may not bend") at the pads, which
+                                      overhang their bars by 0.012 um
+P14, one row, pad 0.072 um            PASS (in signoff_p14 below)
+====================================  ===========================================================
+
+So the partition's DRC cannot show P13's fault, which is a fault of the pad standing alone: only the
+top's GDS, where the SRAM's pins are not drawn, shows it (so_s53: 488 edges of M4.W.3). The deck
+codes M4.AUX.1 as a grid of 24 nm on the shapes' x coordinates only, so the 0.120 um pads' edges
+0.012 um off the bars' grid were not flagged. The one-row pad is inside its bar at the partition and
+three times the minimum width alone at the top; no top with it has been signed off yet.
+
+Sign-off of P14 (signoff_p14)
+-----------------------------
+
+``signoff run signoff/kamenz_port.toml -j 4 --record`` on commit f62bfbb (1,620 s, beside the top's
+synthesis and placement):
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 835 s
+   PASS  power        4 of 4 items passed, 1047 s
+   PASS  ir           2 of 2 items passed, 1386 s
+   PASS  drc          3 of 3 items passed, 1620 s
+   SIGNOFF PASS kamenz_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+IR drop reads 0.260% on ``VDD`` (1.82 mV) and 0.241% on ``VSS`` (1.69 mV) against 0.8%, fed at the
+same 360 points of each rail as P13, so halving the cuts of the SRAM strap vias did not move the worst
+drop. Setup is +3.4 ps at SS, hold +6.1 ps at FF, power 31.257 mW at TT (an estimate), and DRC finds
+no marker beyond the stock rules (14,509 stock markers). The recorded figures equal P13's, so
+``runs/signoff.csv`` did not change.
+
+P14's views: ``write_timing_model`` in one session at FF on P14's final database, once under the view
+SDC and once with every derate set to 1.0 (a script outside the repository), wrote two identical
+files, so the views carry no derate. The hold that the top reads better than flat timing through the
+partitions' outputs comes from each arc's single table, written from its latest path.
+
+Top S54 on P14
+--------------
+
+``make gds LEVEL=kamenz_sched THREADS=11`` on commit f62bfbb from an empty top build folder, on P14's
+views. Its tree repeats S53's: setup -24.7 ps and hold -15.4 ps at SS and -16.5 ps at FF after the
+tree, 690 tree buffers; its global route too: overflow 199 in the first pass and 0 after repair,
+then setup -60.5 ps (TNS -1.07 ns) at SS and hold -19.5 ps at FF on the route's parasitics, with 52
+slew misses at SS. The run was in its detailed route when this record was written; its four ECO
+passes, sign-off and flat timing had not run.

@@ -2,7 +2,7 @@
 
 kamenz-sched is the CXL.mem request issue scheduler of one I/O quadrant of a server processor. It takes up to two requests per cycle from the home agent, decodes the interleave map (1 to 16 ways, 3-, 6- and 12-way sets included) to one of four x4 root ports and a way behind its switch, queues each request by port and way, and issues one request per cycle to each root port's link layer, oldest ready first, within per-way outstanding limits that the devices' DevLoad throttles. A read never passes an older write to its line. Read data returns as 32-byte beats into a completion buffer of eight banks indexed by host tag and leaves as 64-byte lines on one 530-bit channel.
 
-The block is built in ASAP7 at 850 MHz as one top level, `kamenz_sched`, around four placements of one hardened partition, `kamenz_port` (`WAYS` = 4). Its RTL is hand-written Verilog, and the flow is the project's own Yosys and OpenROAD Tcl, driven by make. Both levels are on the RTL of commit 7a34365. The partition is P13, on the power grid of commit 2923313, and it signs off (SIGNOFF PASS, run signoff_p13 on commit ac5dd4d, IR drop 0.26% against 0.8%), though the top's DRC has since found breaks of one rule inside it that the partition's sampled DRC windows missed. The top on P13 and the current grid is S53 (`make gds LEVEL=kamenz_sched THREADS=14`, begun on commit 8cc1bf7 from the placement of S52, the run before it, and finished with two ECO passes, the second of commit aa9cf87). It routes with no violation and reads, on the flow's own extraction, setup +7.7 ps at SS and hold -7.7 ps at FF at one bank's read address. Its sign-off (run so_s53 on commit 1a41b2a) ends SIGNOFF FAIL with 25 checks passed, IR drop among them (0.98% on `VDD` and 0.96% on `VSS` against 2.2%, where S51 read 4.11%), levels, routing, LVS and power, and fails four: slack (hold -7.7 ps at FF there), electrical (7 clock leaf buffer inputs over the slew limit), clocks (port skew at the same steering FIFO register as S51, 133.9 ps late against 58.8 ps) and DRC (M4.W.3 at the vias of the partition's SRAM straps, which P13's own run did not sample). Flat timing of S53 and P13 fails hold at FF by 10.3 ps at 137 endpoints behind the partitions' completion outputs, which the partition's views hide (below). A third ECO pass with three more repairs (commit 1f97b85) was run on S53 as S53c: it routes clean and reads setup +4.8 ps at SS and hold +2.5 ps at FF on the flow's extraction with no slew miss, and flat timing misses hold by 0.6 ps at one endpoint; `signoff run --only slack,electrical,clocks` on it (run s53c_timing, not a sign-off) passes slack (setup +4.8 ps at SS, hold +2.5 ps at FF) and electrical, its clocks check did not finish, and no full sign-off has judged it. S51, on P12 and the old grids, is the last top whose slack passed sign-off (so_s51 on commit f16e366). Figures in this file come from the runs named beside them.
+The block is built in ASAP7 at 850 MHz as one top level, `kamenz_sched`, around four placements of one hardened partition, `kamenz_port` (`WAYS` = 4). Its RTL is hand-written Verilog, and the flow is the project's own Yosys and OpenROAD Tcl, driven by make. Both levels are on the RTL of commit 7a34365. The partition is P14, on the power grid of commit 2923313 with the vias of its SRAM straps re-formed (commit ed8c1fd), and it signs off (SIGNOFF PASS, run signoff_p14 on commit f62bfbb, IR drop 0.26% against 0.8%, its DRC on 36 windows of which two hold 98 of those vias). No top on P14 is finished: S54, from an empty build folder on P14's views (commit f62bfbb), repeats S53 through its global route and was in its detailed route at this file's commit; its ECO passes, sign-off and flat timing have not run. The last finished top is S53, on P13, the partition before it (`make gds LEVEL=kamenz_sched THREADS=14`, begun on commit 8cc1bf7 from the placement of S52, the run before it, and finished with two ECO passes, the second of commit aa9cf87). It routes with no violation and reads, on the flow's own extraction, setup +7.7 ps at SS and hold -7.7 ps at FF at one bank's read address. Its sign-off (run so_s53 on commit 1a41b2a) ends SIGNOFF FAIL with 25 checks passed, IR drop among them (0.98% on `VDD` and 0.96% on `VSS` against 2.2%, where S51 read 4.11%), levels, routing, LVS and power, and fails four: slack (hold -7.7 ps at FF there), electrical (7 clock leaf buffer inputs over the slew limit), clocks (port skew at the same steering FIFO register as S51, 133.9 ps late against 58.8 ps) and DRC (M4.W.3 at the vias of the partition's SRAM straps, which P13's own run cannot show, since it draws the SRAM's pins). Flat timing of S53 and P13 fails hold at FF by 10.3 ps at 137 endpoints behind the partitions' completion outputs, which the partition's views hide (below). A third ECO pass with three more repairs (commit 1f97b85) was run on S53 as S53c: it routes clean and reads setup +4.8 ps at SS and hold +2.5 ps at FF on the flow's extraction with no slew miss, and flat timing misses hold by 0.6 ps at one endpoint; `signoff run --only slack,electrical,clocks` on it (run s53c_timing, not a sign-off) passes slack (setup +4.8 ps at SS, hold +2.5 ps at FF) and electrical, its clocks check did not finish, and no full sign-off has judged it. S51, on P12 and the old grids, is the last top whose slack passed sign-off (so_s51 on commit f16e366). Figures in this file come from the runs named beside them.
 
 <img src="doc/images/kamenz_sched_routed.png" alt="Routed top level, M6 to M9 hidden (run S53)" width="480">
 
@@ -20,12 +20,12 @@ Timing is at SS (0.63 V, 100 C) with 5% OCV unless a corner is named. Both SRAM 
 | Lines out, four response inputs at full rate | at least 990 per 1,000 cycles | 998 at the default seed; 996 to 1,000 at seeds 0 to 30 (CI on commit 64c39f9); `one_group` passes at seeds 0 to 30 | bench `workload`, so_s53; `scripts/bench_seeds.sh` (in CI) |
 | Coverage of RTL lines and branches | at least 90% | 99.5% of lines and 99.3% of branches | so_s53 |
 | Mutants caught, top level | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20 in control (the survivor is a clock gate's test enable, which no functional run reaches) | so_s53 |
-| Mutants caught, partition | 26 of 30, 14 of 20 in control | passes with the bench of commit 5dc5a1b (signoff_p13); 30 of 30 and 20 of 20 in so_port_mut15 on the same bench | signoff_p13, so_port_mut15 |
-| Cells, partition and top | 108,000 at the top (twice its planned size) | 26,233 and 54,085 logic cells (59,550 cells in the top's synthesis; 159,017 in both levels) | signoff_p13, so_s53 |
-| Outline | 130,832 um2 top, 10,029 um2 partition | partition 77.328 x 129.600 um (10,022 um2), top 428.760 x 305.100 um (130,815 um2) | P13, S53 |
-| Partition utilization, SLVT share, clock tree and clock slew | 54% at the floorplan; at most 35% SLVT | 54.4% at the floorplan (65.5% routed), 7.5% SLVT; `scripts/check_targets.py --level kamenz_port` passes 4 of 4 | P13 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed: slack (setup +3.4 ps at SS, hold +6.1 ps at FF), IR drop 0.26% on `VDD` and 0.24% on `VSS` fed at the top's 360 M7 strap crossings of each rail, DRC, LVS, clocks, gatesim, mutants, power 31.3 mW at TT (an estimate). Its DRC ran on 36 of 104 windows and missed the M4.W.3 breaks at its SRAM straps' vias that the top's run found (Open items) | signoff_p13 on commit ac5dd4d |
-| Partition scan shift | every chain flushed | both chains flushed (4,738 flops) on P13's final netlist by `scripts/scan_shift.sh kamenz_port` | P13 |
+| Mutants caught, partition | 26 of 30, 14 of 20 in control | passes with the bench of commit 5dc5a1b (signoff_p14); 30 of 30 and 20 of 20 in so_port_mut15 on the same bench | signoff_p14, so_port_mut15 |
+| Cells, partition and top | 108,000 at the top (twice its planned size) | 26,233 and 54,085 logic cells (59,550 cells in the top's synthesis; 159,017 in both levels) | signoff_p14, so_s53 |
+| Outline | 130,832 um2 top, 10,029 um2 partition | partition 77.328 x 129.600 um (10,022 um2), top 428.760 x 305.100 um (130,815 um2) | P14, S53 |
+| Partition utilization, SLVT share, clock tree and clock slew | 54% at the floorplan; at most 35% SLVT | 54.4% at the floorplan (65.5% routed), 7.5% SLVT; `scripts/check_targets.py --level kamenz_port` passes 4 of 4 | P14 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed: slack (setup +3.4 ps at SS, hold +6.1 ps at FF), IR drop 0.26% on `VDD` and 0.24% on `VSS` fed at the top's 360 M7 strap crossings of each rail, DRC (no marker beyond the stock rules on 36 of 104 windows, two of which hold 98 of the SRAM strap vias; with P13's vias the same windows pass too, since the partition's DRC draws the SRAM's pins, with which P13's pads merge, and with commit 2fa0072's they fail M4.AUX.3), LVS, clocks, gatesim, mutants, power 31.3 mW at TT (an estimate) | signoff_p14 on commit f62bfbb |
+| Partition scan shift | every chain flushed | both chains flushed (4,738 flops) on P14's final netlist by `scripts/scan_shift.sh kamenz_port` | P14 |
 | Port budgets | one set for all four placements, the same in the partition's SDC and sign-off entries | `scripts/check_budgets.py` passes (in CI) | check_budgets |
 | Top setup at placement | WNS no worse than -59 ps | -7.5 ps with ideal clocks, 69,991 cells after the placement's repair | S52 (S53 starts from its placement) |
 | Top clock tree | balanced, hold repaired | after the tree: setup -24.7 ps, hold -15.4 ps at SS and -16.5 ps at FF, 690 tree buffers, the gap between partitions 1 and 2 on a tap of its own (843 sinks); `check_targets.py` on the finished layout: `clk` insertion 569.1 to 849.6 ps at SS, worst clock-pin slew 70.9 ps at a register; 7 leaf buffer inputs of the band's east tap over the 320 ps slew limit (338.1 ps at FF). The ECO holds the port registers within -39.4 to +23.4 ps of the mean at SS and -39.9 to +24.8 ps at FF on its own estimate (limit 58.8 ps) | S53 |
@@ -43,7 +43,7 @@ Timing is at SS (0.63 V, 100 C) with 5% OCV unless a corner is named. Both SRAM 
 
 The RTL of commit 7a34365 mends four faults, each shown by a bench test that fails on the RTL before it and passes on it: `six_ways` (`scripts/bench_ways.sh`, the top and bench built with `WAYS` = 6), a write behind a run of reads in `issue_one_way`, a read held for the write head in `credits_limits`, a `STATUS` read at the third ring clock edge after a ring reset in `ring_reset`, and `decode` on the netlist that `read_slang` elaborates (`scripts/bench_slang.sh`). The top's synthesis takes the partition's black box from its RTL ports and asserts `WAYS` = 4 on all four, and the partition's bench reads `tb/kamenz_sched_port.v`, a copy of the top without the `WAYS` pass-through, because the partition's netlists have no parameter. With the decoder's functions `automatic`, `signoff` judges the top's mutants. Both IR runs are fed at their real supply points: the partition's at the 360 M7 strap crossings of each rail, the top's at points no more than 50 um apart on its M9 stripes (`scripts/ir_sources.tcl`, checked against the build by `make ir-sources`).
 
-P13, the partition (`make gds views` from an empty build folder on commit ac5dd4d), routes clean in 1 h 8 min on ten threads and reads setup +3.4 ps at SS and hold +6.1 ps at FF with 38,076 cells, and its sign-off passes every check. Its grid straps each queue SRAM's M4 supply bars on M5 at 1.08 um and runs its M6 supply pins to the outline, so that the top's M7 straps at its edges meet them, and the top now straps each partition on M7 at 5.4 um instead of 10.8 um. Fed at those 360 crossings of each rail, its IR drop is 0.26% on `VDD` and 0.24% on `VSS` against 0.8%, where P12 read 2.06% on the old grids (runs/ "Power grid for the shared IR limit").
+P14, the partition (`make gds views` from an empty build folder with the flow of commit ed8c1fd), repeats P13 stage for stage up to its ECO stage, routes clean and reads setup +3.4 ps at SS and hold +6.1 ps at FF with 38,076 cells, and its sign-off passes every check. Its ECO stage re-forms the 2,464 vias that join each queue SRAM grid's M5 straps to the SRAM's M4 supply bars with one row of cuts and an M4 pad 0.216 by 0.072 um on the bar's lower edge, three times M4's minimum width (runs/ "Partition P14: SRAM strap vias of one row"). Its grid straps each queue SRAM's M4 supply bars on M5 at 1.08 um and runs its M6 supply pins to the outline, so that the top's M7 straps at its edges meet them, and the top now straps each partition on M7 at 5.4 um instead of 10.8 um. Fed at those 360 crossings of each rail, its IR drop is 0.26% on `VDD` and 0.24% on `VSS` against 0.8%, where P12 read 2.06% on the old grids (runs/ "Power grid for the shared IR limit").
 
 The top's grid now has its M8 and M9 stripes 7.2 um apart instead of 21.6 um. On the old grid, fed at the same supply points, S51 read 4.11%; an own estimate with OpenROAD's `analyze_power_grid` on a trial placement (commit 2923313) put the new grid at about 1.5%, and S53's sign-off reads 0.98% on it. The ECO also hangs a port register that comes over 40 ps late on the nearest leaf clock net near the mean, and moves it to such a net under a copy of its clock gate where none lies within 25 um (commit 2269ec5, not yet run on a layout); on S53 it found none late in its own list of port registers, which now also holds the registers that the scan ports reach (commit 2fa0072).
 
@@ -62,11 +62,11 @@ How the layout is built, and the runs that decided each part (the records are in
 
 Open items. Those named in code are rows of `signoff/pending`, each with its figure there; the others are not sign-off rows:
 
-- A top that passes sign-off on the mended RTL and the current grids. S53 (so_s53) fails as listed in the rows below. The next layout needs a new partition run, for the SRAM strap vias (below).
-- DRC at the partition's SRAM straps: the vias that join the M5 straps of each queue SRAM's grid to its M4 supply bars have M4 pads 0.216 by 0.096 um, and 0.096 um is an even multiple of M4's minimum width, which rule M4.W.3 bars. The top's sign-off found 488 such edges in the 267 of 1,333 windows it sampled, all inside the partitions; P13's own sign-off sampled 36 of its 104 windows and found none. The bars' height is the SRAM abstract's own. The partition's ECO stage now re-forms these vias with one row of cuts and M4 pads 0.216 by 0.072 um on each bar's lower edge (`flow/kamenz_port/sram_vias.tcl`, commit ed8c1fd; the 0.120 um pads of commit 2fa0072 stood off M4's 0.024 um grid); no layout with them has been signed off.
+- A top that passes sign-off on the mended RTL and the current grids. S53 (so_s53) fails as listed in the rows below. S54, the top on P14, was in its detailed route at this file's commit; its four ECO passes, sign-off, flat timing and own targets have not run.
+- DRC at the partition's SRAM straps: the vias that join the M5 straps of each queue SRAM's grid to its M4 supply bars have M4 pads 0.216 by 0.096 um, and 0.096 um is an even multiple of M4's minimum width, which rule M4.W.3 bars. The top's sign-off found 488 such edges in the 267 of 1,333 windows it sampled, all inside the partitions; P13's own sign-off sampled 36 of its 104 windows and found none. The bars' height is the SRAM abstract's own. The partition's DRC draws the SRAM's LEF pins, with which the pads merge, so it cannot show this fault; only the top's GDS can. P14's ECO stage re-forms these vias with one row of cuts and M4 pads 0.216 by 0.072 um on each bar's lower edge (`flow/kamenz_port/sram_vias.tcl`, commit ed8c1fd), and P14's DRC passes on two windows that hold 98 of them, where commit 2fa0072's 0.120 um pads fail M4.AUX.3 (28 bends); no top with P14 has been signed off.
 - Partition views and hold: the views give each arc one table, from its latest path, so the top, and sign-off, which times the top on the views as given, read hold through the partitions' outputs about 34 ps better than flat timing at FF. The ECO's early derate of 0.85 on the partitions makes up for it in the ECO only.
 - `kamenz_sched:slack`, `kamenz_sched:electrical`, `kamenz_sched:clocks` and `kamenz_sched:drc`: S53's four failures in so_s53, as above. On S53c, sign-off's slack and electrical checks pass (s53c_timing, run with `--only`), and no full sign-off has judged it.
-- Hand-off views from P13 and a top on it (`make handoff`), and a release run (`make signoff` from an empty build folder) on the mended RTL.
+- Hand-off views from P14 and a top on it (`make handoff`), and a release run (`make signoff` from an empty build folder) on the mended RTL.
 - Budget shares: flat timing of S53 and P13 fails hold (above), and 17,958 of its 56,352 boundary port lines use more than the top's share of their budget; the run reports the split and fails only on negative slack.
 - The partition views' input checks assume the clock pin slews of S46's tree (`flow/view_checks.tcl`), and S53's tree has not been measured for them.
 - The partition's queue SRAM views are typical only, as are the banks', so timing, power and IR figures through them are estimates.
