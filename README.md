@@ -79,7 +79,7 @@ You need the tools of this machine's image: Yosys (with read_slang), OpenROAD an
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: lock, design, bench and mutants at both levels, coverage at the top, the bench seeds, the partition bench's copy of the top, the bench at six ways and on the `read_slang` netlist, the partition through global placement, the early sign-off checks, the top's floorplan and power grid, the IR feed points against that grid, the floorplan check, the budget check, the view check cases and the ECO route check's cases (23 min 4 s on six threads, 18 steps passed, on a clean clone of commit de47b02) |
+| `make ci` | The test command: lock, design, bench and mutants at both levels, coverage at the top, the bench seeds, the partition bench's copy of the top, the bench at six ways and on the `read_slang` netlist, the partition through global placement, the early sign-off checks, the top's floorplan and power grid, the IR feed points against that grid, the floorplan check, the budget check, the view check cases and the ECO route check's cases (39 min 53 s on four threads beside a top-level route, 18 steps passed, on a clean clone of commit 4c65df2) |
 | `make place LEVEL=kamenz_port` | Partition from RTL through detailed placement, with its timing views (`make views`) |
 | `make place LEVEL=kamenz_sched` | Top level through detailed placement, on the partition's views |
 | `make gds views LEVEL=kamenz_port` | Partition through the clock tree, routing, the timing ECO, fill and GDS, with its final views (about 1 h 30 min on ten threads, P13) |
