@@ -516,5 +516,14 @@ Top S54 on P14
 views. Its tree repeats S53's: setup -24.7 ps and hold -15.4 ps at SS and -16.5 ps at FF after the
 tree, 690 tree buffers; its global route too: overflow 199 in the first pass and 0 after repair,
 then setup -60.5 ps (TNS -1.07 ns) at SS and hold -19.5 ps at FF on the route's parasitics, with 52
-slew misses at SS. The run was in its detailed route when this record was written; its four ECO
-passes, sign-off and flat timing had not run.
+slew misses at SS. Its detailed route (eleven threads) left 34,037 violations after its first
+iteration and was in its second, at 17,975 halfway through, when the session that ran it ended,
+which stops it; its four ECO passes, sign-off and flat timing had not run.
+
+Next step: run ``make gds LEVEL=kamenz_sched`` again on P14 (the stages before the detailed route are
+kept in the build folder where it survives, and rebuilt from the committed files otherwise), with
+the ECO of commit 2269ec5, which moves the late port register at ``scan_in[0]``; then
+``signoff run signoff/kamenz_sched.toml --record`` with P14's report at
+``build/signoff/kamenz_port``, ``scripts/flat_timing.py``, ``scripts/scan_shift.sh kamenz_sched`` and
+``scripts/check_targets.py --level kamenz_sched``. The channel above the keep-out is expected to
+fail again, since S54's placement repeats S53's.
